@@ -1,0 +1,70 @@
+# Build and test flow of the trinocular depth engine.
+# `make test` is what CI runs. `make release` runs the full-size results.
+
+PYTHON   ?= /usr/bin/python3
+BUILD    ?= build
+export TMPDIR ?= /tmp
+export PYTHONPATH := $(CURDIR)/model
+export PYTHON
+
+RTL      := $(shell grep -v '^\s*\#' rtl/files.f)
+TOP      := alphard_top
+DEVICE   := --85k --package CABGA554 --speed 7
+LPF      := constraints/alphard.lpf
+SEED     ?= 1
+UNITS    := $(sort $(notdir $(wildcard tests/unit/*)))
+
+.PHONY: test lint model-test pins-check unit tb synth pack pnr seeds release accuracy mutants ooc clean
+
+test: lint model-test pins-check unit tb synth pack mutants
+	@echo "make test: all checks passed"
+
+# LINT
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) $(RTL)
+
+# MODEL AND PIN PLAN
+model-test:
+	$(PYTHON) -m pytest -q model/tests tests/pins
+
+pins-check:
+	$(PYTHON) scripts/pinplan.py --check
+
+# UNIT BENCHES
+unit:
+	@set -e; for u in $(UNITS); do echo "== unit $$u"; tests/unit/$$u/run.sh; done
+
+# TOP-LEVEL TESTBENCH
+tb:
+	tests/top/run.sh
+
+# SYNTHESIS AND PACKING
+$(BUILD)/synth/$(TOP).json: $(RTL) rtl/files.f
+	mkdir -p $(BUILD)/synth
+	yosys -q -l $(BUILD)/synth/yosys.log -p 'read_slang $(RTL) --top $(TOP); synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -o $(BUILD)/synth/stat.txt stat'
+
+synth: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) scripts/synth_check.py $(BUILD)/synth/stat.txt
+
+pack: $(BUILD)/synth/$(TOP).json
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -l $(BUILD)/synth/pack.log
+	$(PYTHON) scripts/log_check.py $(BUILD)/synth/pack.log
+
+# PLACE AND ROUTE (full size, outside CI)
+pnr: $(BUILD)/synth/$(TOP).json
+	scripts/pnr.sh $(SEED)
+
+seeds: $(BUILD)/synth/$(TOP).json
+	scripts/pnr.sh 1 & scripts/pnr.sh 2 & scripts/pnr.sh 3 & scripts/pnr.sh 4 & wait
+	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr runs/pnr/latest.md
+
+accuracy:
+	$(PYTHON) -m alphard.accuracy --out runs/accuracy
+
+mutants:
+	$(PYTHON) scripts/mutants.py --table tests/mutants.tsv
+
+release: test seeds accuracy
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: rates, buffer depths, clock crossings, resources and pins. Each finding
+below has its failing case, severity, the fix or the reason for none, and the
+test or run that covers it. A second review of the plan added R1 to R6. The
+status column says what has been run, as of the commit that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR1
+     - With ``b = 34`` the wide PCLK stops inside raw row 300. Depth rows 262 to
+       296 still used the wide pair because only their window rows were checked,
+       and read stale raw rows: about 22,400 wrong pixels marked valid.
+     - high
+     - Usability is decided from raw rows through ``U_v`` and the per-row reach
+       (engine specification, "Usability").
+     - Model test of a mid-frame drop; top-level case ``drop_h24``. Status in
+       the README.
+   * - DR2
+     - A wide partner 4 lines early made the on-time views "more than 3 rows
+       behind the most advanced sensor", so every frame was invalid.
+     - high
+     - Each view is judged against the nominal row position from the trigger
+       timer (engine specification, "Sensor capture and view state").
+     - Sequencer bench: partner 4 rows early, partner 4 rows late, reference
+       early; only the faulty view is lost.
+   * - DR3
+     - ``s_n = 1/3`` and a narrow-only plane at a half-pixel phase: linear
+       interpolation made three hypotheses equal and the uniqueness test
+       rejected 61% of the plane.
+     - high
+     - Parabolic interpolation through the SADs at ``m - 1``, ``m``, ``m + 1``
+       and an exclusion of one partner pixel for the winning pair.
+     - Accuracy scene with a narrow-only plane at half-pixel phase, reported
+       alone.
+   * - DR4
+     - Calibration written as separate commands across a frame start mixed two
+       sets for a whole frame.
+     - medium
+     - Staging copy of every pipeline register, one commit applied at the
+       trigger, set sequence number in every row header.
+     - Register file bench: write during the copy, commit during the copy;
+       top-level case with a commit between frames.
+   * - DR5
+     - A short usb reset let the next request sample a stale acknowledge and
+       return the previous request's data.
+     - medium
+     - The handshake follows the FIFO reset rule on both sides, and responses
+       carry tags.
+     - Bridge bench: usb alone and core alone reset during an access, then an
+       access in the first cycle after each reset.
+   * - DR6
+     - An sdram reset made the row FIFO refuse, the pipeline stalled, and the
+       sensors overwrote raw rows still in use.
+     - medium
+     - The winner never waits. Rows are dropped whole, counted and the frame
+       marked torn; the writer abandons a partial record after a flush.
+     - SDRAM bench: sdram alone and core alone reset mid-traffic.
+   * - DR7
+     - ``s_w = 1`` and a plane at 20.5 steps: integer winners 20 and 21 of
+       neighbours claimed one column and one correct pixel was rejected.
+     - medium
+     - The claim uses the subpixel result.
+     - Accuracy scene with a plane between hypothesis steps.
+   * - DR8
+     - The pair units had no network from integer shifts to hypotheses; plain
+       multiplexers cost about 22,800 LUTs per unit.
+     - medium
+     - Fixed step sign per unit, 8-bit SADs before a one-directional expansion
+       network with per-frame controls, budget 12,000 LUTs.
+     - Out-of-context run of one pair unit against the budget.
+   * - DR9
+     - Two 64-lane recursion units and two minimum trees need 14,200 to 15,500
+       LUTs against 11,000.
+     - medium
+     - SGM budget 15,000 LUTs, device plan 60,300 LUTs (72%).
+     - Out-of-context run of the SGM; utilization of the first full place and
+       route.
+   * - DR10
+     - ``f = 457 px``, ``k1 = -0.10`` and a 1 degree roll need a frame-wide
+       ``a + b = 47`` though each row spans about 19 raw rows.
+     - medium
+     - Reach per row from calibration.
+     - Calibration tool test with that lens; model and top-level cases use it.
+   * - DR11
+     - The row start rule never fired for the last ``b + 1`` rows, and the
+       sticky reach error was set by ordinary corners.
+     - low
+     - Row slots are paced by the trigger timer, so the last rows start like any
+       other; the error bit is set only outside the promised reach.
+     - Bottom rows of every top-level case; reach error stays clear with a
+       valid calibration.
+   * - R1
+     - Reference ``a = 20, b = 4`` and narrow ``a = 4, b = 20``: row ``y`` waits
+       for narrow row ``y + 21``, by which time the reference has overwritten
+       rows ``y - 20`` and ``y - 19`` of a 40-row buffer.
+     - high
+     - 50 row slots, row slots paced by ``D(s) = max b + 5`` over all views,
+       and the calibration tool checks every view's ``a`` against the
+       simulated schedule.
+     - Calibration tool refusal test with unequal reaches.
+   * - R2
+     - A reference window of filler pixels at a corner matched a dark patch and
+       gave valid depth for a point the reference never saw.
+     - high
+     - A valid bit travels with every rectified pixel. An invalid reference
+       pixel in the window rejects the depth; an invalid partner pixel makes
+       that SAD unavailable.
+     - Cost unit bench and model tests with invalid corners.
+   * - R3
+     - ``S`` summed normalized path costs, so ``S(w) = 0`` wherever the paths
+       agreed and the uniqueness ratio passed everything.
+     - high
+     - ``S`` is the sum of the path costs before normalization.
+     - SGM bench against the model; model uniqueness test.
+   * - R4
+     - A wall at 10.5 px wide disparity: neighbours rounded to one partner column
+       and one was rejected, about 25% invalid.
+     - high
+     - Claims conflict only when their disparities differ by more than
+       ``INJ_TOL`` (1.5 partner pixels by default); equal ``S`` keeps the
+       earlier pixel.
+     - Accuracy scenes with a half-pixel wall and an oblique wall; winner bench
+       with agreements and conflicts.
+   * - R5
+     - Live views 3 rows ahead and 3 behind are 6 rows apart, more than the
+       buffer allowed, so a late partner let the reference overwrite rows
+       still in use.
+     - high
+     - The raw-buffer condition counts a view 3 rows ahead of the nominal
+       position against a schedule that waits for a view 3 rows behind.
+     - Calibration tool schedule check; sequencer bench with skew.
+   * - R6
+     - The torn mark was written into a header the host had already read, and
+       a dropped row's page still held an older frame's row.
+     - medium
+     - Rows dropped so far in every header, a frame trailer with the final
+       status, and the reader skips pages of another frame.
+     - SDRAM bench with dropped rows; top-level case with a forced drop.

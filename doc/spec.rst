@@ -1,0 +1,563 @@
+Trinocular depth engine specification
+=====================================
+
+The engine turns three 640x480 sensor streams at 60 frames/s into inverse
+depth. The center sensor is the reference view. The narrow partner is mounted
+left of it and the wide partner right of it. Every view is rectified per pixel
+from its calibration, each partner is matched against the reference with a
+7x7 SAD at 64 inverse-depth hypotheses, the lower of the two pair costs is
+kept, four single-pass SGM paths aggregate it, and the winner is refined to
+1/16 hypothesis step and validated without a second matching pass. Depth
+rows and the rectified reference image go through a frame ring in SDRAM to
+the host over a 32-bit USB FIFO bridge, which also carries the register bus.
+
+The distortion model, the SAD window and the injective validation follow
+*A fast and low-cost stereo vision system with tangential and radial
+distortion removal, SAD matching and an injective consistency check*
+(Sections 2 and 3). We extend them to two partners, fractional shifts and
+SGM aggregation.
+
+This document fixes the arithmetic exactly. The Python model (``model/``)
+implements it bit for bit and the RTL is checked against the model. All
+shifts are arithmetic (floor) shifts of two's-complement integers unless
+stated otherwise, ``clamp(v, lo, hi)`` saturates, and ``W = 640``. ``H`` is
+the frame height register (at most 480). ``NH`` is the number of hypotheses
+(64 in this image, 70 in the planned near-field image).
+
+Clocks and rates
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Logic
+   * - ``sensor_ref``, ``sensor_narrow``, ``sensor_wide``
+     - 25.2 MHz each, mutually asynchronous
+     - each sensor's PCLK on a PCLK pin
+     - capture and geometry checks
+   * - ``core``
+     - 75 MHz
+     - PLL0 from the 25 MHz oscillator (VCO 750 MHz, divide by 10)
+     - trigger, row schedule, rectifiers to output FIFO, registers, I2C
+   * - ``sdram``
+     - 125 MHz, plus a read-capture phase
+     - PLL0 (divide by 6)
+     - SDRAM controller, frame writer and reader
+   * - ``usb``
+     - 100 MHz
+     - bridge clock on a PLL input pin
+     - FIFO bridge, packet parser, register requests
+
+A sensor line is 800 PCLK cycles, 31.746 us or 2,380.95 core clocks, of
+which 640 carry pixels (20.16 Mpixel/s while a row arrives). The core takes
+one reference pixel every 3 clocks, so 640 pixels need 1,920 clocks. A row
+slot is ``SLOT_CLOCKS = 2,160`` clocks (720 pixel periods, 28.8 us), which
+leaves 240 clocks for fill and flush and 221 clocks (9.3%) of margin against
+the line, so a late row schedule recovers 0.093 row per row. Each pair unit
+evaluates 22, 21 and 21 hypotheses in the three clocks of a pixel, and the
+SGM handles all 64 lanes per pixel.
+
+Frame timing
+------------
+
+The core owns the frame timing. A trigger counter in core clocks fires the
+three sensor trigger outputs every ``FRAME_PERIOD`` clocks (1,250,000 at
+60 Hz) for ``TRIGGER_WIDTH`` clocks. The trigger instant is ``t = 0`` of the
+frame. Nominal row ``n`` of every sensor completes at
+``t = ROW0_DELAY + n * LINE_PERIOD`` (``LINE_PERIOD`` = 2,381 by default).
+The nominal row position is
+
+``N(t) = floor((t - ROW0_DELAY) / LINE_PERIOD) + 1``
+
+which is the number of rows an on-time sensor has completed. It is negative
+or zero before the first nominal completion.
+
+Row slots
+~~~~~~~~~
+
+A frame has ``H + 4`` row slots, ``s = 0 .. H + 3``. In slot ``s`` the
+rectifiers produce rectified row ``s`` of every view (only while ``s < H``)
+and the matching stage produces depth row ``y = s - 4`` (only while
+``y >= 0``). Depth row ``y`` uses rectified rows ``y - 3`` to ``y + 3``, the
+last of which was finished in slot ``y + 3``.
+
+The per-row delay is ``D(j) = max over views of b_v(j) + 5`` (see Reach).
+Slot ``s < H`` starts at the first clock at which ``N(t) >= s + D(s)`` and at
+least ``SLOT_CLOCKS`` clocks have passed since the start of slot ``s - 1``.
+Slots ``s >= H`` start ``SLOT_CLOCKS`` clocks after the previous slot. The
+schedule depends only on the trigger and the registers, never on a sensor, so
+a late or lost view never stalls it.
+
+The calibration tool simulates this schedule clock by clock and rejects a
+register set for which the raw buffer, the latency limit or the frame period
+would be broken (see Budgets).
+
+Sensor capture and view state
+-----------------------------
+
+Each sensor delivers 10-bit pixels with frame valid (FV) and line valid (LV)
+on the rising edge of its PCLK. The raw pixel is ``data[9:2]``. A line must
+carry exactly 640 pixels and a frame exactly ``H`` lines. Pixels cross into
+the core through an asynchronous FIFO per view and are written into that
+view's raw buffer. The completed row count ``C_v`` of a view is the number of
+rows of the current frame whose 640 pixels have all been written.
+
+A view is in one of three states per frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - waiting
+     - from the trigger until the view completes its row 0
+   * - live
+     - its rows are written into the raw buffer
+   * - lost
+     - nothing more is written until the next trigger
+
+At every trigger each view enters ``waiting``. A view becomes ``live`` when it
+completes row 0 at a moment with ``-1 <= N(t) <= 3``, which is a frame start
+within two rows of nominal. A lost view therefore rejoins at its next clean
+frame start without any reset. A view is declared ``lost`` when any of the
+following holds.
+
+* Its PCLK shows no edge for 150 core clocks (2 us).
+* A line has other than 640 pixels, LV is seen outside FV, or the frame has
+  more or fewer than ``H`` lines (torn stream).
+* It completes row 0 outside ``-1 <= N(t) <= 3``.
+* While ``C_v < H``, ``C_v > N(t) + 3`` or ``C_v < N(t) - 3``.
+* At the start of slot ``s < H`` it has not completed row
+  ``min(H - 1, s + b_v(s) + 1)``. This cannot happen to a view that obeys the
+  previous rule, and it settles the case where both fire together.
+
+The usable row count of a view for a frame is ``U_v``, the value of ``C_v``
+when the view was declared lost, ``H`` when it stayed live, and 0 when it never
+became live. Raw rows ``0 .. U_v - 1`` are usable. Because ``U_v`` is decided
+by which rows arrived whole, not by when a loss was noticed, the model and the
+RTL agree on a view dropped mid-frame.
+
+Usability
+~~~~~~~~~
+
+Rectified row ``j`` of view ``v`` is usable when ``0 <= j < H`` and
+``min(H - 1, j + b_v(j) + 1) < U_v``. Depth row ``y`` has a usable reference
+when rectified rows ``y - 3`` to ``y + 3`` of the reference are all usable,
+and pair ``k`` is usable when the reference is usable and rectified rows
+``y - 3`` to ``y + 3`` of partner ``k`` are all usable. A row with a usable
+reference and exactly one usable pair is degraded.
+
+Rectifier
+---------
+
+Every view has its own rectifier and calibration set (registers are listed in
+the interface specification). For rectified pixel ``(x, y)`` of view ``v``:
+
+Ray and rotation
+~~~~~~~~~~~~~~~~
+
+``M`` is the 3x3 product of the raw camera's rotation and the inverse
+rectified camera matrix, with entries ``m_ij`` as signed 32-bit integers
+scaled by ``2^-26``::
+
+   X = m00*x + m01*y + m02
+   Y = m10*x + m11*y + m12
+   Z = m20*x + m21*y + m22
+
+Each is exact in 32 bits (the calibration tool checks that no sum overflows),
+so the RTL may accumulate along the row.
+
+Reciprocal
+~~~~~~~~~~
+
+::
+
+   zq = Z >> 10                      # 16 fractional bits
+   valid only when 2^15 < zq < 3 * 2^15   (0.5 < Z < 1.5)
+   i  = zq >> 9                      # 64 .. 191
+   r0 = floor(2^32 / (i * 512 + 256))   # seed table, 128 entries, 17 bits
+   e  = (2^32 - zq * r0) >> 8
+   r1 = clamp(r0 + ((r0 * e) >> 24), 0, 2^17 - 1)   # 1/Z, 16 fractional bits
+
+Normalized coordinates
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   xs = X >> 10 ; ys = Y >> 10       # 16 fractional bits
+   valid only when |xs| < 2^17 and |ys| < 2^17
+   xn = (xs * r1) >> 16 ; yn = (ys * r1) >> 16
+   valid only when |xn| < 2^16 and |yn| < 2^16
+
+Lens model
+~~~~~~~~~~
+
+The radial and tangential model of the reference paper (Section 3.1) with
+three radial and two tangential terms. ``k1``, ``k2``, ``k3``, ``p1`` and
+``p2`` are signed 18-bit values with 16 fractional bits::
+
+   x2 = (xn * xn) >> 16 ; y2 = (yn * yn) >> 16 ; xy = (xn * yn) >> 16
+   r2 = x2 + y2
+   valid only when r2 < 2^16          (inside the unit radius)
+   r4 = (r2 * r2) >> 16 ; r6 = (r4 * r2) >> 16
+   radial = 2^16 + ((k1 * r2 + k2 * r4 + k3 * r6) >> 16)
+   xd = ((xn * radial) >> 16) + ((2 * p1 * xy + p2 * (r2 + 2 * x2)) >> 16)
+   yd = ((yn * radial) >> 16) + ((p1 * (r2 + 2 * y2) + 2 * p2 * xy) >> 16)
+
+Projection
+~~~~~~~~~~
+
+``fx`` and ``fy`` are unsigned 16-bit values with 6 fractional bits, ``cx``
+and ``cy`` unsigned 14-bit values with 4 fractional bits::
+
+   u = ((fx * xd) >> 18) + cx        # raw column, 4 fractional bits
+   w = ((fy * yd) >> 18) + cy        # raw row, 4 fractional bits
+
+Bilinear gather
+~~~~~~~~~~~~~~~
+
+::
+
+   u0 = u >> 4 ; fu = u & 15 ; v0 = w >> 4 ; fv = w & 15
+   inside when 0 <= u0 <= W - 2 and 0 <= v0 <= H - 2
+   in reach when j - a_v(j) <= v0 and v0 + 1 <= j + b_v(j) + 1   (j = y)
+   value = ((16-fu)*(16-fv)*P[v0][u0] + fu*(16-fv)*P[v0][u0+1]
+            + (16-fu)*fv*P[v0+1][u0] + fu*fv*P[v0+1][u0+1] + 128) >> 8
+
+The rectified pixel is valid when every "valid only when" above holds, it is
+inside and in reach, and its rectified row is usable. An invalid pixel has
+value 0. A pixel that is inside the raw image but outside the promised reach
+also sets the view's sticky calibration error bit. Virtual rows ``j >= H``
+consist of invalid pixels.
+
+Raw buffer and reach
+~~~~~~~~~~~~~~~~~~~~
+
+Each view's raw buffer holds 50 rows of 640 8-bit pixels in four banks,
+selected by row parity and column parity, so the four neighbours of a
+bilinear gather are read in one clock. Raw row ``r`` lives in row slot
+``(r >> 1) mod 25`` of bank ``(r & 1, u & 1)``, at address
+``slot * 320 + (u >> 1)`` (8,000 bytes per bank in four 2048x9 EBRs).
+
+Calibration gives every view a reach table with an upward reach ``a_v(j)``
+and a downward reach ``b_v(j)`` for every rectified row, 6 bits each. Row
+``j`` reads only raw rows ``j - a_v(j)`` to ``j + b_v(j) + 1``. The table is
+computed offline from the full distortion model, conservatively over the
+whole row, and the calibration tool requires ``j - a_v(j)`` and ``j + b_v(j)``
+to be non-decreasing in ``j``.
+
+Pair cost
+---------
+
+For partner ``k`` (narrow or wide), ``o_k`` is a signed 16-bit offset with 8
+fractional bits and ``s_k`` an unsigned 9-bit step magnitude with 8
+fractional bits, ``1 <= s_k <= 256``. The sign of the step is fixed by the
+rig, ``sigma = +1`` for the narrow and ``-1`` for the wide partner. The
+partner position of hypothesis ``h`` is, in 1/256 pixel,
+
+``p_k(h) = o_k + sigma * s_k * h``
+
+with nearest integer shift and signed offset
+
+::
+
+   m_k(h) = (p_k(h) + 128) >> 8
+   t_k(h) = (p_k(h) - 256 * m_k(h) + 8) >> 4        # -8 .. 8, 1/16 pixel
+
+Because ``s_k <= 256``, consecutive hypotheses use the same or the next
+integer shift, and the shifts used by one partner lie in
+``m_k(0) - 1 .. m_k(NH-1) + 1`` (at most ``NH + 2`` values, ``NH + 3``
+counting the widest rounding case).
+
+Integer SAD
+~~~~~~~~~~~
+
+``R`` is the rectified reference and ``P_k`` the rectified partner. For
+reference pixel ``(x, y)`` and integer shift ``d``::
+
+   SAD_k(x, d) = sum over i, j in -3..3 of |R(x+j, y+i) - P_k(x+d+j, y+i)|
+   sad_k(x, d) = min(255, SAD_k(x, d) >> COST_SHIFT)
+
+Reference pixels outside the image or invalid take the value 0 in the sum
+(their depth is rejected anyway). ``sad_k(x, d)`` is available only when all
+49 partner pixels lie inside the image and are valid.
+
+Parabolic interpolation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``c_m = sad_k(x, m - 1)``, ``c_0 = sad_k(x, m)``, ``c_p = sad_k(x, m + 1)``,
+``m = m_k(h)`` and ``t = t_k(h)``::
+
+   A   = c_p - c_m
+   B   = c_p + c_m - 2 * c_0
+   num = 512 * c_0 + 16 * t * A + t * t * B
+   C_k(x, h) = clamp((num + 256) >> 9, 0, 255)
+
+This is the parabola through the three SADs evaluated at ``t / 16``. It is
+available only when all three SADs are available and pair ``k`` is usable
+for the row. Linear interpolation is not used because it leaves the narrow
+pair's cost flat over about ``1 / s_k`` hypotheses near a half-pixel match.
+
+Cost combination
+----------------
+
+::
+
+   C(x, h) = min of the available C_k(x, h)
+   pair(x, h) = 1 when the wide cost is available and strictly lower, else 0
+   avail(x, h) = 1 when at least one C_k(x, h) is available
+   C(x, h) = 255 and pair(x, h) = 0 when none is available
+
+A lost view's pair is never usable and so never wins.
+
+Aggregation
+-----------
+
+Four paths ``r`` run in raster order with predecessor ``q`` of pixel
+``p = (x, y)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - Direction
+     - q
+   * - 0
+     - left to right
+     - ``(x - 1, y)``
+   * - 1
+     - down-right
+     - ``(x - 1, y - 1)``
+   * - 2
+     - down
+     - ``(x, y - 1)``
+   * - 3
+     - down-left
+     - ``(x + 1, y - 1)``
+
+When ``q`` lies outside ``0 <= x < W``, ``0 <= y < H`` the path restarts with
+``L_r(p, d) = C(p, d)``. Otherwise, with the stored normalized values
+``Ln_r(q, d) = L_r(q, d) - min over d' of L_r(q, d')``::
+
+   L_r(p, d) = C(p, d) + min(Ln_r(q, d),
+                             Ln_r(q, d - 1) + P1,     # absent at d = 0
+                             Ln_r(q, d + 1) + P1,     # absent at d = NH-1
+                             P2)
+
+``P1`` and ``P2`` are registers with ``1 <= P1 < P2 <= 256``, so ``L_r`` never
+exceeds 511 and fits 9 bits. The aggregate is the sum of the four paths
+before normalization,
+
+``S(p, d) = L_0(p, d) + L_1(p, d) + L_2(p, d) + L_3(p, d)``  (11 bits)
+
+Summing normalized values would make ``S`` zero at the winner wherever the
+paths agree, which would disable the uniqueness test and the injective
+comparison.
+
+Every depth row ``0 .. H - 1`` goes through the SGM, including rows whose
+pixels are all invalid, so the path state is defined everywhere.
+
+Winner and validity
+-------------------
+
+::
+
+   w = smallest h with S(h) = min over h of S(h)
+   if 0 < w < NH - 1:
+      num = S(w - 1) - S(w + 1)
+      den = S(w - 1) + S(w + 1) - 2 * S(w)
+      off = 0 if den == 0 else floor((16 * num + den) / (2 * den))   # -8 .. 8
+   else:
+      off = 0
+   inverse depth = 16 * w + off          # 1/16 hypothesis step
+
+``k = pair(x, w)`` is the pair that supplied the winner's cost. A pixel is
+invalid when any of the following holds.
+
+1. The reference window is not usable. This covers ``x < 3``,
+   ``x > W - 4``, ``y < 3``, ``y > H - 4``, a reference row that is not
+   usable, and any invalid rectified reference pixel in the 7x7 window.
+2. ``avail(x, w) = 0``.
+3. ``w = 0`` or ``w = NH - 1``.
+4. Uniqueness. With ``e = EXCL_k`` (a per-pair register that the calibration
+   tool sets to ``ceil(256 / s_k)``, the number of hypotheses per partner
+   pixel), ``S2`` is the minimum of ``S(h)`` over ``|h - w| > e`` (2047 when
+   no such ``h`` exists). The pixel fails when ``64 * S2 <= UNIQ_RATIO * S(w)``.
+5. Injective check, below.
+
+Injective check
+~~~~~~~~~~~~~~~
+
+Every pixel that passes checks 1 to 4 claims one column of its winning
+partner. In 1/4096 pixel the claim is
+``delta = 16 * o_k + sigma * s_k * (16 * w + off)``, the claimed column is
+``col = x + ((delta + 2048) >> 12)``, and its disparity in 1/16 pixel is
+``dsp = delta >> 8``.
+
+Each partner has a claim table, cleared at the start of every row. The
+pixels of a row are taken in increasing ``x``:
+
+* When ``col`` has no entry, the pixel is entered.
+* When the entry ``e`` has ``|dsp - dsp_e| <= INJ_TOL`` the two agree, both
+  stay valid, and the entry keeps the one with the lower ``S(w)`` (the
+  earlier one on a tie).
+* Otherwise they conflict. When the new pixel has the strictly lower
+  ``S(w)``, the entry's pixel becomes invalid and the new pixel replaces it.
+  Otherwise the new pixel becomes invalid.
+
+An invalidated pixel never releases its claim to a third pixel. The tolerance
+keeps neighbouring pixels on a smooth surface, whose subpixel claims round to
+the same column, from rejecting each other. ``INJ_TOL`` defaults to 24
+(1.5 partner pixels). Because ``|s_k| <= 1``, only pixels at most 65 columns
+apart can meet in a table entry, so a pixel's result is final 66 pixels after
+it and the unit delays its output by 72 pixels.
+
+This is the asymmetric injective check of the reference paper (Section 3.4)
+with the subpixel claim and a disparity tolerance.
+
+Depth word
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - inverse depth in 1/16 hypothesis step, 0 when invalid
+   * - 11
+     - valid
+   * - 12
+     - degraded (row attribute, set on every pixel of a degraded row)
+   * - 13
+     - pair that supplied the winner (0 narrow, 1 wide), 0 when invalid
+   * - 15:14
+     - 0
+
+Output rows
+-----------
+
+Each depth row becomes a row record of 488 32-bit words: an 8-word header,
+320 words of depth (two pixels a word, lower ``x`` in bits 15:0), and 160
+words of the rectified reference row (four pixels a word, lower ``x`` in bits
+7:0). The header is specified in the interface specification. After the last
+row of a frame the engine emits a frame trailer record with the final torn
+status and the frame's counts, because the host may already have read the
+header of every row when a later row is dropped.
+
+The output row FIFO between the winner and the frame writer is where the
+latency limit is measured. The winner never waits on it. When a row does not
+fit whole, or the sdram side is in reset, the row is dropped whole and
+counted, and the frame is marked torn in every later header and in the
+trailer.
+
+Register sets
+-------------
+
+Every register that the pixel pipeline or the frame timing uses is written to
+a staging copy. Writing 1 to ``COMMIT`` marks the staged set pending; at the
+next trigger the whole set, reach tables included, is copied into the active
+set, the active sequence number increments and pending clears. Every row
+header carries the sequence number of the set it was computed with. A frame
+is always computed with one set, because the set changes only at a trigger
+and the calibration tool requires every frame to finish before the next
+trigger.
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously. No port accepts a transfer while the logic behind it is in
+reset, and every asynchronous FIFO and handshake between two domains is
+flushed on both sides while either side is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset alone
+     - Effect
+   * - sensor (one view, from its PCLK FIFO)
+     - the view is lost for the rest of the frame and rejoins at a clean
+       frame start
+   * - core
+     - the frame in progress is abandoned; registers return to defaults with
+       an empty active set; the frame writer sees the row FIFO flushed and
+       abandons any partial page; register requests from the host get error
+       responses until the core is out of reset
+   * - sdram
+     - the ring is emptied; rows that arrive meanwhile are dropped, counted
+       and the frame marked torn; the core pipeline never stalls
+   * - usb
+     - host packets in flight are lost; the register handshake is cleared on
+       both sides; frames keep filling the ring
+
+Budgets
+-------
+
+Row rate
+~~~~~~~~
+
+640 pixels x 3 clocks = 1,920 clocks of work in a 2,160-clock slot against a
+2,381-clock line.
+
+Raw buffer
+~~~~~~~~~~
+
+While slot ``s`` runs, view ``v`` still needs raw rows from ``s - a_v(s)``.
+A live view may be 3 rows ahead of nominal and the slot lasts less than a
+line, so the newest row any live view can have started writing is
+``N_end + 3``, where ``N_end`` is the nominal position at the end of the
+slot. The 50 row slots suffice when
+``(N_end + 3) - (s - a_v(s)) + 1 <= 50`` for every view and slot. With an
+on-time schedule (``N_end = s + D(s) + 1``) this is
+``a_v(s) + max_u b_u(s) <= 40``. A late schedule (after ``D`` falls) adds its
+lateness to the left side. The calibration tool checks the exact condition on
+the simulated schedule for every view, so views with unequal reaches are
+judged against the slowest one.
+
+Latency
+~~~~~~~
+
+The last pixel of reference raw row ``y`` arrives nominally when ``N``
+becomes ``y + 1``, or three lines earlier for a reference that is three rows
+early. Depth row ``y`` is produced in slot ``y + 4``, which on an on-time
+schedule starts when ``N = y + 4 + D(y + 4)``, and it enters the output row
+FIFO at most ``SLOT_CLOCKS`` plus the 72-pixel validity delay (216 clocks)
+after the slot starts. The latency is therefore at most
+``(6 + D) * 31.746 us + 28.8 us + 2.9 us``. With ``D = 39`` (``b = 34``) this
+is 1.429 ms + 31.7 us = 1.460 ms, under the 1.5 ms limit, and ``b = 35``
+would give 1.492 ms. The calibration tool checks the exact figure, late
+schedules included, on the simulated schedule and rejects any set above
+1.5 ms.
+
+Frame period
+~~~~~~~~~~~~
+
+Slot ``H + 3`` must finish, and its last row leave the validity delay,
+before the next trigger, so that the active set never changes under a frame.
+At full height with ``D(H - 1) = 39`` slot ``H - 1`` starts at ``N = 518``,
+and the four slots after it end by about ``N = 522``, inside the 525-line
+frame. The calibration tool checks this too.
+
+SDRAM ring
+~~~~~~~~~~
+
+A row record is 488 words (1,952 bytes) and takes one 2 KB page (512 words,
+one SDRAM row of the 32-bit 64 MB part). A frame takes 481 pages, 480 rows
+and the trailer. The 32,768 pages hold 68 frames (32,708 pages), 1.13 s at
+60 frames/s, while the host stalls.
+
+Writes are 1,952 bytes x 480 rows x 60 frames/s = 56.2 MB/s. The host's drain
+of 200 MB/s is an assumed figure; with it the reader catches up after a stall
+at 200 MB/s and the total is 256 MB/s against 350 MB/s available (500 MB/s
+peak at an assumed 70% efficiency after refresh, activation and turnaround).
+
+Host link
+~~~~~~~~~
+
+The bridge moves 32 bits per 100 MHz clock, 400 MB/s peak. The steady load is
+56.2 MB/s of rows plus register traffic, so even the assumed 200 MB/s host
+drain leaves 3.5 times the steady load.

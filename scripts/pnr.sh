@@ -1,0 +1,20 @@
+#!/bin/bash
+# Full-size place and route of the top level for one seed.
+set -uo pipefail
+seed=${1:?seed}
+build=${BUILD:-build}
+out=$build/pnr/seed$seed
+mkdir -p "$out"
+rm -f "$out"/status
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    --json "$build"/synth/alphard_top.json --lpf constraints/alphard.lpf \
+    --placer static --seed "$seed" \
+    --report "$out"/report.json --write "$out"/routed.json --textcfg "$out"/alphard.config \
+    -l "$out"/nextpnr.log > /dev/null 2>&1
+echo $? > "$out"/status
+
+if [ "$(cat "$out"/status)" = 0 ]; then
+    ecppack --compress "$out"/alphard.config "$out"/alphard.bit > "$out"/ecppack.log 2>&1
+    echo $? > "$out"/pack_status
+fi

@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Summarize place-and-route runs of several seeds into a short markdown excerpt."""
+import json
+import os
+import re
+import sys
+
+TARGETS = {"core": 75.0, "sdram": 125.0, "usb": 100.0, "sensor": 25.2}
+RESOURCES = [("TRELLIS_COMB", "LUT4 and carry cells"), ("TRELLIS_FF", "flip-flops"),
+             ("DP16KD", "EBR"), ("MULT18X18D", "MULT18"), ("TRELLIS_IO", "I/O"),
+             ("EHXPLLL", "PLL"), ("IOLOGIC", "IOLOGIC"), ("SIOLOGIC", "SIOLOGIC")]
+
+
+def seed_result(folder):
+    result = {"folder": folder, "problems": []}
+    status = os.path.join(folder, "status")
+    report = os.path.join(folder, "report.json")
+    log = os.path.join(folder, "nextpnr.log")
+    if not os.path.exists(status):
+        result["problems"].append("no status file: the run did not finish")
+        return result
+    result["status"] = int(open(status).read().strip() or 1)
+    if not os.path.exists(report):
+        result["problems"].append("no report.json")
+        return result
+    data = json.load(open(report))
+    result["fmax"] = data.get("fmax", {})
+    result["utilization"] = data.get("utilization", {})
+    result["paths"] = data.get("critical_paths", [])
+    text = open(log).read() if os.path.exists(log) else ""
+    result["unconstrained"] = sorted(set(re.findall(r"No clock constraint.*?'([^']+)'", text)))
+    result["warnings"] = len(re.findall(r"^Warning", text, re.M))
+    return result
+
+
+def clock_rows(result):
+    rows = []
+    for clock, figures in sorted(result.get("fmax", {}).items()):
+        achieved, constraint = figures["achieved"], figures["constraint"]
+        verdict = "met" if achieved >= constraint else "MISSED"
+        rows.append(f"| {clock} | {constraint:.2f} | {achieved:.2f} | {verdict} |")
+    return rows
+
+
+def path_lines(result, limit=3):
+    lines = []
+    for path in result.get("paths", [])[:limit]:
+        steps = path["path"]
+        total = sum(step["delay"] for step in steps)
+        logic = sum(step["delay"] for step in steps if step["type"] in ("logic", "clk-to-q", "setup"))
+        start = steps[0]["from"]["cell"] if steps else "?"
+        end = steps[-1]["to"]["cell"] if steps else "?"
+        lines.append(f"- {path['from']} -> {path['to']}: {total:.2f} ns ({logic:.2f} ns logic, "
+                     f"{total - logic:.2f} ns routing, {len(steps)} steps), `{start}` to `{end}`")
+    return lines
+
+
+def main(root, out):
+    seeds = sorted(d for d in os.listdir(root) if d.startswith("seed"))
+    if not seeds:
+        sys.exit(f"pnr_summary: no seed folders under {root}")
+    lines = ["# Place and route summary", ""]
+    failed = False
+    for seed in seeds:
+        result = seed_result(os.path.join(root, seed))
+        lines += [f"## {seed}", ""]
+        if result["problems"]:
+            lines += [f"- {problem}" for problem in result["problems"]] + [""]
+            failed = True
+            continue
+        lines += [f"nextpnr exit status {result['status']}, {result['warnings']} warnings.", ""]
+        lines += ["| Clock | Constraint (MHz) | Achieved (MHz) | Setup |", "|---|---|---|---|"]
+        lines += clock_rows(result) + [""]
+        if result["unconstrained"]:
+            lines += [f"Unconstrained clocks: {', '.join(result['unconstrained'])}", ""]
+            failed = True
+        lines += ["| Resource | Used | Available |", "|---|---|---|"]
+        for key, label in RESOURCES:
+            figures = result["utilization"].get(key)
+            if figures:
+                lines.append(f"| {label} | {figures['used']} | {figures['available']} |")
+        lines += ["", "Worst paths:", ""] + path_lines(result) + [""]
+    with open(out, "w") as handle:
+        handle.write("\n".join(lines))
+    print("\n".join(lines))
+    if failed:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 3:
+        sys.exit("usage: pnr_summary.py PNR_ROOT OUT_MD")
+    main(*sys.argv[1:])
