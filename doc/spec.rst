@@ -240,7 +240,7 @@ Each view's raw buffer holds 50 rows of 640 8-bit pixels in four banks,
 selected by row parity and column parity, so the four neighbours of a
 bilinear gather are read in one clock. Raw row ``r`` lives in row slot
 ``(r >> 1) mod 25`` of bank ``(r & 1, u & 1)``, at address
-``slot * 320 + (u >> 1)`` (8,000 bytes per bank in four 2048x9 EBRs).
+``slot * 320 + (u >> 1)`` (8,000 bytes per bank in four EBRs).
 
 Calibration gives every view a reach table with an upward reach ``a_v(j)``
 and a downward reach ``b_v(j)`` for every rectified row, 6 bits each. Row
@@ -268,9 +268,10 @@ with nearest integer shift and signed offset
    t_k(h) = (p_k(h) - 256 * m_k(h) + 8) >> 4        # -8 .. 8, 1/16 pixel
 
 Because ``s_k <= 256``, consecutive hypotheses use the same or the next
-integer shift, and the shifts used by one partner lie in
-``m_k(0) - 1 .. m_k(NH-1) + 1`` (at most ``NH + 2`` values, ``NH + 3``
-counting the widest rounding case).
+integer shift, and the shifts used by one partner run from one below the
+smallest to one above the largest ``m_k(h)`` (``m_k(0) - 1 .. m_k(NH-1) + 1``
+for the narrow partner, ``m_k(NH-1) - 1 .. m_k(0) + 1`` for the wide one; at
+most ``NH + 2`` values, ``NH + 3`` counting the widest rounding case).
 
 Integer SAD
 ~~~~~~~~~~~
@@ -307,7 +308,8 @@ Cost combination
 ::
 
    C(x, h) = min of the available C_k(x, h)
-   pair(x, h) = 1 when the wide cost is available and strictly lower, else 0
+   pair(x, h) = 1 when the wide cost is available and the narrow cost is
+                unavailable or higher, else 0
    avail(x, h) = 1 when at least one C_k(x, h) is available
    C(x, h) = 255 and pair(x, h) = 0 when none is available
 
@@ -511,9 +513,10 @@ A live view may be 3 rows ahead of nominal and the slot lasts less than a
 line, so the newest row any live view can have started writing is
 ``N_end + 3``, where ``N_end`` is the nominal position at the end of the
 slot. The 50 row slots suffice when
-``(N_end + 3) - (s - a_v(s)) + 1 <= 50`` for every view and slot. With an
-on-time schedule (``N_end = s + D(s) + 1``) this is
-``a_v(s) + max_u b_u(s) <= 40``. A late schedule (after ``D`` falls) adds its
+``(N_end + 3) - (s - a_v(s)) + 1 <= 50`` for every view and slot. On an
+on-time schedule the slot starts as ``N`` reaches ``s + D(s)`` and ends
+before the next line, so ``N_end = s + D(s)`` and the condition is
+``a_v(s) + max_u b_u(s) <= 41``. A late schedule (after ``D`` falls) adds its
 lateness to the left side. The calibration tool checks the exact condition on
 the simulated schedule for every view, so views with unequal reaches are
 judged against the slowest one.
