@@ -1,0 +1,128 @@
+import argparse
+import glob
+import json
+import os
+import sys
+import time
+import zlib
+import struct
+
+import numpy as np
+
+from .case import load_case, run_case
+from .calib import baselines, hypothesis_geometry
+
+DEFAULT_CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases", "accuracy_*.json")
+
+
+def figures(mask_valid, good, counted, region):
+    pixels = int(region.sum())
+    scored = mask_valid & counted & region
+    return dict(pixels=pixels,
+                invalid=float(1 - (mask_valid & region).sum() / max(pixels, 1)),
+                scored=int(scored.sum()),
+                within=int((good & scored).sum()))
+
+
+def narrow_only_region(result):
+    """Pixels off the frame border whose wide partner falls outside the image while the narrow one is inside."""
+    rig = result["rig"]
+    _, _, rho0, step = hypothesis_geometry(rig)
+    rho = rho0 + result["truth"] * step
+    f = rig["rectified"]["f"]
+    narrow, wide = baselines(rig)
+    height, width = result["truth"].shape
+    x = np.arange(width)[None, :]
+    y = np.arange(height)[:, None]
+    inner = (x >= 3) & (x <= width - 4) & (y >= 3) & (y <= height - 4)
+    return inner & (x - f * wide * rho < 3) & (x + f * narrow * rho <= width - 4)
+
+
+def write_png(path, image):
+    image = np.asarray(image, np.uint8)
+    height, width = image.shape[:2]
+    channels = 3 if image.ndim == 3 else 1
+    rows = b"".join(b"\x00" + image[y].tobytes() for y in range(height))
+    chunk = lambda tag, data: (struct.pack(">I", len(data)) + tag + data
+                               + struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF))
+    header = struct.pack(">IIBBBBB", width, height, 8, 2 if channels == 3 else 0, 0, 0, 0)
+    with open(path, "wb") as f:
+        f.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 6))
+                + chunk(b"IEND", b""))
+
+
+def evaluate(path, images=None):
+    case = load_case(path)
+    start = time.time()
+    result = run_case(case)
+    elapsed = time.time() - start
+    depth = result["depth"]
+    valid = ((depth >> 11) & 1) == 1
+    error = np.abs((depth & 0x7FF) / 16.0 - result["truth"])
+    good = error <= 1.0
+    counted = ~result["occluded"]
+    everything = np.ones_like(valid)
+    out = dict(case=case["name"], seconds=round(elapsed, 1), usable=result["usable"],
+               occluded=float(result["occluded"].mean()),
+               reach_error=bool(result["reach_error"].any()),
+               all=figures(valid, good, counted, everything))
+    region = narrow_only_region(result)
+    if region.sum() > 1000:
+        out["narrow_only"] = figures(valid, good, counted, region)
+    if images:
+        os.makedirs(images, exist_ok=True)
+        scaled = np.clip((depth & 0x7FF) / 4, 0, 255).astype(np.uint8)
+        colour = np.stack([scaled, scaled, scaled], -1)
+        colour[~valid] = (0, 0, 160)
+        colour[valid & ~good & counted] = (255, 0, 0)
+        write_png(os.path.join(images, case["name"] + "_depth.png"), colour)
+        write_png(os.path.join(images, case["name"] + "_reference.png"), result["rect_value"][0])
+    return out
+
+
+def ratio(f):
+    return f["within"] / max(f["scored"], 1)
+
+
+def table(results):
+    lines = ["| Scene | Usable views | Invalid | Within one step | Scored pixels |",
+             "|---|---|---|---|---|"]
+    total = dict(pixels=0, invalid_pixels=0, scored=0, within=0)
+    for r in results:
+        f = r["all"]
+        lines.append(f"| {r['case']} | {r['usable']} | {100 * f['invalid']:.2f}% | {100 * ratio(f):.2f}% | {f['scored']} |")
+        if "narrow_only" in r:
+            g = r["narrow_only"]
+            lines.append(f"| {r['case']}, narrow-only region | | {100 * g['invalid']:.2f}% | {100 * ratio(g):.2f}% | {g['scored']} |")
+        total["pixels"] += f["pixels"]
+        total["invalid_pixels"] += round(f["invalid"] * f["pixels"])
+        total["scored"] += f["scored"]
+        total["within"] += f["within"]
+    lines.append(f"| overall | | {100 * total['invalid_pixels'] / total['pixels']:.2f}% | "
+                 f"{100 * total['within'] / total['scored']:.2f}% | {total['scored']} |")
+    return "\n".join(lines), total
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m alphard.accuracy")
+    parser.add_argument("cases", nargs="*")
+    parser.add_argument("--out", default="build/model/accuracy")
+    args = parser.parse_args(argv)
+    paths = args.cases or sorted(glob.glob(DEFAULT_CASES))
+    if not paths:
+        print("accuracy: no cases", file=sys.stderr)
+        return 1
+    results = [evaluate(path, args.out) for path in paths]
+    text, total = table(results)
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "accuracy.json"), "w") as f:
+        json.dump(results, f, indent=1)
+    print(text)
+    passed = total["within"] / total["scored"] >= 0.95 and total["invalid_pixels"] / total["pixels"] < 0.08
+    passed &= all(ratio(r["all"]) >= 0.95 and r["all"]["invalid"] < 0.08 for r in results)
+    print("accuracy: bars met" if passed else "accuracy: a bar is missed")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,251 @@
+import argparse
+import json
+import math
+import sys
+
+import numpy as np
+
+from . import WIDTH, MAX_HEIGHT, NUM_VIEWS
+from .regs import Registers, ViewCalibration
+from .rectify import coordinates
+
+SLOT_CLOCKS = 2160
+VALIDITY_DELAY = 216
+RAW_ROWS = 50
+LATENCY_LIMIT = 112_500  # 1.5 ms of 75 MHz clocks
+CORE_HZ = 75e6
+
+
+class CalibrationError(Exception):
+    pass
+
+
+# RIG GEOMETRY
+def rotation(roll_deg=0.0, pitch_deg=0.0, yaw_deg=0.0):
+    r, p, y = (math.radians(a) for a in (roll_deg, pitch_deg, yaw_deg))
+    rz = np.array([[math.cos(r), -math.sin(r), 0], [math.sin(r), math.cos(r), 0], [0, 0, 1]])
+    rx = np.array([[1, 0, 0], [0, math.cos(p), -math.sin(p)], [0, math.sin(p), math.cos(p)]])
+    ry = np.array([[math.cos(y), 0, math.sin(y)], [0, 1, 0], [-math.sin(y), 0, math.cos(y)]])
+    return rz @ rx @ ry
+
+
+def load_rig(rig, height=None, crop_top=0):
+    """Rig dictionary with a frame window applied: rows crop_top .. crop_top + height - 1 of the sensor."""
+    if isinstance(rig, str):
+        with open(rig) as f:
+            rig = json.load(f)
+    rig = json.loads(json.dumps(rig))
+    rig["height"] = int(height or rig.get("height", MAX_HEIGHT))
+    rig["rectified"]["cy"] -= crop_top
+    for view in rig["views"]:
+        view["cy"] -= crop_top
+    return rig
+
+
+def view_rotation(view):
+    return rotation(*view.get("rotation_deg", [0.0, 0.0, 0.0]))
+
+
+def rectified_matrix(rig):
+    r = rig["rectified"]
+    return np.array([[r["f"], 0, r["cx"]], [0, r["f"], r["cy"]], [0, 0, 1.0]])
+
+
+def baselines(rig):
+    return [abs(rig["views"][v]["position"][0] - rig["views"][0]["position"][0]) for v in (1, 2)]
+
+
+def hypothesis_geometry(rig, nh=64):
+    """o_k and s_k per pair, and the inverse depth of hypothesis 0 and its step as seen by the wide pair."""
+    f = rig["rectified"]["f"]
+    rho0, rho_max = rig["rho_min"], rig["rho_max"]
+    step = (rho_max - rho0) / (nh - 1)
+    offsets, steps = [], []
+    for sigma, base in zip((1, -1), baselines(rig)):
+        offsets.append(int(round(256 * sigma * f * base * rho0)))
+        steps.append(int(round(256 * f * base * step)))
+    wide = baselines(rig)[1]
+    return offsets, steps, -offsets[1] / (256 * f * wide), steps[1] / (256 * f * wide)
+
+
+def _fixed(value, frac, bits, signed, name):
+    q = int(round(value * (1 << frac)))
+    lo, hi = (-(1 << (bits - 1)), (1 << (bits - 1)) - 1) if signed else (0, (1 << bits) - 1)
+    if not lo <= q <= hi:
+        raise CalibrationError(f"{name} = {value} does not fit its {bits}-bit register")
+    return q
+
+
+# REACH TABLES
+def reach_tables(regs):
+    height = regs.frame_height
+    a = np.zeros((NUM_VIEWS, MAX_HEIGHT), np.int64)
+    b = np.zeros((NUM_VIEWS, MAX_HEIGHT), np.int64)
+    x = np.arange(WIDTH)
+    for v in range(NUM_VIEWS):
+        for j in range(height):
+            c = coordinates(regs.views[v], x, np.full(WIDTH, j))
+            inside = c["ok"] & (c["u0"] >= 0) & (c["u0"] <= WIDTH - 2) & (c["v0"] >= 0) & (c["v0"] <= height - 2)
+            if inside.any():
+                a[v, j] = max(0, j - int(c["v0"][inside].min()))
+                b[v, j] = max(0, int(c["v0"][inside].max()) - j)
+            elif j:
+                a[v, j], b[v, j] = a[v, j - 1], b[v, j - 1]
+        a[v, height:] = a[v, height - 1]
+        b[v, height:] = b[v, height - 1]
+    return a, b
+
+
+# FRAME SCHEDULE
+def nominal_row(regs, t):
+    return (t - regs.row0_delay) // regs.line_period + 1
+
+
+def row_delay(regs, s):
+    return int(max(regs.reach_b[v, s] for v in range(NUM_VIEWS))) + 5
+
+
+def schedule(regs):
+    """Start clock of every row slot 0 .. H + 3."""
+    height = regs.frame_height
+    starts = []
+    for s in range(height + 4):
+        if s < height:
+            t = max(0, regs.row0_delay + (s + row_delay(regs, s) - 1) * regs.line_period)
+            if s:
+                t = max(t, starts[-1] + SLOT_CLOCKS)
+        else:
+            t = starts[-1] + SLOT_CLOCKS
+        starts.append(t)
+    return starts
+
+
+def budgets(regs):
+    height = regs.frame_height
+    starts = schedule(regs)
+    raw_rows = 0
+    for s in range(height):
+        n_end = nominal_row(regs, starts[s] + SLOT_CLOCKS)
+        for v in range(NUM_VIEWS):
+            raw_rows = max(raw_rows, (n_end + 3) - (s - int(regs.reach_a[v, s])) + 1)
+    latency = 0
+    for y in range(height):
+        arrival = regs.row0_delay + (y - 3) * regs.line_period
+        latency = max(latency, starts[y + 4] + SLOT_CLOCKS + VALIDITY_DELAY - arrival)
+    frame_end = starts[height + 3] + SLOT_CLOCKS + VALIDITY_DELAY
+    return dict(raw_rows=raw_rows, latency_clocks=latency, latency_ms=latency / CORE_HZ * 1e3,
+                frame_end=frame_end, max_delay=max(row_delay(regs, s) for s in range(height)))
+
+
+def check(regs):
+    """Raise CalibrationError when a register set breaks a rule of the specification."""
+    height = regs.frame_height
+    if not 8 <= height <= MAX_HEIGHT:
+        raise CalibrationError(f"frame height {height} outside 8 .. 480")
+    for name in ("step_narrow", "step_wide"):
+        if not 1 <= getattr(regs, name) <= 256:
+            raise CalibrationError(f"{name} = {getattr(regs, name)} breaks 1 <= s_k <= 256 (|s_k| <= 1 pixel)")
+    for name in ("offset_narrow", "offset_wide"):
+        if not -32768 <= getattr(regs, name) <= 32767:
+            raise CalibrationError(f"{name} = {getattr(regs, name)} does not fit 16 bits")
+    if not 1 <= regs.p1 < regs.p2 <= 256:
+        raise CalibrationError(f"P1 = {regs.p1}, P2 = {regs.p2} break 1 <= P1 < P2 <= 256")
+
+    # 32-bit ray sums
+    corners = [(x, y) for x in (0, WIDTH - 1) for y in (0, height - 1)]
+    for v, view in enumerate(regs.views):
+        for row in range(3):
+            m0, m1, m2 = view.m[3 * row:3 * row + 3]
+            for x, y in corners:
+                for partial in (m0 * x, m1 * y, m0 * x + m1 * y, m0 * x + m2, m1 * y + m2, m0 * x + m1 * y + m2):
+                    if not -(1 << 31) <= partial < (1 << 31):
+                        raise CalibrationError(f"view {v}: ray sum of row {row} overflows 32 bits at ({x}, {y})")
+
+    # reach tables
+    for v in range(NUM_VIEWS):
+        a = regs.reach_a[v]
+        b = regs.reach_b[v]
+        if (a > 63).any() or (b > 63).any() or (a < 0).any() or (b < 0).any():
+            raise CalibrationError(f"view {v}: reach exceeds the 6-bit field (a up to {a.max()}, b up to {b.max()})")
+        j = np.arange(MAX_HEIGHT)
+        if (np.diff(j - a) < 0).any():
+            raise CalibrationError(f"view {v}: j - a(j) decreases at row {int(np.argmax(np.diff(j - a) < 0)) + 1}")
+        if (np.diff(j + b) < 0).any():
+            raise CalibrationError(f"view {v}: j + b(j) decreases at row {int(np.argmax(np.diff(j + b) < 0)) + 1}")
+
+    # schedule
+    figures = budgets(regs)
+    if figures["raw_rows"] > RAW_ROWS:
+        raise CalibrationError(f"raw buffer needs {figures['raw_rows']} rows, {RAW_ROWS} available")
+    if figures["latency_clocks"] > LATENCY_LIMIT:
+        raise CalibrationError(f"latency {figures['latency_ms']:.3f} ms above the 1.5 ms limit")
+    if figures["frame_end"] >= regs.frame_period:
+        raise CalibrationError(f"last row leaves at clock {figures['frame_end']}, after the next trigger "
+                               f"at {regs.frame_period}")
+    return figures
+
+
+# CALIBRATION
+def calibrate(rig, nh=64, registers=None):
+    regs = Registers(num_hypotheses=nh)
+    regs.frame_height = rig["height"]
+    for key, value in rig.get("timing", {}).items():
+        setattr(regs, key, value)
+    for key, value in (registers or {}).items():
+        setattr(regs, key, value)
+
+    k_inv = np.linalg.inv(rectified_matrix(rig))
+    views = []
+    for v, view in enumerate(rig["views"]):
+        m = view_rotation(view) @ k_inv
+        views.append(ViewCalibration(
+            m=[_fixed(value, 26, 32, True, f"view {v} M") for value in m.ravel()],
+            k1=_fixed(view.get("k1", 0.0), 16, 18, True, f"view {v} k1"),
+            k2=_fixed(view.get("k2", 0.0), 16, 18, True, f"view {v} k2"),
+            k3=_fixed(view.get("k3", 0.0), 16, 18, True, f"view {v} k3"),
+            tangential1=_fixed(view.get("p1", 0.0), 16, 18, True, f"view {v} p1"),
+            tangential2=_fixed(view.get("p2", 0.0), 16, 18, True, f"view {v} p2"),
+            fx=_fixed(view["fx"], 6, 16, False, f"view {v} fx"),
+            fy=_fixed(view["fy"], 6, 16, False, f"view {v} fy"),
+            cx=_fixed(view["cx"], 4, 14, False, f"view {v} cx"),
+            cy=_fixed(view["cy"], 4, 14, False, f"view {v} cy")))
+    regs.views = views
+
+    offsets, steps, _, _ = hypothesis_geometry(rig, nh)
+    regs.offset_narrow, regs.offset_wide = offsets
+    regs.step_narrow, regs.step_wide = steps
+    for name, step in (("step_narrow", steps[0]), ("step_wide", steps[1])):
+        if not 1 <= step <= 256:
+            raise CalibrationError(f"{name} = {step} breaks 1 <= s_k <= 256 (|s_k| <= 1 pixel)")
+    regs.excl_narrow = -(-256 // steps[0])
+    regs.excl_wide = -(-256 // steps[1])
+
+    regs.reach_a, regs.reach_b = reach_tables(regs)
+    check(regs)
+    return regs
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m alphard.calib")
+    parser.add_argument("rig")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--height", type=int)
+    parser.add_argument("--crop-top", type=int, default=0)
+    parser.add_argument("--hypotheses", type=int, default=64)
+    args = parser.parse_args(argv)
+    try:
+        rig = load_rig(args.rig, args.height, args.crop_top)
+        regs = calibrate(rig, args.hypotheses)
+    except (CalibrationError, KeyError, ValueError) as error:
+        print(f"calib: rig refused: {error}", file=sys.stderr)
+        return 1
+    figures = budgets(regs)
+    with open(args.out, "w") as f:
+        json.dump(regs.to_dict(), f, indent=1)
+    print(f"calib: D up to {figures['max_delay']}, raw buffer {figures['raw_rows']} of {RAW_ROWS} rows, "
+          f"latency {figures['latency_ms']:.3f} ms, last row at clock {figures['frame_end']}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,115 @@
+import json
+import os
+
+import numpy as np
+import pytest
+
+from conftest import CASES
+from alphard import calib
+from alphard.calib import CalibrationError, calibrate, check, load_rig, budgets
+
+
+def production(**view_changes):
+    rig = load_rig(os.path.join(CASES, "rig_production.json"))
+    for v, changes in view_changes.items():
+        rig["views"][int(v[1:])].update(changes)
+    return rig
+
+
+@pytest.fixture(scope="module")
+def regs():
+    return calibrate(production())
+
+
+def test_production_rig(regs):
+    assert (regs.offset_narrow, regs.step_narrow) == (351, 64)
+    assert (regs.offset_wide, regs.step_wide) == (-1404, 256)
+    assert (regs.excl_narrow, regs.excl_wide) == (4, 1)
+    figures = budgets(regs)
+    assert figures["raw_rows"] <= 50 and figures["latency_clocks"] <= 112_500
+    assert (regs.reach_a + regs.reach_b).max() <= 33
+
+
+def test_reach_covers_every_gather(regs):
+    from alphard.rectify import coordinates
+    for v in range(3):
+        for j in (0, 1, 100, 239, 400, 479):
+            c = coordinates(regs.views[v], np.arange(640), np.full(640, j))
+            inside = c["ok"] & (c["u0"] >= 0) & (c["u0"] <= 638) & (c["v0"] >= 0) & (c["v0"] <= 478)
+            v0 = c["v0"][inside]
+            assert (v0 >= j - regs.reach_a[v, j]).all() and (v0 + 1 <= j + regs.reach_b[v, j] + 1).all()
+
+
+def test_schedule_on_time(regs):
+    starts = calib.schedule(regs)
+    d0 = calib.row_delay(regs, 0)
+    assert starts[0] == regs.row0_delay + (d0 - 1) * regs.line_period
+    assert all(b - a >= calib.SLOT_CLOCKS for a, b in zip(starts, starts[1:]))
+    assert calib.nominal_row(regs, starts[0]) == d0 and calib.nominal_row(regs, starts[0] - 1) == d0 - 1
+
+
+def test_refuses_step_above_one_pixel():
+    rig = production()
+    rig["views"][2]["position"][0] = 0.2
+    with pytest.raises(CalibrationError, match="s_k"):
+        calibrate(rig)
+
+
+def test_refuses_reach_field_overflow():
+    rig = production(v2={"rotation_deg": [1.0, 5.0, -0.5]})
+    with pytest.raises(CalibrationError, match="6-bit"):
+        calibrate(rig)
+
+
+def test_refuses_ray_overflow():
+    rig = production()
+    rig["rectified"]["f"] = 20.0
+    with pytest.raises(CalibrationError, match="32 bits"):
+        calibrate(rig)
+
+
+def test_refuses_non_monotonic_reach(regs):
+    bad = regs.copy()
+    bad.reach_a[1, 200] = bad.reach_a[1, 199] + 2
+    with pytest.raises(CalibrationError, match="j - a"):
+        check(bad)
+    bad = regs.copy()
+    bad.reach_b[0, 300] = bad.reach_b[0, 301] + 2
+    with pytest.raises(CalibrationError, match=r"j \+ b"):
+        check(bad)
+
+
+def test_refuses_raw_buffer(regs):
+    bad = regs.copy()
+    bad.reach_a[:] = 30
+    bad.reach_b[:] = 20
+    with pytest.raises(CalibrationError, match="raw buffer"):
+        check(bad)
+
+
+def test_refuses_latency(regs):
+    bad = regs.copy()
+    bad.reach_a[:] = 0
+    bad.reach_b[:] = 40
+    with pytest.raises(CalibrationError, match="latency"):
+        check(bad)
+
+
+def test_refuses_frame_period(regs):
+    bad = regs.copy()
+    bad.frame_period = 1_150_000
+    with pytest.raises(CalibrationError, match="next trigger"):
+        check(bad)
+
+
+def test_cli_exit_codes(tmp_path, capsys):
+    out = tmp_path / "regs.json"
+    assert calib.main([os.path.join(CASES, "rig_production.json"), "--out", str(out)]) == 0
+    data = json.loads(out.read_text())
+    assert data["step_wide"] == 256 and len(data["reach_a"][0]) == 480
+    rig = production()
+    rig["views"][2]["position"][0] = 0.2
+    bad = tmp_path / "bad.json"
+    bad.write_text(json.dumps(rig))
+    assert calib.main([str(bad), "--out", str(tmp_path / "x.json")]) == 1
+    assert "refused" in capsys.readouterr().err
