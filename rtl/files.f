@@ -1,0 +1,14 @@
+# RTL sources of alphard_top, package first
+rtl/alphard_pkg.sv
+rtl/lib/reset_sync.sv
+rtl/lib/sync_bit.sv
+rtl/lib/pulse_sync.sv
+rtl/lib/gray_sync.sv
+rtl/lib/async_fifo.sv
+rtl/sensor_capture.sv
+rtl/sequencer.sv
+rtl/regfile.sv
+rtl/i2c_master.sv
+rtl/rect_seed.sv
+rtl/rect_buffer.sv
+rtl/rectifier.sv
