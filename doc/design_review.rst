@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it: rates, buffer depths, clock crossings, resources and pins. Each finding
 below has its failing case, severity, the fix or the reason for none, and the
-test or run that covers it. A second review of the plan added R1 to R6. The
-status column says what has been run, as of the commit that the README names.
+test or run that covers it. A second review of the plan added R1 to R6, and a
+review of the changed architecture in the engine specification added R7 to
+R14. The README names what has been run.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +147,66 @@ status column says what has been run, as of the commit that the README names.
      - Rows dropped so far in every header, a frame trailer with the final
        status, and the reader skips pages of another frame.
      - SDRAM bench with dropped rows; top-level case with a forced drop.
+   * - R7
+     - Out-of-context counts of the cost stage (36,372 LUTs, one pair unit
+       17,392) and the SGM (18,771) bring the device to about 73,000 LUTs
+       (87%) against the plan's 60,300 (72%), and about 93% at 70
+       hypotheses.
+     - high
+     - Open. Move the deep flip-flop delay lines of the cost stage into EBR
+       (about 55 blocks are free) and set new unit budgets.
+     - Out-of-context runs of each unit and the full-device utilization.
+   * - R8
+     - A core soft reset also held the USB bridge chip in reset for 1 ms and
+       cleared ``SENSOR_CONTROL``, so the host could not reach the engine and
+       every sensor lost its set-up.
+     - medium
+     - ``usb_reset_n`` and ``SENSOR_CONTROL`` follow the board reset and PLL
+       lock only.
+     - Top-level case with a core soft reset mid-frame and an access in the
+       first cycle after it.
+   * - R9
+     - A pincushion lens (``k1 = +0.05``) was refused because ``j - a(j)`` fell
+       at row 3, though its monotone envelope fits easily (29 of 50 rows).
+     - medium
+     - The calibration tool widens the reach to its monotone envelope before
+       the checks.
+     - Calibration tool test with that lens.
+   * - R10
+     - After a board reset the SDRAM still holds an older session's pages; a
+       dropped row of the new frame 5 could be replaced by the old frame 5's
+       row.
+     - low
+     - Open. Clear every page header at SDRAM initialization.
+     - Top-level case with an SDRAM model that keeps its contents.
+   * - R11
+     - A view declared lost by the lead or lag rule can end with ``U_v`` one
+       row different between the model and the RTL when a row completes
+       within the crossing delay of a nominal step.
+     - low
+     - None in the arithmetic. The bit-exact cases keep every row completion
+       at least 16 core clocks from a nominal step, and the known issues list
+       the limit.
+     - Sequencer bench cases.
+   * - R12
+     - Three claims on one column: A agrees with B, B replaces A in the
+       entry, C conflicts with B and invalidates it, and A and C, 2.8 partner
+       pixels apart, both stay valid.
+     - low
+     - Open, listed in the known issues. A fix needs the entry to remember
+       every agreeing claimant.
+     - Model unit test of the case.
+   * - R13
+     - ``s_k = 1/256`` gives ``EXCL_k = 256``, which the 8-bit register stores
+       as 0.
+     - low
+     - The calibration tool clamps ``EXCL_k`` to 255, which behaves the same
+       for any ``NH`` up to 256.
+     - Calibration tool test.
+   * - R14
+     - The frame-end check ignored the 12 clocks by which the register copy
+       precedes the trigger and the trailer's own latency.
+     - low
+     - The calibration tool requires the last row and the trailer to leave
+       before the copy.
+     - Calibration tool test.

@@ -4,6 +4,7 @@ module regfile
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_system,                 // board reset and PLL lock only
 
   // REGISTER BUS
   input  logic        bus_req,
@@ -348,10 +349,15 @@ module regfile
   assign sticky_set   = {schedule_error, dropped_primed && dropped_frames != dropped_frames_last,
                          row_dropped, view_lost, reach_error};
 
+  // A core soft reset must not reset the sensors, so SENSOR_CONTROL keeps its
+  // value until the board reset.
+  always_ff @(posedge clk or posedge rst_system)
+    if (rst_system)                                            sensor_control <= '0;
+    else if (execute && req_write && req.area == A_SENSOR_CONTROL) sensor_control <= req_wdata[NUM_VIEWS-1:0];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       control             <= '0;
-      sensor_control      <= '0;
       pending             <= 1'b0;
       sequence_number     <= '0;
       sticky              <= '0;
@@ -364,7 +370,6 @@ module regfile
       torn_count          <= '0;
     end else begin
       if (execute && req_write && req.area == A_CONTROL)        control        <= req_wdata[1:0];
-      if (execute && req_write && req.area == A_SENSOR_CONTROL) sensor_control <= req_wdata[NUM_VIEWS-1:0];
 
       // A commit written in the copy clock is kept for the following trigger.
       pending <= (pending & ~copy_start) | commit_write;

@@ -7,6 +7,8 @@ module tb_regfile;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_system;
+  assign rst_system = rst;
 
   always #6667 clk = ~clk;
 
