@@ -12,3 +12,9 @@ rtl/i2c_master.sv
 rtl/rect_seed.sv
 rtl/rect_buffer.sv
 rtl/rectifier.sv
+rtl/usb_fifo.sv
+rtl/usb_pads.sv
+rtl/usb_link.sv
+rtl/reg_crossing.sv
+rtl/usb_bridge.sv
+rtl/soft_reset.sv

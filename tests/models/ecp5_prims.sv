@@ -53,10 +53,20 @@ module EHXPLLL #(
   assign REFCLK = CLKI;
   assign CLKINTFB = 1'b0;
 
+  // With equal input and feedback dividers the PLL is a zero-delay buffer, so
+  // CLKOP follows CLKI edge for edge.
+  logic free_running;
+
   initial begin
-    CLKOP = 1'b0;
+    free_running = 1'b0;
     #(start_ps(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE));
-    forever #(VCO_PS * CLKOP_DIV / 2.0) CLKOP = ~CLKOP;
+    forever #(VCO_PS * CLKOP_DIV / 2.0) free_running = ~free_running;
+  end
+
+  if (CLKI_DIV == CLKFB_DIV) begin : g_zero_delay
+    assign CLKOP = CLKI;
+  end else begin : g_synthesized
+    assign CLKOP = free_running;
   end
   initial begin
     CLKOS = 1'b0;
@@ -109,4 +119,21 @@ endmodule
 module BB (input logic I, T, output logic O, inout wire B);
   assign B = T ? 1'bz : I;
   assign O = B;
+endmodule
+
+// Fabric flip-flop, instantiated directly where a register must sit in IOLOGIC
+module TRELLIS_FF #(
+  parameter string GSR    = "DISABLED",
+  parameter string CEMUX  = "CE",
+  parameter string CLKMUX = "CLK",
+  parameter string LSRMUX = "LSR",
+  parameter string REGSET = "RESET",
+  parameter string SRMODE = "LSR_OVER_CE"
+) (
+  input  logic CLK, LSR, CE, DI,
+  output logic Q
+);
+  always_ff @(posedge CLK or posedge LSR)
+    if (LSR)                     Q <= (REGSET == "SET");
+    else if (CEMUX == "1" || CE) Q <= DI;
 endmodule

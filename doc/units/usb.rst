@@ -1,0 +1,330 @@
+USB FIFO bridge
+===============
+
+The bridge connects the engine to a 32-bit synchronous FIFO bridge chip in
+the common 245 style, clocked by the 100 MHz clock that the chip supplies. It
+reads two-word register commands from the OUT stream, sends records from the
+output FIFO and three-word register responses on the IN stream, and carries
+register accesses into the core through a four-phase handshake. The host's
+soft resets are decoded here.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``usb_bridge``
+     - usb, core
+     - the three modules below, instantiated by the top level
+   * - ``usb_pads``
+     - usb
+     - pad buffers and every pin register, placed in IOLOGIC
+   * - ``usb_link``
+     - usb
+     - bus sequencer, IN replay buffer, OUT FIFO, command parser, response
+       queue and IN stream multiplexer
+   * - ``reg_crossing``
+     - usb, core
+     - request and acknowledge between the parser and the register bus
+   * - ``soft_reset``
+     - usb and every domain clock
+     - reset requests for ``SOFT_RESET``, instantiated by the top level
+
+Ports of ``usb_bridge`` besides the pins of the interface specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``, ``rst``
+     - in
+     - 
+     - usb clock and reset
+   * - ``record_valid``, ``record_data[31:0]``, ``record_last``
+     - in
+     - usb
+     - records from ``in_fifo`` (its ``usb_valid``, ``usb_data``, ``usb_last``)
+   * - ``record_ready``
+     - out
+     - usb
+     - to ``in_fifo.usb_ready``
+   * - ``soft_reset_write``, ``soft_reset_mask[5:0]``
+     - out
+     - usb
+     - a write to ``SOFT_RESET`` and its bits, to ``soft_reset``
+   * - ``core_clk``, ``core_rst``
+     - in
+     - 
+     - core clock and reset
+   * - ``bus_req``, ``bus_write``, ``bus_addr[15:0]``, ``bus_wdata[31:0]``
+     - out
+     - core
+     - register bus to ``regfile``
+   * - ``bus_ack``, ``bus_rdata[31:0]``, ``bus_status[1:0]``
+     - in
+     - core
+     - register bus from ``regfile``
+
+``soft_reset`` takes ``clk`` (usb), ``board_rst`` (the board reset, never a
+soft reset), ``write``, ``mask[5:0]``, ``core_clk``, ``sdram_clk`` and
+``sensor_clk[2:0]``, and drives ``soft_reset_core``, ``soft_reset_sdram``,
+``soft_reset_usb`` and ``soft_reset_sensor[2:0]``. The top level ORs each
+output into the asynchronous input of that domain's ``reset_sync``.
+
+Bus protocol
+------------
+
+The protocol below is assumed, because no bridge chip is on this machine. The
+host model in ``tests/models/usb_host_model.sv`` implements exactly this.
+
+* Both sides sample every signal at the rising edge of ``usb_clk``.
+* IN words: a word is taken at an edge where ``usb_wr_n`` and ``usb_txe_n``
+  are both low, with its data and byte enables on the bus. A word offered
+  while ``usb_txe_n`` is high is not taken.
+* ``usb_txe_n`` stays high for at least two clocks whenever it rises
+  (assumed). A single-clock refusal would reorder words, see the protocol
+  models below.
+* OUT words: the chip drives the bus from the edge after it samples
+  ``usb_oe_n`` low until the edge after it samples ``usb_oe_n`` high. A word
+  is taken at an edge where ``usb_rd_n`` and ``usb_rxf_n`` are both low, and
+  the chip then presents the next word.
+* The engine drives ``usb_be`` high on every word it sends. Received byte
+  enables are ignored, because every command word is whole.
+
+Every pin goes through one register in its IOLOGIC (input, output and
+tristate registers). The engine sees a pin one clock late and its outputs reach
+the pins one clock after they are decided, so it learns whether a word was
+taken one clock after the edge that took it.
+
+IN replay
+~~~~~~~~~
+
+Words leave from a four-word buffer. The engine offers the next word whenever
+it saw ``usb_txe_n`` low at the last edge. At most two words are unresolved at
+any time. When a word turns out refused, the engine restarts from the oldest
+word not taken. Because a refusal lasts at least two clocks, the word behind a
+refused one is refused too, so words are never taken out of order. With
+``usb_txe_n`` held low the bridge sends one word per clock (400 MB/s).
+
+OUT reads and turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus is turned to the chip when ``usb_rxf_n`` is low and the 16-word OUT
+FIFO has at least 9 free words, and back to the engine when IN words are
+waiting and the chip is empty or the FIFO is nearly full. Each read needs
+three free words, for itself and the two reads still in flight. The sequence
+is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Engine pins
+   * - 1
+     - last IN word may still be on the bus, no new ``usb_wr_n``
+   * - 2
+     - bus released, ``usb_oe_n`` low
+   * - 3
+     - first ``usb_rd_n`` low, first OUT word taken at edge 4
+   * - r
+     - ``usb_rd_n`` high
+   * - r + 1
+     - ``usb_oe_n`` high
+   * - r + 3
+     - engine drives the bus again
+
+The chip releases the bus after edge r + 2, one clock before the engine
+drives it.
+
+Commands and responses
+----------------------
+
+The parser takes one command at a time. Operation 1 reads and 2 writes,
+anything else is answered with status 3 and no access. ``SOFT_RESET``
+(``0x000C``) is decoded in the parser: a read returns 0, a write starts the
+named resets and is answered at once with status 0, except when bit 2 (usb)
+is set, in which case no response is sent. Every other address goes to the
+core through the crossing.
+
+A command starts only when the four-entry response queue has room, so
+responses leave in command order. The IN multiplexer switches only between
+whole records and takes a waiting response first, so a response waits at
+most one row record (488 words) plus any host stall behind it.
+
+Register crossing
+-----------------
+
+The usb side holds ``req`` high with the address, data and a 4-bit tag
+stable until the acknowledge is seen. The core side synchronizes ``req``,
+pulses ``bus_req``, waits for ``bus_ack``, stores the read data, status and
+tag, and raises ``ack`` until ``req`` falls. The usb side answers with the
+register file's status only when the stored tag matches its request, and
+with status 1 otherwise.
+
+Reset rule
+~~~~~~~~~~
+
+* Each side has a ``reset_sync`` of the other side's reset. The usb side is
+  held while ``usb_rst`` or its copy of ``core_rst`` is high, the core side
+  while ``core_rst`` or its copy of ``usb_rst`` is high. A held side clears
+  ``req`` or ``ack`` and its synchronizer at once.
+* The usb side issues a request only when it sees the core out of reset and
+  ``ack`` low. A request while the core is in reset, or one cut by a core
+  reset, is answered with status 1 within five usb clocks.
+* ``bus_req`` and a pending flag are cleared by ``core_rst`` alone. A usb
+  reset can cut the handshake while the register file still works on an
+  access, and the register file ignores ``bus_req`` while busy, so the core
+  side waits for that acknowledge before it starts the next access.
+* The bus registers take the request data whenever no access is pending,
+  never through an enable from the handshake, because the handshake clears
+  asynchronously.
+
+Time to answer
+~~~~~~~~~~~~~~
+
+A register file access takes at most 600 core clocks. Counting synchronizer
+edges at their worst, a request is answered within these bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Core clocks
+     - Usb clocks
+     - Time
+   * - no reset
+     - 609
+     - 8
+     - 8.2 us
+   * - first access after a usb reset cut an access
+     - 1,212
+     - 8
+     - 16.2 us
+   * - core in reset
+     - 
+     - 5
+     - 50 ns
+
+The first row is 4 clocks for the previous ``ack`` to fall, 3 for ``req`` to
+be seen, 1 for ``bus_req``, 600 for the register file and 1 for ``ack``. A
+usb reset adds up to 600 clocks for the access it cut and 3 for the hold to
+release.
+
+Soft resets
+-----------
+
+A write of 1 to bit ``d`` of ``SOFT_RESET`` sets a usb-domain request flop,
+which is itself the reset request, so the domain enters reset at the edge
+after the write. The domain synchronizes the request, counts 16 of its own
+clocks and returns a done flag, and the request falls when the done flag is
+seen. The domain therefore stays in reset for 16 of its clocks plus the
+synchronizers, 21 to 24 clocks in the testbench. This logic runs on the board
+reset alone, so a usb soft reset cannot cut its own pulse or another pulse
+written with it. A write to a domain whose reset is still in progress is
+merged into it.
+
+A register access that follows a core soft reset is answered with status 1
+until the usb side sees the core out of reset, because the request flop
+asserts the core reset before the next command can reach the crossing.
+
+Interface timing budget
+-----------------------
+
+Figures marked (A) are assumed, the I/O cell figures are the speed 7 values of
+the Trellis timing database, and each side of the link is taken from the
+clock at its own pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clock period
+     - 10.0 ns
+   * - chip clock to output (A)
+     - 1.0 to 7.0 ns
+   * - chip input setup and hold (A)
+     - 1.0 ns, 0.0 ns
+   * - board trace, each signal and the clock (A)
+     - 0.5 ns
+   * - clock pin to IOLOGIC through the bridge PLL, as a zero-delay buffer (A)
+     - -0.5 to +0.5 ns
+   * - clock pin to IOLOGIC through the global network alone (A)
+     - 2.5 to 5.0 ns
+   * - LVCMOS33 pad to input register
+     - 0.96 to 1.06 ns
+   * - input register setup and hold
+     - 0.38 ns, 0.29 ns
+   * - output register to pad, then LVCMOS33 output
+     - 1.11 ns, then 1.90 to 2.43 ns
+   * - tristate register to pad, then LVCMOS33 enable
+     - 0.90 ns, then 2.16 to 2.78 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Through the PLL
+     - Global network alone
+   * - input setup: 10.0 + 0.5 - 0.5 - 0.38 - (7.0 + 0.5 + 1.06)
+     - +1.06 ns
+     - +4.06 ns
+   * - input hold: (1.0 + 0.5 + 0.96) - (0.5 + 0.5 + 0.29)
+     - +1.17 ns
+     - -3.33 ns
+   * - output setup: 10.0 - 1.0 - (0.5 + 0.5 + 1.11 + 2.43 + 0.5)
+     - +3.96 ns
+     - -0.54 ns
+   * - output hold: (0.5 - 0.5 + 1.11 + 1.90 + 0.5) - 0.0
+     - +3.51 ns
+     - +6.51 ns
+
+The input hold and output setup fail by up to 3.3 ns when the bridge clock
+reaches the I/O registers through the global network alone. The bridge
+clock must therefore pass through the upper-right PLL as a zero-delay buffer
+(feedback from the clock net that reaches the I/O registers), which the pin
+plan provides for. The PLL's fine phase steps (VCO/8, 0.21 ns at a 600 MHz
+VCO) can then centre the input window. Bus turnaround keeps one idle clock
+between the two drivers, which covers the enable times in both directions.
+nextpnr gives the global network zero delay, so the insertion figures are
+not checked by any run here.
+
+The IN stream needs 56.2 MB/s for rows against 400 MB/s peak. With the
+assumed 200 MB/s host drain the testbench measures 0.43 words per clock
+(172 MB/s) while ``usb_txe_n`` is low in 52% of clocks, which is the drain
+less the clocks lost to replay and turnaround.
+
+Verification
+------------
+
+``tests/unit/usb/run.sh`` builds the testbench with Verilator and runs it in
+about a minute. It contains the host model, the bridge, ``soft_reset``, a stub
+register file on a 75 MHz clock with access times up to 600 clocks, a stub
+record source and a second crossing that the testbench drives directly. It
+covers reads, writes, unmapped addresses, bad operations, 24 commands back to
+back, host stalls, a usb reset alone and a core reset alone during an access,
+soft resets of every domain, and on the direct crossing an access in the
+first clock after a usb reset (with ``ack`` held and with the register file
+busy) and after a core reset. Every record is checked word for word and the
+host model checks tags, order and byte enables.
+
+Open points
+-----------
+
+* The bridge chip's timing, the two-clock minimum of a refusal and the clock
+  insertion delay are assumed and must be confirmed for the chosen part.
+* The top level must place the bridge PLL and feed ``clk`` from it.
+* After a usb reset, OUT words of a command that the engine had half read may
+  still sit in the chip, and the parser would take the second word as a new
+  command. The host must drop its OUT data when it sees the usb domain reset.
+* The simulation model of ``TRELLIS_FF`` is in
+  ``tests/models/ecp5_prims_usb.sv``. ``rtl/lib/ecp5_cells.sv`` also defines
+  ``TRELLIS_FF``, ``ODDRX1F`` and ``BB``, so one simulation can use only one
+  of the two cell sets.

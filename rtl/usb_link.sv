@@ -1,0 +1,281 @@
+// Bus sequencer, command parser and IN stream of the USB FIFO bridge.
+module usb_link (
+  input  logic        clk,
+  input  logic        rst,
+
+  // PAD REGISTERS
+  input  logic        txe_n,            // pin values at the last edge
+  input  logic        rxf_n,
+  input  logic [31:0] data_in,
+  output logic        wr_n_next,        // pin values after the next edge
+  output logic        rd_n_next,
+  output logic        oe_n_next,
+  output logic        release_next,
+  output logic [31:0] data_next,
+
+  // RECORDS FROM THE OUTPUT FIFO
+  input  logic        record_valid,
+  input  logic [31:0] record_data,
+  input  logic        record_last,
+  output logic        record_ready,
+
+  // REGISTER REQUESTS
+  output logic        request,          // one-clock pulse
+  output logic        request_write,
+  output logic [15:0] request_addr,
+  output logic [31:0] request_wdata,
+  input  logic        reply,            // one-clock pulse
+  input  logic [1:0]  reply_status,
+  input  logic [31:0] reply_rdata,
+
+  // SOFT RESET
+  output logic        soft_reset_write,
+  output logic [5:0]  soft_reset_mask
+);
+
+  localparam logic [15:0] MAGIC           = 16'hA1F5;
+  localparam logic [15:0] SOFT_RESET_ADDR = 16'h000C;
+  localparam logic [7:0]  RESPONSE_TYPE   = 8'h03;
+
+  // BUS DIRECTION
+  typedef enum logic [2:0] {
+    BUS_WRITE,           // engine drives, IN words may go out
+    BUS_OPEN,            // engine released, OE_N goes low
+    BUS_READ,            // bridge drives, OUT words may come in
+    BUS_CLOSE,           // OE_N goes high
+    BUS_TURN             // bridge releases before the engine drives
+  } bus_state_t;
+
+  bus_state_t bus_state;
+  logic       enter_read, leave_read;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      bus_state <= BUS_CLOSE;
+    else
+      case (bus_state)
+        BUS_WRITE: if (enter_read) bus_state <= BUS_OPEN;
+        BUS_OPEN:                  bus_state <= BUS_READ;
+        BUS_READ:  if (leave_read) bus_state <= BUS_CLOSE;
+        BUS_CLOSE:                 bus_state <= BUS_TURN;
+        default:                   bus_state <= BUS_WRITE;
+      endcase
+
+  // OUT WORDS
+  logic [1:0]  read_flight;             // RD_N low one and two edges ago
+  logic        read_launch, read_arrive;
+  logic        rx_pop, rx_empty;
+  logic [31:0] rx_word;
+  logic [4:0]  rx_free;
+  /* verilator lint_off UNUSEDSIGNAL */  // flow control uses the free count
+  logic        rx_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic        rx_room, rx_half;          // one clock old, so one more word fits
+
+  assign read_arrive = read_flight[1] & ~rxf_n;
+  assign read_launch = (bus_state == BUS_READ) & ~leave_read & ~rxf_n & rx_room;
+
+  // A read needs three free words, for itself and the two still in flight.
+  // The flags are taken from the count one clock late, which costs at most
+  // one word and keeps the count's carry chain off the pad registers.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      read_flight <= '0;
+      rx_room     <= 1'b0;
+      rx_half     <= 1'b0;
+    end else begin
+      read_flight <= {read_flight[0], read_launch};
+      rx_room     <= rx_free >= 5'd4;
+      rx_half     <= rx_free >= 5'd9;
+    end
+
+  usb_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) rx_fifo (
+    .clk, .rst,
+    .push(read_arrive), .push_data(data_in),
+    .pop(rx_pop), .head(rx_word), .empty(rx_empty), .full(rx_full), .free(rx_free)
+  );
+
+  // IN WORD BUFFER
+  // A word is taken at an edge where both WR_N and TXE_N are low. The engine
+  // learns the outcome one clock after that edge, when one more word is
+  // already on the pins, so it keeps every word until it is taken and
+  // restarts from the oldest one after a refusal.
+  logic [31:0] tx_word [4];
+  logic [2:0]  tx_tail, tx_head, tx_launch_ptr;
+  logic [1:0]  write_flight;            // WR_N low one and two edges ago
+  logic        tx_push, tx_full, tx_waiting;
+  logic        write_launch, write_taken, write_refused;
+  logic [31:0] tx_push_word;
+
+  assign tx_full       = (tx_tail - tx_head) == 3'd4;
+  assign tx_waiting    = tx_tail != tx_launch_ptr;
+  assign write_taken   = write_flight[1] & ~txe_n;
+  assign write_refused = write_flight[1] & txe_n;
+  assign write_launch  = (bus_state == BUS_WRITE) & ~enter_read & ~txe_n & tx_waiting;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tx_tail       <= '0;
+      tx_head       <= '0;
+      tx_launch_ptr <= '0;
+      write_flight  <= '0;
+    end else begin
+      write_flight <= {write_flight[0], write_launch};
+      if (tx_push)     tx_tail <= tx_tail + 1'b1;
+      if (write_taken) tx_head <= tx_head + 1'b1;
+
+      if (write_refused)     tx_launch_ptr <= tx_head;
+      else if (write_launch) tx_launch_ptr <= tx_launch_ptr + 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (tx_push) tx_word[tx_tail[1:0]] <= tx_push_word;
+
+  // BUS DECISIONS
+  assign enter_read = ~rxf_n & rx_half;
+  assign leave_read = (rxf_n | ~rx_room) & tx_waiting;
+
+  assign wr_n_next    = ~write_launch;
+  assign rd_n_next    = ~read_launch;
+  assign oe_n_next    = ~((bus_state == BUS_OPEN) | (bus_state == BUS_READ));
+  assign release_next = bus_state != BUS_WRITE;
+  assign data_next    = tx_word[tx_launch_ptr[1:0]];
+
+  // COMMAND PARSER
+  typedef enum logic [1:0] {CMD_OPERATION, CMD_DATA, CMD_EXECUTE, CMD_WAIT} command_state_t;
+
+  command_state_t command_state;
+  logic [3:0]     operation;
+  logic [7:0]     tag;
+  logic [15:0]    address;
+  logic [31:0]    write_data;
+  logic           response_full, response_push;
+  logic [1:0]     response_status;
+  logic [31:0]    response_data;
+  logic           is_read, is_write, local_access, silent;
+
+  assign is_read      = operation == 4'd1;
+  assign is_write     = operation == 4'd2;
+  assign local_access = address == SOFT_RESET_ADDR;
+  assign silent       = is_write & local_access & write_data[2];
+  assign rx_pop       = ~rx_empty & ((command_state == CMD_OPERATION) | (command_state == CMD_DATA));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      command_state <= CMD_OPERATION;
+      operation     <= '0;
+      tag           <= '0;
+      address       <= '0;
+      write_data    <= '0;
+    end else
+      case (command_state)
+        CMD_OPERATION:
+          if (!rx_empty) begin
+            operation     <= rx_word[31:28];
+            tag           <= rx_word[23:16];
+            address       <= rx_word[15:0];
+            command_state <= CMD_DATA;
+          end
+        CMD_DATA:
+          if (!rx_empty) begin
+            write_data    <= rx_word;
+            command_state <= CMD_EXECUTE;
+          end
+        CMD_EXECUTE:
+          if (!response_full)
+            command_state <= (is_read | is_write) & !local_access ? CMD_WAIT : CMD_OPERATION;
+        default:
+          if (reply) command_state <= CMD_OPERATION;
+      endcase
+
+  // Requests and responses leave only when the response queue has room, so
+  // a response is never held back inside the parser.
+  always_comb begin
+    request          = (command_state == CMD_EXECUTE) & !response_full & (is_read | is_write) & !local_access;
+    soft_reset_write = (command_state == CMD_EXECUTE) & !response_full & is_write & local_access;
+    response_push    = 1'b0;
+    response_status  = 2'd0;
+    response_data    = '0;
+    if (command_state == CMD_EXECUTE && !response_full && !request) begin
+      response_push   = !silent;
+      response_status = (is_read | is_write) ? 2'd0 : 2'd3;
+    end else if (command_state == CMD_WAIT && reply) begin
+      response_push   = 1'b1;
+      response_status = reply_status;
+      response_data   = is_write ? '0 : reply_rdata;
+    end
+  end
+
+  assign request_write   = is_write;
+  assign request_addr    = address;
+  assign request_wdata   = write_data;
+  assign soft_reset_mask = write_data[5:0];
+
+  // RESPONSE QUEUE
+  typedef struct packed {
+    logic [1:0]  status;
+    logic [7:0]  tag;
+    logic [15:0] address;
+    logic [31:0] data;
+  } response_t;
+
+  response_t response_head;
+  logic      response_empty, response_pop;
+  /* verilator lint_off UNUSEDSIGNAL */  // flow control uses the full flag
+  logic [2:0] response_free;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  usb_fifo #(.WIDTH($bits(response_t)), .DEPTH_LOG2(2)) response_fifo (
+    .clk, .rst,
+    .push(response_push),
+    .push_data({response_status, tag, address, response_data}),
+    .pop(response_pop), .head(response_head), .empty(response_empty), .full(response_full),
+    .free(response_free)
+  );
+
+  // IN STREAM
+  // The source changes only between whole records, so a response never
+  // splits a row record.
+  typedef enum logic [1:0] {SOURCE_NONE, SOURCE_RECORD, SOURCE_RESPONSE} source_t;
+
+  source_t     source, source_now;
+  logic [1:0]  response_word;
+  logic [31:0] response_out;
+
+  always_comb begin
+    source_now = source;
+    if (source == SOURCE_NONE)
+      source_now = !response_empty ? SOURCE_RESPONSE :
+                   record_valid    ? SOURCE_RECORD   : SOURCE_NONE;
+  end
+
+  always_comb
+    case (response_word)
+      2'd0:    response_out = {MAGIC, 6'd0, response_head.status, RESPONSE_TYPE};
+      2'd1:    response_out = {response_head.tag, 8'd0, response_head.address};
+      default: response_out = response_head.data;
+    endcase
+
+  assign tx_push_word = (source_now == SOURCE_RECORD) ? record_data : response_out;
+
+  assign record_ready = (source_now == SOURCE_RECORD) & ~tx_full;
+  assign tx_push      = ((source_now == SOURCE_RECORD) & record_valid & ~tx_full) |
+                        ((source_now == SOURCE_RESPONSE) & ~tx_full);
+  assign response_pop = (source_now == SOURCE_RESPONSE) & ~tx_full & (response_word == 2'd2);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      source        <= SOURCE_NONE;
+      response_word <= '0;
+    end else begin
+      source <= source_now;
+      if (source_now == SOURCE_RECORD && record_valid && !tx_full && record_last)
+        source <= SOURCE_NONE;
+      if (source_now == SOURCE_RESPONSE && !tx_full) begin
+        response_word <= (response_word == 2'd2) ? 2'd0 : response_word + 1'b1;
+        if (response_word == 2'd2) source <= SOURCE_NONE;
+      end
+    end
+
+endmodule

@@ -1,0 +1,521 @@
+// Testbench of the USB FIFO bridge, register crossing and soft resets.
+`timescale 1ns/1ps
+
+module tb_usb;
+  import usb_tb_pkg::*;
+
+  // CLOCKS
+  logic       usb_clk;
+  logic       core_clk = 1'b0, sdram_clk = 1'b0;
+  logic [2:0] sensor_clk = '0;
+
+  always #6.667 core_clk  = ~core_clk;
+  always #4.0   sdram_clk = ~sdram_clk;
+  always #19.84 sensor_clk[0] = ~sensor_clk[0];
+  always #19.80 sensor_clk[1] = ~sensor_clk[1];
+  always #19.88 sensor_clk[2] = ~sensor_clk[2];
+
+  // RESETS AS THE TOP LEVEL MAKES THEM
+  logic       board_rst = 1'b1;
+  logic       usb_kick = 1'b0, core_kick = 1'b0;          // test resets
+  logic       direct_usb_kick = 1'b0, direct_core_kick = 1'b0;
+  logic       soft_reset_core, soft_reset_sdram, soft_reset_usb;
+  logic [2:0] soft_reset_sensor;
+  logic       usb_rst, core_rst, sdram_rst, direct_usb_rst, direct_core_rst;
+  logic [2:0] sensor_rst;
+
+  reset_sync usb_reset   (.clk(usb_clk),   .arst(board_rst | usb_kick | soft_reset_usb),   .rst(usb_rst));
+  reset_sync core_reset  (.clk(core_clk),  .arst(board_rst | core_kick | soft_reset_core), .rst(core_rst));
+  reset_sync sdram_reset (.clk(sdram_clk), .arst(board_rst | soft_reset_sdram),            .rst(sdram_rst));
+  reset_sync direct_usb_reset  (.clk(usb_clk),  .arst(board_rst | direct_usb_kick),  .rst(direct_usb_rst));
+  reset_sync direct_core_reset (.clk(core_clk), .arst(board_rst | direct_core_kick), .rst(direct_core_rst));
+
+  for (genvar v = 0; v < 3; v++) begin : g_sensor
+    reset_sync sensor_reset (.clk(sensor_clk[v]), .arst(board_rst | soft_reset_sensor[v]), .rst(sensor_rst[v]));
+  end
+
+  // HOST AND BRIDGE
+  wire  [31:0] usb_data;
+  wire  [3:0]  usb_be;
+  logic        usb_txe_n, usb_rxf_n, usb_wr_n, usb_rd_n, usb_oe_n;
+
+  usb_host_model #(.SEED(7)) host (.*);
+
+  logic        record_valid, record_last, record_ready;
+  logic [31:0] record_data;
+  logic        soft_reset_write;
+  logic [5:0]  soft_reset_mask;
+  logic        bus_req, bus_write, bus_ack;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata, bus_rdata;
+  logic [1:0]  bus_status;
+
+  usb_bridge dut (
+    .clk(usb_clk), .rst(usb_rst),
+    .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
+    .record_valid, .record_data, .record_last, .record_ready,
+    .soft_reset_write, .soft_reset_mask,
+    .core_clk, .core_rst,
+    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status
+  );
+
+  soft_reset resets (
+    .clk(usb_clk), .board_rst,
+    .write(soft_reset_write), .mask(soft_reset_mask),
+    .core_clk, .sdram_clk, .sensor_clk,
+    .soft_reset_core, .soft_reset_sdram, .soft_reset_usb, .soft_reset_sensor
+  );
+
+  stub_record_source source (
+    .clk(usb_clk), .rst(usb_rst),
+    .valid(record_valid), .data(record_data), .last(record_last), .ready(record_ready)
+  );
+
+  stub_register_file #(.NAME("register file")) file (
+    .clk(core_clk), .rst(core_rst),
+    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status
+  );
+
+  // CROSSING DRIVEN DIRECTLY
+  // A second crossing with its own resets takes requests from the testbench,
+  // so a request can be placed in the first clock after a reset.
+  logic        direct_request = 1'b0, direct_write = 1'b0, direct_reply;
+  logic [15:0] direct_addr = '0;
+  logic [31:0] direct_wdata = '0, direct_rdata;
+  logic [1:0]  direct_status;
+  logic        direct_bus_req, direct_bus_write, direct_bus_ack;
+  logic [15:0] direct_bus_addr;
+  logic [31:0] direct_bus_wdata, direct_bus_rdata;
+  logic [1:0]  direct_bus_status;
+
+  reg_crossing direct (
+    .usb_clk, .usb_rst(direct_usb_rst),
+    .request(direct_request), .request_write(direct_write), .request_addr(direct_addr),
+    .request_wdata(direct_wdata),
+    .reply(direct_reply), .reply_status(direct_status), .reply_rdata(direct_rdata),
+    .core_clk, .core_rst(direct_core_rst),
+    .bus_req(direct_bus_req), .bus_write(direct_bus_write), .bus_addr(direct_bus_addr),
+    .bus_wdata(direct_bus_wdata), .bus_ack(direct_bus_ack), .bus_rdata(direct_bus_rdata),
+    .bus_status(direct_bus_status)
+  );
+
+  stub_register_file #(.NAME("direct register file")) direct_file (
+    .clk(core_clk), .rst(direct_core_rst),
+    .bus_req(direct_bus_req), .bus_write(direct_bus_write), .bus_addr(direct_bus_addr),
+    .bus_wdata(direct_bus_wdata), .bus_ack(direct_bus_ack), .bus_rdata(direct_bus_rdata),
+    .bus_status(direct_bus_status)
+  );
+
+  // SCOREBOARD
+  int          errors = 0;
+  logic [31:0] expected [256];
+  logic [31:0] direct_expected [256];
+
+  task automatic fail(string message);
+    $display("%t FAIL: %s", $time, message);
+    errors++;
+  endtask
+
+  always @(posedge core_rst)
+    for (int i = 0; i < 256; i++) expected[i] = 32'h5EED_0000 | i;
+
+  always @(posedge direct_core_rst)
+    for (int i = 0; i < 256; i++) direct_expected[i] = 32'h5EED_0000 | i;
+
+  // Bus contention: the engine and the bridge must never drive together.
+  always @(negedge usb_clk)
+    if (host.driving && !dut.pads.pin_release[0]) fail("engine and bridge drive the bus together");
+
+
+  // RECORD CHECK
+  longint last_number = -1;
+  bit     gap_allowed   = 1'b1;
+  int     records_checked = 0;
+
+  always @(posedge usb_rst) gap_allowed = 1'b1;
+
+  always @(posedge usb_clk)
+    while (host.records.size() != 0) begin
+      automatic logic [31:0] record[$] = host.records.pop_front();
+      automatic int unsigned number = record[1];
+      if (record.size() != record_length(number))
+        fail($sformatf("record %0d has %0d words", number, record.size()));
+      else
+        foreach (record[i])
+          if (record[i] != record_word(number, i)) begin
+            fail($sformatf("record %0d word %0d is %h, expected %h", number, i,
+                           record[i], record_word(number, i)));
+            break;
+          end
+      if (longint'(number) <= last_number || (longint'(number) != last_number + 1 && !gap_allowed))
+        fail($sformatf("record %0d follows record %0d", number, last_number));
+      last_number = number;
+      gap_allowed   = 1'b0;
+      records_checked++;
+    end
+
+  // RESET LENGTH MONITORS
+  int reset_clocks [6];
+  int shortest_reset [6] = '{default: 1_000_000};
+  int soft_resets_seen [6];
+  logic [5:0] domain_rst_clk;
+  logic [5:0] domain_rst;
+
+  assign domain_rst_clk = {sensor_clk, usb_clk, sdram_clk, core_clk};
+  assign domain_rst     = {sensor_rst, usb_rst, sdram_rst, core_rst};
+
+  // Only pulses that a soft reset request covered are counted.
+  for (genvar d = 0; d < 6; d++) begin : g_monitor
+    bit soft_pulse = 1'b0;
+    always @(posedge domain_rst_clk[d])
+      if (domain_rst[d]) begin
+        reset_clocks[d]++;
+        if (resets.request[d]) soft_pulse = 1'b1;
+      end else if (reset_clocks[d] != 0) begin
+        if (soft_pulse) begin
+          if (reset_clocks[d] < shortest_reset[d]) shortest_reset[d] = reset_clocks[d];
+          soft_resets_seen[d]++;
+        end
+        soft_pulse      = 1'b0;
+        reset_clocks[d] = 0;
+      end
+  end
+
+  // BRIDGE ACCESSES
+  task automatic check_read(logic [15:0] address, bit allow_reset = 1'b0);
+    logic [7:0]  status;
+    logic [31:0] data;
+    host.transact(4'd1, address, '0, status, data);
+    if (status == 8'd1 && allow_reset) return;
+    if (address < 16'h0400 && address[1:0] == 0) begin
+      if (status != 0 || data != expected[address[9:2]])
+        fail($sformatf("read %h status %0d data %h, expected %h", address, status, data,
+                       expected[address[9:2]]));
+    end else if (status != 2 || data != 0)
+      fail($sformatf("read of unmapped %h status %0d data %h", address, status, data));
+  endtask
+
+  task automatic write(logic [15:0] address, logic [31:0] data);
+    host.reg_write(address, data);
+    if (address < 16'h0400) expected[address[9:2]] = data;
+  endtask
+
+  // DIRECT ACCESSES
+  int unsigned longest_direct = 0;           // core clocks from request to reply
+
+  task automatic direct_access(input bit is_write, input logic [15:0] address, input logic [31:0] data,
+                               output logic [1:0] status, output logic [31:0] read_data,
+                               output bit lost, input bit immediate = 1'b0);
+    realtime start;
+    // An immediate request is placed in the clock in which the caller
+    // resumed, which is the first clock after a reset when the caller waited
+    // for the reset to fall.
+    if (!immediate) begin
+      @(posedge usb_clk);
+      #1;
+    end
+    direct_request = 1'b1;
+    direct_write   = is_write;
+    direct_addr    = address;
+    direct_wdata   = data;
+    @(posedge usb_clk);
+    #1;
+    direct_request = 1'b0;
+    start = $realtime;
+    lost  = 1'b0;
+    forever begin
+      @(posedge usb_clk);
+      if (direct_reply === 1'b1) begin
+        status    = direct_status;
+        read_data = direct_rdata;
+        break;
+      end
+      if (direct_usb_rst) begin
+        lost = 1'b1;
+        break;
+      end
+      if ($realtime - start > 25us) begin
+        fail($sformatf("direct access to %h got no reply", address));
+        lost = 1'b1;
+        break;
+      end
+    end
+    if (!lost && int'(($realtime - start) / 13.333) > longest_direct)
+      longest_direct = int'(($realtime - start) / 13.333);
+  endtask
+
+  task automatic direct_check(bit is_write, logic [15:0] address, logic [31:0] data,
+                              bit allow_reset, string label, bit immediate = 1'b0);
+    logic [1:0]  status;
+    logic [31:0] read_data;
+    bit          lost;
+    direct_access(is_write, address, data, status, read_data, lost, immediate);
+    if (lost) begin
+      fail($sformatf("%s: access lost", label));
+    end else if (status == 2'd1) begin
+      if (!allow_reset) fail($sformatf("%s: status 1", label));
+    end else if (status != 2'd0) begin
+      fail($sformatf("%s: status %0d", label, status));
+    end else if (is_write) begin
+      direct_expected[address[9:2]] = data;
+    end else if (read_data != direct_expected[address[9:2]]) begin
+      fail($sformatf("%s: read %h returned %h, expected %h", label, address, read_data,
+                     direct_expected[address[9:2]]));
+    end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    logic [7:0]  tags[$];
+    logic [7:0]  tag, status;
+    logic [31:0] data;
+    bit          lost;
+    logic [1:0]  direct_status_seen;
+    longint      words_before, clocks_before;
+
+    repeat (5) @(posedge usb_clk);
+    board_rst = 1'b0;
+    repeat (20) @(posedge usb_clk);
+    source.enable = 1'b1;
+
+    // REGISTER READS AND WRITES
+    $display("%t reads and writes", $time);
+    for (int i = 0; i < 16; i++) write(16'(16'h0080 + 4 * i), 32'hA500_0000 + i);
+    for (int i = 0; i < 16; i++) check_read(16'(16'h0080 + 4 * i));
+    check_read(16'h0800);
+    check_read(16'h0102);
+    host.transact(4'd1, 16'h000C, '0, status, data);
+    if (status != 0 || data != 0) fail($sformatf("SOFT_RESET read status %0d data %h", status, data));
+
+    // BAD OPERATIONS
+    $display("%t bad operations", $time);
+    for (int i = 0; i < 3; i++) begin
+      automatic logic [3:0] operation = (i == 0) ? 4'd0 : (i == 1) ? 4'd3 : 4'd15;
+      host.transact(operation, 16'h0004, 32'hDEAD_0000, status, data);
+      if (status != 3 || data != 0) fail($sformatf("operation %0d status %0d data %h", operation, status, data));
+    end
+    check_read(16'h0004);
+
+    // COMMANDS BACK TO BACK
+    $display("%t commands back to back", $time);
+    file.latency_max = 40;
+    for (int i = 0; i < 24; i++) begin
+      case (i % 4)
+        0: host.post(4'd2, 16'(16'h0100 + 4 * i), 32'hB000_0000 + i, tag);
+        1: host.post(4'd1, 16'(16'h0100 + 4 * (i - 1)), '0, tag);
+        2: host.post(4'd7, 16'h0010, '0, tag);
+        default: host.post(4'd1, 16'h2000, '0, tag);
+      endcase
+      tags.push_back(tag);
+    end
+    foreach (tags[i]) begin
+      host.collect(tags[i], status, data);
+      case (i % 4)
+        0: if (status != 0) fail("pipelined write");
+           else expected[(16'h0100 + 4 * i) >> 2] = 32'hB000_0000 + i;
+        1: if (status != 0 || data != 32'hB000_0000 + i - 1) fail($sformatf("pipelined read %h", data));
+        2: if (status != 3) fail("pipelined bad operation");
+        default: if (status != 2) fail("pipelined unmapped read");
+      endcase
+    end
+    tags.delete();
+
+    // SLOW REGISTER FILE
+    $display("%t slow accesses", $time);
+    file.latency_max = 600;
+    for (int i = 0; i < 6; i++) begin
+      write(16'(16'h0200 + 4 * i), 32'hC000_0000 + i);
+      check_read(16'(16'h0200 + 4 * i));
+    end
+    file.latency_max = 8;
+
+    // USB RESET ALONE DURING AN ACCESS
+    // The read is cut while the register file works on it, and the next read
+    // reaches the engine as soon as its reset ends.
+    $display("%t usb reset during an access", $time);
+    file.latency_next = 500;
+    host.post(4'd1, 16'h0008, '0, tag);
+    wait (file.busy);
+    repeat (20) @(posedge core_clk);
+    usb_kick = 1'b1;
+    #1;
+    usb_kick = 1'b0;
+    host.flush();
+    host.post(4'd1, 16'h0040, '0, tag);
+    host.collect(tag, status, data);
+    if (status != 0 || data != expected[16'h0040 >> 2]) fail($sformatf("read after usb reset status %0d data %h", status, data));
+    check_read(16'h0008);
+
+    // USB RESET WHILE A WRITE WAITS
+    file.latency_next = 300;
+    host.post(4'd2, 16'h0044, 32'h1234_5678, tag);
+    wait (file.busy);
+    usb_kick = 1'b1;
+    repeat (4) @(posedge usb_clk);
+    usb_kick = 1'b0;
+    host.flush();
+    write(16'h0044, 32'h8765_4321);
+    check_read(16'h0044);
+
+    // CORE RESET ALONE DURING AN ACCESS
+    $display("%t core reset during an access", $time);
+    file.latency_next = 400;
+    host.post(4'd2, 16'h0048, 32'hFFFF_0000, tag);
+    wait (file.busy);
+    core_kick = 1'b1;
+    repeat (20) @(posedge core_clk);
+    host.collect(tag, status, data);
+    if (status != 1) fail($sformatf("write during core reset status %0d", status));
+    host.transact(4'd1, 16'h0048, '0, status, data);
+    if (status != 1 || data != 0) fail($sformatf("read while core in reset status %0d data %h", status, data));
+
+    // Reads posted across the end of the core reset, so one of them is
+    // issued in the first clock after the core side is seen out of reset.
+    for (int i = 0; i < 12; i++) begin
+      host.post(4'd1, 16'(16'h0080 + 4 * i), '0, tag);
+      tags.push_back(tag);
+    end
+    repeat (6) @(posedge usb_clk);
+    core_kick = 1'b0;
+    foreach (tags[i]) begin
+      host.collect(tags[i], status, data);
+      if (status == 0 && data != expected[32 + i]) fail($sformatf("read after core reset returned %h", data));
+      if (status != 0 && status != 1) fail($sformatf("read after core reset status %0d", status));
+    end
+    tags.delete();
+    check_read(16'h0048);
+    check_read(16'h0000);
+
+    // SOFT RESETS
+    $display("%t soft resets", $time);
+    write(16'h0010, 32'h0000_00AA);
+    host.transact(4'd2, 16'h000C, 32'h0000_003B, status, data);
+    if (status != 0) fail($sformatf("SOFT_RESET write status %0d", status));
+    wait (!core_rst && !resets.request[0]);
+    repeat (10) @(posedge usb_clk);
+    check_read(16'h0010);
+    foreach (soft_resets_seen[d])
+      if (d != 2 && soft_resets_seen[d] == 0) fail($sformatf("no soft reset seen in domain %0d", d));
+
+    host.post(4'd2, 16'h000C, 32'h0000_0004, tag, 1'b0);
+    wait (usb_rst);
+    host.flush();
+    wait (!usb_rst);
+    repeat (200) @(posedge usb_clk);
+    if (soft_resets_seen[2] == 0) fail("no usb soft reset seen");
+    check_read(16'h0010);
+    foreach (shortest_reset[d])
+      if (soft_resets_seen[d] != 0 && shortest_reset[d] < 16)
+        fail($sformatf("domain %0d reset for %0d clocks", d, shortest_reset[d]));
+
+    // DIRECT CROSSING
+    $display("%t crossing resets in the first clock", $time);
+    for (int i = 0; i < 8; i++) direct_check(1'b1, 16'(4 * i), 32'hD000_0000 + i, 1'b0, "direct write");
+    for (int i = 0; i < 8; i++) direct_check(1'b0, 16'(4 * i), '0, 1'b0, "direct read");
+
+    // usb reset while the core holds the acknowledge
+    direct_file.latency_next = 3;
+    fork
+      direct_access(1'b0, 16'h0004, '0, direct_status_seen, data, lost);
+      begin
+        wait (direct.ack);
+        direct_usb_kick = 1'b1;
+        #1;
+        direct_usb_kick = 1'b0;
+      end
+    join
+    if (direct_usb_rst) @(negedge direct_usb_rst);
+    direct_check(1'b0, 16'h0008, '0, 1'b0, "read in the first clock after a usb reset, acknowledge held", 1'b1);
+
+    // usb reset while the register file works
+    direct_file.latency_next = 400;
+    fork
+      direct_access(1'b1, 16'h000C, 32'hEEEE_0000, direct_status_seen, data, lost);
+      begin
+        wait (direct_file.busy);
+        repeat (10) @(posedge core_clk);
+        direct_usb_kick = 1'b1;
+        #1;
+        direct_usb_kick = 1'b0;
+      end
+    join
+    direct_expected[3] = 32'hEEEE_0000;      // performed after the reset
+    if (direct_usb_rst) @(negedge direct_usb_rst);
+    direct_check(1'b0, 16'h0010, '0, 1'b0, "read in the first clock after a usb reset, access in progress", 1'b1);
+    direct_check(1'b0, 16'h000C, '0, 1'b0, "read of the write cut by a usb reset");
+
+    // core reset during an access
+    direct_file.latency_next = 400;
+    fork
+      direct_check(1'b1, 16'h0014, 32'h7777_0000, 1'b1, "write during a core reset");
+      begin
+        wait (direct_file.busy);
+        direct_core_kick = 1'b1;
+        repeat (30) @(posedge core_clk);
+      end
+    join
+    direct_access(1'b0, 16'h0000, '0, direct_status_seen, data, lost);
+    if (direct_status_seen != 1) fail("direct read while core in reset");
+    direct_core_kick = 1'b0;
+    if (direct_core_rst) @(negedge direct_core_rst);
+    direct_check(1'b0, 16'h0018, '0, 1'b1, "read in the first clock after a core reset", 1'b1);
+    direct_check(1'b0, 16'h0014, '0, 1'b0, "read after a core reset");
+
+    // core reset while the core holds the acknowledge
+    direct_file.latency_next = 3;
+    fork
+      direct_check(1'b0, 16'h001C, '0, 1'b1, "read with acknowledge cut by a core reset");
+      begin
+        wait (direct.ack);
+        direct_core_kick = 1'b1;
+        #1;
+        direct_core_kick = 1'b0;
+      end
+    join
+    if (direct_core_rst) @(negedge direct_core_rst);
+    direct_check(1'b0, 16'h0020, '0, 1'b1, "read in the first clock after a short core reset", 1'b1);
+    direct_check(1'b0, 16'h0020, '0, 1'b0, "read after a short core reset");
+
+    // HOST RATE
+    $display("%t host rate", $time);
+    source.gap_percent = 0;
+    host.stall_enable  = 1'b0;
+    repeat (100) @(posedge usb_clk);
+    words_before  = host.words_in;
+    clocks_before = host.clocks;
+    repeat (5000) @(posedge usb_clk);
+    $display("IN words per clock without stalls: %0.3f",
+             real'(host.words_in - words_before) / real'(host.clocks - clocks_before));
+    host.stall_enable = 1'b1;
+    words_before  = host.words_in;
+    clocks_before = host.clocks;
+    repeat (20000) @(posedge usb_clk);
+    $display("IN words per clock with stalls: %0.3f (TXE_N low %0.3f of clocks)",
+             real'(host.words_in - words_before) / real'(host.clocks - clocks_before),
+             real'(host.clocks_ready) / real'(host.clocks));
+
+    // RESULT
+    source.enable = 1'b0;
+    repeat (2000) @(posedge usb_clk);
+    errors += host.errors + file.errors + direct_file.errors;
+    if (records_checked < 20) fail($sformatf("only %0d records arrived", records_checked));
+    $display("records checked %0d, longest direct access %0d core clocks", records_checked, longest_direct);
+    $display("soft reset clocks: core %0d, sdram %0d, usb %0d, sensor %0d %0d %0d",
+             shortest_reset[0], shortest_reset[1], shortest_reset[2],
+             shortest_reset[3], shortest_reset[4], shortest_reset[5]);
+    if (errors == 0) begin
+      $display("usb: 1 passed, 0 failed");
+      $finish;
+    end else begin
+      $display("usb: 0 passed, 1 failed (%0d errors)", errors);
+      $fatal(1);
+    end
+  end
+
+  initial begin
+    #20ms;
+    $display("usb: time limit reached");
+    $fatal(1);
+  end
+
+endmodule

@@ -1,0 +1,30 @@
+# USB bridge, out of context at 133 MHz
+
+The run times `usb_link` and `reg_crossing` inside `tests/unit/usb/usb_ooc.sv`, which puts plain fabric registers where the I/O cells sit, because nextpnr packs no IOLOGIC out of context. Both clocks were constrained at 133 MHz, so the core side is timed a third above its own target as well.
+
+```
+yosys -p 'read_slang rtl/lib/reset_sync.sv rtl/lib/sync_bit.sv rtl/usb_fifo.sv rtl/usb_link.sv rtl/reg_crossing.sv tests/unit/usb/usb_ooc.sv --top usb_ooc; synth_ecp5 -nowidelut -top usb_ooc -json usb.json'
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json usb.json --freq 133 --placer static --report usb_report.json --timing-allow-fail
+```
+
+The first run passed with little margin. Its critical path ran from the OUT FIFO read pointer through the free-word count and its comparison into the `usb_rd_n` register, which in the full design sits in IOLOGIC at the edge of the die, so the routing there will be longer than out of context. The read and turnaround decisions now use two flags registered from the free count one clock earlier (at least 4 and at least 9 free words). A flag one clock old can miss at most one word that arrived since, so a read still finds the three free words it needs. The testbench passed before and after the change.
+
+```
+before: Info: Max frequency for clock      'clk': 135.26 MHz (PASS at 133.00 MHz)
+after:  Info: Max frequency for clock      'clk': 154.63 MHz (PASS at 133.00 MHz)
+after:  Info: Max frequency for clock 'core_clk': 259.54 MHz (PASS at 133.00 MHz)
+after:  Info: Max delay posedge core_clk -> posedge clk     : 3.32 ns
+```
+
+| | before | after |
+|---|---|---|
+| usb clock Fmax | 135.26 MHz | 154.63 MHz |
+| core clock Fmax | 285.06 MHz | 259.54 MHz |
+| TRELLIS_COMB | 485 | 490 |
+| TRELLIS_FF | 376 | 378 |
+| TRELLIS_RAMW (LUT RAM) | 31 | 31 |
+| DP16KD, MULT18X18D | 0, 0 | 0, 0 |
+
+The 3.32 ns path from core to usb is the acknowledge data, which the usb side reads only after the synchronized `ack`, so it is bounded by one usb clock (10 ns) and not by the single-clock timing above.
+
+Not covered by this run: the I/O cells and the pin timing, which nextpnr does not time (see the interface timing budget of the USB bridge note), and `soft_reset` (60 LUT4 and 78 flip-flops after synthesis, not placed). The IOLOGIC packing was checked separately by placing `usb_pads` on the committed pins with a small loopback top: 36 tristate, 39 output and 34 input registers were packed, and nextpnr stops with an error for any register marked `syn_useioff` that it cannot pack.
