@@ -157,21 +157,33 @@ baseline ``B_k`` of pair ``k``,
 
 * ``o_k = round(256 * sigma_k * f * B_k * rho_min)``,
 * ``s_k = round(256 * f * B_k * drho)``,
-* ``EXCL_k = ceil(256 / s_k)``.
+* ``EXCL_k = min(255, ceil(256 / s_k))``.
+
+The clamp keeps ``EXCL_k`` inside its 8-bit register at ``s_k = 1``, where
+256 would be stored as 0. Any value of at least ``NH - 1`` excludes every
+other hypothesis, so 255 behaves as 256 would.
 
 The reach tables come from the fixed-point rectifier itself. For every row we
 evaluate all 640 pixels, keep those that pass the range checks and lie inside
 the raw frame, and set ``a(j) = max(0, j - min v0)`` and
 ``b(j) = max(0, max v0 - j)``, so the bilinear row ``v0 + 1`` is covered by
-``j + b(j) + 1``. Rows at and beyond ``H`` repeat the last row's reach. The
-tool then refuses the set when any of these holds:
+``j + b(j) + 1``. A pincushion lens brings the corner pixels of a row into
+the raw image, so ``j - a(j)`` can step back near the top of the frame. We
+therefore widen each table to its monotone envelope over rows ``0 .. H - 1``.
+The top edge ``j - a(j)`` becomes its running minimum taken from row
+``H - 1`` upwards, the bottom edge ``j + b(j)`` its running maximum taken from
+row 0 downwards, and ``a`` and ``b`` are recomputed from the two edges. A
+table that is already monotone is left as it is. Rows at and beyond ``H``
+repeat the last row's reach. The tool then refuses the set when any of these
+holds:
 
 * ``s_k`` outside 1 to 256, or ``o_k`` outside 16 bits;
 * a partial sum of ``X``, ``Y`` or ``Z`` outside 32 bits at a frame corner;
 * a reach above 63, or ``j - a(j)`` or ``j + b(j)`` decreasing;
-* more than 50 raw rows in use at the end of any slot, latency above
-  112,500 core clocks, or the last row of slot ``H + 3`` leaving at or after
-  ``FRAME_PERIOD``.
+* more than 50 raw rows in use at the end of any slot, or latency above
+  112,500 core clocks;
+* the frame trailer not leaving before the register copy, that is
+  ``exit + 64 + 12 >= FRAME_PERIOD``.
 
 The schedule follows the frame timing of the engine specification. Slot
 ``s < H`` starts at ``max(ROW0_DELAY + (s + D(s) - 1) * LINE_PERIOD,
@@ -179,7 +191,10 @@ start(s - 1) + 2160)``, which is the first clock meeting both conditions.
 The raw rows in use are ``(N_end + 3) - (s - a_v(s)) + 1`` with ``N_end``
 taken at ``start(s) + 2160``. The latency of depth row ``y`` runs from
 ``ROW0_DELAY + (y - 3) * LINE_PERIOD`` (a reference three rows early) to
-``start(y + 4) + 2160 + 216``.
+``start(y + 4) + 2160 + 216``. The last row exits at
+``exit = start(H + 3) + 2160 + 216``. We allow 64 clocks after it for the
+frame trailer, and the register copy for the next frame takes place 12
+clocks before the trigger, at ``FRAME_PERIOD - 12``.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +210,15 @@ taken at ``start(s) + 2160``. The latency of depth row ``y`` runs from
    * - latency
      - 88,092 clocks (1.175 ms)
    * - last row leaves
-     - clock 1,165,539 of 1,250,000
+     - clock 1,165,539
+   * - trailer leaves
+     - clock 1,165,603, register copy at 1,249,988
+
+The same rig with ``k1 = +0.05`` on every view (the pincushion test in
+``model/tests/test_calib.py``) is widened at rows 1 and 2 of
+the reference and rows 1 to 3 of the narrow view, by up to 3 rows of upward
+reach. It then needs 29 of 50 raw rows, a largest ``a + b`` of 17 and a
+latency of 0.889 ms, and its trailer leaves at clock 1,199,942.
 
 Register defaults
 -----------------

@@ -246,8 +246,9 @@ Calibration gives every view a reach table with an upward reach ``a_v(j)``
 and a downward reach ``b_v(j)`` for every rectified row, 6 bits each. Row
 ``j`` reads only raw rows ``j - a_v(j)`` to ``j + b_v(j) + 1``. The table is
 computed offline from the full distortion model, conservatively over the
-whole row, and the calibration tool requires ``j - a_v(j)`` and ``j + b_v(j)``
-to be non-decreasing in ``j``.
+whole row. The calibration tool widens the table to its monotone envelope,
+so that ``j - a_v(j)`` and ``j + b_v(j)`` never decrease with ``j``, before it
+checks the limits.
 
 Pair cost
 ---------
@@ -385,9 +386,10 @@ invalid when any of the following holds.
 2. ``avail(x, w) = 0``.
 3. ``w = 0`` or ``w = NH - 1``.
 4. Uniqueness. With ``e = EXCL_k`` (a per-pair register that the calibration
-   tool sets to ``ceil(256 / s_k)``, the number of hypotheses per partner
-   pixel), ``S2`` is the minimum of ``S(h)`` over ``|h - w| > e`` (2047 when
-   no such ``h`` exists). The pixel fails when ``64 * S2 <= UNIQ_RATIO * S(w)``.
+   tool sets to ``min(255, ceil(256 / s_k))``, the number of hypotheses per
+   partner pixel), ``S2`` is the minimum of ``S(h)`` over ``|h - w| > e``
+   (2047 when no such ``h`` exists).
+   The pixel fails when ``64 * S2 <= UNIQ_RATIO * S(w)``.
 5. Injective check, below.
 
 Injective check
@@ -539,8 +541,9 @@ schedules included, on the simulated schedule and rejects any set above
 Frame period
 ~~~~~~~~~~~~
 
-Slot ``H + 3`` must finish, and its last row leave the validity delay,
-before the next trigger, so that the active set never changes under a frame.
+Slot ``H + 3`` must finish, its last row leave the validity delay and the
+frame trailer (64 clocks) follow it, before the register copy 12 clocks ahead
+of the next trigger, so that the active set never changes under a frame.
 At full height with ``D(H - 1) = 39`` slot ``H - 1`` starts at ``N = 518``,
 and the four slots after it end by about ``N = 522``, inside the 525-line
 frame. The calibration tool checks this too.

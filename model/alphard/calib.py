@@ -13,6 +13,9 @@ SLOT_CLOCKS = 2160
 VALIDITY_DELAY = 216
 RAW_ROWS = 50
 LATENCY_LIMIT = 112_500  # 1.5 ms of 75 MHz clocks
+TRAILER_CLOCKS = 64
+COPY_LEAD = 12  # register copy ahead of the trigger
+EXCL_MAX = 255
 CORE_HZ = 75e6
 
 
@@ -96,6 +99,21 @@ def reach_tables(regs):
     return a, b
 
 
+def monotone_envelope(a, b, height):
+    """Widen the reach of rows 0 .. height - 1 until j - a(j) and j + b(j) never decrease."""
+    a = a.copy()
+    b = b.copy()
+    j = np.arange(height)
+    for v in range(a.shape[0]):
+        top = np.minimum.accumulate((j - a[v, :height])[::-1])[::-1]
+        bottom = np.maximum.accumulate(j + b[v, :height])
+        a[v, :height] = j - top
+        b[v, :height] = bottom - j
+        a[v, height:] = a[v, height - 1]
+        b[v, height:] = b[v, height - 1]
+    return a, b
+
+
 # FRAME SCHEDULE
 def nominal_row(regs, t):
     return (t - regs.row0_delay) // regs.line_period + 1
@@ -134,7 +152,8 @@ def budgets(regs):
         latency = max(latency, starts[y + 4] + SLOT_CLOCKS + VALIDITY_DELAY - arrival)
     frame_end = starts[height + 3] + SLOT_CLOCKS + VALIDITY_DELAY
     return dict(raw_rows=raw_rows, latency_clocks=latency, latency_ms=latency / CORE_HZ * 1e3,
-                frame_end=frame_end, max_delay=max(row_delay(regs, s) for s in range(height)))
+                frame_end=frame_end, trailer_end=frame_end + TRAILER_CLOCKS,
+                max_delay=max(row_delay(regs, s) for s in range(height)))
 
 
 def check(regs):
@@ -179,9 +198,10 @@ def check(regs):
         raise CalibrationError(f"raw buffer needs {figures['raw_rows']} rows, {RAW_ROWS} available")
     if figures["latency_clocks"] > LATENCY_LIMIT:
         raise CalibrationError(f"latency {figures['latency_ms']:.3f} ms above the 1.5 ms limit")
-    if figures["frame_end"] >= regs.frame_period:
-        raise CalibrationError(f"last row leaves at clock {figures['frame_end']}, after the next trigger "
-                               f"at {regs.frame_period}")
+    copy_clock = regs.frame_period - COPY_LEAD
+    if figures["trailer_end"] >= copy_clock:
+        raise CalibrationError(f"frame trailer leaves at clock {figures['trailer_end']}, not before the "
+                               f"register copy at {copy_clock}")
     return figures
 
 
@@ -217,10 +237,13 @@ def calibrate(rig, nh=64, registers=None):
     for name, step in (("step_narrow", steps[0]), ("step_wide", steps[1])):
         if not 1 <= step <= 256:
             raise CalibrationError(f"{name} = {step} breaks 1 <= s_k <= 256 (|s_k| <= 1 pixel)")
-    regs.excl_narrow = -(-256 // steps[0])
-    regs.excl_wide = -(-256 // steps[1])
 
-    regs.reach_a, regs.reach_b = reach_tables(regs)
+    # Clamp the exclusion to its 8-bit field. At s_k = 1 the exact 256 would read as 0, and
+    # 255 excludes every other hypothesis just the same.
+    regs.excl_narrow = min(EXCL_MAX, -(-256 // steps[0]))
+    regs.excl_wide = min(EXCL_MAX, -(-256 // steps[1]))
+
+    regs.reach_a, regs.reach_b = monotone_envelope(*reach_tables(regs), regs.frame_height)
     check(regs)
     return regs
 
@@ -243,7 +266,8 @@ def main(argv=None):
     with open(args.out, "w") as f:
         json.dump(regs.to_dict(), f, indent=1)
     print(f"calib: D up to {figures['max_delay']}, raw buffer {figures['raw_rows']} of {RAW_ROWS} rows, "
-          f"latency {figures['latency_ms']:.3f} ms, last row at clock {figures['frame_end']}")
+          f"latency {figures['latency_ms']:.3f} ms, last row at clock {figures['frame_end']}, "
+          f"trailer at clock {figures['trailer_end']}")
     return 0
 
 

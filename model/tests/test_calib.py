@@ -6,7 +6,8 @@ import pytest
 
 from conftest import CASES
 from alphard import calib
-from alphard.calib import CalibrationError, calibrate, check, load_rig, budgets
+from alphard.calib import CalibrationError, calibrate, check, load_rig, budgets, reach_tables
+from alphard.regs import MATCHING
 
 
 def production(**view_changes):
@@ -38,6 +39,33 @@ def test_reach_covers_every_gather(regs):
             inside = c["ok"] & (c["u0"] >= 0) & (c["u0"] <= 638) & (c["v0"] >= 0) & (c["v0"] <= 478)
             v0 = c["v0"][inside]
             assert (v0 >= j - regs.reach_a[v, j]).all() and (v0 + 1 <= j + regs.reach_b[v, j] + 1).all()
+
+
+def test_production_reach_needs_no_widening(regs):
+    a, b = reach_tables(regs)
+    assert (regs.reach_a == a).all() and (regs.reach_b == b).all()
+
+
+def test_pincushion_lens_widened():
+    rig = production(v0={"k1": 0.05}, v1={"k1": 0.05}, v2={"k1": 0.05})
+    pincushion = calibrate(rig)
+    a, b = reach_tables(pincushion)
+    j = np.arange(480)
+    assert (np.diff(j - a[0]) < 0).any()
+    for v in range(3):
+        assert (np.diff(j - pincushion.reach_a[v]) >= 0).all()
+        assert (np.diff(j + pincushion.reach_b[v]) >= 0).all()
+        assert (pincushion.reach_a[v] >= a[v]).all() and (pincushion.reach_b[v] >= b[v]).all()
+    assert budgets(pincushion)["raw_rows"] == 29
+
+
+def test_exclusion_clamped_at_unit_step():
+    rig = production()
+    rig["rho_max"] = 0.118
+    unit = calibrate(rig)
+    assert (unit.step_narrow, unit.excl_narrow) == (1, 255)
+    address = next(a for a, (name, _, _) in MATCHING.items() if name == "excl_narrow")
+    assert dict(unit.staged_writes())[address] == 255
 
 
 def test_schedule_on_time(regs):
@@ -96,10 +124,19 @@ def test_refuses_latency(regs):
 
 
 def test_refuses_frame_period(regs):
+    frame_end = budgets(regs)["frame_end"]
     bad = regs.copy()
-    bad.frame_period = 1_150_000
-    with pytest.raises(CalibrationError, match="next trigger"):
+    bad.frame_period = frame_end + 5
+    with pytest.raises(CalibrationError, match="register copy"):
         check(bad)
+
+    # trailer and copy lead, 76 clocks
+    bad.frame_period = frame_end + 76
+    with pytest.raises(CalibrationError, match="register copy"):
+        check(bad)
+    good = regs.copy()
+    good.frame_period = frame_end + 77
+    check(good)
 
 
 def test_cli_exit_codes(tmp_path, capsys):
