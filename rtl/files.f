@@ -18,3 +18,7 @@ rtl/usb_link.sv
 rtl/reg_crossing.sv
 rtl/usb_bridge.sv
 rtl/soft_reset.sv
+rtl/winner_argmin.sv
+rtl/winner_claims.sv
+rtl/winner.sv
+rtl/row_packer.sv

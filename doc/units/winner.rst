@@ -1,0 +1,210 @@
+Winner and row packer
+=====================
+
+The winner takes the aggregate ``S`` of one pixel every third core clock and
+returns one depth word per pixel, in ``x`` order, about 72 pixels later. It
+finds the winning hypothesis, tests uniqueness, refines the winner with the
+parabola, computes the partner column that the pixel claims and runs the
+injective check. The row packer turns the depth words into row records and
+closes every frame with a trailer record.
+
+Winner pipeline
+---------------
+
+The 64 hypotheses are handled as three groups of 22 lanes, one group per
+clock. Group 0 comes straight from the ``sum`` bus in the clock of
+``sum_valid``, groups 1 and 2 from registers that are cleared whenever their
+group is not due. The lane stream is therefore the OR of three sources and
+needs no multiplexer. The two lanes past hypothesis 63 carry the largest
+``S`` at the highest index, so they never win.
+
+* ``winner_argmin`` finds the lowest ``S`` of a group with its index and its
+  pair and avail bits. It has two-input levels down to three entries and one
+  three-input node, one register level each, and the lower index wins a tie.
+  A running minimum over the three groups gives ``w``, where a later group
+  wins only when strictly lower.
+* The lane stream is delayed by eight clocks and scanned again once ``w`` is
+  known. In each of the three clocks every lane is compared with
+  ``T = floor(UNIQ_RATIO * S(w) / 64)`` and with the exclusion bounds
+  ``w - e`` and ``w + e``, and the lanes ``w - 1`` and ``w + 1`` are picked
+  out. The pixel fails uniqueness when an outside lane has ``S <= T``, or
+  when ``T >= 2047``, which covers the empty set where ``S2 = 2047``.
+* The offset is ``floor((33a + b) / (2a + 2b)) - 8`` with
+  ``a = S(w-1) - S(w)`` and ``b = S(w+1) - S(w)``, a quotient of 0 to 16 from
+  five restoring steps, one per clock. Because ``w`` is the first minimum,
+  ``a >= 1`` for an inner winner, so the divisor is never 0 there. The case
+  ``den = 0`` of the specification only arises at the ends, where the offset
+  is 0 anyway.
+* One MULT18X18D forms ``T`` and another ``s_k * (16 w + off)``. The claim
+  ``delta`` gives the column shift ``(delta + 2048) >> 12`` and the residue
+  ``((delta >> 8) + 8) mod 16``, which is all the injective check needs of
+  ``dsp``.
+
+Per-pixel values that outlive a pixel period travel in copies taken every
+three clocks, so each copy holds for exactly one period. The schedule is
+fixed, counted from ``sum_valid``, and the claim enters the injective check
+22 clocks after it.
+
+Injective check
+---------------
+
+Two block RAMs hold the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Size
+     - Content
+   * - claim table
+     - 2048 x 7 (one DP16KD)
+     - slot of the current holder, addressed by ``{pair, column mod 1024}``
+   * - slot store
+     - 256 x 30 (one DP16KD)
+     - two words per pixel slot (``x mod 128``): the holder record (claimed,
+       pair, column, ``S(w)``, residue) and the result (row, degraded flag,
+       inverse depth, pair, reference pixel)
+
+The columns of one partner span less than 1024 for any legal offset, so the
+table needs no aliasing check. It is never cleared. An entry counts only when
+the slot it points to holds a pixel of the current row (at most 127 pixels
+back and not left of ``x = 0``) that claimed the same column of the same
+partner. Any such pixel went through the entry in this row and rewrote it, so
+a stale entry can never pass. This replaces the per-row clearing and also
+copes with register sets that change between frames and with reset.
+
+For two claims on one column the disparity difference is
+``16 * age - r + r_e``, where ``age`` is the distance in pixels and ``r``,
+``r_e`` are the residues. It is always positive, so the tolerance test is one
+comparison.
+
+A pixel reads its table entry, then its holder's slot, decides and commits
+(table write, holder word write, alive flag) six clocks after it entered. Both
+memory outputs are registered in the fabric because the DP16KD clock-to-out
+is about 5 ns. The next pixel reads the table before the previous one has
+written it, so the table entry and the holder record of the previous pixel
+are bypassed from its commit registers.
+
+A pixel that loses a conflict is simply not made alive. A holder that loses
+is killed through a 72-bit alive shift register, in which bit ``i`` holds the
+pixel ``i + 1`` places behind the newest one. Every commit shifts the
+register and reads out the pixel 72 places back together with its result
+word. Claims on one column come at most 64 pixels apart, so the outgoing
+pixel is final.
+
+Row end
+~~~~~~~
+
+After the commit of ``x = 639`` the delay empties at one pixel per clock, 72
+clocks plus a few of pipeline. The next row must therefore not reach the
+check earlier than about 80 clocks after the last pixel of a row. With the
+specification's row slot it arrives at least 200 clocks later.
+
+Assumptions
+~~~~~~~~~~~
+
+* Within a row ``sum_valid`` comes exactly every third clock with ``x`` from
+  0 to 639.
+* ``STEP_NARROW`` and ``STEP_WIDE`` are at most 256, as the specification
+  requires. Larger steps could put a holder more than 71 pixels back, and its
+  kill would be lost.
+* Check 1 is taken from ``sum_refwin_ok`` alone, which already includes the
+  usability of the reference rows. The degraded bit comes from the row flags.
+
+Row packer
+----------
+
+Depth words enter a two-stage pipeline, so the record's acceptance is known
+before its first write. The first pixel of a row asserts ``rec_begin`` when
+``output_enable`` is high, and ``rec_accept`` is sampled in the following
+clock. Depth words are written in the clock after every odd pixel and
+reference words one clock later, a slot that is always free. This takes a
+pixel every clock, as the winner sends the tail of a row. When the last pixel
+is in, the eight header words follow with the row's invalid count, the last
+of them together with ``rec_commit`` and ``rec_length = 488``. Word 5 is
+``clocks_since_trigger`` in the clock the record was accepted.
+
+After depth row ``H - 1`` the trailer is formed. ``frame_done`` and the frame
+results change in the clock when the trailer's acceptance is known, or when
+it is formed with output disabled.
+
+.. list-table:: Special cases
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - row with ``rec_accept`` low
+     - not written, counted in ``frame_dropped_rows``, torn set for the later
+       headers and the trailer
+   * - row that starts with ``output_enable`` low
+     - not written, not counted as dropped or written
+   * - trailer with ``rec_accept`` low
+     - not written, ``frame_torn`` set in the frame results
+   * - trailer with ``output_enable`` low
+     - not written, frame results updated
+   * - any row
+     - its invalid and degraded pixels count in the frame totals, written or not
+
+``frame_number``, ``active_sequence`` and ``frame_height`` are sampled one
+clock after ``frame_start``. The header needs about 12 clocks after the last
+pixel, far inside the row gap.
+
+Verification
+------------
+
+``tests/unit/winner/run.sh`` writes the model vectors of ``smoke_h16``,
+``drop_h24`` and ``commit_h16``, five random volumes from ``gen.py`` and the
+packer cases from ``gen_packer.py`` into ``build/winner/``, builds both
+testbenches in Verilator and runs them. It prints ``N passed, M failed`` and
+exits nonzero on any mismatch or missing file.
+
+* ``tb_winner`` drives one vector set with the smallest row gap of 200
+  clocks or a random longer one, checks the output order and compares every
+  depth word and reference pixel.
+* ``gen.py`` builds volumes with wandering winners, few distinct minima and
+  probes at the exclusion boundary, takes the expected words from
+  ``alphard.winner.select`` and replays the claim tables to count the cases.
+  It fails when ties, winners at either end, ``den = 0`` at the ends,
+  ``den = 1``, offsets of -8 and 8, uniqueness decided on the exclusion
+  boundary or by equality, agreements (also at exactly ``INJ_TOL``),
+  conflicts won, lost and lost on equal ``S`` do not all occur. Its register
+  sets include the model's, a step of 1 with extreme offsets, and random ones.
+* ``tb_row_packer`` models the row FIFO, checks that every word of a
+  committed record was written once, compares the records with the model's
+  (word 5 of a row header left out, word 7 checked against the others) and
+  compares the frame results. Its cases are the model's frames (one with
+  degraded rows, one with four frames and register commits), a refused row
+  whose expected records come from ``alphard.frame.records`` and are checked
+  against the specification's rules applied by ``gen_packer.py``, and a
+  frame with a disabled row followed by one with a refused trailer.
+
+Resources
+---------
+
+Run 5 of the out-of-context record, each unit alone at 100 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT
+     - FF
+     - EBR
+     - MULT18X18D
+     - Fmax
+   * - ``winner``
+     - 2,790
+     - 4,104
+     - 2
+     - 2
+     - 130.0 MHz
+   * - ``row_packer``
+     - 763
+     - 558
+     - 0
+     - 0
+     - 168.1 MHz
+
+The winner's LUT count is 12% above the plan's 2,500. The eight-clock lane
+delay of the second scan takes 1,936 of its flip-flops. It is kept in
+flip-flops because a LUT RAM would cost about 250 LUTs.

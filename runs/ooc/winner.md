@@ -1,0 +1,97 @@
+# Winner out-of-context timing
+
+The winner was synthesized and placed alone at 100 MHz, a third above the 75 MHz
+core clock, on the LFE5U-85F, grade 7, CABGA554.
+
+```
+yosys -p 'read_slang rtl/alphard_pkg.sv rtl/winner_argmin.sv rtl/winner_claims.sv rtl/winner.sv --top winner;
+          synth_ecp5 -nowidelut -top winner -json build/winner/ooc/winner.json'
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json build/winner/ooc/winner.json
+             --freq 100 --placer static --report build/winner/ooc/report.json --timing-allow-fail
+```
+
+Yosys 0.69 and nextpnr-ecp5 0.11.1, with `TMPDIR=/tmp` and the default seed.
+
+## Runs
+
+| Run | Change | LUT | FF | EBR | MULT18X18D | Fmax | Critical path |
+|---|---|---|---|---|---|---|---|
+| 1 | first complete unit | 3,301 | 4,062 | 2 | 3 | 89.4 MHz | claim table output to the agreement limit |
+| 2 | memory outputs registered, previous pixel bypassed, lane decoders | 3,068 | 4,157 | 2 | 2 | 108.8 MHz | threshold to the uniqueness hit |
+| 3 | comparisons as subtraction borrows | 2,865 | 4,157 | 2 | 2 | 122.9 MHz | neighbour bound to `right_score` |
+| 4 | `no_rw_check` on both memories | 2,965 | 4,060 | 2 | 2 | 125.1 MHz | neighbour bound to `left_score` |
+| 5 | neighbour lanes decoded a clock ahead | 2,790 | 4,104 | 2 | 2 | 130.0 MHz | exclusion bound to the uniqueness hit |
+
+LUT is TRELLIS_COMB from the nextpnr utilisation report. Yosys counts 1,568
+LUT4 and 456 CCU2C for run 5. Run 1 was made before a one-constant fix of the
+neighbour bounds, with the same structure. Between runs 3 and 4 the RTL was
+also tidied for lint without a change of logic, which a separate run confirmed
+(2,866 LUT, 123.0 MHz).
+
+## Cause and fix
+
+Run 1 read the claim table and went straight on to the holder's slot address
+and the age arithmetic. The DP16KD clock-to-out alone is 5 ns:
+
+```
+clk-to-q  5.05  5.05 Source claims.claim_table.0.0.DOB0
+...
+setup     0.00 11.19 Source claims.agree_limit_TRELLIS_FF_Q_1.DI
+7.33 ns logic, 3.86 ns routing
+```
+
+Both memory outputs now go into fabric registers first. A pixel then needs six
+clocks from its table read to its commit, so the next pixel reads before the
+previous one has written. The table entry and the holder record of the
+previous pixel are taken from its commit registers when the addresses match.
+The same run replaced a multiplier that yosys had placed on the group index
+and decoded the scan bounds without constant comparators, which the flow
+builds from carry chains.
+
+Run 2 showed that a plain `a < b` maps to five CCU2C and about twelve LUT4
+inverters. Written as the borrow of a subtraction it takes six CCU2C and no
+inverters. This saved about 200 LUTs over the argmin tree and the 22
+threshold comparisons of the second scan.
+
+Run 4 removed the read-first emulation that yosys had added to both memories.
+Every collision of a read with a write is covered by the bypass, so the
+collision result does not matter. The claim logic shrank, but ABC mapped the
+neighbour selection about 80 LUTs larger than before, and that selection was
+the critical path from run 3 on:
+
+```
+clk-to-q  0.46  0.46 Source scan_left_TRELLIS_FF_Q_9.Q
+...
+setup     0.00  7.99 Source left_score_TRELLIS_FF_Q_8.DI
+1.92 ns logic, 6.08 ns routing
+```
+
+In run 5 the one-hot lane selects of `w - 1` and `w + 1` are decoded from the
+bounds' next values and registered, so the selection starts at registers.
+The critical path is now the exclusion mask, seven LUT levels into the
+uniqueness flag:
+
+```
+clk-to-q  0.46  0.46 Source scan_low_TRELLIS_FF_Q_9.Q
+...
+setup     0.00  7.70 Source unique_hit_TRELLIS_FF_Q.DI
+1.92 ns logic, 5.78 ns routing
+```
+
+The same register step would also cut this path, but with 2.3 ns of slack at
+100 MHz we stopped here.
+
+## Results against the plan
+
+The plan gives the unit 2,500 LUTs, 2 EBR and 4 MULT18X18D. Run 5 uses 2,790
+LUTs (12% over), 2 EBR and 2 MULT18X18D. Of the 4,104 flip-flops, 1,936 form
+the eight-clock lane delay of the second scan, kept in flip-flops because LUT
+RAM would cost about 250 LUTs.
+
+The row packer alone, run the same way, takes 763 LUTs and 558 FFs and reaches
+168.1 MHz.
+
+## Not checked
+
+The unit was timed alone at one seed. Placement next to the SGM, hold times
+and other seeds were not run.
