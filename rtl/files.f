@@ -22,3 +22,15 @@ rtl/winner_argmin.sv
 rtl/winner_claims.sv
 rtl/winner.sv
 rtl/row_packer.sv
+rtl/cost_pkg.sv
+rtl/cost_rows.sv
+rtl/cost_sad.sv
+rtl/cost_parabola.sv
+rtl/cost_plan.sv
+rtl/pair_cost.sv
+rtl/cost_volume.sv
+rtl/sgm_select_add.sv
+rtl/sgm_min_tree.sv
+rtl/sgm_horizontal.sv
+rtl/sgm_vertical.sv
+rtl/sgm.sv

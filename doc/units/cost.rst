@@ -1,0 +1,257 @@
+Cost volume
+===========
+
+The cost volume (``rtl/cost_volume.sv``) holds the rectified rows of the
+three views, runs one pair cost unit per partner (``rtl/pair_cost.sv``) and
+combines the two pair costs into ``C``, ``pair`` and ``avail`` for every
+hypothesis. It also computes validity check 1, the reference window test.
+The arithmetic is that of the engine specification, sections Pair cost, Cost
+combination and Winner and validity, and is bit exact. A pixel takes 3 clocks
+and every width follows from ``NUM_HYPOTHESES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``cost_volume.sv``
+     - row schedule, reference rows, reference window, combination
+   * - ``pair_cost.sv``
+     - partner rows, partner ring, SAD lanes, window, expansion, interpolation
+   * - ``cost_rows.sv``
+     - eight rows of one view, one window column per read
+   * - ``cost_sad.sv``
+     - one integer-shift SAD lane
+   * - ``cost_parabola.sv``
+     - one interpolation lane
+   * - ``cost_plan.sv``
+     - per-frame controls of a pair unit
+   * - ``cost_pkg.sv``
+     - lane counts and control word layout
+
+Rows
+----
+
+Each view keeps 8 rectified rows, row ``j`` in slot ``j mod 8``. Slots
+``2e`` and ``2e+1`` share block RAM ``e`` (1024x18), one 9-bit byte each, so
+one read returns a column of all 8 slots from 4 EBRs. The 7 slots of rows
+``y - 3`` to ``y + 3`` are rotated into window order, rows outside the frame
+and columns outside the image are masked to invalid, and invalid pixels read
+as 0. A column is ready 3 clocks after its read, because the EBR output is
+registered once before the rotation.
+
+A read and a write of the same word in one clock would leave the read
+undefined. Such a write is held for one clock. Reads never repeat a column on
+consecutive clocks and writes come every third clock, so one hold is enough.
+
+Pair unit
+---------
+
+Shift ``r`` of a pair unit is the integer shift ``m_min - 1 + r``, where
+``m_min`` is the smallest ``m_k(h)``. The narrow unit works on hypotheses in
+order, the wide unit in reverse order. In that canonical order ``m`` never
+falls and grows by at most one per hypothesis, so both units are the same
+hardware with a parameter ``REVERSE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Rule
+     - 64 hypotheses
+     - 70 hypotheses
+   * - SAD lanes ``L``
+     - ``ceil(NUM_SHIFTS / 3)``
+     - 23
+     - 25
+   * - Ring ``N``
+     - ``3L - 1`` partner columns
+     - 68
+     - 74
+   * - Interpolation lanes
+     - ``ceil(NH / 3)``
+     - 22
+     - 24
+   * - Hypotheses per clock
+     - groups of the three clock phases
+     - 22, 21, 21
+     - 24, 23, 23
+
+Partner ring
+~~~~~~~~~~~~
+
+The ring holds ``N`` partner columns (7 pixels and an all-valid bit each) and
+turns by ``L`` positions every clock. The lanes tap positions 0 to ``L - 1``
+only. After the 3 clocks of a pixel the ring has turned by ``3L = N + 1``,
+which is one column, so a single register (position ``N - 2``) takes the new
+column once per pixel and the ring needs no other multiplexer. In phase
+``g`` lane ``k`` sees shift ``((k + gL) mod N + 1) mod N``. The last lane of
+phase 2 repeats shift 1 and is ignored, so the ring covers ``N`` shifts,
+``NUM_SHIFTS`` or more.
+
+At the start of a depth row the ring is filled with one column per clock for
+``N`` clocks. A column inserted ``d`` clocks before the first tap clock ends
+at relative shift ``(N - 1 - dL) mod N``, so the fill reads the partner rows
+in steps of ``L`` columns modulo ``N``.
+
+SAD lanes
+~~~~~~~~~
+
+A lane pairs the reference column ``x + 3`` with its partner column and forms
+the column sum of 7 absolute differences. Each phase keeps its own running
+sum over 7 columns, so the column history is 21 clocks deep and the sums
+turn in a 3-register loop. A second 3-bit running count holds the columns
+with an invalid or outside partner pixel, and a shift is available when the
+count is 0. The sum is then shifted right by ``COST_SHIFT`` and saturated to 8
+bits. The row starts at pixel -6 with cleared sums, which gives the history
+of pixel 0.
+
+Window and expansion
+~~~~~~~~~~~~~~~~~~~~
+
+The three phase groups of a pixel are gathered into one vector of ``N``
+shifts (8-bit SAD and available bit). In phase ``g`` the hypotheses of group
+``g`` need at most ``HL + 2`` consecutive shifts starting at the group's
+window offset ``w_g``. A shifter selects them in two clocks, and the triples
+``(sad(j-1), sad(j), sad(j+1))`` are formed with their combined available
+bit.
+
+The expansion network then gives lane ``i`` the triple of its centre shift.
+Lane ``i`` takes the triple ``z_i`` places below it, where ``z_i`` never falls
+and grows by at most one from lane to lane. Stages of 16, 8, 4, 2 and 1
+places, largest first, move a triple up where their control bit is set, and
+with this order no two lanes ever need the same position with different
+data. Stage ``b`` has a control bit for each position ``q >= 2^b``, set when
+the lane whose value passes ``q`` has bit ``b`` of ``z`` set, so a stage of
+``2^b`` places has ``HL - 2^b`` multiplexers.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Each lane evaluates ``C = clamp(c0 + (|t| (16A + |t|B) + 256) >> 9)``. A
+negative ``t`` swaps ``c_m`` and ``c_p``, which negates ``A`` only. The two
+products by ``|t|`` use ``|t| = 4e + f`` with ``e`` in 0 to 2 and ``f`` in
+-1 to 2, one adder each, without multipliers. The lane takes 4 clocks.
+
+Per-frame plan
+~~~~~~~~~~~~~~
+
+``cost_plan`` derives one control word per phase from ``o_k`` and ``s_k``:
+the window offset, the ``{t < 0, e, f}`` code of every lane and the
+expansion bits. It walks the lanes in order of canonical hypothesis with
+``p`` stepped by ``s_k``, two clocks a lane (the wide unit first steps ``p``
+back by ``s_k (NH - 1)``), then forms each expansion bit in one clock. The
+three words go into the spare EBRs of the unit. The plan restarts whenever the offset or
+step register differs from the one it was made with, and ``ready`` is low
+until it is done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Clocks after a register change
+   * - narrow, 64 hypotheses
+     - 374
+   * - wide, 64 hypotheses
+     - 437
+   * - wide, 70 hypotheses
+     - 485
+
+The registers change only at a trigger, at least 4 row slots before the
+first depth row, so the plan is always ready in time. ``ready`` is internal,
+because the unit's port list has no place for it. The testbench checks it
+before the first row.
+
+Combination and output
+----------------------
+
+Each pair unit delivers its lanes 16 clocks after the tap clock, one phase
+group per clock. The wide unit's lane ``i`` of phase ``g`` carries canonical
+hypothesis ``NH - a_g - HL + i``, where ``a_g`` is the first hypothesis of
+group ``g``, so both units deliver the same group in the same clock, the
+wide one reversed. The combination takes the lower available cost, prefers
+the narrow pair on a tie and gives 255 where neither is available. A pair
+that the row marks unusable is never available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Clocks after ``depth_start``, 64 hypotheses
+     - 70 hypotheses
+   * - first ``cost_valid`` (x = 0)
+     - 108
+     - 114
+   * - last ``cost_valid`` (x = 639)
+     - 2,025
+     - 2,031
+
+The reference window test is the AND of 7 all-valid column bits of the
+reference, ``3 <= x <= W - 4``, ``3 <= y <= H - 4`` and the row's reference
+usable flag.
+
+Resources
+---------
+
+The out-of-context runs are recorded in ``runs/ooc/cost.md``. LUT is the
+nextpnr TRELLIS_COMB count of run 3 at 64 hypotheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - LUT, plan
+     - LUT, run 3
+     - FF
+     - EBR
+     - MULT18X18D
+   * - one pair unit
+     - 12,000
+     - 17,365
+     - 19,162
+     - 10
+     - 0
+   * - whole cost volume
+     - 27,000
+     - 36,336
+     - 39,467
+     - 24
+     - 0
+
+The unit is 35% over its LUT plan. The 23 SAD lanes take 43% of a pair
+unit, the 22 interpolation lanes 26%, and the ring, window and expansion
+about 23%. At 70 hypotheses a pair unit counts 16,825 LUT4 in synthesis.
+
+Every pair unit uses 4 EBRs for its rows and 6 for its control words
+(``CONTROL_BITS`` is 195 at 64 hypotheses and 215 at 70, under 6 x 36). The
+reference rows take 4 EBRs.
+
+Verification
+------------
+
+``tests/unit/cost/run.sh`` writes the vector sets with the model, builds the
+testbench with the package at 64 and at 70 hypotheses, and compares
+``cost.hex``, ``pair.hex``, ``avail.hex`` and ``refwin.hex`` bit for bit for
+every pixel, fed with the slot cadence of the schedule (2,160 clocks). It also
+checks the stream timing of every row. A missing vector file or any
+mismatch fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covers
+   * - ``smoke_h16``
+     - calibrated rig, narrow ``s`` = 1/4, wide ``s`` = 1 at ``t`` = -8
+   * - ``drop_h24``
+     - wide view lost at row 12, single-pair rows
+   * - ``cost_unit_step_h12``
+     - ``s`` = 1 for both pairs, narrow ``t`` = -8, wide ``t`` = +8
+   * - ``cost_third_step_h12``
+     - ``s`` = 85/256 for both pairs, ``t`` from -8 to +8
+   * - ``cost_small_step_h12``
+     - narrow ``s`` = 1/256 at offset -125 px, wide ``s`` = 2/3 at +125 px
+   * - ``cost_nh70_h12``
+     - 70 hypotheses, narrow ``s`` = 1 at ``t`` = +8, wide ``s`` = 77/256
+
+The cases of this unit are ``tests/cases/cost_*.json``.

@@ -1,0 +1,43 @@
+// Lane counts and control word layout of the cost volume.
+package cost_pkg;
+  import alphard_pkg::*;
+
+  // LANES
+  // A ring of 3L-1 partner columns rotating by L per clock covers 3L-1 shifts,
+  // so L follows from NUM_SHIFTS rather than from NUM_SHIFTS/3.
+  localparam int SAD_LANES  = (NUM_SHIFTS + 2) / 3;
+  localparam int RING       = 3 * SAD_LANES - 1;
+  localparam int HYP_LANES  = (NUM_HYPOTHESES + 2) / 3;
+
+  // tap clock of a shift group to the interpolated costs of the same group
+  localparam int PAIR_LATENCY = 16;
+
+  // hypotheses of clock phase g
+  function automatic int group_size(int phase);
+    return (NUM_HYPOTHESES + 2 - phase) / 3;
+  endfunction
+
+  function automatic int group_first(int phase);
+    int first;
+    first = 0;
+    for (int g = 0; g < phase; g++) first += group_size(g);
+    return first;
+  endfunction
+
+  // CONTROL WORD
+  // {expansion bits, lane codes, window offset}, one word per clock phase
+  localparam int WINDOW_BITS   = $clog2(NUM_HYPOTHESES - HYP_LANES + 1);
+  localparam int EXPAND_STAGES = $clog2(HYP_LANES);
+
+  function automatic int expand_offset(int stage);
+    int bits;
+    bits = 0;
+    for (int b = 0; b < stage; b++) bits += HYP_LANES - (1 << b);
+    return bits;
+  endfunction
+
+  localparam int EXPAND_BITS  = expand_offset(EXPAND_STAGES);
+  localparam int CODE_BITS    = 5;                 // {t < 0, e, f} with |t| = 4e + f
+  localparam int CONTROL_BITS = WINDOW_BITS + CODE_BITS * HYP_LANES + EXPAND_BITS;
+
+endpackage

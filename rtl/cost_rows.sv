@@ -1,0 +1,124 @@
+// Eight rectified rows of one view, read one window column per clock.
+module cost_rows
+  import alphard_pkg::*;
+#(
+  parameter int READ_BITS = 12            // signed read column, may lie outside the image
+)
+(
+  input  logic clk, rst,
+
+  // write side, one rectified pixel
+  input  logic                 write_enable,
+  input  logic [COL_BITS-1:0]  write_x,
+  input  logic [2:0]           write_slot,     // rectified row modulo 8
+  input  rect_pixel_t          write_pixel,
+
+  // window column of rows y-3 .. y+3
+  input  logic                 read_enable,
+  input  logic [READ_BITS-1:0] read_x,
+  input  logic [2:0]           top_slot,       // (y - 3) modulo 8
+  input  logic [6:0]           row_inside,     // row y-3+i lies in 0 .. H-1
+  output rect_pixel_t          column [7],     // three clocks after the read, held until the next
+  output logic                 column_ok       // all seven pixels valid
+);
+
+  // WRITE HOLD
+  // A read and a write of the same word in one clock leave the read data
+  // undefined, and the read wants the other slot of that word. Such a write
+  // is held for one clock; reads never repeat a column on the next clock and
+  // writes come every third clock, so the hold is always free again.
+  logic                held;
+  logic [COL_BITS-1:0] held_x;
+  logic [2:0]          held_slot;
+  rect_pixel_t         held_pixel;
+
+  logic                store;
+  logic [COL_BITS-1:0] store_x;
+  logic [2:0]          store_slot;
+  rect_pixel_t         store_pixel;
+  logic                collision;
+
+  always_comb begin
+    store       = held || write_enable;
+    store_x     = held ? held_x : write_x;
+    store_slot  = held ? held_slot : write_slot;
+    store_pixel = held ? held_pixel : write_pixel;
+    collision   = store && read_enable && store_x == read_x[COL_BITS-1:0];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) held <= 1'b0;
+    else     held <= collision;
+  end
+
+  always_ff @(posedge clk) begin
+    if (collision) begin
+      held_x     <= store_x;
+      held_slot  <= store_slot;
+      held_pixel <= store_pixel;
+    end
+  end
+
+  // STORAGE
+  // Slots 2e and 2e+1 share a word of block e, one byte each, so a single
+  // read returns the column of both slots.
+  logic [8:0] slot_data [8];
+
+  for (genvar e = 0; e < 4; e++) begin : g_block
+    logic [17:0] memory [0:1023];
+    logic [17:0] word;
+    logic [17:0] word_held;              // block RAM output is slow, retime before the rotation
+
+    always_ff @(posedge clk) begin
+      if (store && !collision && store_slot[2:1] == 2'(e)) begin
+        if (store_slot[0]) memory[store_x][17:9] <= store_pixel;
+        else               memory[store_x][8:0]  <= store_pixel;
+      end
+      word      <= memory[read_x[COL_BITS-1:0]];
+      word_held <= word;
+    end
+
+    assign slot_data[2*e]   = word_held[8:0];
+    assign slot_data[2*e+1] = word_held[17:9];
+  end
+
+  // READ PIPELINE
+  logic [1:0] read_taken;
+  logic [1:0] inside_taken;
+  logic [2:0] top_taken;
+
+  always_ff @(posedge clk) begin
+    read_taken   <= {read_taken[0], read_enable};
+    inside_taken <= {inside_taken[0], !read_x[READ_BITS-1] && read_x < READ_BITS'(IMAGE_WIDTH)};
+    top_taken    <= top_slot;
+  end
+
+  // rotate slots into window order
+  logic [8:0] rotate_4 [8];
+  logic [8:0] rotate_2 [8];
+  logic [8:0] rotate_1 [7];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) rotate_4[i] = top_taken[2] ? slot_data[(i + 4) % 8] : slot_data[i];
+    for (int i = 0; i < 8; i++) rotate_2[i] = top_taken[1] ? rotate_4[(i + 2) % 8] : rotate_4[i];
+    for (int i = 0; i < 7; i++) rotate_1[i] = top_taken[0] ? rotate_2[(i + 1) % 8] : rotate_2[i];
+  end
+
+  // mask rows and columns outside the image
+  logic [6:0] pixel_ok;
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) pixel_ok[i] = rotate_1[i][8] && row_inside[i] && inside_taken[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_taken[1]) begin
+      for (int i = 0; i < 7; i++) begin
+        column[i].valid <= pixel_ok[i];
+        column[i].value <= pixel_ok[i] ? rotate_1[i][7:0] : 8'd0;
+      end
+      column_ok <= &pixel_ok;
+    end
+  end
+
+endmodule

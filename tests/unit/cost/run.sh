@@ -1,0 +1,48 @@
+#!/bin/sh
+set -eu
+
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+BUILD=$ROOT/build/cost
+RTL=$ROOT/rtl
+CASES="$ROOT/tests/cases/smoke_h16 $ROOT/tests/cases/drop_h24
+       $ROOT/tests/cases/cost_unit_step_h12
+       $ROOT/tests/cases/cost_third_step_h12
+       $ROOT/tests/cases/cost_small_step_h12"
+CASES_70="$ROOT/tests/cases/cost_nh70_h12"
+UNIT="cost_pkg.sv cost_rows.sv cost_plan.sv cost_sad.sv cost_parabola.sv pair_cost.sv cost_volume.sv"
+mkdir -p "$BUILD"
+
+for case in $CASES $CASES_70; do
+  PYTHONPATH=$ROOT/model python3 -m alphard.vectors --case "$case.json" \
+    --out "$BUILD/vectors/$(basename "$case")" > /dev/null
+done
+
+# the same RTL with the package at 64 and at 70 hypotheses
+mkdir -p "$BUILD/pkg70"
+sed 's/NUM_HYPOTHESES = 64;/NUM_HYPOTHESES = 70;/' "$RTL/alphard_pkg.sv" > "$BUILD/pkg70/alphard_pkg.sv"
+grep -q 'NUM_HYPOTHESES = 70;' "$BUILD/pkg70/alphard_pkg.sv"
+
+build() {
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 -CFLAGS -O1 \
+    --top-module tb_cost_volume -Mdir "$BUILD/$1" -o Vtb "$2" \
+    $(for f in $UNIT; do echo "$RTL/$f"; done) "$ROOT/tests/unit/cost/tb_cost_volume.sv" \
+    > "$BUILD/$1.log" 2>&1 || { tail -20 "$BUILD/$1.log"; exit 1; }
+}
+build sim64 "$RTL/alphard_pkg.sv"
+build sim70 "$BUILD/pkg70/alphard_pkg.sv"
+
+run() {
+  log="$BUILD/$(basename "$2").log"
+  if "$BUILD/$1/Vtb" "+vectors=$BUILD/vectors/$(basename "$2")" > "$log" 2>&1 && grep -q '^PASS' "$log"; then
+    grep '^PASS' "$log"
+  else
+    grep -E 'FAIL|MISMATCH|h=' "$log" | head -20
+    echo "FAIL $(basename "$2")"
+    status=1
+  fi
+}
+
+status=0
+for case in $CASES; do run sim64 "$case"; done
+for case in $CASES_70; do run sim70 "$case"; done
+exit $status
