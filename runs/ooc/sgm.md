@@ -1,0 +1,106 @@
+# SGM out-of-context timing
+
+The SGM unit was synthesized and placed alone at 100 MHz, a third above the
+75 MHz core clock, on the LFE5U-85F, grade 7, CABGA554.
+
+```
+yosys -p 'read_slang rtl/alphard_pkg.sv rtl/sgm*.sv --top sgm;
+          synth_ecp5 -nowidelut -top sgm -json sgm.json; stat'
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json sgm.json
+             --freq 100 --placer static --report sgm_report.json --timing-allow-fail
+```
+
+Yosys 0.69 and nextpnr-ecp5 0.11.1, with `TMPDIR=/tmp` and the default seed.
+`make -C tests/unit/sgm ooc` runs the same two commands into `build/sgm/ooc/`.
+
+## Runs
+
+| Run | Change | LUT4 | TRELLIS_COMB | FF | EBR | Fmax | Critical path |
+|---|---|---|---|---|---|---|---|
+| 1 | first complete unit | 17,269 | 21,667 | 12,007 | 64 | 96.3 MHz | `p2` register to the vertical clamp, 5.7 ns of routing |
+| 2 | a penalty copy per 8 lanes | 17,256 | 21,654 | 12,277 | 64 | 99.9 MHz | `x` through `3x` and the phase offset to the block RAM address |
+| 3 | select folded into the carry chain | 14,373 | 18,771 | 12,277 | 64 | 96.8 MHz | same address path |
+| 4 | read address from a register | 14,366 | 18,756 | 12,288 | 64 | 107.5 MHz | horizontal minimum through the restart select to stage C |
+| 5 | delay line in LUT RAM (dropped) | 15,252 | 19,642 | 10,564 | 64 | 99.9 MHz | vertical path tree, two levels |
+| 6 | minimum copy per 8 lanes, no LUT RAM | 14,376 | 18,766 | 12,360 | 64 | 105.4 MHz | vertical path tree, two levels |
+| 4 at 70 | run 4 with 70 hypotheses | 15,772 | 20,590 | 14,111 | 70 | 102.1 MHz | horizontal minimum to stage C |
+| 6 at 70 | run 6 with 70 hypotheses | 15,752 | 20,570 | 14,192 | 70 | 112.0 MHz | vertical path tree, two levels |
+
+LUT4 is the nextpnr count before packing (logic LUT4 plus two per CCU2C, plus
+LUT RAM in run 5). TRELLIS_COMB is the packed count from the utilisation
+report. No run uses a MULT18X18D. The 70-hypothesis runs use a copy of
+`alphard_pkg.sv` with `NUM_HYPOTHESES = 70` in `build/sgm/`. Runs 3 and 4
+declared the `CCU2C` black box under `ifdef SYNTHESIS`; from run 4 at 70 on
+it carries its simulation body instead, which synthesizes to the same cells.
+
+The difference between the two LUT columns is the carry cells that nextpnr
+adds at the ends of each chain (2,194 cells in the packed netlist of run 4),
+one to start a chain with a constant carry and one to bring a carry out to
+the fabric. The unit is made of about 1,100 short chains, so this overhead is
+about a quarter of its LUTs.
+
+## Cause and fix
+
+Run 1 did not fail in the loop. The penalty registers of the horizontal and
+vertical lanes were merged by synthesis into one register per bit that fed
+every lane, and placement put it far from the vertical clamp:
+
+```
+clk-to-q  0.46  0.46 Source vertical_paths.penalty_large_TRELLIS_FF_Q_5.Q
+routing   5.69  6.15 Net horizontal_path.penalty_large[5] (67,83) -> (116,28)
+...
+2.70 ns logic, 7.69 ns routing
+```
+
+Run 2 gives every group of 8 lanes its own copy. Synthesis merges parallel
+copies of one register (checked on a small case), so the copies form a shift
+chain. The worst path then became the read
+address of the block RAMs, two adders and a select from `x` into 64 address
+pins. Run 3 moved five select-then-add steps into hand-instantiated `CCU2C`
+cells, which saved 2,883 LUT4 and left the address path on top. Run 4
+loads the read address with `3x - 3` from the input port and steps it by 4,
+so a register drives the RAM pins, and the unit met 100 MHz:
+
+```
+clk-to-q  0.46  0.46 Source horizontal_path.minimum_TRELLIS_FF_Q.Q
+routing   1.37  1.83 Net horizontal_path.minimum[0] (120,45) -> (110,47)
+logic     0.21  2.03 Source horizontal_path.minimum_LUT4_D_4.F
+routing   3.54  5.57 Net horizontal_path.minimum_LUT4_D_4_Z (110,47) -> (123,8)
+...
+setup     0.00  9.30 Source horizontal_path.level_TRELLIS_FF_Q_574.DI
+2.64 ns logic, 6.66 ns routing
+```
+
+Its worst path is the loop, from the new minimum through the restart select
+and a 3.5 ns broadcast into the normalizing subtraction of stage C. Run 5 put
+the vertical delay line (three stages of 576 bits) into LUT RAM. It saved
+1,713 FF but cost 886 TRELLIS_COMB, so it was dropped. Run 6 keeps one copy
+of the minimum per group of 8 lanes, with the restart applied when the copy
+loads, which takes the select and most of the broadcast out of stage C.
+
+Run 6 is the committed RTL. Its worst path is no longer in a loop. It is
+the first stage of the vertical normalizing tree, two compare-and-select
+levels in one clock:
+
+```
+clk-to-q  0.46  0.46 Source vertical_paths.path_TRELLIS_FF_Q_458.Q
+routing   1.18  1.64 Net vertical[569] (83,8) -> (82,9)
+...
+setup     0.00  9.49 Source vertical_paths.path_tree.tree[2].node[1]_TRELLIS_FF_Q_29.DI
+2.99 ns logic, 6.50 ns routing
+```
+
+That tree feeds only the block RAM write, so it can take another register
+stage if margin is needed in context. Its latency does not reach the outputs.
+Run 6 is 2 MHz below run 4 at the same loop depth, which we take as placement
+spread. The same netlist with `--seed 2` and `--seed 3` gives 106.6 MHz
+(worst path the horizontal minimum step into the minimum copies, 9.38 ns) and
+112.3 MHz (vertical path tree).
+
+## Not done
+
+- Seeds 2 and 3 were run for run 6 only. The unit was not placed in context.
+- Hold was not examined separately.
+- The chain-end carry cells were not reduced. A carry map that starts chains
+  from a spare half cell, and takes compare results from the sum output of a
+  spare top half, could save a large part of them.
