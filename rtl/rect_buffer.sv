@@ -37,11 +37,11 @@ module rect_buffer
     return partial >= 6'(SLOTS) ? 5'(partial - 6'(SLOTS)) : partial[4:0];
   endfunction
 
-  // slot * 320 + column, formed as (5 * slot + column[8:6]) * 64 + column[5:0]
-  function automatic logic [ADDR_BITS-1:0] word_address(input logic [4:0] slot, input logic [8:0] column);
+  // slot * 320 + word, formed as (5 * slot + word[8:6]) * 64 + word[5:0]
+  function automatic logic [ADDR_BITS-1:0] word_address(input logic [4:0] slot, input logic [8:0] word);
     logic [6:0] high;
-    high = 7'({slot, 2'b00}) + 7'(slot) + 7'(column[8:6]);
-    return {high, column[5:0]};
+    high = 7'({slot, 2'b00}) + 7'(slot) + 7'(word[8:6]);
+    return {high, word[5:0]};
   endfunction
 
   // WRITE PATH
