@@ -33,8 +33,10 @@ module alphard_top
 
   // CLOCKS
   // PLL0 sits at the lower-right corner beside the oscillator pin. VCO 750 MHz:
-  // CLKOP 75 MHz core, CLKOS 125 MHz sdram, CLKOS2 125 MHz read capture.
-  localparam int CAPTURE_CPHASE = 5 + 3;                    // 3 VCO steps of 1.333 ns after CLKOS
+  // CLKOP 75 MHz core, CLKOS 125 MHz sdram, CLKOS2 125 MHz read capture 90
+  // degrees (1.5 VCO periods, 2.0 ns) after CLKOS, as the SDRAM budget derives.
+  localparam int CAPTURE_CPHASE = 5 + 1;
+  localparam int CAPTURE_FPHASE = 4;
 
   logic clk_core, clk_sdram, clk_capture, pll_locked;
 
@@ -49,7 +51,7 @@ module alphard_top
     .CLKI_DIV(1), .FEEDBK_PATH("CLKOP"), .CLKFB_DIV(3),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(10), .CLKOP_CPHASE(9), .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(5), .CLKOS_FPHASE(0),
-    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(CAPTURE_CPHASE), .CLKOS2_FPHASE(0)
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(CAPTURE_CPHASE), .CLKOS2_FPHASE(CAPTURE_FPHASE)
   ) pll0 (
     .CLKI(clk_osc), .CLKFB(clk_core), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),

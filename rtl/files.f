@@ -1,5 +1,7 @@
 # RTL sources of alphard_top, package first
 rtl/alphard_pkg.sv
+rtl/lib/ecp5_cells.sv
+rtl/lib/ecp5_pll.sv
 rtl/lib/reset_sync.sv
 rtl/lib/sync_bit.sv
 rtl/lib/pulse_sync.sv
@@ -34,3 +36,10 @@ rtl/sgm_min_tree.sv
 rtl/sgm_horizontal.sv
 rtl/sgm_vertical.sv
 rtl/sgm.sv
+rtl/row_fifo.sv
+rtl/sdram_ctrl.sv
+rtl/frame_ring.sv
+rtl/sdram_phy.sv
+rtl/in_fifo.sv
+rtl/sdram_ring.sv
+rtl/alphard_top.sv

@@ -98,19 +98,23 @@ module async_fifo #(
     end
 
   // READ POINTER
-  ptr_t rd_bin, rd_next;
+  // The incremented pointer is a register, so the RAM read address is a
+  // multiplexer behind rd_en rather than an adder.
+  ptr_t rd_bin, rd_plus, rd_next;
   logic rd_pop;
 
   assign rd_empty = rd_hold | (rd_bin == wr_bin_at_rd);
   assign rd_pop   = rd_en & ~rd_empty;
-  assign rd_next  = rd_bin + ptr_t'(rd_pop);
+  assign rd_next  = rd_pop ? rd_plus : rd_bin;
 
   always_ff @(posedge rd_clk or posedge rd_hold)
     if (rd_hold) begin
       rd_bin  <= '0;
+      rd_plus <= ptr_t'(1);
       rd_gray <= '0;
     end else begin
       rd_bin  <= rd_next;
+      rd_plus <= rd_next + 1'b1;
       rd_gray <= to_gray(rd_next);
     end
 

@@ -10,7 +10,7 @@ sources=(
   "$root/rtl/lib/reset_sync.sv" "$root/rtl/lib/sync_bit.sv"
   "$root/rtl/usb_fifo.sv" "$root/rtl/usb_pads.sv" "$root/rtl/usb_link.sv"
   "${USB_CROSSING:-$root/rtl/reg_crossing.sv}" "$root/rtl/usb_bridge.sv" "$root/rtl/soft_reset.sv"
-  "$root/tests/models/ecp5_prims.sv"
+  "$root/rtl/lib/ecp5_cells.sv" "$root/rtl/lib/ecp5_pll.sv"
   "$root/tests/models/usb_host_model.sv"
   "$here/usb_tb_pkg.sv" "$here/stub_record_source.sv" "$here/stub_register_file.sv" "$here/tb_usb.sv"
 )

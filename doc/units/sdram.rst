@@ -1,0 +1,498 @@
+SDRAM frame ring
+================
+
+Output records travel from the core to the host through five blocks. The
+output row FIFO (``row_fifo``) takes whole records from the core. The frame
+writer in ``frame_ring`` copies each record into one 2 KB SDRAM page. The
+frame reader sends the pages of each frame in order, and the IN FIFO
+(``in_fifo``) carries them into the USB domain as whole records. The SDRAM
+itself is driven by ``sdram_ctrl`` through the pin registers of
+``sdram_phy``. ``sdram_ring`` wires all of them together and is the block the
+top level instantiates.
+
+Ring layout
+-----------
+
+The 64 MB part has 32,768 pages of 512 words (4 banks of 8,192 rows). Page
+``p`` is bank ``p[14:13]`` and row ``p[12:0]``, and every burst starts at
+column 0. The ring has ``SLOTS = 68`` frame slots of 481 pages. Slot ``s``
+starts at page ``481 * s``, row ``r`` of a frame goes to page ``481 * s + r``
+and the trailer to page ``481 * s + 480``. The slots use 32,708 pages and the
+last 60 pages are never used.
+
+Normal operation
+----------------
+
+The writer reads the first three words of a record from the row FIFO into
+registers and checks the header. The frame number is word 1, the row is word
+2 bits 15:0 and the type is word 0 bits 7:0 (1 row, 2 trailer), with
+``0xA1F5`` in bits 31:16. A record with another type, or a row of 480 or more,
+is discarded. A record opens a new frame when its frame number differs from
+the open frame, when it is a row that is not above the last row written, or
+when no frame is open. Opening a frame closes the previous one and takes the next
+free slot. When no slot is free the frame is dropped whole, ``dropped_frames``
+counts it, and every record with that frame number is discarded until another
+frame begins.
+
+Each kept record becomes one page write of 488 words (a row) or 8 words (a
+trailer). The three header words come from the registers and the rest
+streams from the row FIFO at one word per clock. A page counts as written
+only after its last word has been handed to the controller, and only then
+does the reader see it. A page that lost words on the way (the row FIFO was
+flushed by a core reset during the burst) is left unpublished.
+
+For each slot the reader knows how many row pages are final and whether the
+trailer is there. It reads the final row pages in order, then the trailer,
+and releases the slot once the writer has closed it. It starts a page only
+when the IN FIFO has room for the whole record, so a burst never stalls. The
+first two words of each page are checked on the fly. The page is forwarded
+only when word 0 carries ``0xA1F5`` and the expected type and word 1 carries
+the frame number of the slot, so a row dropped at the row FIFO leaves a stale
+or unwritten page that is skipped. The reader forwards exactly 488 or 8 words
+with ``in_last`` on the final one.
+
+The IN FIFO is a 512-word dual-clock FIFO followed by a 512-word record
+buffer in the USB domain. A record becomes visible to the bridge only when its
+last word is in the buffer, so the bridge always sees whole records.
+
+Reader and writer requests alternate page by page when both are waiting, and
+a due refresh is issued between pages. The row FIFO holds four records, so
+the writer never waits longer than one read page plus a refresh (about 4 us)
+while a row arrives every 28.8 us at most.
+
+Controller
+----------
+
+Each request is one page: ACTIVE, READ or WRITE at column 0 as a full-page
+burst, BURST TERMINATE after the requested number of words, then PRECHARGE.
+Only one row is open at a time. Initialization is the power-up wait,
+PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE REGISTER with full
+page bursts, sequential order and CAS latency 3. The power-up wait runs only
+after configuration. A later sdram-domain reset repeats the rest of the
+sequence, which is legal at any time, so a soft reset does not stop the
+domain for 200 us. A refresh is owed every 7.8 us and is issued at the next
+page boundary. Owed refreshes accumulate, so the average rate holds even
+though one refresh can wait for a page.
+
+Every timing figure is a parameter of ``sdram_ctrl``. All of them are assumed
+figures of a common -7 grade 32-bit part until the board's part is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Parameter
+     - Value
+     - Clocks at 125 MHz
+   * - CAS latency
+     - ``CAS_LATENCY``
+     - 3
+     - 3
+   * - tRCD, tRP
+     - ``T_RCD_PS``, ``T_RP_PS``
+     - 15 ns
+     - 2
+   * - tRC
+     - ``T_RC_PS``
+     - 60 ns
+     - 8
+   * - tRAS
+     - ``T_RAS_PS``
+     - 42 ns
+     - 6
+   * - tRFC
+     - ``T_RFC_PS``
+     - 70 ns, the top of the 60 to 70 ns range
+     - 9
+   * - tWR
+     - ``T_WR_CLOCKS``
+     - 2 clocks
+     - 2
+   * - tMRD
+     - ``T_MRD_CLOCKS``
+     - 2 clocks
+     - 2
+   * - refresh interval
+     - ``T_REFI_PS``
+     - 7.8 us (8,192 per 64 ms is 7.8125 us)
+     - 975
+   * - power-up wait
+     - ``T_POWERUP_PS``
+     - 200 us
+     - 25,000
+   * - read latency
+     - ``READ_LATENCY``
+     - command register to ``dq_read``
+     - 6
+
+Bandwidth
+~~~~~~~~~
+
+A row page takes 493 clocks: 2 for tRCD, 488 data beats, the terminate, one
+clock of write recovery or of read turnaround, and 2 for tRP. That is 488
+words in 493 clocks, 99.0% of the 500 MB/s peak, or 495 MB/s while pages
+follow each other. A refresh costs 9 clocks in every 975 (0.9%). A trailer
+page takes 13 clocks.
+
+* Writes: 480 rows x 60 frames/s x 493 clocks = 14.2 M clocks/s, 11.4% of the
+  clock, for the specification's 56.2 MB/s.
+* Reads at the assumed host drain of 200 MB/s: 200 / 495 = 40.4% of the clock.
+* Total with refresh: 52.7%.
+
+The reader asks for its next page only after the last word of the previous
+one has arrived, which adds about 9 clocks per page. Beside the writes it can
+still reach about 420 MB/s, above the 400 MB/s of the USB bridge, so the ring
+empties after a host stall at the rate the host can take.
+
+A skipped page still costs a full read.
+
+SDRAM interface timing budget
+-----------------------------
+
+All pins are registered in the I/O logic. ``sdram_clk`` comes from an
+``ODDRX1F`` with ``D0 = 0`` and ``D1 = 1``, so it rises at the falling edge of
+``clk``. Commands, address, ``cke`` and ``dqm`` leave the I/O register on the
+rising edge of ``clk``. DQ uses ``clk_capture``, a second PLL output 2.0 ns
+(90 degrees) after ``clk``. Its input register samples on the rising edge, and
+its output and tristate registers use the inverted clock of the same I/O
+logic, so write data leaves 6 ns after the ``clk`` edge. nextpnr gives each
+I/O logic a single clock, which is why the DQ output cannot stay on ``clk``.
+
+The budget below takes these figures. The FPGA ones must be replaced by the
+datasheet values of the speed grade and the board's trace lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - clock period
+     - 8.0 ns
+     - 125 MHz
+   * - I/O register to pad, every output
+     - 4.0 ns, skew 0.5 ns between pins
+     - assumed
+   * - board trace, each way
+     - 0.5 ns
+     - assumed
+   * - pad to input register
+     - 1.0 ns
+     - assumed
+   * - input register aperture, PLL jitter
+     - 1.0 ns, 0.2 ns
+     - assumed
+   * - tIS, tIH
+     - 1.5 ns, 0.8 ns
+     - -7 part, assumed
+   * - tAC (CL 3), tOH
+     - 5.4 ns, 2.5 ns
+     - -7 part, assumed
+
+Command and address pins change on the ``clk`` edge and the SDRAM samples
+them on the next ``sdram_clk`` edge, 4.0 ns later, through the same output
+path. Setup is 4.0 - 0.5 - 1.5 = 2.0 ns of margin and hold is
+4.0 - 0.5 - 0.8 = 2.7 ns.
+
+Write data for the command registered at ``clk`` edge ``n`` leaves at
+``n - 2`` ns on the falling edge of ``clk_capture``, 6.0 ns before the SDRAM
+samples it at ``n + 4`` ns, and changes again at ``n + 6`` ns. Setup is
+6.0 - 0.5 - 1.5 = 4.0 ns of margin and hold is 2.0 - 0.5 - 0.8 = 0.7 ns.
+The tristate register switches with the data, on the clock before the WRITE
+and after the last word, while the SDRAM bus has been idle since the
+precharge of the previous page.
+
+Read data launched by an SDRAM clock edge at time ``E`` (``E`` is a falling
+edge of ``clk`` plus the 4.0 ns output path) is valid at the pin from
+``E + tAC`` to ``E + 8.0 + tOH`` and at the input register 1.5 ns later. The
+window therefore opens 4.0 + 4.0 + 0.5 + 5.4 + 1.5 = 15.4 ns after the rising
+``clk`` edge and closes 4.0 + 4.0 + 0.5 + 8.0 + 2.5 + 1.5 = 20.5 ns after it.
+Its centre is 17.95 ns, 1.95 ns after a rising ``clk`` edge, and we sample at
+2.0 ns with 2.55 ns either side. After the aperture and jitter this leaves
+about 2.0 ns of margin on each side. On a 750 MHz VCO the offset is 1.5 VCO
+periods, or 12 fine steps of one eighth of a period. The captured word moves
+to ``clk`` at the next rising edge, a 6.0 ns path.
+
+Counted from the clock in which ``sdram_ctrl`` registers READ: one clock to
+the I/O register, then the SDRAM edge half a clock later, CAS latency 3, the
+capture 2 ns after the fourth ``clk`` edge that follows the I/O register, and
+the transfer to ``clk`` on the fifth. Word 0 is in ``dq_read`` six clocks
+after the command, which is ``READ_LATENCY``. A change of the real round trip
+by more than about 2 ns moves the capture phase, and a change by a whole clock
+changes ``READ_LATENCY``. There is no read training.
+
+The two internal crossings between ``clk`` and ``clk_capture`` (write data to
+the falling edge, read data back to ``clk``) are 6.0 ns paths. They are only
+checked in the full design, where both PLL outputs are constrained.
+
+The packing was checked by running ``sdram_phy`` alone through nextpnr with
+the 57 pins locked in banks 3 and 4. The routed netlist has every SDRAM pin in
+its I/O logic: 32 DQ pins in ``IREG_OREG`` mode with input, output and
+tristate registers (output clock inverted), 24 command pins with an output
+register and ``sdram_clk`` in ``IDDRX1_ODDRX1`` mode. The only fabric
+registers left are the 32 that move read data to ``clk``.
+
+Resets
+------
+
+An sdram-domain reset empties the ring. The row FIFO and the IN FIFO are
+flushed on both sides, and the row FIFO refuses records until the sdram side
+is back. The IN FIFO takes back the part of a record already copied into its
+record buffer, so the host never receives a cut record. A core reset flushes
+the row FIFO, the writer leaves any page in flight unpublished and closes the
+open frame, and the frames already in the ring are still sent. A USB reset
+flushes the IN FIFO, and the reader drops the rest of the record it was
+sending.
+
+Every ``async_fifo`` and ``pulse_sync`` clears both sides as soon as either
+reset rises. The far side sees the reset through a ``reset_sync`` whose preset
+is that reset, and stays cleared until its copy is released three of its own
+clocks after the reset ends. A side whose own reset ends while the other side
+is running accepts a transfer in its first clock.
+
+Clock-domain crossings
+----------------------
+
+Every crossing is built from the five modules of ``rtl/lib``. Each
+synchronizer flip-flop carries ``async_reg``. A bound counts clocks of the
+receiving domain from the source register that changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Carries
+     - Bound
+   * - ``reset_sync``
+     - a reset into a domain
+     - asserted at once, released on the 3rd edge
+   * - ``sync_bit``
+     - a slow level
+     - ``STAGES + 1`` edges (3 with the default 2 stages)
+   * - ``pulse_sync``
+     - a single-clock pulse, by toggle
+     - 3 edges, pulses at least 2 destination clocks apart
+   * - ``gray_sync``
+     - a counter stepping by at most one per source clock
+     - 1 source clock plus 4 edges
+   * - ``async_fifo``
+     - a stream, gray pointers
+     - a word is readable 1 write clock plus 4 read edges after it is
+       written, and space returns 1 read clock plus 4 write edges after a read
+
+``gray_sync`` holds its output at zero while the source is in reset, because
+the return of the counter to zero is not a gray step. ``async_fifo`` uses LUT
+RAM up to 32 entries and EBR above.
+
+The crossings of this block are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Module
+   * - row records
+     - core, sdram
+     - ``row_fifo`` (record lengths in an ``async_fifo``, read pointer back
+       through ``gray_sync``)
+   * - IN records
+     - sdram, usb
+     - ``in_fifo`` (``async_fifo`` of 512 words)
+   * - ``dropped_frames``
+     - sdram, core
+     - ``gray_sync``
+   * - ``sdram_ready``
+     - sdram, core
+     - ``sync_bit``
+   * - core reset seen by the writer
+     - core, sdram
+     - ``reset_sync``
+   * - sdram reset seen by the IN record buffer
+     - sdram, usb
+     - ``reset_sync`` then ``sync_bit``
+
+Ports
+-----
+
+``sdram_ring`` is the block for the top level. The SDRAM pins keep the names
+of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``, ``core_rst``
+     - in
+     - 1
+     - 
+     - core clock and reset
+   * - ``rec_begin``
+     - in
+     - 1
+     - core
+     - reserve 512 words for a record
+   * - ``rec_accept``
+     - out
+     - 1
+     - core
+     - valid the clock after ``rec_begin``, high while the reserved record
+       is open
+   * - ``rec_we``, ``rec_index``, ``rec_data``
+     - in
+     - 1, 9, 32
+     - core
+     - write word ``rec_index`` of the open record, any order
+   * - ``rec_commit``, ``rec_length``
+     - in
+     - 1, 9
+     - core
+     - publish the first ``rec_length`` words, taken only while
+       ``rec_accept`` is high
+   * - ``dropped_frames``
+     - out
+     - 16
+     - core
+     - frames dropped with the ring full, since the sdram reset
+   * - ``sdram_ready``
+     - out
+     - 1
+     - core
+     - SDRAM initialized (``STATUS`` bit 9)
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     - 
+     - sdram domain clock (125 MHz) and reset
+   * - ``clk_capture``
+     - in
+     - 1
+     - 
+     - 125 MHz, 2.0 ns after ``clk``
+   * - ``usb_clk``, ``usb_rst``
+     - in
+     - 1
+     - 
+     - USB domain clock and reset
+   * - ``usb_valid``, ``usb_data``, ``usb_last``
+     - out
+     - 1, 32, 1
+     - usb
+     - IN stream, whole records, ``usb_last`` on the final word
+   * - ``usb_ready``
+     - in
+     - 1
+     - usb
+     - the bridge takes the word
+   * - ``sdram_clk`` ... ``sdram_dq``
+     - 
+     - 
+     - sdram
+     - SDRAM pins as in the interface specification
+
+A record that is begun and not committed before the next ``rec_begin`` is
+abandoned. A record is refused (``rec_accept`` low) when fewer than 512 words
+are free, when 16 records are already waiting, or while the sdram side is in
+reset or being flushed.
+
+``frame_ring`` contains ``sdram_ctrl`` and faces the row FIFO read side, the
+IN FIFO and the pin registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``rec_valid``, ``rec_data``, ``rec_first``, ``rec_last``, ``rec_ready``
+     - in, out
+     - row FIFO read side, where a published record is always complete
+   * - ``in_valid``, ``in_data``, ``in_last``, ``in_ready``
+     - out, in
+     - towards ``in_fifo``, where a refused word drops the rest of the record
+   * - ``in_free``
+     - in
+     - free words of the IN FIFO, checked before each page
+   * - ``core_rst``
+     - in
+     - core reset, closes the open frame
+   * - ``ready``, ``dropped_frames``
+     - out
+     - in the sdram domain
+   * - ``cmd_*``, ``dq_write``, ``dq_drive``, ``dq_read``
+     - out, in
+     - ``sdram_phy``, with ``dq_write`` and ``dq_drive`` belonging to the
+       command registered in the same clock
+
+Verification
+------------
+
+``tests/unit/sdram/run.sh`` runs ``sdram_ring`` against the SDRAM model with
+the board delays of the budget (4.5 ns out, 1.5 ns back), a 75 MHz core clock,
+125 MHz with the capture clock at +2 ns and a 100 MHz USB clock, three slots
+and six rows per frame. The core side writes every record in a scrambled
+index order. The USB side stalls at random and compares every word with the
+record that was committed. The bench checks the following.
+
+* Records arrive whole, in order and exactly as committed, with host stalls.
+* Rows left out at the core are skipped, both unwritten pages and stale pages
+  of an older frame in a reused slot.
+* With the host stopped the ring fills, later frames are dropped whole and
+  ``dropped_frames`` counts exactly the missing frames.
+* An sdram reset mid-traffic, with a record begun in the first core clock
+  after it, and a core reset in the middle of a record, with a new frame
+  begun in the first clock after it. Only records in flight at the reset may
+  be missing, and everything committed after it arrives.
+* The SDRAM model stops the run on any timing or state violation, and the
+  bench stops it if the FPGA and the SDRAM drive DQ together.
+
+``tests/unit/cdc/run.sh`` runs two ``async_fifo`` (LUT RAM and EBR), a
+``gray_sync`` and a ``pulse_sync`` between two clocks whose periods drift
+against each other, with random enables. It resets each side alone 12 times
+in mid-traffic and tries a transfer in the first clock after each reset. It
+checks that neither side accepts anything while either is in reset, that no
+word written before a flush is read after it, that every other word arrives
+once and in order, that a write in the first clock after a write-side reset is
+accepted, that the gray count never runs backwards or ahead, and that every
+pulse arrives once.
+
+Both commands exit nonzero on a failure. Each accepts ``PLUSARGS=+flip_expected``
+to corrupt one expected value, which makes it fail. Passing
+``-GT_RCD_PS=7000`` to the SDRAM bench shortens tRCD to one clock and the model
+stops the run with a tRCD violation.
+
+``tests/models/sdram_model.sv`` stores words sparsely and checks the power-up
+wait, the initialization order, the mode word, command against bank state,
+tRCD, tRP, tRC, tRAS (minimum and maximum), tRFC, tWR, tMRD and the refresh
+rate (at most eight refreshes behind the 7.8125 us average). Words never
+written read back as a pattern no header can match.
+
+Resources
+---------
+
+Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,031 LUT4,
+210 CCU2C, 63 TRELLIS_DPR16X4, 1,327 flip-flops (120 of them in the I/O
+logic) and 6 EBR: 4 for the row FIFO, one for the IN FIFO crossing and one for
+its record buffer. No MULT18 is used. The slot table of the frame ring is LUT
+RAM (60 TRELLIS_DPR16X4). Out of context at 167 MHz, ``frame_ring`` reaches
+172 to 185 MHz and the sdram side of ``row_fifo`` 173 to 175 MHz over two
+placer seeds, as the run record *SDRAM out-of-context timing* shows. The run
+covers neither ``sdram_phy`` nor ``in_fifo``.
+
+Known limits
+------------
+
+* Every SDRAM and FPGA I/O figure in the budget is assumed. The capture phase
+  and ``READ_LATENCY`` must be confirmed on the board.
+* A stale page is skipped by its frame number only. If the core restarts its
+  frame numbers after a core reset, a page of an older frame in the same slot
+  position can carry the current number and be sent.
+* The FIFO flags of a side drop asynchronously when the other side is reset.
+  Logic that samples them can see the change within its setup window once per
+  reset.
+* The row FIFO read pointer, ``rec_ready`` and the controller's write pop form
+  a path across module boundaries that neither out-of-context run covers.

@@ -1,0 +1,479 @@
+// Frame ring in SDRAM: page writer, in-order page reader and controller.
+module frame_ring #(
+  parameter int SLOTS        = 68,
+  parameter int T_RCD_PS     = 15000,
+  parameter int T_RP_PS      = 15000,
+  parameter int T_RAS_PS     = 42000,
+  parameter int T_RFC_PS     = 70000,
+  parameter int T_WR_CLOCKS  = 2,
+  parameter int READ_LATENCY = 6
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        core_rst,
+  output logic        ready,
+  output logic [15:0] dropped_frames,
+
+  // row FIFO
+  input  logic        rec_valid,
+  input  logic [31:0] rec_data,
+  input  logic        rec_first,
+  input  logic        rec_last,
+  output logic        rec_ready,
+
+  // towards the USB FIFO
+  output logic        in_valid,
+  output logic [31:0] in_data,
+  output logic        in_last,
+  input  logic        in_ready,
+  input  logic [10:0] in_free,
+
+  // phy
+  output logic        cmd_cke,
+  output logic        cmd_cs_n,
+  output logic        cmd_ras_n,
+  output logic        cmd_cas_n,
+  output logic        cmd_we_n,
+  output logic [1:0]  cmd_ba,
+  output logic [12:0] cmd_addr,
+  output logic [3:0]  cmd_dqm,
+  output logic [31:0] dq_write,
+  output logic        dq_drive,
+  input  logic [31:0] dq_read
+);
+
+  localparam int SLOT_PAGES    = 481;
+  localparam int TRAILER_PAGE  = 480;
+  localparam int ROW_WORDS     = 488;
+  localparam int TRAILER_WORDS = 8;
+  localparam int SLOT_BITS     = $clog2(SLOTS + 1);
+
+  localparam logic [15:0] MAGIC        = 16'hA1F5;
+  localparam logic [7:0]  TYPE_ROW     = 8'd1;
+  localparam logic [7:0]  TYPE_TRAILER = 8'd2;
+
+  typedef logic [SLOT_BITS-1:0] slot_t;
+  typedef logic [14:0]          page_t;
+
+  function automatic slot_t next_slot(slot_t slot);
+    return (slot == slot_t'(SLOTS - 1)) ? '0 : slot + 1'b1;
+  endfunction
+
+  function automatic page_t next_base(slot_t slot, page_t base);
+    return (slot == slot_t'(SLOTS - 1)) ? '0 : base + page_t'(SLOT_PAGES);
+  endfunction
+
+  // CONTROLLER
+  logic        req_valid, req_write, req_ready;
+  page_t       req_page;
+  logic [9:0]  req_length;
+  logic        wr_pop, rd_valid;
+  logic [31:0] wr_data, rd_data;
+
+  sdram_ctrl #(
+    .T_RCD_PS    (T_RCD_PS),
+    .T_RP_PS     (T_RP_PS),
+    .T_RAS_PS    (T_RAS_PS),
+    .T_RFC_PS    (T_RFC_PS),
+    .T_WR_CLOCKS (T_WR_CLOCKS),
+    .READ_LATENCY(READ_LATENCY)
+  ) controller (
+    .clk, .rst, .ready,
+    .req_valid, .req_write, .req_page, .req_length, .req_ready,
+    .wr_pop, .wr_data, .rd_valid, .rd_data,
+    .cmd_cke, .cmd_cs_n, .cmd_ras_n, .cmd_cas_n, .cmd_we_n, .cmd_ba, .cmd_addr, .cmd_dqm,
+    .dq_write, .dq_drive, .dq_read
+  );
+
+  // CORE RESET
+  // A core reset abandons the frame in progress, so the writer closes it.
+  // The reset can be over before the writer finishes a page, hence the flag.
+  logic core_flush, flush_pending;
+
+  reset_sync core_into_sdram (.clk, .arst(core_rst), .rst(core_flush));
+
+  // SLOT BOOKKEEPING
+  typedef enum logic [1:0] {F_NONE, F_OPEN, F_DROPPING} frame_state_t;
+
+  frame_state_t frame_state;
+  slot_t        used;
+  slot_t        alloc_slot, cur_slot, tail;
+  page_t        alloc_base, cur_base, tail_base;
+  logic [31:0]  cur_frame;
+  logic [8:0]   cur_rows_end;                   // pages below are final
+  logic         allocate, release_tail;
+
+  // Closed slots, written once when the writer leaves the slot. The write
+  // lands a clock after the decision, and the slot counts as live until then.
+  (* ram_style = "distributed" *) logic [31:0] closed_frame    [SLOTS];
+  (* ram_style = "distributed" *) logic [8:0]  closed_rows_end [SLOTS];
+  (* ram_style = "distributed" *) logic        closed_trailer  [SLOTS];
+  logic         close_we, close_trailer, close_pending, close_trailer_q;
+  slot_t        close_slot;
+  logic [31:0]  close_frame;
+  logic [8:0]   close_rows_end;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) close_pending <= 1'b0;
+    else     close_pending <= close_we;
+
+  always_ff @(posedge clk) begin
+    close_slot      <= cur_slot;
+    close_frame     <= cur_frame;
+    close_rows_end  <= cur_rows_end;
+    close_trailer_q <= close_trailer;
+    if (close_pending) begin
+      closed_frame[close_slot]    <= close_frame;
+      closed_rows_end[close_slot] <= close_rows_end;
+      closed_trailer[close_slot]  <= close_trailer_q;
+    end
+  end
+
+  slot_t used_next;
+  logic  ring_full;
+
+  assign used_next = used + slot_t'(allocate) - slot_t'(release_tail);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      used      <= '0;
+      ring_full <= 1'b0;
+    end else begin
+      used <= used_next;
+      if (allocate && !release_tail)      ring_full <= used == slot_t'(SLOTS - 1);
+      else if (release_tail && !allocate) ring_full <= 1'b0;
+    end
+
+  // WRITER
+  typedef enum logic [3:0] {
+    W_WAIT, W_HEAD, W_COMPARE, W_DECIDE, W_ALLOCATE, W_REQUEST, W_BURST, W_PUBLISH, W_DISCARD
+  } writer_t;
+
+  writer_t     writer;
+  logic [31:0] head [3];
+  logic [1:0]  head_count;
+  logic [9:0]  write_index;
+  logic [9:0]  write_length;
+  logic [8:0]  write_page;
+  logic        write_trailer;
+  logic        write_broken;
+  logic        writer_request;
+  logic        write_granted;
+  logic        write_end;                       // last pop of the page
+  page_t       write_address;
+  logic        write_armed;
+
+  logic [7:0]  head_type;
+  logic [15:0] head_row;
+  logic        head_trailer;
+  logic        head_good, same_frame;             // registered in W_COMPARE
+
+  assign head_type    = head[0][7:0];
+  assign head_row     = head[2][15:0];
+  assign head_trailer = head_type == TYPE_TRAILER;
+
+  always_ff @(posedge clk) begin
+    head_good  <= head[0][31:16] == MAGIC
+                  && (head_trailer || (head_type == TYPE_ROW && head_row < 16'(TRAILER_PAGE)));
+    same_frame <= head[1] == cur_frame
+                  && (frame_state == F_DROPPING
+                      || (frame_state == F_OPEN && (head_trailer || head_row >= 16'(cur_rows_end))));
+  end
+
+  assign writer_request = writer == W_REQUEST && write_armed;
+
+  always_ff @(posedge clk) begin
+    write_address <= cur_base + page_t'(write_page);
+    write_armed   <= writer == W_REQUEST;
+  end
+
+  assign close_we = (writer == W_WAIT && flush_pending && frame_state == F_OPEN)
+                  || (writer == W_DECIDE && head_good && !same_frame && frame_state == F_OPEN)
+                  || (writer == W_PUBLISH && !write_broken && write_trailer);
+  assign close_trailer = writer == W_PUBLISH;
+  assign allocate      = writer == W_ALLOCATE && !ring_full;
+
+  // The first three words come from the header registers, the rest straight
+  // from the row FIFO.
+  assign wr_data   = (write_index < 10'd3) ? head[write_index[1:0]] : rec_data;
+  assign rec_ready = (writer == W_HEAD) || (writer == W_DISCARD)
+                   || (writer == W_WAIT && rec_valid && !rec_first)
+                   || (writer == W_BURST && wr_pop && write_index >= 10'd3 && !write_broken);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      writer         <= W_WAIT;
+      frame_state    <= F_NONE;
+      head_count     <= '0;
+      write_index    <= '0;
+      write_length   <= '0;
+      write_page     <= '0;
+      write_trailer  <= 1'b0;
+      write_broken   <= 1'b0;
+      write_end      <= 1'b0;
+      alloc_slot     <= '0;
+      alloc_base     <= '0;
+      cur_slot       <= '0;
+      cur_base       <= '0;
+      cur_frame      <= '0;
+      cur_rows_end   <= '0;
+      dropped_frames <= '0;
+      flush_pending  <= 1'b0;
+    end else begin
+      if (core_flush) flush_pending <= 1'b1;
+
+      case (writer)
+        W_WAIT:
+          if (flush_pending) begin
+            flush_pending <= core_flush;
+            frame_state   <= F_NONE;
+          end else if (rec_valid && rec_first) begin
+            head_count <= '0;
+            writer     <= W_HEAD;
+          end
+
+        W_HEAD:
+          if (!rec_valid) begin
+            writer <= W_WAIT;
+          end else begin
+            head[head_count] <= rec_data;
+            head_count       <= head_count + 1'b1;
+            if (rec_last)                writer <= W_WAIT;
+            else if (head_count == 2'd2) writer <= W_COMPARE;
+          end
+
+        W_COMPARE:
+          writer <= W_DECIDE;
+
+        W_DECIDE: begin
+          write_trailer <= head_trailer;
+          write_page    <= head_trailer ? 9'(TRAILER_PAGE) : head_row[8:0];
+          write_length  <= head_trailer ? 10'(TRAILER_WORDS) : 10'(ROW_WORDS);
+          if (!head_good || (same_frame && frame_state == F_DROPPING)) begin
+            writer <= W_DISCARD;
+          end else if (same_frame) begin
+            writer <= W_REQUEST;
+          end else begin
+            frame_state <= F_NONE;
+            writer      <= W_ALLOCATE;
+          end
+        end
+
+        W_ALLOCATE: begin
+          cur_frame <= head[1];
+          if (ring_full) begin
+            frame_state    <= F_DROPPING;
+            dropped_frames <= dropped_frames + 1'b1;
+            writer         <= W_DISCARD;
+          end else begin
+            frame_state  <= F_OPEN;
+            cur_slot     <= alloc_slot;
+            cur_base     <= alloc_base;
+            cur_rows_end <= '0;
+            alloc_slot   <= next_slot(alloc_slot);
+            alloc_base   <= next_base(alloc_slot, alloc_base);
+            writer       <= W_REQUEST;
+          end
+        end
+
+        W_REQUEST:
+          if (write_granted) begin
+            write_index  <= '0;
+            write_end    <= 1'b0;
+            write_broken <= 1'b0;
+            writer       <= W_BURST;
+          end
+
+        W_BURST:
+          if (wr_pop) begin
+            write_index <= write_index + 1'b1;
+            write_end   <= write_index == write_length - 10'd2;
+            if (write_index >= 10'd3 && !write_broken && (!rec_valid || rec_last != write_end))
+              write_broken <= 1'b1;
+            if (write_end) writer <= W_PUBLISH;
+          end
+
+        // A page that lost words keeps its old progress and is never read.
+        W_PUBLISH:
+          if (write_broken) begin
+            writer <= (rec_valid && !rec_first) ? W_DISCARD : W_WAIT;
+          end else if (write_trailer) begin
+            frame_state <= F_NONE;
+            writer      <= W_WAIT;
+          end else begin
+            cur_rows_end <= write_page + 1'b1;
+            writer       <= W_WAIT;
+          end
+
+        W_DISCARD:
+          if (!rec_valid || rec_last) writer <= W_WAIT;
+
+        default: writer <= W_WAIT;
+      endcase
+    end
+
+  // READER
+  typedef enum logic [1:0] {R_IDLE, R_REQUEST, R_DATA, R_FLUSH} reader_t;
+
+  reader_t     reader;
+  logic [8:0]  read_page;                       // next row page of the tail slot
+  logic        trailer_sent;
+  logic [31:0] read_frame;
+  logic [7:0]  read_type;
+  logic [9:0]  read_length;
+  logic [9:0]  read_index;
+  logic        read_end;                        // last word of the burst arrives
+  logic        read_granted;
+  logic        reader_request;
+  page_t       read_address;
+  logic        read_armed;
+
+  // Tail slot snapshot
+  // The reader decides on a registered copy of the slot state. A copy two
+  // clocks old is safe because a live slot only grows and a closed slot only
+  // changes when the reader itself moves on, after which it waits two clocks.
+  logic        live;
+  logic        table_used, table_live, table_trailer, table_trailer_sent;
+  logic [31:0] table_frame, table_cur_frame;
+  logic [8:0]  table_rows_end, table_cur_rows_end, table_read_page;
+  logic        snap_used, snap_more_rows, snap_trailer_due, snap_done;
+  logic        table_more_rows, table_trailer_due;
+  logic [31:0] snap_frame;
+  logic [1:0]  settle;
+
+  assign live = (tail == cur_slot) && (frame_state == F_OPEN || close_pending);
+
+  // Two stages: the slot table read, then the comparisons
+  always_ff @(posedge clk) begin
+    table_used         <= used != '0;
+    table_live         <= live;
+    table_frame        <= closed_frame[tail];
+    table_rows_end     <= closed_rows_end[tail];
+    table_trailer      <= closed_trailer[tail];
+    table_cur_frame    <= cur_frame;
+    table_cur_rows_end <= cur_rows_end;
+    table_read_page    <= read_page;
+    table_trailer_sent <= trailer_sent;
+
+    snap_used        <= table_used;
+    snap_frame       <= table_live ? table_cur_frame : table_frame;
+    snap_more_rows   <= table_more_rows;
+    snap_trailer_due <= table_trailer_due;
+    snap_done        <= table_used && !table_live && !table_more_rows && !table_trailer_due;
+  end
+
+  assign table_more_rows   = table_read_page < (table_live ? table_cur_rows_end : table_rows_end);
+  assign table_trailer_due = !table_live && table_trailer && !table_trailer_sent;
+
+  assign release_tail = reader == R_IDLE && settle == '0 && snap_done;
+
+  assign reader_request = reader == R_REQUEST && read_armed;
+
+  // Header check, one word behind the SDRAM
+  logic [31:0] previous;
+  logic        keep, keep_now, abandon;
+
+  assign keep_now = (read_index == 10'd1)
+                  ? (previous[31:16] == MAGIC && previous[7:0] == read_type && rd_data == read_frame)
+                  : keep;
+
+  always_ff @(posedge clk) begin
+    read_address <= tail_base + ((read_type == TYPE_TRAILER) ? page_t'(TRAILER_PAGE) : page_t'(read_page));
+    read_armed   <= reader == R_REQUEST;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reader       <= R_IDLE;
+      read_page    <= '0;
+      trailer_sent <= 1'b0;
+      read_frame   <= '0;
+      read_type    <= '0;
+      read_length  <= '0;
+      read_index   <= '0;
+      read_end     <= 1'b0;
+      tail         <= '0;
+      tail_base    <= '0;
+      settle       <= '0;
+      keep         <= 1'b0;
+      abandon      <= 1'b0;
+      in_valid     <= 1'b0;
+      in_last      <= 1'b0;
+    end else begin
+      if (release_tail || reader == R_FLUSH) settle <= 2'd2;
+      else if (settle != '0)                 settle <= settle - 1'b1;
+      if (in_valid && !in_ready) abandon <= 1'b1;
+      in_valid <= 1'b0;
+      in_last  <= 1'b0;
+
+      case (reader)
+        R_IDLE: begin
+          read_frame <= snap_frame;
+          read_index <= '0;
+          read_end   <= 1'b0;
+          abandon    <= 1'b0;
+          if (release_tail) begin
+            tail         <= next_slot(tail);
+            tail_base    <= next_base(tail, tail_base);
+            read_page    <= '0;
+            trailer_sent <= 1'b0;
+          end else if (snap_used && settle == '0) begin
+            if (snap_more_rows) begin
+              read_type   <= TYPE_ROW;
+              read_length <= 10'(ROW_WORDS);
+              if (in_free >= 11'(ROW_WORDS + 2)) reader <= R_REQUEST;
+            end else if (snap_trailer_due) begin
+              read_type   <= TYPE_TRAILER;
+              read_length <= 10'(TRAILER_WORDS);
+              if (in_free >= 11'(TRAILER_WORDS + 2)) reader <= R_REQUEST;
+            end
+          end
+        end
+
+        R_REQUEST:
+          if (read_granted) reader <= R_DATA;
+
+        R_DATA:
+          if (rd_valid) begin
+            previous   <= rd_data;
+            read_index <= read_index + 1'b1;
+            read_end   <= read_index == read_length - 10'd2;
+            if (read_index == 10'd1) keep <= keep_now;
+            if (read_index != '0) begin
+              in_valid <= keep_now && !abandon && !(in_valid && !in_ready);
+              in_data  <= previous;
+            end
+            if (read_end) reader <= R_FLUSH;
+          end
+
+        R_FLUSH: begin
+          in_valid <= keep && !abandon && !(in_valid && !in_ready);
+          in_data  <= previous;
+          in_last  <= 1'b1;
+          if (read_type == TYPE_TRAILER) trailer_sent <= 1'b1;
+          else                           read_page    <= read_page + 1'b1;
+          reader <= R_IDLE;
+        end
+
+        default: reader <= R_IDLE;
+      endcase
+    end
+
+  // ARBITER
+  // Pages alternate between writer and reader when both wait. Both page
+  // addresses are registered a clock before the request is raised.
+  logic last_was_write, pick_write;
+
+  assign pick_write    = writer_request && (!reader_request || !last_was_write);
+  assign req_valid     = writer_request || reader_request;
+  assign req_write     = pick_write;
+  assign req_page      = pick_write ? write_address : read_address;
+  assign req_length    = pick_write ? write_length : read_length;
+  assign write_granted = req_ready && pick_write;
+  assign read_granted  = req_ready && reader_request && !pick_write;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                         last_was_write <= 1'b0;
+    else if (req_ready && req_valid) last_was_write <= pick_write;
+
+endmodule

@@ -1,0 +1,94 @@
+// Record FIFO from the frame reader to the USB bridge, whole records only.
+module in_fifo (
+  input  logic        sdram_clk,
+  input  logic        sdram_rst,
+  input  logic        in_valid,
+  input  logic [31:0] in_data,
+  input  logic        in_last,
+  output logic        in_ready,
+  output logic [10:0] in_free,
+
+  input  logic        usb_clk,
+  input  logic        usb_rst,
+  output logic        usb_valid,
+  output logic [31:0] usb_data,
+  output logic        usb_last,
+  input  logic        usb_ready
+);
+
+  localparam int BUFFER_LOG2 = 9;
+
+  typedef logic [BUFFER_LOG2:0] ptr_t;
+
+  // CROSSING
+  logic        crossing_full, crossing_empty, copy;
+  logic [9:0]  crossing_free;
+  logic [31:0] copy_data;
+  logic        copy_last;
+
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) crossing (
+    .wr_clk  (sdram_clk),
+    .wr_rst  (sdram_rst),
+    .wr_en   (in_valid),
+    .wr_data ({in_last, in_data}),
+    .wr_full (crossing_full),
+    .wr_free (crossing_free),
+    .rd_clk  (usb_clk),
+    .rd_rst  (usb_rst),
+    .rd_en   (copy),
+    .rd_data ({copy_last, copy_data}),
+    .rd_empty(crossing_empty)
+  );
+
+  assign in_ready = ~crossing_full;
+  assign in_free  = {1'b0, crossing_free};
+
+  // FLUSH SEEN FROM THE USB SIDE
+  // An sdram reset empties the crossing, possibly in the middle of a record.
+  // The part of that record already copied is taken back, so the bridge
+  // never sees a cut record. The copy of the reset is synchronous, so the
+  // take-back happens on a clock edge.
+  logic sdram_rst_bridge, flush;
+
+  reset_sync sdram_into_usb (.clk(usb_clk), .arst(sdram_rst), .rst(sdram_rst_bridge));
+  sync_bit #(.RESET_VALUE(1'b1)) flush_sync (
+    .clk(usb_clk), .rst(usb_rst), .d(sdram_rst_bridge), .q(flush)
+  );
+
+  // RECORD BUFFER
+  // Words become visible to the bridge when the last word of their record
+  // has been copied.
+  (* ram_style = "block" *) logic [32:0] words [1 << BUFFER_LOG2];
+
+  ptr_t write_ptr, record_end, read_ptr, read_next;
+  ptr_t used;
+  logic pop;
+
+  assign used      = write_ptr - read_ptr;
+  assign copy      = ~crossing_empty & ~flush & ~used[BUFFER_LOG2];
+  assign usb_valid = read_ptr != record_end;
+  assign pop       = usb_valid & usb_ready;
+  assign read_next = read_ptr + ptr_t'(pop);
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) begin
+      write_ptr  <= '0;
+      record_end <= '0;
+      read_ptr   <= '0;
+    end else begin
+      read_ptr <= read_next;
+      if (flush) begin
+        write_ptr <= record_end;
+      end else if (copy) begin
+        write_ptr <= write_ptr + 1'b1;
+        if (copy_last) record_end <= write_ptr + 1'b1;
+      end
+    end
+
+  always_ff @(posedge usb_clk)
+    if (copy) words[write_ptr[BUFFER_LOG2-1:0]] <= {copy_last, copy_data};
+
+  always_ff @(posedge usb_clk)
+    {usb_last, usb_data} <= words[read_next[BUFFER_LOG2-1:0]];
+
+endmodule

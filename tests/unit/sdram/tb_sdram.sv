@@ -1,0 +1,446 @@
+`timescale 1ns / 1ps
+
+module tb_sdram;
+
+  parameter int SLOTS    = 3;
+  parameter int ROWS     = 6;
+  parameter int T_RCD_PS = 15000;
+
+  localparam int ROW_WORDS     = 488;
+  localparam int TRAILER_WORDS = 8;
+
+  // CLOCKS
+  logic core_clk = 0, clk = 0, clk_capture = 0, usb_clk = 0;
+
+  always #6.6667 core_clk = ~core_clk;
+  always #4 clk = ~clk;
+  initial begin
+    #2;
+    forever #4 clk_capture = ~clk_capture;      // rises 2 ns (90 degrees) after clk
+  end
+  always #5.0013 usb_clk = ~usb_clk;
+
+  logic core_rst = 0, rst = 0, usb_rst = 0;
+
+  // DUT
+  logic        rec_begin = 0, rec_we = 0, rec_commit = 0;
+  logic [8:0]  rec_index = 0, rec_length = 0;
+  logic [31:0] rec_data = 0;
+  logic        rec_accept;
+  logic [15:0] dropped_frames;
+  logic        sdram_ready;
+  logic        usb_valid, usb_last;
+  logic        usb_ready = 0;
+  logic [31:0] usb_data;
+
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+
+  sdram_ring #(.SLOTS(SLOTS), .T_RCD_PS(T_RCD_PS)) dut (
+    .core_clk, .core_rst,
+    .rec_begin, .rec_accept, .rec_we, .rec_index, .rec_data, .rec_commit, .rec_length,
+    .dropped_frames, .sdram_ready,
+    .clk, .clk_capture, .rst,
+    .usb_clk, .usb_rst, .usb_valid, .usb_data, .usb_last, .usb_ready,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
+  );
+
+  // BOARD
+  // Outputs reach the SDRAM 4.5 ns after the I/O register (pad and trace),
+  // read data reaches the input register 1.5 ns after the SDRAM pin.
+  logic        mem_clk, mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n;
+  logic [1:0]  mem_ba;
+  logic [12:0] mem_a;
+  logic [3:0]  mem_dqm;
+  logic [31:0] mem_dq_in, mem_dq_out, board_dq;
+  logic        mem_dq_oe, board_oe;
+
+  board_delay #(.DELAY(4.5), .WIDTH(1)) clock_trace (.a(sdram_clk), .y(mem_clk));
+  board_delay #(.DELAY(4.5), .WIDTH(24)) command_trace (
+    .a({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm}),
+    .y({mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n, mem_ba, mem_a, mem_dqm}));
+  board_delay #(.DELAY(4.5), .WIDTH(32)) write_trace (.a(sdram_dq), .y(mem_dq_in));
+  board_delay #(.DELAY(1.5), .WIDTH(33)) read_trace (.a({mem_dq_oe, mem_dq_out}), .y({board_oe, board_dq}));
+  assign sdram_dq = board_oe ? board_dq : 32'bz;
+
+  sdram_model model (
+    .clk(mem_clk), .cke(mem_cke), .cs_n(mem_cs_n), .ras_n(mem_ras_n), .cas_n(mem_cas_n),
+    .we_n(mem_we_n), .ba(mem_ba), .a(mem_a), .dqm(mem_dqm),
+    .dq_in(mem_dq_in), .dq_out(mem_dq_out), .dq_oe(mem_dq_oe)
+  );
+
+
+  int errors = 0;
+
+  function automatic void fail(string what);
+    $display("FAIL %0t: %s", $realtime, what);
+    errors++;
+  endfunction
+
+  // DQ ownership
+  always @(board_oe or dut.phy.dq_tristate)
+    if (board_oe && dut.phy.dq_tristate != '1) fail("FPGA and SDRAM drive DQ together");
+
+  // RECORD CONTENT
+  function automatic logic [31:0] record_word(int frame, int kind, int row, int index);
+    logic [31:0] x;
+    case (index)
+      0: return 32'hA1F5_0000 | kind;
+      1: return frame;
+      2: return {16'(ROWS), 16'(row)};
+      default: begin
+        x = 32'(frame) * 32'h9E37_79B1 ^ 32'(row) * 32'h85EB_CA6B ^ 32'(index) * 32'hC2B2_AE35
+          ^ 32'(kind << 28);
+        x = x ^ (x >> 15);
+        x = x * 32'h2C1B_3C6D;
+        return x ^ (x >> 12);
+      end
+    endcase
+  endfunction
+
+  // +flip_expected corrupts one expected word, to show that the check can fail.
+  bit flip_expected = $test$plusargs("flip_expected");
+
+  function automatic logic [31:0] expected_word(int frame, int kind, int row, int index);
+    logic [31:0] word;
+    word = record_word(frame, kind, row, index);
+    if (flip_expected && frame == 1 && kind == 1 && row == 2 && index == 100) word[0] = ~word[0];
+    return word;
+  endfunction
+
+  typedef struct {
+    int  frame;
+    int  kind;
+    int  row;
+    int  phase;
+    bit  may_lose;
+    bit  received;
+  } record_t;
+
+  record_t committed[$];
+  int      next_expected = 0;
+  int      phase = 0;
+  int      refused = 0;
+  int      received_records = 0;
+  int      lost_records = 0;
+
+  // ROW FIFO EXIT, for the core reset rule
+  int popped_records = 0;
+  always @(posedge clk)
+    if (dut.rd_valid && dut.rd_ready && dut.rd_last) popped_records++;
+
+  // CORE SIDE DRIVER
+  task automatic core_cycle();
+    @(posedge core_clk);
+    #0.1;
+  endtask
+
+  task automatic send_record(int frame, int kind, int row, bit commit, output bit accepted);
+    int length;
+    length = (kind == 1) ? ROW_WORDS : TRAILER_WORDS;
+    rec_begin = 1;
+    core_cycle();
+    rec_begin = 0;
+    core_cycle();
+    accepted = rec_accept;
+    if (!accepted) begin
+      refused++;
+      return;
+    end
+    for (int i = 0; i < length; i++) begin
+      int index;
+      index = (i * 7) % length;
+      rec_we    = 1;
+      rec_index = 9'(index);
+      rec_data  = record_word(frame, kind, row, index);
+      core_cycle();
+      rec_we = 0;
+      if ($urandom_range(9) == 0) core_cycle();
+    end
+    if (commit) begin
+      rec_commit = 1;
+      rec_length = 9'(length);
+      accepted   = rec_accept;
+      core_cycle();
+      rec_commit = 0;
+      if (accepted)
+        committed.push_back('{frame: frame, kind: kind, row: row, phase: phase,
+                              may_lose: 0, received: 0});
+      else
+        refused++;
+    end
+  endtask
+
+  task automatic send_frame(int frame, int skip_row, int gap);
+    bit accepted;
+    for (int row = 0; row < ROWS; row++) begin
+      send_record(frame, 1, row, row != skip_row, accepted);
+      repeat (gap) core_cycle();
+    end
+    send_record(frame, 2, ROWS, 1, accepted);
+    repeat (gap) core_cycle();
+  endtask
+
+  // USB SIDE CHECKER
+  logic [31:0] words[$];
+  int          stall_percent = 25;
+  bit          host_stopped = 0;
+
+  always @(posedge usb_clk) begin
+    usb_ready <= !host_stopped && ($urandom_range(99) >= stall_percent);
+    if (usb_valid && usb_ready) begin
+      words.push_back(usb_data);
+      if (usb_last) begin
+        check_record();
+        words.delete();
+      end
+    end
+  end
+
+  function automatic void check_record();
+    int frame, kind, row, length, found;
+    kind  = int'(words[0][7:0]);
+    frame = int'(words[1]);
+    row   = (kind == 1) ? int'(words[2][15:0]) : ROWS;
+    length = (kind == 1) ? ROW_WORDS : TRAILER_WORDS;
+    received_records++;
+    if (words[0][31:16] != 16'hA1F5 || !(kind inside {1, 2})) begin
+      fail($sformatf("record without a header, word 0 %h, %0d words", words[0], words.size()));
+      return;
+    end
+    if (words.size() != length) begin
+      fail($sformatf("frame %0d row %0d kind %0d has %0d words", frame, row, kind, words.size()));
+      return;
+    end
+    found = -1;
+    for (int i = next_expected; i < committed.size(); i++)
+      if (committed[i].frame == frame && committed[i].kind == kind && committed[i].row == row) begin
+        found = i;
+        break;
+      end
+    if (found < 0) begin
+      fail($sformatf("unexpected record frame %0d row %0d kind %0d", frame, row, kind));
+      return;
+    end
+    for (int i = next_expected; i < found; i++) begin
+      lost_records++;
+      if (!committed[i].may_lose && committed[i].phase != 2)
+        fail($sformatf("record frame %0d row %0d kind %0d lost", committed[i].frame,
+                       committed[i].row, committed[i].kind));
+    end
+    for (int i = 0; i < length; i++)
+      if (words[i] != expected_word(frame, kind, row, i)) begin
+        fail($sformatf("frame %0d row %0d word %0d is %h, expected %h", frame, row, i,
+                       words[i], expected_word(frame, kind, row, i)));
+        break;
+      end
+    committed[found].received = 1;
+    next_expected = found + 1;
+  endfunction
+
+  function automatic void allow_loss(int from);
+    for (int i = from < 0 ? 0 : from; i < committed.size(); i++)
+      if (!committed[i].received) committed[i].may_lose = 1;
+  endfunction
+
+  task automatic wait_drained(int limit_us);
+    realtime deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while ($realtime < deadline) begin
+      int pending;
+      pending = 0;
+      for (int i = next_expected; i < committed.size(); i++)
+        if (!committed[i].may_lose && committed[i].phase != 2) pending++;
+      if (pending == 0) return;
+      #1000;
+    end
+    fail("records still missing after the drain time");
+  endtask
+
+  // Waits until the ring, the row FIFO and the USB side stay empty for 10 us.
+  task automatic wait_idle(int limit_us);
+    realtime deadline;
+    int quiet;
+    deadline = $realtime + limit_us * 1000.0;
+    quiet = 0;
+    while ($realtime < deadline && quiet < 10) begin
+      #1000;
+      if (dut.ring.used == 0 && !dut.rd_valid && !usb_valid) quiet++;
+      else quiet = 0;
+    end
+    if (quiet < 10) fail("ring did not empty");
+  endtask
+
+  // SEQUENCE
+  int frame = 0;
+  int dropped_before;
+  int first_after_reset;
+
+  initial begin
+    bit accepted;
+
+    #1 rst = 1; core_rst = 1; usb_rst = 1;
+    #50;
+    @(posedge clk) rst <= 0;
+    @(posedge core_clk) core_rst <= 0;
+    @(posedge usb_clk) usb_rst <= 0;
+
+    wait (sdram_ready);
+    $display("%0t: SDRAM ready", $realtime);
+
+    // Phase 1: frames with host stalls, dropped rows skipped in reused slots
+    phase = 1;
+    for (int f = 0; f < 6; f++) begin
+      send_frame(frame, f == 2 ? 3 : (f == 4 ? 1 : -1), 500);
+      frame++;
+    end
+    wait_drained(200);
+    if (refused != 0) fail($sformatf("%0d records refused at the paced rate", refused));
+    $display("%0t: phase 1 done, %0d records received", $realtime, received_records);
+
+    // Phase 2: host stopped, ring full, frames dropped whole
+    phase = 2;
+    host_stopped = 1;
+    dropped_before = dropped_frames;
+    for (int f = 0; f < 6; f++) begin
+      send_frame(frame, -1, 300);
+      frame++;
+    end
+    host_stopped = 0;
+    for (int f = 0; f < 2; f++) begin
+      send_frame(frame, -1, 300);
+      frame++;
+    end
+    phase = 3;
+    wait_drained(400);
+    wait_idle(400);
+    check_whole_frames();
+    $display("%0t: phase 2 done, %0d frames dropped", $realtime, dropped_frames - dropped_before);
+
+    // Phase 4: sdram reset mid-traffic, a record begun in the first core clock after it
+    phase = 4;
+    fork
+      send_frame(frame, -1, 100);
+      begin
+        #20000;
+        #3.1 rst = 1;
+        allow_loss(0);
+        repeat (16) @(posedge clk);
+        rst <= 0;
+        @(posedge clk);
+        @(posedge core_clk);
+        first_after_reset = committed.size();
+        $display("%0t: sdram reset released", $realtime);
+      end
+    join
+    frame++;
+    send_frame(frame, -1, 100);
+    frame++;
+    wait_drained(200);
+    for (int i = first_after_reset; i < committed.size(); i++)
+      if (!committed[i].received) fail("record committed after the sdram reset is missing");
+
+    // Phase 5: core reset mid-record, a new frame begun in the first clock after it
+    phase = 5;
+    send_record(frame, 1, 0, 1, accepted);
+    send_record(frame, 1, 1, 1, accepted);
+    fork
+      send_record(frame, 1, 2, 1, accepted);
+      begin
+        #3000;
+        #1.7 core_rst = 1;
+        allow_loss(popped_records - 1);
+        repeat (16) @(posedge core_clk);
+        core_rst <= 0;
+      end
+    join_any
+    disable fork;
+    rec_we = 0; rec_commit = 0; rec_begin = 0;
+    wait (!core_rst);
+    @(posedge core_clk);
+    #0.1;
+    frame++;
+    first_after_reset = committed.size();
+    send_frame(frame, -1, 100);
+    frame++;
+    send_frame(frame, -1, 100);
+    frame++;
+    wait_drained(200);
+    for (int i = first_after_reset; i < committed.size(); i++)
+      if (!committed[i].received) fail("record committed after the core reset is missing");
+    if (committed[first_after_reset].row != 0 || !committed[first_after_reset].received)
+      fail("record begun in the first clock after the core reset did not arrive");
+
+    $display("%0t: %0d records committed, %0d received, %0d lost, %0d refused, model %0d words written, %0d read",
+             $realtime, committed.size(), received_records, lost_records, refused,
+             model.words_written, model.words_read);
+    if (errors == 0) begin
+      $display("PASS tb_sdram");
+      $finish;
+    end else begin
+      $fatal(1, "FAIL tb_sdram: %0d errors", errors);
+    end
+  end
+
+  task automatic check_whole_frames();
+    int absent;
+    absent = 0;
+    for (int f = 0; f < frame; f++) begin
+      int total, got;
+      bit in_phase;
+      total = 0; got = 0; in_phase = 0;
+      foreach (committed[i])
+        if (committed[i].frame == f) begin
+          total++;
+          if (committed[i].received) got++;
+          if (committed[i].phase == 2) in_phase = 1;
+        end
+      if (in_phase && got != 0 && got != total) begin
+        fail($sformatf("frame %0d arrived in part, %0d of %0d records", f, got, total));
+        foreach (committed[i])
+          if (committed[i].frame == f)
+            $display("  row %0d kind %0d received %0d", committed[i].row, committed[i].kind, committed[i].received);
+      end
+      if (in_phase && got == 0) absent++;
+    end
+    if (absent == 0) fail("no frame was dropped with the ring full");
+    if (absent != int'(dropped_frames) - dropped_before)
+      fail($sformatf("%0d frames absent, dropped_frames counted %0d", absent,
+                     int'(dropped_frames) - dropped_before));
+  endtask
+
+  initial begin
+    #20ms;
+    $fatal(1, "FAIL tb_sdram: timeout");
+  end
+
+endmodule
+
+// Transport delay of a board trace. A delayed continuous assignment would
+// swallow the 4 ns clock pulses.
+module board_delay #(
+  parameter realtime DELAY = 1.0,
+  parameter int      WIDTH = 1
+) (
+  input  logic [WIDTH-1:0] a,
+  output logic [WIDTH-1:0] y
+);
+
+  initial y = '0;
+
+  always @(a) begin
+    logic [WIDTH-1:0] value;
+    value = a;
+    fork
+      automatic logic [WIDTH-1:0] held = value;
+      begin
+        #(DELAY) y = held;
+      end
+    join_none
+  end
+
+endmodule
