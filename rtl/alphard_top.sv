@@ -127,12 +127,20 @@ module alphard_top
     end
 
   // SENSOR INPUT REGISTERS
-  (* syn_useioff *) logic [NUM_VIEWS-1:0][9:0] sensor_data_q;
-  (* syn_useioff *) logic [NUM_VIEWS-1:0]      sensor_fv_q, sensor_lv_q;
+  logic [NUM_VIEWS-1:0][9:0] sensor_data_pin, sensor_data_q;
+  logic [NUM_VIEWS-1:0]      sensor_fv_pin, sensor_lv_pin, sensor_fv_q, sensor_lv_q;
 
-  always_ff @(posedge sensor0_pclk) {sensor_data_q[0], sensor_fv_q[0], sensor_lv_q[0]} <= {sensor0_data, sensor0_fv, sensor0_lv};
-  always_ff @(posedge sensor1_pclk) {sensor_data_q[1], sensor_fv_q[1], sensor_lv_q[1]} <= {sensor1_data, sensor1_fv, sensor1_lv};
-  always_ff @(posedge sensor2_pclk) {sensor_data_q[2], sensor_fv_q[2], sensor_lv_q[2]} <= {sensor2_data, sensor2_fv, sensor2_lv};
+  assign sensor_data_pin = {sensor2_data, sensor1_data, sensor0_data};
+  assign sensor_fv_pin   = {sensor2_fv, sensor1_fv, sensor0_fv};
+  assign sensor_lv_pin   = {sensor2_lv, sensor1_lv, sensor0_lv};
+
+  for (genvar v = 0; v < NUM_VIEWS; v++) begin : g_sensor_pins
+    for (genvar b = 0; b < 10; b++) begin : g_data
+      io_register data_reg (.clk(sensor_pclk[v]), .rst(rst_sensor[v]), .d(sensor_data_pin[v][b]), .q(sensor_data_q[v][b]));
+    end
+    io_register fv_reg (.clk(sensor_pclk[v]), .rst(rst_sensor[v]), .d(sensor_fv_pin[v]), .q(sensor_fv_q[v]));
+    io_register lv_reg (.clk(sensor_pclk[v]), .rst(rst_sensor[v]), .d(sensor_lv_pin[v]), .q(sensor_lv_q[v]));
+  end
 
   // REGISTER FILE
   logic        bus_req, bus_write, bus_ack;
@@ -213,18 +221,15 @@ module alphard_top
 
   // SENSOR CONTROL OUTPUTS
   logic trigger;
-  (* syn_useioff *) logic [NUM_VIEWS-1:0] trigger_q, sensor_reset_q;
+  logic [NUM_VIEWS-1:0] trigger_pin, sensor_reset_pin;
 
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) trigger_q <= '0;
-    else          trigger_q <= {NUM_VIEWS{trigger}};
+  for (genvar v = 0; v < NUM_VIEWS; v++) begin : g_sensor_control
+    io_register trigger_reg (.clk(clk_core), .rst(rst_core), .d(trigger), .q(trigger_pin[v]));
+    io_register release_reg (.clk(clk_core), .rst(rst_system), .d(sensor_release[v]), .q(sensor_reset_pin[v]));
+  end
 
-  always_ff @(posedge clk_core or posedge rst_system)
-    if (rst_system) sensor_reset_q <= '0;
-    else            sensor_reset_q <= sensor_release;
-
-  assign {sensor2_trigger, sensor1_trigger, sensor0_trigger} = trigger_q;
-  assign {sensor2_reset_n, sensor1_reset_n, sensor0_reset_n} = sensor_reset_q;
+  assign {sensor2_trigger, sensor1_trigger, sensor0_trigger} = trigger_pin;
+  assign {sensor2_reset_n, sensor1_reset_n, sensor0_reset_n} = sensor_reset_pin;
 
   // CAPTURE AND FRAME SEQUENCE
   logic [NUM_VIEWS-1:0]                   raw_we, row_complete, geometry_error, pclk_lost, frame_begin;
@@ -410,18 +415,18 @@ module alphard_top
   // The bridge leaves reset 1 ms after the board reset. A core soft reset leaves
   // it alone, so the host can still reach the engine.
   logic [16:0] bridge_wait;
-  (* syn_useioff *) logic usb_reset_q;
+  logic        bridge_release;
 
   always_ff @(posedge clk_core or posedge rst_system)
     if (rst_system) begin
-      bridge_wait <= '0;
-      usb_reset_q <= 1'b0;
+      bridge_wait    <= '0;
+      bridge_release <= 1'b0;
     end else begin
       if (bridge_wait != 17'd75_000) bridge_wait <= bridge_wait + 1'b1;
-      usb_reset_q <= bridge_wait == 17'd75_000;
+      bridge_release <= bridge_wait == 17'd75_000;
     end
 
-  assign usb_reset_n = usb_reset_q;
+  io_register bridge_reset_reg (.clk(clk_core), .rst(rst_system), .d(bridge_release), .q(usb_reset_n));
 
   // STATUS LEDS
   logic [23:0] heartbeat;

@@ -7,6 +7,7 @@ rtl/lib/sync_bit.sv
 rtl/lib/pulse_sync.sv
 rtl/lib/gray_sync.sv
 rtl/lib/async_fifo.sv
+rtl/lib/io_register.sv
 rtl/sensor_capture.sv
 rtl/sequencer.sv
 rtl/regfile.sv

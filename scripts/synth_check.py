@@ -36,7 +36,11 @@ def main(path):
     cells = parse(text)
     if not cells:
         sys.exit("synth_check: no cell counts found in the stat report")
-    unmapped = sorted(name for name in cells if name.startswith("$") and cells[name] > 0)
+    # tristate drivers of top-level inouts are merged into the pads by nextpnr, and
+    # scope cells only carry hierarchy names
+    absorbed = {"$_TBUF_", "$scopeinfo"}
+    unmapped = sorted(name for name in cells
+                      if name.startswith("$") and name not in absorbed and cells[name] > 0)
     unknown = sorted(name for name in cells if not name.startswith("$") and name not in MAPPED
                      and name.isupper() and cells[name] > 0)
     for name in ("LUT4", "TRELLIS_FF", "DP16KD", "MULT18X18D", "CCU2C", "TRELLIS_DPR16X4"):

@@ -1,0 +1,22 @@
+// One flip-flop placed in the I/O cell of its pin.
+module io_register #(
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic d,
+  output logic q
+);
+
+  // The enable follows the reset rather than a constant, because nextpnr 0.11.1
+  // aborts while packing a constant enable into IOLOGIC. Instances stay separate
+  // cells, so equal registers on several pins are never merged into one.
+  logic running;
+
+  assign running = ~rst;
+
+  (* syn_useioff = 1 *)
+  TRELLIS_FF #(.REGSET(RESET_VALUE ? "SET" : "RESET"), .SRMODE("ASYNC")) flop (
+    .CLK(clk), .LSR(rst), .CE(running), .DI(d), .Q(q));
+
+endmodule
