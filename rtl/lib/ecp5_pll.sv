@@ -49,11 +49,15 @@ module EHXPLLL #(
     return (cphase - CLKOP_CPHASE) * vco_ps() + fphase * vco_ps() / 8.0 + vco_ps() * divider;
   endfunction
 
+  // Lock 2 us after the reset input is released; a held reset stops every output.
+  logic locked;
+
   initial begin
-    LOCK = 1'b0;
-    #2_000_000;  // lock after 2 us
-    LOCK = 1'b1;
+    locked = 1'b0;
+    #2_000_000;
+    locked = 1'b1;
   end
+  assign LOCK = locked & ~RST;
   assign INTLOCK = LOCK;
   assign REFCLK = CLKI;
   assign CLKINTFB = 1'b0;
@@ -69,24 +73,31 @@ module EHXPLLL #(
   end
 
   if (CLKI_DIV == CLKFB_DIV) begin : g_zero_delay
-    assign CLKOP = CLKI;
+    assign CLKOP = CLKI & ~RST;
   end else begin : g_synthesized
-    assign CLKOP = free_running;
+    assign CLKOP = free_running & ~RST;
   end
+
+  logic os, os2, os3;
+
+  assign CLKOS  = os & ~RST;
+  assign CLKOS2 = os2 & ~RST;
+  assign CLKOS3 = os3 & ~RST;
+
   initial begin
-    CLKOS = 1'b0;
+    os = 1'b0;
     #(start_ps(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE));
-    forever #(vco_ps() * CLKOS_DIV / 2.0) CLKOS = ~CLKOS;
+    forever #(vco_ps() * CLKOS_DIV / 2.0) os = ~os;
   end
   initial begin
-    CLKOS2 = 1'b0;
+    os2 = 1'b0;
     #(start_ps(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
-    forever #(vco_ps() * CLKOS2_DIV / 2.0) CLKOS2 = ~CLKOS2;
+    forever #(vco_ps() * CLKOS2_DIV / 2.0) os2 = ~os2;
   end
   initial begin
-    CLKOS3 = 1'b0;
+    os3 = 1'b0;
     #(start_ps(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
-    forever #(vco_ps() * CLKOS3_DIV / 2.0) CLKOS3 = ~CLKOS3;
+    forever #(vco_ps() * CLKOS3_DIV / 2.0) os3 = ~os3;
   end
 endmodule
 
