@@ -53,26 +53,26 @@ module cost_parabola
   // u = 16A + |t|B
   logic signed [14:0] inner;
   cost_t              centre_2;
-  logic [3:0]         digits_2;
+  logic [3:0]         magnitude_2;    // |t|
   logic               available_2;
 
   always_ff @(posedge clk) begin
     inner       <= 15'((18'(slope) <<< 4) + times_magnitude(18'(curvature), digits_1));
     centre_2    <= centre_1;
-    digits_2    <= digits_1;
+    magnitude_2 <= {digits_1[3:2], 2'b00} + (digits_1[1:0] == 2'd3 ? 4'hf : {2'b00, digits_1[1:0]});
     available_2 <= available_1;
   end
 
-  // |t|u, of which bits 7:0 only round
+  // |t|u on a multiplier, of which bits 7:0 only round
   logic signed [9:0] product;
   cost_t             centre_3;
   logic              available_3;
 
   always_ff @(posedge clk) begin
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [17:0] full;         // bits 7:0 feed the carry into bit 8 only
+    logic signed [18:0] full;         // bits 7:0 feed the carry into bit 8 only
     /* verilator lint_on UNUSEDSIGNAL */
-    full        = times_magnitude(18'(inner), digits_2);
+    full        = inner * $signed({1'b0, magnitude_2});
     product     <= full[17:8];
     centre_3    <= centre_2;
     available_3 <= available_2;

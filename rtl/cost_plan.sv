@@ -34,7 +34,7 @@ module cost_plan
   endfunction
 
   // STATE
-  typedef enum logic [2:0] {IDLE, BACK, ORIGIN, LANE, LANE_STORE, EXPANSION, STORE} state_t;
+  typedef enum logic [2:0] {IDLE, BACK, ORIGIN, LANE, LANE_STORE, EXPANSION, FLUSH, STORE} state_t;
   state_t state;
 
   logic [15:0]             offset_used;
@@ -47,17 +47,17 @@ module cost_plan
   logic [2:0]              stage;
   logic [LANE_BITS-1:0]    slot;
   logic [7:0]              first_center;
-  logic signed [7:0]       canonical;
 
   logic [4:0]              lane_code_chain [LANES];
   logic [LANE_BITS-1:0]    shortfall [LANES];  // z of each lane
   logic [EXPAND-1:0]       expand_chain;
+  logic                    expand_bit_held;
+  logic                    expand_shift;        // expand_bit_held is valid
   logic [WB-1:0]           window;
 
   // lane results, registered to keep the sequencer out of the critical path
   logic [7:0]              center_held;
   logic [4:0]              lane_code_held;
-  logic signed [7:0]       next_canonical_held;
   logic                    next_steps_held;
 
   logic                    changed;
@@ -93,22 +93,30 @@ module cost_plan
     lane_code[4] = phase_offset[4];
   end
 
-  // canonical hypothesis of the next lane, clamped to the range
-  logic signed [7:0] next_canonical;
-  logic              next_steps;
-
+  // p steps after a lane when the next lane's hypothesis, clamped to the
+  // range, is higher. The answer depends only on the lane, so it is a table.
   function automatic int clamped(int h);
     return h < 0 ? 0 : h > NUM_HYPOTHESES - 1 ? NUM_HYPOTHESES - 1 : h;
   endfunction
 
-  always_comb begin
-    int raw;
-    if (lane != LANE_BITS'(LANES - 1)) raw = int'(canonical) + 1;
-    else if (order == 2'd0)            raw = lane_base(1);
-    else                               raw = lane_base(2);
-    next_canonical = 8'(raw);
-    next_steps     = clamped(raw) > clamped(int'(canonical));
-  end
+  typedef logic [3:0][LANES-1:0] step_table_t;
+
+  function automatic step_table_t step_table();
+    step_table_t table_bits = '0;
+    for (int o = 0; o < 3; o++)
+      for (int i = 0; i < LANES; i++) begin
+        int here, next;
+        here = lane_base(o) + i;
+        next = i != LANES - 1 ? here + 1 : o < 2 ? lane_base(o + 1) : here;
+        table_bits[o][i] = clamped(next) > clamped(here);
+      end
+    return table_bits;
+  endfunction
+
+  localparam step_table_t STEPS = step_table();
+
+  logic next_steps;
+  assign next_steps = STEPS[order][lane];
 
   // EXPANSION BIT
   // Stage b moves the value of lane i by 2^b at position i - (z mod 2^b).
@@ -139,9 +147,10 @@ module cost_plan
       stage        <= '0;
       slot         <= '0;
       first_center <= '0;
-      canonical    <= '0;
       window       <= '0;
+      expand_shift <= 1'b0;
     end else begin
+      expand_shift <= state == EXPANSION;
       unique case (state)
         IDLE: begin
           if (changed || !ready) begin
@@ -164,7 +173,6 @@ module cost_plan
           origin_shift <= 10'((position + 18'sd128) >>> 8);
           order        <= '0;
           lane         <= '0;
-          canonical    <= 8'(lane_base(0));
           state        <= LANE;
         end
 
@@ -176,7 +184,6 @@ module cost_plan
             first_center <= center_held;
             window       <= WB'(center_held - 8'd1);
           end
-          canonical <= next_canonical_held;
           if (next_steps_held) position <= position + $signed(18'(step_used));
           if (lane == LANE_BITS'(LANES - 1)) begin
             lane  <= '0;
@@ -190,13 +197,15 @@ module cost_plan
 
         EXPANSION: begin
           if (slot == LANE_BITS'(LANES - 1)) begin
-            if (stage == 3'(STAGES - 1)) state <= STORE;
+            if (stage == 3'(STAGES - 1)) state <= FLUSH;
             stage <= stage + 3'd1;
             slot  <= LANE_BITS'(2 << stage);
           end else begin
             slot <= slot + 1'b1;
           end
         end
+
+        FLUSH: state <= STORE;
 
         STORE: begin
           order <= order + 2'd1;
@@ -213,7 +222,6 @@ module cost_plan
   always_ff @(posedge clk) begin
     center_held         <= center;
     lane_code_held      <= lane_code;
-    next_canonical_held <= next_canonical;
     next_steps_held     <= next_steps;
     if (state == LANE_STORE) begin
       lane_code_chain[LANES-1] <= lane_code_held;
@@ -224,7 +232,8 @@ module cost_plan
         shortfall[i]       <= shortfall[i+1];
       end
     end
-    if (state == EXPANSION) expand_chain <= {expand_bit, expand_chain[EXPAND-1:1]};
+    expand_bit_held <= expand_bit;
+    if (expand_shift) expand_chain <= {expand_bit_held, expand_chain[EXPAND-1:1]};
   end
 
   // WORD STORE
@@ -240,7 +249,7 @@ module cost_plan
 
   // Three words of CW bits fill the spare block RAMs of the unit exactly
   // (CW <= 216 up to 70 hypotheses) and save the LUTs of a distributed RAM.
-  (* ram_style = "block" *) logic [CW-1:0] memory [0:3];
+  (* ram_style = "block", no_rw_check *) logic [CW-1:0] memory [0:3];
 
   logic [CW-1:0] control_read;
 

@@ -17,10 +17,27 @@ module cost_rows
   input  logic                 read_enable,
   input  logic [READ_BITS-1:0] read_x,
   input  logic [2:0]           top_slot,       // (y - 3) modulo 8
-  input  logic [6:0]           row_inside,     // row y-3+i lies in 0 .. H-1
-  output rect_pixel_t          column [7],     // three clocks after the read, held until the next
+  input  logic [6:0]           row_inside,     // the row at column position i lies in 0 .. H-1
+  output rect_pixel_t          column [7],     // slot order, three clocks after the read, held until the next
   output logic                 column_ok       // all seven pixels valid
 );
+
+  // WRITE REGISTER
+  logic                write_taken;
+  logic [COL_BITS-1:0] write_x_taken;
+  logic [2:0]          write_slot_taken;
+  rect_pixel_t         write_pixel_taken;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) write_taken <= 1'b0;
+    else     write_taken <= write_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    write_x_taken     <= write_x;
+    write_slot_taken  <= write_slot;
+    write_pixel_taken <= write_pixel;
+  end
 
   // WRITE HOLD
   // A read and a write of the same word in one clock leave the read data
@@ -39,10 +56,10 @@ module cost_rows
   logic                collision;
 
   always_comb begin
-    store       = held || write_enable;
-    store_x     = held ? held_x : write_x;
-    store_slot  = held ? held_slot : write_slot;
-    store_pixel = held ? held_pixel : write_pixel;
+    store       = held || write_taken;
+    store_x     = held ? held_x : write_x_taken;
+    store_slot  = held ? held_slot : write_slot_taken;
+    store_pixel = held ? held_pixel : write_pixel_taken;
     collision   = store && read_enable && store_x == read_x[COL_BITS-1:0];
   end
 
@@ -65,7 +82,7 @@ module cost_rows
   logic [8:0] slot_data [8];
 
   for (genvar e = 0; e < 4; e++) begin : g_block
-    logic [17:0] memory [0:1023];
+    (* no_rw_check *) logic [17:0] memory [0:1023];
     logic [17:0] word;
     logic [17:0] word_held;              // block RAM output is slow, retime before the rotation
 
@@ -85,37 +102,42 @@ module cost_rows
   // READ PIPELINE
   logic [1:0] read_taken;
   logic [1:0] inside_taken;
-  logic [2:0] top_taken;
 
   always_ff @(posedge clk) begin
     read_taken   <= {read_taken[0], read_enable};
     inside_taken <= {inside_taken[0], !read_x[READ_BITS-1] && read_x < READ_BITS'(IMAGE_WIDTH)};
-    top_taken    <= top_slot;
   end
 
-  // rotate slots into window order
-  logic [8:0] rotate_4 [8];
-  logic [8:0] rotate_2 [8];
-  logic [8:0] rotate_1 [7];
+  // DROP THE SPARE SLOT
+  // Rows stay in slot order, with the slot of row y+4 taken out. Every sum
+  // over the column is independent of the row order, and both views of a
+  // pair use the same order.
+  logic [6:0] after_spare;
+  logic [8:0] kept [7];
+
+  logic [2:0] spare_slot;
+  assign spare_slot = top_slot + 3'd7;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 7; i++) after_spare[i] <= 3'(i) >= spare_slot;
+  end
 
   always_comb begin
-    for (int i = 0; i < 8; i++) rotate_4[i] = top_taken[2] ? slot_data[(i + 4) % 8] : slot_data[i];
-    for (int i = 0; i < 8; i++) rotate_2[i] = top_taken[1] ? rotate_4[(i + 2) % 8] : rotate_4[i];
-    for (int i = 0; i < 7; i++) rotate_1[i] = top_taken[0] ? rotate_2[(i + 1) % 8] : rotate_2[i];
+    for (int i = 0; i < 7; i++) kept[i] = after_spare[i] ? slot_data[i+1] : slot_data[i];
   end
 
   // mask rows and columns outside the image
   logic [6:0] pixel_ok;
 
   always_comb begin
-    for (int i = 0; i < 7; i++) pixel_ok[i] = rotate_1[i][8] && row_inside[i] && inside_taken[1];
+    for (int i = 0; i < 7; i++) pixel_ok[i] = kept[i][8] && row_inside[i] && inside_taken[1];
   end
 
   always_ff @(posedge clk) begin
     if (read_taken[1]) begin
       for (int i = 0; i < 7; i++) begin
         column[i].valid <= pixel_ok[i];
-        column[i].value <= pixel_ok[i] ? rotate_1[i][7:0] : 8'd0;
+        column[i].value <= pixel_ok[i] ? kept[i][7:0] : 8'd0;
       end
       column_ok <= &pixel_ok;
     end

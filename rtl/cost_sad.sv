@@ -8,8 +8,9 @@ module cost_sad
   input  cost_t       partner [7],
   input  logic        partner_ok,        // all seven partner pixels valid
   input  logic        clear_sum,         // empties the running sums
-  input  logic        clear_old,         // the 7-column history is not yet filled
   input  logic [2:0]  cost_shift,
+  output logic [10:0] column,            // column sum, three clocks after the inputs
+  input  logic [10:0] old_column,        // column sum 21 clocks before column
   output cost_t       sad,               // six clocks after the inputs
   output logic        sad_available
 );
@@ -33,7 +34,7 @@ module cost_sad
 
   // COLUMN SUM
   logic [8:0] pair_sum [4];
-  logic       ok_2;
+  logic       ok_2, ok_3, ok_4;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) pair_sum[i] <= 9'(difference[2*i]) + 9'(difference[2*i+1]);
@@ -41,42 +42,33 @@ module cost_sad
     ok_2        <= ok_1;
   end
 
-  logic [10:0] column;
-  logic        column_ok;
-
   always_ff @(posedge clk) begin
-    column    <= (11'(pair_sum[0]) + 11'(pair_sum[1])) + (11'(pair_sum[2]) + 11'(pair_sum[3]));
-    column_ok <= ok_2;
+    column <= (11'(pair_sum[0]) + 11'(pair_sum[1])) + (11'(pair_sum[2]) + 11'(pair_sum[3]));
+    ok_3   <= ok_2;
   end
 
   // RUNNING SUM OVER SEVEN COLUMNS
-  // Each phase keeps its own sum, so the history is 21 clocks deep. The
-  // number of columns with a missing partner pixel is kept the same way.
-  logic [11:0]         history [21];     // {column ok, column sum}
+  // Each phase keeps its own sum. Instead of counting the columns with a
+  // missing partner pixel, a phase holds the number of its columns still to
+  // come before the last such column leaves the window.
   logic signed [11:0]  delta;
-  logic signed [1:0]   missing_delta;
   logic [SAD_BITS-1:0] running [3];
-  logic [2:0]          missing [3];
+  logic [2:0]          blocked [3];
 
   always_ff @(posedge clk) begin
-    history[0] <= {column_ok, column};
-    for (int i = 1; i < 20; i++) history[i] <= history[i-1];
-    if (clear_old) history[20] <= {1'b1, 11'd0};
-    else           history[20] <= history[19];
-
-    delta         <= $signed({1'b0, column}) - $signed({1'b0, history[20][10:0]});
-    missing_delta <= $signed({1'b0, history[20][11]}) - $signed({1'b0, column_ok});
+    delta <= $signed({1'b0, column}) - $signed({1'b0, old_column});
+    ok_4  <= ok_3;
 
     running[0] <= running[2] + SAD_BITS'(delta);
-    missing[0] <= missing[2] + 3'(missing_delta);
+    blocked[0] <= !ok_4 ? 3'd7 : blocked[2] == '0 ? '0 : blocked[2] - 3'd1;
     running[1] <= running[0];
-    missing[1] <= missing[0];
+    blocked[1] <= blocked[0];
     if (clear_sum) begin
       running[2] <= '0;
-      missing[2] <= '0;
+      blocked[2] <= '0;
     end else begin
       running[2] <= running[1];
-      missing[2] <= missing[1];
+      blocked[2] <= blocked[1];
     end
   end
 
@@ -85,7 +77,7 @@ module cost_sad
     logic [SAD_BITS-1:0] shifted;
     shifted       = running[0] >> cost_shift;
     sad           <= |shifted[SAD_BITS-1:8] ? 8'd255 : shifted[7:0];
-    sad_available <= missing[0] == '0;
+    sad_available <= blocked[0] == '0;
   end
 
 endmodule

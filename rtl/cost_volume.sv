@@ -45,14 +45,33 @@ module cost_volume
   localparam int FILL_START  = ((N - 1 - ((N - 1) * L) % N) % N + N) % N;
   localparam int TICK_BITS   = $clog2(ROW_CLOCKS + 1);
 
+  localparam int START_PHASE = (3 - FIRST_TAP % 3) % 3;
+
   logic                 busy;
   logic [TICK_BITS-1:0] tick;
   logic [1:0]           phase;                // shift group on the lanes' tap clock
   logic [ROW_BITS-1:0]  row;
   logic [2:0]           flags;
   logic [2:0]           top_slot;
-  logic [6:0]           row_inside;
+  logic [6:0]           row_inside;           // at each column position of the rows
+  logic [2:0]           centre_position;      // column position of row y
   logic                 row_in_window;        // 3 <= y <= H-4
+
+  // The strobes are decoded from the next state, so that every one of them
+  // leaves a register.
+  logic                 busy_next;
+  logic [TICK_BITS-1:0] tick_next;
+  logic [1:0]           phase_next;
+
+  logic [2:0] top_next, spare_slot;          // slots of rows y-3 and y+4
+
+  always_comb begin
+    top_next   = depth_row[2:0] + 3'd5;
+    spare_slot = depth_row[2:0] + 3'd4;
+    busy_next  = depth_start || (busy && tick != TICK_BITS'(ROW_CLOCKS));
+    tick_next  = depth_start ? '0 : busy ? tick + 1'b1 : tick;
+    phase_next = depth_start ? 2'(START_PHASE) : phase == 2'd2 ? 2'd0 : phase + 2'd1;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -62,59 +81,75 @@ module cost_volume
       row           <= '0;
       flags         <= '0;
       top_slot      <= '0;
-      row_inside    <= '0;
-      row_in_window <= 1'b0;
+      row_inside      <= '0;
+      centre_position <= '0;
+      row_in_window   <= 1'b0;
     end else begin
-      phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
-      if (busy) tick <= tick + 1'b1;
-      if (busy && tick == TICK_BITS'(ROW_CLOCKS)) busy <= 1'b0;
-
+      busy  <= busy_next;
+      tick  <= tick_next;
+      phase <= phase_next;
       if (depth_start) begin
-        busy          <= 1'b1;
-        tick          <= '0;
-        phase         <= 2'((3 - FIRST_TAP % 3) % 3);
         row           <= depth_row;
         flags         <= {wide_usable, narrow_usable, ref_usable};
-        top_slot      <= 3'(depth_row + 3'd5);
+        top_slot      <= top_next;
         row_in_window <= depth_row >= 3 && {1'b0, depth_row} + 10'd4 <= {1'b0, frame_height};
-        for (int i = 0; i < 7; i++)
-          row_inside[i] <= int'(depth_row) - 3 + i >= 0 && int'(depth_row) - 3 + i < int'(frame_height);
+        for (int i = 0; i < 7; i++) begin
+          logic [2:0] slot, distance;
+          int         window_row;
+          slot       = 3'(i) + (3'(i) >= spare_slot ? 3'd1 : 3'd0);
+          distance   = slot - top_next;
+          window_row = int'(depth_row) - 3 + int'(distance);
+          row_inside[i] <= window_row >= 0 && window_row < int'(frame_height);
+        end
+        centre_position <= depth_row[2:0] > spare_slot ? depth_row[2:0] - 3'd1 : depth_row[2:0];
       end
     end
   end
 
-  // read strobes and columns
-  logic                partner_read, reference_read;
-  logic signed [11:0]  partner_column, reference_column;
-  logic [$clog2(N)-1:0] fill_position;
-  logic                clear_sum, clear_old;
+  // READ STROBES AND COLUMNS
+  localparam logic signed [11:0] FILL_WRAP = 12'(N - 3 - L);
+
+  logic                 partner_read, reference_read;
+  logic                 partner_read_next;
+  logic signed [11:0]   partner_column, partner_column_next, reference_column;
+  logic signed [11:0]   fill_column, fill_next;   // next column of the ring fill
+  logic                 clear_sum_next, clear_old_next;
 
   always_comb begin
-    partner_read   = busy && (tick < TICK_BITS'(N) || (tick >= TICK_BITS'(FIRST_TAP - 1) && phase == 2'd2));
-    reference_read = busy && tick >= TICK_BITS'(FIRST_TAP - READ_CLOCKS) && phase == 2'd0;
-    clear_old      = busy && tick >= TICK_BITS'(FIRST_TAP + 2) && tick <= TICK_BITS'(FIRST_TAP + 22);
-    clear_sum      = busy && tick >= TICK_BITS'(FIRST_TAP + 3) && tick <= TICK_BITS'(FIRST_TAP + 5);
+    clear_old_next    = busy_next && tick_next >= TICK_BITS'(FIRST_TAP + 2) && tick_next <= TICK_BITS'(FIRST_TAP + 22);
+    clear_sum_next    = busy_next && tick_next >= TICK_BITS'(FIRST_TAP + 3) && tick_next <= TICK_BITS'(FIRST_TAP + 5);
+    partner_read_next = busy_next && (tick_next < TICK_BITS'(N)
+                        || (tick_next >= TICK_BITS'(FIRST_TAP - 1) && phase_next == 2'd2));
+
+    fill_next           = fill_column;
+    partner_column_next = partner_column;
+    if (depth_start) begin
+      fill_next           = 12'((FILL_START + L) % N - 3);
+      partner_column_next = 12'(FILL_START - 3);
+    end else if (tick < TICK_BITS'(N - 1)) begin
+      fill_next           = fill_column >= FILL_WRAP ? fill_column + 12'(L - N) : fill_column + 12'(L);
+      partner_column_next = fill_column;
+    end else if (tick == TICK_BITS'(N - 1)) begin
+      partner_column_next = 12'(N - 3);
+    end else if (partner_read) begin
+      partner_column_next = partner_column + 12'sd1;
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      fill_position    <= '0;
+      partner_read     <= 1'b0;
+      reference_read   <= 1'b0;
+      fill_column      <= '0;
       partner_column   <= '0;
       reference_column <= '0;
-    end else if (depth_start) begin
-      fill_position    <= ($clog2(N))'(FILL_START);
-      partner_column   <= 12'(FILL_START - 3);
-      reference_column <= -12'sd3;
     end else begin
-      if (tick < TICK_BITS'(N - 1)) begin
-        fill_position  <= ($clog2(N))'((int'(fill_position) + L) % N);
-        partner_column <= 12'((int'(fill_position) + L) % N - 3);
-      end else if (tick == TICK_BITS'(N - 1)) begin
-        partner_column <= 12'(N - 3);
-      end else if (partner_read) begin
-        partner_column <= partner_column + 12'sd1;
-      end
-      if (reference_read) reference_column <= reference_column + 12'sd1;
+      partner_read   <= partner_read_next;
+      reference_read <= busy_next && tick_next >= TICK_BITS'(FIRST_TAP - READ_CLOCKS - 1) && phase_next == 2'd2;
+      fill_column    <= fill_next;
+      partner_column <= partner_column_next;
+      if (depth_start)         reference_column <= -12'sd3;
+      else if (reference_read) reference_column <= reference_column + 12'sd1;
     end
   end
 
@@ -149,8 +184,9 @@ module cost_volume
     .clk, .rst,
     .write_enable (rect_valid), .write_x (rect_x), .write_slot (rect_row[2:0]),
     .write_pixel  (rect_pix[VIEW_NARROW]),
-    .top_slot, .row_inside, .partner_read, .partner_column, .phase,
-    .clear_sum, .clear_old, .reference,
+    .top_slot, .row_inside, .phase_next,
+    .partner_read (partner_read_next), .partner_column (partner_column_next),
+    .clear_sum_next, .clear_old_next, .reference_next (reference),
     .offset (offset_narrow), .step (step_narrow), .cost_shift,
     .cost (narrow_cost), .cost_available (narrow_available), .ready (narrow_ready)
   );
@@ -159,8 +195,9 @@ module cost_volume
     .clk, .rst,
     .write_enable (rect_valid), .write_x (rect_x), .write_slot (rect_row[2:0]),
     .write_pixel  (rect_pix[VIEW_WIDE]),
-    .top_slot, .row_inside, .partner_read, .partner_column, .phase,
-    .clear_sum, .clear_old, .reference,
+    .top_slot, .row_inside, .phase_next,
+    .partner_read (partner_read_next), .partner_column (partner_column_next),
+    .clear_sum_next, .clear_old_next, .reference_next (reference),
     .offset (offset_wide), .step (step_wide), .cost_shift,
     .cost (wide_cost), .cost_available (wide_available), .ready (wide_ready)
   );
@@ -205,7 +242,7 @@ module cost_volume
   always_ff @(posedge clk) begin
     if (busy && tick >= TICK_BITS'(FIRST_TAP) && phase == 2'd0) begin
       column_ok_history <= {column_ok_history[5:0], reference_ok};
-      centre_history[0] <= reference[3];
+      centre_history[0] <= reference[centre_position];
       for (int i = 1; i < 4; i++) centre_history[i] <= centre_history[i-1];
     end
   end

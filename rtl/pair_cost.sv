@@ -17,12 +17,12 @@ module pair_cost
   // row and schedule
   input  logic [2:0]          top_slot,
   input  logic [6:0]          row_inside,
-  input  logic                partner_read,
-  input  logic signed [11:0]  partner_column,   // column of the lowest shift's window edge, shift not added
-  input  logic [1:0]          phase,            // shift group of the current tap clock
-  input  logic                clear_sum,
-  input  logic                clear_old,
-  input  cost_t               reference [7],
+  input  logic                partner_read,     // one clock ahead of the row read
+  input  logic signed [11:0]  partner_column,   // window edge of the lowest shift, shift not added
+  input  logic [1:0]          phase_next,       // shift group of the next tap clock
+  input  logic                clear_sum_next,
+  input  logic                clear_old_next,   // old column sums read as 0
+  input  cost_t               reference_next [7],
 
   // registers
   input  logic [15:0]         offset,
@@ -39,6 +39,31 @@ module pair_cost
   localparam int N     = RING;
   localparam int HL    = HYP_LANES;
   localparam int WIDTH = 7 * COST_BITS + 1;
+
+  // LOCAL COPIES
+  // The row controls and the reference column reach both pair units a
+  // clock early and are registered here, to keep their wide fan-out local.
+  logic [1:0] phase;
+  logic       clear_sum, clear_old;
+  cost_t      reference [7];
+  logic [2:0] cost_shift_held;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      phase     <= '0;
+      clear_sum <= 1'b0;
+      clear_old <= 1'b0;
+    end else begin
+      phase     <= phase_next;
+      clear_sum <= clear_sum_next;
+      clear_old <= clear_old_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reference       <= reference_next;
+    cost_shift_held <= cost_shift;
+  end
 
   // PLAN
   logic [CONTROL_BITS-1:0] control;
@@ -57,14 +82,26 @@ module pair_cost
   );
 
   // PARTNER ROWS
+  logic               read_enable;
+  logic [11:0]        read_x;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_enable <= 1'b0;
+      read_x      <= '0;
+    end else begin
+      read_enable <= partner_read;
+      read_x      <= 12'(partner_column + lowest_shift);
+    end
+  end
+
   rect_pixel_t column [7];
   logic        column_ok;
 
   cost_rows u_rows (
     .clk, .rst,
     .write_enable, .write_x, .write_slot, .write_pixel,
-    .read_enable (partner_read),
-    .read_x      (partner_column + lowest_shift),
+    .read_enable, .read_x,
     .top_slot, .row_inside,
     .column, .column_ok
   );
@@ -73,7 +110,7 @@ module pair_cost
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) insert_delay <= '0;
-    else     insert_delay <= {insert_delay[1:0], partner_read};
+    else     insert_delay <= {insert_delay[1:0], read_enable};
   end
 
   // PARTNER RING
@@ -93,8 +130,10 @@ module pair_cost
   end
 
   // SAD LANES
-  cost_t       sad [L];
+  cost_t        sad [L];
   logic [L-1:0] sad_available;
+  logic [10:0]  column_sum [L];
+  logic [10:0]  old_sum [L];
 
   for (genvar k = 0; k < L; k++) begin : g_sad
     cost_t partner [7];
@@ -108,10 +147,47 @@ module pair_cost
       .reference,
       .partner,
       .partner_ok    (ring[k][WIDTH-1]),
-      .clear_sum, .clear_old, .cost_shift,
+      .clear_sum,
+      .cost_shift    (cost_shift_held),
+      .column        (column_sum[k]),
+      .old_column    (old_sum[k]),
       .sad           (sad[k]),
       .sad_available (sad_available[k])
     );
+  end
+
+  // COLUMN HISTORY
+  // The column sums of all lanes pass through one block RAM delay of 21
+  // clocks, written every clock and read 19 addresses behind the write. The
+  // read word and the old-sum register add the last two clocks.
+  localparam int HISTORY_BITS = 11 * L;
+
+  logic [HISTORY_BITS-1:0] history_write, history_read;
+  logic [4:0]              write_address, read_address;
+
+  (* ram_style = "block", no_rw_check *) logic [HISTORY_BITS-1:0] history [32];
+
+  always_comb begin
+    for (int k = 0; k < L; k++) history_write[11*k +: 11] = column_sum[k];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_address <= '0;
+      read_address  <= 5'd13;
+    end else begin
+      write_address <= write_address + 5'd1;
+      read_address  <= read_address + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history[write_address] <= history_write;
+    history_read <= history[read_address];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < L; k++) old_sum[k] <= clear_old ? 11'd0 : history_read[11*k +: 11];
   end
 
   // SHIFT VECTOR OF ONE PIXEL

@@ -19,7 +19,7 @@ and every width follows from ``NUM_HYPOTHESES``.
    * - ``pair_cost.sv``
      - partner rows, partner ring, SAD lanes, window, expansion, interpolation
    * - ``cost_rows.sv``
-     - eight rows of one view, one window column per read
+     - eight rows of one view, one column of 7 rows per read
    * - ``cost_sad.sv``
      - one integer-shift SAD lane
    * - ``cost_parabola.sv``
@@ -34,15 +34,23 @@ Rows
 
 Each view keeps 8 rectified rows, row ``j`` in slot ``j mod 8``. Slots
 ``2e`` and ``2e+1`` share block RAM ``e`` (1024x18), one 9-bit byte each, so
-one read returns a column of all 8 slots from 4 EBRs. The 7 slots of rows
-``y - 3`` to ``y + 3`` are rotated into window order, rows outside the frame
-and columns outside the image are masked to invalid, and invalid pixels read
-as 0. A column is ready 3 clocks after its read, because the EBR output is
-registered once before the rotation.
+one read returns a column of all 8 slots from 4 EBRs. The slot of row
+``y + 4``, which is being written, is dropped and the other 7 stay in slot
+order. Every sum over a column is independent of the row order, and the
+reference and the partner use the same order, so the rows need no rotation.
+The reference window takes row ``y`` from its column position, which is
+fixed for the row. Rows outside the frame and columns outside the image are
+masked to invalid, and invalid pixels read as 0. A column is ready 3 clocks
+after its read, because the EBR output is registered once before the
+selection.
 
 A read and a write of the same word in one clock would leave the read
 undefined. Such a write is held for one clock. Reads never repeat a column on
 consecutive clocks and writes come every third clock, so one hold is enough.
+The incoming pixel is registered once before the hold and the read column
+comes from a register, so the hold decision starts at flip-flops. Because the
+hold already prevents the collision, the row memories carry ``no_rw_check``,
+which keeps yosys from adding its own bypass logic.
 
 Pair unit
 ---------
@@ -52,6 +60,14 @@ Shift ``r`` of a pair unit is the integer shift ``m_min - 1 + r``, where
 order, the wide unit in reverse order. In that canonical order ``m`` never
 falls and grows by at most one per hypothesis, so both units are the same
 hardware with a parameter ``REVERSE``.
+
+The row schedule of ``cost_volume`` decodes every strobe from its next
+state, so that each one leaves a register. The phase, the two clear
+strobes, the partner read and the reference column reach the pair units one
+clock early and are registered again inside each unit, which keeps their
+fan-out of several hundred loads local to the unit. The partner read column
+``partner_column + m_min - 1`` is formed in that register. The reference rows
+are read one clock earlier than the partner rows for the same reason.
 
 .. list-table::
    :header-rows: 1
@@ -100,11 +116,18 @@ SAD lanes
 A lane pairs the reference column ``x + 3`` with its partner column and forms
 the column sum of 7 absolute differences. Each phase keeps its own running
 sum over 7 columns, so the column history is 21 clocks deep and the sums
-turn in a 3-register loop. A second 3-bit running count holds the columns
-with an invalid or outside partner pixel, and a shift is available when the
-count is 0. The sum is then shifted right by ``COST_SHIFT`` and saturated to 8
-bits. The row starts at pixel -6 with cleared sums, which gives the history
-of pixel 0.
+turn in a 3-register loop. The 11-bit column sums of all lanes share one
+block RAM delay line, ``11 L`` bits wide and 32 words deep, which is written
+every clock and read 19 addresses behind the write. The registered read word
+and the old-sum register make up the other two clocks. During the first 21
+clocks of a row the old sums read as 0.
+
+A 3-bit count per phase tracks the columns with an invalid or outside
+partner pixel. It is set to 7 by such a column and otherwise counts down to
+0, and a shift is available when it is 0. This is the same as a zero count of
+such columns in the window, without storing a flag per column. The sum is
+then shifted right by ``COST_SHIFT`` and saturated to 8 bits. The row starts
+at pixel -6 with cleared sums, which gives the history of pixel 0.
 
 Window and expansion
 ~~~~~~~~~~~~~~~~~~~~
@@ -129,9 +152,11 @@ Interpolation
 ~~~~~~~~~~~~~
 
 Each lane evaluates ``C = clamp(c0 + (|t| (16A + |t|B) + 256) >> 9)``. A
-negative ``t`` swaps ``c_m`` and ``c_p``, which negates ``A`` only. The two
-products by ``|t|`` use ``|t| = 4e + f`` with ``e`` in 0 to 2 and ``f`` in
--1 to 2, one adder each, without multipliers. The lane takes 4 clocks.
+negative ``t`` swaps ``c_m`` and ``c_p``, which negates ``A`` only. The
+inner product ``|t|B`` uses ``|t| = 4e + f`` with ``e`` in 0 to 2 and ``f`` in
+-1 to 2 and one adder. The outer product ``|t|u`` (``u`` 15 bits signed,
+``|u| <= 8160``) is on one MULT18X18D per lane, and its bits 17 to 8 are
+exact because ``|t|u <= 65280``. The lane takes 4 clocks.
 
 Per-frame plan
 ~~~~~~~~~~~~~~
@@ -140,10 +165,14 @@ Per-frame plan
 the window offset, the ``{t < 0, e, f}`` code of every lane and the
 expansion bits. It walks the lanes in order of canonical hypothesis with
 ``p`` stepped by ``s_k``, two clocks a lane (the wide unit first steps ``p``
-back by ``s_k (NH - 1)``), then forms each expansion bit in one clock. The
-three words go into the spare EBRs of the unit. The plan restarts whenever the offset or
-step register differs from the one it was made with, and ``ready`` is low
-until it is done.
+back by ``s_k (NH - 1)``), then forms each expansion bit in one clock and
+registers it before it enters the word. Whether ``p`` steps after a lane
+depends only on the lane, so it comes from a table built at elaboration. The
+three words go into 6 EBRs of the unit. A word written while the datapath
+reads another can only happen while ``ready`` is low, so this memory also
+carries ``no_rw_check``. The plan restarts whenever the offset or step
+register differs from the one it was made with, and ``ready`` is low until
+it is done.
 
 .. list-table::
    :header-rows: 1
@@ -151,11 +180,11 @@ until it is done.
    * - Plan
      - Clocks after a register change
    * - narrow, 64 hypotheses
-     - 374
+     - 377
    * - wide, 64 hypotheses
-     - 437
+     - 440
    * - wide, 70 hypotheses
-     - 485
+     - 488
 
 The registers change only at a trigger, at least 4 row slots before the
 first depth row, so the plan is always ready in time. ``ready`` is internal,
@@ -194,37 +223,41 @@ Resources
 ---------
 
 The out-of-context runs are recorded in ``runs/ooc/cost.md``. LUT is the
-nextpnr TRELLIS_COMB count of run 3 at 64 hypotheses.
+nextpnr TRELLIS_COMB count of run 10 at 64 hypotheses, and the plan column is
+the architecture's budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Block
      - LUT, plan
-     - LUT, run 3
+     - LUT, run 10
      - FF
      - EBR
      - MULT18X18D
    * - one pair unit
      - 12,000
-     - 17,365
-     - 19,162
-     - 10
-     - 0
+     - 15,606
+     - 13,685
+     - 18
+     - 22
    * - whole cost volume
      - 27,000
-     - 36,336
-     - 39,467
-     - 24
-     - 0
+     - 32,730
+     - 28,403
+     - 40
+     - 44
 
-The unit is 35% over its LUT plan. The 23 SAD lanes take 43% of a pair
-unit, the 22 interpolation lanes 26%, and the ring, window and expansion
-about 23%. At 70 hypotheses a pair unit counts 16,825 LUT4 in synthesis.
+The pair unit is 30% over its LUT plan. In synthesis (LUT4 plus two per
+CCU2C) the 23 SAD lanes take 6,693 of 13,788, the 22 interpolation lanes
+2,948, the plan 512, the partner rows 150, and the ring, window and
+expansion about 3,490. About 1,800 further LUTs are added in packing.
 
-Every pair unit uses 4 EBRs for its rows and 6 for its control words
-(``CONTROL_BITS`` is 195 at 64 hypotheses and 215 at 70, under 6 x 36). The
-reference rows take 4 EBRs.
+Every pair unit uses 4 EBRs for its rows, 6 for its control words
+(``CONTROL_BITS`` is 195 at 64 hypotheses and 215 at 70, under 6 x 36) and
+8 for the column histories (253 bits at 64 hypotheses and 275 at 70, under
+8 x 36). The reference rows take 4 EBRs. The whole unit uses 40 EBRs, 16 more
+than before the histories moved, and 44 MULT18X18D (48 at 70 hypotheses).
 
 Verification
 ------------

@@ -6,90 +6,124 @@ placed alone at 100 MHz, a third above the 75 MHz core clock, on the
 LFE5U-85F, grade 7, CABGA554, with 64 hypotheses.
 
 ```
-yosys -p 'read_slang rtl/alphard_pkg.sv rtl/cost_pkg.sv rtl/cost_rows.sv rtl/cost_plan.sv rtl/cost_sad.sv
-          rtl/cost_parabola.sv rtl/pair_cost.sv rtl/cost_volume.sv --top pair_cost;
-          synth_ecp5 -nowidelut -top pair_cost -json build/cost/ooc/pair.json'
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json build/cost/ooc/pair.json
-             --freq 100 --placer static --report build/cost/ooc/pair_report.json --timing-allow-fail
+F="rtl/alphard_pkg.sv rtl/cost_pkg.sv rtl/cost_rows.sv rtl/cost_plan.sv rtl/cost_sad.sv
+   rtl/cost_parabola.sv rtl/pair_cost.sv rtl/cost_volume.sv"
+TMPDIR=/tmp yosys -p "read_slang $F --top pair_cost;
+                      synth_ecp5 -nowidelut -top pair_cost -json build/cost/ooc2/pair.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json build/cost/ooc2/pair.json
+             --freq 100 --placer static --report build/cost/ooc2/pair_report.json --timing-allow-fail
 ```
 
 The whole unit uses `--top cost_volume`. Yosys 0.69 and nextpnr-ecp5 0.11.1,
-with `TMPDIR=/tmp`, default seed.
+default seed. LUT is TRELLIS_COMB and FF is TRELLIS_FF from the nextpnr
+utilisation report, EBR is DP16KD. Each run used a frozen copy of the RTL, so
+runs 5 to 10 measure one step each.
 
 ## Runs
 
-| Run | Top | Change | LUT | LUT4 before packing | FF | EBR | MULT18X18D | Fmax | Critical path |
-|---|---|---|---|---|---|---|---|---|---|
-| 1 | `pair_cost` | first complete unit | 18,010 | 16,188 | 17,886 | 4 | 0 | 83.8 MHz | row EBR output through the slot rotation to the column register |
-| 2 | `pair_cost` | EBR output retimed, window and interpolation split, plan words in EBR | 17,371 | 15,457 | 19,150 | 10 | 0 | 93.1 MHz | plan sequencer, `p` to the lane arithmetic |
-| 3 | `pair_cost` | plan lane arithmetic registered | 17,365 | 15,451 | 19,162 | 10 | 0 | 90.9 MHz | plan sequencer, next hypothesis compare to a clock enable |
-| 3 | `cost_volume` | as run 3 | 36,336 | 32,272 | 39,467 | 24 | 0 | not finished | |
+| Run | Top | Change | LUT | FF | EBR | MULT18 | Fmax |
+|---|---|---|---|---|---|---|---|
+| 1 | `pair_cost` | first complete unit | 18,010 | 17,886 | 4 | 0 | 83.8 MHz |
+| 2 | `pair_cost` | EBR output retimed, window and interpolation split, plan words in EBR | 17,371 | 19,150 | 10 | 0 | 93.1 MHz |
+| 3 | `pair_cost` | plan lane arithmetic registered | 17,365 | 19,162 | 10 | 0 | 90.9 MHz |
+| 4 | `pair_cost` | plan next-hypothesis compare registered | 17,381 | 19,171 | 10 | 0 | 94.8 MHz |
+| 4 | `cost_volume` | as run 4 | 36,370 | 39,485 | 24 | 0 | 88.8 MHz |
+| 5 | `pair_cost` | strobes from registers, row read column and write registered, plan step table | 17,274 | 19,191 | 10 | 1 | 106.4 MHz |
+| 5 | `cost_volume` | as run 5 | 36,154 | 39,522 | 24 | 2 | 80.3 MHz |
+| 6 | `pair_cost` | `\|t\|u` on a MULT18X18D | 16,073 | 19,191 | 10 | 23 | 93.4 MHz |
+| 6 | `cost_volume` | as run 6 | 33,746 | 39,522 | 24 | 46 | 78.0 MHz |
+| 7 | `pair_cost` | column histories in EBR, missing count as countdown | 16,050 | 14,053 | 18 | 23 | 108.6 MHz |
+| 7 | `cost_volume` | as run 7 | 33,698 | 29,246 | 40 | 46 | 78.1 MHz |
+| 8 | `pair_cost` | `no_rw_check` on the row and plan memories, step table, expansion bit registered, no row rotation | 15,618 | 13,622 | 18 | 22 | 114.5 MHz |
+| 9 | `pair_cost` | row controls and reference registered inside each pair unit | 15,606 | 13,685 | 18 | 22 | 115.2 MHz |
+| 9 | `cost_volume` | as run 9 | 32,729 | 28,398 | 40 | 44 | 76.6 MHz |
+| 10 | `pair_cost` | ring fill column without a modulo | 15,606 | 13,685 | 18 | 22 | 115.2 MHz |
+| 10 | `cost_volume` | as run 10 | 32,730 | 28,403 | 40 | 44 | not finished |
 
-LUT is TRELLIS_COMB from the nextpnr utilisation report. It is about 1,900
-above the LUT4 count before packing because of feed-through LUTs for the
-register chains. Run 3 of `pair_cost` counts 10,099 LUT4 and 2,676 CCU2C in
-yosys.
+Runs 1 to 3 are the earlier record. Run 4 is the last change of that record
+placed and routed for the first time. Run 8 was not run for `cost_volume`.
+Run 10 of `cost_volume` had not finished placement when this record was
+written, so its Fmax is open. Its counts are from the packed design and are
+final. Run 10 changes only `cost_volume.sv`, so the pair unit is the same
+netlist as in run 9 and gives the same result.
 
-The plan budgets 12,000 LUTs per pair unit (design review finding DR8) and
-3,000 for the reference rows and combination, 27,000 in all. Run 3 is 17,365
-per pair unit and 36,336 for the whole unit, 35% over the plan. The yosys
-counts of the parts of one pair unit (LUT4 plus two per CCU2C) are:
+At 70 hypotheses (package copy with `NUM_HYPOTHESES = 70`, synthesis only,
+run 10 logic) one pair unit counts 9,746 LUT4, 2,649 CCU2C, 14,865 FF,
+18 EBR and 24 MULT18X18D.
 
-| Part | Count | LUT4 each | LUT4 |
-|---|---|---|---|
-| SAD lane (`cost_sad`) | 23 | 293 | 6,739 |
-| interpolation lane (`cost_parabola`) | 22 | 185 | 4,070 |
-| plan (`cost_plan`) | 1 | 780 | 780 |
-| partner rows (`cost_rows`) | 1 | 376 | 376 |
-| ring, shift vector, window, expansion | 1 | | about 3,490 |
-
-With 70 hypotheses (package copy with `NUM_HYPOTHESES = 70`, synthesis only,
-run 2 logic) one pair unit counts 11,001 LUT4, 2,912 CCU2C (16,825 LUT4 in
-all), 20,816 FF and 10 EBR, with 25 SAD lanes and 24 interpolation lanes.
+Runs 5 to 7 carry one stray MULT18X18D per plan. The index
+`order * LANES + lane` of the step table was mapped to a multiplier, and in
+run 6 its path set the Fmax (`u_plan.order` through `MULT18X18D` to
+`next_steps_held`, 10.71 ns). From run 8 the table is indexed as a
+two-dimensional array and the multiplier is gone, so runs 5 to 7 overstate
+MULT18 by one per unit and run 6 understates the Fmax of its own change.
 
 ## Cause and fix
 
-Run 1 started every row column read at the block RAM output, whose
-clock-to-out is 5.05 ns, and rotated and masked it in the same clock:
+Run 4 of the whole unit ended in the partner row write hold. The path went
+from the pair unit's read column through the adder `partner_column +
+m_min - 1`, the hold compare and into the write enable of the row EBRs:
 
 ```
-clk-to-q   5.05  u_rows.g_block[3].memory.0.0
-routing    1.66  -> memory.0.0_DOB8_LUT4_C
+clk-to-q  0.46  u_wide.u_rows.read_x_CCU2C_S1_1_A0_LUT4_Z_D_TRELLIS_FF_Q_1.Q
 ...
-setup      0.36  u_rows.column_TRELLIS_FF_Q_11
-6.65 ns logic and clock-to-out, 5.29 ns routing
+setup     0.36  rect_valid_LUT4_D_2_Z_LUT4_C_Z_LUT4_D_2_Z_TRELLIS_FF_LSR_Q_TRELLIS_FF_Q.LSR
+Max frequency for clock 'clk': 88.77 MHz (FAIL at 100.00 MHz)
 ```
 
-The RAM word is now registered once before the rotation, which moves the
-first cost from 106 to 107 clocks after `depth_start`. The same run showed the
-plan's control word leaving a LUT RAM straight into the window shifter with a
-fan-out of about 450. The control words now sit in the 6 spare EBRs of the
-unit and are registered twice, the window shift takes two clocks and the
-interpolation lane four, so the first cost comes 108 clocks after
-`depth_start`.
+The schedule now decodes every strobe from its next state, the pair unit
+forms the read column in a register and the rows register the incoming pixel
+before the hold. The first cost still comes 108 clocks after `depth_start`.
 
-Runs 2 and 3 end in the plan sequencer, which only runs for a few hundred
-clocks after a register change. Run 2 went from `p` through the rounding of
-`m` and the centre difference into the shift chains (10.74 ns, 4.50 ns logic,
-6.23 ns routing). The lane results are now registered and a lane takes two
-clocks. Run 3 then went from the hypothesis counter through the 32-bit clamp
-compares of the next hypothesis into the clock enable of `p` (11.01 ns, 4.48
-ns logic, 6.53 ns routing). Those two results are now registered as well.
-That change passes the testbench, but its place and route had not finished
-when this record was written, so the Fmax after it is unchecked.
+In the pair unit the plan still set the limit. The clamped compare of the
+next hypothesis was a 32-bit integer compare, and it is now a table built at
+elaboration, because whether `p` steps after a lane depends only on the lane.
+The expansion bit, an OR over 22 compares, is registered before it enters the
+chain, which adds one clock per word to the plan.
+
+Runs 5 to 9 of the whole unit ended in the ring fill, where `(fill + L) mod N`
+was built as a divider in front of the partner read column:
+
+```
+clk-to-q  0.46  partner_column_next_LUT4_Z_10_D_TRELLIS_FF_Q.Q
+...
+5.49 ns logic, 7.32 ns routing
+```
+
+The fill column is now kept one step ahead and wrapped with one compare.
+The phase, the clear strobes, `COST_SHIFT` and the reference column are also
+registered inside each pair unit, fed a clock early, so that their fan-out of
+several hundred loads no longer crosses between the units.
+
+## Savings
+
+- Interpolation, run 6: the outer product `|t|u` of each lane is on a
+  MULT18X18D. It saves about 1,200 LUT per pair unit, 44 MULT18 for the
+  whole unit (48 at 70 hypotheses). In synthesis a lane drops from 185 to
+  134 LUT4.
+- Column histories, run 7: the 21-clock histories of all SAD lanes are one
+  delay line of 253 bits in 8 EBRs per pair unit (275 bits, still 8 EBRs, at
+  70 hypotheses), 16 EBRs for the whole unit. The unavailable-column count is
+  a countdown, so the history holds no flag. About 5,100 FF per pair unit.
+- Memory bypass, run 8: yosys had added read-first and transparency
+  emulation to the row memories and to the plan's word memory, because it
+  cannot see that the write hold (rows) or `ready` (plan) already rules out a
+  collision. `no_rw_check` removes it. In synthesis the rows drop from 370 to
+  286 LUT4 and the plan from 565 to 383 LUT4 and from 986 to 592 FF.
+- Row order, run 8: the rows are no longer rotated into window order. The
+  spare slot is dropped with one 2:1 multiplexer per row, about 140 LUT4 per
+  row instance, three instances.
 
 ## Not met and not checked
 
-- 100 MHz is not met. The best run is 93.1 MHz (run 2), which is above the
-  75 MHz core clock. Every path seen so far after run 1 is in the per-frame
-  plan, not in the pixel datapath.
-- The LUT count is 35% over the plan. The SAD lanes are 43% of a pair unit.
-  Moving the `|t| u` product of each interpolation lane to a MULT18X18D
-  would save about 50 LUT4 per lane (about 1,100 per unit) for 22 MULT18 per
-  unit, 44 in all, which keeps 42% of the device's MULT18 free with the
-  rectifiers and the winner; this was not done because the plan prefers LUT
-  shift-add for these small products.
-- 39,467 FF for the whole unit is 47% of the device. Of these, about 5,800 per
-  pair unit are the 21-clock column histories of the SAD lanes, which could go
-  into distributed RAM.
-- The whole unit was not timed to the end, only the pair unit.
+- The pair unit stays above its LUT plan of 12,000. In synthesis the 23 SAD
+  lanes are about 6,700 LUT4 and the window and expansion about 3,400.
+- The fast paths of the plan run only for a few hundred clocks after a
+  register change, but they are timed like the datapath and set the pair
+  unit's Fmax. They are not marked as multicycle.
+- Only the default seed was run. The Fmax figures of single runs vary by a
+  few percent with placement.
+- 70 hypotheses were simulated but not placed.
+- The whole unit has not yet been shown at 100 MHz. Its last finished run
+  (run 9) reached 76.6 MHz on the ring fill divider, which run 10 removes.
+  Paths behind that one are not known yet.
