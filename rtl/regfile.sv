@@ -318,6 +318,27 @@ module regfile
   end
 
   // SCALAR REGISTERS
+  // A staged write lands one clock after it executes, because the decoded enable
+  // reaches every staging register across the device. The copy waits a clock to
+  // match, so a write executed before the copy clock is still copied.
+  logic       scalar_we, copy_late;
+  logic [6:0] scalar_index;
+  word_t      scalar_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      scalar_we <= 1'b0;
+      copy_late <= 1'b0;
+    end else begin
+      scalar_we <= execute & req_write & (req.area == A_SCALAR);
+      copy_late <= copy_start;
+    end
+
+  always_ff @(posedge clk) begin
+    scalar_index <= req.index;
+    scalar_data  <= req_wdata;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int i = 0; i < SCALARS; i++) begin
@@ -325,11 +346,11 @@ module regfile
         active[i]  <= scalar_reset(i);
       end
     end else begin
-      if (copy_start)
+      if (copy_late)
         for (int i = 0; i < SCALARS; i++) active[i] <= staging[i];
       for (int i = 0; i < SCALARS; i++)
-        if (execute && req_write && req.area == A_SCALAR && req.index == 7'(i))
-          staging[i] <= req_wdata & scalar_mask(i);
+        if (scalar_we && scalar_index == 7'(i))
+          staging[i] <= scalar_data & scalar_mask(i);
     end
 
   // CONTROL REGISTERS

@@ -78,7 +78,9 @@ module sequencer
   logic        trigger_due;
 
   assign trigger_due  = trigger_enable & !timer_reload & (timer_idle | until_trigger == '0);
-  assign copy_request = trigger_due;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) copy_request <= 1'b0;
+    else     copy_request <= trigger_due;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -340,17 +342,26 @@ module sequencer
         history[v] <= {history[v][5:0], slot_real & rows_present[v]};
 
   // SLOT OUTPUTS
-  always_comb begin
-    row_start     = slot_go;
-    row_index     = slot;
-    row_usable    = slot_real ? rows_present : '0;
-    reach_a       = next_a;
-    reach_b       = next_b;
-    depth_start   = slot_go & (slot >= 10'd4);
-    depth_row     = ROW_BITS'(slot - 10'd4);
-    ref_usable    = &history[VIEW_REF];
-    narrow_usable = ref_usable & (&history[VIEW_NARROW]);
-    wide_usable   = ref_usable & (&history[VIEW_WIDE]);
+  // Registered, because the slot strobes fan out to the rectifiers and the
+  // cost volume across the device; every output moves by the same clock.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      row_start   <= 1'b0;
+      depth_start <= 1'b0;
+    end else begin
+      row_start   <= slot_go;
+      depth_start <= slot_go & (slot >= 10'd4);
+    end
+
+  always_ff @(posedge clk) begin
+    row_index     <= slot;
+    row_usable    <= slot_real ? rows_present : '0;
+    reach_a       <= next_a;
+    reach_b       <= next_b;
+    depth_row     <= ROW_BITS'(slot - 10'd4);
+    ref_usable    <= &history[VIEW_REF];
+    narrow_usable <= &history[VIEW_REF] & (&history[VIEW_NARROW]);
+    wide_usable   <= &history[VIEW_REF] & (&history[VIEW_WIDE]);
   end
 
 endmodule

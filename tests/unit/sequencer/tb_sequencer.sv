@@ -3,6 +3,8 @@
 module tb_sequencer;
   import alphard_pkg::*;
 
+  localparam int STROBE_LATENCY = 1;                 // slot and copy strobes leave through a register
+
   localparam int  HEIGHT        = 16;
   localparam int  LINE_PERIOD   = 2381;
   localparam int  ROW0_DELAY    = 12000;
@@ -246,7 +248,8 @@ module tb_sequencer;
         if (row_start) begin
           start_count++;
           if (int'(row_index) != slot_expected) fail($sformatf("slot %0d started, expected %0d", row_index, slot_expected));
-          else if (t != slot_due) fail($sformatf("slot %0d at %0d, rule gives %0d", slot_expected, t, slot_due));
+          else if (t != slot_due + STROBE_LATENCY)
+            fail($sformatf("slot %0d at %0d, rule gives %0d", slot_expected, t, slot_due + STROBE_LATENCY));
           if (slot_expected < HEIGHT) begin
             for (int v = 0; v < NUM_VIEWS; v++) begin
               if (reach_b[v] != reach_table[v * 512 + slot_expected][5:0] || reach_a[v] != reach_table[v * 512 + slot_expected][11:6])
@@ -261,7 +264,7 @@ module tb_sequencer;
             if (checked(frame) && {29'd0, wide_usable, narrow_usable, ref_usable} != 32'(expect_word(frame, 3 + HEIGHT + slot_expected - 4)))
               fail($sformatf("depth row %0d usable %b%b%b", slot_expected - 4, wide_usable, narrow_usable, ref_usable));
           end
-          last_start = t;
+          last_start = t - STROBE_LATENCY;
           slot_expected++;
           slot_due = slot_time(slot_expected, last_start);
         end else if (depth_start) fail("depth start without row start");
@@ -318,7 +321,7 @@ module tb_sequencer;
         rst = 1'b1;
         repeat (20) @(negedge clk);
         rst = 1'b0;
-        @(posedge clk);
+        repeat (1 + STROBE_LATENCY) @(posedge clk);
         if (!copy_request) fail("no trigger in the first clock after the reset");
       end
     end
