@@ -16,8 +16,12 @@ SCALE = 5
 
 
 def unit_of(name):
-    head = re.split(r"[.$]", name.lstrip("\\"), maxsplit=1)[0]
-    return head if head.startswith("u_") else "other"
+    # the first level of the hierarchy names the unit; generate indices are dropped
+    name = name.lstrip("\\")
+    if "." not in name:
+        return "other"
+    head = re.sub(r"\[\d+\]", "", name.split(".", 1)[0])
+    return head[2:] if head.startswith("g_") else head
 
 
 def write_png(path, width, height, pixels):

@@ -42,9 +42,18 @@ def clock_rows(result):
     return rows
 
 
-def path_lines(result, limit=3):
+def path_lines(result, limit=4):
     lines = []
-    for path in result.get("paths", [])[:limit]:
+    # paths inside one clock, worst fraction of the period first
+    fmax = result.get("fmax", {})
+
+    def load(path):
+        clock = path["from"].split("$glbnet$")[-1]
+        period = next((1000.0 / f["constraint"] for name, f in fmax.items() if name.endswith(clock)), 1e9)
+        return sum(step["delay"] for step in path["path"]) / period
+
+    inside = [p for p in result.get("paths", []) if p["from"] == p["to"] and "async" not in p["from"]]
+    for path in sorted(inside, key=load, reverse=True)[:limit]:
         steps = path["path"]
         total = sum(step["delay"] for step in steps)
         logic = sum(step["delay"] for step in steps if step["type"] in ("logic", "clk-to-q", "setup"))
@@ -56,7 +65,8 @@ def path_lines(result, limit=3):
 
 
 def main(root, out):
-    seeds = sorted(d for d in os.listdir(root) if d.startswith("seed"))
+    seeds = sorted(d for d in os.listdir(root) if d.startswith(("seed", "pnr"))
+                   and os.path.isdir(os.path.join(root, d)))
     if not seeds:
         sys.exit(f"pnr_summary: no seed folders under {root}")
     lines = ["# Place and route summary", ""]
