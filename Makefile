@@ -21,7 +21,7 @@ test: lint model-test pins-check unit tb synth pack mutants
 
 # LINT
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) $(RTL)
+	verilator --lint-only -Wall --top-module $(TOP) rtl/lint.vlt $(RTL)
 
 # MODEL AND PIN PLAN
 model-test:
