@@ -25,7 +25,7 @@ lint:
 
 # MODEL AND PIN PLAN
 model-test:
-	$(PYTHON) -m pytest -q model/tests tests/pins
+	$(PYTHON) -m pytest -q model/tests tests/pins tests/sta
 
 pins-check:
 	$(PYTHON) scripts/pinplan.py --check

@@ -178,6 +178,9 @@ module alphard_top
   logic [NUM_VIEWS-1:0][7:0]              i2c_read_data;
   logic                                   row_dropped;
   logic [ROW_BITS-1:0]                    frame_height;
+  logic                                   pll_locked_core;
+
+  sync_bit lock_sync (.clk(clk_core), .rst(rst_core), .d(pll_locked), .q(pll_locked_core));
 
   assign frame_height = frame_height_reg[ROW_BITS-1:0];
 
@@ -190,7 +193,7 @@ module alphard_top
     .p1, .p2, .cost_shift, .uniq_ratio, .inj_tol, .excl_narrow, .excl_wide,
     .offset_narrow, .step_narrow, .offset_wide, .step_wide,
     .rect_m, .rect_k, .rect_p, .rect_fx, .rect_fy, .rect_cx, .rect_cy,
-    .view_state, .pll_locked, .sdram_ready(sdram_ready_core), .reach_error, .view_lost, .row_dropped,
+    .view_state, .pll_locked(pll_locked_core), .sdram_ready(sdram_ready_core), .reach_error, .view_lost, .row_dropped,
     .schedule_error,
     .frame_done, .done_frame_number(frame_number), .done_invalid(frame_invalid),
     .done_degraded(frame_degraded), .done_dropped(frame_dropped_rows), .done_torn(frame_torn),

@@ -1,0 +1,449 @@
+Clock and reset plan
+====================
+
+The engine runs on seven clocks. Two PLLs make the three internal clocks
+of the core and the SDRAM and align the bridge clock, and each sensor
+returns its own pixel clock. Every clock has its own reset, asserted
+asynchronously and released on its own clock, and every transfer between
+two clocks goes through one of the synchronizers in ``rtl/lib`` or through
+the register handshake.
+
+Clocks
+------
+
+==================  =========  ========================  ===============================================
+Clock               Frequency  Source                    Logic
+==================  =========  ========================  ===============================================
+``clk_core``        75 MHz     PLL0 CLKOP                trigger, row schedule, pixel pipeline,
+                                                         registers, I2C
+``clk_sdram``       125 MHz    PLL0 CLKOS                SDRAM controller, frame writer and reader
+``clk_capture``     125 MHz    PLL0 CLKOS2, 4.0 ns late  SDRAM read capture and write data registers
+``clk_usb``         100 MHz    PLL1 CLKOP                FIFO bridge, packet parser, register requests
+``sensor0_pclk``    25.2 MHz   pin N6 (PCLKT7_0)         capture of the reference view
+``sensor1_pclk``    25.2 MHz   pin H2 (PCLKT6_0)         capture of the narrow view
+``sensor2_pclk``    25.2 MHz   pin H3 (PCLKT6_1)         capture of the wide view
+==================  =========  ========================  ===============================================
+
+The 25 MHz oscillator (``clk_osc``) enters on W25, the dedicated input of
+the lower-right PLL, and clocks nothing but PLL0. The bridge clock
+(``usb_clk``, 100 MHz) enters on A24, the top input of the upper-right
+PLL, and clocks nothing but PLL1.
+
+PLL settings
+~~~~~~~~~~~~
+
+=========  =======  ========  =========  =======  ======  ===  ==========================
+PLL        Input    CLKI_DIV  CLKFB_DIV  VCO      Output  DIV  CPHASE
+=========  =======  ========  =========  =======  ======  ===  ==========================
+PLL0 (LR)  25 MHz   1         3          750 MHz  CLKOP   10   9 (0 ns)
+\                                                 CLKOS   6    5 (0 ns)
+\                                                 CLKOS2  6    8 (3 VCO steps, 4.000 ns)
+PLL1 (UR)  100 MHz  1         1          600 MHz  CLKOP   6    5 (0 ns)
+=========  =======  ========  =========  =======  ======  ===  ==========================
+
+Both PLLs feed back from CLKOP. A CPHASE of ``DIV - 1`` is zero phase, and
+every step above it delays the output by one VCO period (1.333 ns in
+PLL0). PLL1 takes its feedback from the global net, so it works as a
+zero-delay buffer and ``clk_usb`` follows the pin edge for edge.
+
+``clk_sdram`` and ``clk_capture`` come from one VCO with one divider, so
+their phase is fixed and the paths between them are timed like
+single-clock paths (see Phase-related transfers). Every other pair of
+clocks is treated as asynchronous, ``clk_core`` and ``clk_sdram`` included,
+although both come from PLL0.
+
+Resets
+------
+
+Each domain has a reset bridge (``reset_sync``) on its own clock. The
+bridge asserts at once and releases on the third clock edge after its
+asynchronous input falls.
+
+==================  ===============  ==============================================================
+Reset               Clock            Asynchronous sources
+==================  ===============  ==============================================================
+``rst_core``        ``clk_core``     ``reset_n``, PLL0 not locked, host soft reset of the core
+``rst_system``      ``clk_core``     ``reset_n``, PLL0 not locked
+``rst_sdram``       ``clk_sdram``    ``reset_n``, PLL0 not locked, host soft reset of the SDRAM side
+``rst_usb``         ``clk_usb``      ``reset_n``, PLL1 not locked, bridge clock lost, host soft reset
+                                     of the bridge
+``rst_sensor[v]``   sensor PCLK      ``reset_n``, host soft reset of that view
+==================  ===============  ==============================================================
+
+``rst_system`` keeps the sensor reset outputs, the bridge reset output and
+the register file's sensor controls alive through a soft reset of the
+core, so the host can still reach the engine. The soft reset logic itself
+and the bridge clock watch toggle are cleared by ``reset_n`` alone, because
+a soft reset must not cut its own pulse. Each soft reset holds its domain
+for at least 16 of that domain's clocks. The bridge clock counts as lost
+after 255 core clocks (3.4 us) without a toggle from ``clk_usb``.
+``clk_capture`` has no reset, because its registers only carry data
+between the controller and the pins.
+
+A reset of one domain alone has the following effect.
+
+* Sensor (one view): the view is lost for the rest of the frame and
+  rejoins at a clean frame start. Its capture FIFO is flushed on both
+  sides, and the core sees the reset as data through ``reset_seen`` to end
+  the frame it interrupts.
+* Core: the frame in progress is abandoned, and the registers return to
+  their defaults with an empty active set. The frame writer sees the row
+  FIFO flushed and abandons any partial page, and register requests from
+  the host get error responses until the core is out of reset.
+* SDRAM: the ring is emptied. Rows that arrive meanwhile are dropped,
+  counted and the frame is marked torn, and the core pipeline never stalls.
+* USB: host packets in flight are lost, the register handshake is cleared
+  on both sides and frames keep filling the ring.
+
+Every asynchronous FIFO, gray-code counter and handshake between two
+domains holds both of its sides cleared while either side is in reset.
+Each side sees the other side's reset through its own reset bridge, so
+the clear is released on its own clock. yosys merges reset bridges that
+share a clock and an input, so one routed bridge can serve several of
+the instances in the table below.
+
+Crossings
+---------
+
+We recognise five synchronizers and one handshake. Their first
+flip-flops carry ``async_reg``, and the bound that the routed delay of each
+kind must meet is the following.
+
+==================================  ==========================================================
+Kind                                Bound on the routed delay
+==================================  ==========================================================
+``sync_bit``, ``pulse_sync``        one destination clock, clock to Q plus route plus setup
+``reset_sync`` (on its preset)      one destination clock, as for a single bit
+``gray_sync``, ``async_fifo``       skew between the bits of the gray code under one source
+pointers                            clock
+held data (FIFO word, register      two destination clocks
+handshake word)
+block RAM word                      no routed path, the word is held until its pointer or
+                                    record length has crossed
+phase-related transfer              setup and hold at the PLL phase, 0.1 ns margin
+==================================  ==========================================================
+
+Held data is written before its control leaves the source and is not
+changed until the control has been answered. The destination takes the
+word at the earliest on the third destination edge after the control's
+first sample, because the control passes two synchronizer flip-flops and
+one more register before the word is used. The word therefore has two
+destination clocks from the launch of its control. In the asynchronous
+FIFO the LUT RAM is read on every clock, and an entry becomes visible when
+the write pointer has crossed (two stages and the gray-to-binary
+register). In the register handshake the request word is captured one
+bridge clock before ``req`` rises, and the reply word in the same core
+clock as ``ack``.
+
+The margin is measured by ``scripts/cdc_report.py``, which lists every
+routed path from a register of one clock to a register of another and
+fails on a path that does not end in the first flip-flop of a
+recognised synchronizer, on logic in front of a data synchronizer and on
+a bound that is exceeded. Data from pins (``reset_n``, the I2C lines) and
+the PLL lock outputs are not register paths, so the script does not see
+them. They are listed below from the RTL.
+
+Crossing table
+~~~~~~~~~~~~~~
+
+Periods are 13.333 ns for ``clk_core``, 8.000 ns for ``clk_sdram`` and
+``clk_capture``, 10.000 ns for ``clk_usb`` and 39.683 ns for the sensor
+clocks. The routed figure is the latest arrival at the destination
+flip-flop, followed by the skew for gray codes. Runs A to C are defined in
+the next section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - From
+     - To
+     - Kind
+     - Bound
+     - Routed figure
+   * - ``usb_activity``
+     - usb
+     - core
+     - ``sync_bit`` (bridge clock toggle)
+     - 1 core clock
+     - not yet run
+   * - ``core_reset``
+     - usb, pins, PLL0 lock
+     - core
+     - ``reset_sync`` (soft reset of the core)
+     - 1 core clock
+     - not yet run
+   * - ``system_reset``
+     - pins, PLL0 lock
+     - core
+     - ``reset_sync``
+     - asynchronous input
+     - no register path
+   * - ``sdram_reset``
+     - usb, pins, PLL0 lock
+     - sdram
+     - ``reset_sync`` (soft reset of the SDRAM side)
+     - 1 sdram clock
+     - not yet run
+   * - ``usb_reset``
+     - core, pins, PLL1 lock
+     - usb
+     - ``reset_sync`` (bridge clock lost)
+     - 1 usb clock
+     - not yet run
+   * - ``g_sensor_reset[v].sensor_reset``
+     - usb, pins
+     - sensor v
+     - ``reset_sync`` (soft reset of a view)
+     - 1 sensor clock
+     - not yet run
+   * - ``soft_resets.usb_board``, ``g_domain[d].domain_board``
+     - pins
+     - usb, core, sdram, sensor v
+     - ``reset_sync`` (board reset of the soft reset logic)
+     - asynchronous input
+     - no register path
+   * - ``g_i2c[v].i2c.scl_sync``, ``sda_sync``
+     - pins
+     - core
+     - ``sync_bit``
+     - asynchronous input
+     - no register path
+   * - ``g_capture[v].capture.crossing``
+     - sensor v
+     - core
+     - ``async_fifo`` write pointer, 5 bits
+     - skew under 1 sensor clock
+     - A: 1.110 ns, skew 0.404 ns
+   * - ``g_capture[v].capture.crossing``
+     - core
+     - sensor v
+     - ``async_fifo`` read pointer, 5 bits
+     - skew under 1 core clock
+     - A: 1.276 ns, skew 0.499 ns
+   * - ``g_capture[v].capture.crossing``
+     - sensor v
+     - core
+     - held data, 14-bit LUT RAM word
+     - 2 core clocks
+     - A: 0.945 ns
+   * - ``g_capture[v].capture.crossing.wr_into_rd``
+     - sensor v
+     - core
+     - ``reset_sync``
+     - 1 core clock
+     - A: 1.041 ns
+   * - ``g_capture[v].capture.crossing.rd_into_wr``
+     - core
+     - sensor v
+     - ``reset_sync``
+     - 1 sensor clock
+     - not yet run (port reset out of context)
+   * - ``g_capture[v].capture.toggle_sync``
+     - sensor v
+     - core
+     - ``sync_bit`` (PCLK activity)
+     - 1 core clock
+     - A: 1.063 ns
+   * - ``g_capture[v].capture.reset_seen``
+     - sensor v
+     - core
+     - ``sync_bit`` (sensor reset as data)
+     - 1 core clock
+     - A: 1.408 ns
+   * - ``ring.rows.lengths``
+     - core
+     - sdram
+     - ``async_fifo`` write pointer, 5 bits
+     - skew under 1 core clock
+     - C: 1.061 ns, skew 0.346 ns
+   * - ``ring.rows.lengths``
+     - sdram
+     - core
+     - ``async_fifo`` read pointer, 5 bits
+     - skew under 1 sdram clock
+     - C: 1.127 ns, skew 0.281 ns
+   * - ``ring.rows.lengths``
+     - core
+     - sdram
+     - held data, 9-bit LUT RAM record length
+     - 2 sdram clocks
+     - C: 0.945 ns
+   * - ``ring.rows.words``
+     - core
+     - sdram
+     - block RAM word, held until its length is published
+     - no routed path
+     - C: 4 DP16KD, no path
+   * - ``ring.rows.read_return``
+     - sdram
+     - core
+     - ``gray_sync``, 12 bits
+     - skew under 1 sdram clock
+     - C: 1.166 ns, skew 0.460 ns
+   * - ``ring.rows.read_return.src_into_dst``
+     - sdram
+     - core
+     - ``reset_sync``
+     - 1 core clock
+     - C: 1.628 ns
+   * - ``ring.rows.sdram_into_core``, ``core_into_sdram``
+     - sdram, core
+     - core, sdram
+     - ``reset_sync``
+     - 1 destination clock
+     - not yet run (port resets out of context)
+   * - ``ring.ring.core_into_sdram``
+     - core
+     - sdram
+     - ``reset_sync`` (frame writer flush)
+     - 1 sdram clock
+     - not yet run
+   * - ``ring.to_usb.crossing``
+     - sdram
+     - usb
+     - ``async_fifo`` pointers, 10 bits each way
+     - skew under 1 source clock
+     - not yet run
+   * - ``ring.to_usb.crossing``
+     - sdram
+     - usb
+     - block RAM word, 33 bits
+     - no routed path
+     - not yet run
+   * - ``ring.to_usb.sdram_into_usb``
+     - sdram
+     - usb
+     - ``reset_sync`` (ring flush seen by the bridge)
+     - 1 usb clock
+     - not yet run
+   * - ``ring.dropped_into_core``
+     - sdram
+     - core
+     - ``gray_sync``, 16 bits
+     - skew under 1 sdram clock
+     - not yet run
+   * - ``ring.ready_into_core``
+     - sdram
+     - core
+     - ``sync_bit``
+     - 1 core clock
+     - not yet run
+   * - ``ring.phy``
+     - capture
+     - sdram
+     - phase-related, read data
+     - 4.000 ns setup window
+     - not yet run
+   * - ``ring.phy``
+     - sdram
+     - capture (falling)
+     - phase-related, write data and enables
+     - 8.000 ns setup window
+     - not yet run
+   * - ``bridge.crossing.req_sync``
+     - usb
+     - core
+     - ``sync_bit`` (register request)
+     - 1 core clock
+     - B: 1.109 ns
+   * - ``bridge.crossing.ack_sync``
+     - core
+     - usb
+     - ``sync_bit`` (register acknowledge)
+     - 1 usb clock
+     - B: 1.130 ns
+   * - ``bridge.crossing``
+     - usb
+     - core
+     - held data, request word (write, address, data, tag)
+     - 2 core clocks
+     - B: 1.611 ns
+   * - ``bridge.crossing``
+     - core
+     - usb
+     - held data, reply word (tag, status, data)
+     - 2 usb clocks
+     - B: 3.914 ns
+   * - ``bridge.crossing.core_into_usb``, ``usb_into_core``
+     - core, usb
+     - usb, core
+     - ``reset_sync``
+     - 1 destination clock
+     - not yet run (port resets out of context)
+   * - ``soft_resets.g_domain[d].request_sync``
+     - usb
+     - core, sdram, sensor v
+     - ``sync_bit`` (soft reset request)
+     - 1 destination clock
+     - not yet run
+   * - ``soft_resets.g_domain[d].done_sync``
+     - core, sdram, sensor v
+     - usb
+     - ``sync_bit`` (soft reset done)
+     - 1 usb clock
+     - not yet run
+   * - ``registers`` status word
+     - PLL0 lock
+     - core
+     - none, read directly into the status word
+     - asynchronous input
+     - no register path
+
+``down_sync`` in the register handshake and ``flush_sync`` in the USB FIFO synchronize signals that are already on
+their destination clock (the copies of the other side's reset), so they
+are not crossings. The PLL0 lock bit enters the status word without a
+synchronizer. It is a slow status bit, but it can still go metastable in
+the read data register, so it should pass a ``sync_bit`` before it is
+read.
+
+Runs
+~~~~
+
+All runs used nextpnr 0.11.1 with ``--placer static --seed 1`` on the
+LFE5U-85F (grade 7) and the netlists of the unit owners, routed out of
+context with ``--sdf`` and ``--write``. The scripts were given the real
+clock frequencies, not the out-of-context targets.
+
+===  ====================  ================  ===========================================
+Run  Unit                  nextpnr target    Crossing report
+===  ====================  ================  ===========================================
+A    ``sensor_capture``    100 MHz           PASS, 29 paths, no unsynchronized crossing
+B    ``usb_bridge``        133 MHz           PASS, 225 paths, no unsynchronized crossing
+C    ``row_fifo``          167 MHz           PASS, 34 paths, no unsynchronized crossing
+D    ``regfile``           100 MHz           one clock, hold only
+E    ``sgm``               100 MHz           one clock, hold only
+===  ====================  ================  ===========================================
+
+Out of context, the resets of a unit are ports, so the reset bridges
+whose input comes straight from a port have no register path and show as
+not yet run. The SDRAM ring could not be routed out of context, because
+its I/O registers need constrained pins, and the full design has not
+been routed with an SDF yet. Every "not yet run" entry waits for the full
+place and route.
+
+Hold
+----
+
+nextpnr reports no hold slack, so ``scripts/sta_hold.py`` checks hold on
+every register-to-register path of one clock, and on the paths between
+``clk_sdram`` and ``clk_capture`` at their PLL phase. It takes the
+earliest arrival from the minimum delays of the SDF and the hold time
+from its maximum. The global clock network has zero delay in the SDF, so
+a skew margin of 0.1 ns is subtracted from every slack.
+
+========================  ==========  ================  =====================
+Run                       Clocks      Hold paths        Worst hold slack
+========================  ==========  ================  =====================
+A ``sensor_capture``      2           358               0.294 ns
+B ``usb_bridge``          2           1,094             0.294 ns
+C ``row_fifo``            2           496               0.294 ns
+D ``regfile``             1           7,030             0.294 ns
+E ``sgm``                 1           15,688            0.294 ns
+========================  ==========  ================  =====================
+
+The worst path is the same in every run. A flip-flop feeds the next one
+in its own slice through the M input (0.379 ns clock to Q, 0.283 ns
+route, 0.268 ns hold). Nothing placed by nextpnr can be shorter, so
+hold on fabric paths depends on the clock skew that nextpnr does not
+model, not on placement.
