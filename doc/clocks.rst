@@ -317,11 +317,17 @@ the next section.
      - ``reset_sync`` (ring flush seen by the bridge)
      - 1 usb clock
      - not yet run
-   * - ``ring.dropped_into_core``
+   * - ``ring.ring_drop_into_core``
      - sdram
      - core
-     - ``gray_sync``, 16 bits
-     - skew under 1 sdram clock
+     - ``pulse_sync`` (frame dropped or cut)
+     - 1 core clock
+     - not yet run
+   * - ``ring.usb_drop_into_core``
+     - usb
+     - core
+     - ``pulse_sync`` (frame cut by a usb reset)
+     - 1 core clock
      - not yet run
    * - ``ring.ready_into_core``
      - sdram
@@ -383,19 +389,17 @@ the next section.
      - ``sync_bit`` (soft reset done)
      - 1 usb clock
      - not yet run
-   * - ``registers`` status word
+   * - ``lock_sync``
      - PLL0 lock
      - core
-     - none, read directly into the status word
-     - asynchronous input
-     - no register path
+     - ``sync_bit`` (status word)
+     - 1 core clock
+     - not yet run
 
 ``down_sync`` in the register handshake and ``flush_sync`` in the USB FIFO synchronize signals that are already on
 their destination clock (the copies of the other side's reset), so they
-are not crossings. The PLL0 lock bit enters the status word without a
-synchronizer. It is a slow status bit, but it can still go metastable in
-the read data register, so it should pass a ``sync_bit`` before it is
-read.
+are not crossings. The PLL0 lock bit is asynchronous to every clock and
+passes ``lock_sync`` before the status word reads it.
 
 Runs
 ~~~~

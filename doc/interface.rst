@@ -227,6 +227,11 @@ its trailer arrives with bit 20 clear. The reader skips any ring page whose
 header does not carry the current frame number, so a dropped row is never
 replaced by a stale one.
 
+After an sdram or usb reset the engine discards every record up to row 0 of a
+new frame, so a frame cut by the reset never delivers its trailer and counts
+once in ``DROPPED_FRAMES``. A reset that falls between a trailer and the next
+row 0 discards and counts nothing.
+
 Register map
 ------------
 
@@ -309,7 +314,8 @@ Control and status
      - ``DROPPED_FRAMES``
      - RO
      - 0
-     - frames dropped whole because the ring was full, since reset
+     - frames dropped whole because the ring was full, and frames cut short
+       by an sdram or usb reset, since the core reset
    * - 0x0030
      - ``TORN_FRAMES``
      - RO
@@ -459,7 +465,8 @@ Where requests meet
    * - Case
      - Outcome
    * - staged write during the copy at a trigger
-     - the write waits until the copy ends, so the active set is exactly the
+     - a write executed in the trigger clock is taken into the copy; a later
+       one waits until the copy ends, so the active set is exactly the
        staging set at the trigger
    * - ``COMMIT`` written while pending
      - stays pending; one copy happens
@@ -471,8 +478,11 @@ Where requests meet
      - the reader sends a page only after the writer has finished it
    * - new frame with the ring full
      - the new frame is dropped whole and counted, stored frames are kept
-   * - row with the output FIFO full or the sdram domain in reset
+   * - row with the output FIFO full
      - the row is dropped whole, counted, and the frame marked torn
+   * - sdram or usb reset during a frame
+     - the records of that frame still to come are discarded, so it has no
+       trailer and counts once in ``DROPPED_FRAMES``
    * - two pixels claiming one partner column
      - the injective rule of the engine specification decides
    * - response and row record both ready

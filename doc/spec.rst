@@ -492,11 +492,17 @@ flushed on both sides while either side is in reset.
        abandons any partial page; register requests from the host get error
        responses until the core is out of reset
    * - sdram
-     - the ring is emptied; rows that arrive meanwhile are dropped, counted
-       and the frame marked torn; the core pipeline never stalls
+     - the ring is emptied, and rows that arrive meanwhile are dropped and
+       counted without stalling the core pipeline. The frame writer then
+       discards every record up to row 0 of a new frame, so the frame in
+       progress never delivers its trailer and counts once in
+       ``DROPPED_FRAMES``.
    * - usb
-     - host packets in flight are lost; the register handshake is cleared on
-       both sides; frames keep filling the ring
+     - host packets in flight are lost, the register handshake is cleared on
+       both sides and frames keep filling the ring. The IN stream then
+       discards every record up to row 0 of a new frame, so the frame in
+       progress never delivers its trailer and counts once in
+       ``DROPPED_FRAMES``.
 
 Budgets
 -------

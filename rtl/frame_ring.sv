@@ -12,7 +12,7 @@ module frame_ring #(
   input  logic        rst,
   input  logic        core_rst,
   output logic        ready,
-  output logic [15:0] dropped_frames,
+  output logic        frame_dropped,                // one clock per frame lost
 
   // row FIFO
   input  logic        rec_valid,
@@ -167,17 +167,25 @@ module frame_ring #(
   logic [15:0] head_row;
   logic        head_trailer;
   logic        head_good, same_frame;             // registered in W_COMPARE
+  logic        head_first_row;                    // row 0, registered in W_COMPARE
+
+  // Resynchronization after an sdram reset. The ring and the row FIFO lost
+  // an unknown part of the frame in progress, so every record is discarded
+  // until row 0 of a new frame. Each frame cut this way is dropped and
+  // counted like a frame that found the ring full.
+  logic        resync;
 
   assign head_type    = head[0][7:0];
   assign head_row     = head[2][15:0];
   assign head_trailer = head_type == TYPE_TRAILER;
 
   always_ff @(posedge clk) begin
-    head_good  <= head[0][31:16] == MAGIC
-                  && (head_trailer || (head_type == TYPE_ROW && head_row < 16'(TRAILER_PAGE)));
-    same_frame <= head[1] == cur_frame
-                  && (frame_state == F_DROPPING
-                      || (frame_state == F_OPEN && (head_trailer || head_row >= 16'(cur_rows_end))));
+    head_good      <= head[0][31:16] == MAGIC
+                      && (head_trailer || (head_type == TYPE_ROW && head_row < 16'(TRAILER_PAGE)));
+    head_first_row <= head_type == TYPE_ROW && head_row == '0;
+    same_frame     <= head[1] == cur_frame
+                      && (frame_state == F_DROPPING
+                          || (frame_state == F_OPEN && (head_trailer || head_row >= 16'(cur_rows_end))));
   end
 
   assign writer_request = writer == W_REQUEST && write_armed;
@@ -217,10 +225,12 @@ module frame_ring #(
       cur_base       <= '0;
       cur_frame      <= '0;
       cur_rows_end   <= '0;
-      dropped_frames <= '0;
+      frame_dropped  <= 1'b0;
+      resync         <= 1'b1;
       flush_pending  <= 1'b0;
     end else begin
       if (core_flush) flush_pending <= 1'b1;
+      frame_dropped <= 1'b0;
 
       case (writer)
         W_WAIT:
@@ -249,8 +259,15 @@ module frame_ring #(
           write_trailer <= head_trailer;
           write_page    <= head_trailer ? 9'(TRAILER_PAGE) : head_row[8:0];
           write_length  <= head_trailer ? 10'(TRAILER_WORDS) : 10'(ROW_WORDS);
+          if (head_good && head_first_row) resync <= 1'b0;
+
           if (!head_good || (same_frame && frame_state == F_DROPPING)) begin
             writer <= W_DISCARD;
+          end else if (resync && !head_first_row) begin
+            cur_frame     <= head[1];
+            frame_state   <= F_DROPPING;
+            frame_dropped <= 1'b1;
+            writer        <= W_DISCARD;
           end else if (same_frame) begin
             writer <= W_REQUEST;
           end else begin
@@ -262,9 +279,9 @@ module frame_ring #(
         W_ALLOCATE: begin
           cur_frame <= head[1];
           if (ring_full) begin
-            frame_state    <= F_DROPPING;
-            dropped_frames <= dropped_frames + 1'b1;
-            writer         <= W_DISCARD;
+            frame_state   <= F_DROPPING;
+            frame_dropped <= 1'b1;
+            writer        <= W_DISCARD;
           end else begin
             frame_state  <= F_OPEN;
             cur_slot     <= alloc_slot;

@@ -13,10 +13,12 @@ module in_fifo (
   output logic        usb_valid,
   output logic [31:0] usb_data,
   output logic        usb_last,
-  input  logic        usb_ready
+  input  logic        usb_ready,
+  output logic        usb_frame_dropped           // one clock per frame lost
 );
 
-  localparam int BUFFER_LOG2 = 9;
+  localparam int          BUFFER_LOG2 = 9;
+  localparam logic [15:0] MAGIC       = 16'hA1F5;
 
   typedef logic [BUFFER_LOG2:0] ptr_t;
 
@@ -55,14 +57,38 @@ module in_fifo (
     .clk(usb_clk), .rst(usb_rst), .d(sdram_rst_bridge), .q(flush)
   );
 
+  // RECORD HEADER
+  logic [1:0]  copy_index;                        // saturates at 3
+  logic        copy_row, copy_row_zero, copy_first_row;
+  logic [31:0] copy_frame, cut_frame;
+  logic        copy_same_cut;
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst)                         copy_index <= '0;
+    else if (flush)                      copy_index <= '0;
+    else if (copy && copy_last)          copy_index <= '0;
+    else if (copy && copy_index != 2'd3) copy_index <= copy_index + 1'b1;
+
+  always_ff @(posedge usb_clk) begin
+    if (copy && copy_index == 2'd0) copy_row      <= copy_data[31:16] == MAGIC && copy_data[7:0] == 8'd1;
+    if (copy && copy_index == 2'd1) copy_frame    <= copy_data;
+    if (copy && copy_index == 2'd2) copy_row_zero <= copy_data[15:0] == '0;
+    if (copy && copy_index == 2'd2) copy_same_cut <= copy_frame == cut_frame;
+  end
+
+  assign copy_first_row = copy_index == 2'd3 && copy_row && copy_row_zero;
+
   // RECORD BUFFER
   // Words become visible to the bridge when the last word of their record
-  // has been copied.
+  // has been copied. After a usb reset the records in flight are gone, so
+  // every record is taken back until row 0 of a new frame, and each frame
+  // cut this way is counted once.
   (* ram_style = "block" *) logic [32:0] words [1 << BUFFER_LOG2];
 
   ptr_t write_ptr, record_end, read_ptr, read_next;
   ptr_t used;
   logic pop;
+  logic resync, resync_lost;
 
   assign used      = write_ptr - read_ptr;
   assign copy      = ~crossing_empty & ~flush & ~used[BUFFER_LOG2];
@@ -72,18 +98,32 @@ module in_fifo (
 
   always_ff @(posedge usb_clk or posedge usb_rst)
     if (usb_rst) begin
-      write_ptr  <= '0;
-      record_end <= '0;
-      read_ptr   <= '0;
+      write_ptr         <= '0;
+      record_end        <= '0;
+      read_ptr          <= '0;
+      resync            <= 1'b1;
+      resync_lost       <= 1'b0;
+      usb_frame_dropped <= 1'b0;
     end else begin
-      read_ptr <= read_next;
+      read_ptr          <= read_next;
+      usb_frame_dropped <= 1'b0;
       if (flush) begin
         write_ptr <= record_end;
+      end else if (copy && copy_last && resync && !copy_first_row) begin
+        write_ptr         <= record_end;
+        resync_lost       <= 1'b1;
+        usb_frame_dropped <= !resync_lost || !copy_same_cut;
       end else if (copy) begin
         write_ptr <= write_ptr + 1'b1;
-        if (copy_last) record_end <= write_ptr + 1'b1;
+        if (copy_last) begin
+          record_end <= write_ptr + 1'b1;
+          resync     <= 1'b0;
+        end
       end
     end
+
+  always_ff @(posedge usb_clk)
+    if (copy && copy_last && resync) cut_frame <= copy_frame;
 
   always_ff @(posedge usb_clk)
     if (copy) words[write_ptr[BUFFER_LOG2-1:0]] <= {copy_last, copy_data};

@@ -221,7 +221,7 @@ module regfile
 
   assign copy_start  = copy_request & pending;
   assign reach_busy  = sweeping | sweep_write;
-  assign staged_hold = sweeping | sweep_write | copy_start;
+  assign staged_hold = sweeping | sweep_write;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -318,26 +318,14 @@ module regfile
   end
 
   // SCALAR REGISTERS
-  // A staged write lands one clock after it executes, because the decoded enable
-  // reaches every staging register across the device. The copy waits a clock to
-  // match, so a write executed before the copy clock is still copied.
-  logic       scalar_we, copy_late;
-  logic [6:0] scalar_index;
-  word_t      scalar_data;
+  // A staged write in the copy clock is taken into the active set too, so the
+  // write path never waits on the copy strobe, which arrives late from the
+  // trigger timer.
+  logic [SCALARS-1:0] scalar_we;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      scalar_we <= 1'b0;
-      copy_late <= 1'b0;
-    end else begin
-      scalar_we <= execute & req_write & (req.area == A_SCALAR);
-      copy_late <= copy_start;
-    end
-
-  always_ff @(posedge clk) begin
-    scalar_index <= req.index;
-    scalar_data  <= req_wdata;
-  end
+  always_comb
+    for (int i = 0; i < SCALARS; i++)
+      scalar_we[i] = execute & req_write & (req.area == A_SCALAR) & (req.index == 7'(i));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -346,11 +334,10 @@ module regfile
         active[i]  <= scalar_reset(i);
       end
     end else begin
-      if (copy_late)
-        for (int i = 0; i < SCALARS; i++) active[i] <= staging[i];
-      for (int i = 0; i < SCALARS; i++)
-        if (scalar_we && scalar_index == 7'(i))
-          staging[i] <= scalar_data & scalar_mask(i);
+      for (int i = 0; i < SCALARS; i++) begin
+        if (scalar_we[i]) staging[i] <= req_wdata & scalar_mask(i);
+        if (copy_start)   active[i]  <= scalar_we[i] ? req_wdata & scalar_mask(i) : staging[i];
+      end
     end
 
   // CONTROL REGISTERS

@@ -59,8 +59,7 @@ module sdram_ring #(
   );
 
   // RING
-  logic        ready;
-  logic [15:0] dropped;
+  logic        ready, ring_frame_dropped;
   logic        in_valid, in_last, in_ready;
   logic [31:0] in_data;
   logic [10:0] in_free;
@@ -79,7 +78,7 @@ module sdram_ring #(
     .T_WR_CLOCKS (T_WR_CLOCKS),
     .READ_LATENCY(READ_LATENCY)
   ) ring (
-    .clk, .rst, .core_rst, .ready, .dropped_frames(dropped),
+    .clk, .rst, .core_rst, .ready, .frame_dropped(ring_frame_dropped),
     .rec_valid(rd_valid), .rec_data(rd_data), .rec_first(rd_first), .rec_last(rd_last),
     .rec_ready(rd_ready),
     .in_valid, .in_data, .in_last, .in_ready, .in_free,
@@ -96,17 +95,32 @@ module sdram_ring #(
   );
 
   // USB FIFO
+  logic usb_frame_dropped;
+
   in_fifo to_usb (
     .sdram_clk(clk), .sdram_rst(rst),
     .in_valid, .in_data, .in_last, .in_ready, .in_free,
-    .usb_clk, .usb_rst, .usb_valid, .usb_data, .usb_last, .usb_ready
+    .usb_clk, .usb_rst, .usb_valid, .usb_data, .usb_last, .usb_ready, .usb_frame_dropped
   );
 
   // STATUS INTO CORE
-  gray_sync #(.WIDTH(16)) dropped_into_core (
-    .src_clk(clk), .src_rst(rst), .src_count(dropped),
-    .dst_clk(core_clk), .dst_rst(core_rst), .dst_count(dropped_frames)
+  // Lost frames are counted in the core domain, so the count survives the
+  // sdram and usb resets that cause most of them.
+  logic ring_drop_core, usb_drop_core;
+
+  pulse_sync ring_drop_into_core (
+    .src_clk(clk), .src_rst(rst), .src_pulse(ring_frame_dropped),
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(ring_drop_core)
   );
+
+  pulse_sync usb_drop_into_core (
+    .src_clk(usb_clk), .src_rst(usb_rst), .src_pulse(usb_frame_dropped),
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(usb_drop_core)
+  );
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) dropped_frames <= '0;
+    else          dropped_frames <= dropped_frames + 16'(ring_drop_core) + 16'(usb_drop_core);
 
   sync_bit ready_into_core (.clk(core_clk), .rst(core_rst), .d(ready), .q(sdram_ready));
 

@@ -78,9 +78,7 @@ module sequencer
   logic        trigger_due;
 
   assign trigger_due  = trigger_enable & !timer_reload & (timer_idle | until_trigger == '0);
-  always_ff @(posedge clk or posedge rst)
-    if (rst) copy_request <= 1'b0;
-    else     copy_request <= trigger_due;
+  assign copy_request = trigger_due;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -244,6 +244,30 @@ open frame, and the frames already in the ring are still sent. A USB reset
 flushes the IN FIFO, and the reader drops the rest of the record it was
 sending.
 
+Neither reset can tell how much of the frame in progress the host has
+received, so both end that frame at the reset:
+
+* After an sdram reset the writer discards every record until a row record
+  with row 0. The rows of the cut frame that were still in the row FIFO, on
+  their way into the SDRAM or in the ring are lost with it, and so is its
+  trailer. The writer handles the cut frame like a frame that found the ring
+  full, so every later record with its frame number is discarded too.
+* After a USB reset the IN FIFO copies each record into its record buffer as
+  usual but takes it back at its last word, until a row record with row 0
+  arrives. Only then does a record become visible to the bridge again.
+
+Each frame discarded this way sends one pulse to the core, where
+``dropped_frames`` counts it. A frame whose row 0 is lost while the discard
+lasts (refused by the row FIFO, for example) is discarded whole and counted as
+well, because its frame number differs. A reset that falls between a trailer
+and the next row 0 discards nothing and counts nothing. The writer and the
+IN FIFO both start in this state after the board reset, which is harmless
+because the first record of a session is row 0.
+
+The count is kept in the core domain because a counter in the sdram or usb
+domain would be cleared by the very reset it has to count. It is cleared by
+the core reset, like the other frame counters of the register file.
+
 Every ``async_fifo`` and ``pulse_sync`` clears both sides as soon as either
 reset rises. The far side sees the reset through a ``reset_sync`` whose preset
 is that reset, and stays cleared until its copy is released three of its own
@@ -299,9 +323,12 @@ The crossings of this block are listed below.
    * - IN records
      - sdram, usb
      - ``in_fifo`` (``async_fifo`` of 512 words)
-   * - ``dropped_frames``
+   * - frames lost by the writer
      - sdram, core
-     - ``gray_sync``
+     - ``pulse_sync``
+   * - frames lost by the IN FIFO
+     - usb, core
+     - ``pulse_sync``
    * - ``sdram_ready``
      - sdram, core
      - ``sync_bit``
@@ -357,7 +384,8 @@ of the interface specification.
      - out
      - 16
      - core
-     - frames dropped with the ring full, since the sdram reset
+     - frames dropped with the ring full or cut by an sdram or USB reset,
+       since the core reset
    * - ``sdram_ready``
      - out
      - 1
@@ -420,9 +448,13 @@ IN FIFO and the pin registers.
    * - ``core_rst``
      - in
      - core reset, closes the open frame
-   * - ``ready``, ``dropped_frames``
+   * - ``ready``
      - out
-     - in the sdram domain
+     - SDRAM initialized
+   * - ``frame_dropped``
+     - out
+     - one clock for each frame dropped with the ring full or cut by an
+       sdram reset
    * - ``cmd_*``, ``dq_write``, ``dq_drive``, ``dq_read``
      - out, in
      - ``sdram_phy``, with ``dq_write`` and ``dq_drive`` belonging to the
@@ -443,10 +475,16 @@ record that was committed. The bench checks the following.
   of an older frame in a reused slot.
 * With the host stopped the ring fills, later frames are dropped whole and
   ``dropped_frames`` counts exactly the missing frames.
-* An sdram reset mid-traffic, with a record begun in the first core clock
-  after it, and a core reset in the middle of a record, with a new frame
-  begun in the first clock after it. Only records in flight at the reset may
-  be missing, and everything committed after it arrives.
+* An sdram reset and a USB reset, each once inside a frame and once between
+  a trailer and the next row 0. Inside a frame, no record of that frame
+  committed after the reset (for the USB reset, not yet read at the reset)
+  may arrive, its trailer included, ``dropped_frames`` must rise by exactly
+  one and the next frame must arrive whole. Between frames, the next frame
+  must arrive whole and nothing is counted. After the sdram reset row 0 is
+  begun in the first core clock and again until the row FIFO accepts it.
+* A core reset in the middle of a record, with a new frame begun in the first
+  clock after it. Only records in flight at the reset may be missing, and
+  everything committed after it arrives.
 * The SDRAM model stops the run on any timing or state violation, and the
   bench stops it if the FPGA and the SDRAM drive DQ together.
 
@@ -474,14 +512,16 @@ written read back as a pattern no header can match.
 Resources
 ---------
 
-Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,031 LUT4,
-210 CCU2C, 63 TRELLIS_DPR16X4, 1,327 flip-flops (120 of them in the I/O
+Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,078 LUT4,
+210 CCU2C, 63 TRELLIS_DPR16X4, 1,352 flip-flops (120 of them in the I/O
 logic) and 6 EBR: 4 for the row FIFO, one for the IN FIFO crossing and one for
 its record buffer. No MULT18 is used. The slot table of the frame ring is LUT
-RAM (60 TRELLIS_DPR16X4). Out of context at 167 MHz, ``frame_ring`` reaches
-172 to 185 MHz and the sdram side of ``row_fifo`` 173 to 175 MHz over two
-placer seeds, as the run record *SDRAM out-of-context timing* shows. The run
-covers neither ``sdram_phy`` nor ``in_fifo``.
+RAM (60 TRELLIS_DPR16X4). Out of context at 167 MHz, the sdram side of
+``row_fifo`` reaches 173 to 175 MHz over two placer seeds, as the run record
+*SDRAM out-of-context timing* shows. ``frame_ring`` reaches 184.6 and
+185.8 MHz with the same two seeds since the reset discard was added (run
+record *Top-level testbench runs*, section Frames cut by an sdram or usb
+reset). The runs cover neither ``sdram_phy`` nor ``in_fifo``.
 
 Known limits
 ------------
@@ -496,3 +536,10 @@ Known limits
   reset.
 * The row FIFO read pointer, ``rec_ready`` and the controller's write pop form
   a path across module boundaries that neither out-of-context run covers.
+* ``dropped_frames`` misses two kinds of loss. Frames stored whole in the ring
+  and not yet read are lost by an sdram reset without a count, and a trailer
+  that has already passed the IN FIFO's copy point (in the record buffer, the
+  bridge or on the pins) is lost by a USB reset without a count when the next
+  record is row 0. In both cases the host still sees a frame without its
+  trailer. A frame that was already being dropped with the ring full when an
+  sdram reset hits is counted twice.

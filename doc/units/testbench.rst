@@ -104,20 +104,18 @@ latest trigger that carried it. Each frame is judged in one of four ways.
    * - exact
      - all others
      - every row 0 to ``H - 1`` and the trailer, word for word
-   * - drops
-     - sdram reset in the frame
-     - received rows word for word apart from the torn bit and the count of
-       rows dropped so far, which must rise monotonically and agree with
-       each other; trailer word for word apart from its drop fields; rows
-       written plus rows dropped equal ``H``; rows received equal rows
-       written
    * - abandoned
      - core reset in the frame
-     - no trailer; the rows received are rows 0 upwards, word for word
-   * - lossy
-     - usb reset in the frame
-     - every received record whole and word for word, missing rows listed
-       in ``check.txt``
+     - no trailer, and the rows received are rows 0 upwards, word for word
+   * - cut
+     - sdram or usb reset in the frame
+     - no trailer, the rows received are rows 0 upwards, word for word, and
+       the core must have closed the frame
+
+A cut frame has no trailer, so the bench logs the core's own result for
+every frame as the row packer closes it (``Q`` lines of ``bench.out``: frame
+number, torn flag and rows dropped). The counters read after each trailer
+must show in ``DROPPED_FRAMES`` every cut frame since the last core reset.
 
 Frame numbers restart at 1 after a core reset, so the expected records of
 later frames are renumbered (word 1 and the XOR word). Every row header's
@@ -133,12 +131,14 @@ After the last frame the checker also requires:
 
 * ``STICKY`` bits 2:0 equal the model's reach errors and bits 5:3 the views
   with ``U_v < H``, both since the last core reset, bit 6 set exactly when a
-  trailer counts a dropped row, bits 7 and 8 clear,
+  trailer or the core's result of a cut frame counts a dropped row, bit 7
+  set exactly when a frame was cut, bit 8 clear,
 * ``STATUS`` view states as the last frame left them, PLL locked and SDRAM
   ready,
 * ``COMMIT`` showing the model's last sequence number and nothing pending,
-* ``CONTROL = 2``, ``DROPPED_FRAMES = 0``, ``TORN_FRAMES`` equal to the torn
-  trailers received,
+* ``CONTROL = 2``, ``DROPPED_FRAMES`` equal to the frames cut since the last
+  core reset, ``TORN_FRAMES`` equal to the torn trailers received plus the
+  cut frames that the core marked torn,
 * LED 3 set exactly when ``STICKY`` is nonzero and LED 1 with a live
   reference.
 
@@ -174,7 +174,7 @@ Cases
      - 16
      - sdram reset while row 5 is written; sdram reset as row 8 begins;
        clean frame
-     - DR6, drop count and torn flag, next clean frame
+     - DR6, cut frames without trailer and counted, next clean frame
    * - ``top_resets_h16``
      - 16
      - core reset while depth row 5 is produced; clean frame after the
@@ -247,7 +247,10 @@ Not checked
 -----------
 
 * Frames longer than 24 rows; the full-height rate runs are separate.
-* Host stalls long enough to fill the ring (``DROPPED_FRAMES``).
+* Host stalls long enough to fill the ring, so a frame dropped with the ring
+  full. ``DROPPED_FRAMES`` is reached only by frames cut by a reset.
+* An sdram or usb reset between a trailer and the next row 0, which the unit
+  testbenches cover.
 * A core reset and a usb reset written in one ``SOFT_RESET`` word.
 * The ``schedule_error`` path, which no sensor timing here can reach.
 * I2C reads with an acknowledging device.

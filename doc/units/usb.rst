@@ -234,6 +234,14 @@ A register access that follows a core soft reset is answered with status 1
 until the usb side sees the core out of reset, because the request flop
 asserts the core reset before the next command can reach the crossing.
 
+A usb reset loses the words that the bridge held and the records in the IN
+FIFO. The IN FIFO then takes back every record until a row record with row 0
+arrives (see *SDRAM frame ring*, section Resets), so the frame cut by the
+reset never delivers its trailer. Each frame discarded this way sends one
+pulse (``usb_frame_dropped`` of ``in_fifo``) to the core, where
+``DROPPED_FRAMES`` counts it. The bridge itself needs no change for this,
+because it already sees only whole records.
+
 Interface timing budget
 -----------------------
 
@@ -314,6 +322,13 @@ soft resets of every domain, and on the direct crossing an access in the
 first clock after a usb reset (with ``ack`` held and with the register file
 busy) and after a core reset. Every record is checked word for word and the
 host model checks tags, order and byte enables.
+
+A second, directly driven ``in_fifo`` with its own usb reset carries frames
+of four rows and a trailer, fed as the frame reader feeds it. A usb reset
+after row 1 of a frame must discard the rest of that frame and the whole
+next frame, which lacks its row 0, pass the frame after them whole and pulse
+``usb_frame_dropped`` twice. A usb reset between a trailer and the next row 0
+must discard and count nothing.
 
 Open points
 -----------

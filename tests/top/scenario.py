@@ -55,15 +55,26 @@ def actions(case):
 
 
 def frame_modes(case, count):
-    """How each frame is judged: exact, drops, abandoned; and renumbering after a core reset."""
+    """How each frame is judged: exact, abandoned (core reset) or cut (sdram or usb reset)."""
     modes = ["exact"] * count
     for action in actions(case):
         kind = action["reset"]
         if kind == "core":
             modes[action["frame"]] = "abandoned"
         elif kind in ("sdram", "usb") and modes[action["frame"]] == "exact":
-            modes[action["frame"]] = "drops" if kind == "sdram" else "lossy"
+            modes[action["frame"]] = "cut"
     return modes
+
+
+def cut_before(modes, n):
+    """Cut frames before frame n that DROPPED_FRAMES still counts, i.e. with no core reset after them."""
+    count = 0
+    for m in range(n):
+        if modes[m] == "abandoned":
+            count = 0
+        elif modes[m] == "cut":
+            count += 1
+    return count
 
 
 # PLAN
@@ -128,7 +139,7 @@ def plan(case_path, out):
                       int(round(action["at"] * CORE_PS))))
 
     modes = frame_modes(case, len(events))
-    lines.append((PLAN_TRAILERS, sum(1 for mode in modes if mode != "abandoned")))
+    lines.append((PLAN_TRAILERS, sum(1 for mode in modes if mode == "exact")))
     lines.append((PLAN_DEADLINE, int(round((regs.frame_period + 40_000) * CORE_PS))))
     with open(os.path.join(out, "plan.txt"), "w") as f:
         for line in lines:
@@ -169,7 +180,7 @@ def expected_frames(case, out):
 
 def read_bench(out):
     bench = dict(records=[], triggers=[], counters=[], final=None, probes=[], errors=[], done=None,
-                 timeout=[], host=None, row0=[], led=None, width=None)
+                 timeout=[], host=None, row0=[], led=None, width=None, closed=[])
     path = os.path.join(out, "bench.out")
     if not os.path.exists(path):
         raise CaseError("bench.out missing")
@@ -198,6 +209,9 @@ def read_bench(out):
                 bench["timeout"].append(" ".join(field[1:]))
             elif kind == "H":
                 bench["host"] = [int(x) for x in field[1:]]
+            elif kind == "Q":
+                bench["closed"].append(dict(time=int(field[1]), number=int(field[2]), torn=int(field[3]),
+                                            dropped=int(field[4])))
             elif kind == "K":
                 bench["row0"].append((int(field[1]), int(field[2]), int(field[3])))
             elif kind == "Y":
@@ -244,6 +258,22 @@ def compare_record(check, where, got, expected):
     return True
 
 
+def check_rows_before(check, where, rows_got, rows_want):
+    """Rows that arrived before a reset: rows 0 upwards, word for word apart from word 5."""
+    ys = [r[2] & 0xFFFF for r in rows_got]
+    if ys != list(range(len(ys))):
+        check.fail(f"{where}: rows before the reset {ys} are not 0 to {len(ys) - 1}")
+    for r in rows_got:
+        y = r[2] & 0xFFFF
+        if y not in rows_want or len(r) != ROW_WORDS:
+            check.fail(f"{where}: bad row record for row {y}")
+            continue
+        fixed = list(r)
+        fixed[7] ^= r[5]
+        fixed[5] = 0
+        compare_record(check, f"{where} row {y}", fixed, rows_want[y])
+
+
 def renumber(record, number):
     record = list(record)
     record[7] ^= record[1] ^ number
@@ -282,20 +312,31 @@ def check_case(case_path, out):
                 check.fail(f"triggers {n} and {n + 1} are {clocks:.1f} clocks apart, "
                            f"FRAME_PERIOD {regs.frame_period}")
 
-    # records to frames of the plan by the latest trigger with their frame number
+    # records and closed frames to frames of the plan by the latest trigger with their frame number
+    def owner_of(time, number):
+        owner = None
+        for trigger_time, index, trigger_number in bench["triggers"]:
+            if trigger_time <= time and trigger_number == number:
+                owner = index
+        return owner if owner is not None and owner < len(expected) else None
+
     per_frame = [[] for _ in expected]
     for time, words in bench["records"]:
         if len(words) < 2:
             check.fail(f"record of {len(words)} words at {time} ns")
             continue
-        owner = None
-        for trigger_time, index, number in bench["triggers"]:
-            if trigger_time <= time and number == words[1]:
-                owner = index
-        if owner is None or owner >= len(expected):
+        owner = owner_of(time, words[1])
+        if owner is None:
             check.fail(f"record with frame number {words[1]} at {time} ns matches no trigger")
             continue
         per_frame[owner].append(words)
+
+    # the core's own frame results, for cut frames whose trailer never arrives
+    closed = [None] * len(expected)
+    for entry in bench["closed"]:
+        owner = owner_of(entry["time"], entry["number"])
+        if owner is not None:
+            closed[owner] = entry
 
     # frame numbers restart at 1 after a core reset
     number = [None] * len(expected)
@@ -308,12 +349,10 @@ def check_case(case_path, out):
     renumbered = [number[n] != expected[n]["frame"] for n in range(len(expected))]
 
     counters = list(bench["counters"])
-    torn_frames = 0
     for n, frame in enumerate(expected):
         got = per_frame[n]
         want = [renumber(r, number[n]) if renumbered[n] else r for r in frame["records"]]
         rows_want = {r[2] & 0xFFFF: r for r in want if r[0] & 0xFF == 1}
-        trailer_want = want[-1]
         rows_got = [r for r in got if r[0] & 0xFF == 1]
         trailers_got = [r for r in got if r[0] & 0xFF == 2]
         where = f"frame {n}"
@@ -337,87 +376,22 @@ def check_case(case_path, out):
                     fixed[5] = 0
                 compare_record(check, label, fixed, w)
 
-        elif modes[n] == "lossy":
-            # a usb reset loses the records in flight; whatever arrives is whole and exact
-            ys = [r[2] & 0xFFFF for r in rows_got]
-            if ys != sorted(set(ys)):
-                check.fail(f"{where}: rows out of order or repeated {ys}")
-            for r in rows_got:
-                y = r[2] & 0xFFFF
-                if y in rows_want and len(r) == ROW_WORDS:
-                    fixed = list(r)
-                    fixed[7] ^= r[5]
-                    fixed[5] = 0
-                    compare_record(check, f"{where} row {y}", fixed, rows_want[y])
-                else:
-                    check.fail(f"{where}: bad row record for row {y}")
-            for t in trailers_got:
-                compare_record(check, f"{where} trailer", t, trailer_want)
-            missing = sorted(set(range(height)) - set(ys))
-            check.note(f"{where}: rows lost in the usb reset {missing}, {len(trailers_got)} trailer")
-
         elif modes[n] == "abandoned":
             if trailers_got:
                 check.fail(f"{where}: trailer of a frame abandoned by a core reset")
-            ys = [r[2] & 0xFFFF for r in rows_got]
-            if ys != list(range(len(ys))):
-                check.fail(f"{where}: rows before the core reset {ys} are not 0 to {len(ys) - 1}")
-            for r in rows_got:
-                y = r[2] & 0xFFFF
-                if y in rows_want and len(r) == ROW_WORDS:
-                    fixed = list(r)
-                    fixed[7] ^= r[5]
-                    fixed[5] = 0
-                    compare_record(check, f"{where} row {y}", fixed, rows_want[y])
+            check_rows_before(check, where, rows_got, rows_want)
             check.note(f"{where}: {len(rows_got)} rows arrived before the core reset")
 
         else:
-            # rows may be dropped; received ones carry consistent drop marks
-            ys = [r[2] & 0xFFFF for r in rows_got]
-            if ys != sorted(set(ys)):
-                check.fail(f"{where}: rows out of order or repeated {ys}")
-            dropped_before = 0
-            for r in rows_got:
-                y = r[2] & 0xFFFF
-                if len(r) != ROW_WORDS or y not in rows_want:
-                    check.fail(f"{where}: bad row record for row {y}")
-                    continue
-                torn = (r[3] >> 20) & 1
-                so_far = r[4] >> 16
-                if so_far < dropped_before:
-                    check.fail(f"{where} row {y}: rows dropped so far fell from {dropped_before} to {so_far}")
-                dropped_before = so_far
-                if torn != int(so_far > 0):
-                    check.fail(f"{where} row {y}: torn bit {torn} with {so_far} rows dropped so far")
-                fixed = list(r)
-                fixed[7] ^= r[5] ^ (torn << 20) ^ (so_far << 16)
-                fixed[5] = 0
-                fixed[3] &= ~(1 << 20)
-                fixed[4] &= 0xFFFF
-                compare_record(check, f"{where} row {y}", fixed, rows_want[y])
-            if len(trailers_got) != 1:
-                check.fail(f"{where}: {len(trailers_got)} trailers")
+            # an sdram or usb reset discards the rest of the frame, its trailer too
+            if trailers_got:
+                check.fail(f"{where}: trailer of a frame cut by a reset")
+            check_rows_before(check, where, rows_got, rows_want)
+            if closed[n] is None:
+                check.fail(f"{where}: the core did not close the frame")
             else:
-                t = trailers_got[0]
-                if t[7] != xor(t[:7]):
-                    check.fail(f"{where} trailer: XOR {t[7]:08x}, words 0 to 6 give {xor(t[:7]):08x}")
-                written, dropped, torn = t[2] & 0xFFFF, t[4] & 0xFFFF, (t[3] >> 20) & 1
-                if written + dropped != height:
-                    check.fail(f"{where} trailer: {written} rows written and {dropped} dropped, H = {height}")
-                if torn != int(dropped > 0):
-                    check.fail(f"{where} trailer: torn {torn} with {dropped} rows dropped")
-                if dropped < dropped_before:
-                    check.fail(f"{where} trailer: {dropped} dropped, a header already counted {dropped_before}")
-                if written != len(rows_got):
-                    check.fail(f"{where}: trailer counts {written} rows written, {len(rows_got)} arrived")
-                fixed = list(t)
-                fixed[2] = (fixed[2] & 0xFFFF0000) | height
-                fixed[3] &= ~(1 << 20)
-                fixed[4] = 0
-                fixed[7] = xor(fixed[:7])
-                compare_record(check, f"{where} trailer", fixed, trailer_want)
-                torn_frames += torn
-                check.note(f"{where}: {len(rows_got)} rows arrived, trailer {written} written, {dropped} dropped")
+                check.note(f"{where}: {len(rows_got)} rows arrived before the reset, the core closed the frame "
+                           f"with {closed[n]['dropped']} rows dropped, torn {closed[n]['torn']}")
 
         # counters read after the trailer
         for t in trailers_got:
@@ -432,6 +406,9 @@ def check_case(case_path, out):
             if (frame_number, invalid, degraded, dropped) != want_counts:
                 check.fail(f"{where}: FRAME_NUMBER, INVALID_PIXELS, DEGRADED_PIXELS, DROPPED_ROWS = "
                            f"{(frame_number, invalid, degraded, dropped)}, expected {want_counts}")
+            if c["values"][5] != cut_before(modes, n):
+                check.fail(f"{where}: DROPPED_FRAMES {c['values'][5]} after the trailer, "
+                           f"{cut_before(modes, n)} cut frames before it")
 
     # final registers: only frames after the last core reset count
     final = bench["final"]
@@ -453,10 +430,14 @@ def check_case(case_path, out):
             check.fail(f"STICKY reach error bits {sticky & 7:03b}, model {reach:03b}")
         if (sticky >> 3) & 7 != lost:
             check.fail(f"STICKY view lost bits {(sticky >> 3) & 7:03b}, model {lost:03b}")
-        dropped_any = any(r[4] & 0xFFFF for r in sum(per_frame[start:], []) if r[0] & 0xFF == 2)
+        # a cut frame has no trailer, so the core's own result stands in for it
+        trailers = [r for r in sum(per_frame[start:], []) if r[0] & 0xFF == 2]
+        cut = [closed[n] for n in range(start, len(expected)) if modes[n] == "cut" and closed[n] is not None]
+        dropped_any = any(t[4] & 0xFFFF for t in trailers) or any(c["dropped"] for c in cut)
+        torn_frames = sum((t[3] >> 20) & 1 for t in trailers) + sum(c["torn"] for c in cut)
         if (sticky >> 6) & 1 != int(bool(dropped_any)):
             check.fail(f"STICKY row dropped bit {(sticky >> 6) & 1} although {'some' if dropped_any else 'no'} "
-                       f"trailer counts a dropped row")
+                       f"frame counts a dropped row")
         if bench["led"] is not None:
             led = bench["led"]
             want_error = int(bool(sticky & 0x1FF))
@@ -464,8 +445,11 @@ def check_case(case_path, out):
                 check.fail(f"LED 3 is {(led >> 3) & 1} with STICKY {sticky:03x}")
             if (led >> 1) & 1 != int(status & 3 == 1):
                 check.fail(f"LED 1 is {(led >> 1) & 1} with the reference state {status & 3}")
-        if (sticky >> 7) & 3:
-            check.fail(f"STICKY frame dropped or schedule error set: {sticky:03x}")
+        cut_frames = cut_before(modes, len(expected))
+        if (sticky >> 7) & 1 != int(cut_frames > 0):
+            check.fail(f"STICKY frame dropped bit {(sticky >> 7) & 1} with {cut_frames} cut frames")
+        if (sticky >> 8) & 1:
+            check.fail(f"STICKY schedule error set: {sticky:03x}")
         last = expected[-1]
         for v, u in enumerate(last["usable"]):
             state = (status >> (2 * v)) & 3
@@ -477,10 +461,10 @@ def check_case(case_path, out):
             check.fail(f"COMMIT reads {commit:08x}, expected sequence {last['sequence']} and nothing pending")
         if control != 2:
             check.fail(f"CONTROL reads {control:x} at the end, expected 2")
-        if values[5] != 0:
-            check.fail(f"DROPPED_FRAMES {values[5]}")
+        if values[5] != cut_frames:
+            check.fail(f"DROPPED_FRAMES {values[5]}, {cut_frames} frames cut by a reset")
         if values[4] != torn_frames:
-            check.fail(f"TORN_FRAMES {values[4]}, {torn_frames} torn trailers arrived")
+            check.fail(f"TORN_FRAMES {values[4]}, {torn_frames} frames torn")
     return check
 
 

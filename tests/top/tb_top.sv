@@ -321,6 +321,14 @@ module tb_top;
 
   always @(usb_reset_n) if (out != 0) $fwrite(out, "U %0d %b\n", $time / 1000, usb_reset_n);
 
+  // Frame results as the core closes each frame. A frame cut by an sdram or
+  // usb reset never delivers its trailer, so these stand in for it.
+`ifndef NETLIST
+  always @(posedge probe_clock)
+    if (dut.frame_done)
+      $fwrite(out, "Q %0d %0d %0d %0d\n", $time / 1000, dut.pack.number, dut.frame_torn, dut.frame_dropped_rows);
+`endif
+
   // RECORDS
   int trailers = 0;
   int rows = 0;

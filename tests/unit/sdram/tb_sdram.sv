@@ -190,6 +190,9 @@ module tb_sdram;
   int          stall_percent = 25;
   bit          host_stopped = 0;
 
+  // A usb reset cuts the record being read
+  always @(posedge usb_rst) words.delete();
+
   always @(posedge usb_clk) begin
     usb_ready <= !host_stopped && ($urandom_range(99) >= stall_percent);
     if (usb_valid && usb_ready) begin
@@ -247,6 +250,38 @@ module tb_sdram;
       if (!committed[i].received) committed[i].may_lose = 1;
   endfunction
 
+  // RESET INSIDE A FRAME
+  // Records of the cut frame from index cut_from on must never arrive, its
+  // trailer included, and the frame must be counted once. A following frame
+  // without row 0 is discarded whole and counted as well.
+  int cut_frame, cut_from, cut_dropped, cut_expected;
+
+  task automatic expect_cut(int frame_number, int from);
+    for (int i = from; i < committed.size(); i++)
+      if (committed[i].frame == frame_number) committed[i].may_lose = 1;
+  endtask
+
+  task automatic check_cut(string reset, int frame_number, int from);
+    int arrived, trailers;
+    arrived  = 0;
+    trailers = 0;
+    foreach (committed[i])
+      if (committed[i].frame == frame_number && committed[i].received) begin
+        if (i >= from) arrived++;
+        if (committed[i].kind == 2) trailers++;
+      end
+    if (arrived != 0)
+      fail($sformatf("%s reset: %0d records of frame %0d arrived after the reset", reset, arrived, frame_number));
+    if (trailers != 0) fail($sformatf("%s reset: frame %0d delivered its trailer", reset, frame_number));
+  endtask
+
+  task automatic check_dropped(string reset);
+    $display("%0t: %s reset, dropped_frames rose by %0d", $realtime, reset, int'(dropped_frames) - cut_dropped);
+    if (int'(dropped_frames) - cut_dropped != cut_expected)
+      fail($sformatf("%s reset: dropped_frames rose by %0d, expected %0d", reset,
+                     int'(dropped_frames) - cut_dropped, cut_expected));
+  endtask
+
   task automatic wait_drained(int limit_us);
     realtime deadline;
     deadline = $realtime + limit_us * 1000.0;
@@ -279,6 +314,8 @@ module tb_sdram;
   int frame = 0;
   int dropped_before;
   int first_after_reset;
+  int retries;
+  int skipped_from;
 
   initial begin
     bit accepted;
@@ -321,31 +358,112 @@ module tb_sdram;
     check_whole_frames();
     $display("%0t: phase 2 done, %0d frames dropped", $realtime, dropped_frames - dropped_before);
 
-    // Phase 4: sdram reset mid-traffic, a record begun in the first core clock after it
+    // Phase 4: sdram reset inside a frame, then a frame without row 0
     phase = 4;
+    cut_dropped = dropped_frames;
+    cut_frame   = frame;
     fork
       send_frame(frame, -1, 100);
       begin
         #20000;
         #3.1 rst = 1;
         allow_loss(0);
+        cut_from = committed.size();
         repeat (16) @(posedge clk);
         rst <= 0;
-        @(posedge clk);
-        @(posedge core_clk);
-        first_after_reset = committed.size();
-        $display("%0t: sdram reset released", $realtime);
+        $display("%0t: sdram reset released inside frame %0d", $realtime, frame);
       end
     join
+    expect_cut(cut_frame, cut_from);
     frame++;
+    skipped_from = committed.size();
+    send_frame(frame, 0, 100);
+    expect_cut(frame, skipped_from);
+    frame++;
+    first_after_reset = committed.size();
+    send_frame(frame, -1, 100);
+    frame++;
+    wait_drained(200);
+    check_cut("sdram", cut_frame, cut_from);
+    check_cut("sdram", cut_frame + 1, skipped_from);
+    cut_expected = 2;
+    check_dropped("sdram");
+    for (int i = first_after_reset; i < committed.size(); i++)
+      if (!committed[i].received) fail("record of the frame after the sdram reset is missing");
+
+    // Phase 5: sdram reset between a trailer and the next row 0, with row 0
+    // begun in the first core clock after it and again until accepted
+    phase = 5;
+    wait_idle(200);
+    dropped_before = dropped_frames;
+    #3.1 rst = 1;
+    repeat (16) @(posedge clk);
+    rst <= 0;
+    @(posedge core_clk);
+    #0.1;
+    first_after_reset = committed.size();
+    retries = 0;
+    do begin
+      send_record(frame, 1, 0, 1, accepted);
+      if (!accepted) retries++;
+    end while (!accepted && retries < 100);
+    for (int row = 1; row < ROWS; row++) send_record(frame, 1, row, 1, accepted);
+    send_record(frame, 2, ROWS, 1, accepted);
+    frame++;
+    wait_drained(200);
+    $display("%0t: row 0 refused %0d times after the sdram reset", $realtime, retries);
+    if (committed.size() - first_after_reset != ROWS + 1)
+      fail("frame after an sdram reset between frames was refused");
+    if (dropped_frames != dropped_before)
+      fail("sdram reset between frames counted a dropped frame");
+
+    // Phase 6: usb reset inside a frame, everything not yet read is lost
+    phase = 6;
+    cut_dropped = dropped_frames;
+    cut_frame   = frame;
+    fork
+      send_frame(frame, -1, 100);
+      begin
+        #20000;
+        #3.1 usb_rst = 1;
+        allow_loss(0);
+        cut_from = next_expected;
+        repeat (16) @(posedge usb_clk);
+        usb_rst <= 0;
+        $display("%0t: usb reset released inside frame %0d", $realtime, frame);
+      end
+    join
+    expect_cut(cut_frame, cut_from);
+    frame++;
+    first_after_reset = committed.size();
+    send_frame(frame, -1, 100);
+    frame++;
+    wait_drained(200);
+    check_cut("usb", cut_frame, cut_from);
+    cut_expected = 1;
+    check_dropped("usb");
+    for (int i = first_after_reset; i < committed.size(); i++)
+      if (!committed[i].received) fail("record of the frame after the usb reset is missing");
+
+    // Phase 7: usb reset between a trailer and the next row 0
+    phase = 7;
+    wait_idle(200);
+    dropped_before = dropped_frames;
+    #3.1 usb_rst = 1;
+    repeat (16) @(posedge usb_clk);
+    usb_rst <= 0;
+    @(posedge usb_clk);
+    first_after_reset = committed.size();
     send_frame(frame, -1, 100);
     frame++;
     wait_drained(200);
     for (int i = first_after_reset; i < committed.size(); i++)
-      if (!committed[i].received) fail("record committed after the sdram reset is missing");
+      if (!committed[i].received) fail("record after a usb reset between frames is missing");
+    if (dropped_frames != dropped_before)
+      fail("usb reset between frames counted a dropped frame");
 
-    // Phase 5: core reset mid-record, a new frame begun in the first clock after it
-    phase = 5;
+    // Phase 8: core reset mid-record, a new frame begun in the first clock after it
+    phase = 8;
     send_record(frame, 1, 0, 1, accepted);
     send_record(frame, 1, 1, 1, accepted);
     fork

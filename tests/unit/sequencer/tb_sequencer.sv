@@ -3,7 +3,7 @@
 module tb_sequencer;
   import alphard_pkg::*;
 
-  localparam int STROBE_LATENCY = 1;                 // slot and copy strobes leave through a register
+  localparam int STROBE_LATENCY = 1;                 // slot strobes leave through a register
 
   localparam int  HEIGHT        = 16;
   localparam int  LINE_PERIOD   = 2381;
@@ -321,7 +321,7 @@ module tb_sequencer;
         rst = 1'b1;
         repeat (20) @(negedge clk);
         rst = 1'b0;
-        repeat (1 + STROBE_LATENCY) @(posedge clk);
+        @(posedge clk);
         if (!copy_request) fail("no trigger in the first clock after the reset");
       end
     end

@@ -106,6 +106,136 @@ module tb_usb;
     .bus_status(direct_bus_status)
   );
 
+  // IN FIFO DRIVEN DIRECTLY
+  // Frames of four rows and a trailer pass an in_fifo with its own usb reset,
+  // so a reset can be placed inside a frame or between two frames.
+  localparam int FRAME_ROWS = 4;
+
+  logic        fifo_usb_kick = 1'b0, fifo_usb_rst;
+  logic        fifo_in_valid = 1'b0, fifo_in_last = 1'b0, fifo_in_ready;
+  logic [31:0] fifo_in_data = '0;
+  logic [10:0] fifo_in_free;
+  logic        fifo_valid, fifo_last, fifo_ready = 1'b0, fifo_frame_dropped;
+  logic [31:0] fifo_data;
+
+  reset_sync fifo_usb_reset (.clk(usb_clk), .arst(board_rst | fifo_usb_kick), .rst(fifo_usb_rst));
+
+  in_fifo direct_in (
+    .sdram_clk, .sdram_rst,
+    .in_valid(fifo_in_valid), .in_data(fifo_in_data), .in_last(fifo_in_last), .in_ready(fifo_in_ready),
+    .in_free(fifo_in_free),
+    .usb_clk, .usb_rst(fifo_usb_rst),
+    .usb_valid(fifo_valid), .usb_data(fifo_data), .usb_last(fifo_last), .usb_ready(fifo_ready),
+    .usb_frame_dropped(fifo_frame_dropped)
+  );
+
+  typedef struct {
+    int frame;
+    int row;                                  // FRAME_ROWS for the trailer
+  } frame_record_t;
+
+  function automatic int frame_record_length(frame_record_t record);
+    return record.row == FRAME_ROWS ? TRAILER_WORDS : ROW_WORDS;
+  endfunction
+
+  function automatic logic [31:0] frame_record_word(frame_record_t record, int index);
+    case (index)
+      0:       return record.row == FRAME_ROWS ? 32'hA1F5_0002 : 32'hA1F5_0001;
+      1:       return 32'(record.frame);
+      2:       return {16'(FRAME_ROWS), 16'(record.row)};
+      default: return record_word(32'(record.frame * 8 + record.row), 32'(index));
+    endcase
+  endfunction
+
+  // Source as the frame reader drives it: a record starts only with room
+  // for all of it, and a refused word drops the rest.
+  frame_record_t fifo_queue[$];
+  frame_record_t fifo_current;
+  bit            fifo_busy = 1'b0, fifo_refused = 1'b0;
+  int            fifo_word = 0;
+
+  always @(posedge sdram_clk) begin
+    if (fifo_in_valid && !fifo_in_ready) fifo_refused = 1'b1;
+    if (!fifo_busy && fifo_queue.size() != 0
+        && int'(fifo_in_free) >= frame_record_length(fifo_queue[0]) + 2) begin
+      fifo_current = fifo_queue.pop_front();
+      fifo_busy    = 1'b1;
+      fifo_word    = 0;
+      fifo_refused = 1'b0;
+    end
+    if (fifo_busy) begin
+      fifo_in_valid <= !fifo_refused;
+      fifo_in_data  <= frame_record_word(fifo_current, fifo_word);
+      fifo_in_last  <= fifo_word == frame_record_length(fifo_current) - 1;
+      fifo_word++;
+      if (fifo_word == frame_record_length(fifo_current)) fifo_busy = 1'b0;
+    end else begin
+      fifo_in_valid <= 1'b0;
+      fifo_in_last  <= 1'b0;
+    end
+  end
+
+  task automatic fifo_send(int frame, int first_row, int last_row);
+    for (int row = first_row; row <= last_row; row++) fifo_queue.push_back('{frame, row});
+  endtask
+
+  // Sink with random stalls
+  logic [31:0]   fifo_words[$];
+  frame_record_t fifo_received[$];
+  int            fifo_drops = 0;
+
+  always @(posedge fifo_usb_rst) fifo_words.delete();
+
+  always @(posedge usb_clk) begin
+    fifo_ready <= $urandom_range(99) >= 20;
+    if (fifo_frame_dropped) fifo_drops++;
+    if (fifo_valid && fifo_ready) begin
+      fifo_words.push_back(fifo_data);
+      if (fifo_last) begin
+        automatic frame_record_t record = '{int'(fifo_words[1]), int'(fifo_words[2][15:0])};
+        if (fifo_words.size() != frame_record_length(record))
+          fail($sformatf("IN FIFO record frame %0d row %0d has %0d words", record.frame, record.row,
+                         fifo_words.size()));
+        else
+          foreach (fifo_words[i])
+            if (fifo_words[i] != frame_record_word(record, i)) begin
+              fail($sformatf("IN FIFO record frame %0d row %0d word %0d is %h, expected %h", record.frame,
+                             record.row, i, fifo_words[i], frame_record_word(record, i)));
+              break;
+            end
+        fifo_received.push_back(record);
+        fifo_words.delete();
+      end
+    end
+  end
+
+  task automatic fifo_wait_received(int count);
+    realtime start;
+    start = $realtime;
+    while (fifo_received.size() < count && $realtime - start < 200us) @(posedge usb_clk);
+    if (fifo_received.size() < count)
+      fail($sformatf("IN FIFO: %0d records received, expected %0d", fifo_received.size(), count));
+  endtask
+
+  task automatic fifo_reset_usb();
+    fifo_usb_kick = 1'b1;
+    repeat (16) @(posedge usb_clk);
+    fifo_usb_kick = 1'b0;
+    @(negedge fifo_usb_rst);
+  endtask
+
+  task automatic fifo_expect(int from, int frame, int rows);
+    if (fifo_received.size() - from != rows + 1) begin
+      fail($sformatf("IN FIFO: %0d records after the reset, expected frame %0d whole", fifo_received.size() - from,
+                     frame));
+      return;
+    end
+    for (int i = 0; i <= rows; i++)
+      if (fifo_received[from + i].frame != frame || fifo_received[from + i].row != i)
+        fail($sformatf("IN FIFO: record %0d after the reset is frame %0d row %0d, expected frame %0d row %0d", i,
+                       fifo_received[from + i].frame, fifo_received[from + i].row, frame, i));
+  endtask
+
   // SCOREBOARD
   int          errors = 0;
   logic [31:0] expected [256];
@@ -475,6 +605,41 @@ module tb_usb;
     if (direct_core_rst) @(negedge direct_core_rst);
     direct_check(1'b0, 16'h0020, '0, 1'b1, "read in the first clock after a short core reset", 1'b1);
     direct_check(1'b0, 16'h0020, '0, 1'b0, "read after a short core reset");
+
+    // IN FIFO ACROSS A USB RESET
+    // Inside a frame: the rest of frame 1 reaches the FIFO after the reset
+    // and is discarded, frame 2 has no row 0 and is discarded whole, frame 3
+    // arrives whole, and frames 1 and 2 count once each. Between frames:
+    // nothing is discarded and nothing counted.
+    $display("%t IN FIFO usb resets", $time);
+    begin
+      int from, drops;
+      fifo_send(0, 0, FRAME_ROWS);
+      fifo_send(1, 0, 1);
+      fifo_wait_received(FRAME_ROWS + 3);
+      drops = fifo_drops;
+      fifo_reset_usb();
+      from = fifo_received.size();
+      fifo_send(1, 2, FRAME_ROWS);
+      fifo_send(2, 1, FRAME_ROWS);
+      fifo_send(3, 0, FRAME_ROWS);
+      fifo_wait_received(from + FRAME_ROWS + 1);
+      repeat (2000) @(posedge usb_clk);
+      fifo_expect(from, 3, FRAME_ROWS);
+      if (fifo_drops - drops != 2)
+        fail($sformatf("IN FIFO: usb reset inside a frame counted %0d frames, expected 2", fifo_drops - drops));
+
+      drops = fifo_drops;
+      fifo_reset_usb();
+      from = fifo_received.size();
+      fifo_send(4, 0, FRAME_ROWS);
+      fifo_wait_received(from + FRAME_ROWS + 1);
+      repeat (2000) @(posedge usb_clk);
+      fifo_expect(from, 4, FRAME_ROWS);
+      if (fifo_drops != drops)
+        fail($sformatf("IN FIFO: usb reset between frames counted %0d frames", fifo_drops - drops));
+      $display("%t IN FIFO: %0d records received, %0d frames counted", $time, fifo_received.size(), fifo_drops);
+    end
 
     // HOST RATE
     $display("%t host rate", $time);

@@ -5,47 +5,93 @@ These runs are the Verilator testbench of the whole engine against the Python mo
 (`tests/top/xcheck.sh`) and the smoke case on the synthesized netlist
 (`tests/top/netlist_smoke.sh`). All were run on the 15-core build machine with the RTL of
 `rtl/files.f` as it stood at the top-level commit "Top level: clocks, resets, I/O registers and the
-full unit chain" and the commits after it up to the PLL model that honours its reset.
+full unit chain" and the commits after it up to the PLL model that honours its reset. The CI cases
+were run again after the reset discard below; coverage, the four-state run and the netlist smoke
+were not.
 
 ## CI cases
 
-`tests/top/run.sh` with no arguments: 107 s to build, the six cases side by side, 187 s in total
-against the 8-minute budget.
+`tests/top/run.sh` with no arguments, after the reset discard: 186 s for the vectors and the
+build, the six cases side by side, 272 s in total against the 8-minute budget.
 
 | Case | H | Frames | Simulated | Result |
 |---|---|---|---|---|
-| `top_smoke_h16` | 16 | 2 | 32 s | pass, 34 records word for word |
-| `top_drop_h24` | 24 | 3 | 47 s | pass |
-| `top_skew_h24` | 24 | 4 | 63 s | pass |
-| `top_commit_h16` | 16 | 4 | 50 s | pass |
-| `top_sdram_reset_h16` | 16 | 4 | 75 s | **fail**, rows lost without a count (below) |
-| `top_resets_h16` | 16 | 5 | 54 s | pass |
+| `top_smoke_h16` | 16 | 2 | 38 s | pass, 34 records word for word |
+| `top_drop_h24` | 24 | 3 | 76 s | pass |
+| `top_skew_h24` | 24 | 4 | 82 s | pass |
+| `top_commit_h16` | 16 | 4 | 67 s | pass |
+| `top_sdram_reset_h16` | 16 | 4 | 68 s | pass, frames 1 and 2 cut and counted |
+| `top_resets_h16` | 16 | 5 | 82 s | pass, frame 3 cut and counted |
+
+This run used `rtl/regfile.sv` and `rtl/sequencer.sv` as they stood at the top-level testbench
+commit. With the versions of the later commit "Register the slot strobes and the staged register
+writes" every case fails in its first frame, with or without the reset discard: the triggers come
+1,250,000 clocks apart (the reset value of `FRAME_PERIOD`), and frame 0 is computed without the
+loaded set (`INVALID_PIXELS` 10,240 against the model's 4,527 in the smoke case). That failure stays
+open.
+
+```
+top_smoke_h16: FAIL triggers 0 and 1 are 1250000.0 clocks apart, FRAME_PERIOD 80000
+top_smoke_h16: FAIL frame 0: FRAME_NUMBER, INVALID_PIXELS, DEGRADED_PIXELS, DROPPED_ROWS = (1, 10240, 0, 0), expected (1, 4527, 0, 0)
+```
 
 Every exact frame matched the model in every word but header word 5, and the counters read after
 every trailer matched the model's frame results. Row 0 of every view completed within 5 clocks of
 the clock the bench aims for (`K` lines of `bench.out`).
 
-## Rows lost in an sdram reset are not counted
+## Frames cut by an sdram or usb reset
 
-An sdram reset while a row record sits in the output row FIFO, or is on its way into the SDRAM,
-loses that row. The row packer has already counted it as written, so the trailer arrives with
-bit 20 clear and `DROPPED_ROWS` reads 0, although the host never receives the row. The engine
-specification ("Resets") requires rows that arrive during the reset to be dropped, counted and the
-frame marked torn, and the interface specification ("Row header and trailer") treats a trailer with
-bit 20 clear as a complete frame.
+An sdram reset lost the rows that the core had already handed over, in the output row FIFO, on their
+way into the SDRAM or in the ring, without counting them. The trailer then arrived with bit 20 clear,
+so the host took a frame with missing rows for a complete one. A usb reset did the same with the
+records in flight between the ring and the host.
 
 ```
 note: frame 1: 15 rows arrived, trailer 16 written, 0 dropped
 FAIL: frame 1: trailer counts 16 rows written, 15 arrived
-note: frame 2: 14 rows arrived, trailer 15 written, 1 dropped
-FAIL: frame 2: trailer counts 15 rows written, 14 arrived
 ```
 
-In frame 1 the reset hit while row 5 was being written (row 5 lost, nothing counted). In frame 2
-it hit as row 8 began: row 8 was dropped and counted as it should be, and row 7, complete in the
-row FIFO, was lost uncounted. The rows that did arrive were word for word equal to the model
-apart from their drop fields, and frame 3 was exact. This stays open; the case fails until the
-row FIFO flush is counted as a drop or the row is kept.
+No count in the core can be exact, because the ring itself is emptied. The engine now ends the frame
+at the reset instead. After an sdram reset the frame writer discards every record until a row record
+with row 0, and after a usb reset the IN FIFO takes back every record until one. The cut frame never
+delivers its trailer, so the host sees it as incomplete, and each cut frame sends one pulse into the
+core domain, where `DROPPED_FRAMES` counts it. The counter moved from the sdram domain into the core
+domain, because the sdram reset cleared it.
+
+The testbench judges such a frame as cut: no trailer, the rows that did arrive are rows 0 upwards and
+equal the model's, `DROPPED_FRAMES` read after every later trailer counts the cut frames since the
+last core reset, and the next frame is exact. The core's own frame result (`Q` lines) stands in for
+the missing trailer in the `TORN_FRAMES` and `STICKY` checks.
+
+```
+note: frame 1: 5 rows arrived before the reset, the core closed the frame with 0 rows dropped, torn 0
+note: frame 2: 7 rows arrived before the reset, the core closed the frame with 1 rows dropped, torn 1
+F 4718225 0 00000004 000011a8 00000000 00000000 00000001 00000002 000000c0 ...
+```
+
+The final read of `top_sdram_reset_h16` shows `TORN_FRAMES` 1, `DROPPED_FRAMES` 2 and `STICKY`
+bits 6 and 7. In `top_resets_h16` rows 0 to 3 of frame 3 arrived before the usb reset and
+`DROPPED_FRAMES` reads 1.
+
+| Case | Before | After |
+|---|---|---|
+| `top_sdram_reset_h16` | fail, trailers of frames 1 and 2 count rows that never arrived | pass |
+| `top_resets_h16` | pass, frame 3 without row 4 but with a trailer, bit 20 clear | pass, frame 3 cut after row 3, counted |
+
+With the discard removed (the writer and the IN FIFO leaving reset without it) both cases fail:
+
+```
+top_sdram_reset_h16: FAIL frame 1: trailer of a frame cut by a reset
+top_sdram_reset_h16: FAIL frame 2: DROPPED_FRAMES 0 after the trailer, 1 cut frames before it
+top_sdram_reset_h16: FAIL DROPPED_FRAMES 0, 2 frames cut by a reset
+top_resets_h16: FAIL frame 3: trailer of a frame cut by a reset
+top_resets_h16: FAIL DROPPED_FRAMES 0, 1 frames cut by a reset
+```
+
+Out of context at 167 MHz (command of the run record *SDRAM out-of-context timing*), `frame_ring`
+with the discard reaches 185.8 MHz with seed 1 and 184.6 MHz with seed 7, against 185.0 and 172.4 MHz
+before. Synthesis of `sdram_ring` grows from 1,031 to 1,078 LUT4 and from 1,327 to 1,352 flip-flops,
+with the same 6 EBR.
 
 ## Fixes during the runs
 
@@ -68,9 +114,8 @@ one row record (row 4). The read that waited in the bridge through the reset cam
 own tag and the ID, and no bridge word was taken during the reset. The wide sensor FIFO reset in
 row 9 of frame 4 gave exactly the model's frame for a drop in row 9.
 
-The lost row 4 of frame 3 is allowed by the specification's reset table ("host packets in flight
-are lost"), but its trailer arrives with bit 20 clear, so the host cannot tell that frame from a
-complete one. The specification should say whether a usb reset marks the frame.
+The rest of frame 3 is discarded after the usb reset, so it delivers no trailer and counts in
+`DROPPED_FRAMES` (above).
 
 ## Coverage
 
@@ -128,7 +173,9 @@ top_smoke_h16: FAIL frame 0 row 8: 1 words differ, first word 108: 09410941, exp
 ## Not run or not checked
 
 - Frames above 24 rows; the full-height rate runs belong to the release targets.
-- Host stalls long enough to fill the ring, so `DROPPED_FRAMES` and a dropped frame stay untested.
+- Host stalls long enough to fill the ring, so a frame dropped with the ring full stays untested.
+- An sdram or usb reset between a trailer and the next row 0 (covered by the unit testbenches only).
+- Coverage, the four-state run and the netlist smoke after the reset discard.
 - A core and a usb reset in one `SOFT_RESET` word, and any reset of two domains together.
 - `schedule_error`, which no sensor timing in these cases reaches.
 - I2C with an acknowledging device.
