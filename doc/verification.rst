@@ -72,3 +72,17 @@ A case in ``tests/cases/`` is a JSON file naming the rig, the scene, the
 frame height, the sensor events (skew, a view dropped at a row, a torn line)
 and any register overrides. The model renders the raw frames from it, so no
 image data is committed.
+
+Planted faults
+--------------
+
+``tests/mutants.tsv`` lists faults that ``scripts/mutants.py`` drew from the
+RTL and the pin constraints, each with the check that must catch it. CI
+copies the tree, plants each fault and fails unless its check fails. Rows are
+never removed; a fault that follows a moved line is found again by its text.
+
+M3 is listed as equivalent. It lets the capture unit write the first pixel
+of a line beyond the frame height, but the sequencer withdraws the view's
+write permission once it has completed ``H`` rows, so no such pixel is ever
+written; the sequencer bench's extra-line frame confirms this. M5 was drawn
+in its place.

@@ -16,7 +16,7 @@ module sensor_model #(
   input  int         frame_height,
   input  int         start_offset,     // lines, negative when early
   input  int         drop_row,         // PCLK stops inside this row, -1 for none
-  input  int         torn_row,         // this line is short, -1 for none
+  input  int         torn_row,         // this line is short, -1 for none; the frame height adds one extra line
   input  bit         never_start,
   output logic       pclk,
   output logic [9:0] data,
@@ -89,15 +89,15 @@ module sensor_model #(
         fv = 1'b1;
         repeat (FV_LEAD) cycle();
 
-        for (int row = 0; row < height && !dropped; row++) begin
-          length = (row == torn) ? TORN_LENGTH : ACTIVE;
+        for (int row = 0; row < height + (torn == height ? 1 : 0) && !dropped; row++) begin
+          length = (row == torn && torn != height) ? TORN_LENGTH : ACTIVE;
           for (int column = 0; column < LINE; column++) begin
             if (row == drop && column == ACTIVE / 2) begin
               dropped = 1'b1;
               break;
             end
             lv   = column < length;
-            data = lv ? {pixels[row * ACTIVE + column], low_bits()} : 10'd0;
+            data = lv ? {pixels[(row % height) * ACTIVE + column], low_bits()} : 10'd0;
             cycle();
           end
         end

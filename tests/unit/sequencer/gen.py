@@ -31,6 +31,7 @@ FRAMES = [
     ((0, 0, 0), (NONE,) * 3, (NONE,) * 3, (0, 0, 0), 30000, 0),
     ((0, 0, 0), (NONE,) * 3, (NONE,) * 3, (1, 1, 1), 0, 1),     # sensors still busy after the reset
     ((1, -1, 0), (NONE,) * 3, (NONE,) * 3, (0, 0, 0), 0, 1),
+    ((0, 0, 0), (NONE,) * 3, (NONE, NONE, HEIGHT), (0, 0, 0), 0, 1),    # wide sends one line too many
 ]
 
 

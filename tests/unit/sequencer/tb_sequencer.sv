@@ -11,7 +11,7 @@ module tb_sequencer;
   localparam int  FRAME_PERIOD  = 84000;
   localparam int  TRIGGER_WIDTH = 75;
   localparam int  SLOT_CLOCKS   = 2160;
-  localparam int  FRAMES        = 14;
+  localparam int  FRAMES        = 15;
   localparam int  SCENARIO_WORDS = 16;
   localparam int  EXPECT_WORDS  = 3 + 2 * HEIGHT;
   // On time, row 0 completes about half a line after its nominal instant.
@@ -198,7 +198,8 @@ module tb_sequencer;
       usable = expect_word(frame, v);
       if (int'(usable_rows[v]) != usable)
         fail($sformatf("view %0d usable rows %0d, expected %0d", v, usable_rows[v], usable));
-      if (view_state[v] != ((usable == HEIGHT) ? 2'd1 : 2'd2))
+      // a view that sent one line too many keeps every row but ends lost
+      if (view_state[v] != ((usable == HEIGHT && torn_row[v] != HEIGHT) ? 2'd1 : 2'd2))
         fail($sformatf("view %0d ends in state %0d", v, view_state[v]));
       for (int r = 0; r < HEIGHT; r++) begin
         if (r < usable && row_writes[v][r] != 640)
