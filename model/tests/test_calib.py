@@ -150,3 +150,19 @@ def test_cli_exit_codes(tmp_path, capsys):
     bad.write_text(json.dumps(rig))
     assert calib.main([str(bad), "--out", str(tmp_path / "x.json")]) == 1
     assert "refused" in capsys.readouterr().err
+
+
+def test_unequal_reaches_judged_against_slowest_view(regs):
+    # each view alone spans at most 28 raw rows, but the reference's upward
+    # reach meets the narrow view's downward reach through the shared schedule
+    fits = regs.copy()
+    fits.reach_a[:] = 4
+    fits.reach_b[:] = 4
+    fits.reach_a[0], fits.reach_b[0] = 20, 4
+    fits.reach_a[1], fits.reach_b[1] = 4, 20
+    check(fits)
+
+    bad = fits.copy()
+    bad.reach_a[0] = 24
+    with pytest.raises(CalibrationError, match="raw buffer"):
+        check(bad)
