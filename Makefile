@@ -16,7 +16,10 @@ UNITS    := $(sort $(notdir $(wildcard tests/unit/*)))
 
 .PHONY: test lint model-test pins-check unit tb synth pack pnr seeds release accuracy mutants ooc clean
 
-test: lint model-test pins-check unit tb synth pack mutants
+# The independent checks run side by side; packing needs the synthesized netlist.
+test:
+	$(MAKE) -j6 --output-sync=target lint model-test pins-check unit tb synth mutants
+	$(MAKE) pack
 	@echo "make test: all checks passed"
 
 # LINT
@@ -32,7 +35,14 @@ pins-check:
 
 # UNIT BENCHES
 unit:
-	@set -e; for u in $(UNITS); do echo "== unit $$u"; tests/unit/$$u/run.sh; done
+	@mkdir -p $(BUILD)/logs; \
+	for u in $(UNITS); do \
+	  (tests/unit/$$u/run.sh > $(BUILD)/logs/unit_$$u.log 2>&1; echo $$? > $(BUILD)/logs/unit_$$u.rc) & \
+	done; wait; status=0; \
+	for u in $(UNITS); do \
+	  echo "== unit $$u"; tail -4 $(BUILD)/logs/unit_$$u.log; \
+	  [ "$$(cat $(BUILD)/logs/unit_$$u.rc 2>/dev/null)" = 0 ] || { echo "unit $$u FAILED"; status=1; }; \
+	done; exit $$status
 
 # TOP-LEVEL TESTBENCH
 tb:

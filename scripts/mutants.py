@@ -2,6 +2,7 @@
 """Planted faults: draw lines, pick each one's fault from a fixed operator list, and check that the
 project's checks catch every fault in a copy of the tree."""
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -166,39 +167,49 @@ def tracked_files():
     return [path for path in listing if os.path.isfile(path)]
 
 
+def run_one(row, build):
+    source = open(row["file"]).read().splitlines()
+    number = locate(source, row)
+    if number is None:
+        return f"{row['id']}: line not found in {row['file']}: {row['original']!r}", None
+    copy = os.path.join(build, "mutants", row["id"])
+    shutil.rmtree(copy, ignore_errors=True)
+    for path in tracked_files():
+        target = os.path.join(copy, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(path, target)
+    os.makedirs(os.path.join(copy, "build"), exist_ok=True)
+    source[number - 1] = row["mutant"]
+    with open(os.path.join(copy, row["file"]), "w") as handle:
+        handle.write("\n".join(source) + "\n")
+    result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True, text=True)
+    caught = result.returncode != 0
+    line = (f"mutants: {row['id']} {row['file']}:{number} {row['operator']} -> "
+            f"{'caught' if caught else 'MISSED'} by {row['check']}")
+    shutil.rmtree(copy, ignore_errors=True)
+    return (None if caught else f"{row['id']}: not caught by {row['check']}"), line
+
+
 def run(table, build, only):
     rows = read_table(table)
     if not rows:
         sys.exit("mutants: the table is empty")
     failures = []
+    chosen = []
     for row in rows:
         if only and row["id"] not in only:
             continue
         if row["status"] == "equivalent":
             print(f"mutants: {row['id']} listed as equivalent, not run")
             continue
-        source = open(row["file"]).read().splitlines()
-        number = locate(source, row)
-        if number is None:
-            failures.append(f"{row['id']}: line not found in {row['file']}: {row['original']!r}")
-            continue
-        copy = os.path.join(build, "mutants", row["id"])
-        shutil.rmtree(copy, ignore_errors=True)
-        for path in tracked_files():
-            target = os.path.join(copy, path)
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            shutil.copy2(path, target)
-        os.makedirs(os.path.join(copy, "build"), exist_ok=True)
-        source[number - 1] = row["mutant"]
-        with open(os.path.join(copy, row["file"]), "w") as handle:
-            handle.write("\n".join(source) + "\n")
-        result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True, text=True)
-        caught = result.returncode != 0
-        print(f"mutants: {row['id']} {row['file']}:{number} {row['operator']} -> "
-              f"{'caught' if caught else 'MISSED'} by {row['check']}")
-        if not caught:
-            failures.append(f"{row['id']}: not caught by {row['check']}")
-        shutil.rmtree(copy, ignore_errors=True)
+        chosen.append(row)
+    # each fault runs in its own copy, so they run side by side
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+        for failure, line in pool.map(lambda row: run_one(row, build), chosen):
+            if line:
+                print(line)
+            if failure:
+                failures.append(failure)
     for failure in failures:
         print(f"mutants: FAIL {failure}")
     if failures:
