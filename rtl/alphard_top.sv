@@ -91,11 +91,28 @@ module alphard_top
   logic [NUM_VIEWS-1:0] soft_reset_sensor;
   logic usb_clock_lost;
 
-  reset_sync core_reset  (.clk(clk_core),  .arst(!reset_n || !pll_locked || soft_reset_core),  .rst(rst_core));
+  logic core_arst;
+
+  assign core_arst = !reset_n || !pll_locked || soft_reset_core;
+
+  reset_sync core_reset  (.clk(clk_core),  .arst(core_arst), .rst(rst_core));
   reset_sync system_reset (.clk(clk_core), .arst(!reset_n || !pll_locked),                     .rst(rst_system));
   reset_sync sdram_reset (.clk(clk_sdram), .arst(!reset_n || !pll_locked || soft_reset_sdram), .rst(rst_sdram));
   reset_sync usb_reset   (.clk(clk_usb),   .arst(!reset_n || !usb_pll_locked || usb_clock_lost || soft_reset_usb),
                           .rst(rst_usb));
+
+  // The core reset reaches about 40,000 flip-flops, so every unit gets its own
+  // copy, one clock behind the synchronizer and released in the same clock as
+  // every other copy.
+  localparam int CORE_RESET_LEAVES = 13;
+  localparam int LEAF_CONTROL = 0, LEAF_CAPTURE = 1, LEAF_RECTIFIER = 4, LEAF_COSTS = 7, LEAF_SGM = 8,
+                 LEAF_WINNER = 9, LEAF_PACKER = 10, LEAF_RING = 11, LEAF_BRIDGE = 12;
+
+  logic [CORE_RESET_LEAVES-1:0] rst_leaf;
+
+  for (genvar k = 0; k < CORE_RESET_LEAVES; k++) begin : g_core_reset_tree
+    reset_copy leaf (.clk(clk_core), .arst(core_arst), .rst_in(rst_core), .rst_out(rst_leaf[k]));
+  end
 
   for (genvar v = 0; v < NUM_VIEWS; v++) begin : g_sensor_reset
     reset_sync sensor_reset (.clk(sensor_pclk[v]), .arst(!reset_n || soft_reset_sensor[v]), .rst(rst_sensor[v]));
@@ -185,7 +202,7 @@ module alphard_top
   assign frame_height = frame_height_reg[ROW_BITS-1:0];
 
   regfile registers (
-    .clk(clk_core), .rst(rst_core), .rst_system,
+    .clk(clk_core), .rst(rst_leaf[LEAF_CONTROL]), .rst_system,
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
     .copy_request, .reach_busy, .reach_addr, .reach_data, .active_sequence,
     .trigger_enable, .depth_enable, .sensor_release,
@@ -206,7 +223,7 @@ module alphard_top
 
   for (genvar v = 0; v < NUM_VIEWS; v++) begin : g_i2c
     i2c_master i2c (
-      .clk(clk_core), .rst(rst_core),
+      .clk(clk_core), .rst(rst_leaf[LEAF_CONTROL]),
       .start(i2c_start[v]), .read(i2c_read), .device(i2c_device), .register_address(i2c_register),
       .data(i2c_data), .busy(i2c_busy[v]), .nack(i2c_nack[v]), .read_data(i2c_read_data[v]),
       .scl_oe(scl_oe[v]), .sda_oe(sda_oe[v]), .scl_in(scl_in[v]), .sda_in(sda_in[v])
@@ -245,7 +262,7 @@ module alphard_top
     sensor_capture capture (
       .pclk(sensor_pclk[v]), .sensor_arst(rst_sensor[v]),
       .sensor_data(sensor_data_q[v]), .sensor_fv(sensor_fv_q[v]), .sensor_lv(sensor_lv_q[v]),
-      .clk(clk_core), .rst(rst_core), .frame_height,
+      .clk(clk_core), .rst(rst_leaf[LEAF_CAPTURE + v]), .frame_height,
       .accept_first_row(accept_first_row[v]), .accept_rows(accept_rows[v]),
       .raw_we(raw_we[v]), .raw_row(raw_row[v]), .raw_col(raw_col[v]), .raw_pixel(raw_pixel[v]),
       .row_complete(row_complete[v]), .completed_row(completed_row[v]), .frame_begin(frame_begin[v]),
@@ -264,7 +281,7 @@ module alphard_top
   logic                                  ref_usable, narrow_usable, wide_usable;
 
   sequencer frame_sequencer (
-    .clk(clk_core), .rst(rst_core),
+    .clk(clk_core), .rst(rst_leaf[LEAF_CONTROL]),
     .trigger_enable, .frame_period, .line_period(line_period[15:0]), .row0_delay, .trigger_width, .frame_height,
     .copy_request, .reach_busy, .reach_addr, .reach_data,
     .trigger, .frame_start, .frame_number, .frame_clocks, .nominal_row(),
@@ -282,7 +299,7 @@ module alphard_top
 
   for (genvar v = 0; v < NUM_VIEWS; v++) begin : g_rectifier
     rectifier rectify (
-      .clk(clk_core), .rst(rst_core),
+      .clk(clk_core), .rst(rst_leaf[LEAF_RECTIFIER + v]),
       .raw_we(raw_we[v]), .raw_row(raw_row[v]), .raw_col(raw_col[v]), .raw_pixel(raw_pixel[v]),
       .cal_m(rect_m[v]), .cal_k1(rect_k[v][0]), .cal_k2(rect_k[v][1]), .cal_k3(rect_k[v][2]),
       .cal_t1(rect_p[v][0]), .cal_t2(rect_p[v][1]),
@@ -305,7 +322,7 @@ module alphard_top
   logic [2:0]                            cost_row_flags;
 
   cost_volume costs (
-    .clk(clk_core), .rst(rst_core),
+    .clk(clk_core), .rst(rst_leaf[LEAF_COSTS]),
     .rect_valid(pix_valid[VIEW_REF]), .rect_x(pix_x[VIEW_REF]), .rect_row(pix_row[VIEW_REF]), .rect_pix(pix),
     .depth_start, .depth_row, .ref_usable, .narrow_usable, .wide_usable,
     .offset_narrow, .offset_wide, .step_narrow, .step_wide, .cost_shift, .frame_height,
@@ -326,7 +343,7 @@ module alphard_top
   logic [2:0]                           sum_row_flags;
 
   sgm #(.SIDE_BITS(SIDE_BITS)) aggregate (
-    .clk(clk_core), .rst(rst_core), .p1, .p2,
+    .clk(clk_core), .rst(rst_leaf[LEAF_SGM]), .p1, .p2,
     .in_valid(cost_valid), .in_x(cost_x), .in_y(cost_y), .in_cost(cost),
     .in_side({cost_row_flags, cost_refwin_ok, cost_ref_pixel, cost_avail, cost_pair}),
     .out_valid(sum_valid), .out_x(sum_x), .out_y(sum_y), .out_sum(sum),
@@ -341,7 +358,7 @@ module alphard_top
   logic [7:0]          depth_ref_pixel;
 
   winner select (
-    .clk(clk_core), .rst(rst_core),
+    .clk(clk_core), .rst(rst_leaf[LEAF_WINNER]),
     .sum_valid, .sum_x, .sum_y, .sum, .sum_pair, .sum_avail, .sum_ref_pixel, .sum_refwin_ok, .sum_row_flags,
     .uniq_ratio, .inj_tol, .excl_narrow, .excl_wide, .offset_narrow, .offset_wide, .step_narrow, .step_wide,
     .depth_valid, .depth_x, .depth_y, .depth_word, .depth_ref_pixel
@@ -363,7 +380,7 @@ module alphard_top
   logic [31:0] rec_data;
 
   row_packer pack (
-    .clk(clk_core), .rst(rst_core),
+    .clk(clk_core), .rst(rst_leaf[LEAF_PACKER]),
     .frame_start, .frame_number, .active_sequence, .frame_height, .clocks_since_trigger(frame_clocks),
     .output_enable(depth_enable), .row_flags(depth_row_flags),
     .depth_valid, .depth_x, .depth_y, .depth_word, .depth_ref_pixel,
@@ -374,8 +391,8 @@ module alphard_top
   // rec_accept answers one clock after rec_begin
   logic rec_begun;
 
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) rec_begun <= 1'b0;
+  always_ff @(posedge clk_core or posedge rst_leaf[LEAF_PACKER])
+    if (rst_leaf[LEAF_PACKER]) rec_begun <= 1'b0;
     else          rec_begun <= rec_begin;
 
   assign row_dropped = rec_begun && !rec_accept;
@@ -385,7 +402,7 @@ module alphard_top
   logic [31:0] record_data;
 
   sdram_ring ring (
-    .core_clk(clk_core), .core_rst(rst_core),
+    .core_clk(clk_core), .core_rst(rst_leaf[LEAF_RING]),
     .rec_begin, .rec_accept, .rec_we, .rec_index, .rec_data, .rec_commit, .rec_length,
     .dropped_frames(dropped_frames_core), .sdram_ready(sdram_ready_core),
     .clk(clk_sdram), .clk_capture, .rst(rst_sdram),
@@ -404,12 +421,22 @@ module alphard_top
     .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .record_valid, .record_data, .record_last, .record_ready,
     .soft_reset_write, .soft_reset_mask,
-    .core_clk(clk_core), .core_rst(rst_core),
+    .core_clk(clk_core), .core_rst(rst_leaf[LEAF_BRIDGE]),
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status
   );
 
+  // The soft reset write is registered before it fans out to the six domains.
+  logic       soft_reset_write_q;
+  logic [5:0] soft_reset_mask_q;
+
+  always_ff @(posedge clk_usb or posedge rst_usb)
+    if (rst_usb) soft_reset_write_q <= 1'b0;
+    else         soft_reset_write_q <= soft_reset_write;
+
+  always_ff @(posedge clk_usb) soft_reset_mask_q <= soft_reset_mask;
+
   soft_reset soft_resets (
-    .clk(clk_usb), .board_rst(!reset_n), .write(soft_reset_write), .mask(soft_reset_mask),
+    .clk(clk_usb), .board_rst(!reset_n), .write(soft_reset_write_q), .mask(soft_reset_mask_q),
     .core_clk(clk_core), .sdram_clk(clk_sdram), .sensor_clk(sensor_pclk),
     .soft_reset_core, .soft_reset_sdram, .soft_reset_usb, .soft_reset_sensor
   );

@@ -386,6 +386,16 @@ module frame_ring #(
 
   assign reader_request = reader == R_REQUEST && read_armed;
 
+  // Room in the IN FIFO, registered because the free count comes through a
+  // subtractor in the FIFO. One word more is asked for, because the reader may
+  // have pushed a word in the clock the count is a clock old.
+  logic room_row, room_trailer;
+
+  always_ff @(posedge clk) begin
+    room_row     <= in_free >= 11'(ROW_WORDS + 3);
+    room_trailer <= in_free >= 11'(TRAILER_WORDS + 3);
+  end
+
   // Header check, one word behind the SDRAM
   logic [31:0] previous;
   logic        keep, keep_now, abandon;
@@ -438,11 +448,11 @@ module frame_ring #(
             if (snap_more_rows) begin
               read_type   <= TYPE_ROW;
               read_length <= 10'(ROW_WORDS);
-              if (in_free >= 11'(ROW_WORDS + 2)) reader <= R_REQUEST;
+              if (room_row) reader <= R_REQUEST;
             end else if (snap_trailer_due) begin
               read_type   <= TYPE_TRAILER;
               read_length <= 10'(TRAILER_WORDS);
-              if (in_free >= 11'(TRAILER_WORDS + 2)) reader <= R_REQUEST;
+              if (room_trailer) reader <= R_REQUEST;
             end
           end
         end

@@ -49,7 +49,7 @@ Full-size results are outside CI:
 
 ## Status
 
-Figures below come from commit 5f3706e and the runs that each names; the
+Figures below come from the commits that each run names (the place-and-route runs used commits 18cabf6 and dd86e3b, the tests commit 5f3706e and later); the
 run records are in `runs/`.
 
 | Target | Status | Figure and run |
@@ -57,12 +57,13 @@ run records are in `runs/`.
 | At least 95% of valid, non-occluded pixels within one hypothesis step (model, full size) | met | 99.52% over six proof scenes (`runs/accuracy/README.md`) |
 | Under 8% of pixels invalid (model, full size) | met | 2.46% overall, 3.41% with the wide view lost (`runs/accuracy/README.md`) |
 | RTL bit exact with the model on short frames, including a sensor dropped mid-frame | met | six top-level cases and nine unit benches pass (`runs/tb/README.md`, `tests/unit/*`) |
-| Core clock 75 MHz | **not met** | 50.85 and 58.54 MHz on seeds 1 and 2 (`runs/pnr/README.md`, run 1) |
-| SDRAM clock 125 MHz | **not met** | 101.56 and 91.52 MHz (run 1) |
-| USB clock 100 MHz | met | 101.18 and 100.12 MHz (run 1) |
-| Sensor clocks 25.2 MHz | met | 87.35 MHz and above (run 1) |
-| Hold on every clock | met on run 1, seed 2 | worst slack 0.128 ns after a 0.1 ns skew margin, 91,979 paths (`scripts/sta_hold.py`, `runs/sta/README.md`) |
-| Every crossing synchronized and bounded in routed delays | met on run 1, seed 2 | 441 crossing paths, none unsynchronized, every bound held (`scripts/cdc_report.py`) |
+| Core clock 75 MHz | **not met** | 73.37 MHz on run 2, seed 1; 50.85 and 58.54 MHz on run 1 (`runs/pnr/README.md`) |
+| SDRAM clock 125 MHz | **not met** | 91.27 MHz on run 2; 101.56 and 91.52 MHz on run 1 |
+| USB clock 100 MHz | **not met** on run 2 | 97.87 MHz on run 2; 101.18 and 100.12 MHz on run 1 |
+| Sensor clocks 25.2 MHz | met | 87.35 MHz and above on every run |
+| Committed seed and one of three others meet every clock | **not met** | run 2 seeds 2 to 4 did not finish routing in the session |
+| Hold on every clock | met on runs 1 and 2 | worst slack 0.128 ns after a 0.1 ns skew margin, 92,085 paths on run 2 (`scripts/sta_hold.py`) |
+| Every crossing synchronized and bounded in routed delays | met on runs 1 and 2 | 441 crossing paths, none unsynchronized, every bound held (`scripts/cdc_report.py`) |
 | Every port has its pin and I/O standard on the frozen pinout | met | 157 ports, `scripts/pinplan.py --check` (`doc/pins.rst`) |
 | Line coverage of the RTL by the testbench, 90% | met | 95.4% (`runs/tb/README.md`) |
 | No unknown control output after reset (four-state run) | met | 4,000 core clocks in Icarus (`runs/tb/README.md`) |
@@ -84,15 +85,16 @@ R12 are open and listed below; R11 is a stated limit of the bit-exact cases.
 
 ## Known issues
 
-1. **Core and SDRAM clocks do not close.** Run 1 reached 50.85 and 58.54 MHz
-   on the core (75 MHz) and 91.52 to 101.56 MHz on the SDRAM clock (125
-   MHz). Every unit met at least 100 MHz (core) or 167 MHz (SDRAM) out of
-   context; in the full device 70 to 85% of each failing path is routing. The
-   first fixes (registered slot strobes, staged writes off the copy strobe)
-   were run as run 2 on an earlier revision of the copy logic. Next steps are
-   a floorplan that keeps the cost volume, the SGM and their EBR columns
-   together, register copies of the active registers near each unit, and a
-   register stage on the row FIFO read side in the SDRAM domain.
+1. **Core, SDRAM and USB clocks do not close.** Run 2 reached 73.37 MHz on
+   the core (75 MHz), 91.27 MHz on the SDRAM clock (125 MHz) and 97.87 MHz on
+   the bridge clock (100 MHz); only seed 1 finished routing. Every unit met
+   at least 100 MHz (core) or 167 MHz (SDRAM) out of context; in the full
+   device 70 to 85% of each failing path is routing, and routing itself takes
+   an hour at 80% fill. The fixes for run 2's worst paths (a reset tree for
+   the core reset, a registered IN FIFO room check, a registered soft reset
+   write) are in the RTL and pass every bench but have not been placed and
+   routed. Next steps after that are the floorplan of `doc/floorplan.rst`
+   and register copies of the active registers near each unit.
 2. **LUT fill is 80%**, above the plan's 72% and far above the first
    estimate of about 49,000 LUTs. The cost volume takes 32,730 LUTs against
    27,000 and the SGM 18,766 against 15,000 (out of context); carry-chain

@@ -30,9 +30,9 @@ PLL outputs.
 | IOLOGIC and SIOLOGIC | 74 and 61 | 224 and 141 |
 
 Placement took 11 minutes per seed and routing 35 to 40 minutes. The
-placement of seed 2 is `placement_first.png` (cost volume purple on the
-left, SGM red on the right, rectifiers teal at the top left, winner pale
-green at the bottom right).
+placement of seed 2 showed the cost volume on the left, the SGM on the
+right, the rectifiers at the top left and the winner at the bottom right;
+`placement.png` now shows run 2, which kept that arrangement.
 
 Worst core paths:
 
@@ -64,3 +64,55 @@ Fix. The sequencer's slot outputs and copy request now leave a register, and
 the register file applies a staged write one clock after it executes, with
 the copy delayed to match (commit after 18cabf6). The frame ring and row FIFO
 boundary is taken up in the next run.
+
+## Run 2: registered slot strobes and staged writes (commit dd86e3b)
+
+The netlist of commit dd86e3b, whose sequencer registers its slot strobes
+and copy request and whose register file applies staged writes one clock
+late. That revision of the copy logic took frame settings from the old set
+and failed the top-level testbench; commit 5f3706e restored the copy timing
+and keeps the staged-write path off the copy strobe another way, so the
+routed timing of run 2 stands for the datapath but not for those few
+register-file gates. Seeds 1 to 4 were started together; seed 1 finished
+after 80 minutes and seeds 2 to 4 were still routing (about 260,000 arcs
+over capacity after 40 minutes) when this record was written.
+
+| Clock | Target (MHz) | Run 1, seed 1 | Run 1, seed 2 | Run 2, seed 1 |
+|---|---|---|---|---|
+| core | 75.0 | 50.85 | 58.54 | 73.37 |
+| sdram | 125.0 | 101.56 | 91.52 | 91.27 |
+| usb | 100.0 | 101.18 | 100.12 | 97.87 |
+| sensors | 25.2 | 87.35 and up | 163.16 and up | 189.21 and up |
+
+Utilization is unchanged (67,384 TRELLIS_COMB, 58,345 TRELLIS_FF, 165 EBR,
+89 MULT18).
+
+Worst paths of run 2, seed 1:
+
+```
+core  13.63 ns (1.92 logic, 11.71 routing, 17 steps)
+      rst_core (7.03 ns of routing) -> g_capture[2].capture.crossing.rd_hold
+      -> g_capture[2].capture.reset_seen
+sdram 10.96 ns (3.77 logic, 7.19 routing, 35 steps)
+      ring.to_usb.crossing.wr_bin -> IN FIFO free count -> ring.ring.reader
+usb   10.22 ns (1.71 logic, 8.51 routing, 15 steps)
+      bridge.link.address -> soft reset decode -> soft_resets request
+```
+
+Hold and crossings (`scripts/sta_hold.py`, `scripts/cdc_report.py` on the
+routed JSON and SDF of run 2, seed 1): 92,085 hold paths with a worst slack
+of 0.128 ns after the 0.1 ns skew margin; every crossing ends in a
+recognised synchronizer and meets its bound. Run 1, seed 2 gave the same
+worst hold slack over 91,979 paths and 441 crossing paths.
+
+Cause. The core now fails on the synchronized core reset, one net that
+reaches every unit and also feeds logic in the sensor FIFOs. The sdram path
+compares the IN FIFO's free count, which comes through a subtractor in the
+FIFO, in the same clock as the reader's state change. The usb path decodes
+the soft reset write straight into registers spread over six domains.
+
+Fix, not yet placed and routed. Each unit takes its own copy of the core
+reset from a 13-leaf reset tree; the frame ring compares a registered free
+count (one word more is required, because the count can be one clock old);
+the soft reset write is registered before it fans out. These changes pass
+the unit benches and the top-level testbench; no run has placed them yet.
