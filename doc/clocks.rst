@@ -70,6 +70,12 @@ Reset               Clock            Asynchronous sources
 ``rst_sensor[v]``   sensor PCLK      ``reset_n``, host soft reset of that view
 ==================  ===============  ==============================================================
 
+``rst_core`` feeds a reset tree of 13 leaves (``reset_copy``), one per unit
+or unit group, because the core reset reaches about 40,000 flip-flops. Each
+leaf asserts with the bridge's asynchronous input and releases one clock
+after ``rst_core``, all in the same clock, so every unit leaves reset
+together.
+
 ``rst_system`` keeps the sensor reset outputs, the bridge reset output and
 the register file's sensor controls alive through a soft reset of the
 core, so the host can still reach the engine. The soft reset logic itself
