@@ -67,7 +67,7 @@ module tb_regfile;
   i2c_device_model #(.ADDRESS(7'h36)) device (.scl(scl[0]), .sda(sda[0]), .pull(device_pull[0]));
   assign device_pull[2:1] = '0;
 
-  // CHECK HELPERS
+  // CHECK TASKS
   int errors = 0;
   int checks = 0;
 
