@@ -74,8 +74,10 @@ and failed the top-level testbench; commit 5f3706e restored the copy timing
 and keeps the staged-write path off the copy strobe another way, so the
 routed timing of run 2 stands for the datapath but not for those few
 register-file gates. Seeds 1 to 4 were started together; seed 1 finished
-after 80 minutes and seeds 2 to 4 were still routing (about 260,000 arcs
-over capacity after 40 minutes) when this record was written.
+after 80 minutes. Seeds 2 and 3 still had about 260,000 arcs over capacity
+after 100 minutes of routing, and seed 4 stalled near 70,000 (70,330 and
+then 71,519 over ten minutes), so all three were stopped unfinished. The
+router's trouble on three of four seeds is itself a sign of the 80% fill.
 
 | Clock | Target (MHz) | Run 1, seed 1 | Run 1, seed 2 | Run 2, seed 1 |
 |---|---|---|---|---|
