@@ -153,8 +153,9 @@ R14. The README names what has been run.
        (87%) against the plan's 60,300 (72%), and about 93% at 70
        hypotheses.
      - high
-     - Open. Move the deep flip-flop delay lines of the cost stage into EBR
-       (about 55 blocks are free) and set new unit budgets.
+     - Partly done. The column histories moved to EBR and the interpolation
+       products to MULT18, bringing the cost volume to 32,730 LUTs and 28,403
+       flip-flops; the device is at 80% LUT fill, listed as a known issue.
      - Out-of-context runs of each unit and the full-device utilization.
    * - R8
      - A core soft reset also held the USB bridge chip in reset for 1 ms and
