@@ -69,7 +69,7 @@ seeds: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr runs/pnr/latest.md
 
 accuracy:
-	$(PYTHON) -m alphard.accuracy --out runs/accuracy
+	$(PYTHON) -m alphard.accuracy --out $(BUILD)/accuracy
 
 mutants:
 	$(PYTHON) scripts/mutants.py --table tests/mutants.tsv
