@@ -3,14 +3,24 @@
 set -uo pipefail
 seed=${1:?seed}
 build=${BUILD:-build}
-out=$build/pnr/seed$seed
+router=${ROUTER:-router1}
+out=$build/pnr/seed$seed${ROUTER:+-$router}
 mkdir -p "$out"
-rm -f "$out"/status
+rm -f "$out"/status "$out"/pack_status
+
+extra=()
+if [ "$router" = router2 ]; then
+    extra+=(--threads "${THREADS:-4}")
+fi
+if [ -n "${PREPLACE:-}" ]; then
+    extra+=(--pre-place "$PREPLACE")
+fi
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$build"/synth/alphard_top.json --lpf constraints/alphard.lpf \
-    --placer static --seed "$seed" \
-    --report "$out"/report.json --write "$out"/routed.json --textcfg "$out"/alphard.config \
+    --placer static --router "$router" --seed "$seed" "${extra[@]}" \
+    --report "$out"/report.json --write "$out"/routed.json --sdf "$out"/routed.sdf \
+    --textcfg "$out"/alphard.config \
     -l "$out"/nextpnr.log > /dev/null 2>&1
 echo $? > "$out"/status
 
