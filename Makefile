@@ -57,8 +57,10 @@ synth: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/synth_check.py $(BUILD)/synth/stat.txt
 
 pack: $(BUILD)/synth/$(TOP).json
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -l $(BUILD)/synth/pack.log
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --write $(BUILD)/synth/packed.json -l $(BUILD)/synth/pack.log
 	$(PYTHON) scripts/log_check.py $(BUILD)/synth/pack.log
+	$(PYTHON) scripts/unit_area.py $(BUILD)/synth/packed.json > $(BUILD)/synth/area.txt
+	head -12 $(BUILD)/synth/area.txt
 
 # PLACE AND ROUTE (full size, outside CI)
 pnr: $(BUILD)/synth/$(TOP).json
