@@ -68,8 +68,12 @@ All commands run from the repository root with ``PYTHONPATH=model``.
      - one vector set (formats in the verification plan)
    * - ``python3 -m alphard.calib RIG.json --out regs.json [--height H --crop-top R]``
      - register set from a rig; exit status 1 and a message on refusal
-   * - ``python3 -m alphard.accuracy [CASES] --out build/model/accuracy``
-     - full-size accuracy runs; exit status 1 when a bar is missed
+   * - ``python3 -m alphard.accuracy [CASES] --out build/model/accuracy [--set NAME=VALUE]``
+     - full-size accuracy runs; exit status 1 when any scene misses a bar.
+       ``--set`` overrides a register after calibration for a trial run
+   * - ``python3 -m alphard.curves CASE [--surface N] [--save FILE.npz]``
+     - pair, combined and aggregated cost curves of the failing pixels of one
+       case, with statistics of both pairs around the truth
    * - ``python3 -m pytest -q model/tests``
      - unit tests (about 10 s)
 
@@ -108,6 +112,9 @@ A case is a JSON file in ``tests/cases/``. The rig files in the same folder
        rows, ``line_clocks``, ``drop_row``, ``torn_row``, ``never_starts``
    * - ``dropped_rows``
      - depth rows that the output FIFO drops
+   * - ``proof``
+     - ``false`` for a field scene, which is judged against the bars but kept
+       out of the overall figure of the proof scenes (default ``true``)
    * - ``frames``
      - list of frames, each with ``writes``, ``events`` and ``dropped_rows``
 
@@ -329,6 +336,9 @@ as occluded.
      - left half a wall at a wide disparity of 30.5 pixels, right half an
        oblique wall from 45 to 8 steps
      - rounding collisions of the injective claims
+   * - ``weak_floor`` (field)
+     - ``floor_boxes`` at a texture contrast of 0.12
+     - weakly textured warehouse floor
 
 The hypotheses reach from 10 m (step 0) to 0.80 m (step 63), so the poles
 stand as close to the rig as the range allows. Accuracy is the fraction of

@@ -51,8 +51,10 @@ def write_png(path, image):
                 + chunk(b"IEND", b""))
 
 
-def evaluate(path, images=None):
+def evaluate(path, images=None, overrides=None):
     case = load_case(path)
+    if overrides:
+        case["registers"] = {**case.get("registers", {}), **overrides}
     start = time.time()
     result = run_case(case)
     elapsed = time.time() - start
@@ -62,7 +64,7 @@ def evaluate(path, images=None):
     good = error <= 1.0
     counted = ~result["occluded"]
     everything = np.ones_like(valid)
-    out = dict(case=case["name"], seconds=round(elapsed, 1), usable=result["usable"],
+    out = dict(case=case["name"], proof=case.get("proof", True), seconds=round(elapsed, 1), usable=result["usable"],
                occluded=float(result["occluded"].mean()),
                reach_error=bool(result["reach_error"].any()),
                all=figures(valid, good, counted, everything))
@@ -84,42 +86,62 @@ def ratio(f):
     return f["within"] / max(f["scored"], 1)
 
 
+def rows(r):
+    f = r["all"]
+    yield f"| {r['case']} | {r['usable']} | {100 * f['invalid']:.2f}% | {100 * ratio(f):.2f}% | {f['scored']} |"
+    if "narrow_only" in r:
+        g = r["narrow_only"]
+        yield f"| {r['case']}, narrow-only region | | {100 * g['invalid']:.2f}% | {100 * ratio(g):.2f}% | {g['scored']} |"
+
+
 def table(results):
+    """Markdown table; the overall row sums the proof scenes, and field scenes follow it."""
     lines = ["| Scene | Usable views | Invalid | Within one step | Scored pixels |",
              "|---|---|---|---|---|"]
     total = dict(pixels=0, invalid_pixels=0, scored=0, within=0)
     for r in results:
+        if not r["proof"]:
+            continue
+        lines += rows(r)
         f = r["all"]
-        lines.append(f"| {r['case']} | {r['usable']} | {100 * f['invalid']:.2f}% | {100 * ratio(f):.2f}% | {f['scored']} |")
-        if "narrow_only" in r:
-            g = r["narrow_only"]
-            lines.append(f"| {r['case']}, narrow-only region | | {100 * g['invalid']:.2f}% | {100 * ratio(g):.2f}% | {g['scored']} |")
         total["pixels"] += f["pixels"]
         total["invalid_pixels"] += round(f["invalid"] * f["pixels"])
         total["scored"] += f["scored"]
         total["within"] += f["within"]
-    lines.append(f"| overall | | {100 * total['invalid_pixels'] / total['pixels']:.2f}% | "
-                 f"{100 * total['within'] / total['scored']:.2f}% | {total['scored']} |")
+    if total["pixels"]:
+        lines.append(f"| overall, proof scenes | | {100 * total['invalid_pixels'] / total['pixels']:.2f}% | "
+                     f"{100 * total['within'] / total['scored']:.2f}% | {total['scored']} |")
+    for r in results:
+        if not r["proof"]:
+            lines += (line.replace(f"| {r['case']}", f"| {r['case']} (field)", 1) for line in rows(r))
     return "\n".join(lines), total
+
+
+def register_value(text):
+    name, _, value = text.partition("=")
+    if not name or not value:
+        raise argparse.ArgumentTypeError(f"expected NAME=VALUE, got {text!r}")
+    return name, int(value, 0)
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m alphard.accuracy")
     parser.add_argument("cases", nargs="*")
     parser.add_argument("--out", default="build/model/accuracy")
+    parser.add_argument("--set", action="append", type=register_value, default=[], metavar="NAME=VALUE",
+                        help="register override after calibration, for trial runs")
     args = parser.parse_args(argv)
     paths = args.cases or sorted(glob.glob(DEFAULT_CASES))
     if not paths:
         print("accuracy: no cases", file=sys.stderr)
         return 1
-    results = [evaluate(path, args.out) for path in paths]
+    results = [evaluate(path, args.out, dict(args.set)) for path in paths]
     text, total = table(results)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "accuracy.json"), "w") as f:
         json.dump(results, f, indent=1)
     print(text)
-    passed = total["within"] / total["scored"] >= 0.95 and total["invalid_pixels"] / total["pixels"] < 0.08
-    passed &= all(ratio(r["all"]) >= 0.95 and r["all"]["invalid"] < 0.08 for r in results)
+    passed = all(ratio(r["all"]) >= 0.95 and r["all"]["invalid"] < 0.08 for r in results)
     print("accuracy: bars met" if passed else "accuracy: a bar is missed")
     return 0 if passed else 1
 
