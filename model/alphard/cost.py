@@ -82,7 +82,8 @@ def reference_window(ref_value, ref_valid, ref_rows):
     return (usable.astype(np.uint16) << 8) | ref_value.astype(np.uint16)
 
 
-def cost_volume(rect_values, rect_valid, depth_rows, regs):
+def pair_costs(rect_values, rect_valid, depth_rows, regs):
+    """(C_k, available) of the narrow and the wide pair."""
     depth_rows = np.asarray(depth_rows, np.int64)
     ref = np.asarray(rect_values[REFERENCE], np.int64)
     costs = []
@@ -90,7 +91,13 @@ def cost_volume(rect_values, rect_valid, depth_rows, regs):
         rows = ((depth_rows >> (pair + 1)) & 1) == 1
         costs.append(pair_cost(ref, np.asarray(rect_values[pair + 1], np.int64),
                                np.asarray(rect_valid[pair + 1]), rows, regs, pair))
-    (cn, an), (cw, aw) = costs
+    return costs
+
+
+def cost_volume(rect_values, rect_valid, depth_rows, regs):
+    depth_rows = np.asarray(depth_rows, np.int64)
+    ref = np.asarray(rect_values[REFERENCE], np.int64)
+    (cn, an), (cw, aw) = pair_costs(rect_values, rect_valid, depth_rows, regs)
 
     # cost combination
     wide = aw & (~an | (cw < cn))
