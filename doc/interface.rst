@@ -409,6 +409,10 @@ Matching (staged)
      - ``EXCL_WIDE``
      - 7:0
      - uniqueness exclusion of the wide pair in hypotheses
+   * - 0x021C
+     - ``NARROW_BIAS``
+     - 7:0
+     - added to the narrow pair cost before the cost combination
    * - 0x0220
      - ``OFFSET_NARROW``
      - 15:0

@@ -249,6 +249,8 @@ those the production rig calibrates to.
      - 24
    * - ``EXCL_NARROW``, ``EXCL_WIDE``
      - 4, 1
+   * - ``NARROW_BIAS``
+     - 12
    * - ``OFFSET_NARROW``, ``STEP_NARROW``
      - 351, 64
    * - ``OFFSET_WIDE``, ``STEP_WIDE``

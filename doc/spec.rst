@@ -306,15 +306,25 @@ pair's cost flat over about ``1 / s_k`` hypotheses near a half-pixel match.
 Cost combination
 ----------------
 
-::
+The narrow cost enters the combination raised by the register
+``NARROW_BIAS`` (8 bits)::
 
-   C(x, h) = min of the available C_k(x, h)
+   Cb(x, h) = min(255, C_narrow(x, h) + NARROW_BIAS)
+   C(x, h) = min of the available Cb(x, h) and C_wide(x, h)
    pair(x, h) = 1 when the wide cost is available and the narrow cost is
-                unavailable or higher, else 0
+                unavailable or Cb(x, h) > C_wide(x, h), else 0
    avail(x, h) = 1 when at least one C_k(x, h) is available
    C(x, h) = 255 and pair(x, h) = 0 when none is available
 
 A lost view's pair is never usable and so never wins.
+
+One narrow partner pixel spans ``256 / s_narrow`` hypotheses, so the narrow
+curve is nearly flat for a step or two either side of its minimum. On a
+weakly textured slope it is also the lower curve, because the slope shears
+each partner's window in proportion to its baseline. The bias leaves such
+near ties to the wide pair, whose minimum is sharp, while a partner that is
+occluded still drops out wherever its mismatch costs more than the bias.
+``NARROW_BIAS = 0`` gives the plain lower of the two pair costs.
 
 Aggregation
 -----------

@@ -174,7 +174,7 @@ module alphard_top
   logic [31:0]                            frame_period, line_period, row0_delay, trigger_width, frame_height_reg;
   logic [8:0]                             p1, p2;
   logic [2:0]                             cost_shift;
-  logic [7:0]                             uniq_ratio, inj_tol, excl_narrow, excl_wide;
+  logic [7:0]                             uniq_ratio, inj_tol, excl_narrow, excl_wide, narrow_bias;
   logic [15:0]                            offset_narrow, offset_wide;
   logic [8:0]                             step_narrow, step_wide;
   logic [NUM_VIEWS-1:0][8:0][31:0]        rect_m;
@@ -207,7 +207,7 @@ module alphard_top
     .copy_request, .reach_busy, .reach_addr, .reach_data, .active_sequence,
     .trigger_enable, .depth_enable, .sensor_release,
     .frame_period, .line_period, .row0_delay, .trigger_width, .frame_height(frame_height_reg),
-    .p1, .p2, .cost_shift, .uniq_ratio, .inj_tol, .excl_narrow, .excl_wide,
+    .p1, .p2, .cost_shift, .uniq_ratio, .inj_tol, .excl_narrow, .excl_wide, .narrow_bias,
     .offset_narrow, .step_narrow, .offset_wide, .step_wide,
     .rect_m, .rect_k, .rect_p, .rect_fx, .rect_fy, .rect_cx, .rect_cy,
     .view_state, .pll_locked(pll_locked_core), .sdram_ready(sdram_ready_core), .reach_error, .view_lost, .row_dropped,
@@ -325,7 +325,7 @@ module alphard_top
     .clk(clk_core), .rst(rst_leaf[LEAF_COSTS]),
     .rect_valid(pix_valid[VIEW_REF]), .rect_x(pix_x[VIEW_REF]), .rect_row(pix_row[VIEW_REF]), .rect_pix(pix),
     .depth_start, .depth_row, .ref_usable, .narrow_usable, .wide_usable,
-    .offset_narrow, .offset_wide, .step_narrow, .step_wide, .cost_shift, .frame_height,
+    .offset_narrow, .offset_wide, .step_narrow, .step_wide, .cost_shift, .narrow_bias, .frame_height,
     .cost_valid, .cost_x, .cost_y, .cost, .cost_pair, .cost_avail,
     .ref_pixel(cost_ref_pixel), .refwin_ok(cost_refwin_ok), .row_flags(cost_row_flags)
   );

@@ -19,6 +19,7 @@ module cost_volume
   input  logic [15:0] offset_narrow, offset_wide,
   input  logic [8:0]  step_narrow, step_wide,
   input  logic [2:0]  cost_shift,
+  input  logic [7:0]  narrow_bias,
   input  logic [ROW_BITS-1:0] frame_height,
 
   output logic cost_valid,
@@ -221,7 +222,9 @@ module cost_volume
         for (int l = 0; l < group_size(g); l++) begin
           logic  narrow_ok, wide_ok, wide_wins;
           cost_t narrow_value, wide_value;
-          narrow_value = narrow_cost[l];
+          logic [COST_BITS:0] narrow_sum;
+          narrow_sum   = {1'b0, narrow_cost[l]} + {1'b0, narrow_bias};
+          narrow_value = narrow_sum[COST_BITS] ? cost_t'(COST_MAX) : narrow_sum[COST_BITS-1:0];
           wide_value   = wide_cost[HL-1-l];
           narrow_ok    = narrow_available[l] && flags[1];
           wide_ok      = wide_available[HL-1-l] && flags[2];

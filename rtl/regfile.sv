@@ -42,6 +42,7 @@ module regfile
   output logic [7:0]  inj_tol,
   output logic [7:0]  excl_narrow,
   output logic [7:0]  excl_wide,
+  output logic [7:0]  narrow_bias,
   output logic [15:0] offset_narrow,
   output logic [8:0]  step_narrow,
   output logic [15:0] offset_wide,
@@ -86,9 +87,9 @@ module regfile
 );
 
   localparam logic [31:0] ID_VALUE  = 32'h414C_5048;
-  localparam int          SCALARS   = 70;
+  localparam int          SCALARS   = 71;
   localparam int          MATCH_0   = 5;
-  localparam int          VIEW_0    = 16;
+  localparam int          VIEW_0    = 17;
   localparam int          VIEW_REGS = 18;
   localparam int          REACH_ROWS = IMAGE_HEIGHT;
   localparam int          ENTRY_BITS = 2 * REACH_BITS;
@@ -185,6 +186,11 @@ module regfile
         d.area  = A_SCALAR;
         d.index = 7'(MATCH_0 + 7) + 7'((addr - 16'h0220) >> 2);
         d.mask  = matching_mask(7 + int'(addr[3:2]));
+      end
+      16'h021C: begin
+        d.area  = A_SCALAR;
+        d.index = 7'(MATCH_0 + 11);
+        d.mask  = matching_mask(11);
       end
       default: begin
         if (addr >= 16'h0400 && addr < 16'h0580) begin
@@ -517,6 +523,7 @@ module regfile
     step_narrow   = active[MATCH_0 + 8][8:0];
     offset_wide   = active[MATCH_0 + 9][15:0];
     step_wide     = active[MATCH_0 + 10][8:0];
+    narrow_bias   = active[MATCH_0 + 11][7:0];
 
     for (int v = 0; v < NUM_VIEWS; v++) begin
       for (int i = 0; i < 9; i++) rect_m[v][i] = active[VIEW_0 + VIEW_REGS * v + i];

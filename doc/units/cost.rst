@@ -198,9 +198,10 @@ Each pair unit delivers its lanes 16 clocks after the tap clock, one phase
 group per clock. The wide unit's lane ``i`` of phase ``g`` carries canonical
 hypothesis ``NH - a_g - HL + i``, where ``a_g`` is the first hypothesis of
 group ``g``, so both units deliver the same group in the same clock, the
-wide one reversed. The combination takes the lower available cost, prefers
-the narrow pair on a tie and gives 255 where neither is available. A pair
-that the row marks unusable is never available.
+wide one reversed. The combination first adds ``NARROW_BIAS`` to each narrow
+cost, saturating at 255, in the same clock as the compare. It then takes the
+lower available cost, prefers the narrow pair on a tie and gives 255 where
+neither is available. A pair that the row marks unusable is never available.
 
 .. list-table::
    :header-rows: 1

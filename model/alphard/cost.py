@@ -100,6 +100,7 @@ def cost_volume(rect_values, rect_valid, depth_rows, regs):
     (cn, an), (cw, aw) = pair_costs(rect_values, rect_valid, depth_rows, regs)
 
     # cost combination
+    cn = np.minimum(255, cn.astype(np.int64) + regs.narrow_bias)
     wide = aw & (~an | (cw < cn))
     avail = an | aw
     combined = np.where(wide, cw, cn)

@@ -22,6 +22,7 @@ MATCHING = {
     0x0210: ("inj_tol", 8, False),
     0x0214: ("excl_narrow", 8, False),
     0x0218: ("excl_wide", 8, False),
+    0x021C: ("narrow_bias", 8, False),
     0x0220: ("offset_narrow", 16, True),
     0x0224: ("step_narrow", 9, False),
     0x0228: ("offset_wide", 16, True),
@@ -90,6 +91,7 @@ class Registers:
     inj_tol: int = 24
     excl_narrow: int = 4
     excl_wide: int = 1
+    narrow_bias: int = 12
     offset_narrow: int = 351
     step_narrow: int = 64
     offset_wide: int = -1404

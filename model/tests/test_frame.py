@@ -120,7 +120,7 @@ def test_commit_applies_at_next_trigger():
 def test_staged_writes_round_trip(regs):
     writes = regs.staged_writes()
     assert writes == sorted(writes)
-    assert len(writes) == 5 + 11 + 3 * 18 + 3 * 480
+    assert len(writes) == 5 + 12 + 3 * 18 + 3 * 480
     again = Registers.from_writes(writes)
     assert again.staged_writes() == writes
     assert again.offset_wide == -1404 and again.views[2].m == regs.views[2].m

@@ -2,7 +2,7 @@ import numpy as np
 import pytest
 
 from alphard import WIDTH
-from alphard.cost import hypothesis_table, interpolate, sad_volume, cost_volume
+from alphard.cost import hypothesis_table, interpolate, sad_volume, cost_volume, pair_costs
 from alphard.rectify import coordinates, rectify_view, seed
 from alphard.regs import Registers, ViewCalibration
 from alphard.sgm import paths, aggregate
@@ -118,7 +118,8 @@ def test_sad_window_and_availability():
 
 
 def test_cost_combination():
-    regs = small_regs(10, num_hypotheses=4, offset_narrow=0, step_narrow=256, offset_wide=0, step_wide=256)
+    regs = small_regs(10, num_hypotheses=4, offset_narrow=0, step_narrow=256, offset_wide=0, step_wide=256,
+                      narrow_bias=0)
     rng = np.random.default_rng(1)
     ref = rng.integers(0, 256, (10, WIDTH)).astype(np.uint8)
     narrow = np.roll(ref, 2, axis=1)
@@ -133,6 +134,25 @@ def test_cost_combination():
     assert not avail[0].any() and (cost[0] == 255).all()
     assert (refwin[4, 3:-3] >> 8 == 1).all() and refwin[4, 2] >> 8 == 0 and refwin[0, 100] >> 8 == 0
     assert (refwin[4] & 255 == ref[4]).all()
+
+    # narrow bias, saturating, and a near tie left to the wide pair
+    regs.narrow_bias = 12
+    biased, pair, avail, _ = cost_volume([ref, narrow, wide], [valid] * 3, rows, regs)
+    assert biased[4, 100, 2] == 12 and not pair[4, 100, 2]
+    assert biased[5, 100, 1] == min(255, int(cost[5, 100, 1]) + 12) and not pair[5, 100, 1]
+    (cn, an), (cw, aw) = pair_costs([ref, narrow, wide], [valid] * 3, rows, regs)
+    both = an & aw
+    lifted = np.minimum(255, cn.astype(np.int64) + 12)
+    assert (pair[both] == (cw[both] < lifted[both])).all()
+    assert (biased[both] == np.minimum(cw, lifted)[both]).all()
+
+    # both pairs match at h = 2, the wide one 5 units worse
+    wide = np.roll(ref, -2, axis=1).astype(np.int64)
+    wide[4, 98] += 20 if wide[4, 98] < 236 else -20
+    for bias, wide_wins in ((0, False), (4, False), (5, False), (6, True), (12, True)):
+        regs.narrow_bias = bias
+        tie, pair, _, _ = cost_volume([ref, narrow, wide], [valid] * 3, rows, regs)
+        assert pair[4, 100, 2] == wide_wins and tie[4, 100, 2] == min(bias, 5)
 
 
 # AGGREGATION

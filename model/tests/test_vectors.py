@@ -19,7 +19,7 @@ def smoke(tmp_path_factory):
 def test_files_and_line_counts(smoke):
     out, result = smoke
     height = 16
-    lines = dict(regs=1510, raw0=height * 640, usable=3, rect_rows=height, rect1=height * 640, reach_error=height,
+    lines = dict(regs=1511, raw0=height * 640, usable=3, rect_rows=height, rect1=height * 640, reach_error=height,
                  depth_rows=height, cost=height * 640, pair=height * 640, avail=height * 640, refwin=height * 640,
                  sum=height * 640, depth=height * 640, records=height * 488 + 8)
     for name, count in lines.items():

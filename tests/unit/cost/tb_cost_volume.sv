@@ -20,6 +20,7 @@ module tb_cost_volume;
   logic [15:0] offset_narrow, offset_wide;
   logic [8:0]  step_narrow, step_wide;
   logic [2:0]  cost_shift;
+  logic [7:0]  narrow_bias;
   logic [ROW_BITS-1:0] frame_height;
 
   logic cost_valid;
@@ -72,6 +73,7 @@ module tb_cost_volume;
       unique case (address)
         'h0110: height        = value;
         'h0208: cost_shift    = 3'(value);
+        'h021C: narrow_bias   = 8'(value);
         'h0220: offset_narrow = 16'(value);
         'h0224: step_narrow   = 9'(value);
         'h0228: offset_wide   = 16'(value);

@@ -27,7 +27,7 @@ module tb_regfile;
   logic [31:0]                            frame_period, line_period, row0_delay, trigger_width, frame_height;
   logic [8:0]                             p1, p2, step_narrow, step_wide;
   logic [2:0]                             cost_shift;
-  logic [7:0]                             uniq_ratio, inj_tol, excl_narrow, excl_wide;
+  logic [7:0]                             uniq_ratio, inj_tol, excl_narrow, excl_wide, narrow_bias;
   logic [15:0]                            offset_narrow, offset_wide;
   logic [NUM_VIEWS-1:0][8:0][31:0]        rect_m;
   logic [NUM_VIEWS-1:0][2:0][17:0]        rect_k;
@@ -189,6 +189,7 @@ module tb_regfile;
     table_rows.push_back('{16'h0210, 32'd24, 32'hFF, 0});
     table_rows.push_back('{16'h0214, 32'd0, 32'hFF, 0});
     table_rows.push_back('{16'h0218, 32'd0, 32'hFF, 0});
+    table_rows.push_back('{16'h021C, 32'd0, 32'hFF, 0});
     table_rows.push_back('{16'h0220, 32'd0, 32'hFFFF, 0});
     table_rows.push_back('{16'h0224, 32'd0, 32'h1FF, 0});
     table_rows.push_back('{16'h0228, 32'd0, 32'hFFFF, 0});
@@ -199,7 +200,7 @@ module tb_regfile;
   endtask
 
   logic [15:0] unmapped [] = '{16'h0034, 16'h003C, 16'h0058, 16'h005C, 16'h0060, 16'h00FC, 16'h0114,
-                               16'h01FC, 16'h021C, 16'h0230, 16'h0300, 16'h03FC, 16'h0448, 16'h047C,
+                               16'h01FC, 16'h0230, 16'h0234, 16'h0300, 16'h03FC, 16'h0448, 16'h047C,
                                16'h04C8, 16'h0548, 16'h0580, 16'h0FFC, 16'h1780, 16'h17FC, 16'h1F80,
                                16'h2780, 16'h2800, 16'hFFFC, 16'h0102, 16'h1001};
 
@@ -219,6 +220,7 @@ module tb_regfile;
       16'h0210: return 32'(inj_tol);
       16'h0214: return 32'(excl_narrow);
       16'h0218: return 32'(excl_wide);
+      16'h021C: return 32'(narrow_bias);
       16'h0220: return 32'(offset_narrow);
       16'h0224: return 32'(step_narrow);
       16'h0228: return 32'(offset_wide);
