@@ -5,6 +5,8 @@ the production rig (f = 457 px, k1 = -0.10, about 1 degree of roll per view)
 and the register defaults of the model documentation (P1 10, P2 60,
 COST_SHIFT 2, UNIQ_RATIO 68, INJ_TOL 24). Both bars were met on the first run,
 so no register, calibration or algorithm change followed.
+The narrow bias added later for the weakly textured floor (below) moved
+these figures by at most 0.3 points, and its table gives both.
 
 - Command: `PYTHONPATH=model python3 -m alphard.accuracy --out build/model/accuracy`
 - Source: working tree
@@ -59,8 +61,8 @@ at this contrast is now a field scene of `make accuracy` (below).
 ## Weakly textured floor
 
 `accuracy_weak_floor` is `floor_boxes` at a texture contrast of 0.12, which
-leaves the floor with a grey-level spread of 2.6 (20.8 at full contrast)
-against sensor noise of 0.5. It is a field scene: `make accuracy` judges it
+leaves the rectified floor with a standard deviation of 2.6 grey levels
+(20.8 at full contrast) against 0.5 grey levels of sensor noise. It is a field scene: `make accuracy` judges it
 against both bars and keeps it out of the overall figure of the proof scenes.
 
 - Command: `make accuracy` at commit 2c23f25 (exit status 2, a bar is missed)
@@ -69,7 +71,7 @@ against both bars and keeps it out of the overall figure of the proof scenes.
 |---|---|---|---|
 | weak_floor | 2.46% | 82.44% | 299,573 |
 | weak_floor, narrow-only region | 0.00% | 49.59% | 8,331 |
-| weak_floor, floor pixels seen by both partners | | 42.79% | 64,320 |
+| weak_floor, floor pixels with both pair costs available | | 42.79% | 64,320 |
 
 The proof scenes gave the figures of the first table unchanged.
 
@@ -88,7 +90,7 @@ as follows (cost units are `SAD >> COST_SHIFT` after the parabola).
 | own minimum within one step of truth | 35.3% | 89.5% |
 | supplies the winner | 98.8% | 1.2% |
 
-One narrow partner pixel spans four hypotheses (``s_k`` = 64), so the narrow
+One narrow partner pixel spans four hypotheses (`s_k` = 64), so the narrow
 curve is nearly flat over two steps either side of its minimum, while the
 wide curve rises by 4 cost units a step. The wide cost at the truth is still
 the higher one in 73% of the failing pixels, by about 5 units, because its
@@ -111,7 +113,7 @@ farther, and 97% of the failing pixels lie below the truth (median error
     S     241  169   98   72   80  100  148  202  268
 
 The uniqueness test does not see these pixels. Their curve has a single
-minimum, and the median of ``64 * S2 / S(w)`` is 211 for failing and for good
+minimum, and the median of `64 * S2 / S(w)` is 211 for failing and for good
 pixels alike, against UNIQ_RATIO 68.
 
 ### Register-only trials
@@ -130,6 +132,87 @@ specification reaches the bar.
 
 A smaller P1 or a finer cost scale lets the data move the winner further, but
 the narrow curve stays the flatter one and keeps winning the combination.
+
+### Fix: narrow bias in the cost combination
+
+The engine specification (Cost combination) now raises every narrow cost by
+the register `NARROW_BIAS` before the lower of the two costs is kept,
+saturating at 255. The model default, which the calibration tool keeps, is
+12, about one grey level per window pixel. Near ties then go to the wide pair, whose minimum
+is sharp, while a pair that is occluded still drops out because its mismatch
+costs more. The register resets to 0 like the other matching registers, and
+0 gives the former combination.
+
+We tried per-pair changes of the cost before the minimum on a patched copy of
+the model (not kept), which gave every figure of the gain rows and the proof
+scenes of the bias rows. The weak-floor figures of the bias rows come from
+the committed tool (`--set narrow_bias=N` at commit 1197c45) and agree with
+the patched copy.
+
+| Change before the minimum | Weak floor invalid | Weak floor within one step | Lowest proof scene |
+|---|---|---|---|
+| none | 2.46% | 82.44% | floor_boxes 98.59% |
+| narrow cost times 1.5 | 2.49% | 96.27% | floor_boxes 99.05% |
+| narrow cost times 2 (COST_SHIFT 1 for the narrow pair) | 2.92% | 97.11% | narrow_lost 96.31% |
+| COST_SHIFT 0 narrow, 1 wide | 3.37% | 97.39% | narrow_lost 42.54% |
+| NARROW_BIAS 8 | 2.46% | 96.30% | floor_boxes 98.69% |
+| NARROW_BIAS 12 | 2.64% | 96.56% | floor_boxes 98.76% |
+| NARROW_BIAS 16 | 3.12% | 96.70% | floor_boxes 98.84% |
+
+A gain steepens the narrow curve against P1 and P2 and so changes the narrow
+pair where it works alone, which is why `narrow_lost` drops. A bias is the
+same constant at every hypothesis of such a pixel, which the aggregation and
+the winner ignore apart from the uniqueness ratio and the injective
+comparison of `S(w)`. A gain of 1.5 needs the same adder per narrow lane as
+the bias and a gain of 2 only a saturating shift, but neither is a register.
+We took 12 from the middle of the range that passes.
+
+- Command: `make accuracy` at commit 1197c45 (exit status 0, bars met)
+- Time: 3 min 34 s for the seven frames, beside a unit bench
+
+| Scene | Invalid before (2c23f25) | Within before | Invalid after (1197c45) | Within after |
+|---|---|---|---|---|
+| floor_boxes | 2.31% | 98.59% | 2.33% | 98.76% |
+| poles | 2.45% | 98.84% | 2.48% | 99.13% |
+| narrow_only | 2.18% | 100.00% | 2.18% | 100.00% |
+| narrow_only, narrow-only strip | 0.00% | 100.00% | 0.00% | 100.00% |
+| narrow_lost | 3.41% | 99.84% | 3.41% | 99.84% |
+| between_steps | 2.18% | 100.00% | 2.18% | 100.00% |
+| collisions | 2.24% | 99.86% | 2.24% | 99.87% |
+| overall, proof scenes | 2.46% | 99.52% | 2.47% | 99.60% |
+| weak_floor (field) | 2.46% | 82.44% | 2.64% | 96.56% |
+| weak_floor, narrow-only strip | 0.00% | 49.59% | 0.28% | 49.83% |
+
+On the floor pixels with both pair costs available, 97.70% are now within one
+step (42.79% before), and the wide pair supplies the winner of 98.5% of the
+good ones. Of the 1,483 floor pixels still wrong, 820 have a wide cost at the
+truth more than 30 units above the narrow one (median 95, against 15 on the
+good floor pixels). There the wide partner does not see that point of the
+floor, and the narrow pair decides alone with its flat curve.
+
+### What is still weak
+
+The bias does nothing where the narrow pair works alone. The narrow-only
+strip of the weak floor stays at 49.83%, and a weak floor with the wide view
+lost gives 77.2%. A lower P1 helps there: with P1 = 5 and the bias every proof
+scene keeps both bars (lowest floor_boxes 98.84%), the weak floor reaches
+97.01% and its strip 64.24% (`--set p1=5` at commit 1197c45). We have not
+changed the default P1. The runs below used scratch cases under `build/`
+that were not kept, all on the production rig with seed 11.
+
+| Run | Invalid, bias 0 | Within, bias 0 | Invalid, bias 12 | Within, bias 12 |
+|---|---|---|---|---|
+| floor_boxes, contrast 0.08 | 2.79% | 79.99% | 4.05% | 95.00% |
+| floor_boxes, contrast 0.20 | 2.35% | 87.23% | 2.38% | 97.63% |
+| floor_boxes, contrast 0.30 | 2.30% | 92.30% | 2.35% | 98.15% |
+| poles, contrast 0.12 | 2.65% | 84.16% | 3.51% | 96.93% |
+| floor_boxes, contrast 0.12, wide view never starts (seed 12) | 3.29% | 77.24% | 3.31% | 77.25% |
+
+At contrast 0.08 the floor is at the bar's edge, and the bias raises the
+invalid share of the narrow-only strip from 0.05% to 21.3%. Of its 1,771
+invalid pixels, 622 fail the uniqueness test and 799 the injective check
+(patched-model count, not kept). The strip was mostly wrong before (42.4%
+within one step), and the bias leaves that figure at 40.6%.
 
 ## Not run
 
