@@ -183,6 +183,19 @@ We took 12 from the middle of the range that passes.
 | weak_floor (field) | 2.46% | 82.44% | 2.64% | 96.56% |
 | weak_floor, narrow-only strip | 0.00% | 49.59% | 0.28% | 49.83% |
 
+In the cost volume the bias is a 9-bit add and a saturation per narrow lane
+in the combination clock, ahead of the existing compare. Out of context
+(`scripts/ooc.sh cost_volume 100 1` with the cost files, commit 1197c45,
+seed 1) the unit counts 33,426 TRELLIS_COMB against 32,730 for run 10 of the
+cost volume record, and reaches 99.38 MHz. Its critical path stays in the wide
+pair's SAD (`cost_shift_held` to `g_sad[8]`), not in the combination:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_wide.cost_shift_held_TRELLIS_FF_Q.Q
+Info:      setup  0.36  10.06 Source u_wide.g_sad[8].u_sad.sad_TRELLIS_FF_Q_3.LSR
+Warning: Max frequency for clock 'clk': 99.38 MHz (FAIL at 100.00 MHz)
+```
+
 On the floor pixels with both pair costs available, 97.70% are now within one
 step (42.79% before), and the wide pair supplies the winner of 98.5% of the
 good ones. Of the 1,483 floor pixels still wrong, 820 have a wide cost at the
