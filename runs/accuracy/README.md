@@ -5,6 +5,8 @@ the production rig (f = 457 px, k1 = -0.10, about 1 degree of roll per view)
 and the register defaults of the model documentation (P1 10, P2 60,
 COST_SHIFT 2, UNIQ_RATIO 68, INJ_TOL 24). Both bars were met on the first run,
 so no register, calibration or algorithm change followed.
+The narrow bias added later for the weakly textured floor (below) moved
+these figures by at most 0.3 points, and its table gives both.
 
 - Command: `PYTHONPATH=model python3 -m alphard.accuracy --out build/model/accuracy`
 - Source: working tree
@@ -53,15 +55,183 @@ steps) and 98% of them take their cost from the narrow pair, whose cost is
 lower on the slanted floor but spread over four hypotheses per partner pixel.
 The uniqueness test does not catch them, because the cost curve has one
 minimum that is merely displaced. Raising UNIQ_RATIO from 68 to 96 removed 4%
-of them while rejecting 3% of the good pixels, so it is not a fix. A remedy
-would have to change how the two pair costs are combined, which affects the
-engine specification and the RTL, and we have not attempted it because the
-required scenes meet their bars.
+of them while rejecting 3% of the good pixels, so it is not a fix. The floor
+at this contrast is now a field scene of `make accuracy` (below).
+
+## Weakly textured floor
+
+`accuracy_weak_floor` is `floor_boxes` at a texture contrast of 0.12, which
+leaves the rectified floor with a standard deviation of 2.6 grey levels
+(20.8 at full contrast) against 0.5 grey levels of sensor noise. It is a field scene: `make accuracy` judges it
+against both bars and keeps it out of the overall figure of the proof scenes.
+
+- Command: `make accuracy` at commit 2c23f25 (exit status 2, a bar is missed)
+
+| Scene | Invalid | Within one step | Scored pixels |
+|---|---|---|---|
+| weak_floor | 2.46% | 82.44% | 299,573 |
+| weak_floor, narrow-only region | 0.00% | 49.59% | 8,331 |
+| weak_floor, floor pixels with both pair costs available | | 42.79% | 64,320 |
+
+The proof scenes gave the figures of the first table unchanged.
+
+### Cause
+
+We dumped the curves of both pairs, the combination and the aggregate for the
+failing floor pixels with
+`python3 -m alphard.curves tests/cases/accuracy_weak_floor.json --surface 1`.
+Averaged over the floor pixels that both partners see, the two pairs compare
+as follows (cost units are `SAD >> COST_SHIFT` after the parabola).
+
+| Failing floor pixels (36,796) | Narrow | Wide |
+|---|---|---|
+| cost at the true hypothesis | 14.3 | 19.5 |
+| rise at 1, 2 and 4 steps from it | 0.4, 1.4, 5.1 | 4.0, 11.3, 17.5 |
+| own minimum within one step of truth | 35.3% | 89.5% |
+| supplies the winner | 98.8% | 1.2% |
+
+One narrow partner pixel spans four hypotheses (`s_k` = 64), so the narrow
+curve is nearly flat over two steps either side of its minimum, while the
+wide curve rises by 4 cost units a step. The wide cost at the truth is still
+the higher one in 73% of the failing pixels, by about 5 units, because its
+window is sheared by the floor's slope. The floor rises by 0.2 step per row,
+which is 0.2 wide pixel but only 0.05 narrow pixel. On a fronto-parallel wall
+at the same contrast and at a whole hypothesis (20.0 steps) the two pairs
+cost 14.5 and 14.9 at the truth (a scratch run of the model, not kept). The combination keeps the lower cost, so on
+the floor the flat narrow curve wins.
+
+With P1 = 10 the narrow curve's rise of 1.4 over two steps is far below one
+penalty, so the winner is set by the aggregation rather than by the data.
+Three of the four paths come down from the rows above, where the floor is
+farther, and 97% of the failing pixels lie below the truth (median error
+-1.50 steps). A typical failing pixel (truth 32.02, depth 30.25):
+
+    h      27   28   29   30   31   32   33   34   35
+    Cn     25   22   15   13   11   11   13   14   16
+    Cw     24   26   28   29   23   16   20   32   39
+    C      24   22   15   13   11   11   13   14   16
+    S     241  169   98   72   80  100  148  202  268
+
+The uniqueness test does not see these pixels. Their curve has a single
+minimum, and the median of `64 * S2 / S(w)` is 211 for failing and for good
+pixels alike, against UNIQ_RATIO 68.
+
+### Register-only trials
+
+Every run below is `make accuracy` on the weak floor alone with one register
+overridden (`--set`), at commit 2c23f25. No register value within the
+specification reaches the bar.
+
+| Override | Invalid | Within one step | Narrow-only region |
+|---|---|---|---|
+| none | 2.46% | 82.44% | 49.59% |
+| P1 = 5 | 2.43% | 89.16% | 66.49% |
+| P1 = 3 | 2.45% | 90.51% | 73.50% |
+| COST_SHIFT = 0 | 2.48% | 90.78% | 77.03% |
+| UNIQ_RATIO = 96 | 5.33% | 82.56% | 49.57% |
+
+A smaller P1 or a finer cost scale lets the data move the winner further, but
+the narrow curve stays the flatter one and keeps winning the combination.
+
+### Fix: narrow bias in the cost combination
+
+The engine specification (Cost combination) now raises every narrow cost by
+the register `NARROW_BIAS` before the lower of the two costs is kept,
+saturating at 255. The model default, which the calibration tool keeps, is
+12, about one grey level per window pixel. Near ties then go to the wide pair, whose minimum
+is sharp, while a pair that is occluded still drops out because its mismatch
+costs more. The register resets to 0 like the other matching registers, and
+0 gives the former combination.
+
+We tried per-pair changes of the cost before the minimum on a patched copy of
+the model (not kept), which gave every figure of the gain rows and the proof
+scenes of the bias rows. The weak-floor figures of the bias rows come from
+the committed tool (`--set narrow_bias=N` at commit 1197c45) and agree with
+the patched copy.
+
+| Change before the minimum | Weak floor invalid | Weak floor within one step | Lowest proof scene |
+|---|---|---|---|
+| none | 2.46% | 82.44% | floor_boxes 98.59% |
+| narrow cost times 1.5 | 2.49% | 96.27% | floor_boxes 99.05% |
+| narrow cost times 2 (COST_SHIFT 1 for the narrow pair) | 2.92% | 97.11% | narrow_lost 96.31% |
+| COST_SHIFT 0 narrow, 1 wide | 3.37% | 97.39% | narrow_lost 42.54% |
+| NARROW_BIAS 8 | 2.46% | 96.30% | floor_boxes 98.69% |
+| NARROW_BIAS 12 | 2.64% | 96.56% | floor_boxes 98.76% |
+| NARROW_BIAS 16 | 3.12% | 96.70% | floor_boxes 98.84% |
+
+A gain steepens the narrow curve against P1 and P2 and so changes the narrow
+pair where it works alone, which is why `narrow_lost` drops. A bias is the
+same constant at every hypothesis of such a pixel, which the aggregation and
+the winner ignore apart from the uniqueness ratio and the injective
+comparison of `S(w)`. A gain of 1.5 needs the same adder per narrow lane as
+the bias and a gain of 2 only a saturating shift, but neither is a register.
+We took 12 from the middle of the range that passes.
+
+- Command: `make accuracy` at commit 1197c45 (exit status 0, bars met)
+- Time: 3 min 34 s for the seven frames, beside a unit bench
+
+| Scene | Invalid before (2c23f25) | Within before | Invalid after (1197c45) | Within after |
+|---|---|---|---|---|
+| floor_boxes | 2.31% | 98.59% | 2.33% | 98.76% |
+| poles | 2.45% | 98.84% | 2.48% | 99.13% |
+| narrow_only | 2.18% | 100.00% | 2.18% | 100.00% |
+| narrow_only, narrow-only strip | 0.00% | 100.00% | 0.00% | 100.00% |
+| narrow_lost | 3.41% | 99.84% | 3.41% | 99.84% |
+| between_steps | 2.18% | 100.00% | 2.18% | 100.00% |
+| collisions | 2.24% | 99.86% | 2.24% | 99.87% |
+| overall, proof scenes | 2.46% | 99.52% | 2.47% | 99.60% |
+| weak_floor (field) | 2.46% | 82.44% | 2.64% | 96.56% |
+| weak_floor, narrow-only strip | 0.00% | 49.59% | 0.28% | 49.83% |
+
+In the cost volume the bias is a 9-bit add and a saturation per narrow lane
+in the combination clock, ahead of the existing compare. Out of context
+(`scripts/ooc.sh cost_volume 100 1` with the cost files, commit 1197c45,
+seed 1) the unit counts 33,426 TRELLIS_COMB against 32,730 for run 10 of the
+cost volume record, and reaches 99.38 MHz. Its critical path stays in the wide
+pair's SAD (`cost_shift_held` to `g_sad[8]`), not in the combination:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_wide.cost_shift_held_TRELLIS_FF_Q.Q
+Info:      setup  0.36  10.06 Source u_wide.g_sad[8].u_sad.sad_TRELLIS_FF_Q_3.LSR
+Warning: Max frequency for clock 'clk': 99.38 MHz (FAIL at 100.00 MHz)
+```
+
+On the floor pixels with both pair costs available, 97.70% are now within one
+step (42.79% before), and the wide pair supplies the winner of 98.5% of the
+good ones. Of the 1,483 floor pixels still wrong, 820 have a wide cost at the
+truth more than 30 units above the narrow one (median 95, against 15 on the
+good floor pixels). There the wide partner does not see that point of the
+floor, and the narrow pair decides alone with its flat curve.
+
+### What is still weak
+
+The bias does nothing where the narrow pair works alone. The narrow-only
+strip of the weak floor stays at 49.83%, and a weak floor with the wide view
+lost gives 77.2%. A lower P1 helps there: with P1 = 5 and the bias every proof
+scene keeps both bars (lowest floor_boxes 98.84%), the weak floor reaches
+97.01% and its strip 64.24% (`--set p1=5` at commit 1197c45). We have not
+changed the default P1. The runs below used scratch cases under `build/`
+that were not kept, all on the production rig with seed 11.
+
+| Run | Invalid, bias 0 | Within, bias 0 | Invalid, bias 12 | Within, bias 12 |
+|---|---|---|---|---|
+| floor_boxes, contrast 0.08 | 2.79% | 79.99% | 4.05% | 95.00% |
+| floor_boxes, contrast 0.20 | 2.35% | 87.23% | 2.38% | 97.63% |
+| floor_boxes, contrast 0.30 | 2.30% | 92.30% | 2.35% | 98.15% |
+| poles, contrast 0.12 | 2.65% | 84.16% | 3.51% | 96.93% |
+| floor_boxes, contrast 0.12, wide view never starts (seed 12) | 3.29% | 77.24% | 3.31% | 77.25% |
+
+At contrast 0.08 the floor is at the bar's edge, and the bias raises the
+invalid share of the narrow-only strip from 0.05% to 21.3%. Of its 1,771
+invalid pixels, 622 fail the uniqueness test and 799 the injective check
+(patched-model count, not kept). The strip was mostly wrong before (42.4%
+within one step), and the bias leaves that figure at 40.6%.
 
 ## Not run
 
-- Scenes with weak, repetitive or missing texture, specular surfaces or
-  exposure differences above 1% between views.
+- Scenes with repetitive or missing texture, weak texture other than the
+  floor scene above, specular surfaces or exposure differences above 1%
+  between views.
 - Frames with a view dropped mid-frame at full size. The short cases
   `drop_h24` and `skew_h24` cover the mechanism.
 - The 70-hypothesis configuration.
