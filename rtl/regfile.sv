@@ -217,7 +217,7 @@ module regfile
   // COPY AND CLEAR ENGINE
   // After a core reset the reach RAMs are swept to zero, because RAM contents
   // survive the reset and the active set must come back empty.
-  logic                copy_start;
+  logic                copy_start;           // the staged set goes active in this clock
   logic                sweeping, clearing;
   logic [8:0]          sweep_row;
   logic                sweep_write;          // staging data of the previous row is on the RAM output
@@ -225,9 +225,15 @@ module regfile
   logic                pending;
   logic                staged_hold;
 
-  assign copy_start  = copy_request & pending;
+  // The copy strobe leaves a register, because it enables every active
+  // register across the device. Staged writes wait in the copy clock, so the
+  // set copied is the one staged up to the trigger clock.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) copy_start <= 1'b0;
+    else     copy_start <= copy_request & pending;
+
   assign reach_busy  = sweeping | sweep_write;
-  assign staged_hold = sweeping | sweep_write;
+  assign staged_hold = sweeping | sweep_write | copy_start;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -324,9 +330,6 @@ module regfile
   end
 
   // SCALAR REGISTERS
-  // A staged write in the copy clock is taken into the active set too, so the
-  // write path never waits on the copy strobe, which arrives late from the
-  // trigger timer.
   logic [SCALARS-1:0] scalar_we;
 
   always_comb
@@ -342,7 +345,7 @@ module regfile
     end else begin
       for (int i = 0; i < SCALARS; i++) begin
         if (scalar_we[i]) staging[i] <= req_wdata & scalar_mask(i);
-        if (copy_start)   active[i]  <= scalar_we[i] ? req_wdata & scalar_mask(i) : staging[i];
+        if (copy_start)   active[i]  <= staging[i];
       end
     end
 
@@ -385,8 +388,8 @@ module regfile
     end else begin
       if (execute && req_write && req.area == A_CONTROL)        control        <= req_wdata[1:0];
 
-      // A commit written in the copy clock is kept for the following trigger.
-      pending <= (pending & ~copy_start) | commit_write;
+      // A commit written in the trigger clock is kept for the following trigger.
+      pending <= (pending & ~copy_request) | commit_write;
       if (copy_start) sequence_number <= sequence_number + 1'b1;
 
       sticky <= (sticky & ~(sticky_write ? req_wdata[8:0] : 9'd0)) | sticky_set;

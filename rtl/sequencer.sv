@@ -59,7 +59,7 @@ module sequencer
 
   localparam int NBITS        = ROW_BITS + 2;      // signed nominal row
   localparam int SEED_STEPS   = 9;                 // nominal row floor is 1 - SEED_STEPS
-  localparam int START_DELAY  = SEED_STEPS + 3;    // due clock to frame start
+  localparam int START_DELAY  = SEED_STEPS + 3;    // copy clock to frame start
   localparam int SINCE_BITS   = $clog2(SLOT_CLOCKS + 1);
   localparam logic [1:0] WAITING = 2'd0;
   localparam logic [1:0] LIVE    = 2'd1;
@@ -71,29 +71,35 @@ module sequencer
   localparam row_pos_t NOMINAL_CEIL  = row_pos_t'((1 << (NBITS - 1)) - 1);
 
   // TRIGGER TIMER
-  // The period is reloaded one clock after the due clock, so that a frame
-  // period changed by the copy at this trigger already sets the next one.
+  // The register file copies the staged set in the clock after the due clock,
+  // so the period is reloaded two clocks after it and the frame start counts
+  // from the copy. A frame period changed by this copy then sets the next one.
   logic [31:0] until_trigger;
-  logic        timer_idle, timer_reload;
-  logic        trigger_due;
+  logic        timer_idle, reload_wait, timer_reload;
+  logic        trigger_due, copy_due;
 
-  assign trigger_due  = trigger_enable & !timer_reload & (timer_idle | until_trigger == '0);
+  assign trigger_due  = trigger_enable & !reload_wait & !timer_reload & (timer_idle | until_trigger == '0);
   assign copy_request = trigger_due;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       until_trigger <= '0;
       timer_idle    <= 1'b1;
+      reload_wait   <= 1'b0;
       timer_reload  <= 1'b0;
     end else if (!trigger_enable) begin
       until_trigger <= '0;
       timer_idle    <= 1'b1;
+      reload_wait   <= 1'b0;
       timer_reload  <= 1'b0;
     end else if (trigger_due) begin
       timer_idle    <= 1'b0;
+      reload_wait   <= 1'b1;
+    end else if (reload_wait) begin
+      reload_wait   <= 1'b0;
       timer_reload  <= 1'b1;
     end else if (timer_reload) begin
-      until_trigger <= (frame_period > 32'd2) ? frame_period - 32'd2 : '0;
+      until_trigger <= (frame_period > 32'd3) ? frame_period - 32'd3 : '0;
       timer_reload  <= 1'b0;
     end else if (until_trigger != '0) begin
       until_trigger <= until_trigger - 1'b1;
@@ -102,8 +108,13 @@ module sequencer
   logic [START_DELAY-1:0] start_pipe;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) start_pipe <= '0;
-    else     start_pipe <= {start_pipe[START_DELAY-2:0], trigger_due};
+    if (rst) begin
+      copy_due   <= 1'b0;
+      start_pipe <= '0;
+    end else begin
+      copy_due   <= trigger_due;
+      start_pipe <= {start_pipe[START_DELAY-2:0], copy_due};
+    end
 
   assign frame_start = start_pipe[START_DELAY-1];
 
