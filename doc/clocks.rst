@@ -101,12 +101,76 @@ A reset of one domain alone has the following effect.
 * USB: host packets in flight are lost, the register handshake is cleared
   on both sides and frames keep filling the ring.
 
-Every asynchronous FIFO, gray-code counter and handshake between two
-domains holds both of its sides cleared while either side is in reset.
-Each side sees the other side's reset through its own reset bridge, so
-the clear is released on its own clock. yosys merges reset bridges that
-share a clock and an input, so one routed bridge can serve several of
-the instances in the table below.
+Every gray-code counter and handshake between two domains holds both of
+its sides cleared while either side is in reset. Each side sees the other
+side's reset through its own reset bridge, so the clear is released on
+its own clock. The bridge asserts at once, so the outputs of ``gray_sync``
+and ``pulse_sync`` and the flags of the register handshake clear
+asynchronously to the clock that samples them. yosys merges reset bridges
+that share a clock and an input, so one routed bridge can serve several of
+the instances in the table below. The asynchronous FIFO uses no reset
+bridge and is described next.
+
+Asynchronous FIFO reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side of ``async_fifo`` learns of the other side's reset through a
+synchronizer and runs a four-phase handshake with it (``reset_handshake``,
+one per side). A flag therefore changes only on the edge of its own clock,
+or with its own side's reset, which also resets the logic that samples it.
+
+=============  =======================================  ==========================================
+Register       Set                                      Cleared
+=============  =======================================  ==========================================
+``pending``    own reset, at once                       on the edge where ``down`` and
+                                                        ``answered`` are both high
+``down``       own reset at once if ``answered`` is     on the edge after ``pending`` cleared,
+               low, else on the edge after it falls     while ``answered`` is high
+``seen``       the other side's ``down``, through a     own reset, and as ``down`` falls
+               two-flop ``sync_bit``
+``answered``   the other side's ``seen``, through a     as that ``seen`` falls (no reset)
+               two-flop ``sync_bit``
+=============  =======================================  ==========================================
+
+A side's port is closed (``wr_full`` high and ``wr_free`` zero, or
+``rd_empty`` high) while ``pending``, ``answered`` or ``seen`` is high.
+Its pointers and its copy of the other side's pointer are cleared by its
+own reset and while ``seen`` is high.
+
+A reset of one side alone runs as follows.
+
+1. The reset side closes its port, clears its pointers and raises
+   ``down`` at once.
+2. The other side's ``seen`` rises on its second edge after ``down``, or
+   its third if the first sample is metastable. From then its port is
+   closed and its pointers are cleared. Until then it may take three more
+   transfers: words written are discarded, and words read were written
+   before the reset and come in order.
+3. ``seen`` returns as ``answered``. On the first edge after the reset has
+   ended with ``answered`` high, ``pending`` clears, and ``down`` falls on
+   the next.
+4. The other side's ``seen`` falls two or three of its edges later, and its
+   port opens. The reset side's ``answered`` falls two or three of its
+   edges after that, and its port opens.
+
+No port opens before both sides are out of reset and both have cleared
+their pointers, and the first word read afterwards is the first word
+written after the write port reopened. When the reset has lasted at least
+three clocks of each side, the other port reopens within 2 clocks of the
+reset side and 3 of its own after the reset ends, and the reset side's port
+within 5 of its own clocks and 3 of the other side's (4 and 2 in a
+zero-delay simulation). A shorter reset adds the time of steps 2 and 3.
+
+A reset that starts while ``answered`` is still high from the previous
+reset of the same side raises ``down`` only after ``answered`` has fallen,
+so the other side never takes the old answer for the new request. The
+other port can then be open for a few clocks after the new reset begins,
+and the words it takes are discarded when the request arrives. The
+``answered`` flip-flops have no reset for the same reason, so in a
+four-state simulation they stay unknown until two edges of their clock
+after the other side's ``seen`` is known. Without a clock on one side the
+handshake stops and both ports stay closed, so the core side of a capture
+FIFO stays empty while its sensor clock is missing.
 
 Crossings
 ---------
@@ -233,18 +297,20 @@ the next section.
      - held data, 14-bit LUT RAM word
      - 2 core clocks
      - A: 0.945 ns
-   * - ``g_capture[v].capture.crossing.wr_into_rd``
+   * - ``g_capture[v].capture.crossing.read_side.request_sync``,
+       ``answer_sync``
      - sensor v
      - core
-     - ``reset_sync``
+     - ``sync_bit`` (FIFO reset request and answer)
      - 1 core clock
-     - A: 1.041 ns
-   * - ``g_capture[v].capture.crossing.rd_into_wr``
+     - not yet run (replaces a reset bridge measured in run A)
+   * - ``g_capture[v].capture.crossing.write_side.request_sync``,
+       ``answer_sync``
      - core
      - sensor v
-     - ``reset_sync``
+     - ``sync_bit`` (FIFO reset request and answer)
      - 1 sensor clock
-     - not yet run (port reset out of context)
+     - not yet run
    * - ``g_capture[v].capture.toggle_sync``
      - sensor v
      - core
@@ -275,6 +341,18 @@ the next section.
      - held data, 9-bit LUT RAM record length
      - 2 sdram clocks
      - C: 0.945 ns
+   * - ``ring.rows.lengths.read_side.request_sync``, ``answer_sync``
+     - core
+     - sdram
+     - ``sync_bit`` (FIFO reset request and answer)
+     - 1 sdram clock
+     - not yet run
+   * - ``ring.rows.lengths.write_side.request_sync``, ``answer_sync``
+     - sdram
+     - core
+     - ``sync_bit`` (FIFO reset request and answer)
+     - 1 core clock
+     - not yet run
    * - ``ring.rows.words``
      - core
      - sdram
@@ -316,6 +394,18 @@ the next section.
      - usb
      - block RAM word, 33 bits
      - no routed path
+     - not yet run
+   * - ``ring.to_usb.crossing.read_side.request_sync``, ``answer_sync``
+     - sdram
+     - usb
+     - ``sync_bit`` (FIFO reset request and answer)
+     - 1 usb clock
+     - not yet run
+   * - ``ring.to_usb.crossing.write_side.request_sync``, ``answer_sync``
+     - usb
+     - sdram
+     - ``sync_bit`` (FIFO reset request and answer)
+     - 1 sdram clock
      - not yet run
    * - ``ring.to_usb.sdram_into_usb``
      - sdram

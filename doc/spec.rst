@@ -478,6 +478,14 @@ synchronously. No port accepts a transfer while the logic behind it is in
 reset, and every asynchronous FIFO and handshake between two domains is
 flushed on both sides while either side is in reset.
 
+An asynchronous FIFO closes the port of the side in reset at once and the
+other port within three clocks of that port, so the other side learns of
+the reset through a synchronizer. Every word not read by then is
+discarded. Both ports stay closed until both sides are out of reset and
+have cleared their pointers, and the first word read afterwards is the
+first word written after the write port reopened. The handshake and its
+timing are given in the clock and reset plan.
+
 .. list-table::
    :header-rows: 1
 

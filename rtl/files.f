@@ -6,6 +6,7 @@ rtl/lib/reset_sync.sv
 rtl/lib/sync_bit.sv
 rtl/lib/pulse_sync.sv
 rtl/lib/gray_sync.sv
+rtl/lib/reset_handshake.sv
 rtl/lib/async_fifo.sv
 rtl/lib/io_register.sv
 rtl/lib/reset_copy.sv

@@ -268,11 +268,13 @@ The count is kept in the core domain because a counter in the sdram or usb
 domain would be cleared by the very reset it has to count. It is cleared by
 the core reset, like the other frame counters of the register file.
 
-Every ``async_fifo`` and ``pulse_sync`` clears both sides as soon as either
-reset rises. The far side sees the reset through a ``reset_sync`` whose preset
-is that reset, and stays cleared until its copy is released three of its own
-clocks after the reset ends. A side whose own reset ends while the other side
-is running accepts a transfer in its first clock.
+Every ``pulse_sync`` clears both sides as soon as either reset rises. The far
+side sees the reset through a ``reset_sync`` whose preset is that reset, and
+stays cleared until its copy is released three of its own clocks after the
+reset ends. An ``async_fifo`` learns of the other side's reset through a
+synchronizer instead and keeps both ports closed until its reset handshake
+has finished (clock and reset plan, Asynchronous FIFO reset), so a side whose
+own reset ends refuses transfers for a few clocks.
 
 Clock-domain crossings
 ----------------------
@@ -483,20 +485,25 @@ record that was committed. The bench checks the following.
   must arrive whole and nothing is counted. After the sdram reset row 0 is
   begun in the first core clock and again until the row FIFO accepts it.
 * A core reset in the middle of a record, with a new frame begun in the first
-  clock after it. Only records in flight at the reset may be missing, and
+  clock after it. Only records in flight at the reset may be missing, row 0
+  of the new frame is refused while the descriptor FIFO is closed, and
   everything committed after it arrives.
 * The SDRAM model stops the run on any timing or state violation, and the
   bench stops it if the FPGA and the SDRAM drive DQ together.
 
 ``tests/unit/cdc/run.sh`` runs two ``async_fifo`` (LUT RAM and EBR), a
 ``gray_sync`` and a ``pulse_sync`` between two clocks whose periods drift
-against each other, with random enables. It resets each side alone 12 times
-in mid-traffic and tries a transfer in the first clock after each reset. It
-checks that neither side accepts anything while either is in reset, that no
-word written before a flush is read after it, that every other word arrives
-once and in order, that a write in the first clock after a write-side reset is
-accepted, that the gray count never runs backwards or ahead, and that every
-pulse arrives once.
+against each other, with random enables, on four seeds. Each seed resets the
+write side alone, the read side alone, one side twice in quick succession and
+both sides together, 24 times each in mid-traffic, then 2,000 times in quick
+bursts, and tries a transfer on both ports in the first clock after each
+reset. It checks that a FIFO flag changes only on an edge of its own clock or
+with its own reset, that a port refuses in its own reset, in the first clock
+after it, and from the fourth clock after the other side's reset rose for as
+long as that reset lasts, that the first word read after a reset is exactly
+the first word written after the write port reopened (outside the bursts),
+that every other word arrives once and in order, that the gray count never
+runs backwards or ahead, and that every pulse arrives once.
 
 Both commands exit nonzero on a failure. Each accepts ``PLUSARGS=+flip_expected``
 to corrupt one expected value, which makes it fail. Passing

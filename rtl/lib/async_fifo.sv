@@ -34,18 +34,26 @@ module async_fifo #(
     return result;
   endfunction
 
-  // RESET HOLD
-  // Either reset clears both sides at once through the asynchronous preset of
-  // the bridge, and each side stays cleared until its own copy of the other
-  // reset has been released.
-  logic rd_rst_seen, wr_rst_seen;
-  logic wr_hold, rd_hold;
+  // RESET HANDSHAKE
+  // Each side learns of the other side's reset through a synchronizer, so
+  // its flags change only on its own clock or with its own reset. A side
+  // clears its pointers when it sees the other side's request, and both
+  // ports stay closed until the request has been answered and withdrawn.
+  logic wr_down, wr_seen, wr_closed, wr_clear;
+  logic rd_down, rd_seen, rd_closed, rd_clear;
 
-  reset_sync rd_into_wr (.clk(wr_clk), .arst(rd_rst), .rst(rd_rst_seen));
-  reset_sync wr_into_rd (.clk(rd_clk), .arst(wr_rst), .rst(wr_rst_seen));
+  reset_handshake write_side (
+    .clk(wr_clk), .rst(wr_rst), .remote_down(rd_down), .remote_seen(rd_seen),
+    .down(wr_down), .seen(wr_seen), .closed(wr_closed)
+  );
 
-  assign wr_hold = wr_rst | rd_rst_seen;
-  assign rd_hold = rd_rst | wr_rst_seen;
+  reset_handshake read_side (
+    .clk(rd_clk), .rst(rd_rst), .remote_down(wr_down), .remote_seen(wr_seen),
+    .down(rd_down), .seen(rd_seen), .closed(rd_closed)
+  );
+
+  assign wr_clear = wr_rst | wr_seen;
+  assign rd_clear = rd_rst | rd_seen;
 
   // WRITE POINTER
   ptr_t wr_bin, wr_gray;
@@ -54,12 +62,12 @@ module async_fifo #(
   logic wr_push;
 
   assign used    = wr_bin - rd_bin_at_wr;
-  assign wr_full = wr_hold | used[PTR_BITS-1];
-  assign wr_free = wr_hold ? '0 : PTR_BITS'(DEPTH) - used;
+  assign wr_full = wr_closed | used[PTR_BITS-1];
+  assign wr_free = wr_closed ? '0 : PTR_BITS'(DEPTH) - used;
   assign wr_push = wr_en & ~wr_full;
 
-  always_ff @(posedge wr_clk or posedge wr_hold)
-    if (wr_hold) begin
+  always_ff @(posedge wr_clk or posedge wr_clear)
+    if (wr_clear) begin
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (wr_push) begin
@@ -71,8 +79,8 @@ module async_fifo #(
   (* async_reg = "true" *) ptr_t rd_gray_meta, rd_gray_sync;
   ptr_t rd_gray;
 
-  always_ff @(posedge wr_clk or posedge wr_hold)
-    if (wr_hold) begin
+  always_ff @(posedge wr_clk or posedge wr_clear)
+    if (wr_clear) begin
       rd_gray_meta <= '0;
       rd_gray_sync <= '0;
       rd_bin_at_wr <= '0;
@@ -86,8 +94,8 @@ module async_fifo #(
   (* async_reg = "true" *) ptr_t wr_gray_meta, wr_gray_sync;
   ptr_t wr_bin_at_rd;
 
-  always_ff @(posedge rd_clk or posedge rd_hold)
-    if (rd_hold) begin
+  always_ff @(posedge rd_clk or posedge rd_clear)
+    if (rd_clear) begin
       wr_gray_meta <= '0;
       wr_gray_sync <= '0;
       wr_bin_at_rd <= '0;
@@ -103,12 +111,12 @@ module async_fifo #(
   ptr_t rd_bin, rd_plus, rd_next;
   logic rd_pop;
 
-  assign rd_empty = rd_hold | (rd_bin == wr_bin_at_rd);
+  assign rd_empty = rd_closed | (rd_bin == wr_bin_at_rd);
   assign rd_pop   = rd_en & ~rd_empty;
   assign rd_next  = rd_pop ? rd_plus : rd_bin;
 
-  always_ff @(posedge rd_clk or posedge rd_hold)
-    if (rd_hold) begin
+  always_ff @(posedge rd_clk or posedge rd_clear)
+    if (rd_clear) begin
       rd_bin  <= '0;
       rd_plus <= ptr_t'(1);
       rd_gray <= '0;

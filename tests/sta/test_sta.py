@@ -13,7 +13,7 @@ CDC = ROOT / "scripts" / "cdc_report.py"
 RTL = ROOT / "rtl"
 BUILD = ROOT / "build" / "sta" / "tests"
 SOURCES = [RTL / "lib" / name for name in ("reset_sync.sv", "sync_bit.sv", "pulse_sync.sv", "gray_sync.sv",
-                                           "async_fifo.sv")] + [RTL / "reg_crossing.sv",
+                                           "reset_handshake.sv", "async_fifo.sv")] + [RTL / "reg_crossing.sv",
                                                                 Path(__file__).with_name("two_clock.sv")]
 CLOCKS = ["--clock", "clk_a=100", "--clock", "clk_b=75"]
 
