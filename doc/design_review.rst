@@ -194,9 +194,14 @@ R14. The README names what has been run.
        entry, C conflicts with B and invalidates it, and A and C, 2.8 partner
        pixels apart, both stay valid.
      - low
-     - Open, listed in the known issues. A fix needs the entry to remember
-       every agreeing claimant.
-     - Model unit test of the case.
+     - Fixed. An entry holds a group of agreeing claims with the disparity
+       of its first pixel and the group's lowest ``S``. A claim joins only
+       when it agrees with the first pixel, and so with the whole group, and
+       a conflicting claim that wins invalidates the whole group (engine
+       specification, "Injective check"). Rate and single pass are kept.
+     - Model unit tests of the case and of a chain without replacement.
+       Winner bench sets with 18 group kills and 36 claims that agree only
+       with a later pixel of a group, which the previous RTL fails.
    * - R13
      - ``s_k = 1/256`` gives ``EXCL_k = 256``, which the 8-bit register stores
        as 0.

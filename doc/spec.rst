@@ -401,16 +401,25 @@ partner. In 1/4096 pixel the claim is
 ``col = x + ((delta + 2048) >> 12)``, and its disparity in 1/16 pixel is
 ``dsp = delta >> 8``.
 
-Each partner has a claim table, cleared at the start of every row. The
-pixels of a row are taken in increasing ``x``:
+Each partner has a claim table, cleared at the start of every row. An entry
+holds a group of pixels whose claims agree, with the ``dsp`` of its first
+pixel (``dsp_e``) and the lowest ``S(w)`` of the group (``S_e``). The pixels
+of a row are taken in increasing ``x``:
 
-* When ``col`` has no entry, the pixel is entered.
-* When the entry ``e`` has ``|dsp - dsp_e| <= INJ_TOL`` the two agree, both
-  stay valid, and the entry keeps the one with the lower ``S(w)`` (the
-  earlier one on a tie).
-* Otherwise they conflict. When the new pixel has the strictly lower
-  ``S(w)``, the entry's pixel becomes invalid and the new pixel replaces it.
-  Otherwise the new pixel becomes invalid.
+* When ``col`` has no entry, the pixel starts a group in it.
+* When ``|dsp - dsp_e| <= INJ_TOL`` the pixel agrees with the group and joins
+  it. Every pixel of the group stays valid, and ``S_e`` becomes the lower of
+  ``S_e`` and the pixel's ``S(w)``.
+* Otherwise they conflict. When the new pixel's ``S(w)`` is strictly lower
+  than ``S_e``, every pixel of the group becomes invalid and the new pixel
+  starts a new group in the entry. Otherwise the new pixel becomes invalid.
+
+For one column ``dsp`` lies in ``16 * (col - x) - 8 .. 16 * (col - x) + 7``,
+so it falls strictly with ``x``. The first pixel of a group therefore has
+the largest ``dsp``, a pixel that agrees with it agrees with every pixel of
+the group, and two valid pixels that claim one column are never more than
+``INJ_TOL`` apart. The pixels of a group lie at most
+``(INJ_TOL + 15) / 16`` columns apart, 16 at most.
 
 An invalidated pixel never releases its claim to a third pixel. The tolerance
 keeps neighbouring pixels on a smooth surface, whose subpixel claims round to

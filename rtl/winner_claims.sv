@@ -23,17 +23,21 @@ module winner_claims
 );
 
   localparam int DELAY      = 72;                    // pixels from claim to output
+  localparam int REACH_BITS = 5;                     // distance from a claim back to its group's first
+  localparam int REACH      = 16;                    // largest such distance, for INJ_TOL up to 255
   localparam int SLOT_BITS  = 7;                     // pixel slots in flight, modulo 128
   localparam int TABLE_BITS = 1 + COL_BITS;          // {pair, column}
   localparam int LAST_X     = IMAGE_WIDTH - 1;
 
-  // Word 0 of a slot is read back as a holder, word 1 leaves at the output
+  // Word 0 of a slot is read back as a holder, word 1 leaves at the output. A holder carries the
+  // residue of the first pixel of its group and the distance back to it.
   typedef struct packed {
-    logic                 claimed;
-    logic                 pair;
-    logic [COL_BITS-1:0]  column;
-    logic [SUM_BITS-1:0]  score;
-    logic [3:0]           residue;
+    logic                  claimed;
+    logic                  pair;
+    logic [COL_BITS-1:0]   column;
+    logic [SUM_BITS-1:0]   score;
+    logic [REACH_BITS-1:0] distance;
+    logic [3:0]            residue;
   } holder_t;
 
   typedef struct packed {
@@ -128,7 +132,8 @@ module winner_claims
   logic [TABLE_BITS-1:0] commit_address;
   logic [SLOT_BITS-1:0]  commit_slot;
   logic                  commit_kill;
-  logic [SLOT_BITS-1:0]  commit_age;
+  logic [SLOT_BITS-1:0]  commit_age;               // of the first pixel of the holder's group
+  logic [REACH_BITS-1:0] commit_distance;
   logic                  commit_alive;
   logic                  commit_last;
   holder_t               commit_holder;
@@ -161,27 +166,33 @@ module winner_claims
 
   // PHASE 4: DECISION
   // The previous pixel wrote its slot in the clock of this pixel's read, so it is taken from
-  // the commit registers, which still hold it.
-  holder_t holder;
-  logic    holder_valid, agree, beats_holder;
+  // the commit registers, which still hold it. Claims on one column fall in disparity with x,
+  // so agreeing with the group's first pixel means agreeing with every pixel of the group.
+  holder_t               holder;
+  logic                  holder_valid, agree, beats_holder, joins;
+  logic [SLOT_BITS-1:0]  first_age;
 
   assign holder       = holder_bypass ? commit_holder : holder_t'(slot_held[HOLDER_BITS-1:0]);
   assign holder_valid = holder_in_row && holder.claimed && holder.pair == late_pair
                         && holder.column == late_column;
-  assign agree        = agree_limit >= $signed({10'b0, holder.residue});
+  assign agree        = agree_limit >= $signed({5'b0, holder.distance, holder.residue});
   assign beats_holder = below(COMPARE_BITS'(late_score), COMPARE_BITS'(holder.score));
+  assign joins        = late_claim && holder_valid && agree;
+  assign first_age    = holder_age + SLOT_BITS'(holder.distance);
 
   always_ff @(posedge clk)
     if (phase[4]) begin
-      commit_table   <= late_claim && (!holder_valid || beats_holder);
-      commit_address <= {late_pair, late_column};
-      commit_slot    <= late_x[SLOT_BITS-1:0];
-      commit_kill    <= late_claim && holder_valid && !agree && beats_holder;
-      commit_age     <= holder_age;
-      commit_alive   <= late_claim && (!holder_valid || agree || beats_holder);
-      commit_last    <= late_x == COL_BITS'(LAST_X);
-      commit_holder  <= '{claimed: late_claim, pair: late_pair, column: late_column, score: late_score,
-                          residue: late_residue};
+      commit_table    <= late_claim && (!holder_valid || beats_holder);
+      commit_address  <= {late_pair, late_column};
+      commit_slot     <= late_x[SLOT_BITS-1:0];
+      commit_kill     <= late_claim && holder_valid && !agree && beats_holder;
+      commit_age      <= first_age;
+      commit_distance <= joins ? first_age[REACH_BITS-1:0] : '0;
+      commit_alive    <= late_claim && (!holder_valid || agree || beats_holder);
+      commit_last     <= late_x == COL_BITS'(LAST_X);
+      commit_holder   <= '{claimed: late_claim, pair: late_pair, column: late_column, score: late_score,
+                           distance: joins ? first_age[REACH_BITS-1:0] : '0,
+                           residue: joins ? holder.residue : late_residue};
     end
 
   assign table_we            = commit && commit_table;
@@ -245,9 +256,12 @@ module winner_claims
   end
 
   // ALIVE FLAGS
-  // Bit i holds the pixel i + 1 places behind the newest one. A kill clears the holder as it shifts.
-  logic [DELAY-1:0] alive;
-  logic [DELAY-2:0] kill_mask;
+  // Bit i holds the pixel i + 1 places behind the newest one. A kill clears the first pixel of a
+  // group as it shifts, and every pixel of a group takes its validity from that first pixel, whose
+  // flag is kept for REACH more places for this reason.
+  logic [DELAY+REACH-1:0]            alive;
+  logic [DELAY-2:0]                  kill_mask;
+  logic [DELAY-1:0][REACH_BITS-1:0]  distance;
 
   for (genvar i = 0; i < DELAY - 1; i++) begin : kill_decode
     assign kill_mask[i] = commit && commit_kill && commit_age == SLOT_BITS'(i + 1);
@@ -256,14 +270,20 @@ module winner_claims
   always_ff @(posedge clk or posedge rst)
     if (rst) alive <= '0;
     else if (commit || out_flush[2])
-      alive <= {alive[DELAY-2:0] & ~kill_mask, commit && commit_alive};
+      alive <= {alive[DELAY+REACH-2:DELAY-1], alive[DELAY-2:0] & ~kill_mask, commit && commit_alive};
+
+  always_ff @(posedge clk)
+    if (commit || out_flush[2])
+      distance <= {distance[DELAY-2:0], commit ? commit_distance : REACH_BITS'(0)};
 
   // OUTPUT
-  result_t outgoing;
-  logic    outgoing_alive;
+  result_t        outgoing;
+  logic [REACH:0] group_alive;                     // the outgoing pixel and the REACH before it
+  logic           outgoing_alive;
 
   assign outgoing       = result_t'(slot_held[RESULT_BITS-1:0]);
-  assign outgoing_alive = alive[DELAY-1];
+  assign group_alive    = alive[DELAY+REACH-1:DELAY-1];
+  assign outgoing_alive = group_alive[distance[DELAY-1]];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) depth_valid <= 1'b0;

@@ -60,10 +60,11 @@ Two block RAMs hold the check.
      - 2048 x 7 (one DP16KD)
      - slot of the current holder, addressed by ``{pair, column mod 1024}``
    * - slot store
-     - 256 x 30 (one DP16KD)
+     - 256 x 32 (one DP16KD)
      - two words per pixel slot (``x mod 128``): the holder record (claimed,
-       pair, column, ``S(w)``, residue) and the result (row, degraded flag,
-       inverse depth, pair, reference pixel)
+       pair, column, ``S(w)``, and the residue of the group's first pixel with
+       the distance back to it) and the result (row, degraded flag, inverse
+       depth, pair, reference pixel)
 
 The columns of one partner span less than 1024 for any legal offset, so the
 table needs no aliasing check. It is never cleared. An entry counts only when
@@ -73,10 +74,15 @@ partner. Any such pixel went through the entry in this row and rewrote it, so
 a stale entry can never pass. This replaces the per-row clearing and also
 copes with register sets that change between frames and with reset.
 
-For two claims on one column the disparity difference is
-``16 * age - r + r_e``, where ``age`` is the distance in pixels and ``r``,
-``r_e`` are the residues. It is always positive, so the tolerance test is one
-comparison.
+The holder of an entry is the pixel of its group with the lowest ``S(w)``
+(the earlier one on a tie). Its record carries the residue ``r_f`` of the
+group's first pixel and the distance ``d`` from the holder back to it. For a
+new claim on the column the disparity difference to the first pixel is
+``16 * (age + d) - r + r_f``, where ``age`` is the distance to the holder and
+``r`` the new residue. It is always positive, so the tolerance test is one
+comparison of ``INJ_TOL + r - 16 * age`` with the 9-bit value
+``{d, r_f}``. A pixel that joins the group and has the lower ``S(w)`` becomes
+the holder and carries ``r_f`` and its own distance ``age + d`` on.
 
 A pixel reads its table entry, then its holder's slot, decides and commits
 (table write, holder word write, alive flag) six clocks after it entered. Both
@@ -85,12 +91,15 @@ is about 5 ns. The next pixel reads the table before the previous one has
 written it, so the table entry and the holder record of the previous pixel
 are bypassed from its commit registers.
 
-A pixel that loses a conflict is simply not made alive. A holder that loses
-is killed through a 72-bit alive shift register, in which bit ``i`` holds the
-pixel ``i + 1`` places behind the newest one. Every commit shifts the
-register and reads out the pixel 72 places back together with its result
-word. Claims on one column come at most 64 pixels apart, so the outgoing
-pixel is final.
+A pixel that loses a conflict is simply not made alive. A group that loses
+is killed through its first pixel in an 88-bit alive shift register, in
+which bit ``i`` holds the pixel ``i + 1`` places behind the newest one. A
+second shift register holds, for each of the 72 pixels in flight, its
+distance back to the first pixel of its group (0 for a first pixel). Every
+commit shifts both and reads out the pixel 72 places back together with its
+result word, and that pixel is valid when the alive bit of its group's
+first pixel, up to 16 places further back, is set. Claims on one column come
+at most 64 pixels apart, so the outgoing pixel is final.
 
 Row end
 ~~~~~~~
@@ -167,8 +176,12 @@ exits nonzero on any mismatch or missing file.
   It fails when ties, winners at either end, ``den = 0`` at the ends,
   ``den = 1``, offsets of -8 and 8, uniqueness decided on the exclusion
   boundary or by equality, agreements (also at exactly ``INJ_TOL``),
-  conflicts won, lost and lost on equal ``S`` do not all occur. Its register
-  sets include the model's, a step of 1 with extreme offsets, and random ones.
+  conflicts won, lost and lost on equal ``S``, groups of two or more killed
+  by one conflict, and claims that agree only with a later pixel of a group
+  do not all occur. Its register sets include the model's, a step of 1 with
+  extreme offsets, a step of 256 with a wide tolerance, and random ones, and
+  ramps of the winner by one step per pixel put several pixels on one
+  column.
 * ``tb_row_packer`` models the row FIFO, checks that every word of a
   committed record was written once, compares the records with the model's
   (word 5 of a row header left out, word 7 checked against the others) and

@@ -31,7 +31,12 @@ def second_best(S, w, excl):
 
 
 def injective(candidates, x_order, w, off, sw, pair, regs):
-    """Claim-table pass over one row; returns the surviving subset of candidate columns."""
+    """Claim-table pass over one row; returns the surviving subset of candidate columns.
+
+    An entry holds a group of agreeing claims: the disparity of its first pixel, the lowest
+    S of the group and every pixel in it. Claims on one column have strictly falling disparity
+    in x, so a claim that agrees with the first pixel agrees with the whole group.
+    """
     keep = set(candidates)
     tables = ({}, {})
     for x in x_order:
@@ -44,13 +49,13 @@ def injective(candidates, x_order, w, off, sw, pair, regs):
         score = int(sw[x])
         entry = tables[k].get(col)
         if entry is None:
-            tables[k][col] = (x, dsp, score)
-        elif abs(dsp - entry[1]) <= regs.inj_tol:
-            if score < entry[2]:
-                tables[k][col] = (x, dsp, score)
-        elif score < entry[2]:
-            keep.discard(entry[0])
-            tables[k][col] = (x, dsp, score)
+            tables[k][col] = [dsp, score, [x]]
+        elif abs(dsp - entry[0]) <= regs.inj_tol:
+            entry[1] = min(entry[1], score)
+            entry[2].append(x)
+        elif score < entry[1]:
+            keep.difference_update(entry[2])
+            tables[k][col] = [dsp, score, [x]]
         else:
             keep.discard(x)
     return keep

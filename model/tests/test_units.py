@@ -210,6 +210,21 @@ def test_injective_rules():
     assert run_injective([(10, 5, 0, 80, 1), (11, 6, 0, 90, 0)], regs) == [10, 11]
 
 
+def test_injective_chain_of_agreeing_claims():
+    regs = small_regs(8, offset_wide=0, step_wide=256, inj_tol=24)
+    # all claim column 5 of the wide partner: x = 10 at dsp -80, x = 11 at -100 (agrees, lower S),
+    # x = 13 at -125, which conflicts with both and has the lowest S, so the whole group falls
+    assert run_injective([(10, 5, 0, 100, 1), (11, 6, 4, 90, 1), (13, 8, -3, 80, 1)], regs) == [13]
+    # the same claim with a higher S than the group's best falls alone
+    assert run_injective([(10, 5, 0, 100, 1), (11, 6, 4, 90, 1), (13, 8, -3, 95, 1)], regs) == [10, 11]
+    # x = 12 at -110 agrees with x = 11 but not with x = 10, so it does not join the group
+    assert run_injective([(10, 5, 0, 100, 1), (11, 6, 4, 90, 1), (12, 7, -2, 95, 1)], regs) == [10, 11]
+    assert run_injective([(10, 5, 0, 100, 1), (11, 6, 4, 90, 1), (12, 7, -2, 85, 1)], regs) == [12]
+    # with a wider tolerance x = 12 agrees with the first of the group, and so with all of it
+    regs.inj_tol = 40
+    assert run_injective([(10, 5, 0, 100, 1), (11, 6, 4, 90, 1), (12, 7, -2, 95, 1)], regs) == [10, 11, 12]
+
+
 def test_injective_subpixel_claim_rounding():
     regs = small_regs(8, offset_wide=0, step_wide=256, inj_tol=0)
     # x = 20, w = 10, off = 8: delta = -(16 * 10 + 8) * 256 = -43008, col = 20 + ((-43008 + 2048) >> 12) = 10

@@ -29,10 +29,13 @@ def hypotheses_from_package(path):
 
 # REGISTER SETS
 def register_sets(rng):
-    """The model's defaults first, then sets that stress one part each."""
+    """The model's defaults first, then sets that stress one part each (the third forms groups of
+    agreeing claims on one column)."""
     yield Registers()
     yield Registers().override(dict(step_narrow=256, offset_narrow=-5000, step_wide=256, offset_wide=3000,
                                     inj_tol=24, uniq_ratio=80, excl_narrow=1, excl_wide=1))
+    yield Registers().override(dict(step_narrow=256, offset_narrow=0, step_wide=256, offset_wide=0,
+                                    inj_tol=40, uniq_ratio=32, excl_narrow=1, excl_wide=1))
     yield Registers().override(dict(step_narrow=128, offset_narrow=700, step_wide=171, offset_wide=-2600,
                                     inj_tol=16, uniq_ratio=72, excl_narrow=2, excl_wide=2))
     yield Registers().override(dict(step_narrow=1, offset_narrow=32767, step_wide=1, offset_wide=-32768,
@@ -45,16 +48,23 @@ def register_sets(rng):
 
 # VOLUMES
 def winner_profile(rng, nh):
-    """Per row, a wandering winner with small and large steps and a few pixels at the ends."""
+    """Per row, a wandering winner with small and large steps, ramps of one step per pixel, which
+    put several pixels on one partner column at a step of 256, and a few pixels at the ends."""
     w = np.zeros((ROWS, WIDTH), np.int64)
     for y in range(ROWS):
         value = int(rng.integers(2, nh - 2))
+        ramp, slope = 0, 0
         for x in range(WIDTH):
             r = rng.random()
-            if r < 0.10:
+            if ramp > 0:
+                value += slope
+                ramp -= 1
+            elif r < 0.10:
                 value += int(rng.choice([-1, 1]))
             elif r < 0.16:
                 value += int(rng.choice([-1, 1])) * int(rng.integers(2, 9))
+            elif r < 0.19:
+                ramp, slope = int(rng.integers(2, 6)), int(rng.choice([-1, 1]))
             value = int(np.clip(value, 1, nh - 2))
             w[y, x] = value
     ends = rng.random((ROWS, WIDTH))
@@ -108,7 +118,8 @@ def volume(rng, nh, regs):
 # CASE COUNTS
 def injective_events(detail, regs):
     """Replays the claim tables of the model and counts what happened to each claim."""
-    events = dict(entered=0, agree=0, agree_at_tolerance=0, conflict_won=0, conflict_lost=0, conflict_equal=0)
+    events = dict(entered=0, agree=0, agree_at_tolerance=0, conflict_won=0, conflict_lost=0, conflict_equal=0,
+                  group_killed=0, agree_with_later_only=0)
     w, off, sw, k = detail["w"], detail["off"], detail["sw"], detail["pair"]
     valid = np.zeros_like(detail["passed"])
     for y in range(w.shape[0]):
@@ -125,20 +136,23 @@ def injective_events(detail, regs):
             entry = tables[pair].get(col)
             if entry is None:
                 events["entered"] += 1
-                tables[pair][col] = (x, dsp, score)
-            elif abs(dsp - entry[1]) <= regs.inj_tol:
+                tables[pair][col] = [dsp, score, [(x, dsp)]]
+            elif abs(dsp - entry[0]) <= regs.inj_tol:
                 events["agree"] += 1
-                events["agree_at_tolerance"] += abs(dsp - entry[1]) == regs.inj_tol
-                if score < entry[2]:
-                    tables[pair][col] = (x, dsp, score)
-            elif score < entry[2]:
-                events["conflict_won"] += 1
-                keep.discard(entry[0])
-                tables[pair][col] = (x, dsp, score)
+                events["agree_at_tolerance"] += abs(dsp - entry[0]) == regs.inj_tol
+                entry[1] = min(entry[1], score)
+                entry[2].append((x, dsp))
             else:
-                events["conflict_lost"] += 1
-                events["conflict_equal"] += score == entry[2]
-                keep.discard(x)
+                events["agree_with_later_only"] += any(abs(dsp - d) <= regs.inj_tol for _, d in entry[2])
+                if score < entry[1]:
+                    events["conflict_won"] += 1
+                    events["group_killed"] += len(entry[2]) > 1
+                    keep.difference_update(m for m, _ in entry[2])
+                    tables[pair][col] = [dsp, score, [(x, dsp)]]
+                else:
+                    events["conflict_lost"] += 1
+                    events["conflict_equal"] += score == entry[1]
+                    keep.discard(x)
         valid[y, sorted(keep)] = True
     if not np.array_equal(valid, detail["valid"]):
         sys.exit("gen.py: the replayed claim tables disagree with the model")
