@@ -23,6 +23,8 @@ rtl/usb_link.sv
 rtl/reg_crossing.sv
 rtl/usb_bridge.sv
 rtl/soft_reset.sv
+rtl/winner_compare_chain.sv
+rtl/winner_add_chain.sv
 rtl/winner_argmin.sv
 rtl/winner_claims.sv
 rtl/winner.sv

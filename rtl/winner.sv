@@ -136,12 +136,16 @@ module winner
     .clk, .lanes(stream), .value(group_score), .tag(group_tag), .index(group_index)
   );
 
-  logic [SB-1:0] best_score;
-  logic [HB-1:0] best_h;
-  logic          best_pair, best_avail;
-  logic [HB-1:0] group_base;
+  logic [SB-1:0]         best_score;
+  logic [HB-1:0]         best_h;
+  logic                  best_pair, best_avail;
+  logic [1:0]            best_group;
+  logic [INDEX_BITS-1:0] best_index;
+  logic [1:0]            group_number;
+  logic [HB-1:0]         group_base;
 
-  assign group_base = at[TREE_LATENCY+2] ? HB'(2*GROUP) : at[TREE_LATENCY+1] ? HB'(GROUP) : HB'(0);
+  assign group_number = at[TREE_LATENCY+2] ? 2'd2 : at[TREE_LATENCY+1] ? 2'd1 : 2'd0;
+  assign group_base   = at[TREE_LATENCY+2] ? HB'(2*GROUP) : at[TREE_LATENCY+1] ? HB'(GROUP) : HB'(0);
 
   // Later groups must be strictly lower to win, which keeps the lowest h on ties
   always_ff @(posedge clk)
@@ -149,6 +153,8 @@ module winner
       best_score                <= group_score;
       best_h                    <= group_base + HB'(group_index);
       {best_avail, best_pair}   <= group_tag;
+      best_group                <= group_number;
+      best_index                <= group_index;
     end
 
   typedef struct packed {
@@ -183,7 +189,7 @@ module winner
 
   logic [7:0]                    exclusion;
   logic [SB+1:0]                 threshold;                  // floor(UNIQ_RATIO * S(w) / 64)
-  logic signed [BOUND_BITS-1:0]  scan_low, scan_above, scan_left, scan_right, left_next, right_next;
+  logic signed [BOUND_BITS-1:0]  scan_low, scan_above;
   logic                          scan_all_fail;
 
   assign exclusion = best_pair ? excl_wide : excl_narrow;
@@ -199,16 +205,9 @@ module winner
       scan_above <= scan_above - BOUND_BITS'(GROUP);
     end
 
-  assign left_next  = at[FINAL] ? $signed(BOUND_BITS'(best_h)) - BOUND_BITS'(1) : scan_left - BOUND_BITS'(GROUP);
-  assign right_next = at[FINAL] ? $signed(BOUND_BITS'(best_h)) + BOUND_BITS'(1) : scan_right - BOUND_BITS'(GROUP);
-
-  always_ff @(posedge clk) begin
-    scan_left  <= left_next;
-    scan_right <= right_next;
-  end
-
-  // S2 is at most 2047, so a threshold of 2047 or more fails whether or not any h lies outside
-  assign scan_all_fail = threshold >= (SB+2)'(SUM_MAX);
+  // S2 is at most 2047, so a threshold of 2047 or more fails whether or not any h lies outside.
+  // Written as bit tests, because a comparison with a constant would take a carry chain.
+  assign scan_all_fail = |threshold[SB+1:SB] || &threshold[SB-1:0];
 
   // Bounds are brought to the lanes of the current group by a decoder split into the upper and
   // lower bits of the lane index, because constant comparators would be built from carry chains
@@ -233,29 +232,44 @@ module winner
     return mask;
   endfunction
 
-  // Lane i == bound
-  function automatic logic [GROUP-1:0] lane_at(logic signed [BOUND_BITS-1:0] bound);
-    logic [GROUP-1:0] mask;
-    logic [2**HIGH_BITS-1:0] high_equal;
-    logic [2**LOW_BITS-1:0] low_equal;
-    for (int k = 0; k < 2**HIGH_BITS; k++)
-      high_equal[k] = bound[BOUND_BITS-1:INDEX_BITS] == '0 && bound[INDEX_BITS-1:LOW_BITS] == HIGH_BITS'(k);
-    for (int m = 0; m < 2**LOW_BITS; m++) low_equal[m] = bound[LOW_BITS-1:0] == LOW_BITS'(m);
-    for (int i = 0; i < GROUP; i++) mask[i] = high_equal[i >> LOW_BITS] && low_equal[i % 2**LOW_BITS];
-    return mask;
-  endfunction
-
-  logic [GROUP-1:0] scan_hit, lanes_outside, lanes_real, lane_left, lane_right;
+  logic [GROUP-1:0] scan_hit, lanes_outside, lanes_real, within_threshold;
   logic [SB-1:0]    left_part, right_part;
+
+  // S <= T for every lane of the group, in three chains of comparisons. A longer chain would
+  // put its carry, although no carry passes the start of a comparison, on the timed path.
+  localparam int CHAINS = 3;
+
+  for (genvar c = 0; c < CHAINS; c++) begin : threshold_chain
+    localparam int FIRST = c * GROUP / CHAINS;
+    localparam int LANES = (c + 1) * GROUP / CHAINS - FIRST;
+
+    winner_compare_chain #(.LANES(LANES), .BITS(SB)) compare (
+      .a({LANES{threshold[SB-1:0]}}), .b(scan_delay[SCAN-1][FIRST*SB +: LANES*SB]),
+      .at_least(within_threshold[FIRST +: LANES])
+    );
+  end
 
   // Lanes below the low bound or above the high bound lie outside the exclusion
   assign lanes_outside = lanes_below(scan_low) | ~lanes_below(scan_above);
 
-  // The neighbour lanes are decoded a clock ahead, so that their selection starts at registers
-  always_ff @(posedge clk) begin
-    lane_left  <= lane_at(left_next);
-    lane_right <= lane_at(right_next);
-  end
+  // NEIGHBOURS
+  // The winner's lane is decoded once into a held one-hot. In the clock of the winner's group
+  // its neighbours inside the group are picked by the one-hot moved by one lane, and across a
+  // group boundary the neighbour is the last or first lane of the next group in time.
+  logic [GROUP-1:0] winner_lane;
+  logic [1:0]       winner_group, scan_group;
+  logic             in_group, before_group, after_group;
+
+  always_ff @(posedge clk)
+    if (at[FINAL]) begin
+      for (int i = 0; i < GROUP; i++) winner_lane[i] <= best_index == INDEX_BITS'(i);
+      winner_group <= best_group;
+    end
+
+  assign scan_group   = at[SCAN] ? 2'd0 : at[SCAN+1] ? 2'd1 : 2'd2;
+  assign in_group     = scan_group == winner_group;
+  assign before_group = scan_group + 2'd1 == winner_group;
+  assign after_group  = scan_group == winner_group + 2'd1;
 
   for (genvar i = 0; i < GROUP; i++) begin : real_h
     if (2*GROUP + i < NH) begin : always_real
@@ -266,15 +280,20 @@ module winner
   end
 
   always_comb begin
-    left_part  = '0;
-    right_part = '0;
+    logic [SB-1:0] left_inside, right_inside;
+    left_inside  = '0;
+    right_inside = '0;
     for (int i = 0; i < GROUP; i++) begin
       logic [SB-1:0] score;
       score = scan_delay[SCAN-1][i*SB +: SB];
-      scan_hit[i] = lanes_outside[i] && lanes_real[i] && !below(threshold[SB-1:0], score);
-      left_part  |= lane_left[i] ? score : SB'(0);
-      right_part |= lane_right[i] ? score : SB'(0);
+      scan_hit[i] = lanes_outside[i] && lanes_real[i] && within_threshold[i];
+      if (i + 1 < GROUP) left_inside |= winner_lane[i+1] ? score : SB'(0);
+      if (i > 0) right_inside |= winner_lane[i-1] ? score : SB'(0);
     end
+    left_part  = in_group ? left_inside
+               : (before_group && winner_lane[0]) ? scan_delay[SCAN-1][(GROUP-1)*SB +: SB] : SB'(0);
+    right_part = in_group ? right_inside
+               : (after_group && winner_lane[GROUP-1]) ? scan_delay[SCAN-1][SB-1:0] : SB'(0);
   end
 
   logic          unique_hit;
@@ -298,39 +317,69 @@ module winner
 
   // SUBPIXEL OFFSET
   // With a = S(w-1) - S(w) >= 1 and b = S(w+1) - S(w) >= 0 the offset is
-  // floor((33a + b) / (2a + 2b)) - 8, a quotient of 0 to 16 found in five restoring steps.
+  // floor((33a + b) / (2a + 2b)) - 8, a quotient of 0 to 16 found in five division steps.
   // The divisor is never 0 for an inner winner, because w is the first minimum.
   localparam int DIVIDEND_BITS = SB + 6;
+  localparam int PARTIAL_BITS  = DIVIDEND_BITS + 1;   // a step can leave the remainder negative
   localparam int DIVISOR_BITS  = SB + 2;
 
   logic [SB-1:0] rise_left, rise_right;
+  logic [SB-1:0] rise_right_next, rise_left_next;
   logic          unique_fail;
   localparam int WINNER_AT_SCAN_DONE = (SCAN_DONE - FINAL - 1) / 3;
 
+  winner_add_chain #(.SEGMENTS(2), .BITS(SB)) rises (
+    .a({right_score, left_score}), .b({2{winner_copy[WINNER_AT_SCAN_DONE].score}}), .subtract(2'b11),
+    .sum({rise_right_next, rise_left_next})
+  );
+
   always_ff @(posedge clk)
     if (at[SCAN_DONE]) begin
-      rise_left   <= left_score - winner_copy[WINNER_AT_SCAN_DONE].score;
-      rise_right  <= right_score - winner_copy[WINNER_AT_SCAN_DONE].score;
+      rise_left   <= rise_left_next;
+      rise_right  <= rise_right_next;
       unique_fail <= scan_fail_all_held || unique_hit;
     end
 
-  logic [5:0][DIVIDEND_BITS-1:0] remainder;
-  logic [5:0][DIVISOR_BITS-1:0]  divisor;
-  logic [5:0][4:0]               quotient;
-  logic [5:0]                    fail_along;         // uniqueness result, carried with the quotient
+  // a + b, then 32a + (a + b), in one chain; the second uses the first's sum
+  logic [DIVIDEND_BITS-1:0] rise_sum, dividend;
+
+  winner_add_chain #(.SEGMENTS(2), .BITS(DIVIDEND_BITS)) setup (
+    .a({DIVIDEND_BITS'({rise_left, 5'b00000}), DIVIDEND_BITS'(rise_left)}),
+    .b({rise_sum, DIVIDEND_BITS'(rise_right)}), .subtract(2'b00),
+    .sum({dividend, rise_sum})
+  );
+
+  logic [4:0][PARTIAL_BITS-1:0] partial;             // signed partial remainder
+  logic [4:0][DIVISOR_BITS-1:0] divisor;
+  logic [5:0][4:0]              quotient;
+  logic [5:0]                   fail_along;          // uniqueness result, carried with the quotient
+  logic [4:0][PARTIAL_BITS-1:0] step_divisor, step_sum;
+  logic [4:0]                   step_subtract;
+
+  // Non-restoring steps: a remainder at or above zero takes the shifted divisor off, one below
+  // zero adds it back, and each quotient bit is the sign after the step, as in restoring
+  // division. All five steps share one carry chain.
+  for (genvar step = 0; step < 5; step++) begin : division_step
+    assign step_divisor[step]  = PARTIAL_BITS'(divisor[step]) << (4 - step);
+    assign step_subtract[step] = !partial[step][PARTIAL_BITS-1];
+  end
+
+  winner_add_chain #(.SEGMENTS(5), .BITS(PARTIAL_BITS)) division (
+    .a(partial[4:0]), .b(step_divisor), .subtract(step_subtract), .sum(step_sum)
+  );
 
   always_ff @(posedge clk) begin
-    remainder[0]  <= DIVIDEND_BITS'({rise_left, 5'b00000}) + DIVIDEND_BITS'(rise_left) + DIVIDEND_BITS'(rise_right);
-    divisor[0]    <= (DIVISOR_BITS'(rise_left) + DIVISOR_BITS'(rise_right)) << 1;
+    partial[0]    <= PARTIAL_BITS'(dividend);
+    divisor[0]    <= DIVISOR_BITS'(rise_sum) << 1;
     quotient[0]   <= '0;
     fail_along[0] <= unique_fail;
     for (int step = 0; step < 5; step++) begin
-      logic [DIVIDEND_BITS:0] trial;
       fail_along[step+1] <= fail_along[step];
-      trial = {1'b0, remainder[step]} - ((DIVIDEND_BITS+1)'(divisor[step]) << (4 - step));
-      remainder[step+1] <= trial[DIVIDEND_BITS] ? remainder[step] : trial[DIVIDEND_BITS-1:0];
-      divisor[step+1]   <= divisor[step];
-      quotient[step+1]  <= {quotient[step][3:0], !trial[DIVIDEND_BITS]};
+      quotient[step+1]   <= {quotient[step][3:0], !step_sum[step][PARTIAL_BITS-1]};
+    end
+    for (int step = 0; step < 4; step++) begin
+      partial[step+1] <= step_sum[step];
+      divisor[step+1] <= divisor[step];
     end
   end
 
@@ -364,18 +413,21 @@ module winner
   localparam int DELTA_BITS = INVDEPTH_BITS + 11;
 
   logic [INVDEPTH_BITS+8:0]      product;
-  logic signed [DELTA_BITS-1:0]  delta, offset_term, product_term;
+  logic signed [DELTA_BITS-1:0]  delta, offset_term, product_term, delta_sum;
 
   assign offset_term  = DELTA_BITS'($signed({partner_offset, 4'b0000}));
   assign product_term = DELTA_BITS'(product);
+
+  winner_add_chain #(.SEGMENTS(1), .BITS(DELTA_BITS)) delta_chain (
+    .a(offset_term), .b(product_term), .subtract(winner_copy[WINNER_AT_DELTA].pair), .sum(delta_sum)
+  );
 
   assign step           = winner_copy[WINNER_AT_PRODUCT].pair ? step_wide : step_narrow;
   assign partner_offset = winner_copy[WINNER_AT_DELTA].pair ? offset_wide : offset_narrow;
 
   always_ff @(posedge clk) begin
     if (at[PRODUCT]) product <= step * subpixel.inverse;
-    if (at[DELTA])
-      delta <= winner_copy[WINNER_AT_DELTA].pair ? offset_term - product_term : offset_term + product_term;
+    if (at[DELTA]) delta <= delta_sum;
   end
 
   // INJECTIVE CHECK

@@ -34,20 +34,9 @@ module winner_argmin #(
   localparam int PAIR_LEVELS = pair_levels();
   localparam int LAST_COUNT  = remaining(PAIR_LEVELS);
 
-  // A comparison written as the borrow of a subtraction maps to one carry chain, where the
-  // synthesis flow would otherwise add an inverter in front of every bit
-  function automatic logic below(logic [VALUE_BITS-1:0] a, logic [VALUE_BITS-1:0] b);
-    logic [VALUE_BITS:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    return difference[VALUE_BITS];
-  endfunction
-
-  // Ties go to the lower index, which always sits on the left
-  function automatic logic [ENTRY_BITS-1:0] lower(logic [ENTRY_BITS-1:0] left, logic [ENTRY_BITS-1:0] right);
-    return below(right[VALUE_BITS-1:0], left[VALUE_BITS-1:0]) ? right : left;
-  endfunction
-
   // TWO-INPUT LEVELS
+  // The comparisons of a level share one carry chain. Ties go to the lower index, which always
+  // sits on the left.
   for (genvar level = 0; level <= PAIR_LEVELS; level++) begin : tree
     localparam int NODES = remaining(level);
     logic [ENTRY_BITS-1:0] node [NODES];
@@ -58,9 +47,23 @@ module winner_argmin #(
       end
     end else begin : inner
       localparam int BELOW = remaining(level - 1);
+      localparam int PAIRS = BELOW / 2;
+      logic [PAIRS*VALUE_BITS-1:0] left_values, right_values;
+      logic [PAIRS-1:0]            keep_left;
+
+      for (genvar i = 0; i < PAIRS; i++) begin : operands
+        assign left_values[i*VALUE_BITS +: VALUE_BITS]  = tree[level-1].node[2*i][VALUE_BITS-1:0];
+        assign right_values[i*VALUE_BITS +: VALUE_BITS] = tree[level-1].node[2*i+1][VALUE_BITS-1:0];
+      end
+
+      winner_compare_chain #(.LANES(PAIRS), .BITS(VALUE_BITS)) compare (
+        .a(right_values), .b(left_values), .at_least(keep_left)
+      );
+
       for (genvar i = 0; i < NODES; i++) begin : pair
-        if (2*i + 1 < BELOW) begin : compare
-          always_ff @(posedge clk) node[i] <= lower(tree[level-1].node[2*i], tree[level-1].node[2*i+1]);
+        if (i < PAIRS) begin : compare
+          always_ff @(posedge clk)
+            node[i] <= keep_left[i] ? tree[level-1].node[2*i] : tree[level-1].node[2*i+1];
         end else begin : pass
           always_ff @(posedge clk) node[i] <= tree[level-1].node[2*i];
         end
@@ -73,21 +76,36 @@ module winner_argmin #(
 
   if (LAST_COUNT == 3) begin : three
     logic [ENTRY_BITS-1:0] first, second, third;
+    logic [2:0] not_below;                         // second vs first, third vs first, third vs second
     logic second_below_first, third_below_first, third_below_second;
 
     assign first  = tree[PAIR_LEVELS].node[0];
     assign second = tree[PAIR_LEVELS].node[1];
     assign third  = tree[PAIR_LEVELS].node[2];
-    assign second_below_first = below(second[VALUE_BITS-1:0], first[VALUE_BITS-1:0]);
-    assign third_below_first  = below(third[VALUE_BITS-1:0], first[VALUE_BITS-1:0]);
-    assign third_below_second = below(third[VALUE_BITS-1:0], second[VALUE_BITS-1:0]);
+
+    winner_compare_chain #(.LANES(3), .BITS(VALUE_BITS)) compare (
+      .a({third[VALUE_BITS-1:0], third[VALUE_BITS-1:0], second[VALUE_BITS-1:0]}),
+      .b({second[VALUE_BITS-1:0], first[VALUE_BITS-1:0], first[VALUE_BITS-1:0]}),
+      .at_least(not_below)
+    );
+
+    assign second_below_first = !not_below[0];
+    assign third_below_first  = !not_below[1];
+    assign third_below_second = !not_below[2];
 
     always_ff @(posedge clk)
       if (!second_below_first && !third_below_first) result <= first;
       else if (second_below_first && !third_below_second) result <= second;
       else result <= third;
   end else if (LAST_COUNT == 2) begin : two
-    always_ff @(posedge clk) result <= lower(tree[PAIR_LEVELS].node[0], tree[PAIR_LEVELS].node[1]);
+    logic keep_left;
+
+    winner_compare_chain #(.LANES(1), .BITS(VALUE_BITS)) compare (
+      .a(tree[PAIR_LEVELS].node[1][VALUE_BITS-1:0]), .b(tree[PAIR_LEVELS].node[0][VALUE_BITS-1:0]),
+      .at_least(keep_left)
+    );
+
+    always_ff @(posedge clk) result <= keep_left ? tree[PAIR_LEVELS].node[0] : tree[PAIR_LEVELS].node[1];
   end else begin : one
     always_ff @(posedge clk) result <= tree[PAIR_LEVELS].node[0];
   end

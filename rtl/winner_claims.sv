@@ -23,8 +23,8 @@ module winner_claims
 );
 
   localparam int DELAY      = 72;                    // pixels from claim to output
-  localparam int REACH_BITS = 5;                     // distance from a claim back to its group's first
-  localparam int REACH      = 16;                    // largest such distance, for INJ_TOL up to 255
+  localparam int DISTANCE_BITS = 5;                  // from a claim back to the first of its group
+  localparam int DISTANCE_MAX  = 16;                 // largest such distance, for INJ_TOL up to 255
   localparam int SLOT_BITS  = 7;                     // pixel slots in flight, modulo 128
   localparam int TABLE_BITS = 1 + COL_BITS;          // {pair, column}
   localparam int LAST_X     = IMAGE_WIDTH - 1;
@@ -36,7 +36,7 @@ module winner_claims
     logic                  pair;
     logic [COL_BITS-1:0]   column;
     logic [SUM_BITS-1:0]   score;
-    logic [REACH_BITS-1:0] distance;
+    logic [DISTANCE_BITS-1:0] distance;
     logic [3:0]            residue;
   } holder_t;
 
@@ -131,9 +131,9 @@ module winner_claims
   logic                  commit_table;
   logic [TABLE_BITS-1:0] commit_address;
   logic [SLOT_BITS-1:0]  commit_slot;
-  logic                  commit_kill;
-  logic [SLOT_BITS-1:0]  commit_age;               // of the first pixel of the holder's group
-  logic [REACH_BITS-1:0] commit_distance;
+  logic [4:0]            commit_kill_high;          // first pixel's age, bits 6:4 one-hot, on a kill
+  logic [15:0]           commit_kill_low;           // and bits 3:0 one-hot
+  logic [DISTANCE_BITS-1:0] commit_distance;
   logic                  commit_alive;
   logic                  commit_last;
   holder_t               commit_holder;
@@ -185,13 +185,15 @@ module winner_claims
       commit_table    <= late_claim && (!holder_valid || beats_holder);
       commit_address  <= {late_pair, late_column};
       commit_slot     <= late_x[SLOT_BITS-1:0];
-      commit_kill     <= late_claim && holder_valid && !agree && beats_holder;
-      commit_age      <= first_age;
-      commit_distance <= joins ? first_age[REACH_BITS-1:0] : '0;
+      for (int k = 0; k < 5; k++)
+        commit_kill_high[k] <= late_claim && holder_valid && !agree && beats_holder && first_age[6:4] == 3'(k);
+      for (int k = 0; k < 16; k++)
+        commit_kill_low[k] <= first_age[3:0] == 4'(k);
+      commit_distance <= joins ? first_age[DISTANCE_BITS-1:0] : '0;
       commit_alive    <= late_claim && (!holder_valid || agree || beats_holder);
       commit_last     <= late_x == COL_BITS'(LAST_X);
       commit_holder   <= '{claimed: late_claim, pair: late_pair, column: late_column, score: late_score,
-                           distance: joins ? first_age[REACH_BITS-1:0] : '0,
+                           distance: joins ? first_age[DISTANCE_BITS-1:0] : '0,
                            residue: joins ? holder.residue : late_residue};
     end
 
@@ -258,31 +260,31 @@ module winner_claims
   // ALIVE FLAGS
   // Bit i holds the pixel i + 1 places behind the newest one. A kill clears the first pixel of a
   // group as it shifts, and every pixel of a group takes its validity from that first pixel, whose
-  // flag is kept for REACH more places for this reason.
-  logic [DELAY+REACH-1:0]            alive;
+  // flag is kept for DISTANCE_MAX more places for this reason.
+  logic [DELAY+DISTANCE_MAX-1:0]            alive;
   logic [DELAY-2:0]                  kill_mask;
-  logic [DELAY-1:0][REACH_BITS-1:0]  distance;
+  logic [DELAY-1:0][DISTANCE_BITS-1:0]  distance;
 
   for (genvar i = 0; i < DELAY - 1; i++) begin : kill_decode
-    assign kill_mask[i] = commit && commit_kill && commit_age == SLOT_BITS'(i + 1);
+    assign kill_mask[i] = commit && commit_kill_high[(i + 1) / 16] && commit_kill_low[(i + 1) % 16];
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) alive <= '0;
     else if (commit || out_flush[2])
-      alive <= {alive[DELAY+REACH-2:DELAY-1], alive[DELAY-2:0] & ~kill_mask, commit && commit_alive};
+      alive <= {alive[DELAY+DISTANCE_MAX-2:DELAY-1], alive[DELAY-2:0] & ~kill_mask, commit && commit_alive};
 
   always_ff @(posedge clk)
     if (commit || out_flush[2])
-      distance <= {distance[DELAY-2:0], commit ? commit_distance : REACH_BITS'(0)};
+      distance <= {distance[DELAY-2:0], commit ? commit_distance : DISTANCE_BITS'(0)};
 
   // OUTPUT
   result_t        outgoing;
-  logic [REACH:0] group_alive;                     // the outgoing pixel and the REACH before it
+  logic [DISTANCE_MAX:0] group_alive;                     // the outgoing pixel and the DISTANCE_MAX before it
   logic           outgoing_alive;
 
   assign outgoing       = result_t'(slot_held[RESULT_BITS-1:0]);
-  assign group_alive    = alive[DELAY+REACH-1:DELAY-1];
+  assign group_alive    = alive[DELAY+DISTANCE_MAX-1:DELAY-1];
   assign outgoing_alive = group_alive[distance[DELAY-1]];
 
   always_ff @(posedge clk or posedge rst)

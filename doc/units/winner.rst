@@ -22,23 +22,39 @@ needs no multiplexer. The two lanes past hypothesis 63 carry the largest
   pair and avail bits. It has two-input levels down to three entries and one
   three-input node, one register level each, and the lower index wins a tie.
   A running minimum over the three groups gives ``w``, where a later group
-  wins only when strictly lower.
+  wins only when strictly lower, and keeps the group and lane of ``w``.
 * The lane stream is delayed by eight clocks and scanned again once ``w`` is
   known. In each of the three clocks every lane is compared with
   ``T = floor(UNIQ_RATIO * S(w) / 64)`` and with the exclusion bounds
-  ``w - e`` and ``w + e``, and the lanes ``w - 1`` and ``w + 1`` are picked
-  out. The pixel fails uniqueness when an outside lane has ``S <= T``, or
-  when ``T >= 2047``, which covers the empty set where ``S2 = 2047``.
+  ``w - e`` and ``w + e``. The pixel fails uniqueness when an outside lane
+  has ``S <= T``, or when ``T >= 2047``, which covers the empty set where
+  ``S2 = 2047``. The lane of ``w`` is held as a one-hot, and in the clock of
+  its group the lanes one below and one above it give ``S(w-1)`` and
+  ``S(w+1)``. At a group boundary the neighbour is the last lane of the
+  group before or the first lane of the group after.
 * The offset is ``floor((33a + b) / (2a + 2b)) - 8`` with
   ``a = S(w-1) - S(w)`` and ``b = S(w+1) - S(w)``, a quotient of 0 to 16 from
-  five restoring steps, one per clock. Because ``w`` is the first minimum,
-  ``a >= 1`` for an inner winner, so the divisor is never 0 there. The case
-  ``den = 0`` of the specification only arises at the ends, where the offset
-  is 0 anyway.
+  five non-restoring steps, one per clock. A step subtracts the shifted
+  divisor from a remainder at or above zero and adds it to one below zero,
+  and the quotient bit is the sign after the step, which gives the bits of
+  restoring division. Because ``w`` is the first minimum, ``a >= 1`` for an
+  inner winner, so the divisor is never 0 there. The case ``den = 0`` of the
+  specification only arises at the ends, where the offset is 0 anyway.
 * One MULT18X18D forms ``T`` and another ``s_k * (16 w + off)``. The claim
   ``delta`` gives the column shift ``(delta + 2048) >> 12`` and the residue
   ``((delta >> 8) + 8) mod 16``, which is all the injective check needs of
   ``dsp``.
+
+The comparisons of each argmin level, the 22 threshold comparisons (in
+three chains), the five division steps, the two rises ``a`` and ``b``, the
+sums ``a + b`` and ``33a + b`` and the claim ``delta`` are built as carry
+chains of instantiated ``CCU2C`` cells (``winner_compare_chain``,
+``winner_add_chain``). Every operation starts with a half cell that does not
+propagate and generates its own carry in, so a chain pays nextpnr's two feed
+cells once instead of once per operation, and the half that starts the next
+comparison reads out the previous result. The add chain also takes the
+select between adding and subtracting into its LUTs. The cell's simulation
+body is the one in ``sgm_select_add.sv``.
 
 Per-pixel values that outlive a pixel period travel in copies taken every
 three clocks, so each copy holds for exactly one period. The schedule is
@@ -194,7 +210,8 @@ exits nonzero on any mismatch or missing file.
 Resources
 ---------
 
-Run 5 of the out-of-context record, each unit alone at 100 MHz:
+Run 7 of the out-of-context record for the winner and run 5 for the row
+packer, each unit alone at 100 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -206,11 +223,11 @@ Run 5 of the out-of-context record, each unit alone at 100 MHz:
      - MULT18X18D
      - Fmax
    * - ``winner``
-     - 2,790
-     - 4,104
+     - 2,488
+     - 4,473
      - 2
      - 2
-     - 130.0 MHz
+     - 115.5 MHz
    * - ``row_packer``
      - 763
      - 558
@@ -218,6 +235,6 @@ Run 5 of the out-of-context record, each unit alone at 100 MHz:
      - 0
      - 168.1 MHz
 
-The winner's LUT count is 12% above the plan's 2,500. The eight-clock lane
+The winner's LUT count is within the plan's 2,500. The eight-clock lane
 delay of the second scan takes 1,936 of its flip-flops. It is kept in
 flip-flops because a LUT RAM would cost about 250 LUTs.

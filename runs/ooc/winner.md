@@ -21,8 +21,16 @@ Yosys 0.69 and nextpnr-ecp5 0.11.1, with `TMPDIR=/tmp` and the default seed.
 | 3 | comparisons as subtraction borrows | 2,865 | 4,157 | 2 | 2 | 122.9 MHz | neighbour bound to `right_score` |
 | 4 | `no_rw_check` on both memories | 2,965 | 4,060 | 2 | 2 | 125.1 MHz | neighbour bound to `left_score` |
 | 5 | neighbour lanes decoded a clock ahead | 2,790 | 4,104 | 2 | 2 | 130.0 MHz | exclusion bound to the uniqueness hit |
+| 6 | injective check on groups of agreeing claims (R12) | 2,845 | 4,487 | 2 | 2 | 144.2 MHz | winner score through the threshold multiplier |
+| 7 | carry chains holding several operations, non-restoring division, neighbours from a held one-hot | 2,488 | 4,473 | 2 | 2 | 115.5 MHz | exclusion bound to the uniqueness hit |
 
-LUT is TRELLIS_COMB from the nextpnr utilisation report. Yosys counts 1,568
+LUT is TRELLIS_COMB from the nextpnr utilisation report. Runs 6 and 7 name
+their files in the command (run 7 adds `rtl/sgm_select_add.sv`, which holds
+the `CCU2C` simulation body, `rtl/winner_compare_chain.sv` and
+`rtl/winner_add_chain.sv`) and were made with `scripts/ooc.sh winner 100 1`
+on the same tools. A rerun of run 5's RTL the same way gave 2,790 LUTs and
+142.6 MHz, so the LUT counts compare directly and the Fmax of run 5 varies
+with the flow's state. Yosys counts 1,568
 LUT4 and 456 CCU2C for run 5. Run 1 was made before a one-constant fix of the
 neighbour bounds, with the same structure. Between runs 3 and 4 the RTL was
 also tidied for lint without a change of logic, which a separate run confirmed
@@ -81,17 +89,87 @@ setup     0.00  7.70 Source unique_hit_TRELLIS_FF_Q.DI
 The same register step would also cut this path, but with 2.3 ns of slack at
 100 MHz we stopped here.
 
+## Runs 6 and 7
+
+Run 6 is the fix of the injective check (R12 of the design review). The holder
+record carries the residue of its group's first pixel and the distance back
+to it, a group is killed through the first pixel's alive flag, and a second
+shift register holds each pixel's distance for the output. It added 55 LUTs
+and 383 flip-flops, taking the unit further over the plan.
+
+The packed netlist of run 6 showed where the LUTs went. nextpnr adds two
+`CCU2C` to every carry chain, one to feed the constant carry in and one that
+ends the chain:
+
+```
+$nextpnr_CCU2C_14$CCU2_COMB0  A <- $PACKER_VCC.F   FCO -> chain start
+$nextpnr_CCU2C_15$CCU2_COMB0  FCI <- chain end     F unused
+```
+
+Yosys builds one chain per comparison or addition. In the packed netlist of
+run 5, 308 of the 2,790 LUTs are such feed cells, four for each of 77
+chains. A comparison of two 11-bit values took 16
+LUTs, and LUT4s alone were no cheaper (a test of 8 comparisons gave 128 LUT4
+with carries disabled).
+
+Run 7 puts several operations into one chain of instantiated `CCU2C`. Each
+operation starts with a half cell that does not propagate and generates its
+own carry in, and for comparisons that half also passes the previous result
+to its sum output. Eight comparisons in one chain took 104 LUTs instead of
+130. The argmin levels, the threshold comparisons (three chains; two chains
+of 11 gave 106.3 MHz with the chain's carry on the critical path), the
+division, the rises and the claim `delta` now use such chains. The division
+became non-restoring, which yields the same quotient bits: the add or
+subtract select sits in the chain's LUTs, so the five remainder multiplexers
+are gone. The neighbours `S(w-1)` and `S(w+1)` are picked by the winner's
+lane held as a one-hot from the clock it is known, which removed the two
+bound counters and lane decoders of run 5. The all-fail test of the
+threshold became two bit tests instead of a chain, and the kill of the claim
+check is predecoded at the decision.
+
+| Step (packed LUTs, not routed unless given) | LUT |
+|---|---|
+| run 6 | 2,845 |
+| chains for argmin, threshold, division and `delta` (routed, 117.2 MHz) | 2,626 |
+| neighbours from the held one-hot | 2,531 |
+| rises and setup in chains, kill predecode, bit tests | 2,484 |
+| division registers trimmed (routed, two threshold chains, 106.3 MHz) | 2,470 |
+| three threshold chains, run 7 | 2,488 |
+
+The critical path of run 7 is again the exclusion mask into the uniqueness
+flag:
+
+```
+clk-to-q  0.46  0.46 Source scan_low_TRELLIS_FF_Q_8.Q
+...
+Sink unique_hit_TRELLIS_FF_Q.DI
+2.33 ns logic, 6.32 ns routing
+```
+
+The RTL of runs 6 and 7 and the two-chain version before run 7 passed
+`tests/unit/winner/run.sh` (13 passed, 0 failed, bit exact with the model,
+including the register set that forms groups of claims). The intermediate
+steps were only synthesized.
+
 ## Results against the plan
 
-The plan gives the unit 2,500 LUTs, 2 EBR and 4 MULT18X18D. Run 5 uses 2,790
-LUTs (12% over), 2 EBR and 2 MULT18X18D. Of the 4,104 flip-flops, 1,936 form
-the eight-clock lane delay of the second scan, kept in flip-flops because LUT
-RAM would cost about 250 LUTs.
+| Run | LUT | FF | EBR | MULT18X18D | Fmax |
+|---|---|---|---|---|---|
+| 5 (before) | 2,790 | 4,104 | 2 | 2 | 130.0 MHz |
+| 6 (R12) | 2,845 | 4,487 | 2 | 2 | 144.2 MHz |
+| 7 (after) | 2,488 | 4,473 | 2 | 2 | 115.5 MHz |
+
+The plan gives the unit 2,500 LUTs, 2 EBR and 4 MULT18X18D. Run 7 uses 2,488
+LUTs, 2 EBR and 2 MULT18X18D and reaches 115.5 MHz, above the 100 MHz out of
+context target. Of the 4,473 flip-flops, 1,936 form the eight-clock lane
+delay of the second scan, kept in flip-flops because LUT RAM would cost about
+250 LUTs, and 360 hold the distances of the claim check.
 
 The row packer alone, run the same way, takes 763 LUTs and 558 FFs and reaches
-168.1 MHz.
+168.1 MHz (run 5, not rerun).
 
 ## Not checked
 
 The unit was timed alone at one seed. Placement next to the SGM, hold times
-and other seeds were not run.
+and other seeds were not run. The 12-LUT margin to the plan holds for these
+tools; another yosys or nextpnr version can pack differently.
