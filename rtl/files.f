@@ -6,6 +6,7 @@ rtl/lib/reset_sync.sv
 rtl/lib/sync_bit.sv
 rtl/lib/pulse_sync.sv
 rtl/lib/gray_sync.sv
+rtl/lib/reset_handshake.sv
 rtl/lib/async_fifo.sv
 rtl/lib/io_register.sv
 rtl/lib/reset_copy.sv
@@ -22,6 +23,8 @@ rtl/usb_link.sv
 rtl/reg_crossing.sv
 rtl/usb_bridge.sv
 rtl/soft_reset.sv
+rtl/winner_compare_chain.sv
+rtl/winner_add_chain.sv
 rtl/winner_argmin.sv
 rtl/winner_claims.sv
 rtl/winner.sv
