@@ -160,6 +160,7 @@ module frame_ring #(
   logic        writer_request;
   logic        write_granted;
   logic        write_end;                       // last pop of the page
+  logic        write_from_fifo;                 // past the three header words
   page_t       write_address;
   logic        write_armed;
 
@@ -203,10 +204,10 @@ module frame_ring #(
 
   // The first three words come from the header registers, the rest straight
   // from the row FIFO.
-  assign wr_data   = (write_index < 10'd3) ? head[write_index[1:0]] : rec_data;
+  assign wr_data   = write_from_fifo ? rec_data : head[write_index[1:0]];
   assign rec_ready = (writer == W_HEAD) || (writer == W_DISCARD)
                    || (writer == W_WAIT && rec_valid && !rec_first)
-                   || (writer == W_BURST && wr_pop && write_index >= 10'd3 && !write_broken);
+                   || (writer == W_BURST && wr_pop && write_from_fifo && !write_broken);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -219,6 +220,7 @@ module frame_ring #(
       write_trailer  <= 1'b0;
       write_broken   <= 1'b0;
       write_end      <= 1'b0;
+      write_from_fifo <= 1'b0;
       alloc_slot     <= '0;
       alloc_base     <= '0;
       cur_slot       <= '0;
@@ -295,17 +297,19 @@ module frame_ring #(
 
         W_REQUEST:
           if (write_granted) begin
-            write_index  <= '0;
-            write_end    <= 1'b0;
-            write_broken <= 1'b0;
-            writer       <= W_BURST;
+            write_index     <= '0;
+            write_end       <= write_length == 10'd1;
+            write_from_fifo <= 1'b0;
+            write_broken    <= 1'b0;
+            writer          <= W_BURST;
           end
 
         W_BURST:
           if (wr_pop) begin
             write_index <= write_index + 1'b1;
             write_end   <= write_index == write_length - 10'd2;
-            if (write_index >= 10'd3 && !write_broken && (!rec_valid || rec_last != write_end))
+            if (write_index == 10'd2) write_from_fifo <= 1'b1;
+            if (write_from_fifo && !write_broken && (!rec_valid || rec_last != write_end))
               write_broken <= 1'b1;
             if (write_end) writer <= W_PUBLISH;
           end
@@ -330,7 +334,7 @@ module frame_ring #(
     end
 
   // READER
-  typedef enum logic [1:0] {R_IDLE, R_REQUEST, R_DATA, R_FLUSH} reader_t;
+  typedef enum logic [1:0] {R_IDLE, R_REQUEST, R_DATA} reader_t;
 
   reader_t     reader;
   logic [8:0]  read_page;                       // next row page of the tail slot
@@ -386,27 +390,46 @@ module frame_ring #(
 
   assign reader_request = reader == R_REQUEST && read_armed;
 
-  // Room in the IN FIFO, registered because the free count comes through a
-  // subtractor in the FIFO. One word more is asked for, because the reader may
-  // have pushed a word in the clock the count is a clock old.
+  // Room in the IN FIFO. The free count arrives a clock old and is compared
+  // here in another clock, so up to three words of the previous page and one
+  // in flight may be missing from it; four words more are asked for.
   logic room_row, room_trailer;
 
   always_ff @(posedge clk) begin
-    room_row     <= in_free >= 11'(ROW_WORDS + 3);
-    room_trailer <= in_free >= 11'(TRAILER_WORDS + 3);
+    room_row     <= in_free >= 11'(ROW_WORDS + 4);
+    room_trailer <= in_free >= 11'(TRAILER_WORDS + 4);
   end
-
-  // Header check, one word behind the SDRAM
-  logic [31:0] previous;
-  logic        keep, keep_now, abandon;
-
-  assign keep_now = (read_index == 10'd1)
-                  ? (previous[31:16] == MAGIC && previous[7:0] == read_type && rd_data == read_frame)
-                  : keep;
 
   always_ff @(posedge clk) begin
     read_address <= tail_base + ((read_type == TYPE_TRAILER) ? page_t'(TRAILER_PAGE) : page_t'(read_page));
     read_armed   <= reader == R_REQUEST;
+  end
+
+  // Header check
+  // Words go to the IN FIFO two clocks behind the SDRAM. Word 0 and word 1
+  // are compared into registers as they arrive, so the decision on the page
+  // is ready when word 0 leaves. The burst has no gaps, so the delay line
+  // shifts on every clock.
+  logic [31:0] delayed_data [2];
+  logic [1:0]  delayed_valid, delayed_last;
+  logic        word_good, frame_good, abandon;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      delayed_valid <= '0;
+      delayed_last  <= '0;
+    end else begin
+      delayed_valid <= {delayed_valid[0], reader == R_DATA && rd_valid};
+      delayed_last  <= {delayed_last[0], read_end};
+    end
+
+  always_ff @(posedge clk) begin
+    delayed_data[0] <= rd_data;
+    delayed_data[1] <= delayed_data[0];
+    if (rd_valid && read_index == 10'd0)
+      word_good <= rd_data[31:16] == MAGIC && rd_data[7:0] == read_type;
+    if (rd_valid && read_index == 10'd1)
+      frame_good <= rd_data == read_frame;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -422,22 +445,22 @@ module frame_ring #(
       tail         <= '0;
       tail_base    <= '0;
       settle       <= '0;
-      keep         <= 1'b0;
       abandon      <= 1'b0;
       in_valid     <= 1'b0;
       in_last      <= 1'b0;
     end else begin
-      if (release_tail || reader == R_FLUSH) settle <= 2'd2;
-      else if (settle != '0)                 settle <= settle - 1'b1;
+      if (release_tail || (delayed_valid[1] && delayed_last[1])) settle <= 2'd2;
+      else if (settle != '0)                                     settle <= settle - 1'b1;
       if (in_valid && !in_ready) abandon <= 1'b1;
-      in_valid <= 1'b0;
-      in_last  <= 1'b0;
+
+      in_valid <= delayed_valid[1] && word_good && frame_good && !abandon && !(in_valid && !in_ready);
+      in_data  <= delayed_data[1];
+      in_last  <= delayed_last[1];
 
       case (reader)
         R_IDLE: begin
           read_frame <= snap_frame;
           read_index <= '0;
-          read_end   <= 1'b0;
           abandon    <= 1'b0;
           if (release_tail) begin
             tail         <= next_slot(tail);
@@ -448,10 +471,12 @@ module frame_ring #(
             if (snap_more_rows) begin
               read_type   <= TYPE_ROW;
               read_length <= 10'(ROW_WORDS);
+              read_end    <= 1'b0;
               if (room_row) reader <= R_REQUEST;
             end else if (snap_trailer_due) begin
               read_type   <= TYPE_TRAILER;
               read_length <= 10'(TRAILER_WORDS);
+              read_end    <= 1'b0;
               if (room_trailer) reader <= R_REQUEST;
             end
           end
@@ -460,26 +485,17 @@ module frame_ring #(
         R_REQUEST:
           if (read_granted) reader <= R_DATA;
 
-        R_DATA:
+        // The page is done when its last word leaves the delay line.
+        R_DATA: begin
           if (rd_valid) begin
-            previous   <= rd_data;
             read_index <= read_index + 1'b1;
             read_end   <= read_index == read_length - 10'd2;
-            if (read_index == 10'd1) keep <= keep_now;
-            if (read_index != '0) begin
-              in_valid <= keep_now && !abandon && !(in_valid && !in_ready);
-              in_data  <= previous;
-            end
-            if (read_end) reader <= R_FLUSH;
           end
-
-        R_FLUSH: begin
-          in_valid <= keep && !abandon && !(in_valid && !in_ready);
-          in_data  <= previous;
-          in_last  <= 1'b1;
-          if (read_type == TYPE_TRAILER) trailer_sent <= 1'b1;
-          else                           read_page    <= read_page + 1'b1;
-          reader <= R_IDLE;
+          if (delayed_valid[1] && delayed_last[1]) begin
+            if (read_type == TYPE_TRAILER) trailer_sent <= 1'b1;
+            else                           read_page    <= read_page + 1'b1;
+            reader <= R_IDLE;
+          end
         end
 
         default: reader <= R_IDLE;
@@ -487,20 +503,32 @@ module frame_ring #(
     end
 
   // ARBITER
-  // Pages alternate between writer and reader when both wait. Both page
-  // addresses are registered a clock before the request is raised.
+  // One decision per page, taken into the request registers while the
+  // controller is busy, so the choice between writer and reader never
+  // reaches the command decode. Pages alternate when both wait.
   logic last_was_write, pick_write;
 
   assign pick_write    = writer_request && (!reader_request || !last_was_write);
-  assign req_valid     = writer_request || reader_request;
-  assign req_write     = pick_write;
-  assign req_page      = pick_write ? write_address : read_address;
-  assign req_length    = pick_write ? write_length : read_length;
-  assign write_granted = req_ready && pick_write;
-  assign read_granted  = req_ready && reader_request && !pick_write;
+  assign write_granted = req_valid && req_ready && req_write;
+  assign read_granted  = req_valid && req_ready && !req_write;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)                         last_was_write <= 1'b0;
-    else if (req_ready && req_valid) last_was_write <= pick_write;
+    if (rst) begin
+      req_valid      <= 1'b0;
+      req_write      <= 1'b0;
+      req_page       <= '0;
+      req_length     <= '0;
+      last_was_write <= 1'b0;
+    end else if (req_valid) begin
+      if (req_ready) begin
+        req_valid      <= 1'b0;
+        last_was_write <= req_write;
+      end
+    end else if (writer_request || reader_request) begin
+      req_valid  <= 1'b1;
+      req_write  <= pick_write;
+      req_page   <= pick_write ? write_address : read_address;
+      req_length <= pick_write ? write_length : read_length;
+    end
 
 endmodule

@@ -42,8 +42,19 @@ module in_fifo (
     .rd_empty(crossing_empty)
   );
 
-  assign in_ready = ~crossing_full;
-  assign in_free  = {1'b0, crossing_free};
+  // Free count and ready leave as registers, so the reader's decisions do
+  // not wait on the pointer subtraction. Ready is the full flag a clock late.
+  // The reader starts a page only when the whole record fits, so ready only
+  // falls while a reset holds the crossing, and the reader then abandons
+  // the page.
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) begin
+      in_free  <= '0;
+      in_ready <= 1'b0;
+    end else begin
+      in_free  <= {1'b0, crossing_free};
+      in_ready <= ~crossing_full;
+    end
 
   // FLUSH SEEN FROM THE USB SIDE
   // An sdram reset empties the crossing, possibly in the middle of a record.
@@ -57,6 +68,21 @@ module in_fifo (
     .clk(usb_clk), .rst(usb_rst), .d(sdram_rst_bridge), .q(flush)
   );
 
+  // COPY STAGE
+  // The crossing RAM output goes straight into registers, and every decision
+  // on a copied word is taken a clock later from them.
+  logic        taken, taken_last;
+  logic [31:0] taken_data;
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) taken <= 1'b0;
+    else         taken <= copy;
+
+  always_ff @(posedge usb_clk) begin
+    taken_data <= copy_data;
+    taken_last <= copy_last;
+  end
+
   // RECORD HEADER
   logic [1:0]  copy_index;                        // saturates at 3
   logic        copy_row, copy_row_zero, copy_first_row;
@@ -64,16 +90,16 @@ module in_fifo (
   logic        copy_same_cut;
 
   always_ff @(posedge usb_clk or posedge usb_rst)
-    if (usb_rst)                         copy_index <= '0;
-    else if (flush)                      copy_index <= '0;
-    else if (copy && copy_last)          copy_index <= '0;
-    else if (copy && copy_index != 2'd3) copy_index <= copy_index + 1'b1;
+    if (usb_rst)                          copy_index <= '0;
+    else if (flush)                       copy_index <= '0;
+    else if (taken && taken_last)         copy_index <= '0;
+    else if (taken && copy_index != 2'd3) copy_index <= copy_index + 1'b1;
 
   always_ff @(posedge usb_clk) begin
-    if (copy && copy_index == 2'd0) copy_row      <= copy_data[31:16] == MAGIC && copy_data[7:0] == 8'd1;
-    if (copy && copy_index == 2'd1) copy_frame    <= copy_data;
-    if (copy && copy_index == 2'd2) copy_row_zero <= copy_data[15:0] == '0;
-    if (copy && copy_index == 2'd2) copy_same_cut <= copy_frame == cut_frame;
+    if (taken && copy_index == 2'd0) copy_row      <= taken_data[31:16] == MAGIC && taken_data[7:0] == 8'd1;
+    if (taken && copy_index == 2'd1) copy_frame    <= taken_data;
+    if (taken && copy_index == 2'd2) copy_row_zero <= taken_data[15:0] == '0;
+    if (taken && copy_index == 2'd2) copy_same_cut <= copy_frame == cut_frame;
   end
 
   assign copy_first_row = copy_index == 2'd3 && copy_row && copy_row_zero;
@@ -85,48 +111,63 @@ module in_fifo (
   // cut this way is counted once.
   (* ram_style = "block" *) logic [32:0] words [1 << BUFFER_LOG2];
 
-  ptr_t write_ptr, record_end, read_ptr, read_next;
+  ptr_t write_ptr, record_end, read_ptr, read_plus, read_next;
+  logic complete;
   ptr_t used;
   logic pop;
   logic resync, resync_lost;
 
-  assign used      = write_ptr - read_ptr;
-  assign copy      = ~crossing_empty & ~flush & ~used[BUFFER_LOG2];
-  assign usb_valid = read_ptr != record_end;
+  // Room is a clock old and leaves space for the word in the copy stage and
+  // the one copied in the clock it is late.
+  logic room;
+
+  assign used = write_ptr - read_ptr;
+  assign copy = ~crossing_empty & ~flush & room;
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) room <= 1'b0;
+    else         room <= used < ptr_t'((1 << BUFFER_LOG2) - 2);
+
+  // The read side works from registers only. The incremented pointer waits
+  // in read_plus, and usb_valid is set by a completed record, which always
+  // lies ahead of the read pointer, or else follows the pop.
   assign pop       = usb_valid & usb_ready;
-  assign read_next = read_ptr + ptr_t'(pop);
+  assign read_next = pop ? read_plus : read_ptr;
+  assign complete  = !flush && taken && taken_last && !(resync && !copy_first_row);
 
   always_ff @(posedge usb_clk or posedge usb_rst)
     if (usb_rst) begin
       write_ptr         <= '0;
       record_end        <= '0;
       read_ptr          <= '0;
+      read_plus         <= ptr_t'(1);
+      usb_valid         <= 1'b0;
       resync            <= 1'b1;
       resync_lost       <= 1'b0;
       usb_frame_dropped <= 1'b0;
     end else begin
       read_ptr          <= read_next;
+      read_plus         <= read_next + 1'b1;
+      if (complete) record_end <= write_ptr + 1'b1;
+      usb_valid         <= complete || (pop ? read_plus != record_end : usb_valid);
       usb_frame_dropped <= 1'b0;
       if (flush) begin
         write_ptr <= record_end;
-      end else if (copy && copy_last && resync && !copy_first_row) begin
+      end else if (taken && taken_last && resync && !copy_first_row) begin
         write_ptr         <= record_end;
         resync_lost       <= 1'b1;
         usb_frame_dropped <= !resync_lost || !copy_same_cut;
-      end else if (copy) begin
+      end else if (taken) begin
         write_ptr <= write_ptr + 1'b1;
-        if (copy_last) begin
-          record_end <= write_ptr + 1'b1;
-          resync     <= 1'b0;
-        end
+        if (taken_last) resync <= 1'b0;
       end
     end
 
   always_ff @(posedge usb_clk)
-    if (copy && copy_last && resync) cut_frame <= copy_frame;
+    if (taken && taken_last && resync) cut_frame <= copy_frame;
 
   always_ff @(posedge usb_clk)
-    if (copy) words[write_ptr[BUFFER_LOG2-1:0]] <= {copy_last, copy_data};
+    if (taken) words[write_ptr[BUFFER_LOG2-1:0]] <= {taken_last, taken_data};
 
   always_ff @(posedge usb_clk)
     {usb_last, usb_data} <= words[read_next[BUFFER_LOG2-1:0]];

@@ -64,7 +64,7 @@ module row_fifo (
   );
 
   // CORE SIDE
-  ptr_t read_ptr, read_next;
+  ptr_t read_ptr;
   ptr_t base, base_next;
   ptr_t read_seen;
   ptr_t used_next;
@@ -105,55 +105,130 @@ module row_fifo (
     if (rec_we && rec_accept) words[write_addr] <= rec_data;
 
   // SDRAM SIDE
-  // The next record length waits in a register, so the start of a record
-  // does not wait on the descriptor FIFO flags. The stream flags and the
-  // incremented pointer are registers, which keeps the read address of the
-  // RAM two logic levels from rd_ready.
-  logic [8:0] remaining;
-  logic [8:0] next_length;
-  logic       next_valid;
-  logic       pop, start;
-  ptr_t       read_plus;
+  // Words move from the RAM into an eight-entry queue ahead of the reader,
+  // so rd_ready only moves the queue and never reaches the RAM address. The
+  // RAM output goes into a register placed next to it, because the block
+  // RAM's clock to output leaves no time for a longer route. A fetch is
+  // allowed while an entry is unclaimed, and a popped entry is refilled four
+  // clocks later.
+  localparam int QUEUE = 8;
 
+  typedef logic [2:0] slot_t;
+
+  logic [8:0]  next_length;
+  logic        next_valid, lengths_ready;
+  logic        load, fetch, fetch_more, fetch_first, fetch_last;
+  logic [8:0]  fetch_left;
+  logic [3:0]  credit, queued;
+  logic        credit_ok;
+  logic        fetched, fetched_first, fetched_last;
+  logic        staged, staged_first, staged_last;
+  logic [31:0] fetched_word, staged_word;
+  logic        pop;
+  slot_t       queue_head, queue_next, queue_tail;
+
+  logic [31:0] queue_word  [QUEUE];
+  logic        queue_first [QUEUE];
+  logic        queue_last  [QUEUE];
+
+  // The empty flag is a clock old when used. That is safe because a pop is
+  // followed by a clock with next_valid set, so two pops are never adjacent.
+  assign length_pop = lengths_ready & ~next_valid;
+  assign load       = next_valid & (~fetch_more | (fetch & fetch_last));
+  assign fetch      = fetch_more & credit_ok;
   assign pop        = rd_valid & rd_ready;
-  assign read_next  = pop ? read_plus : read_ptr;
-  assign start      = next_valid & (~rd_valid | (rd_last & rd_ready));
-  assign length_pop = ~length_empty & ~next_valid;
 
   always_ff @(posedge sdram_clk or posedge sdram_hold)
     if (sdram_hold) begin
-      read_ptr    <= '0;
-      read_plus   <= ptr_t'(1);
-      remaining   <= '0;
-      rd_valid    <= 1'b0;
-      rd_first    <= 1'b0;
-      rd_last     <= 1'b0;
-      next_length <= '0;
-      next_valid  <= 1'b0;
+      lengths_ready <= 1'b0;
+      next_length   <= '0;
+      next_valid    <= 1'b0;
+      fetch_left    <= '0;
+      fetch_more    <= 1'b0;
+      fetch_first   <= 1'b0;
+      fetch_last    <= 1'b0;
+      read_ptr      <= '0;
+      credit        <= 4'(QUEUE);
+      credit_ok     <= 1'b1;
+      fetched       <= 1'b0;
+      fetched_first <= 1'b0;
+      fetched_last  <= 1'b0;
+      staged        <= 1'b0;
+      staged_first  <= 1'b0;
+      staged_last   <= 1'b0;
+      queued        <= '0;
+      queue_head    <= '0;
+      queue_next    <= slot_t'(1);
+      queue_tail    <= '0;
+      rd_valid      <= 1'b0;
+      rd_first      <= 1'b0;
+      rd_last       <= 1'b0;
     end else begin
-      read_ptr  <= read_next;
-      read_plus <= read_next + 1'b1;
+
+      lengths_ready <= ~length_empty;
       if (length_pop) begin
         next_length <= length_head;
         next_valid  <= 1'b1;
-      end else if (start) begin
+      end else if (load) begin
         next_valid <= 1'b0;
       end
-      if (start) begin
-        remaining <= next_length;
-        rd_valid  <= next_length != '0;
-        rd_first  <= 1'b1;
-        rd_last   <= next_length == 9'd1;
-      end else if (pop) begin
-        remaining <= remaining - 1'b1;
-        rd_valid  <= remaining != 9'd1;
-        rd_first  <= 1'b0;
-        rd_last   <= remaining == 9'd2;
+
+      // fetch side
+      if (load) begin
+        fetch_left  <= next_length;
+        fetch_more  <= 1'b1;
+        fetch_first <= 1'b1;
+        fetch_last  <= next_length == 9'd1;
+      end else if (fetch) begin
+        fetch_left  <= fetch_left - 1'b1;
+        fetch_more  <= ~fetch_last;
+        fetch_first <= 1'b0;
+        fetch_last  <= fetch_left == 9'd2;
+      end
+      if (fetch) read_ptr <= read_ptr + 1'b1;
+      fetched       <= fetch;
+      fetched_first <= fetch_first;
+      fetched_last  <= fetch_last;
+      staged        <= fetched;
+      staged_first  <= fetched_first;
+      staged_last   <= fetched_last;
+
+      // The pop arrives late from the frame writer, so every flag below is
+      // written with the pop as the last select.
+      credit    <= credit - 4'(fetch) + 4'(pop);
+      credit_ok <= pop || credit != 4'(fetch);
+
+      // queue
+      if (staged) queue_tail <= queue_tail + 1'b1;
+      if (pop) begin
+        queue_head <= queue_next;
+        queue_next <= queue_next + 1'b1;
+      end
+      queued   <= queued + 4'(staged) - 4'(pop);
+      rd_valid <= staged || queued > 4'd1 || (queued == 4'd1 && !pop);
+
+      // head flags, from the entry behind the head or from the staged word
+      if (pop && queued > 4'd1) begin
+        rd_first <= queue_first[queue_next];
+        rd_last  <= queue_last[queue_next];
+      end else if ((pop && queued == 4'd1) || (!pop && queued == '0)) begin
+        rd_first <= staged_first;
+        rd_last  <= staged_last;
       end
     end
 
-  // The read register reloads on every clock, as in async_fifo.
+  always_ff @(posedge sdram_clk) begin
+    fetched_word <= words[read_ptr[DEPTH_LOG2-1:0]];
+    staged_word  <= fetched_word;
+  end
+
   always_ff @(posedge sdram_clk)
-    rd_data <= words[read_next[DEPTH_LOG2-1:0]];
+    if (staged) begin
+      queue_word[queue_tail]  <= staged_word;
+      queue_first[queue_tail] <= staged_first;
+      queue_last[queue_tail]  <= staged_last;
+    end
+
+  assign rd_data = queue_word[queue_head];
 
 endmodule

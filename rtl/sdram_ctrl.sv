@@ -118,28 +118,53 @@ module sdram_ctrl #(
   logic [4:0]  wait_value;
 
   assign req_ready = (state == S_IDLE) && wait_done && rc_done && !refresh_due;
-  assign wr_pop    = writing && ((state == S_ACCESS && wait_done) || (state == S_BURST && burst_more));
+
+  // WRITE POP
+  // The pop is a register set a clock ahead, because it travels through the
+  // writer into the row FIFO queue. It is high in the clock of the WRITE
+  // decision and in every burst clock that still has a word to send.
+  logic start_write, pop_next;
+
+  assign start_write = state == S_IDLE && wait_done && !refresh_due && req_valid && rc_done && req_write;
+
+  always_comb begin
+    pop_next = 1'b0;
+    case (state)
+      S_IDLE:   pop_next = start_write && RCD_CLOCKS <= 1;
+      S_ACCESS: pop_next = writing && (wait_done ? length != 10'd1 : wait_count == 5'd1);
+      S_BURST:  pop_next = writing && burst_more && words_left != 10'd1;
+      default:  pop_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) wr_pop <= 1'b0;
+    else     wr_pop <= pop_next;
 
   // REFRESH TIMER
+  // The interval count runs down and raises a registered tick, so the owed
+  // count only ever adds or removes one and refresh_due stays a short path.
+  logic refresh_tick;
+  logic refresh_issued;
+
+  assign refresh_issued = (state == S_IDLE) && wait_done && refresh_due;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      refresh_timer <= '0;
+      refresh_timer <= 10'(REFI_CLOCKS - 1);
+      refresh_tick  <= 1'b0;
       refresh_owed  <= '0;
       refresh_due   <= 1'b0;
     end else begin
-      logic issued;
       logic [3:0] owed;
-      issued = (state == S_IDLE) && wait_done && refresh_due;
-      owed   = refresh_owed;
-      if (!ready) begin
-        refresh_timer <= '0;
-      end else if (refresh_timer == 10'(REFI_CLOCKS - 1)) begin
-        refresh_timer <= '0;
-        owed = owed + 1'b1;
-      end else begin
-        refresh_timer <= refresh_timer + 1'b1;
-      end
-      if (issued) owed = owed - 1'b1;
+      if (!ready || refresh_timer == '0) refresh_timer <= 10'(REFI_CLOCKS - 1);
+      else                               refresh_timer <= refresh_timer - 1'b1;
+      refresh_tick <= ready && refresh_timer == 10'd1;
+      case ({refresh_tick, refresh_issued})
+        2'b10:   owed = refresh_owed + 1'b1;
+        2'b01:   owed = refresh_owed - 1'b1;
+        default: owed = refresh_owed;
+      endcase
       refresh_owed <= owed;
       refresh_due  <= owed != '0;
     end

@@ -36,7 +36,10 @@ frame begins.
 
 Each kept record becomes one page write of 488 words (a row) or 8 words (a
 trailer). The three header words come from the registers and the rest
-streams from the row FIFO at one word per clock. A page counts as written
+streams from the row FIFO at one word per clock. The row FIFO hands out its
+words from a queue of eight words ahead of its RAM, and its ``rd_valid``,
+``rd_first`` and ``rd_last`` are registers, so the writer's pop moves only
+the queue and never reaches the RAM address. A page counts as written
 only after its last word has been handed to the controller, and only then
 does the reader see it. A page that lost words on the way (the row FIFO was
 flushed by a core reset during the burst) is left unpublished.
@@ -44,19 +47,30 @@ flushed by a core reset during the burst) is left unpublished.
 For each slot the reader knows how many row pages are final and whether the
 trailer is there. It reads the final row pages in order, then the trailer,
 and releases the slot once the writer has closed it. It starts a page only
-when the IN FIFO has room for the whole record, so a burst never stalls. The
-first two words of each page are checked on the fly. The page is forwarded
-only when word 0 carries ``0xA1F5`` and the expected type and word 1 carries
-the frame number of the slot, so a row dropped at the row FIFO leaves a stale
+when the IN FIFO has room for the whole record and four words more, so a
+burst never stalls. The free count reaches the reader a clock late and is
+compared in another clock, so up to three words of the previous page and one
+in flight can be missing from it, which the four words cover. Words go to
+the IN FIFO two clocks behind the SDRAM. Words 0 and 1 are compared into
+registers as they arrive, so the decision on the page is ready when word 0
+leaves. The page is forwarded only when word 0 carries ``0xA1F5`` and the
+expected type and word 1 carries the frame number of the slot, so a row dropped at the row FIFO leaves a stale
 or unwritten page that is skipped. The reader forwards exactly 488 or 8 words
 with ``in_last`` on the final one.
 
 The IN FIFO is a 512-word dual-clock FIFO followed by a 512-word record
 buffer in the USB domain. A record becomes visible to the bridge only when its
-last word is in the buffer, so the bridge always sees whole records.
+last word is in the buffer, so the bridge always sees whole records. The free
+count and the full flag leave the IN FIFO as registers. The full flag is a
+clock late, which is safe because the reader never fills the FIFO, so it only
+falls while a reset holds the crossing and the reader then abandons the
+page. On the USB side each word leaving the crossing RAM is registered
+before the header decode and the record buffer use it.
 
 Reader and writer requests alternate page by page when both are waiting, and
-a due refresh is issued between pages. The row FIFO holds four records, so
+a due refresh is issued between pages. The arbiter takes one decision per
+page into the request registers of the controller, so the choice never
+reaches the command decode. The row FIFO holds four records, so
 the writer never waits longer than one read page plus a refresh (about 4 us)
 while a row arrives every 28.8 us at most.
 
@@ -72,7 +86,13 @@ after configuration. A later sdram-domain reset repeats the rest of the
 sequence, which is legal at any time, so a soft reset does not stop the
 domain for 200 us. A refresh is owed every 7.8 us and is issued at the next
 page boundary. Owed refreshes accumulate, so the average rate holds even
-though one refresh can wait for a page.
+though one refresh can wait for a page. The refresh interval counter runs
+down and raises a registered tick, so the owed count only steps by one.
+
+The write pop (``wr_pop``) is a register, set a clock ahead from the next
+state of the controller, because it travels through the writer into the row
+FIFO queue. The unit testbench checks it against the decode of the state in
+every clock.
 
 Every timing figure is a parameter of ``sdram_ctrl``. All of them are assumed
 figures of a common -7 grade 32-bit part until the board's part is fixed.
@@ -140,7 +160,7 @@ page takes 13 clocks.
 * Total with refresh: 52.7%.
 
 The reader asks for its next page only after the last word of the previous
-one has arrived, which adds about 9 clocks per page. Beside the writes it can
+one has left its delay line, which adds about 12 clocks per page. Beside the writes it can
 still reach about 420 MB/s, above the 400 MB/s of the USB bridge, so the ring
 empties after a host stall at the rate the host can take.
 
@@ -487,6 +507,8 @@ record that was committed. The bench checks the following.
   everything committed after it arrives.
 * The SDRAM model stops the run on any timing or state violation, and the
   bench stops it if the FPGA and the SDRAM drive DQ together.
+* In every clock the controller's registered write pop equals the decode of
+  its state, and the IN FIFO refuses a word only while a reset holds it.
 
 ``tests/unit/cdc/run.sh`` runs two ``async_fifo`` (LUT RAM and EBR), a
 ``gray_sync`` and a ``pulse_sync`` between two clocks whose periods drift
@@ -512,16 +534,21 @@ written read back as a pattern no header can match.
 Resources
 ---------
 
-Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,078 LUT4,
-210 CCU2C, 63 TRELLIS_DPR16X4, 1,352 flip-flops (120 of them in the I/O
+Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,096 LUT4,
+209 CCU2C, 73 TRELLIS_DPR16X4, 1,547 flip-flops (120 of them in the I/O
 logic) and 6 EBR: 4 for the row FIFO, one for the IN FIFO crossing and one for
-its record buffer. No MULT18 is used. The slot table of the frame ring is LUT
-RAM (60 TRELLIS_DPR16X4). Out of context at 167 MHz, the sdram side of
-``row_fifo`` reaches 173 to 175 MHz over two placer seeds, as the run record
-*SDRAM out-of-context timing* shows. ``frame_ring`` reaches 184.6 and
-185.8 MHz with the same two seeds since the reset discard was added (run
-record *Top-level testbench runs*, section Frames cut by an sdram or usb
-reset). The runs cover neither ``sdram_phy`` nor ``in_fifo``.
+its record buffer. No MULT18 is used. The slot table of the frame ring and
+the row FIFO's read queue are LUT RAM.
+
+Out of context, ``sdram_ring`` with a fabric stand-in for ``sdram_phy``
+reaches 159.11 and 151.88 MHz on ``clk`` with placer seeds 1 and 2, against
+the 167 MHz that we ask for (a third above 125 MHz). The USB side reaches
+150.22 and 149.59 MHz and the core side 125.20 and 122.77 MHz, above their
+own marks of 133 and 100 MHz. The worst ``clk`` path on both seeds lies in the
+read side of the record-length ``async_fifo``, and behind it the block RAM's
+5.05 ns clock to output limits our own paths to about 163 to 166 MHz. The
+run record *SDRAM out-of-context timing* has the details. The design has
+not been placed and routed in the full device since.
 
 Known limits
 ------------
@@ -532,10 +559,11 @@ Known limits
   frame numbers after a core reset, a page of an older frame in the same slot
   position can carry the current number and be sent.
 * The FIFO flags of a side drop asynchronously when the other side is reset.
-  Logic that samples them can see the change within its setup window once per
-  reset.
-* The row FIFO read pointer, ``rec_ready`` and the controller's write pop form
-  a path across module boundaries that neither out-of-context run covers.
+  On our side each flag and the free count go into one register, which can
+  take a mix of old and new bits in the clock of the change. That happens
+  only while the crossing is held and refuses every word.
+* Out of context the sdram clock misses 167 MHz by 8 to 15 MHz, on the read
+  side of the record-length ``async_fifo``.
 * ``dropped_frames`` misses two kinds of loss. Frames stored whole in the ring
   and not yet read are lost by an sdram reset without a count, and a trailer
   that has already passed the IN FIFO's copy point (in the record buffer, the

@@ -85,6 +85,22 @@ module tb_sdram;
   always @(board_oe or dut.phy.dq_tristate)
     if (board_oe && dut.phy.dq_tristate != '1) fail("FPGA and SDRAM drive DQ together");
 
+  // The controller sets its write pop a clock ahead; it must equal the
+  // decode of the state it belongs to.
+  always @(posedge clk) begin
+    bit decoded;
+    decoded = dut.ring.controller.writing
+              && ((dut.ring.controller.state.name() == "S_ACCESS" && dut.ring.controller.wait_done)
+                  || (dut.ring.controller.state.name() == "S_BURST" && dut.ring.controller.burst_more));
+    if (!rst && dut.ring.controller.wr_pop != decoded) fail("write pop differs from the controller state");
+  end
+
+  // The reader starts a page only with room for it, so the IN FIFO refuses a
+  // word only while a reset holds it.
+  always @(posedge clk)
+    if (dut.ring.in_valid && !dut.ring.in_ready && !dut.to_usb.crossing.wr_hold)
+      fail("IN FIFO refused a word outside a reset");
+
   // RECORD CONTENT
   function automatic logic [31:0] record_word(int frame, int kind, int row, int index);
     logic [31:0] x;
