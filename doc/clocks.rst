@@ -314,7 +314,7 @@ the next section.
    * - ``ring.to_usb.crossing``
      - sdram
      - usb
-     - block RAM word, 33 bits
+     - block RAM word, 36 bits (data, last, numbering epoch)
      - no routed path
      - not yet run
    * - ``ring.to_usb.sdram_into_usb``
@@ -323,17 +323,17 @@ the next section.
      - ``reset_sync`` (ring flush seen by the bridge)
      - 1 usb clock
      - not yet run
-   * - ``ring.ring_drop_into_core``
-     - sdram
+   * - ``ring.to_usb.core_into_usb``
      - core
-     - ``pulse_sync`` (frame dropped or cut)
-     - 1 core clock
+     - usb
+     - ``reset_sync`` (lost-frame count cleared by the core reset)
+     - 1 usb clock
      - not yet run
-   * - ``ring.usb_drop_into_core``
+   * - ``ring.to_usb.lost_into_core``
      - usb
      - core
-     - ``pulse_sync`` (frame cut by a usb reset)
-     - 1 core clock
+     - ``gray_sync``, 16 bits (lost frames)
+     - skew under 1 usb clock
      - not yet run
    * - ``ring.ready_into_core``
      - sdram

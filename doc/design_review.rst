@@ -6,7 +6,8 @@ it: rates, buffer depths, clock crossings, resources and pins. Each finding
 below has its failing case, severity, the fix or the reason for none, and the
 test or run that covers it. A second review of the plan added R1 to R6, and a
 review of the changed architecture in the engine specification added R7 to
-R14. The README names what has been run.
+R14. R15 was added with the change of the lost-frame count. The README names
+what has been run.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +179,13 @@ R14. The README names what has been run.
        dropped row of the new frame 5 could be replaced by the old frame 5's
        row.
      - low
-     - Open. Clear every page header at SDRAM initialization.
-     - Top-level case with an SDRAM model that keeps its contents.
+     - The frame writer gives every row page that a frame skips a skip mark,
+       so the reader only sends pages written for the frame that holds the
+       slot (engine specification, Output rows).
+     - SDRAM unit testbench phase 12: two board resets, frame 1 twice, the
+       second time without row 2. Before the fix the old row 2 arrived
+       (``unexpected record frame 1 row 2``). Model tests of the ring. No
+       top-level case.
    * - R11
      - A view declared lost by the lead or lag rule can end with ``U_v`` one
        row different between the model and the RTL when a row completes
@@ -211,3 +217,15 @@ R14. The README names what has been run.
      - The calibration tool requires the last row and the trailer to leave
        before the copy.
      - Calibration tool test.
+   * - R15
+     - Frames lost by resets were counted wrongly: an sdram reset with two
+       whole frames in the ring counted none, a usb reset while a trailer
+       waited in the bridge counted nothing, and a frame dropped with the
+       ring full and then cut by an sdram reset counted twice.
+     - medium
+     - ``DROPPED_FRAMES`` counts the frame numbers that the trailers taken by
+       the bridge skip, within the numbering since the core reset
+       (interface specification, Lost frames).
+     - SDRAM unit testbench phases 9 to 11, which failed before the fix
+       (counts 0, 2 and 0 against 2, 4 and 1); model tests of the count;
+       top-level cases ``top_sdram_reset_h16`` and ``top_resets_h16``.

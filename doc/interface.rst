@@ -223,14 +223,31 @@ Row header and trailer
 
 Word 5 of a row header is a timing figure and the only header field that the
 bit-exact comparison with the model leaves out. A frame is complete only when
-its trailer arrives with bit 20 clear. The reader skips any ring page whose
-header does not carry the current frame number, so a dropped row is never
-replaced by a stale one.
+its trailer arrives with bit 20 clear. The engine sends a row only from a ring
+page written for the frame that holds the page's slot. A row that never
+reached the ring leaves a skip mark in its page, and a page without the
+frame's number is not sent either, so a dropped row is never replaced by a
+row of an earlier frame or of an earlier session, even one with the same
+frame number.
 
 After an sdram or usb reset the engine discards every record up to row 0 of a
-new frame, so a frame cut by the reset never delivers its trailer and counts
-once in ``DROPPED_FRAMES``. A reset that falls between a trailer and the next
-row 0 discards and counts nothing.
+new frame, so a frame cut by the reset never delivers its trailer. A reset
+that falls between a trailer and the next row 0 discards nothing.
+
+Lost frames
+~~~~~~~~~~~
+
+A frame is lost when the bridge never takes the last word of its trailer,
+whatever the cause: the ring was full, an sdram or usb reset cut it or emptied
+the ring or the bridge, or the output row FIFO refused the trailer. Frames
+leave in the order of their numbers, and the frame numbers start at 1 after
+every core reset. When the bridge takes the trailer of frame ``n`` and the
+last trailer taken since the core reset was that of frame ``m`` (0 if there
+was none), ``DROPPED_FRAMES`` rises by ``n - m - 1``. Every lost frame of the
+current numbering is therefore counted exactly once, when the next trailer is
+taken. Frames numbered before the last core reset are never counted. A frame
+computed while the depth output is disabled has a number but no records, so
+it counts as lost too.
 
 Register map
 ------------
@@ -314,8 +331,8 @@ Control and status
      - ``DROPPED_FRAMES``
      - RO
      - 0
-     - frames dropped whole because the ring was full, and frames cut short
-       by an sdram or usb reset, since the core reset
+     - lost frames since the core reset, counted when the next trailer is
+       taken (see Lost frames)
    * - 0x0030
      - ``TORN_FRAMES``
      - RO
@@ -483,6 +500,12 @@ Where requests meet
    * - sdram or usb reset during a frame
      - the records of that frame still to come are discarded, so it has no
        trailer and counts once in ``DROPPED_FRAMES``
+   * - sdram reset with frames stored in the ring
+     - they are lost, and each counts once in ``DROPPED_FRAMES``, a frame
+       that was being dropped with the ring full included
+   * - usb reset with a trailer on its way to the bridge
+     - the frame counts once in ``DROPPED_FRAMES`` unless the bridge had
+       taken the trailer's last word
    * - two pixels claiming one partner column
      - the injective rule of the engine specification decides
    * - response and row record both ready

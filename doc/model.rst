@@ -40,6 +40,10 @@ Stages
        ``records``, ``Session``
      - ``U_v`` from sensor events, usability, row records and trailer,
        register commits across triggers
+   * - ``ring``
+     - ``FrameRing``, ``dropped_frames(delivered, epoch)``
+     - records that the frame ring sends, with skip marks for rows that never
+       arrived, and the lost-frame count from the trailers the bridge took
    * - ``calib``
      - ``calibrate(rig)``, ``check(regs)``, ``schedule(regs)``
      - register set from a rig, refusal of a set that breaks a rule

@@ -452,6 +452,14 @@ row of a frame the engine emits a frame trailer record with the final torn
 status and the frame's counts, because the host may already have read the
 header of every row when a later row is dropped.
 
+The frame writer stores every record in the ring page of its row (or the
+trailer page) in the slot of its frame. Before it stores a row, every row
+page of that slot between the last stored row and the new one (from page 0
+for the first stored row of the frame) gets a skip mark that no header
+matches, so the reader only ever meets pages written for the frame that holds
+the slot. Pages left by an earlier frame, or by an earlier
+session after a board reset, are never sent.
+
 The output row FIFO between the winner and the frame writer is where the
 latency limit is measured. The winner never waits on it. When a row does not
 fit whole, or the sdram side is in reset, the row is dropped whole and
@@ -495,14 +503,19 @@ flushed on both sides while either side is in reset.
      - the ring is emptied, and rows that arrive meanwhile are dropped and
        counted without stalling the core pipeline. The frame writer then
        discards every record up to row 0 of a new frame, so the frame in
-       progress never delivers its trailer and counts once in
-       ``DROPPED_FRAMES``.
+       progress never delivers its trailer. The pages stay in the SDRAM but
+       are never sent again.
    * - usb
      - host packets in flight are lost, the register handshake is cleared on
        both sides and frames keep filling the ring. The IN stream then
        discards every record up to row 0 of a new frame, so the frame in
-       progress never delivers its trailer and counts once in
-       ``DROPPED_FRAMES``.
+       progress never delivers its trailer.
+
+Every frame that one of these resets loses, including frames stored whole
+in the ring and a trailer that had left the ring but not reached the bridge,
+counts once in ``DROPPED_FRAMES`` by the rule of the interface
+specification (Lost frames). The rule needs no state of the sdram or usb
+domain, so neither reset can clear or repeat a count.
 
 Budgets
 -------

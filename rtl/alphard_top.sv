@@ -398,7 +398,7 @@ module alphard_top
   assign row_dropped = rec_begun && !rec_accept;
 
   // SDRAM FRAME RING
-  logic        record_valid, record_last, record_ready;
+  logic        record_valid, record_last, record_ready, record_sent;
   logic [31:0] record_data;
 
   sdram_ring ring (
@@ -408,6 +408,7 @@ module alphard_top
     .clk(clk_sdram), .clk_capture, .rst(rst_sdram),
     .usb_clk(clk_usb), .usb_rst(rst_usb),
     .usb_valid(record_valid), .usb_data(record_data), .usb_last(record_last), .usb_ready(record_ready),
+    .usb_sent(record_sent),
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
@@ -419,7 +420,7 @@ module alphard_top
   usb_bridge bridge (
     .clk(clk_usb), .rst(rst_usb),
     .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
-    .record_valid, .record_data, .record_last, .record_ready,
+    .record_valid, .record_data, .record_last, .record_ready, .record_sent,
     .soft_reset_write, .soft_reset_mask,
     .core_clk(clk_core), .core_rst(rst_leaf[LEAF_BRIDGE]),
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status

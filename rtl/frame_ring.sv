@@ -12,7 +12,6 @@ module frame_ring #(
   input  logic        rst,
   input  logic        core_rst,
   output logic        ready,
-  output logic        frame_dropped,                // one clock per frame lost
 
   // row FIFO
   input  logic        rec_valid,
@@ -25,6 +24,7 @@ module frame_ring #(
   output logic        in_valid,
   output logic [31:0] in_data,
   output logic        in_last,
+  output logic [2:0]  in_epoch,                     // numbering of the page's frame
   input  logic        in_ready,
   input  logic [10:0] in_free,
 
@@ -92,6 +92,20 @@ module frame_ring #(
 
   reset_sync core_into_sdram (.clk, .arst(core_rst), .rst(core_flush));
 
+  // NUMBERING EPOCH
+  // Counts core resets, each of which restarts the frame numbers. It is kept
+  // through sdram resets and goes with every word to the IN FIFO, which
+  // counts lost frames within one numbering.
+  /* verilator lint_off PROCASSINIT */  // configuration values, never reset
+  logic [2:0] epoch = '0;
+  logic       flush_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    flush_seen <= core_flush;
+    if (core_flush && !flush_seen) epoch <= epoch + 1'b1;
+  end
+
   // SLOT BOOKKEEPING
   typedef enum logic [1:0] {F_NONE, F_OPEN, F_DROPPING} frame_state_t;
 
@@ -101,6 +115,7 @@ module frame_ring #(
   page_t        alloc_base, cur_base, tail_base;
   logic [31:0]  cur_frame;
   logic [8:0]   cur_rows_end;                   // pages below are final
+  logic [2:0]   cur_epoch;
   logic         allocate, release_tail;
 
   // Closed slots, written once when the writer leaves the slot. The write
@@ -108,10 +123,12 @@ module frame_ring #(
   (* ram_style = "distributed" *) logic [31:0] closed_frame    [SLOTS];
   (* ram_style = "distributed" *) logic [8:0]  closed_rows_end [SLOTS];
   (* ram_style = "distributed" *) logic        closed_trailer  [SLOTS];
+  (* ram_style = "distributed" *) logic [2:0]  closed_epoch    [SLOTS];
   logic         close_we, close_trailer, close_pending, close_trailer_q;
   slot_t        close_slot;
   logic [31:0]  close_frame;
   logic [8:0]   close_rows_end;
+  logic [2:0]   close_epoch;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) close_pending <= 1'b0;
@@ -122,10 +139,12 @@ module frame_ring #(
     close_frame     <= cur_frame;
     close_rows_end  <= cur_rows_end;
     close_trailer_q <= close_trailer;
+    close_epoch     <= cur_epoch;
     if (close_pending) begin
       closed_frame[close_slot]    <= close_frame;
       closed_rows_end[close_slot] <= close_rows_end;
       closed_trailer[close_slot]  <= close_trailer_q;
+      closed_epoch[close_slot]    <= close_epoch;
     end
   end
 
@@ -146,7 +165,8 @@ module frame_ring #(
 
   // WRITER
   typedef enum logic [3:0] {
-    W_WAIT, W_HEAD, W_COMPARE, W_DECIDE, W_ALLOCATE, W_REQUEST, W_BURST, W_PUBLISH, W_DISCARD
+    W_WAIT, W_HEAD, W_COMPARE, W_DECIDE, W_ALLOCATE, W_PLACE, W_REQUEST, W_BURST, W_PUBLISH,
+    W_DISCARD
   } writer_t;
 
   writer_t     writer;
@@ -161,6 +181,7 @@ module frame_ring #(
   logic        write_granted;
   logic        write_end;                       // last pop of the page
   logic        write_from_fifo;                 // past the three header words
+  logic        marking;                         // page of a row that never arrived
   page_t       write_address;
   logic        write_armed;
 
@@ -204,7 +225,7 @@ module frame_ring #(
 
   // The first three words come from the header registers, the rest straight
   // from the row FIFO.
-  assign wr_data   = write_from_fifo ? rec_data : head[write_index[1:0]];
+  assign wr_data   = marking ? '0 : write_from_fifo ? rec_data : head[write_index[1:0]];
   assign rec_ready = (writer == W_HEAD) || (writer == W_DISCARD)
                    || (writer == W_WAIT && rec_valid && !rec_first)
                    || (writer == W_BURST && wr_pop && write_from_fifo && !write_broken);
@@ -221,18 +242,18 @@ module frame_ring #(
       write_broken   <= 1'b0;
       write_end      <= 1'b0;
       write_from_fifo <= 1'b0;
+      marking        <= 1'b0;
       alloc_slot     <= '0;
       alloc_base     <= '0;
       cur_slot       <= '0;
       cur_base       <= '0;
       cur_frame      <= '0;
       cur_rows_end   <= '0;
-      frame_dropped  <= 1'b0;
+      cur_epoch      <= '0;
       resync         <= 1'b1;
       flush_pending  <= 1'b0;
     end else begin
       if (core_flush) flush_pending <= 1'b1;
-      frame_dropped <= 1'b0;
 
       case (writer)
         W_WAIT:
@@ -259,19 +280,16 @@ module frame_ring #(
 
         W_DECIDE: begin
           write_trailer <= head_trailer;
-          write_page    <= head_trailer ? 9'(TRAILER_PAGE) : head_row[8:0];
-          write_length  <= head_trailer ? 10'(TRAILER_WORDS) : 10'(ROW_WORDS);
           if (head_good && head_first_row) resync <= 1'b0;
 
           if (!head_good || (same_frame && frame_state == F_DROPPING)) begin
             writer <= W_DISCARD;
           end else if (resync && !head_first_row) begin
-            cur_frame     <= head[1];
-            frame_state   <= F_DROPPING;
-            frame_dropped <= 1'b1;
-            writer        <= W_DISCARD;
+            cur_frame   <= head[1];
+            frame_state <= F_DROPPING;
+            writer      <= W_DISCARD;
           end else if (same_frame) begin
-            writer <= W_REQUEST;
+            writer <= W_PLACE;
           end else begin
             frame_state <= F_NONE;
             writer      <= W_ALLOCATE;
@@ -281,18 +299,33 @@ module frame_ring #(
         W_ALLOCATE: begin
           cur_frame <= head[1];
           if (ring_full) begin
-            frame_state   <= F_DROPPING;
-            frame_dropped <= 1'b1;
-            writer        <= W_DISCARD;
+            frame_state <= F_DROPPING;
+            writer      <= W_DISCARD;
           end else begin
             frame_state  <= F_OPEN;
             cur_slot     <= alloc_slot;
             cur_base     <= alloc_base;
             cur_rows_end <= '0;
+            cur_epoch    <= epoch;
             alloc_slot   <= next_slot(alloc_slot);
             alloc_base   <= next_base(alloc_slot, alloc_base);
-            writer       <= W_REQUEST;
+            writer       <= W_PLACE;
           end
+        end
+
+        // Every row page below the new row that was not written in this use
+        // of the slot gets a one-word mark first, so the reader never meets
+        // a page left by an earlier frame or an earlier session.
+        W_PLACE: begin
+          marking <= !write_trailer && head_row[8:0] != cur_rows_end;
+          if (!write_trailer && head_row[8:0] != cur_rows_end) begin
+            write_page   <= cur_rows_end;
+            write_length <= 10'd1;
+          end else begin
+            write_page   <= write_trailer ? 9'(TRAILER_PAGE) : head_row[8:0];
+            write_length <= write_trailer ? 10'(TRAILER_WORDS) : 10'(ROW_WORDS);
+          end
+          writer <= W_REQUEST;
         end
 
         W_REQUEST:
@@ -323,7 +356,7 @@ module frame_ring #(
             writer      <= W_WAIT;
           end else begin
             cur_rows_end <= write_page + 1'b1;
-            writer       <= W_WAIT;
+            writer       <= marking ? W_PLACE : W_WAIT;
           end
 
         W_DISCARD:
@@ -340,6 +373,7 @@ module frame_ring #(
   logic [8:0]  read_page;                       // next row page of the tail slot
   logic        trailer_sent;
   logic [31:0] read_frame;
+  logic [2:0]  read_epoch;
   logic [7:0]  read_type;
   logic [9:0]  read_length;
   logic [9:0]  read_index;
@@ -356,6 +390,7 @@ module frame_ring #(
   logic        live;
   logic        table_used, table_live, table_trailer, table_trailer_sent;
   logic [31:0] table_frame, table_cur_frame;
+  logic [2:0]  table_epoch, table_cur_epoch, snap_epoch;
   logic [8:0]  table_rows_end, table_cur_rows_end, table_read_page;
   logic        snap_used, snap_more_rows, snap_trailer_due, snap_done;
   logic        table_more_rows, table_trailer_due;
@@ -369,6 +404,8 @@ module frame_ring #(
     table_used         <= used != '0;
     table_live         <= live;
     table_frame        <= closed_frame[tail];
+    table_epoch        <= closed_epoch[tail];
+    table_cur_epoch    <= cur_epoch;
     table_rows_end     <= closed_rows_end[tail];
     table_trailer      <= closed_trailer[tail];
     table_cur_frame    <= cur_frame;
@@ -378,6 +415,7 @@ module frame_ring #(
 
     snap_used        <= table_used;
     snap_frame       <= table_live ? table_cur_frame : table_frame;
+    snap_epoch       <= table_live ? table_cur_epoch : table_epoch;
     snap_more_rows   <= table_more_rows;
     snap_trailer_due <= table_trailer_due;
     snap_done        <= table_used && !table_live && !table_more_rows && !table_trailer_due;
@@ -438,6 +476,7 @@ module frame_ring #(
       read_page    <= '0;
       trailer_sent <= 1'b0;
       read_frame   <= '0;
+      read_epoch   <= '0;
       read_type    <= '0;
       read_length  <= '0;
       read_index   <= '0;
@@ -460,6 +499,7 @@ module frame_ring #(
       case (reader)
         R_IDLE: begin
           read_frame <= snap_frame;
+          read_epoch <= snap_epoch;
           read_index <= '0;
           abandon    <= 1'b0;
           if (release_tail) begin
@@ -501,6 +541,8 @@ module frame_ring #(
         default: reader <= R_IDLE;
       endcase
     end
+
+  assign in_epoch = read_epoch;
 
   // ARBITER
   // One decision per page, taken into the request registers while the

@@ -5,6 +5,7 @@ module in_fifo (
   input  logic        in_valid,
   input  logic [31:0] in_data,
   input  logic        in_last,
+  input  logic [2:0]  in_epoch,
   output logic        in_ready,
   output logic [10:0] in_free,
 
@@ -14,11 +15,17 @@ module in_fifo (
   output logic [31:0] usb_data,
   output logic        usb_last,
   input  logic        usb_ready,
-  output logic        usb_frame_dropped           // one clock per frame lost
+  input  logic        usb_sent,                   // the bridge took a record's last word
+
+  input  logic        core_clk,
+  input  logic        core_rst,
+  output logic [15:0] dropped_frames
 );
 
   localparam int          BUFFER_LOG2 = 9;
   localparam logic [15:0] MAGIC       = 16'hA1F5;
+  localparam logic [7:0]  TYPE_ROW     = 8'd1;
+  localparam logic [7:0]  TYPE_TRAILER = 8'd2;
 
   typedef logic [BUFFER_LOG2:0] ptr_t;
 
@@ -27,18 +34,19 @@ module in_fifo (
   logic [9:0]  crossing_free;
   logic [31:0] copy_data;
   logic        copy_last;
+  logic [2:0]  copy_epoch;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) crossing (
+  async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) crossing (
     .wr_clk  (sdram_clk),
     .wr_rst  (sdram_rst),
     .wr_en   (in_valid),
-    .wr_data ({in_last, in_data}),
+    .wr_data ({in_epoch, in_last, in_data}),
     .wr_full (crossing_full),
     .wr_free (crossing_free),
     .rd_clk  (usb_clk),
     .rd_rst  (usb_rst),
     .rd_en   (copy),
-    .rd_data ({copy_last, copy_data}),
+    .rd_data ({copy_epoch, copy_last, copy_data}),
     .rd_empty(crossing_empty)
   );
 
@@ -73,21 +81,21 @@ module in_fifo (
   // on a copied word is taken a clock later from them.
   logic        taken, taken_last;
   logic [31:0] taken_data;
+  logic [2:0]  taken_epoch;
 
   always_ff @(posedge usb_clk or posedge usb_rst)
     if (usb_rst) taken <= 1'b0;
     else         taken <= copy;
 
   always_ff @(posedge usb_clk) begin
-    taken_data <= copy_data;
-    taken_last <= copy_last;
+    taken_data  <= copy_data;
+    taken_last  <= copy_last;
+    taken_epoch <= copy_epoch;
   end
 
   // RECORD HEADER
   logic [1:0]  copy_index;                        // saturates at 3
   logic        copy_row, copy_row_zero, copy_first_row;
-  logic [31:0] copy_frame, cut_frame;
-  logic        copy_same_cut;
 
   always_ff @(posedge usb_clk or posedge usb_rst)
     if (usb_rst)                          copy_index <= '0;
@@ -96,10 +104,8 @@ module in_fifo (
     else if (taken && copy_index != 2'd3) copy_index <= copy_index + 1'b1;
 
   always_ff @(posedge usb_clk) begin
-    if (taken && copy_index == 2'd0) copy_row      <= taken_data[31:16] == MAGIC && taken_data[7:0] == 8'd1;
-    if (taken && copy_index == 2'd1) copy_frame    <= taken_data;
+    if (taken && copy_index == 2'd0) copy_row      <= taken_data[31:16] == MAGIC && taken_data[7:0] == TYPE_ROW;
     if (taken && copy_index == 2'd2) copy_row_zero <= taken_data[15:0] == '0;
-    if (taken && copy_index == 2'd2) copy_same_cut <= copy_frame == cut_frame;
   end
 
   assign copy_first_row = copy_index == 2'd3 && copy_row && copy_row_zero;
@@ -107,15 +113,15 @@ module in_fifo (
   // RECORD BUFFER
   // Words become visible to the bridge when the last word of their record
   // has been copied. After a usb reset the records in flight are gone, so
-  // every record is taken back until row 0 of a new frame, and each frame
-  // cut this way is counted once.
-  (* ram_style = "block" *) logic [32:0] words [1 << BUFFER_LOG2];
+  // every record is taken back until row 0 of a new frame.
+  (* ram_style = "block" *) logic [35:0] words [1 << BUFFER_LOG2];
+  logic [2:0] usb_epoch;
 
   ptr_t write_ptr, record_end, read_ptr, read_plus, read_next;
   logic complete;
   ptr_t used;
   logic pop;
-  logic resync, resync_lost;
+  logic resync;
 
   // Room is a clock old and leaves space for the word in the copy stage and
   // the one copied in the clock it is late.
@@ -143,20 +149,15 @@ module in_fifo (
       read_plus         <= ptr_t'(1);
       usb_valid         <= 1'b0;
       resync            <= 1'b1;
-      resync_lost       <= 1'b0;
-      usb_frame_dropped <= 1'b0;
     end else begin
       read_ptr          <= read_next;
       read_plus         <= read_next + 1'b1;
       if (complete) record_end <= write_ptr + 1'b1;
       usb_valid         <= complete || (pop ? read_plus != record_end : usb_valid);
-      usb_frame_dropped <= 1'b0;
       if (flush) begin
         write_ptr <= record_end;
       end else if (taken && taken_last && resync && !copy_first_row) begin
-        write_ptr         <= record_end;
-        resync_lost       <= 1'b1;
-        usb_frame_dropped <= !resync_lost || !copy_same_cut;
+        write_ptr <= record_end;
       end else if (taken) begin
         write_ptr <= write_ptr + 1'b1;
         if (taken_last) resync <= 1'b0;
@@ -164,12 +165,122 @@ module in_fifo (
     end
 
   always_ff @(posedge usb_clk)
-    if (taken && taken_last && resync) cut_frame <= copy_frame;
+    if (taken) words[write_ptr[BUFFER_LOG2-1:0]] <= {taken_epoch, taken_last, taken_data};
 
   always_ff @(posedge usb_clk)
-    if (taken) words[write_ptr[BUFFER_LOG2-1:0]] <= {taken_last, taken_data};
+    {usb_epoch, usb_last, usb_data} <= words[read_next[BUFFER_LOG2-1:0]];
 
-  always_ff @(posedge usb_clk)
-    {usb_last, usb_data} <= words[read_next[BUFFER_LOG2-1:0]];
+  // TRAILERS SENT
+  // The type and frame number of each record are read as the bridge takes
+  // its words, from a register copy because the buffer RAM output leaves no
+  // time for logic. The bridge holds at most one record end at a time,
+  // because a record is longer than its buffer, so one register set follows
+  // the record end on its way to the pins. The bridge can report that end
+  // sent in the clock after its pop, when the copy is just being decoded.
+  logic        popped, popped_last;
+  logic [31:0] popped_data;
+  logic [2:0]  popped_epoch;
+  logic [1:0]  out_index;                         // saturates at 2
+  logic        out_trailer, sent_trailer;
+  logic [31:0] out_number, sent_number;
+  logic [2:0]  sent_epoch;
+
+  always_ff @(posedge usb_clk) begin
+    popped_data  <= usb_data;
+    popped_last  <= usb_last;
+    popped_epoch <= usb_epoch;
+  end
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) begin
+      popped       <= 1'b0;
+      out_index    <= '0;
+      sent_trailer <= 1'b0;
+    end else begin
+      popped <= pop;
+      if (popped && popped_last) sent_trailer <= out_trailer && !usb_sent;
+      else if (usb_sent)         sent_trailer <= 1'b0;
+      if (popped) begin
+        if (popped_last)            out_index <= '0;
+        else if (out_index != 2'd2) out_index <= out_index + 1'b1;
+      end
+    end
+
+  always_ff @(posedge usb_clk) begin
+    if (popped && out_index == 2'd0)
+      out_trailer <= popped_data[31:16] == MAGIC && popped_data[7:0] == TYPE_TRAILER;
+    if (popped && out_index == 2'd1) out_number <= popped_data;
+    if (popped && popped_last) begin
+      sent_number <= out_number;
+      sent_epoch  <= popped_epoch;
+    end
+  end
+
+  // LOST FRAMES
+  // A frame is lost when the bridge never takes its trailer. Frames leave in
+  // the order of their numbers, so the trailers that are taken skip exactly
+  // the lost frames, and each skipped number is counted once. The count
+  // follows the numbering of the current core reset epoch (which the writer
+  // counts alike); its state is kept through usb resets and cleared only by
+  // the core reset.
+  logic        core_rst_usb, core_running;
+  logic [15:0] gap;
+  logic [32:0] step;
+  logic [15:0] pending, lost;
+
+  // Once the bridge has reported a trailer sent, a usb reset must not stop
+  // its count, so this pipeline has no reset.
+  /* verilator lint_off PROCASSINIT */  // configuration values, never reset
+  logic        delivered         = 1'b0;
+  logic        step_valid        = 1'b0;
+  logic        gap_valid         = 1'b0;
+  logic        core_running_seen = 1'b0;
+  logic [2:0]  core_epoch        = '0;
+  logic [31:0] last_number       = '0;
+  logic [2:0]  last_epoch        = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  reset_sync core_into_usb (.clk(usb_clk), .arst(core_rst), .rst(core_rst_usb));
+
+  // The epoch steps when a core reset ends, the writer's when it begins;
+  // both step once for every core reset.
+  always_ff @(posedge usb_clk or posedge core_rst_usb)
+    if (core_rst_usb) core_running <= 1'b0;
+    else              core_running <= 1'b1;
+
+  // Two clocks per trailer: the step from the last number, then the gap.
+  always_ff @(posedge usb_clk) begin
+    delivered <= usb_sent && ((popped && popped_last) ? out_trailer : sent_trailer);
+
+    core_running_seen <= core_running;
+    if (core_running && !core_running_seen) core_epoch <= core_epoch + 1'b1;
+
+    step_valid <= delivered && sent_epoch == core_epoch;
+    step       <= {1'b0, sent_number} - {1'b0, (sent_epoch == last_epoch) ? last_number : 32'd0};
+    if (delivered) begin
+      last_number <= sent_number;
+      last_epoch  <= sent_epoch;
+    end
+
+    gap_valid <= step_valid && !step[32] && step[31:0] != '0;
+    gap       <= (step[31:16] != '0) ? 16'hFFFF : 16'(step[15:0] - 1'b1);
+  end
+
+  // One lost frame per clock goes into the count, so it crosses as a gray code.
+  always_ff @(posedge usb_clk or posedge core_rst_usb)
+    if (core_rst_usb) begin
+      pending <= '0;
+      lost    <= '0;
+    end else if (gap_valid) begin
+      pending <= pending + gap;
+    end else if (pending != '0) begin
+      pending <= pending - 1'b1;
+      lost    <= lost + 1'b1;
+    end
+
+  gray_sync #(.WIDTH(16)) lost_into_core (
+    .src_clk(usb_clk), .src_rst(core_rst_usb), .src_count(lost),
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_count(dropped_frames)
+  );
 
 endmodule

@@ -33,6 +33,7 @@ module sdram_ring #(
   output logic [31:0] usb_data,
   output logic        usb_last,
   input  logic        usb_ready,
+  input  logic        usb_sent,                 // the bridge took a record's last word
 
   // pins
   output logic        sdram_clk,
@@ -59,8 +60,9 @@ module sdram_ring #(
   );
 
   // RING
-  logic        ready, ring_frame_dropped;
+  logic        ready;
   logic        in_valid, in_last, in_ready;
+  logic [2:0]  in_epoch;
   logic [31:0] in_data;
   logic [10:0] in_free;
   logic        cmd_cke, cmd_cs_n, cmd_ras_n, cmd_cas_n, cmd_we_n, dq_drive;
@@ -78,10 +80,10 @@ module sdram_ring #(
     .T_WR_CLOCKS (T_WR_CLOCKS),
     .READ_LATENCY(READ_LATENCY)
   ) ring (
-    .clk, .rst, .core_rst, .ready, .frame_dropped(ring_frame_dropped),
+    .clk, .rst, .core_rst, .ready,
     .rec_valid(rd_valid), .rec_data(rd_data), .rec_first(rd_first), .rec_last(rd_last),
     .rec_ready(rd_ready),
-    .in_valid, .in_data, .in_last, .in_ready, .in_free,
+    .in_valid, .in_data, .in_last, .in_epoch, .in_ready, .in_free,
     .cmd_cke, .cmd_cs_n, .cmd_ras_n, .cmd_cas_n, .cmd_we_n, .cmd_ba, .cmd_addr, .cmd_dqm,
     .dq_write, .dq_drive, .dq_read
   );
@@ -95,33 +97,16 @@ module sdram_ring #(
   );
 
   // USB FIFO
-  logic usb_frame_dropped;
-
+  // The IN FIFO also counts the lost frames, in the core domain, so the
+  // count survives the sdram and usb resets that cause most losses.
   in_fifo to_usb (
     .sdram_clk(clk), .sdram_rst(rst),
-    .in_valid, .in_data, .in_last, .in_ready, .in_free,
-    .usb_clk, .usb_rst, .usb_valid, .usb_data, .usb_last, .usb_ready, .usb_frame_dropped
+    .in_valid, .in_data, .in_last, .in_epoch, .in_ready, .in_free,
+    .usb_clk, .usb_rst, .usb_valid, .usb_data, .usb_last, .usb_ready, .usb_sent,
+    .core_clk, .core_rst, .dropped_frames
   );
 
   // STATUS INTO CORE
-  // Lost frames are counted in the core domain, so the count survives the
-  // sdram and usb resets that cause most of them.
-  logic ring_drop_core, usb_drop_core;
-
-  pulse_sync ring_drop_into_core (
-    .src_clk(clk), .src_rst(rst), .src_pulse(ring_frame_dropped),
-    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(ring_drop_core)
-  );
-
-  pulse_sync usb_drop_into_core (
-    .src_clk(usb_clk), .src_rst(usb_rst), .src_pulse(usb_frame_dropped),
-    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(usb_drop_core)
-  );
-
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) dropped_frames <= '0;
-    else          dropped_frames <= dropped_frames + 16'(ring_drop_core) + 16'(usb_drop_core);
-
   sync_bit ready_into_core (.clk(core_clk), .rst(core_rst), .d(ready), .q(sdram_ready));
 
 endmodule

@@ -17,6 +17,7 @@ module usb_bridge (
   input  logic [31:0] record_data,
   input  logic        record_last,
   output logic        record_ready,
+  output logic        record_sent,
 
   // SOFT RESET WRITE
   output logic        soft_reset_write,
@@ -53,7 +54,7 @@ module usb_bridge (
     .clk, .rst,
     .txe_n, .rxf_n, .data_in,
     .wr_n_next, .rd_n_next, .oe_n_next, .release_next, .data_next,
-    .record_valid, .record_data, .record_last, .record_ready,
+    .record_valid, .record_data, .record_last, .record_ready, .record_sent,
     .request, .request_write, .request_addr, .request_wdata,
     .reply, .reply_status, .reply_rdata,
     .soft_reset_write, .soft_reset_mask

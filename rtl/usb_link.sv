@@ -18,6 +18,7 @@ module usb_link (
   input  logic [31:0] record_data,
   input  logic        record_last,
   output logic        record_ready,
+  output logic        record_sent,      // the bridge took a record's last word
 
   // REGISTER REQUESTS
   output logic        request,          // one-clock pulse
@@ -102,6 +103,8 @@ module usb_link (
   // already on the pins, so it keeps every word until it is taken and
   // restarts from the oldest one after a refusal.
   logic [31:0] tx_word [4];
+  logic [3:0]  tx_record_end;           // the entry is the last word of a record
+  logic        tx_push_end;
   logic [2:0]  tx_tail, tx_head, tx_launch_ptr;
   logic [1:0]  write_flight;            // WR_N low one and two edges ago
   logic        tx_push, tx_full, tx_waiting;
@@ -130,7 +133,12 @@ module usb_link (
     end
 
   always_ff @(posedge clk)
-    if (tx_push) tx_word[tx_tail[1:0]] <= tx_push_word;
+    if (tx_push) begin
+      tx_word[tx_tail[1:0]]       <= tx_push_word;
+      tx_record_end[tx_tail[1:0]] <= tx_push_end;
+    end
+
+  assign record_sent = write_taken & tx_record_end[tx_head[1:0]];
 
   // BUS DECISIONS
   assign enter_read = ~rxf_n & rx_half;
@@ -258,6 +266,7 @@ module usb_link (
     endcase
 
   assign tx_push_word = (source_now == SOURCE_RECORD) ? record_data : response_out;
+  assign tx_push_end  = (source_now == SOURCE_RECORD) & record_last;
 
   assign record_ready = (source_now == SOURCE_RECORD) & ~tx_full;
   assign tx_push      = ((source_now == SOURCE_RECORD) & record_valid & ~tx_full) |

@@ -30,9 +30,17 @@ registers and checks the header. The frame number is word 1, the row is word
 is discarded. A record opens a new frame when its frame number differs from
 the open frame, when it is a row that is not above the last row written, or
 when no frame is open. Opening a frame closes the previous one and takes the next
-free slot. When no slot is free the frame is dropped whole, ``dropped_frames``
-counts it, and every record with that frame number is discarded until another
-frame begins.
+free slot. When no slot is free the frame is dropped whole, and every record
+with that frame number is discarded until another frame begins.
+
+Before a row is stored, every row page of the slot between the last stored
+row and the new one (from page 0 for the first row of a frame) is written
+with a one-word skip mark, a zero that no header matches. The reader only
+reads row pages below the last stored row, so every page it reads was
+written for the frame that holds the slot. A page left by an earlier frame
+in the slot, or by an earlier session after a board reset, is never read,
+even when it carries the same frame number. A mark costs one short write
+(about 10 clocks) and is written only for a row that never arrived.
 
 Each kept record becomes one page write of 488 words (a row) or 8 words (a
 trailer). The three header words come from the registers and the rest
@@ -276,17 +284,39 @@ received, so both end that frame at the reset:
   usual but takes it back at its last word, until a row record with row 0
   arrives. Only then does a record become visible to the bridge again.
 
-Each frame discarded this way sends one pulse to the core, where
-``dropped_frames`` counts it. A frame whose row 0 is lost while the discard
-lasts (refused by the row FIFO, for example) is discarded whole and counted as
-well, because its frame number differs. A reset that falls between a trailer
-and the next row 0 discards nothing and counts nothing. The writer and the
-IN FIFO both start in this state after the board reset, which is harmless
-because the first record of a session is row 0.
+A frame whose row 0 is lost while the discard lasts (refused by the row FIFO,
+for example) is discarded whole. A reset that falls between a trailer and
+the next row 0 discards nothing. The writer and the IN FIFO both start in
+this state after the board reset, which is harmless because the first record
+of a session is row 0.
 
-The count is kept in the core domain because a counter in the sdram or usb
-domain would be cleared by the very reset it has to count. It is cleared by
-the core reset, like the other frame counters of the register file.
+Lost frames
+-----------
+
+``dropped_frames`` counts lost frames by the rule of the interface
+specification (Lost frames): when the bridge takes the last word of the
+trailer of frame ``n``, the count rises by ``n - m - 1``, where ``m`` is the
+frame of the previous trailer taken in the same numbering, or 0. The rule
+looks only at what reaches the bridge, so a frame counts once whichever
+reset or full ring lost it, and no reset of the sdram or usb domain can clear
+or repeat a count. A lost frame counts when the next trailer is taken.
+
+The USB link reports with ``usb_sent`` that the bridge took the last word of
+a record. Its word buffer is shorter than any record, so at most one record
+end is on its way, and the IN FIFO keeps the type and frame number of that
+record, read from the words as the bridge pops them. The numbering is told
+apart by a 3-bit epoch that counts core resets. The writer steps its copy
+when a core reset begins and stores it with each slot, the reader sends it
+with every word through the crossing and the record buffer (36 bits), and the
+IN FIFO steps its own copy when a core reset ends. Trailers of another epoch
+than the IN FIFO's are not counted, and a change of epoch between two taken
+trailers starts the new numbering at 0. The epochs, the last frame number and
+the last epoch are kept through every reset and start at zero with the
+configuration. The count itself is cleared by the core reset.
+
+The count is formed in the usb domain, one lost frame per clock, and crosses
+into the core domain through a 16-bit ``gray_sync`` whose source is cleared
+by the core reset only.
 
 Every ``async_fifo`` and ``pulse_sync`` clears both sides as soon as either
 reset rises. The far side sees the reset through a ``reset_sync`` whose preset
@@ -343,12 +373,9 @@ The crossings of this block are listed below.
    * - IN records
      - sdram, usb
      - ``in_fifo`` (``async_fifo`` of 512 words)
-   * - frames lost by the writer
-     - sdram, core
-     - ``pulse_sync``
-   * - frames lost by the IN FIFO
+   * - lost frames
      - usb, core
-     - ``pulse_sync``
+     - ``gray_sync``, cleared through a ``reset_sync`` of the core reset
    * - ``sdram_ready``
      - sdram, core
      - ``sync_bit``
@@ -404,8 +431,7 @@ of the interface specification.
      - out
      - 16
      - core
-     - frames dropped with the ring full or cut by an sdram or USB reset,
-       since the core reset
+     - lost frames since the core reset (see Lost frames)
    * - ``sdram_ready``
      - out
      - 1
@@ -436,6 +462,11 @@ of the interface specification.
      - 1
      - usb
      - the bridge takes the word
+   * - ``usb_sent``
+     - in
+     - 1
+     - usb
+     - the bridge chip took the last word of a record at the pins
    * - ``sdram_clk`` ... ``sdram_dq``
      - 
      - 
@@ -471,10 +502,9 @@ IN FIFO and the pin registers.
    * - ``ready``
      - out
      - SDRAM initialized
-   * - ``frame_dropped``
+   * - ``in_epoch``
      - out
-     - one clock for each frame dropped with the ring full or cut by an
-       sdram reset
+     - core reset epoch of the frame of the page being sent
    * - ``cmd_*``, ``dq_write``, ``dq_drive``, ``dq_read``
      - out, in
      - ``sdram_phy``, with ``dq_write`` and ``dq_drive`` belonging to the
@@ -487,19 +517,30 @@ Verification
 the board delays of the budget (4.5 ns out, 1.5 ns back), a 75 MHz core clock,
 125 MHz with the capture clock at +2 ns and a 100 MHz USB clock, three slots
 and six rows per frame. The core side writes every record in a scrambled
-index order. The USB side stalls at random and compares every word with the
-record that was committed. The bench checks the following.
+index order. A bridge model takes words from the IN FIFO into a four-word
+buffer, as the USB link does, and the host takes them from there with random
+stalls, raising ``usb_sent`` with the last word of a record. The host
+compares every word with the record that was committed. Frames are numbered
+from 1 after every core reset, and after every phase the bench checks that
+``dropped_frames`` equals the number of the last trailer received less the
+trailers received in that numbering. The bench checks the following.
 
 * Records arrive whole, in order and exactly as committed, with host stalls.
 * Rows left out at the core are skipped, both unwritten pages and stale pages
   of an older frame in a reused slot.
 * With the host stopped the ring fills, later frames are dropped whole and
   ``dropped_frames`` counts exactly the missing frames.
+* An sdram reset with two frames stored whole in the ring (phase 9), an sdram
+  reset inside a frame that is being dropped with the ring full (phase 10)
+  and a usb reset while a trailer waits in the bridge buffer (phase 11). Each
+  lost frame counts once.
+* Two board resets, with frame 1 stored and read in between, then frame 1
+  again without row 2 (phase 12). The old row 2 in the same slot must not
+  arrive.
 * An sdram reset and a USB reset, each once inside a frame and once between
   a trailer and the next row 0. Inside a frame, no record of that frame
   committed after the reset (for the USB reset, not yet read at the reset)
-  may arrive, its trailer included, ``dropped_frames`` must rise by exactly
-  one and the next frame must arrive whole. Between frames, the next frame
+  may arrive, its trailer included, and the next frame must arrive whole. Between frames, the next frame
   must arrive whole and nothing is counted. After the sdram reset row 0 is
   begun in the first core clock and again until the row FIFO accepts it.
 * A core reset in the middle of a record, with a new frame begun in the first
@@ -534,19 +575,19 @@ written read back as a pattern no header can match.
 Resources
 ---------
 
-Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,096 LUT4,
-209 CCU2C, 73 TRELLIS_DPR16X4, 1,547 flip-flops (120 of them in the I/O
+Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,229 LUT4,
+253 CCU2C, 78 TRELLIS_DPR16X4, 1,783 flip-flops (120 of them in the I/O
 logic) and 6 EBR: 4 for the row FIFO, one for the IN FIFO crossing and one for
 its record buffer. No MULT18 is used. The slot table of the frame ring and
 the row FIFO's read queue are LUT RAM.
 
 Out of context, ``sdram_ring`` with a fabric stand-in for ``sdram_phy``
-reaches 159.11 and 151.88 MHz on ``clk`` with placer seeds 1 and 2, against
+reaches 157.48 and 140.21 MHz on ``clk`` with placer seeds 1 and 2, against
 the 167 MHz that we ask for (a third above 125 MHz). The USB side reaches
-150.22 and 149.59 MHz and the core side 125.20 and 122.77 MHz, above their
-own marks of 133 and 100 MHz. The worst ``clk`` path on both seeds lies in the
-read side of the record-length ``async_fifo``, and behind it the block RAM's
-5.05 ns clock to output limits our own paths to about 163 to 166 MHz. The
+147.56 and 154.77 MHz and the core side 132.73 and 119.85 MHz, above their
+own marks of 133 and 100 MHz. The worst ``clk`` and ``usb_clk`` paths on both
+seeds lie in the read side of an ``async_fifo``, and behind them the block
+RAM's 5.05 ns clock to output limits our own paths to about 163 to 166 MHz. The
 run record *SDRAM out-of-context timing* has the details. The design has
 not been placed and routed in the full device since.
 
@@ -555,19 +596,19 @@ Known limits
 
 * Every SDRAM and FPGA I/O figure in the budget is assumed. The capture phase
   and ``READ_LATENCY`` must be confirmed on the board.
-* A stale page is skipped by its frame number only. If the core restarts its
-  frame numbers after a core reset, a page of an older frame in the same slot
-  position can carry the current number and be sent.
 * The FIFO flags of a side drop asynchronously when the other side is reset.
   On our side each flag and the free count go into one register, which can
   take a mix of old and new bits in the clock of the change. That happens
   only while the crossing is held and refuses every word.
-* Out of context the sdram clock misses 167 MHz by 8 to 15 MHz, on the read
+* Out of context the sdram clock misses 167 MHz by 10 to 27 MHz, on the read
   side of the record-length ``async_fifo``.
-* ``dropped_frames`` misses two kinds of loss. Frames stored whole in the ring
-  and not yet read are lost by an sdram reset without a count, and a trailer
-  that has already passed the IN FIFO's copy point (in the record buffer, the
-  bridge or on the pins) is lost by a USB reset without a count when the next
-  record is row 0. In both cases the host still sees a frame without its
-  trailer. A frame that was already being dropped with the ring full when an
-  sdram reset hits is counted twice.
+* A lost frame counts only when a later trailer is taken, so the last frames
+  before the engine stops, or before a core reset, are never counted.
+* The epoch has 3 bits. If eight core resets fall while frames of an older
+  numbering still wait in the ring, their trailers are taken for the current
+  numbering and their numbers enter the count.
+* Frames computed with the depth output disabled count as lost, because
+  their numbers are skipped.
+* The USB link learns that the bridge chip took a word two usb clocks after
+  the chip did. A usb reset inside that window counts the frame of a trailer
+  taken there as lost, although the host has it.

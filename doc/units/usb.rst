@@ -55,6 +55,10 @@ Ports of ``usb_bridge`` besides the pins of the interface specification:
      - out
      - usb
      - to ``in_fifo.usb_ready``
+   * - ``record_sent``
+     - out
+     - usb
+     - the bridge chip took the last word of a record, to ``in_fifo.usb_sent``
    * - ``soft_reset_write``, ``soft_reset_mask[5:0]``
      - out
      - usb
@@ -237,10 +241,11 @@ asserts the core reset before the next command can reach the crossing.
 A usb reset loses the words that the bridge held and the records in the IN
 FIFO. The IN FIFO then takes back every record until a row record with row 0
 arrives (see *SDRAM frame ring*, section Resets), so the frame cut by the
-reset never delivers its trailer. Each frame discarded this way sends one
-pulse (``usb_frame_dropped`` of ``in_fifo``) to the core, where
-``DROPPED_FRAMES`` counts it. The bridge itself needs no change for this,
-because it already sees only whole records.
+reset never delivers its trailer. ``DROPPED_FRAMES`` counts every lost frame
+from the trailers that the bridge chip takes (see *SDRAM frame ring*, section
+Lost frames). For that the IN word buffer keeps a flag with every word that
+ends a record, and ``record_sent`` rises in the clock in which the chip is
+seen to have taken such a word.
 
 Interface timing budget
 -----------------------
@@ -326,9 +331,9 @@ host model checks tags, order and byte enables.
 A second, directly driven ``in_fifo`` with its own usb reset carries frames
 of four rows and a trailer, fed as the frame reader feeds it. A usb reset
 after row 1 of a frame must discard the rest of that frame and the whole
-next frame, which lacks its row 0, pass the frame after them whole and pulse
-``usb_frame_dropped`` twice. A usb reset between a trailer and the next row 0
-must discard and count nothing.
+next frame, which lacks its row 0, pass the frame after them whole and raise
+the in_fifo's lost-frame count by two. A usb reset between a trailer and the
+next row 0 must discard and count nothing.
 
 Open points
 -----------

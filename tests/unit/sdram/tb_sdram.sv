@@ -31,6 +31,7 @@ module tb_sdram;
   logic        sdram_ready;
   logic        usb_valid, usb_last;
   logic        usb_ready = 0;
+  logic        usb_sent = 0;
   logic [31:0] usb_data;
 
   logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
@@ -44,7 +45,7 @@ module tb_sdram;
     .rec_begin, .rec_accept, .rec_we, .rec_index, .rec_data, .rec_commit, .rec_length,
     .dropped_frames, .sdram_ready,
     .clk, .clk_capture, .rst,
-    .usb_clk, .usb_rst, .usb_valid, .usb_data, .usb_last, .usb_ready,
+    .usb_clk, .usb_rst, .usb_valid, .usb_data, .usb_last, .usb_ready, .usb_sent,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
@@ -133,6 +134,7 @@ module tb_sdram;
     int  kind;
     int  row;
     int  phase;
+    int  numbering;
     bit  may_lose;
     bit  received;
   } record_t;
@@ -140,6 +142,7 @@ module tb_sdram;
   record_t committed[$];
   int      next_expected = 0;
   int      phase = 0;
+  int      numbering = 0;                        // frame numbers restart at 1 after a core reset
   int      refused = 0;
   int      received_records = 0;
   int      lost_records = 0;
@@ -185,7 +188,7 @@ module tb_sdram;
       rec_commit = 0;
       if (accepted)
         committed.push_back('{frame: frame, kind: kind, row: row, phase: phase,
-                              may_lose: 0, received: 0});
+                              numbering: numbering, may_lose: 0, received: 0});
       else
         refused++;
     end
@@ -201,24 +204,75 @@ module tb_sdram;
     repeat (gap) core_cycle();
   endtask
 
-  // USB SIDE CHECKER
+  // BRIDGE AND HOST
+  // Words leave the IN FIFO into a four-word bridge buffer, as in the USB
+  // link, and the host takes them from there. usb_sent marks the host taking
+  // the last word of a record. A usb reset loses the buffer.
+  logic [32:0] bridge[$];
   logic [31:0] words[$];
   int          stall_percent = 25;
   bit          host_stopped = 0;
+  bit          hold_after_trailer = 0;          // stop taking once a trailer ends in the buffer
+  bit          trailer_held = 0;
 
-  // A usb reset cuts the record being read
-  always @(posedge usb_rst) words.delete();
+  always @(posedge usb_rst) begin
+    words.delete();
+    bridge.delete();
+  end
 
   always @(posedge usb_clk) begin
-    usb_ready <= !host_stopped && ($urandom_range(99) >= stall_percent);
-    if (usb_valid && usb_ready) begin
-      words.push_back(usb_data);
-      if (usb_last) begin
+    logic [32:0] word;
+    usb_sent  <= 1'b0;
+    usb_ready <= !usb_rst && bridge.size() < 3;
+    if (!usb_rst && usb_valid && usb_ready) begin
+      bridge.push_back({usb_last, usb_data});
+      if (hold_after_trailer && usb_last && pending_kind == 2) trailer_held = 1;
+    end
+    if (!usb_rst && bridge.size() != 0 && !host_stopped && !trailer_held && $urandom_range(99) >= stall_percent) begin
+      word = bridge.pop_front();
+      words.push_back(word[31:0]);
+      if (word[32]) begin
+        usb_sent <= 1'b1;
         check_record();
         words.delete();
       end
     end
   end
+
+  // kind of the record whose words enter the bridge
+  int pending_kind = 0;
+  int pending_index = 0;
+
+  always @(posedge usb_clk)
+    if (usb_rst) pending_index = 0;
+    else if (usb_valid && usb_ready) begin
+      if (pending_index == 0) pending_kind = int'(usb_data[7:0]);
+      pending_index = usb_last ? 0 : pending_index + 1;
+    end
+
+  // LOST FRAMES
+  // Frames are numbered from 1 in each numbering, so the frames of the
+  // current numbering without a trailer up to the last trailer received are
+  // that trailer's number less the trailers received.
+  int last_trailer = 0;
+  int trailers_received = 0;
+
+  function automatic int expected_dropped();
+    return last_trailer - trailers_received;
+  endfunction
+
+  task automatic check_count(string where);
+    #2000;
+    $display("%0t: %s, dropped_frames %0d, expected %0d", $realtime, where, dropped_frames, expected_dropped());
+    if (int'(dropped_frames) != expected_dropped())
+      fail($sformatf("%s: dropped_frames %0d, expected %0d", where, dropped_frames, expected_dropped()));
+  endtask
+
+  task automatic new_numbering();
+    numbering++;
+    last_trailer = 0;
+    trailers_received = 0;
+  endtask
 
   function automatic void check_record();
     int frame, kind, row, length, found;
@@ -259,6 +313,10 @@ module tb_sdram;
       end
     committed[found].received = 1;
     next_expected = found + 1;
+    if (kind == 2 && committed[found].numbering == numbering) begin
+      last_trailer = frame;
+      trailers_received++;
+    end
   endfunction
 
   function automatic void allow_loss(int from);
@@ -270,7 +328,7 @@ module tb_sdram;
   // Records of the cut frame from index cut_from on must never arrive, its
   // trailer included, and the frame must be counted once. A following frame
   // without row 0 is discarded whole and counted as well.
-  int cut_frame, cut_from, cut_dropped, cut_expected;
+  int cut_frame, cut_from, cut_dropped;
 
   task automatic expect_cut(int frame_number, int from);
     for (int i = from; i < committed.size(); i++)
@@ -289,13 +347,6 @@ module tb_sdram;
     if (arrived != 0)
       fail($sformatf("%s reset: %0d records of frame %0d arrived after the reset", reset, arrived, frame_number));
     if (trailers != 0) fail($sformatf("%s reset: frame %0d delivered its trailer", reset, frame_number));
-  endtask
-
-  task automatic check_dropped(string reset);
-    $display("%0t: %s reset, dropped_frames rose by %0d", $realtime, reset, int'(dropped_frames) - cut_dropped);
-    if (int'(dropped_frames) - cut_dropped != cut_expected)
-      fail($sformatf("%s reset: dropped_frames rose by %0d, expected %0d", reset,
-                     int'(dropped_frames) - cut_dropped, cut_expected));
   endtask
 
   task automatic wait_drained(int limit_us);
@@ -320,14 +371,36 @@ module tb_sdram;
     quiet = 0;
     while ($realtime < deadline && quiet < 10) begin
       #1000;
-      if (dut.ring.used == 0 && !dut.rd_valid && !usb_valid) quiet++;
+      if (dut.ring.used == 0 && !dut.rd_valid && !usb_valid && bridge.size() == 0) quiet++;
       else quiet = 0;
     end
     if (quiet < 10) fail("ring did not empty");
   endtask
 
+  // An sdram reset of 16 clocks; records from index from on may be lost.
+  task automatic sdram_reset(int from);
+    #3.1 rst = 1;
+    allow_loss(from);
+    repeat (16) @(posedge clk);
+    rst <= 0;
+  endtask
+
+  // Every domain at once, as the board reset does. The SDRAM keeps its pages.
+  task automatic board_reset();
+    #3.1;
+    rst = 1; core_rst = 1; usb_rst = 1;
+    allow_loss(0);
+    repeat (16) @(posedge clk);
+    rst <= 0;
+    @(posedge core_clk) core_rst <= 0;
+    @(posedge usb_clk) usb_rst <= 0;
+    wait (sdram_ready);
+    new_numbering();
+  endtask
+
   // SEQUENCE
-  int frame = 0;
+  int frame = 1;
+  int first_stored;
   int dropped_before;
   int first_after_reset;
   int retries;
@@ -402,8 +475,7 @@ module tb_sdram;
     wait_drained(200);
     check_cut("sdram", cut_frame, cut_from);
     check_cut("sdram", cut_frame + 1, skipped_from);
-    cut_expected = 2;
-    check_dropped("sdram");
+    check_count("sdram reset inside a frame");
     for (int i = first_after_reset; i < committed.size(); i++)
       if (!committed[i].received) fail("record of the frame after the sdram reset is missing");
 
@@ -456,8 +528,7 @@ module tb_sdram;
     frame++;
     wait_drained(200);
     check_cut("usb", cut_frame, cut_from);
-    cut_expected = 1;
-    check_dropped("usb");
+    check_count("usb reset inside a frame");
     for (int i = first_after_reset; i < committed.size(); i++)
       if (!committed[i].received) fail("record of the frame after the usb reset is missing");
 
@@ -497,7 +568,8 @@ module tb_sdram;
     wait (!core_rst);
     @(posedge core_clk);
     #0.1;
-    frame++;
+    new_numbering();
+    frame = 1;
     first_after_reset = committed.size();
     send_frame(frame, -1, 100);
     frame++;
@@ -508,6 +580,90 @@ module tb_sdram;
       if (!committed[i].received) fail("record committed after the core reset is missing");
     if (committed[first_after_reset].row != 0 || !committed[first_after_reset].received)
       fail("record begun in the first clock after the core reset did not arrive");
+    check_count("core reset");
+
+    // Phase 9: sdram reset with whole frames stored in the ring, host stopped
+    phase = 9;
+    wait_idle(200);
+    host_stopped = 1;
+    first_stored = committed.size();
+    for (int f = 0; f < 2; f++) begin
+      send_frame(frame, -1, 100);
+      frame++;
+    end
+    sdram_reset(first_stored);
+    host_stopped = 0;
+    #5000;
+    send_frame(frame, -1, 100);
+    frame++;
+    wait_drained(200);
+    check_count("sdram reset with whole frames in the ring");
+
+    // Phase 10: ring full, a frame being dropped whole, then an sdram reset
+    // inside that frame
+    phase = 10;
+    wait_idle(200);
+    host_stopped = 1;
+    first_stored = committed.size();
+    for (int f = 0; f < SLOTS; f++) begin
+      send_frame(frame, -1, 100);
+      frame++;
+    end
+    cut_frame = frame;
+    fork
+      send_frame(frame, -1, 100);
+      begin
+        #20000;
+        if (dut.ring.frame_state != 2'd2) fail("phase 10: the frame is not being dropped at the reset");
+        sdram_reset(first_stored);
+      end
+    join
+    expect_cut(cut_frame, first_stored);
+    frame++;
+    host_stopped = 0;
+    #5000;
+    send_frame(frame, -1, 100);
+    frame++;
+    wait_drained(200);
+    check_count("sdram reset inside a frame dropped with the ring full");
+
+    // Phase 11: usb reset while a trailer waits in the bridge
+    phase = 11;
+    wait_idle(200);
+    hold_after_trailer = 1;
+    send_frame(frame, -1, 100);
+    frame++;
+    wait (trailer_held);
+    #3.1 usb_rst = 1;
+    allow_loss(0);
+    repeat (16) @(posedge usb_clk);
+    usb_rst <= 0;
+    hold_after_trailer = 0;
+    trailer_held = 0;
+    send_frame(frame, -1, 100);
+    frame++;
+    wait_drained(200);
+    check_count("usb reset with a trailer in the bridge");
+
+    // Phase 12: board reset, frame 1 stored and read, board reset again and
+    // frame 1 again without row 2. The old row 2 of the same slot must not
+    // arrive.
+    phase = 12;
+    wait_idle(200);
+    board_reset();
+    frame = 1;
+    send_frame(frame, -1, 100);
+    frame++;
+    wait_drained(200);
+    wait_idle(200);
+    board_reset();
+    frame = 1;
+    send_frame(frame, 2, 100);
+    frame++;
+    send_frame(frame, -1, 100);
+    frame++;
+    wait_drained(200);
+    check_count("board reset");
 
     $display("%0t: %0d records committed, %0d received, %0d lost, %0d refused, model %0d words written, %0d read",
              $realtime, committed.size(), received_records, lost_records, refused,

@@ -7,7 +7,8 @@ here="$root/tests/unit/usb"
 mkdir -p "$build"
 
 sources=(
-  "$root/rtl/lib/reset_sync.sv" "$root/rtl/lib/sync_bit.sv" "$root/rtl/lib/async_fifo.sv" "$root/rtl/in_fifo.sv"
+  "$root/rtl/lib/reset_sync.sv" "$root/rtl/lib/sync_bit.sv" "$root/rtl/lib/gray_sync.sv" "$root/rtl/lib/async_fifo.sv"
+  "$root/rtl/in_fifo.sv"
   "$root/rtl/usb_fifo.sv" "$root/rtl/usb_pads.sv" "$root/rtl/usb_link.sv"
   "${USB_CROSSING:-$root/rtl/reg_crossing.sv}" "$root/rtl/usb_bridge.sv" "$root/rtl/soft_reset.sv"
   "$root/rtl/lib/ecp5_cells.sv" "$root/rtl/lib/ecp5_pll.sv"

@@ -115,18 +115,22 @@ module tb_usb;
   logic        fifo_in_valid = 1'b0, fifo_in_last = 1'b0, fifo_in_ready;
   logic [31:0] fifo_in_data = '0;
   logic [10:0] fifo_in_free;
-  logic        fifo_valid, fifo_last, fifo_ready = 1'b0, fifo_frame_dropped;
+  logic        fifo_valid, fifo_last, fifo_ready = 1'b0, fifo_sent = 1'b0;
   logic [31:0] fifo_data;
+  logic [15:0] fifo_dropped_frames;
 
   reset_sync fifo_usb_reset (.clk(usb_clk), .arst(board_rst | fifo_usb_kick), .rst(fifo_usb_rst));
 
+  // The sink takes every word at once, so a record end counts as sent a
+  // clock after its pop. Frames carry the numbering epoch of the board reset.
   in_fifo direct_in (
     .sdram_clk, .sdram_rst,
-    .in_valid(fifo_in_valid), .in_data(fifo_in_data), .in_last(fifo_in_last), .in_ready(fifo_in_ready),
-    .in_free(fifo_in_free),
+    .in_valid(fifo_in_valid), .in_data(fifo_in_data), .in_last(fifo_in_last), .in_epoch(3'd1),
+    .in_ready(fifo_in_ready), .in_free(fifo_in_free),
     .usb_clk, .usb_rst(fifo_usb_rst),
     .usb_valid(fifo_valid), .usb_data(fifo_data), .usb_last(fifo_last), .usb_ready(fifo_ready),
-    .usb_frame_dropped(fifo_frame_dropped)
+    .usb_sent(fifo_sent),
+    .core_clk, .core_rst(board_rst), .dropped_frames(fifo_dropped_frames)
   );
 
   typedef struct {
@@ -188,7 +192,8 @@ module tb_usb;
 
   always @(posedge usb_clk) begin
     fifo_ready <= $urandom_range(99) >= 20;
-    if (fifo_frame_dropped) fifo_drops++;
+    fifo_sent  <= fifo_valid && fifo_ready && fifo_last;
+    fifo_drops = int'(fifo_dropped_frames);
     if (fifo_valid && fifo_ready) begin
       fifo_words.push_back(fifo_data);
       if (fifo_last) begin

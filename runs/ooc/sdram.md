@@ -99,6 +99,33 @@ I/O logic, and the 6 ns transfers between `clk` and `clk_capture` are checked
 only in the full device. The change has not been placed and routed in the
 full device.
 
+### After the lost-frame count
+
+The next change counts lost frames in the IN FIFO from the trailers that the
+bridge takes, writes skip marks for rows that never arrived and carries a
+3-bit core reset epoch with every word. Its first run put the record buffer
+RAM output straight into the trailer decode (`usb_clk` 112.50 and
+110.05 MHz), so the popped word is now registered first, and the gap from the
+last frame number takes two clocks. The same command then gave:
+
+| Clock | Seed 1 | Seed 2 |
+|---|---|---|
+| `clk` (sdram) | 157.48 MHz | 140.21 MHz |
+| `usb_clk` | 147.56 MHz | 154.77 MHz |
+| `core_clk` | 132.73 MHz | 119.85 MHz |
+
+with 2,408 TRELLIS_COMB, 1,748 flip-flops and 6 EBR (seed 1). Every worst
+path is again inside an `async_fifo` read side. On seed 2 the `clk` path
+starts at the core reset bridge, which yosys shares between the writer and
+the record-length FIFO, and spends 4.99 of its 7.13 ns in routing:
+
+    clk-to-q  0.46  0.46 Source ring.core_flush_TRELLIS_FF_Q.Q
+    setup     0.00  7.13 Source rows.lengths.rd_next_..._TRELLIS_FF_Q.DI
+
+Seed 2 of `clk` moved from 151.88 to 140.21 MHz on a path that the change did
+not touch, so we read it as placement spread. The sdram clock now misses
+167 MHz by 10 to 27 MHz, still on the library FIFO.
+
 ## Earlier runs, each unit alone
 
 Two units were placed and routed out of context at 167 MHz, a third above the
