@@ -30,13 +30,24 @@ registers and checks the header. The frame number is word 1, the row is word
 is discarded. A record opens a new frame when its frame number differs from
 the open frame, when it is a row that is not above the last row written, or
 when no frame is open. Opening a frame closes the previous one and takes the next
-free slot. When no slot is free the frame is dropped whole, ``dropped_frames``
-counts it, and every record with that frame number is discarded until another
-frame begins.
+free slot. When no slot is free the frame is dropped whole, and every record
+with that frame number is discarded until another frame begins.
+
+Before a row is stored, every row page of the slot between the last stored
+row and the new one (from page 0 for the first row of a frame) is written
+with a one-word skip mark, a zero that no header matches. The reader only
+reads row pages below the last stored row, so every page it reads was
+written for the frame that holds the slot. A page left by an earlier frame
+in the slot, or by an earlier session after a board reset, is never read,
+even when it carries the same frame number. A mark costs one short write
+(about 10 clocks) and is written only for a row that never arrived.
 
 Each kept record becomes one page write of 488 words (a row) or 8 words (a
 trailer). The three header words come from the registers and the rest
-streams from the row FIFO at one word per clock. A page counts as written
+streams from the row FIFO at one word per clock. The row FIFO hands out its
+words from a queue of eight words ahead of its RAM, and its ``rd_valid``,
+``rd_first`` and ``rd_last`` are registers, so the writer's pop moves only
+the queue and never reaches the RAM address. A page counts as written
 only after its last word has been handed to the controller, and only then
 does the reader see it. A page that lost words on the way (the row FIFO was
 flushed by a core reset during the burst) is left unpublished.
@@ -44,19 +55,30 @@ flushed by a core reset during the burst) is left unpublished.
 For each slot the reader knows how many row pages are final and whether the
 trailer is there. It reads the final row pages in order, then the trailer,
 and releases the slot once the writer has closed it. It starts a page only
-when the IN FIFO has room for the whole record, so a burst never stalls. The
-first two words of each page are checked on the fly. The page is forwarded
-only when word 0 carries ``0xA1F5`` and the expected type and word 1 carries
-the frame number of the slot, so a row dropped at the row FIFO leaves a stale
+when the IN FIFO has room for the whole record and four words more, so a
+burst never stalls. The free count reaches the reader a clock late and is
+compared in another clock, so up to three words of the previous page and one
+in flight can be missing from it, which the four words cover. Words go to
+the IN FIFO two clocks behind the SDRAM. Words 0 and 1 are compared into
+registers as they arrive, so the decision on the page is ready when word 0
+leaves. The page is forwarded only when word 0 carries ``0xA1F5`` and the
+expected type and word 1 carries the frame number of the slot, so a row dropped at the row FIFO leaves a stale
 or unwritten page that is skipped. The reader forwards exactly 488 or 8 words
 with ``in_last`` on the final one.
 
 The IN FIFO is a 512-word dual-clock FIFO followed by a 512-word record
 buffer in the USB domain. A record becomes visible to the bridge only when its
-last word is in the buffer, so the bridge always sees whole records.
+last word is in the buffer, so the bridge always sees whole records. The free
+count and the full flag leave the IN FIFO as registers. The full flag is a
+clock late, which is safe because the reader never fills the FIFO, so it only
+falls while a reset holds the crossing and the reader then abandons the
+page. On the USB side each word leaving the crossing RAM is registered
+before the header decode and the record buffer use it.
 
 Reader and writer requests alternate page by page when both are waiting, and
-a due refresh is issued between pages. The row FIFO holds four records, so
+a due refresh is issued between pages. The arbiter takes one decision per
+page into the request registers of the controller, so the choice never
+reaches the command decode. The row FIFO holds four records, so
 the writer never waits longer than one read page plus a refresh (about 4 us)
 while a row arrives every 28.8 us at most.
 
@@ -72,7 +94,13 @@ after configuration. A later sdram-domain reset repeats the rest of the
 sequence, which is legal at any time, so a soft reset does not stop the
 domain for 200 us. A refresh is owed every 7.8 us and is issued at the next
 page boundary. Owed refreshes accumulate, so the average rate holds even
-though one refresh can wait for a page.
+though one refresh can wait for a page. The refresh interval counter runs
+down and raises a registered tick, so the owed count only steps by one.
+
+The write pop (``wr_pop``) is a register, set a clock ahead from the next
+state of the controller, because it travels through the writer into the row
+FIFO queue. The unit testbench checks it against the decode of the state in
+every clock.
 
 Every timing figure is a parameter of ``sdram_ctrl``. All of them are assumed
 figures of a common -7 grade 32-bit part until the board's part is fixed.
@@ -140,7 +168,7 @@ page takes 13 clocks.
 * Total with refresh: 52.7%.
 
 The reader asks for its next page only after the last word of the previous
-one has arrived, which adds about 9 clocks per page. Beside the writes it can
+one has left its delay line, which adds about 12 clocks per page. Beside the writes it can
 still reach about 420 MB/s, above the 400 MB/s of the USB bridge, so the ring
 empties after a host stall at the rate the host can take.
 
@@ -256,17 +284,39 @@ received, so both end that frame at the reset:
   usual but takes it back at its last word, until a row record with row 0
   arrives. Only then does a record become visible to the bridge again.
 
-Each frame discarded this way sends one pulse to the core, where
-``dropped_frames`` counts it. A frame whose row 0 is lost while the discard
-lasts (refused by the row FIFO, for example) is discarded whole and counted as
-well, because its frame number differs. A reset that falls between a trailer
-and the next row 0 discards nothing and counts nothing. The writer and the
-IN FIFO both start in this state after the board reset, which is harmless
-because the first record of a session is row 0.
+A frame whose row 0 is lost while the discard lasts (refused by the row FIFO,
+for example) is discarded whole. A reset that falls between a trailer and
+the next row 0 discards nothing. The writer and the IN FIFO both start in
+this state after the board reset, which is harmless because the first record
+of a session is row 0.
 
-The count is kept in the core domain because a counter in the sdram or usb
-domain would be cleared by the very reset it has to count. It is cleared by
-the core reset, like the other frame counters of the register file.
+Lost frames
+-----------
+
+``dropped_frames`` counts lost frames by the rule of the interface
+specification (Lost frames): when the bridge takes the last word of the
+trailer of frame ``n``, the count rises by ``n - m - 1``, where ``m`` is the
+frame of the previous trailer taken in the same numbering, or 0. The rule
+looks only at what reaches the bridge, so a frame counts once whichever
+reset or full ring lost it, and no reset of the sdram or usb domain can clear
+or repeat a count. A lost frame counts when the next trailer is taken.
+
+The USB link reports with ``usb_sent`` that the bridge took the last word of
+a record. Its word buffer is shorter than any record, so at most one record
+end is on its way, and the IN FIFO keeps the type and frame number of that
+record, read from the words as the bridge pops them. The numbering is told
+apart by a 3-bit epoch that counts core resets. The writer steps its copy
+when a core reset begins and stores it with each slot, the reader sends it
+with every word through the crossing and the record buffer (36 bits), and the
+IN FIFO steps its own copy when a core reset ends. Trailers of another epoch
+than the IN FIFO's are not counted, and a change of epoch between two taken
+trailers starts the new numbering at 0. The epochs, the last frame number and
+the last epoch are kept through every reset and start at zero with the
+configuration. The count itself is cleared by the core reset.
+
+The count is formed in the usb domain, one lost frame per clock, and crosses
+into the core domain through a 16-bit ``gray_sync`` whose source is cleared
+by the core reset only.
 
 Every ``pulse_sync`` clears both sides as soon as either reset rises. The far
 side sees the reset through a ``reset_sync`` whose preset is that reset, and
@@ -325,12 +375,9 @@ The crossings of this block are listed below.
    * - IN records
      - sdram, usb
      - ``in_fifo`` (``async_fifo`` of 512 words)
-   * - frames lost by the writer
-     - sdram, core
-     - ``pulse_sync``
-   * - frames lost by the IN FIFO
+   * - lost frames
      - usb, core
-     - ``pulse_sync``
+     - ``gray_sync``, cleared through a ``reset_sync`` of the core reset
    * - ``sdram_ready``
      - sdram, core
      - ``sync_bit``
@@ -386,8 +433,7 @@ of the interface specification.
      - out
      - 16
      - core
-     - frames dropped with the ring full or cut by an sdram or USB reset,
-       since the core reset
+     - lost frames since the core reset (see Lost frames)
    * - ``sdram_ready``
      - out
      - 1
@@ -418,6 +464,11 @@ of the interface specification.
      - 1
      - usb
      - the bridge takes the word
+   * - ``usb_sent``
+     - in
+     - 1
+     - usb
+     - the bridge chip took the last word of a record at the pins
    * - ``sdram_clk`` ... ``sdram_dq``
      - 
      - 
@@ -453,10 +504,9 @@ IN FIFO and the pin registers.
    * - ``ready``
      - out
      - SDRAM initialized
-   * - ``frame_dropped``
+   * - ``in_epoch``
      - out
-     - one clock for each frame dropped with the ring full or cut by an
-       sdram reset
+     - core reset epoch of the frame of the page being sent
    * - ``cmd_*``, ``dq_write``, ``dq_drive``, ``dq_read``
      - out, in
      - ``sdram_phy``, with ``dq_write`` and ``dq_drive`` belonging to the
@@ -469,19 +519,30 @@ Verification
 the board delays of the budget (4.5 ns out, 1.5 ns back), a 75 MHz core clock,
 125 MHz with the capture clock at +2 ns and a 100 MHz USB clock, three slots
 and six rows per frame. The core side writes every record in a scrambled
-index order. The USB side stalls at random and compares every word with the
-record that was committed. The bench checks the following.
+index order. A bridge model takes words from the IN FIFO into a four-word
+buffer, as the USB link does, and the host takes them from there with random
+stalls, raising ``usb_sent`` with the last word of a record. The host
+compares every word with the record that was committed. Frames are numbered
+from 1 after every core reset, and after every phase the bench checks that
+``dropped_frames`` equals the number of the last trailer received less the
+trailers received in that numbering. The bench checks the following.
 
 * Records arrive whole, in order and exactly as committed, with host stalls.
 * Rows left out at the core are skipped, both unwritten pages and stale pages
   of an older frame in a reused slot.
 * With the host stopped the ring fills, later frames are dropped whole and
   ``dropped_frames`` counts exactly the missing frames.
+* An sdram reset with two frames stored whole in the ring (phase 9), an sdram
+  reset inside a frame that is being dropped with the ring full (phase 10)
+  and a usb reset while a trailer waits in the bridge buffer (phase 11). Each
+  lost frame counts once.
+* Two board resets, with frame 1 stored and read in between, then frame 1
+  again without row 2 (phase 12). The old row 2 in the same slot must not
+  arrive.
 * An sdram reset and a USB reset, each once inside a frame and once between
   a trailer and the next row 0. Inside a frame, no record of that frame
   committed after the reset (for the USB reset, not yet read at the reset)
-  may arrive, its trailer included, ``dropped_frames`` must rise by exactly
-  one and the next frame must arrive whole. Between frames, the next frame
+  may arrive, its trailer included, and the next frame must arrive whole. Between frames, the next frame
   must arrive whole and nothing is counted. After the sdram reset row 0 is
   begun in the first core clock and again until the row FIFO accepts it.
 * A core reset in the middle of a record, with a new frame begun in the first
@@ -490,6 +551,8 @@ record that was committed. The bench checks the following.
   everything committed after it arrives.
 * The SDRAM model stops the run on any timing or state violation, and the
   bench stops it if the FPGA and the SDRAM drive DQ together.
+* In every clock the controller's registered write pop equals the decode of
+  its state, and the IN FIFO refuses a word only while a reset holds it.
 
 ``tests/unit/cdc/run.sh`` runs two ``async_fifo`` (LUT RAM and EBR), a
 ``gray_sync`` and a ``pulse_sync`` between two clocks whose periods drift
@@ -519,34 +582,40 @@ written read back as a pattern no header can match.
 Resources
 ---------
 
-Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,078 LUT4,
-210 CCU2C, 63 TRELLIS_DPR16X4, 1,352 flip-flops (120 of them in the I/O
+Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,229 LUT4,
+253 CCU2C, 78 TRELLIS_DPR16X4, 1,783 flip-flops (120 of them in the I/O
 logic) and 6 EBR: 4 for the row FIFO, one for the IN FIFO crossing and one for
-its record buffer. No MULT18 is used. The slot table of the frame ring is LUT
-RAM (60 TRELLIS_DPR16X4). Out of context at 167 MHz, the sdram side of
-``row_fifo`` reaches 173 to 175 MHz over two placer seeds, as the run record
-*SDRAM out-of-context timing* shows. ``frame_ring`` reaches 184.6 and
-185.8 MHz with the same two seeds since the reset discard was added (run
-record *Top-level testbench runs*, section Frames cut by an sdram or usb
-reset). The runs cover neither ``sdram_phy`` nor ``in_fifo``.
+its record buffer. No MULT18 is used. The slot table of the frame ring and
+the row FIFO's read queue are LUT RAM.
+
+Out of context, ``sdram_ring`` with a fabric stand-in for ``sdram_phy``
+reaches 157.48 and 140.21 MHz on ``clk`` with placer seeds 1 and 2, against
+the 167 MHz that we ask for (a third above 125 MHz). The USB side reaches
+147.56 and 154.77 MHz and the core side 132.73 and 119.85 MHz, above their
+own marks of 133 and 100 MHz. The worst ``clk`` and ``usb_clk`` paths on both
+seeds lie in the read side of an ``async_fifo``, and behind them the block
+RAM's 5.05 ns clock to output limits our own paths to about 163 to 166 MHz. The
+run record *SDRAM out-of-context timing* has the details. The design has
+not been placed and routed in the full device since.
 
 Known limits
 ------------
 
 * Every SDRAM and FPGA I/O figure in the budget is assumed. The capture phase
   and ``READ_LATENCY`` must be confirmed on the board.
-* A stale page is skipped by its frame number only. If the core restarts its
-  frame numbers after a core reset, a page of an older frame in the same slot
-  position can carry the current number and be sent.
 * The FIFO flags of a side drop asynchronously when the other side is reset.
-  Logic that samples them can see the change within its setup window once per
-  reset.
-* The row FIFO read pointer, ``rec_ready`` and the controller's write pop form
-  a path across module boundaries that neither out-of-context run covers.
-* ``dropped_frames`` misses two kinds of loss. Frames stored whole in the ring
-  and not yet read are lost by an sdram reset without a count, and a trailer
-  that has already passed the IN FIFO's copy point (in the record buffer, the
-  bridge or on the pins) is lost by a USB reset without a count when the next
-  record is row 0. In both cases the host still sees a frame without its
-  trailer. A frame that was already being dropped with the ring full when an
-  sdram reset hits is counted twice.
+  On our side each flag and the free count go into one register, which can
+  take a mix of old and new bits in the clock of the change. That happens
+  only while the crossing is held and refuses every word.
+* Out of context the sdram clock misses 167 MHz by 10 to 27 MHz, on the read
+  side of the record-length ``async_fifo``.
+* A lost frame counts only when a later trailer is taken, so the last frames
+  before the engine stops, or before a core reset, are never counted.
+* The epoch has 3 bits. If eight core resets fall while frames of an older
+  numbering still wait in the ring, their trailers are taken for the current
+  numbering and their numbers enter the count.
+* Frames computed with the depth output disabled count as lost, because
+  their numbers are skipped.
+* The USB link learns that the bridge chip took a word two usb clocks after
+  the chip did. A usb reset inside that window counts the frame of a trailer
+  taken there as lost, although the host has it.
