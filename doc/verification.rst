@@ -70,8 +70,109 @@ Cases
 
 A case in ``tests/cases/`` is a JSON file naming the rig, the scene, the
 frame height, the sensor events (skew, a view dropped at a row, a torn line)
-and any register overrides. The model renders the raw frames from it, so no
-image data is committed.
+and any register overrides. The model renders the raw frames from it, so no image data is committed.
+
+Top-level cases
+---------------
+
+``tests/top/run.sh`` runs every case below against the model and checks
+itself (the testbench note describes how a frame is judged). Each case is
+named after the finding or feature it covers and its frame height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames
+     - What is checked
+   * - ``top_smoke_h16``
+     - 2
+     - all views live with skews up to 1.9 rows, frame numbers, bottom rows
+       (DR11)
+   * - ``top_drop_h24``
+     - 3
+     - wide PCLK stops in row 20 at a reach of up to 8 rows, rejoin at the
+       next frame start, short narrow line (DR1)
+   * - ``top_skew_h24``
+     - 4
+     - views 4 rows early or late lost alone, the reference lost at its frame
+       start, each rejoining at the next one (DR2)
+   * - ``top_commit_h16``
+     - 4
+     - staged writes, commit sequence in the headers, short narrow line
+       (DR4)
+   * - ``top_sdram_reset_h16``
+     - 4
+     - sdram reset alone while rows stream, twice, frames cut and counted
+       (DR6)
+   * - ``top_resets_h16``
+     - 5
+     - core reset alone and usb reset alone while rows stream, with accesses
+       through and right after them, wide sensor reset inside row 9 (DR5,
+       DR6, R8)
+   * - ``top_schedule_h16``
+     - 3
+     - wide lines of 1,000 PCLKs; the view slips past 3 rows late once with
+       slack in its reach (lag rule alone) and once at the deepest reach
+       (slot rule in the same clock, ``STICKY`` bit 8)
+   * - ``top_reset_pairs_h16``
+     - 7
+     - sdram and usb, core and usb, core and sdram reset by one
+       ``SOFT_RESET`` word while rows stream
+   * - ``top_reset_edges_h16``
+     - 7
+     - the first access after each reset: a narrow line starting 119 ns
+       after the core leaves reset, row 0 offered 142 ns after the sdram
+       side leaves reset, the waiting OUT command taken 60 ns after the usb
+       reset, the wide row 0 starting 99 ns after its sensor reset
+   * - ``top_i2c_torn_h16``
+     - 5
+     - an I2C device that acknowledges a write and two reads and refuses a
+       register, and an address with no device; a 680-pixel line, a frame
+       of 11 lines, an extra line, LV outside FV, a PCLK pause of 1.5 us
+       (view stays live) and a stop of 2.5 us (view lost)
+
+The cases ask for a few things that were first covered elsewhere. A partner
+lost mid-frame and rejoining is also in ``top_drop_h24``, a reference lost at
+its frame start in ``top_skew_h24``, a short line in ``top_commit_h16`` and
+``top_drop_h24``, the sdram reset alone in ``top_sdram_reset_h16``, and the
+core and usb resets alone, with an access right after each, in
+``top_resets_h16``.
+
+Outcomes the specification leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the engine specification does not state an outcome exactly, the cases
+check the following.
+
+* A slot start that finds a live view without its last raw row sets
+  ``STICKY`` bit 8 also when the lag rule fires in the same clock. On an
+  on-time schedule slots start as the nominal row steps, so that is the only
+  way the slot rule fires, and the specification has it settle that case.
+  The model stops at the lag rule, so ``scenario.py`` works the bit out from
+  the same row times.
+* A line of more than 640 pixels is torn and never counts as complete, so
+  the view ends with ``U_v`` at that row, as for a short line.
+* An extra line after ``H`` whole rows loses the view with ``U_v = H``. The
+  depth is unchanged, and ``STATUS`` and ``STICKY`` show the view lost.
+* A sensor reset that ends before the view's row 0 begins still loses the
+  view for the frame (``U_v = 0``), since its frame began at the trigger.
+* A frame abandoned by a core reset is not counted in ``DROPPED_FRAMES``,
+  even when an sdram or usb reset came in the same word, because the count
+  runs from the core reset and the frame began before it.
+* An sdram and a usb reset in one word count the frame they cut once.
+* Counters read after a trailer that the host held back are judged against
+  the frame that ``FRAME_NUMBER`` names, which may be a later one.
+* LED 3 is lit whenever a ``STICKY`` bit is set.
+
+Listed misses
+~~~~~~~~~~~~~
+
+``tests/top/misses.tsv`` names each check that a case is known to fail, with
+its reason. ``scenario.py check`` reports such a failure as a miss and does
+not fail the run on it; any other failure, or a listed miss that no longer
+shows, fails the run. Every listed miss is also in the README's known
+issues.
 
 Planted faults
 --------------

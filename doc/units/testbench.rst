@@ -23,8 +23,12 @@ Structure
      - ``plan`` turns a case and its model vectors into the bench's
        ``plan.txt``, ``check`` judges the bench's ``bench.out``
    * - ``tests/top/run.sh``
-     - vectors for every case, one Verilator build, one run and check per
-       case, the cases side by side
+     - vectors for every case, one Verilator build per variant, one run and
+       check per case, the cases side by side
+   * - ``tests/top/misses.tsv``
+     - checks that a case is known to fail, reported as misses
+   * - ``tests/models/i2c_device_model.sv``
+     - register device on the narrow sensor's I2C bus
    * - ``tests/top/coverage.sh``
      - the same with ``--coverage-line``, line coverage of ``rtl/`` per file
    * - ``tests/top/netlist_smoke.sh``
@@ -32,10 +36,14 @@ Structure
    * - ``tests/top/xcheck.sh``, ``tests/top/tb_xcheck.sv``
      - four-state run of the top level from reset in Icarus
 
-``run.sh`` takes case names and runs the CI set below without them. It exits
-nonzero on a model, build or simulation failure, a timeout (15 minutes per
-case), a timing violation that the SDRAM model reports and on any failed
-check. The checker fails when ``bench.out`` is missing or has no final line.
+``run.sh`` takes case names and runs the CI set of the verification plan
+without them. It exits nonzero on a model, build or simulation failure, a
+timeout (15 minutes per case), a timing violation that the SDRAM model
+reports and on any failed check that ``misses.tsv`` does not list. The
+checker fails when ``bench.out`` is missing or has no final line. A case that
+names ``ring_slots`` runs on its own build, whose ``sdram_ring`` is a copy
+with that ``SLOTS`` default. ``TOP_JOBS`` sets Verilator's build jobs and
+``TOP_PARALLEL`` the number of cases run at once.
 
 Normal operation
 ----------------
@@ -48,7 +56,10 @@ would do:
    the PLL is locked and the SDRAM is ready, and reads ``ID`` and
    ``VERSION``.
 2. Two I2C commands go to sensors without a device on the bus, and both
-   must end with no acknowledge.
+   must end with no acknowledge. A case with ``"i2c": "device"`` then sends
+   five commands to the narrow sensor's bus: a write and a read back, a read
+   of a register the device holds from reset, a write to a register it
+   refuses and a read from an address nothing answers.
 3. Every register of ``regs.hex`` is written over the OUT stream (1,510
    writes, at most 64 outstanding), then ``COMMIT``, then ``CONTROL = 3``.
 4. The writes of frame ``n + 1`` go out right after trigger ``n``, so a
@@ -81,6 +92,17 @@ The CI cases use ``ROW0_DELAY = 12,000`` and a ``FRAME_PERIOD`` just above
 the frame end that the calibration tool computes, so a 16-row frame takes
 80,000 clocks.
 
+Besides the ports, each sensor model has per-frame fault settings that the
+bench sets before the trigger: a line length in PCLKs, one line of 680
+pixels, FV falling after fewer lines, an LV pulse before FV rises, a PCLK
+pause inside a row and the PCLK silence after a drop. A case gives them as
+``line_clocks``, ``torn_kind`` (``long_line``, ``missing_lines``,
+``lv_outside_fv``) with ``torn_row``, ``pause_row`` with ``pause_ns``, and
+``drop_gap_ns``, so the model sees the same ``U_v``. Where the line length or
+a pause moves later rows, ``plan`` refuses the case unless every row
+completion stays 16 clocks clear of the nominal steps and slot starts on
+both the model's and the bench's side of the 300-clock margin.
+
 SDRAM board
 ~~~~~~~~~~~
 
@@ -111,11 +133,24 @@ latest trigger that carried it. Each frame is judged in one of four ways.
      - sdram or usb reset in the frame
      - no trailer, the rows received are rows 0 upwards, word for word, and
        the core must have closed the frame
+   * - dropped
+     - frames the case lists as finding the ring full
+     - no record at all, and the core must have closed the frame
 
 A cut frame has no trailer, so the bench logs the core's own result for
 every frame as the row packer closes it (``Q`` lines of ``bench.out``: frame
 number, torn flag and rows dropped). The counters read after each trailer
 must show in ``DROPPED_FRAMES`` every cut frame since the last core reset.
+
+A reset that a case marks ``"judge": "exact"`` falls between a trailer and
+the next row 0, so its frame is judged exact.
+
+After each trailer the bench reads the counters. When the trailer arrives
+before the next trigger, ``STATUS`` must show each view's state for that
+frame and ``STICKY`` bits 5:3 the views lost since the last core reset.
+``STICKY`` bit 8 must be set exactly when a frame since the last core reset
+had a slot start that found a live view without its rows. A trailer that the
+host held back is judged against the frame that ``FRAME_NUMBER`` names.
 
 Frame numbers restart at 1 after a core reset, so the expected records of
 later frames are renumbered (word 1 and the XOR word). Every row header's
@@ -132,7 +167,7 @@ After the last frame the checker also requires:
 * ``STICKY`` bits 2:0 equal the model's reach errors and bits 5:3 the views
   with ``U_v < H``, both since the last core reset, bit 6 set exactly when a
   trailer or the core's result of a cut frame counts a dropped row, bit 7
-  set exactly when a frame was cut, bit 8 clear,
+  set exactly when a frame was cut or dropped, bit 8 as above,
 * ``STATUS`` view states as the last frame left them, PLL locked and SDRAM
   ready,
 * ``COMMIT`` showing the model's last sequence number and nothing pending,
@@ -140,56 +175,13 @@ After the last frame the checker also requires:
   core reset, ``TORN_FRAMES`` equal to the torn trailers received plus the
   cut frames that the core marked torn,
 * LED 3 set exactly when ``STICKY`` is nonzero and LED 1 with a live
-  reference.
+  reference,
+* ``STICKY`` clearing exactly the bits written with 1.
 
 Cases
 -----
 
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - H
-     - Frames
-     - Covers
-   * - ``top_smoke_h16``
-     - 16
-     - two frames, all views live, skews of up to 1.9 rows
-     - smoke, frame numbers, bottom rows (DR11)
-   * - ``top_drop_h24``
-     - 24
-     - wide PCLK stops in row 20 at ``b`` up to 8; clean frame; narrow line
-       17 short
-     - mid-frame drop, degraded count (DR1), rejoin at a clean frame
-   * - ``top_skew_h24``
-     - 24
-     - narrow 4 rows early; wide 4 rows late; reference 4 rows early; skews
-       of -1.6, +1.7 and -0.9 rows
-     - only the faulty view lost (DR2), rejoin after each
-   * - ``top_commit_h16``
-     - 16
-     - staged writes without commit, then a commit, then a torn narrow line
-     - set sequence in the headers (DR4)
-   * - ``top_sdram_reset_h16``
-     - 16
-     - sdram reset while row 5 is written; sdram reset as row 8 begins;
-       clean frame
-     - DR6, cut frames without trailer and counted, next clean frame
-   * - ``top_resets_h16``
-     - 16
-     - core reset while depth row 5 is produced; clean frame after the
-       reload; usb reset while rows stream; wide sensor FIFO reset inside
-       row 9
-     - DR5, DR6, sensor reset rejoining at the next frame
-
-Every case compares the bottom rows of every frame, where the slot schedule
-no longer depends on raw rows (DR11), and every clean case checks that the
-reach error bits stay clear.
-
-The drop case uses the centre crop of the production rig, whose reach ``b``
-goes up to 8. With the top crop (``b`` up to 22) a 24-row frame has no
-partner row left usable after any drop, so the mixed rows that finding DR1
-is about would not appear.
+The cases and what each covers are listed in the verification plan.
 
 Resets
 ~~~~~~
@@ -207,9 +199,20 @@ Each reset is a ``SOFT_RESET`` write from the host.
   another read waits in the bridge while the domain is in reset. No bridge
   word may be taken during the reset, and the waiting read must return the
   ``ID`` with its own tag.
-* Sensor: the FIFO reset of one view at 950 clocks before its row would
-  complete. The model sees the same frame as a PCLK drop in that row, so the
-  frame is judged exactly.
+* Sensor: the FIFO reset of one view at 950 clocks (or the case's
+  ``reset_lead``) before its row would complete. The model sees the same
+  frame as a PCLK drop in that row, so the frame is judged exactly.
+* Several domains in one word: with the usb domain among them the write has
+  no response and a read waits in the bridge for the first clock after the
+  reset; with the core among them that read may be refused with status 1,
+  and the set is reloaded afterwards.
+
+An action can wait for the next LV fall of a view and then a fixed time, so
+that the reset ends just before that view's next line. The bench logs each
+release of the core, sdram, usb and sensor resets (``J`` lines) with the
+delay to the first LV rise of every view, the first row offered to the
+output FIFO and the first bridge word each way, and a case can bound that
+delay. The host model's ``hold`` keeps ``TXE_N`` high for a stall.
 
 Coverage, netlist and four-state runs
 -------------------------------------
@@ -248,9 +251,7 @@ Not checked
 
 * Frames longer than 24 rows; the full-height rate runs are separate.
 * Host stalls long enough to fill the ring, so a frame dropped with the ring
-  full. ``DROPPED_FRAMES`` is reached only by frames cut by a reset.
-* An sdram or usb reset between a trailer and the next row 0, which the unit
-  testbenches cover.
-* A core reset and a usb reset written in one ``SOFT_RESET`` word.
-* The ``schedule_error`` path, which no sensor timing here can reach.
-* I2C reads with an acknowledging device.
+  full.
+* A PCLK that stays stopped across a trigger.
+* A core reset and an sdram or usb reset in one word while a frame is
+  already being dropped for a full ring.

@@ -28,6 +28,18 @@ module sensor_model #(
   localparam int  LINE            = 800;
   localparam int  ACTIVE          = 640;
   localparam int  TORN_LENGTH     = 600;
+  localparam int  LONG_LENGTH     = 680;
+
+  // PER-FRAME FAULTS
+  // A bench may set these before the trigger; the defaults leave the frame
+  // as the ports describe it.
+  int  line_length = LINE;                  // PCLKs per line
+  int  long_row    = -1;                    // this line carries LONG_LENGTH pixels
+  int  last_line   = -1;                    // FV falls after this many lines
+  bit  stray_lv    = 1'b0;                  // an LV pulse before FV rises
+  int  pause_row   = -1;                    // PCLK halts inside this row ...
+  real pause_ps    = 0.0;                   // ... for this long, then the row goes on
+  real drop_gap_ps = DROP_GAP_NS * 1000.0;  // PCLK silence after a drop
 
   logic [7:0] pixels [MAX_HEIGHT * ACTIVE];
   logic       trigger_now, trigger_before;
@@ -62,8 +74,9 @@ module sensor_model #(
 
   // FRAMES
   initial begin
-    int height, offset, drop, torn, length, blank;
-    bit dropped;
+    int  height, offset, drop, torn, length, blank, line, long_line, lines, pause;
+    bit  dropped;
+    real gap, halt;
 
     random_state   = SEED;
     pclk           = 1'b0;
@@ -83,27 +96,41 @@ module sensor_model #(
         torn    = torn_row;
         blank   = (45 * height + 479) / 480;
         dropped = 1'b0;
+        line      = line_length;
+        long_line = long_row;
+        lines     = last_line >= 0 ? last_line : height + (torn == height ? 1 : 0);
+        pause     = pause_row;
+        halt      = pause_ps;
+        gap       = drop_gap_ps;
 
-        repeat (TRIGGER_DELAY + offset * LINE) cycle();
+        repeat (TRIGGER_DELAY + offset * line) cycle();
+
+        if (stray_lv) begin
+          lv = 1'b1;
+          repeat (8) cycle();
+          lv = 1'b0;
+          repeat (8) cycle();
+        end
 
         fv = 1'b1;
         repeat (FV_LEAD) cycle();
 
-        for (int row = 0; row < height + (torn == height ? 1 : 0) && !dropped; row++) begin
-          length = (row == torn && torn != height) ? TORN_LENGTH : ACTIVE;
-          for (int column = 0; column < LINE; column++) begin
+        for (int row = 0; row < lines && !dropped; row++) begin
+          length = (row == torn && torn != height) ? TORN_LENGTH : (row == long_line ? LONG_LENGTH : ACTIVE);
+          for (int column = 0; column < line; column++) begin
             if (row == drop && column == ACTIVE / 2) begin
               dropped = 1'b1;
               break;
             end
+            if (row == pause && column == ACTIVE / 2) #(halt);
             lv   = column < length;
-            data = lv ? {pixels[(row % height) * ACTIVE + column], low_bits()} : 10'd0;
+            data = lv ? {pixels[(row % height) * ACTIVE + column % ACTIVE], low_bits()} : 10'd0;
             cycle();
           end
         end
 
         if (dropped) begin
-          #(DROP_GAP_NS * 1000.0);
+          #(gap);
           fv   = 1'b0;
           lv   = 1'b0;
           data = '0;
@@ -111,7 +138,7 @@ module sensor_model #(
           lv = 1'b0;
           repeat (FV_TAIL) cycle();
           fv = 1'b0;
-          repeat (blank * LINE) cycle();
+          repeat (blank * line) cycle();
         end
         frames_sent++;
       end

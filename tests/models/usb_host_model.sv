@@ -20,6 +20,7 @@ module usb_host_model #(
   // SETTINGS AND RESULTS
   bit          stall_enable = 1'b1;    // TXE_N high for random stretches
   int unsigned stall_mean   = 16;      // mean clocks of each low and high stretch
+  bit          hold         = 1'b0;    // TXE_N high for as long as this is set
   int          errors       = 0;
   record_t     records[$];             // row records and trailers, in arrival order
   longint      words_in     = 0;
@@ -88,7 +89,10 @@ module usb_host_model #(
       take_word(usb_data);
     end
 
-    if (stretch > 1) begin
+    if (hold) begin
+      usb_txe_n <= 1'b1;
+      stretch = 0;
+    end else if (stretch > 1) begin
       stretch--;
     end else if (usb_txe_n || !stall_enable) begin
       usb_txe_n <= 1'b0;

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Top-level testbench: model vectors, one Verilator build, one run and check per case.
+# Top-level testbench: model vectors, a Verilator build per variant, one run and check per case.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -7,7 +7,8 @@ out=${TOP_BUILD:-$root/build/top}
 export PYTHONPATH=$root/model
 export TMPDIR=${TMPDIR:-/tmp}
 
-ci_cases=(top_smoke_h16 top_drop_h24 top_skew_h24 top_commit_h16 top_sdram_reset_h16 top_resets_h16)
+ci_cases=(top_smoke_h16 top_drop_h24 top_skew_h24 top_commit_h16 top_sdram_reset_h16 top_resets_h16
+          top_schedule_h16 top_reset_pairs_h16 top_reset_edges_h16 top_i2c_torn_h16)
 if [ $# -gt 0 ]; then cases=("$@"); else cases=("${ci_cases[@]}"); fi
 mkdir -p "$out"
 start=$(date +%s)
@@ -37,28 +38,61 @@ done
 [ $status -eq 0 ] || { echo "top: vectors failed"; exit 1; }
 
 # BUILD
+# Most cases run on the production design. A case that fills the frame ring
+# names a smaller ring, which gets its own build (variant ringN) from a copy of
+# rtl/sdram_ring.sv whose SLOTS default is N. Verilator takes no defparam
+# below the top level, so the copy stands in for one.
 mapfile -t rtl < <(grep -v '^\s*#' "${TOP_FILES:-$root/rtl/files.f}" | grep -v '^\s*$' | sed "s|^|$root/|")
-sources=("${rtl[@]}" "$root/tests/models/sensor_model.sv"
-         "$root/tests/models/sdram_model.sv" "$root/tests/models/usb_host_model.sv" "$here/tb_top.sv")
+sources=("${rtl[@]}" "$root/tests/models/sensor_model.sv" "$root/tests/models/sdram_model.sv"
+         "$root/tests/models/usb_host_model.sv" "$root/tests/models/i2c_device_model.sv" "$here/tb_top.sv")
 for file in "${sources[@]}"; do
   [ -f "$file" ] || { echo "top: FAIL missing $file"; exit 1; }
 done
-if ! verilator --binary --timing -O3 -j 0 -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ps/1ps -I"$root/rtl" ${TOP_VERILATOR_FLAGS:-} \
-    --top-module tb_top -Mdir "$out/obj" -o Vtb_top "${sources[@]}" > "$out/build.log" 2>&1; then
-  grep -m 20 -E '%Error' "$out/build.log"
-  echo "top: FAIL Verilator build (see $out/build.log)"
-  exit 1
-fi
+variants=$(for name in "${cases[@]}"; do cat "$out/$name/variant.txt"; done | sort -u)
+[ -n "$variants" ] || { echo "top: FAIL no build variant in the plans"; exit 1; }
+for variant in $variants; do
+  variant_sources=("${sources[@]}")
+  case $variant in
+    main) ;;
+    ring*)
+      ring=$out/sdram_ring_$variant.sv
+      sed -E "s/^(\s*parameter int SLOTS\s*=\s*)[0-9]+/\1${variant#ring}/" "$root/rtl/sdram_ring.sv" > "$ring"
+      if cmp -s "$ring" "$root/rtl/sdram_ring.sv"; then
+        echo "top: FAIL no SLOTS default to change in rtl/sdram_ring.sv"
+        exit 1
+      fi
+      variant_sources=("${sources[@]/#$root\/rtl\/sdram_ring.sv/$ring}") ;;
+    *)
+      echo "top: FAIL unknown build variant $variant"
+      exit 1 ;;
+  esac
+  (
+    verilator --binary --timing -O3 -j "${TOP_JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style \
+      --timescale 1ps/1ps -I"$root/rtl" ${TOP_VERILATOR_FLAGS:-} \
+      --top-module tb_top -Mdir "$out/obj_$variant" -o Vtb_top "${variant_sources[@]}" > "$out/build_$variant.log" 2>&1
+  ) &
+done
+for job in $(jobs -p); do wait "$job" || status=1; done
+for variant in $variants; do
+  if [ ! -x "$out/obj_$variant/Vtb_top" ]; then
+    grep -m 20 -E '%Error' "$out/build_$variant.log"
+    echo "top: FAIL Verilator build $variant (see $out/build_$variant.log)"
+    status=1
+  fi
+done
+[ $status -eq 0 ] || exit 1
 built=$(date +%s)
 echo "top: vectors and build in $((built - start)) s"
 
 # RUNS
+# At most TOP_PARALLEL cases run at once, all of them by default.
 for name in "${cases[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "${TOP_PARALLEL:-${#cases[@]}}" ]; do wait -n; done
   (
     cd "$out/$name"
+    rm -f sim.rc coverage.dat
     begin=$(date +%s)
-    timeout "${TOP_TIMEOUT:-900}" "$out/obj/Vtb_top" > sim.log 2>&1
+    timeout "${TOP_TIMEOUT:-900}" "$out/obj_$(cat variant.txt)/Vtb_top" > sim.log 2>&1
     echo $? > sim.rc
     echo $(( $(date +%s) - begin )) > sim.seconds
   ) &

@@ -1,5 +1,6 @@
 """Plan and result check of one top-level testbench case."""
 import argparse
+import bisect
 import json
 import math
 import os
@@ -9,6 +10,9 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from alphard.case import load_case, case_registers, VIEW_NAMES  # noqa: E402
+from alphard.calib import nominal_row, schedule  # noqa: E402
+from alphard.frame import SENSOR_LINE_CLOCKS  # noqa: E402
+from alphard.regs import Registers  # noqa: E402
 
 CORE_PS = 1e6 / 75.0
 PCLK_CLOCKS = 75.0 / 25.2
@@ -37,7 +41,25 @@ PLAN_ACTION = 6
 PLAN_TRAILERS = 7
 PLAN_DEADLINE = 8
 PLAN_WIDTH = 9
+PLAN_FAULT = 10
+PLAN_I2C = 11
 RESETS = {"core": 1, "sdram": 2, "usb": 3, "sensor": 4}
+RESET_MASK = 5
+HOST_STALL = 6
+DOMAIN_BITS = {"core": 1, "sdram": 2, "usb": 4}
+
+FAULT_LINE_LENGTH = 1
+FAULT_LONG_ROW = 2
+FAULT_LAST_LINE = 3
+FAULT_STRAY_LV = 4
+FAULT_PAUSE = 5
+FAULT_DROP_GAP = 6
+TORN_KINDS = ("short_line", "long_line", "missing_lines", "lv_outside_fv")
+
+# Clearance that every row completion keeps from a nominal step or slot start,
+# on the model's side before and on the bench's side after, because the RTL
+# sees the completion MARGIN_CLOCKS later and a few clocks of crossing delay.
+EVENT_CLEARANCE = 16
 
 
 class CaseError(Exception):
@@ -54,27 +76,154 @@ def actions(case):
     return case.get("bench", {}).get("actions", [])
 
 
+def build_variant(case):
+    """Name of the bench build a case needs: the production ring or a ring of fewer frame slots."""
+    slots = case.get("bench", {}).get("ring_slots")
+    return f"ring{int(slots)}" if slots else "main"
+
+
+def reset_domains(action):
+    return set(action["reset"].split("+")) if "reset" in action else set()
+
+
 def frame_modes(case, count):
-    """How each frame is judged: exact, abandoned (core reset) or cut (sdram or usb reset)."""
+    """How each frame is judged.
+
+    exact: every record; abandoned: a core reset in the frame; cut: an sdram or usb reset in the
+    frame; dropped: the frame found the ring full and must not appear at all. A reset action with
+    "judge": "exact" falls between a trailer and the next row 0, where nothing is discarded.
+    """
     modes = ["exact"] * count
+    for n in case.get("bench", {}).get("ring_full_drops", []):
+        modes[n] = "dropped"
     for action in actions(case):
-        kind = action["reset"]
-        if kind == "core":
+        domains = reset_domains(action)
+        if not domains or action.get("judge") == "exact":
+            continue
+        if "core" in domains:
             modes[action["frame"]] = "abandoned"
-        elif kind in ("sdram", "usb") and modes[action["frame"]] == "exact":
+        elif domains & {"sdram", "usb"} and modes[action["frame"]] == "exact":
             modes[action["frame"]] = "cut"
     return modes
 
 
 def cut_before(modes, n):
-    """Cut frames before frame n that DROPPED_FRAMES still counts, i.e. with no core reset after them."""
+    """Frames before frame n that DROPPED_FRAMES still counts, i.e. with no core reset after them.
+
+    A frame abandoned by a core reset is not counted, even when an sdram or usb reset came with it,
+    because the count runs from the core reset and that frame began before it.
+    """
     count = 0
     for m in range(n):
         if modes[m] == "abandoned":
             count = 0
-        elif modes[m] == "cut":
+        elif modes[m] in ("cut", "dropped"):
             count += 1
     return count
+
+
+# SPECIFICATION RULES THE MODEL DOES NOT REPORT
+def row_times(regs, event, stop):
+    """Row completion clocks of one view as the model places them."""
+    first = regs.row0_delay + event.get("start_offset", 0.0) * regs.line_period
+    line = event.get("line_clocks", SENSOR_LINE_CLOCKS)
+    return [int(math.floor(first + r * line)) for r in range(stop)]
+
+
+def schedule_error(regs, view, event):
+    """True when a slot start finds this view live but without the slot's last raw row.
+
+    On an on-time schedule a slot starts in the clock in which the nominal row steps, so the lag
+    rule and the slot rule can fire together, and the engine specification has the slot rule
+    settle that case. The model stops at the lag rule and does not report it, so it is worked out
+    here from the same row times.
+    """
+    height = regs.frame_height
+    if event.get("never_starts"):
+        return False
+    stop = min([height] + [int(event[key]) for key in ("drop_row", "torn_row") if key in event])
+    if stop == 0:
+        return False
+    done = row_times(regs, event, stop)
+    if not -1 <= nominal_row(regs, done[0]) <= 3:
+        return False
+    line = event.get("line_clocks", SENSOR_LINE_CLOCKS)
+    end = math.inf if stop == height else done[0] + (stop - 0.5) * line
+    lost = min(lag_loss(regs, done, height), end)
+    for s, t in enumerate(schedule(regs)[:height]):
+        if t < done[0] or t > lost:
+            continue
+        completed = bisect.bisect_right(done, t)
+        if completed >= height:
+            return False
+        if completed < min(height - 1, s + int(regs.reach_b[view, s]) + 1) + 1:
+            return True
+    return False
+
+
+def lag_loss(regs, done, height):
+    """First clock at which the lead or lag rule loses the view, completions first on a tie."""
+    steps = [regs.row0_delay + (n - 1) * regs.line_period
+             for n in range(nominal_row(regs, done[0]) + 1, nominal_row(regs, done[-1]) + 8)]
+    events = sorted([(t, 0, r + 1) for r, t in enumerate(done)] + [(t, 1, 0) for t in steps])
+    completed, nominal = 0, nominal_row(regs, done[0])
+    for t, kind, value in events:
+        if kind == 0:
+            completed = value
+            if completed == height:
+                return math.inf
+        else:
+            nominal += 1
+        if completed > nominal + 3 or completed < nominal - 3:
+            return t
+    return math.inf
+
+
+def view_lost(event, usable, height):
+    """The view is declared lost in the frame; an extra line loses it after every row arrived."""
+    return usable < height or int(event.get("torn_row", -1)) >= height
+
+
+# PLAN
+def check_clearance(regs, frame, name, model_times, bench_times):
+    """Every row completion keeps off the nominal steps and slot starts on both sides."""
+    boundaries = sorted(set(schedule(regs)[:regs.frame_height]
+                            + [regs.row0_delay + n * regs.line_period for n in range(-8, 2 * regs.frame_height + 60)]))
+    for r, (model, bench) in enumerate(zip(model_times, bench_times)):
+        i = bisect.bisect_left(boundaries, model - EVENT_CLEARANCE)
+        if i < len(boundaries) and boundaries[i] <= bench + EVENT_CLEARANCE:
+            raise CaseError(f"frame {frame} {name}: row {r} completes at clock {model:.0f} in the model and "
+                            f"{bench:.0f} on the bench, across the boundary at {boundaries[i]}")
+
+
+def sensor_faults(frame, view, event, height):
+    """Fault lines of the plan for one view and frame, and the torn row the sensor ports get."""
+    faults = []
+    torn = int(event.get("torn_row", -1))
+    kind = event.get("torn_kind", "short_line")
+    if kind not in TORN_KINDS:
+        raise CaseError(f"frame {frame}: torn_kind {kind} unknown")
+    if torn >= 0 and kind != "short_line":
+        if kind == "long_line":
+            faults.append((FAULT_LONG_ROW, torn, 0))
+        elif kind == "missing_lines":
+            faults.append((FAULT_LAST_LINE, torn, 0))
+        elif torn != 0:
+            raise CaseError(f"frame {frame}: an LV pulse outside FV comes before row 0, so torn_row must be 0")
+        else:
+            faults.append((FAULT_STRAY_LV, 1, 0))
+        torn = -1
+    if "line_clocks" in event:
+        pclks = round(event["line_clocks"] / PCLK_CLOCKS)
+        if abs(pclks * PCLK_CLOCKS - event["line_clocks"]) > 1e-6 or pclks < 700:
+            raise CaseError(f"frame {frame}: line_clocks {event['line_clocks']} is not a whole line of "
+                            f"at least 700 PCLKs")
+        faults.append((FAULT_LINE_LENGTH, pclks, 0))
+    if "pause_row" in event:
+        faults.append((FAULT_PAUSE, int(event["pause_row"]), int(round(event["pause_ns"] * 1000))))
+    if "drop_gap_ns" in event:
+        faults.append((FAULT_DROP_GAP, int(round(event["drop_gap_ns"] * 1000)), 0))
+    return [(PLAN_FAULT, frame, view) + fault for fault in faults], torn
 
 
 # PLAN
@@ -83,7 +232,9 @@ def plan(case_path, out):
     regs = case_registers(case)
     height = regs.frame_height
     events = frame_list(case)
-    lines = [(PLAN_HEIGHT, height), (PLAN_FRAMES, len(events)), (PLAN_WIDTH, regs.trigger_width)]
+    bench = case.get("bench", {})
+    lines = [(PLAN_HEIGHT, height), (PLAN_FRAMES, len(events)), (PLAN_WIDTH, regs.trigger_width),
+             (PLAN_I2C, int(bench.get("i2c") == "device"))]
     sensor_resets = []
     for frame, frame_events in enumerate(events):
         for view, name in enumerate(VIEW_NAMES):
@@ -97,26 +248,40 @@ def plan(case_path, out):
             if delay < 0:
                 raise CaseError(f"frame {frame} {name}: ROW0_DELAY {regs.row0_delay} too short for offset {offset}")
             drop = int(event.get("drop_row", -1))
+            line = event.get("line_clocks", LINE * PCLK_CLOCKS)
             if event.get("by") == "sensor_reset":
-                # reset the sensor FIFO 950 clocks before the row would complete
-                at = row0 + drop * regs.line_period - 950
+                # reset the sensor FIFO this many clocks before the row would complete
+                at = row0 + drop * line - float(event.get("reset_lead", 950))
                 sensor_resets.append(dict(frame=frame, reset="sensor", view=name, at=at))
                 drop = -1
-            torn = int(event.get("torn_row", -1))
+            faults, torn = sensor_faults(frame, view, event, height)
             never = int(bool(event.get("never_starts", False)))
+
+            # Rows that a slower line or a pause moves must stay as clear of the boundaries as row 0.
+            stop = min([height] + [int(event[key]) for key in ("drop_row", "torn_row") if key in event])
+            if "line_clocks" in event or "pause_row" in event:
+                pause = event.get("pause_ns", 0.0) * 1000 / CORE_PS
+                model_times = row_times(regs, event, stop)
+                bench_times = [t + MARGIN_CLOCKS + (pause if r >= event.get("pause_row", height) else 0)
+                               for r, t in enumerate(model_times)]
+                check_clearance(regs, frame, name, model_times, bench_times)
 
             # the sensor must be idle again before the next trigger reaches it
             blank = (45 * height + 479) // 480
+            lines_sent = height + (1 if torn == height else 0)
+            gap = event.get("drop_gap_ns", 100e3) * 1e3 / CORE_PS
             if never:
                 end = 0
             elif drop >= 0:
-                end = row0 + drop * regs.line_period + DROP_GAP_CLOCKS
+                end = row0 + drop * line + gap
             else:
-                end = delay + (FV_LEAD + height * LINE + FV_TAIL + blank * LINE) * PCLK_CLOCKS
+                end = (delay + (FV_LEAD + 16 + lines_sent * line / PCLK_CLOCKS + FV_TAIL) * PCLK_CLOCKS
+                       + blank * line + event.get("pause_ns", 0.0) * 1000 / CORE_PS)
             if end + 2 * LINE * PCLK_CLOCKS > regs.frame_period:
                 raise CaseError(f"frame {frame} {name}: sensor busy until clock {end:.0f}, "
                                 f"FRAME_PERIOD {regs.frame_period}")
             lines.append((PLAN_VIEW, frame, view, int(round(delay * CORE_PS)), drop, torn, never))
+            lines += faults
 
     writes = []
     if "frames" in case:
@@ -135,8 +300,18 @@ def plan(case_path, out):
 
     for action in actions(case) + sensor_resets:
         view = VIEW_NAMES.index(action["view"]) if "view" in action else 0
-        lines.append((PLAN_ACTION, action["frame"], RESETS[action["reset"]], view,
-                      int(round(action["at"] * CORE_PS))))
+        align = action.get("align", {})
+        align_view = VIEW_NAMES.index(align["view"]) + 1 if align else 0
+        extra = int(round(align.get("after_fall_ns", 0) * 1000))
+        if "stall" in action:
+            kind, argument, extra = HOST_STALL, 0, int(round(action["stall"] * CORE_PS))
+        elif "+" in action["reset"]:
+            kind = RESET_MASK
+            argument = sum(DOMAIN_BITS[d] for d in reset_domains(action))
+        else:
+            kind, argument = RESETS[action["reset"]], view
+        lines.append((PLAN_ACTION, action["frame"], kind, argument, int(round(action["at"] * CORE_PS)),
+                      align_view, extra))
 
     modes = frame_modes(case, len(events))
     lines.append((PLAN_TRAILERS, sum(1 for mode in modes if mode == "exact")))
@@ -144,6 +319,8 @@ def plan(case_path, out):
     with open(os.path.join(out, "plan.txt"), "w") as f:
         for line in lines:
             f.write(" ".join(str(x) for x in line + (0,) * (7 - len(line))) + "\n")
+    with open(os.path.join(out, "variant.txt"), "w") as f:
+        f.write(build_variant(case) + "\n")
 
 
 # RESULT FILES
@@ -180,7 +357,8 @@ def expected_frames(case, out):
 
 def read_bench(out):
     bench = dict(records=[], triggers=[], counters=[], final=None, probes=[], errors=[], done=None,
-                 timeout=[], host=None, row0=[], led=None, width=None, closed=[])
+                 timeout=[], host=None, row0=[], led=None, width=None, closed=[], actions=[], first=[],
+                 sticky_clear=None)
     path = os.path.join(out, "bench.out")
     if not os.path.exists(path):
         raise CaseError("bench.out missing")
@@ -218,9 +396,82 @@ def read_bench(out):
                 bench["width"] = int(field[2])
             elif kind == "L":
                 bench["led"] = int(field[1], 16)
+            elif kind == "A":
+                bench["actions"].append(dict(time=int(field[1]), frame=int(field[2]), kind=int(field[3]),
+                                             argument=int(field[4])))
+            elif kind == "J":
+                bench["first"].append(dict(time=int(field[1]), domain=field[2], event=field[3],
+                                           delay_ps=int(field[4])))
+            elif kind == "G":
+                bench["sticky_clear"] = (int(field[1], 16), int(field[2], 16))
             elif kind == "D":
                 bench["done"] = [int(x) for x in field[1:]]
     return bench
+
+
+def active_sets(case, out, count):
+    """The register set each frame was computed with, replayed from the model's write script."""
+    regs = case_registers(case)
+    if "frames" not in case:
+        return [regs] * count
+    staged, active, pending = Registers(), Registers(), False
+    script = []
+    with open(os.path.join(out, "writes.hex")) as f:
+        for line in f:
+            frame, address, value = (int(x, 16) for x in line.split())
+            script.append((frame, address, value))
+    sets = []
+    for n in range(count):
+        for frame, address, value in script:
+            if frame != n:
+                continue
+            if address == 0x0010:
+                pending = pending or bool(value & 1)
+            else:
+                staged.write(address, value)
+        if pending:
+            active, pending = staged.copy(), False
+        sets.append(active)
+    return sets
+
+
+def check_first_events(check, case, bench):
+    """Delays from a reset release to the first event after it, where the case bounds them."""
+    kinds = {"core": 1, "sdram": 2, "usb": 3, "sensor": 4}
+    sensor_resets = [dict(frame=n, reset="sensor", view=name, first=event["first"])
+                     for n, frame_events in enumerate(frame_list(case))
+                     for name, event in frame_events.items() if event.get("by") == "sensor_reset" and "first" in event]
+    for action in actions(case) + sensor_resets:
+        first = action.get("first")
+        if not first:
+            continue
+        domains = reset_domains(action)
+        kind = RESET_MASK if len(domains) > 1 else kinds[action["reset"]]
+        started = [a for a in bench["actions"] if a["frame"] == action["frame"] and a["kind"] == kind]
+        domain = first.get("domain", action["reset"])
+        if domain == "sensor":
+            domain = f"sensor{VIEW_NAMES.index(action['view'])}"
+        where = f"frame {action['frame']} {action['reset']} reset"
+        if not started:
+            check.fail(f"{where}: no action logged")
+            continue
+        releases = [j for j in bench["first"] if j["domain"] == domain and j["event"] == "release"
+                    and j["time"] >= started[0]["time"]]
+        if not releases:
+            check.fail(f"{where}: no release of the {domain} domain logged")
+            continue
+        release = releases[0]["time"]
+        seen = [j for j in bench["first"] if j["domain"] == domain and j["event"] == first["event"]
+                and j["time"] >= release]
+        if not seen or seen[0]["time"] - seen[0]["delay_ps"] // 1000 > release + 1:
+            check.fail(f"{where}: no {first['event']} after the {domain} release")
+            continue
+        delay = seen[0]["delay_ps"] / 1000.0
+        low, high = first["within_ns"]
+        check.note(f"{where}: first {first['event']} {delay:.1f} ns after the {domain} domain left reset")
+        if not low <= delay <= high:
+            check.fail(f"{where}: first {first['event']} {delay:.1f} ns after the {domain} release, "
+                       f"the case needs {low} to {high} ns")
 
 
 # CHECKS
@@ -348,6 +599,21 @@ def check_case(case_path, out):
             count = 0
     renumbered = [number[n] != expected[n]["frame"] for n in range(len(expected))]
 
+    # per-frame outcomes that the model does not report
+    events = frame_list(case)
+    sets = active_sets(case, out, len(expected))
+    lost_views = []
+    scheduled = []
+    for n, frame in enumerate(expected):
+        frame_events = [events[n].get(name, {}) for name in VIEW_NAMES]
+        lost_views.append(sum(1 << v for v in range(3) if view_lost(frame_events[v], frame["usable"][v], height)))
+        scheduled.append(any(schedule_error(sets[n], v, frame_events[v]) for v in range(3)))
+        if scheduled[-1]:
+            check.note(f"frame {n}: a slot start finds a live view without its rows (schedule error)")
+
+    def since_core_reset(m):
+        return max([k + 1 for k in range(m + 1) if modes[k] == "abandoned"], default=0)
+
     counters = list(bench["counters"])
     for n, frame in enumerate(expected):
         got = per_frame[n]
@@ -376,6 +642,14 @@ def check_case(case_path, out):
                     fixed[5] = 0
                 compare_record(check, label, fixed, w)
 
+        elif modes[n] == "dropped":
+            if got:
+                check.fail(f"{where}: {len(got)} records of a frame that found the ring full")
+            else:
+                check.note(f"{where}: dropped whole, no record arrived")
+            if closed[n] is None:
+                check.fail(f"{where}: the core did not close the frame")
+
         elif modes[n] == "abandoned":
             if trailers_got:
                 check.fail(f"{where}: trailer of a frame abandoned by a core reset")
@@ -393,7 +667,8 @@ def check_case(case_path, out):
                 check.note(f"{where}: {len(rows_got)} rows arrived before the reset, the core closed the frame "
                            f"with {closed[n]['dropped']} rows dropped, torn {closed[n]['torn']}")
 
-        # counters read after the trailer
+        # Counters read after the trailer. A trailer held back by the host can arrive after later
+        # frames have completed, so the counters are judged against the frame that FRAME_NUMBER names.
         for t in trailers_got:
             if not counters:
                 check.fail(f"{where}: no counter read after the trailer")
@@ -402,13 +677,38 @@ def check_case(case_path, out):
             frame_number, invalid, degraded, dropped = c["values"][:4]
             if c["status"] != 0:
                 check.fail(f"{where}: counter read status {c['status']}")
-            want_counts = (t[1], frame["invalid"], frame["degraded"], t[4] & 0xFFFF)
+            m = n
+            if frame_number != t[1]:
+                later = owner_of(c["time"], frame_number)
+                if later is not None and later > n and closed[later] is not None and closed[later]["time"] <= c["time"]:
+                    m = later
+                    check.note(f"{where}: trailer arrived after frame {m} completed, counters judged against it")
+            judged = expected[m]
+            want_counts = (number[m], judged["invalid"], judged["degraded"],
+                           t[4] & 0xFFFF if m == n else judged["dropped"])
             if (frame_number, invalid, degraded, dropped) != want_counts:
                 check.fail(f"{where}: FRAME_NUMBER, INVALID_PIXELS, DEGRADED_PIXELS, DROPPED_ROWS = "
                            f"{(frame_number, invalid, degraded, dropped)}, expected {want_counts}")
-            if c["values"][5] != cut_before(modes, n):
+            if c["values"][5] != cut_before(modes, m + 1):
                 check.fail(f"{where}: DROPPED_FRAMES {c['values'][5]} after the trailer, "
-                           f"{cut_before(modes, n)} cut frames before it")
+                           f"{cut_before(modes, m + 1)} frames dropped or cut before it")
+            # view states and lost bits, while no later trigger has started the next frame
+            if m + 1 >= len(bench["triggers"]) or c["time"] < bench["triggers"][m + 1][0]:
+                status_now, sticky_now = c["values"][7], c["values"][6]
+                states = [(status_now >> (2 * v)) & 3 for v in range(3)]
+                want_states = [2 if (lost_views[m] >> v) & 1 else 1 for v in range(3)]
+                if states != want_states:
+                    check.fail(f"{where}: STATUS view states {states} after the trailer, expected {want_states}")
+                want_lost = 0
+                for k in range(since_core_reset(m), m + 1):
+                    want_lost |= lost_views[k]
+                if (sticky_now >> 3) & 7 != want_lost:
+                    check.fail(f"{where}: STICKY view lost bits {(sticky_now >> 3) & 7:03b} after the trailer, "
+                               f"expected {want_lost:03b}")
+            want_schedule = any(scheduled[since_core_reset(m):m + 1])
+            if (c["values"][6] >> 8) & 1 != want_schedule:
+                check.fail(f"{where}: STICKY schedule error bit {(c['values'][6] >> 8) & 1} after the trailer, "
+                           f"expected {int(want_schedule)}")
 
     # final registers: only frames after the last core reset count
     final = bench["final"]
@@ -420,19 +720,18 @@ def check_case(case_path, out):
         sticky, status, commit, control = values[6], values[7], values[8], values[9]
         reach = 0
         lost = 0
-        for frame in expected[start:]:
-            for bits in frame["reach_error"]:
+        for n in range(start, len(expected)):
+            for bits in expected[n]["reach_error"]:
                 reach |= bits
-            for v, u in enumerate(frame["usable"]):
-                if u < height:
-                    lost |= 1 << v
+            lost |= lost_views[n]
         if sticky & 7 != reach:
             check.fail(f"STICKY reach error bits {sticky & 7:03b}, model {reach:03b}")
         if (sticky >> 3) & 7 != lost:
             check.fail(f"STICKY view lost bits {(sticky >> 3) & 7:03b}, model {lost:03b}")
         # a cut frame has no trailer, so the core's own result stands in for it
         trailers = [r for r in sum(per_frame[start:], []) if r[0] & 0xFF == 2]
-        cut = [closed[n] for n in range(start, len(expected)) if modes[n] == "cut" and closed[n] is not None]
+        cut = [closed[n] for n in range(start, len(expected))
+               if modes[n] in ("cut", "dropped") and closed[n] is not None]
         dropped_any = any(t[4] & 0xFFFF for t in trailers) or any(c["dropped"] for c in cut)
         torn_frames = sum((t[3] >> 20) & 1 for t in trailers) + sum(c["torn"] for c in cut)
         if (sticky >> 6) & 1 != int(bool(dropped_any)):
@@ -447,13 +746,14 @@ def check_case(case_path, out):
                 check.fail(f"LED 1 is {(led >> 1) & 1} with the reference state {status & 3}")
         cut_frames = cut_before(modes, len(expected))
         if (sticky >> 7) & 1 != int(cut_frames > 0):
-            check.fail(f"STICKY frame dropped bit {(sticky >> 7) & 1} with {cut_frames} cut frames")
-        if (sticky >> 8) & 1:
-            check.fail(f"STICKY schedule error set: {sticky:03x}")
+            check.fail(f"STICKY frame dropped bit {(sticky >> 7) & 1} with {cut_frames} frames dropped or cut")
+        want_schedule = any(scheduled[start:])
+        if (sticky >> 8) & 1 != want_schedule:
+            check.fail(f"STICKY schedule error bit {(sticky >> 8) & 1}, expected {int(want_schedule)}")
         last = expected[-1]
         for v, u in enumerate(last["usable"]):
             state = (status >> (2 * v)) & 3
-            if state != (1 if u == height else 2):
+            if state != (2 if (lost_views[-1] >> v) & 1 else 1):
                 check.fail(f"STATUS view {v} state {state} after a frame with U = {u}")
         if (status >> 8) & 3 != 3:
             check.fail(f"STATUS {status:03x}: PLL or SDRAM not ready at the end")
@@ -462,10 +762,30 @@ def check_case(case_path, out):
         if control != 2:
             check.fail(f"CONTROL reads {control:x} at the end, expected 2")
         if values[5] != cut_frames:
-            check.fail(f"DROPPED_FRAMES {values[5]}, {cut_frames} frames cut by a reset")
+            check.fail(f"DROPPED_FRAMES {values[5]}, {cut_frames} frames dropped whole or cut by a reset")
         if values[4] != torn_frames:
             check.fail(f"TORN_FRAMES {values[4]}, {torn_frames} frames torn")
+    if bench["done"] is not None and bench["sticky_clear"] is None:
+        check.fail("no STICKY clear logged")
+    check_first_events(check, case, bench)
     return check
+
+
+def listed_misses(name):
+    """Failures this case is known to show, from misses.tsv: case, start of the failure text, reason."""
+    misses = []
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "misses.tsv")
+    with open(path) as f:
+        rows = f.read().splitlines()
+    if not rows or rows[0].split("\t") != ["case", "failure", "reason"]:
+        raise CaseError(f"{path} does not start with the header case, failure, reason")
+    for number, line in enumerate(rows[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 3:
+            raise CaseError(f"{path}:{number} has {len(fields)} fields, expected 3")
+        if fields[0] == name:
+            misses.append((fields[1], fields[2]))
+    return misses
 
 
 def main(argv=None):
@@ -479,19 +799,28 @@ def main(argv=None):
             plan(args.case, args.out)
             return 0
         check = check_case(args.case, args.out)
+        misses = listed_misses(check.name)
     except (CaseError, OSError, ValueError, KeyError) as error:
         print(f"{os.path.basename(args.case)}: FAIL {error}")
         return 1
+    # A listed miss is reported but does not fail the run; one that is no longer seen does.
+    seen = [(text, reason) for text, reason in misses if any(f.startswith(text) for f in check.failures)]
+    failures = [f for f in check.failures if not any(f.startswith(text) for text, _ in misses)]
+    failures += [f"listed miss no longer seen: {text}" for text, _ in misses if (text, _) not in seen]
     with open(os.path.join(args.out, "check.txt"), "w") as f:
         for text in check.notes:
             f.write(f"note: {text}\n")
-        for text in check.failures:
+        for text, reason in seen:
+            f.write(f"MISS: {text} ({reason})\n")
+        for text in failures:
             f.write(f"FAIL: {text}\n")
-    for text in check.failures[:20]:
+    for text, reason in seen:
+        print(f"{check.name}: MISS {text} (listed: {reason})")
+    for text in failures[:20]:
         print(f"{check.name}: FAIL {text}")
-    print(f"{check.name}: {'PASS' if not check.failures else 'FAIL'} "
-          f"({len(check.failures)} failures)")
-    return 1 if check.failures else 0
+    verdict = "FAIL" if failures else ("PASS with listed misses" if seen else "PASS")
+    print(f"{check.name}: {verdict} ({len(failures)} failures, {len(seen)} listed misses)")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

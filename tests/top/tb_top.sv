@@ -16,11 +16,23 @@ module tb_top;
   localparam int PLAN_TRAILERS = 7;
   localparam int PLAN_DEADLINE = 8;
   localparam int PLAN_WIDTH    = 9;
+  localparam int PLAN_FAULT    = 10;
+  localparam int PLAN_I2C      = 11;
 
   localparam int RESET_CORE   = 1;
   localparam int RESET_SDRAM  = 2;
   localparam int RESET_USB    = 3;
   localparam int RESET_SENSOR = 4;
+  localparam int RESET_MASK   = 5;
+  localparam int HOST_STALL   = 6;
+
+  // SENSOR FAULT CODES
+  localparam int FAULT_LINE_LENGTH = 1;
+  localparam int FAULT_LONG_ROW    = 2;
+  localparam int FAULT_LAST_LINE   = 3;
+  localparam int FAULT_STRAY_LV    = 4;
+  localparam int FAULT_PAUSE       = 5;
+  localparam int FAULT_DROP_GAP    = 6;
 
   // REGISTER ADDRESSES
   localparam logic [15:0] ID             = 16'h0000;
@@ -58,6 +70,11 @@ module tb_top;
 
   pullup (scl0); pullup (scl1); pullup (scl2);
   pullup (sda0); pullup (sda1); pullup (sda2);
+
+  // The narrow sensor's bus has a device; the other two buses have none.
+`ifndef NETLIST
+  i2c_device_model #(.ADDRESS(7'h10)) narrow_control (.scl(scl1), .sda(sda1));
+`endif
 
   // The trigger delay of each sensor is set per frame, so row 0 completes at
   // the case's start offset plus a fixed 300-clock margin past the nominal row
@@ -162,7 +179,19 @@ module tb_top;
     int      kind;
     int      argument;
     longint  at_ps;
+    int      align;        // 1 + view whose next LV fall starts the wait, 0 for none
+    longint  extra_ps;     // wait after that LV fall, or the length of a stall
   } action_t;
+
+  typedef struct {
+    int  line_length;
+    int  long_row;
+    int  last_line;
+    bit  stray_lv;
+    int  pause_row;
+    real pause_ps;
+    real drop_gap_ps;
+  } fault_t;
 
   int       frames = 1;
   int       trigger_width = 75;
@@ -172,8 +201,25 @@ module tb_top;
   int       plan_drop  [MAX_FRAMES][VIEWS];
   int       plan_torn  [MAX_FRAMES][VIEWS];
   bit       plan_never [MAX_FRAMES][VIEWS];
+  fault_t   plan_fault [MAX_FRAMES][VIEWS];
+  int       i2c_level = 0;
   write_t   writes[$];
   action_t  actions[$];
+
+  task automatic set_fault(int frame, int view, int kind, longint value, longint extra);
+    case (kind)
+      FAULT_LINE_LENGTH: plan_fault[frame][view].line_length = int'(value);
+      FAULT_LONG_ROW:    plan_fault[frame][view].long_row = int'(value);
+      FAULT_LAST_LINE:   plan_fault[frame][view].last_line = int'(value);
+      FAULT_STRAY_LV:    plan_fault[frame][view].stray_lv = value != 0;
+      FAULT_PAUSE: begin
+        plan_fault[frame][view].pause_row = int'(value);
+        plan_fault[frame][view].pause_ps  = real'(extra);
+      end
+      FAULT_DROP_GAP:    plan_fault[frame][view].drop_gap_ps = real'(value);
+      default:           $fatal(1, "tb_top: sensor fault code %0d", kind);
+    endcase
+  endtask
 
   task automatic read_plan();
     int     file, code, count;
@@ -198,7 +244,10 @@ module tb_top;
           plan_never[field[0]][field[1]] = field[5] != 0;
         end
         PLAN_WRITE:    writes.push_back('{int'(field[0]), 16'(field[1]), 32'(field[2])});
-        PLAN_ACTION:   actions.push_back('{int'(field[0]), int'(field[1]), int'(field[2]), field[3]});
+        PLAN_ACTION:   actions.push_back('{int'(field[0]), int'(field[1]), int'(field[2]), field[3],
+                                         int'(field[4]), field[5]});
+        PLAN_FAULT:    set_fault(int'(field[0]), int'(field[1]), int'(field[2]), field[3], field[4]);
+        PLAN_I2C:      i2c_level = int'(field[0]);
         PLAN_TRAILERS: expect_trailers = int'(field[0]);
         PLAN_DEADLINE: deadline_ps = field[0];
         default:       $fatal(1, "tb_top: plan code %0d", code);
@@ -261,6 +310,17 @@ module tb_top;
   endtask
 
   // TRIGGER PER SENSOR
+`define SENSOR_FAULTS(unit, fault) \
+  begin \
+    unit.line_length = fault.line_length; \
+    unit.long_row    = fault.long_row; \
+    unit.last_line   = fault.last_line; \
+    unit.stray_lv    = fault.stray_lv; \
+    unit.pause_row   = fault.pause_row; \
+    unit.pause_ps    = fault.pause_ps; \
+    unit.drop_gap_ps = fault.drop_gap_ps; \
+  end
+
   // Each sensor sees the trigger after the delay of its frame and for one
   // microsecond, long enough for any PCLK to sample it.
   int trigger_count [VIEWS] = '{0, 0, 0};
@@ -273,6 +333,11 @@ module tb_top;
     drop_row[view]    = plan_drop[frame][view];
     torn_row[view]    = plan_torn[frame][view];
     never_start[view] = plan_never[frame][view];
+    case (view)
+      0:       `SENSOR_FAULTS(sensor_reference, plan_fault[frame][view])
+      1:       `SENSOR_FAULTS(sensor_narrow, plan_fault[frame][view])
+      default: `SENSOR_FAULTS(sensor_wide, plan_fault[frame][view])
+    endcase
     fork
       begin
         #(delay_ps[frame][view]);
@@ -478,18 +543,10 @@ module tb_top;
     probe("sdram_after", ID, 32'h414C_5048, 1'b0);
   endtask
 
-  // The usb reset cuts the response of the read posted just before it, and a
-  // read is waiting in the bridge when the reset ends, so the engine can take
-  // it in its first clock out of reset.
-  task automatic usb_reset();
-    logic [7:0]  tag, status;
-    logic [31:0] data;
-    longint      taken;
-    int          rises;
-    rises = reset_rises[RESET_USB];
-    host.post(4'd1, STATUS, '0, tag);
-    host.post(4'd2, SOFT_RESET, 32'h4, tag, 1'b0);
-    wait_reset_rise(RESET_USB, rises);
+  // The host loses what was in flight, and a read of ID waits in the bridge
+  // while the usb domain is in reset. No bridge word may be taken meanwhile.
+  task automatic read_through_usb_reset(output logic [7:0] tag);
+    longint taken;
     host.flush();
     host.post(4'd1, ID, '0, tag);
     taken = host.words_out;
@@ -497,6 +554,20 @@ module tb_top;
       @(posedge usb_clk);
       if (host.words_out != taken) fail("bridge word taken while the usb domain is in reset");
     end
+  endtask
+
+  // The usb reset cuts the response of the read posted just before it, and a
+  // read is waiting in the bridge when the reset ends, so the engine can take
+  // it in its first clock out of reset.
+  task automatic usb_reset();
+    logic [7:0]  tag, status;
+    logic [31:0] data;
+    int          rises;
+    rises = reset_rises[RESET_USB];
+    host.post(4'd1, STATUS, '0, tag);
+    host.post(4'd2, SOFT_RESET, 32'h4, tag, 1'b0);
+    wait_reset_rise(RESET_USB, rises);
+    read_through_usb_reset(tag);
     host.collect(tag, status, data);
     $fwrite(out, "P %0d usb_first %0d %h\n", $time / 1000, status, data);
     if (status != 0 || data != 32'h414C_5048)
@@ -508,17 +579,112 @@ module tb_top;
     write_ok(SOFT_RESET, 32'(1 << (3 + view)));
   endtask
 
+  // Several domains from one SOFT_RESET word. With the usb domain among them
+  // the write gets no response, and a read waits in the bridge for the first
+  // clock after the reset; with the core among them that read may be refused
+  // with status 1. A core reset is followed by the reload of the set.
+  task automatic reset_domains(int mask);
+    logic [7:0]  tag, status;
+    logic [31:0] data;
+    int          rises [4];
+    bit          core, sdram, usb;
+    core  = mask[0];
+    sdram = mask[1];
+    usb   = mask[2];
+    rises = reset_rises;
+    if (usb) begin
+      host.post(4'd1, STATUS, '0, tag);
+      host.post(4'd2, SOFT_RESET, 32'(mask), tag, 1'b0);
+    end else begin
+      host.post(4'd2, SOFT_RESET, 32'(mask), tag);
+    end
+    if (core)  wait_reset_rise(RESET_CORE, rises[RESET_CORE]);
+    if (sdram) wait_reset_rise(RESET_SDRAM, rises[RESET_SDRAM]);
+    if (usb) begin
+      wait_reset_rise(RESET_USB, rises[RESET_USB]);
+      read_through_usb_reset(tag);
+    end
+    host.collect(tag, status, data);
+    $fwrite(out, "P %0d mask_first %0d %0d %h %b\n", $time / 1000, mask, status, data, core_in_reset);
+    if (usb && !(status == 0 && data == 32'h414C_5048) && !(core && status == 1 && data == '0))
+      fail($sformatf("first access after the reset of domains %b: status %0d data %h", mask, status, data));
+    else if (!usb && status != 0)
+      fail($sformatf("SOFT_RESET write of domains %b: status %0d", mask, status));
+    if (core) begin
+      wait_reset_end(RESET_CORE);
+      probe("mask_frame_period", FRAME_PERIOD, 32'd1_250_000, 1'b0);
+      probe("mask_control", CONTROL, 32'h0, 1'b0);
+      apply_writes(0);
+      write_ok(CONTROL, 32'h3);
+    end else begin
+      if (sdram) wait_reset_end(RESET_SDRAM);
+      probe("mask_control", CONTROL, 32'h3, 1'b0);
+    end
+  endtask
+
+  // The host refuses every IN word for the stall, so no register access can
+  // complete meanwhile and none is made.
+  task automatic host_stall(longint length_ps);
+    host.hold = 1'b1;
+    #(length_ps);
+    host.hold = 1'b0;
+    $fwrite(out, "P %0d stall_end\n", $time / 1000);
+  endtask
+
+  // An aligned action waits for the next LV fall of its view and then for
+  // its extra time, so that a reset can end just before a line begins.
   task automatic run_action(action_t action);
     #(action.at_ps);
+    if (action.align != 0 && action.kind != HOST_STALL) begin
+      case (action.align - 1)
+        0:       @(negedge lv[0]);
+        1:       @(negedge lv[1]);
+        default: @(negedge lv[2]);
+      endcase
+      #(action.extra_ps);
+    end
     $fwrite(out, "A %0d %0d %0d %0d\n", $time / 1000, action.frame, action.kind, action.argument);
     case (action.kind)
       RESET_CORE:   core_reset();
       RESET_SDRAM:  sdram_reset();
       RESET_USB:    usb_reset();
       RESET_SENSOR: sensor_reset(action.argument);
+      RESET_MASK:   reset_domains(action.argument);
+      HOST_STALL:   host_stall(action.extra_ps);
       default:      fail($sformatf("action kind %0d", action.kind));
     endcase
   endtask
+
+  // FIRST EVENTS AFTER A RESET
+  // Each release is logged with the delay to the first line start of every
+  // view, the first row offered to the output FIFO and the first bridge words
+  // each way, so the checker can show what came in the first clocks after it.
+`ifndef NETLIST
+  task automatic first_events(string domain);
+    realtime released;
+    released = $realtime;
+    $fwrite(out, "J %0d %s release 0\n", $time / 1000, domain);
+    fork
+      begin @(posedge lv[0]); log_first(domain, "lv0", released); end
+      begin @(posedge lv[1]); log_first(domain, "lv1", released); end
+      begin @(posedge lv[2]); log_first(domain, "lv2", released); end
+      begin @(posedge probe_clock iff dut.rec_begin); log_first(domain, "row", released); end
+      begin @(posedge usb_clk iff (!usb_rd_n && !usb_rxf_n)); log_first(domain, "out", released); end
+      begin @(posedge usb_clk iff (!usb_wr_n && !usb_txe_n)); log_first(domain, "in", released); end
+    join_none
+  endtask
+
+  task automatic log_first(string domain, string event_name, realtime released);
+    $fwrite(out, "J %0d %s %s %0d\n", $time / 1000, domain, event_name, longint'($realtime - released));
+  endtask
+
+  always @(negedge core_in_reset)  if (reset_n) first_events("core");
+  always @(negedge sdram_in_reset) if (reset_n) first_events("sdram");
+  always @(negedge usb_in_reset)   if (reset_n) first_events("usb");
+  always @(negedge dut.rst_sensor[0]) if (reset_n) first_events("sensor0");
+  always @(negedge dut.rst_sensor[1]) if (reset_n) first_events("sensor1");
+  always @(negedge dut.rst_sensor[2]) if (reset_n) first_events("sensor2");
+`endif
 
   task automatic i2c_command(int view, logic [31:0] command);
     logic [31:0] status;
@@ -533,6 +699,42 @@ module tb_top;
     if (status[31]) fail($sformatf("I2C master of view %0d still busy after 1 ms", view));
     else if (!status[30]) fail($sformatf("I2C master of view %0d saw an acknowledge with no device", view));
   endtask
+
+  // Commands to the narrow sensor's device: a write and a read back that it
+  // acknowledges, a read of a register it holds from reset, then a register
+  // it refuses and an address that nothing answers.
+`ifndef NETLIST
+  task automatic i2c_device_command(logic [31:0] command, bit expect_ack, logic [7:0] expect_data, string name);
+    logic [31:0] status;
+    int          polls = 0;
+    write_ok(16'h0048, command);
+    do begin
+      #20000000;
+      read_ok(16'h004C, status);
+      polls++;
+    end while (status[31] && polls < 50);
+    $fwrite(out, "P %0d i2c1_%s %0d %h\n", $time / 1000, name, polls, status);
+    if (status[31]) fail($sformatf("I2C %s still busy after 1 ms", name));
+    else if (status[30] == expect_ack) fail($sformatf("I2C %s: no acknowledge bit %0d", name, status[30]));
+    else if (command[30] && expect_ack && status[7:0] != expect_data)
+      fail($sformatf("I2C %s: read data %h, expected %h", name, status[7:0], expect_data));
+  endtask
+
+  task automatic i2c_device_sequence();
+    int writes;
+    i2c_device_command(32'h8000_0000 | (32'h10 << 23) | 32'h0000_12A7, 1'b1, 8'h00, "write");
+    if (narrow_control.memory[8'h12] != 8'hA7 || narrow_control.writes != 1)
+      fail($sformatf("I2C write: device register 12 holds %h after %0d writes", narrow_control.memory[8'h12],
+                     narrow_control.writes));
+    i2c_device_command(32'hC000_0000 | (32'h10 << 23) | 32'h0000_1200, 1'b1, 8'hA7, "read_back");
+    i2c_device_command(32'hC000_0000 | (32'h10 << 23) | 32'h0000_3300, 1'b1, 8'h33 ^ 8'h5A, "read_reset");
+    writes = narrow_control.writes;
+    i2c_device_command(32'h8000_0000 | (32'h10 << 23) | 32'h0000_F555, 1'b0, 8'h00, "refused_register");
+    i2c_device_command(32'hC000_0000 | (32'h11 << 23) | 32'h0000_1200, 1'b0, 8'h00, "no_device");
+    if (narrow_control.memory[8'hF5] != (8'hF5 ^ 8'h5A) || narrow_control.writes != writes)
+      fail("I2C write to a refused register changed the device");
+  endtask
+`endif
 
   // FRAME SEQUENCE
   // Writes for frame n + 1 go out right after trigger n, so a COMMIT among
@@ -554,9 +756,10 @@ module tb_top;
 
   // MAIN
   initial begin
-    logic [31:0] data;
+    logic [31:0] data, sticky_after;
     longint      last_trigger;
 
+    foreach (plan_fault[f, v]) plan_fault[f][v] = '{800, -1, -1, 1'b0, -1, 0.0, 100.0e6};
     out = $fopen("bench.out", "w");
     read_plan();
     foreach (plan_drop[f, v]) begin
@@ -594,9 +797,12 @@ module tb_top;
     if (data[15:0] != 16'h0140) fail($sformatf("VERSION %h", data));
     $fwrite(out, "S %0d ready\n", $time / 1000);
 
-    // sensor I2C: no device answers on the bench, so both commands end without acknowledge
+    // sensor I2C: no device answers on buses 0 and 2, so both commands end without acknowledge
     i2c_command(0, 32'h8000_0000 | (32'h10 << 23) | 32'h0000_1234);
     i2c_command(2, 32'hC000_0000 | (32'h10 << 23) | 32'h0000_3000);
+`ifndef NETLIST
+    if (i2c_level != 0) i2c_device_sequence();
+`endif
 
     apply_writes(0);
     fork
@@ -619,6 +825,17 @@ module tb_top;
     #50000000;
     read_counters("F");
     $fwrite(out, "L %h\n", led);
+
+    // STICKY clears where a 1 is written
+    read_ok(STICKY, data);
+    write_ok(STICKY, data & 32'h0000_00AA);
+    read_ok(STICKY, sticky_after);
+    $fwrite(out, "G %h %h\n", data, sticky_after);
+    if (sticky_after != (data & ~32'h0000_00AA)) fail($sformatf("STICKY %h after writing %h to %h", sticky_after,
+                                                              data & 32'h0000_00AA, data));
+    write_ok(STICKY, 32'h0000_01FF);
+    read_ok(STICKY, sticky_after);
+    if (sticky_after != 0) fail($sformatf("STICKY %h after writing 1FF", sticky_after));
     $fwrite(out, "H %0d %0d %0d %0d\n", host.errors, host.words_in, host.clocks, host.clocks_ready);
     if (host.errors != 0) fail($sformatf("%0d host model errors", host.errors));
     $fwrite(out, "D %0d %0d %0d\n", errors, rows, trailers);
