@@ -70,7 +70,9 @@ Cases
 
 A case in ``tests/cases/`` is a JSON file naming the rig, the scene, the
 frame height, the sensor events (skew, a view dropped at a row, a torn line)
-and any register overrides. The model renders the raw frames from it, so no image data is committed.
+and any register overrides. A ``reach`` entry replaces the calibrated reach
+table of a view by a constant ``a`` and ``b``, and the calibration tool
+checks the result like any other set. The model renders the raw frames from it, so no image data is committed.
 
 Top-level cases
 ---------------
@@ -110,6 +112,15 @@ named after the finding or feature it covers and its frame height.
      - core reset alone and usb reset alone while rows stream, with accesses
        through and right after them, wide sensor reset inside row 9 (DR5,
        DR6, R8)
+   * - ``top_reach_h48``
+     - 2
+     - ``a = 6``, ``b = 35`` on every view; wide PCLK stops in row 45, then
+       narrow in row 24, with the reference 0.9 rows early (DR1 at the
+       largest reach)
+   * - ``top_ring_full_h16``
+     - 7
+     - host refuses IN data over five triggers with a three-frame ring;
+       frames 3 and 4 dropped whole and counted, the stream resumes
    * - ``top_schedule_h16``
      - 3
      - wide lines of 1,000 PCLKs; the view slips past 3 rows late once with
@@ -131,6 +142,11 @@ named after the finding or feature it covers and its frame height.
        register, and an address with no device; a 680-pixel line, a frame
        of 11 lines, an extra line, LV outside FV, a PCLK pause of 1.5 us
        (view stays live) and a stop of 2.5 us (view lost)
+   * - ``top_rejoin_h16``
+     - 5
+     - reference lost in row 7, rejoining 2.6 rows late; narrow lost in
+       row 4, rejoining 0.9 rows early; wide 3.3 rows late, not a clean
+       frame start, rejoining at the next
 
 The cases ask for a few things that were first covered elsewhere. A partner
 lost mid-frame and rejoining is also in ``top_drop_h24``, a reference lost at
@@ -138,6 +154,20 @@ its frame start in ``top_skew_h24``, a short line in ``top_commit_h16`` and
 ``top_drop_h24``, the sdram reset alone in ``top_sdram_reset_h16``, and the
 core and usb resets alone, with an access right after each, in
 ``top_resets_h16``.
+
+The largest reach that the calibration tool accepts is ``b = 35`` with
+``a`` up to 6 (``model/tests/test_calib.py``). ``D`` is then 40, the raw
+buffer needs all 50 rows and the latency is 111,902 clocks (1.492 ms);
+``b = 36`` or ``a = 7`` is refused. ``top_reach_h48`` uses that set. With
+``b = 35`` a rectified row needs raw rows up to 36 below it, so in a 48-row
+frame the wide drop in row 45 leaves depth rows 3 to 5 with both pairs and
+every later row degraded, and the narrow drop in row 24 leaves no narrow row.
+
+The ring holds 68 frames, which a short case cannot fill. The RTL has the
+ring size as a parameter (``SLOTS`` of ``sdram_ring``), and ``run.sh``
+builds ``top_ring_full_h16`` on a copy of ``rtl/sdram_ring.sv`` with
+``SLOTS = 3``, because Verilator accepts no ``defparam`` below the top. Each
+slot keeps its 481 pages. Every other case runs on the production ring.
 
 Outcomes the specification leaves open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,6 +191,11 @@ check the following.
   even when an sdram or usb reset came in the same word, because the count
   runs from the core reset and the frame began before it.
 * An sdram and a usb reset in one word count the frame they cut once.
+* With a three-frame ring and the host refusing every IN word from before
+  row 0 of frame 0 to 2,000 clocks after trigger 5, frames 0 to 2 are kept,
+  frames 3 and 4 find the ring full and are dropped whole, and frame 5 is
+  kept, because the reader frees a slot within about 12,000 clocks while
+  row 0 of frame 5 comes 31,000 clocks after its trigger.
 * Counters read after a trailer that the host held back are judged against
   the frame that ``FRAME_NUMBER`` names, which may be a later one.
 * LED 3 is lit whenever a ``STICKY`` bit is set.

@@ -249,9 +249,8 @@ release target, not part of CI. It has not yet completed a run.
 Not checked
 -----------
 
-* Frames longer than 24 rows; the full-height rate runs are separate.
-* Host stalls long enough to fill the ring, so a frame dropped with the ring
-  full.
+* Frames longer than 48 rows; the full-height rate runs are separate.
+* The production ring of 68 frames filled; the full-ring case uses 3.
 * A PCLK that stays stopped across a trigger.
 * A core reset and an sdram or usb reset in one word while a frame is
   already being dropped for a full ring.

@@ -29,6 +29,10 @@ def case_registers(case, rig=None):
     rig = rig or case_rig(case)
     regs = calibrate(rig, case.get("hypotheses", 64))
     regs = regs.override(case.get("registers", {}))
+    for name, reach in case.get("reach", {}).items():
+        view = VIEW_NAMES.index(name)
+        regs.reach_a[view, :] = reach["a"]
+        regs.reach_b[view, :] = reach["b"]
     check(regs)
     return regs
 

@@ -166,3 +166,20 @@ def test_unequal_reaches_judged_against_slowest_view(regs):
     bad.reach_a[0] = 24
     with pytest.raises(CalibrationError, match="raw buffer"):
         check(bad)
+
+
+def test_largest_reach_accepted():
+    # a = 6 and b = 35 fill the 50-row buffer and leave 1.492 ms of latency
+    from alphard.case import case_registers, VIEW_NAMES
+    case = {"rig": "rig_mild", "height": 48, "directory": CASES,
+            "registers": {"row0_delay": 12000, "frame_period": 230000}}
+    for (a, b), refusal in (((6, 35), None), ((7, 35), "raw buffer"), ((6, 36), "raw buffer"),
+                            ((0, 36), "latency")):
+        case["reach"] = {name: {"a": a, "b": b} for name in VIEW_NAMES}
+        if refusal:
+            with pytest.raises(CalibrationError, match=refusal):
+                case_registers(case)
+        else:
+            regs = case_registers(case)
+            assert (regs.reach_b[:, :48] == b).all() and budgets(regs)["raw_rows"] == 50
+            assert budgets(regs)["latency_clocks"] == 111_902
