@@ -24,8 +24,8 @@ R14. The README names what has been run.
      - high
      - Usability is decided from raw rows through ``U_v`` and the per-row reach
        (engine specification, "Usability").
-     - Model test of a mid-frame drop; top-level case ``drop_h24``. Status in
-       the README.
+     - Model test of a mid-frame drop; top-level cases ``drop_h24`` and
+       ``top_reach_h48`` (``b = 35``). Status in the README.
    * - DR2
      - A wide partner 4 lines early made the on-time views "more than 3 rows
        behind the most advanced sensor", so every frame was invalid.

@@ -217,11 +217,11 @@ delay. The host model's ``hold`` keeps ``TXE_N`` high for a stall.
 Coverage, netlist and four-state runs
 -------------------------------------
 
-Line coverage of ``rtl/`` over the six CI cases (``tests/top/coverage.sh``)
-is 95.4% (2,499 of 2,620 lines), above the 90% release bar. The files below
-90% are ``i2c_master.sv`` (no device acknowledges, so the read data path is
-never used), ``cost_plan.sv``, ``winner_argmin.sv``, ``sgm_min_tree.sv`` and
-the two cell bodies in ``rtl/lib``.
+Line coverage of ``rtl/`` over the thirteen CI cases
+(``tests/top/coverage.sh``) is 96.6% (2,587 of 2,677 lines), above the 90%
+release bar (run record in ``runs/tb``). The files below 90% are
+``cost_plan.sv``, ``winner_argmin.sv``, ``sgm_min_tree.sv`` and the two cell
+bodies in ``rtl/lib``.
 
 ``tests/top/xcheck.sh`` elaborates the RTL with yosys (``proc`` only, because
 Icarus does not parse named assignment patterns and string parameters in

@@ -3,41 +3,108 @@
 These runs are the Verilator testbench of the whole engine against the Python model
 (`tests/top/run.sh`), its line coverage (`tests/top/coverage.sh`), the four-state run in Icarus
 (`tests/top/xcheck.sh`) and the smoke case on the synthesized netlist
-(`tests/top/netlist_smoke.sh`). All were run on the 15-core build machine with the RTL of
-`rtl/files.f` as it stood at the top-level commit "Top level: clocks, resets, I/O registers and the
-full unit chain" and the commits after it up to the PLL model that honours its reset. The CI cases
-were run again after the reset discard below; coverage, the four-state run and the netlist smoke
-were not.
+(`tests/top/netlist_smoke.sh`), all on the 15-core build machine. The thirteen cases, the coverage
+and the four-state run below were run at commit 7cb8d20, whose `rtl/` is that of 7e683c5. The
+sections from "Frames cut by an sdram or usb reset" on record the earlier runs of the first six
+cases and were not repeated except where said.
 
-## CI cases
+## Cases at 7cb8d20
 
-`tests/top/run.sh` with no arguments, after the reset discard: 186 s for the vectors and the
-build, the six cases side by side, 272 s in total against the 8-minute budget.
+`tests/top/run.sh` with no arguments, Verilator building with all cores as in CI. Every case
+passes; `top_ring_full_h16` shows its one listed miss. Other jobs kept the machine's load between
+33 and 9 during the run, so the wall times are two to three times the CPU times, and the
+simulation CPU time is the figure to plan with.
 
-| Case | H | Frames | Simulated | Result |
-|---|---|---|---|---|
-| `top_smoke_h16` | 16 | 2 | 38 s | pass, 34 records word for word |
-| `top_drop_h24` | 24 | 3 | 76 s | pass |
-| `top_skew_h24` | 24 | 4 | 82 s | pass |
-| `top_commit_h16` | 16 | 4 | 67 s | pass |
-| `top_sdram_reset_h16` | 16 | 4 | 68 s | pass, frames 1 and 2 cut and counted |
-| `top_resets_h16` | 16 | 5 | 82 s | pass, frame 3 cut and counted |
+| Case | H | Frames | Simulation CPU | Wall (loaded) | Result |
+|---|---|---|---|---|---|
+| `top_smoke_h16` | 16 | 2 | 30 s | 102 s | pass |
+| `top_drop_h24` | 24 | 3 | 58 s | 180 s | pass |
+| `top_skew_h24` | 24 | 4 | 70 s | 194 s | pass |
+| `top_commit_h16` | 16 | 4 | 54 s | 169 s | pass |
+| `top_sdram_reset_h16` | 16 | 4 | 55 s | 170 s | pass |
+| `top_resets_h16` | 16 | 5 | 64 s | 195 s | pass |
+| `top_reach_h48` | 48 | 2 | 76 s | 209 s | pass |
+| `top_ring_full_h16` | 16 | 7 | 89 s | 226 s | pass with a listed miss (LED 3) |
+| `top_schedule_h16` | 16 | 3 | 43 s | 143 s | pass |
+| `top_reset_pairs_h16` | 16 | 7 | 85 s | 221 s | pass |
+| `top_reset_edges_h16` | 16 | 7 | 90 s | 222 s | pass |
+| `top_i2c_torn_h16` | 16 | 5 | 69 s | 200 s | pass |
+| `top_rejoin_h16` | 16 | 5 | 67 s | 201 s | pass |
 
-This run used `rtl/regfile.sv` and `rtl/sequencer.sv` as they stood at the top-level testbench
-commit. With the versions of the later commit "Register the slot strobes and the staged register
-writes" every case fails in its first frame, with or without the reset discard: the triggers come
-1,250,000 clocks apart (the reset value of `FRAME_PERIOD`), and frame 0 is computed without the
-loaded set (`INVALID_PIXELS` 10,240 against the model's 4,527 in the smoke case). That failure stays
-open.
+The run took 522 s: 285 s for the vectors and the two builds side by side (the production design
+and the three-slot ring), then 226 s until the last case finished, all thirteen at once. It used
+1,795 s of CPU, 851 s of it in the simulations. The six earlier cases took 272 s with one build.
+No run was made on an idle machine; from the CPU figures the longest case needs 90 s and the
+builds about three minutes, so the testbench would take about five. An earlier run of the thirteen
+cases at a load of 32 to 38, with the bench one tidy-up older, took 1,334 s, which together with
+the rest of `make test` would break the 20-minute CI budget.
+
+The earlier failure of every case in its first frame with the later `regfile.sv` and
+`sequencer.sv` (triggers 1,250,000 clocks apart) no longer occurs: the six first cases passed at
+7e683c5 unchanged (254 s at a load of about 20).
+
+## What the new cases showed
+
+**Schedule error.** The wide view with 1,000-PCLK lines slips past three rows late and is lost
+with `U = 12` in frames 0 and 1. In frame 0 the reference's reach `b = 1` leaves the wide view a
+row of slack, so only the lag rule fires; in frame 1 every reach is 0 and the slot starting in the
+same clock finds row 13 missing. `STICKY` read after each trailer (bit 5 wide lost, bit 8
+schedule error):
 
 ```
-top_smoke_h16: FAIL triggers 0 and 1 are 1250000.0 clocks apart, FRAME_PERIOD 80000
-top_smoke_h16: FAIL frame 0: FRAME_NUMBER, INVALID_PIXELS, DEGRADED_PIXELS, DROPPED_ROWS = (1, 10240, 0, 0), expected (1, 4527, 0, 0)
+C 1501595 0 00000001 0000126f 00000c80 ... 00000020 00000325 ...
+C 2537175 0 00000002 0000126f 00000c80 ... 00000120 00000325 ...
 ```
 
-Every exact frame matched the model in every word but header word 5, and the counters read after
-every trailer matched the model's frame results. Row 0 of every view completed within 5 clocks of
-the clock the bench aims for (`K` lines of `bench.out`).
+**Two domains in one word.** sdram and usb: the frame was cut after 5 rows and counted once
+(`DROPPED_FRAMES` 1 after the next trailer). core and usb: the read waiting in the bridge through
+the usb reset came back with status 1 because the core was still in reset; the next frame was
+exact with frame number 1 and `DROPPED_FRAMES` 0. core and sdram: the same, `DROPPED_FRAMES` 0.
+
+**First access after each reset** (`top_reset_edges_h16`, delays from the domain's release to the
+first event after it):
+
+| Reset | Event | Delay | Outcome |
+|---|---|---|---|
+| core, frame 1 | narrow LV rise | 119 ns | frame abandoned, next frame exact |
+| sdram, frame 3 | row 0 offered to the output FIFO | 142 ns | frame exact, nothing counted |
+| usb, frame 4 | waiting OUT command taken | 60 ns | ID returned with its tag, frame exact |
+| wide sensor, frame 5 | wide row 0 LV rise | 99 ns | wide lost with `U = 0`, depth degraded |
+
+The sdram and usb resets fall between a trailer and the next row 0, where nothing may be
+discarded or counted. The bridge takes the waiting command six bridge clocks after the release.
+
+**I2C.** On the narrow bus the device acknowledged the write of 0xA7 to register 0x12 and the two
+reads (0xA7, and 0x69 from register 0x33); it refused register 0xF5 and nothing answered address
+0x11, and both ended with no acknowledge (`I2C_STATUS` bit 30) without changing the device.
+
+**Torn streams.** A 680-pixel line in row 6 ended the narrow view at `U = 6`, a frame of 11 lines
+the reference at `U = 11`, an LV pulse before FV the wide view at `U = 0`, and a PCLK stop of
+2.5 us in row 5 the wide view at `U = 5`. An extra line after 16 whole rows lost the narrow view
+with `U = 16` (`STATUS` 0x329, narrow and wide lost) and left the depth unchanged. A PCLK pause of
+1.5 us in row 9 kept the wide view live.
+
+**Largest reach.** With `a = 6`, `b = 35` on every view, `D` is 40 and slot 0 starts at clock
+104,859. The wide drop in row 45 left depth rows 3 to 5 with both pairs and degraded 39 rows
+(24,960 pixels); the narrow drop in row 24 degraded all 42 rows with a reference window (26,880).
+
+**Full ring.** The host held `TXE_N` high from 20,000 clocks after trigger 0 to 2,000 clocks
+after trigger 5. Frames 0 to 2 arrived after the stall, frames 3 and 4 not at all, and
+`DROPPED_FRAMES` read 2 from then on; frames 5 and 6 were exact.
+
+**Rejoin.** The reference lost in row 7 (every pixel invalid, since no depth row had seven usable
+reference rows) rejoined 2.6 rows late, the narrow lost in row 4 rejoined 0.9 rows early, and the
+wide view 3.3 rows late was lost for its frame and rejoined at the next.
+
+## Listed miss: LED 3 and a dropped frame
+
+`top_ring_full_h16` ends with `STICKY` 0x080 (bit 7, frame dropped) and LED 3 dark
+(`L 6` at 7,918,505 ns); the interface specification has LED 3 lit for any sticky error. Frame 3
+was dropped for the full ring about 31,000 clocks after trigger 3 (at about 4.16 ms), so LED 3
+should have been lit from then on. The LED register in `rtl/alphard_top.sv` is set by a schedule
+error, a reach error, a lost view and a dropped row, but not by a dropped frame. The other cases
+never set bit 7 without bit 6 or a lost view, which hid it. The check stays in, listed in
+`tests/top/misses.tsv`.
 
 ## Frames cut by an sdram or usb reset
 
@@ -119,25 +186,25 @@ The rest of frame 3 is discarded after the usb reset, so it delivers no trailer 
 
 ## Coverage
 
-`tests/top/coverage.sh`, same six cases with `--coverage-line`: 2,499 of 2,620 lines of `rtl/`,
-**95.4%**, above the 90% release bar. Files below 90%:
+`tests/top/coverage.sh` at 7cb8d20, the thirteen cases with `--coverage-line` (1,512 s wall under
+the same load, five cases at a time): 2,587 of 2,677 lines of `rtl/`, **96.6%**, above the 90%
+release bar. Before the new cases it was 2,499 of 2,620 lines (95.4%) on an earlier `rtl/`.
+`i2c_master.sv` went from 65 of 87 lines (74.7%) to 86 of 87 (98.9%); the line left is the default
+branch of its symbol case, which no state reaches. Files below 90%:
 
 | File | Lines | Hit | Cover |
 |---|---|---|---|
 | `rtl/cost_plan.sv` | 125 | 108 | 86.4% |
-| `rtl/i2c_master.sv` | 87 | 65 | 74.7% |
 | `rtl/lib/ecp5_cells.sv` | 14 | 12 | 85.7% |
 | `rtl/lib/ecp5_pll.sv` | 24 | 12 | 50.0% |
 | `rtl/sgm_min_tree.sv` | 5 | 3 | 60.0% |
 | `rtl/winner_argmin.sv` | 23 | 13 | 56.5% |
 
-The I2C master is short of its read data path because no device acknowledges on the bench.
-
 ## Four-state run
 
-`tests/top/xcheck.sh`: yosys elaboration (`proc` only), then Icarus from reset, 4,000 core clocks
-from 3 us, every control output sampled four times a core clock. The run took 367 s, most of it in
-Icarus on the flattened design.
+`tests/top/xcheck.sh` at 7cb8d20 (the same `rtl/` and `tb_xcheck.sv` as the first run): yosys
+elaboration (`proc` only), then Icarus from reset, 4,000 core clocks from 3 us, every control
+output sampled four times a core clock. It took 1,164 s under the load above (367 s before).
 
 ```
 xcheck: 16000 samples over 4000 core clocks from 3000 ns, 0 with unknown control outputs
@@ -163,20 +230,29 @@ passed yet** and stays on the known-issues list. It is a release target, not par
 
 ## Bad input
 
-The check fails on a bad vector. With one bit flipped in `frame0/records.hex` of the smoke case
+Each check fails on a bad input. With one bit flipped in `frame0/records.hex` of the smoke case
 (the valid bit of pixel 200 in row 8), `scenario.py check` reports:
 
 ```
 top_smoke_h16: FAIL frame 0 row 8: 1 words differ, first word 108: 09410941, expected 09410141
 ```
 
+The checks of the new cases were shown failing the same way, on altered copies outside the tree:
+
+| Bad input | Reported |
+|---|---|
+| `STICKY` bit 8 cleared in the read after trailer 1 of `top_schedule_h16` | `frame 1: STICKY schedule error bit 0 after the trailer, expected 1` |
+| extra narrow line removed from the case, bench output kept | `frame 2: STATUS view states [1, 2, 2] after the trailer, expected [1, 1, 2]` |
+| core reset bound of 0 to 50 ns in `top_reset_edges_h16` | `frame 1 core reset: first lv1 119.1 ns after the core release, the case needs 0 to 50 ns` |
+| only frame 3 listed as dropped in `top_ring_full_h16` | `frame 4: 0 rows and 0 trailers, expected 16 rows and 1 trailer` and four more |
+| PCLK pause of 2.5 us instead of 1.5 us (simulated) | `STATUS view states [1, 1, 2] ... expected [1, 1, 1]`, rows 5 to 12 differ, 14 failures |
+| I2C device moved to address 0x12 (simulated) | `I2C write: no acknowledge bit 1` and four more |
+
 ## Not run or not checked
 
-- Frames above 24 rows; the full-height rate runs belong to the release targets.
-- Host stalls long enough to fill the ring, so a frame dropped with the ring full stays untested.
-- An sdram or usb reset between a trailer and the next row 0 (covered by the unit testbenches only).
-- Coverage, the four-state run and the netlist smoke after the reset discard.
-- A core and a usb reset in one `SOFT_RESET` word, and any reset of two domains together.
-- `schedule_error`, which no sensor timing in these cases reaches.
-- I2C with an acknowledging device.
+- Frames above 48 rows; the full-height rate runs belong to the release targets.
+- The production ring of 68 frames filled; `top_ring_full_h16` uses a ring built with 3 slots.
+- A PCLK that stays stopped across a trigger.
+- LED 3 after `STICKY` has been cleared; the specification can be read either way.
+- The netlist smoke after the new cases.
 - The four-state run with frames or register traffic.
