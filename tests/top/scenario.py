@@ -196,7 +196,7 @@ def check_clearance(regs, frame, name, model_times, bench_times):
                             f"{bench:.0f} on the bench, across the boundary at {boundaries[i]}")
 
 
-def sensor_faults(frame, view, event, height):
+def sensor_faults(frame, view, event):
     """Fault lines of the plan for one view and frame, and the torn row the sensor ports get."""
     faults = []
     torn = int(event.get("torn_row", -1))
@@ -254,7 +254,7 @@ def plan(case_path, out):
                 at = row0 + drop * line - float(event.get("reset_lead", 950))
                 sensor_resets.append(dict(frame=frame, reset="sensor", view=name, at=at))
                 drop = -1
-            faults, torn = sensor_faults(frame, view, event, height)
+            faults, torn = sensor_faults(frame, view, event)
             never = int(bool(event.get("never_starts", False)))
 
             # Rows that a slower line or a pause moves must stay as clear of the boundaries as row 0.
