@@ -194,8 +194,9 @@ check the following.
 * With a three-frame ring and the host refusing every IN word from before
   row 0 of frame 0 to 2,000 clocks after trigger 5, frames 0 to 2 are kept,
   frames 3 and 4 find the ring full and are dropped whole, and frame 5 is
-  kept, because the reader frees a slot within about 12,000 clocks while
-  row 0 of frame 5 comes 31,000 clocks after its trigger.
+  kept. Frame 0 left the ring about 21,000 clocks after the stall ended
+  (``top_ring_full_h16`` at 7cb8d20), and row 0 of frame 5 reaches the ring
+  31,000 clocks after its trigger.
 * Counters read after a trailer that the host held back are judged against
   the frame that ``FRAME_NUMBER`` names, which may be a later one.
 * LED 3 is lit whenever a ``STICKY`` bit is set.
