@@ -192,6 +192,7 @@ module alphard_top
   logic                                   i2c_read;
   logic [6:0]                             i2c_device;
   logic [7:0]                             i2c_register, i2c_data;
+  logic                                   sticky_error;
   logic [NUM_VIEWS-1:0][7:0]              i2c_read_data;
   logic                                   row_dropped;
   logic [ROW_BITS-1:0]                    frame_height;
@@ -215,7 +216,8 @@ module alphard_top
     .frame_done, .done_frame_number(frame_number), .done_invalid(frame_invalid),
     .done_degraded(frame_degraded), .done_dropped(frame_dropped_rows), .done_torn(frame_torn),
     .dropped_frames(dropped_frames_core),
-    .i2c_start, .i2c_read, .i2c_device, .i2c_register, .i2c_data, .i2c_busy, .i2c_nack, .i2c_read_data
+    .i2c_start, .i2c_read, .i2c_device, .i2c_register, .i2c_data, .i2c_busy, .i2c_nack, .i2c_read_data,
+    .sticky_error
   );
 
   // SENSOR I2C
@@ -461,19 +463,17 @@ module alphard_top
 
   // STATUS LEDS
   logic [23:0] heartbeat;
-  logic        depth_seen, error_seen;
+  logic        depth_seen;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       heartbeat  <= '0;
       depth_seen <= 1'b0;
-      error_seen <= 1'b0;
       led        <= '0;
     end else begin
       heartbeat <= heartbeat + 1'b1;
       if (frame_done) depth_seen <= frame_invalid != frame_height * IMAGE_WIDTH;
-      if (schedule_error || |reach_error || |view_lost || row_dropped) error_seen <= 1'b1;
-      led <= {error_seen, depth_seen, view_state[VIEW_REF] == 2'd1, heartbeat[23]};
+      led <= {sticky_error, depth_seen, view_state[VIEW_REF] == 2'd1, heartbeat[23]};
     end
 
   // Upper bits of the wide timing registers and status the top does not use

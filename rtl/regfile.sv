@@ -81,6 +81,7 @@ module regfile
   output logic [6:0]                 i2c_device,
   output logic [7:0]                 i2c_register,
   output logic [7:0]                 i2c_data,
+  output logic                       sticky_error,
   input  logic [NUM_VIEWS-1:0]       i2c_busy,
   input  logic [NUM_VIEWS-1:0]       i2c_nack,
   input  logic [NUM_VIEWS-1:0][7:0]  i2c_read_data
@@ -363,6 +364,7 @@ module regfile
 
   assign commit_write = execute & req_write & (req.area == A_COMMIT) & req_wdata[0];
   assign sticky_write = execute & req_write & (req.area == A_STICKY);
+  assign sticky_error = |sticky;
   assign sticky_set   = {schedule_error, dropped_primed && dropped_frames != dropped_frames_last,
                          row_dropped, view_lost, reach_error};
 

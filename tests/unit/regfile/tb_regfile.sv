@@ -5,6 +5,7 @@ module tb_regfile;
 
   localparam int MAX_LATENCY = 600;
 
+  logic sticky_error;
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic rst_system;
