@@ -1,0 +1,70 @@
+#!/bin/bash
+# Full-rate runs: model vectors from the cache, one Verilator build, one run and check per case.
+set -uo pipefail
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+out=${RATE_BUILD:-$root/build/rate}
+export PYTHONPATH=$root/model
+export TMPDIR=${TMPDIR:-/tmp}
+
+if [ $# -gt 0 ]; then cases=("$@"); else cases=(rate_full_h480 rate_stall_h8 rate_stall_h480); fi
+mkdir -p "$out"
+start=$(date +%s)
+status=0
+
+# VECTORS AND PLANS
+for name in "${cases[@]}"; do
+  dir=$out/$name
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  python3 "$here/rate.py" plan "$root/tests/cases/$name.json" "$dir" || { echo "$name: FAIL plan"; exit 1; }
+done
+
+# BUILD
+mapfile -t rtl < <(grep -v '^\s*#' "$root/rtl/files.f" | grep -v '^\s*$' | sed "s|^|$root/|")
+sources=("${rtl[@]}" "$root/tests/models/sdram_model.sv" "$root/tests/models/usb_host_model.sv"
+         "$here/rate_sensor.sv" "$here/tb_rate.sv")
+for file in "${sources[@]}"; do
+  [ -f "$file" ] || { echo "rate: FAIL missing $file"; exit 1; }
+done
+# One thread and -O2 for the C++ ran fastest on a loaded machine; every delay
+# of the bench and the models is nonzero, so zero delays are not scheduled.
+if ! verilator --binary --timing -O3 -j "${RATE_JOBS:-4}" --threads 1 --no-sched-zero-delay \
+    -MAKEFLAGS OPT_FAST=-O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -I"$root/rtl" \
+    --top-module tb_rate -Mdir "$out/obj" -o Vtb_rate "${sources[@]}" > "$out/build.log" 2>&1; then
+  grep -m 20 -E '%Error' "$out/build.log"
+  echo "rate: FAIL Verilator build (see $out/build.log)"
+  exit 1
+fi
+built=$(date +%s)
+echo "rate: vectors and build in $((built - start)) s"
+
+# RUNS
+# Each case runs on its own core, side by side.
+for name in "${cases[@]}"; do
+  (
+    cd "$out/$name"
+    begin=$(date +%s)
+    timeout "${RATE_TIMEOUT:-14400}" "$out/obj/Vtb_rate" > sim.log 2>&1
+    echo $? > sim.rc
+    echo $(( $(date +%s) - begin )) > sim.seconds
+  ) &
+done
+wait
+
+# CHECKS
+for name in "${cases[@]}"; do
+  dir=$out/$name
+  rc=$(cat "$dir/sim.rc")
+  if [ "$rc" != 0 ]; then
+    echo "$name: FAIL simulation exit $rc after $(cat "$dir/sim.seconds") s"
+    grep -m 5 -iE 'fatal|error|fail' "$dir/sim.log"
+    status=1
+    continue
+  fi
+  python3 "$here/rate.py" check "$root/tests/cases/$name.json" "$dir" || status=1
+  echo "$name: simulated in $(cat "$dir/sim.seconds") s"
+done
+
+echo "rate: ${#cases[@]} cases in $(( $(date +%s) - start )) s, $([ $status -eq 0 ] && echo PASS || echo FAIL)"
+exit $status
