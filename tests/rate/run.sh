@@ -7,7 +7,7 @@ out=${RATE_BUILD:-$root/build/rate}
 export PYTHONPATH=$root/model
 export TMPDIR=${TMPDIR:-/tmp}
 
-if [ $# -gt 0 ]; then cases=("$@"); else cases=(rate_full_h480 rate_stall_h8 rate_stall_h480); fi
+if [ $# -gt 0 ]; then cases=("$@"); else cases=(rate_full_h480 rate_stall_h8 rate_stall_h480 rate_ring_h480); fi
 mkdir -p "$out"
 start=$(date +%s)
 status=0
@@ -21,15 +21,20 @@ for name in "${cases[@]}"; do
 done
 
 # BUILD
+# The model is kept while no source is newer, so long cases can run in
+# separate calls.
 mapfile -t rtl < <(grep -v '^\s*#' "$root/rtl/files.f" | grep -v '^\s*$' | sed "s|^|$root/|")
 sources=("${rtl[@]}" "$root/tests/models/sdram_model.sv" "$root/tests/models/usb_host_model.sv"
          "$here/rate_sensor.sv" "$here/tb_rate.sv")
-for file in "${sources[@]}"; do
+stale=0
+[ -x "$out/obj/Vtb_rate" ] || stale=1
+for file in "${sources[@]}" "$here/run.sh"; do
   [ -f "$file" ] || { echo "rate: FAIL missing $file"; exit 1; }
+  [ "$file" -nt "$out/obj/Vtb_rate" ] && stale=1
 done
 # One thread and -O2 for the C++ ran fastest on a loaded machine; every delay
 # of the bench and the models is nonzero, so zero delays are not scheduled.
-if ! verilator --binary --timing -O3 -j "${RATE_JOBS:-4}" --threads 1 --no-sched-zero-delay \
+if [ $stale = 1 ] && ! verilator --binary --timing -O3 -j "${RATE_JOBS:-4}" --threads 1 --no-sched-zero-delay \
     -MAKEFLAGS OPT_FAST=-O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -I"$root/rtl" \
     --top-module tb_rate -Mdir "$out/obj" -o Vtb_rate "${sources[@]}" > "$out/build.log" 2>&1; then
   grep -m 20 -E '%Error' "$out/build.log"
