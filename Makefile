@@ -14,7 +14,7 @@ LPF      := constraints/alphard.lpf
 SEED     ?= 1
 UNITS    := $(sort $(notdir $(wildcard tests/unit/*)))
 
-.PHONY: test lint model-test pins-check unit tb synth pack pnr seeds release accuracy mutants ooc clean
+.PHONY: test lint model-test pins-check unit tb synth pack pnr seeds release accuracy mutants ooc clean rates netlist-smoke
 
 # The independent checks run side by side; packing needs the synthesized netlist.
 test:
@@ -74,7 +74,14 @@ accuracy:
 mutants:
 	$(PYTHON) scripts/mutants.py --table tests/mutants.tsv
 
-release: test seeds accuracy
+# FULL-RATE RUNS AND NETLIST SMOKE (full size, outside CI)
+rates:
+	tests/rate/run.sh
+
+netlist-smoke:
+	tests/top/netlist_smoke.sh
+
+release: test seeds accuracy rates netlist-smoke
 
 clean:
 	rm -rf $(BUILD)/*
