@@ -27,8 +27,8 @@ Structure
        case, the cases side by side
    * - ``tests/top/coverage.sh``
      - the same with ``--coverage-line``, line coverage of ``rtl/`` per file
-   * - ``tests/top/netlist_smoke.sh``
-     - the smoke case on the ``synth_ecp5`` netlist
+   * - ``tests/top/netlist_smoke.sh``, ``tests/top/dp16kd.sv``
+     - an eight-row case on the ``synth_ecp5`` netlist, in the full-rate bench
    * - ``tests/top/xcheck.sh``, ``tests/top/tb_xcheck.sv``
      - four-state run of the top level from reset in Icarus
 
@@ -233,15 +233,18 @@ before the first clock. Without that the reset edge at time zero can be
 lost, and the SDRAM controller's power-up flag, which has no reset, samples
 an unknown state at the first clock and stays unknown.
 
-``tests/top/netlist_smoke.sh`` runs the smoke case on the ``synth_ecp5``
-netlist with the cell bodies of the yosys ECP5 library, and the PLL and
-output DDR bodies from ``rtl/lib``. The bench is built with ``NETLIST``
-defined, which removes its probes of internal signals, so only cases without
-resets run there. The yosys library has no simulation body for the
-multiplier and an I/O buffer that Verilator rejects, so ``mult18x18d.sv`` and
+``tests/top/netlist_smoke.sh`` (``make netlist-smoke``) runs the eight-row
+case ``netlist_smoke_h8`` on the ``synth_ecp5`` netlist in the full-rate bench
+(``tests/rate/tb_rate.sv``), built with ``NETLIST`` defined, which removes its
+probes of internal signals. The cells take the bodies of the yosys ECP5
+library, and the PLL and output DDR bodies from ``rtl/lib``. That library
+declares the block RAM and the multiplier without a body and has an I/O
+buffer that Verilator rejects, so ``dp16kd.sv``, ``mult18x18d.sv`` and
 ``trellis_io.sv`` in ``tests/top`` stand in for them. Synthesis takes about
-7 minutes and the build of the netlist model about 11 minutes, so this is a
-release target, not part of CI. It has not yet completed a run.
+8 minutes, the build of the netlist model 10 to 40 minutes depending on the
+compile jobs, and the run about 6 minutes, so this is a release target, not
+part of CI. Its record is in the run record *Full-rate runs and netlist
+smoke*.
 
 Not checked
 -----------
