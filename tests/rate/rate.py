@@ -226,6 +226,15 @@ def check_case(case_path, out, probes=True):
         if words[0] & 0xFF == 1:
             arrival[(words[1] - 1, words[2] & 0xFFFF)] = time
 
+    # the ring hands frames out in order, and header word 5 rises along a frame
+    numbers = [words[1] for _, words in bench["records"] if len(words) > 1]
+    if any(b < a for a, b in zip(numbers, numbers[1:])):
+        check.fail("records of a frame arrived after records of a later frame")
+    for n, records in enumerate(per_frame):
+        clocks = [r[5] for r in records if r[0] & 0xFF == 1 and len(r) == ROW_WORDS]
+        if any(b <= a for a, b in zip(clocks, clocks[1:])) or any(c >= regs.frame_period for c in clocks):
+            check.fail(f"frame {n}: header word 5 does not rise along the frame below FRAME_PERIOD")
+
     stalled = set()
     if stall_frame >= 0 and len(bench["stall"]) == 2:
         begin, end = bench["stall"][0][0], bench["stall"][1][0]
