@@ -1,0 +1,230 @@
+# Full-rate runs and netlist smoke
+
+These runs put the whole engine through Verilator at the specification's rates
+(`tests/rate/run.sh`, `make rates`) and run a short case on the synthesized netlist
+(`tests/top/netlist_smoke.sh`, `make netlist-smoke`). All used the RTL of commit 725a14c, which
+is unchanged up to 7e683c5, on the 15-core build machine while its load average stood at 30 to
+39, so wall times are about twice the CPU times.
+
+## Bench
+
+The full-rate bench (`tests/rate/tb_rate.sv`) drives `alphard_top` with the SDRAM model behind the
+board traces of the SDRAM timing budget and the USB host model of the top-level testbench. Its
+sensors (`tests/rate/rate_sensor.sv`) send 640 pixels in every 800-clock line at 25.2 MHz, 480
+lines a frame, on a trigger every 1,250,000 core clocks (60 Hz, 525 lines). A sensor idles from
+the end of its frame until the next trigger, because the 45 blank lines of the top-level
+testbench's sensor would still be running when the next trigger comes.
+
+- The three PCLKs start at 25.2 MHz and drift apart to 100 ppm within 50 ms: the reference rises
+  to +100 ppm, the narrow view falls to -100 ppm, and the wide view runs from +100 to -100 ppm.
+  The specification gives no PCLK tolerance, so 100 ppm is an assumed figure.
+- The views arrive up to two rows apart. Start offsets in rows after the nominal row 0, each
+  plus the 300 clocks that the top-level testbench also keeps off the row boundaries:
+
+  | Frame | Reference | Narrow | Wide |
+  |---|---|---|---|
+  | 0 | -1.0 | +1.0 | +0.3 |
+  | 1 | +0.2 | -0.9 | +1.1 |
+  | 2 | +1.5 | +0.5 | -0.5 |
+
+  Longer runs repeat the three frames in turn.
+- The PLL model gives a 13,334 ps core clock, 125 MHz for the SDRAM and 100 MHz for the bridge.
+- The host keeps `TXE_N` low half the time in random stretches of 16 clocks on average, so it
+  drains 200 MB/s, the budget's assumed figure. Outside a stall the measured ready share was
+  49.7 to 50.6% in every frame period.
+- Registers are the production set for the case, `FRAME_PERIOD` 1,250,000, `ROW0_DELAY` 4,500,
+  `LINE_PERIOD` 2,381, 64 hypotheses.
+
+The output buffer is the output row FIFO, where the specification measures the latency. A row is
+in it when its record is committed, which is the clock in which the header, written last, is
+complete. The latency of row `y` runs from the PCLK edge on which the engine's input register
+samples the last pixel of reference row `y` to that clock. The bench also logs when the row's last
+word reaches the host.
+
+Every row record and trailer is compared word for word with the model's, except header word 5.
+`tests/rate/rate.py` computes the model's frames once per case and keeps them under
+`build/rate/model/`, keyed by the case, the rig and the model sources (4 min 50 s for the three
+full frames). A run longer than the case's frame list repeats its frames with the frame number
+changed, after the plan has checked that every view stays live in each of them, which is when a
+frame's records depend only on its frame number.
+
+## Three full frames
+
+`tests/rate/run.sh rate_full_h480`: production rig, `floor_boxes` scene. **Pass.** Every record of
+the three frames matched the model, no row was dropped, and the counters read after each trailer
+(7,101 invalid pixels, none degraded, none dropped) matched the model's frame results.
+
+| Frame | Rows | Dropped | Worst latency to the row FIFO | Row | To the host | SDRAM write | SDRAM read | Of 350 MB/s | Data bus busy | Host ready |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 0 | 480 | 0 | 1,104.3 us | 1 | 1,124.8 us | 56.2 MB/s | 56.2 MB/s | 32% | 22.5% | 50.1% |
+| 1 | 480 | 0 | 1,066.2 us | 1 | 1,086.8 us | 56.2 MB/s | 56.2 MB/s | 32% | 22.5% | 50.0% |
+| 2 | 480 | 0 | 1,024.9 us | 1 | 1,045.5 us | 60.0 MB/s | 60.0 MB/s | 34% | 24.0% | 50.0% |
+
+The traffic of a frame is taken over the period from its trigger to the next one. The last
+period ends with the run, 50 us after the last trailer, and is therefore short. SDRAM traffic is
+the data words moved, and "data bus busy" the share of SDRAM clocks that carry one.
+
+The latency is largest at the top of the frame, where the production rig's reach sets the row
+delay, and falls along the frame. With the reference 1.0 row early it was 1,104 us at row 1,
+961 us at row 50, 447 us at row 300 and 300 us at row 479. The specification's arithmetic gives
+1.175 ms for this rig with the reference three rows early, so the measured figure stays below it.
+
+```
+rate_full_h480: frames 3, exact 3, dropped whole 0, rows dropped 0
+rate_full_h480: worst latency to the output row FIFO 1104.3 us (limit 1500 us), core clock 13334 ps
+rate_full_h480: PASS (0 failures)
+```
+
+## Host stall
+
+A stall holds `TXE_N` high from a trigger for a whole number of frame periods and then releases
+it. The bench logs every decision of the frame writer: a frame gets a ring slot at its row 0 or
+is dropped whole. A frame dropped whole must have no record at the host, and `DROPPED_FRAMES`
+must count it.
+
+Filling the 68-slot ring at full height needs 68 frames, 1.13 s of simulated time, which is
+3.3 hours of CPU at the measured speed and about 7 hours at the machine's load. We therefore ran
+a full-height stall that the ring drains and an 8-row stall that fills the ring:
+
+| Case | H | Stall | Result |
+|---|---|---|---|
+| `rate_stall_h480` | 480 | 10 frame periods (166.7 ms) from trigger 1 | 10 frames stored, all 18 frames exact, pass |
+| `rate_stall_h8` | 8 | 72 frame periods of 50,000 clocks from trigger 1 | 68 frames stored, frames 69 to 72 dropped whole, all 84 other frames exact, pass |
+| `rate_ring_h480` | 480 | 69 frame periods from trigger 1 | stopped at 34 ms, not run |
+
+In `rate_stall_h480` the ring gained one slot per frame during the stall and nothing reached the
+host. After the release the stored frames came out oldest first, whole and equal to the model,
+and the ring was empty again after five frame periods:
+
+| Frame period | Slots in use at the trigger | SDRAM write | SDRAM read | Of 350 MB/s | Data bus busy | Host took |
+|---|---|---|---|---|---|---|
+| 0, before the stall | 0 | 56.2 MB/s | 56.2 MB/s | 32% | 22.5% | 56.2 MB/s |
+| 1 to 10, stall | 0 to 9 | 56.2 MB/s | 0.0 MB/s | 16% | 11.2% | 0.0 MB/s |
+| 11 to 14 | 10, 8, 6, 4 | 56.2 MB/s | 175.4 to 175.8 MB/s | 66% | 46.3% | 175.5 MB/s |
+| 15 | 2 | 56.2 MB/s | 140.8 MB/s | 56% | 39.4% | 141.0 MB/s |
+| 16 | 0 | 56.2 MB/s | 56.2 MB/s | 32% | 22.5% | 56.2 MB/s |
+
+The highest SDRAM traffic, 231.8 MB/s while the ring drains, is 66% of the 350 MB/s budget. The
+host offered 200 MB/s (`TXE_N` low 50.0% of the clocks) but took 175.5 MB/s. The engine samples
+`TXE_N` through its I/O register and decides each write on the sampled value, so it loses about
+two clocks at the start of every low stretch, which is 12% of the 16-clock mean stretch. The
+drain therefore gains 119 MB/s on the writes, not the 144 MB/s of the budget. The latency to the
+row FIFO stayed at 1,025 to 1,104 us through the stall, because the frame writer does not wait on
+the host.
+
+```
+rate_stall_h480: frames 18, exact 18, dropped whole 0, rows dropped 0
+rate_stall_h480: worst latency to the output row FIFO 1104.3 us (limit 1500 us), core clock 13334 ps
+rate_stall_h480: ring: at most 11 slots in use, 10 frames of the stall stored, 0 frames still in the ring at the end
+rate_stall_h480: host stall 166.7 ms over 10 triggers: 10 frames kept whole, 0 dropped whole (frames - to -), 7 of 7 frames after it exact
+rate_stall_h480: PASS (0 failures)
+```
+
+A slot is 481 pages at any frame height, so the 8-row frames of `rate_stall_h8` fill exactly the
+same ring. At most 68 slots were in use, the first frame to find the ring full (frame 69) was
+dropped whole with the three after it, and `DROPPED_FRAMES` read 4 and `STICKY` 0x080 after the
+stall. After the release the ring drained in 11 frame periods (7.3 ms) while the host read 171 to
+175 MB/s of stored records and new frames kept arriving, and the 15 frames after the stall were
+exact with their latency back at 269 to 295 us. At 60 frames/s the 68 slots hold 1.13 s.
+
+```
+rate_stall_h8: frames 88, exact 84, dropped whole 4, rows dropped 0
+rate_stall_h8: ring: at most 68 slots in use, 68 frames of the stall stored, 0 frames still in the ring at the end
+rate_stall_h8: host stall 48.0 ms over 72 triggers: 68 frames kept whole, 4 dropped whole (frames 69 to 72), 15 of 15 frames after it exact
+rate_stall_h8: PASS (0 failures)
+```
+
+`rate_ring_h480` fills the ring at full height. It ran at 47 us/s in wall time beside the other
+runs and was stopped after 12 minutes at 34 ms, with frames 1 and 2 stored, because it would have
+needed about 8 hours. It stays in `make rates` and has not been run to the end.
+
+## Simulation speed
+
+Verilator 5.046, `-O3`, one thread, the C++ at `-O2`, zero delays not scheduled. The speed is
+simulated time per CPU second, as Verilator reports it.
+
+| Model | Case | Simulated | Wall | CPU | Speed | Core clocks per CPU second |
+|---|---|---|---|---|---|---|
+| RTL | `rate_full_h480` | 49 ms | 1,315 s | 580 s | 85 us/s | 6,400 |
+| RTL | `rate_stall_h8` | 59 ms | 1,374 s | 641 s | 92 us/s | 6,900 |
+| RTL | `rate_stall_h480` | 299 ms | 3,767 s | 2,924 s | 102 us/s | 7,700 |
+| netlist | `netlist_smoke_h8` | 1.75 ms | 351 s | 346 s | 5.0 us/s | 380 |
+
+In 150-second trials on the loaded machine the RTL model ran about 25% slower with the C++ at
+the default `-Os`, and about twelve times slower with three threads than with one, so the runs
+use one thread each and run side by side instead. A profile of the RTL model shows most of the
+time in the design's own clocked and combinational code; the sensor, SDRAM and host models and
+the timing scheduler take about 5%.
+
+## Netlist smoke
+
+`tests/top/netlist_smoke.sh` synthesizes the top level with `synth_ecp5 -nowidelut`, writes it
+with `write_verilog -noattr`, and simulates it with the cell bodies of the yosys ECP5 library
+(`cells_sim.v` where yosys installs it) in the full-rate bench, built with `NETLIST` defined, which
+removes the bench's internal probes. The case `netlist_smoke_h8` has 8 rows, two frames and all
+views live, with `FRAME_PERIOD` 50,000.
+
+| Step | Figure |
+|---|---|
+| synthesis | 502 s; 32,790 LUT4, 12,800 CCU2C, 58,616 TRELLIS_FF, 165 DP16KD, 121 TRELLIS_DPR16X4, 89 MULT18X18D, 68 TRELLIS_IO, 2 EHXPLLL, 1 ODDRX1F, 6 `$_TBUF_` |
+| Verilator build | 2,522 s with two compile jobs |
+| run | 351 s for 1.75 ms |
+| result | **pass**, both frames word for word equal to the model, counters and final registers as in the RTL run |
+
+```
+netlist_smoke_h8: frames 2, exact 2, dropped whole 0, rows dropped 0
+netlist_smoke_h8: PASS (0 failures)
+```
+
+The earlier attempt did not finish for two reasons.
+
+- **No block RAM.** The ECP5 library of yosys 0.69 declares DP16KD as a black box with its
+  parameters and no body. Verilator leaves the outputs of a black box undriven, so every block RAM
+  of the netlist read zero: the staged register set, the raw buffers, the cost rows, the SGM row,
+  the row FIFO and the SDRAM ring's crossing.
+- **Speed.** The netlist model runs at 5.0 us/s, 17 times slower than the RTL model. The old
+  smoke case needed more than 2 ms of simulated time (its two frames of 80,000 clocks alone take
+  2.1 ms), so more than 7 minutes, against the 3 minutes it was given. The eight-row case with a
+  50,000-clock frame period and no I2C commands needs 1.75 ms.
+
+The same netlist and case built without a block RAM body ran to its deadline in 223 s with no
+record at the host and no word written to the SDRAM. Every reach table read zero, so `STICKY`
+showed a reach error on all three views, and `FRAME_NUMBER` stayed 0:
+
+```
+netlist_smoke_h8: FAIL bench: 3121929 no trailer of the last frame by the deadline
+netlist_smoke_h8: FAIL frame 0: 0 rows and 0 trailers, expected rows 0 to 7 in order and then the trailer
+netlist_smoke_h8: FAIL FRAME_NUMBER 0 at the end, 2 frames
+netlist_smoke_h8: FAIL STICKY 007: reach error, lost view, dropped row or schedule error
+```
+
+`tests/top/dp16kd.sv` now models the cell for the configurations that the netlist uses (2, 9, 18
+and 36-bit words, the same width on both ports, read before write, no output register, no initial
+values), and it stops with an error on an output register or a chip-select decode.
+
+The PLL model and unknown values played no part: the netlist's PLL locked and the SDRAM was ready
+at 211 us, as in the RTL run, and Verilator simulates two states only.
+
+MULT18X18D keeps the combinational body of `tests/top/mult18x18d.sv`, which is right for this
+netlist because no multiplier has a register parameter set. The C++ of the netlist model is built
+with `--output-split` and `-O1`. Verilator makes as many compilation units as compile jobs, so
+the build took 636 s with all cores in the earlier attempt and 2,522 s with two here.
+
+## Bad input
+
+Each check is seen to fail. With the valid bit of one depth word flipped in the bench output of
+the full run, and with one row's commit moved 1.2 ms later:
+
+```
+rate_full_h480: FAIL frame 1 row 200: 1 words differ, first word 108: 08660066, expected 08660866
+rate_full_h480: FAIL frame 2 row 300: latency 1567.6 us above 1500 us
+```
+
+## Not run or not checked
+
+- The ring filled at full height (`rate_ring_h480`), stopped at 34 ms; the ring's capacity of
+  68 frames was measured with 8-row frames only.
+- The latency on the netlist: the netlist run has no internal probes.
+- Resets, dropped or torn sensor streams at full rate; the top-level testbench covers them on
+  short frames.
+- PCLK offsets beyond 100 ppm, and any sensor timing other than 800 by 525.
