@@ -88,7 +88,7 @@ def check_for(path):
     for prefix, name in unit.items():
         if path.startswith(prefix):
             return f"tests/unit/{name}/run.sh"
-    return "tests/top/run.sh"
+    return "tests/top/run.sh top_smoke_h16"
 
 
 def candidate_lines(path):
