@@ -33,7 +33,8 @@ rtl/cost_parabola.sv
 rtl/cost_plan.sv
 rtl/pair_cost.sv
 rtl/cost_volume.sv
-rtl/sgm_select_add.sv
+rtl/sgm_pkg.sv
+rtl/sgm_chain.sv
 rtl/sgm_min_tree.sv
 rtl/sgm_horizontal.sv
 rtl/sgm_vertical.sv

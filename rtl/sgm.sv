@@ -53,43 +53,26 @@ module sgm
   // copies form a shift chain because parallel copies of one register are merged by
   // synthesis. P1 and P2 only change between frames, so the few clocks of skew are harmless.
   logic [8:0] penalty_small [2*GROUPS];
-  logic [8:0] penalty_large [2*GROUPS];
-  logic [GROUPS*9-1:0] horizontal_small, horizontal_large, vertical_small, vertical_large;
+  logic [8:0] penalty_large [GROUPS+1];
+  logic [GROUPS*9-1:0] horizontal_small, horizontal_large, vertical_small;
 
   always_ff @(posedge clk) begin
     penalty_small[0] <= p1;
     penalty_large[0] <= p2;
-    for (int i = 1; i < 2*GROUPS; i++) begin
-      penalty_small[i] <= penalty_small[i-1];
-      penalty_large[i] <= penalty_large[i-1];
-    end
+    for (int i = 1; i < 2*GROUPS; i++) penalty_small[i] <= penalty_small[i-1];
+    for (int i = 1; i <= GROUPS; i++)  penalty_large[i] <= penalty_large[i-1];
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : penalty_group
     assign horizontal_small[g*9 +: 9] = penalty_small[g];
     assign horizontal_large[g*9 +: 9] = penalty_large[g];
     assign vertical_small[g*9 +: 9]   = penalty_small[GROUPS + g];
-    assign vertical_large[g*9 +: 9]   = penalty_large[GROUPS + g];
   end
 
-  // PATHS
-  logic [NH*PW-1:0] horizontal, vertical;
-
-  sgm_horizontal horizontal_path (
-    .clk, .rst, .p1(horizontal_small), .p2(horizontal_large),
-    .pixel_valid, .restart(first_column), .cost,
-    .path(horizontal)
-  );
-
-  sgm_vertical vertical_paths (
-    .clk, .rst, .p1(vertical_small), .p2(vertical_large),
-    .load(in_valid), .load_x(in_x), .pixel_valid, .x, .first_row, .first_column, .last_column, .cost,
-    .path(vertical)
-  );
-
-  // SUM OF FOUR PATHS
+  // PATHS AND SUM
   // The vertical paths arrive on three successive clocks, the first of them while the
   // horizontal result of the same pixel is still held.
+  logic [NH*PW-1:0] horizontal;
   logic [LATENCY:1] stage;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -97,17 +80,25 @@ module sgm
     else     stage <= {stage[LATENCY-1:1], pixel_valid};
   end
 
-  for (genvar d = 0; d < NH; d++) begin : lane
-    logic [SUM_BITS-1:0] sum_next;
+  // Stage C of the left-to-right path and the vertical paths take the cost after the input
+  // register has moved on to the next pixel.
+  logic [NH*COST_BITS-1:0] cost_held;
 
-    sgm_select_add #(.WIDTH(SUM_BITS), .SUM_WIDTH(SUM_BITS)) accumulate (
-      .select(stage[5]), .when_set(SUM_BITS'(horizontal[d*PW +: PW])),
-      .when_clear(out_sum[d*SUM_BITS +: SUM_BITS]), .addend(SUM_BITS'(vertical[d*PW +: PW])),
-      .sum(sum_next)
-    );
-
-    always_ff @(posedge clk) out_sum[d*SUM_BITS +: SUM_BITS] <= sum_next;
+  always_ff @(posedge clk) begin
+    if (stage[2]) cost_held <= cost;
   end
+
+  sgm_horizontal horizontal_path (
+    .clk, .rst, .p1(horizontal_small), .p2(horizontal_large),
+    .pixel_valid, .restart(first_column), .cost, .cost_held,
+    .path(horizontal)
+  );
+
+  sgm_vertical vertical_paths (
+    .clk, .rst, .p1(vertical_small), .p2(penalty_large[GROUPS]),
+    .pixel_valid, .x, .first_row, .first_column, .last_column, .cost_held,
+    .take_level(stage[5]), .level(horizontal), .sum(out_sum)
+  );
 
   // SIDE BAND
   logic [COL_BITS-1:0]  x_delay    [1:LATENCY];

@@ -1,12 +1,14 @@
 // Left-to-right SGM path, one pixel every three clocks.
 module sgm_horizontal
   import alphard_pkg::*;
+  import sgm_pkg::*;
 (
   input  logic clk, rst,
   input  logic [(NUM_HYPOTHESES+7)/8*9-1:0] p1, p2,          // one copy per group of 8 lanes
   input  logic pixel_valid,                                  // first clock of a pixel
   input  logic restart,                                      // pixel at x = 0
   input  logic [NUM_HYPOTHESES*COST_BITS-1:0] cost,          // held for three clocks
+  input  logic [NUM_HYPOTHESES*COST_BITS-1:0] cost_held,     // the same, 3 to 5 clocks after pixel_valid
   output logic [NUM_HYPOTHESES*PATH_BITS-1:0] path           // valid 4 to 6 clocks after pixel_valid
 );
 
@@ -35,9 +37,8 @@ module sgm_horizontal
   logic [COST_COUNT*COST_BITS-1:0] cost_low;
   logic [COST_BITS-1:0] cost_min;
   logic [PW-1:0] clamp_min, clamp_min_late;
-  logic [NH*PW-1:0] clamp;                                   // C + P2 per lane
 
-  sgm_min_tree #(.COUNT(NH), .WIDTH(COST_BITS), .LEVELS_PER_STAGE(2), .STAGES(3)) cost_tree (
+  sgm_min_tree #(.COUNT(NH), .WIDTH(COST_BITS), .LEVELS(6), .LEVELS_PER_STAGE(2)) cost_tree (
     .clk, .in_value(cost), .out_value(cost_low)
   );
 
@@ -50,8 +51,6 @@ module sgm_horizontal
   always_ff @(posedge clk) begin
     clamp_min      <= PW'(p2[8:0]) + PW'(cost_min);
     clamp_min_late <= clamp_min;
-    for (int d = 0; d < NH; d++)
-      clamp[d*PW +: PW] <= PW'(p2[d/8*9 +: 9]) + PW'(cost[d*COST_BITS +: COST_BITS]);
   end
 
   // LOOP STATE
@@ -59,43 +58,6 @@ module sgm_horizontal
   logic [PW-1:0]    minimum;                                 // min over d of L(x - 1)
   logic [PW-1:0]    minimum_next;
 
-  // STAGE A: NEIGHBOUR TERM
-  // A restart clears the neighbour term, so stage B then selects zero and H = C.
-  logic [NH*HW-1:0] neighbour;                               // min(L(d-1), L(d+1)) + P1
-  logic [NH*HW-1:0] raw;                                     // H = min(L(d), neighbour) + C
-
-  for (genvar d = 0; d < NH; d++) begin : lane
-    localparam int LOWER = d > 0 ? d - 1 : d + 1;
-    localparam int UPPER = d < NH - 1 ? d + 1 : d - 1;
-
-    logic [PW-1:0] lower, upper;
-    logic [HW-1:0] neighbour_next, own, raw_next;
-
-    assign lower = level[LOWER*PW +: PW];
-    assign upper = level[UPPER*PW +: PW];
-
-    sgm_select_add #(.WIDTH(PW), .SUM_WIDTH(HW)) neighbour_sum (
-      .select(upper < lower), .when_set(upper), .when_clear(lower),
-      .addend(p1[d/8*9 +: 9]), .sum(neighbour_next)
-    );
-
-    always_ff @(posedge clk) begin
-      if (first[1]) neighbour[d*HW +: HW] <= '0;
-      else          neighbour[d*HW +: HW] <= neighbour_next;
-    end
-
-    // STAGE B: UNCLAMPED SUM
-    assign own = HW'(level[d*PW +: PW]);
-
-    sgm_select_add #(.WIDTH(HW), .SUM_WIDTH(HW)) raw_sum (
-      .select(own < neighbour[d*HW +: HW]), .when_set(own), .when_clear(neighbour[d*HW +: HW]),
-      .addend(HW'(cost[d*COST_BITS +: COST_BITS])), .sum(raw_next)
-    );
-
-    always_ff @(posedge clk) raw[d*HW +: HW] <= raw_next;
-  end
-
-  // STAGE C: NORMALIZE AND CLAMP
   // Every group of 8 lanes has its own copy of the minimum, already cleared for a restart, to
   // keep the broadcast short. The copy loads in the clock in which the previous pixel makes its
   // minimum, which is clock 2 of this pixel. Keep stops synthesis from merging the copies.
@@ -109,13 +71,91 @@ module sgm_horizontal
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid[3])
-      for (int d = 0; d < NH; d++) begin
-        logic [HW-1:0] shifted;
-        shifted = raw[d*HW +: HW] - HW'(minimum_copy[d/8*PW +: PW]);
-        level[d*PW +: PW] <= (shifted < HW'(clamp[d*PW +: PW])) ? shifted[PW-1:0] : clamp[d*PW +: PW];
-      end
+  // LANES
+  // Stage A (clock 1) takes the neighbour term, held until stage C, stage B (clock 2) forms H and
+  // stage C (clock 3) gives L = C + min(A - m, P2) with A = min(L(d), neighbour). A restart clears
+  // the neighbour term, so that A = 0, H = C and L = C.
+  logic [NH*HW-1:0] neighbour;                               // min(L(d-1), L(d+1)) + P1
+  logic [NH*HW-1:0] raw;                                     // H = A + C
+  logic [NH-1:0]    take_own;                                // A = L(d)
+
+  for (genvar d = 0; d < NH; d++) begin : lane
+    localparam int LOWER = d > 0 ? d - 1 : d + 1;
+    localparam int UPPER = d < NH - 1 ? d + 1 : d - 1;
+    localparam int G = d / 8;
+
+    logic [PW-1:0] lower, upper, own;
+    logic [COST_BITS-1:0] lane_cost, lane_cost_held;
+    logic [6:0]        select;
+    /* verilator lint_off UNUSEDSIGNAL */  // results of the compares, carries of the adds
+    logic [6:0][HW-1:0] first_value, second_value, operand, result;
+    logic [6:0]        carry;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign lower     = level[LOWER*PW +: PW];
+    assign upper     = level[UPPER*PW +: PW];
+    assign own       = level[d*PW +: PW];
+    assign lane_cost = cost[d*COST_BITS +: COST_BITS];
+    assign lane_cost_held = cost_held[d*COST_BITS +: COST_BITS];
+
+    // Compares come first in the chain and take only early inputs, because every sum output of a
+    // chain is timed as if the carry ran through all the halves below it.
+    // stage A: lower > upper
+    assign select[0]       = 1'b1;
+    assign first_value[0]  = HW'(lower);
+    assign second_value[0] = '1;
+    assign operand[0]      = HW'(upper);
+
+    // stage B: neighbour > L(d)
+    assign select[1]       = 1'b1;
+    assign first_value[1]  = neighbour[d*HW +: HW];
+    assign second_value[1] = '1;
+    assign operand[1]      = HW'(own);
+
+    // stage C: A - m, then P2 > A - m
+    assign select[2]       = take_own[d];
+    assign first_value[2]  = HW'(own);
+    assign second_value[2] = neighbour[d*HW +: HW];
+    assign operand[2]      = HW'(minimum_copy[G*PW +: PW]);
+
+    assign select[3]       = 1'b1;
+    assign first_value[3]  = HW'(p2[G*9 +: 9]);
+    assign second_value[3] = '1;
+    assign operand[3]      = result[2];
+
+    // stage A: the smaller neighbour plus P1
+    assign select[4]       = carry[0];
+    assign first_value[4]  = HW'(upper);
+    assign second_value[4] = HW'(lower);
+    assign operand[4]      = HW'(p1[G*9 +: 9]);
+
+    // stage B: A + C
+    assign select[5]       = carry[1];
+    assign first_value[5]  = HW'(own);
+    assign second_value[5] = neighbour[d*HW +: HW];
+    assign operand[5]      = HW'(lane_cost);
+
+    // stage C: the smaller of A - m and P2, plus C
+    assign select[6]       = carry[3];
+    assign first_value[6]  = HW'(result[2][PW-1:0]);
+    assign second_value[6] = HW'(p2[G*9 +: 9]);
+    assign operand[6]      = HW'(lane_cost_held);
+
+    sgm_chain #(
+      .SEGMENTS(7), .WIDTH_MAX(HW),
+      .KIND({GREATER, GREATER, SUBTRACT, GREATER, ADD, ADD, ADD}),
+      .WIDTH({5'd9, 5'd10, 5'd10, 5'd10, 5'd9, 5'd10, 5'd9})
+    ) chain (
+      .select, .first(first_value), .second(second_value), .operand, .result, .carry
+    );
+
+    always_ff @(posedge clk) begin
+      if (first[1])      neighbour[d*HW +: HW] <= '0;
+      else if (valid[1]) neighbour[d*HW +: HW] <= {carry[4], result[4][PW-1:0]};
+      raw[d*HW +: HW] <= result[5];
+      take_own[d]     <= carry[1];
+      if (valid[3]) level[d*PW +: PW] <= result[6][PW-1:0];
+    end
   end
 
   assign path = level;
@@ -127,7 +167,7 @@ module sgm_horizontal
   logic [HW:0] bound;                                        // K + min L(x - 1)
   logic [PW-1:0] previous_d, previous_e;
 
-  sgm_min_tree #(.COUNT(NH), .WIDTH(HW), .LEVELS_PER_STAGE(2), .STAGES(2)) raw_tree (
+  sgm_min_tree #(.COUNT(NH), .WIDTH(HW), .LEVELS(4), .LEVELS_PER_STAGE(2)) raw_tree (
     .clk, .in_value(raw), .out_value(candidate)
   );
 
@@ -136,21 +176,26 @@ module sgm_horizontal
 
   always_ff @(posedge clk) bound <= (HW+1)'(clamp_min) + (HW+1)'(previous_d);
 
+  // At most one candidate both wins and lies within the bound, so the result is gathered with an
+  // AND-OR rather than a chain of selects, which keeps the loop short.
   always_comb begin
-    minimum_next = clamp_min_late;
+    logic          none;
+    logic [PW-1:0] pick;
+    none = 1'b1;
+    pick = '0;
     for (int i = 0; i < FINAL_COUNT; i++) begin
-      logic          wins;
+      logic          taken;
       logic [HW-1:0] value;
-      logic [PW-1:0] difference;
       value = candidate[i*HW +: HW];
-      wins  = 1'b1;
+      taken = (HW+1)'(value) <= bound;
       for (int j = 0; j < FINAL_COUNT; j++) begin
-        if (j < i && !(value <  candidate[j*HW +: HW])) wins = 1'b0;
-        if (j > i && !(value <= candidate[j*HW +: HW])) wins = 1'b0;
+        if (j < i && !(value <  candidate[j*HW +: HW])) taken = 1'b0;
+        if (j > i && !(value <= candidate[j*HW +: HW])) taken = 1'b0;
       end
-      difference = value[PW-1:0] - previous_e;
-      if (wins && (HW+1)'(value) <= bound) minimum_next = difference;
+      none &= !taken;
+      pick |= {PW{taken}} & (value[PW-1:0] - previous_e);
     end
+    minimum_next = pick | ({PW{none}} & clamp_min_late);
   end
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 ROOT    := $(abspath ../../..)
 BUILD   ?= $(ROOT)/build/sgm
 PACKAGE ?= $(ROOT)/rtl/alphard_pkg.sv
-RTL     := $(PACKAGE) $(wildcard $(ROOT)/rtl/sgm*.sv)
+RTL     := $(PACKAGE) $(ROOT)/rtl/sgm_pkg.sv $(filter-out %/sgm_pkg.sv,$(wildcard $(ROOT)/rtl/sgm*.sv))
 export PYTHONPATH := $(ROOT)/model
 export TMPDIR := /tmp
 
@@ -13,19 +13,24 @@ vectors:
 	python3 gen.py --out $(BUILD)/vectors --package $(PACKAGE)
 
 $(BUILD)/obj/Vsgm_tb: $(RTL) sgm_tb.sv
-	verilator --binary --timing -O2 --build-jobs 4 --top-module sgm_tb -Mdir $(BUILD)/obj $(RTL) sgm_tb.sv
+	verilator --binary --timing -O2 --build-jobs 2 --top-module sgm_tb -Mdir $(BUILD)/obj $(RTL) sgm_tb.sv
 
 sim: vectors $(BUILD)/obj/Vsgm_tb
 	$(BUILD)/obj/Vsgm_tb +vectors=$(BUILD)/vectors
 
-# The select-and-add carry cells are instantiated by hand, so their netlist is simulated
+# The carry chains are built from hand-placed cells, so a chain with every segment kind is checked
+# once in simulation and once as a synthesized netlist with the library's cell model
+CHAIN := $(ROOT)/rtl/sgm_pkg.sv $(ROOT)/rtl/sgm_chain.sv chain_check.sv
+
 cells:
 	mkdir -p $(BUILD)/cells
-	yosys -q -p 'read_slang $(ROOT)/rtl/sgm_select_add.sv --top sgm_select_add; synth_ecp5 -nowidelut -top sgm_select_add; write_verilog -noattr $(BUILD)/cells/select_add.v'
+	verilator --binary --top-module chain_tb -Mdir $(BUILD)/cells/obj $(CHAIN) chain_tb.sv
+	$(BUILD)/cells/obj/Vchain_tb
+	yosys -q -p 'read_slang $(CHAIN) --top chain_check; synth_ecp5 -nowidelut -top chain_check; write_verilog -noattr $(BUILD)/cells/chain.v'
 	printf '`include "common_sim.vh"\n`include "ccu2c_sim.vh"\n' > $(BUILD)/cells/library.v
-	iverilog -g2012 -I $(shell yosys-config --datdir)/ecp5 -o $(BUILD)/cells/select_add.vvp \
-		select_add_tb.sv $(BUILD)/cells/select_add.v $(BUILD)/cells/library.v
-	vvp -n $(BUILD)/cells/select_add.vvp
+	iverilog -g2012 -I $(shell yosys-config --datdir)/ecp5 -o $(BUILD)/cells/chain.vvp \
+		chain_tb.sv $(BUILD)/cells/chain.v $(BUILD)/cells/library.v
+	vvp -n $(BUILD)/cells/chain.vvp
 
 # Package parameters that this unit does not use are waived
 lint:

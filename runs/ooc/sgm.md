@@ -104,3 +104,38 @@ spread. The same netlist with `--seed 2` and `--seed 3` gives 106.6 MHz
 - The chain-end carry cells were not reduced. A carry map that starts chains
   from a spare half cell, and takes compare results from the sum output of a
   spare top half, could save a large part of them.
+
+## Area runs
+
+These runs use `scripts/ooc.sh sgm 100 <seed>` with the unit's files, which is
+the flow above with `--seed` given. Run 6 is the starting point, placed again
+with seed 1; its seed 2 figure is the one quoted above.
+
+| Run | Commit | Change | TRELLIS_COMB | FF | EBR | MULT18 | CCU2C | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| 6 | 7e683c5 | starting point | 18,766 | 12,360 | 64 | 0 | 5,237 | 112.1 MHz | 106.6 MHz |
+| 7 | see below | lane arithmetic in shared carry chains | 14,104 | 11,155 | 64 | 0 | 5,492 | 102.3 MHz | 91.5 MHz (fails) |
+
+nextpnr 0.11.1 gives every carry chain a feed-in cell, because a constant
+carry input still counts as a net, and a feed-out cell, because the last carry
+output always has a net even when nothing reads it. That is 4 TRELLIS_COMB per
+chain whatever its length, and the unit had about 1,100 chains. Run 7 builds
+the lane arithmetic from `sgm_chain`, which packs several adds, subtracts and
+compares into one chain. Between two of them sits a junction half whose LUT4
+is 0, so its sum output is the carry out of the segment below and its LUT2
+starts the segment above. Each lane of the left-to-right path is now one
+chain of 72 halves, and each lane of the vertical paths, with the sum of the
+four paths, one of 70. The compares of the three minimum trees form chains too,
+one per register stage and 8 stage inputs.
+
+Two changes of arithmetic went with it, both bit exact against the model.
+Stage C of the left-to-right path computes `C + min(A - m, P2)` instead of
+`min(H - m, C + P2)`, which drops the per-lane `C + P2`. The vertical paths
+store `min(Ln, P2)`, so the neighbour term never exceeds P2 and the P2 term
+of the recursion drops out of the lane.
+
+Seed 2 fails in the look-ahead loop, from the tree's candidates through the
+last compare-and-select step into the minimum copies (10.93 ns, of which
+7.6 ns is routing). Synthesis built some of those compares as LUT ripples,
+seven LUT levels in all. Seed 1 passes, with the first stage of the `H` tree
+on top (9.77 ns).
