@@ -124,8 +124,8 @@ module sgm_chain
 
 endmodule
 
-// Carry cell of the ECP5 library with its simulation body. Synthesis replaces it by the library
-// cell of the same name.
+// Carry cell and LUT of the ECP5 library with their simulation bodies. Synthesis replaces them by
+// the library cells of the same names.
 /* verilator lint_off DECLFILENAME */
 (* blackbox *)
 module CCU2C #(
@@ -149,6 +149,18 @@ module CCU2C #(
   assign carry_middle = lut_low ? CIN : generate_low;
   assign S1           = lut_high ^ (INJECT1_1 == "YES" ? 1'b0 : carry_middle);
   assign COUT         = lut_high ? carry_middle : generate_high;
+
+endmodule
+
+(* blackbox *)
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (
+  input  logic A, B, C, D,
+  output logic Z
+);
+
+  assign Z = INIT[{D, C, B, A}];
 
 endmodule
 /* verilator lint_on DECLFILENAME */

@@ -20,7 +20,8 @@ module sgm_horizontal
   localparam int GROUPS      = (NH + 7) / 8;
 
   // CONTROL
-  logic [5:1] valid, first;                                  // clocks 1 to 5 of a pixel
+  logic [5:1] valid;                                         // clocks 1 to 5 of a pixel
+  logic [2:1] first;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -28,7 +29,7 @@ module sgm_horizontal
       first <= '0;
     end else begin
       valid <= {valid[4:1], pixel_valid};
-      first <= {first[4:1], pixel_valid & restart};
+      first <= {first[1], pixel_valid & restart};
     end
   end
 
@@ -55,21 +56,11 @@ module sgm_horizontal
 
   // LOOP STATE
   logic [NH*PW-1:0] level;                                   // L(x - 1)
-  logic [PW-1:0]    minimum;                                 // min over d of L(x - 1)
-  logic [PW-1:0]    minimum_next;
 
-  // Every group of 8 lanes has its own copy of the minimum, already cleared for a restart, to
-  // keep the broadcast short. The copy loads in the clock in which the previous pixel makes its
-  // minimum, which is clock 2 of this pixel. Keep stops synthesis from merging the copies.
+  // Every group of 8 lanes has its own copy of the minimum m(x - 1), already cleared for a
+  // restart, which copy 0 also gives to the look-ahead. The copies load in the clock in which
+  // the previous pixel makes its minimum, which is clock 2 of this pixel.
   logic [GROUPS*PW-1:0] minimum_copy;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : group
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (first[2])      minimum_copy[g*PW +: PW] <= '0;
-      else if (valid[5]) minimum_copy[g*PW +: PW] <= minimum_next;
-    end
-  end
 
   // LANES
   // Stage A (clock 1) takes the neighbour term, held until stage C, stage B (clock 2) forms H and
@@ -165,41 +156,99 @@ module sgm_horizontal
   // works on H, two clocks before L(x) exists, and the loop through the tree spans two pixels.
   logic [FINAL_COUNT*HW-1:0] candidate;
   logic [HW:0] bound;                                        // K + min L(x - 1)
-  logic [PW-1:0] previous_d, previous_e;
+  logic [PW-1:0] previous_d, previous_e;                     // m(x - 1) in clocks 4 and 5
 
   sgm_min_tree #(.COUNT(NH), .WIDTH(HW), .LEVELS(4), .LEVELS_PER_STAGE(2)) raw_tree (
     .clk, .in_value(raw), .out_value(candidate)
   );
 
-  assign previous_d = first[4] ? '0 : minimum;
-  assign previous_e = first[5] ? '0 : minimum;
+  assign previous_d = minimum_copy[PW-1:0];
+  assign previous_e = minimum_copy[PW-1:0];
 
   always_ff @(posedge clk) bound <= (HW+1)'(clamp_min) + (HW+1)'(previous_d);
 
-  // At most one candidate both wins and lies within the bound, so the result is gathered with an
-  // AND-OR rather than a chain of selects, which keeps the loop short.
-  always_comb begin
-    logic          none;
-    logic [PW-1:0] pick;
-    none = 1'b1;
-    pick = '0;
-    for (int i = 0; i < FINAL_COUNT; i++) begin
-      logic          taken;
-      logic [HW-1:0] value;
-      value = candidate[i*HW +: HW];
-      taken = (HW+1)'(value) <= bound;
-      for (int j = 0; j < FINAL_COUNT; j++) begin
-        if (j < i && !(value <  candidate[j*HW +: HW])) taken = 1'b0;
-        if (j > i && !(value <= candidate[j*HW +: HW])) taken = 1'b0;
-      end
-      none &= !taken;
-      pick |= {PW{taken}} & (value[PW-1:0] - previous_e);
+  // Every compare of the last step has its own short carry chain, so that synthesis cannot turn
+  // it into a ripple of LUTs. At most one candidate both wins and lies within the bound.
+  logic [FINAL_COUNT-1:0] greater [FINAL_COUNT];             // candidate i above candidate j
+  logic [FINAL_COUNT-1:0] over;                              // candidate i above the bound
+  logic [FINAL_COUNT-1:0] taken;
+  logic                   none;
+  logic [FINAL_COUNT-1:0][PW-1:0] difference;
+
+  /* verilator lint_off PINCONNECTEMPTY */  // compares give no result bits
+  for (genvar i = 0; i < FINAL_COUNT; i++) begin : final_compare
+    for (genvar j = i + 1; j < FINAL_COUNT; j++) begin : pair
+      sgm_chain #(.SEGMENTS(1), .WIDTH_MAX(HW), .KIND({GREATER}), .WIDTH({5'(HW)})) compare (
+        .select(1'b1), .first(candidate[i*HW +: HW]), .second('1), .operand(candidate[j*HW +: HW]),
+        .result(), .carry(greater[i][j])
+      );
     end
-    minimum_next = pick | ({PW{none}} & clamp_min_late);
+
+    sgm_chain #(.SEGMENTS(1), .WIDTH_MAX(HW+1), .KIND({GREATER}), .WIDTH({5'(HW+1)})) limit (
+      .select(1'b1), .first((HW+1)'(candidate[i*HW +: HW])), .second('1), .operand(bound),
+      .result(), .carry(over[i])
+    );
+  end
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always_comb begin
+    for (int i = 0; i < FINAL_COUNT; i++) begin
+      taken[i] = !over[i];
+      for (int j = 0; j < i; j++)               taken[i] &= greater[j][i];
+      for (int j = i + 1; j < FINAL_COUNT; j++) taken[i] &= !greater[i][j];
+      difference[i] = candidate[i*HW +: PW] - previous_e;
+    end
+    none = &over;
   end
 
-  always_ff @(posedge clk) begin
-    if (valid[5]) minimum <= minimum_next;
+  // MINIMUM COPIES
+  // Each copy gathers m(x) = taken difference, or K when none is taken, in its own two levels of
+  // LUTs next to it, so that the broadcast from the compares carries the choice and not its
+  // result. The LUTs are instantiated and kept, because synthesis would otherwise share them
+  // between the copies.
+  localparam int TERMS = FINAL_COUNT + 1;                    // one per candidate, and K
+  localparam int FIRST_LUTS = (TERMS + 1) / 2;
+  localparam logic [15:0] TWO_TERMS = 16'hF888;              // A & B | C & D
+  localparam logic [15:0] ANY       = 16'hFFFE;              // A | B | C | D
+
+  logic [2*FIRST_LUTS-1:0] term_select;
+  logic [2*FIRST_LUTS-1:0][PW-1:0] term_value;
+
+  always_comb begin
+    term_select = '0;
+    term_value  = '0;
+    for (int i = 0; i < FINAL_COUNT; i++) begin
+      term_select[i] = taken[i];
+      term_value[i]  = difference[i];
+    end
+    term_select[FINAL_COUNT] = none;
+    term_value[FINAL_COUNT]  = clamp_min_late;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    logic [PW-1:0] copy_next;
+
+    for (genvar b = 0; b < PW; b++) begin : position
+      logic [3:0] partial;
+      assign partial[3:FIRST_LUTS] = '0;
+
+      for (genvar k = 0; k < FIRST_LUTS; k++) begin : pair
+        (* keep *)
+        LUT4 #(.INIT(TWO_TERMS)) terms (
+          .A(term_select[2*k]),   .B(term_value[2*k][b]),
+          .C(term_select[2*k+1]), .D(term_value[2*k+1][b]),
+          .Z(partial[k])
+        );
+      end
+
+      (* keep *)
+      LUT4 #(.INIT(ANY)) gather (.A(partial[0]), .B(partial[1]), .C(partial[2]), .D(partial[3]), .Z(copy_next[b]));
+    end
+
+    always_ff @(posedge clk) begin
+      if (first[2])      minimum_copy[g*PW +: PW] <= '0;
+      else if (valid[5]) minimum_copy[g*PW +: PW] <= copy_next;
+    end
   end
 
 endmodule

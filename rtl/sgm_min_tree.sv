@@ -59,9 +59,10 @@ module sgm_min_tree
   // COMPARE CHAINS
   // The compares of one register stage over LEAVES_PER_CHAIN of its inputs form one chain, lower
   // levels first, so the chain follows the data and its end cells are shared. A GREATER segment
-  // takes its bit 0 into the junction whose sum output is the carry of the segment below, so a
-  // compare fed by the segment just below it is made as NOT_LESS with the operands swapped, to
-  // keep the cell free of a loop.
+  // takes its bit 0 into the junction whose sum output is the carry of the segment below, and
+  // the timing graph carries those inputs on to that output. Compares fed by the stage's own
+  // selects are therefore made as NOT_LESS with the operands swapped, whose junction has no
+  // inputs, which also keeps the cell free of a loop.
   localparam int MAX_SEGMENTS = LEAVES_PER_CHAIN - 1;
 
   function automatic int first_level(int stage);
@@ -99,8 +100,7 @@ module sgm_min_tree
 
   function automatic bit fed_from_below(int stage, int chain, int segment);
     logic [MAX_SEGMENTS-1:0][31:0] list = segment_list(stage, chain);
-    if (segment == 0) return 1'b0;
-    return list[segment-1][31:16] == list[segment][31:16] - 1 && (list[segment-1][15:0] >> 1) == list[segment][15:0];
+    return int'(list[segment][31:16]) > first_level(stage);
   endfunction
 
   function automatic logic [2*MAX_SEGMENTS-1:0] kinds_of(int stage, int chain);

@@ -1,18 +1,34 @@
 Four-path SGM
 =============
 
-The SGM unit (``rtl/sgm.sv`` with ``sgm_horizontal.sv``, ``sgm_vertical.sv``,
-``sgm_min_tree.sv`` and ``sgm_select_add.sv``) takes the combined cost
-``C(x, y, h)`` of one pixel every 3 clocks and returns the aggregate ``S`` of
-the four paths for that pixel. The arithmetic is that of the engine
-specification, section Aggregation, and is bit exact. ``S`` is the sum of the
-four ``L_r`` before normalization, and the previous-row values kept for the
-vertical paths are normalized.
+The SGM unit takes the combined cost ``C(x, y, h)`` of one pixel every 3
+clocks and returns the aggregate ``S`` of the four paths for that pixel. The
+arithmetic is that of the engine specification, section Aggregation, and is
+bit exact. ``S`` is the sum of the four ``L_r`` before normalization.
 
 The left-to-right path has its own 64 lanes with its loop state in registers.
 The down-right, down and down-left paths share a second set of 64 lanes, one
-path per clock, and keep the previous row in block RAM. A third set of 64
-adders accumulates the four paths.
+path per clock, and keep the previous row in block RAM. The same lanes add up
+the four paths. Nearly all arithmetic sits in hand-built carry chains (see
+Carry chains).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``sgm.sv``
+     - input register, penalty copies, held cost, side band
+   * - ``sgm_horizontal.sv``
+     - left-to-right lanes, cost tree, look-ahead minimum
+   * - ``sgm_vertical.sv``
+     - vertical lanes, previous row, normalizing tree, sum of the four paths
+   * - ``sgm_min_tree.sv``
+     - pipelined minimum tree with chained compares
+   * - ``sgm_chain.sv``
+     - carry chain of adds, subtracts and compares, simulation body of ``CCU2C``
+   * - ``sgm_pkg.sv``
+     - segment kinds and LUT tables of the chains
 
 Ports
 -----
@@ -52,9 +68,11 @@ Schedule
 --------
 
 Clock 0 is the first clock in which the pixel sits in the input register, so
-``in_valid`` is high in clock -1. Each row gives what is computed in that
-clock. The vertical column gives the down-right path, and the down and
-down-left paths follow one and two clocks later.
+``in_valid`` is high in clock -1. The input register moves on to the next
+pixel after clock 2, so a copy of the cost is held for clocks 3 to 5. Each
+row gives what is computed in that clock. The vertical column gives the
+down-right path, and the down and down-left paths follow one and two clocks
+later.
 
 .. list-table::
    :header-rows: 1
@@ -63,29 +81,25 @@ down-left paths follow one and two clocks later.
      - Left to right
      - Vertical paths
      - Sum
-   * - -1
-     -
-     - read address ``3x - 3``
-     -
    * - 0
      - minimum of ``C``, levels 1 and 2
-     - block RAM read
+     - read address ``3x - 3``
      -
    * - 1
      - stage A, neighbour term
-     - output register
+     - block RAM read
      -
    * - 2
      - stage B, ``H``
-     - neighbour term
+     - output register
      -
    * - 3
      - stage C, ``L_0``, and ``H`` tree levels 1 and 2
-     - smoothness term and restart
+     - neighbour term and restart
      -
    * - 4
      - ``H`` tree levels 3 and 4, bound
-     - clamp and cost, ``L_1``
+     - path cost ``L_1``
      -
    * - 5
      - new minimum
@@ -93,11 +107,11 @@ down-left paths follow one and two clocks later.
      - ``L_0 + L_1``
    * - 6 and 7
      -
-     - path tree
+     - path tree, minimum and minimum plus ``P2``
      - adds ``L_2``, then ``L_3``
    * - 8
      -
-     - normalizing subtraction
+     - clamp and normalize
      - ``out_valid``
    * - 9
      -
@@ -113,7 +127,7 @@ and ``A(d) = min(L(x-1, d), L(x-1, d±1) + P1)`` the specification's recursion
 becomes
 
 * ``H(x, d) = A(d) + C(x, d)`` (stages A and B)
-* ``L_0(x, d) = min(H(x, d) - m(x-1), C(x, d) + P2)`` (stage C)
+* ``L_0(x, d) = C(x, d) + min(A(d) - m(x-1), P2)`` (stage C)
 * ``m(x) = min(min_d H(x, d) - m(x-1), P2 + min_d C(x, d))``
 
 The third line follows from the second, because the minimum over ``d``
@@ -121,15 +135,28 @@ commutes with the subtraction of ``m(x-1)``. It lets the 63-node minimum
 tree work on ``H``, which exists one clock before ``L_0(x)``, and finish in
 clock 5, which is two clocks after ``L_0(x)``. The loop through the tree
 therefore spans two pixels and six registers, and the per-pixel loop holds
-only the neighbour term, two selects and the normalizing subtraction.
-``P2 + min_d C`` comes from a separate tree on the input cost, outside any
-loop.
+only the neighbour term, two compares and selects, and the normalizing
+subtraction. ``P2 + min_d C`` comes from a separate tree on the input cost,
+outside any loop. The last step of the look-ahead compares the four
+candidates of the tree with each other and with the bound in short chains of
+their own. At most one candidate is taken, and the taken bits and the
+candidates minus ``m(x-1)`` go to every copy of the minimum, which gathers
+its own result in two levels of LUTs. The choice is broadcast rather than the
+result, which takes the broadcast out of the last LUT levels of the loop. The
+LUTs are instantiated with ``keep``, because synthesis would otherwise share
+them between the copies.
+
+Stage C subtracts ``m(x-1)`` from ``A`` (10 bits), compares the difference
+with ``P2`` and adds the smaller one to ``C``. ``A`` is never stored, because
+stage B keeps the result of its compare of ``L(d)`` with the neighbour term,
+and the subtraction chooses between the two by itself. Each group of 8 lanes
+has its own copy of ``m``, already cleared for a restart. Copy 0 also gives
+``m(x-1)`` to the look-ahead.
 
 A restart at ``x = 0`` clears the neighbour term in stage A and the minimum
-used in stages C and later, which gives ``L_0 = C`` and ``m = min_d C``.
-
-Stage C subtracts ``m(x-1)`` in all 64 lanes. Each group of 8 lanes has its
-own copy of ``m``, already cleared for a restart.
+used in stages C and later, which gives ``A = 0``, ``H = C``, ``L_0 = C`` and
+``m = min_d C``. The neighbour term is loaded only in stage A and held to
+stage C.
 
 Vertical paths
 --------------
@@ -137,107 +164,143 @@ Vertical paths
 The previous row of the three vertical paths is held in one 2048x9 block RAM
 per hypothesis (64 blocks), with pixel ``x`` of path ``r`` (0 down-right,
 1 down, 2 down-left) at address ``3x + r``. Addresses 1,920 to 2,047 are not
-used. A pixel reads ``3x - 3``, ``3x + 1`` and ``3x + 5`` on three successive
-clocks and writes ``3x``, ``3x + 1`` and ``3x + 2`` nine clocks after each
-read (ten at 70 hypotheses). The row is updated in place, which is safe for these reasons.
+used. A pixel reads ``3x - 3``, ``3x + 1`` and ``3x + 5`` in its clocks 1 to 3
+and writes ``3x``, ``3x + 1`` and ``3x + 2`` in its clocks 9 to 11 (10 to 12
+at 70 hypotheses). The row is updated in place, which is safe for these
+reasons.
 
-* Address ``3x`` is read last by pixel ``x + 1`` in its clock 0, which is
-  clock 3 of pixel ``x``, six clocks before the write.
+* Address ``3x`` is read last by pixel ``x + 1`` in its clock 1, which is
+  clock 4 of pixel ``x``, five clocks before the write.
 * Addresses ``3x + 1`` and ``3x + 2`` are read by pixels ``x`` and ``x - 1``,
   earlier still.
 * No read and write meet on one address in one clock.
 * The last write of a row lands 12 clocks after its last pixel, long before
   the first read of the next row.
 
+The row holds ``min(Ln_r, P2)`` instead of ``Ln_r``. This gives the same
+path cost, because ``min(Ln(d) clamped, Ln(d±1) clamped + P1)`` equals
+``min(Ln(d), Ln(d±1) + P1, P2)`` and never exceeds ``P2``, so the lanes need
+no ``P2`` term. Every stored word is at most 256.
+
 At ``y = 0`` every vertical path restarts, at ``x = 0`` the down-right path
-and at ``x = 639`` the down-left path, so the stale words read there are
-never used. Values are stored normalized, so no minima are stored. The
-normalizing minimum comes from a second 63-node tree, pipelined over three
-clocks, while the path values wait in a register delay line.
+and at ``x = 639`` the down-left path. A restart clears both the stored value
+and the neighbour term as they are registered, so the stale words read there
+are never used and the path cost is ``C``. The normalizing minimum comes from
+a second tree, pipelined over three clocks, while the path values wait in a
+register delay line. Its last level also gives the minimum plus ``P2``, so
+the write stage takes ``min(L, minimum + P2) - minimum`` with one compare
+and one subtraction.
 
-Carry-chain details
--------------------
+The sum of the four paths loads ``L_0 + L_1`` in clock 5 and adds ``L_2`` and
+``L_3`` in the next two clocks.
 
-Yosys puts a two-way select in front of an adder into separate LUTs. Five
-places in the unit (both neighbour terms, stage B, the vertical clamp with the
-cost, and the accumulator) select and then add. ``sgm_select_add`` builds
-these from hand-instantiated ``CCU2C`` cells whose LUT4 computes the select and the
-XOR with the addend, which saves about 2,900 LUTs. The module carries a
-simulation body of ``CCU2C``, so the unit testbench runs the same cell
-function, and ``make -C tests/unit/sgm cells`` simulates the synthesized cell
-against the plain expression.
+Carry chains
+------------
 
-The penalties reach every lane. Each group of 8 lanes gets its own copy from
-a shift chain of registers, which delays a change of ``P1`` or ``P2`` by up
-to 16 clocks (18 at 70 hypotheses). This is harmless, because the penalties
-only change between frames.
+nextpnr gives every carry chain a feed-in cell and a feed-out cell, because a
+constant carry input still counts as a net and the last carry output always
+has one. That is 4 TRELLIS_COMB per chain whatever its length. The unit
+therefore packs several short adds, subtracts and compares into one chain
+(``sgm_chain``). Each lane of either path is a single chain, and the
+compares of one stage of a minimum tree over 8 of its inputs form another.
+
+A segment works on ``X = select ? first : second`` and an operand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Result
+     - Carry out
+     - Halves
+   * - ``ADD``
+     - ``X + operand``
+     - bit ``WIDTH``
+     - ``WIDTH`` + 1
+   * - ``SUBTRACT``
+     - ``X - operand``
+     - ``X >= operand``
+     - ``WIDTH`` + 1
+   * - ``GREATER``
+     - none, takes ``first``
+     - ``first > operand``
+     - ``WIDTH``
+   * - ``NOT_LESS``
+     - none
+     - ``X >= operand``
+     - ``WIDTH`` + 1
+
+The first half of every segment but the first is a junction whose LUT4 is 0
+for its inputs. Its sum output is then the carry out of the segment below, and
+its LUT2 starts the carry of its own segment (a constant, or bit 0 of a
+``GREATER``). The first segment takes its carry from nextpnr's feed-in cell
+and the last gives its carry through the feed-out cell. An odd count gets one
+pad half.
+
+nextpnr times every sum output of a chain as if the carry ran through all the
+halves below it, and it carries the inputs of a junction on to the junction's
+sum output. Two rules follow.
+
+* Segments whose carry feeds another segment in the same clock come first in
+  a chain and take only early inputs, and segments fed by a select come
+  last.
+* A compare whose inputs come from the selects of its own stage is built as
+  ``NOT_LESS`` with the operands swapped, because its junction then has no
+  inputs. This also keeps the junction's cell free of a loop through the
+  select.
+
+Each half computes ``X`` and its XOR with the operand in its LUT4, and its
+LUT2 generates the carry from the operand alone. The tables are in
+``sgm_pkg.sv``, and ``make -C tests/unit/sgm cells`` checks a chain with
+every kind, in simulation and as the synthesized netlist with the library's
+``CCU2C`` model.
+
+The penalties reach every lane. Each group of 8 lanes gets its own copy from a
+shift chain of registers, which delays a change of ``P1`` or ``P2`` by up to
+16 clocks (18 at 70 hypotheses). This is harmless, because the penalties only
+change between frames.
 
 Resources and timing
 --------------------
 
-Out-of-context run 6 (see the run record ``runs/ooc/sgm.md``):
+Out-of-context run 8 (see the run record ``runs/ooc/sgm.md``), made with
+``scripts/ooc.sh sgm 100 <seed>`` and the unit's files, seeds 1 and 2:
 
 .. list-table::
    :header-rows: 1
 
    * - Hypotheses
-     - LUT4 (logic and carry)
      - TRELLIS_COMB
      - FF
      - EBR
      - MULT18X18D
+     - CCU2C
      - Fmax at 100 MHz target
    * - 64
-     - 14,376
-     - 18,766
-     - 12,360
+     - 14,375
+     - 11,143
      - 64
      - 0
-     - 105.4 MHz
+     - 5,526
+     - 101.0 and 104.7 MHz
    * - 70
-     - 15,752
-     - 20,570
-     - 14,192
-     - 70
-     - 0
-     - 112.0 MHz
+     - not run
+     -
+     -
+     -
+     -
+     -
 
 The plan budgets about 15,000 LUTs for the unit (16,500 at 70 hypotheses).
-The LUT4 counts are inside that budget, but the packed TRELLIS_COMB counts are
-not.
-
-The LUT4 figure is the nextpnr count before packing (yosys LUT4 plus two per
-CCU2C). TRELLIS_COMB also counts the carry cells that nextpnr adds at the
-ends of a chain, one to start a chain with a constant carry and one to bring a
-carry out to the fabric. The unit has about 1,100 short chains (every compare,
-add and subtract), and the packed netlist of run 4 holds 2,194 such cells, or
-4,388 LUT positions.
-
-The commands were
-
-::
-
-   make -C tests/unit/sgm ooc
-
-which runs::
-
-   yosys -p 'read_slang rtl/alphard_pkg.sv rtl/sgm*.sv --top sgm;
-             synth_ecp5 -nowidelut -top sgm -json sgm.json'
-   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json sgm.json
-                --freq 100 --placer static --report sgm_report.json --timing-allow-fail
-
-The 70-hypothesis figures come from the same commands with
-``NUM_HYPOTHESES = 70`` in a copy of the package. The worst path of run 6 is
-the first stage of the vertical normalizing tree (9.49 ns), which feeds only
-the block RAM write. The left-to-right loop is no longer the worst path.
-Seeds 2 and 3 give 106.6 and 112.3 MHz. The unit was not placed in context.
+The worst path of both seeds runs from a minimum copy through stage C of a
+lane in its group (9.90 ns on seed 1). The unit was not placed in context.
 
 Verification
 ------------
 
 ``make -C tests/unit/sgm`` generates vectors with ``alphard.sgm.aggregate``
 of the Python model, builds the testbench with Verilator in ``build/sgm/``,
-runs it and then checks the carry cells. The vector set has ten frames of
+runs it and then checks the carry chains. The vector set has ten frames of
 6 rows at ``W = 640``: random costs with ``(P1, P2)`` of (10, 120),
 (255, 256) and (1, 2), random 0 or 255, constant 255 and 0, two ramps, a
 valley that moves with ``x`` and ``y``, and the valley with noise. The

@@ -114,7 +114,9 @@ with seed 1; its seed 2 figure is the one quoted above.
 | Run | Commit | Change | TRELLIS_COMB | FF | EBR | MULT18 | CCU2C | Seed 1 | Seed 2 |
 |---|---|---|---|---|---|---|---|---|---|
 | 6 | 7e683c5 | starting point | 18,766 | 12,360 | 64 | 0 | 5,237 | 112.1 MHz | 106.6 MHz |
-| 7 | see below | lane arithmetic in shared carry chains | 14,104 | 11,155 | 64 | 0 | 5,492 | 102.3 MHz | 91.5 MHz (fails) |
+| 7 | 2c7f8e7 | lane arithmetic and tree compares in shared carry chains | 14,104 | 11,155 | 64 | 0 | 5,492 | 102.3 MHz | 91.5 MHz (fails) |
+| 7b | uncommitted | look-ahead compares in their own chains, AND-OR select | 14,139 | 11,155 | 64 | 0 | 5,526 | 102.3 MHz | 89.5 MHz (fails) |
+| 8 | see below | each minimum copy gathers its own result | 14,375 | 11,143 | 64 | 0 | 5,526 | 101.0 MHz | 104.7 MHz |
 
 nextpnr 0.11.1 gives every carry chain a feed-in cell, because a constant
 carry input still counts as a net, and a feed-out cell, because the last carry
@@ -139,3 +141,34 @@ last compare-and-select step into the minimum copies (10.93 ns, of which
 7.6 ns is routing). Synthesis built some of those compares as LUT ripples,
 seven LUT levels in all. Seed 1 passes, with the first stage of the `H` tree
 on top (9.77 ns).
+
+Run 7b gave each compare of the last look-ahead step its own short chain and
+gathered the result with an AND-OR. Seed 2 still failed on the same loop
+(11.18 ns), now with four LUT levels after the compares and 8.9 ns of
+routing, much of it the broadcast from one central result to the eight
+minimum copies:
+
+```
+routing  2.27  5.83 Net horizontal_path.final_compare[1].limit.slice[5].carry_cell_S1[0] (111,59) -> (88,55)
+...
+routing  2.29 11.18 Net horizontal_path.minimum_next[4] (94,55) -> (110,40)
+```
+
+Run 8 broadcasts the choice instead of the result. The compares give one
+taken bit per candidate and a bit for none, and every copy gathers the taken
+difference (or K) in its own two levels of instantiated LUT4s, which carry
+`keep` so that synthesis does not share them between copies. Copy 0 also
+feeds the look-ahead, which drops the separate minimum register and the
+restart selects in front of it. This costs 236 TRELLIS_COMB and moves the
+worst path of both seeds to stage C, from a minimum copy into the lanes of
+its group:
+
+```
+clk-to-q  0.46  0.46 Source horizontal_path.minimum_copy_TRELLIS_FF_Q_50.Q
+routing   4.80  5.26 Net horizontal_path.minimum_copy[21] (90,59) -> (118,11)
+...
+setup     0.00  9.90 Source horizontal_path.level_TRELLIS_FF_Q_271.DI
+```
+
+Placement pulls each copy toward the compares that feed its LUTs rather than
+toward its lanes, so the margin of seed 1 is small (0.1 ns).
