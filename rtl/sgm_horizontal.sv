@@ -1,12 +1,14 @@
 // Left-to-right SGM path, one pixel every three clocks.
 module sgm_horizontal
   import alphard_pkg::*;
+  import sgm_pkg::*;
 (
   input  logic clk, rst,
   input  logic [(NUM_HYPOTHESES+7)/8*9-1:0] p1, p2,          // one copy per group of 8 lanes
   input  logic pixel_valid,                                  // first clock of a pixel
   input  logic restart,                                      // pixel at x = 0
   input  logic [NUM_HYPOTHESES*COST_BITS-1:0] cost,          // held for three clocks
+  input  logic [NUM_HYPOTHESES*COST_BITS-1:0] cost_held,     // the same, 3 to 5 clocks after pixel_valid
   output logic [NUM_HYPOTHESES*PATH_BITS-1:0] path           // valid 4 to 6 clocks after pixel_valid
 );
 
@@ -18,7 +20,8 @@ module sgm_horizontal
   localparam int GROUPS      = (NH + 7) / 8;
 
   // CONTROL
-  logic [5:1] valid, first;                                  // clocks 1 to 5 of a pixel
+  logic [5:1] valid;                                         // clocks 1 to 5 of a pixel
+  logic [2:1] first;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -26,7 +29,7 @@ module sgm_horizontal
       first <= '0;
     end else begin
       valid <= {valid[4:1], pixel_valid};
-      first <= {first[4:1], pixel_valid & restart};
+      first <= {first[1], pixel_valid & restart};
     end
   end
 
@@ -35,9 +38,8 @@ module sgm_horizontal
   logic [COST_COUNT*COST_BITS-1:0] cost_low;
   logic [COST_BITS-1:0] cost_min;
   logic [PW-1:0] clamp_min, clamp_min_late;
-  logic [NH*PW-1:0] clamp;                                   // C + P2 per lane
 
-  sgm_min_tree #(.COUNT(NH), .WIDTH(COST_BITS), .LEVELS_PER_STAGE(2), .STAGES(3)) cost_tree (
+  sgm_min_tree #(.COUNT(NH), .WIDTH(COST_BITS), .LEVELS(6), .LEVELS_PER_STAGE(2)) cost_tree (
     .clk, .in_value(cost), .out_value(cost_low)
   );
 
@@ -50,72 +52,101 @@ module sgm_horizontal
   always_ff @(posedge clk) begin
     clamp_min      <= PW'(p2[8:0]) + PW'(cost_min);
     clamp_min_late <= clamp_min;
-    for (int d = 0; d < NH; d++)
-      clamp[d*PW +: PW] <= PW'(p2[d/8*9 +: 9]) + PW'(cost[d*COST_BITS +: COST_BITS]);
   end
 
   // LOOP STATE
   logic [NH*PW-1:0] level;                                   // L(x - 1)
-  logic [PW-1:0]    minimum;                                 // min over d of L(x - 1)
-  logic [PW-1:0]    minimum_next;
 
-  // STAGE A: NEIGHBOUR TERM
-  // A restart clears the neighbour term, so stage B then selects zero and H = C.
+  // Every group of 8 lanes has its own copy of the minimum m(x - 1), already cleared for a
+  // restart, which copy 0 also gives to the look-ahead. The copies load in the clock in which
+  // the previous pixel makes its minimum, which is clock 2 of this pixel.
+  logic [GROUPS*PW-1:0] minimum_copy;
+
+  // LANES
+  // Stage A (clock 1) takes the neighbour term, held until stage C, stage B (clock 2) forms H and
+  // stage C (clock 3) gives L = C + min(A - m, P2) with A = min(L(d), neighbour). A restart clears
+  // the neighbour term, so that A = 0, H = C and L = C.
   logic [NH*HW-1:0] neighbour;                               // min(L(d-1), L(d+1)) + P1
-  logic [NH*HW-1:0] raw;                                     // H = min(L(d), neighbour) + C
+  logic [NH*HW-1:0] raw;                                     // H = A + C
+  logic [NH-1:0]    take_own;                                // A = L(d)
 
   for (genvar d = 0; d < NH; d++) begin : lane
     localparam int LOWER = d > 0 ? d - 1 : d + 1;
     localparam int UPPER = d < NH - 1 ? d + 1 : d - 1;
+    localparam int G = d / 8;
 
-    logic [PW-1:0] lower, upper;
-    logic [HW-1:0] neighbour_next, own, raw_next;
+    logic [PW-1:0] lower, upper, own;
+    logic [COST_BITS-1:0] lane_cost, lane_cost_held;
+    logic [6:0]        select;
+    /* verilator lint_off UNUSEDSIGNAL */  // results of the compares, carries of the adds
+    logic [6:0][HW-1:0] first_value, second_value, operand, result;
+    logic [6:0]        carry;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign lower = level[LOWER*PW +: PW];
-    assign upper = level[UPPER*PW +: PW];
+    assign lower     = level[LOWER*PW +: PW];
+    assign upper     = level[UPPER*PW +: PW];
+    assign own       = level[d*PW +: PW];
+    assign lane_cost = cost[d*COST_BITS +: COST_BITS];
+    assign lane_cost_held = cost_held[d*COST_BITS +: COST_BITS];
 
-    sgm_select_add #(.WIDTH(PW), .SUM_WIDTH(HW)) neighbour_sum (
-      .select(upper < lower), .when_set(upper), .when_clear(lower),
-      .addend(p1[d/8*9 +: 9]), .sum(neighbour_next)
+    // Compares come first in the chain and take only early inputs, because every sum output of a
+    // chain is timed as if the carry ran through all the halves below it.
+    // stage A: lower > upper
+    assign select[0]       = 1'b1;
+    assign first_value[0]  = HW'(lower);
+    assign second_value[0] = '1;
+    assign operand[0]      = HW'(upper);
+
+    // stage B: neighbour > L(d)
+    assign select[1]       = 1'b1;
+    assign first_value[1]  = neighbour[d*HW +: HW];
+    assign second_value[1] = '1;
+    assign operand[1]      = HW'(own);
+
+    // stage C: A - m, then P2 > A - m
+    assign select[2]       = take_own[d];
+    assign first_value[2]  = HW'(own);
+    assign second_value[2] = neighbour[d*HW +: HW];
+    assign operand[2]      = HW'(minimum_copy[G*PW +: PW]);
+
+    assign select[3]       = 1'b1;
+    assign first_value[3]  = HW'(p2[G*9 +: 9]);
+    assign second_value[3] = '1;
+    assign operand[3]      = result[2];
+
+    // stage A: the smaller neighbour plus P1
+    assign select[4]       = carry[0];
+    assign first_value[4]  = HW'(upper);
+    assign second_value[4] = HW'(lower);
+    assign operand[4]      = HW'(p1[G*9 +: 9]);
+
+    // stage B: A + C
+    assign select[5]       = carry[1];
+    assign first_value[5]  = HW'(own);
+    assign second_value[5] = neighbour[d*HW +: HW];
+    assign operand[5]      = HW'(lane_cost);
+
+    // stage C: the smaller of A - m and P2, plus C
+    assign select[6]       = carry[3];
+    assign first_value[6]  = HW'(result[2][PW-1:0]);
+    assign second_value[6] = HW'(p2[G*9 +: 9]);
+    assign operand[6]      = HW'(lane_cost_held);
+
+    sgm_chain #(
+      .SEGMENTS(7), .WIDTH_MAX(HW),
+      .KIND({GREATER, GREATER, SUBTRACT, GREATER, ADD, ADD, ADD}),
+      .WIDTH({5'd9, 5'd10, 5'd10, 5'd10, 5'd9, 5'd10, 5'd9})
+    ) chain (
+      .select, .first(first_value), .second(second_value), .operand, .result, .carry
     );
 
     always_ff @(posedge clk) begin
-      if (first[1]) neighbour[d*HW +: HW] <= '0;
-      else          neighbour[d*HW +: HW] <= neighbour_next;
+      if (first[1])      neighbour[d*HW +: HW] <= '0;
+      else if (valid[1]) neighbour[d*HW +: HW] <= {carry[4], result[4][PW-1:0]};
+      raw[d*HW +: HW] <= result[5];
+      take_own[d]     <= carry[1];
+      if (valid[3]) level[d*PW +: PW] <= result[6][PW-1:0];
     end
-
-    // STAGE B: UNCLAMPED SUM
-    assign own = HW'(level[d*PW +: PW]);
-
-    sgm_select_add #(.WIDTH(HW), .SUM_WIDTH(HW)) raw_sum (
-      .select(own < neighbour[d*HW +: HW]), .when_set(own), .when_clear(neighbour[d*HW +: HW]),
-      .addend(HW'(cost[d*COST_BITS +: COST_BITS])), .sum(raw_next)
-    );
-
-    always_ff @(posedge clk) raw[d*HW +: HW] <= raw_next;
-  end
-
-  // STAGE C: NORMALIZE AND CLAMP
-  // Every group of 8 lanes has its own copy of the minimum, already cleared for a restart, to
-  // keep the broadcast short. The copy loads in the clock in which the previous pixel makes its
-  // minimum, which is clock 2 of this pixel. Keep stops synthesis from merging the copies.
-  logic [GROUPS*PW-1:0] minimum_copy;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : group
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (first[2])      minimum_copy[g*PW +: PW] <= '0;
-      else if (valid[5]) minimum_copy[g*PW +: PW] <= minimum_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (valid[3])
-      for (int d = 0; d < NH; d++) begin
-        logic [HW-1:0] shifted;
-        shifted = raw[d*HW +: HW] - HW'(minimum_copy[d/8*PW +: PW]);
-        level[d*PW +: PW] <= (shifted < HW'(clamp[d*PW +: PW])) ? shifted[PW-1:0] : clamp[d*PW +: PW];
-      end
   end
 
   assign path = level;
@@ -125,36 +156,99 @@ module sgm_horizontal
   // works on H, two clocks before L(x) exists, and the loop through the tree spans two pixels.
   logic [FINAL_COUNT*HW-1:0] candidate;
   logic [HW:0] bound;                                        // K + min L(x - 1)
-  logic [PW-1:0] previous_d, previous_e;
+  logic [PW-1:0] previous_d, previous_e;                     // m(x - 1) in clocks 4 and 5
 
-  sgm_min_tree #(.COUNT(NH), .WIDTH(HW), .LEVELS_PER_STAGE(2), .STAGES(2)) raw_tree (
+  sgm_min_tree #(.COUNT(NH), .WIDTH(HW), .LEVELS(4), .LEVELS_PER_STAGE(2)) raw_tree (
     .clk, .in_value(raw), .out_value(candidate)
   );
 
-  assign previous_d = first[4] ? '0 : minimum;
-  assign previous_e = first[5] ? '0 : minimum;
+  assign previous_d = minimum_copy[PW-1:0];
+  assign previous_e = minimum_copy[PW-1:0];
 
   always_ff @(posedge clk) bound <= (HW+1)'(clamp_min) + (HW+1)'(previous_d);
 
-  always_comb begin
-    minimum_next = clamp_min_late;
-    for (int i = 0; i < FINAL_COUNT; i++) begin
-      logic          wins;
-      logic [HW-1:0] value;
-      logic [PW-1:0] difference;
-      value = candidate[i*HW +: HW];
-      wins  = 1'b1;
-      for (int j = 0; j < FINAL_COUNT; j++) begin
-        if (j < i && !(value <  candidate[j*HW +: HW])) wins = 1'b0;
-        if (j > i && !(value <= candidate[j*HW +: HW])) wins = 1'b0;
-      end
-      difference = value[PW-1:0] - previous_e;
-      if (wins && (HW+1)'(value) <= bound) minimum_next = difference;
+  // Every compare of the last step has its own short carry chain, so that synthesis cannot turn
+  // it into a ripple of LUTs. At most one candidate both wins and lies within the bound.
+  logic [FINAL_COUNT-1:0] greater [FINAL_COUNT];             // candidate i above candidate j
+  logic [FINAL_COUNT-1:0] over;                              // candidate i above the bound
+  logic [FINAL_COUNT-1:0] taken;
+  logic                   none;
+  logic [FINAL_COUNT-1:0][PW-1:0] difference;
+
+  /* verilator lint_off PINCONNECTEMPTY */  // compares give no result bits
+  for (genvar i = 0; i < FINAL_COUNT; i++) begin : final_compare
+    for (genvar j = i + 1; j < FINAL_COUNT; j++) begin : pair
+      sgm_chain #(.SEGMENTS(1), .WIDTH_MAX(HW), .KIND({GREATER}), .WIDTH({5'(HW)})) compare (
+        .select(1'b1), .first(candidate[i*HW +: HW]), .second('1), .operand(candidate[j*HW +: HW]),
+        .result(), .carry(greater[i][j])
+      );
     end
+
+    sgm_chain #(.SEGMENTS(1), .WIDTH_MAX(HW+1), .KIND({GREATER}), .WIDTH({5'(HW+1)})) limit (
+      .select(1'b1), .first((HW+1)'(candidate[i*HW +: HW])), .second('1), .operand(bound),
+      .result(), .carry(over[i])
+    );
+  end
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always_comb begin
+    for (int i = 0; i < FINAL_COUNT; i++) begin
+      taken[i] = !over[i];
+      for (int j = 0; j < i; j++)               taken[i] &= greater[j][i];
+      for (int j = i + 1; j < FINAL_COUNT; j++) taken[i] &= !greater[i][j];
+      difference[i] = candidate[i*HW +: PW] - previous_e;
+    end
+    none = &over;
   end
 
-  always_ff @(posedge clk) begin
-    if (valid[5]) minimum <= minimum_next;
+  // MINIMUM COPIES
+  // Each copy gathers m(x) = taken difference, or K when none is taken, in its own two levels of
+  // LUTs next to it, so that the broadcast from the compares carries the choice and not its
+  // result. The LUTs are instantiated and kept, because synthesis would otherwise share them
+  // between the copies.
+  localparam int TERMS = FINAL_COUNT + 1;                    // one per candidate, and K
+  localparam int FIRST_LUTS = (TERMS + 1) / 2;
+  localparam logic [15:0] TWO_TERMS = 16'hF888;              // A & B | C & D
+  localparam logic [15:0] ANY       = 16'hFFFE;              // A | B | C | D
+
+  logic [2*FIRST_LUTS-1:0] term_select;
+  logic [2*FIRST_LUTS-1:0][PW-1:0] term_value;
+
+  always_comb begin
+    term_select = '0;
+    term_value  = '0;
+    for (int i = 0; i < FINAL_COUNT; i++) begin
+      term_select[i] = taken[i];
+      term_value[i]  = difference[i];
+    end
+    term_select[FINAL_COUNT] = none;
+    term_value[FINAL_COUNT]  = clamp_min_late;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    logic [PW-1:0] copy_next;
+
+    for (genvar b = 0; b < PW; b++) begin : position
+      logic [3:0] partial;
+      assign partial[3:FIRST_LUTS] = '0;
+
+      for (genvar k = 0; k < FIRST_LUTS; k++) begin : pair
+        (* keep *)
+        LUT4 #(.INIT(TWO_TERMS)) terms (
+          .A(term_select[2*k]),   .B(term_value[2*k][b]),
+          .C(term_select[2*k+1]), .D(term_value[2*k+1][b]),
+          .Z(partial[k])
+        );
+      end
+
+      (* keep *)
+      LUT4 #(.INIT(ANY)) gather (.A(partial[0]), .B(partial[1]), .C(partial[2]), .D(partial[3]), .Z(copy_next[b]));
+    end
+
+    always_ff @(posedge clk) begin
+      if (first[2])      minimum_copy[g*PW +: PW] <= '0;
+      else if (valid[5]) minimum_copy[g*PW +: PW] <= copy_next;
+    end
   end
 
 endmodule
