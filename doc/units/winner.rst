@@ -54,7 +54,7 @@ propagate and generates its own carry in, so a chain pays nextpnr's two feed
 cells once instead of once per operation, and the half that starts the next
 comparison reads out the previous result. The add chain also takes the
 select between adding and subtracting into its LUTs. The cell's simulation
-body is the one in ``sgm_select_add.sv``.
+body is the one in ``sgm_chain.sv``.
 
 Per-pixel values that outlive a pixel period travel in copies taken every
 three clocks, so each copy holds for exactly one period. The schedule is

@@ -44,7 +44,7 @@ verilate() {
     verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module "$1" \
         -Mdir "$build/obj_$1" "${@:2}" > "$build/build_$1.log" 2>&1
 }
-verilate tb_winner "$rtl" "$root"/rtl/sgm_select_add.sv "$root"/rtl/winner_compare_chain.sv "$root"/rtl/winner_add_chain.sv "$root"/rtl/winner_argmin.sv "$root"/rtl/winner_claims.sv "$root"/rtl/winner.sv \
+verilate tb_winner "$rtl" "$root"/rtl/sgm_pkg.sv "$root"/rtl/sgm_chain.sv "$root"/rtl/winner_compare_chain.sv "$root"/rtl/winner_add_chain.sv "$root"/rtl/winner_argmin.sv "$root"/rtl/winner_claims.sv "$root"/rtl/winner.sv \
     "$here/tb_winner.sv" &
 winner_build=$!
 verilate tb_row_packer "$rtl" "$root/rtl/row_packer.sv" "$here/tb_row_packer.sv" &
