@@ -203,7 +203,7 @@ the next section.
      - ``reset_sync`` (soft reset of a view)
      - 1 sensor clock
      - not yet run
-   * - ``soft_resets.usb_board``, ``g_domain[d].domain_board``
+   * - ``soft_resets.usb_board``, ``soft_resets.g_domain[d].domain_board``
      - pins
      - usb, core, sdram, sensor v
      - ``reset_sync`` (board reset of the soft reset logic)
@@ -293,23 +293,29 @@ the next section.
      - ``reset_sync``
      - 1 core clock
      - C: 1.628 ns
-   * - ``ring.rows.sdram_into_core``, ``core_into_sdram``
-     - sdram, core
-     - core, sdram
-     - ``reset_sync``
-     - 1 destination clock
+   * - ``ring.rows.sdram_into_core``, ``ring.rows.lengths.rd_into_wr``
+     - sdram
+     - core
+     - ``reset_sync`` (one bridge after synthesis)
+     - 1 core clock
      - not yet run (port resets out of context)
-   * - ``ring.ring.core_into_sdram``
+   * - ``ring.rows.core_into_sdram``, ``ring.ring.core_into_sdram``, ``ring.rows.lengths.wr_into_rd``
      - core
      - sdram
-     - ``reset_sync`` (frame writer flush)
+     - ``reset_sync`` (frame writer flush, one bridge after synthesis)
      - 1 sdram clock
      - not yet run
    * - ``ring.to_usb.crossing``
-     - sdram
-     - usb
+     - sdram, usb
+     - usb, sdram
      - ``async_fifo`` pointers, 10 bits each way
      - skew under 1 source clock
+     - not yet run
+   * - ``ring.to_usb.crossing.rd_into_wr``
+     - usb
+     - sdram
+     - ``reset_sync``
+     - 1 sdram clock
      - not yet run
    * - ``ring.to_usb.crossing``
      - sdram
@@ -317,10 +323,10 @@ the next section.
      - block RAM word, 33 bits
      - no routed path
      - not yet run
-   * - ``ring.to_usb.sdram_into_usb``
+   * - ``ring.to_usb.sdram_into_usb``, ``ring.to_usb.crossing.wr_into_rd``
      - sdram
      - usb
-     - ``reset_sync`` (ring flush seen by the bridge)
+     - ``reset_sync`` (ring flush seen by the bridge, one bridge after synthesis)
      - 1 usb clock
      - not yet run
    * - ``ring.ring_drop_into_core``
@@ -399,8 +405,8 @@ the next section.
      - PLL0 lock
      - core
      - ``sync_bit`` (status word)
-     - 1 core clock
-     - not yet run
+     - asynchronous input
+     - no register path
 
 ``down_sync`` in the register handshake and ``flush_sync`` in the USB FIFO synchronize signals that are already on
 their destination clock (the copies of the other side's reset), so they
@@ -437,10 +443,39 @@ Hold
 
 nextpnr reports no hold slack, so ``scripts/sta_hold.py`` checks hold on
 every register-to-register path of one clock, and on the paths between
-``clk_sdram`` and ``clk_capture`` at their PLL phase. It takes the
-earliest arrival from the minimum delays of the SDF and the hold time
-from its maximum. The global clock network has zero delay in the SDF, so
-a skew margin of 0.1 ns is subtracted from every slack.
+``clk_sdram`` and ``clk_capture`` at their PLL phase. The crossing report
+uses the same arrivals.
+
+* Data takes the minimum of every SDF delay triple and the hold time the
+  maximum. The script stops on a triple that is not in min:typ:max order.
+  The nextpnr importer raises every Trellis wire delay by 10%, the minimum
+  included, so routed wire delays are divided by 1.1 for the early arrival.
+* nextpnr gives every net it marks global zero delay, in its timer and in
+  the SDF. The SDF still holds the dedicated routes into the clock
+  buffers (250 ps from a clock pin, 150 ps from a PLL output) and the PLL
+  feedback. Below each DCC the script rebuilds the path to every clock
+  pin from the ROUTING attribute of the routed netlist and gives each pip
+  the delay the importer would give it: 50 ps for every pip of the global
+  network, which has no Trellis class, and the slice class for the last
+  pip into a slice. The database leaves the spine and branch wires
+  unconnected, so these links are joined by name at zero delay.
+* A clock delay stated as one value gets the spread of the routed nets:
+  its early figure is the 5% quantile of min/max over all routed nets of
+  0.1 ns or more (0.641 on run 2). Launch clocks are early and capture
+  clocks late, and the spread of the clock path that both share is
+  credited back.
+
+The skew and margin of a path therefore come from the routed tree. On
+run 2, seed 1, the clock pins of ``clk_core`` see 0.256 to 0.486 ns from
+the PLL output. Between two slice flip-flops the skew is 0 in one slice,
+0.044 ns on one branch, 0.062 ns on one spine, 0.080 ns in one quadrant
+and 0.098 ns across quadrants. No further margin is taken on same-clock paths. Paths between
+two PLL outputs carry an assumed phase error of 0.1 ns.
+
+The spine and branch wires have no delay in any model on this machine, so
+their part of the skew is not checked. The script counts the paths whose
+launch and capture clocks part below such a wire and reports their worst
+slack, which is the skew they can absorb.
 
 ========================  ==========  ================  =====================
 Run                       Clocks      Hold paths        Worst hold slack
@@ -450,10 +485,11 @@ B ``usb_bridge``          2           1,094             0.294 ns
 C ``row_fifo``            2           496               0.294 ns
 D ``regfile``             1           7,030             0.294 ns
 E ``sgm``                 1           15,688            0.294 ns
+run 2, seed 1             7           92,085            0.245 ns
 ========================  ==========  ================  =====================
 
-The worst path is the same in every run. A flip-flop feeds the next one
-in its own slice through the M input (0.379 ns clock to Q, 0.283 ns
-route, 0.268 ns hold). Nothing placed by nextpnr can be shorter, so
-hold on fabric paths depends on the clock skew that nextpnr does not
-model, not on placement.
+Runs A to E used the earlier check (zero skew, a flat 0.1 ns margin). The
+worst path of run 2 is a flip-flop into the data input of a block RAM
+(0.379 ns clock to Q, 0.070 ns route, 0.228 ns hold), and 83,385 of its
+paths have clocks that part below a spine or branch wire, the worst of
+them at the same 0.245 ns.

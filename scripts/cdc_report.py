@@ -8,7 +8,7 @@ import time
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sta_hold import CheckError, common_arguments, format_path, load  # noqa: E402
+from sta_hold import CheckError, common_arguments, format_path, load_from, run_checked  # noqa: E402
 
 # SYNCHRONIZERS
 # First-stage register of every synchronizer module and the bound its
@@ -175,6 +175,9 @@ def classify(graph, modules, spans, margin):
         here = graph.arrival[node]
         if not here:
             continue
+        # Arrivals count from each clock's source, so the capture clock is
+        # taken off: early for the latest transfer, late for the earliest.
+        capture_early, capture_late = graph.capture_arrival(node)
         for tag in here:
             launch, launch_fall = tag
             if launch == capture:
@@ -182,6 +185,7 @@ def classify(graph, modules, spans, margin):
             if clocks.related(launch, capture):
                 setup_edge, hold_edge = clocks.relation(launch, launch_fall, capture, capture_fall)
                 early, _, late, _ = here[tag]
+                late, early = late - capture_early, early - capture_late
                 related[(launch, capture)].append({
                     "endpoint": f"{cell}/{pin}", "late": late, "early": early,
                     "setup_slack": setup_edge - late - setup - margin,
@@ -193,7 +197,8 @@ def classify(graph, modules, spans, margin):
             for source in cone(graph, node, tag):
                 source_module, _ = module_of(netlist, spans, source["cell"])
                 crossing = {"launch": launch, "capture": capture, "endpoint": f"{cell}/{pin}",
-                            "source": source["cell"], "late": source["late"], "early": source["early"],
+                            "source": source["cell"], "late": source["late"] - capture_early,
+                            "early": source["early"] - capture_late,
                             "setup": setup, "node": node, "tag": tag}
                 reason = None
                 rule = SYNCHRONIZERS.get(destination)
@@ -251,6 +256,109 @@ def classify(graph, modules, spans, margin):
     return synchronized, held, related, unsynchronized
 
 
+# CROSSING TABLE
+# The clock and reset plan lists every crossing. Each group the routed design
+# shows must match one of its rows, and each row with a register path must be
+# found, so a new or lost crossing fails the report.
+
+DOMAINS = {"clk_core": "core", "clk_sdram": "sdram", "clk_usb": "usb", "clk_capture": "capture"}
+KINDS = ("sync_bit", "pulse_sync", "reset_sync", "gray_sync", "async_fifo")
+
+
+def domain_of(clock):
+    match = re.fullmatch(r"sensor(\d+)_pclk", clock)
+    return ("sensor", int(match.group(1))) if match else (DOMAINS.get(clock, clock), None)
+
+
+def table_domains(text):
+    found = set()
+    for word in re.split(r",\s*", text.strip()):
+        word = word.strip()
+        if word == "sensor v":
+            found.add(("sensor", "v"))
+        elif word:
+            found.add((word.split(" (")[0], None))
+    return found
+
+
+def read_crossing_table(path):
+    with open(path) as handle:
+        text = handle.read()
+    start = text.find("Crossing table\n")
+    if start < 0:
+        raise CheckError(f"{path} has no Crossing table section")
+    body = text[start:]
+    end = re.search(r"\n\S[^\n]*\n[~=-]{3,}\n", body[len("Crossing table\n~~\n"):])
+    if end:
+        body = body[:len("Crossing table\n~~\n") + end.start()]
+    rows, row = [], None
+    for line in body.splitlines():
+        if line.startswith("   * - "):
+            row = [line[7:].strip()]
+            rows.append(row)
+        elif line.startswith("     - ") and row is not None:
+            row.append(line[7:].strip())
+        elif line.startswith("       ") and row is not None and line.strip():
+            row[-1] += " " + line.strip()
+    if len(rows) < 2 or rows[0][:4] != ["Instance", "From", "To", "Kind"]:
+        raise CheckError(f"{path}: the crossing table does not start with Instance, From, To and Kind")
+    table = []
+    for cells in rows[1:]:
+        if len(cells) != len(rows[0]):
+            raise CheckError(f"{path}: crossing table row {cells[0]} has {len(cells)} cells")
+        names = re.findall(r"``([^`]+)``", cells[0])
+        if not names:
+            raise CheckError(f"{path}: crossing table row without an instance: {cells[0]}")
+        # A name without a dot is a sibling of the first name of its row.
+        instances = [names[0]]
+        for name in names[1:]:
+            if "." not in name and "." in names[0]:
+                name = names[0].rsplit(".", 1)[0] + "." + name
+            instances.append(name)
+        kind_text = cells[3]
+        kind_word = re.match(r"``(\w+)``", kind_text)
+        if kind_word and kind_word.group(1) in KINDS:
+            kind = kind_word.group(1)
+        elif kind_text.startswith("held data"):
+            kind = "held"
+        elif kind_text.startswith("block RAM word"):
+            kind = "block RAM"
+        elif kind_text.startswith("phase-related"):
+            kind = "related"
+        else:
+            raise CheckError(f"{path}: crossing table kind not understood: {kind_text}")
+        patterns = [re.compile(re.escape(name).replace(r"\[v\]", r"\[(?P<v>\d+)\]").replace(r"\[d\]", r"\[\d+\]"))
+                    for name in instances]
+        routed = not re.search(r"no register path|asynchronous input", " ".join(cells[4:]))
+        table.append({"instances": instances, "patterns": patterns, "from": table_domains(cells[1]),
+                      "to": table_domains(cells[2]), "kind": kind, "text": cells, "routed": routed,
+                      "found": []})
+    return table
+
+
+def in_domains(clock, domains, view):
+    name, number = domain_of(clock)
+    if name == "sensor":
+        return ("sensor", "v") in domains and (view is None or view == number)
+    return (name, None) in domains
+
+
+def match_row(table, kind, instance, launch, capture, prefix=False):
+    for row in table:
+        if row["kind"] != kind:
+            continue
+        for pattern in row["patterns"]:
+            match = pattern.match(instance) if prefix else pattern.fullmatch(instance)
+            if prefix and match and match.end() < len(instance) and instance[match.end()] != ".":
+                match = None
+            if not match:
+                continue
+            view = int(match.group("v")) if "v" in pattern.groupindex and match.group("v") else None
+            if in_domains(launch, row["from"], view) and in_domains(capture, row["to"], view):
+                return row
+    return None
+
+
 def block_ram_crossings(graph):
     listed = []
     for cell, data in graph.netlist.cells.items():
@@ -272,13 +380,18 @@ def main():
     parser.add_argument("routed_json")
     parser.add_argument("sdf")
     parser.add_argument("rtl_dir")
+    parser.add_argument("--table", required=True,
+                        help="document with the Crossing table that every crossing must match")
+    parser.add_argument("--partial", action="store_true",
+                        help="a unit routed alone: rows of the table that are not found do not fail")
     common_arguments(parser)
     args = parser.parse_args()
     started = time.time()
     try:
+        table = read_crossing_table(args.table)
         modules, spans = read_rtl(args.rtl_dir)
-        graph = load(args.routed_json, args.sdf, args.lpf, args.clock, args.trellis_timing, args.related)
-        synchronized, held, related, unsynchronized = classify(graph, modules, spans, args.margin)
+        graph = load_from(args)
+        synchronized, held, related, unsynchronized = classify(graph, modules, spans, args.pll_phase_error)
         rams = block_ram_crossings(graph)
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"cdc_report: cannot run: {error}")
@@ -287,8 +400,9 @@ def main():
     failed = False
     lines = [f"Clock-domain crossings of {args.routed_json} with {args.sdf}",
              "Delays run from the launching clock pin to the first destination flip-flop, maximum of every "
-             "delay triple for the latest arrival and minimum for the earliest.",
-             f"Phase-related transfers are timed with a clock skew margin of {args.margin:.3f} ns."]
+             "delay triple for the latest arrival and minimum for the earliest, with the launch clock's "
+             "arrival added and the capture clock's taken off (early for the latest, late for the earliest).",
+             f"Phase-related transfers are timed with an assumed PLL phase error of {args.pll_phase_error:.3f} ns."]
     lines += graph.notes
 
     # CLOCKS
@@ -387,6 +501,59 @@ def main():
     if not unsynchronized:
         lines.append("none")
 
+    # CROSSING TABLE
+    unknown = []
+
+    def place(kind, instance, launch, capture, label, figure, slack, prefix=False):
+        row = match_row(table, kind, instance, launch, capture, prefix)
+        if row is None:
+            unknown.append(f"  {label} {launch} -> {capture}")
+        else:
+            row["found"].append((label, launch, capture, figure, slack))
+
+    for entry in report["synchronized"]:
+        label = f"{entry['kind']} {entry['instance']}.{entry['register']}"
+        figure = f"{entry['max']:.3f} ns" + (f", skew {entry['skew']:.3f} ns" if entry["skew"] is not None else "")
+        place(entry["kind"], entry["instance"], entry["launch"], entry["capture"], label, figure, entry["slack"])
+    for entry in report["held"]:
+        place("held", entry["instance"], entry["launch"], entry["capture"], f"{entry['kind']} {entry['instance']}",
+              f"{entry['max']:.3f} ns", entry["slack"])
+    for ram in rams:
+        place("block RAM", ram["cell"], ram["write"], ram["read"], f"block RAM {ram['cell']}", "no path", None,
+              prefix=True)
+    for (launch, capture), group in related.items():
+        for crossing in group:
+            place("related", crossing["endpoint"].split("/")[0], launch, capture,
+                  f"phase-related into {crossing['endpoint']}",
+                  f"setup {crossing['setup_slack']:.3f} ns, hold {crossing['hold_slack']:.3f} ns",
+                  min(crossing["setup_slack"], crossing["hold_slack"]), prefix=True)
+    lines += ["", f"Crossing table of {args.table}"]
+    missing = 0
+    for row in table:
+        names = ", ".join(row["instances"])
+        head = f"  {names} ({row['text'][3][:40]}, {row['text'][1]} -> {row['text'][2]})"
+        if not row["routed"]:
+            lines.append(head + ": no register path")
+            continue
+        if not row["found"]:
+            missing += 1
+            lines.append(head + ": NOT FOUND in the routed design")
+            continue
+        worst = min((f for f in row["found"] if f[4] is not None), key=lambda f: f[4], default=row["found"][0])
+        lines.append(head + f": {len(row['found'])} found, worst {worst[3]}" +
+                     (f", slack {worst[4]:.3f} ns" if worst[4] is not None else ""))
+        report.setdefault("table", []).append({"instances": row["instances"], "kind": row["kind"],
+                                               "found": len(row["found"]), "worst": worst[3], "slack": worst[4]})
+    if unknown:
+        failed = True
+        lines += ["", f"Crossings missing from the crossing table ({len(unknown)})"] + sorted(set(unknown))
+    if missing and not args.partial:
+        failed = True
+    report["unknown"] = sorted(set(unknown))
+    report["missing"] = missing
+    lines.append(f"{len(set(unknown))} crossings not in the table, {missing} table rows not found"
+                 + (" (a partial design, not counted)" if args.partial and missing else ""))
+
     total = sum(len(g) for g in synchronized.values()) + sum(len(g) for g in held.values()) + len(unsynchronized)
     lines += ["", f"{total} crossing paths between asynchronous clocks, "
               f"{sum(len(g) for g in related.values())} phase-related, {time.time() - started:.1f} s",
@@ -402,4 +569,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(run_checked(main))

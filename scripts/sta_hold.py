@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import heapq
 import json
 import os
 import re
 import sys
 import time
+import traceback
 from collections import defaultdict
 
 # Cell types the timing graph understands. Clock cells only pass the clock,
@@ -123,13 +125,20 @@ class Netlist:
 # SDF READER
 
 def read_triple(text, scale):
+    """Minimum and maximum of a min:typ:max triple."""
     if scale is None:
         raise CheckError("SDF delay before its TIMESCALE")
     values = [field for field in text.strip()[1:-1].split(":")]
+    if len(values) not in (1, 3):
+        raise CheckError(f"delay {text} is not a single value or a min:typ:max triple")
     numbers = [float(field) * scale for field in values if field.strip() != ""]
     if not numbers:
         return None
-    return min(numbers), max(numbers)
+    # Hold takes the first field as the minimum, so a triple out of order means
+    # the file is not what this reader expects.
+    if len(numbers) == 3 and not numbers[0] <= numbers[1] <= numbers[2]:
+        raise CheckError(f"delay triple {text} is not in min:typ:max order")
+    return numbers[0], numbers[-1]
 
 
 def read_delay(first, second, scale):
@@ -138,6 +147,11 @@ def read_delay(first, second, scale):
         return 0.0, 0.0
     return min(r[0] for r in ranges), max(r[1] for r in ranges)
 
+
+# Routed nets of at least 0.1 ns set the delay spread given to clock delays
+# that the model states as one value; the 5% quantile keeps the widest spreads.
+SPREAD_FLOOR = 0.1
+SPREAD_QUANTILE = 0.05
 
 TIMESCALE = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 TRIPLE = r"(\([^()]*\))"
@@ -166,6 +180,7 @@ class Sdf:
         self.checks = defaultdict(dict)   # cell -> data pin -> [clock pin, clock edge, setup, hold]
         self.celltype = {}
         self.design = ""
+        self.ratios = []                # min / max of every routed interconnect of SPREAD_FLOOR or more
         scale = None
         stack = []
         cell = kind = None
@@ -187,6 +202,8 @@ class Sdf:
                         raise CheckError(f"{where}: cannot read {line[:80]}")
                     low, high = read_delay(match.group(3), match.group(4), scale)
                     self.interconnect.append(split_pin(match.group(1)) + split_pin(match.group(2)) + (low, high))
+                    if high >= SPREAD_FLOOR:
+                        self.ratios.append(low / high)
                     continue
                 if line.startswith("(IOPATH"):
                     match = RE_IOPATH.match(line)
@@ -267,6 +284,13 @@ class Sdf:
             raise CheckError(f"{path}: file ends inside {stack[-1]}")
         if scale is None:
             raise CheckError(f"{path}: no TIMESCALE, so delays cannot be scaled")
+
+    def spread(self, quantile=SPREAD_QUANTILE):
+        """Ratio of minimum to maximum delay that all but a quantile of the routed nets exceed."""
+        if not self.ratios:
+            return None
+        ordered = sorted(self.ratios)
+        return ordered[min(int(quantile * len(ordered)), len(ordered) - 1)]
 
 
 # CLOCKS
@@ -401,31 +425,293 @@ class Clocks:
         return edge - start, edge - period - start
 
 
-# TIMING GRAPH
+# CLOCK TREE
+# nextpnr gives every net it marks global zero delay, in its timer and in the
+# SDF, so the tree from each DCC to its clock pins is rebuilt here from the
+# ROUTING attribute of the routed netlist. Each pip gets the delay that the
+# nextpnr importer gives its class: the slice and EBR classes from the Trellis
+# interconnect timing times IMPORT_UPLIFT, and 50 ps for every pip that the
+# Trellis classes do not name, which covers all of the global network. The
+# database leaves the spine and branch wires unconnected, so those links are
+# bridged by name at zero delay, as the model states them, and marked.
 
-def trellis_cells(netlist, folder):
+IMPORT_UPLIFT = 1.1
+IO_LOGIC = ("IOLOGIC", "SIOLOGIC")
+IO_ARCS = {("CLK", "INFF"): ("IREG", "CLK", "INFF"), ("CLK", "IOLDO"): ("OREG", "CLK", "IOLDO"),
+           ("CLK", "IOLTO"): ("TSREG", "CLK", "IOLTO")}
+IO_CHECKS = {"DI": ("IREG", "DI", None), "TXDATA0": ("OREG", "TXDATA0", None), "TSDATA0": ("TSREG", "TSDATA0", None)}
+DEFAULT_PIP = 0.05
+PLL_PHASE_ERROR = 0.1
+REFINE_WITHIN = 2.0
+RE_WIRE = re.compile(r"X(\d+)/Y(\d+)/(.+)$")
+RE_PIP = re.compile(r"X(\d+)/Y(\d+)/(-?\d+)_(-?\d+)_(.+)->(-?\d+)_(-?\d+)_(.+)$")
+SLICE_LETTERS = "ABCD"
+
+
+def trellis_file(netlist, folder, name):
     speed = str(netlist.settings.get("arch.speed", "6")).strip()
     speed = speed if speed.isdigit() else "6"
-    path = os.path.join(folder, f"speed_{speed}", "cells.json")
+    path = os.path.join(folder, f"speed_{speed}", name)
     try:
         with open(path) as handle:
             return json.load(handle)
     except OSError as error:
-        raise CheckError(f"cannot read the Trellis cell timing {path}: {error}")
+        raise CheckError(f"cannot read the Trellis timing {path}: {error}")
+
+
+def trellis_cells(netlist, folder):
+    return trellis_file(netlist, folder, "cells.json")
+
+
+class ClockNode:
+    __slots__ = ("key", "parent", "depth", "early", "late", "gap")
+
+    def __init__(self, key, parent, early, late, gap=False):
+        self.key = key
+        self.parent = parent
+        self.depth = parent.depth + 1 if parent else 0
+        self.early = (parent.early if parent else 0.0) + early
+        self.late = (parent.late if parent else 0.0) + late
+        self.gap = gap                  # the link from the parent is a bridged wire
+
+
+class ClockTree:
+    """Clock arrival at every clock pin, from its PLL output or clock pin."""
+
+    def __init__(self, netlist, sdf, spread, interconnect_timing):
+        self.netlist = netlist
+        self.spread = spread
+        self.nodes = {}
+        self.routing = {}
+        self.notes = []
+        self.into = {}
+        for source, source_pin, sink, sink_pin, low, high in sdf.interconnect:
+            self.into[(sink, sink_pin)] = (source, source_pin, low, high)
+        self.iopaths = sdf.iopaths
+        self.classes = {}
+        for name in ("slice_internal", "ebr_internal"):
+            entry = interconnect_timing.get(name) if interconnect_timing else None
+            if entry is None:
+                raise CheckError(f"the Trellis interconnect timing has no {name} class")
+            self.classes[name] = (entry["delay"][0] * IMPORT_UPLIFT / 1000.0,
+                                  entry["delay"][2] * IMPORT_UPLIFT / 1000.0)
+        self.port_clocks = set()
+
+    def spread_delay(self, low, high):
+        # A delay stated as one value gets the routed nets' spread, so the early
+        # clock is never taken as late as the latest.
+        if high > 0 and low >= high:
+            if self.spread is None:
+                raise CheckError("no routed net of 0.1 ns or more to take the delay spread from, "
+                                 "give it with --clock-spread")
+            return high * self.spread, high
+        return low, high
+
+    def node(self, key, parent, low, high, gap=False):
+        found = self.nodes.get(key)
+        if found is None:
+            early, late = self.spread_delay(low, high)
+            found = self.nodes[key] = ClockNode(key, parent, early, late, gap)
+        return found
+
+    def pin(self, cell, pin):
+        """Clock node at a cell pin, or None when the pin is not driven."""
+        key = f"{cell}/{pin}"
+        if key in self.nodes:
+            return self.nodes[key]
+        netlist = self.netlist
+        bit = netlist.bit(cell, pin)
+        if bit is None:
+            return None
+        driver = netlist.driver.get(bit)
+        net = netlist.net_name.get(bit, str(bit))
+        if driver is None:
+            # A clock port of a design routed out of context has no tree.
+            self.port_clocks.add(net)
+            root = self.node(f"port {net}", None, 0.0, 0.0)
+            return self.node(key, root, 0.0, 0.0)
+        source, source_pin = driver
+        kind = netlist.cells[source]["type"]
+        if kind == "EHXPLLL":
+            upstream = self.node(f"{source}/{source_pin}", None, 0.0, 0.0)
+        elif kind == "TRELLIS_IO":
+            upstream = self.node(f"{source}/{source_pin}", None, 0.0, 0.0)
+        elif kind in ("DCCA", "DCSC", "ECLKSYNCB", "ECLKBRIDGECS"):
+            entry = self.pin(source, "CLKI")
+            if entry is None:
+                raise CheckError(f"clock buffer {source} has no input")
+            arcs = [arc for arc in self.iopaths.get(source, []) if arc[1] == source_pin]
+            low = min((arc[2] for arc in arcs), default=0.0)
+            high = max((arc[3] for arc in arcs), default=0.0)
+            upstream = self.node(f"{source}/{source_pin}", entry, low, high)
+        else:
+            upstream = self.node(f"{source}/{source_pin}", None, 0.0, 0.0)
+        routing = str(netlist.net_attrs.get(bit, {}).get("ROUTING", ""))
+        if kind in CLOCK_CELLS and kind != "EHXPLLL" and routing:
+            return self.global_sink(net, routing, upstream, cell, pin, key)
+        if (cell, pin) not in self.into:
+            raise CheckError(f"clock net {net} reaches {cell}/{pin} without an SDF delay")
+        _, _, low, high = self.into[(cell, pin)]
+        return self.node(key, upstream, low, high)
+
+    # GLOBAL NETS
+
+    def parse_routing(self, net, routing):
+        if net in self.routing:
+            return self.routing[net]
+        fields = routing.split(";")
+        if len(fields) % 3 != 1 and len(fields) % 3 != 0:
+            raise CheckError(f"ROUTING of {net} is not a list of wire, pip and strength")
+        uphill = {}
+        for index in range(0, len(fields) - 2, 3):
+            wire, pip = fields[index], fields[index + 1]
+            if not RE_WIRE.match(wire) or (pip and not RE_PIP.match(pip)):
+                raise CheckError(f"ROUTING of {net} has an entry that cannot be read: {wire};{pip}")
+            uphill[wire] = pip
+        by_base = defaultdict(list)
+        for wire in uphill:
+            x, y, name = RE_WIRE.match(wire).groups()
+            by_base[re.sub(r"\d+$", "", name)].append((int(x), int(y), name, wire))
+        self.routing[net] = (uphill, by_base)
+        return self.routing[net]
+
+    def pip_delay(self, source, sink):
+        if source.endswith("_SLICE") or sink.endswith("_SLICE") or source.startswith("MUX"):
+            return self.classes["slice_internal"]
+        if source.endswith("_EBR") or sink.endswith("_EBR"):
+            return self.classes["ebr_internal"]
+        return DEFAULT_PIP, DEFAULT_PIP
+
+    def bridge(self, net, by_base, wire):
+        """The routed wire that drives a global wire the database leaves unconnected."""
+        x, y, name = RE_WIRE.match(wire).groups()
+        x, y = int(x), int(y)
+        match = re.match(r"G_(HPBX|VPTX|HPRX)(\d{2})(\d{2})$", name)
+        if not match:
+            return None
+        kind, track, _ = match.groups()
+        if kind == "HPBX":
+            choices = [(abs(cx - x), w) for side in ("L_HPBX", "R_HPBX") for cx, cy, cname, w in by_base[side]
+                       if cy == y and cname[6:] == name[6:]]
+        elif kind == "VPTX":
+            choices = [(abs(cx - x) * 1000 + abs(cy - y), w) for cx, cy, cname, w in by_base["G_VPTX"]
+                       if cname == name and w != wire]
+        else:
+            choices = []
+            uphill = self.routing[net][0]
+            for base in ("G_ULPCLK", "G_URPCLK", "G_LLPCLK", "G_LRPCLK"):
+                for cx, cy, cname, w in by_base[base]:
+                    pip = RE_PIP.match(uphill[w]) if uphill.get(w) else None
+                    if pip and int(pip.group(2)) == y and int(cname[len(base):]) == int(track):
+                        choices.append((abs(int(pip.group(1)) - x), w))
+        return min(choices)[1] if choices else None
+
+    def global_sink(self, net, routing, upstream, cell, pin, key):
+        uphill, by_base = self.parse_routing(net, routing)
+        leaf = self.leaf_wire(cell, pin)
+        if leaf not in uphill:
+            raise CheckError(f"global net {net} has no routed wire {leaf} for {cell}/{pin}")
+        chain = []
+        wire = leaf
+        seen = set()
+        while True:
+            if wire in seen:
+                raise CheckError(f"global net {net} loops through {wire}")
+            seen.add(wire)
+            pip = uphill.get(wire)
+            if pip == "" and RE_WIRE.match(wire).group(3).startswith("G_CLKO_"):
+                chain.append((wire, 0.0, 0.0, False))
+                break
+            if not pip:
+                # A wire missing from the routing or bound without a pip is a
+                # link the database leaves out.
+                found = self.bridge(net, by_base, wire)
+                if found is None:
+                    raise CheckError(f"global net {net}: cannot connect {wire} to the clock tree")
+                chain.append((wire, 0.0, 0.0, True))
+                wire = found
+                continue
+            x, y, dx, dy, source, _, _, sink = RE_PIP.match(pip).groups()
+            low, high = self.pip_delay(source, sink)
+            chain.append((wire, low, high, False))
+            wire = f"X{int(x) + int(dx)}/Y{int(y) + int(dy)}/{source}"
+        node = upstream
+        for wire, low, high, gap in reversed(chain):
+            node = self.node(f"{net}:{wire}", node, low, high, gap)
+        return self.node(key, node, 0.0, 0.0)
+
+    def leaf_wire(self, cell, pin):
+        data = self.netlist.cells[cell]
+        bel = str(data.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        match = re.match(r"X(\d+)/Y(\d+)/(\w+?)(?:\.(\w+))?$", bel)
+        if not match:
+            raise CheckError(f"{cell} has no placement, so its clock pin has no routed wire")
+        x, y, site, _ = match.groups()
+        kind = data["type"]
+        if site.startswith("SLICE") and kind == "TRELLIS_FF" and pin == "CLK":
+            name = f"CLK{SLICE_LETTERS.index(site[5])}_SLICE"
+        elif site.startswith("SLICE") and pin == "WCK":
+            name = f"WCK{SLICE_LETTERS.index(site[5])}_SLICE"
+        elif site.startswith("EBR"):
+            name = f"J{pin}_EBR"
+        elif site.startswith("SIOLOGIC"):
+            name = f"J{pin}{site[-1]}_SIOLOGIC"
+        elif site.startswith("IOLOGIC"):
+            name = f"J{pin}{site[-1]}_IOLOGIC"
+        elif site.startswith("MULT18"):
+            name = f"J{pin}_MULT18"
+        else:
+            raise CheckError(f"no clock wire is known for {kind} {cell}/{pin} at {bel}")
+        return f"X{x}/Y{y}/{name}"
+
+    # PESSIMISM REMOVAL
+
+    def common(self, first, second):
+        """Deepest node that two clock paths share."""
+        while first.depth > second.depth:
+            first = first.parent
+        while second.depth > first.depth:
+            second = second.parent
+        while first is not second:
+            first, second = first.parent, second.parent
+            if first is None or second is None:
+                return None
+        return first
+
+    def credit(self, launch, capture):
+        shared = self.common(launch, capture)
+        return (shared.late - shared.early) if shared else 0.0
+
+    def unmodelled(self, launch, capture):
+        """True when a bridged spine or branch wire lies below the shared part."""
+        shared = self.common(launch, capture)
+        for node in (launch, capture):
+            while node is not None and node is not shared:
+                if node.gap:
+                    return True
+                node = node.parent
+        return False
+
+
+# TIMING GRAPH
 
 
 class Graph:
-    def __init__(self, netlist, sdf, clocks, trellis_timing=None):
+    def __init__(self, netlist, sdf, clocks, trellis_timing=None, tree=None, uplift=1.0):
         self.netlist = netlist
         self.sdf = sdf
         self.clocks = clocks
+        self.tree = tree
+        self.uplift = uplift
+        self.trellis_timing = trellis_timing
         self.node_id = {}
         self.node_key = []
         self.fanout = []
         self.fanin = []
         self.comb = []                 # true when the arc into this node crosses a cell
-        self.launch = defaultdict(list)  # node -> (tag, min, max, cell, clock pin)
+        self.launch = defaultdict(list)  # node -> (tag, min, max, cell, clock pin), clock arrival included
         self.endpoints = []            # (node, cell, pin, tag, setup, hold)
+        self.capture = {}              # endpoint node -> clock node of its capture pin
         self.notes = []
         self._check_cells()
         self._build(trellis_timing)
@@ -483,7 +769,7 @@ class Graph:
                 raise CheckError(f"SDF interconnect {source}/{source_pin} -> {sink}/{sink_pin} "
                                  "is not a net of the netlist")
             wired.add((sink, sink_pin))
-            self._edge(self.node(source, source_pin), self.node(sink, sink_pin), low, high, False)
+            self._edge(self.node(source, source_pin), self.node(sink, sink_pin), low / self.uplift, high, False)
         for cell, pin, low, high in sdf.port_delay:
             bit = netlist.bit(cell, pin)
             if bit is None or bit not in netlist.driver or (cell, pin) in wired:
@@ -509,20 +795,28 @@ class Graph:
             checks = sdf.checks.get(cell, {})
             clock_pins = {entry[0] for entry in checks.values()} | CLOCK_PINS
             for source_pin, sink_pin, low, high in sdf.iopaths.get(cell, []):
+                if kind in IO_LOGIC and (source_pin, sink_pin) in IO_ARCS:
+                    low, high = self.io_widen(low, high, *IO_ARCS[(source_pin, sink_pin)], "IOPath")
                 if source_pin in clock_pins:
                     fall = self.inverted(cell, source_pin)
                     tag = self.clock_tag(cell, source_pin, fall)
                     if tag:
-                        self.launch[self.node(cell, sink_pin)].append((tag, low, high, cell, source_pin))
+                        early, late = self.clock_arrival(cell, source_pin)
+                        self.launch[self.node(cell, sink_pin)].append((tag, low + early, high + late, cell, source_pin))
                 else:
                     self._edge(self.node(cell, source_pin), self.node(cell, sink_pin), low, high, True)
             for data_pin, (clock_pin, edge, setup, hold) in checks.items():
                 if netlist.bit(cell, data_pin) is None:
                     continue
+                if kind in IO_LOGIC and data_pin in IO_CHECKS:
+                    setup, hold = self.io_widen(setup, hold, *IO_CHECKS[data_pin], "SetupHold")
                 fall = edge == "negedge" or self.inverted(cell, clock_pin, "O")
                 tag = self.clock_tag(cell, clock_pin, fall)
                 if tag:
-                    self.endpoints.append((self.node(cell, data_pin), cell, data_pin, tag, setup, hold))
+                    node = self.node(cell, data_pin)
+                    self.endpoints.append((node, cell, data_pin, tag, setup, hold))
+                    if self.tree:
+                        self.capture[node] = self.tree.pin(cell, clock_pin)
 
         # LUT RAM READ AFTER WRITE
         # The SDF carries no WCK to F arc for distributed RAM, so the write
@@ -543,9 +837,44 @@ class Graph:
                     continue
                 tag = self.clock_tag(cell, "WCK", self.inverted(cell, "WCK"))
                 if tag:
-                    self.launch[self.node(cell, "F")].append((tag, low, high, cell, "WCK"))
+                    early, late = self.clock_arrival(cell, "WCK")
+                    self.launch[self.node(cell, "F")].append((tag, low + early, high + late, cell, "WCK"))
             self.notes.append(f"distributed RAM write clock to output taken as {low:.3f} to {high:.3f} ns "
                               "from the Trellis cell timing")
+
+    def io_widen(self, first, second, mode, source, sink, kind):
+        """An I/O register figure widened to cover the Trellis value beside the SDF's.
+
+        nextpnr writes fixed figures for the I/O logic (500 ps clock to
+        input register, 100 ps setup), so each is taken together with the
+        database figure: the smaller minimum and the larger maximum."""
+        if self.trellis_timing is None:
+            raise CheckError("the design has I/O registers, so the Trellis cell timing is needed")
+        entries = []
+        for entry in self.trellis_timing.get(f"IOLOGIC:MODE={mode}", []):
+            if entry.get("type") != kind:
+                continue
+            if kind == "IOPath" and (entry.get("from_pin"), entry.get("to_pin")) == (source, sink):
+                entries.append(entry)
+            elif kind == "SetupHold" and entry.get("pin") == source:
+                entries.append(entry)
+        if not entries:
+            raise CheckError(f"the Trellis cell timing has no IOLOGIC {mode} {kind} for {source}")
+        if kind == "IOPath":
+            low = min(min(e["rising"][0], e["falling"][0]) for e in entries) / 1000.0
+            high = max(max(e["rising"][2], e["falling"][2]) for e in entries) / 1000.0
+            return min(first, low), max(second, high)
+        setup = max(e["setup"][2] for e in entries) / 1000.0
+        hold = max(e["hold"][2] for e in entries) / 1000.0
+        return max(first, setup), max(second, hold)
+
+    def clock_arrival(self, cell, pin):
+        node = self.tree.pin(cell, pin) if self.tree else None
+        return (node.early, node.late) if node else (0.0, 0.0)
+
+    def capture_arrival(self, node):
+        clock = self.capture.get(node)
+        return (clock.early, clock.late) if clock else (0.0, 0.0)
 
     def _edge(self, source, sink, low, high, through_cell):
         self.fanout[source].append((sink, low, high, through_cell))
@@ -615,7 +944,8 @@ class Graph:
         return steps
 
 
-def load(json_path, sdf_path, lpf=None, clock_options=(), trellis_folder=None, related=()):
+def load(json_path, sdf_path, lpf=None, clock_options=(), trellis_folder=None, related=(), spread=None,
+         uplift=IMPORT_UPLIFT):
     netlist = Netlist(json_path)
     sdf = Sdf(sdf_path)
     frequencies = read_lpf_frequencies(lpf) if lpf else {}
@@ -626,12 +956,20 @@ def load(json_path, sdf_path, lpf=None, clock_options=(), trellis_folder=None, r
         except ValueError:
             raise CheckError(f"--clock expects NAME=MHZ, got {option}")
     clocks = Clocks(netlist, frequencies, related)
-    has_ram = any(cell["type"] == "TRELLIS_COMB" and param(cell.get("parameters", {}).get("MODE", "")) == "DPRAM"
-                  for cell in netlist.cells.values())
-    timing = trellis_cells(netlist, trellis_folder) if has_ram else None
-    graph = Graph(netlist, sdf, clocks, timing)
+    needs = any(cell["type"] in IO_LOGIC or
+                cell["type"] == "TRELLIS_COMB" and param(cell.get("parameters", {}).get("MODE", "")) == "DPRAM"
+                for cell in netlist.cells.values())
+    timing = trellis_cells(netlist, trellis_folder) if needs else None
+    tree = ClockTree(netlist, sdf, spread if spread is not None else sdf.spread(),
+                     trellis_file(netlist, trellis_folder, "interconnect.json"))
+    graph = Graph(netlist, sdf, clocks, timing, tree, uplift)
     graph.propagate()
     return graph
+
+
+def load_from(args):
+    return load(args.routed_json, args.sdf, args.lpf, args.clock, args.trellis_timing, args.related,
+                args.clock_spread, args.uplift)
 
 
 def common_arguments(parser):
@@ -643,8 +981,15 @@ def common_arguments(parser):
                              "for units routed out of context")
     parser.add_argument("--trellis-timing", default="/usr/local/share/trellis/database/ECP5/timing",
                         help="folder with the Trellis speed grade timing")
-    parser.add_argument("--margin", type=float, default=0.1,
-                        help="clock skew margin in ns, subtracted from every slack")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="further margin in ns subtracted from every same-clock slack")
+    parser.add_argument("--pll-phase-error", type=float, default=PLL_PHASE_ERROR,
+                        help="assumed phase error in ns between two outputs of one PLL")
+    parser.add_argument("--clock-spread", type=float,
+                        help="ratio of early to late clock delay for delays the model states as one value "
+                             "(default: the 5%% quantile of the routed nets' min/max ratio)")
+    parser.add_argument("--uplift", type=float, default=IMPORT_UPLIFT,
+                        help="factor by which the nextpnr importer raised the routed minimum delays")
     parser.add_argument("--json", help="write the results to this file as well")
 
 
@@ -654,8 +999,50 @@ def format_path(steps):
 
 # HOLD CHECK
 
-def hold_check(graph, margin):
-    clocks = graph.clocks
+def launch_of(graph, node, tag):
+    """Launching clock pin of the earliest arrival at a node."""
+    while True:
+        source = graph.arrival[node][tag][1]
+        if source[0] == "launch":
+            return source[1], source[2]
+        node = source[0]
+
+
+def refine(graph, end, tag, capture_clock, required, bound):
+    """Worst slack at an endpoint with the shared clock path credited, source by source.
+
+    bound is a slack that some path is known to reach. A node is left out once
+    its slack without the credit reaches the best found, because the credit
+    never lowers a slack."""
+    tree = graph.tree
+    best, chosen = bound, None
+    distance = {end: 0.0}
+    heap = [(0.0, end)]
+    while heap:
+        reach, node = heapq.heappop(heap)
+        if reach > distance.get(node, float("inf")):
+            continue
+        for tag_here, low, _, cell, pin in graph.launch.get(node, ()):
+            if tag_here != tag:
+                continue
+            credit = tree.credit(tree.pin(cell, pin), capture_clock)
+            slack = low + reach - required + credit
+            if slack < best or chosen is None and slack <= best:
+                best, chosen = slack, (cell, pin, credit)
+        for source, low, _, _ in graph.fanin[node]:
+            here = graph.arrival[source]
+            if not here or tag not in here:
+                continue
+            total = reach + low
+            if here[tag][0] + total - required >= best or total >= distance.get(source, float("inf")):
+                continue
+            distance[source] = total
+            heapq.heappush(heap, (total, source))
+    return best, chosen
+
+
+def hold_check(graph, margin, phase_error=PLL_PHASE_ERROR):
+    clocks, tree = graph.clocks, graph.tree
     domains = {}
     for launches in graph.launch.values():
         for (name, _), *_ in launches:
@@ -667,23 +1054,43 @@ def hold_check(graph, margin):
         here = graph.arrival[node]
         if not here:
             continue
+        capture_early, capture_late = graph.capture_arrival(node)
+        capture_clock = graph.capture.get(node)
         for (launch, launch_fall), (early, _, late, _) in here.items():
+            tag = (launch, launch_fall)
+            extra = margin
             if launch == capture:
                 clock = clocks.clocks[capture]
                 if launch_fall == capture_fall:
-                    credit = 0.0
+                    edge = 0.0
                 elif clock.period:
-                    credit = clock.period / 2
+                    edge = clock.period / 2
                 else:
-                    credit = 0.0
+                    edge = 0.0
             elif clocks.related(launch, capture):
-                credit = -clocks.relation(launch, launch_fall, capture, capture_fall)[1]
+                edge = -clocks.relation(launch, launch_fall, capture, capture_fall)[1]
+                extra = phase_error
             else:
                 continue
-            slack = early + credit - hold - margin
+            required = capture_late + hold + extra - edge
+            slack = early - required
+            source, credit = launch_of(graph, node, tag), 0.0
+            # Without the credit the shared clock path counts early for the
+            # launch and late for the capture, which can cost up to its spread.
+            # Paths beyond REFINE_WITHIN keep that pessimism.
+            if capture_clock is not None and launch == capture and slack < REFINE_WITHIN:
+                refined, chosen = refine(graph, node, tag, capture_clock, required,
+                                         slack + capture_late - capture_early)
+                if chosen:
+                    slack, (source_cell, source_pin, credit) = refined, chosen
+                    source = (source_cell, source_pin)
+            launch_clock = tree.pin(*source) if tree else None
+            exposed = bool(tree and launch_clock and capture_clock and tree.unmodelled(launch_clock, capture_clock))
             record = {"launch": launch, "capture": capture, "endpoint": f"{cell}/{pin}", "arrival": early,
-                      "hold": hold, "credit": credit, "slack": slack, "node": node,
-                      "tag": (launch, launch_fall)}
+                      "hold": hold, "edge": edge, "slack": slack, "node": node, "tag": tag,
+                      "source": "/".join(source), "credit": credit, "exposed": exposed,
+                      "launch_clock": (launch_clock.early, launch_clock.late) if launch_clock else (0.0, 0.0),
+                      "capture_clock": (capture_early, capture_late), "extra": extra}
             results.append(record)
             domains[capture].append(record)
             if launch != capture:
@@ -700,19 +1107,48 @@ def main():
     args = parser.parse_args()
     started = time.time()
     try:
-        graph = load(args.routed_json, args.sdf, args.lpf, args.clock, args.trellis_timing, args.related)
+        graph = load_from(args)
+        domains, results = hold_check(graph, args.margin, args.pll_phase_error)
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"sta_hold: cannot run: {error}")
         return 2
-    domains, results = hold_check(graph, args.margin)
+    tree = graph.tree
 
     lines = [f"Hold check of {args.routed_json} with {args.sdf}",
-             "nextpnr gives the global clock network zero delay, so every slack below has a clock skew "
-             f"margin of {args.margin:.3f} ns subtracted.",
-             "Data arrival uses the minimum of every delay triple, the hold requirement the maximum.",
+             "Every SDF delay triple was checked to be in min:typ:max order. "
+             "Data arrival uses the minimum of every delay triple, divided by "
+             f"{args.uplift:.2f} on routed nets to undo the nextpnr importer's uplift; "
+             "the hold requirement uses the maximum.",
+             "Clock arrival at every clock pin comes from the SDF up to the clock buffer and from the routed "
+             f"global net below it, {DEFAULT_PIP * 1000:.0f} ps a pip; a delay the model states as one value "
+             "has its early figure at " + (f"{tree.spread:.3f} of its late one" if tree.spread is not None
+                                           else "its late one, no routed net being long enough to set a spread")
+             + ".",
+             "Launch clocks are early and capture clocks late; the spread of the clock path that launch and "
+             "capture share is credited back on same-clock paths.",
+             f"A further {args.margin:.3f} ns is subtracted on same-clock paths and an assumed PLL phase error "
+             f"of {args.pll_phase_error:.3f} ns between two outputs of one PLL.",
              "Clocks of one PLL with one divider are timed together at their PLL phase; other clock "
              "pairs are left to the crossing report."]
     lines += graph.notes
+    if tree.port_clocks:
+        lines.append("clock ports without a clock tree (arrival 0 at every pin): " + ", ".join(sorted(tree.port_clocks)))
+
+    # CLOCK ARRIVALS
+    lines += ["", f"{'clock':24} {'pins':>6} {'earliest ns':>11} {'latest ns':>9} {'spread ns':>9}"]
+    arrivals = defaultdict(list)
+    for node, cell, pin, (capture, _), _, _ in graph.endpoints:
+        clock = graph.capture.get(node)
+        if clock is not None:
+            arrivals[capture].append(clock)
+    summary_clocks = {}
+    for name in sorted(arrivals):
+        pins = {id(c): c for c in arrivals[name]}.values()
+        low = min(c.early for c in pins)
+        high = max(c.late for c in pins)
+        lines.append(f"{name:24} {len(pins):6d} {low:11.3f} {high:9.3f} {high - low:9.3f}")
+        summary_clocks[name] = {"pins": len(pins), "earliest": low, "latest": high}
+
     lines += ["", f"{'clock':24} {'period ns':>9} {'source':28} {'paths':>7} {'worst slack ns':>14}"]
     failed = False
     summary = {}
@@ -735,11 +1171,22 @@ def main():
         lines.append("no clocked registers found")
         failed = True
 
+    exposed = [r for r in results if r["exposed"]]
+    if exposed:
+        worst_exposed = min(exposed, key=lambda r: r["slack"])
+        lines += ["", f"{len(exposed)} paths have launch and capture clocks apart below a spine or branch wire "
+                      "that the model gives no delay; the worst has "
+                      f"{worst_exposed['slack']:.3f} ns ({worst_exposed['source']} -> {worst_exposed['endpoint']})."]
+
     worst = sorted(results, key=lambda r: r["slack"])[:args.paths]
-    lines += ["", f"Worst {len(worst)} hold paths"]
+    lines += ["", f"Worst {len(worst)} hold paths (clock arrivals early/late)"]
     for rank, record in enumerate(worst, 1):
         lines.append(f"{rank:3d}. slack {record['slack']:7.3f} ns  {record['launch']} -> {record['capture']}  "
-                     f"arrival {record['arrival']:.3f}, hold {record['hold']:.3f}, edge credit {record['credit']:.3f}")
+                     f"launch clock {record['launch_clock'][0]:.3f}, capture clock {record['capture_clock'][1]:.3f}, "
+                     f"shared-path credit {record['credit']:.3f}, hold {record['hold']:.3f}, "
+                     f"edge {record['edge']:.3f}, margin {record['extra']:.3f}")
+        lines.append(f"      from {record['source']}" + ("  (clocks apart below an unmodelled wire)"
+                                                          if record["exposed"] else ""))
         lines.append(format_path(graph.trace(record["node"], record["tag"])))
     negative = sum(1 for r in results if r["slack"] < 0)
     lines += ["", f"{len(results)} hold paths, {negative} with negative slack, "
@@ -747,12 +1194,27 @@ def main():
     print("\n".join(lines))
     if args.json:
         with open(args.json, "w") as handle:
-            json.dump({"result": "FAIL" if failed else "PASS", "margin": args.margin, "domains": summary,
+            json.dump({"result": "FAIL" if failed else "PASS", "margin": args.margin,
+                       "pll_phase_error": args.pll_phase_error, "spread": tree.spread, "uplift": args.uplift,
+                       "clocks": summary_clocks, "domains": summary,
                        "negative": negative, "paths": len(results),
-                       "worst": [{k: r[k] for k in ("launch", "capture", "endpoint", "arrival", "hold", "slack")}
+                       "exposed": {"paths": len(exposed),
+                                   "worst_slack": min((r["slack"] for r in exposed), default=None)},
+                       "worst": [{k: r[k] for k in ("launch", "capture", "endpoint", "source", "arrival", "hold",
+                                                    "credit", "launch_clock", "capture_clock", "slack")}
                                  for r in worst]}, handle, indent=1)
     return 1 if failed else 0
 
 
+def run_checked(entry):
+    """Exit 2 on a crash, so that a check that could not finish never reads as a verdict."""
+    try:
+        return entry()
+    except Exception:
+        traceback.print_exc()
+        print("cannot run: the check stopped on an internal error")
+        return 2
+
+
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(run_checked(main))

@@ -16,6 +16,10 @@ SOURCES = [RTL / "lib" / name for name in ("reset_sync.sv", "sync_bit.sv", "puls
                                            "async_fifo.sv")] + [RTL / "reg_crossing.sv",
                                                                 Path(__file__).with_name("two_clock.sv")]
 CLOCKS = ["--clock", "clk_a=100", "--clock", "clk_b=75"]
+TABLE = ["--table", ROOT / "tests" / "cases" / "sta_two_clock_crossings.rst"]
+PARTIAL = TABLE + ["--partial"]
+PHASE_TABLE = ["--table", ROOT / "tests" / "cases" / "sta_phase_crossings.rst"]
+UPLIFT = 1.1
 
 
 def run(script, *arguments):
@@ -70,7 +74,7 @@ def test_hold_passes_on_routed_design(routed, tmp_path):
     for domain in result["domains"].values():
         assert domain["paths"] > 50
         assert 0 < domain["worst_slack"] < 2
-    assert "margin of 0.100 ns" in text
+    assert "clock ports without a clock tree" in text
     assert len(result["worst"]) == 10
 
 
@@ -104,7 +108,7 @@ def test_hold_fails_on_raised_hold_requirement(routed, tmp_path):
 
 
 def test_crossings_of_routed_design(routed, tmp_path):
-    code, text = run(CDC, routed / "safe_routed.json", routed / "safe.sdf", RTL, *CLOCKS,
+    code, text = run(CDC, routed / "safe_routed.json", routed / "safe.sdf", RTL, *CLOCKS, *TABLE,
                      "--json", tmp_path / "c.json")
     assert code == 0, text
     result = json.loads((tmp_path / "c.json").read_text())
@@ -122,7 +126,7 @@ def test_crossings_of_routed_design(routed, tmp_path):
 
 
 def test_unsynchronized_crossing_fails(routed, tmp_path):
-    code, text = run(CDC, routed / "raw_routed.json", routed / "raw.sdf", RTL, *CLOCKS,
+    code, text = run(CDC, routed / "raw_routed.json", routed / "raw.sdf", RTL, *CLOCKS, *TABLE,
                      "--json", tmp_path / "c.json")
     assert code == 1, text
     result = json.loads((tmp_path / "c.json").read_text())
@@ -133,7 +137,7 @@ def test_unsynchronized_crossing_fails(routed, tmp_path):
 @pytest.mark.parametrize("clock, kind", [("clk_a=5000", "gray_sync"), ("clk_b=2000", "sync_bit")])
 def test_exceeded_bound_fails(routed, tmp_path, clock, kind):
     clocks = ["--clock", "clk_a=100", "--clock", "clk_b=75", "--clock", clock]
-    code, text = run(CDC, routed / "safe_routed.json", routed / "safe.sdf", RTL, *clocks,
+    code, text = run(CDC, routed / "safe_routed.json", routed / "safe.sdf", RTL, *clocks, *TABLE,
                      "--json", tmp_path / "c.json")
     assert code == 1, text
     result = json.loads((tmp_path / "c.json").read_text())
@@ -141,7 +145,7 @@ def test_exceeded_bound_fails(routed, tmp_path, clock, kind):
 
 
 def test_crossing_report_needs_periods(routed):
-    code, text = run(CDC, routed / "safe_routed.json", routed / "safe.sdf", RTL)
+    code, text = run(CDC, routed / "safe_routed.json", routed / "safe.sdf", RTL, *TABLE)
     assert code == 2 and "no known period" in text
 
 
@@ -213,8 +217,8 @@ def test_fixture_hold_slack_arithmetic(tmp_path):
     code, text = run(HOLD, design, sdf, "--json", tmp_path / "h.json")
     assert code == 0, text
     result = json.loads((tmp_path / "h.json").read_text())
-    # 0.379 clock to Q, 0.020 + 0.176 + 0.030 on the way, 0.268 hold, 0.100 margin
-    assert result["domains"]["clk"]["worst_slack"] == pytest.approx(0.379 + 0.226 - 0.268 - 0.1)
+    # 0.379 clock to Q, 0.020 + 0.176 + 0.030 on the way with the routed part lowered, 0.268 hold
+    assert result["domains"]["clk"]["worst_slack"] == pytest.approx(0.379 + 0.176 + 0.05 / UPLIFT - 0.268)
 
 
 def test_fixture_hold_violation_fails(tmp_path):
@@ -224,7 +228,7 @@ def test_fixture_hold_violation_fails(tmp_path):
     result = json.loads((tmp_path / "h.json").read_text())
     assert result["negative"] == 1
     assert result["worst"][0]["endpoint"] == "second/M"
-    assert result["worst"][0]["slack"] == pytest.approx(0.605 - 0.9 - 0.1)
+    assert result["worst"][0]["slack"] == pytest.approx(0.379 + 0.176 + 0.05 / UPLIFT - 0.9)
 
 
 def test_fixture_domain_without_paths_fails(tmp_path):
@@ -263,7 +267,7 @@ def two_clock_case(tmp_path, through_logic=False, flagged=True):
 
 def test_fixture_synchronized_crossing_passes(tmp_path):
     design, sdf, rtl = two_clock_case(tmp_path)
-    code, text = run(CDC, design, sdf, rtl, "--clock", "clk_a=100", "--clock", "clk_b=75",
+    code, text = run(CDC, design, sdf, rtl, "--clock", "clk_a=100", "--clock", "clk_b=75", *PARTIAL,
                      "--json", tmp_path / "c.json")
     assert code == 0, text
     entry = json.loads((tmp_path / "c.json").read_text())["synchronized"][0]
@@ -276,7 +280,7 @@ def test_fixture_unsynchronized_crossing_fails(tmp_path):
     json_text = json.loads(design.read_text())
     json_text["modules"]["top"]["cells"]["meta"]["attributes"]["src"] = ""
     design.write_text(json.dumps(json_text))
-    code, text = run(CDC, design, sdf, rtl, "--clock", "clk_a=100", "--clock", "clk_b=75",
+    code, text = run(CDC, design, sdf, rtl, "--clock", "clk_a=100", "--clock", "clk_b=75", *PARTIAL,
                      "--json", tmp_path / "c.json")
     assert code == 1, text
     entry = json.loads((tmp_path / "c.json").read_text())["unsynchronized"][0]
@@ -285,7 +289,7 @@ def test_fixture_unsynchronized_crossing_fails(tmp_path):
 
 def test_fixture_logic_before_synchronizer_fails(tmp_path):
     design, sdf, rtl = two_clock_case(tmp_path, through_logic=True)
-    code, text = run(CDC, design, sdf, rtl, "--clock", "clk_a=100", "--clock", "clk_b=75")
+    code, text = run(CDC, design, sdf, rtl, "--clock", "clk_a=100", "--clock", "clk_b=75", *PARTIAL)
     assert code == 1 and "passes through logic" in text, text
 
 
@@ -307,21 +311,25 @@ def test_fixture_phase_related_clocks(tmp_path):
             "pad": (3, {}), "dq_captured": (4, {}), "dq_read": (5, {}), "dq_write": (6, {}), "dq_out": (7, {})}
     ports = {"clk_osc": {"direction": "input", "bits": [2]}, "pad": {"direction": "input", "bits": [3]},
              "dq_out": {"direction": "output", "bits": [7]}}
-    wires = [("captured/Q", "read/M", 1000), ("read/Q", "write/M", 100), ("write/Q", "out/M", 2000)]
+    wires = [("captured/Q", "read/M", 1000), ("read/Q", "write/M", 100), ("write/Q", "out/M", 2000),
+             ("pll/CLKOS", "read/CLK", 0), ("pll/CLKOS", "write/CLK", 0), ("pll/CLKOS2", "captured/CLK", 0),
+             ("pll/CLKOS2", "out/CLK", 0)]
     design, sdf = write_case(tmp_path, "related", cells, nets, ports, wires)
     code, text = run(HOLD, design, sdf, "--clock", "clk_osc=25", "--json", tmp_path / "h.json")
     assert code == 0, text
     domains = json.loads((tmp_path / "h.json").read_text())["domains"]
-    assert domains["clk_capture"]["worst_slack"] == pytest.approx(2.379 - 0.268 - 0.1)
-    assert domains["clk_sdram"]["worst_slack"] == pytest.approx(0.479 - 0.268 - 0.1)
-    code, text = run(CDC, design, sdf, RTL, "--clock", "clk_osc=25", "--json", tmp_path / "c.json")
+    # related paths carry the assumed 0.1 ns PLL phase error, same-clock paths no margin
+    assert domains["clk_capture"]["worst_slack"] == pytest.approx(0.379 + 2.0 / UPLIFT - 0.268 - 0.1)
+    assert domains["clk_sdram"]["worst_slack"] == pytest.approx(0.379 + 0.1 / UPLIFT - 0.268)
+    code, text = run(CDC, design, sdf, RTL, "--clock", "clk_osc=25", *PHASE_TABLE, "--json", tmp_path / "c.json")
     assert code == 0, text
     related = {(e["launch"], e["capture"]): e for e in json.loads((tmp_path / "c.json").read_text())["related"]}
     # capture rises at 4 ns, so the sdram edge that must not see the new word is 4 ns before its launch
     assert related[("clk_capture", "clk_sdram")]["setup_slack"] == pytest.approx(4.0 - 1.46 - 0.1)
-    assert related[("clk_capture", "clk_sdram")]["hold_slack"] == pytest.approx(1.379 + 4.0 - 0.268 - 0.1)
+    assert related[("clk_capture", "clk_sdram")]["hold_slack"] == pytest.approx(
+        0.379 + 1.0 / UPLIFT + 4.0 - 0.268 - 0.1)
     assert related[("clk_sdram", "clk_capture")]["setup_slack"] == pytest.approx(8.0 - 2.46 - 0.1)
-    assert related[("clk_sdram", "clk_capture")]["hold_slack"] == pytest.approx(2.379 - 0.268 - 0.1)
+    assert related[("clk_sdram", "clk_capture")]["hold_slack"] == pytest.approx(0.379 + 2.0 / UPLIFT - 0.268 - 0.1)
 
 
 @pytest.mark.parametrize("damage, message", [
@@ -345,3 +353,143 @@ def test_fixture_unknown_cell_cannot_run(tmp_path):
     design.write_text(json.dumps(data))
     code, text = run(HOLD, design, sdf)
     assert code == 2 and "PCSCLKDIV" in text, text
+
+
+# CLOCK TREE
+
+SLICE_MIN, SLICE_MAX = 0.025153049078937386 * UPLIFT, 0.03306442788674524 * UPLIFT
+
+
+def leaf(x, y, letter="A", extra=0):
+    """Routing of one tile's clock leaf; extra pips stand for a longer branch."""
+    index = "ABCD".index(letter)
+    entries = [(f"X{x}/Y{y}/G_HPBX0000", "")]
+    source = "G_HPBX0000"
+    for step in range(extra):
+        entries.append((f"X{x}/Y{y}/H01E{step:02d}01", f"X{x}/Y{y}/0_0_{source}->0_0_H01E{step:02d}01"))
+        source = f"H01E{step:02d}01"
+    entries += [(f"X{x}/Y{y}/CLK{index}", f"X{x}/Y{y}/0_0_{source}->0_0_CLK{index}"),
+                (f"X{x}/Y{y}/MUXCLK{index}", f"X{x}/Y{y}/0_0_CLK{index}->0_0_MUXCLK{index}"),
+                (f"X{x}/Y{y}/CLK{index}_SLICE", f"X{x}/Y{y}/0_0_MUXCLK{index}->0_0_CLK{index}_SLICE")]
+    return entries
+
+
+def clock_tree_case(tmp_path, extra=0, drop_leaf=False):
+    # Pad, DCC and a global net as nextpnr writes them: DCC, centre, quadrant,
+    # spine and branch, with the spine and branch links missing as in the database.
+    trunk = [("X0/Y0/G_CLKO_RDCC0", ""),
+             ("X0/Y0/G_HPFW0000", "X123/Y46/-123_-46_G_CLKO_RDCC0->-123_-46_G_HPFW0000"),
+             ("X0/Y0/G_URPCLK0", "X68/Y22/-68_-22_G_HPFW0000->-68_-22_G_URPCLK0"),
+             ("X77/Y22/G_VPTX0000", "X77/Y22/0_0_G_HPRX0000->0_0_G_VPTX0000"),
+             ("X78/Y7/L_HPBX0000", "X78/Y7/0_0_G_VPTX0000->0_0_L_HPBX0000")]
+    routing = trunk + leaf(80, 7) + leaf(90, 7, extra=extra)
+    if drop_leaf:
+        routing = [entry for entry in routing if entry[0] != "X90/Y7/CLK0_SLICE"]
+    text = "".join(f"{wire};{pip};1;" for wire, pip in routing)
+    pad = {"type": "TRELLIS_IO", "parameters": {"DIR": "INPUT"}, "attributes": {"NEXTPNR_BEL": "X0/Y47/PIOA"},
+           "port_directions": {"B": "inout", "O": "output"}, "connections": {"B": [2], "O": [20]}}
+    dcc = {"type": "DCCA", "parameters": {}, "attributes": {"NEXTPNR_BEL": "X123/Y46/RDCC0"},
+           "port_directions": {"CLKI": "input", "CLKO": "output"}, "connections": {"CLKI": [20], "CLKO": [21]}}
+    cells = {"clk$tr_io": pad, "dcc": dcc, "first": flip_flop(21, 3, 4), "second": flip_flop(21, 4, 5),
+             "third": flip_flop(21, 4, 6)}
+    cells["first"]["attributes"]["NEXTPNR_BEL"] = "X80/Y7/SLICEA.FF0"
+    cells["second"]["attributes"]["NEXTPNR_BEL"] = "X80/Y7/SLICEA.FF1"
+    cells["third"]["attributes"]["NEXTPNR_BEL"] = "X90/Y7/SLICEA.FF0"
+    nets = {"clk": (2, {}), "clk_buffered": (20, {}), "$glbnet$clk": (21, {"ROUTING": text}), "din": (3, {}),
+            "first_q": (4, {}), "near": (5, {}), "far": (6, {})}
+    ports = {"clk": {"direction": "input", "bits": [2]}, "din": {"direction": "input", "bits": [3]},
+             "near": {"direction": "output", "bits": [5]}, "far": {"direction": "output", "bits": [6]}}
+    wires = [("clk$tr_io/O", "dcc/CLKI", 250), ("first/Q", "second/M", 300), ("first/Q", "third/M", 300)]
+    return write_case(tmp_path, "tree", cells, nets, ports, wires)
+
+
+def hold_paths(tmp_path, design, sdf, *extra):
+    code, text = run(HOLD, design, sdf, "--clock-spread", "0.6", "--json", tmp_path / "h.json", *extra)
+    result = json.loads((tmp_path / "h.json").read_text()) if code != 2 else None
+    paths = {entry["endpoint"]: entry for entry in result["worst"]} if result else {}
+    return code, text, result, paths
+
+
+def test_fixture_clock_arrival_from_routed_tree(tmp_path):
+    design, sdf = clock_tree_case(tmp_path)
+    code, text, result, paths = hold_paths(tmp_path, design, sdf)
+    assert code == 0, text
+    # 250 ps pad to DCC, then six 50 ps pips and the slice pip; the spine and
+    # branch links add nothing, and a single-valued delay is 0.6 early.
+    late = 0.25 + 6 * 0.05 + SLICE_MAX
+    early = 0.6 * (0.25 + 6 * 0.05) + SLICE_MIN
+    assert result["clocks"]["clk"]["latest"] == pytest.approx(late)
+    assert result["clocks"]["clk"]["earliest"] == pytest.approx(early)
+    data = 0.379 + 0.3 / UPLIFT - 0.268
+    # one slice: the whole clock path is shared, so the skew cancels
+    near = paths["second/M"]
+    assert near["credit"] == pytest.approx(late - early)
+    assert near["slack"] == pytest.approx(data)
+    # two tiles of one branch: only the path down to the branch is shared
+    far = paths["third/M"]
+    assert far["credit"] == pytest.approx(0.4 * (0.25 + 4 * 0.05))
+    assert far["slack"] == pytest.approx(data - (late - early) + 0.4 * (0.25 + 4 * 0.05))
+    assert result["exposed"]["paths"] == 1 and result["exposed"]["worst_slack"] == pytest.approx(far["slack"])
+
+
+def test_fixture_planted_clock_skew_fails(tmp_path):
+    # Ten more pips in front of the far flip-flop's clock delay its capture by 0.5 ns.
+    design, sdf = clock_tree_case(tmp_path, extra=10)
+    code, text, result, paths = hold_paths(tmp_path, design, sdf)
+    assert code == 1, text
+    assert paths["third/M"]["slack"] < 0 and paths["second/M"]["slack"] > 0
+    assert paths["third/M"]["capture_clock"][1] == pytest.approx(0.25 + 16 * 0.05 + SLICE_MAX)
+
+
+def test_fixture_clock_pin_without_routing_cannot_run(tmp_path):
+    design, sdf = clock_tree_case(tmp_path, drop_leaf=True)
+    code, text, _, _ = hold_paths(tmp_path, design, sdf)
+    assert code == 2 and "no routed wire X90/Y7/CLK0_SLICE" in text, text
+
+
+def test_fixture_unordered_triple_cannot_run(tmp_path):
+    design, sdf = clock_tree_case(tmp_path)
+    sdf.write_text(sdf.read_text().replace("(300:300:300) (300:300:300)", "(300:200:100) (300:200:100)", 1))
+    code, text, _, _ = hold_paths(tmp_path, design, sdf)
+    assert code == 2 and "min:typ:max order" in text, text
+
+
+def test_fixture_spread_is_taken_from_routed_nets(tmp_path):
+    design, sdf = clock_tree_case(tmp_path)
+    sdf.write_text(sdf.read_text().replace("first/Q second/M (300:300:300) (300:300:300)",
+                                           "first/Q second/M (210:255:300) (210:255:300)"))
+    code, text = run(HOLD, design, sdf, "--json", tmp_path / "h.json")
+    assert code == 0, text
+    assert json.loads((tmp_path / "h.json").read_text())["spread"] == pytest.approx(0.7)
+
+
+# CROSSING TABLE
+
+def table_without(tmp_path, instance):
+    lines = (ROOT / "tests" / "cases" / "sta_two_clock_crossings.rst").read_text().splitlines(keepends=True)
+    start = next(i for i, line in enumerate(lines) if line.startswith(f"   * - ``{instance}``"))
+    end = next((i for i in range(start + 1, len(lines)) if lines[i].startswith("   * - ")), len(lines))
+    table = tmp_path / "crossings.rst"
+    table.write_text("".join(lines[:start] + lines[end:]))
+    return table
+
+
+def test_crossing_missing_from_table_fails(routed, tmp_path):
+    table = table_without(tmp_path, "level_sync")
+    code, text = run(CDC, routed / "safe_routed.json", routed / "safe.sdf", RTL, *CLOCKS, "--table", table,
+                     "--json", tmp_path / "c.json")
+    assert code == 1, text
+    assert json.loads((tmp_path / "c.json").read_text())["unknown"] == [
+        "  sync_bit level_sync.stages clk_a -> clk_b"]
+
+
+def test_table_row_not_routed_fails(routed, tmp_path):
+    table = tmp_path / "crossings.rst"
+    table.write_text((ROOT / "tests" / "cases" / "sta_two_clock_crossings.rst").read_text() +
+                     "   * - ``lost_sync``\n     - clk_a\n     - clk_b\n     - ``sync_bit``\n"
+                     "     - 1 destination clock\n")
+    arguments = [routed / "safe_routed.json", routed / "safe.sdf", RTL, *CLOCKS, "--table", table]
+    code, text = run(CDC, *arguments)
+    assert code == 1 and "lost_sync" in text and "NOT FOUND" in text, text
+    code, text = run(CDC, *arguments, "--partial")
+    assert code == 0, text
