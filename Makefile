@@ -14,7 +14,7 @@ LPF      := constraints/alphard.lpf
 SEED     ?= 1
 UNITS    := $(sort $(notdir $(wildcard tests/unit/*)))
 
-.PHONY: test lint model-test pins-check unit tb synth pack pnr seeds release accuracy mutants ooc clean
+.PHONY: test lint model-test pins-check unit tb synth pack pnr seeds sta release accuracy mutants ooc clean
 
 # The independent checks run side by side; packing needs the synthesized netlist.
 test:
@@ -67,6 +67,25 @@ pnr: $(BUILD)/synth/$(TOP).json
 seeds: $(BUILD)/synth/$(TOP).json
 	scripts/pnr.sh 1 & scripts/pnr.sh 2 & scripts/pnr.sh 3 & scripts/pnr.sh 4 & wait
 	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr runs/pnr/latest.md
+
+# HOLD, CROSSINGS AND INTERFACE BUDGETS OF A ROUTED RUN (outside CI)
+# make sta PNR=build/pnr/seed1 checks one place-and-route folder and keeps
+# its reports in build/sta/<folder name>.
+PNR      ?= $(BUILD)/pnr/seed$(SEED)
+STA_OUT  ?= $(BUILD)/sta/$(notdir $(PNR))
+
+sta:
+	@mkdir -p $(STA_OUT); status=0; \
+	$(PYTHON) scripts/sta_hold.py $(PNR)/routed.json $(PNR)/routed.sdf --lpf $(LPF) \
+	  --json $(STA_OUT)/hold.json > $(STA_OUT)/hold.txt 2>&1 || status=1; \
+	echo "hold:      $$(tail -n 1 $(STA_OUT)/hold.txt)"; \
+	$(PYTHON) scripts/cdc_report.py $(PNR)/routed.json $(PNR)/routed.sdf rtl --table doc/clocks.rst --lpf $(LPF) \
+	  --json $(STA_OUT)/cdc.json > $(STA_OUT)/cdc.txt 2>&1 || status=1; \
+	echo "crossings: $$(tail -n 1 $(STA_OUT)/cdc.txt)"; \
+	$(PYTHON) scripts/io_budget.py $(PNR)/routed.json $(PNR)/routed.sdf --lpf $(LPF) --ports \
+	  --json $(STA_OUT)/io.json > $(STA_OUT)/io.txt 2>&1 || status=1; \
+	echo "budgets:   $$(tail -n 1 $(STA_OUT)/io.txt)"; \
+	echo "reports in $(STA_OUT)"; exit $$status
 
 accuracy:
 	$(PYTHON) -m alphard.accuracy --out $(BUILD)/accuracy

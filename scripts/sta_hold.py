@@ -148,8 +148,9 @@ def read_delay(first, second, scale):
     return min(r[0] for r in ranges), max(r[1] for r in ranges)
 
 
-# Routed nets of at least 0.1 ns set the delay spread given to clock delays
-# that the model states as one value; the 5% quantile keeps the widest spreads.
+# Routed nets of at least 0.1 ns with a spread set the delay spread given to
+# clock delays that the model states as one value; the 5% quantile keeps the
+# widest spreads.
 SPREAD_FLOOR = 0.1
 SPREAD_QUANTILE = 0.05
 
@@ -202,7 +203,7 @@ class Sdf:
                         raise CheckError(f"{where}: cannot read {line[:80]}")
                     low, high = read_delay(match.group(3), match.group(4), scale)
                     self.interconnect.append(split_pin(match.group(1)) + split_pin(match.group(2)) + (low, high))
-                    if high >= SPREAD_FLOOR:
+                    if high >= SPREAD_FLOOR and low < high:
                         self.ratios.append(low / high)
                     continue
                 if line.startswith("(IOPATH"):

@@ -493,3 +493,109 @@ def test_table_row_not_routed_fails(routed, tmp_path):
     assert code == 1 and "lost_sync" in text and "NOT FOUND" in text, text
     code, text = run(CDC, *arguments, "--partial")
     assert code == 0, text
+
+
+# INTERFACE BUDGETS
+
+BUDGET = ROOT / "scripts" / "io_budget.py"
+LVCMOS18_IN = (1.228, 1.352)
+
+
+def sensor_pins_case(tmp_path, frequency=25.2, drop=None):
+    """Three sensors as the top level places them: PCLK pin, DCC, global net, input registers in I/O cells."""
+    cells, nets, ports, wires = {}, {}, {}, []
+    bit = iter(range(2, 100000))
+    for view in range(3):
+        clock_pin, clock_pad, clock_net = next(bit), next(bit), next(bit)
+        pclk = f"sensor{view}_pclk"
+        cells[f"{pclk}$tr_io"] = {
+            "type": "TRELLIS_IO", "parameters": {"DIR": "INPUT"},
+            "attributes": {"NEXTPNR_BEL": f"X0/Y{10 + view}/PIOA", "IO_TYPE": "LVCMOS18"},
+            "port_directions": {"B": "inout", "O": "output"}, "connections": {"B": [clock_pin], "O": [clock_pad]}}
+        cells[f"dcc{view}"] = {"type": "DCCA", "parameters": {}, "attributes": {"NEXTPNR_BEL": f"X3/Y46/LDCC{view}"},
+                               "port_directions": {"CLKI": "input", "CLKO": "output"},
+                               "connections": {"CLKI": [clock_pad], "CLKO": [clock_net]}}
+        wires.append((f"{pclk}$tr_io/O", f"dcc{view}/CLKI", 250))
+        ports[pclk] = {"direction": "input", "bits": [clock_pin]}
+        nets[pclk] = (clock_pin, {})
+        nets[f"{pclk}_buffered"] = (clock_pad, {})
+        routing = [(f"X0/Y0/G_CLKO_LDCC{view}", ""),
+                   ("X0/Y0/G_HPFW0000", f"X3/Y46/-3_-46_G_CLKO_LDCC{view}->-3_-46_G_HPFW0000"),
+                   ("X0/Y0/G_ULPCLK0", "X67/Y22/-67_-22_G_HPFW0000->-67_-22_G_ULPCLK0"),
+                   ("X13/Y22/G_VPTX0000", "X13/Y22/0_0_G_HPRX0000->0_0_G_VPTX0000")]
+        names = [f"sensor{view}_data[{b}]" for b in range(2, 10)] + [f"sensor{view}_fv", f"sensor{view}_lv"]
+        data_bits = [next(bit) for _ in range(10)]
+        ports[f"sensor{view}_data"] = {"direction": "input", "bits": data_bits}
+        ports[f"sensor{view}_fv"] = {"direction": "input", "bits": [next(bit)]}
+        ports[f"sensor{view}_lv"] = {"direction": "input", "bits": [next(bit)]}
+        for row, name in enumerate(names, 20):
+            if name == drop:
+                continue
+            port, _, index = name.partition("[")
+            pin = ports[port]["bits"][int(index[:-1]) if index else 0]
+            pad_out, captured = next(bit), next(bit)
+            cells[f"{name}$tr_io"] = {
+                "type": "TRELLIS_IO", "parameters": {"DIR": "INPUT"},
+                "attributes": {"NEXTPNR_BEL": f"X0/Y{row}/PIOA", "IO_TYPE": "LVCMOS18"},
+                "port_directions": {"B": "inout", "O": "output"}, "connections": {"B": [pin], "O": [pad_out]}}
+            cells[f"{name}$tr_io$IOL"] = {
+                "type": "IOLOGIC", "parameters": {"MODE": "IREG_OREG", "FF.INREGMODE": "FF", "CLKIMUX": "CLK"},
+                "attributes": {"NEXTPNR_BEL": f"X0/Y{row}/IOLOGICA"},
+                "port_directions": {"PADDI": "input", "CLK": "input", "INFF": "output"},
+                "connections": {"PADDI": [pad_out], "CLK": [clock_net], "INFF": [captured]}}
+            wires.append((f"{name}$tr_io/O", f"{name}$tr_io$IOL/PADDI", 50))
+            nets[f"{name}_pad"] = (pad_out, {})
+            nets[f"{name}_q"] = (captured, {})
+            routing += [(f"X2/Y{row}/L_HPBX0000", f"X2/Y{row}/0_0_G_VPTX0000->0_0_L_HPBX0000"),
+                        (f"X1/Y{row}/G_HPBX0000", ""),
+                        (f"X1/Y{row}/JCLK0", f"X1/Y{row}/0_0_G_HPBX0000->0_0_JCLK0"),
+                        (f"X0/Y{row}/JCLKA_IOLOGIC", f"X0/Y{row}/1_0_JCLK0->0_0_JCLKA_IOLOGIC")]
+        nets[f"$glbnet${pclk}"] = (clock_net, {"ROUTING": "".join(f"{w};{p};1;" for w, p in routing)})
+        for name in (f"sensor{view}_data", f"sensor{view}_fv", f"sensor{view}_lv"):
+            for index, pin in enumerate(ports[name]["bits"]):
+                nets[f"{name}_{index}"] = (pin, {})
+    design, sdf = write_case(tmp_path, "sensors", cells, nets, ports, wires)
+    lpf = tmp_path / "sensors.lpf"
+    lpf.write_text("".join(f'FREQUENCY PORT "sensor{v}_pclk" {frequency} MHZ;\n' for v in range(3)))
+    return design, sdf, lpf
+
+
+def budget(tmp_path, design, sdf, lpf, *extra):
+    code, text = run(BUDGET, design, sdf, "--lpf", lpf, "--interface", "sensor", "--clock-spread", "0.6",
+                     "--json", tmp_path / "b.json", *extra)
+    paths = json.loads((tmp_path / "b.json").read_text())["paths"] if code != 2 else []
+    return code, text, {(p["interface"], p["path"]): p["slack"] for p in paths}
+
+
+def test_fixture_sensor_budget(tmp_path):
+    code, text, slacks = budget(tmp_path, *sensor_pins_case(tmp_path), "--ports")
+    assert code == 0, text
+    half = 1000.0 / 25.2 / 2
+    data = (LVCMOS18_IN[0] + 0.05, LVCMOS18_IN[1] + 0.05)
+    # pin buffer, 250 ps to the DCC, six 50 ps pips to the I/O register
+    clock = (LVCMOS18_IN[0] + 0.6 * 0.55, LVCMOS18_IN[1] + 0.55)
+    setup = min(half + 0.3 + clock[c] - (10.0 + 0.7 + data[c] + 0.378) for c in (0, 1))
+    hold = min(0.0 + 0.3 + data[c] + half - (0.7 + clock[c] + 3.0 + 0.285) for c in (0, 1))
+    for view in range(3):
+        assert slacks[(f"sensor {view}", "setup at the rising edge")] == pytest.approx(setup)
+        assert slacks[(f"sensor {view}", "hold at the rising edge before")] == pytest.approx(hold)
+    assert f"sensor2_lv           in    {data[0]:.3f}  {data[1]:.3f}" in text
+
+
+def test_fixture_budget_overrun_fails(tmp_path):
+    # At 60 MHz the half period no longer covers the assumed 10 ns sensor output delay.
+    code, text, slacks = budget(tmp_path, *sensor_pins_case(tmp_path, frequency=60))
+    assert code == 1, text
+    assert slacks[("sensor 0", "setup at the rising edge")] < 0
+
+
+def test_fixture_budget_missing_port_cannot_run(tmp_path):
+    code, text, _ = budget(tmp_path, *sensor_pins_case(tmp_path, drop="sensor1_fv"))
+    assert code == 2 and "sensor1_fv is missing" in text, text
+
+
+def test_fixture_budget_unparsed_sdf_cannot_run(tmp_path):
+    design, sdf, lpf = sensor_pins_case(tmp_path)
+    sdf.write_text(sdf.read_text().replace("(INTERCONNECT", "(PATHPULSE", 1))
+    code, text, _ = budget(tmp_path, design, sdf, lpf)
+    assert code == 2 and "not understood" in text, text
