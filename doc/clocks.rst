@@ -17,7 +17,7 @@ Clock               Frequency  Source                    Logic
 ``clk_core``        75 MHz     PLL0 CLKOP                trigger, row schedule, pixel pipeline,
                                                          registers, I2C
 ``clk_sdram``       125 MHz    PLL0 CLKOS                SDRAM controller, frame writer and reader
-``clk_capture``     125 MHz    PLL0 CLKOS2, 4.0 ns late  SDRAM read capture and write data registers
+``clk_capture``     125 MHz    PLL0 CLKOS2, 2.0 ns late  SDRAM read capture and write data registers
 ``clk_usb``         100 MHz    PLL1 CLKOP                FIFO bridge, packet parser, register requests
 ``sensor0_pclk``    25.2 MHz   pin N6 (PCLKT7_0)         capture of the reference view
 ``sensor1_pclk``    25.2 MHz   pin H2 (PCLKT6_0)         capture of the narrow view
@@ -37,14 +37,17 @@ PLL        Input    CLKI_DIV  CLKFB_DIV  VCO      Output  DIV  CPHASE
 =========  =======  ========  =========  =======  ======  ===  ==========================
 PLL0 (LR)  25 MHz   1         3          750 MHz  CLKOP   10   9 (0 ns)
 \                                                 CLKOS   6    5 (0 ns)
-\                                                 CLKOS2  6    8 (3 VCO steps, 4.000 ns)
+\                                                 CLKOS2  6    6, FPHASE 4 (2.000 ns)
 PLL1 (UR)  100 MHz  1         1          600 MHz  CLKOP   6    5 (0 ns)
 =========  =======  ========  =========  =======  ======  ===  ==========================
 
 Both PLLs feed back from CLKOP. A CPHASE of ``DIV - 1`` is zero phase, and
 every step above it delays the output by one VCO period (1.333 ns in
-PLL0). PLL1 takes its feedback from the global net, so it works as a
-zero-delay buffer and ``clk_usb`` follows the pin edge for edge.
+PLL0), each FPHASE step by an eighth of one. PLL1 is meant to work as a
+zero-delay buffer with its feedback from the global net. In run 2 nextpnr
+routed CLKFB from the PLL output ahead of the clock buffer instead, so the
+insertion delay of the global network is not cancelled (see *USB FIFO
+bridge*, section Interface timing budget).
 
 ``clk_sdram`` and ``clk_capture`` come from one VCO with one divider, so
 their phase is fixed and the paths between them are timed like
@@ -351,13 +354,13 @@ the next section.
      - capture
      - sdram
      - phase-related, read data
-     - 4.000 ns setup window
+     - 6.000 ns setup window
      - not yet run
    * - ``ring.phy``
      - sdram
      - capture (falling)
      - phase-related, write data and enables
-     - 8.000 ns setup window
+     - 6.000 ns setup window
      - not yet run
    * - ``bridge.crossing.req_sync``
      - usb

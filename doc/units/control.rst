@@ -113,6 +113,57 @@ release in mid-frame produces no opening marker.
      - core
      - level, no PCLK edge for 150 clocks
 
+Sensor interface timing budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sensor launches data, FV and LV on the falling edge of its PCLK, as
+the sensor model does, and the top level captures them on the rising edge
+in the I/O cells, clocked from the PCLK pin through a DCC and the global
+network. We work the budget from the routed design with
+``scripts/io_budget.py`` (``make sta PNR=folder``) in the same way as the
+SDRAM budget (*SDRAM frame ring*, section SDRAM interface timing budget).
+Figures marked (A) are assumed, and the routed ones are those of run 2,
+seed 1, equal for the three views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - PCLK period, half period
+     - 39.683 ns, 19.841 ns
+   * - sensor output delay after the PCLK fall (A)
+     - 0 to 10.0 ns
+   * - board trace, each signal and PCLK (A)
+     - 0.3 to 0.7 ns
+   * - global network insertion beyond the routed model (A)
+     - 0 to 3.0 ns
+   * - PCLK pin to the capture registers, routed
+     - 1.580 to 1.902 ns
+   * - pad to input register (LVCMOS18), setup and hold
+     - 1.278 to 1.402 ns, 0.378 ns, 0.285 ns
+
+.. list-table:: Sensor budget, run 2, seed 1, each view
+   :header-rows: 1
+
+   * - Path
+     - Slack
+     - Worked as
+   * - setup at the rising edge
+     - 9.366 ns
+     - T/2 + trace + clock in - (output + trace + pad to register + setup)
+   * - hold at the rising edge before
+     - 15.656 ns
+     - output + trace + pad to register + T/2 - (trace + clock in +
+       insertion + hold)
+
+Sensor 2's PCLK pin sits 27 to 39 rows from its data pins. The routed
+model holds no delay for the spine and branch wires that this distance
+lengthens, so the three views come out equal. The 3.0 ns of assumed
+insertion and the 9.4 ns of setup slack cover that difference many times
+over. Data bits 1:0 of each sensor are not used by the engine, so they
+have no register and no budget.
+
 Sequencer
 ---------
 

@@ -158,60 +158,94 @@ its output and tristate registers use the inverted clock of the same I/O
 logic, so write data leaves 6 ns after the ``clk`` edge. nextpnr gives each
 I/O logic a single clock, which is why the DQ output cannot stay on ``clk``.
 
-The budget below takes these figures. The FPGA ones must be replaced by the
-datasheet values of the speed grade and the board's trace lengths.
+We work the budget from the routed design with ``scripts/io_budget.py``
+(``make sta PNR=folder``). The FPGA figures are routed ones: the clock
+arrival at each I/O register from the routed clock tree, the route between
+pad and I/O register from the SDF, and the I/O register and LVCMOS33
+buffer arcs from the Trellis timing database, which the SDF leaves out.
+Every path is worked at the fast corner (all FPGA figures at their
+minimum) and at the slow corner, and the worse slack is kept. Figures
+marked (A) are assumed.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Basis
    * - clock period
      - 8.0 ns
-     - 125 MHz
-   * - I/O register to pad, every output
-     - 4.0 ns, skew 0.5 ns between pins
-     - assumed
-   * - board trace, each way
-     - 0.5 ns
-     - assumed
-   * - pad to input register
-     - 1.0 ns
-     - assumed
-   * - input register aperture, PLL jitter
-     - 1.0 ns, 0.2 ns
-     - assumed
-   * - tIS, tIH
+   * - ``clk_capture`` phase after ``clk``
+     - 2.0 ns
+   * - clock at the I/O registers, from the PLL output
+     - 0.288 to 0.450 ns
+   * - ODDR to pad (``sdram_clk``)
+     - 2.864 to 3.398 ns
+   * - output register to pad, every other output and DQ
+     - 3.112 to 3.642 ns
+   * - tristate register to pad (DQ)
+     - 3.106 to 3.731 ns
+   * - pad to input register (DQ), input register setup and hold
+     - 1.006 to 1.105 ns, 0.378 ns, 0.285 ns
+   * - board trace, each way (A)
+     - 0.4 to 0.6 ns
+   * - board trace of the bank 8 commands (A)
+     - 0.4 to 0.8 ns
+   * - skew between two I/O registers beyond the routed model (A), PLL
+       phase error (A)
+     - 0.5 ns, 0.1 ns
+   * - tIS, tIH (A)
      - 1.5 ns, 0.8 ns
-     - -7 part, assumed
-   * - tAC (CL 3), tOH
+   * - tAC at CL 3, tOH (A)
      - 5.4 ns, 2.5 ns
-     - -7 part, assumed
 
-Command and address pins change on the ``clk`` edge and the SDRAM samples
-them on the next ``sdram_clk`` edge, 4.0 ns later, through the same output
-path. Setup is 4.0 - 0.5 - 1.5 = 2.0 ns of margin and hold is
-4.0 - 0.5 - 0.8 = 2.7 ns.
+The routed figures are those of run 2, seed 1. Bank 8 lies up to 23 mm
+further from the SDRAM than bank 4, 0.16 ns of trace at 7 ps/mm, which the
+wider command trace covers. The routed model gives every I/O cell of one
+clock the same clock arrival and every pad route the same delay, so pin
+to pin differences inside one corner are carried by the 0.5 ns skew.
 
-Write data for the command registered at ``clk`` edge ``n`` leaves at
-``n - 2`` ns on the falling edge of ``clk_capture``, 6.0 ns before the SDRAM
-samples it at ``n + 4`` ns, and changes again at ``n + 6`` ns. Setup is
-6.0 - 0.5 - 1.5 = 4.0 ns of margin and hold is 2.0 - 0.5 - 0.8 = 0.7 ns.
-The tristate register switches with the data, on the clock before the WRITE
-and after the last word, while the SDRAM bus has been idle since the
-precharge of the previous page.
+.. list-table:: SDRAM budget, run 2, seed 1
+   :header-rows: 1
 
-Read data launched by an SDRAM clock edge at time ``E`` (``E`` is a falling
-edge of ``clk`` plus the 4.0 ns output path) is valid at the pin from
-``E + tAC`` to ``E + 8.0 + tOH`` and at the input register 1.5 ns later. The
-window therefore opens 4.0 + 4.0 + 0.5 + 5.4 + 1.5 = 15.4 ns after the rising
-``clk`` edge and closes 4.0 + 4.0 + 0.5 + 8.0 + 2.5 + 1.5 = 20.5 ns after it.
-Its centre is 17.95 ns, 1.95 ns after a rising ``clk`` edge, and we sample at
-2.0 ns with 2.55 ns either side. After the aperture and jitter this leaves
-about 2.0 ns of margin on each side. On a 750 MHz VCO the offset is 1.5 VCO
-periods, or 12 fine steps of one eighth of a period. The captured word moves
-to ``clk`` at the next rising edge, a 6.0 ns path.
+   * - Path
+     - Slack
+     - Worked as
+   * - commands, setup
+     - 1.252 ns
+     - ``sdram_clk`` at the SDRAM - command at the SDRAM - tIS - skew
+   * - commands, hold
+     - 2.644 ns
+     - T + command - ``sdram_clk`` - tIH - skew
+   * - address, bank, ``cke``, ``dqm``, setup
+     - 1.452 ns
+     - as the commands, with the shorter trace
+   * - address, bank, ``cke``, ``dqm``, hold
+     - 2.644 ns
+     -
+   * - write data, setup
+     - 3.452 ns
+     - ``sdram_clk`` - data - tIS - skew
+   * - write data, hold
+     - 0.644 ns
+     - T + data - ``sdram_clk`` - tIH - skew
+   * - read capture, setup
+     - 1.919 ns
+     - capture edge - (``sdram_clk`` + two traces + tAC + pad to
+       register) - setup - skew
+   * - read capture, hold
+     - 0.285 ns
+     - ``sdram_clk`` + two traces + T + tOH + pad to register - capture
+       edge - hold - skew
+
+``sdram_clk`` reaches its pad 7.152 to 7.848 ns after the ``clk`` edge
+whose fall launches it, and commands reach theirs 3.400 to 4.092 ns after
+the edge that launches them. Write data leaves on the fall of
+``clk_capture`` 2.0 ns before the command's ``clk`` edge and reaches the
+pads 1.400 to 2.092 ns after that edge. Read data is valid at the DQ
+registers from 15.553 to 20.253 ns at the slow corner (14.758 to 19.458 ns
+at the fast one) and is captured 18.288 to 18.450 ns after the ``clk``
+edge, two periods and the 2.0 ns phase later. The read capture hold is the
+smallest slack, and a later capture phase would trade setup for it.
 
 Counted from the clock in which ``sdram_ctrl`` registers READ: one clock to
 the I/O register, then the SDRAM edge half a clock later, CAS latency 3, the
@@ -221,9 +255,10 @@ after the command, which is ``READ_LATENCY``. A change of the real round trip
 by more than about 2 ns moves the capture phase, and a change by a whole clock
 changes ``READ_LATENCY``. There is no read training.
 
-The two internal crossings between ``clk`` and ``clk_capture`` (write data to
-the falling edge, read data back to ``clk``) are 6.0 ns paths. They are only
-checked in the full design, where both PLL outputs are constrained.
+The two internal crossings between ``clk`` and ``clk_capture`` (read data
+back to ``clk``, write data and enables to the falling edge) are 6.0 ns
+paths. On run 2 the crossing report gives them 4.058 and 1.363 ns of setup
+slack and 2.269 and 2.748 ns of hold slack.
 
 The packing was checked by running ``sdram_phy`` alone through nextpnr with
 the 57 pins locked in banks 3 and 4. The routed netlist has every SDRAM pin in

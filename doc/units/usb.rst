@@ -245,9 +245,13 @@ because it already sees only whole records.
 Interface timing budget
 -----------------------
 
-Figures marked (A) are assumed, the I/O cell figures are the speed 7 values of
-the Trellis timing database, and each side of the link is taken from the
-clock at its own pin.
+Every bridge pin has its register in the I/O cell on ``clk_usb``, which
+PLL1 makes from ``usb_clk``. We work the budget from the routed design
+with ``scripts/io_budget.py`` (``make sta PNR=folder``), as for the SDRAM
+(*SDRAM frame ring*, section SDRAM interface timing budget): routed clock
+arrivals, SDF routes, Trellis I/O register and LVCMOS33 buffer arcs, each
+path at the fast and the slow corner. Figures marked (A) are assumed, and
+the routed ones are those of run 2, seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -261,48 +265,63 @@ clock at its own pin.
    * - chip input setup and hold (A)
      - 1.0 ns, 0.0 ns
    * - board trace, each signal and the clock (A)
-     - 0.5 ns
-   * - clock pin to IOLOGIC through the bridge PLL, as a zero-delay buffer (A)
-     - -0.5 to +0.5 ns
-   * - clock pin to IOLOGIC through the global network alone (A)
-     - 2.5 to 5.0 ns
-   * - LVCMOS33 pad to input register
-     - 0.96 to 1.06 ns
-   * - input register setup and hold
-     - 0.38 ns, 0.29 ns
-   * - output register to pad, then LVCMOS33 output
-     - 1.11 ns, then 1.90 to 2.43 ns
-   * - tristate register to pad, then LVCMOS33 enable
-     - 0.90 ns, then 2.16 to 2.78 ns
+     - 0.4 to 0.6 ns
+   * - global network insertion beyond the routed model (A)
+     - 0 to 3.0 ns
+   * - PLL phase error (A)
+     - 0.1 ns
+   * - ``usb_clk`` pin to the PLL1 input
+     - 1.116 to 1.305 ns
+   * - PLL1 feedback, CLKOP to CLKFB through the fabric
+     - 0.640 to 0.786 ns
+   * - clock pin to the I/O registers, routed
+     - 0.518 to 1.215 ns
+   * - pad to input register, input register setup and hold
+     - 1.006 to 1.105 ns, 0.378 ns, 0.285 ns
+   * - output register to pad
+     - 3.112 to 3.642 ns
+   * - tristate register to pad
+     - 3.106 to 3.731 ns
 
-.. list-table::
+.. list-table:: Bridge budget, run 2, seed 1
    :header-rows: 1
 
    * - Path
-     - Through the PLL
-     - Global network alone
-   * - input setup: 10.0 + 0.5 - 0.5 - 0.38 - (7.0 + 0.5 + 1.06)
-     - +1.06 ns
-     - +4.06 ns
-   * - input hold: (1.0 + 0.5 + 0.96) - (0.5 + 0.5 + 0.29)
-     - +1.17 ns
-     - -3.33 ns
-   * - output setup: 10.0 - 1.0 - (0.5 + 0.5 + 1.11 + 2.43 + 0.5)
-     - +3.96 ns
-     - -0.54 ns
-   * - output hold: (0.5 - 0.5 + 1.11 + 1.90 + 0.5) - 0.0
-     - +3.51 ns
-     - +6.51 ns
+     - Slack
+     - Worked as
+   * - input setup
+     - 1.934 ns
+     - T + trace + clock in - (chip output + trace + pad to register +
+       setup)
+   * - input hold
+     - **-2.595 ns**
+     - chip output + trace + pad to register - (trace + clock in +
+       insertion + hold)
+   * - output setup
+     - **-0.057 ns**
+     - T - (trace + clock in + insertion + register to pad + trace + chip
+       setup)
+   * - output hold
+     - 4.430 ns
+     - trace + clock in + register to pad + trace - chip hold
+   * - bus release one clock before the chip drives
+     - 2.254 ns
+     - T + chip output - (trace + clock in + insertion + enable path +
+       trace)
 
-The input hold and output setup fail by up to 3.3 ns when the bridge clock
-reaches the I/O registers through the global network alone. The bridge
-clock must therefore pass through the upper-right PLL as a zero-delay buffer
-(feedback from the clock net that reaches the I/O registers), which the pin
-plan provides for. The PLL's fine phase steps (VCO/8, 0.21 ns at a 600 MHz
-VCO) can then centre the input window. Bus turnaround keeps one idle clock
-between the two drivers, which covers the enable times in both directions.
-nextpnr gives the global network zero delay, so the insertion figures are
-not checked by any run here.
+The budget fails. The clock pin to I/O register figure was meant to be
+near zero, with PLL1 as a zero-delay buffer fed back from the clock net
+that reaches the I/O registers. nextpnr instead routes CLKFB from the PLL
+output ahead of the clock buffer, so the feedback cancels only its own
+0.64 to 0.79 ns of fabric route and none of the global network. The
+insertion of the global network beyond the routed model is therefore
+added in full. Input hold holds for an unmodelled insertion of up to
+0.405 ns and output setup for up to 2.943 ns, and nothing on this machine
+bounds it. A fix to try is a clock buffer instantiated in the top level
+whose output feeds both the I/O registers and CLKFB, so that the feedback
+takes the same tree; whether nextpnr then routes CLKFB through the global
+network must be seen in a run. Bus turnaround keeps one idle clock between the two
+drivers, which covers the enable times in both directions.
 
 The IN stream needs 56.2 MB/s for rows against 400 MB/s peak. With the
 assumed 200 MB/s host drain the testbench measures 0.43 words per clock

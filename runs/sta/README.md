@@ -1,107 +1,161 @@
-# Hold and crossing checks on routed units
+# Hold, crossing and interface checks on routed designs
 
-nextpnr 0.11.1 times only setup inside one clock, so hold and every path
-between two clocks are checked by `scripts/sta_hold.py` and
-`scripts/cdc_report.py` from the routed netlist (`--write`) and the SDF
-(`--sdf`) of the same run. Both scripts exit 1 on a failed check and 2 when
-they cannot run (an SDF line they do not read, a netlist cell they do not
-know, a net without an interconnect delay, a clock without a period).
+nextpnr 0.11.1 times only setup inside one clock, so three scripts check
+the rest from the routed netlist (`--write`) and the SDF (`--sdf`) of one
+run. `make sta PNR=folder` runs all three and keeps the reports in
+`build/sta/<folder>`. Each script exits 1 on a failed check and 2 when it
+cannot run (an SDF line it does not read, a triple out of min:typ:max
+order, a cell it does not know, a clock pin without a routed wire, a
+missing port).
 
-## What was run
+| Script | Checks |
+|---|---|
+| `scripts/sta_hold.py` | hold on every same-clock path and between the two phase-related PLL0 outputs |
+| `scripts/cdc_report.py` | every path between clocks: synchronized, bounded, and listed in the crossing table of the clock plan |
+| `scripts/io_budget.py` | sensor, SDRAM and bridge budgets from the routed I/O delays |
 
-The full design has not been routed with an SDF. The integration netlist of
-the working tree at the time failed in packing:
+## What the SDF holds
 
-```
-ERROR: Failed to pack flipflop 'sensor0_trigger_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC.
-ERROR: Packing design failed.
-```
+- Cell arcs and checks of the slices, block RAM and multipliers, and
+  routed fabric nets, each as a min:typ:max triple whose minimum and
+  maximum are the Trellis figures times 1.1 (the nextpnr importer's
+  uplift, applied to the minimum too).
+- The dedicated routes into the clock buffers: 250 ps from a clock pin,
+  150 ps from a PLL output, both five or three pips at the importer's
+  flat 50 ps, and the PLL feedback routes.
+- Zero for every net below a DCC, because nextpnr gives nets it marks
+  global no delay. The routed netlist still lists their pips in its
+  ROUTING attribute, minus the spine and branch links that the database
+  lacks.
+- Fixed figures for the I/O logic (500 ps clock to input register, 100 ps
+  setup) and nothing for the I/O buffers.
 
-The three trigger output registers carry the same value, so yosys merges
-them into one flip-flop that cannot sit in three I/O cells. The next
-integration netlist packs, and its place and route with `--sdf` (seed 1,
-into `build/sta/full.sdf` and `build/sta/full_routed.json`) had not finished
-when this record was written. After 100 minutes the router still had
-41,593 overused wires and was slowing down:
+The hold check rebuilds every clock path below the DCC from ROUTING at
+50 ps a pip, gives single-valued clock delays the 5% quantile of the
+routed nets' min/max ratio as their early figure (0.641 on run 2),
+credits back the shared part of launch and capture clocks, divides
+routed minimum wire delays by 1.1, and widens the I/O logic figures to
+cover the Trellis ones. The budgets add the Trellis I/O buffer and I/O
+register arcs. The derivation is in the clock and reset plan, section
+Hold.
 
-```
-Info:     410000 |    77141     320801 |  435   565 |     41593|       6.43    3861.15|
-``` No unit had been
-routed with an SDF either, so we routed five of the unit owners' netlists
-out of context, seed 1, static placer, into `build/sta/ooc/`:
+## Run 2, seed 1 (netlist of commit dd86e3b)
 
-```
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json UNIT.json \
-  --freq MHZ --placer static --seed 1 --sdf UNIT.sdf --write UNIT_routed.json \
-  --report UNIT_report.json --timing-allow-fail
-python3 scripts/sta_hold.py UNIT_routed.json UNIT.sdf
-python3 scripts/cdc_report.py UNIT_routed.json UNIT.sdf rtl --clock pclk=25.2 --clock clk=75
-```
-
-The crossing report was given the real clock frequencies (sensor 25.2 MHz,
-core 75 MHz, usb 100 MHz, sdram 125 MHz), not the out-of-context targets.
-
-| Run | Unit | Target | Hold paths | Worst hold slack | Crossing paths | Crossings |
-|---|---|---|---|---|---|---|
-| A | `sensor_capture` | 100 MHz | 358 | 0.294 ns | 29 | PASS |
-| B | `usb_bridge` | 133 MHz | 1,094 | 0.294 ns | 225 | PASS |
-| C | `row_fifo` | 167 MHz | 496 | 0.294 ns | 34 | PASS |
-| D | `regfile` | 100 MHz | 7,030 | 0.294 ns | one clock | |
-| E | `sgm` | 100 MHz | 15,688 | 0.294 ns | one clock | |
-
-Some lines of the crossing report of run C:
+The routed results of run 2, seed 1 (router1, the only seed of run 2 that
+finished) were checked with the scripts of this branch:
 
 ```
-kind        instance                                 from -> to                   bits  max ns skew ns bound ns slack ns
-async_fifo  lengths.rd_gray_meta                     sdram_clk -> core_clk           5   1.127   0.281    8.000    7.719
-async_fifo  lengths.wr_gray_meta                     core_clk -> sdram_clk           5   1.061   0.346   13.333   12.987
-gray_sync   read_return.gray_meta                    sdram_clk -> core_clk          12   1.166   0.460    8.000    7.540
-reset_sync  read_return.src_into_dst.stages          sdram_clk -> core_clk           3   1.628       -   13.333   11.349
-async_fifo word        lengths                             core_clk -> sdram_clk           9   0.945   16.000   15.055
+make sta PNR=/var/cache/alphard-build/integ3/pnr1 STA_OUT=build/sta/run2
+hold:      RESULT: PASS
+crossings: RESULT: FAIL
+budgets:   RESULT: FAIL
 ```
 
-The worst hold path is the same in every run: a flip-flop into the M input
-of its neighbour in the same slice, 0.379 ns clock to Q and 0.283 ns of
-route against 0.268 ns of hold, less the 0.1 ns skew margin.
+Hold, before and after the routed clock arrivals:
 
-## Findings
+| Check | Paths | Worst slack | Worst path |
+|---|---|---|---|
+| zero skew, flat 0.1 ns margin | 92,085 | 0.128 ns | flip-flop into a block RAM data input |
+| routed clock tree, shared path credited | 92,085 | 0.245 ns | the same path |
 
-The two-clock test design first read the FIFO free count of the write side
-in the read domain. The crossing report failed it with 40 unsynchronized
-paths into five bits of `count_seen`, and the count was moved to the write
-side. The eight paths of the deliberate raw crossing remain in the
-`RAW_CROSSING=1` variant.
+```
+clock                      pins earliest ns latest ns spread ns
+clk_core                  57231       0.256     0.486     0.230
+ 1. slack   0.245 ns  clk_core -> clk_core  launch clock 0.316, capture clock 0.400,
+    shared-path credit 0.108, hold 0.228
+83385 paths have launch and capture clocks apart below a spine or branch wire that the
+model gives no delay; the worst has 0.245 ns
+```
 
-| Two-clock test design, `RAW_CROSSING=1` | Unsynchronized paths | Result |
+The block RAM clock pin is one pip shorter than a slice clock pin, so the
+model puts its clock earlier. Between two slice flip-flops the derived
+skew is 0 in one slice, 0.044 ns on one branch, 0.062 ns on one spine,
+0.080 ns in one quadrant and 0.098 ns across quadrants. Every clock domain
+passes, the worst being `clk_core` at 0.245 ns and the others at 0.300 ns
+or more.
+
+The crossing report found 441 paths between asynchronous clocks, all
+synchronized and inside their bounds, the smallest slack 3.844 ns
+(`ring.rows.lengths.wr_into_rd`, core to sdram). It fails against the
+crossing table because the table follows the current RTL: commit dd86e3b
+counted dropped frames through a `gray_sync` (`ring.dropped_into_core`),
+which the later RTL replaced by the two `pulse_sync` of the table, so the
+report names one crossing missing from the table and two rows not found.
+Its first comparison also found four table faults, fixed in the table:
+the ring's FIFO read pointer runs usb to sdram as well, the async FIFO
+reset bridges of `ring.rows.lengths` and `ring.to_usb.crossing` were not
+listed, and yosys merges `ring.ring.core_into_sdram` with the row FIFO's
+bridge. The phase-related transfers between `clk_sdram` and `clk_capture`
+have 1.363 ns of setup and 2.269 ns of hold slack.
+
+Budgets, worst slack per interface:
+
+| Interface | Worst slack | Path |
 |---|---|---|
-| free count read in the read domain | 40 + 8 | FAIL |
-| free count used in the write domain | 8 | FAIL |
-| same, `RAW_CROSSING=0` | 0 | PASS |
+| sensor 0, 1, 2 | 9.366 ns | setup at the rising PCLK edge |
+| SDRAM | 0.285 ns | read capture hold |
+| bridge | **-2.595 ns** | input hold |
 
-yosys merges reset bridges with the same clock and input, and ABC renames
-some synchronizer stages (the second stage of a merged bridge lost both its
-name and its `async_reg`). The crossing report therefore takes the module of
-a flip-flop from its `src` attribute and accepts a flip-flop as a stage when
-its whole `always_ff` block assigns only `async_reg` registers, naming it
-after the stage in front of it.
+The bridge budget fails because PLL1's feedback is routed from its output
+ahead of the clock buffer, so the global network insertion reaches the
+I/O registers uncancelled. With the assumed 0 to 3.0 ns of insertion
+beyond the routed model, input hold fails by 2.6 ns and output setup by
+0.06 ns; input hold holds for up to 0.405 ns. The unit notes give the
+budgets in full (*USB FIFO bridge*, *SDRAM frame ring* and *Frame
+control*, each in its interface timing budget section).
 
-The PLL0 lock bit is read into the status word without a synchronizer
-(`regfile`, `A_STATUS`). It is not a register path, so the report cannot see
-it, and it is listed in the clock plan.
+The clock plan still gave `clk_capture` 4.0 ns of phase; the RTL and the
+routed netlist have 2.0 ns (CPHASE 6, FPHASE 4), and the plan now says so.
 
-## Speed
+## Tests
 
-A netlist of 17 copies of the routed `regfile` (62,322 flip-flops, 14,025
-LUT cells, 63 MB of SDF) took 43 s and 0.9 GB in `sta_hold.py`. The routed SGM (12,007 flip-flops,
-21,667 LUT cells) took 17 s and 0.4 GB.
+`tests/sta` runs in CI within `make model-test`, about 15 s once the two
+routed test designs are built (about 40 s more on a fresh checkout). Each
+check is seen to fail on a bad input:
+
+| Check | Bad input | Result |
+|---|---|---|
+| hold | hold time of one flip-flop raised to 3 ns in a routed SDF | exit 1, slack below -2 ns |
+| hold | ten extra pips in front of one flip-flop's clock | exit 1, that path negative |
+| hold | a clock pin missing from ROUTING, a triple out of order, an unknown SDF construct or cell | exit 2 |
+| crossings | a raw crossing in the two-clock design | exit 1, 8 unsynchronized paths |
+| crossings | the `level_sync` row taken out of the table | exit 1, crossing missing from the table |
+| crossings | a table row with no routed crossing | exit 1 (exit 0 with `--partial`) |
+| crossings | bounds exceeded by a short period | exit 1 |
+| budgets | sensor clocks at 60 MHz | exit 1, setup negative |
+| budgets | a missing port, an unread SDF line | exit 2 |
+
+## Earlier runs
+
+Before the full design had an SDF, five units were routed out of context
+(seed 1, static placer) and checked with zero clock skew and a flat
+0.1 ns margin. Every one passed; the worst hold path was the same
+flip-flop-to-neighbour M path in each (0.294 ns).
+
+| Run | Unit | Hold paths | Crossing paths |
+|---|---|---|---|
+| A | `sensor_capture` | 358 | 29 |
+| B | `usb_bridge` | 1,094 | 225 |
+| C | `row_fifo` | 496 | 34 |
+| D | `regfile` | 7,030 | one clock |
+| E | `sgm` | 15,688 | one clock |
+
+The two-clock test design first read the FIFO free count of the write
+side in the read domain, and the crossing report failed it with 40
+unsynchronized paths; the count moved to the write side. yosys merges
+reset bridges with one clock and one input and ABC renames some
+synchronizer stages, so the report takes the module of a flip-flop from
+its `src` attribute and accepts a flip-flop whose whole `always_ff` block
+assigns only `async_reg` registers as a stage.
 
 ## Not checked
 
-- The full design, so every crossing of the SDRAM ring, the soft resets and
-  the top-level reset bridges (marked "not yet run" in the clock plan).
-- The phase-related paths between `clk_sdram` and `clk_capture`. The ring
-  cannot be routed out of context, because its I/O registers need pins. The
-  scripts time them only on hand-written netlists in the tests.
-- Reset bridges whose input is a unit port. Out of context the port has no
-  launching register.
-- Clock skew and PLL phase error are covered only by the 0.1 ns margin.
+- Spine and branch wire delay. No model on this machine has it; the hold
+  report counts the paths it could affect and their worst slack, and the
+  budgets carry it as assumed insertion (0 to 3.0 ns) and skew (0.5 ns).
+- PLL output phase error and the PLL's static alignment error, taken as
+  0.1 ns (assumed).
+- The budgets of the bridge and SDRAM rest on assumed part figures, and
+  every port of one interface comes out with the same routed figure.
+- Asynchronous inputs (`reset_n`, I2C lines, PLL lock) have no register
+  path and are listed in the crossing table from the RTL.
