@@ -484,7 +484,6 @@ class ClockTree:
         self.spread = spread
         self.nodes = {}
         self.routing = {}
-        self.notes = []
         self.into = {}
         for source, source_pin, sink, sink_pin, low, high in sdf.interconnect:
             self.into[(sink, sink_pin)] = (source, source_pin, low, high)
@@ -531,16 +530,14 @@ class ClockTree:
             self.port_clocks.add(net)
             root = self.node(f"port {net}", None, 0.0, 0.0)
             return self.node(key, root, 0.0, 0.0)
+        # A PLL output, a pad or a fabric cell starts a tree; a buffer passes it on.
         source, source_pin = driver
         kind = netlist.cells[source]["type"]
-        if kind == "EHXPLLL":
-            upstream = self.node(f"{source}/{source_pin}", None, 0.0, 0.0)
-        elif kind == "TRELLIS_IO":
-            upstream = self.node(f"{source}/{source_pin}", None, 0.0, 0.0)
-        elif kind in ("DCCA", "DCSC", "ECLKSYNCB", "ECLKBRIDGECS"):
-            entry = self.pin(source, "CLKI")
-            if entry is None:
-                raise CheckError(f"clock buffer {source} has no input")
+        inputs = [name for name in ("CLKI", "ECLKI") if netlist.bit(source, name) is not None]
+        if kind in CLOCK_CELLS and kind != "EHXPLLL":
+            if len(inputs) != 1:
+                raise CheckError(f"clock buffer {source} ({kind}) does not have exactly one clock input")
+            entry = self.pin(source, inputs[0])
             arcs = [arc for arc in self.iopaths.get(source, []) if arc[1] == source_pin]
             low = min((arc[2] for arc in arcs), default=0.0)
             high = max((arc[3] for arc in arcs), default=0.0)
