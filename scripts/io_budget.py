@@ -258,8 +258,8 @@ def sensor_budget(ports, clocks, lines, results):
         pin = ports.clock_input(name)
         entries = [ports.input(port.format(v=view)) for port in SENSOR_PORTS]
         for entry in entries:
-            if entry["clock"]["root"] != f"{ports.pad(name)}/O":
-                raise CheckError(f"{entry['port']} is not captured on {name}")
+            if entry["clock"]["root"] != f"{ports.pad(name)}/O" or entry["inverted"]:
+                raise CheckError(f"{entry['port']} is not captured on the rising edge of {name}")
         # the tree starts at the pin buffer's output
         tree = clock_span(entries)
         clock_in = (pin["buffer"][0] + tree[0], pin["buffer"][1] + tree[1])
@@ -304,6 +304,8 @@ def sdram_budget(ports, clocks, lines, results):
     for label, names, wire in (("commands", SDRAM_COMMAND, ASSUMED["sdram_command_trace"]),
                                ("address, bank, cke, dqm", SDRAM_ADDRESS, trace)):
         entries = [ports.output(port) for port in names]
+        if any(e["inverted"] for e in entries + [clock]):
+            raise CheckError(f"the SDRAM {label} and sdram_clk are expected on the rising edge of clk_sdram")
         pads = at_pad(entries, 0.0)
         lines.append(f"{label}: register to pad {span(entries, 'register_to_pad')[0]:.3f} to "
                      f"{span(entries, 'register_to_pad')[1]:.3f} ns, at the pads {pads[0][0]:.3f} to {pads[1][1]:.3f} ns")
@@ -317,8 +319,9 @@ def sdram_budget(ports, clocks, lines, results):
     writes = [ports.output(port) for port in SDRAM_DQ]
     enables = [ports.output(port, enable=True) for port in SDRAM_DQ]
     inputs = [ports.input(port) for port in SDRAM_DQ]
-    if not all(e["inverted"] for e in writes + enables):
-        raise CheckError("the DQ output registers are expected on the falling edge of clk_capture")
+    if not all(e["inverted"] for e in writes + enables) or any(e["inverted"] for e in inputs):
+        raise CheckError("the DQ registers are expected to capture on the rising and drive on the falling "
+                         "edge of clk_capture")
     # write data leaves on the fall of clk_capture before the command's clk edge
     fall = phase + period / 2 - period
     data = at_pad(writes, fall)
@@ -364,6 +367,8 @@ def usb_budget(ports, clocks, lines, results):
     roots = {e["clock"]["root"] for e in inputs + outputs + enables}
     if len(roots) != 1 or not next(iter(roots)).endswith("/CLKOP"):
         raise CheckError(f"the bridge I/O registers are expected on one PLL output, found {sorted(roots)}")
+    if any(e["inverted"] for e in inputs + outputs + enables):
+        raise CheckError("the bridge I/O registers are expected on the rising edge of clk_usb")
     pll = next(iter(roots)).split("/")[0]
     offset = ports.pll_offset(pll)
     insertion = ASSUMED["global_insertion"]
