@@ -532,6 +532,9 @@ def main():
     for row in table:
         names = ", ".join(row["instances"])
         head = f"  {names} ({row['text'][3][:40]}, {row['text'][1]} -> {row['text'][2]})"
+        entry = {"instances": row["instances"], "kind": row["kind"], "found": len(row["found"]),
+                 "worst": None, "slack": None}
+        report.setdefault("table", []).append(entry)
         if not row["routed"]:
             lines.append(head + ": no register path")
             continue
@@ -542,8 +545,7 @@ def main():
         worst = min((f for f in row["found"] if f[4] is not None), key=lambda f: f[4], default=row["found"][0])
         lines.append(head + f": {len(row['found'])} found, worst {worst[3]}" +
                      (f", slack {worst[4]:.3f} ns" if worst[4] is not None else ""))
-        report.setdefault("table", []).append({"instances": row["instances"], "kind": row["kind"],
-                                               "found": len(row["found"]), "worst": worst[3], "slack": worst[4]})
+        entry.update(worst=worst[3], slack=worst[4])
     if unknown:
         failed = True
         lines += ["", f"Crossings missing from the crossing table ({len(unknown)})"] + sorted(set(unknown))
