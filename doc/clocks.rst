@@ -114,15 +114,18 @@ the instances in the table below.
 Crossings
 ---------
 
-We recognise five synchronizers and one handshake. Their first
-flip-flops carry ``async_reg``, and the bound that the routed delay of each
-kind must meet is the following.
+We recognise five synchronizers, the reset tree leaf and one handshake.
+The first flip-flops of the synchronizers carry ``async_reg``. A reset tree
+leaf asserts on its preset and takes its data input from the synchronized
+reset, so its release never samples the asynchronous input. The bound that
+the routed delay of each kind must meet is the following.
 
 ==================================  ==========================================================
 Kind                                Bound on the routed delay
 ==================================  ==========================================================
 ``sync_bit``, ``pulse_sync``        one destination clock, clock to Q plus route plus setup
 ``reset_sync`` (on its preset)      one destination clock, as for a single bit
+``reset_copy`` (on its preset)      one destination clock, as for a reset bridge
 ``gray_sync``, ``async_fifo``       skew between the bits of the gray code under one source
 pointers                            clock
 held data (FIFO word, register      two destination clocks
@@ -180,6 +183,12 @@ the next section.
      - usb, pins, PLL0 lock
      - core
      - ``reset_sync`` (soft reset of the core)
+     - 1 core clock
+     - not yet run
+   * - ``g_core_reset_tree[k].leaf``
+     - usb, pins, PLL0 lock
+     - core
+     - ``reset_copy`` (leaves of the core reset tree)
      - 1 core clock
      - not yet run
    * - ``system_reset``

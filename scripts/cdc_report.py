@@ -17,6 +17,9 @@ SYNCHRONIZERS = {
     "sync_bit": {"first": {"stages"}, "index": 0, "bound": "destination"},
     "pulse_sync": {"first": {"stages"}, "index": 0, "bound": "destination"},
     "reset_sync": {"first": {"stages"}, "index": None, "bound": "destination", "reset": True},
+    # A reset tree leaf takes the crossing on its preset like a bridge and
+    # releases from the synchronized reset on its data input.
+    "reset_copy": {"first": {"flop"}, "index": None, "bound": "destination", "reset": True},
     "gray_sync": {"first": {"gray_meta"}, "index": None, "bound": "skew"},
     "async_fifo": {"first": {"wr_gray_meta", "rd_gray_meta"}, "index": None, "bound": "skew"},
 }
@@ -213,7 +216,9 @@ def classify(graph, modules, spans, margin):
                                  (cell.split("_TRELLIS_FF")[0].rsplit(".", 1)[0], next(iter(assigned)), None))
                         found = found[0], found[1], None
                         flagged = True
-                if rule and (flagged or (found and found[1] in modules[destination]["async"])):
+                named = found and (found[1] in modules[destination]["async"] or
+                                   rule and rule.get("reset") and found[1] in rule["first"])
+                if rule and (flagged or named):
                     instance, register, index = found if found else (cell, "?", None)
                     if rule.get("reset"):
                         if pin not in RESET_PINS and pin not in DATA_PINS:
@@ -262,7 +267,7 @@ def classify(graph, modules, spans, margin):
 # found, so a new or lost crossing fails the report.
 
 DOMAINS = {"clk_core": "core", "clk_sdram": "sdram", "clk_usb": "usb", "clk_capture": "capture"}
-KINDS = ("sync_bit", "pulse_sync", "reset_sync", "gray_sync", "async_fifo")
+KINDS = tuple(SYNCHRONIZERS)
 
 
 def domain_of(clock):
@@ -327,7 +332,9 @@ def read_crossing_table(path):
             kind = "related"
         else:
             raise CheckError(f"{path}: crossing table kind not understood: {kind_text}")
-        patterns = [re.compile(re.escape(name).replace(r"\[v\]", r"\[(?P<v>\d+)\]").replace(r"\[d\]", r"\[\d+\]"))
+        # [v] is a view, matched to the sensor clock; any other letter is an index.
+        patterns = [re.compile(re.sub(r"\\\[[a-uw-z]\\\]", r"\\[\\d+\\]",
+                                      re.escape(name).replace(r"\[v\]", r"\[(?P<v>\d+)\]")))
                     for name in instances]
         routed = not re.search(r"no register path|asynchronous input", " ".join(cells[4:]))
         table.append({"instances": instances, "patterns": patterns, "from": table_domains(cells[1]),

@@ -12,8 +12,8 @@ HOLD = ROOT / "scripts" / "sta_hold.py"
 CDC = ROOT / "scripts" / "cdc_report.py"
 RTL = ROOT / "rtl"
 BUILD = ROOT / "build" / "sta" / "tests"
-SOURCES = [RTL / "lib" / name for name in ("reset_sync.sv", "sync_bit.sv", "pulse_sync.sv", "gray_sync.sv",
-                                           "async_fifo.sv")] + [RTL / "reg_crossing.sv",
+SOURCES = [RTL / "lib" / name for name in ("ecp5_cells.sv", "reset_sync.sv", "reset_copy.sv", "sync_bit.sv",
+                                           "pulse_sync.sv", "gray_sync.sv", "async_fifo.sv")] + [RTL / "reg_crossing.sv",
                                                                 Path(__file__).with_name("two_clock.sv")]
 CLOCKS = ["--clock", "clk_a=100", "--clock", "clk_b=75"]
 TABLE = ["--table", ROOT / "tests" / "cases" / "sta_two_clock_crossings.rst"]
@@ -113,7 +113,7 @@ def test_crossings_of_routed_design(routed, tmp_path):
     assert code == 0, text
     result = json.loads((tmp_path / "c.json").read_text())
     kinds = {entry["kind"] for entry in result["synchronized"]}
-    assert kinds == {"sync_bit", "pulse_sync", "gray_sync", "async_fifo", "reset_sync"}
+    assert kinds == {"sync_bit", "pulse_sync", "gray_sync", "async_fifo", "reset_sync", "reset_copy"}
     assert {entry["kind"] for entry in result["held"]} == {"async_fifo word", "reg_crossing request",
                                                            "reg_crossing reply"}
     assert result["block_ram"] and not result["unsynchronized"]

@@ -24,9 +24,14 @@ module two_clock #(
   reset_sync reset_a (.clk(clk_a), .arst, .rst(rst_a));
   reset_sync reset_b (.clk(clk_b), .arst, .rst(rst_b));
 
+  // A reset tree leaf on clk_b that a clk_a register also asserts.
+  logic rst_b_leaf, level;
+
+  reset_copy leaf_b (.clk(clk_b), .arst(arst || level), .rst_in(rst_b), .rst_out(rst_b_leaf));
+
   // SOURCE DOMAIN
   logic [7:0] count, word;
-  logic       level, write;
+  logic       write;
   logic [4:0] fifo_free;
 
   always_ff @(posedge clk_a or posedge rst_a)
@@ -88,9 +93,9 @@ module two_clock #(
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status(2'd0)
   );
 
-  always_ff @(posedge clk_b or posedge rst_b)
-    if (rst_b) bus_ack <= 1'b0;
-    else       bus_ack <= bus_req;
+  always_ff @(posedge clk_b or posedge rst_b_leaf)
+    if (rst_b_leaf) bus_ack <= 1'b0;
+    else            bus_ack <= bus_req;
 
   always_ff @(posedge clk_b)
     if (bus_req) bus_rdata <= bus_write ? bus_wdata : {bus_addr, bus_addr};
