@@ -42,7 +42,7 @@ Hold.
 ## Run 2, seed 1 (netlist of commit dd86e3b)
 
 The routed results of run 2, seed 1 (router1, the only seed of run 2 that
-finished) were checked with the scripts of this branch:
+finished) were checked with the scripts of commit 3e0d146:
 
 ```
 make sta PNR=/var/cache/alphard-build/integ3/pnr1 STA_OUT=build/sta/run2
@@ -79,8 +79,9 @@ synchronized and inside their bounds, the smallest slack 3.844 ns
 (`ring.rows.lengths.wr_into_rd`, core to sdram). It fails against the
 crossing table because the table follows the current RTL: commit dd86e3b
 counted dropped frames through a `gray_sync` (`ring.dropped_into_core`),
-which the later RTL replaced by the two `pulse_sync` of the table, so the
-report names one crossing missing from the table and two rows not found.
+which the later RTL replaced by the two `pulse_sync` of the table, and it
+had no core reset tree. The report therefore names one crossing missing
+from the table and three rows not found.
 Its first comparison also found four table faults, fixed in the table:
 the ring's FIFO read pointer runs usb to sdram as well, the async FIFO
 reset bridges of `ring.rows.lengths` and `ring.to_usb.crossing` were not
@@ -119,6 +120,7 @@ check is seen to fail on a bad input:
 | hold | ten extra pips in front of one flip-flop's clock | exit 1, that path negative |
 | hold | a clock pin missing from ROUTING, a triple out of order, an unknown SDF construct or cell | exit 2 |
 | crossings | a raw crossing in the two-clock design | exit 1, 8 unsynchronized paths |
+| crossings | logic in front of a data synchronizer | exit 1 |
 | crossings | the `level_sync` row taken out of the table | exit 1, crossing missing from the table |
 | crossings | a table row with no routed crossing | exit 1 (exit 0 with `--partial`) |
 | crossings | bounds exceeded by a short period | exit 1 |
