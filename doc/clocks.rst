@@ -160,9 +160,11 @@ Crossing table
 
 Periods are 13.333 ns for ``clk_core``, 8.000 ns for ``clk_sdram`` and
 ``clk_capture``, 10.000 ns for ``clk_usb`` and 39.683 ns for the sensor
-clocks. The routed figure is the latest arrival at the destination
-flip-flop, followed by the skew for gray codes. Runs A to C are defined in
-the next section.
+clocks. The routed figure comes from run 3, seed 2 (next section). It is
+the latest arrival at the destination flip-flop, counted from the launch
+clock's source with the capture clock's arrival taken off, followed by
+the skew for gray codes, and the setup and hold slack for phase-related
+transfers.
 
 .. list-table::
    :header-rows: 1
@@ -178,19 +180,19 @@ the next section.
      - core
      - ``sync_bit`` (bridge clock toggle)
      - 1 core clock
-     - not yet run
+     - run 3: 1.263 ns
    * - ``core_reset``
      - usb, pins, PLL0 lock
      - core
      - ``reset_sync`` (soft reset of the core)
      - 1 core clock
-     - not yet run
+     - run 3: 3.896 ns
    * - ``g_core_reset_tree[k].leaf``
      - usb, pins, PLL0 lock
      - core
      - ``reset_copy`` (leaves of the core reset tree)
      - 1 core clock
-     - not yet run
+     - run 3: 4.722 ns
    * - ``system_reset``
      - pins, PLL0 lock
      - core
@@ -202,19 +204,19 @@ the next section.
      - sdram
      - ``reset_sync`` (soft reset of the SDRAM side)
      - 1 sdram clock
-     - not yet run
+     - run 3: 1.986 ns
    * - ``usb_reset``
      - core, pins, PLL1 lock
      - usb
      - ``reset_sync`` (bridge clock lost)
      - 1 usb clock
-     - not yet run
+     - run 3: 1.917 ns
    * - ``g_sensor_reset[v].sensor_reset``
      - usb, pins
      - sensor v
      - ``reset_sync`` (soft reset of a view)
      - 1 sensor clock
-     - not yet run
+     - run 3: 1.867 ns
    * - ``soft_resets.usb_board``, ``soft_resets.g_domain[d].domain_board``
      - pins
      - usb, core, sdram, sensor v
@@ -232,187 +234,195 @@ the next section.
      - core
      - ``async_fifo`` write pointer, 5 bits
      - skew under 1 sensor clock
-     - A: 1.110 ns, skew 0.404 ns
+     - run 3: 2.422 ns, skew 1.703 ns
    * - ``g_capture[v].capture.crossing``
      - core
      - sensor v
      - ``async_fifo`` read pointer, 5 bits
      - skew under 1 core clock
-     - A: 1.276 ns, skew 0.499 ns
+     - run 3: 1.922 ns, skew 1.228 ns
    * - ``g_capture[v].capture.crossing``
      - sensor v
      - core
      - held data, 14-bit LUT RAM word
      - 2 core clocks
-     - A: 0.945 ns
+     - run 3: 1.166 ns
    * - ``g_capture[v].capture.crossing.wr_into_rd``
      - sensor v
      - core
      - ``reset_sync``
      - 1 core clock
-     - A: 1.041 ns
+     - run 3: 2.404 ns
    * - ``g_capture[v].capture.crossing.rd_into_wr``
      - core
      - sensor v
      - ``reset_sync``
      - 1 sensor clock
-     - not yet run (port reset out of context)
+     - run 3: 6.213 ns
    * - ``g_capture[v].capture.toggle_sync``
      - sensor v
      - core
      - ``sync_bit`` (PCLK activity)
      - 1 core clock
-     - A: 1.063 ns
+     - run 3: 1.698 ns
    * - ``g_capture[v].capture.reset_seen``
      - sensor v
      - core
      - ``sync_bit`` (sensor reset as data)
      - 1 core clock
-     - A: 1.408 ns
+     - run 3: 2.272 ns
    * - ``ring.rows.lengths``
      - core
      - sdram
      - ``async_fifo`` write pointer, 5 bits
      - skew under 1 core clock
-     - C: 1.061 ns, skew 0.346 ns
+     - run 3: 1.868 ns, skew 1.363 ns
    * - ``ring.rows.lengths``
      - sdram
      - core
      - ``async_fifo`` read pointer, 5 bits
      - skew under 1 sdram clock
-     - C: 1.127 ns, skew 0.281 ns
+     - run 3: 1.866 ns, skew 1.208 ns
    * - ``ring.rows.lengths``
      - core
      - sdram
      - held data, 9-bit LUT RAM record length
      - 2 sdram clocks
-     - C: 0.945 ns
+     - run 3: 1.066 ns
    * - ``ring.rows.words``
      - core
      - sdram
      - block RAM word, held until its length is published
      - no routed path
-     - C: 4 DP16KD, no path
+     - run 3: 4 DP16KD, no path
    * - ``ring.rows.read_return``
      - sdram
      - core
      - ``gray_sync``, 12 bits
      - skew under 1 sdram clock
-     - C: 1.166 ns, skew 0.460 ns
+     - run 3: 1.770 ns, skew 1.256 ns
    * - ``ring.rows.read_return.src_into_dst``
      - sdram
      - core
      - ``reset_sync``
      - 1 core clock
-     - C: 1.628 ns
-   * - ``ring.rows.sdram_into_core``, ``ring.rows.lengths.rd_into_wr``
+     - run 3: 5.740 ns
+   * - ``ring.rows.sdram_into_core``, ``ring.rows.lengths.rd_into_wr``,
+       ``ring.ring_drop_into_core.src_into_dst``
      - sdram
      - core
      - ``reset_sync`` (one bridge after synthesis)
      - 1 core clock
-     - not yet run (port resets out of context)
-   * - ``ring.rows.core_into_sdram``, ``ring.ring.core_into_sdram``, ``ring.rows.lengths.wr_into_rd``
+     - run 3: 3.138 ns
+   * - ``ring.rows.core_into_sdram``, ``ring.ring.core_into_sdram``, ``ring.rows.lengths.wr_into_rd``,
+       ``ring.ring_drop_into_core.dst_into_src``
      - core
      - sdram
      - ``reset_sync`` (frame writer flush, one bridge after synthesis)
      - 1 sdram clock
-     - not yet run
+     - run 3: 3.710 ns
    * - ``ring.to_usb.crossing``
      - sdram, usb
      - usb, sdram
      - ``async_fifo`` pointers, 10 bits each way
      - skew under 1 source clock
-     - not yet run
+     - run 3: 1.687 ns, skew 1.182 ns
    * - ``ring.to_usb.crossing.rd_into_wr``
      - usb
      - sdram
      - ``reset_sync``
      - 1 sdram clock
-     - not yet run
+     - run 3: 2.060 ns
    * - ``ring.to_usb.crossing``
      - sdram
      - usb
      - block RAM word, 33 bits
      - no routed path
-     - not yet run
+     - run 3: 1 DP16KD, no path
    * - ``ring.to_usb.sdram_into_usb``, ``ring.to_usb.crossing.wr_into_rd``
      - sdram
      - usb
      - ``reset_sync`` (ring flush seen by the bridge, one bridge after synthesis)
      - 1 usb clock
-     - not yet run
+     - run 3: 2.501 ns
    * - ``ring.ring_drop_into_core``
      - sdram
      - core
      - ``pulse_sync`` (frame dropped or cut)
      - 1 core clock
-     - not yet run
+     - run 3: 2.043 ns
    * - ``ring.usb_drop_into_core``
      - usb
      - core
      - ``pulse_sync`` (frame cut by a usb reset)
      - 1 core clock
-     - not yet run
+     - run 3: 2.210 ns
+   * - ``ring.usb_drop_into_core.src_into_dst``, ``dst_into_src``
+     - usb, core
+     - core, usb
+     - ``reset_sync``
+     - 1 destination clock
+     - run 3: 1.995 ns
    * - ``ring.ready_into_core``
      - sdram
      - core
      - ``sync_bit``
      - 1 core clock
-     - not yet run
+     - run 3: 2.139 ns
    * - ``ring.phy``
      - capture
      - sdram
      - phase-related, read data
      - 6.000 ns setup window
-     - not yet run
+     - run 3: setup slack 4.074 ns, hold slack 2.177 ns
    * - ``ring.phy``
      - sdram
      - capture (falling)
      - phase-related, write data and enables
      - 6.000 ns setup window
-     - not yet run
+     - run 3: setup slack 1.003 ns, hold slack 2.539 ns
    * - ``bridge.crossing.req_sync``
      - usb
      - core
      - ``sync_bit`` (register request)
      - 1 core clock
-     - B: 1.109 ns
+     - run 3: 1.745 ns
    * - ``bridge.crossing.ack_sync``
      - core
      - usb
      - ``sync_bit`` (register acknowledge)
      - 1 usb clock
-     - B: 1.130 ns
+     - run 3: 1.674 ns
    * - ``bridge.crossing``
      - usb
      - core
      - held data, request word (write, address, data, tag)
      - 2 core clocks
-     - B: 1.611 ns
+     - run 3: 2.340 ns
    * - ``bridge.crossing``
      - core
      - usb
      - held data, reply word (tag, status, data)
      - 2 usb clocks
-     - B: 3.914 ns
+     - run 3: 5.065 ns
    * - ``bridge.crossing.core_into_usb``, ``usb_into_core``
      - core, usb
      - usb, core
      - ``reset_sync``
      - 1 destination clock
-     - not yet run (port resets out of context)
+     - run 3: 2.529 ns
    * - ``soft_resets.g_domain[d].request_sync``
      - usb
      - core, sdram, sensor v
      - ``sync_bit`` (soft reset request)
      - 1 destination clock
-     - not yet run
+     - run 3: 1.514 ns
    * - ``soft_resets.g_domain[d].done_sync``
      - core, sdram, sensor v
      - usb
      - ``sync_bit`` (soft reset done)
      - 1 usb clock
-     - not yet run
+     - run 3: 1.640 ns
    * - ``lock_sync``
      - PLL0 lock
      - core
@@ -428,27 +438,21 @@ passes ``lock_sync`` before the status word reads it.
 Runs
 ~~~~
 
-All runs used nextpnr 0.11.1 with ``--placer static --seed 1`` on the
-LFE5U-85F (grade 7) and the netlists of the unit owners, routed out of
-context with ``--sdf`` and ``--write``. The scripts were given the real
-clock frequencies, not the out-of-context targets.
+The routed figures come from run 3, seed 2, the full design of commit
+b7bc83c placed and routed by nextpnr 0.11.1 (``--placer static``,
+router1) with ``--sdf`` and ``--write``, and checked with
+``make sta``. The report found 443 crossing paths between asynchronous
+clocks, every one synchronized, inside its bound and listed here, the
+smallest slack 3.934 ns (the core reset seen by the SDRAM side), and 96
+phase-related paths with 1.003 ns of setup and 2.177 ns of hold slack at
+the least. Run 2, seed 1 (commit dd86e3b) still counted dropped frames
+through a ``gray_sync`` and had no core reset tree, so against this table
+it fails with one unlisted crossing and three rows not found.
 
-===  ====================  ================  ===========================================
-Run  Unit                  nextpnr target    Crossing report
-===  ====================  ================  ===========================================
-A    ``sensor_capture``    100 MHz           PASS, 29 paths, no unsynchronized crossing
-B    ``usb_bridge``        133 MHz           PASS, 225 paths, no unsynchronized crossing
-C    ``row_fifo``          167 MHz           PASS, 34 paths, no unsynchronized crossing
-D    ``regfile``           100 MHz           one clock, hold only
-E    ``sgm``               100 MHz           one clock, hold only
-===  ====================  ================  ===========================================
-
-Out of context, the resets of a unit are ports, so the reset bridges
-whose input comes straight from a port have no register path and show as
-not yet run. The SDRAM ring could not be routed out of context, because
-its I/O registers need constrained pins, and the full design has not
-been routed with an SDF yet. Every "not yet run" entry waits for the full
-place and route.
+Before the full design had an SDF, five units were routed out of context
+(runs A to E, seed 1, the unit owners' netlists). Their crossing reports
+passed: ``sensor_capture`` with 29 paths, ``usb_bridge`` with 225 and
+``row_fifo`` with 34; ``regfile`` and ``sgm`` have one clock.
 
 Hold
 ----
@@ -498,10 +502,11 @@ C ``row_fifo``            2           496               0.294 ns
 D ``regfile``             1           7,030             0.294 ns
 E ``sgm``                 1           15,688            0.294 ns
 run 2, seed 1             7           92,085            0.245 ns
+run 3, seed 2             7           91,988            0.245 ns
 ========================  ==========  ================  =====================
 
 Runs A to E used the earlier check (zero skew, a flat 0.1 ns margin). The
-worst path of run 2 is a flip-flop into the data input of a block RAM
-(0.379 ns clock to Q, 0.070 ns route, 0.228 ns hold), and 83,385 of its
-paths have clocks that part below a spine or branch wire, the worst of
-them at the same 0.245 ns.
+worst path of runs 2 and 3 is a flip-flop into the data input of a block
+RAM (0.379 ns clock to Q, 0.070 ns route, 0.228 ns hold). About 83,400
+paths of each run have clocks that part below a spine or branch wire, the
+worst of them at the same 0.245 ns.

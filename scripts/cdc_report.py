@@ -511,12 +511,12 @@ def main():
     # CROSSING TABLE
     unknown = []
 
-    def place(kind, instance, launch, capture, label, figure, slack, prefix=False):
+    def place(kind, instance, launch, capture, label, figure, slack, prefix=False, pair=None):
         row = match_row(table, kind, instance, launch, capture, prefix)
         if row is None:
             unknown.append(f"  {label} {launch} -> {capture}")
         else:
-            row["found"].append((label, launch, capture, figure, slack))
+            row["found"].append((label, launch, capture, figure, slack, pair))
 
     for entry in report["synchronized"]:
         label = f"{entry['kind']} {entry['instance']}.{entry['register']}"
@@ -532,8 +532,9 @@ def main():
         for crossing in group:
             place("related", crossing["endpoint"].split("/")[0], launch, capture,
                   f"phase-related into {crossing['endpoint']}",
-                  f"setup {crossing['setup_slack']:.3f} ns, hold {crossing['hold_slack']:.3f} ns",
-                  min(crossing["setup_slack"], crossing["hold_slack"]), prefix=True)
+                  f"setup slack {crossing['setup_slack']:.3f} ns, hold slack {crossing['hold_slack']:.3f} ns",
+                  min(crossing["setup_slack"], crossing["hold_slack"]), prefix=True,
+                  pair=(crossing["setup_slack"], crossing["hold_slack"]))
     lines += ["", f"Crossing table of {args.table}"]
     missing = 0
     for row in table:
@@ -550,9 +551,13 @@ def main():
             lines.append(head + ": NOT FOUND in the routed design")
             continue
         worst = min((f for f in row["found"] if f[4] is not None), key=lambda f: f[4], default=row["found"][0])
-        lines.append(head + f": {len(row['found'])} found, worst {worst[3]}" +
+        figure = worst[3]
+        if worst[5]:
+            figure = (f"setup slack {min(f[5][0] for f in row['found']):.3f} ns, "
+                      f"hold slack {min(f[5][1] for f in row['found']):.3f} ns")
+        lines.append(head + f": {len(row['found'])} found, worst {figure}" +
                      (f", slack {worst[4]:.3f} ns" if worst[4] is not None else ""))
-        entry.update(worst=worst[3], slack=worst[4])
+        entry.update(worst=figure, slack=worst[4])
     if unknown:
         failed = True
         lines += ["", f"Crossings missing from the crossing table ({len(unknown)})"] + sorted(set(unknown))
