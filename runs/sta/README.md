@@ -108,11 +108,45 @@ control*, each in its interface timing budget section).
 The clock plan still gave `clk_capture` 4.0 ns of phase; the RTL and the
 routed netlist have 2.0 ns (CPHASE 6, FPHASE 4), and the plan now says so.
 
+## Run 3, seed 2 (netlist of commit b7bc83c)
+
+Seed 2 was the first of run 3 to finish routing (router1, setup not met:
+core 67.21 MHz, sdram 103.75 MHz, usb 99.10 MHz). The same command on its
+folder:
+
+```
+make sta PNR=/var/cache/alphard-build/run3/pnr/seed2 STA_OUT=build/sta/run3-seed2
+hold:      RESULT: PASS
+crossings: RESULT: FAIL     (first pass; PASS after the table fix below)
+budgets:   RESULT: FAIL
+```
+
+| Check | Run 2, seed 1 | Run 3, seed 2 |
+|---|---|---|
+| hold paths, worst slack | 92,085, 0.245 ns | 91,988, 0.245 ns |
+| crossing paths, smallest bound slack | 441, 3.844 ns | 443, 3.934 ns |
+| phase-related setup, hold slack | 1.363 ns, 2.269 ns | 1.003 ns, 2.177 ns |
+| crossings missing from the table, rows not found | 1, 3 (older RTL) | 0, 0 |
+| sensor, SDRAM, bridge worst budget slack | 9.366, 0.285, -2.595 ns | 9.365, 0.285, -2.595 ns |
+
+The first crossing report of run 3 named two crossings missing from the
+table, the reset bridges inside `ring.usb_drop_into_core`, which the
+table did not list. With them added (and the bridges of
+`ring_drop_into_core`, which yosys merges into the ring's others) the
+report passes: 443 paths, all synchronized and bounded, every one in the
+table and every row found. The crossing table of the clock plan now
+carries the routed figures of this run. The core reset tree leaves
+(`reset_copy`) are new since run 2 and are checked as reset bridges.
+
+The budgets do not change: the model gives the I/O cells the same figures
+on every seed, and nextpnr again routed PLL1's feedback through the fabric
+ahead of the clock buffer (0.640 to 0.786 ns).
+
 ## Tests
 
-`tests/sta` runs in CI within `make model-test`, about 15 s once the two
-routed test designs are built (about 40 s more on a fresh checkout). Each
-check is seen to fail on a bad input:
+`tests/sta` runs in CI within `make model-test`: 32 tests in about 12 s,
+or about 50 s on a fresh checkout, where yosys and nextpnr first build the
+two routed test designs. Each check is seen to fail on a bad input:
 
 | Check | Bad input | Result |
 |---|---|---|
