@@ -117,7 +117,7 @@ folder:
 ```
 make sta PNR=/var/cache/alphard-build/run3/pnr/seed2 STA_OUT=build/sta/run3-seed2
 hold:      RESULT: PASS
-crossings: RESULT: FAIL     (first pass; PASS after the table fix below)
+crossings: RESULT: FAIL
 budgets:   RESULT: FAIL
 ```
 
@@ -129,11 +129,11 @@ budgets:   RESULT: FAIL
 | crossings missing from the table, rows not found | 1, 3 (older RTL) | 0, 0 |
 | sensor, SDRAM, bridge worst budget slack | 9.366, 0.285, -2.595 ns | 9.365, 0.285, -2.595 ns |
 
-The first crossing report of run 3 named two crossings missing from the
+The crossing report above named two crossings missing from the
 table, the reset bridges inside `ring.usb_drop_into_core`, which the
 table did not list. With them added (and the bridges of
 `ring_drop_into_core`, which yosys merges into the ring's others) the
-report passes: 443 paths, all synchronized and bounded, every one in the
+report, run again on the same folder, passes: 443 paths, all synchronized and bounded, every one in the
 table and every row found. The crossing table of the clock plan now
 carries the routed figures of this run. The core reset tree leaves
 (`reset_copy`) are new since run 2 and are checked as reset bridges.
