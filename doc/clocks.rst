@@ -17,7 +17,7 @@ Clock               Frequency  Source                    Logic
 ``clk_core``        75 MHz     PLL0 CLKOP                trigger, row schedule, pixel pipeline,
                                                          registers, I2C
 ``clk_sdram``       125 MHz    PLL0 CLKOS                SDRAM controller, frame writer and reader
-``clk_capture``     125 MHz    PLL0 CLKOS2, 4.0 ns late  SDRAM read capture and write data registers
+``clk_capture``     125 MHz    PLL0 CLKOS2, 2.0 ns late  SDRAM read capture and write data registers
 ``clk_usb``         100 MHz    PLL1 CLKOP                FIFO bridge, packet parser, register requests
 ``sensor0_pclk``    25.2 MHz   pin N6 (PCLKT7_0)         capture of the reference view
 ``sensor1_pclk``    25.2 MHz   pin H2 (PCLKT6_0)         capture of the narrow view
@@ -37,14 +37,17 @@ PLL        Input    CLKI_DIV  CLKFB_DIV  VCO      Output  DIV  CPHASE
 =========  =======  ========  =========  =======  ======  ===  ==========================
 PLL0 (LR)  25 MHz   1         3          750 MHz  CLKOP   10   9 (0 ns)
 \                                                 CLKOS   6    5 (0 ns)
-\                                                 CLKOS2  6    8 (3 VCO steps, 4.000 ns)
+\                                                 CLKOS2  6    6, FPHASE 4 (2.000 ns)
 PLL1 (UR)  100 MHz  1         1          600 MHz  CLKOP   6    5 (0 ns)
 =========  =======  ========  =========  =======  ======  ===  ==========================
 
 Both PLLs feed back from CLKOP. A CPHASE of ``DIV - 1`` is zero phase, and
 every step above it delays the output by one VCO period (1.333 ns in
-PLL0). PLL1 takes its feedback from the global net, so it works as a
-zero-delay buffer and ``clk_usb`` follows the pin edge for edge.
+PLL0), each FPHASE step by an eighth of one. PLL1 is meant to work as a
+zero-delay buffer with its feedback from the global net. In run 2 nextpnr
+routed CLKFB from the PLL output ahead of the clock buffer instead, so the
+insertion delay of the global network is not cancelled (see *USB FIFO
+bridge*, section Interface timing budget).
 
 ``clk_sdram`` and ``clk_capture`` come from one VCO with one divider, so
 their phase is fixed and the paths between them are timed like
@@ -175,15 +178,18 @@ FIFO stays empty while its sensor clock is missing.
 Crossings
 ---------
 
-We recognise five synchronizers and one handshake. Their first
-flip-flops carry ``async_reg``, and the bound that the routed delay of each
-kind must meet is the following.
+We recognise five synchronizers, the reset tree leaf and one handshake.
+The first flip-flops of the synchronizers carry ``async_reg``. A reset tree
+leaf asserts on its preset and takes its data input from the synchronized
+reset, so its release never samples the asynchronous input. The bound that
+the routed delay of each kind must meet is the following.
 
 ==================================  ==========================================================
 Kind                                Bound on the routed delay
 ==================================  ==========================================================
 ``sync_bit``, ``pulse_sync``        one destination clock, clock to Q plus route plus setup
 ``reset_sync`` (on its preset)      one destination clock, as for a single bit
+``reset_copy`` (on its preset)      one destination clock, as for a reset bridge
 ``gray_sync``, ``async_fifo``       skew between the bits of the gray code under one source
 pointers                            clock
 held data (FIFO word, register      two destination clocks
@@ -218,9 +224,11 @@ Crossing table
 
 Periods are 13.333 ns for ``clk_core``, 8.000 ns for ``clk_sdram`` and
 ``clk_capture``, 10.000 ns for ``clk_usb`` and 39.683 ns for the sensor
-clocks. The routed figure is the latest arrival at the destination
-flip-flop, followed by the skew for gray codes. Runs A to C are defined in
-the next section.
+clocks. The routed figure comes from run 3, seed 2 (next section). It is
+the latest arrival at the destination flip-flop, counted from the launch
+clock's source with the capture clock's arrival taken off, followed by
+the skew for gray codes, and the setup and hold slack for phase-related
+transfers.
 
 .. list-table::
    :header-rows: 1
@@ -236,13 +244,19 @@ the next section.
      - core
      - ``sync_bit`` (bridge clock toggle)
      - 1 core clock
-     - not yet run
+     - run 3: 1.263 ns
    * - ``core_reset``
      - usb, pins, PLL0 lock
      - core
      - ``reset_sync`` (soft reset of the core)
      - 1 core clock
-     - not yet run
+     - run 3: 3.896 ns
+   * - ``g_core_reset_tree[k].leaf``
+     - usb, pins, PLL0 lock
+     - core
+     - ``reset_copy`` (leaves of the core reset tree)
+     - 1 core clock
+     - run 3: 4.722 ns
    * - ``system_reset``
      - pins, PLL0 lock
      - core
@@ -254,20 +268,20 @@ the next section.
      - sdram
      - ``reset_sync`` (soft reset of the SDRAM side)
      - 1 sdram clock
-     - not yet run
+     - run 3: 1.986 ns
    * - ``usb_reset``
      - core, pins, PLL1 lock
      - usb
      - ``reset_sync`` (bridge clock lost)
      - 1 usb clock
-     - not yet run
+     - run 3: 1.917 ns
    * - ``g_sensor_reset[v].sensor_reset``
      - usb, pins
      - sensor v
      - ``reset_sync`` (soft reset of a view)
      - 1 sensor clock
-     - not yet run
-   * - ``soft_resets.usb_board``, ``g_domain[d].domain_board``
+     - run 3: 1.867 ns
+   * - ``soft_resets.usb_board``, ``soft_resets.g_domain[d].domain_board``
      - pins
      - usb, core, sdram, sensor v
      - ``reset_sync`` (board reset of the soft reset logic)
@@ -284,13 +298,13 @@ the next section.
      - core
      - ``async_fifo`` write pointer, 5 bits
      - skew under 1 sensor clock
-     - A: 1.110 ns, skew 0.404 ns
+     - run 3: 2.422 ns, skew 1.703 ns
    * - ``g_capture[v].capture.crossing``
      - core
      - sensor v
      - ``async_fifo`` read pointer, 5 bits
      - skew under 1 core clock
-     - A: 1.276 ns, skew 0.499 ns
+     - run 3: 1.922 ns, skew 1.228 ns
    * - ``g_capture[v].capture.crossing``
      - sensor v
      - core
@@ -316,25 +330,25 @@ the next section.
      - core
      - ``sync_bit`` (PCLK activity)
      - 1 core clock
-     - A: 1.063 ns
+     - run 3: 1.698 ns
    * - ``g_capture[v].capture.reset_seen``
      - sensor v
      - core
      - ``sync_bit`` (sensor reset as data)
      - 1 core clock
-     - A: 1.408 ns
+     - run 3: 2.272 ns
    * - ``ring.rows.lengths``
      - core
      - sdram
      - ``async_fifo`` write pointer, 5 bits
      - skew under 1 core clock
-     - C: 1.061 ns, skew 0.346 ns
+     - run 3: 1.868 ns, skew 1.363 ns
    * - ``ring.rows.lengths``
      - sdram
      - core
      - ``async_fifo`` read pointer, 5 bits
      - skew under 1 sdram clock
-     - C: 1.127 ns, skew 0.281 ns
+     - run 3: 1.866 ns, skew 1.208 ns
    * - ``ring.rows.lengths``
      - core
      - sdram
@@ -358,37 +372,45 @@ the next section.
      - sdram
      - block RAM word, held until its length is published
      - no routed path
-     - C: 4 DP16KD, no path
+     - run 3: 4 DP16KD, no path
    * - ``ring.rows.read_return``
      - sdram
      - core
      - ``gray_sync``, 12 bits
      - skew under 1 sdram clock
-     - C: 1.166 ns, skew 0.460 ns
+     - run 3: 1.770 ns, skew 1.256 ns
    * - ``ring.rows.read_return.src_into_dst``
      - sdram
      - core
      - ``reset_sync``
      - 1 core clock
-     - C: 1.628 ns
-   * - ``ring.rows.sdram_into_core``, ``core_into_sdram``
-     - sdram, core
-     - core, sdram
-     - ``reset_sync``
-     - 1 destination clock
-     - not yet run (port resets out of context)
-   * - ``ring.ring.core_into_sdram``
+     - run 3: 5.740 ns
+   * - ``ring.rows.sdram_into_core``, ``ring.rows.lengths.rd_into_wr``,
+       ``ring.ring_drop_into_core.src_into_dst``
+     - sdram
+     - core
+     - ``reset_sync`` (one bridge after synthesis)
+     - 1 core clock
+     - run 3: 3.138 ns
+   * - ``ring.rows.core_into_sdram``, ``ring.ring.core_into_sdram``, ``ring.rows.lengths.wr_into_rd``,
+       ``ring.ring_drop_into_core.dst_into_src``
      - core
      - sdram
-     - ``reset_sync`` (frame writer flush)
+     - ``reset_sync`` (frame writer flush, one bridge after synthesis)
      - 1 sdram clock
-     - not yet run
+     - run 3: 3.710 ns
    * - ``ring.to_usb.crossing``
-     - sdram
-     - usb
+     - sdram, usb
+     - usb, sdram
      - ``async_fifo`` pointers, 10 bits each way
      - skew under 1 source clock
-     - not yet run
+     - run 3: 1.687 ns, skew 1.182 ns
+   * - ``ring.to_usb.crossing.rd_into_wr``
+     - usb
+     - sdram
+     - ``reset_sync``
+     - 1 sdram clock
+     - run 3: 2.060 ns
    * - ``ring.to_usb.crossing``
      - sdram
      - usb
@@ -410,7 +432,7 @@ the next section.
    * - ``ring.to_usb.sdram_into_usb``
      - sdram
      - usb
-     - ``reset_sync`` (ring flush seen by the bridge)
+     - ``reset_sync`` (ring flush seen by the bridge, one bridge after synthesis)
      - 1 usb clock
      - not yet run
    * - ``ring.to_usb.core_into_usb``
@@ -430,67 +452,67 @@ the next section.
      - core
      - ``sync_bit``
      - 1 core clock
-     - not yet run
+     - run 3: 2.139 ns
    * - ``ring.phy``
      - capture
      - sdram
      - phase-related, read data
-     - 4.000 ns setup window
-     - not yet run
+     - 6.000 ns setup window
+     - run 3: setup slack 4.074 ns, hold slack 2.177 ns
    * - ``ring.phy``
      - sdram
      - capture (falling)
      - phase-related, write data and enables
-     - 8.000 ns setup window
-     - not yet run
+     - 6.000 ns setup window
+     - run 3: setup slack 1.003 ns, hold slack 2.539 ns
    * - ``bridge.crossing.req_sync``
      - usb
      - core
      - ``sync_bit`` (register request)
      - 1 core clock
-     - B: 1.109 ns
+     - run 3: 1.745 ns
    * - ``bridge.crossing.ack_sync``
      - core
      - usb
      - ``sync_bit`` (register acknowledge)
      - 1 usb clock
-     - B: 1.130 ns
+     - run 3: 1.674 ns
    * - ``bridge.crossing``
      - usb
      - core
      - held data, request word (write, address, data, tag)
      - 2 core clocks
-     - B: 1.611 ns
+     - run 3: 2.340 ns
    * - ``bridge.crossing``
      - core
      - usb
      - held data, reply word (tag, status, data)
      - 2 usb clocks
-     - B: 3.914 ns
+     - run 3: 5.065 ns
    * - ``bridge.crossing.core_into_usb``, ``usb_into_core``
      - core, usb
      - usb, core
      - ``reset_sync``
      - 1 destination clock
-     - not yet run (port resets out of context)
+     - run 3: 2.529 ns
    * - ``soft_resets.g_domain[d].request_sync``
      - usb
      - core, sdram, sensor v
      - ``sync_bit`` (soft reset request)
      - 1 destination clock
-     - not yet run
+     - run 3: 1.514 ns
    * - ``soft_resets.g_domain[d].done_sync``
      - core, sdram, sensor v
      - usb
      - ``sync_bit`` (soft reset done)
      - 1 usb clock
-     - not yet run
+     - run 3: 1.640 ns
    * - ``lock_sync``
      - PLL0 lock
      - core
      - ``sync_bit`` (status word)
-     - 1 core clock
-     - not yet run
+     - asynchronous input
+     - no register path
 
 ``down_sync`` in the register handshake and ``flush_sync`` in the USB FIFO synchronize signals that are already on
 their destination clock (the copies of the other side's reset), so they
@@ -500,37 +522,60 @@ passes ``lock_sync`` before the status word reads it.
 Runs
 ~~~~
 
-All runs used nextpnr 0.11.1 with ``--placer static --seed 1`` on the
-LFE5U-85F (grade 7) and the netlists of the unit owners, routed out of
-context with ``--sdf`` and ``--write``. The scripts were given the real
-clock frequencies, not the out-of-context targets.
+The routed figures come from run 3, seed 2, the full design of commit
+b7bc83c placed and routed by nextpnr 0.11.1 (``--placer static``,
+router1) with ``--sdf`` and ``--write``, and checked with
+``make sta``. The report found 443 crossing paths between asynchronous
+clocks, every one synchronized, inside its bound and listed here, the
+smallest slack 3.934 ns (the core reset seen by the SDRAM side), and 96
+phase-related paths with 1.003 ns of setup and 2.177 ns of hold slack at
+the least. Run 2, seed 1 (commit dd86e3b) still counted dropped frames
+through a ``gray_sync`` and had no core reset tree, so against this table
+it fails with one unlisted crossing and three rows not found.
 
-===  ====================  ================  ===========================================
-Run  Unit                  nextpnr target    Crossing report
-===  ====================  ================  ===========================================
-A    ``sensor_capture``    100 MHz           PASS, 29 paths, no unsynchronized crossing
-B    ``usb_bridge``        133 MHz           PASS, 225 paths, no unsynchronized crossing
-C    ``row_fifo``          167 MHz           PASS, 34 paths, no unsynchronized crossing
-D    ``regfile``           100 MHz           one clock, hold only
-E    ``sgm``               100 MHz           one clock, hold only
-===  ====================  ================  ===========================================
-
-Out of context, the resets of a unit are ports, so the reset bridges
-whose input comes straight from a port have no register path and show as
-not yet run. The SDRAM ring could not be routed out of context, because
-its I/O registers need constrained pins, and the full design has not
-been routed with an SDF yet. Every "not yet run" entry waits for the full
-place and route.
+Before the full design had an SDF, five units were routed out of context
+(runs A to E, seed 1, the unit owners' netlists). Their crossing reports
+passed: ``sensor_capture`` with 29 paths, ``usb_bridge`` with 225 and
+``row_fifo`` with 34; ``regfile`` and ``sgm`` have one clock.
 
 Hold
 ----
 
 nextpnr reports no hold slack, so ``scripts/sta_hold.py`` checks hold on
 every register-to-register path of one clock, and on the paths between
-``clk_sdram`` and ``clk_capture`` at their PLL phase. It takes the
-earliest arrival from the minimum delays of the SDF and the hold time
-from its maximum. The global clock network has zero delay in the SDF, so
-a skew margin of 0.1 ns is subtracted from every slack.
+``clk_sdram`` and ``clk_capture`` at their PLL phase. The crossing report
+uses the same arrivals.
+
+* Data takes the minimum of every SDF delay triple and the hold time the
+  maximum. The script stops on a triple that is not in min:typ:max order.
+  The nextpnr importer raises every Trellis wire delay by 10%, the minimum
+  included, so routed wire delays are divided by 1.1 for the early arrival.
+* nextpnr gives every net it marks global zero delay, in its timer and in
+  the SDF. The SDF still holds the dedicated routes into the clock
+  buffers (250 ps from a clock pin, 150 ps from a PLL output) and the PLL
+  feedback. Below each DCC the script rebuilds the path to every clock
+  pin from the ROUTING attribute of the routed netlist and gives each pip
+  the delay the importer would give it: 50 ps for every pip of the global
+  network, which has no Trellis class, and the slice class for the last
+  pip into a slice. The database leaves the spine and branch wires
+  unconnected, so these links are joined by name at zero delay.
+* A clock delay stated as one value gets the spread of the routed nets:
+  its early figure is the 5% quantile of min/max over all routed nets of
+  0.1 ns or more (0.641 on run 2). Launch clocks are early and capture
+  clocks late, and the spread of the clock path that both share is
+  credited back.
+
+The skew and margin of a path therefore come from the routed tree. On
+run 2, seed 1, the clock pins of ``clk_core`` see 0.256 to 0.486 ns from
+the PLL output. Between two slice flip-flops the skew is 0 in one slice,
+0.044 ns on one branch, 0.062 ns on one spine, 0.080 ns in one quadrant
+and 0.098 ns across quadrants. No further margin is taken on same-clock paths. Paths between
+two PLL outputs carry an assumed phase error of 0.1 ns.
+
+The spine and branch wires have no delay in any model on this machine, so
+their part of the skew is not checked. The script counts the paths whose
+launch and capture clocks part below such a wire and reports their worst
+slack, which is the skew they can absorb.
 
 ========================  ==========  ================  =====================
 Run                       Clocks      Hold paths        Worst hold slack
@@ -540,10 +585,12 @@ B ``usb_bridge``          2           1,094             0.294 ns
 C ``row_fifo``            2           496               0.294 ns
 D ``regfile``             1           7,030             0.294 ns
 E ``sgm``                 1           15,688            0.294 ns
+run 2, seed 1             7           92,085            0.245 ns
+run 3, seed 2             7           91,988            0.245 ns
 ========================  ==========  ================  =====================
 
-The worst path is the same in every run. A flip-flop feeds the next one
-in its own slice through the M input (0.379 ns clock to Q, 0.283 ns
-route, 0.268 ns hold). Nothing placed by nextpnr can be shorter, so
-hold on fabric paths depends on the clock skew that nextpnr does not
-model, not on placement.
+Runs A to E used the earlier check (zero skew, a flat 0.1 ns margin). The
+worst path of runs 2 and 3 is a flip-flop into the data input of a block
+RAM (0.379 ns clock to Q, 0.070 ns route, 0.228 ns hold). About 83,400
+paths of each run have clocks that part below a spine or branch wire, the
+worst of them at the same 0.245 ns.
