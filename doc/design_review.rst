@@ -6,7 +6,8 @@ it: rates, buffer depths, clock crossings, resources and pins. Each finding
 below has its failing case, severity, the fix or the reason for none, and the
 test or run that covers it. A second review of the plan added R1 to R6, and a
 review of the changed architecture in the engine specification added R7 to
-R14. R15 was added with the change of the lost-frame count. The README names
+R14. R15 was added with the change of the lost-frame count, and R16 to R18
+with the verification of the release. The README names
 what has been run.
 
 .. list-table::
@@ -234,3 +235,42 @@ what has been run.
      - SDRAM unit testbench phases 9 to 11, which failed before the fix
        (counts 0, 2 and 0 against 2, 4 and 1); model tests of the count;
        top-level cases ``top_sdram_reset_h16`` and ``top_resets_h16``.
+   * - R16
+     - After a reset of one side alone, the async FIFO's full and empty
+       flags rose asynchronously in the other side's clock and could be
+       sampled inside its setup window, and the other port could accept a
+       transfer while the logic behind it was in reset.
+     - medium
+     - Fixed for the async FIFO. A four-phase handshake of two ``sync_bit``
+       synchronizers per side closes both ports in their own clocks and
+       opens them only after both sides have cleared their pointers (clock
+       and reset plan, "Asynchronous FIFO reset").
+     - CDC bench, which resets each side alone in mid-traffic and accesses
+       the other side in the first cycle after the reset ends; the previous
+       RTL fails it with 6,733 errors. Top-level case
+       ``top_reset_edges_h16``. Crossing report rows for every handshake
+       synchronizer.
+   * - R17
+     - A weakly textured floor (texture contrast 0.12) fell to 82.44% within
+       one step, because the narrow pair's flat cost curve won the
+       combination over the wide pair's sharper one.
+     - high
+     - ``NARROW_BIAS`` (default 12) is added to the narrow pair's cost
+       before the lower of the two is kept, in one pass (engine
+       specification, "Cost combination").
+     - Field scene ``weak_floor`` of ``make accuracy`` (96.56% within one
+       step) beside the proof scenes, which keep both bars; cost unit bench
+       with the bias. The narrow-only strip (49.83%) and a weak floor with
+       the wide view lost (77.2%) stay below 95% and are listed.
+   * - R18
+     - The top level lacked cases for the largest reach, a full ring,
+       ``schedule_error``, resets of two domains together, an I2C device
+       that acknowledges, a view rejoining and a torn stream; the netlist
+       smoke test had not finished and no run showed the full rates.
+     - medium
+     - Thirteen top-level cases against the model, a smoke case on the
+       synthesized netlist, and full-rate Verilator runs outside CI.
+     - ``top_reach_h48``, ``top_ring_full_h16``, ``top_schedule_h16``,
+       ``top_reset_pairs_h16``, ``top_reset_edges_h16``,
+       ``top_i2c_torn_h16``, ``top_rejoin_h16`` (``runs/tb/README.md``);
+       ``make netlist-smoke`` and ``make rates`` (``runs/rate/README.md``).

@@ -572,6 +572,7 @@ def check_case(case_path, out):
         return owner if owner is not None and owner < len(expected) else None
 
     per_frame = [[] for _ in expected]
+    trailer_seen = []
     for time, words in bench["records"]:
         if len(words) < 2:
             check.fail(f"record of {len(words)} words at {time} ns")
@@ -581,6 +582,8 @@ def check_case(case_path, out):
             check.fail(f"record with frame number {words[1]} at {time} ns matches no trigger")
             continue
         per_frame[owner].append(words)
+        if words[0] & 0xFF == 2:
+            trailer_seen.append((time, owner))
 
     # the core's own frame results, for cut frames whose trailer never arrives
     closed = [None] * len(expected)
@@ -689,9 +692,13 @@ def check_case(case_path, out):
             if (frame_number, invalid, degraded, dropped) != want_counts:
                 check.fail(f"{where}: FRAME_NUMBER, INVALID_PIXELS, DEGRADED_PIXELS, DROPPED_ROWS = "
                            f"{(frame_number, invalid, degraded, dropped)}, expected {want_counts}")
-            if c["values"][5] != cut_before(modes, m + 1):
-                check.fail(f"{where}: DROPPED_FRAMES {c['values'][5]} after the trailer, "
-                           f"{cut_before(modes, m + 1)} frames dropped or cut before it")
+            # DROPPED_FRAMES moves when the bridge takes a trailer, so a read that follows this
+            # trailer may already count the frames skipped by later trailers sent before its reply
+            latest = max([k for time, k in trailer_seen if time <= c["time"]] + [n])
+            fewest, most = sorted((cut_before(modes, n + 1), cut_before(modes, latest + 1)))
+            if not fewest <= c["values"][5] <= most:
+                check.fail(f"{where}: DROPPED_FRAMES {c['values'][5]} after the trailer, expected "
+                           f"{fewest} to {most} frames dropped or cut before the trailers taken by then")
             # view states and lost bits, while no later trigger has started the next frame
             if m + 1 >= len(bench["triggers"]) or c["time"] < bench["triggers"][m + 1][0]:
                 status_now, sticky_now = c["values"][7], c["values"][6]

@@ -118,3 +118,47 @@ reset from a 13-leaf reset tree; the frame ring compares a registered free
 count (one word more is required, because the count can be one clock old);
 the soft reset write is registered before it fans out. These changes pass
 the unit benches and the top-level testbench; no run has placed them yet.
+
+## Run 3: reset tree, registered IN FIFO room and soft reset write (commit b7bc83c)
+
+The netlist of commit b7bc83c carries run 2's fixes: 32,790 LUT4, 12,800
+CCU2C, 58,616 flip-flops, 165 EBR and 89 MULT18 from yosys, 68,944
+TRELLIS_COMB (82%) after packing. Seeds 1 to 4 were started together with
+router1, and seed 1's placement was routed a second time with router2
+(`ROUTER=router2 THREADS=4`). The post-placement estimates were 41 to
+48 MHz for the core and 78 to 86 MHz for the bridge clock.
+
+Only seed 2 finished. The others were still routing when the build machine
+was replaced, and their results are lost: seed 1 (router1) had 15,176 arcs
+over capacity, seed 1 with router2 swung between 5,000 and 7,000 over
+capacity at iteration 29, and seeds 3 and 4 stood at 209,000 and 49,000.
+
+| Clock | Target (MHz) | Run 2, seed 1 | Run 3, seed 2 |
+|---|---|---|---|
+| core | 75.0 | 73.37 | 67.21 |
+| sdram | 125.0 | 91.27 | 103.75 |
+| usb | 100.0 | 97.87 | 99.10 |
+
+Worst paths of run 3, seed 2:
+
+```
+core  14.88 ns (1.50 logic, 13.38 routing)
+      frame_sequencer.trigger_due -> copy_request -> registers.copy_start
+      -> clock enables of the active register set
+sdram ring.rows.wr_pop -> rows.start -> ring.ring.read_next
+usb   bridge.link.response_fifo read pointer -> soft_reset_write
+      -> IN FIFO read address
+```
+
+Cause. The reset tree and the registered room check moved the core and
+sdram limits, and the core now fails on the register copy, a strobe that
+is decoded in the sequencer and enables every active register across the
+device. The sdram path runs from the row FIFO's pop into the ring's next
+read, the boundary that the ring's out-of-context run did not include.
+
+Fix. The register file's copy strobe is a register, staged writes stall in
+the copy clock, and the sequencer reloads its timer two clocks after the
+due clock (commit eb1839a). The row FIFO and IN FIFO flags leave registers
+and the frame arbiter takes one registered decision per page (sdram merge,
+commit 5f8deda). The hold and crossing checks of this seed are in
+`runs/sta/README.md`.

@@ -245,8 +245,23 @@ The checks of the new cases were shown failing the same way, on altered copies o
 | extra narrow line removed from the case, bench output kept | `frame 2: STATUS view states [1, 2, 2] after the trailer, expected [1, 1, 2]` |
 | core reset bound of 0 to 50 ns in `top_reset_edges_h16` | `frame 1 core reset: first lv1 119.1 ns after the core release, the case needs 0 to 50 ns` |
 | only frame 3 listed as dropped in `top_ring_full_h16` | `frame 4: 0 rows and 0 trailers, expected 16 rows and 1 trailer` and four more |
+| `DROPPED_FRAMES` read as 2 after trailer 0 and as 1 after trailer 5 of `top_ring_full_h16` | `frame 0: DROPPED_FRAMES 2 after the trailer, expected 0 to 0 ...` and the same for frame 5 |
 | PCLK pause of 2.5 us instead of 1.5 us (simulated) | `STATUS view states [1, 1, 2] ... expected [1, 1, 1]`, rows 5 to 12 differ, 14 failures |
 | I2C device moved to address 0x12 (simulated) | `I2C write: no acknowledge bit 1` and four more |
+
+## Lost-frame count after a host stall
+
+`top_ring_full_h16` failed on main after the lost-frame count was changed to count the frame
+numbers that the trailers taken by the bridge skip. The check expected the count of the frame that
+`FRAME_NUMBER` named when the read arrived, but after the host stall the trailers of frames 0 to 2
+leave the ring before frame 5's trailer skips the two dropped frames:
+
+```
+top_ring_full_h16: FAIL frame 0: DROPPED_FRAMES 0 after the trailer, 2 frames dropped or cut before it
+```
+
+The check now accepts the counts between the trailer just received and the latest trailer that
+reached the host before the reply, and the case passes.
 
 ## Not run or not checked
 
