@@ -79,6 +79,11 @@ leaf asserts with the bridge's asynchronous input and releases one clock
 after ``rst_core``, all in the same clock, so every unit leaves reset
 together.
 
+``rst_sdram`` reaches the frame ring through one such leaf
+(``sdram_reset_leaf``), which the placer keeps beside the ring and the
+SDRAM pins. Run 4 placed the synchronizer 90 columns away, and its 7.4 ns
+route to the ring set the sdram clock's worst path.
+
 ``rst_system`` keeps the sensor reset outputs, the bridge reset output and
 the register file's sensor controls alive through a soft reset of the
 core, so the host can still reach the engine. The soft reset logic itself
@@ -257,6 +262,12 @@ transfers.
      - ``reset_copy`` (leaves of the core reset tree)
      - 1 core clock
      - run 3: 4.722 ns
+   * - ``sdram_reset_leaf``
+     - usb, pins, PLL0 lock
+     - sdram
+     - ``reset_copy`` (copy of the sdram reset beside the ring)
+     - 1 sdram clock
+     - not yet run
    * - ``system_reset``
      - pins, PLL0 lock
      - core

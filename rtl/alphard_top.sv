@@ -91,13 +91,14 @@ module alphard_top
   logic [NUM_VIEWS-1:0] soft_reset_sensor;
   logic usb_clock_lost;
 
-  logic core_arst;
+  logic core_arst, sdram_arst, rst_sdram_ring;
 
-  assign core_arst = !reset_n || !pll_locked || soft_reset_core;
+  assign core_arst  = !reset_n || !pll_locked || soft_reset_core;
+  assign sdram_arst = !reset_n || !pll_locked || soft_reset_sdram;
 
   reset_sync core_reset  (.clk(clk_core),  .arst(core_arst), .rst(rst_core));
   reset_sync system_reset (.clk(clk_core), .arst(!reset_n || !pll_locked),                     .rst(rst_system));
-  reset_sync sdram_reset (.clk(clk_sdram), .arst(!reset_n || !pll_locked || soft_reset_sdram), .rst(rst_sdram));
+  reset_sync sdram_reset (.clk(clk_sdram), .arst(sdram_arst), .rst(rst_sdram));
   reset_sync usb_reset   (.clk(clk_usb),   .arst(!reset_n || !usb_pll_locked || usb_clock_lost || soft_reset_usb),
                           .rst(rst_usb));
 
@@ -113,6 +114,10 @@ module alphard_top
   for (genvar k = 0; k < CORE_RESET_LEAVES; k++) begin : g_core_reset_tree
     reset_copy leaf (.clk(clk_core), .arst(core_arst), .rst_in(rst_core), .rst_out(rst_leaf[k]));
   end
+
+  // The synchronizer can be placed far from the SDRAM pins, so the ring takes
+  // a copy that the placer keeps beside it.
+  reset_copy sdram_reset_leaf (.clk(clk_sdram), .arst(sdram_arst), .rst_in(rst_sdram), .rst_out(rst_sdram_ring));
 
   for (genvar v = 0; v < NUM_VIEWS; v++) begin : g_sensor_reset
     reset_sync sensor_reset (.clk(sensor_pclk[v]), .arst(!reset_n || soft_reset_sensor[v]), .rst(rst_sensor[v]));
@@ -407,7 +412,7 @@ module alphard_top
     .core_clk(clk_core), .core_rst(rst_leaf[LEAF_RING]),
     .rec_begin, .rec_accept, .rec_we, .rec_index, .rec_data, .rec_commit, .rec_length,
     .dropped_frames(dropped_frames_core), .sdram_ready(sdram_ready_core),
-    .clk(clk_sdram), .clk_capture, .rst(rst_sdram),
+    .clk(clk_sdram), .clk_capture, .rst(rst_sdram_ring),
     .usb_clk(clk_usb), .usb_rst(rst_usb),
     .usb_valid(record_valid), .usb_data(record_data), .usb_last(record_last), .usb_ready(record_ready),
     .usb_sent(record_sent),

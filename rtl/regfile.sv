@@ -331,11 +331,22 @@ module regfile
   end
 
   // SCALAR REGISTERS
-  logic [SCALARS-1:0] scalar_we;
+  // The staging registers sit beside the units that use them, so each write
+  // enable is one gate of a registered one-hot hit and a common go.
+  logic [SCALARS-1:0] scalar_we, scalar_hit;
+  logic               scalar_go;
+  decode_t            next_req;
 
-  always_comb
-    for (int i = 0; i < SCALARS; i++)
-      scalar_we[i] = execute & req_write & (req.area == A_SCALAR) & (req.index == 7'(i));
+  assign next_req  = decode(req_addr);
+  assign scalar_go = (bus_state == B_EXECUTE) & !staged_hold;
+  assign scalar_we = scalar_hit & {SCALARS{scalar_go}};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      scalar_hit <= '0;
+    else if (bus_state == B_DECODE)
+      for (int i = 0; i < SCALARS; i++)
+        scalar_hit[i] <= req_write & (next_req.area == A_SCALAR) & (next_req.index == 7'(i));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -477,7 +488,7 @@ module regfile
             bus_state <= B_DECODE;
           end
         B_DECODE: begin
-          req       <= decode(req_addr);
+          req       <= next_req;
           bus_state <= B_EXECUTE;
         end
         B_EXECUTE:

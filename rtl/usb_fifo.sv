@@ -16,28 +16,37 @@ module usb_fifo #(
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
 
-  logic [DEPTH_LOG2:0] write_ptr, read_ptr, used;
+  logic [DEPTH_LOG2:0] write_ptr, read_ptr, used, used_next;
+  logic                take, give;
 
-  assign used  = write_ptr - read_ptr;
-  assign empty = used == '0;
-  assign full  = used[DEPTH_LOG2];
-  assign free  = (DEPTH_LOG2+1)'(DEPTH) - used;
+  assign take      = push && !full;
+  assign give      = pop && !empty;
+  assign used_next = used + (DEPTH_LOG2+1)'(take) - (DEPTH_LOG2+1)'(give);
+  assign free      = (DEPTH_LOG2+1)'(DEPTH) - used;
 
-  // POINTERS
+  // POINTERS AND FLAGS
+  // The fill count and both flags are registers, so a flag never waits on
+  // a pointer subtraction.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       write_ptr <= '0;
       read_ptr  <= '0;
+      used      <= '0;
+      empty     <= 1'b1;
+      full      <= 1'b0;
     end else begin
-      if (push && !full) write_ptr <= write_ptr + 1'b1;
-      if (pop && !empty) read_ptr  <= read_ptr + 1'b1;
+      if (take) write_ptr <= write_ptr + 1'b1;
+      if (give) read_ptr  <= read_ptr + 1'b1;
+      used  <= used_next;
+      empty <= used_next == '0;
+      full  <= used_next[DEPTH_LOG2];
     end
 
   // STORAGE
   (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
 
   always_ff @(posedge clk)
-    if (push && !full) memory[write_ptr[DEPTH_LOG2-1:0]] <= push_data;
+    if (take) memory[write_ptr[DEPTH_LOG2-1:0]] <= push_data;
 
   assign head = memory[read_ptr[DEPTH_LOG2-1:0]];
 

@@ -154,25 +154,26 @@ module usb_link (
   typedef enum logic [1:0] {CMD_OPERATION, CMD_DATA, CMD_EXECUTE, CMD_WAIT} command_state_t;
 
   command_state_t command_state;
-  logic [3:0]     operation;
   logic [7:0]     tag;
   logic [15:0]    address;
   logic [31:0]    write_data;
   logic           response_full, response_push;
   logic [1:0]     response_status;
   logic [31:0]    response_data;
-  logic           is_read, is_write, local_access, silent;
+  logic           is_read, is_write, local_access, remote, silent;
 
-  assign is_read      = operation == 4'd1;
-  assign is_write     = operation == 4'd2;
-  assign local_access = address == SOFT_RESET_ADDR;
-  assign silent       = is_write & local_access & write_data[2];
-  assign rx_pop       = ~rx_empty & ((command_state == CMD_OPERATION) | (command_state == CMD_DATA));
+  assign silent = is_write & local_access & write_data[2];
+  assign rx_pop = ~rx_empty & ((command_state == CMD_OPERATION) | (command_state == CMD_DATA));
 
+  // The operation and address are decoded as the command word is taken, so
+  // the execute clock starts from flip-flops.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       command_state <= CMD_OPERATION;
-      operation     <= '0;
+      is_read       <= 1'b0;
+      is_write      <= 1'b0;
+      local_access  <= 1'b0;
+      remote        <= 1'b0;
       tag           <= '0;
       address       <= '0;
       write_data    <= '0;
@@ -180,7 +181,10 @@ module usb_link (
       case (command_state)
         CMD_OPERATION:
           if (!rx_empty) begin
-            operation     <= rx_word[31:28];
+            is_read       <= rx_word[31:28] == 4'd1;
+            is_write      <= rx_word[31:28] == 4'd2;
+            local_access  <= rx_word[15:0] == SOFT_RESET_ADDR;
+            remote        <= (rx_word[31:28] == 4'd1 || rx_word[31:28] == 4'd2) && rx_word[15:0] != SOFT_RESET_ADDR;
             tag           <= rx_word[23:16];
             address       <= rx_word[15:0];
             command_state <= CMD_DATA;
@@ -192,7 +196,7 @@ module usb_link (
           end
         CMD_EXECUTE:
           if (!response_full)
-            command_state <= (is_read | is_write) & !local_access ? CMD_WAIT : CMD_OPERATION;
+            command_state <= remote ? CMD_WAIT : CMD_OPERATION;
         default:
           if (reply) command_state <= CMD_OPERATION;
       endcase
@@ -200,7 +204,7 @@ module usb_link (
   // Requests and responses leave only when the response queue has room, so
   // a response is never held back inside the parser.
   always_comb begin
-    request          = (command_state == CMD_EXECUTE) & !response_full & (is_read | is_write) & !local_access;
+    request          = (command_state == CMD_EXECUTE) & !response_full & remote;
     soft_reset_write = (command_state == CMD_EXECUTE) & !response_full & is_write & local_access;
     response_push    = 1'b0;
     response_status  = 2'd0;

@@ -4,7 +4,7 @@ set -uo pipefail
 seed=${1:?seed}
 build=${BUILD:-build}
 router=${ROUTER:-router1}
-out=$build/pnr/seed$seed${ROUTER:+-$router}
+out=$build/pnr/seed$seed${ROUTER:+-$router}${PLACER:+-$PLACER}
 mkdir -p "$out"
 rm -f "$out"/status "$out"/pack_status
 
@@ -18,7 +18,7 @@ fi
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$build"/synth/alphard_top.json --lpf constraints/alphard.lpf \
-    --placer static --router "$router" --seed "$seed" "${extra[@]}" \
+    --placer "${PLACER:-static}" --router "$router" --seed "$seed" "${extra[@]}" \
     --report "$out"/report.json --write "$out"/routed.json --sdf "$out"/routed.sdf \
     --textcfg "$out"/alphard.config \
     -l "$out"/nextpnr.log > /dev/null 2>&1
