@@ -14,7 +14,7 @@ LPF      := constraints/alphard.lpf
 SEED     ?= 1
 UNITS    := $(sort $(notdir $(wildcard tests/unit/*)))
 
-.PHONY: test lint model-test pins-check unit tb synth pack pnr seeds sta release accuracy mutants ooc clean rates netlist-smoke
+.PHONY: test lint model-test pins-check unit tb synth pack pnr seeds sta release accuracy mutants ooc clean rates netlist-smoke coverage xcheck
 
 # The independent checks run side by side; packing needs the synthesized netlist.
 test:
@@ -97,12 +97,22 @@ mutants:
 
 # FULL-RATE RUNS AND NETLIST SMOKE (full size, outside CI)
 rates:
-	tests/rate/run.sh
+	tests/rate/run.sh $(RATE_CASES)
 
 netlist-smoke:
 	tests/top/netlist_smoke.sh
 
-release: test seeds accuracy rates netlist-smoke
+# COVERAGE AND FOUR-STATE RUN (outside CI)
+coverage:
+	tests/top/coverage.sh
+
+xcheck:
+	tests/top/xcheck.sh
+
+# The release leaves out the full-height ring fill (rate_ring_h480), which needs
+# about 3.3 hours of CPU; `make rates` alone runs it.
+release: RATE_CASES = rate_full_h480 rate_stall_h8 rate_stall_h480
+release: test seeds accuracy rates netlist-smoke coverage xcheck
 
 clean:
 	rm -rf $(BUILD)/*

@@ -47,11 +47,22 @@ module sdram_phy (
   // so the pins show COMMAND INHIBIT and a released bus before the first clock.
   localparam logic [CMD_BITS-1:0] STARTS_HIGH = {1'b0, 4'hF, 19'h0000F};
 
+  // The write-enable pin (AD3) sits in a bottom I/O tile whose I/O logic the
+  // bitstream database does not describe, and ecppack refuses a register packed
+  // there, so that one register stays in the fabric.
+  localparam logic [CMD_BITS-1:0] IN_FABRIC = 24'h080000;
+
   for (genvar i = 0; i < CMD_BITS; i++) begin : g_cmd
-    (* syn_useioff, ioff_dir = "output" *)
-    TRELLIS_FF #(.CLKMUX("CLK"), .REGSET(STARTS_HIGH[i] ? "SET" : "RESET")) cmd_reg (
-      .CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(cmd_bits[i]), .Q(cmd_pins[i])
-    );
+    if (IN_FABRIC[i]) begin : fabric
+      TRELLIS_FF #(.CLKMUX("CLK"), .REGSET(STARTS_HIGH[i] ? "SET" : "RESET")) cmd_reg (
+        .CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(cmd_bits[i]), .Q(cmd_pins[i])
+      );
+    end else begin : pad
+      (* syn_useioff, ioff_dir = "output" *)
+      TRELLIS_FF #(.CLKMUX("CLK"), .REGSET(STARTS_HIGH[i] ? "SET" : "RESET")) cmd_reg (
+        .CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(cmd_bits[i]), .Q(cmd_pins[i])
+      );
+    end
   end
 
   // DATA

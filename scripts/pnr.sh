@@ -16,7 +16,8 @@ if [ -n "${PREPLACE:-}" ]; then
     extra+=(--pre-place "$PREPLACE")
 fi
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+# A seed that does not converge is stopped and reported as unfinished.
+timeout "${PNR_TIMEOUT:-9000}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$build"/synth/alphard_top.json --lpf constraints/alphard.lpf \
     --placer "${PLACER:-static}" --router "$router" --seed "$seed" "${extra[@]}" \
     --report "$out"/report.json --write "$out"/routed.json --sdf "$out"/routed.sdf \
@@ -24,7 +25,9 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     -l "$out"/nextpnr.log > /dev/null 2>&1
 echo $? > "$out"/status
 
-if [ "$(cat "$out"/status)" = 0 ]; then
+# A routed design that misses timing is packed too, to show that the bitstream
+# builds; only a run with status 0 is an image to load.
+if [ -s "$out"/alphard.config ]; then
     ecppack --compress "$out"/alphard.config "$out"/alphard.bit > "$out"/ecppack.log 2>&1
     echo $? > "$out"/pack_status
 fi
