@@ -162,3 +162,66 @@ due clock (commit eb1839a). The row FIFO and IN FIFO flags leave registers
 and the frame arbiter takes one registered decision per page (sdram merge,
 commit 5f8deda). The hold and crossing checks of this seed are in
 `runs/sta/README.md`.
+
+## Run 4: registered copy strobe and the sdram merge (commit d1add78)
+
+The netlist of commit d1add78 (31,762 LUT4, 12,937 CCU2C, 59,478 flip-flops,
+165 EBR, 89 MULT18 from yosys; 68,184 TRELLIS_COMB, 82%, after packing).
+Seeds 1 to 4 ran side by side with router1. Placement took 13 to 19
+minutes and routing 18 to 40 minutes on seeds 1, 2 and 4. Seed 3 still had
+54,000 arcs over capacity after 80 minutes of routing and was stopped.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 4 |
+|---|---|---|---|---|
+| core | 75.0 | 67.40 | 66.35 | 70.58 |
+| sdram | 125.0 | **134.23** | 89.10 | 98.43 |
+| usb | 100.0 | **105.93** | **109.25** | 85.71 |
+
+Seed 1 met the sdram and usb clocks for the first time. Worst paths:
+
+```
+sdram seed 2  11.22 ns (0.88 logic, 10.35 routing)
+      ring.ring.controller.rst (sdram reset synchronizer at X10/Y13)
+      -> 8.74 ns -> ring.rows.pop -> ring.ring.head CE (X116/Y88)
+usb   seed 4  11.67 ns (1.71 logic, 9.96 routing, 15 steps)
+      bridge.link.address -> SOFT_RESET_ADDR compare -> request -> register request word
+usb   seed 2   9.15 ns  ring.to_usb.words (DP16KD, 5.05 ns clock to output) -> tx_word
+core  seed 1  14.84 ns (1.29 logic, 13.54 routing)
+      costs.u_narrow.u_plan.read_phase -> costs.tick_next -> costs.next_x CE
+core  seed 2  15.07 ns (1.71 logic, 13.36 routing)
+      registers.clearing ... active_we -> scalar_we -> registers.staging CE (X115/Y74)
+core  seed 4  14.17 ns (2.27 logic, 11.90 routing)
+      aggregate.horizontal_path.raw_tree -> final compares (X51/Y25)
+      -> minimum_copy (X91/Y76)
+```
+
+Cause. The sdram paths of seeds 2 and 4 start at the reset synchronizer,
+which the placer put 90 columns from the ring it resets. The bridge decoded
+its command address in the execute clock, and its small FIFOs formed their
+flags through a pointer subtraction. On the core clock each seed fails in a
+different unit, and every path is more than 85% routing across half the
+device: the cost schedule's tick, the register file's scalar write enable,
+and the SGM's horizontal minimum, whose cells spread over 70 by 54 tiles
+(the unit spans columns 39 to 109 and rows 29 to 83 on seed 4).
+
+Fix (commit 0fa71d9 and the merges after it). The ring takes its own copy
+of the sdram reset (`sdram_reset_leaf`), the bridge decodes the operation
+and address as the command word is taken, its FIFOs keep registered flags,
+and each scalar staging register is enabled by a registered one-hot hit
+and one common go. The cost schedule path is taken up in the cost volume
+record. The SGM spread is a placement matter at 82% fill; the cost volume
+and SGM area work brings the fill down, and `constraints/floorplan.py`
+gives regions that only the heap placer honours.
+
+The hold and crossing checks ran on seed 4 (`make sta`): hold passed, with
+the clock skew taken from the routed clock nets (worst slack 0.245 ns).
+The crossing check failed on two table rows (the new `sdram_reset_leaf` is
+not in this netlist, and yosys merged `ring.to_usb.crossing.rd_into_wr`
+into `ring.to_usb.lost_into_core.src_into_dst`, which the table lacked),
+and the bridge budget failed as in run 3 (input hold -2.595 ns).
+
+`ecppack` refused the routed design of seed 1: `no word named
+'IOLOGICA.DELAY.DEL_VALUE'`. The register of `sdram_we_n` (pin AD3, tile
+MIB_R95C18:SPICB0) was packed into I/O logic, which the Trellis database
+does not describe for that tile type. Commit 09de815 keeps that register
+in the fabric.
