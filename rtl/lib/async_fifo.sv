@@ -92,38 +92,46 @@ module async_fifo #(
 
   // WRITE POINTER INTO READ DOMAIN
   (* async_reg = "true" *) ptr_t wr_gray_meta, wr_gray_sync;
-  ptr_t wr_bin_at_rd;
 
   always_ff @(posedge rd_clk or posedge rd_clear)
     if (rd_clear) begin
       wr_gray_meta <= '0;
       wr_gray_sync <= '0;
-      wr_bin_at_rd <= '0;
     end else begin
       wr_gray_meta <= wr_gray;
       wr_gray_sync <= wr_gray_meta;
-      wr_bin_at_rd <= from_gray(wr_gray_sync);
     end
 
   // READ POINTER
   // The incremented pointer is a register, so the RAM read address is a
-  // multiplexer behind rd_en rather than an adder.
+  // multiplexer behind rd_en rather than an adder. The empty compare is made
+  // a clock ahead in gray code, against both pointers the next clock can
+  // hold, and the pop only selects between the two results. rd_match takes
+  // the place of the gray-to-binary stage, so a word becomes visible exactly
+  // as late as before.
   ptr_t rd_bin, rd_plus, rd_next;
-  logic rd_pop;
+  ptr_t rd_gray_plus;
+  logic rd_pop, rd_match;
 
-  assign rd_empty = rd_closed | (rd_bin == wr_bin_at_rd);
+  assign rd_empty = rd_closed | rd_match;
   assign rd_pop   = rd_en & ~rd_empty;
   assign rd_next  = rd_pop ? rd_plus : rd_bin;
 
   always_ff @(posedge rd_clk or posedge rd_clear)
     if (rd_clear) begin
-      rd_bin  <= '0;
-      rd_plus <= ptr_t'(1);
-      rd_gray <= '0;
+      rd_bin       <= '0;
+      rd_plus      <= ptr_t'(1);
+      rd_gray      <= '0;
+      rd_gray_plus <= to_gray(ptr_t'(1));
+      rd_match     <= 1'b1;
     end else begin
-      rd_bin  <= rd_next;
-      rd_plus <= rd_next + 1'b1;
-      rd_gray <= to_gray(rd_next);
+      rd_bin   <= rd_next;
+      rd_plus  <= rd_next + 1'b1;
+      rd_match <= rd_pop ? rd_gray_plus == wr_gray_sync : rd_gray == wr_gray_sync;
+      if (rd_pop) begin
+        rd_gray      <= rd_gray_plus;
+        rd_gray_plus <= to_gray(rd_plus + 1'b1);
+      end
     end
 
   // STORAGE
