@@ -8,6 +8,7 @@ rtl/lib/pulse_sync.sv
 rtl/lib/gray_sync.sv
 rtl/lib/reset_handshake.sv
 rtl/lib/async_fifo.sv
+rtl/lib/block_ram.sv
 rtl/lib/io_register.sv
 rtl/lib/reset_copy.sv
 rtl/sensor_capture.sv

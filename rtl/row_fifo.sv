@@ -96,13 +96,20 @@ module row_fifo (
   );
 
   // STORAGE
-  (* ram_style = "block" *) logic [31:0] words [1 << DEPTH_LOG2];
   logic [DEPTH_LOG2-1:0] write_addr;
+  logic [31:0]           staged_word;
 
   assign write_addr = base[DEPTH_LOG2-1:0] + DEPTH_LOG2'(rec_index);
 
-  always_ff @(posedge core_clk)
-    if (rec_we && rec_accept) words[write_addr] <= rec_data;
+  block_ram #(.BYTES(4)) words (
+    .write_clk (core_clk),
+    .write_en  (rec_we & rec_accept),
+    .write_addr(write_addr),
+    .write_data(rec_data),
+    .read_clk  (sdram_clk),
+    .read_addr (read_ptr[DEPTH_LOG2-1:0]),
+    .read_data (staged_word)
+  );
 
   // SDRAM SIDE
   // Words move from the RAM into an eight-entry queue ahead of the reader,
@@ -123,7 +130,6 @@ module row_fifo (
   logic        credit_ok;
   logic        fetched, fetched_first, fetched_last;
   logic        staged, staged_first, staged_last;
-  logic [31:0] fetched_word, staged_word;
   logic        pop;
   slot_t       queue_head, queue_next, queue_tail;
 
@@ -216,11 +222,6 @@ module row_fifo (
         rd_last  <= staged_last;
       end
     end
-
-  always_ff @(posedge sdram_clk) begin
-    fetched_word <= words[read_ptr[DEPTH_LOG2-1:0]];
-    staged_word  <= fetched_word;
-  end
 
   always_ff @(posedge sdram_clk)
     if (staged) begin
