@@ -69,8 +69,8 @@ module DP16KD #(
     for (int row = 0; row < 1024; row++) memory[row] = INITVAL[row / 16][(row % 16) * 20 +: 18];
     if (!(DATA_WIDTH_A inside {1, 2, 4, 9, 18, 36}) || !(DATA_WIDTH_B inside {1, 2, 4, 9, 18, 36}))
       $fatal(1, "DP16KD: widths %0d and %0d", DATA_WIDTH_A, DATA_WIDTH_B);
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
-      $fatal(1, "DP16KD: output register or chip-select decode not modelled");
+    if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
+      $fatal(1, "DP16KD: chip-select decode not modelled");
   end
 
   // PORTS
@@ -89,12 +89,24 @@ module DP16KD #(
 
   // A 36-bit port takes its upper half from the B data pins and returns it on
   // the B outputs.
-  logic [35:0] read_a, read_b;
+  logic [35:0] read_a, read_b, held_a, held_b, shown_a, shown_b;
+
+  assign shown_a = REGMODE_A == "OUTREG" ? held_a : read_a;
+  assign shown_b = REGMODE_B == "OUTREG" ? held_b : read_b;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3,
-          DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? read_b[17:0] : read_a[17:0];
+          DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? shown_b[17:0] : shown_a[17:0];
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3,
-          DOB2, DOB1, DOB0} = DATA_WIDTH_B == 36 ? read_b[35:18] : read_b[17:0];
+          DOB2, DOB1, DOB0} = DATA_WIDTH_B == 36 ? shown_b[35:18] : shown_b[17:0];
+
+  // OUTPUT REGISTERS
+  always @(posedge clock_a)
+    if (RSTA)      held_a <= '0;
+    else if (OCEA) held_a <= read_a;
+
+  always @(posedge clock_b)
+    if (RSTB)      held_b <= '0;
+    else if (OCEB) held_b <= read_b;
 
   // BIT ADDRESSING
   // Position of bit i of word w in the flat 18,432-bit store, or -1 for a
