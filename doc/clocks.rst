@@ -379,12 +379,18 @@ transfers.
      - ``gray_sync``, 12 bits
      - skew under 1 sdram clock
      - run 3: 1.770 ns, skew 1.256 ns
-   * - ``ring.rows.read_return.src_into_dst``
+   * - ``ring.rows.read_return.destination_side.request_sync``
      - sdram
      - core
-     - ``reset_sync``
+     - ``sync_bit`` (gray code reset request)
      - 1 core clock
-     - run 3: 5.740 ns
+     - not yet run (replaces a reset bridge measured in run 3)
+   * - ``ring.rows.read_return.source_side.answer_sync``
+     - core
+     - sdram
+     - ``sync_bit`` (gray code reset answer)
+     - 1 sdram clock
+     - not yet run
    * - ``ring.rows.sdram_into_core``, ``ring.rows.lengths.rd_into_wr``,
        ``ring.ring_drop_into_core.src_into_dst``
      - sdram
@@ -446,6 +452,18 @@ transfers.
      - core
      - ``gray_sync``, 16 bits (lost frames)
      - skew under 1 usb clock
+     - not yet run
+   * - ``ring.to_usb.lost_into_core.destination_side.request_sync``
+     - usb
+     - core
+     - ``sync_bit`` (gray code reset request)
+     - 1 core clock
+     - not yet run
+   * - ``ring.to_usb.lost_into_core.source_side.answer_sync``
+     - core
+     - usb
+     - ``sync_bit`` (gray code reset answer)
+     - 1 usb clock
      - not yet run
    * - ``ring.ready_into_core``
      - sdram

@@ -10,20 +10,37 @@ module gray_sync #(
   output logic [WIDTH-1:0] dst_count
 );
 
+  // RESET HANDSHAKE
+  // The jump of the source back to zero is not a single gray step, so the
+  // destination holds its copy at zero from the moment it sees the source's
+  // reset request until the request is withdrawn. The request needs two
+  // destination stages and the code three, so the jump never reaches
+  // dst_count, which therefore changes only on its own clock.
+  logic src_down, src_seen, dst_down, dst_seen;
+  logic dst_hold;
+
+  /* verilator lint_off UNUSEDSIGNAL */  // neither side refuses anything
+  logic src_closed, dst_closed;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  reset_handshake source_side (
+    .clk(src_clk), .rst(src_rst), .remote_down(dst_down), .remote_seen(dst_seen),
+    .down(src_down), .seen(src_seen), .closed(src_closed)
+  );
+
+  reset_handshake destination_side (
+    .clk(dst_clk), .rst(dst_rst), .remote_down(src_down), .remote_seen(src_seen),
+    .down(dst_down), .seen(dst_seen), .closed(dst_closed)
+  );
+
+  assign dst_hold = dst_rst | dst_seen;
+
   // SOURCE
   logic [WIDTH-1:0] src_gray;
 
   always_ff @(posedge src_clk or posedge src_rst)
     if (src_rst) src_gray <= '0;
     else         src_gray <= src_count ^ (src_count >> 1);
-
-  // RESET HOLD
-  // The copy is held at zero while the source is in reset, because the jump
-  // of the source back to zero is not a single gray step.
-  logic src_rst_seen, dst_hold;
-
-  reset_sync src_into_dst (.clk(dst_clk), .arst(src_rst), .rst(src_rst_seen));
-  assign dst_hold = dst_rst | src_rst_seen;
 
   // DESTINATION
   (* async_reg = "true" *) logic [WIDTH-1:0] gray_meta, gray_stable;

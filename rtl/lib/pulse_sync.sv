@@ -1,4 +1,4 @@
-// Toggle-based pulse crossing, cleared on both sides by either reset.
+// Toggle-based pulse crossing with a reset handshake between its sides.
 module pulse_sync (
   input  logic src_clk,
   input  logic src_rst,
@@ -8,38 +8,47 @@ module pulse_sync (
   output logic dst_pulse
 );
 
-  // RESET HOLD
-  // Each side clears while the other is in reset, so a reset on one side
-  // alone can never leave the toggle and its copy unequal.
-  logic dst_rst_seen, src_rst_seen;
-  logic src_hold, dst_hold;
+  // RESET HANDSHAKE
+  // The source takes no pulse while its side is closed, and the destination
+  // masks its output while its own side is closed and keeps following the
+  // toggle, so a toggle cleared by a reset is never seen as a pulse.
+  logic src_down, src_seen, src_closed;
+  logic dst_down, dst_seen, dst_closed;
 
-  reset_sync dst_into_src (.clk(src_clk), .arst(dst_rst), .rst(dst_rst_seen));
-  reset_sync src_into_dst (.clk(dst_clk), .arst(src_rst), .rst(src_rst_seen));
+  reset_handshake source_side (
+    .clk(src_clk), .rst(src_rst), .remote_down(dst_down), .remote_seen(dst_seen),
+    .down(src_down), .seen(src_seen), .closed(src_closed)
+  );
 
-  assign src_hold = src_rst | dst_rst_seen;
-  assign dst_hold = dst_rst | src_rst_seen;
+  reset_handshake destination_side (
+    .clk(dst_clk), .rst(dst_rst), .remote_down(src_down), .remote_seen(src_seen),
+    .down(dst_down), .seen(dst_seen), .closed(dst_closed)
+  );
 
   // SOURCE TOGGLE
   logic toggle;
 
-  always_ff @(posedge src_clk or posedge src_hold)
-    if (src_hold)       toggle <= 1'b0;
-    else if (src_pulse) toggle <= ~toggle;
+  always_ff @(posedge src_clk or posedge src_rst)
+    if (src_rst)                        toggle <= 1'b0;
+    else if (src_pulse && !src_closed)  toggle <= ~toggle;
 
   // DESTINATION EDGE
+  // The toggle passes three stages, one more than the reset request, so the
+  // mask is up before a toggle cleared by the source's reset arrives.
   (* async_reg = "true" *) logic [1:0] stages;
-  logic last;
+  logic settled, last;
 
-  always_ff @(posedge dst_clk or posedge dst_hold)
-    if (dst_hold) begin
-      stages <= '0;
-      last   <= 1'b0;
+  always_ff @(posedge dst_clk or posedge dst_rst)
+    if (dst_rst) begin
+      stages  <= '0;
+      settled <= 1'b0;
+      last    <= 1'b0;
     end else begin
-      stages <= {stages[0], toggle};
-      last   <= stages[1];
+      stages  <= {stages[0], toggle};
+      settled <= stages[1];
+      last    <= settled;
     end
 
-  assign dst_pulse = stages[1] ^ last;
+  assign dst_pulse = (settled ^ last) & ~dst_closed;
 
 endmodule

@@ -242,32 +242,67 @@ module tb_cdc;
   );
 
   int pulse_gap = 0;
-  bit counting = 1;
+  bit counting = 0;
+  bit traffic = 0;                               // count and pulses run through the reset
+  bit first_count = 0, first_pulse = 0;          // access in the first clock after a reset
+  bit pulse_window = 0;
+  int window_pulses = 0;
+  logic [15:0] ceiling = 0;
 
   always @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
       count <= 0;
       pulse <= 0;
     end else begin
-      if (counting && $urandom_range(3) == 0) count <= count + 1;
+      if (counting && (first_count || $urandom_range(3) == 0)) count <= count + 1;
       pulse_gap++;
       pulse <= 0;
-      if (counting && pulse_gap > 6 && $urandom_range(3) == 0) begin
+      if (counting && (first_pulse || (pulse_gap > 6 && $urandom_range(3) == 0))) begin
         pulse <= 1;
         pulse_gap = 0;
         pulses_sent++;
+        if (pulse_window) window_pulses++;
       end
+      first_count = 0;
+      first_pulse = 0;
     end
 
+  always @(posedge wr_clk) begin
+    #0.02;
+    if (count > ceiling) ceiling = count;
+  end
+
+  // Across a reset the copy may only fall to zero, and it never shows a
+  // value that the source has not held since the copy was last zero.
   always @(posedge rd_clk) begin
     #0.05;
     if (pulse_seen) pulses_seen++;
-    if (!rd_rst && !wr_rst && counting) begin
+    if (pulses_seen > pulses_sent) fail($sformatf("%0d pulses seen, %0d sent", pulses_seen, pulses_sent));
+    if (started && count_seen < last_seen && count_seen != 0)
+      fail($sformatf("gray count fell from %0d to %0d", last_seen, count_seen));
+    if (started && count_seen > ceiling)
+      fail($sformatf("gray count %0d above every source value since its last zero (%0d)", count_seen, ceiling));
+    if (!rd_rst && !wr_rst && counting && !traffic) begin
       if (count_seen < last_seen) fail($sformatf("gray count went back from %0d to %0d", last_seen, count_seen));
       if (count_seen > count) fail($sformatf("gray count %0d ahead of source %0d", count_seen, count));
     end
+    if (count_seen == 0) ceiling = count;
     last_seen = count_seen;
   end
+
+  int unclocked_count_changes = 0, unclocked_pulse_changes = 0;
+
+  always @(count_seen)
+    if (!clocked(rd_edge_at, rd_rst_at)) begin
+      unclocked_count_changes++;
+      fail($sformatf("gray count copy changed %0.2f ns after a read clock edge", $realtime - rd_edge_at));
+    end
+
+  always @(pulse_seen)
+    if (!clocked(rd_edge_at, rd_rst_at)) begin
+      unclocked_pulse_changes++;
+      fail($sformatf("pulse output changed %0.2f ns after a read clock edge", $realtime - rd_edge_at));
+    end
 
   // RESET PULSES
   // A reset rises 0.2 to 2.0 ns after an edge of its clock and falls just
@@ -290,6 +325,8 @@ module tb_cdc;
     end
     force_write = write_side || other;
     force_read  = !write_side || other;
+    first_count = traffic;
+    first_pulse = traffic;
     for (int f = 0; f < 2; f++) begin
       wr_en[f] = wr_en[f] || force_write;
       rd_en[f] = rd_en[f] || force_read;
@@ -308,6 +345,7 @@ module tb_cdc;
   endtask
 
   int open_write_max = 0;
+  int traffic_pulses_lost = 0;
 
   task automatic wait_open();
     int clocks;
@@ -332,12 +370,22 @@ module tb_cdc;
   // ended, and these are discarded. A burst of kind 2 rounds at the end
   // puts resets inside the handshake of the one before, where only the
   // order of the words is checked.
-  task automatic reset_round(int kind, bit write_side, bit burst = 0);
+  // With traffic set the count and the pulses keep running through a reset
+  // of one side, and the pulses sent from 8 write clocks before it to 40
+  // after it may be lost.
+  task automatic reset_round(int kind, bit write_side, bit burst = 0, bit with_traffic = 0);
     late_request = burst;
-    counting     = 0;
-    repeat (10) @(posedge rd_clk);
-    if (pulses_seen != pulses_sent)
-      fail($sformatf("%0d pulses sent, %0d seen", pulses_sent, pulses_seen));
+    traffic      = with_traffic;
+    if (traffic) begin
+      pulse_window  = 1;
+      window_pulses = 0;
+      repeat (8) @(posedge wr_clk);
+    end else begin
+      counting = 0;
+      repeat (10) @(posedge rd_clk);
+      if (pulses_seen != pulses_sent)
+        fail($sformatf("%0d pulses sent, %0d seen", pulses_sent, pulses_seen));
+    end
     case (kind)
       0: pulse_reset(1, 1 + $urandom_range(7));
       1: pulse_reset(0, 1 + $urandom_range(7));
@@ -364,6 +412,19 @@ module tb_cdc;
     writing      = 1;
     loose        = 0;
     wait_open();
+    if (traffic) begin
+      repeat (40) @(posedge wr_clk);
+      pulse_window = 0;
+      repeat (200) @(posedge wr_clk);
+      counting = 0;
+      repeat (20) @(posedge rd_clk);
+      if (pulses_seen < pulses_sent - window_pulses)
+        fail($sformatf("%0d pulses lost across a reset, %0d sent near it", pulses_sent - pulses_seen, window_pulses));
+      traffic_pulses_lost += pulses_sent - pulses_seen;
+      traffic     = 0;
+      pulses_sent = 0;
+      pulses_seen = 0;
+    end
     repeat (20) @(posedge rd_clk);
     if (pulses_seen != pulses_sent) fail("pulse seen across a reset");
     pulses_sent = 0;
@@ -382,11 +443,21 @@ module tb_cdc;
     @(posedge rd_clk) #0.05 rd_rst = 0;
     started = 1;
 
+    // pulses sent before both sides of the crossing are open are lost
+    repeat (40) @(posedge wr_clk);
+    counting = 1;
+
     for (int round = 0; round < 96; round++) begin
       write_percent = $urandom_range(90, 10);
       read_percent  = $urandom_range(90, 10);
       #(10000 + $urandom_range(10000));
       reset_round(round % 4, round % 8 < 4);
+    end
+
+    // one side alone with the count and the pulses running
+    for (int round = 0; round < 400; round++) begin
+      #(500 + $urandom_range(2000));
+      reset_round(round % 2, round % 2 == 0, 0, 1);
     end
 
     write_percent = 90;
@@ -412,7 +483,9 @@ module tb_cdc;
     $display("writes %0d/%0d, reads %0d/%0d, first-clock accesses %0d, refused writes %0d, reads %0d",
              writes[0], writes[1], reads[0], reads[1], first_clock_accesses, refused_writes, refused_reads);
     $display("write side open again within %0d write clocks of the last check", open_write_max);
-    $display("unclocked flag changes: write %0d, read %0d", unclocked_write_flags, unclocked_read_flags);
+    $display("unclocked flag changes: write %0d, read %0d, gray copy %0d, pulse %0d", unclocked_write_flags,
+             unclocked_read_flags, unclocked_count_changes, unclocked_pulse_changes);
+    $display("pulses lost in resets with traffic: %0d", traffic_pulses_lost);
     if (errors == 0) begin
       $display("PASS tb_cdc");
       $finish;
