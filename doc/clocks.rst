@@ -507,12 +507,18 @@ transfers.
      - held data, reply word (tag, status, data)
      - 2 usb clocks
      - run 3: 5.065 ns
-   * - ``bridge.crossing.core_into_usb``, ``usb_into_core``
-     - core, usb
-     - usb, core
-     - ``reset_sync``
-     - 1 destination clock
-     - run 3: 2.529 ns
+   * - ``bridge.crossing.core_side.request_sync``, ``answer_sync``
+     - usb
+     - core
+     - ``sync_bit`` (handshake reset request and answer)
+     - 1 core clock
+     - not yet run (replaces the reset bridges measured in run 3)
+   * - ``bridge.crossing.usb_side.request_sync``, ``answer_sync``
+     - core
+     - usb
+     - ``sync_bit`` (handshake reset request and answer)
+     - 1 usb clock
+     - not yet run
    * - ``soft_resets.g_domain[d].request_sync``
      - usb
      - core, sdram, sensor v
@@ -532,9 +538,9 @@ transfers.
      - asynchronous input
      - no register path
 
-``down_sync`` in the register handshake and ``flush_sync`` in the USB FIFO synchronize signals that are already on
-their destination clock (the copies of the other side's reset), so they
-are not crossings. The PLL0 lock bit is asynchronous to every clock and
+``flush_sync`` in the USB FIFO synchronizes a signal that is already on
+its destination clock (the copy of the sdram reset), so it is not a
+crossing. The PLL0 lock bit is asynchronous to every clock and
 passes ``lock_sync`` before the status word reads it.
 
 Runs

@@ -25,24 +25,33 @@ module reg_crossing (
 
   localparam int TAG_BITS = 4;
 
-  // RESET HOLD
-  // Either reset clears the request, the acknowledge and both synchronizers
-  // at once, and each side stays cleared until its copy of the other reset
-  // has been released.
-  logic core_rst_seen, usb_rst_seen;
+  // RESET HANDSHAKE
+  // Each side learns of the other side's reset through a synchronizer, so
+  // the handshake flags change only on their own clock. The core side
+  // starts no access while its side is closed, so a request cut by a reset
+  // is never carried out after it.
+  logic usb_down, usb_seen, usb_closed;
+  logic core_down, core_seen, core_closed;
   logic usb_hold, core_hold;
 
-  reset_sync core_into_usb (.clk(usb_clk),  .arst(core_rst), .rst(core_rst_seen));
-  reset_sync usb_into_core (.clk(core_clk), .arst(usb_rst),  .rst(usb_rst_seen));
+  reset_handshake usb_side (
+    .clk(usb_clk), .rst(usb_rst), .remote_down(core_down), .remote_seen(core_seen),
+    .down(usb_down), .seen(usb_seen), .closed(usb_closed)
+  );
 
-  assign usb_hold  = usb_rst | core_rst_seen;
-  assign core_hold = core_rst | usb_rst_seen;
+  reset_handshake core_side (
+    .clk(core_clk), .rst(core_rst), .remote_down(usb_down), .remote_seen(usb_seen),
+    .down(core_down), .seen(core_seen), .closed(core_closed)
+  );
+
+  assign usb_hold  = usb_rst | usb_seen;
+  assign core_hold = core_rst | core_seen;
 
   // USB SIDE
   typedef enum logic [1:0] {U_IDLE, U_ISSUE, U_WAIT} usb_state_t;
 
   usb_state_t          usb_state;
-  logic                req, ack_seen, core_down;
+  logic                req, ack_seen;
   logic                req_write;
   logic [15:0]         req_addr;
   logic [31:0]         req_wdata;
@@ -52,17 +61,12 @@ module reg_crossing (
   logic [1:0]          ack_status;
   logic [31:0]         ack_rdata;
   logic                issue, withdraw;
+  logic [2:0]          wait_left;
 
   sync_bit ack_sync (.clk(usb_clk), .rst(usb_hold), .d(ack), .q(ack_seen));
 
-  // The reset copy rises asynchronously, so the state machine reads it only
-  // through a synchronizer. Until the copy arrives the request flop is held
-  // clear, so a request issued in that window is answered with status 1 once
-  // the copy is seen.
-  sync_bit down_sync (.clk(usb_clk), .rst(usb_rst), .d(core_rst_seen), .q(core_down));
-
-  assign issue    = (usb_state == U_ISSUE) & ~core_down & ~ack_seen;
-  assign withdraw = (usb_state == U_WAIT) & (core_down | ack_seen);
+  assign issue    = (usb_state == U_ISSUE) & ~usb_closed & ~ack_seen;
+  assign withdraw = (usb_state == U_WAIT) & (usb_closed | ack_seen);
 
   always_ff @(posedge usb_clk or posedge usb_hold)
     if (usb_hold)      req <= 1'b0;
@@ -77,13 +81,22 @@ module reg_crossing (
       reply        <= 1'b0;
       reply_status <= '0;
       reply_rdata  <= '0;
+      wait_left    <= '0;
     end else begin
       reply <= 1'b0;
       case (usb_state)
         U_IDLE:
-          if (request) usb_state <= U_ISSUE;
+          if (request) begin
+            usb_state <= U_ISSUE;
+            wait_left <= '1;
+          end
+
+        // A request waits while its own side is still closing. While the
+        // core's reset request is seen it waits up to seven clocks more, so
+        // that a request just after a short core reset is carried out, and
+        // then gets status 1, so a long core reset never hangs the host.
         U_ISSUE:
-          if (core_down) begin
+          if (usb_seen && wait_left == '0) begin
             reply        <= 1'b1;
             reply_status <= 2'd1;
             reply_rdata  <= '0;
@@ -92,13 +105,15 @@ module reg_crossing (
             req_tag   <= next_tag;
             next_tag  <= next_tag + 1'b1;
             usb_state <= U_WAIT;
+          end else if (usb_seen) begin
+            wait_left <= wait_left - 1'b1;
           end
         default:
           if (withdraw) begin
             // An acknowledge carrying another tag is never taken as the answer.
             reply        <= 1'b1;
-            reply_status <= (!core_down && ack_tag == req_tag) ? ack_status : 2'd1;
-            reply_rdata  <= (!core_down && ack_tag == req_tag) ? ack_rdata : '0;
+            reply_status <= (!usb_closed && ack_tag == req_tag) ? ack_status : 2'd1;
+            reply_rdata  <= (!usb_closed && ack_tag == req_tag) ? ack_rdata : '0;
             usb_state    <= U_IDLE;
           end
       endcase
@@ -120,13 +135,11 @@ module reg_crossing (
 
   sync_bit req_sync (.clk(core_clk), .rst(core_hold), .d(req), .q(req_seen));
 
-  assign start = (core_state == C_IDLE) & req_seen & ~bus_pending & ~bus_req;
+  assign start = (core_state == C_IDLE) & req_seen & ~bus_pending & ~bus_req & ~core_closed;
 
   // A usb reset can cut the handshake while the register file still works on
   // an access, so the bus side is cleared by the core reset alone and the
-  // next access waits for the outstanding acknowledge. The bus registers
-  // never read a signal of the handshake through an enable, because the
-  // handshake clears asynchronously.
+  // next access waits for the outstanding acknowledge.
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       bus_req     <= 1'b0;

@@ -175,20 +175,22 @@ with status 1 otherwise.
 Reset rule
 ~~~~~~~~~~
 
-* Each side has a ``reset_sync`` of the other side's reset. The usb side is
-  held while ``usb_rst`` or its copy of ``core_rst`` is high, the core side
-  while ``core_rst`` or its copy of ``usb_rst`` is high. A held side clears
-  ``req`` or ``ack`` and its synchronizer at once.
-* The usb side issues a request only when it sees the core out of reset and
-  ``ack`` low. A request while the core is in reset, or one cut by a core
-  reset, is answered with status 1 within five usb clocks.
+* The two sides run the reset handshake of the asynchronous FIFO
+  (``reset_handshake``, see *Clocks and resets*, section Asynchronous FIFO
+  reset). Each side is held while its own reset or its copy of the other
+  side's request (``seen``) is high, and a held side clears ``req`` or
+  ``ack`` and its synchronizer. Every flag that a state machine reads
+  therefore changes on its own clock.
+* The usb side issues a request only when its side is open and ``ack`` is
+  low. A request that meets the core's reset request waits up to seven usb
+  clocks for it to be withdrawn and is then answered with status 1, and one
+  cut by a core reset is answered with status 1 as soon as the request is
+  seen. A request just after a short core reset is therefore carried out.
+* The core side starts no access while its side is closed.
 * ``bus_req`` and a pending flag are cleared by ``core_rst`` alone. A usb
   reset can cut the handshake while the register file still works on an
   access, and the register file ignores ``bus_req`` while busy, so the core
   side waits for that acknowledge before it starts the next access.
-* The bus registers take the request data whenever no access is pending,
-  never through an enable from the handshake, because the handshake clears
-  asynchronously.
 
 Time to answer
 ~~~~~~~~~~~~~~
@@ -213,13 +215,14 @@ edges at their worst, a request is answered within these bounds.
      - 16.2 us
    * - core in reset
      - 
-     - 5
-     - 50 ns
+     - 12
+     - 120 ns
 
 The first row is 4 clocks for the previous ``ack`` to fall, 3 for ``req`` to
 be seen, 1 for ``bus_req``, 600 for the register file and 1 for ``ack``. A
-usb reset adds up to 600 clocks for the access it cut and 3 for the hold to
-release.
+usb reset adds up to 600 clocks for the access it cut and the handshake
+that reopens the core side. While the core is in reset, the request takes
+3 clocks to see the core's request, 7 of waiting and 2 to answer.
 
 Soft resets
 -----------
@@ -235,7 +238,7 @@ written with it. A write to a domain whose reset is still in progress is
 merged into it.
 
 A register access that follows a core soft reset is answered with status 1
-until the usb side sees the core out of reset, because the request flop
+while the usb side sees the core's reset request, because the request flop
 asserts the core reset before the next command can reach the crossing.
 
 A usb reset loses the words that the bridge held and the records in the IN

@@ -105,7 +105,8 @@ def test_hold_fails_on_raised_hold_requirement(routed, tmp_path):
     assert code == 1, report
     result = json.loads((tmp_path / "h.json").read_text())
     assert result["worst"][0]["endpoint"].startswith("level_seen_TRELLIS_FF_Q/")
-    assert result["worst"][0]["slack"] < -2
+    # a route of under 1.5 ns against the raised 3 ns hold time
+    assert result["worst"][0]["slack"] < -1.5
 
 
 def test_crossings_of_routed_design(routed, tmp_path):

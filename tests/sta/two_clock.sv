@@ -29,6 +29,11 @@ module two_clock #(
 
   reset_copy leaf_b (.clk(clk_b), .arst(arst || level), .rst_in(rst_b), .rst_out(rst_b_leaf));
 
+  // The clk_a reset seen on clk_b through a bridge.
+  logic rst_a_at_b;
+
+  reset_sync a_into_b (.clk(clk_b), .arst(rst_a), .rst(rst_a_at_b));
+
   // SOURCE DOMAIN
   logic [7:0] count, word;
   logic       write;
@@ -110,10 +115,13 @@ module two_clock #(
   end
 
   always_ff @(posedge clk_b) begin
-    result     <= fifo_empty ? raw : fifo_word + raw;
-    count_seen <= count_b;
-    product    <= {10'd0, count_b, fifo_word} * factor;
+    result  <= fifo_empty ? raw : fifo_word + raw;
+    product <= {10'd0, count_b, fifo_word} * factor;
   end
+
+  always_ff @(posedge clk_b or posedge rst_a_at_b)
+    if (rst_a_at_b) count_seen <= '0;
+    else            count_seen <= count_b;
 
   logic unused;
   assign unused = ^{fifo_full, block_full, block_empty, block_free, reply_status};

@@ -335,8 +335,34 @@ module tb_usb;
     if (address < 16'h0400) expected[address[9:2]] = data;
   endtask
 
+  // HANDSHAKE FLAG TIMING
+  // The state of each side of the direct crossing may change only on its
+  // own clock edge or at the rise of its own reset. The bench places resets
+  // away from clock edges, so a change up to 0.1 ns after an edge still
+  // counts as clocked.
+  realtime usb_edge_at = -1.0, core_edge_at = -1.0, usb_rst_at = -1.0, core_rst_at = -1.0;
+  int      unclocked_usb_flags = 0, unclocked_core_flags = 0;
+
+  always @(posedge usb_clk) usb_edge_at = $realtime;
+  always @(posedge core_clk) core_edge_at = $realtime;
+  always @(posedge direct_usb_rst) usb_rst_at = $realtime;
+  always @(posedge direct_core_rst) core_rst_at = $realtime;
+
+  always @(direct.issue, direct.withdraw, direct.ack_seen, direct.usb_state)
+    if (!board_rst && $realtime - usb_edge_at > 0.1 && $realtime != usb_rst_at) begin
+      unclocked_usb_flags++;
+      fail($sformatf("usb side of the crossing changed %0.2f ns after a usb clock edge", $realtime - usb_edge_at));
+    end
+
+  always @(direct.start, direct.req_seen, direct.core_state)
+    if (!board_rst && $realtime - core_edge_at > 0.1 && $realtime != core_rst_at) begin
+      unclocked_core_flags++;
+      fail($sformatf("core side of the crossing changed %0.2f ns after a core clock edge", $realtime - core_edge_at));
+    end
+
   // DIRECT ACCESSES
   int unsigned longest_direct = 0;           // core clocks from request to reply
+  int          first_clock_reads = 0;
 
   task automatic direct_access(input bit is_write, input logic [15:0] address, input logic [31:0] data,
                                output logic [1:0] status, output logic [31:0] read_data,
@@ -610,6 +636,51 @@ module tb_usb;
     if (direct_core_rst) @(negedge direct_core_rst);
     direct_check(1'b0, 16'h0020, '0, 1'b1, "read in the first clock after a short core reset", 1'b1);
     direct_check(1'b0, 16'h0020, '0, 1'b0, "read after a short core reset");
+
+    // one side reset alone in a stream of reads, at any phase of either
+    // clock, then a read in the first clock after the reset
+    $display("%t crossing resets in mid-traffic", $time);
+    for (int round = 0; round < 64; round++) begin
+      bit core_side, stop, streaming;
+      core_side = round % 2 == 1;
+      stop      = 1'b0;
+      streaming = 1'b1;
+      direct_file.latency_max = 1 + round % 7;
+      fork
+        begin
+          while (!stop) begin
+            logic [15:0] address;
+            address = 16'(4 * $urandom_range(15));
+            direct_access(1'b0, address, '0, direct_status_seen, data, lost);
+            if (!lost && direct_status_seen == 2'd0 && data != direct_expected[address[9:2]])
+              fail($sformatf("read %h in mid-traffic returned %h", address, data));
+            if (!lost && direct_status_seen > 2'd1)
+              fail($sformatf("read in mid-traffic status %0d", direct_status_seen));
+          end
+          streaming = 1'b0;
+        end
+        begin
+          #(20 + $urandom_range(300) + $urandom_range(999) / 1000.0);
+          stop = 1'b1;
+          if (core_side) direct_core_kick = 1'b1;
+          else           direct_usb_kick = 1'b1;
+          #(1 + $urandom_range(60) + $urandom_range(999) / 1000.0);
+          direct_core_kick = 1'b0;
+          direct_usb_kick  = 1'b0;
+          if (core_side) @(negedge direct_core_rst);
+          else           @(negedge direct_usb_rst);
+          if (!streaming) begin
+            first_clock_reads++;
+            direct_check(1'b0, 16'(4 * $urandom_range(15)), '0, core_side,
+                         "read in the first clock after a reset in mid-traffic", 1'b1);
+          end
+        end
+      join
+    end
+    direct_file.latency_max = 8;
+    $display("mid-traffic resets: %0d of 64 followed by a read in the first clock", first_clock_reads);
+    if (first_clock_reads < 48) fail("too few reads in the first clock after a mid-traffic reset");
+    $display("unclocked crossing changes: usb side %0d, core side %0d", unclocked_usb_flags, unclocked_core_flags);
 
     // IN FIFO ACROSS A USB RESET
     // Inside a frame: the rest of frame 1 reaches the FIFO after the reset
