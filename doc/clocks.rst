@@ -391,20 +391,24 @@ transfers.
      - ``sync_bit`` (gray code reset answer)
      - 1 sdram clock
      - not yet run
-   * - ``ring.rows.sdram_into_core``, ``ring.rows.lengths.rd_into_wr``,
-       ``ring.ring_drop_into_core.src_into_dst``
+   * - ``ring.rows.core_side.request_sync``, ``answer_sync``
      - sdram
      - core
-     - ``reset_sync`` (one bridge after synthesis)
+     - ``sync_bit`` (row FIFO reset request and answer)
      - 1 core clock
-     - run 3: 3.138 ns
-   * - ``ring.rows.core_into_sdram``, ``ring.ring.core_into_sdram``, ``ring.rows.lengths.wr_into_rd``,
-       ``ring.ring_drop_into_core.dst_into_src``
+     - not yet run (replaces a reset bridge measured in run 3)
+   * - ``ring.rows.sdram_side.request_sync``, ``answer_sync``
      - core
      - sdram
-     - ``reset_sync`` (frame writer flush, one bridge after synthesis)
+     - ``sync_bit`` (row FIFO reset request and answer)
      - 1 sdram clock
-     - run 3: 3.710 ns
+     - not yet run (replaces a reset bridge measured in run 3)
+   * - ``ring.ring.core_into_sdram``
+     - core
+     - sdram
+     - ``sync_bit``, three flip-flops (core reset as data for the frame writer)
+     - 1 sdram clock
+     - not yet run (replaces a reset bridge measured in run 3)
    * - ``ring.to_usb.crossing``
      - sdram, usb
      - usb, sdram

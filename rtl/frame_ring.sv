@@ -88,9 +88,12 @@ module frame_ring #(
   // CORE RESET
   // A core reset abandons the frame in progress, so the writer closes it.
   // The reset can be over before the writer finishes a page, hence the flag.
+  // The writer samples the reset as data, so it passes a level synchronizer
+  // and never a bridge that would assert off the sdram clock. Every core
+  // reset lasts at least three core clocks, so none is missed.
   logic core_flush, flush_pending;
 
-  reset_sync core_into_sdram (.clk, .arst(core_rst), .rst(core_flush));
+  sync_bit #(.STAGES(3)) core_into_sdram (.clk, .rst(1'b0), .d(core_rst), .q(core_flush));
 
   // NUMBERING EPOCH
   // Counts core resets, each of which restarts the frame numbers. It is kept

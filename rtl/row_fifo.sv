@@ -24,18 +24,32 @@ module row_fifo (
 
   typedef logic [PTR_BITS-1:0] ptr_t;
 
-  // RESET HOLD
-  // Both sides clear as soon as either reset rises and stay clear until the
-  // other side's reset has crossed, so the reader always restarts at a
-  // record boundary.
-  logic sdram_rst_seen, core_rst_seen;
+  // RESET HANDSHAKE
+  // Each side clears on its own reset and from the clock it sees the other
+  // side's reset request through a synchronizer, and stays clear until the
+  // request is withdrawn, so the reader always restarts at a record boundary
+  // and every output changes on its own clock. The core side takes no record
+  // while its side is closed.
+  logic core_down, core_seen, core_closed;
+  logic sdram_down, sdram_seen;
   logic core_hold, sdram_hold;
 
-  reset_sync sdram_into_core (.clk(core_clk),  .arst(sdram_rst), .rst(sdram_rst_seen));
-  reset_sync core_into_sdram (.clk(sdram_clk), .arst(core_rst),  .rst(core_rst_seen));
+  /* verilator lint_off UNUSEDSIGNAL */  // the sdram side refuses through the length FIFO
+  logic sdram_closed;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign core_hold  = core_rst | sdram_rst_seen;
-  assign sdram_hold = sdram_rst | core_rst_seen;
+  reset_handshake core_side (
+    .clk(core_clk), .rst(core_rst), .remote_down(sdram_down), .remote_seen(sdram_seen),
+    .down(core_down), .seen(core_seen), .closed(core_closed)
+  );
+
+  reset_handshake sdram_side (
+    .clk(sdram_clk), .rst(sdram_rst), .remote_down(core_down), .remote_seen(core_seen),
+    .down(sdram_down), .seen(sdram_seen), .closed(sdram_closed)
+  );
+
+  assign core_hold  = core_rst | core_seen;
+  assign sdram_hold = sdram_rst | sdram_seen;
 
   // RECORD DESCRIPTORS
   // A record is published by pushing its length, so the word pointer that
@@ -82,7 +96,7 @@ module row_fifo (
       rec_accept <= 1'b0;
     end else begin
       base <= base_next;
-      if (rec_begin)       rec_accept <= room;
+      if (rec_begin)       rec_accept <= room & ~core_closed;
       else if (rec_commit) rec_accept <= 1'b0;
     end
 

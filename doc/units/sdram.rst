@@ -353,13 +353,13 @@ The count is formed in the usb domain, one lost frame per clock, and crosses
 into the core domain through a 16-bit ``gray_sync`` whose source is cleared
 by the core reset only.
 
-Every ``pulse_sync`` clears both sides as soon as either reset rises. The far
-side sees the reset through a ``reset_sync`` whose preset is that reset, and
-stays cleared until its copy is released three of its own clocks after the
-reset ends. An ``async_fifo`` learns of the other side's reset through a
-synchronizer instead and keeps both ports closed until its reset handshake
-has finished (clock and reset plan, Asynchronous FIFO reset), so a side whose
-own reset ends refuses transfers for a few clocks.
+The row FIFO, ``gray_sync``, ``pulse_sync`` and ``async_fifo`` each learn of
+the other side's reset through a synchronizer and run the reset handshake of
+the clock and reset plan (Asynchronous FIFO reset), so every flag changes on
+the clock of the logic that samples it. The row FIFO refuses records
+(``rec_accept`` low) until its handshake has finished, so a side whose own
+reset ends refuses transfers for a few clocks. The frame writer samples the
+core reset as data through a three-flop ``sync_bit``.
 
 Clock-domain crossings
 ----------------------
@@ -391,8 +391,10 @@ receiving domain from the source register that changed.
      - a word is readable 1 write clock plus 4 read edges after it is
        written, and space returns 1 read clock plus 4 write edges after a read
 
-``gray_sync`` holds its output at zero while the source is in reset, because
-the return of the counter to zero is not a gray step. ``async_fifo`` uses LUT
+``gray_sync`` holds its output at zero from the clock it sees the source's
+reset request until the request is withdrawn, because the return of the
+counter to zero is not a gray step. ``pulse_sync`` drops pulses while either
+side is closed. ``async_fifo`` uses LUT
 RAM up to 32 entries and EBR above.
 
 The crossings of this block are listed below.
@@ -418,7 +420,7 @@ The crossings of this block are listed below.
      - ``sync_bit``
    * - core reset seen by the writer
      - core, sdram
-     - ``reset_sync``
+     - ``sync_bit``, three stages
    * - sdram reset seen by the IN record buffer
      - sdram, usb
      - ``reset_sync`` then ``sync_bit``

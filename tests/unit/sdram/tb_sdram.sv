@@ -96,6 +96,31 @@ module tb_sdram;
     if (!rst && dut.ring.controller.wr_pop != decoded) fail("write pop differs from the controller state");
   end
 
+  // ROW FIFO FLAG TIMING
+  // The flags of each side of the row FIFO, and the lost-frame count, may
+  // change only on an edge of their own clock or at the rise of their own
+  // reset. The bench places resets away from clock edges, so a change up to
+  // 0.1 ns after an edge still counts as clocked.
+  realtime core_edge_at = -1.0, sdram_edge_at = -1.0, core_rst_at = -1.0, sdram_rst_at = -1.0;
+  int      unclocked_core_flags = 0, unclocked_sdram_flags = 0;
+
+  always @(posedge core_clk) core_edge_at = $realtime;
+  always @(posedge clk) sdram_edge_at = $realtime;
+  always @(posedge core_rst) core_rst_at = $realtime;
+  always @(posedge rst) sdram_rst_at = $realtime;
+
+  always @(rec_accept, dropped_frames)
+    if ($realtime > 100.0 && $realtime - core_edge_at > 0.1 && $realtime != core_rst_at) begin
+      unclocked_core_flags++;
+      fail($sformatf("row FIFO core flag changed %0.2f ns after a core clock edge", $realtime - core_edge_at));
+    end
+
+  always @(dut.rows.rd_valid, dut.rows.rd_first, dut.rows.rd_last)
+    if ($realtime > 100.0 && $realtime - sdram_edge_at > 0.1 && $realtime != sdram_rst_at) begin
+      unclocked_sdram_flags++;
+      fail($sformatf("row FIFO read flag changed %0.2f ns after an sdram clock edge", $realtime - sdram_edge_at));
+    end
+
   // The reader starts a page only with room for it, so the IN FIFO refuses a
   // word only while a reset holds it.
   always @(posedge clk)
@@ -670,6 +695,7 @@ module tb_sdram;
     $display("%0t: %0d records committed, %0d received, %0d lost, %0d refused, model %0d words written, %0d read",
              $realtime, committed.size(), received_records, lost_records, refused,
              model.words_written, model.words_read);
+    $display("unclocked row FIFO flag changes: core %0d, sdram %0d", unclocked_core_flags, unclocked_sdram_flags);
     if (errors == 0) begin
       $display("PASS tb_sdram");
       $finish;
