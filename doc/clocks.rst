@@ -104,15 +104,30 @@ A reset of one domain alone has the following effect.
 * USB: host packets in flight are lost, the register handshake is cleared
   on both sides and frames keep filling the ring.
 
-Every gray-code counter and handshake between two domains holds both of
-its sides cleared while either side is in reset. Each side sees the other
-side's reset through its own reset bridge, so the clear is released on
-its own clock. The bridge asserts at once, so the outputs of ``gray_sync``
-and ``pulse_sync`` and the flags of the register handshake clear
-asynchronously to the clock that samples them. yosys merges reset bridges
-that share a clock and an input, so one routed bridge can serve several of
-the instances in the table below. The asynchronous FIFO uses no reset
-bridge and is described next.
+Every crossing that a reset of one side must clear learns of that reset
+through a synchronizer and runs the reset handshake described next. This
+holds for ``async_fifo``, ``gray_sync``, ``pulse_sync``, the register
+handshake and the row FIFO, so each flag changes only on the clock of the
+logic that samples it, or with that logic's own reset. While a side is
+closed it behaves as follows.
+
+* ``async_fifo`` and the row FIFO refuse every transfer (full, empty, or
+  ``rec_accept`` low) and clear their pointers while ``seen`` is high.
+* ``gray_sync`` holds its copy at zero from ``seen`` until the request is
+  withdrawn. The code passes three destination stages and the request two,
+  so the jump of the source back to zero never reaches the copy.
+* ``pulse_sync`` drops a pulse at its source and masks its output. A pulse
+  sent in the two or three source clocks before the source sees a
+  destination reset is lost with it.
+* The register handshake starts no access on the core side. The usb side
+  answers a request with status 1 when the core's request is still seen
+  seven usb clocks after the request arrived.
+
+Reset bridges remain where the reset of one domain clears registers of
+another (the lost-frame count in the IN FIFO, for example), and where a
+synchronizer follows the bridge before any logic reads it (``flush_sync``
+in the IN FIFO). The frame writer takes the core reset as data through a
+three-flop ``sync_bit``.
 
 Asynchronous FIFO reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,6 +178,10 @@ three clocks of each side, the other port reopens within 2 clocks of the
 reset side and 3 of its own after the reset ends, and the reset side's port
 within 5 of its own clocks and 3 of the other side's (4 and 2 in a
 zero-delay simulation). A shorter reset adds the time of steps 2 and 3.
+A read port opens one read clock after these figures, because ``rd_empty``
+is a register that takes the closed flag a clock late. The flag rises only
+with the side's own reset or with ``seen``, and both set ``rd_empty`` at
+once, so the delay never lets a read through.
 
 A reset that starts while ``answered`` is still high from the previous
 reset of the same side raises ``down`` only after ``answered`` has fallen,

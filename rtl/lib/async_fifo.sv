@@ -106,16 +106,19 @@ module async_fifo #(
   // The incremented pointer is a register, so the RAM read address is a
   // multiplexer behind rd_en rather than an adder. The empty compare is made
   // a clock ahead in gray code, against both pointers the next clock can
-  // hold, and the pop only selects between the two results. rd_match takes
-  // the place of the gray-to-binary stage, so a word becomes visible exactly
-  // as late as before.
+  // hold, and the pop only selects between the two results. The compare
+  // takes the place of the gray-to-binary stage, so a word becomes visible
+  // exactly as late as before.
+  //
+  // rd_empty is a register. The closed flag rises only with rd_rst or
+  // rd_seen, which set it at once through rd_clear, so taking the flag a
+  // clock late only keeps the port closed one clock longer when it reopens.
   ptr_t rd_bin, rd_plus, rd_next;
   ptr_t rd_gray_plus;
-  logic rd_pop, rd_match;
+  logic rd_pop;
 
-  assign rd_empty = rd_closed | rd_match;
-  assign rd_pop   = rd_en & ~rd_empty;
-  assign rd_next  = rd_pop ? rd_plus : rd_bin;
+  assign rd_pop  = rd_en & ~rd_empty;
+  assign rd_next = rd_pop ? rd_plus : rd_bin;
 
   always_ff @(posedge rd_clk or posedge rd_clear)
     if (rd_clear) begin
@@ -123,11 +126,11 @@ module async_fifo #(
       rd_plus      <= ptr_t'(1);
       rd_gray      <= '0;
       rd_gray_plus <= to_gray(ptr_t'(1));
-      rd_match     <= 1'b1;
+      rd_empty     <= 1'b1;
     end else begin
       rd_bin   <= rd_next;
       rd_plus  <= rd_next + 1'b1;
-      rd_match <= rd_pop ? rd_gray_plus == wr_gray_sync : rd_gray == wr_gray_sync;
+      rd_empty <= rd_closed | (rd_pop ? rd_gray_plus == wr_gray_sync : rd_gray == wr_gray_sync);
       if (rd_pop) begin
         rd_gray      <= rd_gray_plus;
         rd_gray_plus <= to_gray(rd_plus + 1'b1);

@@ -133,8 +133,13 @@ R12 are open and listed below; R11 is a stated limit of the bit-exact cases.
     34; no bench covers a full ring at top level, ``schedule_error``, two
     domains reset together, or an I2C device that acknowledges
     (``i2c_master.sv`` line coverage 74.7%).
-13. **Async FIFO flags after a one-sided reset** rise asynchronously on the
-    other side and can be sampled inside a setup window once per reset.
+13. **Reset handshakes not yet routed.** The handshake synchronizers that
+    replace the reset bridges of ``gray_sync``, ``pulse_sync``, the register
+    handshake, the row FIFO and the frame writer's core reset have no routed
+    figure yet (crossing table, "not yet run"). ``pulse_sync`` drops a pulse
+    sent while either side is closed without telling the source, and the row
+    FIFO's length FIFO runs its own handshake beside the row FIFO's, so the
+    two can reopen a clock apart (records wait for both).
 14. **Over-budget units.** Winner 2,790 LUTs against 2,500; EBR 165 against
     the plan's 152 and MULT18 89 against 82, both within the device and with
     43% of the MULT18 free.
