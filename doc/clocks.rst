@@ -151,7 +151,8 @@ Register       Set                                      Cleared
 =============  =======================================  ==========================================
 
 A side's port is closed (``wr_full`` high and ``wr_free`` zero, or
-``rd_empty`` high) while ``pending``, ``answered`` or ``seen`` is high.
+``rd_empty`` high) while ``pending``, ``answered`` or ``seen`` is high, and
+for one clock after.
 Its pointers and its copy of the other side's pointer are cleared by its
 own reset and while ``seen`` is high.
 
@@ -178,10 +179,10 @@ three clocks of each side, the other port reopens within 2 clocks of the
 reset side and 3 of its own after the reset ends, and the reset side's port
 within 5 of its own clocks and 3 of the other side's (4 and 2 in a
 zero-delay simulation). A shorter reset adds the time of steps 2 and 3.
-A read port opens one read clock after these figures, because ``rd_empty``
-is a register that takes the closed flag a clock late. The flag rises only
-with the side's own reset or with ``seen``, and both set ``rd_empty`` at
-once, so the delay never lets a read through.
+Each port opens one clock of its own after these figures, because
+``wr_full`` and ``rd_empty`` are registers that take the closed flag a clock
+late. The flag rises only with the side's own reset or with ``seen``, and
+both set the register at once, so the delay never lets a transfer through.
 
 A reset that starts while ``answered`` is still high from the previous
 reset of the same side raises ``down`` only after ``answered`` has fallen,

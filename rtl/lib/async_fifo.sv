@@ -55,29 +55,10 @@ module async_fifo #(
   assign wr_clear = wr_rst | wr_seen;
   assign rd_clear = rd_rst | rd_seen;
 
-  // WRITE POINTER
-  ptr_t wr_bin, wr_gray;
-  ptr_t rd_bin_at_wr;
-  ptr_t used;
-  logic wr_push;
-
-  assign used    = wr_bin - rd_bin_at_wr;
-  assign wr_full = wr_closed | used[PTR_BITS-1];
-  assign wr_free = wr_closed ? '0 : PTR_BITS'(DEPTH) - used;
-  assign wr_push = wr_en & ~wr_full;
-
-  always_ff @(posedge wr_clk or posedge wr_clear)
-    if (wr_clear) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-    end else if (wr_push) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
-    end
-
   // READ POINTER INTO WRITE DOMAIN
   (* async_reg = "true" *) ptr_t rd_gray_meta, rd_gray_sync;
   ptr_t rd_gray;
+  ptr_t rd_bin_at_wr;
 
   always_ff @(posedge wr_clk or posedge wr_clear)
     if (wr_clear) begin
@@ -88,6 +69,35 @@ module async_fifo #(
       rd_gray_meta <= rd_gray;
       rd_gray_sync <= rd_gray_meta;
       rd_bin_at_wr <= from_gray(rd_gray_sync);
+    end
+
+  // WRITE POINTER
+  // wr_full is a register, made a clock ahead in gray code against the read
+  // pointer as it leaves the synchronizer, the same way as rd_empty below.
+  // The free count keeps the binary copy of that pointer, a clock older.
+  ptr_t wr_bin, wr_gray, wr_gray_plus;
+  ptr_t rd_gray_full;
+  ptr_t used;
+  logic wr_push;
+
+  assign used         = wr_bin - rd_bin_at_wr;
+  assign wr_free      = wr_closed ? '0 : PTR_BITS'(DEPTH) - used;
+  assign wr_push      = wr_en & ~wr_full;
+  assign rd_gray_full = rd_gray_sync ^ {2'b11, {(PTR_BITS - 2){1'b0}}};
+
+  always_ff @(posedge wr_clk or posedge wr_clear)
+    if (wr_clear) begin
+      wr_bin       <= '0;
+      wr_gray      <= '0;
+      wr_gray_plus <= to_gray(ptr_t'(1));
+      wr_full      <= 1'b1;
+    end else begin
+      wr_full <= wr_closed | (wr_push ? wr_gray_plus == rd_gray_full : wr_gray == rd_gray_full);
+      if (wr_push) begin
+        wr_bin       <= wr_bin + 1'b1;
+        wr_gray      <= wr_gray_plus;
+        wr_gray_plus <= to_gray(wr_bin + ptr_t'(2));
+      end
     end
 
   // WRITE POINTER INTO READ DOMAIN
@@ -110,9 +120,10 @@ module async_fifo #(
   // takes the place of the gray-to-binary stage, so a word becomes visible
   // exactly as late as before.
   //
-  // rd_empty is a register. The closed flag rises only with rd_rst or
-  // rd_seen, which set it at once through rd_clear, so taking the flag a
-  // clock late only keeps the port closed one clock longer when it reopens.
+  // Both flags are registers. The closed flag rises only with the side's
+  // own reset or its seen, which set the flag at once through the clear, so
+  // taking it a clock late only keeps the port closed one clock longer when
+  // it reopens.
   ptr_t rd_bin, rd_plus, rd_next;
   ptr_t rd_gray_plus;
   logic rd_pop;
