@@ -619,33 +619,30 @@ written read back as a pattern no header can match.
 Resources
 ---------
 
-Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,229 LUT4,
-253 CCU2C, 78 TRELLIS_DPR16X4, 1,783 flip-flops (120 of them in the I/O
-logic) and 6 EBR: 4 for the row FIFO, one for the IN FIFO crossing and one for
+Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` at commit 2f38417
+gives 1,313 LUT4, 259 CCU2C, 78 TRELLIS_DPR16X4, 1,810 flip-flops (the I/O
+registers among them) and 6 EBR: 4 for the row FIFO, one for the IN FIFO crossing and one for
 its record buffer. No MULT18 is used. The slot table of the frame ring and
 the row FIFO's read queue are LUT RAM.
 
 Out of context, ``sdram_ring`` with a fabric stand-in for ``sdram_phy``
-reaches 157.48 and 140.21 MHz on ``clk`` with placer seeds 1 and 2, against
-the 167 MHz that we ask for (a third above 125 MHz). The USB side reaches
-147.56 and 154.77 MHz and the core side 132.73 and 119.85 MHz, above their
-own marks of 133 and 100 MHz. The worst ``clk`` and ``usb_clk`` paths on both
-seeds lie in the read side of an ``async_fifo``, and behind them the block
-RAM's 5.05 ns clock to output limits our own paths to about 163 to 166 MHz. The
-run record *SDRAM out-of-context timing* has the details. The design has
-not been placed and routed in the full device since.
+reaches 175.35 and 171.53 MHz on ``clk`` with placer seeds 1 and 2 at commit
+2f38417, against the 167 MHz that we ask for (a third above 125 MHz). The USB
+side reaches 156.72 and 154.23 MHz and the core side 132.91 and 132.77 MHz,
+above their own marks of 133 and 100 MHz. The row FIFO reads its RAM through
+the EBR output register, and the empty and full flags of ``async_fifo`` are
+registers, so the worst ``clk`` paths are the next-state compares of those
+flags, with 0.2 to 0.3 ns to spare. The run record *SDRAM out-of-context
+timing* has every step. The design has not been placed and routed in the
+full device since.
 
 Known limits
 ------------
 
 * Every SDRAM and FPGA I/O figure in the budget is assumed. The capture phase
   and ``READ_LATENCY`` must be confirmed on the board.
-* The FIFO flags of a side drop asynchronously when the other side is reset.
-  On our side each flag and the free count go into one register, which can
-  take a mix of old and new bits in the clock of the change. That happens
-  only while the crossing is held and refuses every word.
-* Out of context the sdram clock misses 167 MHz by 10 to 27 MHz, on the read
-  side of the record-length ``async_fifo``.
+* The margin at 167 MHz out of context is 0.2 to 0.3 ns, and one earlier
+  step missed by 0.6 MHz on one seed.
 * A lost frame counts only when a later trailer is taken, so the last frames
   before the engine stops, or before a core reset, are never counted.
 * The epoch has 3 bits. If eight core resets fall while frames of an older

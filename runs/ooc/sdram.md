@@ -126,6 +126,88 @@ Seed 2 of `clk` moved from 151.88 to 140.21 MHz on a path that the change did
 not touch, so we read it as placement spread. The sdram clock now misses
 167 MHz by 10 to 27 MHz, still on the library FIFO.
 
+## Registered FIFO flags and the reset handshakes
+
+The runs above stopped at 157.48 and 140.21 MHz on the `async_fifo` read
+side. The steps below make every flag that leaves a FIFO on the sdram clock
+a register, read the row FIFO RAM through its output register, and move the
+row FIFO, `gray_sync`, `pulse_sync` and the frame writer's core reset off
+reset bridges. Each row was measured with the command above on the RTL of
+its commit, adding `rtl/lib/ecp5_cells.sv`, `rtl/lib/reset_handshake.sv`
+and, from a034f85, `rtl/lib/block_ram.sv` to the file list.
+
+| Commit | Change | `clk` seed 1 | `clk` seed 2 |
+|---|---|---|---|
+| 8df6e24 | before (lost-frame count above) | 157.48 MHz | 140.21 MHz |
+| 54f0cff | empty compare a clock ahead, in gray code, into a register | 163.80 MHz | 167.95 MHz |
+| a034f85 | row FIFO RAM read through the EBR output register | 173.85 MHz | 179.50 MHz |
+| c5a243d | reset handshakes in the crossings, core reset into the writer through `sync_bit` | 171.56 MHz | 180.28 MHz |
+| bab4eda | `rd_empty` one register | 166.39 MHz | 174.28 MHz |
+| 2f38417 | `wr_full` one register | 175.35 MHz | 171.53 MHz |
+
+| Commit | `usb_clk` seed 1, 2 | `core_clk` seed 1, 2 | TRELLIS_COMB, FF (seed 1) |
+|---|---|---|---|
+| 54f0cff | 153.30, 151.86 MHz | 124.56, 135.41 MHz | 2,448, 1,773 |
+| a034f85 | 154.37, 158.45 MHz | 128.17, 131.39 MHz | 2,445, 1,741 |
+| c5a243d | 155.01, 157.48 MHz | 125.60, 139.39 MHz | 2,457, 1,756 |
+| bab4eda | 157.21, 154.18 MHz | 135.37, 130.84 MHz | 2,472, 1,756 |
+| 2f38417 | 156.72, 154.23 MHz | 132.91, 132.77 MHz | 2,525, 1,775 |
+
+Every run has 6 DP16KD. The USB and core clocks clear their own targets of
+133 and 100 MHz in every row.
+
+### Cause and fix
+
+* 54f0cff. The empty flag of `async_fifo` came from the gray-to-binary
+  copy of the write pointer and a compare. The compare is now made a clock
+  ahead in gray code, against both pointers the next clock can hold, and
+  the pop selects the result. The worst path moved to the row FIFO RAM,
+  whose 5.05 ns clock to output left about 1 ns for the route to the
+  staging register:
+
+      clk-to-q  5.05  5.05 Source rows.words.0.1.DOB8
+      setup     0.00  6.11 Source rows.staged_word_TRELLIS_FF_Q_17.M
+
+* a034f85. yosys maps no output register into a DP16KD, so `block_ram`
+  places the cells by name with `REGMODE_B` set to `OUTREG`, and the row
+  FIFO takes the word two clocks after the address. The worst path left the
+  RAM. On seed 1 it ran from the length FIFO's reset handshake through the
+  closed flag, the pop and the next-pointer adder (5.75 ns, 1.93 ns of
+  logic). On seed 2 it is the gray-to-binary chain of the IN FIFO read
+  pointer (5.57 ns, a chain of seven LUTs).
+* c5a243d. The row FIFO, `gray_sync`, `pulse_sync` and the register
+  handshake take the reset handshake of `async_fifo`, and the frame writer
+  samples the core reset through a three-flop `sync_bit`, so no flag on the
+  sdram clock is cleared by a bridge that asserts off that clock. The timing
+  stays within the spread of the seeds, with the IN FIFO gray-to-binary
+  chain as the worst path on both.
+* bab4eda. `rd_empty` became one register that takes the closed flag a
+  clock late. Seed 1 then fell just short of 167 MHz on the write side of
+  the IN FIFO, from the write pointer through the used count and `wr_full`
+  to the byte enables of its RAM:
+
+      clk-to-q  0.46  0.46 Source to_usb.crossing.wr_bin_TRELLIS_FF_Q_1.Q
+      setup     0.23  6.01 Source to_usb.crossing.g_block.mem.0.0.ADA2
+
+* 2f38417. `wr_full` is now one register too, compared a clock ahead in
+  gray code against the synchronized read pointer. Both seeds pass. The
+  worst paths are the next-state compares of the two registered flags:
+
+      clk-to-q  0.46  0.46 Source rows.load_LUT4_Z_D_TRELLIS_FF_Q.Q
+      setup     0.00  5.70 Source rows.lengths.rd_pop_LUT4_Z_C_TRELLIS_FF_Q.DI
+      clk-to-q  0.46  0.46 Source to_usb.crossing.wr_push_LUT4_Z_D_TRELLIS_FF_Q.Q
+      setup     0.00  5.83 Source to_usb.crossing.wr_push_LUT4_Z_D_TRELLIS_FF_Q.DI
+
+### Not checked
+
+The margin at 167 MHz is 0.2 to 0.3 ns on the last commit, and bab4eda
+missed by 0.6 MHz on one seed, so a later change can push a seed under the
+target. nextpnr reports one path per clock. The free count of `async_fifo`
+(`wr_free`) is still a subtraction, which the IN FIFO and the row FIFO
+register or use only on the core clock. The phy stand-in, the 6 ns
+transfers to `clk_capture` and the full device were not run, and the new
+handshake synchronizers have no routed crossing figure.
+
 ## Earlier runs, each unit alone
 
 Two units were placed and routed out of context at 167 MHz, a third above the
