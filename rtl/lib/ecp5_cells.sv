@@ -77,8 +77,8 @@ endmodule
 module DP16KD #(
   parameter int    DATA_WIDTH_A        = 18,
   parameter int    DATA_WIDTH_B        = 18,
-  parameter string REGMODE_A           = "NOREG",
-  parameter string REGMODE_B           = "NOREG",
+  parameter        REGMODE_A           = "NOREG",   // untyped, as Icarus compares no string parameter
+  parameter        REGMODE_B           = "NOREG",
   parameter string RESETMODE           = "SYNC",
   parameter string ASYNC_RESET_RELEASE = "SYNC",
   parameter string CSDECODE_A          = "0b000",
@@ -129,8 +129,10 @@ module DP16KD #(
   always_ff @(posedge CLKA) if (OCEA) out_a <= latch_a;
   always_ff @(posedge CLKB) if (OCEB) out_b <= latch_b;
 
+  /* verilator lint_off WIDTHEXPAND */
   assign {DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = (REGMODE_A == "OUTREG") ? out_a : latch_a;
   assign {DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = (REGMODE_B == "OUTREG") ? out_b : latch_b;
+  /* verilator lint_on WIDTHEXPAND */
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9} = '0;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9} = '0;
 
