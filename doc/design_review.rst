@@ -60,7 +60,9 @@ what has been run.
      - The handshake follows the FIFO reset rule on both sides, and responses
        carry tags.
      - Bridge bench: usb alone and core alone reset during an access, then an
-       access in the first cycle after each reset.
+       access in the first cycle after each reset, and 64 resets of either
+       side at any clock phase in a stream of reads, with every handshake
+       flag checked to change only on its own clock.
    * - DR6
      - An sdram reset made the row FIFO refuse, the pipeline stalled, and the
        sensors overwrote raw rows still in use.
@@ -241,15 +243,20 @@ what has been run.
        sampled inside its setup window, and the other port could accept a
        transfer while the logic behind it was in reset.
      - medium
-     - Fixed for the async FIFO. A four-phase handshake of two ``sync_bit``
-       synchronizers per side closes both ports in their own clocks and
-       opens them only after both sides have cleared their pointers (clock
-       and reset plan, "Asynchronous FIFO reset").
+     - Fixed. A four-phase handshake of two ``sync_bit`` synchronizers per
+       side closes both ports in their own clocks and opens them only after
+       both sides have cleared their pointers (clock and reset plan,
+       "Asynchronous FIFO reset"). ``gray_sync``, ``pulse_sync``, the
+       register handshake and the row FIFO use the same handshake, and the
+       frame writer takes the core reset through a ``sync_bit``.
      - CDC bench, which resets each side alone in mid-traffic and accesses
        the other side in the first cycle after the reset ends; the previous
-       RTL fails it with 6,733 errors. Top-level case
-       ``top_reset_edges_h16``. Crossing report rows for every handshake
-       synchronizer.
+       async FIFO fails it with 6,733 errors, and the previous ``gray_sync``
+       and ``pulse_sync`` with 1,209 and 13 clock-free changes (seed 1).
+       Bridge bench, which the previous register handshake fails with 27
+       such changes, and SDRAM bench, which the previous row FIFO fails
+       with 3. Top-level case ``top_reset_edges_h16``. Crossing report rows
+       for every handshake synchronizer, not yet run on a routed design.
    * - R17
      - A weakly textured floor (texture contrast 0.12) fell to 82.44% within
        one step, because the narrow pair's flat cost curve won the

@@ -603,7 +603,16 @@ after it, and from the fourth clock after the other side's reset rose for as
 long as that reset lasts, that the first word read after a reset is exactly
 the first word written after the write port reopened (outside the bursts),
 that every other word arrives once and in order, that the gray count never
-runs backwards or ahead, and that every pulse arrives once.
+runs backwards or ahead, and that every pulse arrives once. Then 400 rounds
+reset one side alone while the count and the pulses keep running, and check
+that the gray copy and the pulse output change only on an edge of their own
+clock, that the copy falls only to zero and shows no value the source has
+not held, and that no pulse is invented and only pulses sent near the reset
+are lost.
+
+``tests/unit/sdram/run.sh`` also checks that ``rec_accept`` and the
+lost-frame count change only on a core clock edge, and the row FIFO's read
+flags only on an sdram clock edge, or with their own reset.
 
 Both commands exit nonzero on a failure. Each accepts ``PLUSARGS=+flip_expected``
 to corrupt one expected value, which makes it fail. Passing
