@@ -109,15 +109,30 @@ A reset of one domain alone has the following effect.
 * USB: host packets in flight are lost, the register handshake is cleared
   on both sides and frames keep filling the ring.
 
-Every gray-code counter and handshake between two domains holds both of
-its sides cleared while either side is in reset. Each side sees the other
-side's reset through its own reset bridge, so the clear is released on
-its own clock. The bridge asserts at once, so the outputs of ``gray_sync``
-and ``pulse_sync`` and the flags of the register handshake clear
-asynchronously to the clock that samples them. yosys merges reset bridges
-that share a clock and an input, so one routed bridge can serve several of
-the instances in the table below. The asynchronous FIFO uses no reset
-bridge and is described next.
+Every crossing that a reset of one side must clear learns of that reset
+through a synchronizer and runs the reset handshake described next. This
+holds for ``async_fifo``, ``gray_sync``, ``pulse_sync``, the register
+handshake and the row FIFO, so each flag changes only on the clock of the
+logic that samples it, or with that logic's own reset. While a side is
+closed it behaves as follows.
+
+* ``async_fifo`` and the row FIFO refuse every transfer (full, empty, or
+  ``rec_accept`` low) and clear their pointers while ``seen`` is high.
+* ``gray_sync`` holds its copy at zero from ``seen`` until the request is
+  withdrawn. The code passes three destination stages and the request two,
+  so the jump of the source back to zero never reaches the copy.
+* ``pulse_sync`` drops a pulse at its source and masks its output. A pulse
+  sent in the two or three source clocks before the source sees a
+  destination reset is lost with it.
+* The register handshake starts no access on the core side. The usb side
+  answers a request with status 1 when the core's request is still seen
+  seven usb clocks after the request arrived.
+
+Reset bridges remain where the reset of one domain clears registers of
+another (the lost-frame count in the IN FIFO, for example), and where a
+synchronizer follows the bridge before any logic reads it (``flush_sync``
+in the IN FIFO). The frame writer takes the core reset as data through a
+three-flop ``sync_bit``.
 
 Asynchronous FIFO reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,7 +156,8 @@ Register       Set                                      Cleared
 =============  =======================================  ==========================================
 
 A side's port is closed (``wr_full`` high and ``wr_free`` zero, or
-``rd_empty`` high) while ``pending``, ``answered`` or ``seen`` is high.
+``rd_empty`` high) while ``pending``, ``answered`` or ``seen`` is high, and
+for one clock after.
 Its pointers and its copy of the other side's pointer are cleared by its
 own reset and while ``seen`` is high.
 
@@ -168,6 +184,10 @@ three clocks of each side, the other port reopens within 2 clocks of the
 reset side and 3 of its own after the reset ends, and the reset side's port
 within 5 of its own clocks and 3 of the other side's (4 and 2 in a
 zero-delay simulation). A shorter reset adds the time of steps 2 and 3.
+Each port opens one clock of its own after these figures, because
+``wr_full`` and ``rd_empty`` are registers that take the closed flag a clock
+late. The flag rises only with the side's own reset or with ``seen``, and
+both set the register at once, so the delay never lets a transfer through.
 
 A reset that starts while ``answered`` is still high from the previous
 reset of the same side raises ``down`` only after ``answered`` has fallen,
@@ -390,26 +410,36 @@ transfers.
      - ``gray_sync``, 12 bits
      - skew under 1 sdram clock
      - run 3: 1.770 ns, skew 1.256 ns
-   * - ``ring.rows.read_return.src_into_dst``
+   * - ``ring.rows.read_return.destination_side.request_sync``
      - sdram
      - core
-     - ``reset_sync``
+     - ``sync_bit`` (gray code reset request)
      - 1 core clock
-     - run 3: 5.740 ns
-   * - ``ring.rows.sdram_into_core``, ``ring.rows.lengths.rd_into_wr``,
-       ``ring.ring_drop_into_core.src_into_dst``
-     - sdram
-     - core
-     - ``reset_sync`` (one bridge after synthesis)
-     - 1 core clock
-     - run 3: 3.138 ns
-   * - ``ring.rows.core_into_sdram``, ``ring.ring.core_into_sdram``, ``ring.rows.lengths.wr_into_rd``,
-       ``ring.ring_drop_into_core.dst_into_src``
+     - not yet run (replaces a reset bridge measured in run 3)
+   * - ``ring.rows.read_return.source_side.answer_sync``
      - core
      - sdram
-     - ``reset_sync`` (frame writer flush, one bridge after synthesis)
+     - ``sync_bit`` (gray code reset answer)
      - 1 sdram clock
-     - run 3: 3.710 ns
+     - not yet run
+   * - ``ring.rows.core_side.request_sync``, ``answer_sync``
+     - sdram
+     - core
+     - ``sync_bit`` (row FIFO reset request and answer)
+     - 1 core clock
+     - not yet run (replaces a reset bridge measured in run 3)
+   * - ``ring.rows.sdram_side.request_sync``, ``answer_sync``
+     - core
+     - sdram
+     - ``sync_bit`` (row FIFO reset request and answer)
+     - 1 sdram clock
+     - not yet run (replaces a reset bridge measured in run 3)
+   * - ``ring.ring.core_into_sdram``
+     - core
+     - sdram
+     - ``sync_bit``, three flip-flops (core reset as data for the frame writer)
+     - 1 sdram clock
+     - not yet run (replaces a reset bridge measured in run 3)
    * - ``ring.to_usb.crossing``
      - sdram, usb
      - usb, sdram
@@ -458,6 +488,18 @@ transfers.
      - ``gray_sync``, 16 bits (lost frames)
      - skew under 1 usb clock
      - not yet run
+   * - ``ring.to_usb.lost_into_core.destination_side.request_sync``
+     - usb
+     - core
+     - ``sync_bit`` (gray code reset request)
+     - 1 core clock
+     - not yet run
+   * - ``ring.to_usb.lost_into_core.source_side.answer_sync``
+     - core
+     - usb
+     - ``sync_bit`` (gray code reset answer)
+     - 1 usb clock
+     - not yet run
    * - ``ring.ready_into_core``
      - sdram
      - core
@@ -500,12 +542,18 @@ transfers.
      - held data, reply word (tag, status, data)
      - 2 usb clocks
      - run 3: 5.065 ns
-   * - ``bridge.crossing.core_into_usb``, ``usb_into_core``
-     - core, usb
-     - usb, core
-     - ``reset_sync``
-     - 1 destination clock
-     - run 3: 2.529 ns
+   * - ``bridge.crossing.core_side.request_sync``, ``answer_sync``
+     - usb
+     - core
+     - ``sync_bit`` (handshake reset request and answer)
+     - 1 core clock
+     - not yet run (replaces the reset bridges measured in run 3)
+   * - ``bridge.crossing.usb_side.request_sync``, ``answer_sync``
+     - core
+     - usb
+     - ``sync_bit`` (handshake reset request and answer)
+     - 1 usb clock
+     - not yet run
    * - ``soft_resets.g_domain[d].request_sync``
      - usb
      - core, sdram, sensor v
@@ -525,9 +573,9 @@ transfers.
      - asynchronous input
      - no register path
 
-``down_sync`` in the register handshake and ``flush_sync`` in the USB FIFO synchronize signals that are already on
-their destination clock (the copies of the other side's reset), so they
-are not crossings. The PLL0 lock bit is asynchronous to every clock and
+``flush_sync`` in the USB FIFO synchronizes a signal that is already on
+its destination clock (the copy of the sdram reset), so it is not a
+crossing. The PLL0 lock bit is asynchronous to every clock and
 passes ``lock_sync`` before the status word reads it.
 
 Runs

@@ -353,13 +353,13 @@ The count is formed in the usb domain, one lost frame per clock, and crosses
 into the core domain through a 16-bit ``gray_sync`` whose source is cleared
 by the core reset only.
 
-Every ``pulse_sync`` clears both sides as soon as either reset rises. The far
-side sees the reset through a ``reset_sync`` whose preset is that reset, and
-stays cleared until its copy is released three of its own clocks after the
-reset ends. An ``async_fifo`` learns of the other side's reset through a
-synchronizer instead and keeps both ports closed until its reset handshake
-has finished (clock and reset plan, Asynchronous FIFO reset), so a side whose
-own reset ends refuses transfers for a few clocks.
+The row FIFO, ``gray_sync``, ``pulse_sync`` and ``async_fifo`` each learn of
+the other side's reset through a synchronizer and run the reset handshake of
+the clock and reset plan (Asynchronous FIFO reset), so every flag changes on
+the clock of the logic that samples it. The row FIFO refuses records
+(``rec_accept`` low) until its handshake has finished, so a side whose own
+reset ends refuses transfers for a few clocks. The frame writer samples the
+core reset as data through a three-flop ``sync_bit``.
 
 Clock-domain crossings
 ----------------------
@@ -391,8 +391,10 @@ receiving domain from the source register that changed.
      - a word is readable 1 write clock plus 4 read edges after it is
        written, and space returns 1 read clock plus 4 write edges after a read
 
-``gray_sync`` holds its output at zero while the source is in reset, because
-the return of the counter to zero is not a gray step. ``async_fifo`` uses LUT
+``gray_sync`` holds its output at zero from the clock it sees the source's
+reset request until the request is withdrawn, because the return of the
+counter to zero is not a gray step. ``pulse_sync`` drops pulses while either
+side is closed. ``async_fifo`` uses LUT
 RAM up to 32 entries and EBR above.
 
 The crossings of this block are listed below.
@@ -418,7 +420,7 @@ The crossings of this block are listed below.
      - ``sync_bit``
    * - core reset seen by the writer
      - core, sdram
-     - ``reset_sync``
+     - ``sync_bit``, three stages
    * - sdram reset seen by the IN record buffer
      - sdram, usb
      - ``reset_sync`` then ``sync_bit``
@@ -601,7 +603,16 @@ after it, and from the fourth clock after the other side's reset rose for as
 long as that reset lasts, that the first word read after a reset is exactly
 the first word written after the write port reopened (outside the bursts),
 that every other word arrives once and in order, that the gray count never
-runs backwards or ahead, and that every pulse arrives once.
+runs backwards or ahead, and that every pulse arrives once. Then 400 rounds
+reset one side alone while the count and the pulses keep running, and check
+that the gray copy and the pulse output change only on an edge of their own
+clock, that the copy falls only to zero and shows no value the source has
+not held, and that no pulse is invented and only pulses sent near the reset
+are lost.
+
+``tests/unit/sdram/run.sh`` also checks that ``rec_accept`` and the
+lost-frame count change only on a core clock edge, and the row FIFO's read
+flags only on an sdram clock edge, or with their own reset.
 
 Both commands exit nonzero on a failure. Each accepts ``PLUSARGS=+flip_expected``
 to corrupt one expected value, which makes it fail. Passing
@@ -617,33 +628,30 @@ written read back as a pattern no header can match.
 Resources
 ---------
 
-Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,229 LUT4,
-253 CCU2C, 78 TRELLIS_DPR16X4, 1,783 flip-flops (120 of them in the I/O
-logic) and 6 EBR: 4 for the row FIFO, one for the IN FIFO crossing and one for
+Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` at commit 2f38417
+gives 1,313 LUT4, 259 CCU2C, 78 TRELLIS_DPR16X4, 1,810 flip-flops (the I/O
+registers among them) and 6 EBR: 4 for the row FIFO, one for the IN FIFO crossing and one for
 its record buffer. No MULT18 is used. The slot table of the frame ring and
 the row FIFO's read queue are LUT RAM.
 
 Out of context, ``sdram_ring`` with a fabric stand-in for ``sdram_phy``
-reaches 157.48 and 140.21 MHz on ``clk`` with placer seeds 1 and 2, against
-the 167 MHz that we ask for (a third above 125 MHz). The USB side reaches
-147.56 and 154.77 MHz and the core side 132.73 and 119.85 MHz, above their
-own marks of 133 and 100 MHz. The worst ``clk`` and ``usb_clk`` paths on both
-seeds lie in the read side of an ``async_fifo``, and behind them the block
-RAM's 5.05 ns clock to output limits our own paths to about 163 to 166 MHz. The
-run record *SDRAM out-of-context timing* has the details. The design has
-not been placed and routed in the full device since.
+reaches 175.35 and 171.53 MHz on ``clk`` with placer seeds 1 and 2 at commit
+2f38417, against the 167 MHz that we ask for (a third above 125 MHz). The USB
+side reaches 156.72 and 154.23 MHz and the core side 132.91 and 132.77 MHz,
+above their own marks of 133 and 100 MHz. The row FIFO reads its RAM through
+the EBR output register, and the empty and full flags of ``async_fifo`` are
+registers, so the worst ``clk`` paths are the next-state compares of those
+flags, with 0.2 to 0.3 ns to spare. The run record *SDRAM out-of-context
+timing* has every step. The design has not been placed and routed in the
+full device since.
 
 Known limits
 ------------
 
 * Every SDRAM and FPGA I/O figure in the budget is assumed. The capture phase
   and ``READ_LATENCY`` must be confirmed on the board.
-* The FIFO flags of a side drop asynchronously when the other side is reset.
-  On our side each flag and the free count go into one register, which can
-  take a mix of old and new bits in the clock of the change. That happens
-  only while the crossing is held and refuses every word.
-* Out of context the sdram clock misses 167 MHz by 10 to 27 MHz, on the read
-  side of the record-length ``async_fifo``.
+* The margin at 167 MHz out of context is 0.2 to 0.3 ns, and one earlier
+  step missed by 0.6 MHz on one seed.
 * A lost frame counts only when a later trailer is taken, so the last frames
   before the engine stops, or before a core reset, are never counted.
 * The epoch has 3 bits. If eight core resets fall while frames of an older

@@ -55,29 +55,10 @@ module async_fifo #(
   assign wr_clear = wr_rst | wr_seen;
   assign rd_clear = rd_rst | rd_seen;
 
-  // WRITE POINTER
-  ptr_t wr_bin, wr_gray;
-  ptr_t rd_bin_at_wr;
-  ptr_t used;
-  logic wr_push;
-
-  assign used    = wr_bin - rd_bin_at_wr;
-  assign wr_full = wr_closed | used[PTR_BITS-1];
-  assign wr_free = wr_closed ? '0 : PTR_BITS'(DEPTH) - used;
-  assign wr_push = wr_en & ~wr_full;
-
-  always_ff @(posedge wr_clk or posedge wr_clear)
-    if (wr_clear) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-    end else if (wr_push) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
-    end
-
   // READ POINTER INTO WRITE DOMAIN
   (* async_reg = "true" *) ptr_t rd_gray_meta, rd_gray_sync;
   ptr_t rd_gray;
+  ptr_t rd_bin_at_wr;
 
   always_ff @(posedge wr_clk or posedge wr_clear)
     if (wr_clear) begin
@@ -90,40 +71,81 @@ module async_fifo #(
       rd_bin_at_wr <= from_gray(rd_gray_sync);
     end
 
+  // WRITE POINTER
+  // wr_full is a register, made a clock ahead in gray code against the read
+  // pointer as it leaves the synchronizer, the same way as rd_empty below.
+  // The free count keeps the binary copy of that pointer, a clock older.
+  ptr_t wr_bin, wr_gray, wr_gray_plus;
+  ptr_t rd_gray_full;
+  ptr_t used;
+  logic wr_push;
+
+  assign used         = wr_bin - rd_bin_at_wr;
+  assign wr_free      = wr_closed ? '0 : PTR_BITS'(DEPTH) - used;
+  assign wr_push      = wr_en & ~wr_full;
+  assign rd_gray_full = rd_gray_sync ^ {2'b11, {(PTR_BITS - 2){1'b0}}};
+
+  always_ff @(posedge wr_clk or posedge wr_clear)
+    if (wr_clear) begin
+      wr_bin       <= '0;
+      wr_gray      <= '0;
+      wr_gray_plus <= to_gray(ptr_t'(1));
+      wr_full      <= 1'b1;
+    end else begin
+      wr_full <= wr_closed | (wr_push ? wr_gray_plus == rd_gray_full : wr_gray == rd_gray_full);
+      if (wr_push) begin
+        wr_bin       <= wr_bin + 1'b1;
+        wr_gray      <= wr_gray_plus;
+        wr_gray_plus <= to_gray(wr_bin + ptr_t'(2));
+      end
+    end
+
   // WRITE POINTER INTO READ DOMAIN
   (* async_reg = "true" *) ptr_t wr_gray_meta, wr_gray_sync;
-  ptr_t wr_bin_at_rd;
 
   always_ff @(posedge rd_clk or posedge rd_clear)
     if (rd_clear) begin
       wr_gray_meta <= '0;
       wr_gray_sync <= '0;
-      wr_bin_at_rd <= '0;
     end else begin
       wr_gray_meta <= wr_gray;
       wr_gray_sync <= wr_gray_meta;
-      wr_bin_at_rd <= from_gray(wr_gray_sync);
     end
 
   // READ POINTER
   // The incremented pointer is a register, so the RAM read address is a
-  // multiplexer behind rd_en rather than an adder.
+  // multiplexer behind rd_en rather than an adder. The empty compare is made
+  // a clock ahead in gray code, against both pointers the next clock can
+  // hold, and the pop only selects between the two results. The compare
+  // takes the place of the gray-to-binary stage, so a word becomes visible
+  // exactly as late as before.
+  //
+  // Both flags are registers. The closed flag rises only with the side's
+  // own reset or its seen, which set the flag at once through the clear, so
+  // taking it a clock late only keeps the port closed one clock longer when
+  // it reopens.
   ptr_t rd_bin, rd_plus, rd_next;
+  ptr_t rd_gray_plus;
   logic rd_pop;
 
-  assign rd_empty = rd_closed | (rd_bin == wr_bin_at_rd);
-  assign rd_pop   = rd_en & ~rd_empty;
-  assign rd_next  = rd_pop ? rd_plus : rd_bin;
+  assign rd_pop  = rd_en & ~rd_empty;
+  assign rd_next = rd_pop ? rd_plus : rd_bin;
 
   always_ff @(posedge rd_clk or posedge rd_clear)
     if (rd_clear) begin
-      rd_bin  <= '0;
-      rd_plus <= ptr_t'(1);
-      rd_gray <= '0;
+      rd_bin       <= '0;
+      rd_plus      <= ptr_t'(1);
+      rd_gray      <= '0;
+      rd_gray_plus <= to_gray(ptr_t'(1));
+      rd_empty     <= 1'b1;
     end else begin
-      rd_bin  <= rd_next;
-      rd_plus <= rd_next + 1'b1;
-      rd_gray <= to_gray(rd_next);
+      rd_bin   <= rd_next;
+      rd_plus  <= rd_next + 1'b1;
+      rd_empty <= rd_closed | (rd_pop ? rd_gray_plus == wr_gray_sync : rd_gray == wr_gray_sync);
+      if (rd_pop) begin
+        rd_gray      <= rd_gray_plus;
+        rd_gray_plus <= to_gray(rd_plus + 1'b1);
+      end
     end
 
   // STORAGE
