@@ -62,8 +62,11 @@ module alphard_top
 
   // The bridge clock passes through the upper-right PLL as a zero-delay buffer:
   // feedback from the global net aligns the I/O registers with the pin, which
-  // the bridge interface budget needs for input hold and output setup.
-  logic clk_usb, usb_pll_locked;
+  // the bridge interface budget needs for input hold and output setup. The
+  // global buffer is placed here and CLKFB taken from its output, because
+  // nextpnr keeps the feedback of a clock it promotes itself ahead of the
+  // buffer, which leaves the global network insertion uncancelled.
+  logic clk_usb, clk_usb_global, usb_pll_locked;
 
   (* FREQUENCY_PIN_CLKI = "100" *)
   (* FREQUENCY_PIN_CLKOP = "100" *)
@@ -74,12 +77,14 @@ module alphard_top
     .CLKI_DIV(1), .FEEDBK_PATH("CLKOP"), .CLKFB_DIV(1),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0)
   ) pll1 (
-    .CLKI(usb_clk), .CLKFB(clk_usb), .RST(1'b0), .STDBY(1'b0),
+    .CLKI(usb_clk), .CLKFB(clk_usb_global), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),
     .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .CLKOP(clk_usb), .CLKOS(), .CLKOS2(), .CLKOS3(),
     .LOCK(usb_pll_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
+
+  DCCA usb_clock_buffer (.CLKI(clk_usb), .CE(1'b1), .CLKO(clk_usb_global));
 
   logic [NUM_VIEWS-1:0] sensor_pclk;
   assign sensor_pclk = {sensor2_pclk, sensor1_pclk, sensor0_pclk};
@@ -98,7 +103,7 @@ module alphard_top
   reset_sync core_reset  (.clk(clk_core),  .arst(core_arst), .rst(rst_core));
   reset_sync system_reset (.clk(clk_core), .arst(!reset_n || !pll_locked),                     .rst(rst_system));
   reset_sync sdram_reset (.clk(clk_sdram), .arst(!reset_n || !pll_locked || soft_reset_sdram), .rst(rst_sdram));
-  reset_sync usb_reset   (.clk(clk_usb),   .arst(!reset_n || !usb_pll_locked || usb_clock_lost || soft_reset_usb),
+  reset_sync usb_reset   (.clk(clk_usb_global), .arst(!reset_n || !usb_pll_locked || usb_clock_lost || soft_reset_usb),
                           .rst(rst_usb));
 
   // The core reset reaches about 40,000 flip-flops, so every unit gets its own
@@ -124,7 +129,7 @@ module alphard_top
 
   // The toggle must keep running while the usb domain is held in reset, so only
   // the board reset clears it.
-  always_ff @(posedge clk_usb or negedge reset_n)
+  always_ff @(posedge clk_usb_global or negedge reset_n)
     if (!reset_n) usb_toggle <= 1'b0;
     else          usb_toggle <= !usb_toggle;
 
@@ -408,7 +413,7 @@ module alphard_top
     .rec_begin, .rec_accept, .rec_we, .rec_index, .rec_data, .rec_commit, .rec_length,
     .dropped_frames(dropped_frames_core), .sdram_ready(sdram_ready_core),
     .clk(clk_sdram), .clk_capture, .rst(rst_sdram),
-    .usb_clk(clk_usb), .usb_rst(rst_usb),
+    .usb_clk(clk_usb_global), .usb_rst(rst_usb),
     .usb_valid(record_valid), .usb_data(record_data), .usb_last(record_last), .usb_ready(record_ready),
     .usb_sent(record_sent),
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
@@ -420,7 +425,7 @@ module alphard_top
   logic [5:0] soft_reset_mask;
 
   usb_bridge bridge (
-    .clk(clk_usb), .rst(rst_usb),
+    .clk(clk_usb_global), .rst(rst_usb),
     .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .record_valid, .record_data, .record_last, .record_ready, .record_sent,
     .soft_reset_write, .soft_reset_mask,
@@ -432,14 +437,14 @@ module alphard_top
   logic       soft_reset_write_q;
   logic [5:0] soft_reset_mask_q;
 
-  always_ff @(posedge clk_usb or posedge rst_usb)
+  always_ff @(posedge clk_usb_global or posedge rst_usb)
     if (rst_usb) soft_reset_write_q <= 1'b0;
     else         soft_reset_write_q <= soft_reset_write;
 
-  always_ff @(posedge clk_usb) soft_reset_mask_q <= soft_reset_mask;
+  always_ff @(posedge clk_usb_global) soft_reset_mask_q <= soft_reset_mask;
 
   soft_reset soft_resets (
-    .clk(clk_usb), .board_rst(!reset_n), .write(soft_reset_write_q), .mask(soft_reset_mask_q),
+    .clk(clk_usb_global), .board_rst(!reset_n), .write(soft_reset_write_q), .mask(soft_reset_mask_q),
     .core_clk(clk_core), .sdram_clk(clk_sdram), .sensor_clk(sensor_pclk),
     .soft_reset_core, .soft_reset_sdram, .soft_reset_usb, .soft_reset_sensor
   );

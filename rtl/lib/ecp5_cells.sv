@@ -1,4 +1,4 @@
-// Simulation bodies of the ECP5 I/O cells used by the SDRAM pins.
+// Simulation bodies of the ECP5 I/O cells and the global clock buffer.
 // Synthesis keeps them as black boxes, so synth_ecp5 maps the real cells.
 
 /* verilator lint_off DECLFILENAME */  // one file for the cell set
@@ -69,6 +69,17 @@ module BB (
 
   assign B = T ? 1'bz : I;
   assign O = B;
+
+endmodule
+
+(* blackbox *)
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+
+  assign CLKO = CLKI & CE;
 
 endmodule
 
