@@ -371,10 +371,17 @@ def usb_budget(ports, clocks, lines, results):
         raise CheckError("the bridge I/O registers are expected on the rising edge of clk_usb")
     pll = next(iter(roots)).split("/")[0]
     offset = ports.pll_offset(pll)
-    insertion = ASSUMED["global_insertion"]
+    # Feedback taken from the global net carries the same unmodelled insertion
+    # as the I/O register clocks, so only the skew between their branches is left.
+    if offset["feedback_path"] == "the clock tree":
+        insertion = (-ASSUMED["global_skew"], ASSUMED["global_skew"])
+        unmodelled = "skew between the feedback and the I/O registers"
+    else:
+        insertion = ASSUMED["global_insertion"]
+        unmodelled = "insertion"
     lines.append(f"bridge PLL {pll}: pin to PLL input {offset['input'][0]:.3f} to {offset['input'][1]:.3f} ns, "
                  f"feedback {offset['feedback'][0]:.3f} to {offset['feedback'][1]:.3f} ns through "
-                 f"{offset['feedback_path']}")
+                 f"{offset['feedback_path']}, unmodelled {unmodelled} {insertion[0]:.3f} to {insertion[1]:.3f} ns")
     tree = clock_span(inputs + outputs + enables)
     clock_in = (offset["offset"][0] + tree[0], offset["offset"][1] + tree[1])
     lines.append(f"clock pin to I/O registers {clock_in[0]:.3f} to {clock_in[1]:.3f} ns routed")
@@ -394,7 +401,7 @@ def usb_budget(ports, clocks, lines, results):
                "chip output + trace + pad to register - (trace + clock in + insertion + hold)")
     allowed_hold = min(out[0] + trace[0] + data[c] - (trace[1] + clock_in[c] + hold) for c in CORNERS)
     results[-1]["insertion_allowed"] = allowed_hold
-    lines.append(f"  {'':40} holds for an unmodelled insertion up to {allowed_hold:.3f} ns")
+    lines.append(f"  {'':40} holds for an unmodelled {unmodelled} up to {allowed_hold:.3f} ns")
     slack_line(lines, results, "usb", "output setup",
                [period - (trace[1] + clock_in[c] + insertion[1] + drive[c] + trace[1] + ASSUMED["usb_setup"])
                 for c in CORNERS],
@@ -402,7 +409,7 @@ def usb_budget(ports, clocks, lines, results):
     allowed_setup = min(period - (trace[1] + clock_in[c] + drive[c] + trace[1] + ASSUMED["usb_setup"])
                         for c in CORNERS)
     results[-1]["insertion_allowed"] = allowed_setup
-    lines.append(f"  {'':40} holds for an unmodelled insertion up to {allowed_setup:.3f} ns")
+    lines.append(f"  {'':40} holds for an unmodelled {unmodelled} up to {allowed_setup:.3f} ns")
     slack_line(lines, results, "usb", "output hold",
                [trace[0] + clock_in[c] + insertion[0] + drive[c] + trace[0] - ASSUMED["usb_hold"] for c in CORNERS],
                "trace + clock in + register to pad + trace - chip hold")

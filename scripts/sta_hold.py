@@ -658,6 +658,8 @@ class ClockTree:
             name = f"J{pin}{site[-1]}_IOLOGIC"
         elif site.startswith("MULT18"):
             name = f"J{pin}_MULT18"
+        elif kind == "EHXPLLL" and pin == "CLKFB":
+            name = "CLKFB_PLL"
         else:
             raise CheckError(f"no clock wire is known for {kind} {cell}/{pin} at {bel}")
         return f"X{x}/Y{y}/{name}"

@@ -1,5 +1,6 @@
 import hashlib
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -41,30 +42,35 @@ def tool_versions():
     return "".join(versions)
 
 
-@pytest.fixture(scope="session")
-def routed():
+def build_designs(prefix, sources, top, parameter, variants, placement):
+    """Synthesize and route each variant of a test design once per tool version and source."""
     digest = hashlib.sha256(tool_versions().encode())
-    for source in SOURCES:
+    for source in sources:
         digest.update(source.read_bytes())
-    folder = BUILD / digest.hexdigest()[:16]
+    folder = BUILD / (prefix + digest.hexdigest()[:16])
     folder.mkdir(parents=True, exist_ok=True)
-    designs = {"safe": 0, "raw": 1}
+    files = " ".join(str(s) for s in sources if s.suffix == ".sv")
     jobs = {}
-    for name, raw in designs.items():
+    for name, value in variants.items():
         if (folder / f"{name}.done").exists():
             continue
-        files = " ".join(str(s) for s in SOURCES)
         script = (f"set -e; cd {folder}; "
-                  f"TMPDIR=/tmp yosys -q -l {name}_yosys.log -p 'read_slang {files} --top two_clock "
-                  f"-G RAW_CROSSING={raw}; synth_ecp5 -nowidelut -top two_clock -json {name}.json'; "
-                  f"nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json {name}.json "
-                  f"--freq 100 --placer static --seed 1 --timing-allow-fail --sdf {name}.sdf "
-                  f"--write {name}_routed.json -l {name}_pnr.log > /dev/null 2>&1; touch {name}.done")
+                  f"TMPDIR=/tmp yosys -q -l {name}_yosys.log -p 'read_slang {files} --top {top} "
+                  f"-G {parameter}={value}; synth_ecp5 -nowidelut -top {top} -json {name}.json'; "
+                  f"nextpnr-ecp5 --85k --package CABGA554 --speed 7 {placement} --json {name}.json "
+                  f"--seed 1 --sdf {name}.sdf --write {name}_routed.json -l {name}_pnr.log > /dev/null 2>&1; "
+                  f"touch {name}.done")
         jobs[name] = subprocess.Popen(["bash", "-c", script])
     for name, job in jobs.items():
         if job.wait(timeout=600) != 0:
             pytest.fail(f"building the {name} design failed, see {folder}")
     return folder
+
+
+@pytest.fixture(scope="session")
+def routed():
+    return build_designs("", SOURCES, "two_clock", "RAW_CROSSING", {"safe": 0, "raw": 1},
+                         "--out-of-context --freq 100 --placer static --timing-allow-fail")
 
 
 def test_hold_passes_on_routed_design(routed, tmp_path):
@@ -600,3 +606,63 @@ def test_fixture_budget_unparsed_sdf_cannot_run(tmp_path):
     sdf.write_text(sdf.read_text().replace("(INTERCONNECT", "(PATHPULSE", 1))
     code, text, _ = budget(tmp_path, design, sdf, lpf)
     assert code == 2 and "not understood" in text, text
+
+
+# BRIDGE CLOCK FEEDBACK
+# PLL1 and the bridge pins routed alone on their real pins, once with the
+# global buffer in the RTL and CLKFB taken from its output, as the top level
+# has it, and once with nextpnr promoting the PLL output itself.
+
+BRIDGE_SOURCES = [RTL / "lib" / name for name in ("ecp5_cells.sv", "ecp5_pll.sv", "reset_sync.sv")] + \
+    [RTL / "usb_pads.sv", Path(__file__).with_name("bridge_clock.sv")]
+PINS = ROOT / "constraints" / "alphard.lpf"
+
+
+@pytest.fixture(scope="session")
+def bridge():
+    return build_designs("bridge-", BRIDGE_SOURCES + [PINS], "bridge_clock", "BUFFERED", {"buffered": 1, "direct": 0},
+                         f"--lpf {PINS}")
+
+
+def feedback_route(design):
+    """Routed wires from the PLL feedback pin back to the first wire without a pip."""
+    module = next(iter(json.loads(design.read_text())["modules"].values()))
+    bit = module["cells"]["pll1"]["connections"]["CLKFB"][0]
+    routing = next(net["attributes"]["ROUTING"] for net in module["netnames"].values()
+                   if bit in net["bits"] and "ROUTING" in net["attributes"])
+    fields = routing.split(";")
+    uphill = {fields[i]: fields[i + 1] for i in range(0, len(fields) - 2, 3)}
+    wire = next(w for w in uphill if w.endswith("/CLKFB_PLL"))
+    route = [wire]
+    while uphill.get(wire):
+        x, y, dx, dy, source = re.match(r"X(\d+)/Y(\d+)/(-?\d+)_(-?\d+)_(.+)->", uphill[wire]).groups()
+        wire = f"X{int(x) + int(dx)}/Y{int(y) + int(dy)}/{source}"
+        route.append(wire)
+    return route
+
+
+def bridge_budget(folder, name, tmp_path):
+    code, text = run(BUDGET, folder / f"{name}_routed.json", folder / f"{name}.sdf", "--lpf", PINS,
+                     "--interface", "usb", "--json", tmp_path / f"{name}.json")
+    assert code != 2, text
+    paths = json.loads((tmp_path / f"{name}.json").read_text())["paths"]
+    return code, text, {p["path"]: p for p in paths}
+
+
+def test_bridge_feedback_from_global_network(bridge, tmp_path):
+    route = feedback_route(bridge / "buffered_routed.json")
+    assert re.search(r"/G_HPBX\d{4}$", route[-1]), route
+    code, text, paths = bridge_budget(bridge, "buffered", tmp_path)
+    assert "through the clock tree" in text, text
+    hold = paths["input hold"]
+    assert hold["slack"] == pytest.approx(hold["insertion_allowed"] - 0.5, abs=1e-6)
+    assert paths["output setup"]["slack"] > 0
+
+
+def test_bridge_feedback_ahead_of_buffer_fails(bridge, tmp_path):
+    route = feedback_route(bridge / "direct_routed.json")
+    assert route[-1].endswith("/JCLKOP_PLL") and not any("/G_" in wire for wire in route), route
+    code, text, paths = bridge_budget(bridge, "direct", tmp_path)
+    assert code == 1, text
+    assert "ahead of the clock buffer" in text
+    assert paths["input hold"]["slack"] < -2
