@@ -43,11 +43,19 @@ PLL1 (UR)  100 MHz  1         1          600 MHz  CLKOP   6    5 (0 ns)
 
 Both PLLs feed back from CLKOP. A CPHASE of ``DIV - 1`` is zero phase, and
 every step above it delays the output by one VCO period (1.333 ns in
-PLL0), each FPHASE step by an eighth of one. PLL1 is meant to work as a
-zero-delay buffer with its feedback from the global net. In run 2 nextpnr
-routed CLKFB from the PLL output ahead of the clock buffer instead, so the
-insertion delay of the global network is not cancelled (see *USB FIFO
-bridge*, section Interface timing budget).
+PLL0), each FPHASE step by an eighth of one.
+
+PLL1 works as a zero-delay buffer. Its output passes a global buffer
+placed in the top level (``usb_clock_buffer``), and CLKFB is taken from
+the buffer output (``clk_usb_global``, the net that clocks the usb
+domain), so the feedback runs through the same global network as the
+bridge I/O registers. nextpnr routes it from the branch of the tile below
+the PLL. When nextpnr promotes a PLL output itself, it keeps CLKFB ahead
+of the buffer it inserts, and the global insertion is then not cancelled,
+as in runs 2 and 3. What is left is the skew between the feedback branch
+and the register branches, assumed at 0.5 ns (see *USB FIFO bridge*,
+section Interface timing budget). The reports name the clock ``clk_usb``
+after the PLL output net.
 
 ``clk_sdram`` and ``clk_capture`` come from one VCO with one divider, so
 their phase is fixed and the paths between them are timed like
@@ -552,9 +560,10 @@ uses the same arrivals.
   included, so routed wire delays are divided by 1.1 for the early arrival.
 * nextpnr gives every net it marks global zero delay, in its timer and in
   the SDF. The SDF still holds the dedicated routes into the clock
-  buffers (250 ps from a clock pin, 150 ps from a PLL output) and the PLL
-  feedback. Below each DCC the script rebuilds the path to every clock
-  pin from the ROUTING attribute of the routed netlist and gives each pip
+  buffers (250 ps from a clock pin, 150 ps from a PLL output) and a PLL
+  feedback routed from the PLL output. Below each DCC the script rebuilds
+  the path to every clock pin, and to a PLL feedback pin hung on the
+  buffer, from the ROUTING attribute of the routed netlist and gives each pip
   the delay the importer would give it: 50 ps for every pip of the global
   network, which has no Trellis class, and the slice class for the last
   pip into a slice. The database leaves the spine and branch wires

@@ -250,18 +250,28 @@ seen to have taken such a word.
 Interface timing budget
 -----------------------
 
-Every bridge pin has its register in the I/O cell on ``clk_usb``, which
-PLL1 makes from ``usb_clk``. We work the budget from the routed design
-with ``scripts/io_budget.py`` (``make sta PNR=folder``), as for the SDRAM
-(*SDRAM frame ring*, section SDRAM interface timing budget): routed clock
-arrivals, SDF routes, Trellis I/O register and LVCMOS33 buffer arcs, each
-path at the fast and the slow corner. Figures marked (A) are assumed, and
-the routed ones are those of run 2, seed 1.
+Every bridge pin has its register in the I/O cell on the usb clock. PLL1
+takes ``usb_clk`` and works as a zero-delay buffer. Its output
+(``clk_usb``) drives a global buffer placed in the top level
+(``usb_clock_buffer``, a DCCA), and the buffer output (``clk_usb_global``)
+clocks the usb domain and feeds CLKFB. The PLL aligns the edge at its
+feedback pin with the edge at its input, so the global network that the
+feedback shares with the I/O registers drops out of the budget, all but
+the skew between the branch that feeds CLKFB and the branches that feed
+the registers. The scripts name the clock ``clk_usb`` after the PLL
+output.
+
+We work the budget from the routed design with ``scripts/io_budget.py``
+(``make sta PNR=folder``), as for the SDRAM (*SDRAM frame ring*, section
+SDRAM interface timing budget): routed clock arrivals, SDF routes, Trellis
+I/O register and LVCMOS33 buffer arcs, each path at the fast and the slow
+corner. The feedback delay is rebuilt from the routed global net in the
+same way as the register clocks. Figures marked (A) are assumed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Assumed figure
      - Value
    * - clock period
      - 10.0 ns
@@ -271,62 +281,139 @@ the routed ones are those of run 2, seed 1.
      - 1.0 ns, 0.0 ns
    * - board trace, each signal and the clock (A)
      - 0.4 to 0.6 ns
-   * - global network insertion beyond the routed model (A)
+   * - skew between the CLKFB branch and the I/O register branches (A)
+     - -0.5 to 0.5 ns
+   * - global network insertion beyond the routed model, with the feedback
+       ahead of the buffer (A)
      - 0 to 3.0 ns
    * - PLL phase error (A)
      - 0.1 ns
+
+The routed figures come from two designs. Run 2, seed 1, had the feedback
+ahead of the buffer. The bridge test design of ``tests/sta`` (PLL1 and
+every bridge pin on its real site, commit 59394aa, seed 1) has the buffer
+as the top level now has it. Routed without the buffer, the test design
+gives exactly the figures and slacks of run 2, so it stands for the full
+device at the bridge pins. The full device with the buffer has not been
+checked yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed figure
+     - Run 2, feedback ahead of the buffer
+     - Test design, feedback from the buffer
    * - ``usb_clk`` pin to the PLL1 input
      - 1.116 to 1.305 ns
-   * - PLL1 feedback, CLKOP to CLKFB through the fabric
-     - 0.640 to 0.786 ns
-   * - clock pin to the I/O registers, routed
+     - 1.118 to 1.305 ns
+   * - PLL1 feedback
+     - 0.640 to 0.786 ns, fabric from the PLL output
+     - 0.357 to 0.550 ns, through the DCCA and the global network
+   * - clock pin to the I/O registers
      - 0.518 to 1.215 ns
+     - 0.760 to 1.498 ns
    * - pad to input register, input register setup and hold
      - 1.006 to 1.105 ns, 0.378 ns, 0.285 ns
+     - the same
    * - output register to pad
      - 3.112 to 3.642 ns
+     - the same
    * - tristate register to pad
      - 3.106 to 3.731 ns
+     - the same
 
-.. list-table:: Bridge budget, run 2, seed 1
+.. list-table:: Bridge budget
    :header-rows: 1
 
    * - Path
-     - Slack
+     - Run 2
+     - Test design
      - Worked as
    * - input setup
      - 1.934 ns
-     - T + trace + clock in - (chip output + trace + pad to register +
-       setup)
+     - 1.676 ns
+     - T + trace + clock in + unmodelled - (chip output + trace + pad to
+       register + setup)
    * - input hold
      - **-2.595 ns**
+     - **-0.378 ns**
      - chip output + trace + pad to register - (trace + clock in +
-       insertion + hold)
+       unmodelled + hold)
    * - output setup
      - **-0.057 ns**
-     - T - (trace + clock in + insertion + register to pad + trace + chip
+     - 2.160 ns
+     - T - (trace + clock in + unmodelled + register to pad + trace + chip
        setup)
    * - output hold
      - 4.430 ns
-     - trace + clock in + register to pad + trace - chip hold
+     - 4.172 ns
+     - trace + clock in + unmodelled + register to pad + trace - chip hold
    * - bus release one clock before the chip drives
      - 2.254 ns
-     - T + chip output - (trace + clock in + insertion + enable path +
+     - 4.471 ns
+     - T + chip output - (trace + clock in + unmodelled + enable path +
        trace)
 
-The budget fails. The clock pin to I/O register figure was meant to be
-near zero, with PLL1 as a zero-delay buffer fed back from the clock net
-that reaches the I/O registers. nextpnr instead routes CLKFB from the PLL
-output ahead of the clock buffer, so the feedback cancels only its own
-0.64 to 0.79 ns of fabric route and none of the global network. The
-insertion of the global network beyond the routed model is therefore
-added in full. Input hold holds for an unmodelled insertion of up to
-0.405 ns and output setup for up to 2.943 ns, and nothing on this machine
-bounds it. A fix to try is a clock buffer instantiated in the top level
-whose output feeds both the I/O registers and CLKFB, so that the feedback
-takes the same tree; whether nextpnr then routes CLKFB through the global
-network must be seen in a run. Bus turnaround keeps one idle clock between the two
-drivers, which covers the enable times in both directions.
+The unmodelled term is the insertion (0 to 3.0 ns) when the feedback is
+ahead of the buffer and the branch skew (-0.5 to 0.5 ns) when it comes
+from the buffer. With the buffer, output setup and bus release pass and
+input hold still fails. It holds for a branch skew of up to 0.122 ns,
+against the assumed 0.5 ns. The clock reaches the registers about 1 ns
+after the pin for two reasons. The pin to PLL input path (LVCMOS33 buffer
+and dedicated route) is not cancelled by the feedback, and the script takes
+the feedback early and the register clocks late within one corner, which
+accounts for about 0.19 ns of the shortfall. Bus turnaround keeps one idle
+clock between the two drivers, which covers the enable times in both
+directions.
+
+Feedback trials
+~~~~~~~~~~~~~~~
+
+We routed the test design with nextpnr 0.11.1 (``--85k --package CABGA554
+--speed 7``) and followed the ROUTING attribute of the CLKFB net back from
+the PLL pin (X125/Y4, the upper-right PLL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - CLKFB routed from
+     - Outcome
+   * - PLL output clocks the logic, nextpnr inserts the buffer (runs 2 and
+       3)
+     - the PLL output (``JCLKOP_PLL``) through three fabric wires to
+       ``JCLK0`` of the tile below, then ``JCLKFB3`` and ``CLKFB``
+     - nextpnr moves every clock user below its own buffer and leaves
+       CLKFB on the PLL output net, so no part of the global network is
+       cancelled
+   * - DCCA in the RTL, CLKFB from its output, ``FEEDBK_PATH`` ``CLKOP``
+     - the global branch ``G_HPBX0000`` of the tile below (X125/Y5), then
+       ``JCLK0``, ``JCLKFB3`` and ``CLKFB``
+     - the feedback passes the same DCC, quadrant, spine and branch wires
+       as the register clocks. The same route came out on seeds 1, 2 and 3,
+       and the bitstream packs
+   * - the same with ``FEEDBK_PATH`` ``USERCLOCK``
+     - the same route
+     - the configuration differs only in the ``FEEDBK_PATH`` word, and the
+       Trellis database sets no bit for either value, so the PLL is
+       configured the same
+   * - ``FEEDBK_PATH`` ``INT_OP``
+     - the route is still made but not used
+     - internal feedback sets three PLL bits and cancels no clock network,
+       which is worse than runs 2 and 3
+
+We keep the second arrangement. ``tests/sta`` routes the test design with
+and without the buffer in every run and fails if CLKFB stops coming from a
+global branch, or if the budget without the buffer stops failing.
+
+Two ways remain to close input hold. The first is an input delay in the
+I/O cell of the 34 inputs (32 data, ``usb_txe_n`` and ``usb_rxf_n``). A
+fixed delay adds to input hold what it takes from input setup, which has
+1.676 ns, so about 0.6 ns would close hold at the assumed skew and leave
+about 1.0 ns of setup. The Trellis timing has no figures for the delay
+cell, so its delay would be one more assumed figure, and
+``scripts/io_budget.py`` would have to learn the cell. The second is a
+branch skew from the part's data below 0.122 ns, which we do not have.
 
 The IN stream needs 56.2 MB/s for rows against 400 MB/s peak. With the
 assumed 200 MB/s host drain the testbench measures 0.43 words per clock
@@ -357,8 +444,10 @@ next row 0 must discard and count nothing.
 Open points
 -----------
 
-* The bridge chip's timing, the two-clock minimum of a refusal and the clock
-  insertion delay are assumed and must be confirmed for the chosen part.
+* The bridge chip's timing, the two-clock minimum of a refusal and the skew
+  between the PLL1 feedback branch and the I/O register branches are assumed
+  and must be confirmed for the chosen part. Input hold fails at the assumed
+  skew (Interface timing budget).
 * The top level must place the bridge PLL and feed ``clk`` from it.
 * After a usb reset, OUT words of a command that the engine had half read may
   still sit in the chip, and the parser would take the second word as a new

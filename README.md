@@ -123,18 +123,24 @@ R12 are open and listed below; R11 is a stated limit of the bit-exact cases.
    full ring and then cut by an sdram reset counts twice. The host still sees
    every such frame without its trailer.
 10. **Assumed interface figures.** The SDRAM read-capture phase (90 degrees),
-    its 0.7 ns write hold, the bridge chip's timing and the zero-delay PLL's
-    insertion delay are assumed figures, marked in the budgets.
-11. **Pin plan judgement calls.** Five SDRAM command outputs use bank-8
+    its 0.7 ns write hold, the bridge chip's timing and the skew between the
+    bridge PLL's feedback branch and the I/O register branches are assumed
+    figures, marked in the budgets.
+11. **Bridge input hold fails.** With PLL1 fed back from the global buffer,
+    input hold at the bridge pins is -0.378 ns at the assumed 0.5 ns branch
+    skew (routed bridge test design, seed 1); it holds up to 0.122 ns. The
+    full device has not been routed with the buffer yet
+    (`doc/units/usb.rst`, Interface timing budget).
+12. **Pin plan judgement calls.** Five SDRAM command outputs use bank-8
     configuration pins, two further bank-8 pins (D4, D5) are kept for
     configuration without a document on this machine to confirm it, and
     sensor 2's PCLK sits 27 to 39 rows from its data pins (`doc/pins.rst`).
-12. **Test gaps.** The top-level DR1 case uses a reach of up to 8 rows, not
+13. **Test gaps.** The top-level DR1 case uses a reach of up to 8 rows, not
     34; no bench covers a full ring at top level, ``schedule_error``, two
     domains reset together, or an I2C device that acknowledges
     (``i2c_master.sv`` line coverage 74.7%).
-13. **Async FIFO flags after a one-sided reset** rise asynchronously on the
+14. **Async FIFO flags after a one-sided reset** rise asynchronously on the
     other side and can be sampled inside a setup window once per reset.
-14. **Over-budget units.** Winner 2,790 LUTs against 2,500; EBR 165 against
+15. **Over-budget units.** Winner 2,790 LUTs against 2,500; EBR 165 against
     the plan's 152 and MULT18 89 against 82, both within the device and with
     43% of the MULT18 free.

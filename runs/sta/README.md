@@ -142,11 +142,51 @@ The budgets do not change: the model gives the I/O cells the same figures
 on every seed, and nextpnr again routed PLL1's feedback through the fabric
 ahead of the clock buffer (0.640 to 0.786 ns).
 
+## Bridge clock feedback (test design, commit 59394aa)
+
+Runs 2 and 3 failed the bridge budget because nextpnr routed PLL1's
+feedback from its output ahead of the clock buffer it had inserted. The
+top level now places the buffer itself (a DCCA) and takes CLKFB from its
+output. We routed PLL1 and the bridge pins alone on their real sites
+(`tests/sta/bridge_clock.sv`, seed 1) in both forms and followed CLKFB
+back through the ROUTING attribute:
+
+```
+without the buffer: X125/Y4/CLKFB_PLL <- CLKFB <- JCLKFB3 <- X125/Y5/JCLK0 <- V00B0000 <- V02S0001 <- X125/Y4/JF0 <- JCLKOP_PLL
+with the buffer:    X125/Y4/CLKFB_PLL <- CLKFB <- JCLKFB3 <- X125/Y5/JCLK0 <- G_HPBX0000
+```
+
+The route with the buffer was the same on seeds 1, 2 and 3, and the
+bitstream packs. `scripts/io_budget.py` now follows such a feedback
+through the rebuilt clock tree and replaces the assumed insertion by the
+assumed branch skew:
+
+```
+bridge PLL pll1: pin to PLL input 1.118 to 1.305 ns, feedback 0.357 to 0.550 ns through the clock tree, unmodelled skew between the feedback and the I/O registers -0.500 to 0.500 ns
+clock pin to I/O registers 0.760 to 1.498 ns routed
+  input hold                                 -0.378 ns   chip output + trace + pad to register - (trace + clock in + insertion + hold)
+                                           holds for an unmodelled skew between the feedback and the I/O registers up to 0.122 ns
+```
+
+| Path | Without the buffer | With the buffer |
+|---|---|---|
+| input setup | 1.940 ns | 1.676 ns |
+| input hold | -2.595 ns | -0.378 ns |
+| output setup | -0.057 ns | 2.160 ns |
+| output hold | 4.436 ns | 4.172 ns |
+| bus release | 2.254 ns | 4.471 ns |
+
+Without the buffer the test design gives run 2's input hold and output
+setup to the picosecond. Input hold still fails at the assumed 0.5 ns
+skew, and the full device with the buffer has not been routed yet. The
+unit notes give the remaining options (*USB FIFO bridge*, section
+Interface timing budget).
+
 ## Tests
 
-`tests/sta` runs in CI within `make model-test`: 32 tests in about 12 s,
-or about 50 s on a fresh checkout, where yosys and nextpnr first build the
-two routed test designs. Each check is seen to fail on a bad input:
+`tests/sta` runs in CI within `make model-test`: 34 tests in about 10 s,
+or about a minute on a fresh checkout, where yosys and nextpnr first build
+the four routed test designs. Each check is seen to fail on a bad input:
 
 | Check | Bad input | Result |
 |---|---|---|
@@ -159,6 +199,7 @@ two routed test designs. Each check is seen to fail on a bad input:
 | crossings | a table row with no routed crossing | exit 1 (exit 0 with `--partial`) |
 | crossings | bounds exceeded by a short period | exit 1 |
 | budgets | sensor clocks at 60 MHz | exit 1, setup negative |
+| budgets | bridge design with CLKFB ahead of the buffer | exit 1, input hold below -2 ns |
 | budgets | a missing port, an unread SDF line | exit 2 |
 
 ## Earlier runs
