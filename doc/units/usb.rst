@@ -271,7 +271,7 @@ same way as the register clocks. Figures marked (A) are assumed.
 .. list-table::
    :header-rows: 1
 
-   * - Assumed figure
+   * - Figure
      - Value
    * - clock period
      - 10.0 ns
@@ -293,8 +293,8 @@ The routed figures come from two designs. Run 2, seed 1, had the feedback
 ahead of the buffer. The bridge test design of ``tests/sta`` (PLL1 and
 every bridge pin on its real site, commit 59394aa, seed 1) has the buffer
 as the top level now has it. Routed without the buffer, the test design
-gives exactly the figures and slacks of run 2, so it stands for the full
-device at the bridge pins. The full device with the buffer has not been
+gives run 2's input hold and output setup to the picosecond and its other
+figures within 6 ps, so it stands for the full device at the bridge pins. The full device with the buffer has not been
 checked yet.
 
 .. list-table::
