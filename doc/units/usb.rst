@@ -389,9 +389,9 @@ the PLL pin (X125/Y4, the upper-right PLL).
    * - DCCA in the RTL, CLKFB from its output, ``FEEDBK_PATH`` ``CLKOP``
      - the global branch ``G_HPBX0000`` of the tile below (X125/Y5), then
        ``JCLK0``, ``JCLKFB3`` and ``CLKFB``
-     - the feedback passes the same DCC, quadrant, spine and branch wires
-       as the register clocks. The same route came out on seeds 1, 2 and 3,
-       and the bitstream packs
+     - the feedback passes the same DCC as the register clocks and the
+       same kinds of quadrant, spine and branch wire. The same route came
+       out on seeds 1, 2 and 3, and the bitstream packs
    * - the same with ``FEEDBK_PATH`` ``USERCLOCK``
      - the same route
      - the configuration differs only in the ``FEEDBK_PATH`` word, and the
