@@ -289,13 +289,14 @@ same way as the register clocks. Figures marked (A) are assumed.
    * - PLL phase error (A)
      - 0.1 ns
 
-The routed figures come from two designs. Run 2, seed 1, had the feedback
-ahead of the buffer. The bridge test design of ``tests/sta`` (PLL1 and
-every bridge pin on its real site, commit 59394aa, seed 1) has the buffer
-as the top level now has it. Routed without the buffer, the test design
-gives run 2's input hold and output setup to the picosecond and its other
-figures within 6 ps, so it stands for the full device at the bridge pins. The full device with the buffer has not been
-checked yet.
+The routed figures come from three designs. Run 2, seed 1, had the
+feedback ahead of the buffer. The bridge test design of ``tests/sta``
+(PLL1 and every bridge pin on its real site, commit 59394aa, seed 1) and
+the full device routed from the RTL of commit c3e1735 (seed 2, checked
+with the scripts of commit 94b5b58) have the buffer as the top level now
+has it. Routed without the buffer, the test design gives run 2's input
+hold and output setup to the picosecond and its other figures within
+6 ps, and with the buffer it comes within 7 ps of the full device.
 
 .. list-table::
    :header-rows: 1
@@ -303,23 +304,30 @@ checked yet.
    * - Routed figure
      - Run 2, feedback ahead of the buffer
      - Test design, feedback from the buffer
+     - Full device, feedback from the buffer
    * - ``usb_clk`` pin to the PLL1 input
      - 1.116 to 1.305 ns
      - 1.118 to 1.305 ns
+     - 1.116 to 1.305 ns
    * - PLL1 feedback
      - 0.640 to 0.786 ns, fabric from the PLL output
      - 0.357 to 0.550 ns, through the DCCA and the global network
+     - 0.351 to 0.550 ns, the same way
    * - clock pin to the I/O registers
      - 0.518 to 1.215 ns
      - 0.760 to 1.498 ns
+     - 0.753 to 1.504 ns
    * - pad to input register, input register setup and hold
      - 1.006 to 1.105 ns, 0.378 ns, 0.285 ns
+     - the same
      - the same
    * - output register to pad
      - 3.112 to 3.642 ns
      - the same
+     - the same
    * - tristate register to pad
      - 3.106 to 3.731 ns
+     - the same
      - the same
 
 .. list-table:: Bridge budget
@@ -328,37 +336,44 @@ checked yet.
    * - Path
      - Run 2
      - Test design
+     - Full device
      - Worked as
    * - input setup
      - 1.934 ns
      - 1.676 ns
+     - 1.669 ns
      - T + trace + clock in + unmodelled - (chip output + trace + pad to
        register + setup)
    * - input hold
      - **-2.595 ns**
      - **-0.378 ns**
+     - **-0.384 ns**
      - chip output + trace + pad to register - (trace + clock in +
        unmodelled + hold)
    * - output setup
      - **-0.057 ns**
      - 2.160 ns
+     - 2.154 ns
      - T - (trace + clock in + unmodelled + register to pad + trace + chip
        setup)
    * - output hold
      - 4.430 ns
      - 4.172 ns
+     - 4.165 ns
      - trace + clock in + unmodelled + register to pad + trace - chip hold
    * - bus release one clock before the chip drives
      - 2.254 ns
      - 4.471 ns
+     - 4.465 ns
      - T + chip output - (trace + clock in + unmodelled + enable path +
        trace)
 
 The unmodelled term is the insertion (0 to 3.0 ns) when the feedback is
 ahead of the buffer and the branch skew (-0.5 to 0.5 ns) when it comes
 from the buffer. With the buffer, output setup and bus release pass and
-input hold still fails. It holds for a branch skew of up to 0.122 ns,
-against the assumed 0.5 ns. The clock reaches the registers about 1 ns
+input hold still fails. It holds for a branch skew of up to 0.116 ns on
+the full device (0.122 ns on the test design), against the assumed
+0.5 ns. The clock reaches the registers about 1 ns
 after the pin for two reasons. The pin to PLL input path (LVCMOS33 buffer
 and dedicated route) is not cancelled by the feedback, and the script takes
 the feedback early and the register clocks late within one corner, which
@@ -388,7 +403,8 @@ the PLL pin (X125/Y4, the upper-right PLL).
        cancelled
    * - DCCA in the RTL, CLKFB from its output, ``FEEDBK_PATH`` ``CLKOP``
      - the global branch ``G_HPBX0000`` of the tile below (X125/Y5), then
-       ``JCLK0``, ``JCLKFB3`` and ``CLKFB``
+       ``JCLK0``, ``JCLKFB3`` and ``CLKFB``. On the full device the same
+       route starts from ``G_HPBX0600``, the branch of global 6
      - the feedback passes the same DCC as the register clocks and the
        same kinds of quadrant, spine and branch wire. The same route came
        out on seeds 1, 2 and 3, and the bitstream packs
@@ -409,11 +425,11 @@ global branch, or if the budget without the buffer stops failing.
 Two ways remain to close input hold. The first is an input delay in the
 I/O cell of the 34 inputs (32 data, ``usb_txe_n`` and ``usb_rxf_n``). A
 fixed delay adds to input hold what it takes from input setup, which has
-1.676 ns, so about 0.6 ns would close hold at the assumed skew and leave
+1.669 ns, so about 0.6 ns would close hold at the assumed skew and leave
 about 1.0 ns of setup. The Trellis timing has no figures for the delay
 cell, so its delay would be one more assumed figure, and
 ``scripts/io_budget.py`` would have to learn the cell. The second is a
-branch skew from the part's data below 0.122 ns, which we do not have.
+branch skew from the part's data below 0.116 ns, which we do not have.
 
 The IN stream needs 56.2 MB/s for rows against 400 MB/s peak. With the
 assumed 200 MB/s host drain the testbench measures 0.43 words per clock

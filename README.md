@@ -127,10 +127,11 @@ R12 are open and listed below; R11 is a stated limit of the bit-exact cases.
     bridge PLL's feedback branch and the I/O register branches are assumed
     figures, marked in the budgets.
 11. **Bridge input hold fails.** With PLL1 fed back from the global buffer,
-    input hold at the bridge pins is -0.378 ns at the assumed 0.5 ns branch
-    skew (routed bridge test design, seed 1); it holds up to 0.122 ns. The
-    full device has not been routed with the buffer yet
-    (`doc/units/usb.rst`, Interface timing budget).
+    input hold at the bridge pins is -0.384 ns at the assumed 0.5 ns branch
+    skew (full device with the buffer, seed 2; -0.378 ns on the routed
+    bridge test design); it holds up to 0.116 ns. Input delay cells on the
+    34 bridge inputs are the remaining option (`doc/units/usb.rst`,
+    Interface timing budget).
 12. **Pin plan judgement calls.** Five SDRAM command outputs use bank-8
     configuration pins, two further bank-8 pins (D4, D5) are kept for
     configuration without a document on this machine to confirm it, and

@@ -178,9 +178,54 @@ clock pin to I/O registers 0.760 to 1.498 ns routed
 
 Without the buffer the test design gives run 2's input hold and output
 setup to the picosecond. Input hold still fails at the assumed 0.5 ns
-skew, and the full device with the buffer has not been routed yet. The
-unit notes give the remaining options (*USB FIFO bridge*, section
-Interface timing budget).
+skew. The unit notes give the remaining options (*USB FIFO bridge*,
+section Interface timing budget).
+
+## Full device with the buffer (RTL of commit c3e1735, seed 2)
+
+The full device was placed and routed with the buffer (seed 2; seed 1
+was stopped after about 25 minutes of routing with 113,000 arcs still
+over capacity) and checked with the scripts of commit 94b5b58:
+
+```
+make sta PNR=build/pnr/seed2 STA_OUT=build/sta/seed2
+hold:      RESULT: PASS
+crossings: RESULT: FAIL
+budgets:   RESULT: FAIL
+```
+
+nextpnr routed CLKFB from the branch of global 6 in the tile below the
+PLL (`X125/Y5/G_HPBX0600`, then `JCLK0`, `JCLKFB3`, `CLKFB`), as in the
+test design:
+
+```
+bridge PLL pll1: pin to PLL input 1.116 to 1.305 ns, feedback 0.351 to 0.550 ns through the clock tree, unmodelled skew between the feedback and the I/O registers -0.500 to 0.500 ns
+clock pin to I/O registers 0.753 to 1.504 ns routed
+  input hold                                 -0.384 ns   chip output + trace + pad to register - (trace + clock in + insertion + hold)
+                                           holds for an unmodelled skew between the feedback and the I/O registers up to 0.116 ns
+```
+
+| Check | Run 3, seed 2 | Buffered, seed 2 |
+|---|---|---|
+| hold paths, worst slack | 91,988, 0.245 ns | 94,100, 0.245 ns |
+| crossing paths | 443 | 459 |
+| crossings missing from the table, rows not found | 0, 0 | 1, 1 |
+| sensor, SDRAM, bridge worst budget slack | 9.365, 0.285, -2.595 ns | 9.365, 0.285, -0.384 ns |
+| bridge output setup | -0.057 ns | 2.154 ns |
+
+The crossing report names `ring.to_usb.lost_into_core.src_into_dst`
+(a reset bridge, usb to core) as missing from the table and the row
+`ring.to_usb.crossing.rd_into_wr` as not found. Both names come from
+synthesis, and a netlist synthesized from the main branch without the
+buffer has the same cells, so the table needs the same kind of update as
+after run 3. It was left as it is here.
+
+nextpnr reached 75.08 MHz on the core, 114.13 MHz on the SDRAM clock
+(125 MHz, missed, so nextpnr exited 1), 107.41 MHz on the bridge clock and
+201.90 MHz and up on the sensor clocks. ecppack stopped on the I/O logic
+of `sdram_we_n` (`no word named 'IOLOGICA.DELAY.DEL_VALUE'`, tile
+SPICB0 at R95C18), which the branch this run was made from still placed
+there.
 
 ## Tests
 
