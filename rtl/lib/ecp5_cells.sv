@@ -139,5 +139,17 @@ module DP16KD #(
 endmodule
 
 /* verilator lint_on UNUSEDSIGNAL */
+
+(* blackbox *)
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule
+
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on DECLFILENAME */
