@@ -8,7 +8,7 @@ import time
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sta_hold import (PLL_PHASE_ERROR, CheckError, Clocks, ClockTree, Netlist, Sdf,  # noqa: E402
+from sta_hold import (IMPORT_UPLIFT, PLL_PHASE_ERROR, CheckError, Clocks, ClockTree, Netlist, Sdf,  # noqa: E402
                       read_lpf_frequencies, run_checked, trellis_file)
 
 # ASSUMED FIGURES
@@ -44,7 +44,9 @@ SDRAM_CAPTURE_CLOCKS = 2        # read capture edge, periods after the clk edge 
 
 # PORTS
 # Every port each budget needs. A port missing from the routed design, or one
-# without the register the budget expects, stops the check.
+# without the register the budget expects, stops the check. An output whose pad
+# has no I/O logic is timed from the fabric flip-flop that drives the pad
+# directly, and anything else in front of the pad stops the check.
 # The engine keeps the upper 8 of the 10 sensor bits, so bits 1:0 have no register.
 SENSOR_PORTS = ["sensor{v}_data[" + str(b) + "]" for b in range(2, 10)] + ["sensor{v}_fv", "sensor{v}_lv"]
 SDRAM_COMMAND = ["sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"]
@@ -93,6 +95,8 @@ class Ports:
         self.tree = tree
         self.io = IoCells(cells)
         self.into = tree.into
+        self.iopaths = tree.iopaths
+        self.fabric = {}
         self.pads = {}
         for name, cell in netlist.cells.items():
             if cell["type"] == "TRELLIS_IO":
@@ -163,8 +167,10 @@ class Ports:
         pad = self.pad(port)
         kind = f"PIO:IOTYPE={self.io_type(pad)}"
         logic = self.logic.get(pad)
+        if logic is None and not enable:
+            return self.fabric_output(port, pad, kind)
         if logic is None:
-            raise CheckError(f"port {port} has no output register in its I/O cell")
+            raise CheckError(f"port {port} has no tristate register in its I/O cell")
         params = self.netlist.params(logic)
         mode = str(params.get("MODE", "")).strip()
         if enable:
@@ -185,6 +191,33 @@ class Ports:
         return {"port": port, "register": logic, "mode": "ODDR" if "ODDR" in mode else "REG",
                 "register_to_pad": tuple(register[i] + route[i] + buffer[i] for i in range(2)),
                 "clock": self.clock(logic), "inverted": str(params.get("CLKOMUX", "")).strip() == "INV"}
+
+    def fabric_output(self, port, pad, kind):
+        """Fabric flip-flop to pad of an output whose pad has no I/O logic."""
+        bit = self.netlist.bit(pad, "I")
+        driver = self.netlist.driver.get(bit) if bit is not None else None
+        if driver is None:
+            raise CheckError(f"port {port} has no output register in its I/O cell and nothing drives its pad")
+        register, pin = driver
+        cell_type = self.netlist.cells[register]["type"]
+        if cell_type != "TRELLIS_FF" or pin != "Q":
+            raise CheckError(f"port {port} has no output register in its I/O cell, and its pad is driven by "
+                             f"{cell_type} {register}/{pin}, not straight from a flip-flop")
+        arcs = [(low, high) for source, sink, low, high in self.iopaths.get(register, [])
+                if (source, sink) == ("CLK", "Q")]
+        if not arcs:
+            raise CheckError(f"the SDF has no clock to Q arc for {register}, which drives port {port}")
+        clock_to_q = min(a[0] for a in arcs), max(a[1] for a in arcs)
+        # A routed net's minimum is lowered as in the hold check, to undo the importer's uplift.
+        route = self.wire(register, "Q", pad, "I")
+        route = route[0] / IMPORT_UPLIFT, route[1]
+        buffer = self.io.arc(kind, "PADDO", "PAD")
+        params = self.netlist.params(register)
+        total = tuple(clock_to_q[i] + route[i] + buffer[i] for i in range(2))
+        self.fabric[port] = {"port": port, "register": register, "clock_to_q": clock_to_q, "route": route,
+                             "buffer": buffer, "register_to_pad": total}
+        return {"port": port, "register": register, "mode": "FABRIC", "register_to_pad": total,
+                "clock": self.clock(register), "inverted": str(params.get("CLKMUX", "")).strip() == "INV"}
 
     def clock_input(self, port):
         """Clock pin to the input of the PLL or clock buffer it feeds."""
@@ -244,6 +277,18 @@ def span(entries, key):
 
 def clock_span(entries):
     return min(e["clock"]["early"] for e in entries), max(e["clock"]["late"] for e in entries)
+
+
+def fabric_lines(ports, entries):
+    lines = []
+    for entry in entries:
+        if entry["mode"] == "FABRIC":
+            parts = ports.fabric[entry["port"]]
+            lines.append(f"  {entry['port']} leaves fabric register {entry['register']}: clock to Q "
+                         f"{parts['clock_to_q'][0]:.3f} to {parts['clock_to_q'][1]:.3f} ns, route "
+                         f"{parts['route'][0]:.3f} to {parts['route'][1]:.3f} ns, buffer "
+                         f"{parts['buffer'][0]:.3f} to {parts['buffer'][1]:.3f} ns")
+    return lines
 
 
 def sensor_budget(ports, clocks, lines, results):
@@ -306,9 +351,12 @@ def sdram_budget(ports, clocks, lines, results):
         entries = [ports.output(port) for port in names]
         if any(e["inverted"] for e in entries + [clock]):
             raise CheckError(f"the SDRAM {label} and sdram_clk are expected on the rising edge of clk_sdram")
+        if {e["clock"]["root"] for e in entries} != {clock["clock"]["root"]}:
+            raise CheckError(f"the SDRAM {label} registers and sdram_clk are expected on one clock")
         pads = at_pad(entries, 0.0)
         lines.append(f"{label}: register to pad {span(entries, 'register_to_pad')[0]:.3f} to "
                      f"{span(entries, 'register_to_pad')[1]:.3f} ns, at the pads {pads[0][0]:.3f} to {pads[1][1]:.3f} ns")
+        lines += fabric_lines(ports, entries)
         slack_line(lines, results, "sdram", f"{label} setup",
                    [ck[c][0] + trace[0] - (pads[c][1] + wire[1]) - ASSUMED["sdram_tis"] - skew for c in CORNERS],
                    "sdram_clk - signal - tIS - skew")
@@ -385,6 +433,7 @@ def usb_budget(ports, clocks, lines, results):
     tree = clock_span(inputs + outputs + enables)
     clock_in = (offset["offset"][0] + tree[0], offset["offset"][1] + tree[1])
     lines.append(f"clock pin to I/O registers {clock_in[0]:.3f} to {clock_in[1]:.3f} ns routed")
+    lines += fabric_lines(ports, outputs)
     out = ASSUMED["usb_output"]
     trace = ASSUMED["usb_trace"]
     data = span(inputs, "pad_to_register")
@@ -437,7 +486,7 @@ def port_table(ports, names, kind):
             entry = ports.output(name, enable=(kind == "enable"))
             rows.append(f"  {name:20} {'oe ' if kind == 'enable' else 'out'}  {entry['register_to_pad'][0]:6.3f} "
                         f"{entry['register_to_pad'][1]:6.3f}  clock {entry['clock']['early']:.3f}/"
-                        f"{entry['clock']['late']:.3f}")
+                        f"{entry['clock']['late']:.3f}" + ("  fabric register" if entry["mode"] == "FABRIC" else ""))
     return rows
 
 
@@ -506,7 +555,8 @@ def main():
     print("\n".join(lines))
     if args.json:
         with open(args.json, "w") as handle:
-            json.dump({"result": "FAIL" if failed else "PASS", "assumed": ASSUMED, "paths": results}, handle,
+            json.dump({"result": "FAIL" if failed else "PASS", "assumed": ASSUMED, "paths": results,
+                       "fabric_registers": sorted(ports.fabric.values(), key=lambda e: e["port"])}, handle,
                       indent=1, default=str)
     return 1 if failed else 0
 

@@ -42,9 +42,9 @@ def tool_versions():
     return "".join(versions)
 
 
-def build_designs(prefix, sources, top, parameter, variants, placement):
+def build_designs(prefix, sources, top, parameter, variants, placement, after_synthesis=""):
     """Synthesize and route each variant of a test design once per tool version and source."""
-    digest = hashlib.sha256(tool_versions().encode())
+    digest = hashlib.sha256((tool_versions() + after_synthesis).encode())
     for source in sources:
         digest.update(source.read_bytes())
     folder = BUILD / (prefix + digest.hexdigest()[:16])
@@ -56,7 +56,8 @@ def build_designs(prefix, sources, top, parameter, variants, placement):
             continue
         script = (f"set -e; cd {folder}; "
                   f"TMPDIR=/tmp yosys -q -l {name}_yosys.log -p 'read_slang {files} --top {top} "
-                  f"-G {parameter}={value}; synth_ecp5 -nowidelut -top {top} -json {name}.json'; "
+                  f"-G {parameter}={value}; synth_ecp5 -nowidelut -top {top}; {after_synthesis}; "
+                  f"write_json {name}.json'; "
                   f"nextpnr-ecp5 --85k --package CABGA554 --speed 7 {placement} --json {name}.json "
                   f"--seed 1 --sdf {name}.sdf --write {name}_routed.json -l {name}_pnr.log > /dev/null 2>&1; "
                   f"touch {name}.done")
@@ -667,3 +668,79 @@ def test_bridge_feedback_ahead_of_buffer_fails(bridge, tmp_path):
     assert code == 1, text
     assert "ahead of the clock buffer" in text
     assert paths["input hold"]["slack"] < -2
+
+
+# SDRAM PINS WITH A FABRIC REGISTER
+# The SDRAM pin registers of the RTL behind the board PLL, on the project's own
+# pins, so the write-enable register sits in the fabric as in the top level.
+# The register is held two rows above its pad, because an unconstrained placer
+# can put it anywhere on the die.
+
+PADS_SOURCES = [RTL / "lib" / "ecp5_cells.sv", RTL / "lib" / "ecp5_pll.sv", RTL / "sdram_phy.sv",
+                ROOT / "tests" / "cases" / "sta_sdram_pads.sv"]
+WE_REGISTER_BEL = "X18/Y93/SLICEA.FF0"
+TRELLIS_CELLS = Path("/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json")
+
+
+@pytest.fixture(scope="session")
+def sdram_pads():
+    return build_designs("pads-", PADS_SOURCES + [PINS], "sta_sdram_pads", "WE_THROUGH_LOGIC",
+                         {"direct": 0, "gated": 1}, f"--lpf {PINS} --placer static",
+                         f'setattr -set BEL "{WE_REGISTER_BEL}" t:TRELLIS_FF n:*.fabric.* %i')
+
+
+def sdram_budget_of(folder, name, tmp_path):
+    code, text = run(BUDGET, folder / f"{name}_routed.json", folder / f"{name}.sdf", "--lpf", PINS,
+                     "--interface", "sdram", "--ports", "--json", tmp_path / "b.json")
+    result = json.loads((tmp_path / "b.json").read_text()) if code != 2 else None
+    return code, text, result
+
+
+def test_fabric_register_budget(sdram_pads, tmp_path):
+    code, text, result = sdram_budget_of(sdram_pads, "direct", tmp_path)
+    assert code == 0, text
+
+    # flip-flop, routed net and output buffer, read here from the SDF and the Trellis timing
+    sdf = (sdram_pads / "direct.sdf").read_text()
+    register = r"phy.g_cmd\[19\].fabric.cmd_reg"
+    route = re.search(re.escape(register + r"/Q sdram_we_n\$tr_io/I") + r" \((\d+):\d+:(\d+)\)", sdf)
+    cell = sdf.split(f"(INSTANCE {register})", 1)
+    assert route and len(cell) == 2, "the fabric register or its route is missing from the SDF"
+    clock_to_q = re.search(r"\(IOPATH CLK Q \((\d+):\d+:(\d+)\)", cell[1])
+    arc = next(e for e in json.loads(TRELLIS_CELLS.read_text())["PIO:IOTYPE=LVCMOS33"]
+               if (e.get("from_pin"), e.get("to_pin")) == ("PADDO", "PAD"))
+    buffer = (min(arc["rising"][0], arc["falling"][0]) / 1000, max(arc["rising"][2], arc["falling"][2]) / 1000)
+    expected = (int(clock_to_q.group(1)) / 1000 + int(route.group(1)) / 1000 / UPLIFT + buffer[0],
+                int(clock_to_q.group(2)) / 1000 + int(route.group(2)) / 1000 + buffer[1])
+    [fabric] = result["fabric_registers"]
+    assert fabric["port"] == "sdram_we_n" and fabric["register"] == "phy.g_cmd[19].fabric.cmd_reg"
+    assert fabric["register_to_pad"] == pytest.approx(expected)
+
+    # port table: only the write enable leaves the fabric
+    rows = {}
+    for line in text.splitlines():
+        match = re.match(r"  (sdram_\S+)\s+out\s+([\d.]+)\s+([\d.]+)\s+clock ([\d.]+)/([\d.]+)(  fabric register)?$",
+                         line)
+        if match:
+            rows[match.group(1)] = [float(v) for v in match.group(2, 3, 4, 5)] + [bool(match.group(6))]
+    assert [port for port, row in rows.items() if row[4]] == ["sdram_we_n"]
+    assert rows["sdram_we_n"][:2] == pytest.approx(expected, abs=1e-3)
+
+    # the commands' setup differs from the address's by the latest pad arrival and 0.2 ns more trace
+    slacks = {entry["path"]: entry["corners"] for entry in result["paths"]}
+
+    def latest(ports, corner):
+        return max(rows[p][2 + corner] + rows[p][corner] for p in ports)
+    commands = ["sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"]
+    address = ["sdram_cke", "sdram_ba[0]", "sdram_ba[1]"] + [f"sdram_a[{b}]" for b in range(13)] + \
+        [f"sdram_dqm[{b}]" for b in range(4)]
+    for corner in (0, 1):
+        assert slacks["commands setup"][corner] == pytest.approx(
+            slacks["address, bank, cke, dqm setup"][corner] - 0.2 - latest(commands, corner)
+            + latest(address, corner), abs=2e-3)
+
+
+def test_logic_before_pad_cannot_run(sdram_pads, tmp_path):
+    code, text, _ = sdram_budget_of(sdram_pads, "gated", tmp_path)
+    assert code == 2, text
+    assert "sdram_we_n has no output register in its I/O cell, and its pad is driven by TRELLIS_COMB" in text
