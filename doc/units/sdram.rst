@@ -177,14 +177,24 @@ A skipped page still costs a full read.
 SDRAM interface timing budget
 -----------------------------
 
-All pins are registered in the I/O logic. ``sdram_clk`` comes from an
-``ODDRX1F`` with ``D0 = 0`` and ``D1 = 1``, so it rises at the falling edge of
-``clk``. Commands, address, ``cke`` and ``dqm`` leave the I/O register on the
-rising edge of ``clk``. DQ uses ``clk_capture``, a second PLL output 2.0 ns
+Every pin but ``sdram_we_n`` is registered in the I/O logic. ``sdram_clk``
+comes from an ``ODDRX1F`` with ``D0 = 0`` and ``D1 = 1``, so it rises at the
+falling edge of ``clk``. Commands, address, ``cke`` and ``dqm`` leave their
+registers on the rising edge of ``clk``. DQ uses ``clk_capture``, a second PLL output 2.0 ns
 (90 degrees) after ``clk``. Its input register samples on the rising edge, and
 its output and tristate registers use the inverted clock of the same I/O
 logic, so write data leaves 6 ns after the ``clk`` edge. nextpnr gives each
 I/O logic a single clock, which is why the DQ output cannot stay on ``clk``.
+
+The register of ``sdram_we_n`` is a fabric flip-flop (``IN_FABRIC`` in
+``sdram_phy``). Its pin, AD3 in bank 8, sits in a bottom I/O tile of type
+SPICB0, and the Trellis bitstream database does not describe the I/O logic of
+that tile type, so ecppack refuses a register packed there. The flip-flop
+drives the pad directly with no logic between, and the budget times it from
+its own clock pin: routed clock arrival, clock to Q from the SDF, the routed
+net from Q to the pad (its minimum divided by the importer's 1.1 uplift, as
+in the hold check) and the LVCMOS33 output buffer. An output pad driven
+through logic, or by anything other than a flip-flop, stops the check.
 
 We work the budget from the routed design with ``scripts/io_budget.py``
 (``make sta PNR=folder``). The FPGA figures are routed ones: the clock
@@ -210,6 +220,8 @@ marked (A) are assumed.
      - 2.864 to 3.398 ns
    * - output register to pad, every other output and DQ
      - 3.112 to 3.642 ns
+   * - fabric register to pad (``sdram_we_n``)
+     - from the next routed run
    * - tristate register to pad (DQ)
      - 3.106 to 3.731 ns
    * - pad to input register (DQ), input register setup and hold
@@ -226,9 +238,12 @@ marked (A) are assumed.
    * - tAC at CL 3, tOH (A)
      - 5.4 ns, 2.5 ns
 
-The routed figures are those of run 2, seed 1. Bank 8 lies up to 23 mm
-further from the SDRAM than bank 4, 0.16 ns of trace at 7 ps/mm, which the
-wider command trace covers. The routed model gives every I/O cell of one
+The routed figures are those of run 2, seed 1, whose RTL still had the
+write-enable register in the I/O logic, so the commands' slacks below hold
+for that RTL only. No routed run of the top level with the fabric register
+exists yet, and its figures come from the next routed run. Bank 8 lies up to
+23 mm further from the SDRAM than bank 4, 0.16 ns of trace at 7 ps/mm, which
+the wider command trace covers. The routed model gives every I/O cell of one
 clock the same clock arrival and every pad route the same delay, so pin
 to pin differences inside one corner are carried by the 0.5 ns skew.
 
@@ -293,7 +308,36 @@ the 57 pins locked in banks 3 and 4. The routed netlist has every SDRAM pin in
 its I/O logic: 32 DQ pins in ``IREG_OREG`` mode with input, output and
 tristate registers (output clock inverted), 24 command pins with an output
 register and ``sdram_clk`` in ``IDDRX1_ODDRX1`` mode. The only fabric
-registers left are the 32 that move read data to ``clk``.
+registers left are the 32 that move read data to ``clk``. That check
+predates ``IN_FABRIC``. The budget tests route ``sdram_phy`` behind the
+board PLL on the same pins, and there 23 command pins have their output
+register in the I/O logic and ``sdram_we_n`` is driven by its fabric
+flip-flop.
+
+The fabric register must be placed close to its pad, because the budget
+leaves it little route. Commands setup reaches zero slack at 1.97 ns of
+route from Q to the pad at the slow corner. Nothing in the flow places the
+register yet, and with the heap placer the floorplan's ``ring`` region
+(columns 100 to 125) would hold it on the far side of the die from AD3
+(column 18). The budget test design (``tests/cases/sta_sdram_pads.sv``,
+commit d39f4dc, static placer, seed 1) was routed once without a placement
+for the register and once with the ``BEL`` attribute that the tests give it.
+
+.. list-table:: Write-enable register placement, budget test design, d39f4dc, seed 1
+   :header-rows: 1
+
+   * - Placement
+     - Route Q to pad
+     - Commands setup
+     - Commands hold
+   * - unconstrained (column 109, row 86)
+     - 3.837 to 4.973 ns
+     - -3.004 ns
+     - 2.644 ns
+   * - ``X18/Y93/SLICEA.FF0``, two rows above the pad
+     - 0.559 to 0.794 ns
+     - 1.175 ns
+     - 2.405 ns
 
 Resets
 ------

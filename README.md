@@ -150,3 +150,11 @@ R12 are open and listed below; R11 is a stated limit of the bit-exact cases.
 14. **Over-budget units.** Winner 2,790 LUTs against 2,500; EBR 165 against
     the plan's 152 and MULT18 89 against 82, both within the device and with
     43% of the MULT18 free.
+15. **Write-enable register not placed.** The ``sdram_we_n`` register is a
+    fabric flip-flop, and the commands' setup has zero slack at 1.97 ns of
+    route from it to pin AD3. Nothing in the flow places it near the pad.
+    Left to the static placer in the budget test design it lands 91 columns
+    away, with a route of up to 4.973 ns and a commands setup slack of
+    -3.004 ns; a ``BEL`` attribute two rows above the pad gives 1.175 ns.
+    No routed top level with this register exists yet (SDRAM interface
+    timing budget in the SDRAM unit notes).
