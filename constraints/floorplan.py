@@ -3,7 +3,6 @@
 # REGIONS (tile columns and rows, inclusive)
 REGIONS = {
     "sgm":  ("aggregate.", (50, 40, 112, 92)),
-    "ring": ("ring.",      (100, 60, 125, 94)),
 }
 
 # CONSTRAINTS

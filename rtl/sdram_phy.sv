@@ -1,4 +1,4 @@
-// SDRAM pin registers, all placed in the I/O logic next to the pads.
+// SDRAM pin registers, in the I/O logic next to the pads wherever the device allows.
 module sdram_phy (
   input  logic        clk,
   input  logic        clk_capture,
@@ -49,11 +49,12 @@ module sdram_phy (
 
   // The write-enable pin (AD3) sits in a bottom I/O tile whose I/O logic the
   // bitstream database does not describe, and ecppack refuses a register packed
-  // there, so that one register stays in the fabric.
+  // there, so that one register stays in the fabric, fixed beside its pin.
   localparam logic [CMD_BITS-1:0] IN_FABRIC = 24'h080000;
 
   for (genvar i = 0; i < CMD_BITS; i++) begin : g_cmd
     if (IN_FABRIC[i]) begin : fabric
+      (* BEL = "X18/Y93/SLICEA.FF0" *)  // two rows above AD3
       TRELLIS_FF #(.CLKMUX("CLK"), .REGSET(STARTS_HIGH[i] ? "SET" : "RESET")) cmd_reg (
         .CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(cmd_bits[i]), .Q(cmd_pins[i])
       );

@@ -316,10 +316,9 @@ flip-flop.
 
 The fabric register must be placed close to its pad, because the budget
 leaves it little route. Commands setup reaches zero slack at 1.97 ns of
-route from Q to the pad at the slow corner. Nothing in the flow places the
-register yet, and with the heap placer the floorplan's ``ring`` region
-(columns 100 to 125) would hold it on the far side of the die from AD3
-(column 18). The budget test design (``tests/cases/sta_sdram_pads.sv``,
+route from Q to the pad at the slow corner. The RTL therefore fixes the
+register at ``X18/Y93/SLICEA.FF0``, two rows above the pad, with a ``BEL``
+attribute, and the floorplan gives the ring no region. The budget test design (``tests/cases/sta_sdram_pads.sv``,
 commit d39f4dc, static placer, seed 1) was routed once without a placement
 for the register and once with the ``BEL`` attribute that the tests give it.
 
