@@ -12,54 +12,90 @@ module cost_parabola
   output logic                 cost_available
 );
 
-  // |t| times a value, as (e value << 2) + f value. A negative f digit is
-  // taken in ones' complement, and its +1 enters as the carry of a shared
-  // adder, written as a sum one bit wider with a constant 1 below.
-  function automatic logic signed [17:0] times_magnitude(logic signed [17:0] value, logic [3:0] digits);
-    logic signed [18:0] upper, lower;
-    unique case (digits[3:2])
-      2'd0:    upper = 19'sd1;
-      2'd1:    upper = {value <<< 2, 1'b1};
-      default: upper = {value <<< 3, 1'b1};
-    endcase
-    unique case (digits[1:0])
-      2'd0:    lower = '0;
-      2'd1:    lower = {value, 1'b0};
-      2'd2:    lower = {value, 1'b0} <<< 1;
-      default: lower = {~value, 1'b1};
-    endcase
-    return 18'((upper + lower) >>> 1);
-  endfunction
+  // The sums of a lane share two carry chains, an addition and a subtraction,
+  // and the packer adds four LUTs to every chain. Fields are separated as in
+  // the SAD lanes: a bit with equal operands in the addition, or opposite
+  // ones in the subtraction, passes its value as the carry into the field
+  // above, and its sum bit is the carry out of the field below.
+  //
+  // chain  field                       stage
+  // add    plus + minus                1
+  // add    |t|B = 4eB + fB             2
+  // add    c0 + (product >>> 1) + p0   4
+  // sub    A = plus - minus            1
+  // sub    B = (plus + minus) - 2c0    1
+  // sub    u = 16A + |t|B              2
+  localparam int ADD_TIMES  = 9;
+  localparam int ADD_FINAL  = ADD_TIMES + 14;
+  localparam int ADD_BITS   = ADD_FINAL + 11;
+  localparam int SUB_CURVE  = 10;
+  localparam int SUB_INNER  = SUB_CURVE + 9;
+  localparam int SUB_BITS   = SUB_INNER + 16;
+
+  logic [ADD_BITS-1:0] add_left, add_right;
+  logic [SUB_BITS-1:0] sub_left, sub_right;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ADD_BITS-1:0] add_sum;         // separator sums above a full field are unused
+  logic [SUB_BITS-1:0] sub_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // SLOPE AND CURVATURE
-  // A negative t is handled by swapping the outer costs, which negates A only.
-  logic signed [8:0]  slope;          // A
-  logic signed [9:0]  curvature;      // B
+  // A negative t negates A only, because B is the same for both orders of
+  // the outer costs.
+  logic [8:0]         pair;             // plus + minus
+  logic               curve_carry;
+  logic signed [8:0]  slope;            // plus - minus
+  logic signed [9:0]  curvature;        // B
+  logic               negative_1;
   cost_t              centre_1;
   logic [3:0]         digits_1;
   logic               available_1;
 
+  always_comb pair = add_sum[8:0];
+
   always_ff @(posedge clk) begin
-    cost_t low, high;
-    low  = code[4] ? plus : minus;
-    high = code[4] ? minus : plus;
-    slope       <= $signed({1'b0, high}) - $signed({1'b0, low});
-    curvature   <= $signed({2'b0, high}) + $signed({2'b0, low}) - $signed({1'b0, zero, 1'b0});
+    slope       <= sub_sum[8:0];
+    curvature   <= {sub_sum[SUB_CURVE +: 8], pair[1] ^ zero[0], pair[0]};
+    negative_1  <= code[4];
     centre_1    <= zero;
     digits_1    <= code[3:0];
     available_1 <= available;
   end
 
   // u = 16A + |t|B
+  // |t|B is the sum of 4eB and fB, where f = 3 stands for -1 and takes ~B
+  // with a carry. A negative t turns 16A into its ones' complement and adds
+  // the missing 1 as the carry into u.
+  logic signed [12:0] times_upper, times_lower;
+  logic signed [12:0] times_curvature;
+  logic signed [14:0] scaled_slope;     // 16A or its ones' complement
+  logic               lower_carry;
   logic signed [14:0] inner;
   cost_t              centre_2;
-  logic [3:0]         magnitude_2;    // |t|
+  logic [3:0]         magnitude_2;      // |t|
   logic               available_2;
 
+  always_comb begin
+    unique case (digits_1[3:2])
+      2'd0:    times_upper = '0;
+      2'd1:    times_upper = 13'(curvature) <<< 2;
+      default: times_upper = 13'(curvature) <<< 3;
+    endcase
+    unique case (digits_1[1:0])
+      2'd0:    times_lower = '0;
+      2'd1:    times_lower = 13'(curvature);
+      2'd2:    times_lower = 13'(curvature) <<< 1;
+      default: times_lower = ~13'(curvature);
+    endcase
+    lower_carry     = &digits_1[1:0];
+    times_curvature = add_sum[ADD_TIMES +: 13];
+    scaled_slope    = 15'($signed({slope ^ {9{negative_1}}, {4{negative_1}}}));
+  end
+
   always_ff @(posedge clk) begin
-    inner       <= 15'((18'(slope) <<< 4) + times_magnitude(18'(curvature), digits_1));
+    inner       <= sub_sum[SUB_INNER +: 15];
     centre_2    <= centre_1;
-    magnitude_2 <= {digits_1[3:2], 2'b00} + (digits_1[1:0] == 2'd3 ? 4'hf : {2'b00, digits_1[1:0]});
+    magnitude_2 <= {digits_1[3:2], 2'b00} + (lower_carry ? 4'hf : {2'b00, digits_1[1:0]});
     available_2 <= available_1;
   end
 
@@ -78,12 +114,53 @@ module cost_parabola
     available_3 <= available_2;
   end
 
-  // C = clamp(c0 + (|t|u + 256) >> 9), the rounding bit entering as a carry
+  // C = clamp(c0 + (|t|u + 256) >> 9)
+  // With product = |t|u >> 8 this is c0 + (product >>> 1) + product[0].
+  logic signed [9:0] sum;
+
+  always_comb sum = add_sum[ADD_FINAL +: 10];
+
   always_ff @(posedge clk) begin
-    logic signed [10:0] sum;
-    sum = ($signed({2'b0, centre_3, 1'b1}) + 11'(product)) >>> 1;
-    cost           <= sum < 0 ? 8'd0 : sum > 11'sd255 ? 8'd255 : sum[7:0];
+    cost           <= sum[9] ? 8'd0 : sum[8] ? 8'd255 : sum[7:0];
     cost_available <= available_3;
   end
+
+  // CHAINS
+  always_comb begin
+    curve_carry = pair[1] | !zero[0];   // carry out of the lowest bit of B >> 1
+
+    add_left  = '0;
+    add_right = '0;
+    add_left[0 +: 8]                = plus;
+    add_right[0 +: 8]               = minus;
+    add_left[ADD_TIMES-1]           = lower_carry;
+    add_right[ADD_TIMES-1]          = lower_carry;
+    add_left[ADD_TIMES +: 13]       = times_upper;
+    add_right[ADD_TIMES +: 13]      = times_lower;
+    add_left[ADD_FINAL-1]           = product[0];
+    add_right[ADD_FINAL-1]          = product[0];
+    add_left[ADD_FINAL +: 10]       = {2'b00, centre_3};
+    add_right[ADD_FINAL +: 10]      = 10'($signed(product[9:1]));
+    add_left[ADD_BITS-1]            = product[0];
+    add_right[ADD_BITS-1]           = product[0];
+
+    sub_left  = '0;
+    sub_right = '0;
+    sub_left[0 +: 9]                = {1'b0, plus};
+    sub_right[0 +: 9]               = {1'b0, minus};
+    sub_left[SUB_CURVE-1]           = curve_carry;
+    sub_right[SUB_CURVE-1]          = !curve_carry;
+    sub_left[SUB_CURVE +: 8]        = {1'b0, pair[8:2]};
+    sub_right[SUB_CURVE +: 8]       = {1'b0, zero[7:1]};
+    sub_left[SUB_INNER-1]           = negative_1;
+    sub_right[SUB_INNER-1]          = !negative_1;
+    sub_left[SUB_INNER +: 15]       = 15'(times_curvature);
+    sub_right[SUB_INNER +: 15]      = ~scaled_slope;
+    sub_left[SUB_BITS-1]            = negative_1;
+    sub_right[SUB_BITS-1]           = !negative_1;
+  end
+
+  assign add_sum = add_left + add_right;
+  assign sub_sum = sub_left - sub_right;
 
 endmodule

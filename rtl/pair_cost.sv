@@ -116,12 +116,13 @@ module pair_cost
   // PARTNER RING
   // The ring turns by L every clock, so after the three clocks of a pixel it
   // has moved by 3L = N + 1, one column. The lanes tap positions 0 .. L-1 only.
+  // It holds the partner pixels inverted, which the SAD lanes add directly.
   logic [WIDTH-1:0] ring [N];
   logic [WIDTH-1:0] inserted;
 
   always_comb begin
     inserted[WIDTH-1] = column_ok;
-    for (int i = 0; i < 7; i++) inserted[i*COST_BITS +: COST_BITS] = column[i].value;
+    for (int i = 0; i < 7; i++) inserted[i*COST_BITS +: COST_BITS] = ~column[i].value;
   end
 
   always_ff @(posedge clk) begin
@@ -136,16 +137,16 @@ module pair_cost
   logic [10:0]  old_sum [L];
 
   for (genvar k = 0; k < L; k++) begin : g_sad
-    cost_t partner [7];
+    cost_t partner_complement [7];
 
     always_comb begin
-      for (int i = 0; i < 7; i++) partner[i] = ring[k][i*COST_BITS +: COST_BITS];
+      for (int i = 0; i < 7; i++) partner_complement[i] = ring[k][i*COST_BITS +: COST_BITS];
     end
 
     cost_sad u_sad (
       .clk,
-      .reference,
-      .partner,
+      .reference_pixels (reference),
+      .partner_complement,
       .partner_ok    (ring[k][WIDTH-1]),
       .clear_sum,
       .cost_shift    (cost_shift_held),
