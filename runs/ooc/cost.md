@@ -114,16 +114,69 @@ several hundred loads no longer crosses between the units.
   spare slot is dropped with one 2:1 multiplexer per row, about 140 LUT4 per
   row instance, three instances.
 
+## Area, runs 10 to 11
+
+The whole unit had to come down from 32,730 LUTs to the plan's 27,000 by
+implementation alone. From run 10 on, the runs use `scripts/ooc.sh`, which
+runs the same yosys and nextpnr commands with `--seed`:
+
+```
+scripts/ooc.sh cost_volume 100 <seed> $F
+```
+
+Run 10 was placed again with it as the baseline. CCU2C is the yosys count
+before packing. The commit is the one that holds the measured RTL.
+
+| Run | Commit | Change | LUT | FF | EBR | MULT18 | CCU2C | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| 10 | 7e683c5 | baseline | 32,730 | 28,403 | 40 | 44 | 5,220 | 104.9 MHz | not run |
+| 11 | 84307c6 | sums of a lane share carry chains | 28,685 | 28,539 | 40 | 44 | 5,483 | 102.3 MHz | 100.2 MHz |
+
+The packed netlist of run 10 showed where the LUTs went. The packer puts a
+feed-in and a feed-out carry cell (two LUTs each) on every carry chain, even
+when the last carry is unused, and the unit had 972 chains: 14 per SAD lane
+(seven 9-bit differences, the pair sums, the column sum, the delta and the
+running sum) and 6 per interpolation lane. These cells alone were 3,884 LUTs.
+Another 35 LUTs per SAD lane were a carry-save tree that yosys built for the
+four-operand column sum.
+
+Run 11 puts the independent sums of a lane into shared chains, one field per
+sum. A bit with the same signal on both operands of an addition (opposite
+signals in a subtraction) ends the field below, passes its signal as the
+carry into the field above and yields the carry out of the field below as
+its sum. Separators must be signals. Yosys (`opt_expr -fine` in
+`synth_ecp5`) splits a chain at any bit whose operands are both constant, so
+a field that needs a fixed carry in takes its lowest bit from a LUT and
+starts one bit higher. A SAD lane keeps three chains: the seven differences
+with the last column-sum level on top, the pair sums of one column under the
+pair sums of the next, and the history drop under the running sum. The carry
+of every negative difference enters one of the column-sum fields, so the
+popcount is gone. An interpolation lane keeps two chains, an addition and a
+subtraction. The partner ring holds inverted pixels, so that the differences
+need no inverters, and the clamp tests bits instead of two compare chains.
+The unit drops to 335 chains. Packed, a SAD lane goes from 349 to 282 LUTs
+and an interpolation lane from about 166 to 124.
+
+Both seeds of run 11 end in the row write hold, a path that is mostly
+routing and did not change:
+
+```
+seed 1  u_reference_rows.collision -> u_reference_rows.g_block[2].memory   9.77 ns, 7.42 ns routing
+seed 2  u_wide.read_enable -> u_narrow.u_rows.g_block[3].memory            9.98 ns, 7.63 ns routing
+```
+
+The seed 2 path starts in the wide unit because yosys merges the two equal
+`read_enable` registers of the pair units.
+
 ## Not met and not checked
 
+- After run 11 the whole unit is still 1,685 LUTs above its plan of 27,000.
 - The pair unit stays above its LUT plan of 12,000. In synthesis the 23 SAD
   lanes are about 6,700 LUT4 and the window and expansion about 3,400.
 - The fast paths of the plan run only for a few hundred clocks after a
   register change, but they are timed like the datapath and set the pair
   unit's Fmax. They are not marked as multicycle.
-- Only the default seed was run. The Fmax figures of single runs vary by a
-  few percent with placement.
+- Runs 1 to 9 used the default seed only. The Fmax figures of single runs
+  vary by a few percent with placement.
 - 70 hypotheses were simulated but not placed.
-- The whole unit has not yet been shown at 100 MHz. Its last finished run
-  (run 9) reached 76.6 MHz on the ring fill divider, which run 10 removes.
-  Paths behind that one are not known yet.
+- Run 10 was not placed on seed 2.
