@@ -3,14 +3,13 @@ package cost_pkg;
   import alphard_pkg::*;
 
   // LANES
-  // A ring of 3L-1 partner columns rotating by L per clock covers 3L-1 shifts,
-  // so L follows from NUM_SHIFTS rather than from NUM_SHIFTS/3.
-  localparam int SAD_LANES  = (NUM_SHIFTS + 2) / 3;
-  localparam int RING       = 3 * SAD_LANES - 1;
+  // The hypotheses of one clock phase need the shifts around HL consecutive
+  // centre shifts, at most HL + 2 of them, and every phase has its own lanes.
   localparam int HYP_LANES  = (NUM_HYPOTHESES + 2) / 3;
+  localparam int SAD_LANES  = HYP_LANES + 2;
 
   // tap clock of a shift group to the interpolated costs of the same group
-  localparam int PAIR_LATENCY = 16;
+  localparam int PAIR_LATENCY = 12;
 
   // hypotheses of clock phase g
   function automatic int group_size(int phase);
@@ -25,7 +24,7 @@ package cost_pkg;
   endfunction
 
   // CONTROL WORD
-  // {expansion bits, lane codes, window offset}, one word per clock phase
+  // {expansion bits, lane codes}, one word per clock phase
   localparam int WINDOW_BITS   = $clog2(NUM_HYPOTHESES - HYP_LANES + 1);
   localparam int EXPAND_STAGES = $clog2(HYP_LANES);
 
@@ -38,6 +37,6 @@ package cost_pkg;
 
   localparam int EXPAND_BITS  = expand_offset(EXPAND_STAGES);
   localparam int CODE_BITS    = 5;                 // {t < 0, e, f} with |t| = 4e + f
-  localparam int CONTROL_BITS = WINDOW_BITS + CODE_BITS * HYP_LANES + EXPAND_BITS;
+  localparam int CONTROL_BITS = CODE_BITS * HYP_LANES + EXPAND_BITS;
 
 endpackage

@@ -13,7 +13,7 @@ module cost_plan
 
   input  logic [1:0]  read_phase,
   output logic [CONTROL_BITS-1:0] control,   // word of read_phase two clocks earlier
-  output logic signed [11:0] lowest_shift,                        // m(canonical 0) - 1
+  output logic signed [11:0] read_base [3],  // highest shift of each phase from m(canonical 0) - 1
   output logic        ready
 );
 
@@ -241,10 +241,15 @@ module cost_plan
   logic [1:0]    word_phase;
 
   always_comb begin
-    word[WB-1:0] = window;
-    for (int i = 0; i < LANES; i++) word[WB + 5*i +: 5] = lane_code_chain[i];
+    for (int i = 0; i < LANES; i++) word[5*i +: 5] = lane_code_chain[i];
     word[CW-1 -: EXPAND] = expand_chain;
     word_phase = REVERSE ? 2'd2 - order : order;
+  end
+
+  // The partner rows are read at the highest shift of the phase, which the
+  // lanes of that phase see as their window offset plus SAD_LANES - 1.
+  always_ff @(posedge clk) begin
+    if (state == STORE) read_base[word_phase] <= 12'(origin_shift) + 12'(window) + 12'(SAD_LANES - 2);
   end
 
   // Three words of CW bits fill the spare block RAMs of the unit exactly
@@ -258,7 +263,5 @@ module cost_plan
     control_read <= memory[read_phase];
     control      <= control_read;
   end
-
-  assign lowest_shift = 12'(origin_shift) - 12'sd1;
 
 endmodule

@@ -2,7 +2,8 @@
 module cost_rows
   import alphard_pkg::*;
 #(
-  parameter int READ_BITS = 12            // signed read column, may lie outside the image
+  parameter int READ_BITS  = 12,          // signed read column, may lie outside the image
+  parameter bit COMPLEMENT = 1'b0         // deliver inverted values, invalid pixels as 255
 )
 (
   input  logic clk, rst,
@@ -42,8 +43,9 @@ module cost_rows
   // WRITE HOLD
   // A read and a write of the same word in one clock leave the read data
   // undefined, and the read wants the other slot of that word. Such a write
-  // is held for one clock; reads never repeat a column on the next clock and
-  // writes come every third clock, so the hold is always free again.
+  // is held until the read column differs. Reads repeat a column on at most
+  // three consecutive clocks and writes come every third clock, so a write
+  // is held for two clocks at most and never meets the next one.
   logic                held;
   logic [COL_BITS-1:0] held_x;
   logic [2:0]          held_slot;
@@ -137,7 +139,7 @@ module cost_rows
     if (read_taken[1]) begin
       for (int i = 0; i < 7; i++) begin
         column[i].valid <= pixel_ok[i];
-        column[i].value <= pixel_ok[i] ? kept[i][7:0] : 8'd0;
+        column[i].value <= pixel_ok[i] ? kept[i][7:0] ^ {8{COMPLEMENT}} : {8{COMPLEMENT}};
       end
       column_ok <= &pixel_ok;
     end

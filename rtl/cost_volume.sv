@@ -31,18 +31,18 @@ module cost_volume
   output logic [2:0] row_flags
 );
 
-  localparam int N  = RING;
   localparam int L  = SAD_LANES;
   localparam int HL = HYP_LANES;
 
   // SCHEDULE
-  // Clock 0 is the one after depth_start. The partner rings are filled on
-  // clocks 0 .. N-1 and hold the columns of pixel -6 on the first tap clock.
+  // Clock 0 is the one after depth_start. A phase of the partner taps holds
+  // L columns, which come from the reads of the last L pixels, so the reads
+  // start 3 (L - 1) + 4 clocks ahead of the first tap clock, at pixel -6.
   localparam int READ_CLOCKS = 3;                 // row read to column register
-  localparam int FIRST_TAP   = N + READ_CLOCKS;
+  localparam int FIRST_TAP   = 3 * (L - 1) + 6;
+  localparam int FIRST_READ  = FIRST_TAP - 3 * (L - 1) - 4;
   localparam int FIRST_COST  = FIRST_TAP + 6 * PIXEL_CLOCKS + PAIR_LATENCY + 3;
   localparam int ROW_CLOCKS  = FIRST_COST + PIXEL_CLOCKS * IMAGE_WIDTH;
-  localparam int FILL_START  = ((N - 1 - ((N - 1) * L) % N) % N + N) % N;
   localparam int TICK_BITS   = $clog2(ROW_CLOCKS + 1);
 
   localparam int START_PHASE = (3 - FIRST_TAP % 3) % 3;
@@ -107,46 +107,31 @@ module cost_volume
   end
 
   // READ STROBES AND COLUMNS
-  localparam logic signed [11:0] FILL_WRAP = 12'(N - 3 - L);
-
-  logic                 partner_read, reference_read;
+  // The partner rows are read on every clock. The column steps once per
+  // pixel, on the reads for phase 0 taps, and starts at x + 3 of pixel
+  // -6 - (L - 1).
+  logic                 reference_read;
   logic                 partner_read_next;
   logic signed [11:0]   partner_column, partner_column_next, reference_column;
-  logic signed [11:0]   fill_column, fill_next;   // next column of the ring fill
   logic                 clear_sum_next, clear_old_next;
 
   always_comb begin
     clear_old_next    = busy_next && tick_next >= TICK_BITS'(FIRST_TAP + 2) && tick_next <= TICK_BITS'(FIRST_TAP + 22);
     clear_sum_next    = busy_next && tick_next >= TICK_BITS'(FIRST_TAP + 3) && tick_next <= TICK_BITS'(FIRST_TAP + 5);
-    partner_read_next = busy_next && (tick_next < TICK_BITS'(N)
-                        || (tick_next >= TICK_BITS'(FIRST_TAP - 1) && phase_next == 2'd2));
+    partner_read_next = busy_next && tick_next >= TICK_BITS'(FIRST_READ);
 
-    fill_next           = fill_column;
     partner_column_next = partner_column;
-    if (depth_start) begin
-      fill_next           = 12'((FILL_START + L) % N - 3);
-      partner_column_next = 12'(FILL_START - 3);
-    end else if (tick < TICK_BITS'(N - 1)) begin
-      fill_next           = fill_column >= FILL_WRAP ? fill_column + 12'(L - N) : fill_column + 12'(L);
-      partner_column_next = fill_column;
-    end else if (tick == TICK_BITS'(N - 1)) begin
-      partner_column_next = 12'(N - 3);
-    end else if (partner_read) begin
-      partner_column_next = partner_column + 12'sd1;
-    end
+    if (depth_start)                                                 partner_column_next = -12'sd3 - 12'(L);
+    else if (tick_next >= TICK_BITS'(FIRST_READ) && phase_next == 2'd2) partner_column_next = partner_column + 12'sd1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      partner_read     <= 1'b0;
       reference_read   <= 1'b0;
-      fill_column      <= '0;
       partner_column   <= '0;
       reference_column <= '0;
     end else begin
-      partner_read   <= partner_read_next;
       reference_read <= busy_next && tick_next >= TICK_BITS'(FIRST_TAP - READ_CLOCKS - 1) && phase_next == 2'd2;
-      fill_column    <= fill_next;
       partner_column <= partner_column_next;
       if (depth_start)         reference_column <= -12'sd3;
       else if (reference_read) reference_column <= reference_column + 12'sd1;

@@ -18,7 +18,7 @@ module pair_cost
   input  logic [2:0]          top_slot,
   input  logic [6:0]          row_inside,
   input  logic                partner_read,     // one clock ahead of the row read
-  input  logic signed [11:0]  partner_column,   // window edge of the lowest shift, shift not added
+  input  logic signed [11:0]  partner_column,   // x + 3 of the pixel tapped five clocks later, shift not added
   input  logic [1:0]          phase_next,       // shift group of the next tap clock
   input  logic                clear_sum_next,
   input  logic                clear_old_next,   // old column sums read as 0
@@ -36,7 +36,6 @@ module pair_cost
 );
 
   localparam int L     = SAD_LANES;
-  localparam int N     = RING;
   localparam int HL    = HYP_LANES;
   localparam int WIDTH = 7 * COST_BITS + 1;
 
@@ -67,7 +66,7 @@ module pair_cost
 
   // PLAN
   logic [CONTROL_BITS-1:0] control;
-  logic signed [11:0]      lowest_shift;
+  logic signed [11:0]      read_base [3];
   logic [1:0]              read_phase;
 
   assign read_phase = phase == 2'd0 ? 2'd2 : phase - 2'd1;    // two clocks ahead
@@ -77,13 +76,20 @@ module pair_cost
     .offset, .step,
     .read_phase,
     .control,
-    .lowest_shift,
+    .read_base,
     .ready
   );
 
   // PARTNER ROWS
+  // Every clock reads the column that enters the taps four clocks later, at
+  // the highest shift of the phase of that tap clock.
+  logic signed [11:0] base_selected;
   logic               read_enable;
   logic [11:0]        read_x;
+
+  always_ff @(posedge clk) begin
+    base_selected <= read_base[phase_next == 2'd0 ? 2'd2 : phase_next - 2'd1];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -91,14 +97,14 @@ module pair_cost
       read_x      <= '0;
     end else begin
       read_enable <= partner_read;
-      read_x      <= 12'(partner_column + lowest_shift);
+      read_x      <= 12'(partner_column + base_selected);
     end
   end
 
   rect_pixel_t column [7];
   logic        column_ok;
 
-  cost_rows u_rows (
+  cost_rows #(.COMPLEMENT(1'b1)) u_rows (
     .clk, .rst,
     .write_enable, .write_x, .write_slot, .write_pixel,
     .read_enable, .read_x,
@@ -106,28 +112,27 @@ module pair_cost
     .column, .column_ok
   );
 
-  logic [2:0] insert_delay;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) insert_delay <= '0;
-    else     insert_delay <= {insert_delay[1:0], read_enable};
-  end
-
-  // PARTNER RING
-  // The ring turns by L every clock, so after the three clocks of a pixel it
-  // has moved by 3L = N + 1, one column. The lanes tap positions 0 .. L-1 only.
-  // It holds the partner pixels inverted, which the SAD lanes add directly.
-  logic [WIDTH-1:0] ring [N];
+  // PARTNER TAPS
+  // Each clock phase has its own L columns. After its tap clock a phase
+  // waits two clocks, moved down by one place, and comes back with the new
+  // column in the top place, one pixel further. The taps hold the partner
+  // pixels inverted, which the SAD lanes add directly.
+  logic [WIDTH-1:0] taps [L];
+  logic [WIDTH-1:0] waiting [2][L-1];
   logic [WIDTH-1:0] inserted;
 
   always_comb begin
     inserted[WIDTH-1] = column_ok;
-    for (int i = 0; i < 7; i++) inserted[i*COST_BITS +: COST_BITS] = ~column[i].value;
+    for (int i = 0; i < 7; i++) inserted[i*COST_BITS +: COST_BITS] = column[i].value;
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < N; k++) ring[k] <= ring[(k + L) % N];
-    if (insert_delay[2]) ring[N-2] <= inserted;
+    for (int k = 0; k < L - 1; k++) begin
+      waiting[0][k] <= taps[k+1];
+      waiting[1][k] <= waiting[0][k];
+      taps[k]       <= waiting[1][k];
+    end
+    taps[L-1] <= inserted;
   end
 
   // SAD LANES
@@ -140,14 +145,14 @@ module pair_cost
     cost_t partner_complement [7];
 
     always_comb begin
-      for (int i = 0; i < 7; i++) partner_complement[i] = ring[k][i*COST_BITS +: COST_BITS];
+      for (int i = 0; i < 7; i++) partner_complement[i] = taps[k][i*COST_BITS +: COST_BITS];
     end
 
     cost_sad u_sad (
       .clk,
       .reference_pixels (reference),
       .partner_complement,
-      .partner_ok    (ring[k][WIDTH-1]),
+      .partner_ok    (taps[k][WIDTH-1]),
       .clear_sum,
       .cost_shift    (cost_shift_held),
       .column        (column_sum[k]),
@@ -191,71 +196,21 @@ module pair_cost
     for (int k = 0; k < L; k++) old_sum[k] <= clear_old ? 11'd0 : history_read[11*k +: 11];
   end
 
-  // SHIFT VECTOR OF ONE PIXEL
-  // Lane k of phase g holds relative shift ((k + gL) mod N + 1) mod N.
-  // The last lane of phase 2 repeats shift 1 and is dropped.
-  logic [N-1:0][COST_BITS:0] collected;
-  logic [N-1:0][COST_BITS:0] shifts;         // {available, sad}
+  // TRIPLES
+  // The lanes of a phase hold the shifts from its window offset up, so the
+  // triples (sad(j-1), sad(j), sad(j+1)) come straight from neighbouring lanes.
+  localparam int EXPAND_BASE = CODE_BITS * HL;
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd0) for (int k = 0; k < L; k++) collected[k+1]   <= {sad_available[k], sad[k]};
-    if (phase == 2'd1) for (int k = 0; k < L; k++) collected[k+L+1] <= {sad_available[k], sad[k]};
-    if (phase == 2'd2) begin
-      for (int r = 1; r <= 2 * L; r++) shifts[r] <= collected[r];
-      for (int k = 0; k < L - 2; k++) shifts[k+2*L+1] <= {sad_available[k], sad[k]};
-      shifts[0] <= {sad_available[L-2], sad[L-2]};
-    end
-  end
-
-  // WINDOW OF THE PHASE
-  // The shift by the window offset takes two clocks, upper bits first.
-  localparam int CODE_BASE   = WINDOW_BITS;
-  localparam int EXPAND_BASE = WINDOW_BITS + CODE_BITS * HL;
-  localparam int LOW_BITS    = WINDOW_BITS / 2;
-
-  logic [N-1:0][COST_BITS:0] upper_stage [WINDOW_BITS+1];
-  logic [N-1:0][COST_BITS:0] upper_window;
-  logic [LOW_BITS-1:0]       low_offset;
-  logic [CONTROL_BITS-1:WINDOW_BITS] control_1;
-
-  always_comb begin
-    upper_stage[WINDOW_BITS] = shifts;
-    for (int b = WINDOW_BITS - 1; b >= LOW_BITS; b--)
-      for (int q = 0; q < N; q++)
-        if (control[b]) upper_stage[b][q] = q + (1 << b) < N ? upper_stage[b+1][q + (1 << b)] : '0;
-        else            upper_stage[b][q] = upper_stage[b+1][q];
-  end
-
-  always_ff @(posedge clk) begin
-    upper_window <= upper_stage[LOW_BITS];
-    low_offset   <= control[LOW_BITS-1:0];
-    control_1    <= control[CONTROL_BITS-1:WINDOW_BITS];
-  end
-
-  logic [N-1:0][COST_BITS:0] window_stage [LOW_BITS+1];
-
-  always_comb begin
-    window_stage[LOW_BITS] = upper_window;
-    for (int b = LOW_BITS - 1; b >= 0; b--)
-      for (int q = 0; q < N; q++)
-        if (low_offset[b]) window_stage[b][q] = q + (1 << b) < N ? window_stage[b+1][q + (1 << b)] : '0;
-        else               window_stage[b][q] = window_stage[b+1][q];
-  end
-
-  // triples around the centre shifts of lanes 0 .. HL-1
   logic [3*COST_BITS:0]    triple [HL];
   logic [EXPAND_BITS-1:0]  expand_control;
   logic [CODE_BITS*HL-1:0] codes_1;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < HL; k++)
-      triple[k] <= {window_stage[0][k][COST_BITS] & window_stage[0][k+1][COST_BITS]
-                      & window_stage[0][k+2][COST_BITS],
-                    window_stage[0][k+2][COST_BITS-1:0],
-                    window_stage[0][k+1][COST_BITS-1:0],
-                    window_stage[0][k][COST_BITS-1:0]};
-    expand_control <= control_1[EXPAND_BASE +: EXPAND_BITS];
-    codes_1        <= control_1[CODE_BASE +: CODE_BITS * HL];
+      triple[k] <= {sad_available[k] & sad_available[k+1] & sad_available[k+2],
+                    sad[k+2], sad[k+1], sad[k]};
+    expand_control <= control[EXPAND_BASE +: EXPAND_BITS];
+    codes_1        <= control[CODE_BITS*HL-1:0];
   end
 
   // EXPANSION

@@ -17,7 +17,7 @@ and every width follows from ``NUM_HYPOTHESES``.
    * - ``cost_volume.sv``
      - row schedule, reference rows, reference window, combination
    * - ``pair_cost.sv``
-     - partner rows, partner ring, SAD lanes, window, expansion, interpolation
+     - partner rows, partner taps, SAD lanes, expansion, interpolation
    * - ``cost_rows.sv``
      - eight rows of one view, one column of 7 rows per read
    * - ``cost_sad.sv``
@@ -45,12 +45,15 @@ after its read, because the EBR output is registered once before the
 selection.
 
 A read and a write of the same word in one clock would leave the read
-undefined. Such a write is held for one clock. Reads never repeat a column on
-consecutive clocks and writes come every third clock, so one hold is enough.
-The incoming pixel is registered once before the hold and the read column
-comes from a register, so the hold decision starts at flip-flops. Because the
-hold already prevents the collision, the row memories carry ``no_rw_check``,
-which keeps yosys from adding its own bypass logic.
+undefined. Such a write is held until the read column differs. The partner
+rows are read on every clock and repeat a column on at most three
+consecutive clocks, and writes come every third clock, so a write is held
+for two clocks at most and never meets the next one. The incoming pixel is
+registered once before the hold and the read column comes from a register,
+so the hold decision starts at flip-flops. Because the hold already prevents
+the collision, the row memories carry ``no_rw_check``, which keeps yosys
+from adding its own bypass logic. The partner rows deliver inverted values
+(255 for an invalid pixel), which the SAD lanes add directly.
 
 Pair unit
 ---------
@@ -61,13 +64,18 @@ order, the wide unit in reverse order. In that canonical order ``m`` never
 falls and grows by at most one per hypothesis, so both units are the same
 hardware with a parameter ``REVERSE``.
 
+The hypotheses of clock phase ``g`` need the shifts from the window offset
+``w_g`` of the phase to ``w_g + HL + 1``. Every phase has its own ``L = HL +
+2`` SAD lanes' worth of partner columns, so lane ``k`` computes shift ``w_g
++ k`` in phase ``g`` and the lanes deliver the window of the phase directly.
+Where the phases' windows overlap, a shift is computed more than once.
+
 The row schedule of ``cost_volume`` decodes every strobe from its next
 state, so that each one leaves a register. The phase, the two clear
 strobes, the partner read and the reference column reach the pair units one
 clock early and are registered again inside each unit, which keeps their
-fan-out of several hundred loads local to the unit. The partner read column
-``partner_column + m_min - 1`` is formed in that register. The reference rows
-are read one clock earlier than the partner rows for the same reason.
+fan-out of several hundred loads local to the unit. The reference rows are
+read one clock earlier than the partner rows for the same reason.
 
 .. list-table::
    :header-rows: 1
@@ -76,39 +84,35 @@ are read one clock earlier than the partner rows for the same reason.
      - Rule
      - 64 hypotheses
      - 70 hypotheses
-   * - SAD lanes ``L``
-     - ``ceil(NUM_SHIFTS / 3)``
-     - 23
-     - 25
-   * - Ring ``N``
-     - ``3L - 1`` partner columns
-     - 68
-     - 74
-   * - Interpolation lanes
+   * - Interpolation lanes ``HL``
      - ``ceil(NH / 3)``
      - 22
      - 24
+   * - SAD lanes ``L``
+     - ``HL + 2``
+     - 24
+     - 26
    * - Hypotheses per clock
      - groups of the three clock phases
      - 22, 21, 21
      - 24, 23, 23
 
-Partner ring
+Partner taps
 ~~~~~~~~~~~~
 
-The ring holds ``N`` partner columns (7 pixels and an all-valid bit each) and
-turns by ``L`` positions every clock. The lanes tap positions 0 to ``L - 1``
-only. After the 3 clocks of a pixel the ring has turned by ``3L = N + 1``,
-which is one column, so a single register (position ``N - 2``) takes the new
-column once per pixel and the ring needs no other multiplexer. In phase
-``g`` lane ``k`` sees shift ``((k + gL) mod N + 1) mod N``. The last lane of
-phase 2 repeats shift 1 and is ignored, so the ring covers ``N`` shifts,
-``NUM_SHIFTS`` or more.
+The taps hold ``L`` partner columns (7 pixels and an all-valid bit each) for
+the phase of the current clock. After its tap clock a phase moves down by one
+place into a two-clock wait and comes back with a new column in the top
+place, one pixel further on. The taps and the wait hold ``3L - 2`` columns
+and need no multiplexer.
 
-At the start of a depth row the ring is filled with one column per clock for
-``N`` clocks. A column inserted ``d`` clocks before the first tap clock ends
-at relative shift ``(N - 1 - dL) mod N``, so the fill reads the partner rows
-in steps of ``L`` columns modulo ``N``.
+The partner rows are read on every clock, at the column that enters the top
+place four clocks later. That is ``x + 3 + m_min - 1 + w_g + L - 1`` for the
+pixel ``x`` and phase ``g`` of that tap clock. The plan supplies the three
+sums ``m_min - 1 + w_g + L - 1`` as read bases, and the unit adds the base of
+the coming phase to the pixel column, in a register. A phase's columns come
+from the reads of its last ``L`` pixels, so a row starts with reads for pixel
+``-6 - (L - 1)``, ``3 (L - 1) + 4`` clocks before the first tap clock.
 
 SAD lanes
 ~~~~~~~~~
@@ -129,15 +133,30 @@ such columns in the window, without storing a flag per column. The sum is
 then shifted right by ``COST_SHIFT`` and saturated to 8 bits. The row starts
 at pixel -6 with cleared sums, which gives the history of pixel 0.
 
-Window and expansion
-~~~~~~~~~~~~~~~~~~~~
+The packer adds two carry cells (4 LUTs) at the ends of every carry chain,
+so the sums of a lane share three chains, one field per sum:
 
-The three phase groups of a pixel are gathered into one vector of ``N``
-shifts (8-bit SAD and available bit). In phase ``g`` the hypotheses of group
-``g`` need at most ``HL + 2`` consecutive shifts starting at the group's
-window offset ``w_g``. A shifter selects them in two clocks, and the triples
-``(sad(j-1), sad(j), sad(j+1))`` are formed with their combined available
-bit.
+* the seven differences ``r + ~p + 1`` and, on top, the last level of the
+  column sum
+* the two pair sums of one column and, on top, the four pair sums of the
+  next
+* the drop ``old - column`` and, on top, the running sum minus the drop
+
+Between two fields sits a bit with the same signal on both operands of an
+addition (opposite signals in a subtraction). It stops the carry of the
+field below, passes its signal as the carry into the field above, and its
+sum bit is the carry out of the field below. Separators carry signals,
+because ``opt_expr -fine`` in ``synth_ecp5`` splits a chain at a bit with two
+constant operands. A field that needs a fixed carry in takes its lowest bit
+from a LUT and starts one bit higher. A negative difference is kept in ones'
+complement and its +1 enters a field of the column sum as the carry.
+
+Triples and expansion
+~~~~~~~~~~~~~~~~~~~~~
+
+The lanes of a phase hold the shifts ``w_g`` to ``w_g + L - 1``, so lane
+``k``, ``k + 1`` and ``k + 2`` give the triple ``(sad(j-1), sad(j),
+sad(j+1))`` around relative centre ``k + 1`` with its combined available bit.
 
 The expansion network then gives lane ``i`` the triple of its centre shift.
 Lane ``i`` takes the triple ``z_i`` places below it, where ``z_i`` never falls
@@ -152,27 +171,32 @@ Interpolation
 ~~~~~~~~~~~~~
 
 Each lane evaluates ``C = clamp(c0 + (|t| (16A + |t|B) + 256) >> 9)``. A
-negative ``t`` swaps ``c_m`` and ``c_p``, which negates ``A`` only. The
-inner product ``|t|B`` uses ``|t| = 4e + f`` with ``e`` in 0 to 2 and ``f`` in
--1 to 2 and one adder. The outer product ``|t|u`` (``u`` 15 bits signed,
-``|u| <= 8160``) is on one MULT18X18D per lane, and its bits 17 to 8 are
-exact because ``|t|u <= 65280``. The lane takes 4 clocks.
+negative ``t`` negates ``A`` only, and ``B`` is the same for both orders of
+the outer costs, so ``16A`` is taken in ones' complement and the missing 1
+enters ``u = 16A + |t|B`` as a carry. The inner product ``|t|B`` uses ``|t| =
+4e + f`` with ``e`` in 0 to 2 and ``f`` in -1 to 2 and one adder. The outer
+product ``|t|u`` (``u`` 15 bits signed, ``|u| <= 8160``) is on one MULT18X18D
+per lane, and its bits 17 to 8 are exact because ``|t|u <= 65280``. With
+``product = |t|u >> 8`` the result is ``c0 + (product >>> 1) + product[0]``.
+The lane takes 4 clocks and its sums share two carry chains, an addition
+(``plus + minus``, ``|t|B``, the result) and a subtraction (``A``, ``B``,
+``u``), separated as in the SAD lanes.
 
 Per-frame plan
 ~~~~~~~~~~~~~~
 
 ``cost_plan`` derives one control word per phase from ``o_k`` and ``s_k``:
-the window offset, the ``{t < 0, e, f}`` code of every lane and the
-expansion bits. It walks the lanes in order of canonical hypothesis with
-``p`` stepped by ``s_k``, two clocks a lane (the wide unit first steps ``p``
-back by ``s_k (NH - 1)``), then forms each expansion bit in one clock and
-registers it before it enters the word. Whether ``p`` steps after a lane
-depends only on the lane, so it comes from a table built at elaboration. The
-three words go into 6 EBRs of the unit. A word written while the datapath
-reads another can only happen while ``ready`` is low, so this memory also
-carries ``no_rw_check``. The plan restarts whenever the offset or step
-register differs from the one it was made with, and ``ready`` is low until
-it is done.
+the ``{t < 0, e, f}`` code of every lane and the expansion bits. It walks the
+lanes in order of canonical hypothesis with ``p`` stepped by ``s_k``, two
+clocks a lane (the wide unit first steps ``p`` back by ``s_k (NH - 1)``),
+then forms each expansion bit in one clock and registers it before it enters
+the word. Whether ``p`` steps after a lane depends only on the lane, so it
+comes from a table built at elaboration. The three words go into 6 EBRs of
+the unit, and the read base of each phase, from the window offset, goes
+into a register. A word written while the datapath reads another can only
+happen while ``ready`` is low, so this memory also carries ``no_rw_check``.
+The plan restarts whenever the offset or step register differs from the one
+it was made with, and ``ready`` is low until it is done.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +218,7 @@ before the first row.
 Combination and output
 ----------------------
 
-Each pair unit delivers its lanes 16 clocks after the tap clock, one phase
+Each pair unit delivers its lanes 12 clocks after the tap clock, one phase
 group per clock. The wide unit's lane ``i`` of phase ``g`` carries canonical
 hypothesis ``NH - a_g - HL + i``, where ``a_g`` is the first hypothesis of
 group ``g``, so both units deliver the same group in the same clock, the
@@ -266,8 +290,10 @@ Verification
 testbench with the package at 64 and at 70 hypotheses, and compares
 ``cost.hex``, ``pair.hex``, ``avail.hex`` and ``refwin.hex`` bit for bit for
 every pixel, fed with the slot cadence of the schedule (2,160 clocks). It also
-checks the stream timing of every row. A missing vector file or any
-mismatch fails the run.
+checks the stream timing of every row, and that no row write arrives while
+an earlier one is held, which would lose it. It prints the number of clocks
+with a held write per row instance. A missing vector file, any mismatch or a lost write
+fails the run.
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +310,9 @@ mismatch fails the run.
      - ``s`` = 85/256 for both pairs, ``t`` from -8 to +8
    * - ``cost_small_step_h12``
      - narrow ``s`` = 1/256 at offset -125 px, wide ``s`` = 2/3 at +125 px
+   * - ``cost_collision_h12``
+     - partner reads meet the row writes, narrow ``s`` = 1/256 at 1 px, wide
+       ``s`` = 1/128 at 1.6 px, 15,360 clocks of held writes per partner
    * - ``cost_nh70_h12``
      - 70 hypotheses, narrow ``s`` = 1 at ``t`` = +8, wide ``s`` = 77/256
 

@@ -84,6 +84,20 @@ module tb_cost_volume;
     frame_height = ROW_BITS'(height);
   endtask
 
+  // ROW WRITE HOLDS
+  // A write of the rows that meets a held one would be lost.
+  int holds [3] = '{0, 0, 0};
+
+  always @(posedge clk) begin
+    if (dut.u_reference_rows.collision) holds[0]++;
+    if (dut.u_narrow.u_rows.collision)  holds[1]++;
+    if (dut.u_wide.u_rows.collision)    holds[2]++;
+    if (dut.u_reference_rows.held && dut.u_reference_rows.write_taken
+        || dut.u_narrow.u_rows.held && dut.u_narrow.u_rows.write_taken
+        || dut.u_wide.u_rows.held && dut.u_wide.u_rows.write_taken)
+      $fatal(1, "FAIL a row write met a held write and was lost");
+  end
+
   // MONITOR
   int errors = 0, checked = 0;
   int row_costs [MAX_ROWS];
@@ -202,6 +216,7 @@ module tb_cost_volume;
       if (row_costs[y] != IMAGE_WIDTH) report($sformatf("row count %0d", row_costs[y]), y, 0);
 
     if (errors != 0) $fatal(1, "FAIL %s: %0d mismatches in %0d pixels", directory, errors, checked);
+    $display("row write holds: reference %0d, narrow %0d, wide %0d", holds[0], holds[1], holds[2]);
     $display("PASS %s: %0d pixels, %0d rows, costs %0d to %0d clocks after depth_start",
              directory, checked, height, first_latency, last_latency);
     $finish;
