@@ -12,11 +12,12 @@ module cost_parabola
   output logic                 cost_available
 );
 
-  // The sums of a lane share two carry chains, an addition and a subtraction,
-  // and the packer adds four LUTs to every chain. Fields are separated as in
-  // the SAD lanes: a bit with equal operands in the addition, or opposite
-  // ones in the subtraction, passes its value as the carry into the field
-  // above, and its sum bit is the carry out of the field below.
+  // The sums of a lane share two carry chains, an inferred addition and a
+  // subtraction placed by hand, and the packer adds four LUTs to every
+  // chain. Fields are separated as in the SAD lanes. In the addition a bit
+  // with equal operands passes its value as the carry into the field above,
+  // and its sum bit is the carry out of the field below. The subtraction
+  // folds the ones' complement of 16A into its LUTs.
   //
   // chain  field                       stage
   // add    plus + minus                1
@@ -28,12 +29,26 @@ module cost_parabola
   localparam int ADD_TIMES  = 9;
   localparam int ADD_FINAL  = ADD_TIMES + 14;
   localparam int ADD_BITS   = ADD_FINAL + 11;
-  localparam int SUB_CURVE  = 10;
-  localparam int SUB_INNER  = SUB_CURVE + 9;
+  localparam int SUB_CURVE  = 11;
+  localparam int SUB_INNER  = SUB_CURVE + 11;
   localparam int SUB_BITS   = SUB_INNER + 16;
 
+  localparam logic [15:0] FLIP = 16'hA55A;   // a + (c ^ d), with b low
+
+  function automatic logic [16*SUB_BITS-1:0] sub_functions();
+    logic [16*SUB_BITS-1:0] functions = '0;
+    functions[0 +: 16] = CHAIN_CARRY_NOT;
+    for (int j = 1; j < SUB_CURVE - 1; j++) functions[16*j +: 16] = CHAIN_SUBTRACT;
+    functions[16*(SUB_CURVE-1) +: 16] = CHAIN_CARRY_NOT;
+    for (int j = SUB_CURVE; j < SUB_INNER - 1; j++) functions[16*j +: 16] = CHAIN_SUBTRACT;
+    functions[16*(SUB_INNER-1) +: 16] = CHAIN_CARRY;
+    for (int j = SUB_INNER; j < SUB_BITS - 1; j++) functions[16*j +: 16] = FLIP;
+    functions[16*(SUB_BITS-1) +: 16] = CHAIN_CARRY;
+    return functions;
+  endfunction
+
   logic [ADD_BITS-1:0] add_left, add_right;
-  logic [SUB_BITS-1:0] sub_left, sub_right;
+  logic [SUB_BITS-1:0] sub_a, sub_b, sub_c, sub_d;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ADD_BITS-1:0] add_sum;         // separator sums above a full field are unused
   logic [SUB_BITS-1:0] sub_sum;
@@ -43,7 +58,6 @@ module cost_parabola
   // A negative t negates A only, because B is the same for both orders of
   // the outer costs.
   logic [8:0]         pair;             // plus + minus
-  logic               curve_carry;
   logic signed [8:0]  slope;            // plus - minus
   logic signed [9:0]  curvature;        // B
   logic               negative_1;
@@ -54,8 +68,8 @@ module cost_parabola
   always_comb pair = add_sum[8:0];
 
   always_ff @(posedge clk) begin
-    slope       <= sub_sum[8:0];
-    curvature   <= {sub_sum[SUB_CURVE +: 8], pair[1] ^ zero[0], pair[0]};
+    slope       <= sub_sum[1 +: 9];
+    curvature   <= sub_sum[SUB_CURVE +: 10];
     negative_1  <= code[4];
     centre_1    <= zero;
     digits_1    <= code[3:0];
@@ -64,11 +78,10 @@ module cost_parabola
 
   // u = 16A + |t|B
   // |t|B is the sum of 4eB and fB, where f = 3 stands for -1 and takes ~B
-  // with a carry. A negative t turns 16A into its ones' complement and adds
-  // the missing 1 as the carry into u.
+  // with a carry. A negative t turns 16A into its ones' complement inside
+  // the adder and adds the missing 1 as the carry into u.
   logic signed [12:0] times_upper, times_lower;
   logic signed [12:0] times_curvature;
-  logic signed [14:0] scaled_slope;     // 16A or its ones' complement
   logic               lower_carry;
   logic signed [14:0] inner;
   cost_t              centre_2;
@@ -89,7 +102,6 @@ module cost_parabola
     endcase
     lower_carry     = &digits_1[1:0];
     times_curvature = add_sum[ADD_TIMES +: 13];
-    scaled_slope    = 15'($signed({slope ^ {9{negative_1}}, {4{negative_1}}}));
   end
 
   always_ff @(posedge clk) begin
@@ -127,8 +139,6 @@ module cost_parabola
 
   // CHAINS
   always_comb begin
-    curve_carry = pair[1] | !zero[0];   // carry out of the lowest bit of B >> 1
-
     add_left  = '0;
     add_right = '0;
     add_left[0 +: 8]                = plus;
@@ -144,23 +154,26 @@ module cost_parabola
     add_left[ADD_BITS-1]            = product[0];
     add_right[ADD_BITS-1]           = product[0];
 
-    sub_left  = '0;
-    sub_right = '0;
-    sub_left[0 +: 9]                = {1'b0, plus};
-    sub_right[0 +: 9]               = {1'b0, minus};
-    sub_left[SUB_CURVE-1]           = curve_carry;
-    sub_right[SUB_CURVE-1]          = !curve_carry;
-    sub_left[SUB_CURVE +: 8]        = {1'b0, pair[8:2]};
-    sub_right[SUB_CURVE +: 8]       = {1'b0, zero[7:1]};
-    sub_left[SUB_INNER-1]           = negative_1;
-    sub_right[SUB_INNER-1]          = !negative_1;
-    sub_left[SUB_INNER +: 15]       = 15'(times_curvature);
-    sub_right[SUB_INNER +: 15]      = ~scaled_slope;
-    sub_left[SUB_BITS-1]            = negative_1;
-    sub_right[SUB_BITS-1]           = !negative_1;
+    sub_a = '0;
+    sub_b = '0;
+    sub_c = '0;
+    sub_d = '1;
+    sub_a[1 +: 9]                   = {1'b0, plus};
+    sub_b[1 +: 9]                   = {1'b0, minus};
+    sub_a[SUB_CURVE +: 10]          = {1'b0, pair};
+    sub_b[SUB_CURVE +: 10]          = {1'b0, zero, 1'b0};
+    sub_a[SUB_INNER-1]              = negative_1;
+    for (int j = 0; j < 15; j++) begin
+      sub_a[SUB_INNER + j] = times_curvature[j < 13 ? j : 12];
+      sub_c[SUB_INNER + j] = j < 4 ? 1'b0 : slope[j < 13 ? j - 4 : 8];
+      sub_d[SUB_INNER + j] = negative_1;
+    end
   end
 
   assign add_sum = add_left + add_right;
-  assign sub_sum = sub_left - sub_right;
+
+  cost_chain #(.BITS(SUB_BITS), .FUNCTIONS(sub_functions())) u_sub (
+    .a (sub_a), .b (sub_b), .c (sub_c), .d (sub_d), .sum (sub_sum)
+  );
 
 endmodule

@@ -39,4 +39,12 @@ package cost_pkg;
   localparam int CODE_BITS    = 5;                 // {t < 0, e, f} with |t| = 4e + f
   localparam int CONTROL_BITS = CODE_BITS * HYP_LANES + EXPAND_BITS;
 
+  // CARRY CELL FUNCTIONS
+  // LUT4 of one bit of a hand-placed chain over {d, c, b, a}; a bit that does
+  // not propagate generates the same function with c and d low
+  localparam logic [15:0] CHAIN_ADD       = 16'h060A;   // a + b, with c low and d high
+  localparam logic [15:0] CHAIN_SUBTRACT  = 16'h090A;   // a + ~b, with c low and d high
+  localparam logic [15:0] CHAIN_CARRY     = 16'h000A;   // separator, carry a, with d high
+  localparam logic [15:0] CHAIN_CARRY_NOT = 16'h0001;   // separator, carry ~a, with d high
+
 endpackage

@@ -27,6 +27,7 @@ rtl/winner_claims.sv
 rtl/winner.sv
 rtl/row_packer.sv
 rtl/cost_pkg.sv
+rtl/cost_chain.sv
 rtl/cost_rows.sv
 rtl/cost_sad.sv
 rtl/cost_parabola.sv

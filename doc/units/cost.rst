@@ -22,6 +22,8 @@ and every width follows from ``NUM_HYPOTHESES``.
      - eight rows of one view, one column of 7 rows per read
    * - ``cost_sad.sv``
      - one integer-shift SAD lane
+   * - ``cost_chain.sv``
+     - carry chain of CCU2C cells with a LUT function per bit
    * - ``cost_parabola.sv``
      - one interpolation lane
    * - ``cost_plan.sv``
@@ -142,14 +144,17 @@ so the sums of a lane share three chains, one field per sum:
   next
 * the drop ``old - column`` and, on top, the running sum minus the drop
 
-Between two fields sits a bit with the same signal on both operands of an
-addition (opposite signals in a subtraction). It stops the carry of the
-field below, passes its signal as the carry into the field above, and its
-sum bit is the carry out of the field below. Separators carry signals,
-because ``opt_expr -fine`` in ``synth_ecp5`` splits a chain at a bit with two
-constant operands. A field that needs a fixed carry in takes its lowest bit
-from a LUT and starts one bit higher. A negative difference is kept in ones'
-complement and its +1 enters a field of the column sum as the carry.
+Between two fields sits a separator bit, which propagates nothing. It
+generates the carry into the field above and its sum bit is the carry out of
+the field below. A negative difference is kept in ones' complement and its
++1 enters a field of the column sum as the carry. The chains are CCU2C cells
+placed by hand (``cost_chain.sv``), because yosys keeps LUT logic in front of
+an inferred adder in separate LUTs. With a LUT function per bit, the pair
+sums take each difference in ones' complement inside the adder: a bit adds
+``(a ^ ~b) + (c ^ d)``, with the bits of two differences on ``a`` and ``c``.
+The generate of a CCU2C half is the LUT4 with ``c`` and ``d`` low, so ``b``
+takes the not-negative bit of the left difference and ``d`` the negative bit
+of the right one.
 
 Triples and expansion
 ~~~~~~~~~~~~~~~~~~~~~
@@ -178,9 +183,12 @@ enters ``u = 16A + |t|B`` as a carry. The inner product ``|t|B`` uses ``|t| =
 product ``|t|u`` (``u`` 15 bits signed, ``|u| <= 8160``) is on one MULT18X18D
 per lane, and its bits 17 to 8 are exact because ``|t|u <= 65280``. With
 ``product = |t|u >> 8`` the result is ``c0 + (product >>> 1) + product[0]``.
-The lane takes 4 clocks and its sums share two carry chains, an addition
-(``plus + minus``, ``|t|B``, the result) and a subtraction (``A``, ``B``,
-``u``), separated as in the SAD lanes.
+The lane takes 4 clocks and its sums share two carry chains, separated as in
+the SAD lanes: an inferred addition (``plus + minus``, ``|t|B``, the result)
+and a hand-placed subtraction (``A``, ``B``, ``u``), which takes ``16A`` in
+ones' complement inside its LUTs. The separators of the inferred chain are
+signals, because ``opt_expr -fine`` in ``synth_ecp5`` splits an inferred
+chain at any bit with two constant operands.
 
 Per-frame plan
 ~~~~~~~~~~~~~~
