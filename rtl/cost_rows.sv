@@ -23,58 +23,31 @@ module cost_rows
   output logic                 column_ok       // all seven pixels valid
 );
 
-  // WRITE REGISTER
-  logic                write_taken;
-  logic [COL_BITS-1:0] write_x_taken;
-  logic [2:0]          write_slot_taken;
-  rect_pixel_t         write_pixel_taken;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) write_taken <= 1'b0;
-    else     write_taken <= write_enable;
-  end
-
-  always_ff @(posedge clk) begin
-    write_x_taken     <= write_x;
-    write_slot_taken  <= write_slot;
-    write_pixel_taken <= write_pixel;
-  end
-
-  // WRITE HOLD
+  // WRITE REGISTER AND HOLD
   // A read and a write of the same word in one clock leave the read data
   // undefined, and the read wants the other slot of that word. Such a write
-  // is held until the read column differs. Reads repeat a column on at most
-  // three consecutive clocks and writes come every third clock, so a write
-  // is held for two clocks at most and never meets the next one.
-  logic                held;
-  logic [COL_BITS-1:0] held_x;
-  logic [2:0]          held_slot;
-  rect_pixel_t         held_pixel;
+  // stays in its register until the read column differs. Reads repeat a
+  // column on at most three consecutive clocks and writes come every third
+  // clock, so a write waits two clocks at most and never meets the next one.
+  // The block RAMs take their write port straight from this register.
+  logic                pending;
+  logic [COL_BITS-1:0] pending_x;
+  logic [2:0]          pending_slot;
+  rect_pixel_t         pending_pixel;
+  logic                deferred;              // the pending write meets the read and waits
 
-  logic                store;
-  logic [COL_BITS-1:0] store_x;
-  logic [2:0]          store_slot;
-  rect_pixel_t         store_pixel;
-  logic                collision;
-
-  always_comb begin
-    store       = held || write_taken;
-    store_x     = held ? held_x : write_x_taken;
-    store_slot  = held ? held_slot : write_slot_taken;
-    store_pixel = held ? held_pixel : write_pixel_taken;
-    collision   = store && read_enable && store_x == read_x[COL_BITS-1:0];
-  end
+  assign deferred = pending && read_enable && pending_x == read_x[COL_BITS-1:0];
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) held <= 1'b0;
-    else     held <= collision;
+    if (rst)            pending <= 1'b0;
+    else if (!deferred) pending <= write_enable;
   end
 
   always_ff @(posedge clk) begin
-    if (collision) begin
-      held_x     <= store_x;
-      held_slot  <= store_slot;
-      held_pixel <= store_pixel;
+    if (!deferred) begin
+      pending_x     <= write_x;
+      pending_slot  <= write_slot;
+      pending_pixel <= write_pixel;
     end
   end
 
@@ -89,9 +62,9 @@ module cost_rows
     logic [17:0] word_held;              // block RAM output is slow, retime before the rotation
 
     always_ff @(posedge clk) begin
-      if (store && !collision && store_slot[2:1] == 2'(e)) begin
-        if (store_slot[0]) memory[store_x][17:9] <= store_pixel;
-        else               memory[store_x][8:0]  <= store_pixel;
+      if (pending && !deferred && pending_slot[2:1] == 2'(e)) begin
+        if (pending_slot[0]) memory[pending_x][17:9] <= pending_pixel;
+        else                 memory[pending_x][8:0]  <= pending_pixel;
       end
       word      <= memory[read_x[COL_BITS-1:0]];
       word_held <= word;

@@ -118,11 +118,13 @@ module cost_volume
   always_comb begin
     clear_old_next    = busy_next && tick_next >= TICK_BITS'(FIRST_TAP + 2) && tick_next <= TICK_BITS'(FIRST_TAP + 22);
     clear_sum_next    = busy_next && tick_next >= TICK_BITS'(FIRST_TAP + 3) && tick_next <= TICK_BITS'(FIRST_TAP + 5);
-    partner_read_next = busy_next && tick_next >= TICK_BITS'(FIRST_READ);
+    partner_read_next = busy_next && !depth_start && tick >= TICK_BITS'(FIRST_READ - 1);
 
+    // The first step comes on the first read, clock FIRST_READ, which is in
+    // phase 2. Between rows the column runs on unused.
     partner_column_next = partner_column;
-    if (depth_start)                                                 partner_column_next = -12'sd3 - 12'(L);
-    else if (tick_next >= TICK_BITS'(FIRST_READ) && phase_next == 2'd2) partner_column_next = partner_column + 12'sd1;
+    if (depth_start)             partner_column_next = -12'sd3 - 12'(L);
+    else if (phase_next == 2'd2) partner_column_next = partner_column + 12'sd1;
   end
 
   always_ff @(posedge clk or posedge rst) begin

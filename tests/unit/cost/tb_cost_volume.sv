@@ -85,16 +85,16 @@ module tb_cost_volume;
   endtask
 
   // ROW WRITE HOLDS
-  // A write of the rows that meets a held one would be lost.
+  // A row write that arrives while an earlier one waits would be lost.
   int holds [3] = '{0, 0, 0};
 
   always @(posedge clk) begin
-    if (dut.u_reference_rows.collision) holds[0]++;
-    if (dut.u_narrow.u_rows.collision)  holds[1]++;
-    if (dut.u_wide.u_rows.collision)    holds[2]++;
-    if (dut.u_reference_rows.held && dut.u_reference_rows.write_taken
-        || dut.u_narrow.u_rows.held && dut.u_narrow.u_rows.write_taken
-        || dut.u_wide.u_rows.held && dut.u_wide.u_rows.write_taken)
+    if (dut.u_reference_rows.deferred) holds[0]++;
+    if (dut.u_narrow.u_rows.deferred)  holds[1]++;
+    if (dut.u_wide.u_rows.deferred)    holds[2]++;
+    if (dut.u_reference_rows.deferred && dut.u_reference_rows.write_enable
+        || dut.u_narrow.u_rows.deferred && dut.u_narrow.u_rows.write_enable
+        || dut.u_wide.u_rows.deferred && dut.u_wide.u_rows.write_enable)
       $fatal(1, "FAIL a row write met a held write and was lost");
   end
 
