@@ -47,15 +47,16 @@ after its read, because the EBR output is registered once before the
 selection.
 
 A read and a write of the same word in one clock would leave the read
-undefined. Such a write is held until the read column differs. The partner
-rows are read on every clock and repeat a column on at most three
-consecutive clocks, and writes come every third clock, so a write is held
-for two clocks at most and never meets the next one. The incoming pixel is
-registered once before the hold and the read column comes from a register,
-so the hold decision starts at flip-flops. Because the hold already prevents
-the collision, the row memories carry ``no_rw_check``, which keeps yosys
-from adding its own bypass logic. The partner rows deliver inverted values
-(255 for an invalid pixel), which the SAD lanes add directly.
+undefined. The incoming pixel is registered, and where the read meets its
+word the write waits in that register until the read column differs. The
+partner rows are read on every clock and repeat a column on at most three
+consecutive clocks, and writes come every third clock, so a write waits two
+clocks at most and never meets the next one. The block RAM write port comes
+straight from the register, and the read column comes from a register too.
+Because the wait already prevents the collision, the row memories carry
+``no_rw_check``, which keeps yosys from adding its own bypass logic. The
+partner rows deliver inverted values (255 for an invalid pixel), which the
+SAD lanes add directly.
 
 Pair unit
 ---------
@@ -299,8 +300,8 @@ testbench with the package at 64 and at 70 hypotheses, and compares
 ``cost.hex``, ``pair.hex``, ``avail.hex`` and ``refwin.hex`` bit for bit for
 every pixel, fed with the slot cadence of the schedule (2,160 clocks). It also
 checks the stream timing of every row, and that no row write arrives while
-an earlier one is held, which would lose it. It prints the number of clocks
-with a held write per row instance. A missing vector file, any mismatch or a lost write
+an earlier one waits, which would lose it. It prints the number of clocks
+with a waiting write per row instance. A missing vector file, any mismatch or a lost write
 fails the run.
 
 .. list-table::
@@ -320,7 +321,7 @@ fails the run.
      - narrow ``s`` = 1/256 at offset -125 px, wide ``s`` = 2/3 at +125 px
    * - ``cost_collision_h12``
      - partner reads meet the row writes, narrow ``s`` = 1/256 at 1 px, wide
-       ``s`` = 1/128 at 1.6 px, 15,360 clocks of held writes per partner
+       ``s`` = 1/128 at 1.6 px, 15,360 clocks of waiting writes per partner
    * - ``cost_nh70_h12``
      - 70 hypotheses, narrow ``s`` = 1 at ``t`` = +8, wide ``s`` = 77/256
 
