@@ -6,7 +6,8 @@ it: rates, buffer depths, clock crossings, resources and pins. Each finding
 below has its failing case, severity, the fix or the reason for none, and the
 test or run that covers it. A second review of the plan added R1 to R6, and a
 review of the changed architecture in the engine specification added R7 to
-R14. The README names what has been run.
+R14. R15 was added with the change of the lost-frame count. The README names
+what has been run.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +25,8 @@ R14. The README names what has been run.
      - high
      - Usability is decided from raw rows through ``U_v`` and the per-row reach
        (engine specification, "Usability").
-     - Model test of a mid-frame drop; top-level case ``drop_h24``. Status in
-       the README.
+     - Model test of a mid-frame drop; top-level cases ``drop_h24`` and
+       ``top_reach_h48`` (``b = 35``). Status in the README.
    * - DR2
      - A wide partner 4 lines early made the on-time views "more than 3 rows
        behind the most advanced sensor", so every frame was invalid.
@@ -178,8 +179,13 @@ R14. The README names what has been run.
        dropped row of the new frame 5 could be replaced by the old frame 5's
        row.
      - low
-     - Open. Clear every page header at SDRAM initialization.
-     - Top-level case with an SDRAM model that keeps its contents.
+     - The frame writer gives every row page that a frame skips a skip mark,
+       so the reader only sends pages written for the frame that holds the
+       slot (engine specification, Output rows).
+     - SDRAM unit testbench phase 12: two board resets, frame 1 twice, the
+       second time without row 2. Before the fix the old row 2 arrived
+       (``unexpected record frame 1 row 2``). Model tests of the ring. No
+       top-level case.
    * - R11
      - A view declared lost by the lead or lag rule can end with ``U_v`` one
        row different between the model and the RTL when a row completes
@@ -194,9 +200,14 @@ R14. The README names what has been run.
        entry, C conflicts with B and invalidates it, and A and C, 2.8 partner
        pixels apart, both stay valid.
      - low
-     - Open, listed in the known issues. A fix needs the entry to remember
-       every agreeing claimant.
-     - Model unit test of the case.
+     - Fixed. An entry holds a group of agreeing claims with the disparity
+       of its first pixel and the group's lowest ``S``. A claim joins only
+       when it agrees with the first pixel, and so with the whole group, and
+       a conflicting claim that wins invalidates the whole group (engine
+       specification, "Injective check"). Rate and single pass are kept.
+     - Model unit tests of the case and of a chain without replacement.
+       Winner bench sets with 18 group kills and 36 claims that agree only
+       with a later pixel of a group, which the previous RTL fails.
    * - R13
      - ``s_k = 1/256`` gives ``EXCL_k = 256``, which the 8-bit register stores
        as 0.
@@ -211,3 +222,15 @@ R14. The README names what has been run.
      - The calibration tool requires the last row and the trailer to leave
        before the copy.
      - Calibration tool test.
+   * - R15
+     - Frames lost by resets were counted wrongly: an sdram reset with two
+       whole frames in the ring counted none, a usb reset while a trailer
+       waited in the bridge counted nothing, and a frame dropped with the
+       ring full and then cut by an sdram reset counted twice.
+     - medium
+     - ``DROPPED_FRAMES`` counts the frame numbers that the trailers taken by
+       the bridge skip, within the numbering since the core reset
+       (interface specification, Lost frames).
+     - SDRAM unit testbench phases 9 to 11, which failed before the fix
+       (counts 0, 2 and 0 against 2, 4 and 1); model tests of the count;
+       top-level cases ``top_sdram_reset_h16`` and ``top_resets_h16``.

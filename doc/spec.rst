@@ -306,15 +306,25 @@ pair's cost flat over about ``1 / s_k`` hypotheses near a half-pixel match.
 Cost combination
 ----------------
 
-::
+The narrow cost enters the combination raised by the register
+``NARROW_BIAS`` (8 bits)::
 
-   C(x, h) = min of the available C_k(x, h)
+   Cb(x, h) = min(255, C_narrow(x, h) + NARROW_BIAS)
+   C(x, h) = min of the available Cb(x, h) and C_wide(x, h)
    pair(x, h) = 1 when the wide cost is available and the narrow cost is
-                unavailable or higher, else 0
+                unavailable or Cb(x, h) > C_wide(x, h), else 0
    avail(x, h) = 1 when at least one C_k(x, h) is available
    C(x, h) = 255 and pair(x, h) = 0 when none is available
 
 A lost view's pair is never usable and so never wins.
+
+One narrow partner pixel spans ``256 / s_narrow`` hypotheses, so the narrow
+curve is nearly flat for a step or two either side of its minimum. On a
+weakly textured slope it is also the lower curve, because the slope shears
+each partner's window in proportion to its baseline. The bias leaves such
+near ties to the wide pair, whose minimum is sharp, while a partner that is
+occluded still drops out wherever its mismatch costs more than the bias.
+``NARROW_BIAS = 0`` gives the plain lower of the two pair costs.
 
 Aggregation
 -----------
@@ -401,16 +411,25 @@ partner. In 1/4096 pixel the claim is
 ``col = x + ((delta + 2048) >> 12)``, and its disparity in 1/16 pixel is
 ``dsp = delta >> 8``.
 
-Each partner has a claim table, cleared at the start of every row. The
-pixels of a row are taken in increasing ``x``:
+Each partner has a claim table, cleared at the start of every row. An entry
+holds a group of pixels whose claims agree, with the ``dsp`` of its first
+pixel (``dsp_e``) and the lowest ``S(w)`` of the group (``S_e``). The pixels
+of a row are taken in increasing ``x``:
 
-* When ``col`` has no entry, the pixel is entered.
-* When the entry ``e`` has ``|dsp - dsp_e| <= INJ_TOL`` the two agree, both
-  stay valid, and the entry keeps the one with the lower ``S(w)`` (the
-  earlier one on a tie).
-* Otherwise they conflict. When the new pixel has the strictly lower
-  ``S(w)``, the entry's pixel becomes invalid and the new pixel replaces it.
-  Otherwise the new pixel becomes invalid.
+* When ``col`` has no entry, the pixel starts a group in it.
+* When ``|dsp - dsp_e| <= INJ_TOL`` the pixel agrees with the group and joins
+  it. Every pixel of the group stays valid, and ``S_e`` becomes the lower of
+  ``S_e`` and the pixel's ``S(w)``.
+* Otherwise they conflict. When the new pixel's ``S(w)`` is strictly lower
+  than ``S_e``, every pixel of the group becomes invalid and the new pixel
+  starts a new group in the entry. Otherwise the new pixel becomes invalid.
+
+For one column ``dsp`` lies in ``16 * (col - x) - 8 .. 16 * (col - x) + 7``,
+so it falls strictly with ``x``. The first pixel of a group therefore has
+the largest ``dsp``, a pixel that agrees with it agrees with every pixel of
+the group, and two valid pixels that claim one column are never more than
+``INJ_TOL`` apart. The pixels of a group lie at most
+``(INJ_TOL + 15) / 16`` columns apart, 16 at most.
 
 An invalidated pixel never releases its claim to a third pixel. The tolerance
 keeps neighbouring pixels on a smooth surface, whose subpixel claims round to
@@ -452,6 +471,14 @@ row of a frame the engine emits a frame trailer record with the final torn
 status and the frame's counts, because the host may already have read the
 header of every row when a later row is dropped.
 
+The frame writer stores every record in the ring page of its row (or the
+trailer page) in the slot of its frame. Before it stores a row, every row
+page of that slot between the last stored row and the new one (from page 0
+for the first stored row of the frame) gets a skip mark that no header
+matches, so the reader only ever meets pages written for the frame that holds
+the slot. Pages left by an earlier frame, or by an earlier
+session after a board reset, are never sent.
+
 The output row FIFO between the winner and the frame writer is where the
 latency limit is measured. The winner never waits on it. When a row does not
 fit whole, or the sdram side is in reset, the row is dropped whole and
@@ -478,6 +505,14 @@ synchronously. No port accepts a transfer while the logic behind it is in
 reset, and every asynchronous FIFO and handshake between two domains is
 flushed on both sides while either side is in reset.
 
+An asynchronous FIFO closes the port of the side in reset at once and the
+other port within three clocks of that port, so the other side learns of
+the reset through a synchronizer. Every word not read by then is
+discarded. Both ports stay closed until both sides are out of reset and
+have cleared their pointers, and the first word read afterwards is the
+first word written after the write port reopened. The handshake and its
+timing are given in the clock and reset plan.
+
 .. list-table::
    :header-rows: 1
 
@@ -495,14 +530,19 @@ flushed on both sides while either side is in reset.
      - the ring is emptied, and rows that arrive meanwhile are dropped and
        counted without stalling the core pipeline. The frame writer then
        discards every record up to row 0 of a new frame, so the frame in
-       progress never delivers its trailer and counts once in
-       ``DROPPED_FRAMES``.
+       progress never delivers its trailer. The pages stay in the SDRAM but
+       are never sent again.
    * - usb
      - host packets in flight are lost, the register handshake is cleared on
        both sides and frames keep filling the ring. The IN stream then
        discards every record up to row 0 of a new frame, so the frame in
-       progress never delivers its trailer and counts once in
-       ``DROPPED_FRAMES``.
+       progress never delivers its trailer.
+
+Every frame that one of these resets loses, including frames stored whole
+in the ring and a trailer that had left the ring but not reached the bridge,
+counts once in ``DROPPED_FRAMES`` by the rule of the interface
+specification (Lost frames). The rule needs no state of the sdram or usb
+domain, so neither reset can clear or repeat a count.
 
 Budgets
 -------

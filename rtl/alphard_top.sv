@@ -174,7 +174,7 @@ module alphard_top
   logic [31:0]                            frame_period, line_period, row0_delay, trigger_width, frame_height_reg;
   logic [8:0]                             p1, p2;
   logic [2:0]                             cost_shift;
-  logic [7:0]                             uniq_ratio, inj_tol, excl_narrow, excl_wide;
+  logic [7:0]                             uniq_ratio, inj_tol, excl_narrow, excl_wide, narrow_bias;
   logic [15:0]                            offset_narrow, offset_wide;
   logic [8:0]                             step_narrow, step_wide;
   logic [NUM_VIEWS-1:0][8:0][31:0]        rect_m;
@@ -192,6 +192,7 @@ module alphard_top
   logic                                   i2c_read;
   logic [6:0]                             i2c_device;
   logic [7:0]                             i2c_register, i2c_data;
+  logic                                   sticky_error;
   logic [NUM_VIEWS-1:0][7:0]              i2c_read_data;
   logic                                   row_dropped;
   logic [ROW_BITS-1:0]                    frame_height;
@@ -207,7 +208,7 @@ module alphard_top
     .copy_request, .reach_busy, .reach_addr, .reach_data, .active_sequence,
     .trigger_enable, .depth_enable, .sensor_release,
     .frame_period, .line_period, .row0_delay, .trigger_width, .frame_height(frame_height_reg),
-    .p1, .p2, .cost_shift, .uniq_ratio, .inj_tol, .excl_narrow, .excl_wide,
+    .p1, .p2, .cost_shift, .uniq_ratio, .inj_tol, .excl_narrow, .excl_wide, .narrow_bias,
     .offset_narrow, .step_narrow, .offset_wide, .step_wide,
     .rect_m, .rect_k, .rect_p, .rect_fx, .rect_fy, .rect_cx, .rect_cy,
     .view_state, .pll_locked(pll_locked_core), .sdram_ready(sdram_ready_core), .reach_error, .view_lost, .row_dropped,
@@ -215,7 +216,8 @@ module alphard_top
     .frame_done, .done_frame_number(frame_number), .done_invalid(frame_invalid),
     .done_degraded(frame_degraded), .done_dropped(frame_dropped_rows), .done_torn(frame_torn),
     .dropped_frames(dropped_frames_core),
-    .i2c_start, .i2c_read, .i2c_device, .i2c_register, .i2c_data, .i2c_busy, .i2c_nack, .i2c_read_data
+    .i2c_start, .i2c_read, .i2c_device, .i2c_register, .i2c_data, .i2c_busy, .i2c_nack, .i2c_read_data,
+    .sticky_error
   );
 
   // SENSOR I2C
@@ -325,7 +327,7 @@ module alphard_top
     .clk(clk_core), .rst(rst_leaf[LEAF_COSTS]),
     .rect_valid(pix_valid[VIEW_REF]), .rect_x(pix_x[VIEW_REF]), .rect_row(pix_row[VIEW_REF]), .rect_pix(pix),
     .depth_start, .depth_row, .ref_usable, .narrow_usable, .wide_usable,
-    .offset_narrow, .offset_wide, .step_narrow, .step_wide, .cost_shift, .frame_height,
+    .offset_narrow, .offset_wide, .step_narrow, .step_wide, .cost_shift, .narrow_bias, .frame_height,
     .cost_valid, .cost_x, .cost_y, .cost, .cost_pair, .cost_avail,
     .ref_pixel(cost_ref_pixel), .refwin_ok(cost_refwin_ok), .row_flags(cost_row_flags)
   );
@@ -398,7 +400,7 @@ module alphard_top
   assign row_dropped = rec_begun && !rec_accept;
 
   // SDRAM FRAME RING
-  logic        record_valid, record_last, record_ready;
+  logic        record_valid, record_last, record_ready, record_sent;
   logic [31:0] record_data;
 
   sdram_ring ring (
@@ -408,6 +410,7 @@ module alphard_top
     .clk(clk_sdram), .clk_capture, .rst(rst_sdram),
     .usb_clk(clk_usb), .usb_rst(rst_usb),
     .usb_valid(record_valid), .usb_data(record_data), .usb_last(record_last), .usb_ready(record_ready),
+    .usb_sent(record_sent),
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
@@ -419,7 +422,7 @@ module alphard_top
   usb_bridge bridge (
     .clk(clk_usb), .rst(rst_usb),
     .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
-    .record_valid, .record_data, .record_last, .record_ready,
+    .record_valid, .record_data, .record_last, .record_ready, .record_sent,
     .soft_reset_write, .soft_reset_mask,
     .core_clk(clk_core), .core_rst(rst_leaf[LEAF_BRIDGE]),
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status
@@ -460,19 +463,17 @@ module alphard_top
 
   // STATUS LEDS
   logic [23:0] heartbeat;
-  logic        depth_seen, error_seen;
+  logic        depth_seen;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       heartbeat  <= '0;
       depth_seen <= 1'b0;
-      error_seen <= 1'b0;
       led        <= '0;
     end else begin
       heartbeat <= heartbeat + 1'b1;
       if (frame_done) depth_seen <= frame_invalid != frame_height * IMAGE_WIDTH;
-      if (schedule_error || |reach_error || |view_lost || row_dropped) error_seen <= 1'b1;
-      led <= {error_seen, depth_seen, view_state[VIEW_REF] == 2'd1, heartbeat[23]};
+      led <= {sticky_error, depth_seen, view_state[VIEW_REF] == 2'd1, heartbeat[23]};
     end
 
   // Upper bits of the wide timing registers and status the top does not use

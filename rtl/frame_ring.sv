@@ -12,7 +12,6 @@ module frame_ring #(
   input  logic        rst,
   input  logic        core_rst,
   output logic        ready,
-  output logic        frame_dropped,                // one clock per frame lost
 
   // row FIFO
   input  logic        rec_valid,
@@ -25,6 +24,7 @@ module frame_ring #(
   output logic        in_valid,
   output logic [31:0] in_data,
   output logic        in_last,
+  output logic [2:0]  in_epoch,                     // numbering of the page's frame
   input  logic        in_ready,
   input  logic [10:0] in_free,
 
@@ -92,6 +92,20 @@ module frame_ring #(
 
   reset_sync core_into_sdram (.clk, .arst(core_rst), .rst(core_flush));
 
+  // NUMBERING EPOCH
+  // Counts core resets, each of which restarts the frame numbers. It is kept
+  // through sdram resets and goes with every word to the IN FIFO, which
+  // counts lost frames within one numbering.
+  /* verilator lint_off PROCASSINIT */  // configuration values, never reset
+  logic [2:0] epoch = '0;
+  logic       flush_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    flush_seen <= core_flush;
+    if (core_flush && !flush_seen) epoch <= epoch + 1'b1;
+  end
+
   // SLOT BOOKKEEPING
   typedef enum logic [1:0] {F_NONE, F_OPEN, F_DROPPING} frame_state_t;
 
@@ -101,6 +115,7 @@ module frame_ring #(
   page_t        alloc_base, cur_base, tail_base;
   logic [31:0]  cur_frame;
   logic [8:0]   cur_rows_end;                   // pages below are final
+  logic [2:0]   cur_epoch;
   logic         allocate, release_tail;
 
   // Closed slots, written once when the writer leaves the slot. The write
@@ -108,10 +123,12 @@ module frame_ring #(
   (* ram_style = "distributed" *) logic [31:0] closed_frame    [SLOTS];
   (* ram_style = "distributed" *) logic [8:0]  closed_rows_end [SLOTS];
   (* ram_style = "distributed" *) logic        closed_trailer  [SLOTS];
+  (* ram_style = "distributed" *) logic [2:0]  closed_epoch    [SLOTS];
   logic         close_we, close_trailer, close_pending, close_trailer_q;
   slot_t        close_slot;
   logic [31:0]  close_frame;
   logic [8:0]   close_rows_end;
+  logic [2:0]   close_epoch;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) close_pending <= 1'b0;
@@ -122,10 +139,12 @@ module frame_ring #(
     close_frame     <= cur_frame;
     close_rows_end  <= cur_rows_end;
     close_trailer_q <= close_trailer;
+    close_epoch     <= cur_epoch;
     if (close_pending) begin
       closed_frame[close_slot]    <= close_frame;
       closed_rows_end[close_slot] <= close_rows_end;
       closed_trailer[close_slot]  <= close_trailer_q;
+      closed_epoch[close_slot]    <= close_epoch;
     end
   end
 
@@ -146,7 +165,8 @@ module frame_ring #(
 
   // WRITER
   typedef enum logic [3:0] {
-    W_WAIT, W_HEAD, W_COMPARE, W_DECIDE, W_ALLOCATE, W_REQUEST, W_BURST, W_PUBLISH, W_DISCARD
+    W_WAIT, W_HEAD, W_COMPARE, W_DECIDE, W_ALLOCATE, W_PLACE, W_REQUEST, W_BURST, W_PUBLISH,
+    W_DISCARD
   } writer_t;
 
   writer_t     writer;
@@ -160,6 +180,8 @@ module frame_ring #(
   logic        writer_request;
   logic        write_granted;
   logic        write_end;                       // last pop of the page
+  logic        write_from_fifo;                 // past the three header words
+  logic        marking;                         // page of a row that never arrived
   page_t       write_address;
   logic        write_armed;
 
@@ -203,10 +225,10 @@ module frame_ring #(
 
   // The first three words come from the header registers, the rest straight
   // from the row FIFO.
-  assign wr_data   = (write_index < 10'd3) ? head[write_index[1:0]] : rec_data;
+  assign wr_data   = marking ? '0 : write_from_fifo ? rec_data : head[write_index[1:0]];
   assign rec_ready = (writer == W_HEAD) || (writer == W_DISCARD)
                    || (writer == W_WAIT && rec_valid && !rec_first)
-                   || (writer == W_BURST && wr_pop && write_index >= 10'd3 && !write_broken);
+                   || (writer == W_BURST && wr_pop && write_from_fifo && !write_broken);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -219,18 +241,19 @@ module frame_ring #(
       write_trailer  <= 1'b0;
       write_broken   <= 1'b0;
       write_end      <= 1'b0;
+      write_from_fifo <= 1'b0;
+      marking        <= 1'b0;
       alloc_slot     <= '0;
       alloc_base     <= '0;
       cur_slot       <= '0;
       cur_base       <= '0;
       cur_frame      <= '0;
       cur_rows_end   <= '0;
-      frame_dropped  <= 1'b0;
+      cur_epoch      <= '0;
       resync         <= 1'b1;
       flush_pending  <= 1'b0;
     end else begin
       if (core_flush) flush_pending <= 1'b1;
-      frame_dropped <= 1'b0;
 
       case (writer)
         W_WAIT:
@@ -257,19 +280,16 @@ module frame_ring #(
 
         W_DECIDE: begin
           write_trailer <= head_trailer;
-          write_page    <= head_trailer ? 9'(TRAILER_PAGE) : head_row[8:0];
-          write_length  <= head_trailer ? 10'(TRAILER_WORDS) : 10'(ROW_WORDS);
           if (head_good && head_first_row) resync <= 1'b0;
 
           if (!head_good || (same_frame && frame_state == F_DROPPING)) begin
             writer <= W_DISCARD;
           end else if (resync && !head_first_row) begin
-            cur_frame     <= head[1];
-            frame_state   <= F_DROPPING;
-            frame_dropped <= 1'b1;
-            writer        <= W_DISCARD;
+            cur_frame   <= head[1];
+            frame_state <= F_DROPPING;
+            writer      <= W_DISCARD;
           end else if (same_frame) begin
-            writer <= W_REQUEST;
+            writer <= W_PLACE;
           end else begin
             frame_state <= F_NONE;
             writer      <= W_ALLOCATE;
@@ -279,33 +299,50 @@ module frame_ring #(
         W_ALLOCATE: begin
           cur_frame <= head[1];
           if (ring_full) begin
-            frame_state   <= F_DROPPING;
-            frame_dropped <= 1'b1;
-            writer        <= W_DISCARD;
+            frame_state <= F_DROPPING;
+            writer      <= W_DISCARD;
           end else begin
             frame_state  <= F_OPEN;
             cur_slot     <= alloc_slot;
             cur_base     <= alloc_base;
             cur_rows_end <= '0;
+            cur_epoch    <= epoch;
             alloc_slot   <= next_slot(alloc_slot);
             alloc_base   <= next_base(alloc_slot, alloc_base);
-            writer       <= W_REQUEST;
+            writer       <= W_PLACE;
           end
+        end
+
+        // Every row page below the new row that was not written in this use
+        // of the slot gets a one-word mark first, so the reader never meets
+        // a page left by an earlier frame or an earlier session.
+        W_PLACE: begin
+          marking <= !write_trailer && head_row[8:0] != cur_rows_end;
+          if (!write_trailer && head_row[8:0] != cur_rows_end) begin
+            write_page   <= cur_rows_end;
+            write_length <= 10'd1;
+          end else begin
+            write_page   <= write_trailer ? 9'(TRAILER_PAGE) : head_row[8:0];
+            write_length <= write_trailer ? 10'(TRAILER_WORDS) : 10'(ROW_WORDS);
+          end
+          writer <= W_REQUEST;
         end
 
         W_REQUEST:
           if (write_granted) begin
-            write_index  <= '0;
-            write_end    <= 1'b0;
-            write_broken <= 1'b0;
-            writer       <= W_BURST;
+            write_index     <= '0;
+            write_end       <= write_length == 10'd1;
+            write_from_fifo <= 1'b0;
+            write_broken    <= 1'b0;
+            writer          <= W_BURST;
           end
 
         W_BURST:
           if (wr_pop) begin
             write_index <= write_index + 1'b1;
             write_end   <= write_index == write_length - 10'd2;
-            if (write_index >= 10'd3 && !write_broken && (!rec_valid || rec_last != write_end))
+            if (write_index == 10'd2) write_from_fifo <= 1'b1;
+            if (write_from_fifo && !write_broken && (!rec_valid || rec_last != write_end))
               write_broken <= 1'b1;
             if (write_end) writer <= W_PUBLISH;
           end
@@ -319,7 +356,7 @@ module frame_ring #(
             writer      <= W_WAIT;
           end else begin
             cur_rows_end <= write_page + 1'b1;
-            writer       <= W_WAIT;
+            writer       <= marking ? W_PLACE : W_WAIT;
           end
 
         W_DISCARD:
@@ -330,12 +367,13 @@ module frame_ring #(
     end
 
   // READER
-  typedef enum logic [1:0] {R_IDLE, R_REQUEST, R_DATA, R_FLUSH} reader_t;
+  typedef enum logic [1:0] {R_IDLE, R_REQUEST, R_DATA} reader_t;
 
   reader_t     reader;
   logic [8:0]  read_page;                       // next row page of the tail slot
   logic        trailer_sent;
   logic [31:0] read_frame;
+  logic [2:0]  read_epoch;
   logic [7:0]  read_type;
   logic [9:0]  read_length;
   logic [9:0]  read_index;
@@ -352,6 +390,7 @@ module frame_ring #(
   logic        live;
   logic        table_used, table_live, table_trailer, table_trailer_sent;
   logic [31:0] table_frame, table_cur_frame;
+  logic [2:0]  table_epoch, table_cur_epoch, snap_epoch;
   logic [8:0]  table_rows_end, table_cur_rows_end, table_read_page;
   logic        snap_used, snap_more_rows, snap_trailer_due, snap_done;
   logic        table_more_rows, table_trailer_due;
@@ -365,6 +404,8 @@ module frame_ring #(
     table_used         <= used != '0;
     table_live         <= live;
     table_frame        <= closed_frame[tail];
+    table_epoch        <= closed_epoch[tail];
+    table_cur_epoch    <= cur_epoch;
     table_rows_end     <= closed_rows_end[tail];
     table_trailer      <= closed_trailer[tail];
     table_cur_frame    <= cur_frame;
@@ -374,6 +415,7 @@ module frame_ring #(
 
     snap_used        <= table_used;
     snap_frame       <= table_live ? table_cur_frame : table_frame;
+    snap_epoch       <= table_live ? table_cur_epoch : table_epoch;
     snap_more_rows   <= table_more_rows;
     snap_trailer_due <= table_trailer_due;
     snap_done        <= table_used && !table_live && !table_more_rows && !table_trailer_due;
@@ -386,27 +428,46 @@ module frame_ring #(
 
   assign reader_request = reader == R_REQUEST && read_armed;
 
-  // Room in the IN FIFO, registered because the free count comes through a
-  // subtractor in the FIFO. One word more is asked for, because the reader may
-  // have pushed a word in the clock the count is a clock old.
+  // Room in the IN FIFO. The free count arrives a clock old and is compared
+  // here in another clock, so up to three words of the previous page and one
+  // in flight may be missing from it; four words more are asked for.
   logic room_row, room_trailer;
 
   always_ff @(posedge clk) begin
-    room_row     <= in_free >= 11'(ROW_WORDS + 3);
-    room_trailer <= in_free >= 11'(TRAILER_WORDS + 3);
+    room_row     <= in_free >= 11'(ROW_WORDS + 4);
+    room_trailer <= in_free >= 11'(TRAILER_WORDS + 4);
   end
-
-  // Header check, one word behind the SDRAM
-  logic [31:0] previous;
-  logic        keep, keep_now, abandon;
-
-  assign keep_now = (read_index == 10'd1)
-                  ? (previous[31:16] == MAGIC && previous[7:0] == read_type && rd_data == read_frame)
-                  : keep;
 
   always_ff @(posedge clk) begin
     read_address <= tail_base + ((read_type == TYPE_TRAILER) ? page_t'(TRAILER_PAGE) : page_t'(read_page));
     read_armed   <= reader == R_REQUEST;
+  end
+
+  // Header check
+  // Words go to the IN FIFO two clocks behind the SDRAM. Word 0 and word 1
+  // are compared into registers as they arrive, so the decision on the page
+  // is ready when word 0 leaves. The burst has no gaps, so the delay line
+  // shifts on every clock.
+  logic [31:0] delayed_data [2];
+  logic [1:0]  delayed_valid, delayed_last;
+  logic        word_good, frame_good, abandon;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      delayed_valid <= '0;
+      delayed_last  <= '0;
+    end else begin
+      delayed_valid <= {delayed_valid[0], reader == R_DATA && rd_valid};
+      delayed_last  <= {delayed_last[0], read_end};
+    end
+
+  always_ff @(posedge clk) begin
+    delayed_data[0] <= rd_data;
+    delayed_data[1] <= delayed_data[0];
+    if (rd_valid && read_index == 10'd0)
+      word_good <= rd_data[31:16] == MAGIC && rd_data[7:0] == read_type;
+    if (rd_valid && read_index == 10'd1)
+      frame_good <= rd_data == read_frame;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -415,6 +476,7 @@ module frame_ring #(
       read_page    <= '0;
       trailer_sent <= 1'b0;
       read_frame   <= '0;
+      read_epoch   <= '0;
       read_type    <= '0;
       read_length  <= '0;
       read_index   <= '0;
@@ -422,22 +484,23 @@ module frame_ring #(
       tail         <= '0;
       tail_base    <= '0;
       settle       <= '0;
-      keep         <= 1'b0;
       abandon      <= 1'b0;
       in_valid     <= 1'b0;
       in_last      <= 1'b0;
     end else begin
-      if (release_tail || reader == R_FLUSH) settle <= 2'd2;
-      else if (settle != '0)                 settle <= settle - 1'b1;
+      if (release_tail || (delayed_valid[1] && delayed_last[1])) settle <= 2'd2;
+      else if (settle != '0)                                     settle <= settle - 1'b1;
       if (in_valid && !in_ready) abandon <= 1'b1;
-      in_valid <= 1'b0;
-      in_last  <= 1'b0;
+
+      in_valid <= delayed_valid[1] && word_good && frame_good && !abandon && !(in_valid && !in_ready);
+      in_data  <= delayed_data[1];
+      in_last  <= delayed_last[1];
 
       case (reader)
         R_IDLE: begin
           read_frame <= snap_frame;
+          read_epoch <= snap_epoch;
           read_index <= '0;
-          read_end   <= 1'b0;
           abandon    <= 1'b0;
           if (release_tail) begin
             tail         <= next_slot(tail);
@@ -448,10 +511,12 @@ module frame_ring #(
             if (snap_more_rows) begin
               read_type   <= TYPE_ROW;
               read_length <= 10'(ROW_WORDS);
+              read_end    <= 1'b0;
               if (room_row) reader <= R_REQUEST;
             end else if (snap_trailer_due) begin
               read_type   <= TYPE_TRAILER;
               read_length <= 10'(TRAILER_WORDS);
+              read_end    <= 1'b0;
               if (room_trailer) reader <= R_REQUEST;
             end
           end
@@ -460,47 +525,52 @@ module frame_ring #(
         R_REQUEST:
           if (read_granted) reader <= R_DATA;
 
-        R_DATA:
+        // The page is done when its last word leaves the delay line.
+        R_DATA: begin
           if (rd_valid) begin
-            previous   <= rd_data;
             read_index <= read_index + 1'b1;
             read_end   <= read_index == read_length - 10'd2;
-            if (read_index == 10'd1) keep <= keep_now;
-            if (read_index != '0) begin
-              in_valid <= keep_now && !abandon && !(in_valid && !in_ready);
-              in_data  <= previous;
-            end
-            if (read_end) reader <= R_FLUSH;
           end
-
-        R_FLUSH: begin
-          in_valid <= keep && !abandon && !(in_valid && !in_ready);
-          in_data  <= previous;
-          in_last  <= 1'b1;
-          if (read_type == TYPE_TRAILER) trailer_sent <= 1'b1;
-          else                           read_page    <= read_page + 1'b1;
-          reader <= R_IDLE;
+          if (delayed_valid[1] && delayed_last[1]) begin
+            if (read_type == TYPE_TRAILER) trailer_sent <= 1'b1;
+            else                           read_page    <= read_page + 1'b1;
+            reader <= R_IDLE;
+          end
         end
 
         default: reader <= R_IDLE;
       endcase
     end
 
+  assign in_epoch = read_epoch;
+
   // ARBITER
-  // Pages alternate between writer and reader when both wait. Both page
-  // addresses are registered a clock before the request is raised.
+  // One decision per page, taken into the request registers while the
+  // controller is busy, so the choice between writer and reader never
+  // reaches the command decode. Pages alternate when both wait.
   logic last_was_write, pick_write;
 
   assign pick_write    = writer_request && (!reader_request || !last_was_write);
-  assign req_valid     = writer_request || reader_request;
-  assign req_write     = pick_write;
-  assign req_page      = pick_write ? write_address : read_address;
-  assign req_length    = pick_write ? write_length : read_length;
-  assign write_granted = req_ready && pick_write;
-  assign read_granted  = req_ready && reader_request && !pick_write;
+  assign write_granted = req_valid && req_ready && req_write;
+  assign read_granted  = req_valid && req_ready && !req_write;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)                         last_was_write <= 1'b0;
-    else if (req_ready && req_valid) last_was_write <= pick_write;
+    if (rst) begin
+      req_valid      <= 1'b0;
+      req_write      <= 1'b0;
+      req_page       <= '0;
+      req_length     <= '0;
+      last_was_write <= 1'b0;
+    end else if (req_valid) begin
+      if (req_ready) begin
+        req_valid      <= 1'b0;
+        last_was_write <= req_write;
+      end
+    end else if (writer_request || reader_request) begin
+      req_valid  <= 1'b1;
+      req_write  <= pick_write;
+      req_page   <= pick_write ? write_address : read_address;
+      req_length <= pick_write ? write_length : read_length;
+    end
 
 endmodule

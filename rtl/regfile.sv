@@ -42,6 +42,7 @@ module regfile
   output logic [7:0]  inj_tol,
   output logic [7:0]  excl_narrow,
   output logic [7:0]  excl_wide,
+  output logic [7:0]  narrow_bias,
   output logic [15:0] offset_narrow,
   output logic [8:0]  step_narrow,
   output logic [15:0] offset_wide,
@@ -80,15 +81,16 @@ module regfile
   output logic [6:0]                 i2c_device,
   output logic [7:0]                 i2c_register,
   output logic [7:0]                 i2c_data,
+  output logic                       sticky_error,
   input  logic [NUM_VIEWS-1:0]       i2c_busy,
   input  logic [NUM_VIEWS-1:0]       i2c_nack,
   input  logic [NUM_VIEWS-1:0][7:0]  i2c_read_data
 );
 
   localparam logic [31:0] ID_VALUE  = 32'h414C_5048;
-  localparam int          SCALARS   = 70;
+  localparam int          SCALARS   = 71;
   localparam int          MATCH_0   = 5;
-  localparam int          VIEW_0    = 16;
+  localparam int          VIEW_0    = 17;
   localparam int          VIEW_REGS = 18;
   localparam int          REACH_ROWS = IMAGE_HEIGHT;
   localparam int          ENTRY_BITS = 2 * REACH_BITS;
@@ -186,6 +188,11 @@ module regfile
         d.index = 7'(MATCH_0 + 7) + 7'((addr - 16'h0220) >> 2);
         d.mask  = matching_mask(7 + int'(addr[3:2]));
       end
+      16'h021C: begin
+        d.area  = A_SCALAR;
+        d.index = 7'(MATCH_0 + 11);
+        d.mask  = matching_mask(11);
+      end
       default: begin
         if (addr >= 16'h0400 && addr < 16'h0580) begin
           offset = 9'(addr - 16'h0400);
@@ -211,7 +218,7 @@ module regfile
   // COPY AND CLEAR ENGINE
   // After a core reset the reach RAMs are swept to zero, because RAM contents
   // survive the reset and the active set must come back empty.
-  logic                copy_start;
+  logic                copy_start;           // the staged set goes active in this clock
   logic                sweeping, clearing;
   logic [8:0]          sweep_row;
   logic                sweep_write;          // staging data of the previous row is on the RAM output
@@ -219,9 +226,15 @@ module regfile
   logic                pending;
   logic                staged_hold;
 
-  assign copy_start  = copy_request & pending;
+  // The copy strobe leaves a register, because it enables every active
+  // register across the device. Staged writes wait in the copy clock, so the
+  // set copied is the one staged up to the trigger clock.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) copy_start <= 1'b0;
+    else     copy_start <= copy_request & pending;
+
   assign reach_busy  = sweeping | sweep_write;
-  assign staged_hold = sweeping | sweep_write;
+  assign staged_hold = sweeping | sweep_write | copy_start;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -318,9 +331,6 @@ module regfile
   end
 
   // SCALAR REGISTERS
-  // A staged write in the copy clock is taken into the active set too, so the
-  // write path never waits on the copy strobe, which arrives late from the
-  // trigger timer.
   logic [SCALARS-1:0] scalar_we;
 
   always_comb
@@ -336,7 +346,7 @@ module regfile
     end else begin
       for (int i = 0; i < SCALARS; i++) begin
         if (scalar_we[i]) staging[i] <= req_wdata & scalar_mask(i);
-        if (copy_start)   active[i]  <= scalar_we[i] ? req_wdata & scalar_mask(i) : staging[i];
+        if (copy_start)   active[i]  <= staging[i];
       end
     end
 
@@ -354,6 +364,7 @@ module regfile
 
   assign commit_write = execute & req_write & (req.area == A_COMMIT) & req_wdata[0];
   assign sticky_write = execute & req_write & (req.area == A_STICKY);
+  assign sticky_error = |sticky;
   assign sticky_set   = {schedule_error, dropped_primed && dropped_frames != dropped_frames_last,
                          row_dropped, view_lost, reach_error};
 
@@ -379,8 +390,8 @@ module regfile
     end else begin
       if (execute && req_write && req.area == A_CONTROL)        control        <= req_wdata[1:0];
 
-      // A commit written in the copy clock is kept for the following trigger.
-      pending <= (pending & ~copy_start) | commit_write;
+      // A commit written in the trigger clock is kept for the following trigger.
+      pending <= (pending & ~copy_request) | commit_write;
       if (copy_start) sequence_number <= sequence_number + 1'b1;
 
       sticky <= (sticky & ~(sticky_write ? req_wdata[8:0] : 9'd0)) | sticky_set;
@@ -517,6 +528,7 @@ module regfile
     step_narrow   = active[MATCH_0 + 8][8:0];
     offset_wide   = active[MATCH_0 + 9][15:0];
     step_wide     = active[MATCH_0 + 10][8:0];
+    narrow_bias   = active[MATCH_0 + 11][7:0];
 
     for (int v = 0; v < NUM_VIEWS; v++) begin
       for (int i = 0; i < 9; i++) rect_m[v][i] = active[VIEW_0 + VIEW_REGS * v + i];

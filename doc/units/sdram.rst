@@ -30,13 +30,24 @@ registers and checks the header. The frame number is word 1, the row is word
 is discarded. A record opens a new frame when its frame number differs from
 the open frame, when it is a row that is not above the last row written, or
 when no frame is open. Opening a frame closes the previous one and takes the next
-free slot. When no slot is free the frame is dropped whole, ``dropped_frames``
-counts it, and every record with that frame number is discarded until another
-frame begins.
+free slot. When no slot is free the frame is dropped whole, and every record
+with that frame number is discarded until another frame begins.
+
+Before a row is stored, every row page of the slot between the last stored
+row and the new one (from page 0 for the first row of a frame) is written
+with a one-word skip mark, a zero that no header matches. The reader only
+reads row pages below the last stored row, so every page it reads was
+written for the frame that holds the slot. A page left by an earlier frame
+in the slot, or by an earlier session after a board reset, is never read,
+even when it carries the same frame number. A mark costs one short write
+(about 10 clocks) and is written only for a row that never arrived.
 
 Each kept record becomes one page write of 488 words (a row) or 8 words (a
 trailer). The three header words come from the registers and the rest
-streams from the row FIFO at one word per clock. A page counts as written
+streams from the row FIFO at one word per clock. The row FIFO hands out its
+words from a queue of eight words ahead of its RAM, and its ``rd_valid``,
+``rd_first`` and ``rd_last`` are registers, so the writer's pop moves only
+the queue and never reaches the RAM address. A page counts as written
 only after its last word has been handed to the controller, and only then
 does the reader see it. A page that lost words on the way (the row FIFO was
 flushed by a core reset during the burst) is left unpublished.
@@ -44,19 +55,30 @@ flushed by a core reset during the burst) is left unpublished.
 For each slot the reader knows how many row pages are final and whether the
 trailer is there. It reads the final row pages in order, then the trailer,
 and releases the slot once the writer has closed it. It starts a page only
-when the IN FIFO has room for the whole record, so a burst never stalls. The
-first two words of each page are checked on the fly. The page is forwarded
-only when word 0 carries ``0xA1F5`` and the expected type and word 1 carries
-the frame number of the slot, so a row dropped at the row FIFO leaves a stale
+when the IN FIFO has room for the whole record and four words more, so a
+burst never stalls. The free count reaches the reader a clock late and is
+compared in another clock, so up to three words of the previous page and one
+in flight can be missing from it, which the four words cover. Words go to
+the IN FIFO two clocks behind the SDRAM. Words 0 and 1 are compared into
+registers as they arrive, so the decision on the page is ready when word 0
+leaves. The page is forwarded only when word 0 carries ``0xA1F5`` and the
+expected type and word 1 carries the frame number of the slot, so a row dropped at the row FIFO leaves a stale
 or unwritten page that is skipped. The reader forwards exactly 488 or 8 words
 with ``in_last`` on the final one.
 
 The IN FIFO is a 512-word dual-clock FIFO followed by a 512-word record
 buffer in the USB domain. A record becomes visible to the bridge only when its
-last word is in the buffer, so the bridge always sees whole records.
+last word is in the buffer, so the bridge always sees whole records. The free
+count and the full flag leave the IN FIFO as registers. The full flag is a
+clock late, which is safe because the reader never fills the FIFO, so it only
+falls while a reset holds the crossing and the reader then abandons the
+page. On the USB side each word leaving the crossing RAM is registered
+before the header decode and the record buffer use it.
 
 Reader and writer requests alternate page by page when both are waiting, and
-a due refresh is issued between pages. The row FIFO holds four records, so
+a due refresh is issued between pages. The arbiter takes one decision per
+page into the request registers of the controller, so the choice never
+reaches the command decode. The row FIFO holds four records, so
 the writer never waits longer than one read page plus a refresh (about 4 us)
 while a row arrives every 28.8 us at most.
 
@@ -72,7 +94,13 @@ after configuration. A later sdram-domain reset repeats the rest of the
 sequence, which is legal at any time, so a soft reset does not stop the
 domain for 200 us. A refresh is owed every 7.8 us and is issued at the next
 page boundary. Owed refreshes accumulate, so the average rate holds even
-though one refresh can wait for a page.
+though one refresh can wait for a page. The refresh interval counter runs
+down and raises a registered tick, so the owed count only steps by one.
+
+The write pop (``wr_pop``) is a register, set a clock ahead from the next
+state of the controller, because it travels through the writer into the row
+FIFO queue. The unit testbench checks it against the decode of the state in
+every clock.
 
 Every timing figure is a parameter of ``sdram_ctrl``. All of them are assumed
 figures of a common -7 grade 32-bit part until the board's part is fixed.
@@ -140,7 +168,7 @@ page takes 13 clocks.
 * Total with refresh: 52.7%.
 
 The reader asks for its next page only after the last word of the previous
-one has arrived, which adds about 9 clocks per page. Beside the writes it can
+one has left its delay line, which adds about 12 clocks per page. Beside the writes it can
 still reach about 420 MB/s, above the 400 MB/s of the USB bridge, so the ring
 empties after a host stall at the rate the host can take.
 
@@ -158,60 +186,94 @@ its output and tristate registers use the inverted clock of the same I/O
 logic, so write data leaves 6 ns after the ``clk`` edge. nextpnr gives each
 I/O logic a single clock, which is why the DQ output cannot stay on ``clk``.
 
-The budget below takes these figures. The FPGA ones must be replaced by the
-datasheet values of the speed grade and the board's trace lengths.
+We work the budget from the routed design with ``scripts/io_budget.py``
+(``make sta PNR=folder``). The FPGA figures are routed ones: the clock
+arrival at each I/O register from the routed clock tree, the route between
+pad and I/O register from the SDF, and the I/O register and LVCMOS33
+buffer arcs from the Trellis timing database, which the SDF leaves out.
+Every path is worked at the fast corner (all FPGA figures at their
+minimum) and at the slow corner, and the worse slack is kept. Figures
+marked (A) are assumed.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Basis
    * - clock period
      - 8.0 ns
-     - 125 MHz
-   * - I/O register to pad, every output
-     - 4.0 ns, skew 0.5 ns between pins
-     - assumed
-   * - board trace, each way
-     - 0.5 ns
-     - assumed
-   * - pad to input register
-     - 1.0 ns
-     - assumed
-   * - input register aperture, PLL jitter
-     - 1.0 ns, 0.2 ns
-     - assumed
-   * - tIS, tIH
+   * - ``clk_capture`` phase after ``clk``
+     - 2.0 ns
+   * - clock at the I/O registers, from the PLL output
+     - 0.288 to 0.450 ns
+   * - ODDR to pad (``sdram_clk``)
+     - 2.864 to 3.398 ns
+   * - output register to pad, every other output and DQ
+     - 3.112 to 3.642 ns
+   * - tristate register to pad (DQ)
+     - 3.106 to 3.731 ns
+   * - pad to input register (DQ), input register setup and hold
+     - 1.006 to 1.105 ns, 0.378 ns, 0.285 ns
+   * - board trace, each way (A)
+     - 0.4 to 0.6 ns
+   * - board trace of the bank 8 commands (A)
+     - 0.4 to 0.8 ns
+   * - skew between two I/O registers beyond the routed model (A), PLL
+       phase error (A)
+     - 0.5 ns, 0.1 ns
+   * - tIS, tIH (A)
      - 1.5 ns, 0.8 ns
-     - -7 part, assumed
-   * - tAC (CL 3), tOH
+   * - tAC at CL 3, tOH (A)
      - 5.4 ns, 2.5 ns
-     - -7 part, assumed
 
-Command and address pins change on the ``clk`` edge and the SDRAM samples
-them on the next ``sdram_clk`` edge, 4.0 ns later, through the same output
-path. Setup is 4.0 - 0.5 - 1.5 = 2.0 ns of margin and hold is
-4.0 - 0.5 - 0.8 = 2.7 ns.
+The routed figures are those of run 2, seed 1. Bank 8 lies up to 23 mm
+further from the SDRAM than bank 4, 0.16 ns of trace at 7 ps/mm, which the
+wider command trace covers. The routed model gives every I/O cell of one
+clock the same clock arrival and every pad route the same delay, so pin
+to pin differences inside one corner are carried by the 0.5 ns skew.
 
-Write data for the command registered at ``clk`` edge ``n`` leaves at
-``n - 2`` ns on the falling edge of ``clk_capture``, 6.0 ns before the SDRAM
-samples it at ``n + 4`` ns, and changes again at ``n + 6`` ns. Setup is
-6.0 - 0.5 - 1.5 = 4.0 ns of margin and hold is 2.0 - 0.5 - 0.8 = 0.7 ns.
-The tristate register switches with the data, on the clock before the WRITE
-and after the last word, while the SDRAM bus has been idle since the
-precharge of the previous page.
+.. list-table:: SDRAM budget, run 2, seed 1
+   :header-rows: 1
 
-Read data launched by an SDRAM clock edge at time ``E`` (``E`` is a falling
-edge of ``clk`` plus the 4.0 ns output path) is valid at the pin from
-``E + tAC`` to ``E + 8.0 + tOH`` and at the input register 1.5 ns later. The
-window therefore opens 4.0 + 4.0 + 0.5 + 5.4 + 1.5 = 15.4 ns after the rising
-``clk`` edge and closes 4.0 + 4.0 + 0.5 + 8.0 + 2.5 + 1.5 = 20.5 ns after it.
-Its centre is 17.95 ns, 1.95 ns after a rising ``clk`` edge, and we sample at
-2.0 ns with 2.55 ns either side. After the aperture and jitter this leaves
-about 2.0 ns of margin on each side. On a 750 MHz VCO the offset is 1.5 VCO
-periods, or 12 fine steps of one eighth of a period. The captured word moves
-to ``clk`` at the next rising edge, a 6.0 ns path.
+   * - Path
+     - Slack
+     - Worked as
+   * - commands, setup
+     - 1.252 ns
+     - ``sdram_clk`` at the SDRAM - command at the SDRAM - tIS - skew
+   * - commands, hold
+     - 2.644 ns
+     - T + command - ``sdram_clk`` - tIH - skew
+   * - address, bank, ``cke``, ``dqm``, setup
+     - 1.452 ns
+     - as the commands, with the shorter trace
+   * - address, bank, ``cke``, ``dqm``, hold
+     - 2.644 ns
+     -
+   * - write data, setup
+     - 3.452 ns
+     - ``sdram_clk`` - data - tIS - skew
+   * - write data, hold
+     - 0.644 ns
+     - T + data - ``sdram_clk`` - tIH - skew
+   * - read capture, setup
+     - 1.919 ns
+     - capture edge - (``sdram_clk`` + two traces + tAC + pad to
+       register) - setup - skew
+   * - read capture, hold
+     - 0.285 ns
+     - ``sdram_clk`` + two traces + T + tOH + pad to register - capture
+       edge - hold - skew
+
+``sdram_clk`` reaches its pad 7.152 to 7.848 ns after the ``clk`` edge
+whose fall launches it, and commands reach theirs 3.400 to 4.092 ns after
+the edge that launches them. Write data leaves on the fall of
+``clk_capture`` 2.0 ns before the command's ``clk`` edge and reaches the
+pads 1.400 to 2.092 ns after that edge. Read data is valid at the DQ
+registers from 15.553 to 20.253 ns at the slow corner (14.758 to 19.458 ns
+at the fast one) and is captured 18.288 to 18.450 ns after the ``clk``
+edge, two periods and the 2.0 ns phase later. The read capture hold is the
+smallest slack, and a later capture phase would trade setup for it.
 
 Counted from the clock in which ``sdram_ctrl`` registers READ: one clock to
 the I/O register, then the SDRAM edge half a clock later, CAS latency 3, the
@@ -221,9 +283,10 @@ after the command, which is ``READ_LATENCY``. A change of the real round trip
 by more than about 2 ns moves the capture phase, and a change by a whole clock
 changes ``READ_LATENCY``. There is no read training.
 
-The two internal crossings between ``clk`` and ``clk_capture`` (write data to
-the falling edge, read data back to ``clk``) are 6.0 ns paths. They are only
-checked in the full design, where both PLL outputs are constrained.
+The two internal crossings between ``clk`` and ``clk_capture`` (read data
+back to ``clk``, write data and enables to the falling edge) are 6.0 ns
+paths. On run 2 the crossing report gives them 4.058 and 1.363 ns of setup
+slack and 2.269 and 2.748 ns of hold slack.
 
 The packing was checked by running ``sdram_phy`` alone through nextpnr with
 the 57 pins locked in banks 3 and 4. The routed netlist has every SDRAM pin in
@@ -256,23 +319,47 @@ received, so both end that frame at the reset:
   usual but takes it back at its last word, until a row record with row 0
   arrives. Only then does a record become visible to the bridge again.
 
-Each frame discarded this way sends one pulse to the core, where
-``dropped_frames`` counts it. A frame whose row 0 is lost while the discard
-lasts (refused by the row FIFO, for example) is discarded whole and counted as
-well, because its frame number differs. A reset that falls between a trailer
-and the next row 0 discards nothing and counts nothing. The writer and the
-IN FIFO both start in this state after the board reset, which is harmless
-because the first record of a session is row 0.
+A frame whose row 0 is lost while the discard lasts (refused by the row FIFO,
+for example) is discarded whole. A reset that falls between a trailer and
+the next row 0 discards nothing. The writer and the IN FIFO both start in
+this state after the board reset, which is harmless because the first record
+of a session is row 0.
 
-The count is kept in the core domain because a counter in the sdram or usb
-domain would be cleared by the very reset it has to count. It is cleared by
-the core reset, like the other frame counters of the register file.
+Lost frames
+-----------
 
-Every ``async_fifo`` and ``pulse_sync`` clears both sides as soon as either
-reset rises. The far side sees the reset through a ``reset_sync`` whose preset
-is that reset, and stays cleared until its copy is released three of its own
-clocks after the reset ends. A side whose own reset ends while the other side
-is running accepts a transfer in its first clock.
+``dropped_frames`` counts lost frames by the rule of the interface
+specification (Lost frames): when the bridge takes the last word of the
+trailer of frame ``n``, the count rises by ``n - m - 1``, where ``m`` is the
+frame of the previous trailer taken in the same numbering, or 0. The rule
+looks only at what reaches the bridge, so a frame counts once whichever
+reset or full ring lost it, and no reset of the sdram or usb domain can clear
+or repeat a count. A lost frame counts when the next trailer is taken.
+
+The USB link reports with ``usb_sent`` that the bridge took the last word of
+a record. Its word buffer is shorter than any record, so at most one record
+end is on its way, and the IN FIFO keeps the type and frame number of that
+record, read from the words as the bridge pops them. The numbering is told
+apart by a 3-bit epoch that counts core resets. The writer steps its copy
+when a core reset begins and stores it with each slot, the reader sends it
+with every word through the crossing and the record buffer (36 bits), and the
+IN FIFO steps its own copy when a core reset ends. Trailers of another epoch
+than the IN FIFO's are not counted, and a change of epoch between two taken
+trailers starts the new numbering at 0. The epochs, the last frame number and
+the last epoch are kept through every reset and start at zero with the
+configuration. The count itself is cleared by the core reset.
+
+The count is formed in the usb domain, one lost frame per clock, and crosses
+into the core domain through a 16-bit ``gray_sync`` whose source is cleared
+by the core reset only.
+
+Every ``pulse_sync`` clears both sides as soon as either reset rises. The far
+side sees the reset through a ``reset_sync`` whose preset is that reset, and
+stays cleared until its copy is released three of its own clocks after the
+reset ends. An ``async_fifo`` learns of the other side's reset through a
+synchronizer instead and keeps both ports closed until its reset handshake
+has finished (clock and reset plan, Asynchronous FIFO reset), so a side whose
+own reset ends refuses transfers for a few clocks.
 
 Clock-domain crossings
 ----------------------
@@ -323,12 +410,9 @@ The crossings of this block are listed below.
    * - IN records
      - sdram, usb
      - ``in_fifo`` (``async_fifo`` of 512 words)
-   * - frames lost by the writer
-     - sdram, core
-     - ``pulse_sync``
-   * - frames lost by the IN FIFO
+   * - lost frames
      - usb, core
-     - ``pulse_sync``
+     - ``gray_sync``, cleared through a ``reset_sync`` of the core reset
    * - ``sdram_ready``
      - sdram, core
      - ``sync_bit``
@@ -384,8 +468,7 @@ of the interface specification.
      - out
      - 16
      - core
-     - frames dropped with the ring full or cut by an sdram or USB reset,
-       since the core reset
+     - lost frames since the core reset (see Lost frames)
    * - ``sdram_ready``
      - out
      - 1
@@ -416,6 +499,11 @@ of the interface specification.
      - 1
      - usb
      - the bridge takes the word
+   * - ``usb_sent``
+     - in
+     - 1
+     - usb
+     - the bridge chip took the last word of a record at the pins
    * - ``sdram_clk`` ... ``sdram_dq``
      - 
      - 
@@ -451,10 +539,9 @@ IN FIFO and the pin registers.
    * - ``ready``
      - out
      - SDRAM initialized
-   * - ``frame_dropped``
+   * - ``in_epoch``
      - out
-     - one clock for each frame dropped with the ring full or cut by an
-       sdram reset
+     - core reset epoch of the frame of the page being sent
    * - ``cmd_*``, ``dq_write``, ``dq_drive``, ``dq_read``
      - out, in
      - ``sdram_phy``, with ``dq_write`` and ``dq_drive`` belonging to the
@@ -467,36 +554,54 @@ Verification
 the board delays of the budget (4.5 ns out, 1.5 ns back), a 75 MHz core clock,
 125 MHz with the capture clock at +2 ns and a 100 MHz USB clock, three slots
 and six rows per frame. The core side writes every record in a scrambled
-index order. The USB side stalls at random and compares every word with the
-record that was committed. The bench checks the following.
+index order. A bridge model takes words from the IN FIFO into a four-word
+buffer, as the USB link does, and the host takes them from there with random
+stalls, raising ``usb_sent`` with the last word of a record. The host
+compares every word with the record that was committed. Frames are numbered
+from 1 after every core reset, and after every phase the bench checks that
+``dropped_frames`` equals the number of the last trailer received less the
+trailers received in that numbering. The bench checks the following.
 
 * Records arrive whole, in order and exactly as committed, with host stalls.
 * Rows left out at the core are skipped, both unwritten pages and stale pages
   of an older frame in a reused slot.
 * With the host stopped the ring fills, later frames are dropped whole and
   ``dropped_frames`` counts exactly the missing frames.
+* An sdram reset with two frames stored whole in the ring (phase 9), an sdram
+  reset inside a frame that is being dropped with the ring full (phase 10)
+  and a usb reset while a trailer waits in the bridge buffer (phase 11). Each
+  lost frame counts once.
+* Two board resets, with frame 1 stored and read in between, then frame 1
+  again without row 2 (phase 12). The old row 2 in the same slot must not
+  arrive.
 * An sdram reset and a USB reset, each once inside a frame and once between
   a trailer and the next row 0. Inside a frame, no record of that frame
   committed after the reset (for the USB reset, not yet read at the reset)
-  may arrive, its trailer included, ``dropped_frames`` must rise by exactly
-  one and the next frame must arrive whole. Between frames, the next frame
+  may arrive, its trailer included, and the next frame must arrive whole. Between frames, the next frame
   must arrive whole and nothing is counted. After the sdram reset row 0 is
   begun in the first core clock and again until the row FIFO accepts it.
 * A core reset in the middle of a record, with a new frame begun in the first
-  clock after it. Only records in flight at the reset may be missing, and
+  clock after it. Only records in flight at the reset may be missing, row 0
+  of the new frame is refused while the descriptor FIFO is closed, and
   everything committed after it arrives.
 * The SDRAM model stops the run on any timing or state violation, and the
   bench stops it if the FPGA and the SDRAM drive DQ together.
+* In every clock the controller's registered write pop equals the decode of
+  its state, and the IN FIFO refuses a word only while a reset holds it.
 
 ``tests/unit/cdc/run.sh`` runs two ``async_fifo`` (LUT RAM and EBR), a
 ``gray_sync`` and a ``pulse_sync`` between two clocks whose periods drift
-against each other, with random enables. It resets each side alone 12 times
-in mid-traffic and tries a transfer in the first clock after each reset. It
-checks that neither side accepts anything while either is in reset, that no
-word written before a flush is read after it, that every other word arrives
-once and in order, that a write in the first clock after a write-side reset is
-accepted, that the gray count never runs backwards or ahead, and that every
-pulse arrives once.
+against each other, with random enables, on four seeds. Each seed resets the
+write side alone, the read side alone, one side twice in quick succession and
+both sides together, 24 times each in mid-traffic, then 2,000 times in quick
+bursts, and tries a transfer on both ports in the first clock after each
+reset. It checks that a FIFO flag changes only on an edge of its own clock or
+with its own reset, that a port refuses in its own reset, in the first clock
+after it, and from the fourth clock after the other side's reset rose for as
+long as that reset lasts, that the first word read after a reset is exactly
+the first word written after the write port reopened (outside the bursts),
+that every other word arrives once and in order, that the gray count never
+runs backwards or ahead, and that every pulse arrives once.
 
 Both commands exit nonzero on a failure. Each accepts ``PLUSARGS=+flip_expected``
 to corrupt one expected value, which makes it fail. Passing
@@ -512,34 +617,40 @@ written read back as a pattern no header can match.
 Resources
 ---------
 
-Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,078 LUT4,
-210 CCU2C, 63 TRELLIS_DPR16X4, 1,352 flip-flops (120 of them in the I/O
+Synthesis of ``sdram_ring`` with ``synth_ecp5 -nowidelut`` gives 1,229 LUT4,
+253 CCU2C, 78 TRELLIS_DPR16X4, 1,783 flip-flops (120 of them in the I/O
 logic) and 6 EBR: 4 for the row FIFO, one for the IN FIFO crossing and one for
-its record buffer. No MULT18 is used. The slot table of the frame ring is LUT
-RAM (60 TRELLIS_DPR16X4). Out of context at 167 MHz, the sdram side of
-``row_fifo`` reaches 173 to 175 MHz over two placer seeds, as the run record
-*SDRAM out-of-context timing* shows. ``frame_ring`` reaches 184.6 and
-185.8 MHz with the same two seeds since the reset discard was added (run
-record *Top-level testbench runs*, section Frames cut by an sdram or usb
-reset). The runs cover neither ``sdram_phy`` nor ``in_fifo``.
+its record buffer. No MULT18 is used. The slot table of the frame ring and
+the row FIFO's read queue are LUT RAM.
+
+Out of context, ``sdram_ring`` with a fabric stand-in for ``sdram_phy``
+reaches 157.48 and 140.21 MHz on ``clk`` with placer seeds 1 and 2, against
+the 167 MHz that we ask for (a third above 125 MHz). The USB side reaches
+147.56 and 154.77 MHz and the core side 132.73 and 119.85 MHz, above their
+own marks of 133 and 100 MHz. The worst ``clk`` and ``usb_clk`` paths on both
+seeds lie in the read side of an ``async_fifo``, and behind them the block
+RAM's 5.05 ns clock to output limits our own paths to about 163 to 166 MHz. The
+run record *SDRAM out-of-context timing* has the details. The design has
+not been placed and routed in the full device since.
 
 Known limits
 ------------
 
 * Every SDRAM and FPGA I/O figure in the budget is assumed. The capture phase
   and ``READ_LATENCY`` must be confirmed on the board.
-* A stale page is skipped by its frame number only. If the core restarts its
-  frame numbers after a core reset, a page of an older frame in the same slot
-  position can carry the current number and be sent.
 * The FIFO flags of a side drop asynchronously when the other side is reset.
-  Logic that samples them can see the change within its setup window once per
-  reset.
-* The row FIFO read pointer, ``rec_ready`` and the controller's write pop form
-  a path across module boundaries that neither out-of-context run covers.
-* ``dropped_frames`` misses two kinds of loss. Frames stored whole in the ring
-  and not yet read are lost by an sdram reset without a count, and a trailer
-  that has already passed the IN FIFO's copy point (in the record buffer, the
-  bridge or on the pins) is lost by a USB reset without a count when the next
-  record is row 0. In both cases the host still sees a frame without its
-  trailer. A frame that was already being dropped with the ring full when an
-  sdram reset hits is counted twice.
+  On our side each flag and the free count go into one register, which can
+  take a mix of old and new bits in the clock of the change. That happens
+  only while the crossing is held and refuses every word.
+* Out of context the sdram clock misses 167 MHz by 10 to 27 MHz, on the read
+  side of the record-length ``async_fifo``.
+* A lost frame counts only when a later trailer is taken, so the last frames
+  before the engine stops, or before a core reset, are never counted.
+* The epoch has 3 bits. If eight core resets fall while frames of an older
+  numbering still wait in the ring, their trailers are taken for the current
+  numbering and their numbers enter the count.
+* Frames computed with the depth output disabled count as lost, because
+  their numbers are skipped.
+* The USB link learns that the bridge chip took a word two usb clocks after
+  the chip did. A usb reset inside that window counts the frame of a trailer
+  taken there as lost, although the host has it.

@@ -22,23 +22,39 @@ needs no multiplexer. The two lanes past hypothesis 63 carry the largest
   pair and avail bits. It has two-input levels down to three entries and one
   three-input node, one register level each, and the lower index wins a tie.
   A running minimum over the three groups gives ``w``, where a later group
-  wins only when strictly lower.
+  wins only when strictly lower, and keeps the group and lane of ``w``.
 * The lane stream is delayed by eight clocks and scanned again once ``w`` is
   known. In each of the three clocks every lane is compared with
   ``T = floor(UNIQ_RATIO * S(w) / 64)`` and with the exclusion bounds
-  ``w - e`` and ``w + e``, and the lanes ``w - 1`` and ``w + 1`` are picked
-  out. The pixel fails uniqueness when an outside lane has ``S <= T``, or
-  when ``T >= 2047``, which covers the empty set where ``S2 = 2047``.
+  ``w - e`` and ``w + e``. The pixel fails uniqueness when an outside lane
+  has ``S <= T``, or when ``T >= 2047``, which covers the empty set where
+  ``S2 = 2047``. The lane of ``w`` is held as a one-hot, and in the clock of
+  its group the lanes one below and one above it give ``S(w-1)`` and
+  ``S(w+1)``. At a group boundary the neighbour is the last lane of the
+  group before or the first lane of the group after.
 * The offset is ``floor((33a + b) / (2a + 2b)) - 8`` with
   ``a = S(w-1) - S(w)`` and ``b = S(w+1) - S(w)``, a quotient of 0 to 16 from
-  five restoring steps, one per clock. Because ``w`` is the first minimum,
-  ``a >= 1`` for an inner winner, so the divisor is never 0 there. The case
-  ``den = 0`` of the specification only arises at the ends, where the offset
-  is 0 anyway.
+  five non-restoring steps, one per clock. A step subtracts the shifted
+  divisor from a remainder at or above zero and adds it to one below zero,
+  and the quotient bit is the sign after the step, which gives the bits of
+  restoring division. Because ``w`` is the first minimum, ``a >= 1`` for an
+  inner winner, so the divisor is never 0 there. The case ``den = 0`` of the
+  specification only arises at the ends, where the offset is 0 anyway.
 * One MULT18X18D forms ``T`` and another ``s_k * (16 w + off)``. The claim
   ``delta`` gives the column shift ``(delta + 2048) >> 12`` and the residue
   ``((delta >> 8) + 8) mod 16``, which is all the injective check needs of
   ``dsp``.
+
+The comparisons of each argmin level, the 22 threshold comparisons (in
+three chains), the five division steps, the two rises ``a`` and ``b``, the
+sums ``a + b`` and ``33a + b`` and the claim ``delta`` are built as carry
+chains of instantiated ``CCU2C`` cells (``winner_compare_chain``,
+``winner_add_chain``). Every operation starts with a half cell that does not
+propagate and generates its own carry in, so a chain pays nextpnr's two feed
+cells once instead of once per operation, and the half that starts the next
+comparison reads out the previous result. The add chain also takes the
+select between adding and subtracting into its LUTs. The cell's simulation
+body is the one in ``sgm_chain.sv``.
 
 Per-pixel values that outlive a pixel period travel in copies taken every
 three clocks, so each copy holds for exactly one period. The schedule is
@@ -60,10 +76,11 @@ Two block RAMs hold the check.
      - 2048 x 7 (one DP16KD)
      - slot of the current holder, addressed by ``{pair, column mod 1024}``
    * - slot store
-     - 256 x 30 (one DP16KD)
+     - 256 x 32 (one DP16KD)
      - two words per pixel slot (``x mod 128``): the holder record (claimed,
-       pair, column, ``S(w)``, residue) and the result (row, degraded flag,
-       inverse depth, pair, reference pixel)
+       pair, column, ``S(w)``, and the residue of the group's first pixel with
+       the distance back to it) and the result (row, degraded flag, inverse
+       depth, pair, reference pixel)
 
 The columns of one partner span less than 1024 for any legal offset, so the
 table needs no aliasing check. It is never cleared. An entry counts only when
@@ -73,10 +90,15 @@ partner. Any such pixel went through the entry in this row and rewrote it, so
 a stale entry can never pass. This replaces the per-row clearing and also
 copes with register sets that change between frames and with reset.
 
-For two claims on one column the disparity difference is
-``16 * age - r + r_e``, where ``age`` is the distance in pixels and ``r``,
-``r_e`` are the residues. It is always positive, so the tolerance test is one
-comparison.
+The holder of an entry is the pixel of its group with the lowest ``S(w)``
+(the earlier one on a tie). Its record carries the residue ``r_f`` of the
+group's first pixel and the distance ``d`` from the holder back to it. For a
+new claim on the column the disparity difference to the first pixel is
+``16 * (age + d) - r + r_f``, where ``age`` is the distance to the holder and
+``r`` the new residue. It is always positive, so the tolerance test is one
+comparison of ``INJ_TOL + r - 16 * age`` with the 9-bit value
+``{d, r_f}``. A pixel that joins the group and has the lower ``S(w)`` becomes
+the holder and carries ``r_f`` and its own distance ``age + d`` on.
 
 A pixel reads its table entry, then its holder's slot, decides and commits
 (table write, holder word write, alive flag) six clocks after it entered. Both
@@ -85,12 +107,15 @@ is about 5 ns. The next pixel reads the table before the previous one has
 written it, so the table entry and the holder record of the previous pixel
 are bypassed from its commit registers.
 
-A pixel that loses a conflict is simply not made alive. A holder that loses
-is killed through a 72-bit alive shift register, in which bit ``i`` holds the
-pixel ``i + 1`` places behind the newest one. Every commit shifts the
-register and reads out the pixel 72 places back together with its result
-word. Claims on one column come at most 64 pixels apart, so the outgoing
-pixel is final.
+A pixel that loses a conflict is simply not made alive. A group that loses
+is killed through its first pixel in an 88-bit alive shift register, in
+which bit ``i`` holds the pixel ``i + 1`` places behind the newest one. A
+second shift register holds, for each of the 72 pixels in flight, its
+distance back to the first pixel of its group (0 for a first pixel). Every
+commit shifts both and reads out the pixel 72 places back together with its
+result word, and that pixel is valid when the alive bit of its group's
+first pixel, up to 16 places further back, is set. Claims on one column come
+at most 64 pixels apart, so the outgoing pixel is final.
 
 Row end
 ~~~~~~~
@@ -167,8 +192,12 @@ exits nonzero on any mismatch or missing file.
   It fails when ties, winners at either end, ``den = 0`` at the ends,
   ``den = 1``, offsets of -8 and 8, uniqueness decided on the exclusion
   boundary or by equality, agreements (also at exactly ``INJ_TOL``),
-  conflicts won, lost and lost on equal ``S`` do not all occur. Its register
-  sets include the model's, a step of 1 with extreme offsets, and random ones.
+  conflicts won, lost and lost on equal ``S``, groups of two or more killed
+  by one conflict, and claims that agree only with a later pixel of a group
+  do not all occur. Its register sets include the model's, a step of 1 with
+  extreme offsets, a step of 256 with a wide tolerance, and random ones, and
+  ramps of the winner by one step per pixel put several pixels on one
+  column.
 * ``tb_row_packer`` models the row FIFO, checks that every word of a
   committed record was written once, compares the records with the model's
   (word 5 of a row header left out, word 7 checked against the others) and
@@ -181,7 +210,8 @@ exits nonzero on any mismatch or missing file.
 Resources
 ---------
 
-Run 5 of the out-of-context record, each unit alone at 100 MHz:
+Run 7 of the out-of-context record for the winner and run 5 for the row
+packer, each unit alone at 100 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -193,11 +223,11 @@ Run 5 of the out-of-context record, each unit alone at 100 MHz:
      - MULT18X18D
      - Fmax
    * - ``winner``
-     - 2,790
-     - 4,104
+     - 2,488
+     - 4,473
      - 2
      - 2
-     - 130.0 MHz
+     - 115.5 MHz
    * - ``row_packer``
      - 763
      - 558
@@ -205,6 +235,6 @@ Run 5 of the out-of-context record, each unit alone at 100 MHz:
      - 0
      - 168.1 MHz
 
-The winner's LUT count is 12% above the plan's 2,500. The eight-clock lane
+The winner's LUT count is within the plan's 2,500. The eight-clock lane
 delay of the second scan takes 1,936 of its flip-flops. It is kept in
 flip-flops because a LUT RAM would cost about 250 LUTs.
