@@ -10,8 +10,8 @@ CASES="$ROOT/tests/cases/smoke_h16 $ROOT/tests/cases/drop_h24
        $ROOT/tests/cases/cost_small_step_h12
        $ROOT/tests/cases/cost_collision_h12"
 CASES_70="$ROOT/tests/cases/cost_nh70_h12"
-# sgm_select_add.sv carries the simulation body of the CCU2C carry cell
-UNIT="sgm_select_add.sv cost_pkg.sv cost_chain.sv cost_rows.sv cost_plan.sv cost_sad.sv cost_parabola.sv pair_cost.sv cost_volume.sv"
+# sgm_chain.sv carries the simulation bodies of the CCU2C and LUT4 cells
+UNIT="sgm_pkg.sv sgm_chain.sv cost_pkg.sv cost_chain.sv cost_rows.sv cost_plan.sv cost_sad.sv cost_parabola.sv pair_cost.sv cost_volume.sv"
 mkdir -p "$BUILD"
 
 for case in $CASES $CASES_70; do
