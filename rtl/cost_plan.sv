@@ -34,7 +34,7 @@ module cost_plan
   endfunction
 
   // STATE
-  typedef enum logic [2:0] {IDLE, BACK, ORIGIN, LANE, LANE_STORE, EXPANSION, FLUSH, STORE} state_t;
+  typedef enum logic [3:0] {IDLE, BACK, ORIGIN, LANE, LANE_STORE, EXPANSION, FLUSH, DRAIN, STORE} state_t;
   state_t state;
 
   logic [15:0]             offset_used;
@@ -51,8 +51,9 @@ module cost_plan
   logic [4:0]              lane_code_chain [LANES];
   logic [LANE_BITS-1:0]    shortfall [LANES];  // z of each lane
   logic [EXPAND-1:0]       expand_chain;
+  logic [LANES-1:0]        expand_hits;
   logic                    expand_bit_held;
-  logic                    expand_shift;        // expand_bit_held is valid
+  logic [1:0]              expand_shift;        // expand_hits, then expand_bit_held, are valid
   logic [WB-1:0]           window;
 
   // lane results, registered to keep the sequencer out of the critical path
@@ -120,16 +121,13 @@ module cost_plan
 
   // EXPANSION BIT
   // Stage b moves the value of lane i by 2^b at position i - (z mod 2^b).
-  logic expand_bit;
-
-  always_comb begin
+  // The lane terms are registered before their OR, which takes one clock
+  // more per word.
+  always_ff @(posedge clk) begin
     logic [LANE_BITS-1:0] mask;
-    expand_bit = 1'b0;
     mask = LANE_BITS'((1 << stage) - 1);
-    for (int i = 0; i < LANES; i++) begin
-      if (i >= int'(slot) && (shortfall[i] & mask) == LANE_BITS'(i - int'(slot)) && shortfall[i][stage])
-        expand_bit = 1'b1;
-    end
+    for (int i = 0; i < LANES; i++)
+      expand_hits[i] <= i >= int'(slot) && (shortfall[i] & mask) == LANE_BITS'(i - int'(slot)) && shortfall[i][stage];
   end
 
   // SEQUENCER
@@ -148,9 +146,9 @@ module cost_plan
       slot         <= '0;
       first_center <= '0;
       window       <= '0;
-      expand_shift <= 1'b0;
+      expand_shift <= '0;
     end else begin
-      expand_shift <= state == EXPANSION;
+      expand_shift <= {expand_shift[0], state == EXPANSION};
       unique case (state)
         IDLE: begin
           if (changed || !ready) begin
@@ -205,7 +203,9 @@ module cost_plan
           end
         end
 
-        FLUSH: state <= STORE;
+        FLUSH: state <= DRAIN;
+
+        DRAIN: state <= STORE;
 
         STORE: begin
           order <= order + 2'd1;
@@ -232,8 +232,8 @@ module cost_plan
         shortfall[i]       <= shortfall[i+1];
       end
     end
-    expand_bit_held <= expand_bit;
-    if (expand_shift) expand_chain <= {expand_bit_held, expand_chain[EXPAND-1:1]};
+    expand_bit_held <= |expand_hits;
+    if (expand_shift[1]) expand_chain <= {expand_bit_held, expand_chain[EXPAND-1:1]};
   end
 
   // WORD STORE

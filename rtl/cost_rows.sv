@@ -14,14 +14,28 @@ module cost_rows
   input  logic [2:0]           write_slot,     // rectified row modulo 8
   input  rect_pixel_t          write_pixel,
 
-  // window column of rows y-3 .. y+3
-  input  logic                 read_enable,
-  input  logic [READ_BITS-1:0] read_x,
+  // window column of rows y-3 .. y+3, given one clock before the read
+  input  logic                 read_enable_next,
+  input  logic [READ_BITS-1:0] read_x_next,
   input  logic [2:0]           top_slot,       // (y - 3) modulo 8
   input  logic [6:0]           row_inside,     // the row at column position i lies in 0 .. H-1
   output rect_pixel_t          column [7],     // slot order, three clocks after the read, held until the next
   output logic                 column_ok       // all seven pixels valid
 );
+
+  // READ REGISTER
+  logic                 read_enable;
+  logic [READ_BITS-1:0] read_x;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_enable <= 1'b0;
+      read_x      <= '0;
+    end else begin
+      read_enable <= read_enable_next;
+      read_x      <= read_x_next;
+    end
+  end
 
   // WRITE REGISTER AND HOLD
   // A read and a write of the same word in one clock leave the read data
@@ -29,18 +43,29 @@ module cost_rows
   // stays in its register until the read column differs. Reads repeat a
   // column on at most three consecutive clocks and writes come every third
   // clock, so a write waits two clocks at most and never meets the next one.
-  // The block RAMs take their write port straight from this register.
+  // The wait is decided a clock ahead from the next read, so that the block
+  // RAMs take their write port and its enables straight from registers.
   logic                pending;
   logic [COL_BITS-1:0] pending_x;
   logic [2:0]          pending_slot;
   rect_pixel_t         pending_pixel;
   logic                deferred;              // the pending write meets the read and waits
+  logic                pending_next;
+  logic [COL_BITS-1:0] pending_x_next;
 
-  assign deferred = pending && read_enable && pending_x == read_x[COL_BITS-1:0];
+  always_comb begin
+    pending_next   = deferred ? pending : write_enable;
+    pending_x_next = deferred ? pending_x : write_x;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)            pending <= 1'b0;
-    else if (!deferred) pending <= write_enable;
+    if (rst) begin
+      pending  <= 1'b0;
+      deferred <= 1'b0;
+    end else begin
+      pending  <= pending_next;
+      deferred <= pending_next && read_enable_next && pending_x_next == read_x_next[COL_BITS-1:0];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -111,9 +111,10 @@ module cost_volume
   // The partner rows are read on every clock. The column steps once per
   // pixel, on the reads for phase 0 taps, and starts at x + 3 of pixel
   // -6 - (L - 1).
-  logic                 reference_read;
+  logic                 reference_read, reference_read_next;
   logic                 partner_read_next;
-  logic signed [11:0]   partner_column, partner_column_next, reference_column;
+  logic signed [11:0]   partner_column, partner_column_next;
+  logic signed [11:0]   reference_column, reference_column_next;
   logic                 clear_sum_next, clear_old_next;
 
   always_comb begin
@@ -126,6 +127,11 @@ module cost_volume
     partner_column_next = partner_column;
     if (depth_start)             partner_column_next = -12'sd3 - 12'(L);
     else if (phase_next == 2'd2) partner_column_next = partner_column + 12'sd1;
+
+    reference_read_next   = busy_next && tick_next >= TICK_BITS'(FIRST_TAP - READ_CLOCKS - 1) && phase_next == 2'd2;
+    reference_column_next = reference_column;
+    if (depth_start)         reference_column_next = -12'sd3;
+    else if (reference_read) reference_column_next = reference_column + 12'sd1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -134,10 +140,9 @@ module cost_volume
       partner_column   <= '0;
       reference_column <= '0;
     end else begin
-      reference_read <= busy_next && tick_next >= TICK_BITS'(FIRST_TAP - READ_CLOCKS - 1) && phase_next == 2'd2;
-      partner_column <= partner_column_next;
-      if (depth_start)         reference_column <= -12'sd3;
-      else if (reference_read) reference_column <= reference_column + 12'sd1;
+      reference_read   <= reference_read_next;
+      partner_column   <= partner_column_next;
+      reference_column <= reference_column_next;
     end
   end
 
@@ -152,8 +157,8 @@ module cost_volume
     .write_x      (rect_x),
     .write_slot   (rect_row[2:0]),
     .write_pixel  (rect_pix[VIEW_REF]),
-    .read_enable  (reference_read),
-    .read_x       (reference_column),
+    .read_enable_next (reference_read_next),
+    .read_x_next      (reference_column_next),
     .top_slot, .row_inside,
     .column       (reference_pixels),
     .column_ok    (reference_ok)

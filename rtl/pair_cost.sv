@@ -82,24 +82,22 @@ module pair_cost
 
   // PARTNER ROWS
   // Every clock reads the column that enters the taps four clocks later, at
-  // the highest shift of the phase of that tap clock.
+  // the highest shift of the phase of that tap clock. The next read column
+  // is summed from local registers, with the pixel step of phase 1 as the
+  // carry in. It differs from the column given only in the clock of a row
+  // start, which no read follows.
   logic signed [11:0] base_selected;
-  logic               read_enable;
-  logic [11:0]        read_x;
+  logic signed [11:0] column_held;
+  logic               read_step;
+  logic [12:0]        read_sum;
 
   always_ff @(posedge clk) begin
     base_selected <= read_base[phase_next == 2'd0 ? 2'd2 : phase_next - 2'd1];
+    column_held   <= partner_column;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      read_enable <= 1'b0;
-      read_x      <= '0;
-    end else begin
-      read_enable <= partner_read;
-      read_x      <= 12'(partner_column + base_selected);
-    end
-  end
+  assign read_step = phase == 2'd1;
+  assign read_sum  = {column_held, 1'b1} + {base_selected, read_step};
 
   rect_pixel_t column [7];
   logic        column_ok;
@@ -107,7 +105,7 @@ module pair_cost
   cost_rows #(.COMPLEMENT(1'b1)) u_rows (
     .clk, .rst,
     .write_enable, .write_x, .write_slot, .write_pixel,
-    .read_enable, .read_x,
+    .read_enable_next (partner_read), .read_x_next (read_sum[12:1]),
     .top_slot, .row_inside,
     .column, .column_ok
   );
