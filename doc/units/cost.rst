@@ -51,12 +51,13 @@ undefined. The incoming pixel is registered, and where the read meets its
 word the write waits in that register until the read column differs. The
 partner rows are read on every clock and repeat a column on at most three
 consecutive clocks, and writes come every third clock, so a write waits two
-clocks at most and never meets the next one. The block RAM write port comes
-straight from the register, and the read column comes from a register too.
-Because the wait already prevents the collision, the row memories carry
-``no_rw_check``, which keeps yosys from adding its own bypass logic. The
-partner rows deliver inverted values (255 for an invalid pixel), which the
-SAD lanes add directly.
+clocks at most and never meets the next one. The rows take the read column
+and strobe one clock before the read and register them, so the wait is
+decided a clock ahead and held in a flip-flop. The block RAM write port and
+its byte enables then come straight from registers. Because the wait already
+prevents the collision, the row memories carry ``no_rw_check``, which keeps
+yosys from adding its own bypass logic. The partner rows deliver inverted
+values (255 for an invalid pixel), which the SAD lanes add directly.
 
 Pair unit
 ---------
@@ -112,8 +113,9 @@ and need no multiplexer.
 The partner rows are read on every clock, at the column that enters the top
 place four clocks later. That is ``x + 3 + m_min - 1 + w_g + L - 1`` for the
 pixel ``x`` and phase ``g`` of that tap clock. The plan supplies the three
-sums ``m_min - 1 + w_g + L - 1`` as read bases, and the unit adds the base of
-the coming phase to the pixel column, in a register. A phase's columns come
+sums ``m_min - 1 + w_g + L - 1`` as read bases. The unit adds the base of
+the coming phase to its own copy of the pixel column, with the pixel step as
+the carry in, and the rows register the sum. A phase's columns come
 from the reads of its last ``L`` pixels, so a row starts with reads for pixel
 ``-6 - (L - 1)``, ``3 (L - 1) + 4`` clocks before the first tap clock.
 
@@ -198,9 +200,10 @@ Per-frame plan
 the ``{t < 0, e, f}`` code of every lane and the expansion bits. It walks the
 lanes in order of canonical hypothesis with ``p`` stepped by ``s_k``, two
 clocks a lane (the wide unit first steps ``p`` back by ``s_k (NH - 1)``),
-then forms each expansion bit in one clock and registers it before it enters
-the word. Whether ``p`` steps after a lane depends only on the lane, so it
-comes from a table built at elaboration. The three words go into 6 EBRs of
+then forms the lane terms of each expansion bit in one clock and their OR
+in the next, and registers the bit before it enters the word. Whether ``p``
+steps after a lane depends only on the lane, so it comes from a table built
+at elaboration. The three words go into 6 EBRs of
 the unit, and the read base of each phase, from the window offset, goes
 into a register. A word written while the datapath reads another can only
 happen while ``ready`` is low, so this memory also carries ``no_rw_check``.
@@ -213,11 +216,11 @@ it was made with, and ``ready`` is low until it is done.
    * - Plan
      - Clocks after a register change
    * - narrow, 64 hypotheses
-     - 377
+     - 380
    * - wide, 64 hypotheses
-     - 440
+     - 443
    * - wide, 70 hypotheses
-     - 488
+     - 491
 
 The registers change only at a trigger, at least 4 row slots before the
 first depth row, so the plan is always ready in time. ``ready`` is internal,
@@ -256,40 +259,46 @@ usable flag.
 Resources
 ---------
 
-The out-of-context runs are recorded in ``runs/ooc/cost.md``. LUT is the
-nextpnr TRELLIS_COMB count of run 10 at 64 hypotheses, and the plan column is
-the architecture's budget.
+The out-of-context runs are recorded in ``runs/ooc/cost.md``. The figures
+below are those of run 13 (commit 9ffb051) at 64 hypotheses, with LUT as the
+nextpnr TRELLIS_COMB count, and the plan column is the architecture's
+budget. The pair unit was placed alone on seed 1 and the whole unit on
+seeds 1 and 2.
 
 .. list-table::
    :header-rows: 1
 
    * - Block
      - LUT, plan
-     - LUT, run 10
+     - LUT, run 13
      - FF
      - EBR
      - MULT18X18D
+     - Fmax at 100 MHz
    * - one pair unit
      - 12,000
-     - 15,606
-     - 13,685
+     - 10,492
+     - 12,714
      - 18
      - 22
+     - 143.35 MHz
    * - whole cost volume
      - 27,000
-     - 32,730
-     - 28,403
+     - 23,046
+     - 26,410
      - 40
      - 44
+     - 106.69 and 106.34 MHz
 
-The pair unit is 30% over its LUT plan. In synthesis (LUT4 plus two per
-CCU2C) the 23 SAD lanes take 6,693 of 13,788, the 22 interpolation lanes
-2,948, the plan 512, the partner rows 150, and the ring, window and
-expansion about 3,490. About 1,800 further LUTs are added in packing.
+In synthesis (LUT4 plus two per CCU2C) the pair unit counts 9,932. The 24
+SAD lanes take 4,968, about 207 each, the 22 interpolation lanes 2,266, the
+plan 519, the partner rows 98, and the taps, triples, expansion and history
+read 2,081. Packing adds 560 LUTs, most of them carry cells at the ends of
+chains.
 
 Every pair unit uses 4 EBRs for its rows, 6 for its control words
-(``CONTROL_BITS`` is 195 at 64 hypotheses and 215 at 70, under 6 x 36) and
-8 for the column histories (253 bits at 64 hypotheses and 275 at 70, under
+(``CONTROL_BITS`` is 189 at 64 hypotheses and 209 at 70, under 6 x 36) and
+8 for the column histories (264 bits at 64 hypotheses and 286 at 70, under
 8 x 36). The reference rows take 4 EBRs. The whole unit uses 40 EBRs, 16 more
 than before the histories moved, and 44 MULT18X18D (48 at 70 hypotheses).
 

@@ -114,7 +114,7 @@ several hundred loads no longer crosses between the units.
   spare slot is dropped with one 2:1 multiplexer per row, about 140 LUT4 per
   row instance, three instances.
 
-## Area, runs 10 to 11
+## Area and timing, runs 10 to 13
 
 The whole unit had to come down from 32,730 LUTs to the plan's 27,000 by
 implementation alone. From run 10 on, the runs use `scripts/ooc.sh`, which
@@ -131,6 +131,8 @@ before packing. The commit is the one that holds the measured RTL.
 |---|---|---|---|---|---|---|---|---|---|
 | 10 | 7e683c5 | baseline | 32,730 | 28,403 | 40 | 44 | 5,220 | 104.9 MHz | not run |
 | 11 | 84307c6 | sums of a lane share carry chains | 28,685 | 28,539 | 40 | 44 | 5,483 | 102.3 MHz | 100.2 MHz |
+| 12 | 562f8b3 | partner taps per phase, hand-placed chains, one row write register, `NARROW_BIAS` from main | 22,986 | 26,347 | 40 | 44 | 6,013 | 99.40 MHz | 97.58 MHz |
+| 13 | 9ffb051 | row write wait decided a clock ahead, plan expansion terms registered | 23,046 | 26,410 | 40 | 44 | 6,027 | 106.69 MHz | 106.34 MHz |
 
 The packed netlist of run 10 showed where the LUTs went. The packer puts a
 feed-in and a feed-out carry cell (two LUTs each) on every carry chain, even
@@ -168,14 +170,81 @@ seed 2  u_wide.read_enable -> u_narrow.u_rows.g_block[3].memory            9.98 
 The seed 2 path starts in the wide unit because yosys merges the two equal
 `read_enable` registers of the pair units.
 
+From run 12 the file list also holds the hand-placed chain and the carry
+cell's black box:
+
+```
+F="rtl/alphard_pkg.sv rtl/sgm_pkg.sv rtl/sgm_chain.sv rtl/cost_pkg.sv rtl/cost_chain.sv
+   rtl/cost_rows.sv rtl/cost_plan.sv rtl/cost_sad.sv rtl/cost_parabola.sv rtl/pair_cost.sv
+   rtl/cost_volume.sv"
+```
+
+Each of these runs placed a frozen copy of the files at its commit. Run 12 is the first placement after three unmeasured commits (98ed700
+partner taps per phase, 44da09a hand-placed carry chains, c0ede34 one row
+write register) and the merge of `NARROW_BIAS`, which adds a saturating
+8-bit add per narrow lane in the combination. These steps were not placed
+one by one. The unit fell by 5,699 LUTs to 22,986, under the plan, but both
+seeds missed 100 MHz.
+
+Seed 2 ended in the wide rows' write wait. The read column register sat
+next to the plan, 56 tiles from the row EBRs, and the compare behind it
+took eight LUT levels into a byte enable of the block RAM:
+
+```
+clk-to-q  0.46  u_wide.read_x_TRELLIS_FF_Q_5.Q
+routing   3.49  u_wide.read_x[6] (55,79) -> (54,23)
+...
+setup     0.23  u_wide.u_rows.g_block[2].memory.0.0.ADA1
+2.35 ns logic, 7.90 ns routing        97.58 MHz
+```
+
+Seed 1 ended in the plan, where the expansion bit ORs 22 lane terms, each
+a compare of `z` against the slot under the stage mask (10.06 ns into the
+set input of `expand_bit_held`, 99.40 MHz). That path runs only while the
+plan works after a register change, but it is timed like the datapath.
+
+Run 13 fixes both. The rows take the read strobe and column one clock
+before the read and register them, so the wait is decided a clock ahead
+from the next read and the write port and byte enables of the EBRs leave
+flip-flops. The pair unit forms its next read column from its own copies
+of the column and the phase base, with the pixel step as the carry in. The
+plan registers the 22 lane terms and ORs them in the next clock, which adds
+one clock per word (443 clocks for the wide plan at 64 hypotheses, 491 at
+70, as printed by the cost bench). Both seeds now end in a wait register,
+with 0.63 ns and 0.60 ns of slack:
+
+```
+seed 1  phase register -> u_narrow.read_sum -> u_narrow.u_rows.deferred   9.37 ns, 7.06 ns routing
+seed 2  tick -> reference_read_next -> u_reference_rows.deferred          9.40 ns
+```
+
+The phase register of seed 1 is again a copy that yosys merged across the
+units, and its path has two long routes (1.91 and 3.13 ns).
+
+One pair unit of run 13 alone (`scripts/ooc.sh pair_cost 100 1`, the same
+list without `cost_volume.sv`) counts 10,492 LUTs, 12,714 FF, 18 EBR and 22
+MULT18X18D, at 143.35 MHz. Its worst path leaves the column history EBR
+(5.05 ns clock to output).
+
 ## Not met and not checked
 
-- After run 11 the whole unit is still 1,685 LUTs above its plan of 27,000.
-- The pair unit stays above its LUT plan of 12,000. In synthesis the 23 SAD
-  lanes are about 6,700 LUT4 and the window and expansion about 3,400.
+- Run 13 meets the plan (23,046 of 27,000 LUTs) and 100 MHz on seeds 1 and
+  2 with about 0.6 ns to spare. How much of that margin survives in the
+  full device, where the unit's EBRs and multipliers compete with the SGM,
+  was not checked.
+- The three commits between runs 11 and 12 were not placed one by one, so
+  their shares of the saving are not known from placement.
+- Yosys merges the registered copies of the schedule (phase, read strobe,
+  column) that each pair unit keeps, because they have the same input. Their
+  fan-out is therefore not local to the units, and the worst path of run 13,
+  seed 1, runs through the merged phase register.
 - The fast paths of the plan run only for a few hundred clocks after a
-  register change, but they are timed like the datapath and set the pair
-  unit's Fmax. They are not marked as multicycle.
+  register change, but they are timed like the datapath. They are not marked
+  as multicycle.
+- The cost bench runs every case with `NARROW_BIAS` = 12. Counted with the
+  model, the bias saturates narrow costs in four of the six 64-hypothesis
+  cases and changes which pair supplies the cost in five. Other bias values
+  are not in the cost bench.
 - Runs 1 to 9 used the default seed only. The Fmax figures of single runs
   vary by a few percent with placement.
 - 70 hypotheses were simulated but not placed.
