@@ -128,7 +128,9 @@ module cost_volume
     if (depth_start)             partner_column_next = -12'sd3 - 12'(L);
     else if (phase_next == 2'd2) partner_column_next = partner_column + 12'sd1;
 
-    reference_read_next   = busy_next && tick_next >= TICK_BITS'(FIRST_TAP - READ_CLOCKS - 1) && phase_next == 2'd2;
+    // the reference read window is compared on tick itself, not on its increment
+    reference_read_next   = !depth_start && busy && tick != TICK_BITS'(ROW_CLOCKS)
+                            && tick >= TICK_BITS'(FIRST_TAP - READ_CLOCKS - 2) && phase_next == 2'd2;
     reference_column_next = reference_column;
     if (depth_start)         reference_column_next = -12'sd3;
     else if (reference_read) reference_column_next = reference_column + 12'sd1;

@@ -94,10 +94,10 @@ module pair_cost
   always_ff @(posedge clk) begin
     base_selected <= read_base[phase_next == 2'd0 ? 2'd2 : phase_next - 2'd1];
     column_held   <= partner_column;
+    read_step     <= phase_next == 2'd1;
   end
 
-  assign read_step = phase == 2'd1;
-  assign read_sum  = {column_held, 1'b1} + {base_selected, read_step};
+  assign read_sum = {column_held, 1'b1} + {base_selected, read_step};
 
   rect_pixel_t column [7];
   logic        column_ok;
