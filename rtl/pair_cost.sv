@@ -84,17 +84,19 @@ module pair_cost
   // Every clock reads the column that enters the taps four clocks later, at
   // the highest shift of the phase of that tap clock. The next read column
   // is summed from local registers, with the pixel step of phase 1 as the
-  // carry in. It differs from the column given only in the clock of a row
-  // start, which no read follows.
+  // carry in. The base and the step follow the registered phase, which is
+  // one behind the phase of the next tap clock except at a row start. The
+  // sum is therefore wrong only in the first two clocks of a row, and no read
+  // follows them.
   logic signed [11:0] base_selected;
   logic signed [11:0] column_held;
   logic               read_step;
   logic [12:0]        read_sum;
 
   always_ff @(posedge clk) begin
-    base_selected <= read_base[phase_next == 2'd0 ? 2'd2 : phase_next - 2'd1];
+    base_selected <= read_base[phase];
     column_held   <= partner_column;
-    read_step     <= phase_next == 2'd1;
+    read_step     <= phase == 2'd0;
   end
 
   assign read_sum = {column_held, 1'b1} + {base_selected, read_step};
