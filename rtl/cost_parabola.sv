@@ -8,6 +8,7 @@ module cost_parabola
   input  cost_t                minus, zero, plus,   // sad at m-1, m, m+1
   input  logic                 available,
   input  logic [CODE_BITS-1:0] code,                // {t < 0, e, f}, |t| = 4e + f
+  input  cost_t                bias,
   output cost_t                cost,                // four clocks later
   output logic                 cost_available
 );
@@ -126,14 +127,20 @@ module cost_parabola
     available_3 <= available_2;
   end
 
-  // C = clamp(c0 + (|t|u + 256) >> 9)
-  // With product = |t|u >> 8 this is c0 + (product >>> 1) + product[0].
+  // C = clamp(c0 + (|t|u + 256) >> 9) + bias, saturated
+  // With product = |t|u >> 8 the sum is c0 + (product >>> 1) + product[0].
+  // A negative sum clamps to 0 before the bias is added, so it gives the
+  // bias itself.
   logic signed [9:0] sum;
+  logic [9:0]        biased;
 
-  always_comb sum = add_sum[ADD_FINAL +: 10];
+  always_comb begin
+    sum    = add_sum[ADD_FINAL +: 10];
+    biased = 10'(sum) + 10'(bias);
+  end
 
   always_ff @(posedge clk) begin
-    cost           <= sum[9] ? 8'd0 : sum[8] ? 8'd255 : sum[7:0];
+    cost           <= sum[9] ? bias : |biased[9:8] ? 8'd255 : biased[7:0];
     cost_available <= available_3;
   end
 

@@ -182,7 +182,7 @@ module cost_volume
     .top_slot, .row_inside, .phase_next,
     .partner_read (partner_read_next), .partner_column (partner_column_next),
     .clear_sum_next, .clear_old_next, .reference_next (reference),
-    .offset (offset_narrow), .step (step_narrow), .cost_shift,
+    .offset (offset_narrow), .step (step_narrow), .cost_shift, .bias (narrow_bias),
     .cost (narrow_cost), .cost_available (narrow_available), .ready (narrow_ready)
   );
 
@@ -193,7 +193,7 @@ module cost_volume
     .top_slot, .row_inside, .phase_next,
     .partner_read (partner_read_next), .partner_column (partner_column_next),
     .clear_sum_next, .clear_old_next, .reference_next (reference),
-    .offset (offset_wide), .step (step_wide), .cost_shift,
+    .offset (offset_wide), .step (step_wide), .cost_shift, .bias (8'd0),
     .cost (wide_cost), .cost_available (wide_available), .ready (wide_ready)
   );
 
@@ -216,9 +216,7 @@ module cost_volume
         for (int l = 0; l < group_size(g); l++) begin
           logic  narrow_ok, wide_ok, wide_wins;
           cost_t narrow_value, wide_value;
-          logic [COST_BITS:0] narrow_sum;
-          narrow_sum   = {1'b0, narrow_cost[l]} + {1'b0, narrow_bias};
-          narrow_value = narrow_sum[COST_BITS] ? cost_t'(COST_MAX) : narrow_sum[COST_BITS-1:0];
+          narrow_value = narrow_cost[l];
           wide_value   = wide_cost[HL-1-l];
           narrow_ok    = narrow_available[l] && flags[1];
           wide_ok      = wide_available[HL-1-l] && flags[2];

@@ -28,6 +28,7 @@ module pair_cost
   input  logic [15:0]         offset,
   input  logic [8:0]          step,
   input  logic [2:0]          cost_shift,
+  input  cost_t               bias,             // added to every interpolated cost, saturating
 
   // lane l carries canonical hypothesis base(phase) + l, PAIR_LATENCY clocks after the tap clock
   output cost_t               cost [HYP_LANES],
@@ -46,6 +47,7 @@ module pair_cost
   logic       clear_sum, clear_old;
   cost_t      reference [7];
   logic [2:0] cost_shift_held;
+  cost_t      bias_held;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -62,6 +64,7 @@ module pair_cost
   always_ff @(posedge clk) begin
     reference       <= reference_next;
     cost_shift_held <= cost_shift;
+    bias_held       <= bias;
   end
 
   // PLAN
@@ -245,6 +248,7 @@ module pair_cost
       .plus           (routed[i][3*COST_BITS-1:2*COST_BITS]),
       .available      (routed[i][3*COST_BITS]),
       .code           (codes_2[CODE_BITS*i +: CODE_BITS]),
+      .bias           (bias_held),
       .cost           (cost[i]),
       .cost_available (cost_available[i])
     );
