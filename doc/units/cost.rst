@@ -193,6 +193,12 @@ ones' complement inside its LUTs. The separators of the inferred chain are
 signals, because ``opt_expr -fine`` in ``synth_ecp5`` splits an inferred
 chain at any bit with two constant operands.
 
+The last clock of a lane also adds the pair unit's bias port, which is
+``NARROW_BIAS`` for the narrow unit and 0 for the wide one. The specification
+adds the bias to the clamped cost, so a negative sum gives the bias itself
+and the lane delivers ``sum < 0 ? bias : min(255, sum + bias)``. Doing this
+next to the clamp keeps the add out of the combination clock.
+
 Per-frame plan
 ~~~~~~~~~~~~~~
 
@@ -234,10 +240,10 @@ Each pair unit delivers its lanes 12 clocks after the tap clock, one phase
 group per clock. The wide unit's lane ``i`` of phase ``g`` carries canonical
 hypothesis ``NH - a_g - HL + i``, where ``a_g`` is the first hypothesis of
 group ``g``, so both units deliver the same group in the same clock, the
-wide one reversed. The combination first adds ``NARROW_BIAS`` to each narrow
-cost, saturating at 255, in the same clock as the compare. It then takes the
-lower available cost, prefers the narrow pair on a tie and gives 255 where
-neither is available. A pair that the row marks unusable is never available.
+wide one reversed. The narrow costs arrive with ``NARROW_BIAS`` already
+added (see Interpolation). The combination takes the lower available cost,
+prefers the narrow pair on a tie and gives 255 where neither is available. A
+pair that the row marks unusable is never available.
 
 .. list-table::
    :header-rows: 1
@@ -260,41 +266,42 @@ Resources
 ---------
 
 The out-of-context runs are recorded in ``runs/ooc/cost.md``. The figures
-below are those of run 13 (commit 9ffb051) at 64 hypotheses, with LUT as the
+below are those of run 16 (commit 60d3995) at 64 hypotheses, with LUT as the
 nextpnr TRELLIS_COMB count, and the plan column is the architecture's
-budget. The pair unit was placed alone on seed 1 and the whole unit on
-seeds 1 and 2.
+budget. The pair unit was placed alone on seed 1, with its bias port free as
+in the narrow unit, and the whole unit on seeds 1 to 3.
 
 .. list-table::
    :header-rows: 1
 
    * - Block
      - LUT, plan
-     - LUT, run 13
+     - LUT, run 16
      - FF
      - EBR
      - MULT18X18D
      - Fmax at 100 MHz
    * - one pair unit
      - 12,000
-     - 10,492
-     - 12,714
+     - 11,135
+     - 12,723
      - 18
      - 22
-     - 143.35 MHz
+     - 123.33 MHz
    * - whole cost volume
      - 27,000
-     - 23,046
-     - 26,410
+     - 23,003
+     - 26,419
      - 40
      - 44
-     - 106.69 and 106.34 MHz
+     - 114.52, 106.68 and 113.17 MHz
 
-In synthesis (LUT4 plus two per CCU2C) the pair unit counts 9,932. The 24
-SAD lanes take 4,968, about 207 each, the 22 interpolation lanes 2,266, the
-plan 519, the partner rows 98, and the taps, triples, expansion and history
-read 2,081. Packing adds 560 LUTs, most of them carry cells at the ends of
-chains.
+In synthesis (LUT4 plus two per CCU2C) the narrow pair unit counts 10,485.
+The 24 SAD lanes take 4,968, about 207 each, the 22 interpolation lanes
+2,838 (129 each, of which the bias takes 26), the plan 498, the partner rows
+115, and the taps, triples, expansion and history read 2,066. Packing adds
+650 LUTs, most of them carry cells at the ends of chains. In the wide unit
+the bias is 0 and its logic is removed.
 
 Every pair unit uses 4 EBRs for its rows, 6 for its control words
 (``CONTROL_BITS`` is 189 at 64 hypotheses and 209 at 70, under 6 x 36) and

@@ -196,6 +196,10 @@ Info:      setup  0.36  10.06 Source u_wide.g_sad[8].u_sad.sad_TRELLIS_FF_Q_3.LS
 Warning: Max frequency for clock 'clk': 99.38 MHz (FAIL at 100.00 MHz)
 ```
 
+The add has since moved into the last clock of the narrow unit's
+interpolation lanes, next to their clamp, with the same result (run 16 of
+the cost volume's out-of-context record, commit 60d3995).
+
 On the floor pixels with both pair costs available, 97.70% are now within one
 step (42.79% before), and the wide pair supplies the winner of 98.5% of the
 good ones. Of the 1,483 floor pixels still wrong, 820 have a wide cost at the

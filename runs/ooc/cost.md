@@ -114,7 +114,7 @@ several hundred loads no longer crosses between the units.
   spare slot is dropped with one 2:1 multiplexer per row, about 140 LUT4 per
   row instance, three instances.
 
-## Area and timing, runs 10 to 13
+## Area and timing, runs 10 to 16
 
 The whole unit had to come down from 32,730 LUTs to the plan's 27,000 by
 implementation alone. From run 10 on, the runs use `scripts/ooc.sh`, which
@@ -127,12 +127,15 @@ scripts/ooc.sh cost_volume 100 <seed> $F
 Run 10 was placed again with it as the baseline. CCU2C is the yosys count
 before packing. The commit is the one that holds the measured RTL.
 
-| Run | Commit | Change | LUT | FF | EBR | MULT18 | CCU2C | Seed 1 | Seed 2 |
-|---|---|---|---|---|---|---|---|---|---|
-| 10 | 7e683c5 | baseline | 32,730 | 28,403 | 40 | 44 | 5,220 | 104.9 MHz | not run |
-| 11 | 84307c6 | sums of a lane share carry chains | 28,685 | 28,539 | 40 | 44 | 5,483 | 102.3 MHz | 100.2 MHz |
-| 12 | 562f8b3 | partner taps per phase, hand-placed chains, one row write register, `NARROW_BIAS` from main | 22,986 | 26,347 | 40 | 44 | 6,013 | 99.40 MHz | 97.58 MHz |
-| 13 | 9ffb051 | row write wait decided a clock ahead, plan expansion terms registered | 23,046 | 26,410 | 40 | 44 | 6,027 | 106.69 MHz | 106.34 MHz |
+| Run | Commit | Change | LUT | FF | EBR | MULT18 | CCU2C | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 10 | 7e683c5 | baseline | 32,730 | 28,403 | 40 | 44 | 5,220 | 104.9 MHz | not run | not run |
+| 11 | 84307c6 | sums of a lane share carry chains | 28,685 | 28,539 | 40 | 44 | 5,483 | 102.3 MHz | 100.2 MHz | not run |
+| 12 | 562f8b3 | partner taps per phase, hand-placed chains, one row write register, `NARROW_BIAS` from main | 22,986 | 26,347 | 40 | 44 | 6,013 | 99.40 MHz | 97.58 MHz | not run |
+| 13 | 9ffb051 | row write wait decided a clock ahead, plan expansion terms registered | 23,046 | 26,410 | 40 | 44 | 6,027 | 106.69 MHz | 106.34 MHz | 97.24 MHz |
+| 14 | 2760697 | pixel step and reference read window from registers | 23,006 | 26,411 | 40 | 44 | 6,024 | 110.38 MHz | 107.16 MHz | not run |
+| 15 | a995e0b | read base and step follow the registered phase | 23,010 | 26,411 | 40 | 44 | 6,019 | 110.63 MHz | 106.86 MHz | 106.30 MHz |
+| 16 | 60d3995 | `NARROW_BIAS` added in the narrow interpolation lanes | 23,003 | 26,419 | 40 | 44 | 6,024 | 114.52 MHz | 106.68 MHz | 113.17 MHz |
 
 The packed netlist of run 10 showed where the LUTs went. The packer puts a
 feed-in and a feed-out carry cell (two LUTs each) on every carry chain, even
@@ -179,7 +182,9 @@ F="rtl/alphard_pkg.sv rtl/sgm_pkg.sv rtl/sgm_chain.sv rtl/cost_pkg.sv rtl/cost_c
    rtl/cost_volume.sv"
 ```
 
-Each of these runs placed a frozen copy of the files at its commit. Run 12 is the first placement after three unmeasured commits (98ed700
+Each of these runs placed a frozen copy of the files at its commit.
+
+Run 12 is the first placement after three unmeasured commits (98ed700
 partner taps per phase, 44da09a hand-placed carry chains, c0ede34 one row
 write register) and the merge of `NARROW_BIAS`, which adds a saturating
 8-bit add per narrow lane in the combination. These steps were not placed
@@ -221,23 +226,80 @@ seed 2  tick -> reference_read_next -> u_reference_rows.deferred          9.40 n
 The phase register of seed 1 is again a copy that yosys merged across the
 units, and its path has two long routes (1.91 and 3.13 ns).
 
-One pair unit of run 13 alone (`scripts/ooc.sh pair_cost 100 1`, the same
-list without `cost_volume.sv`) counts 10,492 LUTs, 12,714 FF, 18 EBR and 22
-MULT18X18D, at 143.35 MHz. Its worst path leaves the column history EBR
-(5.05 ns clock to output).
+Seed 3 of run 13 missed 100 MHz (97.24 MHz) in the partner read base. The
+schedule's next phase, a decode of the phase register, crossed the device
+into the base multiplexers of both units:
+
+```
+clk-to-q  0.46  phase register (43,20)
+routing   2.52, 2.04, 1.88, 2.42 ns through three decode LUTs to (42,81)
+setup           u_narrow.base_selected
+1.29 ns logic, 8.99 ns routing        97.24 MHz
+```
+
+Runs 14 and 15 take the pair unit's controls from registers. The pixel step
+of the read sum is registered, the reference read window is compared on
+`tick` itself instead of its increment, and the read base and step follow
+the unit's registered phase. That phase is one behind the phase of the
+next tap clock except at a row start, whose first two clocks no read
+follows. Run 15 meets 100 MHz on all three seeds, and all three end in the
+combination, where the narrow cost crossed from the narrow unit, took the
+bias add and its saturation and then the compare with the wide cost:
+
+```
+seed 2  u_narrow.g_lane[2].u_parabola.cost -> bias add -> compare -> cost   9.33 ns (run 14)
+```
+
+Run 16 adds the bias inside the narrow unit, in the last clock of each
+interpolation lane, where the clamp already is. A negative sum clamps to 0
+before the bias is added, so it gives the bias itself, and the lane outputs
+`sum < 0 ? bias : min(255, sum + bias)`, as the model does. The wide unit
+gets a bias of 0, which synthesis removes. The combination now compares
+two registers.
+
+The combination no longer limits any seed of run 16, and the three seeds
+end in different places:
+
+```
+seed 1  u_narrow.g_lane[19].u_parabola.digits_1 -> add chain -> bias add -> cost  8.73 ns
+seed 2  busy_next -> tick_next -> clear strobe compare -> u_wide.clear_sum       9.37 ns
+seed 3  tick -> tick_next -> next_x clock enable                                 8.84 ns
+```
+
+The seed 1 path enters the addition chain of a lane at the `|t|B` field,
+leaves it at the final field and goes on through the bias add. The
+separator between the two fields stops that carry logically (both of its
+operands are `product[0]`), but the timer follows the carry through it, so
+this path is timed longer than any real one. Seeds 2 and 3 end in the row schedule, where the clear strobes and the
+output column are decoded from the increment of `tick`, the same cause as
+the reference window of run 13.
+
+One pair unit alone (`scripts/ooc.sh pair_cost 100 1`, the same list
+without `cost_volume.sv`) was placed at runs 13 and 16. In run 16 its bias
+port is free, as in the narrow unit, so its interpolation lanes carry the
+bias add.
+
+| Run | Commit | LUT | FF | EBR | MULT18 | Seed 1 | Worst path |
+|---|---|---|---|---|---|---|---|
+| 13 | 9ffb051 | 10,492 | 12,714 | 18 | 22 | 143.35 MHz | column history EBR to `old_sum`, 5.05 ns clock to output |
+| 16 | 60d3995 | 11,135 | 12,723 | 18 | 22 | 123.33 MHz | `digits_1` through the addition chain and the bias add to `cost`, 8.11 ns |
 
 ## Not met and not checked
 
-- Run 13 meets the plan (23,046 of 27,000 LUTs) and 100 MHz on seeds 1 and
-  2 with about 0.6 ns to spare. How much of that margin survives in the
-  full device, where the unit's EBRs and multipliers compete with the SGM,
-  was not checked.
+- Run 16 meets the plan (23,003 of 27,000 LUTs) and 100 MHz on seeds 1 to
+  3, the slowest at 106.68 MHz. How much of that margin survives in the full
+  device, where the unit's EBRs and multipliers compete with the SGM, was
+  not checked.
 - The three commits between runs 11 and 12 were not placed one by one, so
   their shares of the saving are not known from placement.
 - Yosys merges the registered copies of the schedule (phase, read strobe,
   column) that each pair unit keeps, because they have the same input. Their
   fan-out is therefore not local to the units, and the worst path of run 13,
-  seed 1, runs through the merged phase register.
+  seed 1, ran through the merged phase register.
+- The timer follows a carry through the separator bits of a shared chain,
+  which stop it logically, so a path from a low field into a high one is
+  timed longer than any real path (seed 1 of run 16). These paths are not
+  marked false.
 - The fast paths of the plan run only for a few hundred clocks after a
   register change, but they are timed like the datapath. They are not marked
   as multicycle.
@@ -245,7 +307,10 @@ MULT18X18D, at 143.35 MHz. Its worst path leaves the column history EBR
   model, the bias saturates narrow costs in four of the six 64-hypothesis
   cases and changes which pair supplies the cost in five. Other bias values
   are not in the cost bench.
+- No cost bench case makes a reference row write wait (the bench counts 0
+  waiting clocks for the reference rows in every case). Only the partner
+  rows' wait is exercised, by `cost_collision_h12`.
 - Runs 1 to 9 used the default seed only. The Fmax figures of single runs
   vary by a few percent with placement.
 - 70 hypotheses were simulated but not placed.
-- Run 10 was not placed on seed 2.
+- Run 10 was not placed on seed 2, and runs 10 to 12 and 14 not on seed 3.
