@@ -94,7 +94,9 @@ module pair_cost
   logic signed [11:0] base_selected;
   logic signed [11:0] column_held;
   logic               read_step;
-  logic [12:0]        read_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [12:0]        read_sum;          // bit 0 only takes the carry in
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     base_selected <= read_base[phase];
