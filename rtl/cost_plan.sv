@@ -13,7 +13,7 @@ module cost_plan
 
   input  logic [1:0]  read_phase,
   output logic [CONTROL_BITS-1:0] control,   // word of read_phase two clocks earlier
-  output logic signed [11:0] lowest_shift,                        // m(canonical 0) - 1
+  output logic signed [11:0] read_base [3],  // highest shift of each phase from m(canonical 0) - 1
   output logic        ready
 );
 
@@ -34,7 +34,7 @@ module cost_plan
   endfunction
 
   // STATE
-  typedef enum logic [2:0] {IDLE, BACK, ORIGIN, LANE, LANE_STORE, EXPANSION, FLUSH, STORE} state_t;
+  typedef enum logic [3:0] {IDLE, BACK, ORIGIN, LANE, LANE_STORE, EXPANSION, FLUSH, DRAIN, STORE} state_t;
   state_t state;
 
   logic [15:0]             offset_used;
@@ -51,8 +51,9 @@ module cost_plan
   logic [4:0]              lane_code_chain [LANES];
   logic [LANE_BITS-1:0]    shortfall [LANES];  // z of each lane
   logic [EXPAND-1:0]       expand_chain;
+  logic [LANES-1:0]        expand_hits;
   logic                    expand_bit_held;
-  logic                    expand_shift;        // expand_bit_held is valid
+  logic [1:0]              expand_shift;        // expand_hits, then expand_bit_held, are valid
   logic [WB-1:0]           window;
 
   // lane results, registered to keep the sequencer out of the critical path
@@ -120,16 +121,13 @@ module cost_plan
 
   // EXPANSION BIT
   // Stage b moves the value of lane i by 2^b at position i - (z mod 2^b).
-  logic expand_bit;
-
-  always_comb begin
+  // The lane terms are registered before their OR, which takes one clock
+  // more per word.
+  always_ff @(posedge clk) begin
     logic [LANE_BITS-1:0] mask;
-    expand_bit = 1'b0;
     mask = LANE_BITS'((1 << stage) - 1);
-    for (int i = 0; i < LANES; i++) begin
-      if (i >= int'(slot) && (shortfall[i] & mask) == LANE_BITS'(i - int'(slot)) && shortfall[i][stage])
-        expand_bit = 1'b1;
-    end
+    for (int i = 0; i < LANES; i++)
+      expand_hits[i] <= i >= int'(slot) && (shortfall[i] & mask) == LANE_BITS'(i - int'(slot)) && shortfall[i][stage];
   end
 
   // SEQUENCER
@@ -148,9 +146,9 @@ module cost_plan
       slot         <= '0;
       first_center <= '0;
       window       <= '0;
-      expand_shift <= 1'b0;
+      expand_shift <= '0;
     end else begin
-      expand_shift <= state == EXPANSION;
+      expand_shift <= {expand_shift[0], state == EXPANSION};
       unique case (state)
         IDLE: begin
           if (changed || !ready) begin
@@ -205,7 +203,9 @@ module cost_plan
           end
         end
 
-        FLUSH: state <= STORE;
+        FLUSH: state <= DRAIN;
+
+        DRAIN: state <= STORE;
 
         STORE: begin
           order <= order + 2'd1;
@@ -232,8 +232,8 @@ module cost_plan
         shortfall[i]       <= shortfall[i+1];
       end
     end
-    expand_bit_held <= expand_bit;
-    if (expand_shift) expand_chain <= {expand_bit_held, expand_chain[EXPAND-1:1]};
+    expand_bit_held <= |expand_hits;
+    if (expand_shift[1]) expand_chain <= {expand_bit_held, expand_chain[EXPAND-1:1]};
   end
 
   // WORD STORE
@@ -241,10 +241,15 @@ module cost_plan
   logic [1:0]    word_phase;
 
   always_comb begin
-    word[WB-1:0] = window;
-    for (int i = 0; i < LANES; i++) word[WB + 5*i +: 5] = lane_code_chain[i];
+    for (int i = 0; i < LANES; i++) word[5*i +: 5] = lane_code_chain[i];
     word[CW-1 -: EXPAND] = expand_chain;
     word_phase = REVERSE ? 2'd2 - order : order;
+  end
+
+  // The partner rows are read at the highest shift of the phase, which the
+  // lanes of that phase see as their window offset plus SAD_LANES - 1.
+  always_ff @(posedge clk) begin
+    if (state == STORE) read_base[word_phase] <= 12'(origin_shift) + 12'(window) + 12'(SAD_LANES - 2);
   end
 
   // Three words of CW bits fill the spare block RAMs of the unit exactly
@@ -258,7 +263,5 @@ module cost_plan
     control_read <= memory[read_phase];
     control      <= control_read;
   end
-
-  assign lowest_shift = 12'(origin_shift) - 12'sd1;
 
 endmodule

@@ -2,7 +2,8 @@
 module cost_rows
   import alphard_pkg::*;
 #(
-  parameter int READ_BITS = 12            // signed read column, may lie outside the image
+  parameter int READ_BITS  = 12,          // signed read column, may lie outside the image
+  parameter bit COMPLEMENT = 1'b0         // deliver inverted values, invalid pixels as 255
 )
 (
   input  logic clk, rst,
@@ -13,66 +14,65 @@ module cost_rows
   input  logic [2:0]           write_slot,     // rectified row modulo 8
   input  rect_pixel_t          write_pixel,
 
-  // window column of rows y-3 .. y+3
-  input  logic                 read_enable,
-  input  logic [READ_BITS-1:0] read_x,
+  // window column of rows y-3 .. y+3, given one clock before the read
+  input  logic                 read_enable_next,
+  input  logic [READ_BITS-1:0] read_x_next,
   input  logic [2:0]           top_slot,       // (y - 3) modulo 8
   input  logic [6:0]           row_inside,     // the row at column position i lies in 0 .. H-1
   output rect_pixel_t          column [7],     // slot order, three clocks after the read, held until the next
   output logic                 column_ok       // all seven pixels valid
 );
 
-  // WRITE REGISTER
-  logic                write_taken;
-  logic [COL_BITS-1:0] write_x_taken;
-  logic [2:0]          write_slot_taken;
-  rect_pixel_t         write_pixel_taken;
+  // READ REGISTER
+  logic                 read_enable;
+  logic [READ_BITS-1:0] read_x;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) write_taken <= 1'b0;
-    else     write_taken <= write_enable;
+    if (rst) begin
+      read_enable <= 1'b0;
+      read_x      <= '0;
+    end else begin
+      read_enable <= read_enable_next;
+      read_x      <= read_x_next;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    write_x_taken     <= write_x;
-    write_slot_taken  <= write_slot;
-    write_pixel_taken <= write_pixel;
-  end
-
-  // WRITE HOLD
+  // WRITE REGISTER AND HOLD
   // A read and a write of the same word in one clock leave the read data
   // undefined, and the read wants the other slot of that word. Such a write
-  // is held for one clock; reads never repeat a column on the next clock and
-  // writes come every third clock, so the hold is always free again.
-  logic                held;
-  logic [COL_BITS-1:0] held_x;
-  logic [2:0]          held_slot;
-  rect_pixel_t         held_pixel;
-
-  logic                store;
-  logic [COL_BITS-1:0] store_x;
-  logic [2:0]          store_slot;
-  rect_pixel_t         store_pixel;
-  logic                collision;
+  // stays in its register until the read column differs. Reads repeat a
+  // column on at most three consecutive clocks and writes come every third
+  // clock, so a write waits two clocks at most and never meets the next one.
+  // The wait is decided a clock ahead from the next read, so that the block
+  // RAMs take their write port and its enables straight from registers.
+  logic                pending;
+  logic [COL_BITS-1:0] pending_x;
+  logic [2:0]          pending_slot;
+  rect_pixel_t         pending_pixel;
+  logic                deferred;              // the pending write meets the read and waits
+  logic                pending_next;
+  logic [COL_BITS-1:0] pending_x_next;
 
   always_comb begin
-    store       = held || write_taken;
-    store_x     = held ? held_x : write_x_taken;
-    store_slot  = held ? held_slot : write_slot_taken;
-    store_pixel = held ? held_pixel : write_pixel_taken;
-    collision   = store && read_enable && store_x == read_x[COL_BITS-1:0];
+    pending_next   = deferred ? pending : write_enable;
+    pending_x_next = deferred ? pending_x : write_x;
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) held <= 1'b0;
-    else     held <= collision;
+    if (rst) begin
+      pending  <= 1'b0;
+      deferred <= 1'b0;
+    end else begin
+      pending  <= pending_next;
+      deferred <= pending_next && read_enable_next && pending_x_next == read_x_next[COL_BITS-1:0];
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (collision) begin
-      held_x     <= store_x;
-      held_slot  <= store_slot;
-      held_pixel <= store_pixel;
+    if (!deferred) begin
+      pending_x     <= write_x;
+      pending_slot  <= write_slot;
+      pending_pixel <= write_pixel;
     end
   end
 
@@ -87,9 +87,9 @@ module cost_rows
     logic [17:0] word_held;              // block RAM output is slow, retime before the rotation
 
     always_ff @(posedge clk) begin
-      if (store && !collision && store_slot[2:1] == 2'(e)) begin
-        if (store_slot[0]) memory[store_x][17:9] <= store_pixel;
-        else               memory[store_x][8:0]  <= store_pixel;
+      if (pending && !deferred && pending_slot[2:1] == 2'(e)) begin
+        if (pending_slot[0]) memory[pending_x][17:9] <= pending_pixel;
+        else                 memory[pending_x][8:0]  <= pending_pixel;
       end
       word      <= memory[read_x[COL_BITS-1:0]];
       word_held <= word;
@@ -137,7 +137,7 @@ module cost_rows
     if (read_taken[1]) begin
       for (int i = 0; i < 7; i++) begin
         column[i].valid <= pixel_ok[i];
-        column[i].value <= pixel_ok[i] ? kept[i][7:0] : 8'd0;
+        column[i].value <= pixel_ok[i] ? kept[i][7:0] ^ {8{COMPLEMENT}} : {8{COMPLEMENT}};
       end
       column_ok <= &pixel_ok;
     end

@@ -17,11 +17,13 @@ and every width follows from ``NUM_HYPOTHESES``.
    * - ``cost_volume.sv``
      - row schedule, reference rows, reference window, combination
    * - ``pair_cost.sv``
-     - partner rows, partner ring, SAD lanes, window, expansion, interpolation
+     - partner rows, partner taps, SAD lanes, expansion, interpolation
    * - ``cost_rows.sv``
      - eight rows of one view, one column of 7 rows per read
    * - ``cost_sad.sv``
      - one integer-shift SAD lane
+   * - ``cost_chain.sv``
+     - carry chain of CCU2C cells with a LUT function per bit
    * - ``cost_parabola.sv``
      - one interpolation lane
    * - ``cost_plan.sv``
@@ -45,12 +47,17 @@ after its read, because the EBR output is registered once before the
 selection.
 
 A read and a write of the same word in one clock would leave the read
-undefined. Such a write is held for one clock. Reads never repeat a column on
-consecutive clocks and writes come every third clock, so one hold is enough.
-The incoming pixel is registered once before the hold and the read column
-comes from a register, so the hold decision starts at flip-flops. Because the
-hold already prevents the collision, the row memories carry ``no_rw_check``,
-which keeps yosys from adding its own bypass logic.
+undefined. The incoming pixel is registered, and where the read meets its
+word the write waits in that register until the read column differs. The
+partner rows are read on every clock and repeat a column on at most three
+consecutive clocks, and writes come every third clock, so a write waits two
+clocks at most and never meets the next one. The rows take the read column
+and strobe one clock before the read and register them, so the wait is
+decided a clock ahead and held in a flip-flop. The block RAM write port and
+its byte enables then come straight from registers. Because the wait already
+prevents the collision, the row memories carry ``no_rw_check``, which keeps
+yosys from adding its own bypass logic. The partner rows deliver inverted
+values (255 for an invalid pixel), which the SAD lanes add directly.
 
 Pair unit
 ---------
@@ -61,13 +68,18 @@ order, the wide unit in reverse order. In that canonical order ``m`` never
 falls and grows by at most one per hypothesis, so both units are the same
 hardware with a parameter ``REVERSE``.
 
+The hypotheses of clock phase ``g`` need the shifts from the window offset
+``w_g`` of the phase to ``w_g + HL + 1``. Every phase has its own ``L = HL +
+2`` SAD lanes' worth of partner columns, so lane ``k`` computes shift ``w_g
++ k`` in phase ``g`` and the lanes deliver the window of the phase directly.
+Where the phases' windows overlap, a shift is computed more than once.
+
 The row schedule of ``cost_volume`` decodes every strobe from its next
 state, so that each one leaves a register. The phase, the two clear
 strobes, the partner read and the reference column reach the pair units one
 clock early and are registered again inside each unit, which keeps their
-fan-out of several hundred loads local to the unit. The partner read column
-``partner_column + m_min - 1`` is formed in that register. The reference rows
-are read one clock earlier than the partner rows for the same reason.
+fan-out of several hundred loads local to the unit. The reference rows are
+read one clock earlier than the partner rows for the same reason.
 
 .. list-table::
    :header-rows: 1
@@ -76,39 +88,36 @@ are read one clock earlier than the partner rows for the same reason.
      - Rule
      - 64 hypotheses
      - 70 hypotheses
-   * - SAD lanes ``L``
-     - ``ceil(NUM_SHIFTS / 3)``
-     - 23
-     - 25
-   * - Ring ``N``
-     - ``3L - 1`` partner columns
-     - 68
-     - 74
-   * - Interpolation lanes
+   * - Interpolation lanes ``HL``
      - ``ceil(NH / 3)``
      - 22
      - 24
+   * - SAD lanes ``L``
+     - ``HL + 2``
+     - 24
+     - 26
    * - Hypotheses per clock
      - groups of the three clock phases
      - 22, 21, 21
      - 24, 23, 23
 
-Partner ring
+Partner taps
 ~~~~~~~~~~~~
 
-The ring holds ``N`` partner columns (7 pixels and an all-valid bit each) and
-turns by ``L`` positions every clock. The lanes tap positions 0 to ``L - 1``
-only. After the 3 clocks of a pixel the ring has turned by ``3L = N + 1``,
-which is one column, so a single register (position ``N - 2``) takes the new
-column once per pixel and the ring needs no other multiplexer. In phase
-``g`` lane ``k`` sees shift ``((k + gL) mod N + 1) mod N``. The last lane of
-phase 2 repeats shift 1 and is ignored, so the ring covers ``N`` shifts,
-``NUM_SHIFTS`` or more.
+The taps hold ``L`` partner columns (7 pixels and an all-valid bit each) for
+the phase of the current clock. After its tap clock a phase moves down by one
+place into a two-clock wait and comes back with a new column in the top
+place, one pixel further on. The taps and the wait hold ``3L - 2`` columns
+and need no multiplexer.
 
-At the start of a depth row the ring is filled with one column per clock for
-``N`` clocks. A column inserted ``d`` clocks before the first tap clock ends
-at relative shift ``(N - 1 - dL) mod N``, so the fill reads the partner rows
-in steps of ``L`` columns modulo ``N``.
+The partner rows are read on every clock, at the column that enters the top
+place four clocks later. That is ``x + 3 + m_min - 1 + w_g + L - 1`` for the
+pixel ``x`` and phase ``g`` of that tap clock. The plan supplies the three
+sums ``m_min - 1 + w_g + L - 1`` as read bases. The unit adds the base of
+the coming phase to its own copy of the pixel column, with the pixel step as
+the carry in, and the rows register the sum. A phase's columns come
+from the reads of its last ``L`` pixels, so a row starts with reads for pixel
+``-6 - (L - 1)``, ``3 (L - 1) + 4`` clocks before the first tap clock.
 
 SAD lanes
 ~~~~~~~~~
@@ -129,15 +138,33 @@ such columns in the window, without storing a flag per column. The sum is
 then shifted right by ``COST_SHIFT`` and saturated to 8 bits. The row starts
 at pixel -6 with cleared sums, which gives the history of pixel 0.
 
-Window and expansion
-~~~~~~~~~~~~~~~~~~~~
+The packer adds two carry cells (4 LUTs) at the ends of every carry chain,
+so the sums of a lane share three chains, one field per sum:
 
-The three phase groups of a pixel are gathered into one vector of ``N``
-shifts (8-bit SAD and available bit). In phase ``g`` the hypotheses of group
-``g`` need at most ``HL + 2`` consecutive shifts starting at the group's
-window offset ``w_g``. A shifter selects them in two clocks, and the triples
-``(sad(j-1), sad(j), sad(j+1))`` are formed with their combined available
-bit.
+* the seven differences ``r + ~p + 1`` and, on top, the last level of the
+  column sum
+* the two pair sums of one column and, on top, the four pair sums of the
+  next
+* the drop ``old - column`` and, on top, the running sum minus the drop
+
+Between two fields sits a separator bit, which propagates nothing. It
+generates the carry into the field above and its sum bit is the carry out of
+the field below. A negative difference is kept in ones' complement and its
++1 enters a field of the column sum as the carry. The chains are CCU2C cells
+placed by hand (``cost_chain.sv``), because yosys keeps LUT logic in front of
+an inferred adder in separate LUTs. With a LUT function per bit, the pair
+sums take each difference in ones' complement inside the adder: a bit adds
+``(a ^ ~b) + (c ^ d)``, with the bits of two differences on ``a`` and ``c``.
+The generate of a CCU2C half is the LUT4 with ``c`` and ``d`` low, so ``b``
+takes the not-negative bit of the left difference and ``d`` the negative bit
+of the right one.
+
+Triples and expansion
+~~~~~~~~~~~~~~~~~~~~~
+
+The lanes of a phase hold the shifts ``w_g`` to ``w_g + L - 1``, so lane
+``k``, ``k + 1`` and ``k + 2`` give the triple ``(sad(j-1), sad(j),
+sad(j+1))`` around relative centre ``k + 1`` with its combined available bit.
 
 The expansion network then gives lane ``i`` the triple of its centre shift.
 Lane ``i`` takes the triple ``z_i`` places below it, where ``z_i`` never falls
@@ -152,27 +179,42 @@ Interpolation
 ~~~~~~~~~~~~~
 
 Each lane evaluates ``C = clamp(c0 + (|t| (16A + |t|B) + 256) >> 9)``. A
-negative ``t`` swaps ``c_m`` and ``c_p``, which negates ``A`` only. The
-inner product ``|t|B`` uses ``|t| = 4e + f`` with ``e`` in 0 to 2 and ``f`` in
--1 to 2 and one adder. The outer product ``|t|u`` (``u`` 15 bits signed,
-``|u| <= 8160``) is on one MULT18X18D per lane, and its bits 17 to 8 are
-exact because ``|t|u <= 65280``. The lane takes 4 clocks.
+negative ``t`` negates ``A`` only, and ``B`` is the same for both orders of
+the outer costs, so ``16A`` is taken in ones' complement and the missing 1
+enters ``u = 16A + |t|B`` as a carry. The inner product ``|t|B`` uses ``|t| =
+4e + f`` with ``e`` in 0 to 2 and ``f`` in -1 to 2 and one adder. The outer
+product ``|t|u`` (``u`` 15 bits signed, ``|u| <= 8160``) is on one MULT18X18D
+per lane, and its bits 17 to 8 are exact because ``|t|u <= 65280``. With
+``product = |t|u >> 8`` the result is ``c0 + (product >>> 1) + product[0]``.
+The lane takes 4 clocks and its sums share two carry chains, separated as in
+the SAD lanes: an inferred addition (``plus + minus``, ``|t|B``, the result)
+and a hand-placed subtraction (``A``, ``B``, ``u``), which takes ``16A`` in
+ones' complement inside its LUTs. The separators of the inferred chain are
+signals, because ``opt_expr -fine`` in ``synth_ecp5`` splits an inferred
+chain at any bit with two constant operands.
+
+The last clock of a lane also adds the pair unit's bias port, which is
+``NARROW_BIAS`` for the narrow unit and 0 for the wide one. The specification
+adds the bias to the clamped cost, so a negative sum gives the bias itself
+and the lane delivers ``sum < 0 ? bias : min(255, sum + bias)``. Doing this
+next to the clamp keeps the add out of the combination clock.
 
 Per-frame plan
 ~~~~~~~~~~~~~~
 
 ``cost_plan`` derives one control word per phase from ``o_k`` and ``s_k``:
-the window offset, the ``{t < 0, e, f}`` code of every lane and the
-expansion bits. It walks the lanes in order of canonical hypothesis with
-``p`` stepped by ``s_k``, two clocks a lane (the wide unit first steps ``p``
-back by ``s_k (NH - 1)``), then forms each expansion bit in one clock and
-registers it before it enters the word. Whether ``p`` steps after a lane
-depends only on the lane, so it comes from a table built at elaboration. The
-three words go into 6 EBRs of the unit. A word written while the datapath
-reads another can only happen while ``ready`` is low, so this memory also
-carries ``no_rw_check``. The plan restarts whenever the offset or step
-register differs from the one it was made with, and ``ready`` is low until
-it is done.
+the ``{t < 0, e, f}`` code of every lane and the expansion bits. It walks the
+lanes in order of canonical hypothesis with ``p`` stepped by ``s_k``, two
+clocks a lane (the wide unit first steps ``p`` back by ``s_k (NH - 1)``),
+then forms the lane terms of each expansion bit in one clock and their OR
+in the next, and registers the bit before it enters the word. Whether ``p``
+steps after a lane depends only on the lane, so it comes from a table built
+at elaboration. The three words go into 6 EBRs of
+the unit, and the read base of each phase, from the window offset, goes
+into a register. A word written while the datapath reads another can only
+happen while ``ready`` is low, so this memory also carries ``no_rw_check``.
+The plan restarts whenever the offset or step register differs from the one
+it was made with, and ``ready`` is low until it is done.
 
 .. list-table::
    :header-rows: 1
@@ -180,11 +222,11 @@ it is done.
    * - Plan
      - Clocks after a register change
    * - narrow, 64 hypotheses
-     - 377
+     - 380
    * - wide, 64 hypotheses
-     - 440
+     - 443
    * - wide, 70 hypotheses
-     - 488
+     - 491
 
 The registers change only at a trigger, at least 4 row slots before the
 first depth row, so the plan is always ready in time. ``ready`` is internal,
@@ -194,14 +236,14 @@ before the first row.
 Combination and output
 ----------------------
 
-Each pair unit delivers its lanes 16 clocks after the tap clock, one phase
+Each pair unit delivers its lanes 12 clocks after the tap clock, one phase
 group per clock. The wide unit's lane ``i`` of phase ``g`` carries canonical
 hypothesis ``NH - a_g - HL + i``, where ``a_g`` is the first hypothesis of
 group ``g``, so both units deliver the same group in the same clock, the
-wide one reversed. The combination first adds ``NARROW_BIAS`` to each narrow
-cost, saturating at 255, in the same clock as the compare. It then takes the
-lower available cost, prefers the narrow pair on a tie and gives 255 where
-neither is available. A pair that the row marks unusable is never available.
+wide one reversed. The narrow costs arrive with ``NARROW_BIAS`` already
+added (see Interpolation). The combination takes the lower available cost,
+prefers the narrow pair on a tie and gives 255 where neither is available. A
+pair that the row marks unusable is never available.
 
 .. list-table::
    :header-rows: 1
@@ -223,40 +265,47 @@ usable flag.
 Resources
 ---------
 
-The out-of-context runs are recorded in ``runs/ooc/cost.md``. LUT is the
-nextpnr TRELLIS_COMB count of run 10 at 64 hypotheses, and the plan column is
-the architecture's budget.
+The out-of-context runs are recorded in ``runs/ooc/cost.md``. The figures
+below are those of run 16 (commit 60d3995) at 64 hypotheses, with LUT as the
+nextpnr TRELLIS_COMB count, and the plan column is the architecture's
+budget. The pair unit was placed alone on seed 1, with its bias port free as
+in the narrow unit, and the whole unit on seeds 1 to 3.
 
 .. list-table::
    :header-rows: 1
 
    * - Block
      - LUT, plan
-     - LUT, run 10
+     - LUT, run 16
      - FF
      - EBR
      - MULT18X18D
+     - Fmax at 100 MHz
    * - one pair unit
      - 12,000
-     - 15,606
-     - 13,685
+     - 11,135
+     - 12,723
      - 18
      - 22
+     - 123.33 MHz
    * - whole cost volume
      - 27,000
-     - 32,730
-     - 28,403
+     - 23,003
+     - 26,419
      - 40
      - 44
+     - 114.52, 106.68 and 113.17 MHz
 
-The pair unit is 30% over its LUT plan. In synthesis (LUT4 plus two per
-CCU2C) the 23 SAD lanes take 6,693 of 13,788, the 22 interpolation lanes
-2,948, the plan 512, the partner rows 150, and the ring, window and
-expansion about 3,490. About 1,800 further LUTs are added in packing.
+In synthesis (LUT4 plus two per CCU2C) the narrow pair unit counts 10,485.
+The 24 SAD lanes take 4,968, about 207 each, the 22 interpolation lanes
+2,838 (129 each, of which the bias takes 26), the plan 498, the partner rows
+115, and the taps, triples, expansion and history read 2,066. Packing adds
+650 LUTs, most of them carry cells at the ends of chains. In the wide unit
+the bias is 0 and its logic is removed.
 
 Every pair unit uses 4 EBRs for its rows, 6 for its control words
-(``CONTROL_BITS`` is 195 at 64 hypotheses and 215 at 70, under 6 x 36) and
-8 for the column histories (253 bits at 64 hypotheses and 275 at 70, under
+(``CONTROL_BITS`` is 189 at 64 hypotheses and 209 at 70, under 6 x 36) and
+8 for the column histories (264 bits at 64 hypotheses and 286 at 70, under
 8 x 36). The reference rows take 4 EBRs. The whole unit uses 40 EBRs, 16 more
 than before the histories moved, and 44 MULT18X18D (48 at 70 hypotheses).
 
@@ -267,8 +316,10 @@ Verification
 testbench with the package at 64 and at 70 hypotheses, and compares
 ``cost.hex``, ``pair.hex``, ``avail.hex`` and ``refwin.hex`` bit for bit for
 every pixel, fed with the slot cadence of the schedule (2,160 clocks). It also
-checks the stream timing of every row. A missing vector file or any
-mismatch fails the run.
+checks the stream timing of every row, and that no row write arrives while
+an earlier one waits, which would lose it. It prints the number of clocks
+with a waiting write per row instance. A missing vector file, any mismatch or a lost write
+fails the run.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +336,9 @@ mismatch fails the run.
      - ``s`` = 85/256 for both pairs, ``t`` from -8 to +8
    * - ``cost_small_step_h12``
      - narrow ``s`` = 1/256 at offset -125 px, wide ``s`` = 2/3 at +125 px
+   * - ``cost_collision_h12``
+     - partner reads meet the row writes, narrow ``s`` = 1/256 at 1 px, wide
+       ``s`` = 1/128 at 1.6 px, 15,360 clocks of waiting writes per partner
    * - ``cost_nh70_h12``
      - 70 hypotheses, narrow ``s`` = 1 at ``t`` = +8, wide ``s`` = 77/256
 
