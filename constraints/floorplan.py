@@ -2,18 +2,45 @@
 
 # REGIONS (tile columns and rows, inclusive)
 REGIONS = {
-    "sgm":  ("aggregate.", (50, 40, 112, 92)),
+    "sgm": ("aggregate.", (50, 40, 112, 92)),
 }
 
 # CONSTRAINTS
 # Logic cells only; I/O cells sit at their pins and block RAMs in their rows.
+# The carry cells that nextpnr adds at the ends of a chain follow the chain.
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
+
+
+def neighbours(cell):
+    for _, port in cell.ports:
+        net = port.net
+        if net is None:
+            continue
+        if net.driver.cell is not None:
+            yield net.driver.cell.name
+        for user in net.users:
+            yield user.cell.name
+
 
 for region, (prefix, (x0, y0, x1, y1)) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    count = 0
+    members, chain_ends = set(), set()
     for name, cell in ctx.cells:
         if name.startswith(prefix) and cell.type in LOGIC:
-            ctx.constrainCellToRegion(name, region)
-            count += 1
-    print(f"floorplan: {count} cells of {prefix[:-1]} in region {region} ({x0},{y0})-({x1},{y1})")
+            members.add(name)
+    ends = {}
+    for name, cell in ctx.cells:
+        if name.startswith("$nextpnr_CCU2C"):
+            ends[name] = set(neighbours(cell))
+    # the two halves of an end cell reach the chain one after the other
+    grown = True
+    while grown:
+        grown = False
+        for name, near in ends.items():
+            if name not in chain_ends and near & (members | chain_ends):
+                chain_ends.add(name)
+                grown = True
+    for name in sorted(members | chain_ends):
+        ctx.constrainCellToRegion(name, region)
+    print(f"floorplan: {len(members)} cells of {prefix[:-1]} and {len(chain_ends)} chain ends "
+          f"in region {region} ({x0},{y0})-({x1},{y1})")

@@ -289,12 +289,16 @@ module tb_rate;
       $fwrite(out, "N %0d %0d %0d\n", $time / 1000, dut.pack.number, dut.pack.row_y);
   end
 
-  // Every frame either gets a slot of the SDRAM ring or is dropped whole.
+  // Every frame either gets a slot of the SDRAM ring or is dropped whole. A
+  // drop shows as the writer's frame state entering F_DROPPING (2).
+  logic [1:0] frame_state_seen = 2'd0;
+
   always @(posedge dut.clk_sdram) begin
     if (dut.ring.ring.allocate)
       $fwrite(out, "G %0d %0d 1 %0d\n", $time / 1000, dut.ring.ring.head[1], dut.ring.ring.used);
-    if (dut.ring.ring.frame_dropped)
+    if (dut.ring.ring.frame_state == 2'd2 && frame_state_seen != 2'd2)
       $fwrite(out, "G %0d %0d 0 %0d\n", $time / 1000, dut.ring.ring.cur_frame, dut.ring.ring.used);
+    frame_state_seen <= dut.ring.ring.frame_state;
   end
 `endif
 

@@ -9,7 +9,7 @@ The narrow bias added later for the weakly textured floor (below) moved
 these figures by at most 0.3 points, and its table gives both.
 
 - Command: `PYTHONPATH=model python3 -m alphard.accuracy --out build/model/accuracy`
-- Source: working tree
+- Source: a working tree whose model matched commit 2c23f25, the "before" column of the bias table below; the release figures are at the end
 - Time: 2 min 30 s for the six frames, about 20 s of it per frame
 
 Bars: at least 95% of valid, non-occluded pixels within one hypothesis step of
