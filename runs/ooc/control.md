@@ -66,3 +66,20 @@ Only one seed was run per unit, and no run placed the units together or in the f
 The register file's active outputs fan out to the rectifiers and the pair units, which an
 out-of-context run does not see. The timer does not cover the crossings of the capture. They
 use the `rtl/lib` modules and are listed in the frame control note.
+
+## Register file at the release RTL
+
+The register file enables each scalar staging register with a registered
+one-hot hit and one common go (commit 0fa71d9), after run 4 of the full
+device failed on the decoded write enable. `scripts/ooc.sh regfile 100
+<seed> rtl/alphard_pkg.sv rtl/regfile.sv` at commit 91495ec:
+
+| Seed | TRELLIS_COMB | FF | EBR | Fmax |
+|---|---|---|---|---|
+| 1 | 902 | 3,754 | 5 | 105.61 MHz |
+| 2 | 902 | 3,754 | 5 | 107.89 MHz |
+
+Both seeds end in the register read-back, from the staging RAM output
+(4.85 ns clock to output, no output register) through the read multiplexer
+into `bus_rdata`. That path serves only register reads and meets 100 MHz
+with 0.5 ns to spare, so it was left as it is.

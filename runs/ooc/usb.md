@@ -28,3 +28,16 @@ after:  Info: Max delay posedge core_clk -> posedge clk     : 3.32 ns
 The 3.32 ns path from core to usb is the acknowledge data, which the usb side reads only after the synchronized `ack`, so it is bounded by one usb clock (10 ns) and not by the single-clock timing above.
 
 Not covered by this run: the I/O cells and the pin timing, which nextpnr does not time (see the interface timing budget of the USB bridge note), and `soft_reset` (60 LUT4 and 78 flip-flops after synthesis, not placed). The IOLOGIC packing was checked separately by placing `usb_pads` on the committed pins with a small loopback top: 36 tristate, 39 output and 34 input registers were packed, and nextpnr stops with an error for any register marked `syn_useioff` that it cannot pack.
+
+## Bridge at the release RTL
+
+The bridge decodes the operation and address as the command word is taken,
+and its small FIFOs keep registered flags (commit 0fa71d9), after run 4 of
+the full device failed on the address compare in the execute clock. The
+same top (`tests/unit/usb/usb_ooc.sv`, now with `rtl/lib/reset_handshake.sv`
+in the file list) at commit 91495ec, `scripts/ooc.sh usb_ooc 133 <seed>`:
+
+| Seed | TRELLIS_COMB | FF | usb clock | core clock |
+|---|---|---|---|---|
+| 1 | 503 | 391 | 179.18 MHz | 213.13 MHz |
+| 2 | 503 | 391 | 184.43 MHz | 251.07 MHz |
