@@ -157,10 +157,15 @@ what has been run.
        (87%) against the plan's 60,300 (72%), and about 93% at 70
        hypotheses.
      - high
-     - Partly done. The column histories moved to EBR and the interpolation
-       products to MULT18, bringing the cost volume to 32,730 LUTs and 28,403
-       flip-flops; the device is at 80% LUT fill, listed as a known issue.
-     - Out-of-context runs of each unit and the full-device utilization.
+     - Fixed by implementation. The column histories moved to EBR, the
+       interpolation products to MULT18, and the sums of the cost volume and
+       the SGM into shared carry chains, which pay nextpnr's two chain-end
+       cells once per chain instead of once per sum. Packed in context at
+       commit 91495ec the cost volume takes 22,570 TRELLIS_COMB, the SGM
+       14,374 and the device 53,314 of 83,640 (63.7%).
+     - Out-of-context runs of each unit (cost volume 23,003, one pair unit
+       11,135, SGM 14,375) and the packed full design (``make test``,
+       ``build/synth/area.txt``).
    * - R8
      - A core soft reset also held the USB bridge chip in reset for 1 ms and
        cleared ``SENSOR_CONTROL``, so the host could not reach the engine and
