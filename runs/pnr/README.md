@@ -225,3 +225,27 @@ and the bridge budget failed as in run 3 (input hold -2.595 ns).
 MIB_R95C18:SPICB0) was packed into I/O logic, which the Trellis database
 does not describe for that tile type. Commit 09de815 keeps that register
 in the fabric.
+
+## Run 5: run 4's fixes with the reset handshakes, and the heap placer with a region (commit d470f64)
+
+The netlist of commit d470f64 (the SGM area work, run 4's fixes and the
+reset handshakes; 64,019 TRELLIS_COMB, 76%). Seeds 1 to 4 were started
+with router1; seeds 2 to 4 were stopped during routing when the cost
+volume work landed, so that the release run got the cores. Seed 1 had
+25,000 arcs over capacity after 45 minutes of routing and was stopped too.
+Its post-placement estimate was 59.41 MHz for the core (run 4: 45 to 51).
+
+The same netlist was placed with the heap placer and the SGM region of
+`constraints/floorplan.py` (columns 50 to 112, rows 40 to 92) on seeds 1
+and 2. Neither placed:
+
+```
+ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_2981$CCU2_COMB0' of type
+'TRELLIS_COMB' after 10001 attempts, check constraints and utilisation.
+```
+
+The cell is a chain-end carry cell that nextpnr adds to a chain of the SGM.
+The first script left those cells out of the region; the second took every
+chain-end cell reached from a constrained cell into the region and failed
+the same way on seed 2. The region was not tried larger, and the release
+flow keeps the static placer without regions.
