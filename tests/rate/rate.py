@@ -373,8 +373,9 @@ def report(check, results, bench, core_ns, stall):
     summary = [f"frames {len(results)}, exact {sum(r['outcome'] == 'exact' for r in results)}, "
                f"dropped whole {sum(r['outcome'] == 'dropped whole' for r in results)}, "
                f"rows dropped {sum(r['dropped'] for r in results)}",
-               f"worst latency to the output row FIFO {max(latencies, default=float('nan')):.1f} us "
-               f"(limit {LATENCY_LIMIT_US:.0f} us), core clock {core_ns * 1000:.0f} ps"]
+               (f"worst latency to the output row FIFO {max(latencies):.1f} us (limit {LATENCY_LIMIT_US:.0f} us), "
+                if latencies else "latency not measured (no internal probes), ") +
+               f"core clock {core_ns * 1000:.0f} ps"]
     if stall and len(bench["stall"]) == 2:
         stalled = [r for r in results if r["stalled"]]
         kept = [r["frame"] for r in stalled if r["outcome"] == "exact"]
