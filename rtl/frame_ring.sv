@@ -432,13 +432,14 @@ module frame_ring #(
   assign reader_request = reader == R_REQUEST && read_armed;
 
   // Room in the IN FIFO. The free count arrives a clock old and is compared
-  // here in another clock, so up to three words of the previous page and one
-  // in flight may be missing from it; four words more are asked for.
+  // here in another clock, so up to three words of the previous page and two
+  // in flight (one in the IN FIFO's input register) may be missing from it;
+  // five words more are asked for.
   logic room_row, room_trailer;
 
   always_ff @(posedge clk) begin
-    room_row     <= in_free >= 11'(ROW_WORDS + 4);
-    room_trailer <= in_free >= 11'(TRAILER_WORDS + 4);
+    room_row     <= in_free >= 11'(ROW_WORDS + 5);
+    room_trailer <= in_free >= 11'(TRAILER_WORDS + 5);
   end
 
   always_ff @(posedge clk) begin

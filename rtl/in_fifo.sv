@@ -36,11 +36,22 @@ module in_fifo (
   logic        copy_last;
   logic [2:0]  copy_epoch;
 
+  // The frame reader sits beside the SDRAM pins and the crossing beside the
+  // bridge, so every word is registered once on the way.
+  logic        push;
+  logic [35:0] push_word;
+
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) push <= 1'b0;
+    else           push <= in_valid;
+
+  always_ff @(posedge sdram_clk) push_word <= {in_epoch, in_last, in_data};
+
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) crossing (
     .wr_clk  (sdram_clk),
     .wr_rst  (sdram_rst),
-    .wr_en   (in_valid),
-    .wr_data ({in_epoch, in_last, in_data}),
+    .wr_en   (push),
+    .wr_data (push_word),
     .wr_full (crossing_full),
     .wr_free (crossing_free),
     .rd_clk  (usb_clk),

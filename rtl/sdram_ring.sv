@@ -48,6 +48,17 @@ module sdram_ring #(
   inout  wire  [31:0] sdram_dq
 );
 
+  // RESET COPIES
+  // The row FIFO's read side, the frame ring and the IN FIFO's write side are
+  // placed apart, and a reset net spanning all three kept its driver far from
+  // most of its loads. Each takes its own copy, asserted with the reset and
+  // released one clock after it, all in the same clock.
+  logic rst_rows, rst_ring, rst_in;
+
+  reset_copy rows_reset (.clk, .arst(rst), .rst_in(rst), .rst_out(rst_rows));
+  reset_copy ring_reset (.clk, .arst(rst), .rst_in(rst), .rst_out(rst_ring));
+  reset_copy in_reset   (.clk, .arst(rst), .rst_in(rst), .rst_out(rst_in));
+
   // ROW FIFO
   logic        rd_valid, rd_first, rd_last, rd_ready;
   logic [31:0] rd_data;
@@ -55,7 +66,7 @@ module sdram_ring #(
   row_fifo rows (
     .core_clk, .core_rst,
     .rec_begin, .rec_accept, .rec_we, .rec_index, .rec_data, .rec_commit, .rec_length,
-    .sdram_clk(clk), .sdram_rst(rst),
+    .sdram_clk(clk), .sdram_rst(rst_rows),
     .rd_valid, .rd_data, .rd_first, .rd_last, .rd_ready
   );
 
@@ -80,7 +91,7 @@ module sdram_ring #(
     .T_WR_CLOCKS (T_WR_CLOCKS),
     .READ_LATENCY(READ_LATENCY)
   ) ring (
-    .clk, .rst, .core_rst, .ready,
+    .clk, .rst(rst_ring), .core_rst, .ready,
     .rec_valid(rd_valid), .rec_data(rd_data), .rec_first(rd_first), .rec_last(rd_last),
     .rec_ready(rd_ready),
     .in_valid, .in_data, .in_last, .in_epoch, .in_ready, .in_free,
@@ -100,7 +111,7 @@ module sdram_ring #(
   // The IN FIFO also counts the lost frames, in the core domain, so the
   // count survives the sdram and usb resets that cause most losses.
   in_fifo to_usb (
-    .sdram_clk(clk), .sdram_rst(rst),
+    .sdram_clk(clk), .sdram_rst(rst_in),
     .in_valid, .in_data, .in_last, .in_epoch, .in_ready, .in_free,
     .usb_clk, .usb_rst, .usb_valid, .usb_data, .usb_last, .usb_ready, .usb_sent,
     .core_clk, .core_rst, .dropped_frames
