@@ -9,35 +9,87 @@ edges: the sensors enter on the left (banks 6 and 7), the bridge on the top
 4 and 8), with PLL0 at the lower-right corner and the bridge PLL at the
 upper-right corner.
 
-Current placement
------------------
+Placement of the released image
+-------------------------------
 
-No placement constraint is applied yet. The static placer of nextpnr chose
-the arrangement shown in ``runs/pnr/placement_first.png`` (run 1, seed 2):
+The flow places with the static placer of nextpnr and no region, because
+that placer does not honour regions (below). The arrangement it chooses
+follows the data flow. The figures are the middle 80% of each unit's
+placed cells in tile columns and rows, counted from the top left.
 
-* The cost volume (32,700 LUTs, 40 EBR, 44 MULT18) fills the left half,
-  next to the sensor pins and the rectifiers.
-* The three rectifiers (16 EBR and 14 MULT18 each) sit at the top left.
-* The SGM (18,800 LUTs, 64 EBR) fills the upper right, using the EBR rows of
-  that half.
-* The winner and the row packer sit at the lower right, near the SDRAM ring
-  and the SDRAM pins.
+The picture and the table below are seed 1 of run 6 (commit 91495ec),
+the first run under the plan's total of 60,300 LUTs.
 
-This order follows the data flow from left to right, which is what we want.
-The failing core paths of run 1 were control strobes and register-file
-enables that cross the whole device, not the datapath between neighbouring
-units.
+==============================  ==========  ===========  ==========
+Unit                            Cells       Columns      Rows
+==============================  ==========  ===========  ==========
+``costs.u_wide``                23,117      7 to 77      8 to 48
+``costs.u_narrow``              23,112      8 to 84      57 to 89
+``aggregate.vertical_paths``    13,689      86 to 121    15 to 84
+``g_rectifier`` (three)         12,490      16 to 61     11 to 66
+``aggregate.horizontal_path``   9,712       94 to 119    5 to 75
+``select`` (winner)             6,864       79 to 122    31 to 90
+``registers``                   3,159       41 to 67     8 to 80
+``ring.ring``                   2,292       84 to 118    86 to 93
+``g_capture`` (three)           1,806       12 to 40     30 to 79
+``frame_sequencer``             1,272       33 to 68     3 to 86
+``pack``                        1,182       62 to 78     84 to 92
+``ring.to_usb``                 1,167       71 to 87     3 to 75
+``bridge``                      910         66 to 85     2 to 13
+==============================  ==========  ===========  ==========
 
-Planned constraints
--------------------
+The two pair units of the cost volume fill the left two thirds, the wide
+unit above the narrow one, with the rectifiers and the sensor captures
+between them and the sensor pins. The SGM takes the right third and the
+winner sits beside it, so the 512-bit cost vector crosses once from left
+to right. The frame ring lies along the bottom edge by the SDRAM pins, and
+the IN FIFO's write side climbs the right side to the bridge at the top.
+The register file and the sequencer sit in the middle columns and reach
+every unit, which is why their strobes were the first paths to fail in
+runs 1 to 3 and now leave registers.
 
-* Keep the cost volume, its line buffers and its 40 EBRs in the left half
-  and the SGM with its 64 EBRs in the right half, so that the 512-bit cost
-  vector crosses the middle once.
-* Give the register file a register copy of its active outputs in each half,
-  so that no static register path crosses the device.
-* Keep the SDRAM ring and the row FIFO in the lower right, beside PLL0 and
-  the bank-3 and bank-4 pins.
+``runs/pnr/placement.png`` draws the placement, one colour per top-level
+unit, and ``runs/pnr/placement_legend.txt`` names the colours.
 
-nextpnr-ecp5 takes region constraints only through its Python interface
-(``--pre-place``); the flow does not use them yet.
+Fixed placements
+----------------
+
+* Every sensor, bridge and SDRAM register that can sit in the I/O logic
+  beside its pad does.
+* The register of ``sdram_we_n`` cannot, because the bitstream database does
+  not describe the I/O logic of its tile (SPICB0 at AD3), so it is a fabric
+  flip-flop fixed two rows above the pin (``X18/Y93/SLICEA.FF0``) by a
+  ``BEL`` attribute in ``sdram_phy.sv``.
+* The clock buffer of the bridge clock is instantiated in the top level, so
+  that PLL1 is fed back from the global network (clock and reset plan).
+
+Reset copies
+------------
+
+A synchronizer output that resets a whole unit is a high-fanout net, and
+the placer put such a source far from its loads: in run 4 the sdram reset
+synchronizer sat 90 columns from the frame ring. Each core unit therefore
+takes its own leaf of the core reset tree, and the ring takes its own copy
+of the sdram reset. A leaf has only local loads, so the placer keeps it
+beside them.
+
+Regions
+-------
+
+``constraints/floorplan.py`` is a ``--pre-place`` script that puts the
+logic cells of the SGM (``aggregate``) into columns 50 to 112 and rows 40
+to 92. It was written after run 4, where the SGM's horizontal path spread
+over 70 by 54 tiles and its look-ahead loop set the core clock on seed 4.
+``scripts/pnr.sh`` applies it with ``PREPLACE=constraints/floorplan.py``.
+
+Only the heap placer honours regions. The static placer, which the flow
+uses because it was faster and gave shorter wires on this design, places
+the constrained cells like any other, so the regions are not part of the
+release flow.
+
+With the heap placer the region did not place at all. On run 5's netlist
+(seeds 1 and 2) the placer could not legalize the carry cells that nextpnr
+adds at the ends of the SGM's chains, first with those cells outside the
+region and then with them inside it (``runs/pnr/README.md``, run 5). Since
+run 6 met the core clock on two seeds without a region, the regions stay
+out of the flow.

@@ -284,3 +284,20 @@ read pointer through `rec_ready` and the controller's write pop, nor the two
 cross-domain paths of `row_fifo`, which are synchronizer inputs and were not
 judged. The margin at 167 MHz depends on the seed, and between the two last
 code changes one seed fell to 166.1 MHz.
+
+## Reset copies and the registered IN FIFO input
+
+The release run at 91495ec missed the sdram clock in the full device on the
+reset net of the ring (seed 1, 7.53 ns of route from the reset leaf) and on
+the push from the frame reader into the IN FIFO (seed 2). Commit 3deebc5
+gives the row FIFO's read side, the frame ring and the IN FIFO's write side
+each a reset copy, and registers every word once on its way into the IN
+FIFO, with one more word of room asked for. The same flow, adding
+`rtl/lib/reset_copy.sv` to the file list:
+
+| Commit | Seed 1 | Seed 2 | usb clock, seeds 1 and 2 | core clock, seeds 1 and 2 |
+|---|---|---|---|---|
+| 3deebc5 | 171.26 MHz | 178.51 MHz | 152.60, 154.61 MHz | 117.08, 128.49 MHz |
+
+Every clock is constrained at 167 MHz here, so the usb and core figures
+stand against their own marks of 133 and 100 MHz.
