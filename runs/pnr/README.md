@@ -249,3 +249,78 @@ The first script left those cells out of the region; the second took every
 chain-end cell reached from a constrained cell into the region and failed
 the same way on seed 2. The region was not tried larger, and the release
 flow keeps the static placer without regions.
+
+## Run 6: release run of commit 91495ec
+
+`make release` from a clean checkout of commit 91495ec, which carries the
+cost volume and SGM area work, run 4's fixes, the reset handshakes, the
+buffered bridge clock and the fabric register of `sdram_we_n`. Yosys gave
+21,096 LUT4, 13,929 CCU2C, 56,380 flip-flops, 165 EBR and 89 MULT18;
+packed, 53,314 TRELLIS_COMB (63.7%) and 56,115 TRELLIS_FF. Seeds 1 to 4
+ran side by side with router1; seed 1 was routed a second time with
+router2 (`ROUTER=router2 THREADS=2`, its own build folder).
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75.0 | **77.48** | **77.66** | **85.79** | not routed |
+| sdram | 125.0 | 98.03 | 87.08 | **125.90** | not routed |
+| usb | 100.0 | **107.19** | 96.16 | **108.51** | not routed |
+| sensors | 25.2 | 136.26 and up | 133.03 and up | 134.21 and up | not routed |
+
+Placement took 11 to 13 minutes and routing 26 to 37 minutes. Seed 3 met
+every clock, and its bitstream packed (`ecppack`, exit 0); seeds 1 and 2
+packed too, although they miss timing. Seed 4 still had 141,000 arcs over
+capacity after 35 minutes of routing and was stopped to give the next run
+its cores. The core clock, which every earlier run missed, now closes on
+all three routed seeds.
+
+router2 on seed 1's placement did not converge. The arcs over capacity
+fell to 4,152 at iteration 13 and then grew to 22,893 at iteration 32,
+after about 45 minutes, when the run was stopped. router1 routed the same
+placement in 28 minutes, so the flow keeps router1. Run 3's router2 trial
+behaved the same way (5,000 to 7,000 over capacity at iteration 29).
+
+Worst sdram paths of the seeds that missed:
+
+```
+seed 1  10.20 ns (0.88 logic, 9.32 routing)
+        sdram_reset_leaf.flop (X57/Y4) -> 7.53 ns -> ring.ring ... -> ring.ring.head CE (X122/Y83)
+seed 2  11.48 ns (1.71 logic, 9.78 routing)
+        ring.ring.word_good (frame reader, row 71) -> ring.to_usb.crossing.wr_push
+        -> full compare -> ring.to_usb.crossing write side (row 5)
+```
+
+Cause. The reset leaf of the ring has only the ring's loads, but the
+placer kept it beside its source, 90 columns away, because the net spans
+the frame ring at the bottom, the row FIFO's read side and the IN FIFO's
+write side at the top, so the driver's position hardly changes its length.
+The IN FIFO's write side sits by the bridge at the top, and the frame
+reader's word strobe went through the FIFO's write logic in the same
+clock. Both paths are placement-dependent, which is why seed 3 and run 4's
+seed 1 met the sdram clock and the others did not.
+
+Fix (commit 3deebc5, run 7). Each of the three blocks takes its own reset
+copy, and every word into the IN FIFO is registered once on the way, with
+one more word of room asked for.
+
+Checks of seed 3 (`make sta`):
+
+```
+hold:      RESULT: PASS    (worst 0.246 ns, skew from the routed clock nets)
+crossings: RESULT: FAIL
+budgets:   RESULT: FAIL
+```
+
+- Hold: no path below zero; 80,613 paths have launch and capture branches
+  below a spine or branch wire that the model gives no delay, and the
+  worst of them has 0.246 ns.
+- Crossings: 452 paths, every one synchronized, none missing from the
+  table. The check failed on one stale row (`ring.to_usb.crossing.rd_into_wr`,
+  a reset bridge that the handshake replaced, since removed from the table)
+  and on the phase-related write enables: from the controller's `dq_drive`
+  register through an inverter to the 32 DQ tristate registers on the
+  falling capture edge, setup slack -0.248 ns.
+- Budgets: the SDRAM budget holds (worst 0.285 ns, read capture hold); the
+  fabric register of `sdram_we_n` at X18/Y93 gives commands setup 1.175 ns.
+  The bridge budget fails on input hold, -0.379 ns at the assumed 0.5 ns
+  branch skew.
