@@ -454,12 +454,6 @@ transfers.
      - ``async_fifo`` pointers, 10 bits each way
      - skew under 1 source clock
      - run 3: 1.687 ns, skew 1.182 ns
-   * - ``ring.to_usb.crossing.rd_into_wr``
-     - usb
-     - sdram
-     - ``reset_sync``
-     - 1 sdram clock
-     - run 3: 2.060 ns
    * - ``ring.to_usb.crossing``
      - sdram
      - usb
