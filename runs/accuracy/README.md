@@ -239,3 +239,29 @@ within one step), and the bias leaves that figure at 40.6%.
 - Frames with a view dropped mid-frame at full size. The short cases
   `drop_h24` and `skew_h24` cover the mechanism.
 - The 70-hypothesis configuration.
+
+## Release figures
+
+`make accuracy` ran in `make release` from a clean checkout of commit
+91495ec (run 6 of the place-and-route record). The model has not changed
+since commit 650921d, where the same command gave the same table.
+
+| Scene | Usable views | Invalid | Within one step | Scored pixels |
+|---|---|---|---|---|
+| floor_boxes | 480, 480, 480 | 2.33% | 98.76% | 299,971 |
+| poles | 480, 480, 480 | 2.48% | 99.13% | 299,582 |
+| narrow_only | 480, 480, 480 | 2.18% | 100.00% | 300,516 |
+| narrow_lost | 480, 480, 0 | 3.41% | 99.84% | 296,713 |
+| between_steps | 480, 480, 480 | 2.18% | 100.00% | 300,516 |
+| collisions | 480, 480, 480 | 2.24% | 99.87% | 300,320 |
+| overall, proof scenes | | 2.47% | 99.60% | 1,797,618 |
+| weak_floor (field) | 480, 480, 480 | 2.68% | 96.57% | 298,941 |
+| weak_floor, narrow-only region | | 0.35% | 49.87% | 8,302 |
+
+```
+accuracy: bars met
+```
+
+The weak-floor figures differ slightly from those at 1197c45 (2.64% and
+96.56%), because the injective check of groups of agreeing claims (R12)
+landed in between.
