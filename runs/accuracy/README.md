@@ -263,5 +263,5 @@ accuracy: bars met
 ```
 
 The weak-floor figures differ slightly from those at 1197c45 (2.64% and
-96.56%), because the injective check of groups of agreeing claims (R12)
-landed in between.
+96.56%). The only model change in between is the injective check of groups
+of agreeing claims (R12); the difference was not traced further.
