@@ -38,7 +38,7 @@ module frame_ring #(
   output logic [12:0] cmd_addr,
   output logic [3:0]  cmd_dqm,
   output logic [31:0] dq_write,
-  output logic        dq_drive,
+  output logic        dq_release,
   input  logic [31:0] dq_read
 );
 
@@ -82,7 +82,7 @@ module frame_ring #(
     .req_valid, .req_write, .req_page, .req_length, .req_ready,
     .wr_pop, .wr_data, .rd_valid, .rd_data,
     .cmd_cke, .cmd_cs_n, .cmd_ras_n, .cmd_cas_n, .cmd_we_n, .cmd_ba, .cmd_addr, .cmd_dqm,
-    .dq_write, .dq_drive, .dq_read
+    .dq_write, .dq_release, .dq_read
   );
 
   // CORE RESET

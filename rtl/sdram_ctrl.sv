@@ -40,7 +40,7 @@ module sdram_ctrl #(
   output logic [12:0] cmd_addr,
   output logic [3:0]  cmd_dqm,
   output logic [31:0] dq_write,
-  output logic        dq_drive,
+  output logic        dq_release,                  // high while the DQ pins are released
   input  logic [31:0] dq_read
 );
 
@@ -254,7 +254,7 @@ module sdram_ctrl #(
       cmd_ba         <= '0;
       cmd_addr       <= '0;
       cmd_dqm        <= '1;
-      dq_drive       <= 1'b0;
+      dq_release     <= 1'b1;
       burst_word     <= 1'b0;
     end else begin
       command    <= CMD_NOP;
@@ -320,7 +320,7 @@ module sdram_ctrl #(
             command    <= writing ? CMD_WRITE : CMD_READ;
             cmd_ba     <= bank;
             cmd_addr   <= '0;
-            dq_drive   <= writing;
+            dq_release <= !writing;
             burst_word <= 1'b1;
             words_left <= length - 1'b1;
             burst_more <= length != 10'd1;
@@ -334,7 +334,7 @@ module sdram_ctrl #(
             burst_more <= words_left != 10'd1;
           end else begin
             command  <= CMD_TERMINATE;
-            dq_drive <= 1'b0;
+            dq_release <= 1'b1;
             state    <= S_RECOVER;
           end
 

@@ -13,7 +13,7 @@ module sdram_phy (
   input  logic [12:0] cmd_addr,
   input  logic [3:0]  cmd_dqm,
   input  logic [31:0] dq_write,
-  input  logic        dq_drive,
+  input  logic        dq_release,
   output logic [31:0] dq_read,
 
   // pins
@@ -80,7 +80,7 @@ module sdram_phy (
 
     (* syn_useioff, ioff_dir = "output" *)
     TRELLIS_FF #(.CLKMUX("INV"), .REGSET("SET")) tristate_reg (
-      .CLK(clk_capture), .LSR(1'b0), .CE(1'b1), .DI(~dq_drive), .Q(dq_tristate[i])
+      .CLK(clk_capture), .LSR(1'b0), .CE(1'b1), .DI(dq_release), .Q(dq_tristate[i])
     );
 
     BB pad (.I(dq_out[i]), .T(dq_tristate[i]), .O(dq_pad[i]), .B(sdram_dq[i]));

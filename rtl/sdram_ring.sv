@@ -76,7 +76,7 @@ module sdram_ring #(
   logic [2:0]  in_epoch;
   logic [31:0] in_data;
   logic [10:0] in_free;
-  logic        cmd_cke, cmd_cs_n, cmd_ras_n, cmd_cas_n, cmd_we_n, dq_drive;
+  logic        cmd_cke, cmd_cs_n, cmd_ras_n, cmd_cas_n, cmd_we_n, dq_release;
   logic [1:0]  cmd_ba;
   logic [12:0] cmd_addr;
   logic [3:0]  cmd_dqm;
@@ -96,13 +96,13 @@ module sdram_ring #(
     .rec_ready(rd_ready),
     .in_valid, .in_data, .in_last, .in_epoch, .in_ready, .in_free,
     .cmd_cke, .cmd_cs_n, .cmd_ras_n, .cmd_cas_n, .cmd_we_n, .cmd_ba, .cmd_addr, .cmd_dqm,
-    .dq_write, .dq_drive, .dq_read
+    .dq_write, .dq_release, .dq_read
   );
 
   sdram_phy phy (
     .clk, .clk_capture,
     .cmd_cke, .cmd_cs_n, .cmd_ras_n, .cmd_cas_n, .cmd_we_n, .cmd_ba, .cmd_addr, .cmd_dqm,
-    .dq_write, .dq_drive, .dq_read,
+    .dq_write, .dq_release, .dq_read,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );

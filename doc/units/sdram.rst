@@ -587,9 +587,9 @@ IN FIFO and the pin registers.
    * - ``in_epoch``
      - out
      - core reset epoch of the frame of the page being sent
-   * - ``cmd_*``, ``dq_write``, ``dq_drive``, ``dq_read``
+   * - ``cmd_*``, ``dq_write``, ``dq_release``, ``dq_read``
      - out, in
-     - ``sdram_phy``, with ``dq_write`` and ``dq_drive`` belonging to the
+     - ``sdram_phy``, with ``dq_write`` and ``dq_release`` belonging to the
        command registered in the same clock
 
 Verification

@@ -48,7 +48,7 @@ module sta_sdram_pads #(
     .clk(clk_sdram), .clk_capture,
     .cmd_cke(mixed[0]), .cmd_cs_n(mixed[1]), .cmd_ras_n(mixed[2]), .cmd_cas_n(mixed[3]), .cmd_we_n(mixed[4]),
     .cmd_ba(mixed[6:5]), .cmd_addr(mixed[19:7]), .cmd_dqm(mixed[23:20]),
-    .dq_write(mixed), .dq_drive(count[0]), .dq_read,
+    .dq_write(mixed), .dq_release(count[0]), .dq_read,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n(phy_we_n),
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );

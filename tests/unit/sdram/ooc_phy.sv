@@ -12,7 +12,7 @@ module sdram_phy (
   input  logic [12:0] cmd_addr,
   input  logic [3:0]  cmd_dqm,
   input  logic [31:0] dq_write,
-  input  logic        dq_drive,
+  input  logic        dq_release,
   output logic [31:0] dq_read,
 
   output logic        sdram_clk,
@@ -29,7 +29,7 @@ module sdram_phy (
 
   // The same register stages as the I/O cells, placed in the fabric
   logic [31:0] dq_out, dq_captured;
-  logic        dq_release;
+  logic        dq_released;
 
   assign sdram_clk = ~clk;
 
@@ -38,15 +38,15 @@ module sdram_phy (
       <= {cmd_cke, cmd_cs_n, cmd_ras_n, cmd_cas_n, cmd_we_n, cmd_ba, cmd_addr, cmd_dqm};
 
   always_ff @(negedge clk_capture) begin
-    dq_out     <= dq_write;
-    dq_release <= ~dq_drive;
+    dq_out      <= dq_write;
+    dq_released <= dq_release;
   end
 
   // The tristate buffer is left out, because an out-of-context top port
   // cannot carry one. The capture register sees the driven word as the pad
   // would.
   always_ff @(posedge clk_capture)
-    dq_captured <= dq_release ? sdram_dq : dq_out;
+    dq_captured <= dq_released ? sdram_dq : dq_out;
 
   always_ff @(posedge clk)
     dq_read <= dq_captured;
