@@ -1,4 +1,4 @@
-# Placement regions for nextpnr-ecp5 (--pre-place); only the heap placer honours them.
+# Placement regions for nextpnr-ecp5, applied with --pre-place.
 
 # REGIONS (tile columns and rows, inclusive)
 REGIONS = {

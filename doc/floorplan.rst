@@ -17,36 +17,36 @@ that placer does not honour regions (below). The arrangement it chooses
 follows the data flow. The figures are the middle 80% of each unit's
 placed cells in tile columns and rows, counted from the top left.
 
-The picture and the table below are seed 1 of run 6 (commit 91495ec),
-the first run under the plan's total of 60,300 LUTs.
+The picture and the table below are seed 1 of run 7 (commit 3deebc5), the
+release run, which meets every clock.
 
 ==============================  ==========  ===========  ==========
 Unit                            Cells       Columns      Rows
 ==============================  ==========  ===========  ==========
-``costs.u_wide``                23,117      7 to 77      8 to 48
-``costs.u_narrow``              23,112      8 to 84      57 to 89
-``aggregate.vertical_paths``    13,689      86 to 121    15 to 84
-``g_rectifier`` (three)         12,490      16 to 61     11 to 66
-``aggregate.horizontal_path``   9,712       94 to 119    5 to 75
-``select`` (winner)             6,864       79 to 122    31 to 90
-``registers``                   3,159       41 to 67     8 to 80
-``ring.ring``                   2,292       84 to 118    86 to 93
-``g_capture`` (three)           1,806       12 to 40     30 to 79
-``frame_sequencer``             1,272       33 to 68     3 to 86
-``pack``                        1,182       62 to 78     84 to 92
-``ring.to_usb``                 1,167       71 to 87     3 to 75
-``bridge``                      910         66 to 85     2 to 13
+``costs.u_wide``                23,178      10 to 71     27 to 65
+``costs.u_narrow``              23,071      8 to 82      61 to 91
+``aggregate.vertical_paths``    13,687      87 to 120    11 to 72
+``g_rectifier`` (three)         12,465      17 to 62     5 to 65
+``aggregate.horizontal_path``   9,712       79 to 115    6 to 63
+``select`` (winner)             6,862       95 to 123    38 to 89
+``registers``                   3,419       24 to 81     4 to 67
+``ring.ring``                   2,206       85 to 122    78 to 92
+``g_capture`` (three)           1,722       3 to 38      14 to 78
+``ring.to_usb``                 1,209       69 to 90     2 to 64
+``pack``                        1,184       91 to 104    72 to 84
+``frame_sequencer``             950         34 to 89     14 to 81
+``bridge``                      871         67 to 87     2 to 12
 ==============================  ==========  ===========  ==========
 
 The two pair units of the cost volume fill the left two thirds, the wide
-unit above the narrow one, with the rectifiers and the sensor captures
-between them and the sensor pins. The SGM takes the right third and the
-winner sits beside it, so the 512-bit cost vector crosses once from left
-to right. The frame ring lies along the bottom edge by the SDRAM pins, and
-the IN FIFO's write side climbs the right side to the bridge at the top.
-The register file and the sequencer sit in the middle columns and reach
-every unit, which is why their strobes were the first paths to fail in
-runs 1 to 3 and now leave registers.
+unit above the narrow one, with the rectifiers above them and the sensor
+captures between them and the sensor pins. The SGM takes the upper right
+and the winner sits below it, so the 512-bit cost vector crosses once from
+left to right. The frame ring lies along the bottom edge by the SDRAM pins,
+and the IN FIFO's write side climbs to the bridge at the top. The register
+file and the sequencer sit in the middle columns and reach every unit,
+which is why their strobes were the first paths to fail in runs 1 to 4 and
+now leave registers.
 
 ``runs/pnr/placement.png`` draws the placement, one colour per top-level
 unit, and ``runs/pnr/placement_legend.txt`` names the colours.
@@ -82,14 +82,14 @@ to 92. It was written after run 4, where the SGM's horizontal path spread
 over 70 by 54 tiles and its look-ahead loop set the core clock on seed 4.
 ``scripts/pnr.sh`` applies it with ``PREPLACE=constraints/floorplan.py``.
 
-Only the heap placer honours regions. The static placer, which the flow
-uses because it was faster and gave shorter wires on this design, places
-the constrained cells like any other, so the regions are not part of the
-release flow.
+The flow uses the static placer, because it was faster and gave shorter
+wires on this design. In one trial with a region its overlap did not fall,
+and that trial's log was lost with an earlier build machine, so the static
+placer was not tried with regions again.
 
 With the heap placer the region did not place at all. On run 5's netlist
 (seeds 1 and 2) the placer could not legalize the carry cells that nextpnr
 adds at the ends of the SGM's chains, first with those cells outside the
 region and then with them inside it (``runs/pnr/README.md``, run 5). Since
-run 6 met the core clock on two seeds without a region, the regions stay
-out of the flow.
+runs 6 and 7 met the core clock without a region, the regions stay out of
+the flow.

@@ -211,7 +211,7 @@ and each scalar staging register is enabled by a registered one-hot hit
 and one common go. The cost schedule path is taken up in the cost volume
 record. The SGM spread is a placement matter at 82% fill; the cost volume
 and SGM area work brings the fill down, and `constraints/floorplan.py`
-gives regions that only the heap placer honours.
+gives regions for a `--pre-place` run.
 
 The hold and crossing checks ran on seed 4 (`make sta`): hold passed, with
 the clock skew taken from the routed clock nets (worst slack 0.245 ns).
@@ -324,3 +324,66 @@ budgets:   RESULT: FAIL
   fabric register of `sdram_we_n` at X18/Y93 gives commands setup 1.175 ns.
   The bridge budget fails on input hold, -0.379 ns at the assumed 0.5 ns
   branch skew.
+
+## Run 7: release 1.0 (commit 3deebc5)
+
+`make release` from a clean checkout of commit 3deebc5, which adds reset
+copies for the three SDRAM-side blocks and the registered IN FIFO input to
+run 6's netlist. Yosys gave 21,089 LUT4, 13,935 CCU2C, 56,422 flip-flops,
+165 EBR and 89 MULT18; packed, 53,311 TRELLIS_COMB (63.7%) and 56,157
+TRELLIS_FF. Seeds 1 to 4 ran side by side with router1, static placer, no
+allow-fail option. Placement took 11 to 14 minutes and routing 17 to 27
+minutes.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75.0 | **75.61** | **88.75** | 68.20 | **83.17** |
+| sdram | 125.0 | **125.27** | **143.97** | **141.84** | **133.64** |
+| usb | 100.0 | **103.33** | **107.68** | **108.23** | **104.82** |
+| sensors | 25.2 | 179.76 and up | 174.03 and up | 157.31 and up | 151.13 and up |
+
+Seeds 1, 2 and 4 meet every clock (nextpnr exit status 0), so the
+committed seed (1) and two of the three others meet the bar. Every seed's
+bitstream packs (`ecppack`, exit 0; not committed).
+
+```
+seed 1  Info: Max frequency for clock '$glbnet$clk_sdram': 125.27 MHz (PASS at 125.00 MHz)
+        Info: Max frequency for clock    'clk_usb_global': 103.33 MHz (PASS at 100.00 MHz)
+        Info: Max frequency for clock  '$glbnet$clk_core': 75.61 MHz (PASS at 75.00 MHz)
+seed 3  ERROR: Max frequency for clock '$glbnet$clk_core': 68.20 MHz (FAIL at 75.00 MHz)
+```
+
+Worst paths of seed 1:
+
+```
+sdram  7.98 ns (0.88 logic, 7.11 routing)
+       ring.ring_reset.flop (X81/Y26) -> 5.37 ns -> ring.ring ... -> ring.ring.head CE (X118/Y86)
+usb    9.68 ns (6.09 logic, 3.59 routing, 13 steps)
+       ring.to_usb.words (DP16KD, 5.05 ns clock to output) -> usb_last -> record output register
+core  13.23 ns (5.00 logic, 8.23 routing, 15 steps)
+       registers.active (FRAME_HEIGHT) -> MULT18X18D (height x 640) -> depth_seen (LED 2)
+```
+
+The core paths of seeds 1 and 3 end in LED 2's compare of the invalid
+count with `frame_height * 640`, a multiplier on a static register. The
+ring's reset copy still sits 40 columns from the ring on seed 1, which
+leaves the sdram clock 0.27 MHz of margin. Both are listed in the README's
+known issues.
+
+Checks of seeds 1 and 4 (`make sta` with the crossing table of the
+committed clock plan):
+
+| Check | Seed 1 | Seed 4 |
+|---|---|---|
+| hold, worst slack | 0.246 ns, PASS | 0.246 ns, PASS |
+| crossing paths, all synchronized and in the table | 452, yes | 452, yes |
+| phase-related DQ enable, setup slack | **-0.218 ns** | **-0.550 ns** |
+| SDRAM budget, worst slack | 0.285 ns (read capture hold) | 0.285 ns |
+| `sdram_we_n` fabric register, commands setup | 1.175 ns | 1.175 ns |
+| bridge budget, input hold | **-0.380 ns** | **-0.379 ns** |
+
+The phase-related failure is the controller's `dq_drive`, inverted in a
+LUT on its way to the 32 tristate registers clocked on the falling edge of
+`clk_capture`. Commit f263164 makes the released sense a register of its
+own (run 8). The bridge input hold rests on the assumed 0.5 ns skew
+between global branches.
