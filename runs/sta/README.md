@@ -227,6 +227,44 @@ of `sdram_we_n` (`no word named 'IOLOGICA.DELAY.DEL_VALUE'`, tile
 SPICB0 at R95C18), which the branch this run was made from still placed
 there.
 
+## Release runs (runs 6 and 7)
+
+`make sta PNR=<seed folder>` with the committed crossing table, on the
+seeds that met every clock: seed 3 of run 6 (commit 91495ec) and seeds 1
+and 4 of run 7 (release 1.0, commit 3deebc5).
+
+| Check | Run 6, seed 3 | Run 7, seed 1 | Run 7, seed 4 |
+|---|---|---|---|
+| hold | PASS, worst 0.246 ns | PASS, worst 0.246 ns | PASS, worst 0.246 ns |
+| crossing paths, phase-related paths | 452, 96 | 452, 96 | 452, 96 |
+| crossings missing from the table, rows not found | 0, 1 | 0, 0 | 0, 0 |
+| phase-related DQ enable, setup and hold slack | -0.248, 2.832 ns | -0.218, 2.658 ns | -0.550, 2.881 ns |
+| sensor, SDRAM, bridge worst budget slack | 9.369, 0.285, -0.379 ns | 9.369, 0.285, -0.380 ns | 9.369, 0.285, -0.379 ns |
+
+```
+run 7 seed 1
+hold:      RESULT: PASS
+crossings: RESULT: FAIL
+budgets:   RESULT: FAIL
+  ring.phy (phase-related, write data and enables, sdram -> capture (falling)): 64 found,
+    worst setup slack -0.218 ns, hold slack 2.658 ns, slack -0.218 ns
+usb            5         -0.380  input hold
+```
+
+About 80,600 hold paths on each seed have launch and capture branches
+below a spine or branch wire that the timing model gives no delay; the
+worst of them has 0.246 ns, and it is the figure above. The row not found
+in run 6 was the IN FIFO's reset bridge, which the reset handshake had
+replaced; the table no longer lists it. The DQ enable path runs from the
+controller's `dq_drive` register through an inverter to the 32 tristate
+registers on the falling capture edge, and commit f263164 feeds them from
+a register of the released sense. The bridge input hold is the known
+shortfall of the buffered feedback at the assumed branch skew.
+
+The fabric register of `sdram_we_n` was timed by the budget on every seed:
+clock to Q 0.379 to 0.460 ns, route 0.559 to 0.794 ns from X18/Y93 to the
+pad, commands setup 1.175 ns and hold 2.405 ns.
+
 ## Tests
 
 `tests/sta` runs in CI within `make model-test`: 34 tests in about 10 s,
