@@ -8,6 +8,43 @@ and the four-state run below were run at commit 7cb8d20, whose `rtl/` is that of
 sections from "Frames cut by an sdram or usb reset" on record the earlier runs of the first six
 cases and were not repeated except where said.
 
+## Release 1.0 (commit 3deebc5)
+
+`make release` from a clean checkout of commit 3deebc5 ran the thirteen
+cases, the coverage run, the four-state run and the netlist smoke beside
+the four place-and-route seeds, at a machine load of about 20.
+
+| Check | Result |
+|---|---|
+| `make test`, thirteen top-level cases | all pass (1,369 s for the cases after 991 s of vectors and builds) |
+| `make coverage` | 2,819 of 3,001 lines, **93.9%**; `i2c_master.sv` 98.9% |
+| `make netlist-smoke` | `netlist_smoke_h8` passes: two frames bit exact, synthesis 488 s, build 1,221 s, simulation 108 s |
+| `make xcheck` | **fails**: 24,000 unknown reports over 16,000 samples, all on SDRAM outputs |
+
+```
+[3000 ns] xcheck: sdram_command = 000000001xxxx
+[3000 ns] xcheck: sdram_dqm = 000000000xxxx
+xcheck: 16000 samples over 4000 core clocks from 3000 ns, 24000 with unknown control outputs
+xcheck: FAIL
+```
+
+The SDRAM chip select, RAS, CAS, WE and the byte masks stay unknown, while
+CKE is known. A probe at 3 us showed the controller's state, command and
+masks unknown, its reset copy at 0 and the power-up wait done. The four-state
+run first failed at commit 0fa71d9, which gave the frame ring its own copy
+of the sdram reset (a `TRELLIS_FF` that starts set). With the ring on
+`rst_sdram` directly, the same commit passes (16,000 samples, none
+unknown). The copy starts set in simulation, so the controller sees no
+rising reset edge; why its clocked reset branch does not clear the state
+in the first clocks was not traced. The release run also showed the same failure at
+91495ec (run 6).
+
+Files below 90% line coverage are the carry-chain builders, whose
+elaboration functions count as lines that never run (`sgm_chain.sv`
+32.1%, `sgm_min_tree.sv` 10.8%, `winner_compare_chain.sv` and
+`winner_add_chain.sv` 0%, `winner_argmin.sv` 44.4%), and `cost_sad.sv`
+(72.7%), `cost_parabola.sv` (86.7%) and `cost_plan.sv` (86.4%).
+
 ## Cases at 7cb8d20
 
 `tests/top/run.sh` with no arguments, Verilator building with all cores as in CI. Every case
@@ -226,7 +263,8 @@ models in `tests/top`. With those the Verilator front end accepted the netlist, 
 compile of the model at `-Os` was still running after 35 minutes and was stopped. The script now
 splits the model and compiles it at `-O1`, and the build finished in 636 s. The simulation of the
 smoke case on it was stopped after 3 minutes without a result, so **the netlist smoke has not
-passed yet** and stays on the known-issues list. It is a release target, not part of CI.
+passed yet** and stays on the known-issues list. It is a release target, not part of CI. It
+passed later, in the release run above.
 
 ## Bad input
 
