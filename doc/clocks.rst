@@ -257,7 +257,7 @@ Crossing table
 
 Periods are 13.333 ns for ``clk_core``, 8.000 ns for ``clk_sdram`` and
 ``clk_capture``, 10.000 ns for ``clk_usb`` and 39.683 ns for the sensor
-clocks. The routed figure comes from run 3, seed 2 (next section). It is
+clocks. The routed figure comes from run 7, seed 1 (release 1.0). It is
 the latest arrival at the destination flip-flop, counted from the launch
 clock's source with the capture clock's arrival taken off, followed by
 the skew for gray codes, and the setup and hold slack for phase-related
@@ -277,303 +277,303 @@ transfers.
      - core
      - ``sync_bit`` (bridge clock toggle)
      - 1 core clock
-     - run 3: 1.263 ns
+     - run 7: 1.154 ns
    * - ``core_reset``
      - usb, pins, PLL0 lock
      - core
      - ``reset_sync`` (soft reset of the core)
      - 1 core clock
-     - run 3: 3.896 ns
+     - run 7: 4.127 ns
    * - ``g_core_reset_tree[k].leaf``
      - usb, pins, PLL0 lock
      - core
      - ``reset_copy`` (leaves of the core reset tree)
      - 1 core clock
-     - run 3: 4.722 ns
+     - run 7: 5.246 ns
    * - ``sdram_reset_leaf``
      - usb, pins, PLL0 lock
      - sdram
      - ``reset_copy`` (copy of the sdram reset beside the ring)
      - 1 sdram clock
-     - not yet run
+     - run 7: 1.877 ns
    * - ``system_reset``
      - pins, PLL0 lock
      - core
      - ``reset_sync``
      - asynchronous input
-     - no register path
+     - run 7: no register path
    * - ``sdram_reset``
      - usb, pins, PLL0 lock
      - sdram
      - ``reset_sync`` (soft reset of the SDRAM side)
      - 1 sdram clock
-     - run 3: 1.986 ns
+     - run 7: 1.877 ns
    * - ``usb_reset``
      - core, pins, PLL1 lock
      - usb
      - ``reset_sync`` (bridge clock lost)
      - 1 usb clock
-     - run 3: 1.917 ns
+     - run 7: 2.311 ns
    * - ``g_sensor_reset[v].sensor_reset``
      - usb, pins
      - sensor v
      - ``reset_sync`` (soft reset of a view)
      - 1 sensor clock
-     - run 3: 1.867 ns
+     - run 7: 1.693 ns
    * - ``soft_resets.usb_board``, ``soft_resets.g_domain[d].domain_board``
      - pins
      - usb, core, sdram, sensor v
      - ``reset_sync`` (board reset of the soft reset logic)
      - asynchronous input
-     - no register path
+     - run 7: no register path
    * - ``g_i2c[v].i2c.scl_sync``, ``sda_sync``
      - pins
      - core
      - ``sync_bit``
      - asynchronous input
-     - no register path
+     - run 7: no register path
    * - ``g_capture[v].capture.crossing``
      - sensor v
      - core
      - ``async_fifo`` write pointer, 5 bits
      - skew under 1 sensor clock
-     - run 3: 2.422 ns, skew 1.703 ns
+     - run 7: 1.680 ns, skew 0.980 ns
    * - ``g_capture[v].capture.crossing``
      - core
      - sensor v
      - ``async_fifo`` read pointer, 5 bits
      - skew under 1 core clock
-     - run 3: 1.922 ns, skew 1.228 ns
+     - run 7: 1.660 ns, skew 1.109 ns
    * - ``g_capture[v].capture.crossing``
      - sensor v
      - core
      - held data, 14-bit LUT RAM word
      - 2 core clocks
-     - A: 0.945 ns
+     - run 7: 1.163 ns
    * - ``g_capture[v].capture.crossing.read_side.request_sync``,
        ``answer_sync``
      - sensor v
      - core
      - ``sync_bit`` (FIFO reset request and answer)
      - 1 core clock
-     - not yet run (replaces a reset bridge measured in run A)
+     - run 7: 1.567 ns
    * - ``g_capture[v].capture.crossing.write_side.request_sync``,
        ``answer_sync``
      - core
      - sensor v
      - ``sync_bit`` (FIFO reset request and answer)
      - 1 sensor clock
-     - not yet run
+     - run 7: 1.446 ns
    * - ``g_capture[v].capture.toggle_sync``
      - sensor v
      - core
      - ``sync_bit`` (PCLK activity)
      - 1 core clock
-     - run 3: 1.698 ns
+     - run 7: 1.566 ns
    * - ``g_capture[v].capture.reset_seen``
      - sensor v
      - core
      - ``sync_bit`` (sensor reset as data)
      - 1 core clock
-     - run 3: 2.272 ns
+     - run 7: 2.339 ns
    * - ``ring.rows.lengths``
      - core
      - sdram
      - ``async_fifo`` write pointer, 5 bits
      - skew under 1 core clock
-     - run 3: 1.868 ns, skew 1.363 ns
+     - run 7: 1.461 ns, skew 0.779 ns
    * - ``ring.rows.lengths``
      - sdram
      - core
      - ``async_fifo`` read pointer, 5 bits
      - skew under 1 sdram clock
-     - run 3: 1.866 ns, skew 1.208 ns
+     - run 7: 1.334 ns, skew 0.825 ns
    * - ``ring.rows.lengths``
      - core
      - sdram
      - held data, 9-bit LUT RAM record length
      - 2 sdram clocks
-     - C: 0.945 ns
+     - run 7: 1.063 ns
    * - ``ring.rows.lengths.read_side.request_sync``, ``answer_sync``
      - core
      - sdram
      - ``sync_bit`` (FIFO reset request and answer)
      - 1 sdram clock
-     - not yet run
+     - run 7: 1.392 ns
    * - ``ring.rows.lengths.write_side.request_sync``, ``answer_sync``
      - sdram
      - core
      - ``sync_bit`` (FIFO reset request and answer)
      - 1 core clock
-     - not yet run
+     - run 7: 1.298 ns
    * - ``ring.rows.words``
      - core
      - sdram
      - block RAM word, held until its length is published
      - no routed path
-     - run 3: 4 DP16KD, no path
+     - run 7: no routed path
    * - ``ring.rows.read_return``
      - sdram
      - core
      - ``gray_sync``, 12 bits
      - skew under 1 sdram clock
-     - run 3: 1.770 ns, skew 1.256 ns
+     - run 7: 1.513 ns, skew 0.998 ns
    * - ``ring.rows.read_return.destination_side.request_sync``
      - sdram
      - core
      - ``sync_bit`` (gray code reset request)
      - 1 core clock
-     - not yet run (replaces a reset bridge measured in run 3)
+     - run 7: 1.289 ns
    * - ``ring.rows.read_return.source_side.answer_sync``
      - core
      - sdram
      - ``sync_bit`` (gray code reset answer)
      - 1 sdram clock
-     - not yet run
+     - run 7: 1.548 ns
    * - ``ring.rows.core_side.request_sync``, ``answer_sync``
      - sdram
      - core
      - ``sync_bit`` (row FIFO reset request and answer)
      - 1 core clock
-     - not yet run (replaces a reset bridge measured in run 3)
+     - run 7: 1.481 ns
    * - ``ring.rows.sdram_side.request_sync``, ``answer_sync``
      - core
      - sdram
      - ``sync_bit`` (row FIFO reset request and answer)
      - 1 sdram clock
-     - not yet run (replaces a reset bridge measured in run 3)
+     - run 7: 1.376 ns
    * - ``ring.ring.core_into_sdram``
      - core
      - sdram
      - ``sync_bit``, three flip-flops (core reset as data for the frame writer)
      - 1 sdram clock
-     - not yet run (replaces a reset bridge measured in run 3)
+     - run 7: 4.680 ns
    * - ``ring.to_usb.crossing``
      - sdram, usb
      - usb, sdram
      - ``async_fifo`` pointers, 10 bits each way
      - skew under 1 source clock
-     - run 3: 1.687 ns, skew 1.182 ns
+     - run 7: 1.489 ns, skew 0.831 ns
    * - ``ring.to_usb.crossing``
      - sdram
      - usb
      - block RAM word, 36 bits (data, last, numbering epoch)
      - no routed path
-     - not yet run
+     - run 7: no routed path
    * - ``ring.to_usb.crossing.read_side.request_sync``, ``answer_sync``
      - sdram
      - usb
      - ``sync_bit`` (FIFO reset request and answer)
      - 1 usb clock
-     - not yet run
+     - run 7: 1.295 ns
    * - ``ring.to_usb.crossing.write_side.request_sync``, ``answer_sync``
      - usb
      - sdram
      - ``sync_bit`` (FIFO reset request and answer)
      - 1 sdram clock
-     - not yet run
+     - run 7: 1.713 ns
    * - ``ring.to_usb.sdram_into_usb``
      - sdram
      - usb
      - ``reset_sync`` (ring flush seen by the bridge, one bridge after synthesis)
      - 1 usb clock
-     - not yet run
+     - run 7: 1.175 ns
    * - ``ring.to_usb.core_into_usb``
      - core
      - usb
      - ``reset_sync`` (lost-frame count cleared by the core reset)
      - 1 usb clock
-     - not yet run
+     - run 7: 3.104 ns
    * - ``ring.to_usb.lost_into_core``
      - usb
      - core
      - ``gray_sync``, 16 bits (lost frames)
      - skew under 1 usb clock
-     - not yet run
+     - run 7: 1.861 ns, skew 1.342 ns
    * - ``ring.to_usb.lost_into_core.destination_side.request_sync``
      - usb
      - core
      - ``sync_bit`` (gray code reset request)
      - 1 core clock
-     - not yet run
+     - run 7: 1.505 ns
    * - ``ring.to_usb.lost_into_core.source_side.answer_sync``
      - core
      - usb
      - ``sync_bit`` (gray code reset answer)
      - 1 usb clock
-     - not yet run
+     - run 7: 1.254 ns
    * - ``ring.ready_into_core``
      - sdram
      - core
      - ``sync_bit``
      - 1 core clock
-     - run 3: 2.139 ns
+     - run 7: 1.255 ns
    * - ``ring.phy``
      - capture
      - sdram
      - phase-related, read data
      - 6.000 ns setup window
-     - run 3: setup slack 4.074 ns, hold slack 2.177 ns
+     - run 7: setup slack 3.880 ns, hold slack 2.180 ns
    * - ``ring.phy``
      - sdram
      - capture (falling)
      - phase-related, write data and enables
      - 6.000 ns setup window
-     - run 3: setup slack 1.003 ns, hold slack 2.539 ns
+     - run 7: setup slack -0.218 ns, hold slack 2.658 ns
    * - ``bridge.crossing.req_sync``
      - usb
      - core
      - ``sync_bit`` (register request)
      - 1 core clock
-     - run 3: 1.745 ns
+     - run 7: 1.073 ns
    * - ``bridge.crossing.ack_sync``
      - core
      - usb
      - ``sync_bit`` (register acknowledge)
      - 1 usb clock
-     - run 3: 1.674 ns
+     - run 7: 1.463 ns
    * - ``bridge.crossing``
      - usb
      - core
      - held data, request word (write, address, data, tag)
      - 2 core clocks
-     - run 3: 2.340 ns
+     - run 7: 2.234 ns
    * - ``bridge.crossing``
      - core
      - usb
      - held data, reply word (tag, status, data)
      - 2 usb clocks
-     - run 3: 5.065 ns
+     - run 7: 4.841 ns
    * - ``bridge.crossing.core_side.request_sync``, ``answer_sync``
      - usb
      - core
      - ``sync_bit`` (handshake reset request and answer)
      - 1 core clock
-     - not yet run (replaces the reset bridges measured in run 3)
+     - run 7: 1.455 ns
    * - ``bridge.crossing.usb_side.request_sync``, ``answer_sync``
      - core
      - usb
      - ``sync_bit`` (handshake reset request and answer)
      - 1 usb clock
-     - not yet run
+     - run 7: 1.556 ns
    * - ``soft_resets.g_domain[d].request_sync``
      - usb
      - core, sdram, sensor v
      - ``sync_bit`` (soft reset request)
      - 1 destination clock
-     - run 3: 1.514 ns
+     - run 7: 1.466 ns
    * - ``soft_resets.g_domain[d].done_sync``
      - core, sdram, sensor v
      - usb
      - ``sync_bit`` (soft reset done)
      - 1 usb clock
-     - run 3: 1.640 ns
+     - run 7: 1.481 ns
    * - ``lock_sync``
      - PLL0 lock
      - core
      - ``sync_bit`` (status word)
      - asynchronous input
-     - no register path
+     - run 7: no register path
 
 ``flush_sync`` in the USB FIFO synchronizes a signal that is already on
 its destination clock (the copy of the sdram reset), so it is not a
