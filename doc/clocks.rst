@@ -583,14 +583,18 @@ passes ``lock_sync`` before the status word reads it.
 Runs
 ~~~~
 
-The routed figures come from run 3, seed 2, the full design of commit
-b7bc83c placed and routed by nextpnr 0.11.1 (``--placer static``,
-router1) with ``--sdf`` and ``--write``, and checked with
-``make sta``. The report found 443 crossing paths between asynchronous
-clocks, every one synchronized, inside its bound and listed here, the
-smallest slack 3.934 ns (the core reset seen by the SDRAM side), and 96
-phase-related paths with 1.003 ns of setup and 2.177 ns of hold slack at
-the least. Run 2, seed 1 (commit dd86e3b) still counted dropped frames
+The routed figures come from run 7, seed 1, the full design of release
+1.0 (commit 3deebc5) placed and routed by nextpnr 0.11.1 (``--placer
+static``, router1) with ``--sdf`` and ``--write``, and checked with
+``make sta``. The report found 452 crossing paths between asynchronous
+clocks, every one synchronized, inside its bound and listed here, and 96
+phase-related paths. The 64 paths from ``clk_sdram`` to the DQ tristate
+and output registers on the falling edge of ``clk_capture`` miss setup by
+0.218 ns (0.550 ns on seed 4): the enable passed an inverter on its way,
+and commit f263164 feeds the tristate registers from a register of the
+released sense. Run 3, seed 2 (commit b7bc83c) passed against the table
+of its time with 443 paths, and the phase-related paths then had 1.003 ns
+of setup slack. Run 2, seed 1 (commit dd86e3b) still counted dropped frames
 through a ``gray_sync`` and had no core reset tree, so against this table
 it fails with one unlisted crossing and three rows not found.
 
@@ -649,10 +653,12 @@ D ``regfile``             1           7,030             0.294 ns
 E ``sgm``                 1           15,688            0.294 ns
 run 2, seed 1             7           92,085            0.245 ns
 run 3, seed 2             7           91,988            0.245 ns
+run 7, seed 1             7           90,429            0.246 ns
 ========================  ==========  ================  =====================
 
 Runs A to E used the earlier check (zero skew, a flat 0.1 ns margin). The
-worst path of runs 2 and 3 is a flip-flop into the data input of a block
-RAM (0.379 ns clock to Q, 0.070 ns route, 0.228 ns hold). About 83,400
-paths of each run have clocks that part below a spine or branch wire, the
-worst of them at the same 0.245 ns.
+worst path of runs 2, 3 and 7 is a flip-flop into the data input of a
+block RAM (0.379 ns clock to Q, 0.070 ns route, 0.228 ns hold). About
+80,000 to 83,400 paths of each run have clocks that part below a spine or
+branch wire, the worst of them at the same 0.245 to 0.246 ns. On run 7 the
+clock pins of ``clk_core`` see 0.259 to 0.486 ns from the PLL output.
