@@ -215,13 +215,14 @@ marked (A) are assumed.
    * - ``clk_capture`` phase after ``clk``
      - 2.0 ns
    * - clock at the I/O registers, from the PLL output
-     - 0.288 to 0.450 ns
+     - 0.291 to 0.450 ns
    * - ODDR to pad (``sdram_clk``)
      - 2.864 to 3.398 ns
    * - output register to pad, every other output and DQ
      - 3.112 to 3.642 ns
    * - fabric register to pad (``sdram_we_n``)
-     - from the next routed run
+     - 2.841 to 3.687 ns (clock to Q 0.379 to 0.460 ns, route 0.559 to
+       0.794 ns, buffer 1.903 to 2.433 ns)
    * - tristate register to pad (DQ)
      - 3.106 to 3.731 ns
    * - pad to input register (DQ), input register setup and hold
@@ -238,26 +239,25 @@ marked (A) are assumed.
    * - tAC at CL 3, tOH (A)
      - 5.4 ns, 2.5 ns
 
-The routed figures are those of run 2, seed 1, whose RTL still had the
-write-enable register in the I/O logic, so the commands' slacks below hold
-for that RTL only. No routed run of the top level with the fabric register
-exists yet, and its figures come from the next routed run. Bank 8 lies up to
+The routed figures are those of run 7, seed 1 (release 1.0), with the
+write-enable register in the fabric at ``X18/Y93``. Seed 4 gives the same
+figures. Bank 8 lies up to
 23 mm further from the SDRAM than bank 4, 0.16 ns of trace at 7 ps/mm, which
 the wider command trace covers. The routed model gives every I/O cell of one
 clock the same clock arrival and every pad route the same delay, so pin
 to pin differences inside one corner are carried by the 0.5 ns skew.
 
-.. list-table:: SDRAM budget, run 2, seed 1
+.. list-table:: SDRAM budget, run 7, seed 1
    :header-rows: 1
 
    * - Path
      - Slack
      - Worked as
    * - commands, setup
-     - 1.252 ns
+     - 1.175 ns
      - ``sdram_clk`` at the SDRAM - command at the SDRAM - tIS - skew
    * - commands, hold
-     - 2.644 ns
+     - 2.405 ns
      - T + command - ``sdram_clk`` - tIH - skew
    * - address, bank, ``cke``, ``dqm``, setup
      - 1.452 ns
@@ -280,13 +280,14 @@ to pin differences inside one corner are carried by the 0.5 ns skew.
      - ``sdram_clk`` + two traces + T + tOH + pad to register - capture
        edge - hold - skew
 
-``sdram_clk`` reaches its pad 7.152 to 7.848 ns after the ``clk`` edge
-whose fall launches it, and commands reach theirs 3.400 to 4.092 ns after
-the edge that launches them. Write data leaves on the fall of
+``sdram_clk`` reaches its pad 7.155 to 7.848 ns after the ``clk`` edge
+whose fall launches it, and commands reach theirs 3.160 to 4.173 ns after
+the edge that launches them (3.403 to 4.092 ns for those from the I/O
+logic). Write data leaves on the fall of
 ``clk_capture`` 2.0 ns before the command's ``clk`` edge and reaches the
-pads 1.400 to 2.092 ns after that edge. Read data is valid at the DQ
-registers from 15.553 to 20.253 ns at the slow corner (14.758 to 19.458 ns
-at the fast one) and is captured 18.288 to 18.450 ns after the ``clk``
+pads 1.403 to 2.092 ns after that edge. Read data is valid at the DQ
+registers from 15.553 to 20.253 ns at the slow corner (14.761 to 19.461 ns
+at the fast one) and is captured 18.291 to 18.450 ns after the ``clk``
 edge, two periods and the 2.0 ns phase later. The read capture hold is the
 smallest slack, and a later capture phase would trade setup for it.
 
