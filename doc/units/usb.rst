@@ -340,38 +340,45 @@ hold and output setup to the picosecond and its other figures within
      - Run 2
      - Test design
      - Full device
+     - Release 1.0
      - Worked as
    * - input setup
      - 1.934 ns
      - 1.676 ns
      - 1.669 ns
+     - 1.674 ns
      - T + trace + clock in + unmodelled - (chip output + trace + pad to
        register + setup)
    * - input hold
      - **-2.595 ns**
      - **-0.378 ns**
      - **-0.384 ns**
+     - **-0.380 ns**
      - chip output + trace + pad to register - (trace + clock in +
        unmodelled + hold)
    * - output setup
      - **-0.057 ns**
      - 2.160 ns
      - 2.154 ns
+     - 2.158 ns
      - T - (trace + clock in + unmodelled + register to pad + trace + chip
        setup)
    * - output hold
      - 4.430 ns
      - 4.172 ns
      - 4.165 ns
+     - 4.170 ns
      - trace + clock in + unmodelled + register to pad + trace - chip hold
    * - bus release one clock before the chip drives
      - 2.254 ns
      - 4.471 ns
      - 4.465 ns
+     - 4.469 ns
      - T + chip output - (trace + clock in + unmodelled + enable path +
        trace)
 
-The unmodelled term is the insertion (0 to 3.0 ns) when the feedback is
+The release column is run 7, seed 1 (commit 3deebc5); seed 4 gives input
+hold -0.379 ns. The unmodelled term is the insertion (0 to 3.0 ns) when the feedback is
 ahead of the buffer and the branch skew (-0.5 to 0.5 ns) when it comes
 from the buffer. With the buffer, output setup and bus release pass and
 input hold still fails. It holds for a branch skew of up to 0.116 ns on
