@@ -126,12 +126,16 @@ the bit-exact cases (known issue 8).
 ## Known issues
 
 1. **Four-state run.** `make xcheck` shows the SDRAM controller's state,
-   command and byte masks unknown after reset, since the frame ring took its
-   own copy of the sdram reset (commit 0fa71d9). With the ring on
-   ``rst_sdram`` directly the run passes (checked at 0fa71d9). The copy cell
-   is a ``TRELLIS_FF`` that starts set, so the controller sees no reset
-   edge in simulation; whether its flip-flops also miss the level at the
-   first clocks was not traced further.
+   command and byte masks unknown after reset, since the SDRAM-side blocks
+   took copies of the sdram reset (commit 0fa71d9). The copies are
+   ``TRELLIS_FF`` cells, kept so that synthesis cannot merge them, and the
+   library model the four-state flow uses starts them set, so the
+   controller sees no reset edge. With the ring on ``rst_sdram`` directly
+   the run passes (checked at 0fa71d9), and so it does with the copies
+   written as inferred registers (checked on f263164, 0 unknown in 16,000
+   samples). That version was not placed and routed: synthesis may merge
+   inferred copies back into one net, which is what made the sdram clock
+   miss in run 6, so the release keeps the cells.
 2. **DQ enable on the falling capture edge.** In the release, the
    controller's ``dq_drive`` went through an inverter to the 32 DQ tristate
    registers clocked on the falling edge of ``clk_capture``, and the

@@ -138,6 +138,30 @@ rate_stall_h8: PASS (0 failures)
 runs and was stopped after 12 minutes at 34 ms, with frames 1 and 2 stored, because it would have
 needed about 8 hours. It stays in `make rates` and has not been run to the end.
 
+## Release runs
+
+`make release` at 91495ec (run 6) stopped in the rate bench's build: the
+bench logged dropped frames from the frame ring's `frame_dropped` strobe,
+which had gone with the lost-frame count (`Can't find definition of
+'frame_dropped'`). Commit 00847f5 logs a drop from the writer's frame state
+instead, with no RTL change, and `make rates` with the release's three
+cases ran again from a clean checkout of 00847f5 (the RTL of 91495ec).
+Simulation took 1,176 s, 1,378 s and 6,047 s beside the place-and-route
+runs.
+
+```
+rate_full_h480: frames 3, exact 3, dropped whole 0, rows dropped 0
+rate_full_h480: worst latency to the output row FIFO 1104.3 us (limit 1500 us), core clock 13334 ps
+rate_stall_h8: host stall 48.0 ms over 72 triggers: 68 frames kept whole, 4 dropped whole (frames 69 to 72), 15 of 15 frames after it exact
+rate_stall_h480: host stall 166.7 ms over 10 triggers: 10 frames kept whole, 0 dropped whole (frames - to -), 7 of 7 frames after it exact
+rate: 3 cases in 6752 s, PASS
+```
+
+The per-frame figures equal those of the first runs above to 0.3 us of host
+latency: 56.2 to 60.0 MB/s each way over the SDRAM (32 to 34% of the
+350 MB/s budget), 231.8 MB/s (66%) at most while the ring drains, and a
+worst latency of 1,104.3 us at row 1. @@REL_RATES@@
+
 ## Simulation speed
 
 Verilator 5.046, `-O3`, one thread, the C++ at `-O2`, zero delays not scheduled. The speed is

@@ -36,8 +36,11 @@ of the sdram reset (a `TRELLIS_FF` that starts set). With the ring on
 `rst_sdram` directly, the same commit passes (16,000 samples, none
 unknown). The copy starts set in simulation, so the controller sees no
 rising reset edge; why its clocked reset branch does not clear the state
-in the first clocks was not traced. The release run also showed the same failure at
-91495ec (run 6).
+in the first clocks was not traced. Run 6 (91495ec) failed the same
+way. On a copy of f263164 with the three copies and the leaf written as
+inferred registers instead of `TRELLIS_FF` cells, the four-state run passes
+(16,000 samples, none unknown); that version was not placed and routed,
+because synthesis may merge inferred copies back into one net.
 
 Files below 90% line coverage are the carry-chain builders, whose
 elaboration functions count as lines that never run (`sgm_chain.sv`
