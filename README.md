@@ -81,10 +81,10 @@ met is listed under known issues.
 | Line coverage of the RTL by the testbench, 90% | met | 93.9% (`i2c_master.sv` 98.9%), `make coverage` in the release |
 | No unknown control output after reset (four-state run) | **not met** | `make xcheck` in the release: SDRAM command and mask outputs unknown (known issue 1) |
 | Smoke test on the synthesized netlist | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` in the release (`runs/rate/README.md`) |
-| Full-length Verilator runs at the stated rates | @@RATE_STATUS@@ | @@RATE_FIG@@ |
+| Full-length Verilator runs at the stated rates | met | release RTL (3deebc5): `rate_full_h480`, three 640x480 frames at 60 frames/s bit exact, no row dropped; `rate_stall_h8`, 68 frames held through a 48 ms host stall, 4 dropped and counted, the stream resumed exact. `rate_stall_h480` (ten full frames held through a 167 ms stall, resumed exact) passed on the RTL of 91495ec (`runs/rate/README.md`) |
 | Bitstream packs | met | `ecppack` exit 0 on every routed seed of run 7 (not committed) |
-| Latency to the output buffer under 1.5 ms | met | @@LAT_FIG@@ |
-| SDRAM bandwidth and capacity, host link | met | @@BW_FIG@@ |
+| Latency to the output buffer under 1.5 ms | met | 1,104.3 us worst, at row 1 of three full frames (`rate_full_h480`, `runs/rate/README.md`) |
+| SDRAM bandwidth and capacity, host link | met | 112.4 to 120.1 MB/s over the SDRAM at the frame rate (32 to 34% of the 350 MB/s budget), 231.8 MB/s (66%) while the ring drains; 68 frames held through a host stall and the stream resumed exact (`rate_stall_h8`); the host took 175.5 of the 200 MB/s offered (known issue 11) |
 | About 49,000 LUTs (plan 60,300 TRELLIS_COMB, 72%) | met against the plan | 53,311 TRELLIS_COMB (63.7%), release synthesis; see below |
 | Planted faults caught | met | four of five caught, M3 equivalent (`tests/mutants.tsv`) |
 | 70-hypothesis image | **not built** | SGM, cost volume and rectifier elaborate and pass their benches at 70 |
@@ -141,7 +141,9 @@ the bit-exact cases (known issue 8).
    registers clocked on the falling edge of ``clk_capture``, and the
    crossing check found setup slacks of -0.218 ns (seed 1) and -0.550 ns
    (seed 4) at that phase. Commit f263164 gives the release sense as a
-   register of its own; @@RUN8@@
+   register of its own. On that commit the crossing check passes on seeds 3
+   and 4 of run 8 (0.606 and 0.737 ns of setup), and seeds 2, 3 and 4 meet
+   every clock; it was not put through the rest of `make release`.
 3. **Bridge input hold.** With PLL1 fed back from the global buffer, input
    hold at the bridge pins is -0.380 ns at the assumed 0.5 ns skew between
    global branches; it holds up to 0.12 ns of skew. Input delay cells on the

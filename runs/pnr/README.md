@@ -387,3 +387,40 @@ LUT on its way to the 32 tristate registers clocked on the falling edge of
 `clk_capture`. Commit f263164 makes the released sense a register of its
 own (run 8). The bridge input hold rests on the assumed 0.5 ns skew
 between global branches.
+
+## Run 8: DQ release register (commit f263164)
+
+The release's crossing check failed only on the DQ enable at the falling
+capture edge. Commit f263164 gives the controller a `dq_release` register
+that feeds the 32 DQ tristate registers directly, in place of `dq_drive`
+and an inverter. Seeds 1 to 4 of its netlist (21,114 LUT4, 13,931 CCU2C;
+53,324 TRELLIS_COMB packed) ran side by side with router1. `make test`
+passed on commit 33f7dbd, which carries this RTL (`.ci/run` from a clean
+clone with an empty HOME, 11 min 20 s), but the rest of `make release` was
+not repeated.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75.0 | not finished | **89.98** | **83.41** | **79.27** |
+| sdram | 125.0 | not finished | **131.08** | **136.80** | **128.77** |
+| usb | 100.0 | not finished | **109.70** | **107.37** | **115.22** |
+
+Seeds 2, 3 and 4 meet every clock and pack. Seed 1 still had 29,000
+arcs over capacity after 45 minutes of routing when this record was
+written, so whether the committed seed meets every clock at this commit is
+open; the release bar stands on run 7.
+
+`make sta` on seeds 3 and 4: hold passes (90,429 paths, worst 0.246 ns),
+and the crossing check now passes, with 452 paths synchronized and listed
+and the DQ enable at the falling capture edge 0.606 and 0.737 ns inside
+setup:
+
+```
+clk_sdram -> clk_capture               64   4.983       0.737      2.742
+    worst setup at ring.phy.g_dq[28].pad$IOL/TSDATA0
+        0.000  ring.ring.controller.dq_release_TRELLIS_FF_Q/CLK
+crossings: RESULT: PASS
+```
+
+The budgets still fail only on the bridge input hold (-0.380 and
+-0.379 ns at the assumed branch skew).

@@ -160,7 +160,13 @@ rate: 3 cases in 6752 s, PASS
 The per-frame figures equal those of the first runs above to 0.3 us of host
 latency: 56.2 to 60.0 MB/s each way over the SDRAM (32 to 34% of the
 350 MB/s budget), 231.8 MB/s (66%) at most while the ring drains, and a
-worst latency of 1,104.3 us at row 1. @@REL_RATES@@
+worst latency of 1,104.3 us at row 1.
+
+In the release run at 3deebc5 (run 7), which adds the register on the way
+into the IN FIFO, `rate_full_h480` and `rate_stall_h8` gave the same
+summary lines (checked with `tests/rate/rate.py check` on their finished
+simulations, 941 s and 1,057 s), while `rate_stall_h480` was still
+simulating when this record was written.
 
 ## Simulation speed
 
