@@ -60,7 +60,7 @@ This is release 1.0: `make release` ran from a clean checkout of commit
 3deebc5, and its place-and-route run is run 7 of `runs/pnr/README.md`.
 Commit f263164, after the release, feeds the DQ tristate registers from a
 register of their own (known issue 2); only its place and route (run 8)
-and `make test` ran on it. Every figure below names its run. What is not
+and `make test` (at 33f7dbd, through `.ci/run`) ran on it. Every figure below names its run. What is not
 met is listed under known issues.
 
 | Target | Status | Figure and run |
@@ -75,7 +75,7 @@ met is listed under known issues.
 | Sensor clocks 25.2 MHz | met | 151.13 MHz and above on every seed of run 7 |
 | Committed seed and one of three others meet every clock | met | seed 1 (the committed `SEED`) and seeds 2 and 4 of run 7, no allow-fail option |
 | Hold on every clock, skew from the routed clock nets | met | `make sta` on seeds 1 and 4 of run 7: no negative slack, worst 0.246 ns (`runs/sta/README.md`) |
-| Every crossing listed, synchronized and bounded in routed delays | **not met** | 452 crossing paths synchronized and in the table on seeds 1 and 4 of run 7, but the phase-related DQ enable misses setup by 0.218 and 0.550 ns (known issue 2) |
+| Every crossing listed, synchronized and bounded in routed delays | **not met** | 452 crossing paths synchronized and in the table on seeds 1 and 4 of run 7, but the phase-related DQ enable misses setup by 0.218 and 0.550 ns (known issue 2); at f263164 the check passes on seeds 3 and 4 of run 8 |
 | Interface budgets with assumed figures marked | **not met** | sensors 9.369 ns and SDRAM 0.285 ns of slack; bridge input hold -0.380 ns at the assumed 0.5 ns branch skew (known issue 3) |
 | Every port has its pin and I/O standard on the frozen pinout | met | 157 ports, `scripts/pinplan.py --check` (`doc/pins.rst`) |
 | Line coverage of the RTL by the testbench, 90% | met | 93.9% (`i2c_master.sv` 98.9%), `make coverage` in the release |
@@ -85,7 +85,7 @@ met is listed under known issues.
 | Bitstream packs | met | `ecppack` exit 0 on every routed seed of run 7 (not committed) |
 | Latency to the output buffer under 1.5 ms | met | 1,104.3 us worst, at row 1 of three full frames (`rate_full_h480`, `runs/rate/README.md`) |
 | SDRAM bandwidth and capacity, host link | met | 112.4 to 120.1 MB/s over the SDRAM at the frame rate (32 to 34% of the 350 MB/s budget), 231.8 MB/s (66%) while the ring drains; 68 frames held through a host stall and the stream resumed exact (`rate_stall_h8`); the host took 175.5 of the 200 MB/s offered (known issue 11) |
-| About 49,000 LUTs (plan 60,300 TRELLIS_COMB, 72%) | met against the plan | 53,311 TRELLIS_COMB (63.7%), release synthesis; see below |
+| About 49,000 LUTs (plan 60,300 TRELLIS_COMB, 72%) | over the estimate, under the plan | 53,311 TRELLIS_COMB (63.7%), release synthesis; see below |
 | Planted faults caught | met | four of five caught, M3 equivalent (`tests/mutants.tsv`) |
 | 70-hypothesis image | **not built** | SGM, cost volume and rectifier elaborate and pass their benches at 70 |
 
@@ -118,9 +118,10 @@ MULT18 (`runs/ooc/cost.md`, `runs/ooc/sgm.md`). EBR stays over the plan's
 
 ### Design review
 
-Every finding of `doc/design_review.rst` has its cover. DR1 to DR11, R1 to
-R10 and R12 to R18 have passing tests or runs as named there; DR8, DR9 and
-R7 (LUT budgets) are measured in the table above. R11 is a stated limit of
+Every finding of `doc/design_review.rst` has its cover. DR1 to DR7, DR10,
+DR11, R1 to R6, R8 to R10 and R12 to R18 have passing tests or runs as
+named there; DR8, DR9 and R7 (LUT budgets) are measured in the table
+above. R11 is a stated limit of
 the bit-exact cases (known issue 8).
 
 ## Known issues
@@ -130,10 +131,11 @@ the bit-exact cases (known issue 8).
    took copies of the sdram reset (commit 0fa71d9). The copies are
    ``TRELLIS_FF`` cells, kept so that synthesis cannot merge them, and the
    library model the four-state flow uses starts them set, so the
-   controller sees no reset edge. With the ring on ``rst_sdram`` directly
-   the run passes (checked at 0fa71d9), and so it does with the copies
-   written as inferred registers (checked on f263164, 0 unknown in 16,000
-   samples). That version was not placed and routed: synthesis may merge
+   controller's flip-flops see no rising reset edge; why their clocked
+   reset does not clear them in the first clocks was not traced. With the
+   ring on ``rst_sdram`` directly the run passes (checked at 0fa71d9), and
+   so it does with the copies written as inferred registers (checked on a
+   copy of f263164, 0 unknown in 16,000 samples). That version was not placed and routed: synthesis may merge
    inferred copies back into one net, which is what made the sdram clock
    miss in run 6, so the release keeps the cells.
 2. **DQ enable on the falling capture edge.** In the release, the
@@ -143,7 +145,8 @@ the bit-exact cases (known issue 8).
    (seed 4) at that phase. Commit f263164 gives the release sense as a
    register of its own. On that commit the crossing check passes on seeds 3
    and 4 of run 8 (0.606 and 0.737 ns of setup), and seeds 2, 3 and 4 meet
-   every clock; it was not put through the rest of `make release`.
+   every clock; seed 1 had not finished routing when this was written, and
+   the commit was not put through the rest of `make release`.
 3. **Bridge input hold.** With PLL1 fed back from the global buffer, input
    hold at the bridge pins is -0.380 ns at the assumed 0.5 ns skew between
    global branches; it holds up to 0.12 ns of skew. Input delay cells on the
@@ -177,7 +180,10 @@ the bit-exact cases (known issue 8).
    bit-exact cases keep clear of that.
 9. **Thin timing margins and one seed short.** Seed 1 of run 7 meets the
    core clock by 0.61 MHz and the sdram clock by 0.27 MHz, and seed 3 misses
-   the core clock (68.20 MHz). The carry through the separator of a shared
+   the core clock (68.20 MHz). The worst core path of seeds 1 and 3 runs
+   from the active ``FRAME_HEIGHT`` register through a multiplier
+   (height x 640) into LED 2's compare, which a registered product would
+   remove. The carry through the separator of a shared
    carry chain is timed as a real path, which lengthens some reported paths,
    and the cost volume's plan paths, which settle for a few hundred clocks
    after a register change, are timed like the datapath; neither is marked.
