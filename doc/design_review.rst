@@ -7,8 +7,8 @@ below has its failing case, severity, the fix or the reason for none, and the
 test or run that covers it. A second review of the plan added R1 to R6, and a
 review of the changed architecture in the engine specification added R7 to
 R14. R15 was added with the change of the lost-frame count, and R16 to R18
-with the verification of the release. The README names
-what has been run.
+came from the verification of the full design. The README names what has
+been run.
 
 .. list-table::
    :header-rows: 1
