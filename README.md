@@ -57,7 +57,9 @@ CPU. `build/` holds every output and is never committed.
 ## Status
 
 This is release 1.0: `make release` ran from a clean checkout of commit
-3deebc5, and its place-and-route run is run 7 of `runs/pnr/README.md`.
+3deebc5 in just under two hours, and its place-and-route run is run 7 of
+`runs/pnr/README.md`. Every target of it passed except `xcheck` (known
+issue 1), so it exited with status 2.
 Commit f263164, after the release, feeds the DQ tristate registers from a
 register of their own (known issue 2); only its place and route (run 8)
 and `make test` (at 33f7dbd, through `.ci/run`) ran on it. Every figure below names its run. What is not
@@ -81,7 +83,7 @@ met is listed under known issues.
 | Line coverage of the RTL by the testbench, 90% | met | 93.9% (`i2c_master.sv` 98.9%), `make coverage` in the release |
 | No unknown control output after reset (four-state run) | **not met** | `make xcheck` in the release: SDRAM command and mask outputs unknown (known issue 1) |
 | Smoke test on the synthesized netlist | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` in the release (`runs/rate/README.md`) |
-| Full-length Verilator runs at the stated rates | met | release RTL (3deebc5): `rate_full_h480`, three 640x480 frames at 60 frames/s bit exact, no row dropped; `rate_stall_h8`, 68 frames held through a 48 ms host stall, 4 dropped and counted, the stream resumed exact. `rate_stall_h480` (ten full frames held through a 167 ms stall, resumed exact) passed on the RTL of 91495ec (`runs/rate/README.md`) |
+| Full-length Verilator runs at the stated rates | met | `make rates` in the release: `rate_full_h480`, three 640x480 frames at 60 frames/s bit exact, no row dropped; `rate_stall_h8`, 68 frames held through a 48 ms host stall, 4 dropped and counted, the stream resumed exact; `rate_stall_h480`, ten full frames held through a 167 ms stall, resumed exact (`runs/rate/README.md`) |
 | Bitstream packs | met | `ecppack` exit 0 on every routed seed of run 7 (not committed) |
 | Latency to the output buffer under 1.5 ms | met | 1,104.3 us worst, at row 1 of three full frames (`rate_full_h480`, `runs/rate/README.md`) |
 | SDRAM bandwidth and capacity, host link | met | 112.4 to 120.1 MB/s over the SDRAM at the frame rate (32 to 34% of the 350 MB/s budget), 231.8 MB/s (66%) while the ring drains; 68 frames held through a host stall and the stream resumed exact (`rate_stall_h8`); the host took 175.5 of the 200 MB/s offered (known issue 11) |

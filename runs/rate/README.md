@@ -162,11 +162,15 @@ latency: 56.2 to 60.0 MB/s each way over the SDRAM (32 to 34% of the
 350 MB/s budget), 231.8 MB/s (66%) at most while the ring drains, and a
 worst latency of 1,104.3 us at row 1.
 
-In the release run at 3deebc5 (run 7), which adds the register on the way
-into the IN FIFO, `rate_full_h480` and `rate_stall_h8` gave the same
-summary lines (checked with `tests/rate/rate.py check` on their finished
-simulations, 941 s and 1,057 s), while `rate_stall_h480` was still
-simulating when this record was written.
+The release run at 3deebc5 (run 7), which adds the register on the way
+into the IN FIFO, gave the same summary lines for all three cases, with
+simulations of 941 s, 1,057 s and 5,111 s:
+
+```
+rate_stall_h480: host stall 166.7 ms over 10 triggers: 10 frames kept whole, 0 dropped whole (frames - to -), 7 of 7 frames after it exact
+rate_stall_h480: PASS (0 failures)
+rate: 3 cases in 6773 s, PASS
+```
 
 ## Simulation speed
 
