@@ -147,8 +147,8 @@ the bit-exact cases (known issue 8).
    (seed 4) at that phase. Commit f263164 gives the release sense as a
    register of its own. On that commit the crossing check passes on seeds 3
    and 4 of run 8 (0.606 and 0.737 ns of setup), and seeds 2, 3 and 4 meet
-   every clock; seed 1 had not finished routing when this was written, and
-   the commit was not put through the rest of `make release`.
+   every clock, but seed 1 misses the sdram clock (114.63 MHz, known issue
+   9), and the commit was not put through the rest of `make release`.
 3. **Bridge input hold.** With PLL1 fed back from the global buffer, input
    hold at the bridge pins is -0.380 ns at the assumed 0.5 ns skew between
    global branches; it holds up to 0.12 ns of skew. Input delay cells on the
@@ -182,7 +182,11 @@ the bit-exact cases (known issue 8).
    bit-exact cases keep clear of that.
 9. **Thin timing margins and one seed short.** Seed 1 of run 7 meets the
    core clock by 0.61 MHz and the sdram clock by 0.27 MHz, and seed 3 misses
-   the core clock (68.20 MHz). The worst core path of seeds 1 and 3 runs
+   the core clock (68.20 MHz). The sdram margin rests on where the placer
+   puts the frame ring's reset copy: it keeps the copy near its source, 40
+   to 70 columns from the ring, and on run 8 seed 1 the same path misses
+   (114.63 MHz). Fixing the copy beside the ring with a ``BEL`` attribute
+   is the next step and has not been run. The worst core path of seeds 1 and 3 runs
    from the active ``FRAME_HEIGHT`` register through a multiplier
    (height x 640) into LED 2's compare, which a registered product would
    remove. The carry through the separator of a shared

@@ -401,14 +401,26 @@ not repeated.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| core | 75.0 | not finished | **89.98** | **83.41** | **79.27** |
-| sdram | 125.0 | not finished | **131.08** | **136.80** | **128.77** |
-| usb | 100.0 | not finished | **109.70** | **107.37** | **115.22** |
+| core | 75.0 | **90.89** | **89.98** | **83.41** | **79.27** |
+| sdram | 125.0 | 114.63 | **131.08** | **136.80** | **128.77** |
+| usb | 100.0 | **109.35** | **109.70** | **107.37** | **115.22** |
 
-Seeds 2, 3 and 4 meet every clock and pack. Seed 1 still had 29,000
-arcs over capacity after 45 minutes of routing when this record was
-written, so whether the committed seed meets every clock at this commit is
-open; the release bar stands on run 7.
+Seeds 2, 3 and 4 meet every clock, and every seed packs. Seed 1, the
+committed seed, routed in 48 minutes and misses the sdram clock on the
+frame ring's reset copy, placed at X69/Y20, 50 columns and 67 rows from
+the ring:
+
+```
+sdram seed 1  8.72 ns (0.88 logic, 7.85 routing)
+              ring.ring_reset.flop (X69/Y20) -> 6.35 ns -> ring.ring.writer ... -> ring.ring.head CE (X121/Y81)
+```
+
+So this commit does not meet the bar on the committed seed, and the
+release stands on run 7. Run 7's seed 1 met the sdram clock by 0.27 MHz on
+the same path. The placer keeps a reset copy beside its source, as it did
+with the single leaf in run 6; fixing the ring's copy beside the ring (a
+`BEL` attribute, as for `sdram_we_n`) is the next step and has not been
+run.
 
 `make sta` on seeds 3 and 4: hold passes (90,429 paths, worst 0.246 ns),
 and the crossing check now passes, with 452 paths synchronized and listed
