@@ -92,7 +92,7 @@ four-state run, the DQ enable setup and the bridge input hold.
 | No unknown control output after reset (four-state run) | met | `make xcheck` in the release: 16,000 samples over 4,000 core clocks, none unknown (`runs/tb/README.md`) |
 | Smoke test on the synthesized netlist | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` in the release |
 | Full-length Verilator runs at the stated rates | met | `make rates` in the release: `rate_full_h480`, three 640x480 frames at 60 frames/s bit exact with drifting PCLKs and two rows of skew, no row dropped; `rate_stall_h8`, 68 frames held through a 48 ms host stall, frames 69 to 72 dropped whole and counted, the 15 frames after it exact; `rate_stall_h480`, ten full frames held through a 167 ms stall and the 7 after it exact (`runs/rate/README.md`) |
-| Full-height ring fill | **not met** | `rate_ring_h480` on the release RTL failed after 3.69 hours: 68 frames held through the 1.15 s stall and frames 69 and 70 dropped whole, but the run ends with 62 frames still in the ring, so `DROPPED_FRAMES` and its sticky bit still read 0 and the frames after the stall are not yet read back (`runs/rate/README.md`, known issue 11) |
+| Full-height ring fill | **not met** | `rate_ring_h480` on the release RTL failed after 3.69 hours: 68 frames held through the 1.15 s stall and frames 69 and 70 dropped whole, but the case ended with 62 frames still in the ring, so `DROPPED_FRAMES` and its sticky bit still read 0. The case now waits for the ring to drain (6f1f636), but on the replaced build machine the bench runs at 40 to 43 us/s, so the case needs about 9.4 hours, and it was stopped at trigger 25 (`runs/rate/README.md`, known issue 11) |
 | Bitstream packs | met | `ecppack` exit 0 on every routed seed of run 11 (not committed) |
 | Latency to the output buffer under 1.5 ms | met | 1,104.3 us worst, at row 1 of three full frames (`rate_full_h480` in the release) |
 | SDRAM bandwidth and capacity, host link | met, host drain below budget | 112.4 to 120.1 MB/s over the SDRAM at the frame rate (32 to 34% of the 350 MB/s budget) and 244.1 MB/s (70%) while the ring drains; after the stall of `rate_stall_h480` the host took 187.6 of 199.9 MB/s offered, 131.3 MB/s net of the rows against the budget's 143.8 MB/s (known issue 1) |
@@ -213,11 +213,16 @@ cover, and N2, N4 and N5 wait for the 70-hypothesis image.
     within the device.
 11. **Not run or not covered.** The full-height ring fill failed on the release RTL
     (`runs/rate/README.md`): it held 68 full frames and dropped the next
-    two whole, but it ends 62 frames before the ring is drained, and
+    two whole, but it ended 62 frames before the ring was drained, and
     ``DROPPED_FRAMES`` counts a gap only when the host takes the trailer
-    after it (known issue 6), so the count and the resumed stream are not
-    yet visible. Showing them needs about 32 more frame periods of
-    simulation, about 1.7 hours more; the case's end was not changed. The 70-hypothesis image
+    after it (known issue 6), so the count and the resumed stream were not
+    visible. The case now waits up to 24 frame periods for the ring to
+    drain, but the replaced build machine runs the bench at 40 to 43 us/s,
+    less than half the earlier speed, so the whole case needs about 9.4
+    hours against the five-hour limit, and the run was stopped at trigger
+    25 of 72. One thread without module inlining is the fastest build found
+    (threads and the inlined build were slower), and a profile shows no
+    single unit that would win back the missing factor. The 70-hypothesis image
     is not built or placed; at 70 the winner's output delay in the RTL is
     still fixed at 72 pixels (the specification asks for 78, and 72 has no
     margin there), and the top-level testbench expects the version word of

@@ -464,6 +464,31 @@ its sticky bit still read 0, and the frames after the stall have not been
 read back. The run stays a listed miss; a longer case that drains the
 ring (about 32 more frame periods) is the next step.
 
+### The drained case on the replaced build machine
+
+Commit 6f1f636 lets the case wait up to 24 frame periods after its last
+trigger, so the bench ends at the last frame's trailer once the ring has
+drained (about 13 frame periods at the host's 187.7 MB/s with no new
+frames). The RTL is that of 48ff2c3 (`git diff 48ff2c3 -- rtl tests/models
+tests/rate` is empty). It was started alone on the replaced build machine
+(15 cores of a 2.0 GHz Xeon) and stopped at trigger 25 of 72, after
+9,682 s, at 417 ms of simulated time:
+
+| Run | Machine load | Speed | Frame period | Whole case (about 1.45 s) |
+|---|---|---|---|---|
+| release RTL, first case (above) | release run beside it | 90 us/s | 187 s | 4.5 h |
+| release RTL, drained case | four place-and-route runs beside it for 2.5 h, then idle | 43 us/s overall, 40 us/s when idle | 390 s | about 9.4 h |
+
+The bench had logged no error and every trigger on time by then. The
+same binary runs at less than half its earlier speed on this machine, so
+the drained case cannot finish within the five hours after which
+`tests/rate/run.sh` fails a case, and it was stopped rather than left to
+time out. A profile of the running bench (`perf record`, 20 s) puts 26% of
+the time in the SAD lanes, 31% in the SGM carry chains, 5% in the
+parabola units and 19% in the flattened top level and bench, so no single
+unit's simulation body would win back the factor of two that is missing.
+The full-height ring fill stays a listed miss.
+
 ## Not run or not checked
 
 - The latency on the netlist: the netlist run has no internal probes.
