@@ -98,7 +98,7 @@ four-state run, the DQ enable setup and the bridge input hold.
 | SDRAM bandwidth and capacity, host link | met, host drain below budget | 112.4 to 120.1 MB/s over the SDRAM at the frame rate (32 to 34% of the 350 MB/s budget) and 244.1 MB/s (70%) while the ring drains; after the stall of `rate_stall_h480` the host took 187.6 of 199.9 MB/s offered, 131.3 MB/s net of the rows against the budget's 143.8 MB/s (known issue 1) |
 | About 49,000 LUTs (plan 60,300 TRELLIS_COMB, 72%) | over the estimate, under the plan | 55,165 TRELLIS_COMB (66.0%), release synthesis; see below |
 | Planted faults caught | met | four of five caught, M3 equivalent (`tests/mutants.tsv`) |
-| 70-hypothesis image | **not built** | the model at 70 meets both bars over the proof scenes and the docking scene (2.32% invalid, 99.47% within one step, `make accuracy-70` at eba6e3b, `runs/accuracy/README.md`); SGM, cost volume and rectifier pass their benches at 70; no RTL image at 70 is built or placed |
+| 70-hypothesis image | **not met** | the model at 70 meets both bars over the proof scenes and the docking scene (2.32% invalid, 99.47% within one step, `make accuracy-70` at eba6e3b, `runs/accuracy/README.md`). A trial build of the release RTL at 70 (place-and-route run 12, not on main) meets every clock on seeds 3 and 4 (core 82.31 and 77.60 MHz), misses core and usb on seed 1 and did not converge on seed 2, packs to 58,778 TRELLIS_COMB, 171 EBR and 95 MULT18, and passes `make sta` on seed 3; its rate runs match the model on 8-row frames but mark six more pixels invalid than the model in every full-height frame (`runs/pnr/README.md`, `runs/rate/README.md`, known issue 13) |
 
 ### Area against the first estimate
 
@@ -237,3 +237,9 @@ cover, and N2, N4 and N5 wait for the 70-hypothesis image.
     The heap placer could not legalize the SGM region, and the static
     placer was not tried with it again after an earlier trial whose log is
     lost (`doc/floorplan.rst`).
+13. **70 hypotheses not bit exact at full height.** The trial build of run 12
+    marks six more pixels invalid than the model in each full-height frame
+    of `floor_boxes` (rows 174, 175, 205 and 245), while its 8-row frames
+    match. The cause is not traced. The 70-hypothesis package default, the
+    docking top-level cases, the units' out-of-context timing at 70 and
+    release 2.0 are not on main.

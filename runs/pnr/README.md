@@ -571,3 +571,40 @@ figure of seeds 1 to 4 equals run 10's to the hundredth of a MHz, every
 seed meets every clock, the seed summary passes (committed seed 1 and three
 others), and every routed seed packs (`ecppack` exit 0, not committed).
 `make release-sta` passed on seeds 1 and 2.
+
+## Run 12: a 70-hypothesis trial on the release 1.1 RTL (commit 6f1f636 with two RTL lines changed)
+
+We placed and routed the release RTL with `NUM_HYPOTHESES = 70` in the
+package and the winner's output delay taken from the hypothesis count
+(`DELAY = NUM_HYPOTHESES + 8`, 78 pixels, with the claim ages grouped by
+`(DELAY - 1) / 16 + 1`, still five groups). These two changes are not on
+main. `make seeds` ran twice on the same netlist; the second synthesis
+differs from the first only in source-line attributes, and seed 3 repeated
+its figures to the hundredth of a MHz.
+
+| Seed | core (75 MHz) | sdram (125 MHz) | usb (100 MHz) | Result |
+|---|---|---|---|---|
+| 1 | 70.10 | 125.19 | 97.45 | core and usb missed |
+| 2 | not routed | | | router stopped at the 9,000 s limit, not converged |
+| 3 | 82.31 (+7.31) | 132.68 (+7.68) | 113.17 (+13.17) | every clock met |
+| 4 | 77.60 (+2.60) | 146.09 (+21.09) | 112.73 (+12.73) | every clock met |
+
+Seed 1's worst core path runs from the bridge's register crossing into the
+register file's write decode (14.26 ns, 11.93 ns of it routing); seed 3's
+and seed 4's worst core paths are register file reads into the sequencer and
+a capture, the same family as in run 10. The image packs to 58,778
+TRELLIS_COMB, 60,579 flip-flops, 171 EBR and 95 MULT18.
+
+| Unit (`scripts/unit_area.py`) | 70 hypotheses | Release 1.1 | Growth |
+|---|---|---|---|
+| cost volume | 25,483, 40 EBR, 48 MULT18 | 23,451, 40 EBR, 44 MULT18 | 24 instead of 22 lanes per clock phase in each pair unit |
+| SGM | 16,427, 70 EBR | 14,950, 64 EBR | one lane and one previous-row EBR per hypothesis, a seventh minimum level |
+| winner | 2,812, 2 EBR, 4 MULT18 | 2,666 | seventh argmin level, longer claim delay |
+| rectifiers | 2,181 to 2,216 each | 2,162 to 2,265 | none |
+| SDRAM ring | 2,582 | 2,585 | none |
+
+`make sta` on seed 3 passed hold (95,973 paths, worst 0.022 ns at the 0.3 ns
+branch skew), the crossing table (no crossing missing from the table) and
+every interface budget. The committed seed stays 1, so this run does not
+meet the sign-off's rule as it stands; seeds 3 and 4 are the candidates for
+the 70-hypothesis image once its RTL matches the model (see the rate record).

@@ -495,3 +495,31 @@ The full-height ring fill stays a listed miss.
 - Resets, dropped or torn sensor streams at full rate; the top-level testbench covers them on
   short frames.
 - PCLK offsets beyond 100 ppm, and any sensor timing other than 800 by 525.
+
+## 70 hypotheses (trial, not the release RTL)
+
+The RTL of place-and-route run 12 (the release RTL with the package at 70
+and the winner's delay from the hypothesis count, with the bench's
+version check following the package) ran the three release cases with
+`"hypotheses": 70` in the case files, against the model of 6f1f636. The
+cases took 1,208 s, 1,283 s and 6,983 s side by side.
+
+```
+rate_stall_h8: host stall 48.0 ms over 72 triggers: 68 frames kept whole, 4 dropped whole (frames 69 to 72), 15 of 15 frames after it exact
+rate_stall_h8: PASS (0 failures)
+rate_full_h480: frames 3, exact 0, dropped whole 0, rows dropped 0
+rate_full_h480: worst latency to the output row FIFO 1104.4 us (limit 1500 us), core clock 13334 ps
+rate_full_h480: FAIL frame 0 row 174: 4 words differ, first word 4: 0000001e, expected 0000001d
+rate_full_h480: FAIL frame 0 trailer: 1 words differ, first word 5: 00001c00, expected 00001bfa
+rate_full_h480: FAIL frame 0: INVALID, DEGRADED, DROPPED_ROWS = (7168, 0, 0), expected (7162, 0, 0)
+rate_stall_h480: host stall 166.7 ms over 10 triggers: 0 frames kept whole, 0 dropped whole (frames - to -), 0 of 7 frames after it exact
+rate_stall_h480: drain net of 56.2 MB/s of writes: 131.3 MB/s, budget 143.8 MB/s at the assumed 200 MB/s host drain, below the budget
+```
+
+The 8-row frames match the model. At full height the RTL marks six more
+pixels invalid than the model in every frame, in rows 174, 175, 205 and
+245, the same pixels in all three frames of `floor_boxes`, so the
+mismatch depends on the scene and not on timing. The latency and the
+drain figures equal those at 64. The cause was not traced in this run;
+the claim logic, whose delay changed, and the range limits at 70 are the
+first suspects. The 70-hypothesis image is not bit exact until it is.
