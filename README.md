@@ -223,8 +223,8 @@ cover, and N2, N4 and N5 wait for the 70-hypothesis image.
     25 of 72. One thread without module inlining is the fastest build found
     (threads and the inlined build were slower), and a profile shows no
     single unit that would win back the missing factor. The 70-hypothesis image
-    is not built or placed; at 70 the winner's output delay in the RTL is
-    still fixed at 72 pixels (the specification asks for 78, and 72 has no
+    is built only as the trial of known issue 13; on main the winner's
+    output delay in the RTL is still fixed at 72 pixels (the specification asks for 78, and 72 has no
     margin there), and the top-level testbench expects the version word of
     64 hypotheses. Only the cost unit bench makes partner row writes wait;
     no top-level case re-arms the trigger during a frame, where the new
