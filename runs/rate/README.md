@@ -522,4 +522,8 @@ pixels invalid than the model in every frame, in rows 174, 175, 205 and
 mismatch depends on the scene and not on timing. The latency and the
 drain figures equal those at 64. The cause was not traced in this run;
 the claim logic, whose delay changed, and the range limits at 70 are the
-first suspects. The 70-hypothesis image is not bit exact until it is.
+first suspects in the RTL. In the model, a multi-frame run starts from the
+reset register set and so computes at 64 hypotheses whatever the case
+names, which would also explain a few more pixels invalid in the RTL at
+the range limits. The 70-hypothesis image is not bit exact until the
+cause is found.
