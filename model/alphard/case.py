@@ -69,7 +69,7 @@ def run_sequence(case):
     raw10, truth, occluded = render(rig, case["scene"], regs.frame_height, case.get("seed", 1),
                                     case.get("noise", 2.0), supersample=case.get("supersample", 2))
     raw = [raw_pixel(r) for r in raw10]
-    session = Session()
+    session = Session(num_hypotheses=regs.num_hypotheses)
     script = []
     results = []
     for n, frame in enumerate(case["frames"]):

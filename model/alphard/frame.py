@@ -150,10 +150,14 @@ COMMIT = 0x0010
 class Session:
     """Staged and active register sets across triggers."""
 
-    def __init__(self, staged=None):
+    def __init__(self, staged=None, num_hypotheses=None):
         from .regs import Registers
-        self.staged = (staged or Registers()).copy()
-        self.active = Registers()
+        # The hypothesis count is a build parameter, not a register, so the
+        # reset set takes it from the staged set or the caller.
+        if num_hypotheses is None:
+            num_hypotheses = staged.num_hypotheses if staged is not None else Registers().num_hypotheses
+        self.staged = (staged or Registers(num_hypotheses=num_hypotheses)).copy()
+        self.active = Registers(num_hypotheses=num_hypotheses)
         self.sequence = 0
         self.pending = False
         self.frame_number = 0

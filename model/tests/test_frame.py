@@ -117,6 +117,20 @@ def test_commit_applies_at_next_trigger():
     assert (third["records"][3] & 0xFFFF) == 2
 
 
+def test_session_keeps_hypothesis_count():
+    rng = np.random.default_rng(5)
+    raw = [rng.integers(0, 256, (16, 640), dtype=np.uint8) for _ in range(3)]
+    session = Session(Registers(frame_height=16, num_hypotheses=70))
+    assert session.active.num_hypotheses == 70
+    session.write(COMMIT, 1)
+    first = session.trigger(raw, [{}] * 3)
+    session.write(0x0200, 3)
+    session.write(COMMIT, 1)
+    second = session.trigger(raw, [{}] * 3)
+    assert first["regs"].num_hypotheses == second["regs"].num_hypotheses == 70
+    assert Session(num_hypotheses=70).staged.num_hypotheses == 70
+
+
 def test_staged_writes_round_trip(regs):
     writes = regs.staged_writes()
     assert writes == sorted(writes)
