@@ -237,12 +237,11 @@ cover, and N2, N4 and N5 wait for the 70-hypothesis image.
     The heap placer could not legalize the SGM region, and the static
     placer was not tried with it again after an earlier trial whose log is
     lost (`doc/floorplan.rst`).
-13. **70 hypotheses not bit exact at full height.** The trial build of run 12
-    marks six more pixels invalid than the model in each full-height frame
-    of `floor_boxes` (rows 174, 175, 205 and 245), while its 8-row frames
-    match. The cause is not traced. A candidate is in the model, not the RTL:
-    a multi-frame model run starts from the reset register set and so
-    computes at 64 hypotheses whatever the case names, and the full-height
-    rate cases run three frames. The 70-hypothesis package default, the
-    docking top-level cases, the units' out-of-context timing at 70 and
-    release 2.0 are not on main.
+13. **70 hypotheses on main.** The trial build of run 12 marked six more
+    pixels invalid than the model in each full-height frame. The model was
+    at fault: a multi-frame model run started from the reset register set
+    and so computed at 64 hypotheses. With that fixed (cfa6400), the same
+    trial RTL matches the model on every full-height frame of
+    `rate_full_h480` (`runs/rate/README.md`). The 70-hypothesis package
+    default, the docking top-level cases, the units' out-of-context timing
+    at 70 and release 2.0 are not on main.

@@ -527,3 +527,25 @@ reset register set and so computes at 64 hypotheses whatever the case
 names, which would also explain a few more pixels invalid in the RTL at
 the range limits. The 70-hypothesis image is not bit exact until the
 cause is found.
+
+### The same trial against the corrected model
+
+The model's multi-frame session now keeps the case's hypothesis count
+(cfa6400, with a model test that fails on the old session). The same
+trial RTL (package at 70, winner delay 78, version check 0x0146, cases
+with `"hypotheses": 70`) ran `rate_full_h480` and `rate_stall_h8` again
+against that model on the build machine, now an AMD EPYC with 15 cores,
+beside other jobs (load about 18):
+
+```
+rate_full_h480: frames 3, exact 3, dropped whole 0, rows dropped 0
+rate_full_h480: worst latency to the output row FIFO 1104.4 us (limit 1500 us), core clock 13334 ps
+rate_full_h480: PASS (0 failures)
+rate_stall_h8: host stall 48.0 ms over 72 triggers: 68 frames kept whole, 4 dropped whole (frames 69 to 72), 15 of 15 frames after it exact
+rate_stall_h8: PASS (0 failures)
+```
+
+Every full-height frame is now exact, so the six pixels of the earlier
+trial were the model's, which had run at 64 hypotheses. `rate_full_h480`
+simulated 49 ms in 696 s (71 us/s). `rate_stall_h480` was not run on the
+trial RTL.
