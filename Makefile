@@ -14,7 +14,7 @@ LPF      := constraints/alphard.lpf
 SEED     ?= 1
 UNITS    := $(sort $(notdir $(wildcard tests/unit/*)))
 
-.PHONY: test lint model-test pins-check unit tb synth pack pnr seeds sta release-sta release accuracy accuracy-70 mutants ooc clean rates netlist-smoke coverage xcheck
+.PHONY: test lint lint-70 lint-64 model-test pins-check unit tb synth pack pnr seeds sta release-sta release accuracy accuracy-64 mutants ooc clean rates netlist-smoke coverage xcheck
 
 # The independent checks run side by side; packing needs the synthesized netlist.
 test:
@@ -23,8 +23,18 @@ test:
 	@echo "make test: all checks passed"
 
 # LINT
-lint:
+# The product carries 70 hypotheses. The 64-hypothesis build option is linted
+# from a package copy, so that it keeps compiling.
+lint: lint-70 lint-64
+
+lint-70:
 	verilator --lint-only -Wall --top-module $(TOP) rtl/lint.vlt $(RTL)
+
+lint-64:
+	@echo " $(RTL) " | grep -q ' rtl/alphard_pkg.sv ' || { echo "lint-64: FAIL rtl/files.f names no rtl/alphard_pkg.sv"; exit 1; }
+	scripts/hypothesis_package.sh 64 $(BUILD)/lint64 > /dev/null
+	verilator --lint-only -Wall --top-module $(TOP) rtl/lint.vlt \
+	  $(patsubst rtl/alphard_pkg.sv,$(BUILD)/lint64/alphard_pkg.sv,$(RTL))
 
 # MODEL AND PIN PLAN
 model-test:
@@ -100,12 +110,13 @@ release-sta:
 	  $(MAKE) --no-print-directory sta PNR=$(BUILD)/pnr/$$seed && { echo "release-sta: PASS on $$committed and $$seed"; exit 0; }; \
 	done; echo "release-sta: FAIL no other closing seed passes"; exit 1
 
+# The proof scenes, the docking scenes included, at the product's 70 hypotheses,
+# and the scenes that fit the 64-hypothesis build option
 accuracy:
 	$(PYTHON) -m alphard.accuracy --out $(BUILD)/accuracy
 
-# The proof scenes and the docking scenes of the near-field image, in the model only
-accuracy-70:
-	$(PYTHON) -m alphard.accuracy --hypotheses 70 --out $(BUILD)/accuracy-70
+accuracy-64:
+	$(PYTHON) -m alphard.accuracy --hypotheses 64 --out $(BUILD)/accuracy-64
 
 mutants:
 	$(PYTHON) scripts/mutants.py --table tests/mutants.tsv

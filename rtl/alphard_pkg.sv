@@ -2,7 +2,7 @@
 package alphard_pkg;
 
   // IMAGE AND HYPOTHESES
-  parameter int NUM_HYPOTHESES = 64;
+  parameter int NUM_HYPOTHESES = 70;
   parameter int HYP_BITS       = $clog2(NUM_HYPOTHESES);
   parameter int IMAGE_WIDTH    = 640;
   parameter int IMAGE_HEIGHT   = 480;            // largest frame height register value

@@ -22,10 +22,11 @@ module winner_claims
   output logic [7:0] depth_ref_pixel
 );
 
-  localparam int DELAY      = 72;                    // pixels from claim to output
+  localparam int DELAY      = NUM_HYPOTHESES + 8;    // pixels from claim to output
   localparam int DISTANCE_BITS = 5;                  // from a claim back to the first of its group
   localparam int DISTANCE_MAX  = 16;                 // largest such distance, for INJ_TOL up to 255
   localparam int SLOT_BITS  = 7;                     // pixel slots in flight, modulo 128
+  localparam int AGE_GROUPS = (DELAY - 1) / 16 + 1;  // kill ages in groups of 16
   localparam int TABLE_BITS = 1 + COL_BITS;          // {pair, column}
   localparam int LAST_X     = IMAGE_WIDTH - 1;
 
@@ -47,6 +48,12 @@ module winner_claims
     logic                     pair;
     logic [7:0]               ref_pixel;
   } result_t;
+
+  // The slot ring must hold a pixel until its output and the alive flags of the group behind it
+  if (DELAY + DISTANCE_MAX > 2**SLOT_BITS) begin : slot_ring_too_small
+    $error("winner_claims: DELAY %0d plus DISTANCE_MAX %0d exceed %0d pixel slots",
+           DELAY, DISTANCE_MAX, 2**SLOT_BITS);
+  end
 
   localparam int HOLDER_BITS = $bits(holder_t);
   localparam int RESULT_BITS = $bits(result_t);
@@ -131,7 +138,7 @@ module winner_claims
   logic                  commit_table;
   logic [TABLE_BITS-1:0] commit_address;
   logic [SLOT_BITS-1:0]  commit_slot;
-  logic [4:0]            commit_kill_high;          // first pixel's age, bits 6:4 one-hot, on a kill
+  logic [AGE_GROUPS-1:0] commit_kill_high;          // first pixel's age over 16, one-hot, on a kill
   logic [15:0]           commit_kill_low;           // and bits 3:0 one-hot
   logic [DISTANCE_BITS-1:0] commit_distance;
   logic                  commit_alive;
@@ -185,8 +192,9 @@ module winner_claims
       commit_table    <= late_claim && (!holder_valid || beats_holder);
       commit_address  <= {late_pair, late_column};
       commit_slot     <= late_x[SLOT_BITS-1:0];
-      for (int k = 0; k < 5; k++)
-        commit_kill_high[k] <= late_claim && holder_valid && !agree && beats_holder && first_age[6:4] == 3'(k);
+      for (int k = 0; k < AGE_GROUPS; k++)
+        commit_kill_high[k] <= late_claim && holder_valid && !agree && beats_holder
+                               && first_age[SLOT_BITS-1:4] == (SLOT_BITS-4)'(k);
       for (int k = 0; k < 16; k++)
         commit_kill_low[k] <= first_age[3:0] == 4'(k);
       commit_distance <= joins ? first_age[DISTANCE_BITS-1:0] : '0;

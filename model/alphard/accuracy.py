@@ -9,13 +9,13 @@ import struct
 
 import numpy as np
 
-from . import WIDTH
+from . import WIDTH, NUM_HYPOTHESES
 from .case import load_case, run_case
 from .calib import baselines, hypothesis_geometry
 from .cost import SIGMA, hypothesis_table
 
 DEFAULT_CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases", "accuracy_*.json")
-NEAR_FIELD = 62.5  # last measurable step at 64 hypotheses
+NEAR_FIELD = 62.5  # end of the 64-hypothesis range, which the 70-hypothesis image measures past
 
 
 def figures(mask_valid, good, counted, region):
@@ -79,7 +79,7 @@ def default_cases(hypotheses):
     return [path for path in sorted(glob.glob(DEFAULT_CASES)) if case_hypotheses(path) <= hypotheses]
 
 
-def evaluate(path, images=None, overrides=None, hypotheses=64):
+def evaluate(path, images=None, overrides=None, hypotheses=NUM_HYPOTHESES):
     case = load_case(path)
     if case.get("hypotheses", 64) > hypotheses:
         raise ValueError(f"{case['name']} needs {case['hypotheses']} hypotheses, the run has {hypotheses}")
@@ -179,7 +179,7 @@ def main(argv=None):
     parser.add_argument("--out", default="build/model/accuracy")
     parser.add_argument("--set", action="append", type=register_value, default=[], metavar="NAME=VALUE",
                         help="register override after calibration, for trial runs")
-    parser.add_argument("--hypotheses", type=int, default=64, choices=(64, 70),
+    parser.add_argument("--hypotheses", type=int, default=NUM_HYPOTHESES, choices=(64, 70),
                         help="hypothesis count of every scene; the default set takes the cases that fit it")
     args = parser.parse_args(argv)
     paths = args.cases or default_cases(args.hypotheses)

@@ -5,7 +5,7 @@ import sys
 
 import numpy as np
 
-from . import WIDTH, MAX_HEIGHT, NUM_VIEWS
+from . import WIDTH, MAX_HEIGHT, NUM_VIEWS, NUM_HYPOTHESES
 from .cost import SIGMA, hypothesis_table
 from .regs import Registers, ViewCalibration
 from .rectify import coordinates
@@ -240,7 +240,7 @@ def check(regs):
 
 
 # CALIBRATION
-def calibrate(rig, nh=64, registers=None):
+def calibrate(rig, nh=NUM_HYPOTHESES, registers=None):
     regs = Registers(num_hypotheses=nh)
     regs.frame_height = rig["height"]
     for key, value in rig.get("timing", {}).items():
@@ -291,7 +291,7 @@ def main(argv=None):
     parser.add_argument("--out", required=True)
     parser.add_argument("--height", type=int)
     parser.add_argument("--crop-top", type=int, default=0)
-    parser.add_argument("--hypotheses", type=int, default=64)
+    parser.add_argument("--hypotheses", type=int, default=NUM_HYPOTHESES)
     args = parser.parse_args(argv)
     try:
         rig = load_rig(args.rig, args.height, args.crop_top)

@@ -3,7 +3,7 @@ import os
 
 import numpy as np
 
-from . import MAX_HEIGHT, NUM_VIEWS
+from . import MAX_HEIGHT, NUM_VIEWS, NUM_HYPOTHESES
 from .calib import load_rig, calibrate, check
 from .frame import raw_pixel, usable_rows, run_frame, records, Session, COMMIT
 from .render import render
@@ -27,7 +27,7 @@ def case_rig(case):
 
 def case_registers(case, rig=None):
     rig = rig or case_rig(case)
-    regs = calibrate(rig, case.get("hypotheses", 64))
+    regs = calibrate(rig, case.get("hypotheses", NUM_HYPOTHESES))
     regs = regs.override(case.get("registers", {}))
     for name, reach in case.get("reach", {}).items():
         view = VIEW_NAMES.index(name)

@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from . import MAX_HEIGHT, NUM_VIEWS
+from . import MAX_HEIGHT, NUM_VIEWS, NUM_HYPOTHESES
 
 # STAGED ADDRESSES
 FRAME_TIMING = {
@@ -108,7 +108,7 @@ class Registers:
     reach_a: np.ndarray = field(default_factory=lambda: np.full((NUM_VIEWS, MAX_HEIGHT), 2, np.int64))
     reach_b: np.ndarray = field(default_factory=lambda: np.full((NUM_VIEWS, MAX_HEIGHT), 2, np.int64))
 
-    num_hypotheses: int = 64
+    num_hypotheses: int = NUM_HYPOTHESES
 
     @property
     def height(self):

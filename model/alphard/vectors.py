@@ -77,8 +77,12 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m alphard.vectors")
     parser.add_argument("--case", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--hypotheses", type=int, choices=(64, 70),
+                        help="hypothesis count of the build, in place of the case's own")
     args = parser.parse_args(argv)
     case = load_case(args.case)
+    if args.hypotheses:
+        case["hypotheses"] = args.hypotheses
     if "frames" in case:
         results, script = run_sequence(case)
         for n, result in enumerate(results):

@@ -180,7 +180,7 @@ def test_unequal_reaches_judged_against_slowest_view(regs):
 
 
 def test_largest_reach_accepted():
-    # a = 6 and b = 35 fill the 50-row buffer and leave 1.492 ms of latency
+    # a = 6 and b = 35 fill the 50-row buffer and leave 1.492 ms of latency at 70 hypotheses
     from alphard.case import case_registers, VIEW_NAMES
     case = {"rig": "rig_mild", "height": 48, "directory": CASES,
             "registers": {"row0_delay": 12000, "frame_period": 230000}}
@@ -193,4 +193,4 @@ def test_largest_reach_accepted():
         else:
             regs = case_registers(case)
             assert (regs.reach_b[:, :48] == b).all() and budgets(regs)["raw_rows"] == 50
-            assert budgets(regs)["latency_clocks"] == 111_902
+            assert budgets(regs)["latency_clocks"] == 111_920

@@ -142,5 +142,5 @@ def test_docking_scenes_only_at_70():
 
 def test_docking_scene_refused_at_64(tmp_path, capsys):
     path = os.path.join(CASES, "accuracy_dock.json")
-    assert accuracy.main([path, "--out", str(tmp_path)]) == 1
+    assert accuracy.main([path, "--hypotheses", "64", "--out", str(tmp_path)]) == 1
     assert "needs 70 hypotheses" in capsys.readouterr().err

@@ -39,6 +39,22 @@ def test_vectors_match_model(smoke):
     assert compare("avail h1", result["avail"][..., 1].ravel(), [(a >> 1) & 1 for a in avail]) == []
 
 
+def test_smoke_runs_at_70_by_default(smoke):
+    out, result = smoke
+    assert result["regs"].num_hypotheses == 70
+    with open(out / "cost.hex") as f:
+        assert len(f.readline().strip()) == 2 * 70
+
+
+def test_hypotheses_option_overrides_the_case(tmp_path):
+    case = os.path.join(CASES, "smoke_h16.json")
+    assert vectors_main(["--case", case, "--out", str(tmp_path), "--hypotheses", "64"]) == 0
+    with open(tmp_path / "cost.hex") as f:
+        assert len(f.readline().strip()) == 2 * 64
+    at64 = run_case({**load_case(case), "hypotheses": 64})
+    assert compare("depth", at64["depth"].ravel(), read_hex(tmp_path / "depth.hex")) == []
+
+
 def test_smoke_depth_is_sane(smoke):
     _, result = smoke
     valid = (result["depth"] >> 11) & 1 == 1

@@ -408,7 +408,7 @@ module tb_rate;
     read_ok(ID, data);
     if (data != 32'h414C_5048) fail($sformatf("ID %h", data));
     read_ok(VERSION, data);
-    if (data[15:0] != 16'h0140) fail($sformatf("VERSION %h", data));
+    if (data[15:0] != {8'd1, 8'(alphard_pkg::NUM_HYPOTHESES)}) fail($sformatf("VERSION %h", data));
     $fwrite(out, "S %0d ready\n", $time / 1000);
 
     apply_writes();

@@ -48,7 +48,7 @@ python3 "$root/tests/rate/rate.py" plan "$root/tests/cases/$name.json" "$dir" \
 sources=("$here/dp16kd.sv" "$here/trellis_io.sv" "$here/mult18x18d.sv"
          "$datdir/ecp5/cells_sim.v" "$datdir/simcells.v" "$root/rtl/lib/ecp5_pll.sv" "$root/rtl/lib/ecp5_cells.sv"
          "$netlist" "$root/tests/models/sdram_model.sv" "$root/tests/models/usb_host_model.sv"
-         "$root/tests/rate/rate_sensor.sv" "$root/tests/rate/tb_rate.sv")
+         "$root/rtl/alphard_pkg.sv" "$root/tests/rate/rate_sensor.sv" "$root/tests/rate/tb_rate.sv")
 for file in "${sources[@]}"; do
   [ -f "$file" ] || { echo "netlist: FAIL missing $file"; exit 1; }
 done

@@ -39,10 +39,12 @@ done
 [ $status -eq 0 ] || { echo "top: vectors failed"; exit 1; }
 
 # BUILD
-# Most cases run on the production design. A case that fills the frame ring
-# names a smaller ring, which gets its own build (variant ringN) from a copy of
-# rtl/sdram_ring.sv whose SLOTS default is N. Verilator takes no defparam
-# below the top level, so the copy stands in for one.
+# Most cases run on the production design. A variant name joins parts by an
+# underscore. A case that fills the frame ring names a smaller ring, whose part
+# ringN takes a copy of rtl/sdram_ring.sv with the SLOTS default N, and a case
+# at the 64-hypothesis build option takes the part nh64, a package copy with
+# NUM_HYPOTHESES = 64. Verilator takes no defparam below the top level, so the
+# copies stand in for one.
 mapfile -t rtl < <(grep -v '^\s*#' "${TOP_FILES:-$root/rtl/files.f}" | grep -v '^\s*$' | sed "s|^|$root/|")
 sources=("${rtl[@]}" "$root/tests/models/sensor_model.sv" "$root/tests/models/sdram_model.sv"
          "$root/tests/models/usb_host_model.sv" "$root/tests/models/i2c_device_model.sv" "$here/tb_top.sv")
@@ -53,20 +55,25 @@ variants=$(for name in "${cases[@]}"; do cat "$out/$name/variant.txt"; done | so
 [ -n "$variants" ] || { echo "top: FAIL no build variant in the plans"; exit 1; }
 for variant in $variants; do
   variant_sources=("${sources[@]}")
-  case $variant in
-    main) ;;
-    ring*)
-      ring=$out/sdram_ring_$variant.sv
-      sed -E "s/^(\s*parameter int SLOTS\s*=\s*)[0-9]+/\1${variant#ring}/" "$root/rtl/sdram_ring.sv" > "$ring"
-      if cmp -s "$ring" "$root/rtl/sdram_ring.sv"; then
-        echo "top: FAIL no SLOTS default to change in rtl/sdram_ring.sv"
-        exit 1
-      fi
-      variant_sources=("${sources[@]/#$root\/rtl\/sdram_ring.sv/$ring}") ;;
-    *)
-      echo "top: FAIL unknown build variant $variant"
-      exit 1 ;;
-  esac
+  [ "$variant" = main ] && parts=() || IFS=_ read -ra parts <<< "$variant"
+  for part in "${parts[@]}"; do
+    case $part in
+      ring[0-9]*)
+        ring=$out/sdram_ring_$part.sv
+        sed -E "s/^(\s*parameter int SLOTS\s*=\s*)[0-9]+/\1${part#ring}/" "$root/rtl/sdram_ring.sv" > "$ring"
+        if cmp -s "$ring" "$root/rtl/sdram_ring.sv"; then
+          echo "top: FAIL no SLOTS default to change in rtl/sdram_ring.sv"
+          exit 1
+        fi
+        variant_sources=("${variant_sources[@]/#$root\/rtl\/sdram_ring.sv/$ring}") ;;
+      nh[0-9]*)
+        package=$("$root/scripts/hypothesis_package.sh" "${part#nh}" "$out/package_$part") || exit 1
+        variant_sources=("${variant_sources[@]/#$root\/rtl\/alphard_pkg.sv/$package}") ;;
+      *)
+        echo "top: FAIL unknown build variant $variant"
+        exit 1 ;;
+    esac
+  done
   (
     verilator --binary --timing -O3 -j "${TOP_JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style \
       --timescale 1ps/1ps -I"$root/rtl" ${TOP_VERILATOR_FLAGS:-} \

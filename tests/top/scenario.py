@@ -9,6 +9,7 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+from alphard import NUM_HYPOTHESES  # noqa: E402
 from alphard.case import load_case, case_registers, VIEW_NAMES  # noqa: E402
 from alphard.calib import nominal_row, schedule  # noqa: E402
 from alphard.frame import SENSOR_LINE_CLOCKS  # noqa: E402
@@ -43,6 +44,7 @@ PLAN_DEADLINE = 8
 PLAN_WIDTH = 9
 PLAN_FAULT = 10
 PLAN_I2C = 11
+PLAN_HYPOTHESES = 12
 RESETS = {"core": 1, "sdram": 2, "usb": 3, "sensor": 4}
 RESET_MASK = 5
 HOST_STALL = 6
@@ -77,9 +79,19 @@ def actions(case):
 
 
 def build_variant(case):
-    """Name of the bench build a case needs: the production ring or a ring of fewer frame slots."""
+    """Name of the bench build a case needs, main for the production design.
+
+    A case at another hypothesis count than the package default adds nhN, and a case on a ring
+    of fewer frame slots adds ringN, joined by an underscore.
+    """
+    parts = []
+    hypotheses = case.get("hypotheses", NUM_HYPOTHESES)
+    if hypotheses != NUM_HYPOTHESES:
+        parts.append(f"nh{int(hypotheses)}")
     slots = case.get("bench", {}).get("ring_slots")
-    return f"ring{int(slots)}" if slots else "main"
+    if slots:
+        parts.append(f"ring{int(slots)}")
+    return "_".join(parts) or "main"
 
 
 def reset_domains(action):
@@ -278,7 +290,7 @@ def plan(case_path, out):
     events = frame_list(case)
     bench = case.get("bench", {})
     lines = [(PLAN_HEIGHT, height), (PLAN_FRAMES, len(events)), (PLAN_WIDTH, regs.trigger_width),
-             (PLAN_I2C, int(bench.get("i2c") == "device"))]
+             (PLAN_I2C, int(bench.get("i2c") == "device")), (PLAN_HYPOTHESES, regs.num_hypotheses)]
     sensor_resets = []
     for frame, frame_events in enumerate(events):
         for view, name in enumerate(VIEW_NAMES):

@@ -18,6 +18,7 @@ module tb_top;
   localparam int PLAN_WIDTH    = 9;
   localparam int PLAN_FAULT    = 10;
   localparam int PLAN_I2C      = 11;
+  localparam int PLAN_HYPOTHESES = 12;
 
   localparam int RESET_CORE   = 1;
   localparam int RESET_SDRAM  = 2;
@@ -203,6 +204,7 @@ module tb_top;
   bit       plan_never [MAX_FRAMES][VIEWS];
   fault_t   plan_fault [MAX_FRAMES][VIEWS];
   int       i2c_level = 0;
+  int       plan_hypotheses = 0;
   write_t   writes[$];
   action_t  actions[$];
 
@@ -248,6 +250,7 @@ module tb_top;
                                          int'(field[4]), field[5]});
         PLAN_FAULT:    set_fault(int'(field[0]), int'(field[1]), int'(field[2]), field[3], field[4]);
         PLAN_I2C:      i2c_level = int'(field[0]);
+        PLAN_HYPOTHESES: plan_hypotheses = int'(field[0]);
         PLAN_TRAILERS: expect_trailers = int'(field[0]);
         PLAN_DEADLINE: deadline_ps = field[0];
         default:       $fatal(1, "tb_top: plan code %0d", code);
@@ -762,6 +765,9 @@ module tb_top;
     foreach (plan_fault[f, v]) plan_fault[f][v] = '{800, -1, -1, 1'b0, -1, 0.0, 100.0e6};
     out = $fopen("bench.out", "w");
     read_plan();
+    if (plan_hypotheses != alphard_pkg::NUM_HYPOTHESES)
+      $fatal(1, "tb_top: the case's vectors carry %0d hypotheses, the build %0d", plan_hypotheses,
+             alphard_pkg::NUM_HYPOTHESES);
     foreach (plan_drop[f, v]) begin
       if (f >= frames) begin
         plan_drop[f][v]  = -1;
@@ -794,7 +800,7 @@ module tb_top;
     read_ok(ID, data);
     if (data != 32'h414C_5048) fail($sformatf("ID %h", data));
     read_ok(VERSION, data);
-    if (data[15:0] != 16'h0140) fail($sformatf("VERSION %h", data));
+    if (data[15:0] != {8'd1, 8'(alphard_pkg::NUM_HYPOTHESES)}) fail($sformatf("VERSION %h", data));
     $fwrite(out, "S %0d ready\n", $time / 1000);
 
     // sensor I2C: no device answers on buses 0 and 2, so both commands end without acknowledge

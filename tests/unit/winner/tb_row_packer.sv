@@ -8,7 +8,7 @@ module tb_row_packer;
   localparam int MAX_FRAMES = 8;
   localparam int MAX_ROWS   = 8 * 64;
   localparam int MAX_WORDS  = MAX_FRAMES * (64 * 488 + 8);
-  localparam int FLUSHED    = 72;                      // pixels a row ends with at one per clock
+  localparam int FLUSHED    = NUM_HYPOTHESES + 8;      // pixels a row ends with at one per clock
 
   logic clk = 1'b0, rst = 1'b1;
   always #5 clk = ~clk;
@@ -146,7 +146,7 @@ module tb_row_packer;
     end
 
   // STIMULUS
-  // Pixels every third clock, the last 72 of a row at one per clock as the winner flushes them
+  // Pixels every third clock, the last FLUSHED of a row at one per clock as the winner flushes them
   always @(posedge clk) clocks_since_trigger <= frame_start ? 32'd0 : clocks_since_trigger + 1;
 
   initial begin
