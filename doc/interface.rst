@@ -366,8 +366,9 @@ Control and status
    * - 0x0004
      - ``VERSION``
      - RO
-     - 
-     - 7:0 number of hypotheses, 15:8 format version (1)
+     - 0x00000146
+     - 7:0 number of hypotheses, 15:8 format version (1); 0x00000140 in the
+       64-hypothesis build option
    * - 0x0008
      - ``CONTROL``
      - RW

@@ -54,7 +54,7 @@ Stages
      - command lines
      - vector sets and accuracy figures
 
-The whole pipeline runs a 640x480 frame at 64 hypotheses in about 20 s on one
+The whole pipeline runs a 640x480 frame at 70 hypotheses in about 20 s on one
 machine, most of it in the SAD box filters and the SGM row loops. The
 injective check runs per row in plain Python.
 
@@ -68,15 +68,18 @@ All commands run from the repository root with ``PYTHONPATH=model``.
 
    * - Command
      - Purpose
-   * - ``python3 -m alphard.vectors --case tests/cases/NAME.json --out DIR``
-     - one vector set (formats in the verification plan)
+   * - ``python3 -m alphard.vectors --case tests/cases/NAME.json --out DIR [--hypotheses NH]``
+     - one vector set (formats in the verification plan); ``--hypotheses``
+       replaces the case's count, for benches built at the 64-hypothesis
+       option
    * - ``python3 -m alphard.calib RIG.json --out regs.json [--height H --crop-top R] [--hypotheses NH]``
      - register set from a rig; exit status 1 and a message on refusal
-   * - ``python3 -m alphard.accuracy [CASES] --out build/model/accuracy [--set NAME=VALUE] [--hypotheses 70]``
-     - full-size accuracy runs; exit status 1 when any scene misses a bar.
+   * - ``python3 -m alphard.accuracy [CASES] --out build/model/accuracy [--set NAME=VALUE] [--hypotheses 64]``
+     - full-size accuracy runs at 70 hypotheses, the docking scenes included
+       (``make accuracy``); exit status 1 when any scene misses a bar.
        ``--set`` overrides a register after calibration for a trial run.
-       ``--hypotheses 70`` runs every scene at 70 hypotheses and adds the
-       docking scenes (``make accuracy-70``)
+       ``--hypotheses 64`` runs every scene at 64 hypotheses and leaves the
+       docking scenes out (``make accuracy-64``)
    * - ``python3 -m alphard.curves CASE [--surface N] [--save FILE.npz]``
      - pair, combined and aggregated cost curves of the failing pixels of one
        case, with statistics of both pairs around the truth
@@ -113,8 +116,10 @@ A case is a JSON file in ``tests/cases/``. The rig files in the same folder
      - sensor noise seed, noise in 10-bit counts (2.0), samples per raw pixel
        side (2)
    * - ``hypotheses``
-     - hypothesis count ``NH`` (64). An accuracy scene names the count it
-       needs, and the default set of a run at fewer leaves it out
+     - hypothesis count ``NH`` (70, the package default of the RTL). A
+       top-level case that names 64 runs on the 64-hypothesis build option.
+       An accuracy scene names the count it needs, and the default set of a
+       run at fewer leaves it out
    * - ``registers``
      - overrides of register fields after calibration
    * - ``events``
@@ -224,8 +229,8 @@ start(s - 1) + 2160)``, which is the first clock meeting both conditions.
 The raw rows in use are ``(N_end + 3) - (s - a_v(s)) + 1`` with ``N_end``
 taken at ``start(s) + 2160``. The latency of depth row ``y`` runs from
 ``ROW0_DELAY + (y - 3) * LINE_PERIOD`` (a reference three rows early) to
-``start(y + 4) + 2160 + 3 * (NH + 8)``, the validity delay being 216 clocks
-at 64 hypotheses and 234 at 70. The last row exits at
+``start(y + 4) + 2160 + 3 * (NH + 8)``, the validity delay being 234 clocks
+(216 at 64 hypotheses). The last row exits at
 ``exit = start(H + 3) + 2160 + 3 * (NH + 8)``. We allow 64 clocks after it for the
 frame trailer, and the register copy for the next frame takes place 12
 clocks before the trigger, at ``FRAME_PERIOD - 12``.

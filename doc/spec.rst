@@ -5,7 +5,7 @@ The engine turns three 640x480 sensor streams at 60 frames/s into inverse
 depth. The center sensor is the reference view. The narrow partner is mounted
 left of it and the wide partner right of it. Every view is rectified per pixel
 from its calibration, each partner is matched against the reference with a
-7x7 SAD at 64 inverse-depth hypotheses, the lower of the two pair costs is
+7x7 SAD at 70 inverse-depth hypotheses, the lower of the two pair costs is
 kept, four single-pass SGM paths aggregate it, and the winner is refined to
 1/16 hypothesis step and validated without a second matching pass. Depth
 rows and the rectified reference image go through a frame ring in SDRAM to
@@ -21,9 +21,10 @@ This document fixes the arithmetic exactly. The Python model (``model/``)
 implements it bit for bit and the RTL is checked against the model. All
 shifts are arithmetic (floor) shifts of two's-complement integers unless
 stated otherwise, ``clamp(v, lo, hi)`` saturates, and ``W = 640``. ``H`` is
-the frame height register (at most 480). ``NH`` is the number of hypotheses
-(64 in this image, 70 in the planned near-field image), and every figure
-that depends on it is given for both counts under Hypothesis count.
+the frame height register (at most 480). ``NH`` is the number of hypotheses,
+70 in this image (the near-field image, release 2.0) and 64 as a build
+option, and every figure that depends on it is given for both counts under
+Hypothesis count.
 
 Clocks and rates
 ----------------
@@ -58,8 +59,8 @@ one reference pixel every 3 clocks, so 640 pixels need 1,920 clocks. A row
 slot is ``SLOT_CLOCKS = 2,160`` clocks (720 pixel periods, 28.8 us), which
 leaves 240 clocks for fill and flush and 221 clocks (9.3%) of margin against
 the line, so a late row schedule recovers 0.093 row per row. Each pair unit
-evaluates 22, 21 and 21 hypotheses in the three clocks of a pixel (24, 23
-and 23 at 70 hypotheses), and the SGM handles all ``NH`` lanes per pixel.
+evaluates 24, 23 and 23 hypotheses in the three clocks of a pixel (22, 21
+and 21 at 64 hypotheses), and the SGM handles all ``NH`` lanes per pixel.
 
 Frame timing
 ------------
@@ -110,11 +111,11 @@ column.
 * Inside a slot. ``row_start`` and ``depth_start`` are asserted in the same
   clock. Reference pixel ``x`` of row ``s`` reaches the rows ``45 + 3x``
   clocks later, and depth row ``y = s - 4`` reads reference column ``x``
-  ``80 + 3x`` clocks later (``86 + 3x`` at 70 hypotheses). Both move one
-  column every 3 clocks, so every column is written 35 clocks (41) before
+  ``86 + 3x`` clocks later (``80 + 3x`` at 64 hypotheses). Both move one
+  column every 3 clocks, so every column is written 41 clocks (35) before
   it is read. The write goes to the slot of row ``y + 4``, which the read
   drops.
-* Between slots. The reads of a depth row end by clock 2,028 (2,034), and
+* Between slots. The reads of a depth row end by clock 2,034 (2,028), and
   the next slot starts 2,160 clocks or more after this one.
 * Slots 0 to 3 have no depth row. Under the frame period rule (see Budgets)
   the last depth row of the previous frame has ended before the next
@@ -465,9 +466,9 @@ near the right edge, so the check removes at most the border columns
 ``x = 3`` (when ``m_narrow(0) = 0``, that is ``o_narrow < 128``) and
 ``x = W - 4`` (when ``m_wide(0) = 0``, that is ``o_wide >= -128``). When one partner is lost, the band at the edge towards
 which the remaining partner shifts is invalid. Inside the 3-column border it
-holds ``1 + |m_k(NH - 1)|`` columns, 64 at ``o_k = 0`` and ``s_k = 256`` with
-64 hypotheses, and 69 for a wide pair at ``o_wide = -1404`` and
-``s_wide = 256`` (75 with 70 hypotheses). At the other edge the border column
+holds ``1 + |m_k(NH - 1)|`` columns, 70 at ``o_k = 0`` and ``s_k = 256``,
+and 75 for a wide pair at ``o_wide = -1404`` and ``s_wide = 256`` (64 and
+69 at 64 hypotheses). At the other edge the border column
 is lost as well when ``m_k(0) = 0``.
 
 Rule 3 needs each usable pair to reach every hypothesis on its own. A rig
@@ -511,8 +512,8 @@ the same column, from rejecting each other. ``INJ_TOL`` defaults to 24
 (1.5 partner pixels). Because ``|s_k| <= 1``, only pixels at most ``NH + 1`` columns
 apart can meet in a table entry, so a pixel's result is final ``NH + 2``
 pixels after it and the unit delays its output by ``NH + 8`` pixels. This
-validity delay is 72 pixels (216 clocks) at 64 hypotheses and 78 pixels
-(234 clocks) at 70.
+validity delay is 78 pixels (234 clocks), and 72 pixels (216 clocks) at
+64 hypotheses.
 
 This is the asymmetric injective check of the reference paper (Section 3.4)
 with the subpixel claim and a disparity tolerance.
@@ -655,12 +656,13 @@ schedule starts when ``N = y + 4 + D(y + 4)``, and it enters the output row
 FIFO at most ``SLOT_CLOCKS`` plus the validity delay of ``3 * (NH + 8)``
 clocks after the slot starts. The latency is therefore at most
 ``(6 + D) * 31.746 us + 28.8 us + 3 * (NH + 8) / 75 MHz``, where the last
-term is 2.9 us at 64 hypotheses and 3.1 us at 70. With ``D = 39``
-(``b = 34``) this is 1.429 ms + 31.7 us = 1.460 ms at either count, under
-the 1.5 ms limit, and ``b = 35`` would give 1.492 ms. The calibration tool
-checks the exact figure, late schedules included, on the simulated schedule
-with the validity delay of the set's ``NH``, and rejects any set above
-1.5 ms. A set at the limit at 64 hypotheses is therefore refused at 70.
+term is 3.1 us (2.9 us at 64 hypotheses). With ``D = 39`` (``b = 34``)
+this is 1.429 ms + 31.7 us = 1.460 ms at either count, under the 1.5 ms
+limit, and ``b = 35`` would give 1.492 ms. The calibration tool checks the
+exact figure, late schedules included, on the simulated schedule with the
+validity delay of the set's ``NH``, and rejects any set above 1.5 ms. A set
+at the limit of the 64-hypothesis build is therefore refused at 70, 18
+clocks over.
 
 Frame period
 ~~~~~~~~~~~~
@@ -670,8 +672,8 @@ frame trailer (64 clocks) follow it, before the register copy 12 clocks ahead
 of the next trigger, so that the active set never changes under a frame.
 At full height with ``D(H - 1) = 39`` slot ``H - 1`` starts at ``N = 518``,
 and the four slots after it end by about ``N = 522``, inside the 525-line
-frame. The validity delay adds 216 clocks at 64 hypotheses and 234 at 70,
-a tenth of a line either way. The calibration tool checks this too, with the
+frame. The validity delay adds 234 clocks (216 at 64 hypotheses), a tenth
+of a line either way. The calibration tool checks this too, with the
 delay of the set's ``NH``.
 
 SDRAM ring
@@ -701,11 +703,14 @@ Hypothesis count
 ----------------
 
 The package parameter ``NUM_HYPOTHESES`` sets ``NH``, and every width
-below follows from it. This image is built at 64. The near-field image grows
-the range by six steps at the near end: hypothesis ``h`` stays
-``rho0 + h * drho`` with the same step and runs to 69. A register set
+below follows from it. This image is built at 70, the near-field image of
+release 2.0, and 64 is kept as a build option that lint and the unit and
+top-level testbenches still build. Against the 64-hypothesis image of
+release 1 the range grows by six steps at the near end: hypothesis ``h``
+stays ``rho0 + h * drho`` with the same step and runs to 69. A register set
 calibrated for 64 hypotheses therefore keeps its ``o_k``, ``s_k`` and
-``EXCL_k`` at 70, and ``p_k(h)`` simply continues to ``h = 69``. The pixel
+``EXCL_k`` at 70, and ``p_k(h)`` simply continues to ``h = 69``, as long as
+the calibration tool's checks below pass at 70. The pixel
 period, the row slot, the raw buffer, the rectifiers, the view states, the
 depth word format and the SDRAM and host traffic do not change.
 

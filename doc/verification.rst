@@ -90,7 +90,7 @@ named after the finding or feature it covers and its frame height.
    * - ``top_smoke_h16``
      - 2
      - all views live with skews up to 1.9 rows, frame numbers, bottom rows
-       (DR11)
+       (DR11), on the 64-hypothesis build option
    * - ``top_drop_h24``
      - 3
      - wide PCLK stops in row 20 at a reach of up to 8 rows, rejoin at the
@@ -132,10 +132,12 @@ named after the finding or feature it covers and its frame height.
        ``SOFT_RESET`` word while rows stream
    * - ``top_reset_edges_h16``
      - 7
-     - the first access after each reset: a narrow line starting 119 ns
-       after the core leaves reset, row 0 offered 142 ns after the sdram
+     - the first access after each reset: a narrow line starting 124 ns
+       after the core leaves reset, row 0 offered 147 ns after the sdram
        side leaves reset, the waiting OUT command taken 60 ns after the usb
-       reset, the wide row 0 starting 99 ns after its sensor reset
+       reset, the wide row 0 starting 60 ns after its sensor reset. The
+       sdram reset is placed at clock 31,405 of frame 3, tied to the time
+       row 0 leaves the validity delay (24 clocks earlier at 64 hypotheses)
    * - ``top_i2c_torn_h16``
      - 5
      - an I2C device that acknowledges a write and two reads and refuses a
@@ -164,7 +166,8 @@ core and usb resets alone, with an access right after each, in
 
 The largest reach that the calibration tool accepts is ``b = 35`` with
 ``a`` up to 6 (``model/tests/test_calib.py``). ``D`` is then 40, the raw
-buffer needs all 50 rows and the latency is 111,902 clocks (1.492 ms);
+buffer needs all 50 rows and the latency is 111,920 clocks (1.492 ms, and
+111,902 clocks at 64 hypotheses);
 ``b = 36`` or ``a = 7`` is refused. ``top_reach_h48`` uses that set. With
 ``b = 35`` a rectified row needs raw rows up to 36 below it, so in a 48-row
 frame the wide drop in row 45 leaves depth rows 3 to 5 with both pairs and
@@ -175,6 +178,16 @@ ring size as a parameter (``SLOTS`` of ``sdram_ring``), and ``run.sh``
 builds ``top_ring_full_h16`` on a copy of ``rtl/sdram_ring.sv`` with
 ``SLOTS = 3``, because Verilator accepts no ``defparam`` below the top. Each
 slot keeps its 481 pages. Every other case runs on the production ring.
+
+Every case runs at the package's 70 hypotheses except ``top_smoke_h16``,
+which names 64 and so keeps a top-level run of the 64-hypothesis build
+option. ``run.sh`` builds it on a package copy with ``NUM_HYPOTHESES = 64``
+from ``scripts/hypothesis_package.sh`` (build variant ``nh64``). A build
+variant joins its parts by an underscore, so a case at 64 hypotheses on the
+small ring would build as ``nh64_ring3``. The plan passes the model's
+hypothesis count to the testbench, which stops when it differs from the
+package of the build, and the ``VERSION`` register is checked against
+``0x0100 + NUM_HYPOTHESES`` of that package.
 
 Outcomes the specification leaves open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,6 +229,22 @@ its reason. ``scenario.py check`` reports such a failure as a miss and does
 not fail the run on it; any other failure, or a listed miss that no longer
 shows, fails the run. Every listed miss is also in the README's known
 issues.
+
+Hypothesis counts
+-----------------
+
+The package default is 70 hypotheses. The 64-hypothesis build option is kept
+working by the runs below, each on a package copy written by
+``scripts/hypothesis_package.sh``:
+
+* ``make lint`` lints the top level at 70 (``lint-70``) and at 64
+  (``lint-64``), both with ``-Wall``.
+* The cost unit bench runs every case at both counts.
+* ``top_smoke_h16`` runs the whole engine at 64 (Top-level cases).
+* ``make accuracy-64`` runs the scenes that fit 64 hypotheses through the
+  model, beside ``make accuracy`` at 70.
+
+The SGM and winner benches and every other top-level case run at 70.
 
 Planted faults
 --------------

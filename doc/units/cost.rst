@@ -56,7 +56,7 @@ and strobe one clock before the read and register them, so the wait is
 decided a clock ahead and held in a flip-flop. The block RAM write port and
 its byte enables then come straight from registers. Only the partner rows
 have this wait. The reference rows are built with ``HOLD_WRITES`` off,
-because the row schedule writes every reference column 35 clocks (41 at 70
+because the row schedule writes every reference column 41 clocks (35 at 64
 hypotheses) before it is read (engine specification, section Reference
 rows), and their write register loads in every clock. Because the wait or
 the schedule already prevents the collision, the row memories carry
@@ -271,8 +271,8 @@ Resources
 ---------
 
 The out-of-context runs are recorded in ``runs/ooc/cost.md``. The figures
-below are at 64 hypotheses, with LUT as the nextpnr TRELLIS_COMB count, and
-the plan column is the architecture's budget. The pair unit was placed alone
+below are at 64 hypotheses (the release 1 image), with LUT as the nextpnr
+TRELLIS_COMB count, and the plan column is the architecture's budget. The pair unit was placed alone
 on seed 1 in run 16 (commit 60d3995), with its bias port free as in the
 narrow unit, and the whole unit on seeds 1 to 3 in run 17 (commit
 efd72ec).
@@ -313,16 +313,19 @@ The 24 SAD lanes take 4,968, about 207 each, the 22 interpolation lanes
 the bias is 0 and its logic is removed.
 
 Every pair unit uses 4 EBRs for its rows, 6 for its control words
-(``CONTROL_BITS`` is 189 at 64 hypotheses and 209 at 70, under 6 x 36) and
-8 for the column histories (264 bits at 64 hypotheses and 286 at 70, under
-8 x 36). The reference rows take 4 EBRs. The whole unit uses 40 EBRs, 16 more
-than before the histories moved, and 44 MULT18X18D (48 at 70 hypotheses).
+(``CONTROL_BITS`` is 209 at 70 hypotheses and 189 at 64, under 6 x 36) and
+8 for the column histories (286 bits at 70 hypotheses and 264 at 64, under
+8 x 36). The reference rows take 4 EBRs. The whole unit uses 40 EBRs at
+either count, 16 more than before the histories moved, and 48 MULT18X18D
+(44 at 64 hypotheses).
 
 Verification
 ------------
 
 ``tests/unit/cost/run.sh`` writes the vector sets with the model, builds the
-testbench with the package at 64 and at 70 hypotheses, and compares
+testbench with the package at 70 hypotheses and with a copy at 64 written by
+``scripts/hypothesis_package.sh``, runs every case at both counts (the
+``cost_nh70_h12`` case only at 70), and compares
 ``cost.hex``, ``pair.hex``, ``avail.hex`` and ``refwin.hex`` bit for bit for
 every pixel, fed with the slot cadence of the schedule (2,160 clocks) and
 the rectifier timing of the top level (pixel ``x`` at clock ``45 + 3x`` after

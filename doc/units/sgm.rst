@@ -6,8 +6,9 @@ clocks and returns the aggregate ``S`` of the four paths for that pixel. The
 arithmetic is that of the engine specification, section Aggregation, and is
 bit exact. ``S`` is the sum of the four ``L_r`` before normalization.
 
-The left-to-right path has its own 64 lanes with its loop state in registers.
-The down-right, down and down-left paths share a second set of 64 lanes, one
+The left-to-right path has its own ``NH`` lanes (70, or 64 in the build
+option) with its loop state in registers. The down-right, down and
+down-left paths share a second set of ``NH`` lanes, one
 path per clock, and keep the previous row in block RAM. The same lanes add up
 the four paths. Nearly all arithmetic sits in hand-built carry chains (see
 Carry chains).
@@ -131,7 +132,7 @@ becomes
 * ``m(x) = min(min_d H(x, d) - m(x-1), P2 + min_d C(x, d))``
 
 The third line follows from the second, because the minimum over ``d``
-commutes with the subtraction of ``m(x-1)``. It lets the 63-node minimum
+commutes with the subtraction of ``m(x-1)``. It lets the ``NH - 1``-node minimum
 tree work on ``H``, which exists one clock before ``L_0(x)``, and finish in
 clock 5, which is two clocks after ``L_0(x)``. The loop through the tree
 therefore spans two pixels and six registers, and the per-pixel loop holds
@@ -162,11 +163,11 @@ Vertical paths
 --------------
 
 The previous row of the three vertical paths is held in one 2048x9 block RAM
-per hypothesis (64 blocks), with pixel ``x`` of path ``r`` (0 down-right,
+per hypothesis (70 blocks), with pixel ``x`` of path ``r`` (0 down-right,
 1 down, 2 down-left) at address ``3x + r``. Addresses 1,920 to 2,047 are not
 used. A pixel reads ``3x - 3``, ``3x + 1`` and ``3x + 5`` in its clocks 1 to 3
-and writes ``3x``, ``3x + 1`` and ``3x + 2`` in its clocks 9 to 11 (10 to 12
-at 70 hypotheses). The row is updated in place, which is safe for these
+and writes ``3x``, ``3x + 1`` and ``3x + 2`` in its clocks 10 to 12 (9 to 11
+at 64 hypotheses). The row is updated in place, which is safe for these
 reasons.
 
 * Address ``3x`` is read last by pixel ``x + 1`` in its clock 1, which is
@@ -257,7 +258,7 @@ every kind, in simulation and as the synthesized netlist with the library's
 
 The penalties reach every lane. Each group of 8 lanes gets its own copy from a
 shift chain of registers, which delays a change of ``P1`` or ``P2`` by up to
-16 clocks (18 at 70 hypotheses). This is harmless, because the penalties only
+18 clocks (16 at 64 hypotheses). This is harmless, because the penalties only
 change between frames.
 
 Resources and timing
@@ -310,5 +311,6 @@ clocks and changes the penalties between frames. It compares every
 the 9-clock latency. A missing or short vector file fails the run. Inputs
 carry random values between pixels.
 
-``make -C tests/unit/sgm PACKAGE=<copy with 70 hypotheses> BUILD=<dir>``
-runs the same check at 70 hypotheses.
+The bench runs at the package's 70 hypotheses.
+``make -C tests/unit/sgm PACKAGE=<copy> BUILD=<dir>``, with a package copy
+from ``scripts/hypothesis_package.sh 64 <dir>``, runs the same check at 64.

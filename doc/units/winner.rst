@@ -2,7 +2,7 @@ Winner and row packer
 =====================
 
 The winner takes the aggregate ``S`` of one pixel every third core clock and
-returns one depth word per pixel, in ``x`` order, about 72 pixels later. It
+returns one depth word per pixel, in ``x`` order, about 78 pixels later. It
 finds the winning hypothesis, tests the range limits and uniqueness, refines
 the winner with the parabola, computes the partner column that the pixel
 claims and runs the injective check. The row packer turns the depth words
@@ -11,11 +11,11 @@ into row records and closes every frame with a trailer record.
 Winner pipeline
 ---------------
 
-The 64 hypotheses are handled as three groups of 22 lanes, one group per
-clock. Group 0 comes straight from the ``sum`` bus in the clock of
-``sum_valid``, groups 1 and 2 from registers that are cleared whenever their
-group is not due. The lane stream is therefore the OR of three sources and
-needs no multiplexer. The two lanes past hypothesis 63 carry the largest
+The 70 hypotheses are handled as three groups of 24 lanes, one group per
+clock (22 lanes at 64 hypotheses). Group 0 comes straight from the ``sum``
+bus in the clock of ``sum_valid``, groups 1 and 2 from registers that are
+cleared whenever their group is not due. The lane stream is therefore the OR of three sources and
+needs no multiplexer. The two lanes past hypothesis 69 carry the largest
 ``S`` at the highest index, so they never win.
 
 * ``winner_argmin`` finds the lowest ``S`` of a group with its index and its
@@ -45,7 +45,7 @@ needs no multiplexer. The two lanes past hypothesis 63 carry the largest
   ``((delta >> 8) + 8) mod 16``, which is all the injective check needs of
   ``dsp``.
 
-The comparisons of each argmin level, the 22 threshold comparisons (in
+The comparisons of each argmin level, the 24 threshold comparisons (in
 three chains), the five division steps, the two rises ``a`` and ``b``, the
 sums ``a + b`` and ``33a + b`` and the claim ``delta`` are built as carry
 chains of instantiated ``CCU2C`` cells (``winner_compare_chain``,
@@ -124,21 +124,29 @@ written it, so the table entry and the holder record of the previous pixel
 are bypassed from its commit registers.
 
 A pixel that loses a conflict is simply not made alive. A group that loses
-is killed through its first pixel in an 88-bit alive shift register, in
+is killed through its first pixel in a 94-bit alive shift register, in
 which bit ``i`` holds the pixel ``i + 1`` places behind the newest one. A
-second shift register holds, for each of the 72 pixels in flight, its
-distance back to the first pixel of its group (0 for a first pixel). Every
-commit shifts both and reads out the pixel 72 places back together with its
-result word, and that pixel is valid when the alive bit of its group's
-first pixel, up to 16 places further back, is set. Claims on one column come
-at most 64 pixels apart, so the outgoing pixel is final.
+second shift register holds, for each of the ``NH + 8 = 78`` pixels in
+flight, its distance back to the first pixel of its group (0 for a first
+pixel). Every commit shifts both and reads out the pixel 78 places back
+together with its result word, and that pixel is valid when the alive bit of
+its group's first pixel, up to 16 places further back, is set. Claims on one
+column come at most ``NH + 1 = 71`` pixels apart, so the outgoing pixel is
+final. At 64 hypotheses the delay is 72 pixels and the alive register 88
+bits.
+
+A kill names the age of the group's first pixel as two one-hot codes, its
+low four bits and ``age / 16`` over ``(NH + 7) / 16 + 1`` groups, five at
+either count. The 128 pixel slots must cover the delay and the 16 places
+behind it, and elaboration stops with an error when a hypothesis count
+breaks this (at ``NH = 105`` and above).
 
 Row end
 ~~~~~~~
 
-After the commit of ``x = 639`` the delay empties at one pixel per clock, 72
+After the commit of ``x = 639`` the delay empties at one pixel per clock, 78
 clocks plus a few of pipeline. The next row must therefore not reach the
-check earlier than about 80 clocks after the last pixel of a row. With the
+check earlier than about 86 clocks after the last pixel of a row. With the
 specification's row slot it arrives at least 200 clocks later.
 
 Assumptions
@@ -147,8 +155,8 @@ Assumptions
 * Within a row ``sum_valid`` comes exactly every third clock with ``x`` from
   0 to 639.
 * ``STEP_NARROW`` and ``STEP_WIDE`` are at most 256, as the specification
-  requires. Larger steps could put a holder more than 71 pixels back, and its
-  kill would be lost.
+  requires. Larger steps could put a holder more than 77 pixels back
+  (``NH + 7``), and its kill would be lost.
 * Check 1 is taken from ``sum_refwin_ok`` alone, which already includes the
   usability of the reference rows. The degraded bit comes from the row flags.
 * Check 3 takes pair usability from ``sum_row_flags`` bits 1 (narrow) and 2
