@@ -135,9 +135,11 @@ named after the finding or feature it covers and its frame height.
      - the first access after each reset: a narrow line starting 124 ns
        after the core leaves reset, row 0 offered 147 ns after the sdram
        side leaves reset, the waiting OUT command taken 60 ns after the usb
-       reset, the wide row 0 starting 60 ns after its sensor reset. The
-       sdram reset is placed at clock 31,405 of frame 3, tied to the time
-       row 0 leaves the validity delay (24 clocks earlier at 64 hypotheses)
+       reset, the wide row 0 starting 60 ns after its sensor reset
+       (``tests/top/run.sh`` at 85c6fca). The sdram reset is placed at
+       clock 31,405 of frame 3, tied to the time row 0 leaves the validity
+       delay. The 64-hypothesis build gives the same four delays with the
+       reset 24 clocks earlier
    * - ``top_i2c_torn_h16``
      - 5
      - an I2C device that acknowledges a write and two reads and refuses a
