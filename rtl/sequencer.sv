@@ -143,8 +143,12 @@ module sequencer
   logic [31:0] until_step;
   logic        in_frame;
   logic        frame_load;
+  logic        nominal_step;
+  row_pos_t    nominal_next;
 
-  assign frame_load = start_pipe[START_DELAY-2];
+  assign frame_load   = start_pipe[START_DELAY-2];
+  assign nominal_step = in_frame && until_step == 32'd1 && nominal_row != NOMINAL_CEIL;
+  assign nominal_next = frame_load ? start_row : nominal_step ? nominal_row + 1'b1 : nominal_row;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -154,7 +158,7 @@ module sequencer
       frame_clocks <= '0;
       frame_number <= '0;
     end else if (frame_load) begin
-      nominal_row  <= start_row;
+      nominal_row  <= nominal_next;
       until_step   <= start_wait;
       in_frame     <= 1'b1;
       frame_clocks <= '0;
@@ -162,8 +166,8 @@ module sequencer
     end else if (in_frame) begin
       if (frame_clocks != '1) frame_clocks <= frame_clocks + 1'b1;
       if (until_step == 32'd1) begin
-        until_step <= {16'd0, line_period};
-        if (nominal_row != NOMINAL_CEIL) nominal_row <= nominal_row + 1'b1;
+        until_step  <= {16'd0, line_period};
+        nominal_row <= nominal_next;
       end else begin
         until_step <= until_step - 1'b1;
       end
@@ -188,10 +192,11 @@ module sequencer
 
   // REACH FETCH
   logic [1:0]                               fetch_wait;
-  logic                                     fetch_capture, fetch_settle, reach_ready;
+  logic                                     fetch_capture, fetch_settle, fetch_compare, reach_ready;
   logic [NUM_VIEWS-1:0][REACH_BITS-1:0]     next_a, next_b;
   logic [REACH_BITS-1:0]                    deepest;
   row_pos_t                                 slot_target;
+  logic                                     target_reached;     // N >= s + D(s)
   logic [NUM_VIEWS-1:0][ROW_BITS-1:0]       last_row;
 
   assign slot_real  = slot < {1'b0, frame_height};
@@ -204,7 +209,11 @@ module sequencer
   end
 
   assign slot_go = slot_active & reach_ready & (since_slot == SINCE_BITS'(SLOT_CLOCKS))
-                 & (!slot_real | (nominal_row >= slot_target));
+                 & (!slot_real | target_reached);
+
+  // The target compare is registered from the next nominal row, so it is never late. It needs
+  // one clock after the target is written, which the fetch waits for.
+  always_ff @(posedge clk) target_reached <= nominal_next >= slot_target;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -214,6 +223,7 @@ module sequencer
       fetch_wait    <= '0;
       fetch_capture <= 1'b0;
       fetch_settle  <= 1'b0;
+      fetch_compare <= 1'b0;
       reach_ready   <= 1'b0;
       next_a        <= '0;
       next_b        <= '0;
@@ -222,6 +232,7 @@ module sequencer
     end else begin
       fetch_capture <= 1'b0;
       fetch_settle  <= fetch_capture;
+      fetch_compare <= fetch_settle;
 
       if (frame_load) begin
         slot        <= '0;
@@ -240,7 +251,7 @@ module sequencer
         if (reach_busy)           fetch_wait <= 2'd2;
         else if (fetch_wait != 0) fetch_wait <= fetch_wait - 1'b1;
         fetch_capture <= !reach_busy && fetch_wait == 2'd1;
-        if (fetch_settle) reach_ready <= 1'b1;
+        if (fetch_compare) reach_ready <= 1'b1;
       end
 
       // Virtual rows keep zero reach values.
@@ -267,9 +278,21 @@ module sequencer
   logic [NUM_VIEWS-1:0]             rows_present;  // C_v or U_v covers the slot's last raw row
   logic [NUM_VIEWS-1:0]             slot_short;    // live view without the slot's rows
   row_pos_t                         lead_limit, lag_limit;
+  logic                             start_band, start_passed;
 
-  assign lead_limit = nominal_row + row_pos_t'(3);
-  assign lag_limit  = nominal_row - row_pos_t'(3);
+  // Limits and start tests are registered from the next nominal row, so they follow it exactly
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lead_limit   <= NOMINAL_FLOOR + row_pos_t'(3);
+      lag_limit    <= NOMINAL_FLOOR - row_pos_t'(3);
+      start_band   <= 1'b0;
+      start_passed <= 1'b0;
+    end else begin
+      lead_limit   <= nominal_next + row_pos_t'(3);
+      lag_limit    <= nominal_next - row_pos_t'(3);
+      start_band   <= nominal_next >= -row_pos_t'(1) && nominal_next <= row_pos_t'(3);
+      start_passed <= nominal_next > row_pos_t'(3);
+    end
 
   always_comb begin
     for (int v = 0; v < NUM_VIEWS; v++) begin
@@ -304,14 +327,14 @@ module sequencer
                 view_state[v] <= LOST;
                 view_lost[v]  <= 1'b1;
               end else if (row_complete[v] && completed_row[v] == '0) begin
-                if (nominal_row >= -row_pos_t'(1) && nominal_row <= row_pos_t'(3)) begin
+                if (start_band) begin
                   view_state[v] <= LIVE;
                   completed[v]  <= 10'd1;
                 end else begin
                   view_state[v] <= LOST;
                   view_lost[v]  <= 1'b1;
                 end
-              end else if (nominal_row > row_pos_t'(3)) begin
+              end else if (start_passed) begin
                 // A view that has not started by now lags by more than three rows.
                 view_state[v] <= LOST;
                 view_lost[v]  <= 1'b1;

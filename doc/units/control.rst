@@ -250,9 +250,13 @@ target ``s + D(s)`` and, per view, its last raw row
 ``min(H - 1, s + b_v(s) + 1)`` are registered. Slot ``s < H`` starts in the
 first clock with ``N >= s + D(s)`` that is at least 2,160 clocks after the
 previous slot start. Slots ``H`` to ``H + 3`` start 2,160 clocks apart. The
-fetch takes five clocks, so it never delays a slot after slot 0, and slot 0
-waits for the copy sweep only when ``ROW0_DELAY + 4 * LINE_PERIOD`` is below
-about 480 clocks.
+comparison ``N >= s + D(s)`` is registered from the next value of ``N``, so
+it follows ``N`` without a lag, but it needs one clock after the target is
+written. The fetch therefore takes six clocks, so it never delays a slot
+after slot 0, and slot 0 waits for the copy sweep only when
+``ROW0_DELAY + 4 * LINE_PERIOD`` is below about 480 clocks. The lead and lag
+limits ``N + 3`` and ``N - 3`` and the start tests of a waiting view are
+registered from the next ``N`` in the same way.
 
 ``row_start`` and ``depth_start`` are decoded from registers and asserted in
 the slot's first clock. At a real slot start a view's row is usable when
