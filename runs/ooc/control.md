@@ -83,3 +83,54 @@ Both seeds end in the register read-back, from the staging RAM output
 (4.85 ns clock to output, no output register) through the read multiplexer
 into `bus_rdata`. That path serves only register reads and meets 100 MHz
 with 0.5 ns to spare, so it was left as it is.
+
+## Sequencer at 70 hypotheses
+
+The sequencer does not depend on the hypothesis count, but it was placed
+again with a package copy at `NUM_HYPOTHESES = 70`, as every unit was:
+
+    scripts/ooc.sh sequencer 100 <seed> <package copy> rtl/lib/*.sv rtl/sequencer.sv
+
+At cfa6400 both seeds missed 100 MHz by a few hundredths of a nanosecond.
+The worst path ran from `nominal_row` through the 12-bit comparison
+`N >= s + D(s)` into `slot_go`, which enables the slot counters, the view
+states and the usable row history:
+
+```
+clk-to-q  0.46  0.46 Source nominal_row_TRELLIS_FF_Q.Q
+...                  rtl/sequencer.sv:207 (slot_go)
+setup     0.00 10.05 Source rows_present_..._TRELLIS_FF_Q_1.CE
+3.46 ns logic, 6.57 ns routing
+```
+
+Commit 1509aa1 registers the comparison. It is formed from the next value
+of `nominal_row`, so the flag is never a clock late, but it needs one clock
+after `slot_target` is written, and the fetch waits for it (six clocks
+instead of five). The lead and lag limits `N + 3` and `N - 3` and the two
+start tests of a waiting view are registered from the next `nominal_row` in
+the same way. The next worst path is then the view state of a live view,
+from a comparison of `C_v` to the enable of `usable_rows` (9.67 ns on seed
+1, 2.56 ns of logic).
+
+| Seed | Commit | Fmax | TRELLIS_COMB | FF | EBR |
+|---|---|---|---|---|---|
+| 1 | cfa6400 | 99.55 MHz | 1,519 | 479 | 0 |
+| 2 | cfa6400 | 99.50 MHz | 1,519 | 479 | 0 |
+| 1 | 1509aa1 | 103.38 MHz | 1,545 | 505 | 0 |
+| 2 | 1509aa1 | 107.46 MHz | 1,545 | 505 | 0 |
+| 3 | 1509aa1 | 111.72 MHz | 1,545 | 505 | 0 |
+| 4 | 1509aa1 | 106.61 MHz | 1,545 | 505 | 0 |
+
+The longer fetch fits the schedule for the reasons in the frame control
+note. Every slot after slot 0 waits 2,160 clocks, and slot 0 waits for
+`N >= D(0) >= 5`, at least four line periods. No bench case reaches the
+point where the fetch sets the start of a slot. A copy of the sequencer
+with a monitor, run in `tests/unit/sequencer/run.sh`, saw no slot start in
+the first clock of `reach_ready` and no clock in which only the fetch held
+a slot back, and slot 0 started more than 28,000 clocks after its fetch.
+Every top-level case uses `ROW0_DELAY` = 12,000, far above the 480 clocks
+below which slot 0 can wait for the copy sweep. The sequencer bench passed
+with the package at 64 and at 70 (15 frames, 0 errors).
+
+Seed 1 keeps 0.33 ns of margin, so seeds 3 and 4 were run as well. The
+live view's loss test was not pipelined.
