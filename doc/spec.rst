@@ -763,10 +763,10 @@ these checks back up the step rule rather than add to it.
      - ``NH``
      - 64
      - 70
-   * - Horizontal minimum, nodes and candidates of its last step
-     - ``NH - 1``, ``ceil(NH / 16)``
-     - 63, 4
-     - 69, 5
+   * - Horizontal minimum, inputs and candidates of its last step
+     - ``NH + ceil(NH / 64)``, ``ceil((ceil(NH / 4) + ceil(NH / 64)) / 4)``
+     - 65, 5
+     - 72, 5
    * - Penalty copies and the delay of a penalty change
      - ``ceil(NH / 8)``, 2 clocks per copy
      - 8, 16 clocks

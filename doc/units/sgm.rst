@@ -94,11 +94,11 @@ later.
      - output register
      -
    * - 3
-     - stage C, ``L_0``, and ``H`` tree levels 1 and 2
+     - stage C, ``L_0``, ``H`` tree levels 1 and 2, bounds
      - neighbour term and restart
      -
    * - 4
-     - ``H`` tree levels 3 and 4, bound
+     - tree levels 3 and 4 with the bounds joined
      - path cost ``L_1``
      -
    * - 5
@@ -131,30 +131,41 @@ becomes
 * ``m(x) = min(min_d H(x, d) - m(x-1), P2 + min_d C(x, d))``
 
 The third line follows from the second, because the minimum over ``d``
-commutes with the subtraction of ``m(x-1)``. It lets the 63-node minimum
-tree work on ``H``, which exists one clock before ``L_0(x)``, and finish in
-clock 5, which is two clocks after ``L_0(x)``. The loop through the tree
-therefore spans two pixels and six registers, and the per-pixel loop holds
-only the neighbour term, two compares and selects, and the normalizing
-subtraction. ``P2 + min_d C`` comes from a separate tree on the input cost,
-outside any loop. The last step of the look-ahead compares the four
-candidates of the tree with each other and with the bound in short chains of
-their own. At most one candidate is taken, and the taken bits and the
-candidates minus ``m(x-1)`` go to every copy of the minimum, which gathers
-its own result in two levels of LUTs. The choice is broadcast rather than the
-result, which takes the broadcast out of the last LUT levels of the loop. The
-LUTs are instantiated with ``keep``, because synthesis would otherwise share
-them between the copies.
+commutes with the subtraction of ``m(x-1)``. It lets the minimum tree work
+on ``H``, which exists one clock before ``L_0(x)``, and finish in clock 5,
+which is two clocks after ``L_0(x)``. The loop through the tree therefore
+spans two pixels and six registers, and the per-pixel loop holds only the
+neighbour term, two compares and selects, and the normalizing subtraction.
 
-Stage C subtracts ``m(x-1)`` from ``A`` (10 bits), compares the difference
-with ``P2`` and adds the smaller one to ``C``. ``A`` is never stored, because
-stage B keeps the result of its compare of ``L(d)`` with the neighbour term,
-and the subtraction chooses between the two by itself. Each group of 8 lanes
-has its own copy of ``m``, already cleared for a restart. Copy 0 also gives
-``m(x-1)`` to the look-ahead.
+The bound enters the tree as a candidate. ``min_d C`` comes from a separate
+tree on the input cost, outside any loop, as ``ceil(NH / 64)`` values (one at
+64 hypotheses, two at 70). In clock 3 each of them is added to
+``m(x-1) + P2`` into an 11-bit register, and these bounds join the
+``ceil(NH / 4)`` outputs of the first two ``H`` levels, so that the tree
+takes ``NH + ceil(NH / 64)`` inputs and leaves 5 candidates at either
+hypothesis count. A bound minus ``m(x-1)`` is ``P2 + min_d C`` itself, so
+the last step needs no separate compare with the bound. It compares the 5
+candidates with each other in short chains of their own and takes exactly
+one. The taken bits, the candidates minus ``m(x-1)`` and the candidates plus
+``P2 - m(x-1)`` (registered in clock 4) go to every copy of the minimum,
+which gathers ``m(x)`` and ``m(x) + P2`` in two levels of LUTs next to it.
+The choice is broadcast rather than the result, which takes the broadcast
+out of the last LUT levels of the loop. The LUTs are instantiated with
+``keep``, because synthesis would otherwise share them between the copies.
+
+Stage C subtracts ``m(x-1)`` from ``A`` (10 bits) and, beside it, compares
+``A`` with ``m(x-1) + P2``. Where ``A`` is the smaller, the difference is
+added to ``C``, otherwise ``P2``. Neither result waits for the other, so the
+copies drive two short chains instead of a subtraction followed by a
+compare. ``A`` is never stored, because stage B keeps the result of its
+compare of ``L(d)`` with the neighbour term, and both stage C segments
+choose between the two by themselves. Each group of 8 lanes has its own copy
+of ``m`` and of ``m + P2``. Copy 0 also gives them to the look-ahead.
 
 A restart at ``x = 0`` clears the neighbour term in stage A and the minimum
-used in stages C and later, which gives ``A = 0``, ``H = C``, ``L_0 = C`` and
+used in stages C and later, and sets the copies of ``m + P2`` to all ones.
+This gives ``A = 0``, ``H = C`` and ``L_0 = C``, and the bounds of the
+restart pixel are at least 1,023, above every ``H``, so the tree gives
 ``m = min_d C``. The neighbour term is loaded only in stage A and held to
 stage C.
 
