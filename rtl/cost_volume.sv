@@ -235,9 +235,15 @@ module cost_volume
   // REFERENCE WINDOW
   logic [6:0] column_ok_history;
   cost_t      centre_history [4];
+  logic       window_step;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) window_step <= 1'b0;
+    else     window_step <= busy_next && tick_next >= TICK_BITS'(FIRST_TAP) && phase_next == 2'd0;
+  end
 
   always_ff @(posedge clk) begin
-    if (busy && tick >= TICK_BITS'(FIRST_TAP) && phase == 2'd0) begin
+    if (window_step) begin
       column_ok_history <= {column_ok_history[5:0], reference_ok};
       centre_history[0] <= reference[centre_position];
       for (int i = 1; i < 4; i++) centre_history[i] <= centre_history[i-1];
@@ -254,7 +260,16 @@ module cost_volume
   end
 
   // OUTPUT
+  // The output clock is decided a clock ahead from the next state, so that its enable of
+  // every output register leaves a flip-flop.
   logic [COL_BITS-1:0] next_x;
+  logic                emit;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) emit <= 1'b0;
+    else     emit <= busy_next && tick_next >= TICK_BITS'(FIRST_COST - 1) && tick_next < TICK_BITS'(ROW_CLOCKS - 1)
+                     && phase_next == 2'((FIRST_COST - 1 - FIRST_TAP) % 3);
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -268,8 +283,7 @@ module cost_volume
     end else begin
       cost_valid <= 1'b0;
       if (depth_start) next_x <= '0;
-      if (busy && tick >= TICK_BITS'(FIRST_COST - 1) && phase == 2'((FIRST_COST - 1 - FIRST_TAP) % 3)
-          && tick < TICK_BITS'(ROW_CLOCKS - 1)) begin
+      if (emit) begin
         cost_valid <= 1'b1;
         cost_x     <= next_x;
         cost_y     <= row;

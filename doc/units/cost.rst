@@ -267,6 +267,11 @@ The reference window test is the AND of 7 all-valid column bits of the
 reference, ``3 <= x <= W - 4``, ``3 <= y <= H - 4`` and the row's reference
 usable flag.
 
+The output clock and the step of the reference window history are decided
+a clock ahead, from the next state of the row schedule, and registered. The
+enables of the output registers, whose fan-out spans both pair units, then
+leave flip-flops and carry no decode of ``tick`` or ``phase``.
+
 Resources
 ---------
 
