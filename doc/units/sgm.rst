@@ -274,7 +274,7 @@ change between frames.
 Resources and timing
 --------------------
 
-Out-of-context run 8 (see the run record ``runs/ooc/sgm.md``), made with
+Out-of-context runs (see the run record ``runs/ooc/sgm.md``), made with
 ``scripts/ooc.sh sgm 100 <seed>`` and the unit's files, seeds 1 and 2:
 
 .. list-table::
@@ -295,16 +295,22 @@ Out-of-context run 8 (see the run record ``runs/ooc/sgm.md``), made with
      - 5,526
      - 101.0 and 104.7 MHz
    * - 70
-     - not run
-     -
-     -
-     -
-     -
-     -
+     - 16,216
+     - 12,953
+     - 70
+     - 0
+     - not counted
+     - 110.72 and 108.39 MHz
+
+The 70-hypothesis row is commit 46e3109 with a package copy at 70, seeds 1
+and 2 (seeds 3 and 4 gave 109.31 and 109.59 MHz). The 64-hypothesis row is
+run 8, before the bound joined the tree, and was not placed again.
 
 The plan budgets about 15,000 LUTs for the unit (16,500 at 70 hypotheses).
-The worst path of both seeds runs from a minimum copy through stage C of a
-lane in its group (9.90 ns on seed 1). The unit was not placed in context.
+At 64 the worst path of both seeds of run 8 runs from a minimum copy through
+stage C of a lane in its group (9.90 ns on seed 1). At 70 seed 1 ends on the
+same kind of path (9.03 ns) and seed 2 in the first stage of the ``H`` tree
+(9.23 ns). The unit was not placed in context.
 
 Verification
 ------------

@@ -338,3 +338,56 @@ bias add.
   vary by a few percent with placement.
 - 70 hypotheses were simulated but not placed.
 - Run 10 was not placed on seed 2, and runs 10 to 12 and 14 not on seed 3.
+
+## Output decision at 70 hypotheses
+
+The whole unit was placed with a package copy at `NUM_HYPOTHESES = 70`, with
+the file list `F` above (the package replaced by the copy):
+
+```
+scripts/ooc.sh cost_volume 100 <seed> $F
+```
+
+At cfa6400 seed 2 missed 100 MHz by 1.4 ns. The path is two LUTs long and
+almost all routing: the phase register, a decode of it near the narrow
+plan, back across the device to the output decision and out again to the
+enables of the output registers (`cost_x`, `cost_y`, `row_flags`,
+`ref_pixel`, `refwin_ok`, `next_x`):
+
+```
+clk-to-q  0.46  0.46 Source phase_next_TRELLIS_FF_DI.Q
+routing   3.65  4.11 Net phase_next_TRELLIS_FF_DI_Q[0] (42,83) -> (70,49)
+routing   3.50  7.81 Net busy_next_TRELLIS_FF_DI_Q_LUT4_B_D[1] (70,49) -> (42,83)
+routing   3.42 11.44 Net busy_next_TRELLIS_FF_DI_Q_LUT4_B_Z[1] (42,83) -> (71,54)
+setup     0.00 11.44 Source row_flags_TRELLIS_FF_Q_1.CE
+0.88 ns logic, 10.57 ns routing        87.44 MHz
+```
+
+Commit 35f9ade decides the output clock a clock ahead, from `busy_next`,
+`tick_next` and `phase_next`, into a register (`emit`), and does the same
+for the step of the reference window history (`window_step`). Each is
+equal, clock for clock, to the decode it replaces, so the output stream is
+unchanged. `tests/unit/cost/run.sh` passed before and after (six cases at
+64 hypotheses and `cost_nh70_h12` at 70, first cost 108 and 114 clocks
+after `depth_start`).
+
+| Seed | Commit | Fmax | TRELLIS_COMB | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|
+| 1 | cfa6400 | 110.67 MHz | 24,956 | 28,614 | 40 | 48 |
+| 2 | cfa6400 | 87.44 MHz | 24,956 | 28,614 | 40 | 48 |
+| 1 | 35f9ade | 118.12 MHz | 24,942 | 28,616 | 40 | 48 |
+| 2 | 35f9ade | 105.27 MHz | 24,942 | 28,616 | 40 | 48 |
+| 3 | 35f9ade | 118.58 MHz | 24,942 | 28,616 | 40 | 48 |
+| 4 | 35f9ade | 107.74 MHz | 24,942 | 28,616 | 40 | 48 |
+
+Seeds 1 and 3 end in an interpolation lane (`curvature` through the
+addition chain to `cost`, 8.47 and 8.43 ns), as at 64. Seed 2 ends in the
+`cost_shift` register of the narrow unit, which yosys shares with the wide
+unit, routed across the device into the clear of a wide SAD lane (9.50 ns,
+5.65 ns of it one net), and seed 4 in a reference pixel register shared the
+same way (`u_narrow.reference[48]`, 5.30 ns of routing, 9.28 ns). Both are
+the merged copies noted above. Their inputs change only at a register
+change, but they are timed like the datapath. Seed 2 keeps 0.50 ns of
+margin, so seeds 3 and 4 were run. A `keep` attribute on the register does
+not stop the merge in yosys 0.69 (checked on a small case), and the
+registers were left as they are.

@@ -172,3 +172,69 @@ setup     0.00  9.90 Source horizontal_path.level_TRELLIS_FF_Q_271.DI
 
 Placement pulls each copy toward the compares that feed its LUTs rather than
 toward its lanes, so the margin of seed 1 is small (0.1 ns).
+
+## Horizontal loop at 70 hypotheses
+
+The runs below use a package copy with `NUM_HYPOTHESES = 70` and
+`scripts/ooc.sh sgm 100 <seed> <package copy> rtl/sgm_pkg.sv rtl/sgm.sv
+rtl/sgm_chain.sv rtl/sgm_horizontal.sv rtl/sgm_min_tree.sv
+rtl/sgm_vertical.sv`. At cfa6400 seed 1 missed 100 MHz in stage C. The
+minimum copy of a group sat in the middle of the device, next to the
+compares that feed its LUTs, and its broadcast took half the clock before
+the subtraction, the compare of the difference with `P2` and the final add:
+
+```
+clk-to-q  0.46  0.46 Source horizontal_path.minimum_copy_TRELLIS_FF_Q_28.Q
+routing   5.42  5.88 Net horizontal_path.minimum_copy[58] (83,61) -> (118,6)
+...
+setup     0.00 10.56 Source horizontal_path.level_TRELLIS_FF_Q_573.DI
+3.10 ns logic, 7.43 ns routing        94.72 MHz
+```
+
+At 70 the last step of the look-ahead had grown to 5 tree outputs, each
+compared with the other four and with the bound, and stage C still ran a
+subtraction, a compare on its result and an add through one chain.
+
+Commit 46e3109 changes three things, all bit exact with the model.
+
+* The bound `K + m(x - 1)` enters the tree after its first two levels as
+  one candidate per output of the cost tree (two at 70), formed in clock 3
+  from `min C` and a registered `m(x - 1) + P2`. The tree then takes
+  `NH + ceil(NH / 64)` inputs and leaves 5 candidates at 64 and at 70, and
+  the five limit compares and the `none` term of the last step are gone. A
+  taken bound gives `K` itself as its difference.
+* Each group keeps a copy of `m + P2` beside its copy of `m`, gathered from
+  the taken candidate plus `P2 - m(x - 1)`, which is registered a clock
+  before. Stage C compares `A` with `m + P2` in its own segment instead of
+  comparing `A - m` with `P2`, so the add waits for two short segments in
+  parallel rather than for two in series.
+* A restart sets the `m + P2` copies to all ones. Stage C then takes
+  `A - m = 0`, and the bounds of the restart pixel are at least 1,023, above
+  any `H`, so the tree gives `min C` without a separate restart select.
+
+| Seed | Commit | Fmax | TRELLIS_COMB | FF | EBR | Worst path |
+|---|---|---|---|---|---|---|
+| 1 | cfa6400 | 94.72 MHz | 15,797 | 12,858 | 70 | minimum copy to stage C, 10.56 ns |
+| 2 | cfa6400 | 102.06 MHz | 15,797 | 12,858 | 70 | minimum copy to stage C, 9.80 ns |
+| 1 | 46e3109 | 110.72 MHz | 16,216 | 12,953 | 70 | minimum copy to stage C, 9.03 ns |
+| 2 | 46e3109 | 108.39 MHz | 16,216 | 12,953 | 70 | `raw` into the first `H` tree stage, 9.23 ns |
+| 3 | 46e3109 | 109.31 MHz | 16,216 | 12,953 | 70 | vertical path tree, 9.15 ns |
+| 4 | 46e3109 | 109.59 MHz | 16,216 | 12,953 | 70 | vertical path tree, 9.12 ns |
+
+The change costs 419 TRELLIS_COMB and 95 flip-flops, most of them the
+second copy and its gather LUTs. No seed now ends
+in the last step of the look-ahead. Seed 1 still ends in the broadcast of a
+copy (5.16 ns of routing from (80,30) to (118,83)), because placement keeps
+pulling the copies toward the compares that feed their LUTs.
+
+We also tried stage C at the top of each lane's chain, above the stage A and
+B adds, so that its sums are not timed through the carries of the other
+stages. Seeds 1 and 2 gave 101.00 and 91.80 MHz, with the last step of the
+look-ahead on top (candidate to a copy, 10.89 ns, 8.80 ns of routing), so
+that order was not kept.
+
+Both versions passed `make -C tests/unit/sgm` with the package at 64 and at
+70 (38,400 pixels of 10 frames, all aggregates equal, and the carry-chain
+check). Every seed keeps less than 1 ns of margin (0.77 ns on seed 2), which
+is why four seeds were run. The unit was not placed at 64 hypotheses after
+the change, and not in context.
