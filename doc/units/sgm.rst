@@ -288,12 +288,12 @@ Out-of-context runs (see the run record ``runs/ooc/sgm.md``), made with
      - CCU2C
      - Fmax at 100 MHz target
    * - 64
-     - 14,375
-     - 11,143
+     - 14,804
+     - 11,227
      - 64
      - 0
-     - 5,526
-     - 101.0 and 104.7 MHz
+     - not counted
+     - 100.97 and 103.89 MHz
    * - 70
      - 16,216
      - 12,953
@@ -302,15 +302,16 @@ Out-of-context runs (see the run record ``runs/ooc/sgm.md``), made with
      - not counted
      - 110.72 and 108.39 MHz
 
-The 70-hypothesis row is commit 46e3109 with a package copy at 70, seeds 1
-and 2 (seeds 3 and 4 gave 109.31 and 109.59 MHz). The 64-hypothesis row is
-run 8, before the bound joined the tree, and was not placed again.
+Both rows are commit 46e3109, the 70-hypothesis row with a package copy at
+70 (seeds 3 and 4 gave 109.31 and 109.59 MHz). Before it, run 8 gave 14,375
+TRELLIS_COMB and 101.0 and 104.7 MHz at 64.
 
 The plan budgets about 15,000 LUTs for the unit (16,500 at 70 hypotheses).
-At 64 the worst path of both seeds of run 8 runs from a minimum copy through
-stage C of a lane in its group (9.90 ns on seed 1). At 70 seed 1 ends on the
-same kind of path (9.03 ns) and seed 2 in the first stage of the ``H`` tree
-(9.23 ns). The unit was not placed in context.
+At 64 seed 1 ends in the vertical path tree (9.90 ns) and seed 2 in the last
+step of the look-ahead, from a candidate to a copy of ``m + P2`` (9.63 ns).
+At 70 seed 1 ends in stage C, from a minimum copy (9.03 ns), and seed 2 in
+the first stage of the ``H`` tree (9.23 ns). The unit was not placed in
+context.
 
 Verification
 ------------

@@ -235,6 +235,13 @@ that order was not kept.
 
 Both versions passed `make -C tests/unit/sgm` with the package at 64 and at
 70 (38,400 pixels of 10 frames, all aggregates equal, and the carry-chain
-check). Every seed keeps less than 1 ns of margin (0.77 ns on seed 2), which
-is why four seeds were run. The unit was not placed at 64 hypotheses after
-the change, and not in context.
+check). A copy with the restart setting the `m + P2` copies to 0 instead
+failed the bench (17,520 of 38,400 pixels differ). Every seed keeps less
+than 1 ns of margin (0.77 ns on seed 2), which is why four seeds were run.
+
+At 64 hypotheses 46e3109 gives 100.97 and 103.89 MHz on seeds 1 and 2
+(14,804 TRELLIS_COMB, 11,227 FF, 64 EBR), against 101.0 and 104.7 MHz for
+run 8. Seed 1 ends in the vertical path tree (9.90 ns), which is outside any
+loop and can take another register stage, and seed 2 in the last step of
+the look-ahead (candidate to a copy of `m + P2`, 9.63 ns, 4.23 ns of it one
+net). The unit was not placed in context.

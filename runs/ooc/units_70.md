@@ -64,6 +64,9 @@ setup     0.00  8.99 Source argmin.tree[1].node[2]_TRELLIS_FF_Q_54.DI
 
 Seed 1 keeps 1.01 ns of margin, so no further seeds were run.
 
+After the last RTL change (35f9ade) `tests/top/run.sh` passed its 14 cases
+at 64 hypotheses, and `make lint` and `make synth` passed at 64.
+
 ## Not timed
 
 - The whole image (`alphard_top`) and the units in context. Margins here
