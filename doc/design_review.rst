@@ -426,7 +426,12 @@ plan's text.
        winner bench, and the degraded scenes ``accuracy_narrow_lost`` and
        ``accuracy_wide_lost`` with their edge bands in ``make accuracy``.
        At 70, ``dock_narrow_lost`` of ``make accuracy-70`` in the model
-       (every band pixel invalid); the RTL at 70 is not built.
+       (every band pixel invalid), and the top-level cases
+       ``top_dock_lost_h24`` (narrow view dropped in row 12 with the dock
+       face in the wide pair's band; fails on an RTL copy without the range
+       compare, verification plan, "Top-level cases") and ``top_dock_h16``
+       (all views live, the narrow pair carries the band), with
+       ``model/tests/test_dock.py``.
    * - N2
      - A docking face at hypotheses 64 to 69 is largely invalid, because a
        winner at 69 is rejected by the end-of-range rule.

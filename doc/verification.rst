@@ -154,6 +154,63 @@ named after the finding or feature it covers and its frame height.
        comparison, ``scenario.py`` checks from the RTL's rows alone that every
        pixel outside the range limits of the usable pairs is invalid and that
        each header counts the row's invalid pixels, on all 27 rows with a band
+   * - ``top_dock_h16``
+     - 2
+     - docking scene on the production rig: a dock face from 64 to 68 steps
+       over columns 250 to 469 from row 5 down, panels at 30 and 36 steps over
+       columns 50 to 79 and 560 to 589 in front of the wall at 6 steps, all
+       views live with skews up to 1.9 rows. About 1,300 valid winners per
+       frame lie in hypotheses 64 to 68, and the narrow pair carries the wide
+       pair's edge band (N2)
+   * - ``top_dock_lost_h24``
+     - 2
+     - the dock face over columns 0 to 219 and every row; narrow PCLK stops
+       in row 12, which degrades depth rows 5 to 20 and leaves columns 3 to
+       77 outside the wide pair's range limits. All 1,200 band pixels are
+       invalid and counted, checked from the RTL's rows as in
+       ``top_truncated_range_h24`` on the 16 rows with a band. The narrow view
+       rejoins in frame 1 and carries the band again (N1)
+
+The docking cases run at the package's 70 hypotheses on the production rig.
+Its reach delays the last row slots of a 16-row frame more than the mild rig
+does, and the model's schedule has the trailer of ``top_dock_h16`` leave at
+clock 85,175, so the case sets ``FRAME_PERIOD`` to 92,000 clocks (the 80,000
+of the other 16-row cases is refused by the calibration check).
+``top_dock_lost_h24`` keeps the 115,000 clocks of the other 24-row cases, with
+its trailer at clock 103,339.
+
+``top_dock_lost_h24`` depends on the range rule. With check 3 of the winner
+switched off, the model leaves 49 band pixels of frame 0 valid, 47 of them
+within a step of the face and two at 29 and 30 steps, where a near face is
+read as far (``model/tests/test_dock.py``). An RTL copy without the range
+compare fails the case. The copy is made with ``git archive 086a831``,
+``reach`` of ``context_in`` in ``rtl/winner.sv`` is tied to ``1'b1``, and
+``TOP_BUILD=DIR tests/top/run.sh top_dock_lost_h24 top_truncated_range_h24``
+runs in it. Commit 086a831 has the same ``rtl/`` as 0a38a9a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``top_dock_lost_h24``
+     - ``top_truncated_range_h24``
+   * - 0a38a9a
+     - pass
+     - pass
+   * - 086a831, range compare removed
+     - 28 failures: rows 8 to 20 of frame 0 and its trailer differ,
+       ``INVALID_PIXELS`` reads 8,374 against 8,423, and the band check finds
+       the same 49 valid band pixels as the model, columns 38 and 39 among
+       them
+     - 54 failures: 25 rows and both trailers differ, ``INVALID_PIXELS``
+       of frame 0 reads 5,172 against 5,512
+
+At 0a38a9a the whole set of ``tests/top/run.sh`` passes at 70 hypotheses
+with the docking cases in it. Pinned to three cores (``TOP_JOBS=3``,
+``TOP_PARALLEL=3``) it took 2,266 s, of which 1,317 s were the model vectors
+and the three Verilator builds. The docking cases simulate in 62 s
+(``top_dock_h16``) and 73 s (``top_dock_lost_h24``), against 69 s to 319 s
+for the others.
 
 The cases ask for a few things that were first covered elsewhere. A partner
 lost mid-frame and rejoining is also in ``top_drop_h24``, a reference lost at
