@@ -470,7 +470,8 @@ def active_sets(case, out, count):
     regs = case_registers(case)
     if "frames" not in case:
         return [regs] * count
-    staged, active, pending = Registers(), Registers(), False
+    nh = regs.num_hypotheses
+    staged, active, pending = Registers(num_hypotheses=nh), Registers(num_hypotheses=nh), False
     script = []
     with open(os.path.join(out, "writes.hex")) as f:
         for line in f:
