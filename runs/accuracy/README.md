@@ -390,3 +390,30 @@ invalid because the band alone is 11.57% of the frame, as at 64 hypotheses.
 Not run at 70: any RTL, the docking scenes at 64 (the tool refuses them
 there), a weakly textured dock face, and the face in the narrow pair's
 right-hand band with the wide view lost.
+
+## 70 hypotheses as the default (commit 055135a)
+
+`make accuracy` now runs at 70 hypotheses (`make accuracy-64` keeps the
+64-hypothesis build option). We ran it at 055135a, the merge of the
+70-hypothesis default, the units' timing changes and the docking cases.
+Every figure equals the model-only run above to the hundredth of a
+point, as expected, since those commits change no model arithmetic.
+
+| Scene | Invalid | Within one step | Scored pixels |
+|---|---|---|---|
+| floor_boxes | 2.34% | 98.76% | 299,965 |
+| poles | 2.48% | 99.13% | 299,581 |
+| narrow_only | 2.18% | 100.00% | 300,516 |
+| between_steps | 2.18% | 100.00% | 300,516 |
+| collisions | 2.24% | 99.87% | 300,317 |
+| dock | 2.53% | 99.03% | 299,439 |
+| dock, beyond 62.5 steps | 0.33% | 99.49% | 63,173 |
+| overall, proof scenes | 2.32% | 99.47% | 1,800,334 |
+| narrow_lost (degraded) | 13.83% | 99.89% | 264,702 |
+| wide_lost (degraded) | 5.31% | 99.77% | 290,899 |
+| dock_narrow_lost (degraded) | 17.55% | 99.34% | 253,276 |
+| weak_floor (field) | 2.68% | 96.57% | 298,941 |
+
+```
+accuracy: bars met
+```
