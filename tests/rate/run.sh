@@ -32,17 +32,41 @@ for file in "${sources[@]}" "$here/run.sh"; do
   [ -f "$file" ] || { echo "rate: FAIL missing $file"; exit 1; }
   [ "$file" -nt "$out/obj/Vtb_rate" ] && stale=1
 done
-# One thread, and no module inlining, so the SAD and SGM lanes share their
-# module's code instead of each streaming a flattened copy through the cache.
+# One thread, and no module inlining, so the SAD and SGM lanes keep their
+# own functions instead of one flattened copy of every lane in the top level.
 # Threads were far slower here, because every time step of the bench's clocks
 # waits for all of them. Every delay of the bench and the models is
 # nonzero, so zero delays are not scheduled.
-if [ $stale = 1 ] && ! verilator --binary --timing -O3 -j "${RATE_JOBS:-4}" --threads 1 --no-sched-zero-delay \
-    --inline-mult 1 -MAKEFLAGS OPT_FAST=-O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -I"$root/rtl" \
-    --top-module tb_rate -Mdir "$out/obj" -o Vtb_rate "${sources[@]}" > "$out/build.log" 2>&1; then
-  grep -m 20 -E '%Error' "$out/build.log"
-  echo "rate: FAIL Verilator build (see $out/build.log)"
-  exit 1
+if [ $stale = 1 ]; then
+  rm -rf "$out/obj" "$out/train"
+  if ! verilator --cc --exe --main --timing -O3 -j "${RATE_JOBS:-4}" --threads 1 --no-sched-zero-delay \
+      --inline-mult 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -I"$root/rtl" \
+      --top-module tb_rate -Mdir "$out/obj" -o Vtb_rate "${sources[@]}" > "$out/build.log" 2>&1; then
+    grep -m 20 -E '%Error' "$out/build.log"
+    echo "rate: FAIL Verilator build (see $out/build.log)"
+    exit 1
+  fi
+
+  # The C++ is compiled twice, the second time laid out by the profile of a
+  # short full-height run. The model streams most of its code from the L3
+  # cache at every core clock, so the layout of the hot code matters.
+  # The training run is rate_full_h480 cut to two triggers 750,000 core
+  # clocks apart (FRAME_PERIOD, register 256) and no deadline. It covers the
+  # start-up and 10 ms of a frame, with rows through the engine, ring and
+  # bridge.
+  build=(make -C "$out/obj" -f Vtb_rate.mk -j "${RATE_JOBS:-4}" OPT_FAST=-O2)
+  if ! { "${build[@]}" USER_CPPFLAGS="-fprofile-generate -fprofile-update=single" USER_LDFLAGS=-fprofile-generate &&
+         mkdir -p "$out/train" &&
+         python3 "$here/rate.py" plan "$root/tests/cases/rate_full_h480.json" "$out/train" &&
+         awk '$1 == 2 {$2 = 2} $1 == 5 && $2 == 256 {$3 = 750000} $1 == 7 {$2 = 1} {print}' \
+           "$out/train/plan.txt" > "$out/train/plan.cut" && mv "$out/train/plan.cut" "$out/train/plan.txt" &&
+         (cd "$out/train" && "$out/obj/Vtb_rate" > sim.log 2>&1) &&
+         rm -f "$out"/obj/*.o "$out"/obj/*.a "$out"/obj/*.gch "$out/obj/Vtb_rate" &&
+         "${build[@]}" USER_CPPFLAGS="-fprofile-use -fprofile-partial-training"; } >> "$out/build.log" 2>&1; then
+    rm -f "$out/obj/Vtb_rate"
+    echo "rate: FAIL profile-guided build (see $out/build.log and $out/train/sim.log)"
+    exit 1
+  fi
 fi
 built=$(date +%s)
 echo "rate: vectors and build in $((built - start)) s"
