@@ -489,12 +489,168 @@ parabola units and 19% in the flattened top level and bench, so no single
 unit's simulation body would win back the factor of two that is missing.
 The full-height ring fill stays a listed miss.
 
+### Profile-guided build
+
+This is the third attempt at the speed, after threads (slower, see Build
+settings) and the build settings above. The RTL is that of cfa6400 and
+every figure comes from the Verilator model of `tests/rate/run.sh`, built
+with the settings of cfa6400 (the base) or of 59f8905 (profile-guided).
+Two builds of 59f8905 gave the same binary, byte for byte, because the
+training run is deterministic. The build machine now reports 15 virtual
+cores of an AMD EPYC under KVM, with 512 KB of L2 per core and 32 MB of
+L3, and the base build runs at 73 to 81 us/s on it, about twice the speed
+recorded in the section above.
+The guest has no hardware counters (`perf stat` gives no instructions or
+cycles), so the repeatable figures come from cachegrind instead.
+
+We timed every build on the same stretch of `rate_full_h480`, from the
+flushed progress line of trigger 0 to that of trigger 1 (16.67 ms
+simulated, rows through the engine, ring and bridge). Each model ran
+alone in a directory planned by `tests/rate/rate.py plan`, and the
+builds of one round were started together. The load is the one-minute
+load average at the start and at the end of a round.
+
+| Round | Load | Build | Speed | Against the base |
+|---|---|---|---|---|
+| 1 | 6 to 23 | base | 73.4 us/s | |
+| 2 | 22 to 23 | base | 77.1 us/s | |
+| 2 | | `-march=x86-64-v3` | 75.8 us/s | -2% |
+| 3 | 22 to 10 | base | 79.4 us/s | |
+| 3 | | profile-guided, trained on the first 180 s (about 10 ms of frame 0) | 86.1 us/s | +8% |
+| 4 | 22 to 19 | base | 74.7 us/s | |
+| 4 | | profile-guided, trained on 2.7 ms of frame 0 | 78.4 us/s | +5% |
+| 4 | | profile-guided (180 s) and `-march=x86-64-v3`, started 2 min later | 77.3 us/s | +3% |
+| 5 | 15 to 31 | base | 77.3 us/s | |
+| 5 | | profile-guided, trained on 2.7 ms | 75.9 us/s | -2% |
+| 6 | 3 to 7 | base | 81.4 us/s | |
+| 6 | | 59f8905 (profile-guided, trained on 10 ms) | 91.0 us/s | +12% |
+| 7 | 18 to 13 | base | 79.3 us/s | |
+| 7 | | 59f8905 | 86.3 us/s | +9% |
+| 7 | | C++ at `-O3` | 79.8 us/s | +1% |
+| 8 | 12 to 8 | base | 81.4 us/s | |
+| 8 | | 59f8905 | 85.2 us/s | +5% |
+| 8 | | C++ at `-Os` | 73.8 us/s | -9% |
+
+The gain ranged from -2% to +12% between rounds, so we also ran a
+shorter stretch four times in a row, trigger 0 to trigger 1 of the
+case cut to a 200,000-clock frame period (2.67 ms simulated), at loads of
+20 to 32. Three more rounds tried a trial start-up routine, not kept,
+that copies the model's code onto 2 MB pages, because 6.9 MB of code
+needs about 1,700 small pages.
+
+| Build | Runs | Mean | Against the base |
+|---|---|---|---|
+| base | 79.1, 78.0, 79.3, 74.2 us/s | 77.6 us/s | |
+| profile-guided, trained 180 s | 85.4, 88.1, 84.6, 91.0 us/s | 87.3 us/s | +12% |
+| profile-guided, trained on 2.7 ms (this stretch) | 88.6, 84.8, 84.7, 89.8 us/s | 87.0 us/s | +12% |
+| base, second set | 75.3, 71.6, 70.8 us/s | 72.6 us/s | |
+| code on 2 MB pages | 73.5, 67.5, 64.3 us/s | 68.4 us/s | -6% |
+| profile-guided and code on 2 MB pages | 91.5, 81.3, 69.1 us/s | 80.6 us/s | +11% |
+
+Cachegrind ran the cut case with a 0.8 ms frame period (start-up,
+trigger 0 and 0.8 ms of frame 0, 1.31 ms simulated) with a 32 KB level-1
+and a 512 KB last-level cache. Both builds wrote the same `bench.out`.
+
+| Build | Instructions | Level-1 instruction misses | Last-level instruction misses |
+|---|---|---|---|
+| base | 69.17 G | 3.01 G | 2.86 G |
+| 59f8905 | 66.80 G | 2.92 G | 2.87 G |
+
+Nearly every instruction fetch that misses level 1 also misses the L2,
+so the model streams its code from the L3 at every core clock. The
+profile-guided build runs 3.4% fewer instructions and misses level 1
+2.9% less often. We put the rest of its gain down to branch prediction
+and the layout of the fetched code, which cachegrind does not model. A `perf record` of the base
+build (20 s into frame 0) splits the time as follows.
+
+| Part | Share |
+|---|---|
+| SGM carry chains (`sgm_chain`) | 33.7% |
+| SAD lanes (`cost_sad`) | 24.7% |
+| engine logic flattened into the top level | 15.8% |
+| Verilator's evaluation and trigger code | 11.0% |
+| parabola units | 5.1% |
+| timing runtime, coroutines and heap | 5.0% |
+| rectifiers | 1.1% |
+| bench models (sensors, traces, SDRAM, host) | 0.9% |
+
+The 15.8% of the top level is the engine's own logic (aggregation, cost
+and winner stages) and not the bench. The SGM lanes do not share code.
+Each chain reads its inputs from the parent's arrays at its own index,
+so every lane has its own copy of the chain. With `-fno-gate` the
+generated C++ grew from 81 MB to 90 MB and was not built.
+
+`tests/rate/run.sh` now compiles the C++ twice. The first build is
+instrumented and runs `rate_full_h480` cut to two triggers 750,000
+clocks apart (10 ms of frame 0, about 3 minutes), and the second build
+is laid out by that profile. The whole build takes 5 to 6.5 minutes with
+three jobs. The cases passed with the same summary lines as before
+(`RATE_JOBS=3 tests/rate/run.sh rate_stall_h8 rate_full_h480` at
+59f8905):
+
+```
+rate: vectors and build in 318 s
+rate_stall_h8: frames 88, exact 84, dropped whole 4, rows dropped 0
+rate_stall_h8: worst latency to the output row FIFO 294.7 us (limit 1500 us), core clock 13334 ps
+rate_stall_h8: host stall 48.0 ms over 72 triggers: 68 frames kept whole, 4 dropped whole (frames 69 to 72), 15 of 15 frames after it exact
+rate_stall_h8: PASS (0 failures)
+rate_stall_h8: simulated in 614 s
+rate_full_h480: frames 3, exact 3, dropped whole 0, rows dropped 0
+rate_full_h480: worst latency to the output row FIFO 1104.3 us (limit 1500 us), core clock 13334 ps
+rate_full_h480: PASS (0 failures)
+rate_full_h480: simulated in 545 s
+rate: 2 cases in 934 s, PASS
+```
+
+Side by side, `rate_full_h480` ran at 91.0 us/s and `rate_stall_h8` at
+96.5 us/s over the whole case, at a load average of about 17. A first
+build of the same script, before it was committed, passed with the same
+lines in 569 s and 649 s. A training run that fails (a plan code the bench
+rejects) stops `tests/rate/run.sh` with `rate: FAIL profile-guided build`
+and leaves no model.
+
+Other candidates gave nothing or were not timed here:
+
+- `-march=x86-64-v3` was 2% slower alone and added nothing to the
+  profile-guided build.
+- Code on 2 MB pages was 6% slower, so the page walks of the code are not
+  what limits the model.
+- `-fno-semantic-interposition` changes nothing, because the model is a
+  position-independent executable, whose own functions GCC already treats
+  as final.
+- C++ at `-O3` was 1% faster, within the spread of a round, and `-Os`
+  was 9% slower although it cuts the code only from 6.91 MB to 6.67 MB.
+- Link-time optimization and `--x-assign fast --x-initial fast` stayed
+  within 5% in the earlier trials and were not repeated, and
+  `--x-assign fast` is Verilator's default. `--output-split` changes only
+  how the C++ is compiled.
+- The bench has no per-clock loop to move onto a change. Its own processes
+  take 0.9% and the timing runtime 5%, which holds the coroutine that
+  each board trace starts at every change of the SDRAM bus and the delays
+  of the sensors and the host model.
+
+Over rounds 6 to 8 the profile-guided build of 59f8905 ran 5 to 12%
+faster than the base (85.2 to 91.0 us/s against 79.3 to 81.4 us/s), and
+`rate_full_h480` ran at 91.0 us/s over the whole case.
+
+The drained ring fill simulates about 1.45 s, so it needs 80.6 us/s to
+end within the five hours after which `tests/rate/run.sh` fails a case.
+At 85 to 91 us/s, with load averages up to about 18, it would take 4.4 to
+4.7 hours, under the limit by 15 to 35 minutes. The base build needs
+4.9 to 5.1 hours at the same loads, on the limit. At the 76 to 78 us/s
+that a profile-guided build showed in rounds 4 and 5, with load averages
+of 20 to 30, it would take 5.2 to 5.3 hours and fail. The ring fill
+itself was not run with this build, and the speed of its stall and
+drain periods on this machine is not measured, so the case stays a
+listed miss until it has run.
+
 ## Not run or not checked
 
 - The latency on the netlist: the netlist run has no internal probes.
 - Resets, dropped or torn sensor streams at full rate; the top-level testbench covers them on
   short frames.
 - PCLK offsets beyond 100 ppm, and any sensor timing other than 800 by 525.
+- `rate_ring_h480` with the profile-guided build (see Profile-guided build).
 
 ## 70 hypotheses (trial, not the release RTL)
 
