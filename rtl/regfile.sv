@@ -260,7 +260,7 @@ module regfile
     end
 
   // BUS SEQUENCE
-  typedef enum logic [1:0] {B_IDLE, B_DECODE, B_EXECUTE, B_RAM} bus_state_t;
+  typedef enum logic [1:0] {B_IDLE, B_DECODE, B_EXECUTE, B_REPLY} bus_state_t;
 
   bus_state_t  bus_state;
   logic        req_write;
@@ -439,7 +439,10 @@ module regfile
     end
 
   // READ DATA
-  word_t read_word;
+  // Every read answers a clock after its execute clock, from registered read
+  // data. The sources of read_word lie across the device, and the readback
+  // RAM and the staging rows would otherwise join them in the same clock.
+  word_t read_word, read_word_held;
 
   always_comb begin
     read_word = '0;
@@ -467,6 +470,8 @@ module regfile
     endcase
   end
 
+  always_ff @(posedge clk) read_word_held <= read_word;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       bus_state  <= B_IDLE;
@@ -493,11 +498,11 @@ module regfile
         end
         B_EXECUTE:
           if (execute) begin
-            if ((req.area == A_REACH || req.area == A_SCALAR) && !req_write) begin
-              bus_state <= B_RAM;
+            if (!req_write) begin
+              bus_state <= B_REPLY;
             end else begin
               bus_ack    <= 1'b1;
-              bus_rdata  <= req_write ? '0 : read_word;
+              bus_rdata  <= '0;
               bus_status <= (req.area == A_UNMAPPED) ? 2'd2 : 2'd0;
               bus_state  <= B_IDLE;
             end
@@ -506,10 +511,12 @@ module regfile
           bus_ack    <= 1'b1;
           if (req.area == A_SCALAR)
             bus_rdata <= readback_out;
-          else
+          else if (req.area == A_REACH)
             bus_rdata <= {18'd0, staging_out[req.view][ENTRY_BITS-1:REACH_BITS], 2'd0,
                           staging_out[req.view][REACH_BITS-1:0]};
-          bus_status <= 2'd0;
+          else
+            bus_rdata <= read_word_held;
+          bus_status <= (req.area == A_UNMAPPED) ? 2'd2 : 2'd0;
           bus_state  <= B_IDLE;
         end
       endcase

@@ -383,7 +383,10 @@ multiplexer. The three staging reach tables are one EBR each, the active
 tables share one EBR as 512 x 36.
 
 A bus request is latched, decoded in the next clock and executed in the one
-after. The acknowledge follows as below. Requests that arrive before the
+after. A read answers one clock after its execute clock from registered
+data, because the status and counter sources lie across the device and the
+readback RAM and staging rows would otherwise join them in one clock. The
+acknowledge follows as below. Requests that arrive before the
 acknowledge are ignored, because the crossing sends one at a time.
 
 .. list-table::
@@ -391,8 +394,10 @@ acknowledge are ignored, because the crossing sends one at a time.
 
    * - Access
      - ``bus_ack`` after ``bus_req``
-   * - register below 0x0100
+   * - write below 0x0100
      - 3 clocks
+   * - read below 0x0100
+     - 4 clocks
    * - staged read
      - 4 clocks
    * - staged write
