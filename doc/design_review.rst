@@ -420,12 +420,14 @@ plan's text.
      - high
      - Check 3 of the winner (engine specification, "Range limits"): a pixel
        is invalid when no usable pair reaches every hypothesis at its
-       column, counted with the invalid pixels. Built at 64 hypotheses.
-     - At 64: ``model/tests/test_range.py`` (both partners lost, at 64 and
-       70 in the model), top-level case ``top_truncated_range_h24``, the
-       winner bench, and the degraded scenes ``accuracy_narrow_lost`` and
-       ``accuracy_wide_lost`` with their edge bands in ``make accuracy``.
-       At 70, ``dock_narrow_lost`` of ``make accuracy-70`` in the model
+       column, counted with the invalid pixels. Built at both hypothesis
+       counts.
+     - ``model/tests/test_range.py`` (both partners lost, at 64 and 70 in
+       the model), top-level case ``top_truncated_range_h24`` (at 70 since
+       commit 1fe50ef, at 64 in release 1.1), the winner bench, and the
+       degraded scenes ``accuracy_narrow_lost`` and ``accuracy_wide_lost``
+       with their edge bands in ``make accuracy`` (70) and ``make
+       accuracy-64``. At 70, ``dock_narrow_lost`` of ``make accuracy`` in the model
        (every band pixel invalid), and the top-level cases
        ``top_dock_lost_h24`` (narrow view dropped in row 12 with the dock
        face in the wide pair's band; fails on an RTL copy without the range
@@ -438,10 +440,11 @@ plan's text.
      - medium
      - The measurable range at 70 is 0.5 to 68.5 steps, and the docking
        scene's face lies at 64 to 68 steps.
-     - Docking scenes of ``make accuracy-70`` through the model: the dock at
-       2.53% invalid and 99.03% within one step, its face beyond 62.5
-       steps 0.33% and 99.49% (``runs/accuracy/README.md``). The RTL at 70
-       is not built.
+     - Docking scenes of ``make accuracy`` at 70 through the model (commit
+       055135a): the dock at 2.53% invalid and 99.03% within one step, its
+       face beyond 62.5 steps 0.33% and 99.49% (``runs/accuracy/README.md``).
+       In the RTL at 70, ``top_dock_h16`` matches the model bit for bit with
+       about 1,300 valid winners per frame at hypotheses 64 to 68.
    * - N3
      - The plan's text sized the raw buffer for 3 rows of skew, not the 6
        that the loss rule allows.
@@ -461,14 +464,16 @@ plan's text.
        validity delay from the hypothesis count, ``NH + 8`` pixels
        (engine specification, "Hypothesis count").
      - ``model/tests/test_hypotheses.py``: a register set at the 1.5 ms
-       limit at 64 is refused at 70. ``rate_full_h480`` at 70 is not run,
-       and the winner's output delay in the RTL is still fixed at 72
-       pixels.
+       limit at 64 is refused at 70. The winner's output delay in the RTL
+       is ``NUM_HYPOTHESES + 8`` pixels, and the winner bench, the top-level
+       cases and ``rate_full_h480`` at 70 match the model with it
+       (``runs/rate/README.md``, "Release 2.0 candidate: 70 hypotheses on main").
    * - N5
      - The plan's MULT18 column summed to 134, over its own cap of 132, and
        its LUT column to 59,800, not 60,300.
      - low
      - At most 44 MULT18 per pair unit at either hypothesis count, the rest
        in LUTs; the LUT total corrected.
-     - Per-unit utilization table of the 70-hypothesis image: not built yet.
-       The 64-hypothesis release uses 91 MULT18 (README).
+     - Per-unit utilization table of the 70-hypothesis image in the README
+       (``make pack`` of commit a8de1f4): 95 MULT18 in all, 48 of them in
+       the cost volume, 24 per pair unit.

@@ -705,3 +705,40 @@ Every full-height frame is now exact, so the six pixels of the earlier
 trial were the model's, which had run at 64 hypotheses. `rate_full_h480`
 simulated 49 ms in 696 s (71 us/s). `rate_stall_h480` was not run on the
 trial RTL.
+
+## Release 2.0 candidate: 70 hypotheses on main
+
+`RATE_JOBS=3 tests/rate/run.sh rate_full_h480 rate_stall_h8 rate_stall_h480`
+ran on a clean worktree of commit 6c2968c, whose RTL is that of a8de1f4:
+the package at 70, the winner's delay of 78 pixels and the units'
+timing changes, before the register file's registered read data of
+958003f. The cases take the model's default of 70 hypotheses, and the
+bench checks the version word 0x0146 from the package. The profile-guided
+build and the vectors took 449 s, and the three cases ran side by side
+beside four place-and-route runs and the ring fill.
+
+```
+rate_full_h480: frames 3, exact 3, dropped whole 0, rows dropped 0
+rate_full_h480: worst latency to the output row FIFO 1104.4 us (limit 1500 us), core clock 13334 ps
+rate_full_h480: PASS (0 failures)
+rate_stall_h8: host stall 48.0 ms over 72 triggers: 68 frames kept whole, 4 dropped whole (frames 69 to 72), 15 of 15 frames after it exact
+rate_stall_h8: PASS (0 failures)
+rate_stall_h480: frames 18, exact 18, dropped whole 0, rows dropped 0
+rate_stall_h480: host stall 166.7 ms over 10 triggers: 10 frames kept whole, 0 dropped whole (frames - to -), 7 of 7 frames after it exact
+rate_stall_h480: drain over frame periods 11 to 13: host offered 199.9 MB/s and took 187.6 MB/s, 0.98 clocks lost per ready stretch besides the turnarounds of 81 register reads
+rate_stall_h480: drain net of 56.2 MB/s of writes: 131.3 MB/s, budget 143.8 MB/s at the assumed 200 MB/s host drain, below the budget
+rate_stall_h480: PASS (0 failures)
+rate: 3 cases in 4293 s, PASS
+```
+
+| Case | Simulated in | Worst latency | SDRAM at the frame rate |
+|---|---|---|---|
+| `rate_full_h480` | 613 s | 1,104.4 us (limit 1,500 us) | 112.4 to 120.1 MB/s (32 to 34% of 350 MB/s) |
+| `rate_stall_h8` | 726 s | 294.9 us | |
+| `rate_stall_h480` | 3,841 s | 1,104.5 us | |
+
+The latency, bandwidth and drain figures equal those at 64 hypotheses,
+because the validity delay grows by only 18 clocks and the depth word
+does not change. The host drain stays below the budget (known issue 1).
+Not run at 70: the full-height ring fill, and any case on the RTL of
+958003f.
