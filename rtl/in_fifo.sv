@@ -237,7 +237,8 @@ module in_fifo (
   logic        core_rst_usb, core_running;
   logic [15:0] gap;
   logic [32:0] step;
-  logic [15:0] pending, lost;
+  logic [15:0] pending, pending_next, lost;
+  logic        pending_any;                         // pending != 0, registered
 
   // Once the bridge has reported a trailer sent, a usb reset must not stop
   // its count, so this pipeline has no reset.
@@ -278,15 +279,22 @@ module in_fifo (
   end
 
   // One lost frame per clock goes into the count, so it crosses as a gray code.
+  // The count's enable comes from a registered nonzero flag, because the
+  // gray register of the crossing sits by the core side of the device.
+  always_comb
+    if (gap_valid)        pending_next = pending + gap;
+    else if (pending_any) pending_next = pending - 1'b1;
+    else                  pending_next = pending;
+
   always_ff @(posedge usb_clk or posedge core_rst_usb)
     if (core_rst_usb) begin
-      pending <= '0;
-      lost    <= '0;
-    end else if (gap_valid) begin
-      pending <= pending + gap;
-    end else if (pending != '0) begin
-      pending <= pending - 1'b1;
-      lost    <= lost + 1'b1;
+      pending     <= '0;
+      pending_any <= 1'b0;
+      lost        <= '0;
+    end else begin
+      pending     <= pending_next;
+      pending_any <= pending_next != '0;
+      if (!gap_valid && pending_any) lost <= lost + 1'b1;
     end
 
   gray_sync #(.WIDTH(16)) lost_into_core (

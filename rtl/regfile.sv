@@ -211,6 +211,21 @@ module regfile
     return d;
   endfunction
 
+  // Address of each staged scalar, the inverse of decode
+  function automatic logic [15:0] scalar_address(int index);
+    if (index < MATCH_0)       return 16'('h0100 + 4 * index);
+    if (index < MATCH_0 + 7)   return 16'('h0200 + 4 * (index - MATCH_0));
+    if (index < MATCH_0 + 11)  return 16'('h0220 + 4 * (index - MATCH_0 - 7));
+    if (index == MATCH_0 + 11) return 16'h021C;
+    return 16'('h0400 + 'h80 * ((index - VIEW_0) / VIEW_REGS) + 4 * ((index - VIEW_0) % VIEW_REGS));
+  endfunction
+
+  for (genvar i = 0; i < SCALARS; i++) begin : scalar_map
+    if (decode(scalar_address(i)).area != A_SCALAR || decode(scalar_address(i)).index != 7'(i)) begin : wrong
+      $error("regfile: scalar %0d has no address of its own", i);
+    end
+  end
+
   // STAGING AND ACTIVE SCALARS
   word_t staging [SCALARS];
   word_t active  [SCALARS];
@@ -332,7 +347,9 @@ module regfile
 
   // SCALAR REGISTERS
   // The staging registers sit beside the units that use them, so each write
-  // enable is one gate of a registered one-hot hit and a common go.
+  // enable is one gate of a registered one-hot hit and a common go. Each hit
+  // compares the address with its own constant, which keeps the decode's
+  // offset arithmetic out of the hit registers' cone.
   logic [SCALARS-1:0] scalar_we, scalar_hit;
   logic               scalar_go;
   decode_t            next_req;
@@ -346,7 +363,7 @@ module regfile
       scalar_hit <= '0;
     else if (bus_state == B_DECODE)
       for (int i = 0; i < SCALARS; i++)
-        scalar_hit[i] <= req_write & (next_req.area == A_SCALAR) & (next_req.index == 7'(i));
+        scalar_hit[i] <= req_write & (req_addr == scalar_address(i));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
