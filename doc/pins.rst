@@ -126,8 +126,11 @@ function, and the pins nearest the group's clock or corner first.
 The dedicated configuration and JTAG pins are not PIOs and do not appear in
 the package data, so the plan cannot select them.
 
-The 70-hypothesis image changes only the core. It uses the same pins and
-clocks, so it needs no extra pin and leaves the spare list unchanged.
+The 70-hypothesis image changes only the core. It uses the same pins,
+I/O standards and clocks, so it needs no extra pin and leaves the spare
+list unchanged. ``constraints/alphard.lpf`` has not changed since release
+1.1 (``git diff 48ff2c3 -- constraints/alphard.lpf`` is empty at efd1ba7),
+so no ``LOCATE``, ``IOBUF`` or ``FREQUENCY`` line differs.
 
 Checks run
 ----------

@@ -28,6 +28,8 @@ nextpnr utilisation report.
 | `row_packer` | cfa6400 | core, 100 MHz | 170.77 | 177.59 | | 763 | 558 | 0 | 0 |
 | `rectifier` | cfa6400 | core, 100 MHz | 133.05 | 136.69 | | 2,240 | 1,749 | 16 | 14 |
 | `regfile` | cfa6400 | core, 100 MHz | 113.69 | 107.38 | 116.10, 108.91 | 893 | 3,754 | 5 | 0 |
+| `regfile` | 958003f | core, 100 MHz | 109.82 | 109.53 | | 911 | 3,786 | 5 | 0 |
+| `regfile` | efd1ba7 | core, 100 MHz | 126.98 | 123.44 | | 904 | | 5 | 0 |
 | `sensor_capture` | cfa6400 | core, 100 MHz | 183.05 | 164.23 | | 294 | 193 | 0 | 0 |
 | `sensor_capture` | cfa6400 | pclk, 100 MHz | 249.19 | 260.01 | | | | | |
 | `i2c_master` | cfa6400 | core, 100 MHz | 259.74 | 258.46 | | 93 | 63 | 0 | 0 |

@@ -608,3 +608,81 @@ branch skew), the crossing table (no crossing missing from the table) and
 every interface budget. The committed seed stays 1, so this run does not
 meet the sign-off's rule as it stands; seeds 3 and 4 are the candidates for
 the 70-hypothesis image once its RTL matches the model (see the rate record).
+
+## Run 13: 70 hypotheses on main (RTL of commit a8de1f4)
+
+The first full run of the 70-hypothesis image on main, with the units'
+timing changes (SGM bound in the minimum tree, cost volume output clock a
+clock ahead, registered sequencer compare). `make seeds` from
+`build/synth` of a8de1f4: 59,266 TRELLIS_COMB, 60,702 flip-flops, 171 EBR,
+95 MULT18.
+
+| Seed | core (75 MHz) | sdram (125 MHz) | usb (100 MHz) | Result |
+|---|---|---|---|---|
+| 1 | 68.32 | 120.25 | 97.73 | three clocks missed |
+| 2 | | | | stopped by hand after 77 min with 293 overused wires, to free a core for run 14 |
+| 3 | 75.97 (+0.97) | 142.05 | 99.71 | usb missed by 0.03 ns |
+| 4 | 63.95 | 150.88 | 113.42 | core missed |
+
+The worst core path of seeds 1 and 4 is the same: an I2C master's read
+data through the register file's read multiplexer into `bus_rdata`, 15.64
+ns on seed 4 with 13.72 ns of routing across the device
+(`(46,17) -> (71,57) -> (92,81) -> (51,24)`):
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_i2c[1].i2c.read_data_LUT4_B_D_TRELLIS_FF_Q.Q
+Info:    routing  3.92  4.38 Net registers.readback_addr_LUT4_Z_6_C[2] (46,17) -> (71,57)
+Info:    routing  5.33  14.66 Net registers.readback.0.0_DOB6_..._D[2] (92,83) -> (51,24)
+Info:      setup  0.00  15.64 Source registers.bus_rdata_TRELLIS_FF_Q_6.DI
+Info: 1.92 ns logic, 13.72 ns routing
+```
+
+Commit 958003f registers the read data of every register read for one
+clock before `bus_rdata` takes it, so a read answers one clock later and
+the multiplexer of status and counter sources ends in a register of its
+own. Run 14 places that RTL.
+
+Seed 3's usb miss runs from the IN FIFO's lost-frame counter through the
+nonzero test of its pending count to the enable of the counter's gray
+register, which the placer put by the core side (6.02 ns of the 10.03 ns
+route). Seed 1's usb path starts at the IN FIFO's buffer RAM output
+(5.05 ns clock to output) and runs into the bridge's response FIFO. Seed
+1's sdram path runs from the ring's read arming through the controller's
+ready into a row FIFO enable, spread over 38 columns of the bottom edge.
+
+## Run 14: registered read data (RTL of commit 958003f)
+
+The register file's read data is registered before `bus_rdata`. `make
+seeds` from a synthesis of 958003f: 59,265 TRELLIS_COMB, 60,734
+flip-flops, 171 EBR, 95 MULT18.
+
+| Seed | core (75 MHz) | sdram (125 MHz) | usb (100 MHz) | Result |
+|---|---|---|---|---|
+| 1 | 70.82 | 151.19 | 95.24 | core and usb missed |
+| 2 | 70.73 | 126.12 | 92.11 | core and usb missed |
+| 3 | 76.88 (+1.88) | 137.36 (+12.36) | 110.96 (+10.96) | every clock met |
+| 4 | | | | stopped by hand with 2,279 arcs left to route, to free a core for run 15 |
+
+The read multiplexer left the worst paths. The core clock is now set by
+the register file's address decode: the bridge's request address through
+`decode` (its offset subtractions and index compares) into the one-hot
+write hits of the staged scalars, 14.12 ns on seed 1 with 11.79 ns of
+routing. The usb clock is set on both seeds by the IN FIFO's lost-frame
+counter enable of run 13 (10.50 ns on seed 1, 9.42 ns of it routing):
+
+```
+Info:   clk-to-q  0.46  0.46 Source registers.next_req_LUT4_Z_22_B_TRELLIS_FF_Q.Q
+Info:      setup  0.00  14.12 Source registers.scalar_we_LUT4_Z_18_C_TRELLIS_FF_Q.DI
+Info: 2.33 ns logic, 11.79 ns routing
+Info:   clk-to-q  0.46  0.46 Source ring.to_usb.lost_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_TRELLIS_FF_Q.Q
+Info:      setup  0.00  10.50 Source ring.to_usb.lost_LUT4_D_Z_LUT4_Z_7_D_TRELLIS_FF_Q.CE
+Info: 1.08 ns logic, 9.42 ns routing
+```
+
+Both are fixed at their cause for run 15. Each scalar's write hit compares
+the request address with that scalar's own address, a constant from
+`scalar_address`, the inverse of `decode` (an elaboration check fails
+when the two disagree, seen with 0x021C changed to 0x0218). The lost-frame
+counter's enable comes from a registered nonzero flag of the pending
+count, computed from the count's next value, so the count is unchanged
+clock for clock.
