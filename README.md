@@ -6,8 +6,8 @@ pinout; inverse depth and the rectified reference image go out over a 32-bit
 USB FIFO bridge through a frame ring in SDRAM. The center sensor is the
 reference, with a narrow partner on one side and a wide partner on the other.
 Every view is rectified per pixel with radial and tangential lens distortion,
-each partner is matched with a 7x7 SAD at 64 inverse-depth hypotheses with
-its own fractional step, the lower pair cost is kept, four single-pass SGM
+each partner is matched with a 7x7 SAD at 70 inverse-depth hypotheses with
+its own fractional step (64 remains a build option), the lower pair cost is kept, four single-pass SGM
 paths aggregate it, and unreliable depth is rejected with a uniqueness test
 and an injective check, without a second matching pass. All RTL is
 SystemVerilog.
@@ -39,9 +39,11 @@ The test command is
 
     make test
 
-It lints the RTL with Verilator, runs the model, pin-plan and static-check
-tests (pytest), every unit bench against the model, the top-level testbench
-against the model on short frames (fourteen cases), synthesizes the whole
+It lints the RTL with Verilator at 70 and at 64 hypotheses, runs the model,
+pin-plan and static-check tests (pytest), every unit bench against the model
+(the cost bench at both counts), the top-level testbench against the model
+on short frames (sixteen cases, one of them on a 64-hypothesis build),
+synthesizes the whole
 design with Yosys (`synth_ecp5`), packs it with nextpnr-ecp5, and checks that
 every planted fault of `tests/mutants.tsv` is caught. `.ci/run` installs what
 it needs and calls it.
@@ -50,27 +52,80 @@ Full-size results are outside CI:
 
     make seeds          # place and route on seeds 1 to 4, summary in runs/pnr/latest.md
     make sta PNR=<dir>  # hold, crossings and interface budgets of one routed seed
-    make accuracy       # proof scenes and the weak-floor field scene at 640x480 through the model
-    make accuracy-70    # the same scenes and the docking scenes at 70 hypotheses, model only
+    make accuracy       # proof, docking and degraded scenes and the weak-floor field scene at 640x480 through the model
+    make accuracy-64    # the same scenes on the 64-hypothesis build option
     make rates          # full-rate Verilator runs, including the full-height ring fill
     make netlist-smoke  # short case on the synthesized netlist
     make coverage       # line coverage of the top-level cases
     make xcheck         # four-state run from reset in Icarus
-    make release        # the above from a clean checkout, except the ring fill and accuracy-70
+    make release        # the above from a clean checkout, except the ring fill and accuracy-64
 
-`make release` leaves out `rate_ring_h480`, which needs about four hours
-on one core. `build/` holds every output and is never committed.
+`make release` leaves out `rate_ring_h480`, which needs more than the
+five-hour limit on one core of the build machine (`runs/rate/README.md`). `build/` holds every output and is never committed.
 
 ## Status
 
-This is release 1.1, cut from commit 48ff2c3. `make release` ran from a
-clean checkout of that commit on a machine prepared by `scripts/install.sh`
+Main carries the 70-hypothesis image, the candidate for release 2.0, with
+64 hypotheses kept as a build option. Release 2.0 is not cut: `make
+release` has not run whole from a clean checkout of one commit at 70, and
+the items marked open below are not met. The last release is still 1.1
+(commit 48ff2c3, 64 hypotheses), whose table follows the one below.
+
+### 70 hypotheses on main
+
+Figures come from the commits and runs named in each row. The RTL changed
+last at efd1ba7 (address-compare write hits in the register file and a
+registered enable of the lost-frame count) and before that at 958003f
+(register reads answer a clock later); the rows marked "RTL of a8de1f4"
+ran before both.
+
+| Target | Status | Figure and run |
+|---|---|---|
+| At least 95% of valid, non-occluded pixels within one hypothesis step, under 8% invalid (model, full size, proof scenes and the docking scene) | met | 99.47% within one step and 2.32% invalid over the six scenes; the dock alone 99.03% and 2.53%, its face beyond 62.5 steps 99.49% and 0.33%; `make accuracy` at 055135a (`runs/accuracy/README.md`) |
+| Degraded scenes, each partner lost | reported | narrow view lost 13.83% invalid (edge band 11.57% of the frame), wide view lost 5.31%, dock with the narrow view lost 17.55%, every band pixel invalid; 99.34% or more within one step; same run |
+| Weakly textured floor (field scene) | met for the scene | 96.57% within one step, same run (known issue 5) |
+| RTL bit exact with the model, unit benches and top-level cases | met | nine unit benches (the cost bench at 70 and 64) and sixteen top-level cases, among them `top_dock_h16` and `top_dock_lost_h24` (narrow view dropped in row 12 with the dock face in the wide pair's edge band), in `.ci/run` at 055135a (16 min 11 s, empty HOME) and at 7aae755, whose RTL is efd1ba7's (14 min 38 s, empty HOME, beside four place-and-route runs) |
+| The range rule is needed by the docking case | met | `top_dock_lost_h24` fails with 28 failures on an RTL copy without the range compare (`doc/verification.rst`) |
+| Every unit alone a third faster than its clock | met | SGM 110.72 / 108.39 MHz, cost volume 118.12 / 105.27, sequencer 103.38 / 107.46, winner 111.26 / 113.96, register file 126.98 / 123.44 (efd1ba7) on seeds 1 / 2 against 100 MHz; every other unit above its mark (`runs/ooc/units_70.md`) |
+| Core clock 75 MHz, SDRAM 125 MHz, USB 100 MHz on the committed seed and one of three others | **not met** | run 15 (efd1ba7): seed 2 core 68.95, sdram 137.42, usb 94.40 MHz; seeds 1, 3 and 4 still routing at the stop. Run 14 (958003f): seed 3 met every clock (core 76.88, sdram 137.36, usb 110.96 MHz), seeds 1 and 2 missed core and usb, seed 4 was stopped. Run 13 (a8de1f4): seed 3 missed usb by 0.03 ns (`runs/pnr/README.md`, known issue 13) |
+| Hold, crossings and interface budgets (`make sta`) at 70 | **open** | not run on main, because no seed of the current RTL closes; on the trial netlist of run 12 it passed on seed 3 |
+| Same pins, I/O standards and clocks as release 1.1 | met | `git diff 48ff2c3 -- constraints/alphard.lpf` is empty; `scripts/pinplan.py --check` passes in `make test` |
+| Full-rate runs at 70 | met | `rate_full_h480` three 640x480 frames bit exact with drifting PCLKs and skew, no row dropped, worst latency 1,104.4 us, SDRAM 112.4 to 120.1 MB/s (34% at most); `rate_stall_h8` 68 frames held through the stall, 4 dropped whole and counted, 15 after it exact; `rate_stall_h480` ten full frames through a 167 ms stall and 7 after it exact, host drain 187.6 of 199.9 MB/s (known issue 1); RTL of a8de1f4 (`runs/rate/README.md`) |
+| Full-height ring fill at 70 | **open** | not run at 70; the 64-hypothesis case is the release 1.1 row below |
+| Netlist smoke at 70 | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` on the RTL of a8de1f4 |
+| Line coverage of at least 90% | met | 2,860 of 3,043 lines, 94.0%, `make coverage` on the RTL of a8de1f4 (sixteen cases) |
+| No unknown control output after reset (four-state run) | met | `make xcheck` on the RTL of a8de1f4 |
+| Area | under the device, over the plan's estimate | 59,279 TRELLIS_COMB (70.9%), 60,735 flip-flops, 171 EBR (82%) and 95 MULT18 (60%) at efd1ba7, against the plan's about 57,000, 171 and 93 (table below) |
+| Release 2.0 (`make release` from a clean checkout of one commit) | **open** | not run |
+
+Per unit, from `make pack` at efd1ba7 (`scripts/unit_area.py`), against
+release 1.1 and the plan's unit budgets:
+
+| Unit | TRELLIS_COMB at 70 | Release 1.1 | Plan | EBR | MULT18 | Growth |
+|---|---|---|---|---|---|---|
+| cost volume | 25,519 | 23,451 | 27,000 | 40 | 48 (44) | 24 + 23 + 23 hypotheses per clock phase instead of 22 + 21 + 21 in each pair unit, 209 expansion controls, two more MULT18 per pair unit |
+| SGM | 16,847 | 14,950 | 15,000 | 70 (64) | 0 | one lane and one previous-row EBR per hypothesis, a ninth penalty copy, the seventh minimum level and the bound in the minimum tree with a second copy of ``m + P2`` per group |
+| winner | 2,794 | 2,666 | 2,500 | 2 | 4 | the seventh argmin level and the claim delay of 78 pixels |
+| rectifiers (three) | 2,167 to 2,434 each | 2,162 to 2,265 | 3,000 each | 16 each | 14 each | none |
+| SDRAM ring with row FIFO and IN FIFO | 2,601 | 2,585 | 2,000 | 6 | 0 | none |
+| register file, sequencer, bridge, I2C, captures, resets | 3,920 together | 4,206 | 4,300 | 5 | 0 | registered target compare in the sequencer, registered read data and address-compare write hits in the register file |
+| row packer | 810 | 680 | no line of its own | 0 | 0 | none |
+
+The SGM is 1,847 TRELLIS_COMB over its plan line and the cost volume 1,481
+under its own, so the whole image is 2,279 over the plan's estimate of about
+57,000 and 1,021 under the 64-hypothesis plan's 60,300 ceiling. Yosys gives
+22,767 LUT4 and 15,059 carry cells before the hold buffers. Yosys moves a
+few hundred cells between the control units, the row packer and the
+rectifiers from one synthesis to the next (the row packer was 681 at
+958003f), so those lines are good to a few hundred.
+
+### Release 1.1 (64 hypotheses, commit 48ff2c3)
+
+`make release` ran from a
+clean checkout of commit 48ff2c3 on a machine prepared by `scripts/install.sh`
 and passed every target (exit status 0, 2 hours 9 minutes). Its place and
 route is run 11 of `runs/pnr/README.md`, which gave the same figures as run
-10 on the same RTL at commit 47f91a1. Later commits change no RTL: they
-add documents, run records, and the model's and specification's groundwork
-for 70 hypotheses, which leaves every figure at 64 as it was. Every figure
-below names its run, and what is not met is listed under known issues. Release 1.0 (commit 3deebc5) missed the
+10 on the same RTL at commit 47f91a1. Release 1.0 (commit 3deebc5) missed the
 four-state run, the DQ enable setup and the bridge input hold.
 
 | Target | Status | Figure and run |
@@ -92,13 +147,12 @@ four-state run, the DQ enable setup and the bridge input hold.
 | No unknown control output after reset (four-state run) | met | `make xcheck` in the release: 16,000 samples over 4,000 core clocks, none unknown (`runs/tb/README.md`) |
 | Smoke test on the synthesized netlist | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` in the release |
 | Full-length Verilator runs at the stated rates | met | `make rates` in the release: `rate_full_h480`, three 640x480 frames at 60 frames/s bit exact with drifting PCLKs and two rows of skew, no row dropped; `rate_stall_h8`, 68 frames held through a 48 ms host stall, frames 69 to 72 dropped whole and counted, the 15 frames after it exact; `rate_stall_h480`, ten full frames held through a 167 ms stall and the 7 after it exact (`runs/rate/README.md`) |
-| Full-height ring fill | **not met** | `rate_ring_h480` on the release RTL failed after 3.69 hours: 68 frames held through the 1.15 s stall and frames 69 and 70 dropped whole, but the case ended with 62 frames still in the ring, so `DROPPED_FRAMES` and its sticky bit still read 0. The case now waits for the ring to drain (6f1f636), but on the replaced build machine the bench runs at 40 to 43 us/s, so the case needs about 9.4 hours, and it was stopped at trigger 25 (`runs/rate/README.md`, known issue 11) |
+| Full-height ring fill | **not met** | `rate_ring_h480` on the release RTL ran on the replaced build machine (AMD EPYC) for its five-hour limit: the stall phase, 71 triggers with 68 frames kept, took 4 h 12 min with no bench error, but the host's drain of the ring then ran below 6 us/s and the case was stopped at the limit before the drain ended (`runs/rate/README.md`, known issue 11) |
 | Bitstream packs | met | `ecppack` exit 0 on every routed seed of run 11 (not committed) |
 | Latency to the output buffer under 1.5 ms | met | 1,104.3 us worst, at row 1 of three full frames (`rate_full_h480` in the release) |
 | SDRAM bandwidth and capacity, host link | met, host drain below budget | 112.4 to 120.1 MB/s over the SDRAM at the frame rate (32 to 34% of the 350 MB/s budget) and 244.1 MB/s (70%) while the ring drains; after the stall of `rate_stall_h480` the host took 187.6 of 199.9 MB/s offered, 131.3 MB/s net of the rows against the budget's 143.8 MB/s (known issue 1) |
 | About 49,000 LUTs (plan 60,300 TRELLIS_COMB, 72%) | over the estimate, under the plan | 55,165 TRELLIS_COMB (66.0%), release synthesis; see below |
 | Planted faults caught | met | four of five caught, M3 equivalent (`tests/mutants.tsv`) |
-| 70-hypothesis image | **not met** | the model at 70 meets both bars over the proof scenes and the docking scene (2.32% invalid, 99.47% within one step, `make accuracy-70` at eba6e3b, `runs/accuracy/README.md`). A trial build of the release RTL at 70 (place-and-route run 12, not on main) meets every clock on seeds 3 and 4 (core 82.31 and 77.60 MHz), misses core and usb on seed 1 and did not converge on seed 2, packs to 58,778 TRELLIS_COMB, 171 EBR and 95 MULT18, and passes `make sta` on seed 3; its rate runs match the model on 8-row frames but mark six more pixels invalid than the model in every full-height frame (`runs/pnr/README.md`, `runs/rate/README.md`, known issue 13) |
 
 ### Area against the first estimate
 
@@ -133,10 +187,13 @@ pointer and the register file's buffers. EBR stays over the plan's 152
 
 Every finding of `doc/design_review.rst` has its cover. DR1 to DR7, DR10,
 DR11, R1 to R6, R8 to R10, R12 to R25, R27 and R28 have passing tests or
-runs as named there, and the run that covers R26 fails (known issue 11); DR8, DR9 and R7 (LUT budgets) are measured in the table
+runs as named there, and the run that covers R26 is not met (known issue 11); DR8, DR9 and R7 (LUT budgets) are measured in the table
 above. R11 is a stated limit of the bit-exact cases (known issue 7). Of the
-70-hypothesis review, N1 is fixed and covered at 64 hypotheses, N3 has its
-cover, and N2, N4 and N5 wait for the 70-hypothesis image.
+70-hypothesis review, N1 is covered at both counts (at 70 by
+`top_dock_lost_h24`, which fails without the range compare), N2 by the
+docking scenes and `top_dock_h16`, N3 by the calibration tool's refusal
+test and `top_reach_h48`, N4 by the winner's delay of ``NUM_HYPOTHESES +
+8`` with the rate runs at 70, and N5 by the per-unit table above.
 
 ## Known issues
 
@@ -208,40 +265,51 @@ cover, and N2, N4 and N5 wait for the 70-hypothesis image.
    AD3 (``sdram_we_n``), so that pin's register is a fabric flip-flop fixed
    two rows above the pin; its commands setup is 1.375 ns on seed 1 of
    run 11.
-10. **Over plan.** EBR is 165 against the plan's 152, the SDRAM ring 2,585
-    TRELLIS_COMB against 2,000 and the winner 2,666 against 2,500, all
-    within the device.
-11. **Not run or not covered.** The full-height ring fill failed on the release RTL
-    (`runs/rate/README.md`): it held 68 full frames and dropped the next
-    two whole, but it ended 62 frames before the ring was drained, and
-    ``DROPPED_FRAMES`` counts a gap only when the host takes the trailer
-    after it (known issue 6), so the count and the resumed stream were not
-    visible. The case now waits up to 24 frame periods for the ring to
-    drain, but the replaced build machine runs the bench at 40 to 43 us/s,
-    less than half the earlier speed, so the whole case needs about 9.4
-    hours against the five-hour limit, and the run was stopped at trigger
-    25 of 72. One thread without module inlining is the fastest build found
-    (threads and the inlined build were slower), and a profile shows no
-    single unit that would win back the missing factor. The 70-hypothesis image
-    is built only as the trial of known issue 13; on main the winner's
-    output delay in the RTL is still fixed at 72 pixels (the specification asks for 78, and 72 has no
-    margin there), and the top-level testbench expects the version word of
-    64 hypotheses. Only the cost unit bench makes partner row writes wait;
-    no top-level case re-arms the trigger during a frame, where the new
-    frame's first rows could overwrite the partner rows of the row in
-    flight (not examined), and the RTL does not guard against a
-    ``LINE_PERIOD`` below 52, which the calibration tool rejects. Line
-    coverage counts the elaboration functions of the carry-chain builders
-    as unexecuted lines.
+10. **Over plan.** At 70 hypotheses the image packs to 59,279 TRELLIS_COMB
+    against the plan's estimate of about 57,000, because the SGM is 1,847
+    over its unit line (the bound in the minimum tree and the second copy
+    of ``m + P2`` per group add about 420), and to 95 MULT18 against 93.
+    EBR is 171 as planned at 70 (at 64 it was 165 against 152). The SDRAM
+    ring (2,601 against 2,000) and the winner (2,794 against 2,500) stay
+    over their lines. All of it is within the device.
+11. **Not run or not covered.** The full-height ring fill has never passed
+    within its five-hour limit. On the AMD EPYC build machine the release
+    RTL ran its 71 stall triggers in 4 h 12 min with no bench error, but
+    the drain of the full ring runs below 6 us/s, because the host model
+    and the bridge then work at every clock, and the case was stopped at
+    the limit (`runs/rate/README.md`). Threads, the single-thread build
+    without inlining and the profile-guided build (5 to 12% faster) were
+    tried. A saved state taken after the stall, or a host model that
+    drains without per-clock work, is the next attempt. Only the cost
+    unit bench makes partner row writes wait; no top-level case re-arms the
+    trigger during a frame, where the new frame's first rows could
+    overwrite the partner rows of the row in flight (not examined), and
+    the RTL does not guard against a ``LINE_PERIOD`` below 52, which the
+    calibration tool rejects. Line coverage counts the elaboration
+    functions of the carry-chain builders as unexecuted lines.
 12. **Placement regions.** `constraints/floorplan.py` is not in the flow.
     The heap placer could not legalize the SGM region, and the static
     placer was not tried with it again after an earlier trial whose log is
     lost (`doc/floorplan.rst`).
-13. **70 hypotheses on main.** The trial build of run 12 marked six more
-    pixels invalid than the model in each full-height frame. The model was
-    at fault: a multi-frame model run started from the reset register set
-    and so computed at 64 hypotheses. With that fixed (cfa6400), the same
-    trial RTL matches the model on every full-height frame of
-    `rate_full_h480` (`runs/rate/README.md`). The 70-hypothesis package
-    default, the docking top-level cases, the units' out-of-context timing
-    at 70 and release 2.0 are not on main.
+13. **70-hypothesis image still open.** No seed of the current RTL
+    (efd1ba7) meets every clock: run 15's seed 2 misses core (68.95 MHz,
+    a path from the register file's active set through the sequencer into
+    a rectifier) and usb (94.40 MHz, the IN FIFO's buffer RAM output into
+    the bridge's transmit RAM), and its other seeds were still routing at
+    the stop. Run 14 met every clock on seed 3 only. The floorplan and a
+    register on the IN FIFO's read data are the next attempts, and `make
+    sta` waits for a closing pair of seeds. Release 2.0 is not cut, because
+    `make release` has not run whole from a clean checkout of one commit
+    at 70. The full-height ring fill has not run at 70. The rate cases ran
+    on the RTL of a8de1f4, and `rate_full_h480`, `rate_stall_h8`, the
+    netlist smoke and the four-state run again on 958003f; coverage ran
+    only on a8de1f4. On efd1ba7, the last RTL change, only `make test`
+    and place-and-route run 15 ran.
+    Register reads now answer one clock later (4 clocks after the request),
+    which the bridge's crossing waits for. Out of context at 70 the
+    sequencer keeps 0.33 ns and the cost volume 0.50 ns of margin on one
+    seed, and the SGM built at 64 reaches 100.97 MHz on seed 1. Run 13's
+    seed 1 shows a usb path from the IN FIFO's buffer RAM output into the
+    bridge's response FIFO at 10.23 ns, which no change has addressed.
+    `.ci/run` takes 14 to 16 minutes on a loaded build machine, most of it
+    the sixteen top-level cases at 70.

@@ -686,3 +686,35 @@ when the two disagree, seen with 0x021C changed to 0x0218). The lost-frame
 counter's enable comes from a registered nonzero flag of the pending
 count, computed from the count's next value, so the count is unchanged
 clock for clock.
+
+## Run 15: address-compare write hits and the lost-count enable (RTL of commit efd1ba7)
+
+`make seeds` from a synthesis of efd1ba7: 59,279 TRELLIS_COMB, 60,735
+flip-flops, 171 EBR, 95 MULT18. The four seeds ran beside the ring-fill
+case. At the stop only seed 2 had finished:
+
+| Seed | core (75 MHz) | sdram (125 MHz) | usb (100 MHz) | Result |
+|---|---|---|---|---|
+| 1 | | | | still routing after 100 min (40,237 arcs left, overuse falling) |
+| 2 | 68.95 | 137.42 | 94.40 | core and usb missed |
+| 3 | | | | still routing after 100 min (31,067 arcs left) |
+| 4 | | | | still routing after 100 min (44,001 arcs left) |
+
+The register file's decode and the lost-frame enable left the worst paths
+of seed 2. Its core clock is now set by a path from an active register of
+the register file through the sequencer's slot logic into a rectifier's
+error flag, 14.50 ns with most of it routing across the left third of the
+device. Its usb clock is set by the IN FIFO's buffer RAM output (4.85 ns
+clock to output) into the bridge's transmit word RAM, 10.59 ns, the family
+run 13's seed 1 showed:
+
+```
+Info:   clk-to-q  4.85  4.85 Source ring.to_usb.words.0.0.DOA3
+Info:      setup  0.00  10.59 Source bridge.link.tx_word.0.0$DPRAM_COMB3.WD
+Info: 5.27 ns logic, 5.32 ns routing
+```
+
+The next steps are a register on the IN FIFO's read data before the bridge
+and the floorplan for the static placer. No seed of the current RTL has
+met every clock, so the committed seed stays 1 and `make sta` was not run
+at 70 on main.

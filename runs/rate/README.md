@@ -742,3 +742,28 @@ because the validity delay grows by only 18 clocks and the depth word
 does not change. The host drain stays below the budget (known issue 1).
 Not run at 70: the full-height ring fill, and any case on the RTL of
 958003f.
+
+## Ring fill on the AMD EPYC build machine (release 1.1 RTL)
+
+`RATE_BUILD=... nice -n -10 tests/rate/run.sh rate_ring_h480` ran on a
+worktree of cfa6400, whose RTL, SDRAM and host models and rate bench equal
+those of release 1.1 (48ff2c3) apart from the case's drain wait of
+6f1f636, with the build of that commit (before the profile-guided build).
+The build machine is now a 15-core AMD EPYC. The bench ran beside
+other work: two sets of four place-and-route runs, the
+rate cases at 70, coverage and two `.ci/run` checks.
+
+| Stretch | Simulated | Wall time | Speed |
+|---|---|---|---|
+| triggers 1 to 71 (the stall, frames computed every period) | 1,184 ms | 4 h 12 min | 71 to 93 us/s, 78 us/s overall |
+| trigger 71 to the limit (the host draining 68 frames) | under 17 ms | 48 min | under 6 us/s |
+
+The bench logged no error and every trigger on time up to trigger 71, and
+the host was taking records (the bench's output file grew) when
+`tests/rate/run.sh` stopped the case at its five-hour limit. Once the host
+drains the ring, the USB host model and the bridge run at every clock and
+the bench slows by more than a factor of ten, so the drain of about 13
+frame periods alone would need several hours more. The profile-guided
+build (third attempt, above) gains 5 to 12% and does not change this. The
+full-height ring fill stays a listed miss after three attempts: threads,
+the single-thread build without inlining, and the profile-guided build.
