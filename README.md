@@ -92,9 +92,9 @@ ran before both.
 | Same pins, I/O standards and clocks as release 1.1 | met | `git diff 48ff2c3 -- constraints/alphard.lpf` is empty; `scripts/pinplan.py --check` passes in `make test` |
 | Full-rate runs at 70 | met | `rate_full_h480` three 640x480 frames bit exact with drifting PCLKs and skew, no row dropped, worst latency 1,104.4 us, SDRAM 112.4 to 120.1 MB/s (34% at most); `rate_stall_h8` 68 frames held through the stall, 4 dropped whole and counted, 15 after it exact; `rate_stall_h480` ten full frames through a 167 ms stall and 7 after it exact, host drain 187.6 of 199.9 MB/s (known issue 1); RTL of a8de1f4 (`runs/rate/README.md`) |
 | Full-height ring fill at 70 | **open** | not run at 70; the 64-hypothesis case is the release 1.1 row below |
-| Netlist smoke at 70 | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` on the RTL of a8de1f4 |
+| Netlist smoke at 70 | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` on the RTL of a8de1f4 and again on 958003f |
 | Line coverage of at least 90% | met | 2,860 of 3,043 lines, 94.0%, `make coverage` on the RTL of a8de1f4 (sixteen cases) |
-| No unknown control output after reset (four-state run) | met | `make xcheck` on the RTL of a8de1f4 |
+| No unknown control output after reset (four-state run) | met | `make xcheck` on the RTL of a8de1f4 and again on 958003f |
 | Area | under the device, over the plan's estimate | 59,279 TRELLIS_COMB (70.9%), 60,735 flip-flops, 171 EBR (82%) and 95 MULT18 (60%) at efd1ba7, against the plan's about 57,000, 171 and 93 (table below) |
 | Release 2.0 (`make release` from a clean checkout of one commit) | **open** | not run |
 
