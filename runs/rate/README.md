@@ -760,7 +760,13 @@ rate cases at 70, coverage and two `.ci/run` checks.
 
 The bench logged no error and every trigger on time up to trigger 71, and
 the host was taking records (the bench's output file grew) when
-`tests/rate/run.sh` stopped the case at its five-hour limit. Once the host
+`tests/rate/run.sh` stopped the case at its five-hour limit:
+
+```
+rate_ring_h480: FAIL simulation exit 124 after 18000 s
+rate: 1 cases in 18197 s, FAIL
+```
+ Once the host
 drains the ring, the USB host model and the bridge run at every clock and
 the bench slows by more than a factor of ten, so the drain of about 13
 frame periods alone would need several hours more. The profile-guided
