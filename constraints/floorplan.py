@@ -1,8 +1,12 @@
 # Placement regions for nextpnr-ecp5, applied with --pre-place.
 
 # REGIONS (tile columns and rows, inclusive)
+# The SGM keeps the upper right and the cost volume the left, where the static
+# placer put them without regions (runs 7 to 15); each region is about half
+# full, and the two share columns 72 to 78 where the cost vector crosses.
 REGIONS = {
-    "sgm": ("aggregate.", (50, 40, 112, 92)),
+    "sgm": ("aggregate.", (72, 2, 124, 75)),
+    "cost": ("costs.", (2, 18, 78, 93)),
 }
 
 # CONSTRAINTS

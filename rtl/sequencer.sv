@@ -147,6 +147,27 @@ module sequencer
   row_pos_t    nominal_next;
 
   assign frame_load   = start_pipe[START_DELAY-2];
+
+  // FRAME HEIGHT
+  // A frame takes its height, and the two figures derived from it, from
+  // registers loaded at its start. The active set lies across the device, so
+  // the height reaches these registers in one hop and no compare of the slot
+  // logic waits on that route. The set is copied START_DELAY - 2 clocks
+  // before the frame start, so the registers hold the copied height.
+  logic [ROW_BITS-1:0] height;                     // H
+  logic [ROW_BITS:0]   height_end;                 // H + 3, the last slot
+  logic [ROW_BITS+1:0] height_last;                // H - 1, the last raw row
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      height      <= '0;
+      height_end  <= 10'd3;
+      height_last <= '1;
+    end else if (frame_load) begin
+      height      <= frame_height;
+      height_end  <= {1'b0, frame_height} + 10'd3;
+      height_last <= {2'b0, frame_height} - 11'd1;
+    end
   assign nominal_step = in_frame && until_step == 32'd1 && nominal_row != NOMINAL_CEIL;
   assign nominal_next = frame_load ? start_row : nominal_step ? nominal_row + 1'b1 : nominal_row;
 
@@ -199,7 +220,7 @@ module sequencer
   logic                                     target_reached;     // N >= s + D(s)
   logic [NUM_VIEWS-1:0][ROW_BITS-1:0]       last_row;
 
-  assign slot_real  = slot < {1'b0, frame_height};
+  assign slot_real  = slot < {1'b0, height};
   assign reach_addr = slot[ROW_BITS-1:0];
 
   always_comb begin
@@ -242,7 +263,7 @@ module sequencer
         reach_ready <= 1'b0;
       end else if (slot_go) begin
         slot        <= slot + 1'b1;
-        slot_active <= slot != {1'b0, frame_height} + 10'd3;
+        slot_active <= slot != height_end;
         since_slot  <= SINCE_BITS'(1);
         fetch_wait  <= 2'd2;
         reach_ready <= 1'b0;
@@ -265,8 +286,8 @@ module sequencer
       if (fetch_settle) begin
         slot_target <= row_pos_t'(slot) + row_pos_t'(deepest) + row_pos_t'(5);
         for (int v = 0; v < NUM_VIEWS; v++)
-          if ({1'b0, slot} + {5'd0, next_b[v]} + 11'd1 >= {2'b0, frame_height} - 11'd1)
-            last_row[v] <= frame_height - 1'b1;
+          if ({1'b0, slot} + {5'd0, next_b[v]} + 11'd1 >= height_last)
+            last_row[v] <= height_last[ROW_BITS-1:0];
           else
             last_row[v] <= ROW_BITS'(slot + 1'b1) + ROW_BITS'(next_b[v]);
       end
@@ -341,12 +362,12 @@ module sequencer
               end
             LIVE:
               if (pclk_lost[v] || geometry_error[v] || slot_short[v]
-                  || (completed[v] < {1'b0, frame_height}
+                  || (completed[v] < {1'b0, height}
                       && (row_pos_t'(completed[v]) > lead_limit || row_pos_t'(completed[v]) < lag_limit))) begin
                 view_state[v] <= LOST;
                 view_lost[v]  <= 1'b1;
                 kept[v]       <= completed[v];
-              end else if (row_complete[v] && completed[v] < {1'b0, frame_height}) begin
+              end else if (row_complete[v] && completed[v] < {1'b0, height}) begin
                 completed[v] <= completed[v] + 1'b1;
               end
             default: ;
@@ -358,7 +379,7 @@ module sequencer
   always_comb begin
     for (int v = 0; v < NUM_VIEWS; v++) begin
       accept_first_row[v] = in_frame & (view_state[v] == WAITING);
-      accept_rows[v]      = (view_state[v] == LIVE) & (completed[v] < {1'b0, frame_height});
+      accept_rows[v]      = (view_state[v] == LIVE) & (completed[v] < {1'b0, height});
       usable_rows[v]      = (view_state[v] == LIVE) ? completed[v] : kept[v];
     end
   end

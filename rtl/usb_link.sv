@@ -105,17 +105,29 @@ module usb_link (
   // the next clock only when TXE_N was seen low, so the word behind a refused
   // one is refused too and no word is taken out of order. A refused word is
   // offered again in the clock in which the refusal is seen.
-  logic [31:0] tx_word [4];
-  logic [3:0]  tx_record_end;           // the entry is the last word of a record
+  //
+  // A pushed word is registered before it is written: the IN FIFO's buffer
+  // RAM output has no time left for a route across the device and a write
+  // into this buffer in one clock. The word can be offered two clocks after
+  // its push, and the buffer holds five words, the words of the four clocks
+  // from push to take and one more, so a stream of one word per clock never
+  // waits on it. Five words are fewer than a frame trailer, so the bridge
+  // holds at most one record end of the IN FIFO at a time.
+  localparam logic [3:0] TX_WORDS = 4'd5;
+
+  logic [31:0] tx_word [8];
+  logic [7:0]  tx_record_end;           // the entry is the last word of a record
   logic        tx_push_end;
-  logic [2:0]  tx_tail, tx_head, tx_launch_ptr, tx_send_ptr;
+  logic [3:0]  tx_tail, tx_head, tx_launch_ptr, tx_send_ptr, tx_written;
   logic [1:0]  write_flight;            // WR_N low one and two edges ago
   logic        tx_push, tx_full, tx_waiting;
   logic        write_launch, write_taken, write_refused;
-  logic [31:0] tx_push_word;
+  logic        tx_store, tx_store_record, tx_store_end;
+  logic [2:0]  tx_store_ptr;
+  logic [31:0] tx_store_record_word, tx_store_response_word;
 
-  assign tx_full       = (tx_tail - tx_head) == 3'd4;
-  assign tx_waiting    = tx_tail != tx_launch_ptr;
+  assign tx_full       = (tx_tail - tx_head) == TX_WORDS;
+  assign tx_waiting    = tx_written != tx_launch_ptr;
   assign write_taken   = write_flight[1] & ~txe_n;
   assign write_refused = write_flight[1] & txe_n;
   assign tx_send_ptr   = write_refused ? tx_head : tx_launch_ptr;
@@ -125,11 +137,15 @@ module usb_link (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       tx_tail       <= '0;
+      tx_written    <= '0;
       tx_head       <= '0;
       tx_launch_ptr <= '0;
+      tx_store      <= 1'b0;
       write_flight  <= '0;
     end else begin
       write_flight <= {write_flight[0], write_launch};
+      tx_store     <= tx_push;
+      tx_written   <= tx_tail;
       if (tx_push)     tx_tail <= tx_tail + 1'b1;
       if (write_taken) tx_head <= tx_head + 1'b1;
 
@@ -137,13 +153,7 @@ module usb_link (
       else if (write_refused) tx_launch_ptr <= tx_head;
     end
 
-  always_ff @(posedge clk)
-    if (tx_push) begin
-      tx_word[tx_tail[1:0]]       <= tx_push_word;
-      tx_record_end[tx_tail[1:0]] <= tx_push_end;
-    end
-
-  assign record_sent = write_taken & tx_record_end[tx_head[1:0]];
+  assign record_sent = write_taken & tx_record_end[tx_head[2:0]];
 
   // BUS DECISIONS
   assign enter_read = ~rxf_n & rx_half;
@@ -153,7 +163,7 @@ module usb_link (
   assign rd_n_next    = ~read_launch;
   assign oe_n_next    = ~((bus_state == BUS_OPEN) | (bus_state == BUS_READ));
   assign release_next = bus_state != BUS_WRITE;
-  assign data_next    = tx_word[tx_send_ptr[1:0]];
+  assign data_next    = tx_word[tx_send_ptr[2:0]];
 
   // COMMAND PARSER
   typedef enum logic [1:0] {CMD_OPERATION, CMD_DATA, CMD_EXECUTE, CMD_WAIT} command_state_t;
@@ -274,7 +284,6 @@ module usb_link (
       default: response_out = response_head.data;
     endcase
 
-  assign tx_push_word = (source_now == SOURCE_RECORD) ? record_data : response_out;
   assign tx_push_end  = (source_now == SOURCE_RECORD) & record_last;
 
   assign record_ready = (source_now == SOURCE_RECORD) & ~tx_full;
@@ -294,6 +303,23 @@ module usb_link (
         response_word <= (response_word == 2'd2) ? 2'd0 : response_word + 1'b1;
         if (response_word == 2'd2) source <= SOURCE_NONE;
       end
+    end
+
+  // IN WORD BUFFER WRITE
+  // The record word is registered in every clock, with no enable, so that
+  // the IN FIFO's RAM output meets a flip-flop and nothing else.
+  always_ff @(posedge clk) begin
+    tx_store_ptr           <= tx_tail[2:0];
+    tx_store_record        <= source_now == SOURCE_RECORD;
+    tx_store_end           <= tx_push_end;
+    tx_store_record_word   <= record_data;
+    tx_store_response_word <= response_out;
+  end
+
+  always_ff @(posedge clk)
+    if (tx_store) begin
+      tx_word[tx_store_ptr]       <= tx_store_record ? tx_store_record_word : tx_store_response_word;
+      tx_record_end[tx_store_ptr] <= tx_store_end;
     end
 
 endmodule

@@ -182,6 +182,12 @@ The frame starts 12 clocks after the due clock. ``frame_start`` marks
 ``frame_clocks`` counts from 0. The 12 clocks hold the computation of
 ``N(0)`` from the new set.
 
+Every decision of the sequencer within a frame takes ``H`` from registers
+loaded at ``t = -1``, with ``H``, ``H + 3`` (the last slot) and ``H - 1``
+(the last raw row): the active set lies across the device, and no compare
+of the slot logic waits on that route. The set was copied ten clocks
+earlier, so these registers hold the frame's own ``H``.
+
 Nominal row
 ~~~~~~~~~~~
 

@@ -606,7 +606,7 @@ the board delays of the budget (4.5 ns out, 1.5 ns back), a 75 MHz core clock,
 125 MHz with the capture clock at +2 ns and a 100 MHz USB clock, three slots
 and six rows per frame. The core side writes every record in a scrambled
 index order. A bridge model takes words from the IN FIFO into a four-word
-buffer, as the USB link does, and the host takes them from there with random
+buffer, shorter than any record as the USB link's five-word buffer is, and the host takes them from there with random
 stalls, raising ``usb_sent`` with the last word of a record. The host
 compares every word with the record that was committed. Frames are numbered
 from 1 after every core reset, and after every phase the bench checks that

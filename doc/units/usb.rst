@@ -99,7 +99,12 @@ taken two clocks after it decided to offer it.
 IN replay
 ~~~~~~~~~
 
-Words leave from a four-word buffer in the order in which they were pushed.
+Words leave from a five-word buffer in the order in which they were pushed.
+A pushed word waits in a register for one clock before it is written, so
+that the IN FIFO's RAM output meets a flip-flop and no route across the
+device; it can be offered two clocks after its push. A word stays in the
+buffer for the four clocks from its push to its take, and the fifth entry
+keeps a stream of one word per clock from waiting on the buffer.
 The engine offers a word in a clock when it saw ``usb_txe_n`` low at the last
 edge, or when it offered none in the clock before. While it sees
 ``usb_txe_n`` high it therefore offers the oldest word not taken in every
