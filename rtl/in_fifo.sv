@@ -127,11 +127,14 @@ module in_fifo (
   // every record is taken back until row 0 of a new frame.
   (* ram_style = "block" *) logic [35:0] words [1 << BUFFER_LOG2];
   logic [2:0] usb_epoch;
+  logic       ram_valid, ram_ready, ram_last;
+  logic [2:0] ram_epoch;
+  logic [31:0] ram_data;
 
   ptr_t write_ptr, record_end, read_ptr, read_plus, read_next;
   logic complete;
   ptr_t used;
-  logic pop;
+  logic pop, ram_pop;
   logic resync;
 
   // Room is a clock old and leaves space for the word in the copy stage and
@@ -146,10 +149,10 @@ module in_fifo (
     else         room <= used < ptr_t'((1 << BUFFER_LOG2) - 2);
 
   // The read side works from registers only. The incremented pointer waits
-  // in read_plus, and usb_valid is set by a completed record, which always
+  // in read_plus, and ram_valid is set by a completed record, which always
   // lies ahead of the read pointer, or else follows the pop.
-  assign pop       = usb_valid & usb_ready;
-  assign read_next = pop ? read_plus : read_ptr;
+  assign ram_pop   = ram_valid & ram_ready;
+  assign read_next = ram_pop ? read_plus : read_ptr;
   assign complete  = !flush && taken && taken_last && !(resync && !copy_first_row);
 
   always_ff @(posedge usb_clk or posedge usb_rst)
@@ -158,13 +161,13 @@ module in_fifo (
       record_end        <= '0;
       read_ptr          <= '0;
       read_plus         <= ptr_t'(1);
-      usb_valid         <= 1'b0;
+      ram_valid         <= 1'b0;
       resync            <= 1'b1;
     end else begin
       read_ptr          <= read_next;
       read_plus         <= read_next + 1'b1;
       if (complete) record_end <= write_ptr + 1'b1;
-      usb_valid         <= complete || (pop ? read_plus != record_end : usb_valid);
+      ram_valid         <= complete || (ram_pop ? read_plus != record_end : ram_valid);
       if (flush) begin
         write_ptr <= record_end;
       end else if (taken && taken_last && resync && !copy_first_row) begin
@@ -179,7 +182,42 @@ module in_fifo (
     if (taken) words[write_ptr[BUFFER_LOG2-1:0]] <= {taken_epoch, taken_last, taken_data};
 
   always_ff @(posedge usb_clk)
-    {usb_epoch, usb_last, usb_data} <= words[read_next[BUFFER_LOG2-1:0]];
+    {ram_epoch, ram_last, ram_data} <= words[read_next[BUFFER_LOG2-1:0]];
+
+  // OUTPUT STAGE
+  // The bridge takes words from flip-flops, because the buffer RAM's output
+  // (5 ns from the clock) leaves no time for the link's decisions on them.
+  // Two registers make a skid stage: the RAM is read only while the spare
+  // register is empty, so its pop waits on no input of the bridge, and a word
+  // per clock still passes. A word goes from the RAM output into a register
+  // through one multiplexer.
+  logic        spare_valid, spare_last;
+  logic [2:0]  spare_epoch;
+  logic [31:0] spare_data;
+  logic        out_free;
+
+  assign ram_ready = ~spare_valid;
+  assign pop       = usb_valid & usb_ready;
+  assign out_free  = ~usb_valid | usb_ready;
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) begin
+      usb_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (out_free) begin
+      usb_valid   <= spare_valid | ram_pop;
+      spare_valid <= 1'b0;
+    end else if (ram_pop) begin
+      spare_valid <= 1'b1;
+    end
+
+  always_ff @(posedge usb_clk) begin
+    if (out_free)
+      {usb_epoch, usb_last, usb_data} <= spare_valid ? {spare_epoch, spare_last, spare_data}
+                                                     : {ram_epoch, ram_last, ram_data};
+    if (!out_free && ram_pop)
+      {spare_epoch, spare_last, spare_data} <= {ram_epoch, ram_last, ram_data};
+  end
 
   // TRAILERS SENT
   // The type and frame number of each record are read as the bridge takes
