@@ -275,7 +275,7 @@ module regfile
     end
 
   // BUS SEQUENCE
-  typedef enum logic [1:0] {B_IDLE, B_DECODE, B_EXECUTE, B_REPLY} bus_state_t;
+  typedef enum logic [2:0] {B_IDLE, B_DECODE, B_EXECUTE, B_HOLD, B_REPLY} bus_state_t;
 
   bus_state_t  bus_state;
   logic        req_write;
@@ -456,38 +456,45 @@ module regfile
     end
 
   // READ DATA
-  // Every read answers a clock after its execute clock, from registered read
-  // data. The sources of read_word lie across the device, and the readback
-  // RAM and the staging rows would otherwise join them in the same clock.
-  word_t read_word, read_word_held;
+  // Every read answers two clocks after its execute clock, through two
+  // register levels. The sources of the read data lie across the device: the
+  // first level registers each group of sources (counters, status, I2C,
+  // local registers) chosen by the request index, where the placer can put it
+  // beside its group, and the second chooses the group by the request's
+  // area. The request holds from the execute clock to the reply, and every
+  // source is sampled at the end of the execute clock, as a sticky bit
+  // cleared by a write is.
+  word_t counter_word, status_word, i2c_word, local_word, read_word_held;
 
-  always_comb begin
-    read_word = '0;
+  always_ff @(posedge clk) begin
+    case (req.index[2:0])
+      3'd0:    counter_word <= frame_number_count;
+      3'd1:    counter_word <= invalid_count;
+      3'd2:    counter_word <= degraded_count;
+      3'd3:    counter_word <= {16'd0, dropped_count};
+      3'd4:    counter_word <= {16'd0, dropped_frames};
+      default: counter_word <= torn_count;
+    endcase
+    status_word <= {22'd0, sdram_ready, pll_locked, 2'd0, view_state[2], view_state[1], view_state[0]};
+    i2c_word    <= {i2c_busy[req.index[1:0]], i2c_nack[req.index[1:0]], 22'd0, i2c_read_data[req.index[1:0]]};
     case (req.area)
-      A_ID:             read_word = ID_VALUE;
-      A_VERSION:        read_word = {16'd0, 8'd1, 8'(NUM_HYPOTHESES)};
-      A_CONTROL:        read_word = {30'd0, control};
-      A_COMMIT:         read_word = {sequence_number, 15'd0, pending};
-      A_STATUS:         read_word = {22'd0, sdram_ready, pll_locked, 2'd0,
-                                     view_state[2], view_state[1], view_state[0]};
-      A_STICKY:         read_word = {23'd0, sticky};
-      A_COUNTER:
-        case (req.index[2:0])
-          3'd0:    read_word = frame_number_count;
-          3'd1:    read_word = invalid_count;
-          3'd2:    read_word = degraded_count;
-          3'd3:    read_word = {16'd0, dropped_count};
-          3'd4:    read_word = {16'd0, dropped_frames};
-          default: read_word = torn_count;
-        endcase
-      A_SENSOR_CONTROL: read_word = {29'd0, sensor_control};
-      A_I2C_STATUS:     read_word = {i2c_busy[req.index[1:0]], i2c_nack[req.index[1:0]], 22'd0,
-                                     i2c_read_data[req.index[1:0]]};
-      default:          read_word = '0;
+      A_ID:             local_word <= ID_VALUE;
+      A_VERSION:        local_word <= {16'd0, 8'd1, 8'(NUM_HYPOTHESES)};
+      A_CONTROL:        local_word <= {30'd0, control};
+      A_COMMIT:         local_word <= {sequence_number, 15'd0, pending};
+      A_STICKY:         local_word <= {23'd0, sticky};
+      A_SENSOR_CONTROL: local_word <= {29'd0, sensor_control};
+      default:          local_word <= '0;
     endcase
   end
 
-  always_ff @(posedge clk) read_word_held <= read_word;
+  always_ff @(posedge clk)
+    case (req.area)
+      A_STATUS:     read_word_held <= status_word;
+      A_COUNTER:    read_word_held <= counter_word;
+      A_I2C_STATUS: read_word_held <= i2c_word;
+      default:      read_word_held <= local_word;
+    endcase
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -516,7 +523,7 @@ module regfile
         B_EXECUTE:
           if (execute) begin
             if (!req_write) begin
-              bus_state <= B_REPLY;
+              bus_state <= B_HOLD;
             end else begin
               bus_ack    <= 1'b1;
               bus_rdata  <= '0;
@@ -524,6 +531,8 @@ module regfile
               bus_state  <= B_IDLE;
             end
           end
+        B_HOLD:
+          bus_state <= B_REPLY;
         default: begin
           bus_ack    <= 1'b1;
           if (req.area == A_SCALAR)

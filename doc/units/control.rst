@@ -389,10 +389,13 @@ multiplexer. The three staging reach tables are one EBR each, the active
 tables share one EBR as 512 x 36.
 
 A bus request is latched, decoded in the next clock and executed in the one
-after. A read answers one clock after its execute clock from registered
-data, because the status and counter sources lie across the device and the
-readback RAM and staging rows would otherwise join them in one clock. The
-acknowledge follows as below. Requests that arrive before the
+after. A read answers two clocks after its execute clock, through two
+register levels, because the status, counter, I2C and local sources lie
+across the device: the first level registers each group of sources, chosen
+by the request index, and the second chooses the group by the request's
+area. Every source is sampled at the end of the execute clock. The
+acknowledge follows as below (the register file bench checks the first three
+rows). Requests that arrive before the
 acknowledge are ignored, because the crossing sends one at a time.
 
 .. list-table::
@@ -403,9 +406,9 @@ acknowledge are ignored, because the crossing sends one at a time.
    * - write below 0x0100
      - 3 clocks
    * - read below 0x0100
-     - 4 clocks
+     - 5 clocks
    * - staged read
-     - 4 clocks
+     - 5 clocks
    * - staged write
      - 3 clocks
    * - staged access during the copy or the reset sweep

@@ -365,6 +365,14 @@ module tb_regfile;
     expect_reg(16'h0110, height_before);
     expect_reg(16'h0000, 32'h414C_5048);
 
+    // ACKNOWLEDGE TIMES (control unit note, register file table)
+    read_reg(16'h0000, value);
+    expect_equal("clocks to acknowledge a read below 0x0100", 32'(last_latency), 5);
+    read_reg(16'h0110, value);
+    expect_equal("clocks to acknowledge a staged read", 32'(last_latency), 5);
+    write_reg(16'h0018, 32'h0);
+    expect_equal("clocks to acknowledge a write below 0x0100", 32'(last_latency), 3);
+
     // STAGING AND COMMIT
     write_staged_set(1, staged_a);
     foreach (staged_a[a]) expect_reg(a, staged_a[a]);
