@@ -24,6 +24,7 @@ nextpnr utilisation report.
 | `sgm` | 46e3109 | core, 100 MHz | 110.72 | 108.39 | 109.31, 109.59 | 16,216 | 12,953 | 70 | 0 |
 | `cost_volume` | 35f9ade | core, 100 MHz | 118.12 | 105.27 | 118.58, 107.74 | 24,942 | 28,616 | 40 | 48 |
 | `sequencer` | 1509aa1 | core, 100 MHz | 103.38 | 107.46 | 111.72, 106.61 | 1,545 | 505 | 0 | 0 |
+| `sequencer` | b11c996 | core, 100 MHz | 108.50 | 109.54 | | 1,528 | 534 | 0 | 0 |
 | `winner` | cfa6400 | core, 100 MHz | 111.26 | 113.96 | | 2,800 | 4,865 | 2 | 4 |
 | `row_packer` | cfa6400 | core, 100 MHz | 170.77 | 177.59 | | 763 | 558 | 0 | 0 |
 | `rectifier` | cfa6400 | core, 100 MHz | 133.05 | 136.69 | | 2,240 | 1,749 | 16 | 14 |
@@ -36,6 +37,8 @@ nextpnr utilisation report.
 | `soft_reset` | cfa6400 | all, 100 MHz | 426.62 | 413.56 | | 61 | 78 | 0 | 0 |
 | `usb_ooc` | cfa6400 | usb, 133 MHz | 195.73 | 176.74 | | 501 | 391 | 0 | 0 |
 | `usb_ooc` | cfa6400 | core, 100 MHz | 266.45 | 200.20 | | | | | |
+| `usb_ooc` | b11c996 | usb, 133 MHz | 175.59 | 187.34 | | 515 | 467 | 0 | 0 |
+| `usb_ooc` | b11c996 | core, 100 MHz | 251.07 | 335.91 | | | | | |
 | `sdram_ring` | cfa6400 | sdram, 167 MHz | 182.02 | 177.24 | | 2,519 | 1,817 | 6 | 0 |
 | `sdram_ring` | cfa6400 | usb, 133 MHz | 155.11 | 155.30 | | | | | |
 | `sdram_ring` | cfa6400 | core, 100 MHz | 127.15 | 141.10 | | | | | |
@@ -52,6 +55,13 @@ volume on seed 2 (0.50 ns, a `cost_shift` register shared by the two pair
 units), the register file on seed 2 (0.69 ns, the staging RAM read-back
 into `bus_rdata`, as recorded at 64) and the SGM on seed 2 (0.77 ns, the
 first stage of the `H` tree).
+
+At b11c996 the sequencer takes the frame height from registers loaded at
+the frame start and the USB link registers each pushed word before its
+buffer write (place-and-route run 15's worst core and usb paths). Both
+still meet their marks; the sequencer's worst path on both seeds is now the
+loss test of a live view into the enables of `view_lost` and
+`usable_rows`, 9.22 ns on seed 1.
 
 The winner was not changed. Both seeds end in the first register level of
 the argmin, from the registered lane group through a chain of compares

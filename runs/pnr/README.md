@@ -718,3 +718,56 @@ The next steps are a register on the IN FIFO's read data before the bridge
 and the floorplan for the static placer. No seed of the current RTL has
 met every clock, so the committed seed stays 1 and `make sta` was not run
 at 70 on main.
+
+## Run 16: frame height registered in the sequencer, link word registered (RTL of commit b11c996)
+
+The sequencer takes the frame height and its two derived figures from
+registers loaded at the frame start, and the USB link registers each pushed
+word before writing its buffer (run 15's worst core and usb paths). One
+synthesis of b11c996 was placed two ways, side by side.
+
+Without regions (`make seeds` flow, static placer), seeds 1 to 4, and later
+seeds 5 to 8 on the cores the floorplan trial freed:
+
+| Seed | core (75 MHz) | sdram (125 MHz) | usb (100 MHz) | Result |
+|---|---|---|---|---|
+| 2 | 78.15 (+3.15) | 128.49 (+3.49) | 91.47 | usb missed |
+| 3 | 63.50 | 134.66 (+9.66) | 98.73 | core and usb missed |
+| 1, 4 | | | | stopped by hand after 100 min of routing (34,036 and 23,558 arcs over capacity), once seeds 2 and 3 had shown the next two causes |
+| 5 to 8 | | | | stopped by hand during routing, for run 17 |
+
+The sequencer's compares left the worst paths: seed 2 meets the core clock,
+its worst core path now a nominal-row compare of the slot logic, 12.80 ns.
+Two causes remain. The usb clock is set on seed 2 by the IN FIFO's record
+buffer RAM output (5.05 ns clock to output) through `record_last` into the
+link's source logic, 10.93 ns, and seed 3's core clock by the register
+file's read multiplexer: the request index goes out to the counter sources
+by the row packer and comes back to the read data register, 15.75 ns with
+14.04 ns of routing:
+
+```
+Info:   clk-to-q  5.05  5.05 Source ring.to_usb.words.0.0.DOB14
+Info:    routing  2.66  9.33 Net record_last (117,12) -> (80,5)
+Info: 5.88 ns logic, 5.05 ns routing
+Info:   clk-to-q  0.46  0.46 Source registers.readback_addr_LUT4_Z_2_C_TRELLIS_FF_Q_1.Q
+Info:    routing  5.09  5.55 Net registers.read_word_held_..._B[2] ... -> (76,81)
+Info:    routing  5.55 14.77 Net g_sensor_control[1].release_reg.d_LUT4_A_D[3] (98,83) -> (44,30)
+Info: 1.71 ns logic, 14.04 ns routing
+```
+
+Commit 2de978f gives the IN FIFO a two-register skid stage at its output
+(run 17), and the register file's read data then passes two register
+levels, the groups of sources first (run 18).
+
+With regions (`PREPLACE=constraints/floorplan.py`, the SGM in columns 72
+to 124 and rows 2 to 75, the cost volume in columns 2 to 78 and rows 18 to
+93), seeds 1 to 4: **no seed placed.** The static placer's spreading does
+not see the regions, and its overlap stopped falling at 11.1 to 11.9% of
+the flip-flops (the unconstrained seeds went below 10% and on). Each seed
+then sat in its strict legaliser ("Strict legalising 63144 cells") for 39
+minutes without a line of progress and was stopped. nextpnr's static placer
+tests a region only in that legaliser, which searches at random around each
+cell's unconstrained position with a slowly growing radius, so every cell
+that the spreading left outside its region is a long search. This is the
+floorplan attempt for the static placer; with the heap placer the SGM
+region did not legalize in run 5 either.
