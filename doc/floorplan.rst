@@ -81,19 +81,29 @@ Regions
 -------
 
 ``constraints/floorplan.py`` is a ``--pre-place`` script that puts the
-logic cells of the SGM (``aggregate``) into columns 50 to 112 and rows 40
-to 92. It was written after run 4, where the SGM's horizontal path spread
-over 70 by 54 tiles and its look-ahead loop set the core clock on seed 4.
-``scripts/pnr.sh`` applies it with ``PREPLACE=constraints/floorplan.py``.
+logic cells of the SGM (``aggregate``) into columns 72 to 124 and rows 2 to
+75 and those of the cost volume (``costs``) into columns 2 to 78 and rows 18
+to 93, where the static placer put the two units without regions in runs 7
+to 15; each region is about half full. ``scripts/pnr.sh`` applies it with
+``PREPLACE=constraints/floorplan.py``. The first version, after run 4, held
+only the SGM, in columns 50 to 112 and rows 40 to 92, where its horizontal
+path had spread over 70 by 54 tiles.
 
-The flow uses the static placer, because it was faster and gave shorter
-wires on this design. In one trial with a region its overlap did not fall,
-and that trial's log was lost with an earlier build machine, so the static
-placer was not tried with regions again.
+Neither placer places the design with regions, so the flow places without
+them:
 
-With the heap placer the region did not place at all. On run 5's netlist
-(seeds 1 and 2) the placer could not legalize the carry cells that nextpnr
-adds at the ends of the SGM's chains, first with those cells outside the
-region and then with them inside it (``runs/pnr/README.md``, run 5). Since
-runs 6 and 7 met the core clock without a region, the regions stay out of
-the flow.
+* Static placer (run 16, seeds 1 to 4 of commit b11c996): the spreading
+  does not see the regions, and its overlap stopped falling at 11.1 to 11.9%
+  of the flip-flops, where the unconstrained seeds went below 10% and on.
+  Each seed then sat in the strict legaliser for 39 minutes without a line
+  of progress and was stopped. nextpnr's static placer tests a region only in
+  that legaliser, which searches at random around each cell's unconstrained
+  position with a slowly growing radius, so every cell left outside its
+  region is a long search.
+* Heap placer (run 5, seeds 1 and 2): the placer could not legalize the
+  carry cells that nextpnr adds at the ends of the SGM's chains, first with
+  those cells outside the region and then with them inside it.
+
+Every seed that has met every clock placed without regions; the control
+paths that crossed the device were registered at their cause instead
+(``runs/pnr/README.md``).

@@ -31,6 +31,7 @@ nextpnr utilisation report.
 | `regfile` | cfa6400 | core, 100 MHz | 113.69 | 107.38 | 116.10, 108.91 | 893 | 3,754 | 5 | 0 |
 | `regfile` | 958003f | core, 100 MHz | 109.82 | 109.53 | | 911 | 3,786 | 5 | 0 |
 | `regfile` | efd1ba7 | core, 100 MHz | 126.98 | 123.44 | | 904 | | 5 | 0 |
+| `regfile` | 2b53f6e | core, 100 MHz | 117.99 | 122.43 | | 940 | 3,863 | 5 | 0 |
 | `sensor_capture` | cfa6400 | core, 100 MHz | 183.05 | 164.23 | | 294 | 193 | 0 | 0 |
 | `sensor_capture` | cfa6400 | pclk, 100 MHz | 249.19 | 260.01 | | | | | |
 | `i2c_master` | cfa6400 | core, 100 MHz | 259.74 | 258.46 | | 93 | 63 | 0 | 0 |
