@@ -771,3 +771,67 @@ cell's unconstrained position with a slowly growing radius, so every cell
 that the spreading left outside its region is a long search. This is the
 floorplan attempt for the static placer; with the heap placer the SGM
 region did not legalize in run 5 either.
+
+## Run 17: IN FIFO skid stage (RTL of commit 2de978f)
+
+`make seeds` flow from a synthesis of 2de978f (59,330 TRELLIS_COMB), seeds
+1 to 4 beside run 18 and the rate cases.
+
+| Seed | core (75 MHz) | sdram (125 MHz) | usb (100 MHz) | Result |
+|---|---|---|---|---|
+| 1 | 68.37 | 165.45 (+40.45) | 84.26 | core and usb missed |
+| 2 to 4 | | | | stopped by hand after 80 min of routing (36,247, 21,188 and 20,883 arcs over capacity), once seed 1 had shown the skid stage's flaw and run 18 carried the read-data fix |
+
+Seed 1's core clock is the register file's read multiplexer of run 16's
+seed 3 (14.63 ns, 13.13 ns of routing), which run 18 addresses. Its usb
+clock shows a flaw of the skid stage: the bridge's ready (from the link's
+buffer pointers) decides whether the RAM word goes to the output register
+or the spare one, so it enables 72 flip-flops on both sides of the stage,
+and the placer put that enable by the RAM, 58 columns from the link
+(11.87 ns, 10.16 ns of routing):
+
+```
+Info:   clk-to-q  0.46  0.46 Source bridge.link.tx_tail_TRELLIS_FF_Q_2.Q
+Info:    routing  3.57  7.93 Net ring.to_usb.pop_..._Z[1] (99,7) -> (41,16)
+Info:    routing  3.73 11.87 Net ring.to_usb.out_free (41,16) -> (98,5)
+Info: 1.71 ns logic, 10.16 ns routing
+```
+
+The IN FIFO's output became a two-entry register queue (commit after
+2b53f6e): the RAM is read into it by write select while it holds fewer than
+two words, and the bridge's ready reaches only the queue's count and read
+select, four flip-flops.
+
+## Run 18: two-level register reads (RTL of commit 2b53f6e)
+
+`make seeds` flow from a synthesis of 2b53f6e (59,369 TRELLIS_COMB, 60,964
+flip-flops, 171 EBR, 95 MULT18), seeds 1 to 4.
+
+| Seed | core (75 MHz) | sdram (125 MHz) | usb (100 MHz) | Result |
+|---|---|---|---|---|
+| 2 | 67.95 | 118.53 | 104.81 (+4.81) | core and sdram missed |
+
+The register read path left the worst paths of seed 2. Its core clock is
+set by the narrow pair unit's plan sequencer: the active offset through the
+compare with the plan's copy (`changed`) into the enables of the
+sequencer's registers, which the placer spread from row 24 to row 74
+(14.72 ns, 12.39 ns of routing). Its sdram clock is set by the controller's
+write-data pop through the row FIFO's read side, spread from column 70 to
+column 115 of the bottom edge (8.44 ns, 6.73 ns of routing):
+
+```
+Info:   clk-to-q  0.46  0.46 Source registers.active_TRELLIS_FF_Q_50.Q
+Info:    routing  3.80  8.99 Net costs.u_narrow.u_plan.next_steps_..._D[1] (49,72) -> (23,24)
+Info:    routing  3.38 12.97 Net costs.u_narrow.u_plan.order_..._Z[1] (23,24) -> (46,57)
+Info:      setup  0.00 14.72 Source costs.u_narrow.u_plan.center_shift_CCU2C_S1_2_B0_TRELLIS_FF_Q.CE
+Info: 2.33 ns logic, 12.39 ns routing
+Info:   clk-to-q  0.46  0.46 Source ring.ring.controller.wr_pop_TRELLIS_FF_Q.Q
+Info:    routing  1.96  6.39 Net ring.rows.pop (111,92) -> (75,93)
+Info: 1.71 ns logic, 6.73 ns routing
+```
+
+The plan's compare is registered before the idle state acts on it (commit
+after 2b53f6e); a change now starts the plan, and clears ready, one clock
+later, thousands of clocks before a row uses it. The row FIFO's read side
+is not changed yet: the sdram clock met on every other finished seed of
+runs 16 to 18 (128.49 to 165.45 MHz).

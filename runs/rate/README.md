@@ -743,6 +743,51 @@ does not change. The host drain stays below the budget (known issue 1).
 Not run at 70: the full-height ring fill, and any case on the RTL of
 958003f.
 
+## 70 hypotheses on the RTL of b11c996
+
+`make rates RATE_CASES="rate_full_h480 rate_stall_h8 rate_stall_h480"
+RATE_JOBS=3` on main at b11c996 (frame height registered in the
+sequencer, each pushed word registered in the USB link), beside eight
+place-and-route runs and the top-level cases. Build and vectors 760 s.
+
+```
+rate_full_h480: frames 3, exact 3, dropped whole 0, rows dropped 0
+rate_full_h480: worst latency to the output row FIFO 1104.5 us (limit 1500 us), core clock 13334 ps
+rate_full_h480: PASS (0 failures)
+rate_stall_h8: host stall 48.0 ms over 72 triggers: 68 frames kept whole, 4 dropped whole (frames 69 to 72), 15 of 15 frames after it exact
+rate_stall_h8: drain over frame periods 73 to 81: host offered 200.2 MB/s and took 185.7 MB/s, 1.01 clocks lost per ready stretch besides the turnarounds of 621 register reads
+rate_stall_h8: PASS (0 failures)
+rate_stall_h480: frames 18, exact 18, dropped whole 0, rows dropped 0
+rate_stall_h480: host stall 166.7 ms over 10 triggers: 10 frames kept whole, 0 dropped whole (frames - to -), 7 of 7 frames after it exact
+rate_stall_h480: drain over frame periods 11 to 13: host offered 200.1 MB/s and took 187.8 MB/s, 0.99 clocks lost per ready stretch besides the turnarounds of 90 register reads
+rate_stall_h480: drain net of 56.2 MB/s of writes: 131.5 MB/s, budget 143.8 MB/s at the assumed 200 MB/s host drain, below the budget
+rate_stall_h480: PASS (0 failures)
+rate: 3 cases in 8747 s, PASS
+```
+
+The cases took 991, 1,112 and 7,980 s on the loaded machine. The link's
+registered buffer write costs no drain: 187.8 MB/s taken of 200.1 offered,
+against 187.6 of 199.9 on a8de1f4. The RTL changed again after this run
+(IN FIFO skid stage at 2de978f, two-level register reads at 2b53f6e).
+
+## 70 hypotheses on the RTL of 2b53f6e
+
+`RATE_JOBS=3 tests/rate/run.sh rate_full_h480 rate_stall_h8
+rate_stall_h480` on main at 2b53f6e (IN FIFO skid stage, two-level
+register reads). `rate_full_h480` (1,149 s) and `rate_stall_h8` (1,328 s)
+finished, and their checks (`tests/rate/rate.py check`) were run by hand
+after `rate_stall_h480` was stopped at trigger 10 of 18 to free its core
+for the next RTL:
+
+```
+rate_full_h480: frames 3, exact 3, dropped whole 0, rows dropped 0
+rate_full_h480: worst latency to the output row FIFO 1104.5 us (limit 1500 us), core clock 13334 ps
+rate_full_h480: PASS (0 failures)
+rate_stall_h8: host stall 48.0 ms over 72 triggers: 68 frames kept whole, 4 dropped whole (frames 69 to 72), 15 of 15 frames after it exact
+rate_stall_h8: drain over frame periods 73 to 81: host offered 200.2 MB/s and took 185.7 MB/s, 1.01 clocks lost per ready stretch besides the turnarounds of 621 register reads
+rate_stall_h8: PASS (0 failures)
+```
+
 ## Ring fill on the AMD EPYC build machine (release 1.1 RTL)
 
 `RATE_BUILD=... nice -n -10 tests/rate/run.sh rate_ring_h480` ran on a

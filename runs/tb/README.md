@@ -8,6 +8,24 @@ and the four-state run below were run at commit 7cb8d20, whose `rtl/` is that of
 sections from "Frames cut by an sdram or usb reset" on record the earlier runs of the first six
 cases and were not repeated except where said.
 
+## 70 hypotheses: the timing changes after efd1ba7
+
+`make tb` (sixteen cases, `top_dock_h16` and `top_dock_lost_h24` among
+them) ran on each RTL change, beside place-and-route runs:
+
+| RTL | Change | Cases |
+|---|---|---|
+| b11c996 | frame height registered in the sequencer, link word registered | 16 pass, 1,116 s |
+| 2de978f | IN FIFO skid stage | 16 pass, 1,121 s |
+| 2b53f6e | register reads through two register levels | 16 pass, 1,330 s |
+| 0f7fbb6 | IN FIFO output queue, plan compare registered | 16 pass, 1,114 s |
+
+On b11c996 `make coverage` gave 2,891 of 3,074 lines (94.0%), `make
+xcheck` passed (16,000 samples, none unknown) and `make netlist-smoke`
+passed. On 2b53f6e the four-state run and the netlist smoke passed again;
+its coverage run was stopped by hand with the cases of 2de978f and gave no
+figure.
+
 ## Release 1.1 (commit 48ff2c3)
 
 `make release` from a clean checkout of commit 48ff2c3 on a machine
