@@ -93,7 +93,7 @@ def test_step_above_one_pixel_refused_at_70():
 # VERSION WORD
 def rtl_version(regfile_text, package_text, nh=None):
     """VERSION as the register file reads it, with NUM_HYPOTHESES from the package or nh."""
-    read = re.search(r"A_VERSION:\s*read_word\s*=\s*\{16'd0,\s*8'd(\d+),\s*8'\((\w+)\)\};", regfile_text)
+    read = re.search(r"A_VERSION:\s*\w+\s*<?=\s*\{16'd0,\s*8'd(\d+),\s*8'\((\w+)\)\};", regfile_text)
     assert read, "no VERSION read in the register file"
     if read.group(2) == "NUM_HYPOTHESES":
         low = nh if nh is not None else int(re.search(r"NUM_HYPOTHESES\s*=\s*(\d+);", package_text).group(1))
