@@ -11,7 +11,7 @@ RTL      := $(shell grep -v '^\s*\#' rtl/files.f)
 TOP      := alphard_top
 DEVICE   := --85k --package CABGA554 --speed 7
 LPF      := constraints/alphard.lpf
-SEED     ?= 1
+SEED     ?= 3
 UNITS    := $(sort $(notdir $(wildcard tests/unit/*)))
 
 .PHONY: test lint lint-70 lint-64 model-test pins-check unit tb synth pack pnr seeds sta release-sta release accuracy accuracy-64 mutants ooc clean rates netlist-smoke coverage xcheck
