@@ -9,44 +9,48 @@ edges: the sensors enter on the left (banks 6 and 7), the bridge on the top
 4 and 8), with PLL0 at the lower-right corner and the bridge PLL at the
 upper-right corner.
 
-Placement of the released image
--------------------------------
+Placement of the 70-hypothesis image
+------------------------------------
 
 The flow places with the static placer of nextpnr and no region, because
-that placer does not honour regions (below). The arrangement it chooses
-follows the data flow. The figures are the middle 80% of each unit's
-placed cells in tile columns and rows, counted from the top left.
+neither placer places the design with regions (below). The arrangement it
+chooses follows the data flow. The figures are the middle 80% of each
+unit's placed cells in tile columns and rows, counted from the top left,
+written by ``scripts/unit_spread.py`` from the routed netlist.
 
-The picture and the table below are seed 1 of run 7 (commit 3deebc5), the
-release run, which meets every clock.
+The picture and the table below are seed 3 of place-and-route run 18 (the
+RTL of main, commit 2b53f6e, 70 hypotheses), the committed seed, which
+meets every clock. Release 1.1 (run 11, 64 hypotheses) kept the same
+arrangement.
 
-==============================  ==========  ===========  ==========
-Unit                            Cells       Columns      Rows
-==============================  ==========  ===========  ==========
-``costs.u_wide``                23,178      10 to 71     27 to 65
-``costs.u_narrow``              23,071      8 to 82      61 to 91
-``aggregate.vertical_paths``    13,687      87 to 120    11 to 72
-``g_rectifier`` (three)         12,465      17 to 62     5 to 65
-``aggregate.horizontal_path``   9,712       79 to 115    6 to 63
-``select`` (winner)             6,862       95 to 123    38 to 89
-``registers``                   3,419       24 to 81     4 to 67
-``ring.ring``                   2,206       85 to 122    78 to 92
-``g_capture`` (three)           1,722       3 to 38      14 to 78
-``ring.to_usb``                 1,209       69 to 90     2 to 64
-``pack``                        1,184       91 to 104    72 to 84
-``frame_sequencer``             950         34 to 89     14 to 81
-``bridge``                      871         67 to 87     2 to 12
-==============================  ==========  ===========  ==========
+===============================  ========  ===========  ==========
+Unit                             Cells     Columns      Rows
+===============================  ========  ===========  ==========
+``costs.u_wide``                 25,618    6 to 77      7 to 49
+``costs.u_narrow``               25,576    13 to 70     60 to 90
+``aggregate.vertical_paths``     16,250    82 to 118    15 to 78
+``g_rectifier`` (three)          12,638    14 to 64     6 to 56
+``aggregate.horizontal_path``    11,213    72 to 113    14 to 77
+``select`` (winner)              7,561     84 to 122    42 to 91
+``registers``                    3,270     35 to 78     3 to 54
+``ring.ring``                    2,286     91 to 123    74 to 92
+``g_capture`` (three)            1,537     2 to 15      17 to 83
+``ring.to_usb``                  1,383     99 to 124    4 to 86
+``pack``                         1,179     66 to 88     86 to 92
+``frame_sequencer``              1,341     5 to 72      19 to 88
+``bridge``                       1,005     77 to 110    2 to 8
+===============================  ========  ===========  ==========
 
-The two pair units of the cost volume fill the left two thirds, the wide
-unit above the narrow one, with the rectifiers above them and the sensor
-captures between them and the sensor pins. The SGM takes the upper right
-and the winner sits below it, so the 512-bit cost vector crosses once from
-left to right. The frame ring lies along the bottom edge by the SDRAM pins,
-and the IN FIFO's write side climbs to the bridge at the top. The register
-file and the sequencer sit in the middle columns and reach every unit,
-which is why their strobes were the first paths to fail in runs 1 to 4 and
-now leave registers.
+The two pair units of the cost volume fill the left three fifths, the wide
+unit above the narrow one, with the rectifiers among the wide unit's cells
+and the sensor captures between them and the sensor pins. The SGM takes the
+right side and the winner sits below it, so the cost vector crosses once
+from left to right. The frame ring lies along the bottom edge by the SDRAM
+pins, and the IN FIFO climbs the right edge to the bridge at the top. The
+register file and the sequencer spread over the middle columns and reach
+every unit, which is why their strobes and compares set the core clock in
+one run after another (runs 1 to 4, and 13 to 16 at 70) and now leave
+registers.
 
 ``runs/pnr/placement.png`` draws the placement, one colour per top-level
 unit, and ``runs/pnr/placement_legend.txt`` names the colours.

@@ -797,10 +797,11 @@ Info:    routing  3.73 11.87 Net ring.to_usb.out_free (41,16) -> (98,5)
 Info: 1.71 ns logic, 10.16 ns routing
 ```
 
-The IN FIFO's output became a two-entry register queue (commit after
-2b53f6e): the RAM is read into it by write select while it holds fewer than
-two words, and the bridge's ready reaches only the queue's count and read
-select, four flip-flops.
+Commit 0f7fbb6 made the IN FIFO's output a two-entry register queue: the
+RAM is read into it by write select while it holds fewer than two words,
+and the bridge's ready reaches only the queue's count and read select, four
+flip-flops. That change was taken back when run 18 closed without it (see
+run 19).
 
 ## Run 18: two-level register reads (RTL of commit 2b53f6e)
 
@@ -809,7 +810,20 @@ flip-flops, 171 EBR, 95 MULT18), seeds 1 to 4.
 
 | Seed | core (75 MHz) | sdram (125 MHz) | usb (100 MHz) | Result |
 |---|---|---|---|---|
+| 1 | | | | not converged at the 9,000 s limit (30,534 arcs over capacity) |
 | 2 | 67.95 | 118.53 | 104.81 (+4.81) | core and sdram missed |
+| 3 | 76.86 (+1.86) | 145.52 (+20.52) | 105.73 (+5.73) | **every clock met** |
+| 4 | 77.56 (+2.56) | 161.84 (+36.84) | 107.48 (+7.48) | **every clock met** |
+
+Sensor clocks (25.2 MHz) are above 108 MHz on seeds 3 and 4. Both seeds
+pack (`ecppack` exit 0, not committed). The seed summary with seed 3
+committed passes: seeds 3 and 4 meet every clock. Worst paths of seed 3:
+core 13.01 ns from the cost volume's phase counter to its emit strobe
+(11.93 ns routing), sdram 6.87 ns from the ring's write request into the
+controller's bank address, usb 9.46 ns from the IN FIFO's flush
+synchronizer into the crossing's read pointer. Seed 4's core path runs
+from the SGM's output strobe into the winner's first argmin level
+(12.89 ns, 7.58 ns routing).
 
 The register read path left the worst paths of seed 2. Its core clock is
 set by the narrow pair unit's plan sequencer: the active offset through the
@@ -830,8 +844,20 @@ Info:    routing  1.96  6.39 Net ring.rows.pop (111,92) -> (75,93)
 Info: 1.71 ns logic, 6.73 ns routing
 ```
 
-The plan's compare is registered before the idle state acts on it (commit
-after 2b53f6e); a change now starts the plan, and clears ready, one clock
-later, thousands of clocks before a row uses it. The row FIFO's read side
+Commit 0f7fbb6 registered the plan's compare before the idle state acts on
+it, so that a change starts the plan, and clears ready, one clock later,
+thousands of clocks before a row uses it; it was taken back with the
+queue (run 19). The row FIFO's read side
 is not changed yet: the sdram clock met on every other finished seed of
 runs 16 to 18 (128.49 to 165.45 MHz).
+
+## Run 19: IN FIFO queue and registered plan compare (RTL of commit 0f7fbb6), stopped
+
+Seeds 1 to 4 of 0f7fbb6 were started at the same time as the last hour of
+run 18. When seeds 3 and 4 of run 18 met every clock, run 19 was stopped in
+its first minutes of routing (131,870 to 227,406 arcs over capacity), and
+main went back to the RTL of 2b53f6e (commit 1bcadfb), so that the
+committed RTL is the one with a closing pair of seeds. The queue and the
+plan compare passed every bench and the sixteen top-level cases; they wait
+for a run of their own, and the paths they address (run 17's seed 1 usb
+path, run 18's seed 2 core path) stay listed.

@@ -447,6 +447,31 @@ the assumed skew is thin: 28 to 58 paths a seed would fail at 0.35 ns and
 about 4,000 at 0.5 ns. The DQ enable's setup at the falling capture edge
 keeps 0.132 ns on seed 2, also thin.
 
+## 70 hypotheses: run 18, seeds 3 and 4 (RTL of commit 2b53f6e)
+
+`make sta PNR=<run 18>/seed3` and `PNR=<run 18>/seed4`, the committed seed
+and the other closing seed, on the routed netlists of place-and-route run
+18 (`runs/pnr/README.md`). All three parts pass on both seeds.
+
+| Check | Seed 3 | Seed 4 |
+|---|---|---|
+| Hold, 96,765 paths | 0 negative; 87,055 paths charged the assumed 0.300 ns branch skew, worst 0.019 ns | 0 negative; 87,183 charged, worst 0.017 ns |
+| Crossings | 438 asynchronous and 96 phase-related paths, none missing from the table, no table row unfound | the same |
+| DQ enable at the falling capture edge (sdram to capture) | setup slack 0.832 ns, hold 2.662 ns | setup 1.636 ns, hold 2.659 ns |
+| SDRAM budget | 0.485 ns (read capture hold) | 0.485 ns |
+| Sensor budgets | 9.373 ns | 9.370 ns |
+| Bridge budget | 1.044 ns (input setup) | 1.046 ns |
+
+```
+hold:      RESULT: PASS
+crossings: RESULT: PASS
+budgets:   RESULT: PASS
+```
+
+The worst hold paths are flip-flop to flip-flop shifts inside the cost
+volume's pair units, as at 64 hypotheses (0.011 to 0.019 ns). The assumed
+figures are those of the clock and reset plan and the unit budgets.
+
 ## Tests
 
 `tests/sta` runs in CI within `make model-test`: 43 tests in about 10 s,
