@@ -605,7 +605,15 @@ passes ``lock_sync`` before the status word reads it.
 Runs
 ~~~~
 
-The routed figures come from run 7, seed 1, the full design of release
+At 70 hypotheses, ``make sta`` on seeds 3 (committed) and 4 of run 18
+(commit 2b53f6e, the RTL of main) found 438 crossing paths between
+asynchronous clocks, every one synchronized, inside its bound and listed
+here, and 96 phase-related paths; the DQ enable keeps 0.832 and 1.636 ns
+of setup at the falling capture edge, and hold passes on 96,765 paths
+with 0.019 and 0.017 ns of worst slack after the assumed 0.300 ns branch
+skew is charged on about 87,100 of them (``runs/sta/README.md``).
+
+The routed figures below come from run 7, seed 1, the full design of release
 1.0 (commit 3deebc5) placed and routed by nextpnr 0.11.1 (``--placer
 static``, router1) with ``--sdf`` and ``--write``, and checked with
 ``make sta``. The report found 452 crossing paths between asynchronous

@@ -66,58 +66,62 @@ five-hour limit on one core of the build machine (`runs/rate/README.md`). `build
 ## Status
 
 Main carries the 70-hypothesis image, the candidate for release 2.0, with
-64 hypotheses kept as a build option. Release 2.0 is not cut: `make
-release` has not run whole from a clean checkout of one commit at 70, and
-the items marked open below are not met. The last release is still 1.1
-(commit 48ff2c3, 64 hypotheses), whose table follows the one below.
+64 hypotheses kept as a build option. Its RTL is that of commit 2b53f6e,
+whose seeds 3 (committed) and 4 of place-and-route run 18 meet every clock.
+Release 2.0 is not cut: `make release` has not run whole from a clean
+checkout of one commit at 70, and the items marked open below are not
+met. The last release is still 1.1 (commit 48ff2c3, 64
+hypotheses), whose table follows the one below.
 
 ### 70 hypotheses on main
 
 Figures come from the commits and runs named in each row. The RTL changed
-last at efd1ba7 (address-compare write hits in the register file and a
-registered enable of the lost-frame count) and before that at 958003f
-(register reads answer a clock later); the rows marked "RTL of a8de1f4"
-ran before both.
+three times after efd1ba7, each time at the cause of a path that set a
+clock in a place-and-route run: b11c996 (frame height registered in the
+sequencer, link word registered), 2de978f (IN FIFO skid stage) and 2b53f6e
+(register reads through two register levels). A fourth change (0f7fbb6, an
+IN FIFO output queue and a registered plan compare) passed every bench and
+was taken back (1bcadfb) when run 18 closed without it; it has no finished
+place-and-route run.
 
 | Target | Status | Figure and run |
 |---|---|---|
-| At least 95% of valid, non-occluded pixels within one hypothesis step, under 8% invalid (model, full size, proof scenes and the docking scene) | met | 99.47% within one step and 2.32% invalid over the six scenes; the dock alone 99.03% and 2.53%, its face beyond 62.5 steps 99.49% and 0.33%; `make accuracy` at 055135a (`runs/accuracy/README.md`) |
+| At least 95% of valid, non-occluded pixels within one hypothesis step, under 8% invalid (model, full size, proof scenes and the docking scene) | met | 99.47% within one step and 2.32% invalid over the six scenes; the dock alone 99.03% and 2.53%, its face beyond 62.5 steps 99.49% and 0.33%; `make accuracy` at 055135a (`runs/accuracy/README.md`); the model has not changed since |
 | Degraded scenes, each partner lost | reported | narrow view lost 13.83% invalid (edge band 11.57% of the frame), wide view lost 5.31%, dock with the narrow view lost 17.55%, every band pixel invalid; 99.34% or more within one step; same run |
 | Weakly textured floor (field scene) | met for the scene | 96.57% within one step, same run (known issue 5) |
-| RTL bit exact with the model, unit benches and top-level cases | met | nine unit benches (the cost bench at 70 and 64) and sixteen top-level cases, among them `top_dock_h16` and `top_dock_lost_h24` (narrow view dropped in row 12 with the dock face in the wide pair's edge band), in `.ci/run` at 055135a (16 min 11 s, empty HOME) and at 7aae755, whose RTL is efd1ba7's (14 min 38 s, empty HOME, beside four place-and-route runs) |
+| RTL bit exact with the model, unit benches and top-level cases | met | nine unit benches (the cost bench at 70 and 64) and sixteen top-level cases, among them `top_dock_h16` and `top_dock_lost_h24` (narrow view dropped in row 12 with the dock face in the wide pair's edge band), pass on b11c996, 2de978f, 2b53f6e and 0f7fbb6 (`make tb`, `runs/tb/README.md`) |
 | The range rule is needed by the docking case | met | `top_dock_lost_h24` fails with 28 failures on an RTL copy without the range compare (`doc/verification.rst`) |
-| Every unit alone a third faster than its clock | met | SGM 110.72 / 108.39 MHz, cost volume 118.12 / 105.27, sequencer 103.38 / 107.46, winner 111.26 / 113.96, register file 126.98 / 123.44 (efd1ba7) on seeds 1 / 2 against 100 MHz; every other unit above its mark (`runs/ooc/units_70.md`) |
-| Core clock 75 MHz, SDRAM 125 MHz, USB 100 MHz on the committed seed and one of three others | **not met** | run 15 (efd1ba7): seed 2 core 68.95, sdram 137.42, usb 94.40 MHz; seeds 1, 3 and 4 still routing at the stop. Run 14 (958003f): seed 3 met every clock (core 76.88, sdram 137.36, usb 110.96 MHz), seeds 1 and 2 missed core and usb, seed 4 was stopped. Run 13 (a8de1f4): seed 3 missed usb by 0.03 ns (`runs/pnr/README.md`, known issue 13) |
-| Hold, crossings and interface budgets (`make sta`) at 70 | **open** | not run on main, because no seed of the current RTL closes; on the trial netlist of run 12 it passed on seed 3 |
+| Every unit alone a third faster than its clock | met | SGM 110.72 / 108.39 MHz, cost volume 118.12 / 105.27 (35f9ade), sequencer 108.50 / 109.54 (b11c996), winner 111.26 / 113.96, register file 117.99 / 122.43 (2b53f6e) on seeds 1 / 2 against 100 MHz; USB bridge 175.59 / 187.34 against 133 MHz (b11c996); every other unit above its mark (`runs/ooc/units_70.md`) |
+| Core clock 75 MHz, SDRAM 125 MHz, USB 100 MHz on the committed seed and one of three others | met | run 18 (2b53f6e), no allow-fail option: committed seed 3 core 76.86 (+1.86), sdram 145.52 (+20.52), usb 105.73 (+5.73) MHz; seed 4 core 77.56, sdram 161.84, usb 107.48; seed 2 missed core (67.95) and sdram (118.53); seed 1 did not converge within the 9,000 s limit; sensor clocks above 108 MHz. Both closing seeds pack. Earlier runs 16 and 17 and their fixes in `runs/pnr/README.md` (known issue 13) |
+| Hold, crossings and interface budgets (`make sta`) at 70 | met | `make sta` on seeds 3 and 4 of run 18: hold on 96,765 paths with none negative, worst 0.019 / 0.017 ns after charging the assumed 0.3 ns branch skew on about 87,100 paths; 438 asynchronous and 96 phase-related crossing paths, every one in the table, DQ enable setup 0.832 / 1.636 ns; budgets SDRAM 0.485 ns, sensors 9.373 ns, bridge 1.044 ns on seed 3 (`runs/sta/README.md`) |
 | Same pins, I/O standards and clocks as release 1.1 | met | `git diff 48ff2c3 -- constraints/alphard.lpf` is empty; `scripts/pinplan.py --check` passes in `make test` |
-| Full-rate runs at 70 | met | `rate_full_h480` three 640x480 frames bit exact with drifting PCLKs and skew, no row dropped, worst latency 1,104.4 us, SDRAM 112.4 to 120.1 MB/s (34% at most); `rate_stall_h8` 68 frames held through the stall, 4 dropped whole and counted, 15 after it exact; `rate_stall_h480` ten full frames through a 167 ms stall and 7 after it exact, host drain 187.6 of 199.9 MB/s (known issue 1); RTL of a8de1f4 (`runs/rate/README.md`) |
+| Full-rate runs at 70 | met on b11c996; on 2b53f6e two of three | `rate_full_h480` three 640x480 frames bit exact with drifting PCLKs and skew, no row dropped, worst latency 1,104.5 us; `rate_stall_h8` 68 frames held through the stall, 4 dropped whole and counted, 15 after it exact; `rate_stall_h480` ten full frames through a 167 ms stall and 7 after it exact, host drain 187.8 of 200.1 MB/s (known issue 1) on b11c996; on 2b53f6e `rate_full_h480` (worst latency 1,104.5 us) and `rate_stall_h8` pass and `rate_stall_h480` was stopped at trigger 10 of 18 to free its core (`runs/rate/README.md`) |
 | Full-height ring fill at 70 | **open** | not run at 70; the 64-hypothesis case is the release 1.1 row below |
-| Netlist smoke at 70 | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` on the RTL of a8de1f4 and again on 958003f |
-| Line coverage of at least 90% | met | 2,860 of 3,043 lines, 94.0%, `make coverage` on the RTL of a8de1f4 (sixteen cases) |
-| No unknown control output after reset (four-state run) | met | `make xcheck` on the RTL of a8de1f4 and again on 958003f |
-| Area | under the device, over the plan's estimate | 59,279 TRELLIS_COMB (70.9%), 60,735 flip-flops, 171 EBR (82%) and 95 MULT18 (60%) at efd1ba7, against the plan's about 57,000, 171 and 93 (table below) |
+| Netlist smoke at 70 | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` on 2b53f6e (and before on a8de1f4 and 958003f) |
+| Line coverage of at least 90% | met | 2,891 of 3,074 lines, 94.0%, `make coverage` on b11c996 (sixteen cases); on the RTL of main (2b53f6e) running at the last README edit |
+| No unknown control output after reset (four-state run) | met | `make xcheck` on b11c996 and on 2b53f6e: 16,000 samples over 4,000 core clocks, none unknown |
+| Area | under the device, over the plan's estimate | 59,369 TRELLIS_COMB (71.0%), 60,964 flip-flops, 171 EBR (82%) and 95 MULT18 (61%) at 2b53f6e (run 18), against the plan's about 57,000, 171 and 93 (table below) |
 | Release 2.0 (`make release` from a clean checkout of one commit) | **open** | not run |
 
-Per unit, from `make pack` at efd1ba7 (`scripts/unit_area.py`), against
+Per unit, from `make pack` at 2b53f6e (`scripts/unit_area.py`), against
 release 1.1 and the plan's unit budgets:
 
 | Unit | TRELLIS_COMB at 70 | Release 1.1 | Plan | EBR | MULT18 | Growth |
 |---|---|---|---|---|---|---|
-| cost volume | 25,519 | 23,451 | 27,000 | 40 | 48 (44) | 24 + 23 + 23 hypotheses per clock phase instead of 22 + 21 + 21 in each pair unit, 209 expansion controls, two more MULT18 per pair unit |
-| SGM | 16,847 | 14,950 | 15,000 | 70 (64) | 0 | one lane and one previous-row EBR per hypothesis, a ninth penalty copy, the seventh minimum level and the bound in the minimum tree with a second copy of ``m + P2`` per group |
-| winner | 2,794 | 2,666 | 2,500 | 2 | 4 | the seventh argmin level and the claim delay of 78 pixels |
-| rectifiers (three) | 2,167 to 2,434 each | 2,162 to 2,265 | 3,000 each | 16 each | 14 each | none |
-| SDRAM ring with row FIFO and IN FIFO | 2,601 | 2,585 | 2,000 | 6 | 0 | none |
-| register file, sequencer, bridge, I2C, captures, resets | 3,920 together | 4,206 | 4,300 | 5 | 0 | registered target compare in the sequencer, registered read data and address-compare write hits in the register file |
-| row packer | 810 | 680 | no line of its own | 0 | 0 | none |
+| cost volume | 25,494 | 23,451 | 27,000 | 40 | 48 (44) | 24 + 23 + 23 hypotheses per clock phase instead of 22 + 21 + 21 in each pair unit, 209 expansion controls, two more MULT18 per pair unit |
+| SGM | 16,843 | 14,950 | 15,000 | 70 (64) | 0 | one lane and one previous-row EBR per hypothesis, a ninth penalty copy, the seventh minimum level and the bound in the minimum tree with a second copy of ``m + P2`` per group |
+| winner | 2,797 | 2,666 | 2,500 | 2 | 4 | the seventh argmin level and the claim delay of 78 pixels |
+| rectifiers (three) | 2,191 to 2,273 each | 2,162 to 2,265 | 3,000 each | 16 each | 14 each | none |
+| SDRAM ring with row FIFO and IN FIFO | 2,640 | 2,585 | 2,000 | 6 | 0 | the IN FIFO's skid stage |
+| register file, sequencer, bridge, I2C, captures, resets | 4,122 together, top-level glue not counted | 4,206 | 4,300 | 5 | 0 | registered target compare and frame height in the sequencer, two-level read data and address-compare write hits in the register file, the link's registered buffer write |
+| row packer | 674 | 680 | no line of its own | 0 | 0 | none |
 
-The SGM is 1,847 TRELLIS_COMB over its plan line and the cost volume 1,481
-under its own, so the whole image is 2,279 over the plan's estimate of about
-57,000 and 1,021 under the 64-hypothesis plan's 60,300 ceiling. Yosys gives
-22,767 LUT4 and 15,059 carry cells before the hold buffers. Yosys moves a
+The SGM is 1,843 TRELLIS_COMB over its plan line and the cost volume 1,506
+under its own, so the whole image is 2,369 over the plan's estimate of about
+57,000 and 931 under the 64-hypothesis plan's 60,300 ceiling. Yosys moves a
 few hundred cells between the control units, the row packer and the
-rectifiers from one synthesis to the next (the row packer was 681 at
-958003f), so those lines are good to a few hundred.
+rectifiers from one synthesis to the next (the row packer was 810 at
+efd1ba7), so those lines are good to a few hundred.
 
 ### Release 1.1 (64 hypotheses, commit 48ff2c3)
 
@@ -287,29 +291,29 @@ test and `top_reach_h48`, N4 by the winner's delay of ``NUM_HYPOTHESES +
     the RTL does not guard against a ``LINE_PERIOD`` below 52, which the
     calibration tool rejects. Line coverage counts the elaboration
     functions of the carry-chain builders as unexecuted lines.
-12. **Placement regions.** `constraints/floorplan.py` is not in the flow.
-    The heap placer could not legalize the SGM region, and the static
-    placer was not tried with it again after an earlier trial whose log is
-    lost (`doc/floorplan.rst`).
-13. **70-hypothesis image still open.** No seed of the current RTL
-    (efd1ba7) meets every clock: run 15's seed 2 misses core (68.95 MHz,
-    a path from the register file's active set through the sequencer into
-    a rectifier) and usb (94.40 MHz, the IN FIFO's buffer RAM output into
-    the bridge's transmit RAM), and its other seeds were still routing at
-    the stop. Run 14 met every clock on seed 3 only. The floorplan and a
-    register on the IN FIFO's read data are the next attempts, and `make
-    sta` waits for a closing pair of seeds. Release 2.0 is not cut, because
-    `make release` has not run whole from a clean checkout of one commit
-    at 70. The full-height ring fill has not run at 70. The rate cases ran
-    on the RTL of a8de1f4, and `rate_full_h480`, `rate_stall_h8`, the
-    netlist smoke and the four-state run again on 958003f; coverage ran
-    only on a8de1f4. On efd1ba7, the last RTL change, only `make test`
-    and place-and-route run 15 ran.
-    Register reads now answer one clock later (4 clocks after the request),
-    which the bridge's crossing waits for. Out of context at 70 the
-    sequencer keeps 0.33 ns and the cost volume 0.50 ns of margin on one
-    seed, and the SGM built at 64 reaches 100.97 MHz on seed 1. Run 13's
-    seed 1 shows a usb path from the IN FIFO's buffer RAM output into the
-    bridge's response FIFO at 10.23 ns, which no change has addressed.
-    `.ci/run` takes 14 to 16 minutes on a loaded build machine, most of it
-    the sixteen top-level cases at 70.
+12. **Placement regions.** `constraints/floorplan.py` (SGM and cost volume
+    regions) is not in the flow, because neither placer places the design
+    with it: the static placer's spreading ignores regions and its
+    legaliser stalled for 39 minutes on every seed of run 16, and the heap
+    placer could not legalize the SGM's chain-end cells in run 5
+    (`doc/floorplan.rst`).
+13. **70-hypothesis image: release 2.0 not cut.** Main's RTL (2b53f6e)
+    meets every clock on seeds 3 (committed) and 4 of run 18 and passes
+    `make sta` on both, but only with 1.86 MHz of core margin on seed 3,
+    and seed 1 did not converge within 9,000 s while seed 2 missed core
+    (67.95 MHz, the cost volume's plan compare into its sequencer's
+    enables) and sdram (118.53 MHz, the controller's write-data pop through
+    the row FIFO's read side). At the 71% fill each run showed the next
+    control path across the device (runs 13 to 18), each fixed at its cause
+    in the next commit. Commit 0f7fbb6 fixed two more (an IN FIFO output
+    queue for the skid stage's wide enable of run 17, the registered plan
+    compare of run 18's seed 2) and passed every bench, but it was taken
+    back, because its place-and-route run was stopped unfinished when run
+    18 closed; the row FIFO path is not addressed. Routing needs 80 to 115
+    minutes a seed beside other runs. Not yet on the RTL of main:
+    `make release` from a clean checkout, `rate_stall_h480` (stopped at
+    trigger 10 of 18; it passed on b11c996), and the full-height ring fill
+    at 70. Register reads answer two clocks after execute (5 clocks after
+    the request), which the bridge's crossing waits for. `.ci/run` takes
+    14 to 20 minutes on a loaded build machine, most of it the sixteen
+    top-level cases at 70.
