@@ -98,7 +98,7 @@ place-and-route run.
 | Full-rate runs at 70 | met on b11c996; on 2b53f6e two of three | `rate_full_h480` three 640x480 frames bit exact with drifting PCLKs and skew, no row dropped, worst latency 1,104.5 us; `rate_stall_h8` 68 frames held through the stall, 4 dropped whole and counted, 15 after it exact; `rate_stall_h480` ten full frames through a 167 ms stall and 7 after it exact, host drain 187.8 of 200.1 MB/s (known issue 1) on b11c996; on 2b53f6e `rate_full_h480` (worst latency 1,104.5 us) and `rate_stall_h8` pass and `rate_stall_h480` was stopped at trigger 10 of 18 to free its core (`runs/rate/README.md`) |
 | Full-height ring fill at 70 | **open** | not run at 70; the 64-hypothesis case is the release 1.1 row below |
 | Netlist smoke at 70 | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` on 2b53f6e (and before on a8de1f4 and 958003f) |
-| Line coverage of at least 90% | met | 2,891 of 3,074 lines, 94.0%, `make coverage` on b11c996 (sixteen cases); on the RTL of main (2b53f6e) running at the last README edit |
+| Line coverage of at least 90% | met | 2,909 of 3,092 lines, 94.1%, `make coverage` on the RTL of main (2b53f6e, sixteen cases); 94.0% on b11c996 (`runs/tb/README.md`) |
 | No unknown control output after reset (four-state run) | met | `make xcheck` on b11c996 and on 2b53f6e: 16,000 samples over 4,000 core clocks, none unknown |
 | Area | under the device, over the plan's estimate | 59,369 TRELLIS_COMB (71.0%), 60,964 flip-flops, 171 EBR (82%) and 95 MULT18 (61%) at 2b53f6e (run 18), against the plan's about 57,000, 171 and 93 (table below) |
 | Release 2.0 (`make release` from a clean checkout of one commit) | **open** | not run |

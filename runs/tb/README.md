@@ -23,8 +23,9 @@ them) ran on each RTL change, beside place-and-route runs:
 On b11c996 `make coverage` gave 2,891 of 3,074 lines (94.0%), `make
 xcheck` passed (16,000 samples, none unknown) and `make netlist-smoke`
 passed. On 2b53f6e the four-state run and the netlist smoke passed again;
-its coverage run was stopped by hand with the cases of 2de978f and gave no
-figure.
+its first coverage run was stopped by hand and gave no figure, and a second
+run on the same RTL (main after 1bcadfb) gave 2,909 of 3,092 lines, 94.1%,
+with all sixteen cases passing.
 
 ## Release 1.1 (commit 48ff2c3)
 
