@@ -136,9 +136,16 @@ xcheck:
 	tests/top/xcheck.sh
 
 # The release leaves out the full-height ring fill (rate_ring_h480), which needs
-# about four hours on one core; `make rates` runs it beside the other cases.
-release: RATE_CASES = rate_full_h480 rate_stall_h8 rate_stall_h480
-release: test seeds release-sta accuracy rates netlist-smoke coverage xcheck
+# more than five hours on one core; `make rates` runs it beside the other cases.
+# It synthesizes once, runs the independent results side by side, and checks
+# the routed seeds when every seed has finished.
+RELEASE_CASES := rate_full_h480 rate_stall_h8 rate_stall_h480
+
+release:
+	$(MAKE) $(BUILD)/synth/$(TOP).json
+	$(MAKE) -j8 --output-sync=target test seeds accuracy rates netlist-smoke coverage xcheck RATE_CASES="$(RELEASE_CASES)"
+	$(MAKE) release-sta
+	@echo "make release: every target passed"
 
 clean:
 	rm -rf $(BUILD)/*
