@@ -9,6 +9,7 @@ TARGETS = {"core": 75.0, "sdram": 125.0, "usb": 100.0, "sensor": 25.2}
 RESOURCES = [("TRELLIS_COMB", "LUT4 and carry cells"), ("TRELLIS_FF", "flip-flops"),
              ("DP16KD", "EBR"), ("MULT18X18D", "MULT18"), ("TRELLIS_IO", "I/O"),
              ("EHXPLLL", "PLL"), ("IOLOGIC", "IOLOGIC"), ("SIOLOGIC", "SIOLOGIC")]
+TIMEOUT_STATUS = 124
 
 
 def seed_result(folder):
@@ -21,7 +22,13 @@ def seed_result(folder):
         return result
     result["status"] = int(open(status).read().strip() or 1)
     if not os.path.exists(report):
-        result["problems"].append("no report.json")
+        # scripts/pnr.sh stops a seed at PNR_TIMEOUT with timeout's exit 124.
+        # Such a seed is reported as not converged and never counts as
+        # closing; any other run without a report is a failure of the flow.
+        if result["status"] == TIMEOUT_STATUS and os.path.exists(log):
+            result["timed_out"] = True
+        else:
+            result["problems"].append(f"no report.json (nextpnr exit status {result['status']})")
         return result
     data = json.load(open(report))
     result["fmax"] = data.get("fmax", {})
@@ -105,6 +112,10 @@ def main(root, out):
         if result["problems"]:
             lines += [f"- {problem}" for problem in result["problems"]] + [""]
             failed = True
+            continue
+        if result.get("timed_out"):
+            lines += ["- stopped at the time limit of scripts/pnr.sh (exit status 124): "
+                      "did not converge, does not meet timing", ""]
             continue
         lines += [f"nextpnr exit status {result['status']}, {result['warnings']} warnings.", ""]
         lines += ["| Clock | Constraint (MHz) | Achieved (MHz) | Setup |", "|---|---|---|---|"]
