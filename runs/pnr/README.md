@@ -861,3 +861,33 @@ committed RTL is the one with a closing pair of seeds. The queue and the
 plan compare passed every bench and the sixteen top-level cases; they wait
 for a run of their own, and the paths they address (run 17's seed 1 usb
 path, run 18's seed 2 core path) stay listed.
+
+## Run 20: first release 2.0 run (commit 4ecc1d5, RTL of 2b53f6e)
+
+`make release` from a clean checkout of commit 4ecc1d5. Synthesis gave the
+netlist of run 18 (the RTL is that of 2b53f6e), and seeds 2 to 4 repeated
+run 18's figures to the hundredth of a MHz, as nextpnr is deterministic for
+one netlist and seed:
+
+| Seed | core (75 MHz) | sdram (125 MHz) | usb (100 MHz) | Result |
+|---|---|---|---|---|
+| 1 | | | | stopped at the 9,000 s limit after 6,469 s of routing, 1,139 arcs still to route (run 18: 30,534 over capacity) |
+| 2 | 67.95 | 118.53 | 104.81 (+4.81) | core and sdram missed |
+| 3 | 76.86 (+1.86) | 145.52 (+20.52) | 105.73 (+5.73) | **every clock met** |
+| 4 | 77.56 (+2.56) | 161.84 (+36.84) | 107.48 (+7.48) | **every clock met** |
+
+Seeds 2 to 4 pack (`ecppack` exit 0, not committed), with no nextpnr
+warning. The seed summary found seeds 3 and 4 closing but exited 1,
+because seed 1 had no report: it treated a seed stopped at the time limit
+like a crashed one. `make seeds` failed and `make release` stopped before
+`make release-sta`. Every other target of the run passed: `make test`,
+`make accuracy` (bars met), `make rates` (the three release cases, among
+them `rate_stall_h480` in 7,368 s), `make netlist-smoke`, `make coverage`
+(94.1%) and `make xcheck`.
+
+Fix (d64e132): the summary reports a seed that `timeout` stopped (exit
+status 124, with its log) as not converged, never as closing, and still
+fails on a crash, a missing status or a time-out without a log; the
+verdict is unchanged (the committed seed and one other meet every clock).
+Six tests of the summary are in `tests/sta/test_pnr_summary.py`, two of
+which fail on the old script.
