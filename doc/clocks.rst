@@ -605,8 +605,13 @@ passes ``lock_sync`` before the status word reads it.
 Runs
 ~~~~
 
-At 70 hypotheses, ``make sta`` on seeds 3 (committed) and 4 of run 18
-(commit 2b53f6e, the RTL of main) found 438 crossing paths between
+In release 2.0 (commit d64e132, place-and-route run 21), ``make
+release-sta`` on seeds 3 (committed) and 1 found the same crossings and
+passed hold with 0.019 and 0.012 ns of worst slack after the assumed
+0.300 ns branch skew; seed 1 keeps 1.346 ns of DQ enable setup. Seed 3
+of run 21 is byte-identical to seed 3 of run 18. At 70 hypotheses,
+``make sta`` on seeds 3 (committed) and 4 of run 18 (commit 2b53f6e, the
+release 2.0 RTL) found 438 crossing paths between
 asynchronous clocks, every one synchronized, inside its bound and listed
 here, and 96 phase-related paths; the DQ enable keeps 0.832 and 1.636 ns
 of setup at the falling capture edge, and hold passes on 96,765 paths

@@ -433,7 +433,8 @@ plan's text.
        face in the wide pair's band; fails on an RTL copy without the range
        compare, verification plan, "Top-level cases") and ``top_dock_h16``
        (all views live, the narrow pair carries the band), with
-       ``model/tests/test_dock.py``.
+       ``model/tests/test_dock.py``; all of them pass in the ``make
+       release`` of release 2.0 (commit d64e132).
    * - N2
      - A docking face at hypotheses 64 to 69 is largely invalid, because a
        winner at 69 is rejected by the end-of-range rule.
@@ -444,7 +445,8 @@ plan's text.
        055135a): the dock at 2.53% invalid and 99.03% within one step, its
        face beyond 62.5 steps 0.33% and 99.49% (``runs/accuracy/README.md``).
        In the RTL at 70, ``top_dock_h16`` matches the model bit for bit with
-       about 1,300 valid winners per frame at hypotheses 64 to 68.
+       about 1,300 valid winners per frame at hypotheses 64 to 68. Both
+       pass again in the ``make release`` of release 2.0 (commit d64e132).
    * - N3
      - The plan's text sized the raw buffer for 3 rows of skew, not the 6
        that the loss rule allows.
@@ -453,7 +455,8 @@ plan's text.
        row with the largest ``b`` plus 5 and holds 50 rows, and the
        calibration tool checks the exact buffer condition.
      - The calibration tool's refusal test with unequal reaches and
-       ``top_reach_h48``.
+       ``top_reach_h48``, both at 70 in the ``make test`` of release 2.0
+       (commit d64e132).
    * - N4
      - The plan quoted two slot figures, and the latency and frame-period
        arithmetic assumed the 64-hypothesis validity delay (72 pixels)
@@ -467,13 +470,14 @@ plan's text.
        limit at 64 is refused at 70. The winner's output delay in the RTL
        is ``NUM_HYPOTHESES + 8`` pixels, and the winner bench, the top-level
        cases and ``rate_full_h480`` at 70 match the model with it
-       (``runs/rate/README.md``, "Release 2.0 candidate: 70 hypotheses on main").
+       (``runs/rate/README.md``, "Release 2.0 candidate: 70 hypotheses on
+       main", and the rate runs of release 2.0, commit d64e132).
    * - N5
      - The plan's MULT18 column summed to 134, over its own cap of 132, and
        its LUT column to 59,800, not 60,300.
      - low
      - At most 44 MULT18 per pair unit at either hypothesis count, the rest
        in LUTs; the LUT total corrected.
-     - Per-unit utilization table of the 70-hypothesis image in the README
-       (``make pack`` of commit a8de1f4): 95 MULT18 in all, 48 of them in
-       the cost volume, 24 per pair unit.
+     - Per-unit utilization table of release 2.0 in the README (``make
+       pack`` of commit 2b53f6e, the release's netlist, and run 21): 95
+       MULT18 in all, 48 of them in the cost volume, 24 per pair unit.

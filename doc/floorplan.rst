@@ -19,8 +19,10 @@ unit's placed cells in tile columns and rows, counted from the top left,
 written by ``scripts/unit_spread.py`` from the routed netlist.
 
 The picture and the table below are seed 3 of place-and-route run 18 (the
-RTL of main, commit 2b53f6e, 70 hypotheses), the committed seed, which
-meets every clock. Release 1.1 (run 11, 64 hypotheses) kept the same
+RTL of commit 2b53f6e, 70 hypotheses), the committed seed, which meets
+every clock. Release 2.0 (commit d64e132, run 21) routes the same netlist
+with the same seed to a byte-identical ``routed.json`` on seeds 3 and 4, so they show
+the released image. Release 1.1 (run 11, 64 hypotheses) kept the same
 arrangement.
 
 ===============================  ========  ===========  ==========

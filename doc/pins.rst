@@ -128,9 +128,10 @@ the package data, so the plan cannot select them.
 
 The 70-hypothesis image changes only the core. It uses the same pins,
 I/O standards and clocks, so it needs no extra pin and leaves the spare
-list unchanged. ``constraints/alphard.lpf`` has not changed since release
-1.1 (``git diff 48ff2c3 -- constraints/alphard.lpf`` is empty at efd1ba7),
-so no ``LOCATE``, ``IOBUF`` or ``FREQUENCY`` line differs.
+list unchanged. ``constraints/alphard.lpf`` is the same in release 2.0
+as in release 1.1 (``git diff 48ff2c3 d64e132 -- constraints/alphard.lpf``
+is empty), so no ``LOCATE``, ``IOBUF`` or ``FREQUENCY`` line differs, and
+the pin check passes in the release's ``make test``.
 
 Checks run
 ----------

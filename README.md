@@ -65,45 +65,52 @@ five-hour limit on one core of the build machine (`runs/rate/README.md`). `build
 
 ## Status
 
-Main carries the 70-hypothesis image, the candidate for release 2.0, with
-64 hypotheses kept as a build option. Its RTL is that of commit 2b53f6e,
-whose seeds 3 (committed) and 4 of place-and-route run 18 meet every clock.
-Release 2.0 is not cut: `make release` has not run whole from a clean
-checkout of one commit at 70, and the items marked open below are not
-met. The last release is still 1.1 (commit 48ff2c3, 64
-hypotheses), whose table follows the one below.
+Release 2.0 is cut at commit d64e132: 70 inverse-depth hypotheses are the
+product's default and 64 stays a build option. `make release` ran whole
+from a clean checkout of d64e132 on a machine prepared by
+`scripts/install.sh` and passed every target (exit status 0, 2 hours 37 minutes). Its
+place and route is run 21 of `runs/pnr/README.md`, on the same netlist as
+run 18 (the RTL is that of commit 2b53f6e): seeds 1, 3 (committed) and 4
+meet every clock. The
+release leaves out the full-height ring fill, which is not met at 70
+(known issue 11). A first release run from commit 4ecc1d5 (run 20) passed
+every other target but stopped at its seed summary, which counted seed 1,
+stopped at the time limit, as a failure of the flow; d64e132 fixes the
+summary. The previous release, 1.1 (commit 48ff2c3, 64 hypotheses), has
+its table below.
 
-### 70 hypotheses on main
+### Release 2.0 (70 hypotheses, commit d64e132)
 
-Figures come from the commits and runs named in each row. The RTL changed
-three times after efd1ba7, each time at the cause of a path that set a
-clock in a place-and-route run: b11c996 (frame height registered in the
-sequencer, link word registered), 2de978f (IN FIFO skid stage) and 2b53f6e
-(register reads through two register levels). A fourth change (0f7fbb6, an
-IN FIFO output queue and a registered plan compare) passed every bench and
-was taken back (1bcadfb) when run 18 closed without it; it has no finished
-place-and-route run.
+Figures come from the release run unless a row names another commit or
+run. The RTL changed three times after efd1ba7, each time at the cause of
+a path that set a clock in a place-and-route run: b11c996 (frame height
+registered in the sequencer, link word registered), 2de978f (IN FIFO skid
+stage) and 2b53f6e (register reads through two register levels). A fourth
+change (0f7fbb6, an IN FIFO output queue and a registered plan compare)
+passed every bench and was taken back (1bcadfb) when run 18 closed
+without it; it has no finished place-and-route run (known issue 13).
 
 | Target | Status | Figure and run |
 |---|---|---|
-| At least 95% of valid, non-occluded pixels within one hypothesis step, under 8% invalid (model, full size, proof scenes and the docking scene) | met | 99.47% within one step and 2.32% invalid over the six scenes; the dock alone 99.03% and 2.53%, its face beyond 62.5 steps 99.49% and 0.33%; `make accuracy` at 055135a (`runs/accuracy/README.md`); the model has not changed since |
+| At least 95% of valid, non-occluded pixels within one hypothesis step, under 8% invalid (model, full size, proof scenes and the docking scene) | met | 99.47% within one step and 2.32% invalid over the six scenes; the dock alone 99.03% and 2.53%, its face beyond 62.5 steps 99.49% and 0.33%; `make accuracy` in the release, the same figures as at 055135a (`runs/accuracy/README.md`) |
 | Degraded scenes, each partner lost | reported | narrow view lost 13.83% invalid (edge band 11.57% of the frame), wide view lost 5.31%, dock with the narrow view lost 17.55%, every band pixel invalid; 99.34% or more within one step; same run |
 | Weakly textured floor (field scene) | met for the scene | 96.57% within one step, same run (known issue 5) |
-| RTL bit exact with the model, unit benches and top-level cases | met | nine unit benches (the cost bench at 70 and 64) and sixteen top-level cases, among them `top_dock_h16` and `top_dock_lost_h24` (narrow view dropped in row 12 with the dock face in the wide pair's edge band), pass on b11c996, 2de978f, 2b53f6e and 0f7fbb6 (`make tb`, `runs/tb/README.md`) |
+| RTL bit exact with the model, unit benches and top-level cases | met | nine unit benches (the cost bench at 70 and 64) and sixteen top-level cases, among them `top_dock_h16` and `top_dock_lost_h24` (narrow view dropped in row 12 with the dock face in the wide pair's edge band), pass in the release's `make test` (`runs/tb/README.md`) |
 | The range rule is needed by the docking case | met | `top_dock_lost_h24` fails with 28 failures on an RTL copy without the range compare (`doc/verification.rst`) |
 | Every unit alone a third faster than its clock | met | SGM 110.72 / 108.39 MHz, cost volume 118.12 / 105.27 (35f9ade), sequencer 108.50 / 109.54 (b11c996), winner 111.26 / 113.96, register file 117.99 / 122.43 (2b53f6e) on seeds 1 / 2 against 100 MHz; USB bridge 175.59 / 187.34 against 133 MHz (b11c996); every other unit above its mark (`runs/ooc/units_70.md`) |
-| Core clock 75 MHz, SDRAM 125 MHz, USB 100 MHz on the committed seed and one of three others | met | run 18 (2b53f6e), no allow-fail option: committed seed 3 core 76.86 (+1.86), sdram 145.52 (+20.52), usb 105.73 (+5.73) MHz; seed 4 core 77.56, sdram 161.84, usb 107.48; seed 2 missed core (67.95) and sdram (118.53); seed 1 did not converge within the 9,000 s limit; sensor clocks above 108 MHz. Both closing seeds pack. Earlier runs 16 and 17 and their fixes in `runs/pnr/README.md` (known issue 13) |
-| Hold, crossings and interface budgets (`make sta`) at 70 | met | `make sta` on seeds 3 and 4 of run 18: hold on 96,765 paths with none negative, worst 0.019 / 0.017 ns after charging the assumed 0.3 ns branch skew on about 87,100 paths; 438 asynchronous and 96 phase-related crossing paths, every one in the table, DQ enable setup 0.832 / 1.636 ns; budgets SDRAM 0.485 ns, sensors 9.373 ns, bridge 1.044 ns on seed 3 (`runs/sta/README.md`) |
-| Same pins, I/O standards and clocks as release 1.1 | met | `git diff 48ff2c3 -- constraints/alphard.lpf` is empty; `scripts/pinplan.py --check` passes in `make test` |
-| Full-rate runs at 70 | met on b11c996; on 2b53f6e two of three | `rate_full_h480` three 640x480 frames bit exact with drifting PCLKs and skew, no row dropped, worst latency 1,104.5 us; `rate_stall_h8` 68 frames held through the stall, 4 dropped whole and counted, 15 after it exact; `rate_stall_h480` ten full frames through a 167 ms stall and 7 after it exact, host drain 187.8 of 200.1 MB/s (known issue 1) on b11c996; on 2b53f6e `rate_full_h480` (worst latency 1,104.5 us) and `rate_stall_h8` pass and `rate_stall_h480` was stopped at trigger 10 of 18 to free its core (`runs/rate/README.md`) |
-| Full-height ring fill at 70 | **open** | not run at 70; the 64-hypothesis case is the release 1.1 row below |
-| Netlist smoke at 70 | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` on 2b53f6e (and before on a8de1f4 and 958003f) |
-| Line coverage of at least 90% | met | 2,909 of 3,092 lines, 94.1%, `make coverage` on the RTL of main (2b53f6e, sixteen cases); 94.0% on b11c996 (`runs/tb/README.md`) |
-| No unknown control output after reset (four-state run) | met | `make xcheck` on b11c996 and on 2b53f6e: 16,000 samples over 4,000 core clocks, none unknown |
-| Area | under the device, over the plan's estimate | 59,369 TRELLIS_COMB (71.0%), 60,964 flip-flops, 171 EBR (82%) and 95 MULT18 (61%) at 2b53f6e (run 18), against the plan's about 57,000, 171 and 93 (table below) |
-| Release 2.0 (`make release` from a clean checkout of one commit) | **open** | not run |
+| Core clock 75 MHz, SDRAM 125 MHz, USB 100 MHz on the committed seed and one of three others | met | run 21 (release), no allow-fail option: committed seed 3 core 76.86 (+1.86), sdram 145.52 (+20.52), usb 105.73 (+5.73) MHz; seed 4 core 77.56, sdram 161.84, usb 107.48; seed 1 core 79.78, sdram 133.89, usb 101.93; seed 2 missed core (67.95) and sdram (118.53); sensor clocks above 102 MHz. Seeds 2 to 4 as in run 18, byte for byte on seeds 3 and 4 (`runs/pnr/README.md`, known issue 13) |
+| Hold, crossings and interface budgets (`make sta`) at 70 | met | `make release-sta` on seeds 3 (committed) and 1 of run 21: hold on 96,765 paths with none negative, worst 0.019 / 0.012 ns after charging the assumed 0.3 ns branch skew on 87,055 / 87,544 paths; 438 asynchronous and 96 phase-related crossing paths, every one in the table, DQ enable setup 0.832 / 1.346 ns; budgets SDRAM 0.485 ns, sensors 9.373 / 9.371 ns, bridge 1.044 / 1.046 ns (`runs/sta/README.md`) |
+| Bitstream packs | met | `ecppack` exit 0 on all four seeds of run 21 (not committed) |
+| Same pins, I/O standards and clocks as release 1.1 | met | `git diff 48ff2c3 d64e132 -- constraints/alphard.lpf` is empty; `scripts/pinplan.py --check` passes in `make test` |
+| Full-rate runs at 70 | met, host drain below budget | `make rates` in the release: `rate_full_h480` three 640x480 frames bit exact with drifting PCLKs and skew, no row dropped, worst latency 1,104.5 us; `rate_stall_h8` 68 frames held through the stall, 4 dropped whole and counted, 15 after it exact; `rate_stall_h480` ten full frames through a 167 ms stall and 7 after it exact, host drain 187.8 of 200.1 MB/s, 131.5 MB/s net against the budget's 143.8 MB/s (known issue 1; `runs/rate/README.md`) |
+| Full-height ring fill at 70 | **not met** | `rate_ring_h480` on the RTL of release 2.0, beside the release runs: no bench error up to trigger 47 of 72, still in the stall, when the five-hour limit stopped it (`runs/rate/README.md`, known issue 11) |
+| Netlist smoke at 70 | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` in the release |
+| Line coverage of at least 90% | met | 2,909 of 3,092 lines, 94.1%, `make coverage` in the release (`runs/tb/README.md`) |
+| No unknown control output after reset (four-state run) | met | `make xcheck` in the release: 16,000 samples over 4,000 core clocks, none unknown |
+| Area | under the device, over the plan's estimate | 59,369 TRELLIS_COMB (71.0%), 60,964 flip-flops, 171 EBR (82%) and 95 MULT18 (61%), run 21 (table below) |
+| Release 2.0 (`make release` from a clean checkout of one commit) | met | d64e132, exit status 0 (run 21) |
 
-Per unit, from `make pack` at 2b53f6e (`scripts/unit_area.py`), against
+Per unit, from `make pack` at 2b53f6e, the netlist of the release (`scripts/unit_area.py`), against
 release 1.1 and the plan's unit budgets:
 
 | Unit | TRELLIS_COMB at 70 | Release 1.1 | Plan | EBR | MULT18 | Growth |
@@ -197,7 +204,8 @@ above. R11 is a stated limit of the bit-exact cases (known issue 7). Of the
 `top_dock_lost_h24`, which fails without the range compare), N2 by the
 docking scenes and `top_dock_h16`, N3 by the calibration tool's refusal
 test and `top_reach_h48`, N4 by the winner's delay of ``NUM_HYPOTHESES +
-8`` with the rate runs at 70, and N5 by the per-unit table above.
+8`` with the rate runs of release 2.0, and N5 by the per-unit table of
+release 2.0 above.
 
 ## Known issues
 
@@ -269,22 +277,26 @@ test and `top_reach_h48`, N4 by the winner's delay of ``NUM_HYPOTHESES +
    AD3 (``sdram_we_n``), so that pin's register is a fabric flip-flop fixed
    two rows above the pin; its commands setup is 1.375 ns on seed 1 of
    run 11.
-10. **Over plan.** At 70 hypotheses the image packs to 59,279 TRELLIS_COMB
-    against the plan's estimate of about 57,000, because the SGM is 1,847
+10. **Over plan.** At 70 hypotheses the image packs to 59,369 TRELLIS_COMB
+    against the plan's estimate of about 57,000, because the SGM is 1,843
     over its unit line (the bound in the minimum tree and the second copy
     of ``m + P2`` per group add about 420), and to 95 MULT18 against 93.
     EBR is 171 as planned at 70 (at 64 it was 165 against 152). The SDRAM
-    ring (2,601 against 2,000) and the winner (2,794 against 2,500) stay
+    ring (2,640 against 2,000) and the winner (2,797 against 2,500) stay
     over their lines. All of it is within the device.
 11. **Not run or not covered.** The full-height ring fill has never passed
     within its five-hour limit. On the AMD EPYC build machine the release
-    RTL ran its 71 stall triggers in 4 h 12 min with no bench error, but
-    the drain of the full ring runs below 6 us/s, because the host model
-    and the bridge then work at every clock, and the case was stopped at
-    the limit (`runs/rate/README.md`). Threads, the single-thread build
-    without inlining and the profile-guided build (5 to 12% faster) were
-    tried. A saved state taken after the stall, or a host model that
-    drains without per-clock work, is the next attempt. Only the cost
+    1.1 RTL ran its 71 stall triggers in 4 h 12 min with no bench error,
+    but the drain of the full ring then ran below 6 us/s and the case was
+    stopped at the limit (`runs/rate/README.md`). At 70 hypotheses (RTL of release 2.0) the case ran beside the release runs and was stopped at the limit at trigger 47 of 72, still in the stall, with no bench error. Threads, the
+    single-thread build without inlining and the profile-guided build (5
+    to 12% faster) were tried. The cause of the slow drain is not found:
+    the drain of `rate_stall_h480` (ten frames in the ring) shows no such
+    slowdown, so the amount of stored data is the first suspect, and the
+    SDRAM model keeps its contents in an associative array, which grows to
+    millions of entries with 68 full frames. A dense memory in the SDRAM
+    model, and a saved state taken after the stall, are the next
+    attempts; neither has been tried. Only the cost
     unit bench makes partner row writes wait; no top-level case re-arms the
     trigger during a frame, where the new frame's first rows could
     overwrite the partner rows of the row in flight (not examined), and
@@ -297,23 +309,21 @@ test and `top_reach_h48`, N4 by the winner's delay of ``NUM_HYPOTHESES +
     legaliser stalled for 39 minutes on every seed of run 16, and the heap
     placer could not legalize the SGM's chain-end cells in run 5
     (`doc/floorplan.rst`).
-13. **70-hypothesis image: release 2.0 not cut.** Main's RTL (2b53f6e)
-    meets every clock on seeds 3 (committed) and 4 of run 18 and passes
-    `make sta` on both, but only with 1.86 MHz of core margin on seed 3,
-    and seed 1 did not converge within 9,000 s while seed 2 missed core
+13. **Release 2.0 timing margins.** The release closes on seeds 1, 3
+    (committed) and 4 of run 21, with 1.86 MHz of core margin on seed 3
+    and 1.93 MHz of usb margin on seed 1. Seed 1 converged in 6,153 s of
+    routing, while the same seed was stopped at the 9,000 s limit in runs
+    18 and 20 on a more loaded machine, and seed 2 missed core
     (67.95 MHz, the cost volume's plan compare into its sequencer's
-    enables) and sdram (118.53 MHz, the controller's write-data pop through
-    the row FIFO's read side). At the 71% fill each run showed the next
-    control path across the device (runs 13 to 18), each fixed at its cause
-    in the next commit. Commit 0f7fbb6 fixed two more (an IN FIFO output
-    queue for the skid stage's wide enable of run 17, the registered plan
-    compare of run 18's seed 2) and passed every bench, but it was taken
-    back, because its place-and-route run was stopped unfinished when run
-    18 closed; the row FIFO path is not addressed. Routing needs 80 to 115
-    minutes a seed beside other runs. Not yet on the RTL of main:
-    `make release` from a clean checkout, `rate_stall_h480` (stopped at
-    trigger 10 of 18; it passed on b11c996), and the full-height ring fill
-    at 70. Register reads answer two clocks after execute (5 clocks after
-    the request), which the bridge's crossing waits for. `.ci/run` takes
-    14 to 20 minutes on a loaded build machine, most of it the sixteen
-    top-level cases at 70.
+    enables) and sdram (118.53 MHz, the controller's write-data pop
+    through the row FIFO's read side). At the 71% fill each run showed the
+    next control path across the device (runs 13 to 18), each fixed at its
+    cause in the next commit. Commit 0f7fbb6 fixed two more (an IN FIFO
+    output queue for the skid stage's wide enable of run 17, the registered
+    plan compare of run 18's seed 2) and passed every bench, but it was
+    taken back, because its place-and-route run was stopped unfinished
+    when run 18 closed; the row FIFO path is not addressed. Routing needs
+    80 to 150 minutes a seed beside other runs. Register reads answer two
+    clocks after execute (5 clocks after the request), which the bridge's
+    crossing waits for. `.ci/run` takes 14 to 26 minutes on a loaded build
+    machine, most of it the sixteen top-level cases at 70.

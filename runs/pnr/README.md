@@ -891,3 +891,33 @@ fails on a crash, a missing status or a time-out without a log; the
 verdict is unchanged (the committed seed and one other meet every clock).
 Six tests of the summary are in `tests/sta/test_pnr_summary.py`, two of
 which fail on the old script.
+
+## Run 21: release 2.0 (commit d64e132, RTL of 2b53f6e)
+
+`make release` from a clean checkout of commit d64e132 on a machine
+prepared by `scripts/install.sh`. The netlist is that of runs 18 and 20,
+and seeds 3 and 4 routed to a `routed.json` byte-identical to run 18's
+(same MD5).
+
+| Seed | core (75 MHz) | sdram (125 MHz) | usb (100 MHz) | Result |
+|---|---|---|---|---|
+| 1 | 79.78 (+4.78) | 133.89 (+8.89) | 101.93 (+1.93) | **every clock met**, routed in 6,153 s, just inside the 9,000 s limit |
+| 2 | 67.95 | 118.53 | 104.81 (+4.81) | core and sdram missed |
+| 3 | 76.86 (+1.86) | 145.52 (+20.52) | 105.73 (+5.73) | **every clock met** |
+| 4 | 77.56 (+2.56) | 161.84 (+36.84) | 107.48 (+7.48) | **every clock met** |
+
+Seed 1, which the limit stopped in runs 18 and 20 (the latter with 1,139
+arcs still to route), converged this time on a less loaded machine; its
+worst paths are core 12.53 ns from the SGM's output strobe into the
+winner's first argmin level (7.60 ns routing), sdram 7.47 ns inside the
+ring's crossing write side, and usb 9.81 ns from the link's buffer tail
+to the ring's epoch register (8.10 ns routing). The seed summary with
+seed 3 committed passed (seeds 1, 3 and 4 meet every clock), with no
+allow-fail or allow-unconstrained option. All four seeds pack (`ecppack`
+exit 0, not committed). `make release-sta` passed on seeds 3 and 1
+(`runs/sta/README.md`). The worst paths are those of run 18. The
+placement picture (`placement.png`) and the floorplan table are seed 3 of
+run 18, the same routed netlist.
+
+`git diff 48ff2c3 d64e132 -- constraints/alphard.lpf` is empty: no
+`LOCATE`, `IOBUF` or `FREQUENCY` line differs from release 1.1.

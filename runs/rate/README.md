@@ -644,6 +644,53 @@ itself was not run with this build, and the speed of its stall and
 drain periods on this machine is not measured, so the case stays a
 listed miss until it has run.
 
+## Release 2.0 (commit d64e132)
+
+`make release` from a clean checkout of commit d64e132 (RTL of 2b53f6e,
+70 hypotheses) ran `make rates` with the three release cases beside the
+place-and-route seeds and the top-level benches. Build and vectors 1,434
+s; the cases ran in 1,585 s, 1,705 s and 7,051 s.
+
+```
+rate_full_h480: worst latency to the output row FIFO 1104.5 us (limit 1500 us), core clock 13334 ps
+rate_full_h480: PASS (0 failures)
+rate_stall_h8: drain over frame periods 73 to 81: host offered 200.2 MB/s and took 185.7 MB/s, 1.01 clocks lost per ready stretch besides the turnarounds of 621 register reads
+rate_stall_h8: drain net of 23.5 MB/s of writes: 162.3 MB/s, budget 176.5 MB/s at the assumed 200 MB/s host drain, below the budget
+rate_stall_h8: PASS (0 failures)
+rate_stall_h480: drain over frame periods 11 to 13: host offered 200.1 MB/s and took 187.8 MB/s, 0.99 clocks lost per ready stretch besides the turnarounds of 90 register reads
+rate_stall_h480: drain net of 56.2 MB/s of writes: 131.5 MB/s, budget 143.8 MB/s at the assumed 200 MB/s host drain, below the budget
+rate_stall_h480: PASS (0 failures)
+rate: 3 cases in 8492 s, PASS
+```
+
+Every frame of the three cases is exact (three of `rate_full_h480`, 84 of
+88 of `rate_stall_h8` with 4 dropped whole and counted, 18 of
+`rate_stall_h480`). The first release run (commit 4ecc1d5, the same RTL)
+gave the same summary lines (`rate_stall_h480` in 7,368 s). The host
+drain stays below the budget (known issue 1).
+
+## Full-height ring fill at 70 (RTL of 2b53f6e)
+
+`RATE_BUILD=<outside the checkout> RATE_JOBS=3 tests/rate/run.sh
+rate_ring_h480` ran on a clean checkout of commit 4ecc1d5 (70 hypotheses,
+the RTL of 2b53f6e and the release 2.0 RTL) beside both release 2.0 runs,
+with load averages of 5 to 23. The vectors and the profile-guided build
+took 833 s. The bench logged no error and every trigger on time up to
+trigger 47 of 72 (783.8 ms simulated), where `tests/rate/run.sh` stopped
+the case at its five-hour limit, about 44 us/s over the run:
+
+```
+[783826436 ns] tb_rate: trigger 47 of 72
+rate_ring_h480: FAIL simulation exit 124 after 18000 s
+rate: 1 cases in 18833 s, FAIL
+```
+
+The stall had not ended, so neither the ring's full state nor its drain
+was reached. The full-height ring fill stays a listed miss at 70. The
+case needs about 1.45 s simulated, 80.6 us/s over five hours, which this
+run did not reach beside the release; the drain's slowdown on the release
+1.1 RTL (above) is not explained yet.
+
 ## Not run or not checked
 
 - The latency on the netlist: the netlist run has no internal probes.

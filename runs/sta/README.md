@@ -472,9 +472,36 @@ The worst hold paths are flip-flop to flip-flop shifts inside the cost
 volume's pair units, as at 64 hypotheses (0.011 to 0.019 ns). The assumed
 figures are those of the clock and reset plan and the unit budgets.
 
+## Release 2.0: run 21, seeds 3 and 1 (commit d64e132)
+
+`make release-sta` in the `make release` of commit d64e132 checked the
+committed seed 3 and seed 1, the first other closing seed of run 21
+(`runs/pnr/README.md`). Seed 3's routed netlist is byte-identical to run
+18's, and its figures repeat those above. All three parts pass on both
+seeds.
+
+| Check | Seed 3 | Seed 1 |
+|---|---|---|
+| Hold, 96,765 paths | 0 negative; 87,055 paths charged the assumed 0.300 ns branch skew, worst 0.019 ns | 0 negative; 87,544 charged, worst 0.012 ns (register file staging into a rectifier) |
+| Crossings | 438 asynchronous and 96 phase-related paths, none missing from the table | the same |
+| DQ enable at the falling capture edge (sdram to capture) | setup slack 0.832 ns, hold 2.662 ns | setup 1.346 ns, hold 2.720 ns |
+| SDRAM budget | 0.485 ns (read capture hold) | 0.485 ns |
+| Sensor budgets | 9.373 ns | 9.371 ns |
+| Bridge budget | 1.044 ns (input setup) | 1.046 ns |
+
+```
+hold:      RESULT: PASS
+crossings: RESULT: PASS
+budgets:   RESULT: PASS
+reports in build/sta/seed1
+release-sta: PASS on seed3 and seed1
+make release: every target passed
+```
+
 ## Tests
 
-`tests/sta` runs in CI within `make model-test`: 43 tests in about 10 s,
+`tests/sta` runs in CI within `make model-test`: 52 tests (counted at d64e132, six of them
+for the place-and-route seed summary) in about 10 s,
 or about a minute on a fresh checkout, where yosys and nextpnr first build
 the four routed test designs. Each check is seen to fail on a bad input:
 
@@ -494,6 +521,7 @@ the four routed test designs. Each check is seen to fail on a bad input:
 | budgets | bridge design with CLKFB ahead of the buffer | exit 1, input hold below -1 ns |
 | budgets | the routed bridge design with its delay lines set to no taps | exit 1, input hold negative |
 | budgets | a missing port, an unread SDF line | exit 2 |
+| seed summary | a seed without a report that crashed, or timed out without a log, or has no status; the committed seed timed out; no other closing seed | exit 1 |
 
 A plan with another skew moves both the hold check and the bridge budget,
 which shows that they read one figure.

@@ -411,6 +411,26 @@ top_ring_full_h16: FAIL frame 0: DROPPED_FRAMES 0 after the trailer, 2 frames dr
 The check now accepts the counts between the trailer just received and the latest trailer that
 reached the host before the reply, and the case passes.
 
+## Release 2.0 (commit d64e132)
+
+`make release` from a clean checkout of commit d64e132 (70 hypotheses,
+the RTL of 2b53f6e) ran the benches of this record side by side with the
+place-and-route seeds and the rate cases:
+
+- `make test`: every unit bench (the cost bench at 70 and at 64) and the
+  sixteen top-level cases pass (`top: 16 cases in 2284 s, PASS`), among
+  them `top_dock_h16` and `top_dock_lost_h24`.
+- `make coverage`: the sixteen cases again with line coverage, 2,909 of
+  3,092 lines, 94.1%, above the 90% bar (`top: 16 cases in 2802 s, PASS`).
+- `make xcheck`: 16,000 samples over 4,000 core clocks, none with an
+  unknown control output.
+- `make netlist-smoke`: `netlist_smoke_h8`, two frames exact on the
+  synthesized netlist.
+
+The first release run (commit 4ecc1d5, the same RTL) gave the same
+results for all four before it stopped at its seed summary
+(`runs/pnr/README.md`, run 20).
+
 ## Not run or not checked
 
 - Frames above 48 rows; the full-height rate runs belong to the release targets.
