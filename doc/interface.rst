@@ -580,6 +580,11 @@ Where requests meet
      - a write executed in the trigger clock is taken into the copy; a later
        one waits until the copy ends, so the active set is exactly the
        staging set at the trigger
+   * - ``CONTROL`` bit 0 cleared and set again during a frame
+     - the frame in flight completes with its own number, sequence and
+       trailer; the next trigger fires ``FRAME_PERIOD`` after the previous
+       one (at once if that time has passed), and it copies a pending set
+       and takes the next frame number, so ``DROPPED_FRAMES`` does not rise
    * - ``COMMIT`` written while pending
      - stays pending; one copy happens
    * - ``COMMIT`` written during the copy

@@ -77,6 +77,21 @@ The nominal row position is
 which is the number of rows an on-time sensor has completed. It is negative
 or zero before the first nominal completion.
 
+Trigger enable
+~~~~~~~~~~~~~~
+
+``CONTROL`` bit 0 enables the trigger. The first trigger after a core reset
+fires in the first clock in which the bit is set. After that, a trigger fires
+no earlier than ``FRAME_PERIOD`` clocks after the previous one, with the
+period of the set copied at that previous trigger. The counter keeps running
+while the bit is clear, so a trigger enabled again fires at the due time of
+the running frame period, or at once if that time has passed. Clearing and
+setting the bit during a frame therefore changes nothing in that frame: its
+rows keep their frame number and register set, and the sensors are not
+triggered in the middle of a frame. While the bit is clear no trigger fires
+and no frame number is used, so a pending ``COMMIT`` waits for the next
+trigger and no frame is counted as lost.
+
 Row slots
 ~~~~~~~~~
 
@@ -120,15 +135,8 @@ column.
 * Slots 0 to 3 have no depth row. Under the frame period rule (see Budgets)
   the last depth row of the previous frame has ended before the next
   trigger.
-  When ``CONTROL`` bit 0 is cleared and set again during a frame, the new
-  frame starts while a depth row may still be read. Slot 0 then waits until
-  ``N >= D(0) >= 5``, which is at least ``4 * LINE_PERIOD`` clocks after the
-  frame start. At slot 0 alone the raw buffer check needs
-  ``D(0) + floor(2,160 / LINE_PERIOD) + 4 + a_v(0) <= 50``, so
-  ``LINE_PERIOD >= 52``. Slot 0 therefore starts at least 208 clocks after
-  the depth row still being read, and each of its writes comes after the read
-  of its column. A write would meet a read only if a slot without a depth
-  row started exactly 35 clocks after a depth row.
+  A trigger that is disabled and enabled again never shortens a frame (see
+  Trigger enable), so this holds at a re-arm too.
 
 The cost volume testbench feeds the rows with this timing, measures the
 lead of 35 (41) clocks and fails if a reference write meets a read.

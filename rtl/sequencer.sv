@@ -74,6 +74,9 @@ module sequencer
   // The register file copies the staged set in the clock after the due clock,
   // so the period is reloaded two clocks after it and the frame start counts
   // from the copy. A frame period changed by this copy then sets the next one.
+  // The timer keeps counting while the trigger is disabled, so a trigger that
+  // is enabled again fires no earlier than FRAME_PERIOD after the previous one
+  // and never in the middle of a frame. Only a reset makes it idle.
   logic [31:0] until_trigger;
   logic        timer_idle, reload_wait, timer_reload;
   logic        trigger_due, copy_due;
@@ -83,11 +86,6 @@ module sequencer
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      until_trigger <= '0;
-      timer_idle    <= 1'b1;
-      reload_wait   <= 1'b0;
-      timer_reload  <= 1'b0;
-    end else if (!trigger_enable) begin
       until_trigger <= '0;
       timer_idle    <= 1'b1;
       reload_wait   <= 1'b0;

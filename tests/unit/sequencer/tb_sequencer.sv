@@ -12,6 +12,8 @@ module tb_sequencer;
   localparam int  TRIGGER_WIDTH = 75;
   localparam int  SLOT_CLOCKS   = 2160;
   localparam int  FRAMES        = 15;
+  localparam int  REARM_FRAME   = 8;               // trigger disabled for 300 clocks during depth rows
+  localparam int  REARM_AT      = 40000;
   localparam int  SCENARIO_WORDS = 16;
   localparam int  EXPECT_WORDS  = 3 + 2 * HEIGHT;
   // On time, row 0 completes about half a line after its nominal instant.
@@ -308,6 +310,13 @@ module tb_sequencer;
     // core reset alone in the middle of a frame, trigger in the first clock after it
     for (int f = 0; f < FRAMES; f++) begin
       wait (frame == f);
+      if (f == REARM_FRAME) begin
+        wait (t == REARM_AT);
+        @(negedge clk);
+        trigger_enable = 1'b0;
+        repeat (300) @(negedge clk);
+        trigger_enable = 1'b1;
+      end
       if (int'(scenario[f * SCENARIO_WORDS + 14]) >= 0) begin
         // sensor-side reset of one view for about 16 PCLKs inside a row
         wait (t == int'(scenario[f * SCENARIO_WORDS + 15]));
