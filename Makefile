@@ -59,10 +59,14 @@ tb:
 	tests/top/run.sh
 
 # SYNTHESIS AND PACKING
-$(BUILD)/synth/$(TOP).json: $(RTL) rtl/files.f scripts/hold_buffers.py
+# HOLD_PAIRS names a list of register pairs (scripts/hold_band.py --pairs)
+# whose links get hold buffers beside the block RAM data inputs.
+HOLD_PAIRS ?=
+
+$(BUILD)/synth/$(TOP).json: $(RTL) rtl/files.f scripts/hold_buffers.py $(HOLD_PAIRS)
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/yosys.log -p 'read_slang $(RTL) --top $(TOP); synth_ecp5 -nowidelut -top $(TOP) -json $(BUILD)/synth/mapped.json; tee -o $(BUILD)/synth/stat.txt stat'
-	$(PYTHON) scripts/hold_buffers.py $(BUILD)/synth/mapped.json $@
+	$(PYTHON) scripts/hold_buffers.py $(BUILD)/synth/mapped.json $@ $(if $(HOLD_PAIRS),--pairs $(HOLD_PAIRS))
 
 synth: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/synth_check.py $(BUILD)/synth/stat.txt

@@ -781,3 +781,71 @@ straight from a flip-flop, so that the path gains the LUT and its route
 predate it. With the buffers (1,680 of them, runs 10 and 11 of release
 1.1) hold passes on all four seeds, with 0.011 to 0.019 ns of slack after
 the skew is charged, and 28 to 58 paths a seed would fail at 0.35 ns.
+
+Hold guard band
+~~~~~~~~~~~~~~~
+
+A guard band is hold slack that every path must keep after the branch
+skew is charged. nextpnr has no hold-driven placement, so a band can
+only be bought before placement with a LUT buffer in each link that may
+fall short, and the step that inserts it (``scripts/hold_buffers.py``)
+cannot know the seed. We sized the band from the hold reports of all four
+seeds of place-and-route run 21 (release 2.0, commit d64e132) with
+``scripts/hold_band.py``. One buffer serves every sink of a flip-flop
+output, because the LUT delay adds to each branch of the net, so a LUT is
+counted per driver net.
+
+.. code-block:: none
+
+   make sta PNR=<run 21>/pnr/seedN STA_OUT=build/sta/run21-seedN      (N = 1 to 4)
+   scripts/hold_band.py <run 21>/synth/alphard_top.json build/sta/run21-seed*/hold.json --bands 0.02 0.05 0.1
+
+======  =========  ================  ============  ==========  ========  ===========  =============  ========
+Band    Model      Short paths,      Short links   On two or   Register  Their links  Every link of  Worst
+        slack      seeds 1 to 4      (union, LUT)  more seeds  pairs     (LUT)        those types    setup
+                                                                                      (LUT)          slack
+======  =========  ================  ============  ==========  ========  ===========  =============  ========
+0.02    0.32 ns    9, 7, 1, 4        21            0           20        3,205        31,400         11.9 ns
+0.05    0.35 ns    51, 45, 34, 39    168           1           92        16,398       31,400         11.9 ns
+0.10    0.40 ns    731, 741, 689,    2,699         123         779       24,173       31,950         6.6 ns
+                   673
+======  =========  ================  ============  ==========  ========  ===========  =============  ========
+
+Every short path at 0.05 ns runs from a flip-flop straight into the M
+input of another, mostly in shift chains (``aggregate.vertical_paths.delayed``,
+``select.scan_delay``, the ``waiting`` and ``taps`` registers of both pair
+units), with the shortest route between neighbouring slices whose clocks
+part below a branch. At 0.1 ns block RAM address and LUT RAM write
+address pins join them. Which of the 31,980 flip-flop outputs that drive
+a pin with no logic between land on such a pair of slices is a matter of
+placement: of the 168 links short at 0.05 ns on some seed, one is short
+on two seeds, and of the 2,699 at 0.1 ns, 123. A list of the short links
+(168 LUTs at 0.05 ns) would therefore cover almost none of the links
+that fall short on the next placement. The smallest class that has the
+same structure, every link between two registers that had a short link,
+costs 16,398 LUTs at 0.05 ns and still leaves out the registers that
+happened to place well, and the class by cell types is every direct
+flip-flop link, about 31,400 LUTs. Setup is no obstacle: the short links
+keep at least 6.6 ns of setup slack on every seed, against about 0.4 ns
+for a LUT and its route.
+
+No band of 0.02 ns or more fits in 1,000 TRELLIS_COMB, so release 2.1
+keeps a guard band of zero. The check still enforces the figure in the
+table below and reports, for every seed, the paths short of 0.05, 0.1 and
+0.2 ns (0.35, 0.40 and 0.50 ns in the model), so that the exposure is
+seen on each run. A band needs the buffers chosen after placement, for
+the links that fall short on that placement, with the placement of the
+other cells kept. ``hold_buffers.py --pairs`` inserts buffers for a list
+of register pairs that ``hold_band.py --pairs`` writes (``make synth
+HOLD_PAIRS=file``). On the synthesized netlist of commit b055c3c, which is
+byte-identical to that of run 21, the 92 pairs of the 0.05 ns row take
+16,362 buffers beside the 1,818 of the block RAM data inputs, which would
+raise the image from 59,369 to 75,731 TRELLIS_COMB (90.5%). Without a
+list, the image packs to 59,369 TRELLIS_COMB with its 1,818 buffers, as
+in run 21.
+
+==========================================  ========  ==========================================
+Figure                                      Value     Used by
+==========================================  ========  ==========================================
+Hold guard band after the branch skew       0.000 ns  hold check
+==========================================  ========  ==========================================

@@ -46,20 +46,32 @@ def unescape(name):
 
 CLOCK_PLAN = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "doc", "clocks.rst")
 BRANCH_SKEW_ROW = "Skew between global clock branches (A)"
+GUARD_BAND_ROW = "Hold guard band after the branch skew"
+
+
+def plan_figure(row, plan=CLOCK_PLAN):
+    try:
+        with open(plan) as handle:
+            rows = [line for line in handle if line.startswith(row)]
+    except OSError as error:
+        raise CheckError(f"cannot read the clock plan {plan}: {error}")
+    if len(rows) != 1:
+        raise CheckError(f"{plan} has {len(rows)} rows '{row}', expected one")
+    match = re.match(re.escape(row) + r"\s+(\d+\.\d+) ns\s", rows[0])
+    if not match:
+        raise CheckError(f"{plan}: cannot read the figure from '{rows[0].strip()}'")
+    return float(match.group(1))
 
 
 def branch_skew(plan=CLOCK_PLAN):
     try:
-        with open(plan) as handle:
-            rows = [line for line in handle if line.startswith(BRANCH_SKEW_ROW)]
-    except OSError as error:
-        raise CheckError(f"cannot read the clock plan {plan}: {error}")
-    if len(rows) != 1:
-        raise CheckError(f"{plan} has {len(rows)} rows '{BRANCH_SKEW_ROW}', expected one")
-    match = re.match(re.escape(BRANCH_SKEW_ROW) + r"\s+(\d+\.\d+) ns\s", rows[0])
-    if not match:
-        raise CheckError(f"{plan}: cannot read the skew from '{rows[0].strip()}'")
-    return float(match.group(1))
+        return plan_figure(BRANCH_SKEW_ROW, plan)
+    except CheckError as error:
+        raise CheckError(str(error).replace("the figure", "the skew"))
+
+
+def guard_band(plan=CLOCK_PLAN):
+    return plan_figure(GUARD_BAND_ROW, plan)
 
 
 # ROUTED NETLIST
@@ -468,6 +480,10 @@ DEFAULT_PIP = 0.05
 PLL_PHASE_ERROR = 0.1
 REFINE_WITHIN = 2.0
 SLACK_STEPS = (0.3, 0.35, 0.37, 0.4, 0.45, 0.5, 0.6)
+BAND_STEPS = (0.35, 0.4, 0.5)
+# Paths this far above the skew, or closer, are listed for the guard band
+# sizing (scripts/hold_band.py).
+LINK_LIMIT = 0.3
 RE_WIRE = re.compile(r"X(\d+)/Y(\d+)/(.+)$")
 RE_PIP = re.compile(r"X(\d+)/Y(\d+)/(-?\d+)_(-?\d+)_(.+)->(-?\d+)_(-?\d+)_(.+)$")
 SLICE_LETTERS = "ABCD"
@@ -1090,6 +1106,7 @@ def hold_check(graph, margin, phase_error=PLL_PHASE_ERROR, skew=0.0):
         capture_clock = graph.capture.get(node)
         for (launch, launch_fall), (early, _, late, _) in here.items():
             tag = (launch, launch_fall)
+            period = clocks.clocks[capture].period
             extra = margin
             if launch == capture:
                 clock = clocks.clocks[capture]
@@ -1125,12 +1142,26 @@ def hold_check(graph, margin, phase_error=PLL_PHASE_ERROR, skew=0.0):
                       "source": "/".join(source), "credit": credit, "exposed": exposed,
                       "skew": skew if exposed else 0.0,
                       "launch_clock": (launch_clock.early, launch_clock.late) if launch_clock else (0.0, 0.0),
-                      "capture_clock": (capture_early, capture_late), "extra": extra}
+                      "capture_clock": (capture_early, capture_late), "extra": extra,
+                      "setup_slack": period - late - setup if launch == capture and launch_fall == capture_fall
+                      and period else None}
             results.append(record)
             domains[capture].append(record)
             if launch != capture:
                 domains[launch].append(record)
     return domains, results
+
+
+def link_of(netlist, record):
+    """A path as the guard band sizing reads it: launching cell, endpoint and the driver of the endpoint net."""
+    source = record["source"].rsplit("/", 1)[0]
+    cell, pin = record["endpoint"].rsplit("/", 1)
+    driver = netlist.driver.get(netlist.bit(cell, pin), ("", ""))
+    kinds = [netlist.cells[name]["type"] if name in netlist.cells else "" for name in (source, cell, driver[0])]
+    return {"source": source, "source_type": kinds[0], "endpoint": record["endpoint"], "endpoint_type": kinds[1],
+            "driver": "/".join(driver), "driver_type": kinds[2],
+            "direct": driver == (source, "Q") and kinds[0] == kinds[1] == "TRELLIS_FF",
+            "slack": record["slack"], "skew": record["skew"], "setup_slack": record["setup_slack"]}
 
 
 def main():
@@ -1140,11 +1171,15 @@ def main():
     parser.add_argument("--paths", type=int, default=10, help="worst paths to print")
     parser.add_argument("--clock-plan", default=CLOCK_PLAN,
                         help="clock plan whose table of assumed figures gives the skew between global clock branches")
+    parser.add_argument("--band", type=float,
+                        help="hold slack in ns that every path must keep after the branch skew "
+                             "(default: the guard band of the clock plan)")
     common_arguments(parser)
     args = parser.parse_args()
     started = time.time()
     try:
         skew = branch_skew(args.clock_plan)
+        band = guard_band(args.clock_plan) if args.band is None else args.band
         graph = load_from(args)
         domains, results = hold_check(graph, args.margin, args.pll_phase_error, skew)
     except (CheckError, OSError, ValueError, KeyError) as error:
@@ -1170,7 +1205,8 @@ def main():
              "pairs are left to the crossing report.",
              f"A path whose launch and capture clocks part below a spine or branch wire, which the model gives "
              f"no delay, is charged the assumed skew between global clock branches of {skew:.3f} ns "
-             f"from {args.clock_plan}."]
+             f"from {args.clock_plan}.",
+             f"Every path must keep a guard band of {band:.3f} ns of hold slack after the skew."]
     lines += graph.notes
     if tree.port_clocks:
         lines.append("clock ports without a clock tree (arrival 0 at every pin): " + ", ".join(sorted(tree.port_clocks)))
@@ -1200,7 +1236,7 @@ def main():
         if records:
             worst = min(records, key=lambda r: r["slack"])
             text = f"{worst['slack']:14.3f}"
-            failed |= worst["slack"] < 0
+            failed |= worst["slack"] < band
         else:
             worst, text = None, "    no paths"
             failed = True
@@ -1230,6 +1266,15 @@ def main():
             lines.append(f"    {len(records):6d} failing, worst {min(r['slack'] for r in records):7.3f} ns  "
                          f"{clock}  {unit}")
 
+    # GUARD BAND
+    short = [r for r in results if r["slack"] < band]
+    model = [sum(1 for r in results if r["slack"] < limit - skew) for limit in BAND_STEPS]
+    lines += ["", f"{len(short)} paths keep less than the guard band of {band:.3f} ns after the skew, "
+                  f"the worst with {min((r['slack'] for r in results), default=0.0):.3f} ns.",
+              "    paths short of a band after the skew (slack in the model below the skew plus the band): "
+              + ", ".join(f"{limit - skew:.2f} ns ({limit:.2f} ns): {count}" for limit, count in zip(BAND_STEPS, model))]
+    links = [link_of(graph.netlist, r) for r in results if r["slack"] < LINK_LIMIT]
+
     worst = sorted(results, key=lambda r: r["slack"])[:args.paths]
     lines += ["", f"Worst {len(worst)} hold paths (clock arrivals early/late)"]
     for rank, record in enumerate(worst, 1):
@@ -1241,13 +1286,15 @@ def main():
                                                           if record["exposed"] else ""))
         lines.append(format_path(graph.trace(record["node"], record["tag"])))
     negative = sum(1 for r in results if r["slack"] < 0)
-    lines += ["", f"{len(results)} hold paths, {negative} with negative slack, "
+    lines += ["", f"{len(results)} hold paths, {negative} with negative slack, {len(short)} short of the band, "
               f"{time.time() - started:.1f} s", "RESULT: " + ("FAIL" if failed else "PASS")]
     print("\n".join(lines))
     if args.json:
         with open(args.json, "w") as handle:
             json.dump({"result": "FAIL" if failed else "PASS", "margin": args.margin,
-                       "pll_phase_error": args.pll_phase_error, "branch_skew": skew, "spread": tree.spread,
+                       "pll_phase_error": args.pll_phase_error, "branch_skew": skew, "band": band,
+                       "short": len(short), "short_at": {f"{limit:.2f}": count for limit, count in zip(BAND_STEPS, model)},
+                       "links": links, "spread": tree.spread,
                        "uplift": args.uplift, "clocks": summary_clocks, "domains": summary,
                        "negative": negative, "paths": len(results),
                        "exposed": {"paths": len(exposed), "failing": len(exposed_failing),

@@ -2,12 +2,16 @@
 """Cells of the synthesized or packed top level, summed per unit instance."""
 import argparse
 import json
+import os
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from hold_buffers import SUFFIX  # noqa: E402
+
 # a CCU2C takes two TRELLIS_COMB sites and a 16x4 LUT RAM takes three (two RAM, one write port)
 COMB_SITES = {'LUT4': 1, 'CCU2C': 2, 'TRELLIS_DPR16X4': 3, 'TRELLIS_COMB': 1}
-COLUMNS = ['TRELLIS_COMB', 'carry', 'chain end', 'TRELLIS_FF', 'DP16KD', 'MULT18X18D']
+COLUMNS = ['TRELLIS_COMB', 'carry', 'chain end', 'hold buffer', 'TRELLIS_FF', 'DP16KD', 'MULT18X18D']
 
 
 def unit_of(name, depth):
@@ -72,6 +76,8 @@ def main():
         if kind != 'TRELLIS_COMB':
             row[kind] += 1
         row['TRELLIS_COMB'] += COMB_SITES.get(kind, 0)
+        if kind in ('LUT4', 'TRELLIS_COMB') and name.endswith(SUFFIX):
+            row['hold buffer'] += 1
         if kind == 'CCU2C':
             row['carry'] += 2
         elif kind == 'TRELLIS_COMB' and cell['parameters'].get('MODE') == 'CCU2':

@@ -24,6 +24,7 @@ PHASE_TABLE = ["--table", ROOT / "tests" / "cases" / "sta_phase_crossings.rst"]
 UPLIFT = 1.1
 PLAN = ROOT / "doc" / "clocks.rst"
 SKEW_ROW = re.compile(r"^(Skew between global clock branches \(A\)\s+)(\d+\.\d+)( ns)", re.MULTILINE)
+BAND_ROW = re.compile(r"^(Hold guard band after the branch skew\s+)(\d+\.\d+)( ns)", re.MULTILINE)
 
 
 def run(script, *arguments):
@@ -492,6 +493,58 @@ def test_fixture_exposed_path_under_plan_skew_fails(tmp_path):
     assert paths["second/M"]["slack"] > 0
     assert result["exposed"]["failing"] == 1 and result["exposed"]["units"] == {"clk third": 1}
     assert "1 fail, the worst" in text and "RESULT: FAIL" in text
+
+
+def plan_with_band(tmp_path, band):
+    path = tmp_path / f"clocks_band_{band}.rst"
+    path.write_text(BAND_ROW.sub(lambda m: f"{m.group(1)}{band:.3f}{m.group(3)}", PLAN.read_text()))
+    return path
+
+
+def test_fixture_path_short_of_plan_band_fails(tmp_path):
+    # The far path keeps about 0.035 ns after the skew, less than a 0.05 ns band.
+    design, sdf = clock_tree_case(tmp_path)
+    plan = plan_with_band(tmp_path, 0.05)
+    code, text = run(HOLD, design, sdf, "--clock-spread", "0.6", "--clock-plan", plan, "--json", tmp_path / "h.json")
+    assert code == 1, text
+    result = json.loads((tmp_path / "h.json").read_text())
+    assert result["band"] == 0.05 and result["short"] == 1
+    assert result["negative"] == 0
+    assert "1 paths keep less than the guard band of 0.050 ns" in text and "RESULT: FAIL" in text
+    code, text = run(HOLD, design, sdf, "--clock-spread", "0.6", "--clock-plan", plan, "--band", "0.03")
+    assert code == 0, text
+
+
+def test_fixture_counts_short_of_each_band(tmp_path):
+    skew = plan_skew()
+    design, sdf = clock_tree_case(tmp_path)
+    code, text = run(HOLD, design, sdf, "--clock-spread", "0.6", "--band", "0", "--json", tmp_path / "h.json")
+    assert code == 0, text
+    result = json.loads((tmp_path / "h.json").read_text())
+    model = far_slack()
+    assert result["short_at"] == {f"{limit:.2f}": int(model < limit) for limit in (0.35, 0.4, 0.5)}
+    assert result["short_at"]["0.35"] == 1 and skew == 0.3
+    assert "0.05 ns (0.35 ns): 1, 0.10 ns (0.40 ns): 1, 0.20 ns (0.50 ns): 1" in text
+
+
+def test_fixture_short_links_are_listed(tmp_path):
+    design, sdf = clock_tree_case(tmp_path)
+    code, text = run(HOLD, design, sdf, "--clock-spread", "0.6", "--band", "0", "--clock", "clk=75",
+                     "--json", tmp_path / "h.json")
+    assert code == 0, text
+    links = {link["endpoint"]: link for link in json.loads((tmp_path / "h.json").read_text())["links"]}
+    far = links["third/M"]
+    assert far["source"] == "first" and far["driver"] == "first/Q" and far["direct"]
+    assert far["slack"] == pytest.approx(far_slack() - plan_skew()) and far["skew"] == plan_skew()
+    assert 10 < far["setup_slack"] < 13.333
+
+
+def test_fixture_plan_without_band_cannot_run(tmp_path):
+    design, sdf = clock_tree_case(tmp_path)
+    plan = tmp_path / "plan.rst"
+    plan.write_text(BAND_ROW.sub("", PLAN.read_text()))
+    code, text = run(HOLD, design, sdf, "--clock-spread", "0.6", "--clock-plan", plan)
+    assert code == 2 and "Hold guard band after the branch skew" in text and "expected one" in text, text
 
 
 def test_fixture_plan_without_branch_skew_cannot_run(tmp_path):
