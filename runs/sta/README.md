@@ -498,10 +498,42 @@ release-sta: PASS on seed3 and seed1
 make release: every target passed
 ```
 
+## Hold guard band sizing: run 21, all four seeds (commit d64e132)
+
+The hold check of this change lists every path within 0.3 ns of failing
+after the branch skew, with its launching flip-flop, the driver of the
+endpoint net and its setup slack. We ran it on the four seeds of run 21
+(`sta_hold.py ... --band 0 --json`, about 82 s a seed) and sized the band
+with `scripts/hold_band.py` against run 21's synthesized netlist. The
+table and the decision (no band, because none of 0.02 ns or more fits
+in 1,000 TRELLIS_COMB) are in the clock and reset plan, section Hold
+guard band.
+
+| Seed | Worst after skew | Short of 0.05 ns (0.35 ns) | 0.10 ns (0.40 ns) | 0.20 ns (0.50 ns) |
+|---|---|---|---|---|
+| 1 | 0.012 ns | 51 | 731 | 3,779 |
+| 2 | 0.012 ns | 45 | 741 | 3,701 |
+| 3 | 0.019 ns | 34 | 689 | 3,485 |
+| 4 | 0.017 ns | 39 | 673 | 3,882 |
+
+The short links repeat from seed to seed only by chance (1 of 168 at
+0.05 ns on more than one seed). The band rule was seen to fail once, on
+seed 3 at a 0.05 ns band, where those links have no buffer:
+
+```
+34 paths keep less than the guard band of 0.050 ns after the skew, the worst with 0.019 ns.
+    paths short of a band after the skew (slack in the model below the skew plus the band): 0.05 ns (0.35 ns): 34, 0.10 ns (0.40 ns): 689, 0.20 ns (0.50 ns): 3485
+96765 hold paths, 0 with negative slack, 34 short of the band, 81.7 s
+RESULT: FAIL
+```
+
+At the plan's band of 0.000 ns the four seeds pass as before. The other
+two parts of `make sta` were not run again.
+
 ## Tests
 
-`tests/sta` runs in CI within `make model-test`: 52 tests (counted at d64e132, six of them
-for the place-and-route seed summary) in about 10 s,
+`tests/sta` runs in CI within `make model-test`: 63 tests (six of them for the place-and-route seed summary and eleven
+for the hold guard band) in about 10 s,
 or about a minute on a fresh checkout, where yosys and nextpnr first build
 the four routed test designs. Each check is seen to fail on a bad input:
 
@@ -518,6 +550,10 @@ the four routed test designs. Each check is seen to fail on a bad input:
 | budgets | sensor clocks at 60 MHz | exit 1, setup negative |
 | hold | a path below a spine or branch wire with 0.20 ns in the model (a 150 ps route), at the plan's skew | exit 1, that path at the model's slack less the skew |
 | hold, budgets | the plan's skew row missing or unreadable | exit 2 |
+| hold | a path 0.035 ns above the skew against a 0.05 ns band in the plan | exit 1, one path short of the band |
+| hold | the plan's guard band row missing | exit 2 |
+| band sizing | a hold report without its list of links, seeds at two skews | exit 2 |
+| hold buffers | a register pair line without its sink | exit 1, no netlist written |
 | budgets | bridge design with CLKFB ahead of the buffer | exit 1, input hold below -1 ns |
 | budgets | the routed bridge design with its delay lines set to no taps | exit 1, input hold negative |
 | budgets | a missing port, an unread SDF line | exit 2 |
