@@ -61,8 +61,18 @@ module cost_plan
   logic [4:0]              lane_code_held;
   logic                    next_steps_held;
 
-  logic                    changed;
+  // The compare of the active offset and step with the plan's copies is
+  // registered before the idle state acts on it, because its result enables
+  // every register of the sequencer below, which spread over the pair unit.
+  // A change therefore starts the plan, and clears ready, one clock later.
+  // The active registers change only in the copy at a trigger, ten clocks
+  // before the frame starts and thousands before its first row. The last
+  // store still takes the compare itself, so ready never rises on a plan
+  // whose inputs have changed.
+  logic                    changed, changed_held;
   assign changed = offset != offset_used || step != step_used;
+
+  always_ff @(posedge clk) changed_held <= changed;
 
   // LANE ARITHMETIC
   logic signed [9:0]  center_shift;
@@ -151,7 +161,7 @@ module cost_plan
       expand_shift <= {expand_shift[0], state == EXPANSION};
       unique case (state)
         IDLE: begin
-          if (changed || !ready) begin
+          if (changed_held || !ready) begin
             ready       <= 1'b0;
             offset_used <= offset;
             step_used   <= step;

@@ -185,39 +185,38 @@ module in_fifo (
     {ram_epoch, ram_last, ram_data} <= words[read_next[BUFFER_LOG2-1:0]];
 
   // OUTPUT STAGE
-  // The bridge takes words from flip-flops, because the buffer RAM's output
-  // (5 ns from the clock) leaves no time for the link's decisions on them.
-  // Two registers make a skid stage: the RAM is read only while the spare
-  // register is empty, so its pop waits on no input of the bridge, and a word
-  // per clock still passes. A word goes from the RAM output into a register
-  // through one multiplexer.
-  logic        spare_valid, spare_last;
-  logic [2:0]  spare_epoch;
-  logic [31:0] spare_data;
-  logic        out_free;
+  // The bridge takes words from a two-entry register queue after the buffer
+  // RAM, not from the RAM's output (5 ns from the clock), which leaves no
+  // time for the link's decisions on them. The RAM is read into the queue
+  // while it holds fewer than two words, so the RAM's read address and the
+  // queue's write enables wait on no input of the bridge, and the bridge's
+  // ready reaches only the queue's count and read select. A word per clock
+  // still passes: the queue holds one word while the stream flows.
+  logic [1:0]  queue_count, queue_next;
+  logic        queue_write_sel, queue_read_sel;
+  logic [35:0] queue_word [2];
 
-  assign ram_ready = ~spare_valid;
-  assign pop       = usb_valid & usb_ready;
-  assign out_free  = ~usb_valid | usb_ready;
+  assign ram_ready  = queue_count != 2'd2;
+  assign pop        = usb_valid & usb_ready;
+  assign queue_next = queue_count + {1'b0, ram_pop} - {1'b0, pop};
 
   always_ff @(posedge usb_clk or posedge usb_rst)
     if (usb_rst) begin
-      usb_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (out_free) begin
-      usb_valid   <= spare_valid | ram_pop;
-      spare_valid <= 1'b0;
-    end else if (ram_pop) begin
-      spare_valid <= 1'b1;
+      queue_count     <= '0;
+      queue_write_sel <= 1'b0;
+      queue_read_sel  <= 1'b0;
+      usb_valid       <= 1'b0;
+    end else begin
+      queue_count     <= queue_next;
+      queue_write_sel <= queue_write_sel ^ ram_pop;
+      queue_read_sel  <= queue_read_sel ^ pop;
+      usb_valid       <= queue_next != '0;
     end
 
-  always_ff @(posedge usb_clk) begin
-    if (out_free)
-      {usb_epoch, usb_last, usb_data} <= spare_valid ? {spare_epoch, spare_last, spare_data}
-                                                     : {ram_epoch, ram_last, ram_data};
-    if (!out_free && ram_pop)
-      {spare_epoch, spare_last, spare_data} <= {ram_epoch, ram_last, ram_data};
-  end
+  always_ff @(posedge usb_clk)
+    if (ram_pop) queue_word[queue_write_sel] <= {ram_epoch, ram_last, ram_data};
+
+  assign {usb_epoch, usb_last, usb_data} = queue_word[queue_read_sel];
 
   // TRAILERS SENT
   // The type and frame number of each record are read as the bridge takes
