@@ -184,6 +184,8 @@ module frame_ring #(
   logic        write_granted;
   logic        write_end;                       // last pop of the page
   logic        write_from_fifo;                 // past the three header words
+  logic        feeding;                         // burst words come from the row FIFO
+  (* keep *) logic taking;                      // header, discard or record skip
   logic        marking;                         // page of a row that never arrived
   page_t       write_address;
   logic        write_armed;
@@ -233,9 +235,22 @@ module frame_ring #(
   // The first three words come from the header registers, the rest straight
   // from the row FIFO.
   assign wr_data   = marking ? '0 : write_from_fifo ? rec_data : head[write_index[1:0]];
-  assign rec_ready = (writer == W_HEAD) || (writer == W_DISCARD)
-                   || (writer == W_WAIT && rec_valid && !rec_first)
-                   || (writer == W_BURST && wr_pop && write_from_fifo && !write_broken);
+  assign taking    = (writer == W_HEAD) || (writer == W_DISCARD) || (writer == W_WAIT && rec_valid && !rec_first);
+  assign rec_ready = taking || (wr_pop && feeding);
+
+  // BURST FEED
+  // A register for writer == W_BURST && write_from_fifo && !write_broken,
+  // set from the next values of the three. The write pop then meets only
+  // this flag and the kept term of the other states on its way into the row
+  // FIFO, whose pop it is.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      feeding <= 1'b0;
+    else if (writer != W_BURST)
+      feeding <= 1'b0;
+    else if (wr_pop)
+      feeding <= !write_end && (write_from_fifo || write_index == 10'd2)
+                 && !write_broken && !(write_from_fifo && (!rec_valid || rec_last != write_end));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -130,7 +130,7 @@ module row_fifo (
   // so rd_ready only moves the queue and never reaches the RAM address. The
   // RAM output goes into a register placed next to it, because the block
   // RAM's clock to output leaves no time for a longer route. A fetch is
-  // allowed while an entry is unclaimed, and a popped entry is refilled four
+  // allowed while an entry is unclaimed, and a popped entry is refilled five
   // clocks later.
   localparam int QUEUE = 8;
 
@@ -144,7 +144,7 @@ module row_fifo (
   logic        credit_ok;
   logic        fetched, fetched_first, fetched_last;
   logic        staged, staged_first, staged_last;
-  logic        pop;
+  logic        pop, popped;
   slot_t       queue_head, queue_next, queue_tail;
 
   logic [31:0] queue_word  [QUEUE];
@@ -157,6 +157,31 @@ module row_fifo (
   assign load       = next_valid & (~fetch_more | (fetch & fetch_last));
   assign fetch      = fetch_more & credit_ok;
   assign pop        = rd_valid & rd_ready;
+
+  // POP CANDIDATES
+  // The pop comes late from the controller's write pop through the writer.
+  // Each register it moves takes one of two values prepared from registers
+  // alone, and keep stops synthesis from folding the pop back into their
+  // logic, so the pop passes one LUT. Credit comes back from the registered
+  // pop, so a pop reaches no fetch logic.
+  (* keep *) logic [3:0] queued_if_pop, queued_if_hold;
+  (* keep *) logic       valid_if_pop, valid_if_hold;
+  (* keep *) logic       first_if_pop, first_if_hold, last_if_pop, last_if_hold;
+  (* keep *) slot_t      next_if_pop;
+
+  always_comb begin
+    queued_if_hold = queued + 4'(staged);
+    queued_if_pop  = queued_if_hold - 4'd1;
+    valid_if_hold  = staged || queued != '0;
+    valid_if_pop   = staged || queued > 4'd1;
+
+    // head flags, from the entry behind the head or from the staged word
+    first_if_pop  = queued > 4'd1 ? queue_first[queue_next] : staged_first;
+    last_if_pop   = queued > 4'd1 ? queue_last[queue_next] : staged_last;
+    first_if_hold = queued == '0 ? staged_first : rd_first;
+    last_if_hold  = queued == '0 ? staged_last : rd_last;
+    next_if_pop   = queue_next + 1'b1;
+  end
 
   always_ff @(posedge sdram_clk or posedge sdram_hold)
     if (sdram_hold) begin
@@ -176,6 +201,7 @@ module row_fifo (
       staged        <= 1'b0;
       staged_first  <= 1'b0;
       staged_last   <= 1'b0;
+      popped        <= 1'b0;
       queued        <= '0;
       queue_head    <= '0;
       queue_next    <= slot_t'(1);
@@ -213,28 +239,20 @@ module row_fifo (
       staged_first  <= fetched_first;
       staged_last   <= fetched_last;
 
-      // The pop arrives late from the frame writer, so every flag below is
-      // written with the pop as the last select.
-      credit    <= credit - 4'(fetch) + 4'(pop);
-      credit_ok <= pop || credit != 4'(fetch);
+      popped    <= pop;
+      credit    <= credit - 4'(fetch) + 4'(popped);
+      credit_ok <= popped || credit != 4'(fetch);
 
       // queue
       if (staged) queue_tail <= queue_tail + 1'b1;
       if (pop) begin
         queue_head <= queue_next;
-        queue_next <= queue_next + 1'b1;
+        queue_next <= next_if_pop;
       end
-      queued   <= queued + 4'(staged) - 4'(pop);
-      rd_valid <= staged || queued > 4'd1 || (queued == 4'd1 && !pop);
-
-      // head flags, from the entry behind the head or from the staged word
-      if (pop && queued > 4'd1) begin
-        rd_first <= queue_first[queue_next];
-        rd_last  <= queue_last[queue_next];
-      end else if ((pop && queued == 4'd1) || (!pop && queued == '0)) begin
-        rd_first <= staged_first;
-        rd_last  <= staged_last;
-      end
+      queued   <= pop ? queued_if_pop : queued_if_hold;
+      rd_valid <= pop ? valid_if_pop : valid_if_hold;
+      rd_first <= pop ? first_if_pop : first_if_hold;
+      rd_last  <= pop ? last_if_pop : last_if_hold;
     end
 
   always_ff @(posedge sdram_clk)

@@ -103,8 +103,14 @@ down and raises a registered tick, so the owed count only steps by one.
 
 The write pop (``wr_pop``) is a register, set a clock ahead from the next
 state of the controller, because it travels through the writer into the row
-FIFO queue. The unit testbench checks it against the decode of the state in
-every clock.
+FIFO queue. The writer keeps a register of its own for the burst clocks that
+take words from the row FIFO (``feeding``), set from its next state, so the
+pop meets two LUTs between ``wr_pop`` and any queue register: the row FIFO's
+pop, and a select between two values of each register prepared from
+registers alone. The credit of the queue's fetches comes back from the pop a
+clock later, so a popped entry is refilled five clocks after the pop, which
+the eight entries cover at one word per clock. The unit testbench checks
+``wr_pop`` and ``feeding`` against the decode of their states in every clock.
 
 Every timing figure is a parameter of ``sdram_ctrl``. All of them are assumed
 figures of a common -7 grade 32-bit part until the board's part is fixed.
@@ -641,8 +647,9 @@ trailers received in that numbering. The bench checks the following.
   everything committed after it arrives.
 * The SDRAM model stops the run on any timing or state violation, and the
   bench stops it if the FPGA and the SDRAM drive DQ together.
-* In every clock the controller's registered write pop equals the decode of
-  its state, and the IN FIFO refuses a word only while a reset holds it.
+* In every clock the controller's registered write pop and the writer's
+  burst feed flag equal the decodes of their states, and the IN FIFO refuses
+  a word only while a reset holds it.
 
 ``tests/unit/cdc/run.sh`` runs two ``async_fifo`` (LUT RAM and EBR), a
 ``gray_sync`` and a ``pulse_sync`` between two clocks whose periods drift

@@ -96,6 +96,13 @@ module tb_sdram;
     if (!rst && dut.ring.controller.wr_pop != decoded) fail("write pop differs from the controller state");
   end
 
+  // The writer's burst feed flag is set a clock ahead in the same way.
+  always @(posedge clk) begin
+    bit decoded;
+    decoded = dut.ring.writer.name() == "W_BURST" && dut.ring.write_from_fifo && !dut.ring.write_broken;
+    if (!rst && dut.ring.feeding != decoded) fail("burst feed differs from the writer state");
+  end
+
   // ROW FIFO FLAG TIMING
   // The flags of each side of the row FIFO, and the lost-frame count, may
   // change only on an edge of their own clock or at the rise of their own
