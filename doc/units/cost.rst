@@ -219,7 +219,12 @@ the unit, and the read base of each phase, from the window offset, goes
 into a register. A word written while the datapath reads another can only
 happen while ``ready`` is low, so this memory also carries ``no_rw_check``.
 The plan restarts whenever the offset or step register differs from the one
-it was made with, and ``ready`` is low until it is done.
+it was made with, and ``ready`` is low until it is done. The compare is
+registered before the sequencer acts on it, because its result enables every
+register of the sequencer, so a plan after a register change starts one clock
+later than the plan after a reset. The last store of a plan still takes the
+compare itself, so ``ready`` never rises on a plan whose inputs have changed.
+The cost bench measures the clocks from a reset.
 
 .. list-table::
    :header-rows: 1

@@ -74,10 +74,12 @@ clock late, which is safe because the reader never fills the FIFO, so it only
 falls while a reset holds the crossing and the reader then abandons the
 page. On the USB side each word leaving the crossing RAM is registered
 before the header decode and the record buffer use it, and the bridge takes
-words from a two-register skid stage after the record buffer, not from the
-buffer RAM's output (5 ns from the clock). The buffer RAM is read only while
-the stage's spare register is empty, so its read address waits on no input of
-the bridge, and a word per clock still passes.
+words from a two-entry register queue after the record buffer, not from the
+buffer RAM's output (5 ns from the clock). The buffer RAM is read into the
+queue while it holds fewer than two words, so its read address and the
+queue's write enables wait on no input of the bridge. The bridge's ready
+reaches only the queue's count, its read select and ``usb_valid``, and a word
+per clock still passes.
 
 Reader and writer requests alternate page by page when both are waiting, and
 a due refresh is issued between pages. The arbiter takes one decision per

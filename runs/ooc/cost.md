@@ -391,3 +391,30 @@ change, but they are timed like the datapath. Seed 2 keeps 0.50 ns of
 margin, so seeds 3 and 4 were run. A `keep` attribute on the register does
 not stop the merge in yosys 0.69 (checked on a small case), and the
 registers were left as they are.
+
+## Registered plan compare
+
+Seed 2 of place-and-route run 21 (RTL of d64e132) missed the core clock at
+67.95 MHz on the narrow plan's compare of the active offset with its copy,
+which enabled the registers of its sequencer across the pair unit (14.72 ns,
+12.39 ns of routing, the last net 1.54 ns into the `position` enable). The
+change of 0f7fbb6, applied again in 639ef8b, registers the compare, so the
+sequencer's enables come from local registers. Counted on the full
+synthesized netlist, the active registers reached the plan's enables through
+9 LUT and carry levels at b055c3c; at d95c64f they reach only the compare
+register and `ready` (5 and 6 levels into one D input each).
+
+One pair unit alone at 100 MHz (`scripts/ooc.sh pair_cost 100 1`, the list
+of run 12 without `cost_volume.sv`), d95c64f: 121.02 MHz, 12,126
+TRELLIS_COMB, 13,792 FF, its worst path in an interpolation lane
+(`g_lane[15].u_parabola.cost`, 8.26 ns). The plan alone
+(`scripts/ooc.sh cost_plan 100 1 rtl/alphard_pkg.sv rtl/cost_pkg.sv
+rtl/cost_plan.sv`) gives 153.26 MHz at d95c64f and 153.89 MHz at b055c3c,
+because ports are not timed out of context and the compare starts at a
+port. The cost bench passes on 639ef8b (eight cases at 70 and seven at 64),
+with the plan ready 443 and 491 clocks after reset as before.
+
+A `keep` attribute on the `always_ff` of a register, not on the variable,
+does stop yosys 0.69 from merging two copies with the same input (checked on
+a small case: six flip-flops became four with it, two without it). An
+unmarked third copy is still merged into a marked one.

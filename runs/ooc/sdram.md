@@ -331,3 +331,55 @@ address enable from its write pop decode (5.64 ns, 1.50 ns of logic).
 Out of context the ring's copies are free, because their fixed slices only
 make sense beside the SDRAM pins, so these runs do not show the placement
 half of the change.
+
+## Row FIFO pop in two LUTs, IN FIFO output queue
+
+Seed 2 of place-and-route run 21 (RTL of d64e132) missed the sdram clock at
+118.53 MHz. The path ran from the controller's registered write pop through
+the writer's `rec_ready` into the row FIFO's pop, and from there through
+three more LUTs into the queue registers, with 6.73 of its 8.44 ns in
+routing:
+
+    clk-to-q  0.46  0.46 Source ring.ring.controller.wr_pop_TRELLIS_FF_Q.Q
+    routing   2.18  2.64 Net ring.ring.close_trailer_..._C[2] (70,93) -> (108,92)
+    logic     0.21  4.44 Source ring.rows.pop_LUT4_Z.F
+    routing   1.96  6.39 Net ring.rows.pop (111,92) -> (75,93)
+    setup     0.00  8.44 Source ring.rows.pop_LUT4_D_B_LUT4_B_Z_TRELLIS_FF_Q.DI
+
+Commit d95c64f cuts the LUTs between `wr_pop` and the queue from five to two:
+
+* The writer keeps a register `feeding` for the burst clocks that take words
+  from the row FIFO (`W_BURST`, past the header, page not broken), set from
+  the next values of the three, and a kept decode of its other taking
+  states. `rec_ready` is then one LUT of `wr_pop`.
+* Each register that the pop moves (count, valid, first, last, head and next
+  pointers) selects between two values prepared from registers alone. A
+  `keep` on those values stops synthesis from folding the pop back into
+  their logic.
+* The fetch credit comes back from the pop a clock later, so the pop reaches
+  no fetch logic. A popped entry is refilled five clocks after the pop
+  instead of four, inside the eight entries, so a word per clock still
+  passes.
+
+The IN FIFO change of 0f7fbb6, taken back in 2523924 and applied again in
+639ef8b, replaces the skid stage (72 flip-flops on one enable from the
+bridge's ready) with a two-entry register queue, whose count, read select
+and `usb_valid` are the only registers the ready reaches.
+
+LUT levels counted on the full synthesized netlist, and `sdram_ring` out of
+context at 167 MHz (seed 1, file list of the previous section):
+
+| RTL | LUTs, `wr_pop` to row FIFO | LUTs, bridge `tx_tail` to IN FIFO | `clk` | usb clock | core clock | TRELLIS_COMB | FF |
+|---|---|---|---|---|---|---|---|
+| b055c3c (release 2.0) | 6 | 8, into a 72-bit enable | 173.88 MHz | 139.06 MHz | 122.09 MHz | 2,585 | 1,892 |
+| d95c64f | 2 | 8, into four flip-flops | 172.71 MHz | 140.71 MHz | 122.32 MHz | 2,609 | 1,825 |
+
+Out of context the pop's route is short, so neither run's worst `clk` path
+is on it: b055c3c ends in the reader's snapshot (`snap_done`) and d95c64f in
+the reader's frame check (`frame_good`, 5.79 ns from `dq_read`). The
+figures stay a quarter to a third above every clock. The SDRAM bench passes
+on d95c64f and checks `feeding` against the writer's decode in every clock;
+the check fails when `feeding` ignores the page end. The bench never reaches
+a broken page that is followed by good words, so a `feeding` that ignores a
+broken page passes it. Only one seed was placed, and the full-device effect
+rests on seed 2 of the next run.
