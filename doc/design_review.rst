@@ -418,10 +418,11 @@ plan's text.
        zero offset and a unit step, 69 with the production calibration and
        75 at 70 hypotheses.
      - high
-     - Check 3 of the winner (engine specification, "Range limits"): a pixel
-       is invalid when no usable pair reaches every hypothesis at its
-       column, counted with the invalid pixels. Built at both hypothesis
-       counts.
+     - Check 3 of the winner: a pixel is invalid when no usable pair
+       reaches every hypothesis at its column, counted with the invalid
+       pixels. Built at both hypothesis counts as two column limits per
+       pair, and since release 2.1 decided from the availability of every
+       hypothesis (engine specification, "Full range").
      - ``model/tests/test_range.py`` (both partners lost, at 64 and 70 in
        the model), top-level case ``top_truncated_range_h24`` (at 70 since
        commit 1fe50ef, at 64 in release 1.1), the winner bench, and the

@@ -45,8 +45,11 @@ Stages
      - records that the frame ring sends, with skip marks for rows that never
        arrived, and the lost-frame count from the trailers the bridge took
    * - ``calib``
-     - ``calibrate(rig)``, ``check(regs)``, ``schedule(regs)``
-     - register set from a rig, refusal of a set that breaks a rule
+     - ``calibrate(rig)``, ``check(regs)``, ``schedule(regs)``,
+       ``reach_limits(regs, pair)``, ``lost_partner_bands(regs)``
+     - register set from a rig, refusal of a set that breaks a rule, the
+       geometric reach of a pair and the band that check 3 rejects with a
+       partner lost
    * - ``render``
      - ``render(rig, scene, H)``
      - three 10-bit raw frames, ground truth and occlusion mask
@@ -73,7 +76,9 @@ All commands run from the repository root with ``PYTHONPATH=model``.
        replaces the case's count, for benches built at the 64-hypothesis
        option
    * - ``python3 -m alphard.calib RIG.json --out regs.json [--height H --crop-top R] [--hypotheses NH]``
-     - register set from a rig; exit status 1 and a message on refusal
+     - register set from a rig; exit status 1 and a message on refusal.
+       The summary line gives the columns that check 3 rejects with the
+       narrow or the wide view lost
    * - ``python3 -m alphard.accuracy [CASES] --out build/model/accuracy [--set NAME=VALUE] [--hypotheses 64]``
      - full-size accuracy runs at 70 hypotheses, the docking scenes included
        (``make accuracy``); exit status 1 when any scene misses a bar.
@@ -134,7 +139,8 @@ A case is a JSON file in ``tests/cases/``. The rig files in the same folder
      - list of frames, each with ``writes``, ``events`` and ``dropped_rows``
    * - ``range_band``
      - top-level cases only: ``rows``, the number of depth rows with pixels
-       outside the range limits that the testbench check must find
+       outside the geometric reach of the usable pairs that the testbench
+       check must find
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +408,6 @@ valid, non-occluded pixels within one step of ground truth
 pixels of the frame, borders included. Scenes with a partner lost are
 judged alone against both bars and kept out of the overall figure of the
 proof scenes. Each has a further row for its edge band, the pixels off the
-border that no usable pair reaches at every hypothesis. A scene with more
+border outside the geometric reach of every usable pair. A scene with more
 than 1,000 pixels beyond 62.5 steps, where the 64-hypothesis range ends, gets
 a row for them as well.

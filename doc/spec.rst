@@ -431,9 +431,10 @@ invalid when any of the following holds.
 1. The reference window is not usable. This covers ``x < 3``,
    ``x > W - 4``, ``y < 3``, ``y > H - 4``, a reference row that is not
    usable, and any invalid rectified reference pixel in the 7x7 window.
-2. ``avail(x, w) = 0``.
-3. Truncated range. No usable pair reaches every hypothesis at ``x`` (see
-   Range limits).
+2. ``avail(x, w) = 0``. Every pixel that fails this check also fails
+   check 3, so the RTL has no logic of its own for it.
+3. Short range. ``avail(x, h) = 0`` for some hypothesis ``h`` of
+   ``0 .. NH - 1`` (see Full range).
 4. ``w = 0`` or ``w = NH - 1``.
 5. Uniqueness. With ``e = EXCL_k`` (a per-pair register that the calibration
    tool sets to ``min(255, ceil(256 / s_k))``, the number of hypotheses per
@@ -442,40 +443,92 @@ invalid when any of the following holds.
    The pixel fails when ``64 * S2 <= UNIQ_RATIO * S(w)``.
 6. Injective check, below.
 
-Range limits
-~~~~~~~~~~~~
+Full range
+~~~~~~~~~~
 
-Pair ``k`` reaches every hypothesis at column ``x`` when the three SADs of
-every hypothesis lie inside the image, which is the case for
+A hypothesis that no usable pair can score carries ``C = 255`` into the
+SGM. Where such hypotheses exist at a pixel, the argmin can only choose among
+the others, and a near object whose true hypothesis is missing would leave
+valid at a false, usually far, match. For the robot's stop logic that is the
+worst outcome, so check 3 rejects every pixel whose range is not complete:
+
+::
+
+   full_range(x, y) = AND over h = 0 .. NH - 1 of avail(x, y, h)
+
+``avail`` is the bit of the cost combination, so a hypothesis counts as
+available when either usable pair has all three SADs of it. The rule covers
+every cause of a missing hypothesis in the same way:
+
+* the partner window of a far-shifted hypothesis leaves the image near an
+  edge,
+* the partner window touches a rectified partner pixel that is invalid,
+  because its raw coordinate lies outside the raw image or the promised
+  reach,
+* the pair is not usable for the row (a lost partner, or partner rows that
+  are not usable).
+
+The cost volume forms the bit. In each of the three clocks of a pixel it
+ANDs the ``avail`` lanes of that clock's group of hypotheses, and it ANDs
+the three groups into ``full_range``, which leaves with the pixel's cost.
+The bit travels beside the cost through the SGM on its side band, delayed by
+exactly the SGM's latency, and the winner takes it into the pixel's context
+with the window bit of check 1. Per-hypothesis ``avail`` does not go past
+the cost volume.
+
+A pixel rejected by check 3 is an ordinary invalid pixel. Its depth word
+has the valid bit clear (the degraded bit still follows the row), it makes
+no claim in the injective check, and it counts in the row header's invalid
+count, in the trailer and in ``INVALID_PIXELS`` like every other invalid
+pixel. No register, field or flag is added for it.
+
+Release 2.0 decided check 3 from two column limits per usable pair, the
+geometric reach below. That rule missed the second cause above: inside the
+limits a hypothesis can still be unavailable, and with the other partner
+lost, or unavailable at the same hypothesis, a far false match stayed
+valid. Compared with release 2.0 the host therefore sees more invalid pixels
+where a partner window touches an invalid rectified pixel of a pair that
+would otherwise carry the hypothesis. That happens with strong distortion,
+with a cropped partner image and in short frames, whose rectified rows near
+the top and bottom map partly outside the raw rows of the frame. A pixel
+that now fails check 3 makes no claim, so a pixel that lost its column to
+it in release 2.0 can now stay valid. With the
+production rig at full height every rectified pixel of the three views lies
+inside its raw image, and the invalid pixels do not change. Availability is
+also taken per hypothesis over both pairs, so a column at which each pair
+covers part of the range and the two together cover all of it now keeps its
+depth, where release 2.0 rejected it. With the offset signs that the
+calibration tool enforces (below) no such column exists, so both rules agree
+wherever every rectified partner pixel is valid.
+
+Geometric reach
+~~~~~~~~~~~~~~~
+
+When every rectified partner pixel is valid, pair ``k`` is available at
+every hypothesis at column ``x`` exactly when the three SADs of every
+hypothesis lie inside the image, which is the case for
 
 ``x_lo_k <= x <= x_hi_k`` with ``x_lo_k = 4 - min over h of m_k(h)`` and
 ``x_hi_k = W - 5 - max over h of m_k(h)``
 
-The minimum and maximum are ``m_k(0)`` and ``m_k(NH - 1)`` in the order set by
-``sigma``. The limits are fixed per pair and frame, and each pixel needs two
-compares per pair. Outside them the pair's costs of the far-shifted
-hypotheses are unavailable and read as 255, so when the other pair is not
-usable the argmin can only pick a false match among the remaining
-hypotheses. Such a pixel would leave valid at a far depth for a near
-object, and check 3 makes it invalid instead. Its pixels are counted with
-the invalid pixels of the row and the frame.
+The minimum and maximum are ``m_k(0)`` and ``m_k(NH - 1)`` in the order set
+by ``sigma``. The engine does not use these limits. The calibration tool
+computes them to predict the band that check 3 rejects when a partner is
+lost, and the testbenches use them to find the band.
 
 With both pairs usable and calibrated offsets (``o_narrow >= 0 >= o_wide``)
 the narrow pair reaches every hypothesis near the left edge and the wide pair
-near the right edge, so the check removes at most the border columns
+near the right edge, so check 3 removes at most the border columns
 ``x = 3`` (when ``m_narrow(0) = 0``, that is ``o_narrow < 128``) and
-``x = W - 4`` (when ``m_wide(0) = 0``, that is ``o_wide >= -128``). When one partner is lost, the band at the edge towards
-which the remaining partner shifts is invalid. Inside the 3-column border it
-holds ``1 + |m_k(NH - 1)|`` columns, 70 at ``o_k = 0`` and ``s_k = 256``,
-and 75 for a wide pair at ``o_wide = -1404`` and ``s_wide = 256`` (64 and
-69 at 64 hypotheses). At the other edge the border column
-is lost as well when ``m_k(0) = 0``.
-
-Rule 3 needs each usable pair to reach every hypothesis on its own. A rig
-whose two pairs each reach only part of the range at one column, together
-covering it, is rejected there as well. This needs ``o_narrow < o_wide``,
-so a negative narrow or a positive wide offset, and the calibration tool
-refuses a rig that would give either.
+``x = W - 4`` (when ``m_wide(0) = 0``, that is ``o_wide >= -128``). When one
+partner is lost, the band at the edge towards which the remaining partner
+shifts is invalid. Inside the 3-column border it holds
+``1 + |m_k(NH - 1)|`` columns, 70 at ``o_k = 0`` and ``s_k = 256``, and 75
+for a wide pair at ``o_wide = -1404`` and ``s_wide = 256`` (64 and 69 at 64
+hypotheses). At the other edge the border column is lost as well when
+``m_k(0) = 0``. The calibration tool refuses ``o_narrow < 0`` or
+``o_wide > 0`` (a negative ``rho0``), because the edge coverage with both
+pairs live and the band figures above assume these signs.
 
 Injective check
 ~~~~~~~~~~~~~~~
@@ -796,7 +849,7 @@ these checks back up the step rule rather than add to it.
      - ``NH - 1`` or more
      - 63
      - 69
-   * - Range-limit band with one partner lost
+   * - Check 3 band with one partner lost (geometric reach)
      - ``1 + |m_k(NH - 1)|`` columns, at ``o_k = 0``, ``s_k = 256`` and at
        ``o_wide = -1404``, ``s_wide = 256``
      - 64, 69

@@ -330,7 +330,8 @@ module alphard_top
   logic [COL_BITS-1:0]                   cost_x;
   logic [ROW_BITS-1:0]                   cost_y;
   logic [NUM_HYPOTHESES*COST_BITS-1:0]   cost;
-  logic [NUM_HYPOTHESES-1:0]             cost_pair, cost_avail;
+  logic [NUM_HYPOTHESES-1:0]             cost_pair;
+  logic                                  cost_full_range;
   logic [7:0]                            cost_ref_pixel;
   logic                                  cost_refwin_ok;
   logic [2:0]                            cost_row_flags;
@@ -340,18 +341,19 @@ module alphard_top
     .rect_valid(pix_valid[VIEW_REF]), .rect_x(pix_x[VIEW_REF]), .rect_row(pix_row[VIEW_REF]), .rect_pix(pix),
     .depth_start, .depth_row, .ref_usable, .narrow_usable, .wide_usable,
     .offset_narrow, .offset_wide, .step_narrow, .step_wide, .cost_shift, .narrow_bias, .frame_height,
-    .cost_valid, .cost_x, .cost_y, .cost, .cost_pair, .cost_avail,
+    .cost_valid, .cost_x, .cost_y, .cost, .cost_pair, .cost_avail(), .full_range(cost_full_range),
     .ref_pixel(cost_ref_pixel), .refwin_ok(cost_refwin_ok), .row_flags(cost_row_flags)
   );
 
   // AGGREGATION
-  localparam int SIDE_BITS = 2 * NUM_HYPOTHESES + 8 + 1 + 3;
+  localparam int SIDE_BITS = NUM_HYPOTHESES + 1 + 8 + 1 + 3;
 
   logic                                 sum_valid;
   logic [COL_BITS-1:0]                  sum_x;
   logic [ROW_BITS-1:0]                  sum_y;
   logic [NUM_HYPOTHESES*SUM_BITS-1:0]   sum;
-  logic [NUM_HYPOTHESES-1:0]            sum_pair, sum_avail;
+  logic [NUM_HYPOTHESES-1:0]            sum_pair;
+  logic                                 sum_full_range;
   logic [7:0]                           sum_ref_pixel;
   logic                                 sum_refwin_ok;
   logic [2:0]                           sum_row_flags;
@@ -359,9 +361,9 @@ module alphard_top
   sgm #(.SIDE_BITS(SIDE_BITS)) aggregate (
     .clk(clk_core), .rst(rst_leaf[LEAF_SGM]), .p1, .p2,
     .in_valid(cost_valid), .in_x(cost_x), .in_y(cost_y), .in_cost(cost),
-    .in_side({cost_row_flags, cost_refwin_ok, cost_ref_pixel, cost_avail, cost_pair}),
+    .in_side({cost_row_flags, cost_refwin_ok, cost_ref_pixel, cost_full_range, cost_pair}),
     .out_valid(sum_valid), .out_x(sum_x), .out_y(sum_y), .out_sum(sum),
-    .out_side({sum_row_flags, sum_refwin_ok, sum_ref_pixel, sum_avail, sum_pair})
+    .out_side({sum_row_flags, sum_refwin_ok, sum_ref_pixel, sum_full_range, sum_pair})
   );
 
   // WINNER AND VALIDITY
@@ -373,7 +375,7 @@ module alphard_top
 
   winner select (
     .clk(clk_core), .rst(rst_leaf[LEAF_WINNER]),
-    .sum_valid, .sum_x, .sum_y, .sum, .sum_pair, .sum_avail, .sum_ref_pixel, .sum_refwin_ok, .sum_row_flags,
+    .sum_valid, .sum_x, .sum_y, .sum, .sum_pair, .sum_full_range, .sum_ref_pixel, .sum_refwin_ok, .sum_row_flags,
     .uniq_ratio, .inj_tol, .excl_narrow, .excl_wide, .offset_narrow, .offset_wide, .step_narrow, .step_wide,
     .depth_valid, .depth_x, .depth_y, .depth_word, .depth_ref_pixel
   );

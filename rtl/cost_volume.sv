@@ -27,6 +27,7 @@ module cost_volume
   output logic [ROW_BITS-1:0] cost_y,
   output logic [NUM_HYPOTHESES*COST_BITS-1:0] cost,
   output logic [NUM_HYPOTHESES-1:0] cost_pair, cost_avail,
+  output logic full_range,
   output logic [7:0] ref_pixel,
   output logic refwin_ok,
   output logic [2:0] row_flags
@@ -212,9 +213,13 @@ module cost_volume
   logic [1:0] group;
   assign group = 2'((int'(phase) + 3 - PAIR_LATENCY % 3) % 3);
 
+  logic range_so_far;                         // groups 0 and 1 of the pixel fully available
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < 3; g++) begin
       if (group == 2'(g)) begin
+        logic group_full;
+        group_full = 1'b1;
         for (int l = 0; l < group_size(g); l++) begin
           logic  narrow_ok, wide_ok, wide_wins;
           cost_t narrow_value, wide_value;
@@ -227,7 +232,15 @@ module cost_volume
             wide_wins ? wide_value : narrow_ok ? narrow_value : 8'(COST_MAX);
           cost_pair[group_first(g) + l]  <= wide_wins;
           cost_avail[group_first(g) + l] <= narrow_ok || wide_ok;
+          group_full &= narrow_ok || wide_ok;
         end
+
+        // FULL RANGE
+        // Group 2 closes a pixel in the clock before its cost leaves, so the
+        // bit is registered with the last group's lanes.
+        if (g == 0)      range_so_far <= group_full;
+        else if (g == 1) range_so_far <= range_so_far && group_full;
+        else             full_range   <= range_so_far && group_full;
       end
     end
   end

@@ -7,7 +7,8 @@ module winner
   input  logic [COL_BITS-1:0] sum_x,
   input  logic [ROW_BITS-1:0] sum_y,
   input  logic [NUM_HYPOTHESES*SUM_BITS-1:0] sum,
-  input  logic [NUM_HYPOTHESES-1:0] sum_pair, sum_avail,
+  input  logic [NUM_HYPOTHESES-1:0] sum_pair,
+  input  logic sum_full_range,
   input  logic [7:0] sum_ref_pixel,
   input  logic sum_refwin_ok,
   input  logic [2:0] sum_row_flags,
@@ -24,7 +25,7 @@ module winner
   localparam int NH         = NUM_HYPOTHESES;
   localparam int SB         = SUM_BITS;
   localparam int GROUP      = (NH + 2) / 3;              // lanes looked at per clock
-  localparam int LANE_BITS  = SB + 2;                    // {avail, pair, S}
+  localparam int LANE_BITS  = SB + 1;                    // {pair, S}
   localparam int INDEX_BITS = $clog2(GROUP);
   localparam int HB         = HYP_BITS;
   localparam int BOUND_BITS = 11;                        // signed hypothesis bounds of the scan
@@ -71,48 +72,6 @@ module winner
 
   assign at[0] = sum_valid;
 
-  // RANGE LIMITS
-  // Pair k reaches every hypothesis at x when x + m_min - 4 >= 0 and x + m_max - (W - 4) < 0.
-  // The constants fold into the rounding of m = (p + 128) >>> 8, so each term is one sum of the
-  // partner position of the nearest or farthest hypothesis, and a pixel tests the signs of its
-  // four sums with x. Offsets and steps hold still through a frame, so the terms follow them
-  // two clocks late.
-  localparam int FAR        = NH - 1;
-  localparam int TERM_BITS  = COL_BITS + 1;
-  localparam logic signed [18:0] LOW_BIAS  = 19'(128 - 256 * 4);
-  localparam logic signed [18:0] HIGH_BIAS = 19'(128 - 256 * (IMAGE_WIDTH - 4));
-  localparam logic signed [8:0] BACK_STEPS = 9'(-FAR);
-
-  logic signed [17:0]          far_narrow, far_wide;    // p(NH - 1) - o, F s and -F s
-  logic signed [TERM_BITS-1:0] narrow_low, narrow_high, wide_low, wide_high;
-
-  function automatic logic signed [TERM_BITS-1:0] term(logic [15:0] offset, logic signed [17:0] far,
-                                                       logic signed [18:0] bias);
-    logic signed [18:0] position;
-    position = 19'($signed(offset)) + 19'(far) + bias;
-    return TERM_BITS'(position >>> 8);
-  endfunction
-
-  always_ff @(posedge clk) begin
-    far_narrow  <= 18'(FAR * step_narrow);
-    far_wide    <= $signed({1'b0, step_wide}) * BACK_STEPS;
-    narrow_low  <= term(offset_narrow, '0, LOW_BIAS);
-    narrow_high <= term(offset_narrow, far_narrow, HIGH_BIAS);
-    wide_low    <= term(offset_wide, far_wide, LOW_BIAS);
-    wide_high   <= term(offset_wide, '0, HIGH_BIAS);
-  end
-
-  logic [4*TERM_BITS-1:0] reach_sum;
-  logic                   narrow_reach, wide_reach;
-
-  winner_add_chain #(.SEGMENTS(4), .BITS(TERM_BITS)) limits (
-    .a({4{TERM_BITS'(sum_x)}}), .b({wide_high, wide_low, narrow_high, narrow_low}), .subtract(4'b0000),
-    .sum(reach_sum)
-  );
-
-  assign narrow_reach = !reach_sum[TERM_BITS-1] && reach_sum[2*TERM_BITS-1];
-  assign wide_reach   = !reach_sum[3*TERM_BITS-1] && reach_sum[4*TERM_BITS-1];
-
   // PIXEL CONTEXT
   // Copied every three clocks so that the copy of stage 3m holds during clocks 3m+1 to 3m+3
   typedef struct packed {
@@ -120,7 +79,7 @@ module winner
     logic [ROW_BITS-1:0] y;
     logic [7:0]          ref_pixel;
     logic                window_ok;
-    logic                reach;          // a usable pair reaches every hypothesis
+    logic                full_range;     // some usable pair available at every hypothesis
     logic                degraded;
   } context_t;
 
@@ -130,7 +89,7 @@ module winner
   context_t context_copy [CONTEXT_COPIES];
 
   assign context_in = '{x: sum_x, y: sum_y, ref_pixel: sum_ref_pixel, window_ok: sum_refwin_ok,
-                        reach: (sum_row_flags[1] && narrow_reach) || (sum_row_flags[2] && wide_reach),
+                        full_range: sum_full_range,
                         degraded: sum_row_flags[0] && (sum_row_flags[1] ^ sum_row_flags[2])};
 
   always_ff @(posedge clk) begin
@@ -147,7 +106,7 @@ module winner
   logic [GROUP*LANE_BITS-1:0] group1, group2;
 
   function automatic logic [LANE_BITS-1:0] lane_of(int h);
-    return {sum_avail[h], sum_pair[h], sum[h*SB +: SB]};
+    return {sum_pair[h], sum[h*SB +: SB]};
   endfunction
 
   for (genvar i = 0; i < GROUP; i++) begin : lane
@@ -164,7 +123,7 @@ module winner
       end
     end else begin : pad_lane
       // Past the last hypothesis: the largest S with the highest index, so it never wins
-      assign group2[i*LANE_BITS +: LANE_BITS] = {2'b00, at[2] ? SUM_MAX : SB'(0)};
+      assign group2[i*LANE_BITS +: LANE_BITS] = {1'b0, at[2] ? SUM_MAX : SB'(0)};
     end
 
     assign stream[i*LANE_BITS +: LANE_BITS] = (at[0] ? lane_of(i) : '0) | group1[i*LANE_BITS +: LANE_BITS]
@@ -173,16 +132,16 @@ module winner
 
   // WINNER
   logic [SB-1:0]         group_score;
-  logic [1:0]            group_tag;
+  logic                  group_tag;
   logic [INDEX_BITS-1:0] group_index;
 
-  winner_argmin #(.LANES(GROUP), .VALUE_BITS(SB), .TAG_BITS(2)) argmin (
+  winner_argmin #(.LANES(GROUP), .VALUE_BITS(SB), .TAG_BITS(1)) argmin (
     .clk, .lanes(stream), .value(group_score), .tag(group_tag), .index(group_index)
   );
 
   logic [SB-1:0]         best_score;
   logic [HB-1:0]         best_h;
-  logic                  best_pair, best_avail;
+  logic                  best_pair;
   logic [1:0]            best_group;
   logic [INDEX_BITS-1:0] best_index;
   logic [1:0]            group_number;
@@ -196,7 +155,7 @@ module winner
     if (at[TREE_LATENCY] || ((at[TREE_LATENCY+1] || at[TREE_LATENCY+2]) && below(group_score, best_score))) begin
       best_score                <= group_score;
       best_h                    <= group_base + HB'(group_index);
-      {best_avail, best_pair}   <= group_tag;
+      best_pair                 <= group_tag;
       best_group                <= group_number;
       best_index                <= group_index;
     end
@@ -205,7 +164,6 @@ module winner
     logic [HB-1:0] w;
     logic [SB-1:0] score;
     logic          pair;
-    logic          avail;
   } winner_t;
 
   localparam int WINNER_COPIES = (CLAIM - FINAL) / 3 + 1;
@@ -213,7 +171,7 @@ module winner
   winner_t winner_copy [WINNER_COPIES];                  // copy m holds during FINAL+3m+1 .. +3
 
   always_ff @(posedge clk) begin
-    if (at[FINAL]) winner_copy[0] <= '{w: best_h, score: best_score, pair: best_pair, avail: best_avail};
+    if (at[FINAL]) winner_copy[0] <= '{w: best_h, score: best_score, pair: best_pair};
     for (int m = 1; m < WINNER_COPIES; m++)
       if (at[FINAL + 3*m]) winner_copy[m] <= winner_copy[m-1];
   end
@@ -445,8 +403,8 @@ module winner
 
   always_ff @(posedge clk)
     if (at[QUOTIENT])
-      subpixel <= '{claim: context_copy[CONTEXT_AT_QUOTIENT].window_ok && context_copy[CONTEXT_AT_QUOTIENT].reach
-                           && winner_copy[WINNER_AT_QUOTIENT].avail && inner && !fail_along[5],
+      subpixel <= '{claim: context_copy[CONTEXT_AT_QUOTIENT].window_ok && context_copy[CONTEXT_AT_QUOTIENT].full_range
+                           && inner && !fail_along[5],
                     inverse: INVDEPTH_BITS'($signed({2'b00, winner_copy[WINNER_AT_QUOTIENT].w, 4'b0000}) + offset)};
 
   // CLAIM

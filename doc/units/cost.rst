@@ -4,7 +4,8 @@ Cost volume
 The cost volume (``rtl/cost_volume.sv``) holds the rectified rows of the
 three views, runs one pair cost unit per partner (``rtl/pair_cost.sv``) and
 combines the two pair costs into ``C``, ``pair`` and ``avail`` for every
-hypothesis. It also computes validity check 1, the reference window test.
+hypothesis. It also computes validity check 1, the reference window test,
+and the ``full_range`` bit that decides check 3.
 The arithmetic is that of the engine specification, sections Pair cost, Cost
 combination and Winner and validity, and is bit exact. A pixel takes 3 clocks
 and every width follows from ``NUM_HYPOTHESES``.
@@ -250,6 +251,12 @@ added (see Interpolation). The combination takes the lower available cost,
 prefers the narrow pair on a tie and gives 255 where neither is available. A
 pair that the row marks unusable is never available.
 
+In the same clock the ``avail`` lanes of the group are ANDed. Group 0
+starts a running bit, group 1 adds to it, and group 2, the last group of a
+pixel, writes ``full_range`` together with its own lanes, one clock before
+``cost_valid``. The output stays ``cost_avail`` per hypothesis for the
+testbench, and the top level takes only ``full_range``.
+
 .. list-table::
    :header-rows: 1
 
@@ -332,12 +339,13 @@ testbench with the package at 70 hypotheses and with a copy at 64 written by
 ``scripts/hypothesis_package.sh``, runs every case at both counts (the
 ``cost_nh70_h12`` case only at 70), and compares
 ``cost.hex``, ``pair.hex``, ``avail.hex`` and ``refwin.hex`` bit for bit for
-every pixel, fed with the slot cadence of the schedule (2,160 clocks) and
+every pixel, and ``full_range`` with the AND of the pixel's ``avail`` line, fed with the slot cadence of the schedule (2,160 clocks) and
 the rectifier timing of the top level (pixel ``x`` at clock ``45 + 3x`` after
 ``depth_start``). It also checks the stream timing of every row, and that no
 partner row write arrives while an earlier one waits, which would lose it.
-It prints the number of clocks with a waiting write per partner unit, and
-the lead from the write of a reference column to its read. A missing vector
+It prints the number of clocks with a waiting write per partner unit, the
+number of pixels without the full range, and the lead from the write of a
+reference column to its read. A missing vector
 file, any mismatch, a lost write or a reference write that meets a read
 fails the run. The reference check was seen to fail once, with the
 rectifier output moved to clock ``80 + 3x`` (``+rect_delay=80``), where it

@@ -3,7 +3,7 @@ Winner and row packer
 
 The winner takes the aggregate ``S`` of one pixel every third core clock and
 returns one depth word per pixel, in ``x`` order, about 78 pixels later. It
-finds the winning hypothesis, tests the range limits and uniqueness, refines
+finds the winning hypothesis, tests the full range and uniqueness, refines
 the winner with the parabola, computes the partner column that the pixel
 claims and runs the injective check. The row packer turns the depth words
 into row records and closes every frame with a trailer record.
@@ -19,7 +19,7 @@ needs no multiplexer. The two lanes past hypothesis 69 carry the largest
 ``S`` at the highest index, so they never win.
 
 * ``winner_argmin`` finds the lowest ``S`` of a group with its index and its
-  pair and avail bits. It has two-input levels down to three entries and one
+  pair bit. It has two-input levels down to three entries and one
   three-input node, one register level each, and the lower index wins a tie.
   A running minimum over the three groups gives ``w``, where a later group
   wins only when strictly lower, and keeps the group and lane of ``w``.
@@ -61,21 +61,15 @@ three clocks, so each copy holds for exactly one period. The schedule is
 fixed, counted from ``sum_valid``, and the claim enters the injective check
 22 clocks after it.
 
-Range limits
-~~~~~~~~~~~~
+Full range
+~~~~~~~~~~
 
-Check 3 is decided as the pixel enters. Pair ``k`` reaches every hypothesis
-at ``x`` when ``x + m_min - 4 >= 0`` and ``x + m_max - (W - 4) < 0``. The
-constant folds into the rounding of ``m``, so each of the four terms is
-``(p + 128 - 1024) >>> 8`` or ``(p + 128 - 256 (W - 4)) >>> 8`` for the
-nearest or farthest hypothesis of a pair, with ``p(0) = o_k`` and
-``p(NH - 1) = o_k + sigma (NH - 1) s_k``. Two MULT18X18D form
-``(NH - 1) s_narrow`` and ``-(NH - 1) s_wide``, and the terms are registered
-two clocks after the offset and step registers. They only change at a
-register commit, when no pixel is in the unit. Per pixel one add chain of
-four 11-bit segments forms ``x`` plus each term, and the signs give the
-``reach`` bit of the pixel context, which is ANDed with the pair's row flag
-and joins the claim condition with the window check.
+Check 3 arrives decided. The cost volume ANDs the availability of every
+hypothesis into ``full_range``, which comes through the SGM's side band as
+``sum_full_range`` in the clock of ``sum_valid``. The bit goes into the pixel
+context and joins the claim condition with the window bit. Check 2 needs no
+logic, because a winner that is unavailable also clears ``full_range``, so
+the lanes carry only the pair bit beside ``S``.
 
 Injective check
 ---------------
@@ -159,8 +153,8 @@ Assumptions
   (``NH + 7``), and its kill would be lost.
 * Check 1 is taken from ``sum_refwin_ok`` alone, which already includes the
   usability of the reference rows. The degraded bit comes from the row flags.
-* Check 3 takes pair usability from ``sum_row_flags`` bits 1 (narrow) and 2
-  (wide), which already include the reference.
+* ``sum_full_range`` already includes the usability of both pairs for the
+  row, so ``sum_row_flags`` bits 1 and 2 serve only the degraded bit.
 
 Row packer
 ----------
@@ -220,8 +214,13 @@ exits nonzero on any mismatch or missing file.
   boundary or by equality, agreements (also at exactly ``INJ_TOL``),
   conflicts won, lost and lost on equal ``S``, groups of two or more killed
   by one conflict, claims that agree only with a later pixel of a group,
-  pixels rejected by the range limits alone, and pixels on either side of
-  each of the four limits that pass every other check do not all occur.
+  and pixels rejected by check 3 alone do not all occur. The last count is
+  also split by pixels that miss only hypothesis 0, only hypothesis
+  ``NH - 1``, or a single hypothesis of each of the three lane groups.
+  A quarter of the pixels miss part of the range: a run at either end as at
+  an image edge, one hypothesis anywhere, a scatter, or the winner itself.
+  The testbench drives ``sum_full_range`` as the AND of the pixel's
+  ``avail`` vector.
   Its register sets include the model's, a step of 1 with extreme offsets,
   a step of 256 with a wide tolerance and zero offsets, and random ones, and
   ramps of the winner by one step per pixel put several pixels on one

@@ -189,6 +189,23 @@ def shift_windows(regs):
                                    f"at {nh} hypotheses, a clock phase reads {lanes + 2}")
 
 
+def reach_limits(regs, pair, width=WIDTH, nh=None):
+    """Columns x_lo .. x_hi at which the pair has all three SADs of every hypothesis inside the image."""
+    m, _ = hypothesis_table(regs.offset(pair), regs.step(pair), SIGMA[pair], nh or regs.num_hypotheses)
+    return 4 - int(m.min()), width - 5 - int(m.max())
+
+
+def lost_partner_bands(regs):
+    """Columns inside the 3-column border that the remaining pair leaves short of the full range,
+    per lost partner. The rectified partner pixels are taken as all valid."""
+    x = np.arange(3, WIDTH - 3)
+    bands = {}
+    for lost, remaining in (("narrow", 1), ("wide", 0)):
+        lo, hi = reach_limits(regs, remaining)
+        bands[lost] = int(np.count_nonzero((x < lo) | (x > hi)))
+    return bands
+
+
 def check(regs):
     """Raise CalibrationError when a register set breaks a rule of the specification."""
     height = regs.frame_height
@@ -268,7 +285,7 @@ def calibrate(rig, nh=NUM_HYPOTHESES, registers=None):
     offsets, steps, _, _ = hypothesis_geometry(rig)
     if offsets[0] < 0 or offsets[1] > 0:
         raise CalibrationError(f"rho_min = {rig['rho_min']} gives offsets {offsets[0]} (narrow) and {offsets[1]} "
-                               f"(wide), the range rule needs o_narrow >= 0 >= o_wide")
+                               f"(wide), the full range at the image edges needs o_narrow >= 0 >= o_wide")
     regs.offset_narrow, regs.offset_wide = offsets
     regs.step_narrow, regs.step_wide = steps
     for name, step in (("step_narrow", steps[0]), ("step_wide", steps[1])):
@@ -300,11 +317,13 @@ def main(argv=None):
         print(f"calib: rig refused: {error}", file=sys.stderr)
         return 1
     figures = budgets(regs)
+    bands = lost_partner_bands(regs)
     with open(args.out, "w") as f:
         json.dump(regs.to_dict(), f, indent=1)
     print(f"calib: {regs.num_hypotheses} hypotheses, D up to {figures['max_delay']}, "
           f"raw buffer {figures['raw_rows']} of {RAW_ROWS} rows, latency {figures['latency_ms']:.3f} ms, last row at clock {figures['frame_end']}, "
-          f"trailer at clock {figures['trailer_end']}")
+          f"trailer at clock {figures['trailer_end']}, "
+          f"invalid band {bands['narrow']} columns with the narrow view lost, {bands['wide']} with the wide view lost")
     return 0
 
 

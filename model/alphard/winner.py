@@ -60,22 +60,9 @@ def injective(candidates, x_order, w, off, sw, pair, regs):
     return keep
 
 
-def reach_limits(regs, pair, width, nh):
-    """Columns x_lo .. x_hi at which the pair has all three SADs of every hypothesis inside the image."""
-    m, _ = hypothesis_table(regs.offset(pair), regs.step(pair), SIGMA[pair], nh)
-    return 4 - int(m.min()), width - 5 - int(m.max())
-
-
-def reach(depth_rows, regs, width, nh):
-    """Check 3 per pixel: some usable pair reaches every hypothesis at the column."""
-    x = np.arange(width)
-    rows = np.asarray(depth_rows, np.int64)
-    ok = np.zeros((len(rows), width), bool)
-    for pair in (0, 1):
-        lo, hi = reach_limits(regs, pair, width, nh)
-        usable = ((rows >> (pair + 1)) & 1) == 1
-        ok |= usable[:, None] & ((x >= lo) & (x <= hi))[None, :]
-    return ok
+def full_range(avail):
+    """Check 3 per pixel: some usable pair is available at every hypothesis of the range."""
+    return np.asarray(avail, bool).all(axis=2)
 
 
 def select(S, pair, avail, refwin, depth_rows, regs, detail=False):
@@ -90,12 +77,12 @@ def select(S, pair, avail, refwin, depth_rows, regs, detail=False):
     check = {}
     check["window"] = ((np.asarray(refwin) >> 8) & 1) == 1
     check["avail"] = ok_avail
-    check["reach"] = reach(depth_rows, regs, width, nh)
+    check["full_range"] = full_range(avail)
     check["ends"] = (w > 0) & (w < nh - 1)
     excl = np.where(k == 1, regs.excl_wide, regs.excl_narrow)
     s2 = second_best(s, w, excl)
     check["unique"] = ~(64 * s2 <= regs.uniq_ratio * sw)
-    passed = check["window"] & check["avail"] & check["reach"] & check["ends"] & check["unique"]
+    passed = check["window"] & check["avail"] & check["full_range"] & check["ends"] & check["unique"]
 
     # injective check
     valid = np.zeros_like(passed)

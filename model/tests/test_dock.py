@@ -5,7 +5,7 @@ import pytest
 
 from conftest import CASES
 from alphard import winner
-from alphard.calib import COPY_LEAD, budgets
+from alphard.calib import COPY_LEAD, budgets, reach_limits
 from alphard.case import load_case, run_sequence
 
 WIDTH = 640
@@ -28,7 +28,7 @@ def steps(depth):
 def without_range_rule(result, monkeypatch):
     """Depth of the same frame with check 3 of the winner switched off."""
     with monkeypatch.context() as patch:
-        patch.setattr(winner, "reach", lambda rows, regs, width, nh: np.ones((len(rows), width), bool))
+        patch.setattr(winner, "full_range", lambda avail: np.ones(np.shape(avail)[:2], bool))
         return winner.select(result["sum"], result["pair"], result["avail"], result["refwin"],
                              result["depth_rows"], result["regs"])
 
@@ -74,7 +74,7 @@ def lost():
     frames = run("top_dock_lost_h24")
     result = frames[0]
     regs = result["regs"]
-    lo, hi = winner.reach_limits(regs, 1, WIDTH, regs.num_hypotheses)
+    lo, hi = reach_limits(regs, 1, WIDTH, regs.num_hypotheses)
     x = np.arange(WIDTH)
     band = (x >= 3) & (x < lo)
     rows = (np.asarray(result["depth_rows"], np.int64) & 7) == 5
@@ -114,10 +114,14 @@ def test_band_has_pixels_only_the_range_rule_rejects(lost, monkeypatch):
     assert (valid & far)[inside].sum() >= 1
     assert (steps(depth)[inside][(valid & far)[inside]] < 40).all()
 
-    # the rule changes nothing outside the band
+    # Outside the band the rule only rejects pixels short of the full range, which the rows
+    # near the bottom of the short frame have where the wide window meets invalid partner pixels.
     outside = np.ones_like(valid)
     outside[inside] = False
-    assert (depth[outside] == result["depth"][outside]).all()
+    full = np.asarray(result["avail"]).all(axis=2)
+    changed = depth != result["depth"]
+    assert (changed & outside).any()
+    assert not (changed & outside & full).any()
 
 
 def test_face_beside_the_band_stays_valid(lost):

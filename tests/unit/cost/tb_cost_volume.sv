@@ -27,6 +27,7 @@ module tb_cost_volume;
   logic [ROW_BITS-1:0] cost_y;
   logic [NUM_HYPOTHESES*COST_BITS-1:0] cost;
   logic [NUM_HYPOTHESES-1:0] cost_pair, cost_avail;
+  logic full_range;
   logic [7:0] ref_pixel;
   logic refwin_ok;
   logic [2:0] row_flags;
@@ -98,7 +99,7 @@ module tb_cost_volume;
   end
 
   // MONITOR
-  int errors = 0, checked = 0;
+  int errors = 0, checked = 0, short_range = 0;
   int row_costs [MAX_ROWS];
   int last_valid = -10;
   int start_clock = 0, clock_count = 0;
@@ -136,6 +137,8 @@ module tb_cost_volume;
         end
         if (cost_pair !== expected_pair[index])   report("pair", int'(cost_y), int'(cost_x));
         if (cost_avail !== expected_avail[index]) report("avail", int'(cost_y), int'(cost_x));
+        if (full_range !== &expected_avail[index]) report("full range", int'(cost_y), int'(cost_x));
+        if (!full_range) short_range++;
         if ({refwin_ok, ref_pixel} !== expected_refwin[index]) report("refwin", int'(cost_y), int'(cost_x));
         if (row_flags !== depth_rows[cost_y]) report("row flags", int'(cost_y), int'(cost_x));
       end else begin
@@ -244,8 +247,8 @@ module tb_cost_volume;
     if (errors != 0) $fatal(1, "FAIL %s: %0d mismatches in %0d pixels", directory, errors, checked);
     $display("row write holds: narrow %0d, wide %0d", holds[0], holds[1]);
     $display("reference writes lead the read of their column by %0d to %0d clocks", lead_min, lead_max);
-    $display("PASS %s: %0d pixels, %0d rows, costs %0d to %0d clocks after depth_start",
-             directory, checked, height, first_latency, last_latency);
+    $display("PASS %s: %0d pixels, %0d rows, %0d without the full range, costs %0d to %0d clocks after depth_start",
+             directory, checked, height, short_range, first_latency, last_latency);
     $finish;
   end
 

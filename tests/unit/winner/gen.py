@@ -10,7 +10,7 @@ import numpy as np
 from alphard.cost import SIGMA
 from alphard.regs import Registers
 from alphard.vectors import pack_bits, pack_fast, write_lines, write_scalar
-from alphard.winner import reach_limits, select
+from alphard.winner import select
 
 WIDTH = 640
 ROWS = 8
@@ -73,6 +73,28 @@ def winner_profile(rng, nh):
     return w
 
 
+def short_range(rng, w, nh):
+    """Availability per hypothesis: most pixels have the full range, the others miss a run at
+    either end as at an image edge, one hypothesis anywhere, or a scatter, and some of them
+    miss the winner itself."""
+    avail = np.ones((ROWS, WIDTH, nh), bool)
+    h = np.arange(nh)
+    kind = rng.random((ROWS, WIDTH))
+    for y, x in zip(*np.nonzero(kind < 0.25)):
+        r = kind[y, x]
+        if r < 0.06:
+            avail[y, x, h >= rng.integers(1, nh)] = False
+        elif r < 0.12:
+            avail[y, x, h < rng.integers(1, nh)] = False
+        elif r < 0.20:
+            avail[y, x, rng.integers(0, nh)] = False
+        elif r < 0.23:
+            avail[y, x] = rng.random(nh) < 0.9
+        else:
+            avail[y, x, w[y, x]] = False
+    return avail
+
+
 def volume(rng, nh, regs):
     w = winner_profile(rng, nh)
     h = np.arange(nh)[None, None, :]
@@ -96,7 +118,7 @@ def volume(rng, nh, regs):
     S[rows[tie], cols[tie], later[tie]] = base[..., 0][tie]
 
     pair = rng.random((ROWS, WIDTH, nh)) < 0.5
-    avail = rng.random((ROWS, WIDTH, nh)) < 0.97
+    avail = short_range(rng, w, nh)
 
     # Uniqueness on the exclusion boundary: a value at the threshold just inside or outside
     probe = rng.random((ROWS, WIDTH)) < 0.2
@@ -159,7 +181,7 @@ def injective_events(detail, regs):
     return events
 
 
-def case_counts(S, detail, regs, nh):
+def case_counts(S, avail, detail, regs, nh):
     s = np.asarray(S, np.int64)
     w, off = detail["w"], detail["off"]
     lowest = s.min(axis=2)
@@ -195,27 +217,24 @@ def case_counts(S, detail, regs, nh):
         unique_fail=int(np.count_nonzero(~detail["unique"])),
     )
     counts.update(injective_events(detail, regs))
-    counts.update(reach_events(detail, regs, nh))
+    counts.update(range_events(detail, avail, nh))
     return counts
 
 
-def reach_events(detail, regs, nh):
-    """Pixels that the range limits alone reject, and pixels on either side of a limit where the
-    reach changes and every other check passes, so a limit one off changes a depth word."""
+def range_events(detail, avail, nh):
+    """Pixels that the full-range rule alone rejects, among them pixels that miss only the first
+    or the last hypothesis, or one hypothesis of each of the three groups alone."""
     others = detail["window"] & detail["avail"] & detail["ends"] & detail["unique"]
-    reach = detail["reach"]
-
-    def edge(a, b):
-        if not (0 <= a < WIDTH and 0 <= b < WIDTH):
-            return 0
-        change = reach[:, a] != reach[:, b]
-        return int(np.count_nonzero(change & others[:, a]) + np.count_nonzero(change & others[:, b]))
-
-    events = dict(reach_only=int(np.count_nonzero(others & ~reach)))
-    for pair, name in enumerate(("narrow", "wide")):
-        low, high = reach_limits(regs, pair, WIDTH, nh)
-        events[f"{name}_low_edge"] = edge(low - 1, low)
-        events[f"{name}_high_edge"] = edge(high, high + 1)
+    alone = others & ~detail["full_range"]
+    missing = ~np.asarray(avail, bool)
+    single = alone & (missing.sum(axis=2) == 1)
+    where = missing.argmax(axis=2)
+    group = (nh + 2) // 3
+    events = dict(range_only=int(np.count_nonzero(alone)),
+                  range_only_first=int(np.count_nonzero(single & (where == 0))),
+                  range_only_last=int(np.count_nonzero(single & (where == nh - 1))))
+    for g in range(3):
+        events[f"range_only_group{g}"] = int(np.count_nonzero(single & (where // group == g)))
     return events
 
 
@@ -247,7 +266,7 @@ def main():
         regs.num_hypotheses = nh
         S, pair, avail, refwin, depth_rows = volume(rng, nh, regs)
         word, detail = select(S, pair, avail, refwin, depth_rows, regs, detail=True)
-        counts = case_counts(S, detail, regs, nh)
+        counts = case_counts(S, avail, detail, regs, nh)
         for key, value in counts.items():
             totals[key] = totals.get(key, 0) + value
         name = f"random{n}"

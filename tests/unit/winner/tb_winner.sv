@@ -18,7 +18,8 @@ module tb_winner;
   logic [COL_BITS-1:0] sum_x = '0;
   logic [ROW_BITS-1:0] sum_y = '0;
   logic [NH*SUM_BITS-1:0] sum = '0;
-  logic [NH-1:0] sum_pair = '0, sum_avail = '0;
+  logic [NH-1:0] sum_pair = '0;
+  logic sum_full_range = 1'b0;
   logic [7:0] sum_ref_pixel = '0;
   logic sum_refwin_ok = 1'b0;
   logic [2:0] sum_row_flags = '0;
@@ -132,7 +133,7 @@ module tb_winner;
         sum_y         <= ROW_BITS'(y);
         sum           <= unpack_sum(sum_line[index]);
         sum_pair      <= pair_line[index];
-        sum_avail     <= avail_line[index];
+        sum_full_range <= &avail_line[index];
         sum_ref_pixel <= refwin_line[index][7:0];
         sum_refwin_ok <= refwin_line[index][8];
         sum_row_flags <= row_line[y];
@@ -140,7 +141,7 @@ module tb_winner;
         sum_valid <= 1'b0;
         sum       <= {(NH*SUM_BITS){1'b1}};          // the bus is not held between pixels
         sum_pair  <= '1;
-        sum_avail <= '1;
+        sum_full_range <= 1'b1;
         repeat (x == W - 1 ? 0 : 2) @(posedge clk);
       end
       rows_sent++;

@@ -222,10 +222,9 @@ release 2.0 above.
    check 3 rejects the 69 columns at the left edge where the wide pair
    cannot reach the near hypotheses, 10.65% of the frame, so the degraded
    scene is 12.91% invalid. The invalid bar is judged on the scenes with
-   every view usable. Check 3 is geometric only: inside its limits a
-   partner pixel made invalid by the distortion still leaves hypotheses
-   unavailable, and with the other partner lost a far false match can stay
-   valid there. No test covers that case.
+   every view usable. Check 3 now reads the availability of every hypothesis
+   (engine specification, "Full range"), so a partner pixel made invalid by
+   the distortion inside the geometric reach also rejects the pixel.
 3. **Assumed figures and thin margins.** The skew between global clock
    branches (0.3 ns, clock and reset plan), the delay line step (25 ps),
    the SDRAM read-capture phase (90 degrees) and its 0.7 ns write hold, the
