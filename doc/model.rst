@@ -135,6 +135,15 @@ A case is a JSON file in ``tests/cases/``. The rig files in the same folder
    * - ``range_band``
      - top-level cases only: ``rows``, the number of depth rows with pixels
        outside the range limits that the testbench check must find
+   * - ``full_range``
+     - top-level cases only: ``rows``, the number of depth rows with pixels
+       that miss some hypothesis inside the range limits, which the
+       testbench check must find. Every valid pixel must have every
+       hypothesis available
+   * - ``near_surface``
+     - top-level cases only: ``h`` and ``pixels``. No valid, non-occluded
+       pixel whose truth is at ``h`` steps or nearer may read more than a
+       step farther, and at least ``pixels`` such pixels must be checked
 
 .. list-table::
    :header-rows: 1

@@ -174,6 +174,17 @@ named after the finding or feature it covers and its frame height.
        invalid and counted, checked from the RTL's rows as in
        ``top_truncated_range_h24`` on the 16 rows with a band. The narrow view
        rejoins in frame 1 and carries the band again (N1)
+   * - ``top_rolled_range_h24``
+     - 2
+     - a rig whose wide view is rolled by 2 degrees, so on 24 rows its
+       rectified pixels leave the raw image along a diagonal inside the wide
+       pair's column limits; a panel at 62 steps over columns 60 to 639 with
+       the narrow view lost in frame 0 and live in frame 1. From the RTL's
+       rows alone, ``scenario.py`` recomputes the availability of every
+       hypothesis from the rectification coordinates of the active set and
+       requires every valid pixel to have all of them, on at least 20 rows
+       that miss some hypothesis inside the limits, and no valid panel pixel
+       more than a step farther than the rendered truth
 
 The docking cases run at the package's 70 hypotheses on the production rig.
 Its reach delays the last row slots of a 16-row frame more than the mild rig

@@ -6,14 +6,18 @@ import math
 import os
 import sys
 
+import numpy as np
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from alphard import NUM_HYPOTHESES  # noqa: E402
-from alphard.case import load_case, case_registers, VIEW_NAMES  # noqa: E402
+from alphard.case import load_case, case_registers, case_rig, VIEW_NAMES  # noqa: E402
 from alphard.calib import nominal_row, schedule  # noqa: E402
 from alphard.frame import SENSOR_LINE_CLOCKS  # noqa: E402
+from alphard.rectify import coordinates  # noqa: E402
 from alphard.regs import Registers  # noqa: E402
+from alphard.render import build_scene, panels, ground_truth  # noqa: E402
 
 CORE_PS = 1e6 / 75.0
 PCLK_CLOCKS = 75.0 / 25.2
@@ -203,6 +207,24 @@ def range_limits(regs, pair):
     return 4 - min(m), 640 - 5 - max(m)
 
 
+def row_depth(record):
+    depth = []
+    for word in record[8:8 + 320]:
+        depth += [word & 0xFFFF, word >> 16]
+    return depth
+
+
+def in_limits(flags, limits, x):
+    """Column x lies inside the limits of some pair that the row header marks as used."""
+    return any((flags >> (pair + 1)) & 1 and lo <= x <= hi for pair, (lo, hi) in enumerate(limits))
+
+
+def fail_if_valid(check, where, depth, columns, what):
+    left = [x for x in columns if (depth[x] >> 11) & 1]
+    if left:
+        check.fail(f"{where}: {len(left)} {what}, columns {left[0]} to {left[-1]}")
+
+
 def check_range_band(check, case, sets, per_frame):
     """Pixels that no usable pair reaches at every hypothesis leave invalid and are counted.
 
@@ -219,25 +241,114 @@ def check_range_band(check, case, sets, per_frame):
             if r[0] & 0xFF != 1 or len(r) != ROW_WORDS:
                 continue
             y, flags = r[2] & 0xFFFF, (r[3] >> 16) & 7
-            depth = []
-            for word in r[8:8 + 320]:
-                depth += [word & 0xFFFF, word >> 16]
+            depth = row_depth(r)
             invalid = sum(1 for d in depth if not (d >> 11) & 1)
             if r[4] & 0xFFFF != invalid:
                 check.fail(f"frame {n} row {y}: header counts {r[4] & 0xFFFF} invalid pixels, the row has {invalid}")
             if not flags & 1:
                 continue
-            band = [x for x in range(3, 637)
-                    if not any((flags >> (pair + 1)) & 1 and lo <= x <= hi for pair, (lo, hi) in enumerate(limits))]
-            if band:
-                banded += 1
-            left = [x for x in band if (depth[x] >> 11) & 1]
-            if left:
-                check.fail(f"frame {n} row {y}: {len(left)} pixels outside the range limits left valid, "
-                           f"columns {left[0]} to {left[-1]}")
+            band = [x for x in range(3, 637) if not in_limits(flags, limits, x)]
+            banded += bool(band)
+            fail_if_valid(check, f"frame {n} row {y}", depth, band, "pixels outside the range limits left valid")
     check.note(f"range limits checked on {banded} rows with a band")
     if banded < wanted:
         check.fail(f"range limits: {banded} rows with a band, the case needs {wanted}")
+
+
+def pair_coverage(regs):
+    """Per pair, whether each hypothesis of each pixel meets only partner pixels inside the raw image.
+
+    A partner pixel carries data when its raw coordinate lies inside the raw image and within the
+    promised reach. Row usability is left to the row header, whose pair bit already requires rows
+    y - 3 to y + 3 of the partner.
+    """
+    height, nh = regs.frame_height, regs.num_hypotheses
+    y, x = np.mgrid[0:height, 0:640]
+    covered = []
+    for pair in (0, 1):
+        view = pair + 1
+        c = coordinates(regs.views[view], x, y)
+        good = c["ok"] & (c["u0"] >= 0) & (c["u0"] <= 638) & (c["v0"] >= 0) & (c["v0"] <= height - 2)
+        good &= (y - regs.reach_a[view, :height][:, None] <= c["v0"]) & (c["v0"] <= y + regs.reach_b[view, :height][:, None])
+
+        # 7 rows by 9 columns around each partner column, so the SADs at m - 1, m and m + 1 all fit
+        padded = np.zeros((height + 6, 640 + 8), bool)
+        padded[3:-3, 4:-4] = good
+        window = np.ones((height, 640), bool)
+        for dy in range(7):
+            for dx in range(9):
+                window &= padded[dy:dy + height, dx:dx + 640]
+
+        sigma = 1 if pair == 0 else -1
+        wide = np.zeros((height, 3 * 640), bool)
+        wide[:, 640:1280] = window
+        every = np.zeros((height, 640, nh), bool)
+        for h in range(nh):
+            m = (regs.offset(pair) + sigma * regs.step(pair) * h + 128) >> 8
+            every[:, :, h] = wide[:, 640 + m:1280 + m]
+        covered.append(every)
+    return covered
+
+
+def check_full_range(check, case, sets, per_frame):
+    """A valid pixel has every hypothesis available from some pair that its row uses.
+
+    Availability comes from the rectification coordinates of each frame's set, not from the model,
+    and the case names how many rows must hold a pixel that misses some hypothesis.
+    """
+    wanted = case.get("full_range", {}).get("rows")
+    if wanted is None:
+        return
+    partial_rows = 0
+    for n, records in enumerate(per_frame):
+        covered = pair_coverage(sets[n])
+        limits = [range_limits(sets[n], pair) for pair in (0, 1)]
+        for r in records:
+            if r[0] & 0xFF != 1 or len(r) != ROW_WORDS:
+                continue
+            y, flags = r[2] & 0xFFFF, (r[3] >> 16) & 7
+            if not flags & 1:
+                continue
+            available = np.zeros((640, sets[n].num_hypotheses), bool)
+            for pair in (0, 1):
+                if (flags >> (pair + 1)) & 1:
+                    available |= covered[pair][y]
+            full = available.all(axis=1)
+            missing = [x for x in range(3, 637) if not full[x]]
+            partial_rows += any(in_limits(flags, limits, x) for x in missing)
+            fail_if_valid(check, f"frame {n} row {y}", row_depth(r), missing, "valid pixels miss some hypothesis")
+    check.note(f"full range: {partial_rows} rows miss hypotheses inside the column limits")
+    if partial_rows < wanted:
+        check.fail(f"full range: {partial_rows} rows miss hypotheses inside the column limits, the case needs {wanted}")
+
+
+def check_near_surface(check, case, per_frame):
+    """No valid pixel of a near surface reads more than one step farther than the scene's truth."""
+    spec = case.get("near_surface")
+    if spec is None:
+        return
+    rig = case_rig(case)
+    truth, occluded = ground_truth(rig, build_scene(rig, case["scene"]) + panels(rig, case["scene"]), rig["height"])
+    seen = 0
+    for n, records in enumerate(per_frame):
+        for r in records:
+            if r[0] & 0xFF != 1 or len(r) != ROW_WORDS:
+                continue
+            y = r[2] & 0xFFFF
+            far = []
+            for x, word in enumerate(row_depth(r)):
+                if not (word >> 11) & 1 or occluded[y, x] or truth[y, x] < spec["h"]:
+                    continue
+                seen += 1
+                if (word & 0x7FF) / 16.0 < truth[y, x] - 1:
+                    far.append(x)
+            if far:
+                check.fail(f"frame {n} row {y}: {len(far)} near pixels read more than a step far, "
+                           f"column {far[0]} at {(row_depth(r)[far[0]] & 0x7FF) / 16.0:.1f} steps "
+                           f"for {truth[y, far[0]]:.1f}")
+    check.note(f"near surface: {seen} valid pixels at {spec['h']} steps or nearer")
+    if seen < spec["pixels"]:
+        check.fail(f"near surface: {seen} valid pixels checked, the case needs {spec['pixels']}")
 
 
 # PLAN
@@ -833,6 +944,8 @@ def check_case(case_path, out):
         check.fail("no STICKY clear logged")
     check_first_events(check, case, bench)
     check_range_band(check, case, sets, per_frame)
+    check_full_range(check, case, sets, per_frame)
+    check_near_surface(check, case, per_frame)
     return check
 
 
