@@ -144,6 +144,12 @@ A case is a JSON file in ``tests/cases/``. The rig files in the same folder
      - top-level cases only: ``h`` and ``pixels``. No valid, non-occluded
        pixel whose truth is at ``h`` steps or nearer may read more than a
        step farther, and at least ``pixels`` such pixels must be checked
+   * - ``bench``
+     - testbench settings. A top-level action starts ``at`` clocks after its
+       frame's trigger, or ``into_row`` clocks into the slot of
+       ``depth_row``. A re-arm action (``"rearm": true``) clears ``CONTROL``
+       bit 0, sends the next frame's writes and sets the bit again, and the
+       check requires both writes inside that slot
 
 .. list-table::
    :header-rows: 1

@@ -185,6 +185,15 @@ named after the finding or feature it covers and its frame height.
        requires every valid pixel to have all of them, on at least 20 rows
        that miss some hypothesis inside the limits, and no valid panel pixel
        more than a step farther than the rendered truth
+   * - ``top_rearm_h16``
+     - 3
+     - ``CONTROL`` bit 0 cleared and set during depth row 8 of frame 0 (the
+       middle of the frame, so half its rows are still in flight), with the
+       narrow view lost and a ``COMMIT`` that moves ``OFFSET_WIDE`` by one
+       pixel sent in between. ``COMMIT`` must still read pending, frame 0
+       must come whole with its own number, sequence and counts, and frames
+       1 and 2 must follow ``FRAME_PERIOD`` apart with the new set and every
+       view live
 
 The docking cases run at the package's 70 hypotheses on the production rig.
 Its reach delays the last row slots of a 16-row frame more than the mild rig

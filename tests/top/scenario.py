@@ -52,6 +52,7 @@ PLAN_HYPOTHESES = 12
 RESETS = {"core": 1, "sdram": 2, "usb": 3, "sensor": 4}
 RESET_MASK = 5
 HOST_STALL = 6
+REARM = 7
 DOMAIN_BITS = {"core": 1, "sdram": 2, "usb": 4}
 
 FAULT_LINE_LENGTH = 1
@@ -393,6 +394,22 @@ def sensor_faults(frame, view, event):
     return [(PLAN_FAULT, frame, view) + fault for fault in faults], torn
 
 
+def action_clocks(action, sets):
+    """Core clocks from the frame's trigger to an action, given as such or as clocks into a depth row's slot."""
+    if "depth_row" in action:
+        return schedule(sets[action["frame"]])[action["depth_row"] + 4] + action.get("into_row", 0)
+    return action["at"]
+
+
+def commit_pending(out, frame, count):
+    """COMMIT as read after the next frame's writes went out during this frame: its sequence, and pending."""
+    if frame + 1 >= count:
+        raise CaseError(f"frame {frame}: a re-armed trigger needs a next frame")
+    with open(os.path.join(out, "summary.json")) as f:
+        sequences = [entry["sequence"] for entry in json.load(f)["frames"]]
+    return (sequences[frame] << 16) | int(sequences[frame + 1] != sequences[frame])
+
+
 # PLAN
 def plan(case_path, out):
     case = load_case(case_path)
@@ -465,6 +482,7 @@ def plan(case_path, out):
     for frame, address, value in writes:
         lines.append((PLAN_WRITE, frame, address, value))
 
+    sets = active_sets(case, out, len(events))
     for action in actions(case) + sensor_resets:
         view = VIEW_NAMES.index(action["view"]) if "view" in action else 0
         align = action.get("align", {})
@@ -472,12 +490,14 @@ def plan(case_path, out):
         extra = int(round(align.get("after_fall_ns", 0) * 1000))
         if "stall" in action:
             kind, argument, extra = HOST_STALL, 0, int(round(action["stall"] * CORE_PS))
+        elif action.get("rearm"):
+            kind, argument = REARM, commit_pending(out, action["frame"], len(events))
         elif "+" in action["reset"]:
             kind = RESET_MASK
             argument = sum(DOMAIN_BITS[d] for d in reset_domains(action))
         else:
             kind, argument = RESETS[action["reset"]], view
-        lines.append((PLAN_ACTION, action["frame"], kind, argument, int(round(action["at"] * CORE_PS)),
+        lines.append((PLAN_ACTION, action["frame"], kind, argument, int(round(action_clocks(action, sets) * CORE_PS)),
                       align_view, extra))
 
     modes = frame_modes(case, len(events))
@@ -601,6 +621,33 @@ def active_sets(case, out, count):
             active, pending = staged.copy(), False
         sets.append(active)
     return sets
+
+
+def check_rearm(check, case, bench, sets, core_ns):
+    """A re-arm given by depth row clears and sets CONTROL bit 0 inside that row's slot."""
+    for action in actions(case):
+        if not action.get("rearm") or "depth_row" not in action:
+            continue
+        n, y = action["frame"], action["depth_row"]
+        where = f"frame {n} re-arm"
+        triggers = [t for t in bench["triggers"] if t[1] == n]
+        if not triggers:
+            check.fail(f"{where}: no trigger of the frame")
+            continue
+        marks = {}
+        for probe in bench["probes"]:
+            if probe[1] in ("rearm_clear", "rearm_set") and int(probe[0]) >= triggers[0][0]:
+                marks.setdefault(probe[1], (int(probe[0]) - triggers[0][0]) / core_ns)
+        if len(marks) != 2:
+            check.fail(f"{where}: CONTROL writes not logged")
+            continue
+        starts = schedule(sets[n])
+        clear, armed = marks["rearm_clear"], marks["rearm_set"]
+        check.note(f"{where}: bit 0 cleared at clock {clear:.0f} and set by {armed:.0f}, depth row {y} in "
+                   f"{starts[y + 4]} to {starts[y + 5]}")
+        if not starts[y + 4] <= clear < armed < starts[y + 5]:
+            check.fail(f"{where}: bit 0 cleared at clock {clear:.0f} and set by {armed:.0f}, outside depth row {y} "
+                       f"({starts[y + 4]} to {starts[y + 5]})")
 
 
 def check_first_events(check, case, bench):
@@ -943,6 +990,7 @@ def check_case(case_path, out):
     if bench["done"] is not None and bench["sticky_clear"] is None:
         check.fail("no STICKY clear logged")
     check_first_events(check, case, bench)
+    check_rearm(check, case, bench, sets, core_ns)
     check_range_band(check, case, sets, per_frame)
     check_full_range(check, case, sets, per_frame)
     check_near_surface(check, case, per_frame)

@@ -26,6 +26,7 @@ module tb_top;
   localparam int RESET_SENSOR = 4;
   localparam int RESET_MASK   = 5;
   localparam int HOST_STALL   = 6;
+  localparam int REARM        = 7;
 
   // SENSOR FAULT CODES
   localparam int FAULT_LINE_LENGTH = 1;
@@ -634,6 +635,17 @@ module tb_top;
     $fwrite(out, "P %0d stall_end\n", $time / 1000);
   endtask
 
+  // The trigger is disabled and enabled again around the next frame's writes,
+  // and COMMIT is read back while that set must still be pending.
+  task automatic rearm(int frame, logic [31:0] commit_pending);
+    $fwrite(out, "P %0d rearm_clear\n", $time / 1000);
+    write_ok(CONTROL, 32'h2);
+    apply_writes(frame + 1);
+    write_ok(CONTROL, 32'h3);
+    $fwrite(out, "P %0d rearm_set\n", $time / 1000);
+    probe("rearm_commit", COMMIT, commit_pending, 1'b0);
+  endtask
+
   // An aligned action waits for the next LV fall of its view and then for
   // its extra time, so that a reset can end just before a line begins.
   task automatic run_action(action_t action);
@@ -654,6 +666,7 @@ module tb_top;
       RESET_SENSOR: sensor_reset(action.argument);
       RESET_MASK:   reset_domains(action.argument);
       HOST_STALL:   host_stall(action.extra_ps);
+      REARM:        rearm(action.frame, action.argument);
       default:      fail($sformatf("action kind %0d", action.kind));
     endcase
   endtask
@@ -741,19 +754,23 @@ module tb_top;
 
   // FRAME SEQUENCE
   // Writes for frame n + 1 go out right after trigger n, so a COMMIT among
-  // them takes effect at trigger n + 1 exactly as in the model's session.
+  // them takes effect at trigger n + 1 exactly as in the model's session. A
+  // re-arm action in frame n sends them itself.
   // Triggers stop after the last frame of the plan.
   task automatic run_frames();
     for (int frame = 0; frame < frames; frame++) begin
+      bit rearmed = 1'b0;
       @(posedge trigger0);
       foreach (actions[i])
-        if (actions[i].frame == frame)
+        if (actions[i].frame == frame) begin
+          rearmed |= actions[i].kind == REARM;
           fork
             automatic action_t action = actions[i];
             run_action(action);
           join_none
+        end
       if (frame == frames - 1) write_ok(CONTROL, 32'h2);
-      else                     apply_writes(frame + 1);
+      else if (!rearmed)       apply_writes(frame + 1);
     end
   endtask
 
