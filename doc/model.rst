@@ -141,6 +141,21 @@ A case is a JSON file in ``tests/cases/``. The rig files in the same folder
      - top-level cases only: ``rows``, the number of depth rows with pixels
        outside the geometric reach of the usable pairs that the testbench
        check must find
+   * - ``full_range``
+     - top-level cases only: ``rows``, the number of depth rows with pixels
+       that miss some hypothesis inside the range limits, which the
+       testbench check must find. Every valid pixel must have every
+       hypothesis available
+   * - ``near_surface``
+     - top-level cases only: ``h`` and ``pixels``. No valid, non-occluded
+       pixel whose truth is at ``h`` steps or nearer may read more than a
+       step farther, and at least ``pixels`` such pixels must be checked
+   * - ``bench``
+     - testbench settings. A top-level action starts ``at`` clocks after its
+       frame's trigger, or ``into_row`` clocks into the slot of
+       ``depth_row``. A re-arm action (``"rearm": true``) clears ``CONTROL``
+       bit 0, sends the next frame's writes and sets the bit again, and the
+       check requires both writes inside that slot
 
 .. list-table::
    :header-rows: 1
