@@ -75,6 +75,7 @@ module cost_volume
     phase_next = depth_start ? 2'(START_PHASE) : phase == 2'd2 ? 2'd0 : phase + 2'd1;
   end
 
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy          <= 1'b0;

@@ -49,6 +49,9 @@ module pair_cost
   logic [2:0] cost_shift_held;
   cost_t      bias_held;
 
+  // keep stops synthesis from merging this copy of the phase with the cost
+  // volume's, whose single flip-flop then fed both pair units across the device
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       phase     <= '0;
