@@ -237,9 +237,11 @@ lost, and the SDRAM controller's power-up flag, which has no reset, samples
 an unknown state at the first clock and stays unknown.
 
 ``tests/top/netlist_smoke.sh`` (``make netlist-smoke``) runs the eight-row
-case ``netlist_smoke_h8`` on the ``synth_ecp5`` netlist in the full-rate bench
-(``tests/rate/tb_rate.sv``), built with ``NETLIST`` defined, which removes its
-probes of internal signals. The cells take the bodies of the yosys ECP5
+case ``netlist_smoke_h8`` on the ``synth_ecp5`` netlist in
+``tests/top/tb_netlist.sv``. That bench is the full-rate bench of release 2.0
+with its sensors in ``tests/top/rate_sensor.sv``, built with ``--timing`` and
+without probes of internal signals, and it writes the same ``bench.out`` as
+the full-rate bench below. The cells take the bodies of the yosys ECP5
 library, and the PLL and output DDR bodies from ``rtl/lib``. That library
 declares the block RAM and the multiplier without a body and has an I/O
 buffer that Verilator rejects, so ``dp16kd.sv``, ``mult18x18d.sv`` and
@@ -248,6 +250,66 @@ buffer that Verilator rejects, so ``dp16kd.sv``, ``mult18x18d.sv`` and
 compile jobs, and the run about 6 minutes, so this is a release target, not
 part of CI. Its record is in the run record *Full-rate runs and netlist
 smoke*.
+
+Full-rate bench
+---------------
+
+``tests/rate/run.sh`` (``make rates``) runs the whole engine at the
+specification's rates: 800-clock sensor lines at 25.2 MHz, 480 rows, a
+trigger every 1,250,000 core clocks, the SDRAM model behind its board traces
+and a host that drains 200 MB/s. ``tests/rate/rate.py`` plans each case from
+the model's vectors and judges its ``bench.out``; the run record *Full-rate
+runs and netlist smoke* gives the cases and their figures.
+
+The Verilator model holds only RTL and wiring, and is built without
+``--timing`` and with ``--savable``. Everything else runs in the C++ main
+loop of ``tests/rate/rate_main.cpp``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Role
+   * - ``tests/rate/tb_rate.sv``
+     - ``alphard_top`` with its pins, the tristate buses and the I2C pull-ups;
+       the row FIFO and ring signals that the bench logs are brought out as
+       ports
+   * - ``tests/rate/rate_pll.sv``
+     - PLL cell whose outputs are the bench's clock inputs; it reports the
+       start delay and half period of each output from its divider settings,
+       and replaces the simulation body in ``rtl/lib``, which makes its
+       clocks with delays
+   * - ``tests/rate/rate_main.cpp``
+     - event scheduler, clocks, sensors, SDRAM model, USB host model,
+       register sequence and the ``bench.out`` log
+
+The scheduler keeps a next edge for every clock and a queue of timed events
+in picoseconds. Every PCLK edge is scheduled from its own period and drift
+(centred at +50, -50 and 0 ppm and drifting by 50, 50 and 100 ppm over a
+100 ms triangle). At each time the models read the pins as they were before
+the edges, the edges are applied and the model is evaluated once, and the
+models' outputs are applied after it, as nonblocking assignments would be.
+Only rising edges and the falling edge of the read-capture clock, whose
+inverted flip-flops drive the SDRAM data, evaluate the model at once. Other
+input changes are taken up by the next evaluation, which comes before any
+flip-flop can sample them.
+
+The board traces are events. The memory samples the command and write data
+pins at the inverted forwarded clock and acts 4.5 ns later, and its read
+data reach the pins 4.0 ns (hold value, 2.5 ns plus the 1.5 ns trace) and
+6.9 ns after its clock. The memory is a flat 64 MB array, whose unwritten
+words read back as ``EE`` followed by the address, and the model keeps every
+timing check of ``tests/models/sdram_model.sv``. The host follows
+``tests/models/usb_host_model.sv``, with ``TXE_N`` low in random stretches
+of 16 clocks on average; a stall holds it high and releases it as a forced
+variable would be released.
+
+A case can run as a chain of processes. With ``+save=FILE
++save_trigger=N`` the bench saves the model, the bench state, the SDRAM
+contents and the length of ``bench.out`` at trigger ``N`` and stops, and
+``+restore=FILE`` goes on from there after cutting ``bench.out`` back.
+``RATE_SPLIT="N1 N2 ..."`` makes ``run.sh`` run such a chain, each process
+under the five-hour limit.
 
 Not checked
 -----------

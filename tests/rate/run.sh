@@ -23,25 +23,28 @@ done
 # BUILD
 # The model is kept while no source is newer, so long cases can run in
 # separate calls.
-mapfile -t rtl < <(grep -v '^\s*#' "$root/rtl/files.f" | grep -v '^\s*$' | sed "s|^|$root/|")
-sources=("${rtl[@]}" "$root/tests/models/sdram_model.sv" "$root/tests/models/usb_host_model.sv"
-         "$here/rate_sensor.sv" "$here/tb_rate.sv")
+# The PLL's simulation body in rtl/lib makes its clocks with delays, so the
+# bench takes its own cell, whose clocks come from the C++ main loop.
+mapfile -t rtl < <(grep -v '^\s*#' "$root/rtl/files.f" | grep -v '^\s*$' | grep -v 'rtl/lib/ecp5_pll.sv' |
+                   sed "s|^|$root/|")
+sources=("${rtl[@]}" "$here/rate_pll.sv" "$here/tb_rate.sv")
 stale=0
 [ -x "$out/obj/Vtb_rate" ] || stale=1
-for file in "${sources[@]}" "$here/run.sh"; do
+for file in "${sources[@]}" "$here/rate_main.cpp" "$here/run.sh"; do
   [ -f "$file" ] || { echo "rate: FAIL missing $file"; exit 1; }
   [ "$file" -nt "$out/obj/Vtb_rate" ] && stale=1
 done
 # One thread, and no module inlining, so the SAD and SGM lanes keep their
 # own functions instead of one flattened copy of every lane in the top level.
-# Threads were far slower here, because every time step of the bench's clocks
-# waits for all of them. Every delay of the bench and the models is
-# nonzero, so zero delays are not scheduled.
+# Threads were far slower here, because every clock edge waits for all of
+# them. The clocks, sensors, SDRAM and host run in rate_main.cpp, so the model
+# needs no timing support and can save its state.
 if [ $stale = 1 ]; then
   rm -rf "$out/obj" "$out/train"
-  if ! verilator --cc --exe --main --timing -O3 -j "${RATE_JOBS:-4}" --threads 1 --no-sched-zero-delay \
+  if ! verilator --cc --exe --savable -O3 -j "${RATE_JOBS:-4}" --threads 1 \
       --inline-mult 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -I"$root/rtl" \
-      --top-module tb_rate -Mdir "$out/obj" -o Vtb_rate "${sources[@]}" > "$out/build.log" 2>&1; then
+      --top-module tb_rate -Mdir "$out/obj" -o Vtb_rate "${sources[@]}" "$here/rate_main.cpp" \
+      > "$out/build.log" 2>&1; then
     grep -m 20 -E '%Error' "$out/build.log"
     echo "rate: FAIL Verilator build (see $out/build.log)"
     exit 1
@@ -73,12 +76,26 @@ echo "rate: vectors and build in $((built - start)) s"
 
 # RUNS
 # Each case runs on its own core, side by side, and fails after five hours.
+# RATE_SPLIT (trigger numbers, for example "24 48") runs a case as a chain of
+# processes with five hours each: every process but the last saves the model
+# and bench state at its trigger, and the next one restores it.
 for name in "${cases[@]}"; do
   (
     cd "$out/$name"
     begin=$(date +%s)
-    timeout "${RATE_TIMEOUT:-18000}" "$out/obj/Vtb_rate" > sim.log 2>&1
-    echo $? > sim.rc
+    restore=()
+    rc=0
+    : > sim.log
+    for trigger in ${RATE_SPLIT:-}; do
+      timeout "${RATE_TIMEOUT:-18000}" "$out/obj/Vtb_rate" "${restore[@]}" +save="state$trigger.vlt" \
+        +save_trigger="$trigger" >> sim.log 2>&1 || { rc=$?; break; }
+      restore=(+restore="state$trigger.vlt")
+    done
+    if [ $rc = 0 ]; then
+      timeout "${RATE_TIMEOUT:-18000}" "$out/obj/Vtb_rate" "${restore[@]}" >> sim.log 2>&1
+      rc=$?
+    fi
+    echo $rc > sim.rc
     echo $(( $(date +%s) - begin )) > sim.seconds
   ) &
 done

@@ -48,7 +48,7 @@ python3 "$root/tests/rate/rate.py" plan "$root/tests/cases/$name.json" "$dir" \
 sources=("$here/dp16kd.sv" "$here/trellis_io.sv" "$here/mult18x18d.sv"
          "$datdir/ecp5/cells_sim.v" "$datdir/simcells.v" "$root/rtl/lib/ecp5_pll.sv" "$root/rtl/lib/ecp5_cells.sv"
          "$netlist" "$root/tests/models/sdram_model.sv" "$root/tests/models/usb_host_model.sv"
-         "$root/rtl/alphard_pkg.sv" "$root/tests/rate/rate_sensor.sv" "$root/tests/rate/tb_rate.sv")
+         "$root/rtl/alphard_pkg.sv" "$here/rate_sensor.sv" "$here/tb_netlist.sv")
 for file in "${sources[@]}"; do
   [ -f "$file" ] || { echo "netlist: FAIL missing $file"; exit 1; }
 done
@@ -58,14 +58,14 @@ built=$(date +%s)
 # longer than half an hour.
 verilator --binary --timing -O3 -j "${NETLIST_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
   --output-split 20000 --output-split-cfuncs 2000 -CFLAGS -O1 -MAKEFLAGS OPT_FAST=-O1 \
-  --timescale 1ps/1ps -DNETLIST -I"$datdir/ecp5" --top-module tb_rate -Mdir "$out/obj" -o Vtb_rate \
+  --timescale 1ps/1ps -I"$datdir/ecp5" --top-module tb_netlist -Mdir "$out/obj" -o Vtb_netlist \
   "${sources[@]}" > "$out/build.log" 2>&1 \
   || { grep -m 20 '%Error' "$out/build.log"; echo "netlist: FAIL Verilator build"; exit 1; }
 echo "netlist: built in $(( $(date +%s) - built )) s"
 
 # RUN AND CHECK
 run=$(date +%s)
-(cd "$dir" && timeout "${NETLIST_TIMEOUT:-7200}" "$out/obj/Vtb_rate" > sim.log 2>&1)
+(cd "$dir" && timeout "${NETLIST_TIMEOUT:-7200}" "$out/obj/Vtb_netlist" > sim.log 2>&1)
 rc=$?
 echo "netlist: simulated in $(( $(date +%s) - run )) s, exit $rc"
 [ $rc -eq 0 ] || { tail -5 "$dir/sim.log"; echo "netlist: FAIL simulation"; exit 1; }
