@@ -129,6 +129,8 @@ def plan(case_path, out, cache):
     if stall_frame >= 0:
         lines.append((PLAN_STALL, stall_frame, int(round(stall_frames * regs.frame_period * CORE_PS))))
     lines.append((PLAN_DEADLINE, int(round(deadline_frames(case) * regs.frame_period * CORE_PS))))
+    with open(os.path.join(out, "split"), "w") as f:
+        f.write(" ".join(str(trigger) for trigger in case.get("bench", {}).get("split", [])) + "\n")
     with open(os.path.join(out, "plan.txt"), "w") as f:
         for line in lines:
             f.write(" ".join(str(x) for x in line + (0,) * (4 - len(line))) + "\n")

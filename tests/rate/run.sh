@@ -76,9 +76,10 @@ echo "rate: vectors and build in $((built - start)) s"
 
 # RUNS
 # Each case runs on its own core, side by side, and fails after five hours.
-# RATE_SPLIT (trigger numbers, for example "24 48") runs a case as a chain of
-# processes with five hours each: every process but the last saves the model
-# and bench state at its trigger, and the next one restores it.
+# A case whose bench settings name split triggers (for example "24 48"), or
+# RATE_SPLIT, runs as a chain of processes with five hours each: every process
+# but the last saves the model and bench state at its trigger, and the next
+# one restores it. The state files are removed when the case has passed.
 for name in "${cases[@]}"; do
   (
     cd "$out/$name"
@@ -86,7 +87,7 @@ for name in "${cases[@]}"; do
     restore=()
     rc=0
     : > sim.log
-    for trigger in ${RATE_SPLIT:-}; do
+    for trigger in ${RATE_SPLIT:-$(cat split)}; do
       timeout "${RATE_TIMEOUT:-18000}" "$out/obj/Vtb_rate" "${restore[@]}" +save="state$trigger.vlt" \
         +save_trigger="$trigger" >> sim.log 2>&1 || { rc=$?; break; }
       restore=(+restore="state$trigger.vlt")
@@ -111,7 +112,7 @@ for name in "${cases[@]}"; do
     status=1
     continue
   fi
-  python3 "$here/rate.py" check "$root/tests/cases/$name.json" "$dir" || status=1
+  python3 "$here/rate.py" check "$root/tests/cases/$name.json" "$dir" && rm -f "$dir"/state*.vlt || status=1
   echo "$name: simulated in $(cat "$dir/sim.seconds") s"
 done
 
