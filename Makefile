@@ -135,8 +135,9 @@ coverage:
 xcheck:
 	tests/top/xcheck.sh
 
-# The release leaves out the full-height ring fill (rate_ring_h480), which needs
-# more than five hours on one core; `make rates` runs it beside the other cases.
+# The release leaves out the full-height ring fill (rate_ring_h480), a chain of
+# five saved processes of up to three hours each; `make rates` runs it beside
+# the other cases.
 # It synthesizes once, runs the independent results side by side, and checks
 # the routed seeds when every seed has finished.
 RELEASE_CASES := rate_full_h480 rate_stall_h8 rate_stall_h480

@@ -60,8 +60,8 @@ Full-size results are outside CI:
     make xcheck         # four-state run from reset in Icarus
     make release        # the above from a clean checkout, except the ring fill and accuracy-64
 
-`make release` leaves out `rate_ring_h480`, which needs more than the
-five-hour limit on one core of the build machine (`runs/rate/README.md`). `build/` holds every output and is never committed.
+`make release` leaves out `rate_ring_h480`, which runs as five saved
+processes of up to about three hours each (`runs/rate/README.md`). `build/` holds every output and is never committed.
 
 ## Status
 
@@ -290,13 +290,18 @@ release 2.0 above.
     but the drain of the full ring then ran below 6 us/s and the case was
     stopped at the limit (`runs/rate/README.md`). At 70 hypotheses (RTL of release 2.0) the case ran beside the release runs and was stopped at the limit at trigger 47 of 72, still in the stall, with no bench error. Threads, the
     single-thread build without inlining and the profile-guided build (5
-    to 12% faster) were tried. The cause of the slow drain is not found:
-    the drain of `rate_stall_h480` (ten frames in the ring) shows no such
-    slowdown, so the amount of stored data is the first suspect, and the
-    SDRAM model keeps its contents in an associative array, which grows to
-    millions of entries with 68 full frames. A dense memory in the SDRAM
-    model, and a saved state taken after the stall, are the next
-    attempts; neither has been tried. Only the cost
+    to 12% faster) were tried. The cause of the slow drain is not found
+    and could not be reproduced: an 8-row case with the ring fill's
+    structure (`rate_ring_h8`) drains at full speed after its last
+    trigger, and the associative memory costs about 0.65 us a read, 0.1%
+    of the drain's time. Since commit d1d54ea the rate bench runs its
+    clocks and models in C++ with a flat SDRAM array and can save its
+    state; it runs at the speed of the old bench (the engine's RTL takes
+    95% of the time), and the ring fill runs as five saved processes of at
+    most 18 frame periods each, about 11 to 12 hours in all at the
+    machine's present load. Its first full run is in progress and not yet
+    judged (`runs/rate/README.md`). The netlist smoke keeps the release
+    2.0 timing bench, whose host draws different random stretches. Only the cost
     unit bench makes partner row writes wait; no top-level case re-arms the
     trigger during a frame, where the new frame's first rows could
     overwrite the partner rows of the row in flight (not examined), and

@@ -8,9 +8,11 @@ is unchanged up to 7e683c5, on the 15-core build machine while its load average 
 
 ## Bench
 
-The full-rate bench (`tests/rate/tb_rate.sv`) drives `alphard_top` with the SDRAM model behind the
-board traces of the SDRAM timing budget and the USB host model of the top-level testbench. Its
-sensors (`tests/rate/rate_sensor.sv`) send 640 pixels in every 800-clock line at 25.2 MHz, 480
+The full-rate bench drives `alphard_top` with the SDRAM model behind the
+board traces of the SDRAM timing budget and the USB host model of the top-level testbench. Up to
+release 2.0 it was a `--timing` bench (`tests/rate/tb_rate.sv` and `tests/rate/rate_sensor.sv`,
+now `tests/top/tb_netlist.sv` for the netlist smoke); since the section *Release 2.1 bench* at the
+end, its clocks and models run in a C++ main loop. Its sensors send 640 pixels in every 800-clock line at 25.2 MHz, 480
 lines a frame, on a trigger every 1,250,000 core clocks (60 Hz, 525 lines). A sensor idles from
 the end of its frame until the next trigger, because the 45 blank lines of the top-level
 testbench's sensor would still be running when the next trigger comes.
@@ -865,3 +867,150 @@ frame periods alone would need several hours more. The profile-guided
 build (third attempt, above) gains 5 to 12% and does not change this. The
 full-height ring fill stays a listed miss after three attempts: threads,
 the single-thread build without inlining, and the profile-guided build.
+
+## Release 2.1 bench: clocks and models in C++
+
+Verilator refuses `--savable` together with `--timing`, so the full-height
+ring fill could not be split at a saved state. Since commit d1d54ea the
+Verilator model of the rate bench holds only the RTL of `rtl/files.f`, a
+thin top (`tests/rate/tb_rate.sv`) and a bench PLL cell
+(`tests/rate/rate_pll.sv`) in place of the simulation body in `rtl/lib`,
+which makes its clocks with delays. Clocks, PCLK drift, sensors, board
+traces, the SDRAM model, the USB host and the register sequence run in
+`tests/rate/rate_main.cpp`, and the model is built without `--timing` and
+with `--savable`. The bench writes the same `bench.out`, so `rate.py` is
+unchanged apart from the split triggers. The release 2.0 bench stays as
+`tests/top/tb_netlist.sv` for the netlist smoke.
+
+Differences from the release 2.0 bench:
+
+- The SDRAM contents are a flat 64 MB array instead of an associative array.
+- The host model draws its `TXE_N` stretches from its own generator (same
+  bounds, mean 16 clocks), so the ready stretches differ from run to run of
+  the two benches, not within one bench.
+- The oscillator input is not toggled, because the PLL cell takes its
+  clocks from the main loop and nothing else uses it.
+- Model outputs that feed only flip-flops (sensor pixels, host pins, SDRAM
+  read data) are applied at their time and taken up by the next evaluation.
+  The model is evaluated at every rising edge and at the falling edge of
+  the read-capture clock, about 8 times a core clock against about 16 time
+  steps in the timing bench.
+
+### Speed and profile
+
+A `perf record` of `rate_full_h480` on the new bench (30 s in frame 1)
+puts about 95% of the time in the engine's own code (35% in the SAD
+lanes, 36% in the SGM chains), 4% in Verilator's evaluation and trigger
+code and 0.9% in the bench. The release 2.0 bench had 5% in the timing
+runtime and 0.9% in its models, so moving the clocks into C++ gains little.
+On the same frame (trigger 0 to trigger 1 of `rate_full_h480` and of
+`rate_ring_h480`, both profile-guided, run side by side at load averages
+of 20 to 36):
+
+| Bench | Frame 0 (16.67 ms) | Speed per CPU second |
+|---|---|---|
+| release 2.0 (`--timing`, binary of the release 2.0 ring run) | about 440 s of CPU | 38.9 us/s |
+| C++ main loop (d1d54ea) | about 430 s of CPU | 39.4 us/s |
+
+The two benches run at the same speed within the spread of a trial. The
+wall-clock speed follows the share of a core that the machine gives each
+run: the kernel reported 45% CPU pressure over five minutes during these
+runs, and one bench ran at 27 to 45 us/s of wall time beside the others,
+against 71 to 93 us/s in the quieter release 1.1 runs.
+
+### The slow drain of release 1.1
+
+We could not reproduce the drain below 6 us/s, so its cause is not found.
+What was tried:
+
+- `rate_ring_h8` (new case) has the structure of the ring fill at 8 rows: a
+  69-period stall from trigger 1, the ring full at 68 slots, a frame dropped
+  whole, and the drain after the last trigger with the 24-period deadline.
+  On the release 2.0 binary it ran at 33 us/s of wall time before and after
+  the last trigger (about 0.65 ms of simulated time every 20 s in both)
+  and passed in 1,612 s (53 ms, 40.7 us per CPU second).
+- The drains of `rate_stall_h480` and `rate_stall_h8` never slowed.
+- `rate_ring_h8` on the new bench (not profile-guided) passed with the same
+  summary, at about 66 us per CPU second from trigger 65 to 71 and about
+  80 us per CPU second in the drain after it, where the engine is idle.
+- The generated C++ of the release 2.0 bench waits on static triggers
+  (`last_trailer`, the host's record count) and reads the associative
+  memory with `exists` and `at`, without a copy.
+- The associative memory, timed alone with Verilator's `VlAssocArray` and
+  filled as the full ring fills it (68 slots of 481 pages, 488 words a
+  page, 16.0 million entries, 750 MB), takes 1,056 ns a write and 651 ns a
+  read. At the host's 47 words per simulated microsecond that is 31 us of
+  CPU per simulated microsecond, against about 25 ms that the engine takes,
+  so the memory cannot slow the drain by any measurable amount.
+
+The new bench has neither the associative array nor the timing scheduler,
+so whatever the release 1.1 drain met in them is gone. The ring fill below
+reaches its drain in its fifth process, where `monitor.log` in the case
+folder gives the speed of that phase.
+
+### Cases on the new bench
+
+`RATE_BUILD=<own folder> RATE_JOBS=4 tests/rate/run.sh rate_full_h480
+rate_stall_h8 rate_stall_h480` at d1d54ea (RTL of release 2.0, 2b53f6e),
+whose main program differed only in how it reads its save and restore
+arguments, which these cases do not use. Vectors and the profile-guided
+build took 709 s.
+
+| Case | Release 2.0 bench (d64e132 release run) | New bench |
+|---|---|---|
+| `rate_full_h480` | pass, 1,585 s | pass, 1,375 s (49.4 ms, 35.9 us/s of wall time) |
+| `rate_stall_h8` | pass, 1,705 s | pass, 1,506 s (59.1 ms, 39.2 us/s) |
+| `rate_stall_h480` | pass, 7,051 s | running: 167.1 ms of about 299 ms after 4,300 s (38.9 us/s), not yet judged |
+
+```
+rate_full_h480: frames 3, exact 3, dropped whole 0, rows dropped 0
+rate_full_h480: worst latency to the output row FIFO 1104.4 us (limit 1500 us), core clock 13334 ps
+rate_full_h480: PASS (0 failures)
+rate_stall_h8: host stall 48.0 ms over 72 triggers: 68 frames kept whole, 4 dropped whole (frames 69 to 72), 15 of 15 frames after it exact
+rate_stall_h8: drain over frame periods 73 to 81: host offered 200.8 MB/s and took 186.3 MB/s, 1.01 clocks lost per ready stretch besides the turnarounds of 621 register reads
+rate_stall_h8: drain net of 23.5 MB/s of writes: 162.9 MB/s, budget 176.5 MB/s at the assumed 200 MB/s host drain, below the budget
+rate_stall_h8: PASS (0 failures)
+```
+
+The SDRAM traffic of `rate_full_h480` is that of release 2.0 to the
+tenth (56.2, 56.2 and 60.0 MB/s each way, 32 to 34% of 350 MB/s). The
+worst latency is 0.1 us lower, and the host latency moves by up to 1 us,
+because the PCLK edges are rounded to the picosecond in a different order
+and the host's ready stretches differ.
+
+### Save and restore
+
+An 8-row case (`rate_stall_h8` cut to 12 frames with a 5-period stall) ran
+once whole and once as two processes split at trigger 6. The state file is
+67.5 MB (the 64 MB SDRAM array and 0.4 MB of model and bench state), and
+the two `bench.out` files are identical byte for byte. `rate_ring_h480`
+now names split triggers 18, 36, 54 and 71, so `make rates` runs it as five
+processes of at most 18 frame periods each, each under the five-hour
+limit; `RATE_SPLIT` overrides the list.
+
+### Bad input
+
+With the expected trigger width of the plan set to 74 clocks in a copy of
+the cut case, the new bench logged the width at every trigger and the check
+failed; with one header word of row 200 of frame 1 changed in a copy of the
+new `rate_full_h480` output, the check failed on that row:
+
+```
+probe_sr: FAIL bench: trigger 75 clocks wide, expected 74
+rate_full_h480: FAIL frame 1 row 200: header XOR a01208cd, words 0 to 6 give a01200cd
+```
+
+The SDRAM model's timing checks and the host model's protocol checks are
+ported line for line from the SystemVerilog models but were not seen to
+fail in the new bench.
+
+### Full-height ring fill on the new bench
+
+`RATE_BUILD=<own folder> RATE_JOBS=2 RATE_SPLIT="18 36 54 71"
+tests/rate/run.sh rate_ring_h480` started at d1d54ea (RTL of release 2.0)
+beside the three cases above. The profile-guided build took 1,071 s. The
+first process reached trigger 2 (33.8 ms) after 15 minutes and trigger 6
+(100.5 ms) after 43 minutes, 38.8 us/s of wall time at about 96% of a core
+(40 us per CPU second). At that speed each of the five processes needs 2.2
+to 2.6 hours and the whole case (about 1.5 s simulated) about 11 hours. The
+case has not finished at the time of this record and is not judged here.
