@@ -16,10 +16,9 @@ UNITS    := $(sort $(notdir $(wildcard tests/unit/*)))
 
 .PHONY: test lint lint-70 lint-64 model-test pins-check unit tb synth pack pnr seeds sta release-sta release accuracy accuracy-64 mutants ooc clean rates netlist-smoke coverage xcheck
 
-# The independent checks run side by side; packing needs the synthesized netlist.
+# The independent checks run side by side, and packing starts once synthesis is done.
 test:
-	$(MAKE) -j6 --output-sync=target lint model-test pins-check unit tb synth mutants
-	$(MAKE) pack
+	$(MAKE) -j10 --output-sync=target tb mutants unit synth pack lint model-test pins-check
 	@echo "make test: all checks passed"
 
 # LINT
