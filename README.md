@@ -325,5 +325,7 @@ release 2.0 above.
     when run 18 closed; the row FIFO path is not addressed. Routing needs
     80 to 150 minutes a seed beside other runs. Register reads answer two
     clocks after execute (5 clocks after the request), which the bridge's
-    crossing waits for. `.ci/run` takes 14 to 26 minutes on a loaded build
-    machine, most of it the sixteen top-level cases at 70.
+    crossing waits for. `.ci/run` takes 14 minutes (861 s) on a moderately
+    loaded build machine and 24 minutes (1,466 s) beside two
+    place-and-route runs, bounded by synthesis and packing on one thread
+    (`runs/tb/README.md`, commit de1fc92).

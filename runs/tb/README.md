@@ -8,6 +8,53 @@ and the four-state run below were run at commit 7cb8d20, whose `rtl/` is that of
 sections from "Frames cut by an sdram or usb reset" on record the earlier runs of the first six
 cases and were not repeated except where said.
 
+## CI time (commit de1fc92)
+
+`.ci/run` took 2,144 s on b055c3c, over the twenty-minute aim. Its longest
+chain was the top-level bench: three Verilator builds of 130 MB of C++ each
+(17 to 20 minutes beside the planted fault's own top-level build) and then
+the ring-fill case. Verilator's `-O3` inlines every module, and the default
+`OPT_FAST=-Os` took 1,919 CPU-s to compile one build. Commit de1fc92 drops
+`-O3` and compiles with `OPT_FAST=-O1`, and `make test` packs as soon as
+synthesis is done instead of after every other check.
+
+| Build of the main variant | C++ | compile, CPU-s | `top_dock_h16`, CPU-s |
+|---|---|---|---|
+| `-O3`, `-Os` (b055c3c) | 130 MB | 1,919 | 98 to 103 |
+| `-O3`, `-O1` | 130 MB | 566 | 72 to 116 |
+| no `-O3`, `-O1` (de1fc92) | 99 MB | not timed alone | 76 to 85 |
+
+Each run below started from an empty home folder and an empty `build`. The
+times are seconds from the start of `make test` to the end of each target's
+output, and the load is the median one-minute load average during the run,
+our own jobs included.
+
+| Target | b055c3c | de1fc92, run 1 | de1fc92, run 2 |
+|---|---|---|---|
+| pins-check | 0 | 2 | 1 |
+| lint | 86 | 487 | 171 |
+| model-test | 112 | 484 | 190 |
+| unit | 458 | 1,096 | 520 |
+| synth | 508 | 1,335 | 769 |
+| mutants | 1,674 | 1,050 | 454 |
+| tb | 2,047 | 1,419 | 776 |
+| pack | 2,139 | 1,460 | 855 |
+| `.ci/run` in all | **2,144** | **1,466** | **861** |
+| top-level build, per variant | 1,012 to 1,189 | 712 to 721 | 302 to 307 |
+| longest case (`top_ring_full_h16`) | 822 | 527 | 412 |
+| load | 13 | 26 | 20 |
+
+All sixteen cases and every other check passed in the three runs. Run 1
+shared the machine with a place-and-route run, a synthesis and several
+Verilator builds of other branches, and it missed the aim by four minutes.
+
+The chain that now sets the time is synthesis and packing. Yosys needs 530
+to 540 CPU-s on one thread and nextpnr about 85 s more, so the run cannot
+end sooner than about eleven minutes on an idle machine, and a busy machine
+stretches it first. The top-level bench follows it closely (776 s in run 2).
+Its vectors (about 50 s in run 2, 160 s in run 1) still run before the builds,
+although the build variants depend only on the case files.
+
 ## 70 hypotheses: the timing changes after efd1ba7
 
 `make tb` (sixteen cases, `top_dock_h16` and `top_dock_lost_h24` among
