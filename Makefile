@@ -16,10 +16,9 @@ UNITS    := $(sort $(notdir $(wildcard tests/unit/*)))
 
 .PHONY: test lint lint-70 lint-64 model-test pins-check unit tb synth pack pnr seeds sta release-sta release accuracy accuracy-64 mutants ooc clean rates netlist-smoke coverage xcheck
 
-# The independent checks run side by side; packing needs the synthesized netlist.
+# The independent checks run side by side, and packing starts once synthesis is done.
 test:
-	$(MAKE) -j6 --output-sync=target lint model-test pins-check unit tb synth mutants
-	$(MAKE) pack
+	$(MAKE) -j10 --output-sync=target tb mutants unit synth pack lint model-test pins-check
 	@echo "make test: all checks passed"
 
 # LINT
@@ -139,8 +138,9 @@ coverage:
 xcheck:
 	tests/top/xcheck.sh
 
-# The release leaves out the full-height ring fill (rate_ring_h480), which needs
-# more than five hours on one core; `make rates` runs it beside the other cases.
+# The release leaves out the full-height ring fill (rate_ring_h480), a chain of
+# five saved processes of up to three hours each; `make rates` runs it beside
+# the other cases.
 # It synthesizes once, runs the independent results side by side, and checks
 # the routed seeds when every seed has finished.
 RELEASE_CASES := rate_full_h480 rate_stall_h8 rate_stall_h480
