@@ -209,6 +209,42 @@ runs in it. Commit 086a831 has the same ``rtl/`` as 0a38a9a.
      - 54 failures: 25 rows and both trailers differ, ``INVALID_PIXELS``
        of frame 0 reads 5,172 against 5,512
 
+Since commit ac3e04e check 3 reads ``full_range`` from the cost volume.
+The same experiment was repeated on copies made with ``git archive
+ac3e04e``: one with ``full_range`` of ``context_in`` tied to ``1'b1``, and
+one whose ``rtl/`` is that of release 2.0 (b055c3c), which decides check 3
+from the geometric limits. The second shows that the cases tell the two
+rules apart. In ``top_smoke_h16`` and ``top_dock_lost_h24`` partner windows
+meet invalid rectified pixels near the bottom of the short frame, inside
+the limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``top_dock_lost_h24``
+     - ``top_truncated_range_h24``
+     - ``top_smoke_h16``
+   * - ac3e04e
+     - pass
+     - pass
+     - pass
+   * - ac3e04e, ``full_range`` tied to 1
+     - 36 failures, ``INVALID_PIXELS`` of frame 0 reads 7,900 against 8,530
+     - 56 failures, ``INVALID_PIXELS`` of frame 0 reads 5,100 against 5,512
+     - not run
+   * - rtl/ of b055c3c (geometric limits)
+     - 18 failures, ``INVALID_PIXELS`` reads 8,423 and 6,378 against 8,530
+       and 6,479
+     - not run
+     - 6 failures, ``INVALID_PIXELS`` reads 4,527 against 4,570 in both
+       frames
+
+The cost bench compares ``full_range`` with the AND of the model's
+``avail`` vector on every pixel. A copy of ac3e04e whose last clock phase
+leaves out its own lanes (``full_range <= range_so_far``) fails
+``smoke_h16`` with 29 mismatches, all of them ``full range``.
+
 At 0a38a9a the whole set of ``tests/top/run.sh`` passes at 70 hypotheses
 with the docking cases in it. Pinned to three cores (``TOP_JOBS=3``,
 ``TOP_PARALLEL=3``) it took 2,266 s, of which 1,317 s were the model vectors

@@ -238,8 +238,8 @@ exits nonzero on any mismatch or missing file.
 Resources
 ---------
 
-Run 8 of the out-of-context record for the winner and run 5 for the row
-packer, each unit alone at 100 MHz:
+The winner at commit ac3e04e and the row packer at run 5 of the
+out-of-context record, each unit alone at 100 MHz, seed 1:
 
 .. list-table::
    :header-rows: 1
@@ -251,11 +251,11 @@ packer, each unit alone at 100 MHz:
      - MULT18X18D
      - Fmax
    * - ``winner``
-     - 2,659
-     - 4,553
+     - 2,544
+     - 4,694
      - 2
-     - 4
-     - 117.0 MHz
+     - 2
+     - 111.5 MHz
    * - ``row_packer``
      - 763
      - 558
@@ -263,7 +263,10 @@ packer, each unit alone at 100 MHz:
      - 0
      - 168.1 MHz
 
-The winner is 159 LUTs over the plan's 2,500 since the range limits were
-added (2,488 before), and it uses the plan's four MULT18X18D. The
-eight-clock lane delay of the second scan takes 1,936 of its flip-flops. It
-is kept in flip-flops because a LUT RAM would cost about 250 LUTs.
+Taking check 3 from ``full_range`` removed the range limit terms, their two
+MULT18X18D and the avail bit of every lane, 256 LUTs and 171 flip-flops
+against release 2.0 (2,800 LUTs and 4,865 flip-flops on the same tools),
+which leaves the winner 44 LUTs over the plan's 2,500 at 70 hypotheses.
+The eight-clock lane delay of the second scan
+takes most of its flip-flops. It is kept in flip-flops because a LUT RAM
+would cost about 250 LUTs.

@@ -417,3 +417,50 @@ point, as expected, since those commits change no model arithmetic.
 ```
 accuracy: bars met
 ```
+
+## Check 3 from availability (commit ac3e04e)
+
+Check 3 now rejects a pixel when any hypothesis is unavailable, instead of
+comparing its column with two geometric limits per usable pair. We ran
+`make accuracy` at ac3e04e (70 hypotheses, 5 min 3 s) and every figure of
+the table above came out the same to the hundredth:
+
+```
+| overall, proof scenes | | 2.32% | 99.47% | 1800334 |
+| accuracy_dock | [480, 480, 480] | 2.53% | 99.03% | 299439 |
+| accuracy_dock_narrow_lost (degraded) | [480, 0, 480] | 17.55% | 99.34% | 253276 |
+accuracy: bars met
+```
+
+Rounded figures could hide a few pixels, so a scratch script (not kept)
+ran each of the ten scenes through the model once and decided check 3
+both ways on the same cost volume. In every scene the two rules agree on
+every pixel, and the invalid counts are equal:
+
+| Scene | Invalid pixels, both rules | Pixels where the rules differ |
+|---|---|---|
+| floor_boxes | 7,176 | 0 |
+| poles | 7,619 | 0 |
+| narrow_only | 6,684 | 0 |
+| between_steps | 6,684 | 0 |
+| collisions | 6,883 | 0 |
+| dock | 7,761 | 0 |
+| narrow_lost | 42,498 | 0 |
+| wide_lost | 16,301 | 0 |
+| dock_narrow_lost | 53,917 | 0 |
+| weak_floor | 8,220 | 0 |
+
+This is what the production rig at full height should give: every
+rectified pixel of the three views lies inside its raw image, so
+availability is exactly the geometric reach, and the lost-partner bands
+stay 75 columns (narrow lost) and 20 (wide lost), as the calibration tool
+now reports. The rules part only where a partner window meets an invalid
+rectified pixel. On the short bench frames the same script found such
+pixels, among them 43 of `top_smoke_h16` per frame, 174 of `top_dock_h16`
+and 107 and 101 in the two frames of `top_dock_lost_h24`. In
+`top_dock_h16` three pixels that lost their claimed column to a pixel now
+rejected stay valid instead.
+
+Not run: the 64-hypothesis scenes (`make accuracy-64`), and a rig with
+stronger distortion or a cropped partner at full height, where the rule
+is expected to add invalid pixels.

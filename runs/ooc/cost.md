@@ -391,3 +391,34 @@ change, but they are timed like the datapath. Seed 2 keeps 0.50 ns of
 margin, so seeds 3 and 4 were run. A `keep` attribute on the register does
 not stop the merge in yosys 0.69 (checked on a small case), and the
 registers were left as they are.
+
+## Full-range bit (commit ac3e04e)
+
+At ac3e04e the combination also ANDs the avail lanes of each clock phase
+and the three phases of a pixel into `full_range`. The unit was placed with
+the production package (70 hypotheses) and the file list `F`:
+
+```
+scripts/ooc.sh cost_volume 100 <seed> $F
+```
+
+| Seed | Commit | Fmax | TRELLIS_COMB | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|
+| 1 | 35f9ade (release 2.0) | 118.12 MHz | 24,942 | 28,616 | 40 | 48 |
+| 2 | 35f9ade (release 2.0) | 105.27 MHz | 24,942 | 28,616 | 40 | 48 |
+| 1 | ac3e04e | 110.35 MHz | 25,000 | 28,618 | 40 | 48 |
+| 2 | ac3e04e | 117.63 MHz | 25,000 | 28,618 | 40 | 48 |
+
+The release 2.0 rows are those above; the cost RTL of release 2.0 is that
+of 35f9ade. The AND costs 58 LUTs and two flip-flops here, where
+`cost_avail` is still a port. In the whole image `cost_avail` has no load
+and its 70 registers go. Both seeds end in an interpolation lane of the
+narrow unit, not in the new logic, and seed 1 moved by placement alone:
+
+```
+seed 1: curvature -> cost of u_narrow.g_lane[14], 9.06 ns, 3.03 ns logic, 6.04 ns routing
+seed 2: digits_1 -> cost of u_narrow.g_lane[2], 8.50 ns, 3.12 ns logic, 5.38 ns routing
+```
+
+Both keep at least 0.94 ns against the 100 MHz mark. Seeds 3 and 4 were
+not run.

@@ -93,3 +93,27 @@ at 64 hypotheses, and `make lint` and `make synth` passed at 64.
 - Hold time, and the clock-domain crossings, which the timer does not cover.
 - The changed units at 64 hypotheses. Their unit benches ran at 64 and at
   70, but they were placed only at 70.
+
+## Whole image after check 3 from availability (commit ac3e04e)
+
+`make synth pack` on ac3e04e and, for the baseline, on a `git archive` of
+release 2.0 (b055c3c) in the same tool state. The baseline reproduces the
+release figures of run 21. Unit lines are from `scripts/unit_area.py`.
+
+| Item | b055c3c | ac3e04e | Change |
+|---|---|---|---|
+| TRELLIS_COMB | 59,369 | 59,098 | -271 |
+| TRELLIS_FF | 60,964 | 60,104 | -860 |
+| MULT18X18D | 95 | 93 | -2 |
+| DP16KD | 171 | 171 | 0 |
+| `costs`, TRELLIS_COMB / FF | 25,494 / 28,615 | 25,479 / 28,547 | -15 / -68 |
+| `aggregate`, TRELLIS_COMB / FF | 16,843 / 14,311 | 16,846 / 13,689 | +3 / -622 |
+| `select`, TRELLIS_COMB / FF | 2,797 / 4,890 | 2,548 / 4,720 | -249 / -170 |
+
+The SGM's side band lost 69 bits in each of its nine registers, the cost
+volume its 70 unused avail registers, and the winner its limit terms, two
+products and lane avail bits. The control units, whose RTL did not change,
+moved by up to 160 TRELLIS_COMB between the two syntheses (`pack` 674 to
+834, `frame_sequencer` 1,026 to 1,114, `registers` 1,019 to 956), as
+yosys does from one netlist to the next. No place-and-route run was made
+on ac3e04e.

@@ -205,6 +205,40 @@ the three-operand terms and the two products, about 60 LUTs, at the cost of
 eight new 10-bit ports through the cost volume and the top level. We kept
 the limits in the winner, where the unit bench checks them bit for bit.
 
+## Run 9: check 3 from the full-range bit
+
+At ac3e04e the winner takes check 3 from `sum_full_range`, one bit formed
+in the cost volume, and drops the range limit terms, their two products
+and the avail bit of every lane. Release 2.0 (b055c3c) was placed again
+beside it with the same command, yosys 0.69 and nextpnr-ecp5 0.11.1, and
+reproduced the figures of `units_70.md` exactly:
+
+```
+scripts/ooc.sh winner 100 <seed> rtl/alphard_pkg.sv rtl/sgm_pkg.sv rtl/sgm_chain.sv \
+    rtl/winner_compare_chain.sv rtl/winner_add_chain.sv rtl/winner_argmin.sv rtl/winner_claims.sv rtl/winner.sv
+```
+
+| Commit | LUT | FF | EBR | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| b055c3c (release 2.0) | 2,800 | 4,865 | 2 | 4 | 111.26 MHz | 113.96 MHz |
+| ac3e04e | 2,544 | 4,694 | 2 | 2 | 111.51 MHz | 111.41 MHz |
+
+Both seeds keep more than 0.9 ns against the 100 MHz mark, a third above
+the 75 MHz core clock. Seed 1 ends in the exclusion bound of the second
+scan and seed 2 in the first argmin level, as before:
+
+```
+clk-to-q  0.46  0.46 Source scan_above_TRELLIS_FF_Q_7.Q
+setup     0.00  8.97 Source unique_hit_TRELLIS_FF_Q.DI
+2.33 ns logic, 6.64 ns routing        111.51 MHz
+
+clk-to-q  0.46  0.46 Source group1_TRELLIS_FF_Q.Q
+setup     0.00  8.98 Source argmin.tree[1].node[2]_TRELLIS_FF_Q_50.DI
+6.07 ns logic, 2.90 ns routing        111.41 MHz
+```
+
+The unit is 44 LUTs over the plan's 2,500, against 300 in release 2.0.
+
 ## Not checked
 
 The unit was timed alone at one seed. Placement next to the SGM, hold times

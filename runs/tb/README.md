@@ -431,6 +431,41 @@ The first release run (commit 4ecc1d5, the same RTL) gave the same
 results for all four before it stopped at its seed summary
 (`runs/pnr/README.md`, run 20).
 
+## Check 3 from availability (commit ac3e04e)
+
+The winner takes check 3 from `full_range`, which the cost volume forms,
+and the SGM side band carries that bit instead of the 70 avail bits. The
+benches ran on ac3e04e's tree while others shared the machine (load 20 to
+37 on 15 cores):
+
+- Unit benches, one at a time: cost (every case at 70 and 64, also checking
+  `full_range` per pixel; 4,057 of 10,240 pixels of `smoke_h16` lack the
+  full range), winner (13 passed, the random volumes now with runs,
+  single hypotheses and scatters missing), sgm 708 s, cdc 116 s, rectifier
+  77 s, regfile 80 s, sdram 114 s, sequencer 83 s, usb 183 s, all pass.
+- `make model-test`: 212 passed in 62 s.
+- `tests/top/run.sh` with `TOP_PARALLEL=3 TOP_JOBS=4`: `top: 16 cases in
+  3022 s, PASS`, of which 1,893 s were the vectors and the three builds.
+- `make lint`: clean at 70 and 64.
+
+The expected rows change where the model's new rule differs from the old
+one, which on these short frames is where a partner window meets an
+invalid rectified pixel inside the geometric limits: 43 pixels per frame in
+`top_smoke_h16`, 174 in `top_dock_h16` and 107 and 101 in the frames of
+`top_dock_lost_h24`. The RTL of release 2.0 fails `top_smoke_h16` and
+`top_dock_lost_h24` against them, and an RTL copy with `full_range` tied
+to 1 fails `top_dock_lost_h24` and `top_truncated_range_h24` (verification
+plan, "Top-level cases"):
+
+```
+top_smoke_h16: FAIL frame 1: FRAME_NUMBER, INVALID_PIXELS, DEGRADED_PIXELS, DROPPED_ROWS = (2, 4527, 0, 0), expected (2, 4570, 0, 0)
+top_dock_lost_h24: FAIL frame 0: FRAME_NUMBER, INVALID_PIXELS, DEGRADED_PIXELS, DROPPED_ROWS = (1, 7900, 10240, 0), expected (1, 8530, 10240, 0)
+```
+
+Not run on this commit: coverage, the netlist smoke, the four-state run,
+the rate cases and a case built for the new rule (a rig or cropped partner
+with a partner dropped and a near surface inside the geometric limits).
+
 ## Not run or not checked
 
 - Frames above 48 rows; the full-height rate runs belong to the release targets.
