@@ -9,7 +9,8 @@ review of the changed architecture in the engine specification added R7 to
 R14. R15 was added with the change of the lost-frame count, R16 to R18
 came from the verification of the full design, and R19 to R28 from reading
 release 1.0 and the commits after it. The review of the 70-hypothesis
-change has its own table (N1 to N5) below. The README names what has been
+change has its own table (N1 to N5) below, and release 2.1 has two (R29
+to R34 from reading release 2.0, H1 to H3 from the review of its plan). The README names what has been
 run.
 
 .. list-table::
@@ -482,3 +483,157 @@ plan's text.
      - Per-unit utilization table of release 2.0 in the README (``make
        pack`` of commit 2b53f6e, the release's netlist, and run 21): 95
        MULT18 in all, 48 of them in the cost volume, 24 per pair unit.
+
+Review of release 2.1
+---------------------
+
+Release 2.0 was read again as a robot maker would use it, and the plan of
+release 2.1 was reviewed by working its cases through the RTL and the run
+records. R29 to R34 come from reading release 2.0, H1 to H3 from the review
+of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R29
+     - Check 3 compared the column with geometric limits only. Inside them a
+       partner window that met a rectified pixel made invalid by distortion
+       or a cropped partner image left that hypothesis unavailable, and
+       with the other partner lost the argmin could pick a far false match
+       that stayed valid: a near object read as far.
+     - high
+     - A pixel is invalid when any hypothesis of the range is unavailable
+       (engine specification, "Full range"). The cost volume ANDs the
+       availability of its lanes and clock phases into one bit, which
+       travels beside the SGM to the winner in place of the 70
+       per-hypothesis bits. The calibration tool keeps the geometric limits
+       to predict the lost-partner bands.
+     - ``model/tests/test_full_range.py`` and the top-level case
+       ``top_rolled_range_h24`` (wide view rolled by 2 degrees, narrow view
+       lost in frame 0, a panel at 62 steps), each with checks that do not
+       use the model's validity; both fail on release 2.0 (669 valid pixels
+       missing a hypothesis, 35 panel pixels read far). Both pass in the
+       ``make release`` of commit c1c9ab7, where ``make accuracy`` at 70
+       gives the figures of release 2.0 (99.47% within one step, 2.32%
+       invalid, dock 99.03% and 2.53%, the degraded scenes unchanged), so
+       the rule adds no invalid pixel with the production rig at full
+       height.
+   * - R30
+     - Clearing and setting ``CONTROL`` bit 0 during a frame fired a
+       trigger at once (see H1).
+     - high
+     - See H1.
+     - See H1.
+   * - R31
+     - The full-height ring fill had never passed at 64 or 70 hypotheses
+       (see H2).
+     - high
+     - See H2.
+     - See H2.
+   * - R32
+     - The committed seed kept 1.86 MHz of core margin, seed 2 missed core
+       (67.95 MHz, the plan compare into its sequencer's enables) and sdram
+       (118.53 MHz, the write pop through the row FIFO's read side), and
+       the IN FIFO queue and registered plan compare of an earlier commit
+       had no finished run.
+     - medium
+     - The IN FIFO output queue and the registered plan compare are back.
+       The frame writer keeps a registered burst feed flag and the row FIFO
+       prepares each register's two next values, so the pop passes 2 LUTs
+       instead of 6. Synthesis had merged the phase flip-flops of the cost
+       volume and both pair units, whose single copy set the committed
+       seed's core path; each keeps its own.
+     - Place-and-route run 23 (commit c1c9ab7, ``runs/pnr/README.md``):
+       none of the fixed paths sets a clock on the routed seeds 1 and 2,
+       but no seed closes (new paths across the device on seeds 1 and 2,
+       seeds 3 and 4 stopped at the limit). Not met; README known issue
+       13.
+   * - R33
+     - Hold rests on the assumed 0.3 ns branch skew with 0.011 to
+       0.019 ns to spare (see H3).
+     - medium
+     - See H3.
+     - See H3.
+   * - R34
+     - ``.ci/run`` took 14 to 26 minutes on the build machine, against an
+       aim of twenty.
+     - low
+     - The top-level models compile at ``-O1`` without ``-O3`` inlining
+       (a third of the build time, the same simulation speed), and every
+       check of ``make test`` starts at once, so packing follows synthesis
+       directly.
+     - ``.ci/run`` from a clean clone of commit c1c9ab7 with an empty
+       HOME: 870 s beside a place-and-route run (``runs/tb/README.md``).
+
+The review of the plan of release 2.1 found three faults, which were
+checked against the RTL and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - Frame 10 runs with the narrow view lost. During depth row 200 the
+       host clears ``CONTROL`` bit 0, stages a new ``OFFSET_WIDE`` with
+       ``COMMIT`` and sets bit 0 again. The idle trigger timer fired at
+       once: the set was copied under row 200, the rows in flight left as
+       frame 11, whose trailer counted 481 rows and frame 10's degraded
+       pixels, and the sensors, triggered mid-frame, were declared lost.
+     - high
+     - The trigger timer keeps counting while bit 0 is clear, so a trigger
+       enabled again fires no earlier than ``FRAME_PERIOD`` after the
+       previous one (engine specification, "Trigger enable"; interface
+       specification, "Where requests meet").
+     - Top-level case ``top_rearm_h16`` (re-arm with a pending ``COMMIT``
+       of a one-pixel ``OFFSET_WIDE`` change during depth row 8 of 16,
+       narrow view lost): frame 0 whole with the old set, frames 1 and 2
+       one ``FRAME_PERIOD`` apart with sequence 2 and the new set. It fails
+       on release 2.0 with 27 failures (triggers 50,391 clocks apart, frame
+       0 with 8 rows and no trailer, frame 1 with 17 rows). The sequencer
+       bench re-arms during depth rows of frame 8 and fails on the release
+       2.0 timer (frame period 40,314). Both pass in the ``make release`` of commit
+       c1c9ab7.
+   * - H2
+     - The ring fill could not be split at a saved state, because Verilator
+       refuses ``--savable`` with ``--timing``, and at 71 us/s the case
+       needs about 6 hours in one process.
+     - high
+     - The rate bench runs its clocks, drift, sensors, SDRAM model (a flat
+       64 MB array) and USB host in a C++ main loop, without ``--timing``,
+       and saves its state. ``rate_ring_h480`` runs as five chained
+       processes of at most 18 frame periods each.
+     - ``rate_ring_h480`` on the RTL and bench of commit c1c9ab7, run as
+       five chained processes: the state saved at trigger 18 and restored,
+       trigger 28 of 72 reached with no bench error when this table was
+       written. The bench is no faster than the timing bench, so the case
+       needs about 9 hours and has not passed (README known issue 11). The
+       three other rate cases pass on the new bench in the release.
+   * - H3
+     - A guard band by buffers in front of block RAM inputs misses the
+       failing paths, which are flip-flop to flip-flop links, and its cost
+       was not sized.
+     - medium
+     - The band was sized from the hold reports of all four seeds of run 21
+       (clock and reset plan, "Hold guard band"). Of the 168 links short of
+       0.05 ns on some seed only one is short on two seeds, so a list from
+       earlier placements covers almost none of the next placement's, and
+       the smallest structural class costs 16,398 LUTs at 0.05 ns. No band
+       of 0.02 ns or more fits in 1,000 TRELLIS_COMB, so the band is zero.
+       The hold check enforces the plan's band and reports the paths short
+       at 0.35, 0.40 and 0.50 ns.
+     - ``scripts/hold_band.py`` on the four seeds of run 21 and
+       ``tests/sta`` (the band check fails run 21's seed 3 at 0.05 ns);
+       ``make sta`` on the routed seeds 1 and 2 of run 23 at band 0: hold
+       passes, 37 and 49 paths below 0.35 ns, 765 and 718 below 0.40 ns,
+       3,892 and 3,330 below 0.50 ns (``runs/sta/README.md``).

@@ -65,19 +65,52 @@ processes of up to about three hours each (`runs/rate/README.md`). `build/` hold
 
 ## Status
 
-Release 2.0 is cut at commit d64e132: 70 inverse-depth hypotheses are the
-product's default and 64 stays a build option. `make release` ran whole
-from a clean checkout of d64e132 on a machine prepared by
-`scripts/install.sh` and passed every target (exit status 0, 2 hours 37 minutes). Its
-place and route is run 21 of `runs/pnr/README.md`, on the same netlist as
-run 18 (the RTL is that of commit 2b53f6e): seeds 1, 3 (committed) and 4
-meet every clock. The
-release leaves out the full-height ring fill, which is not met at 70
-(known issue 11). A first release run from commit 4ecc1d5 (run 20) passed
-every other target but stopped at its seed summary, which counted seed 1,
-stopped at the time limit, as a failure of the flow; d64e132 fixes the
-summary. The previous release, 1.1 (commit 48ff2c3, 64 hypotheses), has
-its table below.
+The released image is still release 2.0 (commit d64e132, table below).
+Release 2.1 is not cut. Its candidate, commit c1c9ab7, keeps the pins,
+I/O standards, clocks and 70-hypothesis arithmetic of release 2.0 and
+changes what a robot would meet in the field: validity follows the
+availability of every hypothesis, a trigger enabled again during a frame
+waits for the frame period, and the closure paths of release 2.0's seeds
+are fixed at their cause. `make release` ran from a clean checkout of
+c1c9ab7 on a machine prepared by `scripts/install.sh` and passed every
+target but place and route: no seed of run 23 meets every clock (two
+routed with misses, two stopped at the time limit), so the seed summary
+failed and `release-sta` did not run. The previous releases, 2.0 and 1.1
+(commit 48ff2c3, 64 hypotheses), have their tables below.
+
+### Release 2.1 candidate (70 hypotheses, commit c1c9ab7)
+
+Figures come from the `make release` run of c1c9ab7 unless a row names
+another commit or run. The RTL differs from release 2.0 in five places: check 3 of the
+winner reads one availability bit formed in the cost volume (ac3e04e),
+the trigger timer keeps counting while the trigger is disabled (862d933),
+the IN FIFO output queue and the registered plan compare come back
+(639ef8b), the frame writer and the row FIFO take the write pop through 2
+LUTs (d95c64f), and the cost volume and both pair units keep their own
+phase flip-flops (d309595).
+
+| Target | Status | Figure and run |
+|---|---|---|
+| At least 95% of valid, non-occluded pixels within one hypothesis step, under 8% invalid (model, full size, proof scenes and the docking scene) | met | 99.47% within one step and 2.32% invalid over the six scenes; the dock alone 99.03% and 2.53%, its face beyond 62.5 steps 99.49% and 0.33%; `make accuracy` in the release. The availability rule adds no invalid pixel to any scene with the production rig (`runs/accuracy/README.md`) |
+| Degraded scenes, each partner lost | reported | narrow view lost 13.83% invalid (edge band 11.57% of the frame), wide view lost 5.31%, dock with the narrow view lost 17.55%, every band pixel invalid; 99.34% or more within one step; same run |
+| Weakly textured floor (field scene) | met for the scene | 96.57% within one step, same run (known issue 5) |
+| A near object is never read as far where a partner's window leaves its raw image | met | `model/tests/test_full_range.py` and `top_rolled_range_h24` pass in the release's `make test`; on release 2.0 the model test finds 669 valid pixels missing a hypothesis and 35 panel pixels at 62 steps read far, and the top-level case fails with 46 failures (`doc/verification.rst`) |
+| A trigger enabled again during a frame leaves that frame whole | met | `top_rearm_h16` passes in the release's `make test` (fails on release 2.0 with 27 failures); the sequencer bench re-arms during depth rows and fails on the release 2.0 timer |
+| RTL bit exact with the model, unit benches and top-level cases | met | nine unit benches (the cost bench at 70 and 64) and eighteen top-level cases pass in the release's `make test` (`runs/tb/README.md`) |
+| Every unit alone a third faster than its clock | met | winner 111.51 / 111.41 MHz, cost volume 110.35 / 117.63 MHz (ac3e04e) on seeds 1 / 2 against 100 MHz, pair unit 121.02 MHz (639ef8b); `sdram_ring` 172.71 MHz sdram, 140.71 MHz usb and 122.32 MHz core against a 167 MHz mark (d95c64f); every other unit as in release 2.0 (`runs/ooc/`) |
+| Core clock 75 MHz, SDRAM 125 MHz, USB 100 MHz on the committed seed and one of three others | **not met** | run 23: seed 1 core 81.70, sdram 101.66, usb 92.81 MHz; seed 2 core 69.38, sdram 144.01, usb 115.61 MHz; seeds 3 (committed) and 4 stopped at the 9,000 s limit without finishing the route (`runs/pnr/README.md`, known issue 13) |
+| Committed seed at least 3% above each clock (77.25, 128.75, 103.0 MHz), every clock met on all four seeds | **not met** | no seed meets every clock in run 23 |
+| Hold at the chosen guard band, crossings and interface budgets (`make sta`) | met on seed 2, crossings missed on seed 1 | guard band 0.000 ns after the assumed 0.3 ns skew (clock and reset plan, "Hold guard band"); `make sta` on the routed seeds of run 23: hold passes on 95,704 paths of seed 1 and on seed 2, worst 0.011 / 0.013 ns; paths below 0.35, 0.40 and 0.50 ns of model slack 37, 765 and 3,892 on seed 1 and 49, 718 and 3,330 on seed 2; budgets pass; crossings pass on seed 2 and fail on seed 1, whose DQ write data and enables miss setup at the falling capture edge by 0.167 ns (`runs/sta/README.md`). `release-sta` did not run |
+| Bitstream packs | met on the routed seeds | `ecppack` exit 0 on seeds 1 and 2 of run 23 (not committed) |
+| Same pins, I/O standards and clocks as release 2.0 | met | `git diff d64e132 c1c9ab7 -- constraints/alphard.lpf` is empty, so no `LOCATE`, `IOBUF` or `FREQUENCY` line changed; `scripts/pinplan.py --check` passes in `make test` |
+| Full-rate runs at 70 | met, host drain below budget | `make rates` in the release on the C++ rate bench: `rate_full_h480` three frames bit exact, worst latency 1,104.4 us; `rate_stall_h8` 68 frames held, 4 dropped whole and counted, 15 after it exact; `rate_stall_h480` ten full frames through a 167 ms stall and 7 after it exact, host drain 187.8 of 200.1 MB/s, 131.6 MB/s net against the budget's 143.8 MB/s (known issue 1). Wall times 972, 1,054 and 5,956 s (`runs/rate/README.md`) |
+| Full-height ring fill at 70 | **not met** | `rate_ring_h480` on the RTL and bench of c1c9ab7 (started at 98d27f6, whose RTL, benches and cases are the same) as five chained processes beside the release: the first saved its state at trigger 18 (283.8 ms), the second restored it, and at 23:22 the case had reached trigger 28 of 72 (467 ms of about 1.54 s) with no bench error, at about 47 us of simulated time per second. It needs about 9 hours in all and had not finished when this table was written (`runs/rate/README.md`, known issue 11) |
+| Netlist smoke at 70 | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` in the release |
+| Line coverage of at least 90% | met | 2,914 of 3,097 lines, 94.1%, `make coverage` in the release |
+| No unknown control output after reset (four-state run) | met | `make xcheck` in the release: 16,000 samples over 4,000 core clocks, none unknown |
+| `.ci/run` under twenty minutes | met | 870 s from a clean clone of c1c9ab7 with an empty HOME, beside the release's place and route (`runs/tb/README.md`) |
+| Area | under the device, over the plan's estimate | 59,181 TRELLIS_COMB (70.8%), of which 1,818 are hold buffers, 60,045 flip-flops, 171 EBR (82%) and 93 MULT18 (60%), `make pack` in the release; per unit the cost volume 25,530 (25,494 in release 2.0), SGM 16,843, winner 2,546 (2,797, the limit terms and two MULT18 gone), SDRAM ring 2,664 (2,640) (known issue 10) |
+| Release 2.1 (`make release` from a clean checkout of one commit) | **not met** | c1c9ab7: every target passed except `seeds` (run 23), so `release-sta` did not run |
 
 ### Release 2.0 (70 hypotheses, commit d64e132)
 
@@ -205,7 +238,11 @@ above. R11 is a stated limit of the bit-exact cases (known issue 7). Of the
 docking scenes and `top_dock_h16`, N3 by the calibration tool's refusal
 test and `top_reach_h48`, N4 by the winner's delay of ``NUM_HYPOTHESES +
 8`` with the rate runs of release 2.0, and N5 by the per-unit table of
-release 2.0 above.
+release 2.0 above. Of the release 2.1 review, R29 and H1 (R30) are covered
+by cases that fail on release 2.0 and pass in the release 2.1 candidate's
+`make release`, R34 by the CI time above and H3 (R33) by the band sizing
+and the hold reports of run 23; H2 (R31) and R32 are not met (known issues
+11 and 13).
 
 ## Known issues
 
@@ -219,28 +256,36 @@ release 2.0 above.
    release 1.0), a net drain of 131.3 MB/s against the budget's 143.8 MB/s. 195 MB/s needs
    ready stretches of 40 clocks, which depends on the host.
 2. **Degraded frames and the invalid bar.** With the narrow view lost,
-   check 3 rejects the 69 columns at the left edge where the wide pair
-   cannot reach the near hypotheses, 10.65% of the frame, so the degraded
-   scene is 12.91% invalid. The invalid bar is judged on the scenes with
-   every view usable. Check 3 now reads the availability of every hypothesis
-   (engine specification, "Full range"), so a partner pixel made invalid by
-   the distortion inside the geometric reach also rejects the pixel.
+   the wide pair cannot reach the near hypotheses in the 75 columns at the
+   left edge, 11.57% of the frame, so the degraded scene is 13.83% invalid
+   (`make accuracy` of release 2.1). The invalid bar is judged on the
+   scenes with every view usable. Check 3 reads the availability of every
+   hypothesis (engine specification, "Full range"). The new rule's test
+   rig is a made-up one (the wide view rolled by 2 degrees); with the
+   production rig at full height it rejects exactly the pixels that the
+   geometric rule rejected. The cost bench feeds availability that is
+   missing in runs from one end of the range, so a single middle lane left
+   out of the AND would pass it; the winner bench covers single missing
+   hypotheses, but only through the finished bit.
 3. **Assumed figures and thin margins.** The skew between global clock
    branches (0.3 ns, clock and reset plan), the delay line step (25 ps),
    the SDRAM read-capture phase (90 degrees) and its 0.7 ns write hold, the
    bridge chip's timing and two-clock refusal, the host's 200 MB/s drain in
    16-clock stretches, the ±100 ppm PCLK tolerance of the rate runs and the
-   PLL phase error are assumed and marked in the budgets. At 0.3 ns the
-   worst hold slack is 0.011 ns; 28 to 58 paths a seed would fail at
-   0.35 ns and about 4,000 at 0.5 ns, so a confirmed figure above 0.3 ns
-   means hold fixing. The DQ enable keeps 0.132 ns of setup at the falling
-   capture edge on seed 2. The core clock's worst paths run through the
-   register file, whose staging registers sit beside the units they serve,
-   with up to 10.6 ns of routing (seed 4 keeps 2.31 MHz of margin). The
-   carry through the separator of a shared carry chain is timed as a real
-   path, and the cost volume's plan paths, which settle for a few hundred
-   clocks after a register change, are timed like the datapath; neither is
-   marked.
+   PLL phase error are assumed and marked in the budgets. The hold guard
+   band after the assumed skew is zero (clock and reset plan, "Hold guard
+   band"): the links that fall short change with the placement, so a band
+   bought before placement costs 16,398 LUTs at 0.05 ns, and buffers chosen
+   after placement need a second place and route with the other cells
+   kept, which the flow does not have. On the routed seeds of the release 2.1 candidate the
+   worst hold slack is 0.011 ns, and 37 to 49 paths a seed fall below
+   0.35 ns of model slack and 3,330 to 3,892 below 0.5 ns, so a confirmed
+   skew above 0.3 ns means hold fixing. The DQ write data and enables miss
+   setup at the falling capture edge by 0.167 ns on seed 1 of run 23 and
+   pass on seed 2. The carry through the separator of a shared carry chain
+   is timed as a real path, and the cost volume's plan paths, which settle
+   for a few hundred clocks after a register change, are timed like the
+   datapath; neither is marked.
 4. **Fixed reset copies.** The ring's and the row FIFO's reset copies are
    fixed at X108/Y88 and X84/Y88, where the ring's loads lay on every seed
    so far; a floorplan that moves the ring must move them. The SDRAM
@@ -276,35 +321,38 @@ release 2.0 above.
    AD3 (``sdram_we_n``), so that pin's register is a fabric flip-flop fixed
    two rows above the pin; its commands setup is 1.375 ns on seed 1 of
    run 11.
-10. **Over plan.** At 70 hypotheses the image packs to 59,369 TRELLIS_COMB
-    against the plan's estimate of about 57,000, because the SGM is 1,843
-    over its unit line (the bound in the minimum tree and the second copy
-    of ``m + P2`` per group add about 420), and to 95 MULT18 against 93.
-    EBR is 171 as planned at 70 (at 64 it was 165 against 152). The SDRAM
-    ring (2,640 against 2,000) and the winner (2,797 against 2,500) stay
-    over their lines. All of it is within the device.
-11. **Not run or not covered.** The full-height ring fill has never passed
-    within its five-hour limit. On the AMD EPYC build machine the release
-    1.1 RTL ran its 71 stall triggers in 4 h 12 min with no bench error,
-    but the drain of the full ring then ran below 6 us/s and the case was
-    stopped at the limit (`runs/rate/README.md`). At 70 hypotheses (RTL of release 2.0) the case ran beside the release runs and was stopped at the limit at trigger 47 of 72, still in the stall, with no bench error. Threads, the
-    single-thread build without inlining and the profile-guided build (5
-    to 12% faster) were tried. The cause of the slow drain is not found
-    and could not be reproduced: an 8-row case with the ring fill's
-    structure (`rate_ring_h8`) drains at full speed after its last
-    trigger, and the associative memory costs about 0.65 us a read, 0.1%
-    of the drain's time. Since commit d1d54ea the rate bench runs its
-    clocks and models in C++ with a flat SDRAM array and can save its
-    state; it runs at the speed of the old bench (the engine's RTL takes
-    95% of the time), and the ring fill runs as five saved processes of at
-    most 18 frame periods each, about 11 to 12 hours in all at the
-    machine's present load. Its first full run is in progress and not yet
-    judged (`runs/rate/README.md`). The netlist smoke keeps the release
-    2.0 timing bench, whose host draws different random stretches. Only the cost
-    unit bench makes partner row writes wait; no top-level case re-arms the
-    trigger during a frame, where the new frame's first rows could
-    overwrite the partner rows of the row in flight (not examined), and
-    the RTL does not guard against a ``LINE_PERIOD`` below 52, which the
+10. **Over plan.** At 70 hypotheses the image packs to 59,181 TRELLIS_COMB
+    (release 2.1) against the plan's estimate of about 57,000, because the
+    SGM is 1,843 over its unit line (the bound in the minimum tree and the
+    second copy of ``m + P2`` per group add about 420). MULT18 is 93, as
+    planned, and EBR 171 as planned at 70 (at 64 it was 165 against 152).
+    The SDRAM ring (2,664 against 2,000) stays over its line and the
+    winner (2,546 against 2,500) just over. All of it is within the device.
+11. **Not run or not covered.** The full-height ring fill has never passed.
+    The rate bench now runs its clocks and models in C++ and saves its
+    state, so `rate_ring_h480` runs as five chained processes of at most
+    18 frame periods, each under the five-hour limit, but the bench is no
+    faster than the timing bench it replaced (the engine's RTL takes 95% of
+    the time), so the whole case needs 9 to 12 hours of wall time.
+    The first such run (commit 98d27f6, the RTL of the release 2.1
+    candidate) saved and restored its state at trigger 18 and was at
+    trigger 28 of 72, still in the stall with no bench error, when this
+    list was written.
+    The slow drain seen at 64 hypotheses could not be reproduced: an 8-row
+    case with the ring fill's structure (`rate_ring_h8`) drains at full
+    speed, and the old SDRAM model's associative memory costs 0.1% of the
+    drain's time (`runs/rate/README.md`). The netlist smoke keeps the timing
+    bench, so two benches must be kept in step, and its host draws other
+    random stretches than the C++ host. The rate bench replaces the PLL's
+    simulation body by file name. Only the cost unit bench makes partner
+    row writes wait. The re-armed trigger is covered at one timing (during
+    a depth row); a re-arm after ``FRAME_PERIOD`` has passed, across the
+    trigger instant, during slots 0 to 3 or the trailer, and on the netlist
+    is not run. The checks of ``top_rolled_range_h24`` use the model's
+    fixed-point rectification coordinates, which the RTL rectifier shares.
+    The SDRAM bench never reaches a broken page followed by good words, so
+    a burst feed flag that ignored a broken page would pass it. The RTL
+    does not guard against a ``LINE_PERIOD`` below 52, which the
     calibration tool rejects. Line coverage counts the elaboration
     functions of the carry-chain builders as unexecuted lines.
 12. **Placement regions.** `constraints/floorplan.py` (SGM and cost volume
@@ -313,23 +361,28 @@ release 2.0 above.
     legaliser stalled for 39 minutes on every seed of run 16, and the heap
     placer could not legalize the SGM's chain-end cells in run 5
     (`doc/floorplan.rst`).
-13. **Release 2.0 timing margins.** The release closes on seeds 1, 3
-    (committed) and 4 of run 21, with 1.86 MHz of core margin on seed 3
-    and 1.93 MHz of usb margin on seed 1. Seed 1 converged in 6,153 s of
-    routing, while the same seed was stopped at the 9,000 s limit in runs
-    18 and 20 on a more loaded machine, and seed 2 missed core
-    (67.95 MHz, the cost volume's plan compare into its sequencer's
-    enables) and sdram (118.53 MHz, the controller's write-data pop
-    through the row FIFO's read side). At the 71% fill each run showed the
-    next control path across the device (runs 13 to 18), each fixed at its
-    cause in the next commit. Commit 0f7fbb6 fixed two more (an IN FIFO
-    output queue for the skid stage's wide enable of run 17, the registered
-    plan compare of run 18's seed 2) and passed every bench, but it was
-    taken back, because its place-and-route run was stopped unfinished
-    when run 18 closed; the row FIFO path is not addressed. Routing needs
-    80 to 150 minutes a seed beside other runs. Register reads answer two
-    clocks after execute (5 clocks after the request), which the bridge's
-    crossing waits for. `.ci/run` takes 14 minutes (861 s) on a moderately
-    loaded build machine and 24 minutes (1,466 s) beside two
-    place-and-route runs, bounded by synthesis and packing on one thread
-    (`runs/tb/README.md`, commit de1fc92).
+13. **Closure of the release 2.1 candidate.** No seed of run 23 (commit
+    c1c9ab7) meets every clock, so release 2.1 is not cut and the released
+    image stays release 2.0, which closes on seeds 1, 3 (committed) and 4
+    of run 21 with 1.86 MHz of core margin on seed 3. The paths fixed for
+    release 2.1 (the row FIFO pop, the plan compare, the IN FIFO enable and
+    the merged phase flip-flop) no longer set a clock, but each routed seed
+    shows another path placed across the device: on seed 1 the SDRAM
+    controller sits between its command pins at the bottom left and its
+    address pins and the ring at the bottom right (sdram 101.66 MHz), and
+    the link's launch loop is split (usb 92.81 MHz); on seed 2 one
+    synthesized `~rst` inverter serves the enables of four pad registers on
+    two edges (core 69.38 MHz). Seeds 3 and 4 were stopped at the 9,000 s
+    limit with 22,862 and 48,545 arcs still to route. Neither cause has a fix
+    or a run yet (`runs/pnr/README.md`). Routing needs 45 to 150 minutes a
+    seed beside other runs, and whether a seed converges within the limit
+    depends on the machine's load. Register reads answer two clocks after
+    execute (5 clocks after the request), which the bridge's crossing waits
+    for.
+14. **No post-placement hold buffers.** `scripts/hold_buffers.py --pairs`
+    inserts buffers for a list of register pairs, but the flow has no step
+    that chooses them after placement, so it is a sizing tool only. A pair
+    whose register is renamed matches nothing; the count is printed but
+    not checked. The setup slack in the hold link list uses the simple
+    formula of `scripts/sta_setup.py`, and LUT RAM links are under-counted
+    in the register-pair class.

@@ -921,3 +921,79 @@ run 18, the same routed netlist.
 
 `git diff 48ff2c3 d64e132 -- constraints/alphard.lpf` is empty: no
 `LOCATE`, `IOBUF` or `FREQUENCY` line differs from release 1.1.
+
+## Run 22: release 2.1 RTL ahead of the release (commit d309595), stopped
+
+The four seeds of the release 2.1 netlist were started from commit d309595
+to learn the closure early, and stopped during placement after 22 minutes
+when `make release` of commit c1c9ab7, the same RTL and hold buffer step,
+started. Nothing was decided by it.
+
+## Run 23: release 2.1 candidate (commit c1c9ab7)
+
+`make release` from a clean checkout of commit c1c9ab7 on a machine
+prepared by `scripts/install.sh`, 20:50 to 23:27 (2 h 37 min, exit status
+2). The seed summary failed, so `release-sta` did not run:
+
+```
+Seeds meeting every clock: none. Committed seed3 does NOT meet every clock; 0 other seed(s) meet every clock: FAIL.
+make[1]: *** [Makefile:85: seeds] Error 1
+```
+
+ The RTL differs from release 2.0 by the
+availability bit of check 3, the trigger timer, the IN FIFO output queue
+and registered plan compare, the row FIFO pop and the kept phase copies.
+The netlist packs to 59,181 TRELLIS_COMB, 188 fewer than release 2.0. The
+run does not close.
+
+| Seed | core (75 MHz) | sdram (125 MHz) | usb (100 MHz) | Result |
+|---|---|---|---|---|
+| 1 | 81.70 (+6.70) | 101.66 | 92.81 | sdram and usb missed, routed in 2,600 s |
+| 2 | 69.38 | 144.01 (+19.01) | 115.61 (+15.61) | core missed, routed in 4,758 s |
+| 3 | | | | stopped at the 9,000 s limit with 22,862 arcs still to route (7,043 s of routing) |
+| 4 | | | | stopped at the 9,000 s limit with 48,545 arcs still to route (6,849 s of routing) |
+
+The worst path of each clock on the routed seeds:
+
+| Seed | Clock | Path | Delay | Routing |
+|---|---|---|---|---|
+| 1 | core | SGM output strobe (`aggregate.out_valid`) into the winner's second argmin level | 12.24 ns | 6.42 ns |
+| 1 | sdram | ring `read_armed` at X104 through the SDRAM controller's `ready` logic at X37 and back to the row FIFO pop enable at X111 | 9.84 ns | 8.34 ns |
+| 1 | usb | the link's `write_launch` loop, bridge at X116 through two LUTs at X54 and back | 10.77 ns | 8.86 ns |
+| 2 | core | `rst_system` into the enable inverter of the pad registers at X6/Y81 and on to the `usb_reset_n` pad at X49/Y0 | 14.41 ns | 13.65 ns |
+| 2 | sdram | ring `req_write` into the controller's command address enables | 6.94 ns | 5.65 ns |
+| 2 | usb | link buffer tail into the ring's IN FIFO pop | 8.65 ns | 6.32 ns |
+
+The causes differ from release 2.0's. The row FIFO pop path of run 21's
+seed 2 (118.53 MHz) and the plan compare (67.95 MHz) are gone, and the
+committed seed's phase path no longer appears, but each seed shows another
+path placed across the device:
+
+* On seed 1 the SDRAM controller's 308 cells sit at a median column of 38,
+  between its command pins (`sdram_cs_n`, `sdram_ras_n`, `sdram_cas_n` and
+  `sdram_we_n` at columns 4 to 18 of the bottom edge, bank 8) and its
+  address, bank and clock pins (columns 107 to 126), while the ring and
+  row FIFO sit at a median column of 116 and 71. The handshake between them crosses
+  the device twice in one sdram clock. The bridge's link logic is split
+  the same way (33 of its 611 cells below column 80).
+* On seed 2 the synthesized netlist has one `~rst` inverter for the
+  enables of four pad registers (`sensor0_reset_n` to `sensor2_reset_n` on
+  the left edge and `usb_reset_n` at the top), so it was placed between
+  them and the core path from the reset register to the top pad crosses
+  the device twice. The cause is in `io_register`, whose enable follows the
+  reset; synthesis merges the equal inverters of its instances.
+
+Fixes for these two causes (a registered handshake between the ring and
+the controller, or the controller's logic kept by the ring, and one
+inverter per pad register) are not made, and seeds 3 and 4 gave no
+result, so none of the three attempts that the closure aim allows has been
+spent on them. `make sta` on seeds 1 and 2 (`runs/sta/README.md`): hold
+passes on both with 0.011 and 0.013 ns after the skew, budgets pass, and
+the crossings pass on seed 2 and fail on seed 1, whose DQ write data and
+enables miss setup at the falling capture edge by 0.167 ns. All routed
+seeds pack (`ecppack` exit 0, not committed). No placement picture is
+committed for this run, because no seed closes.
+
+`git diff d64e132 c1c9ab7 -- constraints/alphard.lpf` is empty: no
+`LOCATE`, `IOBUF` or `FREQUENCY` line differs from release 2.0.
+

@@ -1000,9 +1000,19 @@ probe_sr: FAIL bench: trigger 75 clocks wide, expected 74
 rate_full_h480: FAIL frame 1 row 200: header XOR a01208cd, words 0 to 6 give a01200cd
 ```
 
-The SDRAM model's timing checks and the host model's protocol checks are
-ported line for line from the SystemVerilog models but were not seen to
-fail in the new bench.
+The SDRAM model's timing checks and the host model's protocol checks were
+then seen to fail in two copies of the bench of commit c1c9ab7, built
+without the profile step and run on `rate_stall_h8`. With the model's tRCD
+raised from 15 to 25 ns the model stopped at the first column command
+that the controller issues 15 ns after its row activation, and with the host expecting byte
+enables 7 instead of F every IN word was refused, no register read was
+answered and the check failed:
+
+```
+%Fatal: sdram_model: tRCD at 796911.2 ns (cycle 99613)
+11325000 host: byte enables f on an IN word
+rate_stall_h8: FAIL (799 failures)
+```
 
 ### Full-height ring fill on the new bench
 
@@ -1014,3 +1024,37 @@ first process reached trigger 2 (33.8 ms) after 15 minutes and trigger 6
 (40 us per CPU second). At that speed each of the five processes needs 2.2
 to 2.6 hours and the whole case (about 1.5 s simulated) about 11 hours. The
 case has not finished at the time of this record and is not judged here.
+It was stopped at trigger 8 of 72 (133.8 ms) at 20:20, with no bench
+error, when the RTL moved on.
+
+### Release 2.1 candidate (commit c1c9ab7)
+
+`make rates` in the `make release` of c1c9ab7 ran the three short cases on
+the C++ bench side by side with the release's other targets:
+
+| Case | Result | Wall time | Release 2.0 (timing bench) |
+|---|---|---|---|
+| `rate_full_h480` | pass, 3 frames exact, worst latency 1,104.4 us | 972 s | 1,104.5 us, 1,585 s |
+| `rate_stall_h8` | pass, 68 frames kept, 4 dropped whole and counted, 15 after it exact, host took 186.3 of 200.8 MB/s | 1,054 s | 1,705 s |
+| `rate_stall_h480` | pass, 10 frames kept, 7 after exact, host took 187.8 of 200.1 MB/s, 131.6 MB/s net against 143.8 | 5,956 s | 187.8 MB/s, 7,051 s |
+
+```
+rate_full_h480: worst latency to the output row FIFO 1104.4 us (limit 1500 us), core clock 13334 ps
+rate_stall_h480: drain over frame periods 11 to 13: host offered 200.1 MB/s and took 187.8 MB/s, 0.99 clocks lost per ready stretch besides the turnarounds of 90 register reads
+rate_stall_h480: drain net of 56.2 MB/s of writes: 131.6 MB/s, budget 143.8 MB/s at the assumed 200 MB/s host drain, below the budget
+```
+
+The ring fill ran beside the release from commit 98d27f6, whose RTL,
+benches and cases are those of c1c9ab7:
+`RATE_BUILD=<own folder> RATE_JOBS=4 tests/rate/run.sh rate_ring_h480`.
+The build took 694 s. The first process saved its state at trigger 18
+(283.8 ms) after about 1 h 40 min, the second restored it and went on, and
+at 23:22 the case stood at trigger 28 of 72 (467.1 ms), still in the stall
+and with no bench error, at about 47 us of simulated time per second.
+At that speed the five processes need about 9 hours, so the case had not
+finished, and it is not judged, when this record was written. The slow
+drain of release 1.1 has therefore still not been reached on the new
+bench. The bench spends 95% of its time in the engine's RTL, which the case
+keeps, so the next attempt is the same chain of five processes left to run
+to its end.
+

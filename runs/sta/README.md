@@ -585,6 +585,28 @@ synchronizer stages, so the report takes the module of a flip-flop from
 its `src` attribute and accepts a flip-flop whose whole `always_ff` block
 assigns only `async_reg` registers as a stage.
 
+## Release 2.1 candidate (commit c1c9ab7, run 23)
+
+`release-sta` did not run, because no seed of run 23 meets every clock.
+`make sta` was run by hand on the two routed seeds, with the clock plan's
+guard band of 0.000 ns:
+
+| Seed | Hold paths | Worst after skew | Below 0.35 / 0.40 / 0.50 ns | Crossings | Budgets |
+|---|---|---|---|---|---|
+| 1 | 95,704 | 0.011 ns | 37 / 765 / 3,892 | **fail**: DQ write data and enables -0.167 ns setup at the falling capture edge | pass |
+| 2 | 95,704 | 0.013 ns | 49 / 718 / 3,330 | pass | pass |
+
+```
+seed1 hold: 86507 paths ... charged 0.300 ns of skew; 0 fail, the worst with 0.011 ns
+seed1 crossings: ring.phy (phase-related, write data and enables, sdram -> capture (falling)): 64 found, worst setup slack -0.167 ns
+seed2 hold: 86076 paths ... charged 0.300 ns of skew; 0 fail, the worst with 0.013 ns
+```
+
+The counts below 0.35 ns (37 and 49) sit in the range of run 21's seeds
+(34 to 51), as the band sizing expects of a new placement. The DQ enable
+path misses on seed 1, the seed on which the SDRAM controller was placed
+between its two pin groups (`runs/pnr/README.md`, run 23).
+
 ## Not checked
 
 - Spine and branch wire delay. No model on this machine has it. The hold

@@ -513,6 +513,26 @@ Not run on this commit: coverage, the netlist smoke, the four-state run,
 the rate cases and a case built for the new rule (a rig or cropped partner
 with a partner dropped and a near surface inside the geometric limits).
 
+## Release 2.1 (commit c1c9ab7)
+
+The release's `make test` passed every bench: nine unit benches and
+eighteen top-level cases in 1,573 s of the top-level bench beside the
+release's other targets, among them the two new cases:
+
+```
+top_rolled_range_h24: PASS (0 failures, 0 listed misses)
+top_rearm_h16: PASS (0 failures, 0 listed misses)
+top: 18 cases in 1573 s, PASS
+```
+
+`make coverage` gave 2,914 of 3,097 lines (94.1%), `make netlist-smoke`
+passed with two frames exact, and `make xcheck` found no unknown control
+output in 16,000 samples. On the same commit `.ci/run` from a clean clone
+with an empty HOME passed in 870 s, beside the release's four
+place-and-route seeds and a rate run (load 5 to 25). On commit 98d27f6,
+the same RTL and benches before the last records, `make test` alone took
+879 s at a load of about 20.
+
 ## Not run or not checked
 
 - Frames above 48 rows; the full-height rate runs belong to the release targets.
