@@ -164,7 +164,9 @@ closed it behaves as follows.
   so the jump of the source back to zero never reaches the copy.
 * ``pulse_sync`` drops a pulse at its source and masks its output. A pulse
   sent in the two or three source clocks before the source sees a
-  destination reset is lost with it.
+  destination reset is lost with it. Pulses at least two destination clocks
+  apart each arrive once, and closer pulses may be lost. A pulse sent before
+  both sides have reopened after a reset may be lost, whatever its order.
 * The register handshake starts no access on the core side. The usb side
   answers a request with status 1 when the core's request is still seen
   seven usb clocks after the request arrived.

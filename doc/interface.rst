@@ -34,7 +34,9 @@ in the pin plan.
      - out
      - 4
      - core
-     - 0 core running, 1 reference live, 2 depth valid this frame, 3 any sticky error
+     - 0 core running (blinks at about 4.5 Hz, bit 23 of a core clock counter,
+       while the core is out of reset), 1 reference live, 2 lit while the
+       last completed frame has a valid pixel, 3 any sticky error
    * - ``sensor_pclk[v]``
      - in
      - 1 each
@@ -295,8 +297,8 @@ Row header and trailer
      - 15:0 row, 31:16 frame height
      - 15:0 rows written, 31:16 frame height
    * - 3
-     - 15:0 active set sequence, 16 reference usable, 17 narrow usable,
-       18 wide usable, 19 degraded, 20 frame torn so far
+     - 15:0 active set sequence, 16 reference usable, 17 narrow pair usable,
+       18 wide pair usable, 19 degraded, 20 frame torn so far
      - 15:0 active set sequence, 20 frame torn
    * - 4
      - 15:0 invalid pixels in the row, 31:16 rows dropped so far
@@ -310,6 +312,10 @@ Row header and trailer
    * - 7
      - XOR of words 0 to 6
      - XOR of words 0 to 6
+
+Rows written is ``H`` less the rows dropped. A frame is torn when a row was
+dropped. A trailer that the row FIFO refuses marks the frame torn in
+``TORN_FRAMES`` only.
 
 Word 5 of a row header is a timing figure and the only header field that the
 bit-exact comparison with the model leaves out. A frame is complete only when
@@ -342,7 +348,8 @@ it counts as lost too.
 Register map
 ------------
 
-Registers are 32 bits at byte addresses. Reserved bits read 0. Registers at
+Registers are 32 bits at byte addresses. Reserved bits read 0. A read of a
+write-only register returns status 0 and data 0. Registers at
 ``0x0100`` and above are staged: a write goes to the staging copy and a read
 returns it. ``COMMIT`` moves the whole staged set, reach tables included,
 into the active set at the next trigger.
@@ -373,7 +380,8 @@ Control and status
      - ``CONTROL``
      - RW
      - 0
-     - 0 trigger enable, 1 depth output enable
+     - 0 trigger enable, 1 depth output enable (taken at each trigger for
+       the whole frame)
    * - 0x000C
      - ``SOFT_RESET``
      - WO
@@ -391,7 +399,8 @@ Control and status
      - RO
      - 
      - 1:0, 3:2, 5:4 view state of views 0 to 2 (0 waiting, 1 live,
-       2 lost), 8 PLL locked, 9 SDRAM ready
+       2 lost), 8 PLL locked, 9 SDRAM ready. Every view reads 0 (waiting)
+       until the first trigger
    * - 0x0018
      - ``STICKY``
      - RW1C
@@ -551,19 +560,21 @@ View ``v`` has its set at ``0x0400 + 0x80 * v``.
      - Format
    * - 0x00 to 0x20
      - ``M00``, ``M01``, ``M02``, ``M10`` ... ``M22``
-     - signed 32 bits, 26 fractional bits
+     - bits 31:0, signed, 26 fractional bits
    * - 0x24, 0x28, 0x2C
      - ``K1``, ``K2``, ``K3``
-     - signed 18 bits, 16 fractional bits
+     - bits 17:0, signed, 16 fractional bits
    * - 0x30, 0x34
      - ``TANGENTIAL1``, ``TANGENTIAL2`` (``p1``, ``p2``)
-     - signed 18 bits, 16 fractional bits
+     - bits 17:0, signed, 16 fractional bits
    * - 0x38, 0x3C
      - ``FX``, ``FY``
-     - unsigned 16 bits, 6 fractional bits
+     - bits 15:0, unsigned, 6 fractional bits
    * - 0x40, 0x44
      - ``CX``, ``CY``
-     - unsigned 14 bits, 4 fractional bits
+     - bits 13:0, unsigned, 4 fractional bits
+
+Bits above a field read 0 and are not sign-extended.
 
 The reach table of view ``v`` is at ``0x1000 + 0x800 * v + 4 * j`` for rows
 ``j = 0 .. 479``, with ``b_v(j)`` in bits 5:0 and ``a_v(j)`` in bits 13:8.

@@ -92,6 +92,11 @@ triggered in the middle of a frame. While the bit is clear no trigger fires
 and no frame number is used, so a pending ``COMMIT`` waits for the next
 trigger and no frame is counted as lost.
 
+The first trigger after a core reset can find a sensor inside a frame that
+an earlier trigger started. The view is then lost for that frame when the
+capture saw that frame begin after the reset, and otherwise the rest of that
+frame is ignored.
+
 Row slots
 ~~~~~~~~~
 
@@ -179,6 +184,9 @@ following holds.
 * At the start of slot ``s < H`` it has not completed row
   ``min(H - 1, s + b_v(s) + 1)``. This cannot happen to a view that obeys the
   previous rule, and it settles the case where both fire together.
+
+A line of more than 640 pixels never counts as complete. The view ends with
+``U_v`` at that row.
 
 The usable row count of a view for a frame is ``U_v``, the value of ``C_v``
 when the view was declared lost, ``H`` when it stayed live, and 0 when it never

@@ -95,10 +95,11 @@ Each request is one page: ACTIVE, READ or WRITE at column 0 as a full-page
 burst, BURST TERMINATE after the requested number of words, then PRECHARGE.
 Only one row is open at a time. Initialization is the power-up wait,
 PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE REGISTER with full
-page bursts, sequential order and CAS latency 3. The power-up wait runs only
-after configuration. A later sdram-domain reset repeats the rest of the
-sequence, which is legal at any time, so a soft reset does not stop the
-domain for 200 us. A refresh is owed every 7.8 us and is issued at the next
+page bursts, sequential order and CAS latency 3. The power-up wait runs
+after configuration, and a board reset or PLL0 lock loss during the wait
+restarts it in full. Only a soft reset of the sdram domain after a completed
+wait skips it and repeats the rest of the sequence, which is legal at any
+time, so a soft reset does not stop the domain for 200 us. A refresh is owed every 7.8 us and is issued at the next
 page boundary. Owed refreshes accumulate, so the average rate holds even
 though one refresh can wait for a page. The refresh interval counter runs
 down and raises a registered tick, so the owed count only steps by one.
