@@ -188,9 +188,12 @@ module sensor_capture
         raw_we         <= 1'b0;
       end else if (!fifo_empty) begin
         // line end, frame end, frame open and pixel, in stream order
+        // A row counts only once its line has ended, because a 641st pixel
+        // still tears it.
         if (take_line_end) begin
           in_line <= 1'b0;
           if (column != (COL_BITS+1)'(IMAGE_WIDTH)) geometry_error <= 1'b1;
+          else if (line_whole)                      row_complete   <= 1'b1;
         end
 
         if (take_frame_end) begin
@@ -218,7 +221,6 @@ module sensor_capture
             column     <= column + 1'b1;
             line_whole <= line_whole & write_now;
             if (column >= (COL_BITS+1)'(IMAGE_WIDTH)) geometry_error <= 1'b1;
-            if (column == (COL_BITS+1)'(IMAGE_WIDTH - 1) && line_whole && write_now) row_complete <= 1'b1;
           end
         end
 
