@@ -37,11 +37,13 @@ module row_packer
   localparam logic [7:0]  TYPE_ROW = 8'd1, TYPE_TRAILER = 8'd2;
 
   // FRAME CONTEXT
-  // Sampled one clock after the trigger pulse, so a sequencer that updates it with the pulse is seen
+  // Sampled one clock after the trigger pulse, so a sequencer that updates it with the pulse is seen.
+  // The output enable is taken here as well and holds for every row and the trailer of the frame.
   logic        frame_start_seen;
   logic [31:0] number;
   logic [15:0] sequence_number;
   logic [ROW_BITS-1:0] height;
+  logic        frame_enable;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) frame_start_seen <= 1'b0;
@@ -52,10 +54,12 @@ module row_packer
       number          <= '0;
       sequence_number <= '0;
       height          <= '0;
+      frame_enable    <= 1'b0;
     end else if (frame_start_seen) begin
       number          <= frame_number;
       sequence_number <= active_sequence;
       height          <= frame_height;
+      frame_enable    <= output_enable;
     end
 
   // PIXEL PIPELINE
@@ -106,7 +110,7 @@ module row_packer
       begin_row  <= 1'b0;
       accept_row <= 1'b0;
     end else begin
-      begin_row  <= row_first && output_enable;
+      begin_row  <= row_first && frame_enable;
       accept_row <= begin_row;
     end
 
@@ -223,7 +227,7 @@ module row_packer
         end
         TRAILER_BEGIN: begin
           word_number <= '0;
-          close <= output_enable ? TRAILER_ACCEPT : IDLE;
+          close <= frame_enable ? TRAILER_ACCEPT : IDLE;
         end
         TRAILER_ACCEPT: close <= rec_accept ? TRAILER : IDLE;
         TRAILER: begin
@@ -244,7 +248,7 @@ module row_packer
   // Every depth row counts towards the totals, whether or not its record was placed
   logic frame_close;
 
-  assign frame_close = (close == TRAILER_BEGIN && !output_enable) || close == TRAILER_ACCEPT;
+  assign frame_close = (close == TRAILER_BEGIN && !frame_enable) || close == TRAILER_ACCEPT;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -291,7 +295,7 @@ module row_packer
 
   // RECORD PORT
   always_comb begin
-    rec_begin  = begin_row || (close == TRAILER_BEGIN && output_enable);
+    rec_begin  = begin_row || (close == TRAILER_BEGIN && frame_enable);
     rec_we     = depth_write || ref_write || header_write || trailer_write;
     rec_index  = depth_write ? depth_index : ref_write ? ref_index : 9'(word_number);
     rec_data   = depth_write ? depth_data : ref_write ? ref_data : rec_write_word;

@@ -118,19 +118,12 @@ def main():
     write_case(os.path.join(args.out, "packer_refused_row"),
                [(result, height, 7, 3, 5, 0, -1, words, counts_of(counts))])
 
-    # A row sent with output disabled, then a refused trailer, as this unit defines them: the
-    # disabled row is left out and not counted as dropped or written, the refused trailer marks
-    # the frame torn in the registers only
+    # Output disabled during one row of a frame triggered with it enabled, then a refused trailer:
+    # the enable is taken at the trigger, so every row of the first frame is sent, and the refused
+    # trailer marks the frame torn in the registers only
     result, height = load_frame(os.path.join(args.vectors, "smoke_h16"))
     disabled = 6
-    words, counts = records(result, SimpleNamespace(frame_height=height), 9, 2)
-    kept = words[:488 * disabled] + words[488 * (disabled + 1):]
-    trailer = kept[-8:]
-    trailer[2] = (height - 1) | (height << 16)
-    trailer[7] = 0
-    for word in trailer[:7]:
-        trailer[7] ^= word
-    kept = kept[:-8] + trailer
+    kept, counts = records(result, SimpleNamespace(frame_height=height), 9, 2)
     refused, _ = records(result, SimpleNamespace(frame_height=height), 10, 2)
     write_case(os.path.join(args.out, "packer_output_gaps"),
                [(result, height, 9, 2, -1, 0, disabled, kept, counts_of(counts)),
