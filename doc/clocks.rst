@@ -77,6 +77,7 @@ Reset               Clock            Asynchronous sources
 ``rst_core``        ``clk_core``     ``reset_n``, PLL0 not locked, host soft reset of the core
 ``rst_system``      ``clk_core``     ``reset_n``, PLL0 not locked
 ``rst_sdram``       ``clk_sdram``    ``reset_n``, PLL0 not locked, host soft reset of the SDRAM side
+``rst_sdram_power`` ``clk_sdram``    ``reset_n``, PLL0 not locked
 ``rst_usb``         ``clk_usb``      ``reset_n``, PLL1 not locked, bridge clock lost, host soft reset
                                      of the bridge
 ``rst_sensor[v]``   sensor PCLK      ``reset_n``, host soft reset of that view
@@ -127,7 +128,9 @@ purpose.
 
 ``rst_system`` keeps the sensor reset outputs, the bridge reset output and
 the register file's sensor controls alive through a soft reset of the
-core, so the host can still reach the engine. The soft reset logic itself
+core, so the host can still reach the engine. ``rst_sdram_power`` clears only the
+SDRAM controller's power-up flag, so a soft reset of the SDRAM side skips
+the 200 us power-up wait once it has run to its end. The soft reset logic itself
 and the bridge clock watch toggle are cleared by ``reset_n`` alone, because
 a soft reset must not cut its own pulse. Each soft reset holds its domain
 for at least 16 of that domain's clocks. The bridge clock counts as lost
@@ -330,6 +333,12 @@ transfers.
      - ``reset_sync`` (soft reset of the SDRAM side)
      - 1 sdram clock
      - run 7: 1.877 ns
+   * - ``sdram_power_reset``
+     - pins, PLL0 lock
+     - sdram
+     - ``reset_sync`` (power-up flag of the SDRAM controller)
+     - asynchronous input
+     - no register path
    * - ``usb_reset``
      - core, pins, PLL1 lock
      - usb

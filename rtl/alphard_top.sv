@@ -96,7 +96,7 @@ module alphard_top
   logic [NUM_VIEWS-1:0] soft_reset_sensor;
   logic usb_clock_lost;
 
-  logic core_arst, sdram_arst, rst_sdram_ring;
+  logic core_arst, sdram_arst, rst_sdram_ring, rst_sdram_power;
 
   assign core_arst  = !reset_n || !pll_locked || soft_reset_core;
   assign sdram_arst = !reset_n || !pll_locked || soft_reset_sdram;
@@ -104,6 +104,7 @@ module alphard_top
   reset_sync core_reset  (.clk(clk_core),  .arst(core_arst), .rst(rst_core));
   reset_sync system_reset (.clk(clk_core), .arst(!reset_n || !pll_locked),                     .rst(rst_system));
   reset_sync sdram_reset (.clk(clk_sdram), .arst(sdram_arst), .rst(rst_sdram));
+  reset_sync sdram_power_reset (.clk(clk_sdram), .arst(!reset_n || !pll_locked), .rst(rst_sdram_power));
   reset_sync usb_reset   (.clk(clk_usb_global), .arst(!reset_n || !usb_pll_locked || usb_clock_lost || soft_reset_usb),
                           .rst(rst_usb));
 
@@ -426,7 +427,7 @@ module alphard_top
     .core_clk(clk_core), .core_rst(rst_leaf[LEAF_RING]),
     .rec_begin, .rec_accept, .rec_we, .rec_index, .rec_data, .rec_commit, .rec_length,
     .dropped_frames(dropped_frames_core), .sdram_ready(sdram_ready_core),
-    .clk(clk_sdram), .clk_capture, .rst(rst_sdram_ring),
+    .clk(clk_sdram), .clk_capture, .rst(rst_sdram_ring), .power_rst(rst_sdram_power),
     .usb_clk(clk_usb_global), .usb_rst(rst_usb),
     .usb_valid(record_valid), .usb_data(record_data), .usb_last(record_last), .usb_ready(record_ready),
     .usb_sent(record_sent),

@@ -10,6 +10,7 @@ module frame_ring #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        power_rst,                    // board reset and PLL0 lock loss only
   input  logic        core_rst,
   output logic        ready,
 
@@ -78,7 +79,7 @@ module frame_ring #(
     .T_WR_CLOCKS (T_WR_CLOCKS),
     .READ_LATENCY(READ_LATENCY)
   ) controller (
-    .clk, .rst, .ready,
+    .clk, .rst, .power_rst, .ready,
     .req_valid, .req_write, .req_page, .req_length, .req_ready,
     .wr_pop, .wr_data, .rd_valid, .rd_data,
     .cmd_cke, .cmd_cs_n, .cmd_ras_n, .cmd_cas_n, .cmd_we_n, .cmd_ba, .cmd_addr, .cmd_dqm,

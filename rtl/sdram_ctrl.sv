@@ -16,6 +16,7 @@ module sdram_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        power_rst,               // board reset and PLL0 lock loss only
   output logic        ready,
 
   // requests, one page each
@@ -83,11 +84,10 @@ module sdram_ctrl #(
   } state_t;
 
   // POWER-UP FLAG
-  // Set once after configuration and kept through later resets, so a reset
-  // of the domain repeats only the short part of the initialization.
-  /* verilator lint_off PROCASSINIT */  // configuration value, never reset
-  logic powered_up = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  // Set when the power-up wait has run to its end. Only the board reset and
+  // PLL0 lock loss clear it, so a soft reset of the domain repeats only the
+  // short part of the initialization, and any other reset restarts the wait.
+  logic powered_up;
 
   // STATE
   // Every wait counter has a registered flag that is true exactly when the
@@ -350,8 +350,9 @@ module sdram_ctrl #(
       endcase
     end
 
-  always_ff @(posedge clk)
-    if (state == S_INIT_PRECHARGE) powered_up <= 1'b1;
+  always_ff @(posedge clk or posedge power_rst)
+    if (power_rst)                                      powered_up <= 1'b0;
+    else if (state == S_INIT_PRECHARGE && powerup_done) powered_up <= 1'b1;
 
   assign cmd_cke = 1'b1;
   assign {cmd_cs_n, cmd_ras_n, cmd_cas_n, cmd_we_n} = command;

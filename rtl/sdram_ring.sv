@@ -27,6 +27,7 @@ module sdram_ring #(
   input  logic        clk,
   input  logic        clk_capture,
   input  logic        rst,
+  input  logic        power_rst,                // board reset and PLL0 lock loss only
 
   // usb domain
   input  logic        usb_clk,
@@ -95,7 +96,7 @@ module sdram_ring #(
     .T_WR_CLOCKS (T_WR_CLOCKS),
     .READ_LATENCY(READ_LATENCY)
   ) ring (
-    .clk, .rst(rst_ring), .core_rst, .ready,
+    .clk, .rst(rst_ring), .power_rst, .core_rst, .ready,
     .rec_valid(rd_valid), .rec_data(rd_data), .rec_first(rd_first), .rec_last(rd_last),
     .rec_ready(rd_ready),
     .in_valid, .in_data, .in_last, .in_epoch, .in_ready, .in_free,

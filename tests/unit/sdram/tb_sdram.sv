@@ -20,7 +20,7 @@ module tb_sdram;
   end
   always #5.0013 usb_clk = ~usb_clk;
 
-  logic core_rst = 0, rst = 0, usb_rst = 0;
+  logic core_rst = 0, rst = 0, power_rst = 0, usb_rst = 0;
 
   // DUT
   logic        rec_begin = 0, rec_we = 0, rec_commit = 0;
@@ -44,7 +44,7 @@ module tb_sdram;
     .core_clk, .core_rst,
     .rec_begin, .rec_accept, .rec_we, .rec_index, .rec_data, .rec_commit, .rec_length,
     .dropped_frames, .sdram_ready,
-    .clk, .clk_capture, .rst,
+    .clk, .clk_capture, .rst, .power_rst,
     .usb_clk, .usb_rst, .usb_valid, .usb_data, .usb_last, .usb_ready, .usb_sent,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
@@ -417,13 +417,15 @@ module tb_sdram;
     rst <= 0;
   endtask
 
-  // Every domain at once, as the board reset does. The SDRAM keeps its pages.
+  // Every domain at once, as the board reset does. The SDRAM keeps its pages
+  // but must see the whole initialization again.
   task automatic board_reset();
     #3.1;
-    rst = 1; core_rst = 1; usb_rst = 1;
+    rst = 1; power_rst = 1; core_rst = 1; usb_rst = 1;
+    model.restart();
     allow_loss(0);
     repeat (16) @(posedge clk);
-    rst <= 0;
+    rst <= 0; power_rst <= 0;
     @(posedge core_clk) core_rst <= 0;
     @(posedge usb_clk) usb_rst <= 0;
     wait (sdram_ready);
@@ -441,9 +443,9 @@ module tb_sdram;
   initial begin
     bit accepted;
 
-    #1 rst = 1; core_rst = 1; usb_rst = 1;
+    #1 rst = 1; power_rst = 1; core_rst = 1; usb_rst = 1;
     #50;
-    @(posedge clk) rst <= 0;
+    @(posedge clk) begin rst <= 0; power_rst <= 0; end
     @(posedge core_clk) core_rst <= 0;
     @(posedge usb_clk) usb_rst <= 0;
 
