@@ -479,6 +479,12 @@ transfers.
      - ``sync_bit``, three flip-flops (core reset as data for the frame writer)
      - 1 sdram clock
      - run 7: 4.680 ns
+   * - ``ring.ring.g_epoch[b].epoch_into_sdram``
+     - usb
+     - sdram
+     - ``sync_bit`` per bit (numbering epoch, gray code)
+     - 1 sdram clock
+     - not routed yet
    * - ``ring.to_usb.crossing``
      - sdram, usb
      - usb, sdram

@@ -12,6 +12,7 @@ module frame_ring #(
   input  logic        rst,
   input  logic        power_rst,                    // board reset and PLL0 lock loss only
   input  logic        core_rst,
+  input  logic [2:0]  numbering,                    // IN FIFO's epoch, gray code on the usb clock
   output logic        ready,
 
   // row FIFO
@@ -97,17 +98,15 @@ module frame_ring #(
   sync_bit #(.STAGES(3)) core_into_sdram (.clk, .rst(1'b0), .d(core_rst), .q(core_flush));
 
   // NUMBERING EPOCH
-  // Counts core resets, each of which restarts the frame numbers. It is kept
-  // through sdram resets and goes with every word to the IN FIFO, which
-  // counts lost frames within one numbering.
-  /* verilator lint_off PROCASSINIT */  // configuration values, never reset
-  logic [2:0] epoch = '0;
-  logic       flush_seen = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  // The IN FIFO alone counts core resets, so the two sides can never count a
+  // different number of them. Its count arrives as a gray code, one bit
+  // changing per core reset, and goes with every word of a frame back to the
+  // IN FIFO. A new numbering can only begin after the host has configured the
+  // engine again, long after the count has crossed.
+  logic [2:0] epoch;
 
-  always_ff @(posedge clk) begin
-    flush_seen <= core_flush;
-    if (core_flush && !flush_seen) epoch <= epoch + 1'b1;
+  for (genvar b = 0; b < 3; b++) begin : g_epoch
+    sync_bit epoch_into_sdram (.clk, .rst(1'b0), .d(numbering[b]), .q(epoch[b]));
   end
 
   // SLOT BOOKKEEPING

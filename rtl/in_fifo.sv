@@ -19,7 +19,8 @@ module in_fifo (
 
   input  logic        core_clk,
   input  logic        core_rst,
-  output logic [15:0] dropped_frames
+  output logic [15:0] dropped_frames,
+  output logic [2:0]  numbering                   // core reset epoch, gray code
 );
 
   localparam int          BUFFER_LOG2 = 9;
@@ -268,9 +269,9 @@ module in_fifo (
   // A frame is lost when the bridge never takes its trailer. Frames leave in
   // the order of their numbers, so the trailers that are taken skip exactly
   // the lost frames, and each skipped number is counted once. The count
-  // follows the numbering of the current core reset epoch (which the writer
-  // counts alike); its state is kept through usb resets and cleared only by
-  // the core reset.
+  // follows the numbering of the current core reset epoch, which is counted
+  // here only and which the writer stamps on each frame; its state is kept
+  // through usb resets and cleared only by the core reset.
   logic        core_rst_usb, core_running;
   logic [15:0] gap;
   logic [32:0] step;
@@ -284,15 +285,23 @@ module in_fifo (
   logic        step_valid        = 1'b0;
   logic        gap_valid         = 1'b0;
   logic        core_running_seen = 1'b0;
-  logic [2:0]  core_epoch        = '0;
+  logic [2:0]  core_epoch        = '0;       // gray code
   logic [31:0] last_number       = '0;
   logic [2:0]  last_epoch        = '0;
   /* verilator lint_on PROCASSINIT */
 
   reset_sync core_into_usb (.clk(usb_clk), .arst(core_rst), .rst(core_rst_usb));
 
-  // The epoch steps when a core reset ends, the writer's when it begins;
-  // both step once for every core reset.
+  function automatic logic [2:0] gray_step(logic [2:0] gray);
+    logic [2:0] binary;
+    binary = {gray[2], ^gray[2:1], ^gray} + 1'b1;
+    return binary ^ (binary >> 1);
+  endfunction
+
+  assign numbering = core_epoch;
+
+  // The epoch steps when a core reset ends. Resets that fall while the usb
+  // clock is stopped step it once, which still tells the numberings apart.
   always_ff @(posedge usb_clk or posedge core_rst_usb)
     if (core_rst_usb) core_running <= 1'b0;
     else              core_running <= 1'b1;
@@ -302,7 +311,7 @@ module in_fifo (
     delivered <= usb_sent && ((popped && popped_last) ? out_trailer : sent_trailer);
 
     core_running_seen <= core_running;
-    if (core_running && !core_running_seen) core_epoch <= core_epoch + 1'b1;
+    if (core_running && !core_running_seen) core_epoch <= gray_step(core_epoch);
 
     step_valid <= delivered && sent_epoch == core_epoch;
     step       <= {1'b0, sent_number} - {1'b0, (sent_epoch == last_epoch) ? last_number : 32'd0};

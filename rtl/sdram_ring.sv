@@ -78,7 +78,7 @@ module sdram_ring #(
   // RING
   logic        ready;
   logic        in_valid, in_last, in_ready;
-  logic [2:0]  in_epoch;
+  logic [2:0]  in_epoch, numbering;
   logic [31:0] in_data;
   logic [10:0] in_free;
   logic        cmd_cke, cmd_cs_n, cmd_ras_n, cmd_cas_n, cmd_we_n, dq_release;
@@ -96,7 +96,7 @@ module sdram_ring #(
     .T_WR_CLOCKS (T_WR_CLOCKS),
     .READ_LATENCY(READ_LATENCY)
   ) ring (
-    .clk, .rst(rst_ring), .power_rst, .core_rst, .ready,
+    .clk, .rst(rst_ring), .power_rst, .core_rst, .numbering, .ready,
     .rec_valid(rd_valid), .rec_data(rd_data), .rec_first(rd_first), .rec_last(rd_last),
     .rec_ready(rd_ready),
     .in_valid, .in_data, .in_last, .in_epoch, .in_ready, .in_free,
@@ -119,7 +119,7 @@ module sdram_ring #(
     .sdram_clk(clk), .sdram_rst(rst_in),
     .in_valid, .in_data, .in_last, .in_epoch, .in_ready, .in_free,
     .usb_clk, .usb_rst, .usb_valid, .usb_data, .usb_last, .usb_ready, .usb_sent,
-    .core_clk, .core_rst, .dropped_frames
+    .core_clk, .core_rst, .dropped_frames, .numbering
   );
 
   // STATUS INTO CORE

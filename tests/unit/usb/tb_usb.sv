@@ -130,7 +130,7 @@ module tb_usb;
     .usb_clk, .usb_rst(fifo_usb_rst),
     .usb_valid(fifo_valid), .usb_data(fifo_data), .usb_last(fifo_last), .usb_ready(fifo_ready),
     .usb_sent(fifo_sent),
-    .core_clk, .core_rst(board_rst), .dropped_frames(fifo_dropped_frames)
+    .core_clk, .core_rst(board_rst), .dropped_frames(fifo_dropped_frames), .numbering()
   );
 
   typedef struct {
