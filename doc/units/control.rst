@@ -33,9 +33,10 @@ open inside a frame. Each failure is one ``geometry_error`` pulse.
 
 A pixel is written only while the sequencer accepts it. Row 0 is accepted
 while the view waits or is live, later rows only while it is live and has
-fewer than ``H`` rows. ``row_complete`` is asserted in the clock of the write
-of the 640th pixel, and only when all 640 pixels of the row were written, so
-a row that began before the trigger never counts as row 0.
+fewer than ``H`` rows. ``row_complete`` is asserted when the line end is
+taken, and only when the line carried exactly 640 pixels and all of them were
+written, so a long line never counts and a row that began before the trigger
+never counts as row 0.
 
 A PCLK toggle crosses into the core through ``sync_bit``. When it has not
 changed for 150 core clocks (2 us) ``pclk_lost`` is asserted until the next
@@ -96,7 +97,7 @@ release in mid-frame produces no opening marker.
      - out
      - 1, 9
      - core
-     - pulse when all 640 pixels of the row were written
+     - pulse at the end of a line of exactly 640 pixels, all written
    * - ``frame_begin``
      - out
      - 1

@@ -95,8 +95,10 @@ Each request is one page: ACTIVE, READ or WRITE at column 0 as a full-page
 burst, BURST TERMINATE after the requested number of words, then PRECHARGE.
 Only one row is open at a time. Initialization is the power-up wait,
 PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE REGISTER with full
-page bursts, sequential order and CAS latency 3. The power-up wait runs only
-after configuration. A later sdram-domain reset repeats the rest of the
+page bursts, sequential order and CAS latency 3. The power-up wait runs
+after configuration, after every board reset and after every loss of PLL0
+lock, and counts as done only in the clock PRECHARGE ALL is issued. A host
+soft reset of the sdram domain after a completed wait repeats the rest of the
 sequence, which is legal at any time, so a soft reset does not stop the
 domain for 200 us. A refresh is owed every 7.8 us and is issued at the next
 page boundary. Owed refreshes accumulate, so the average rate holds even
@@ -401,14 +403,19 @@ The USB link reports with ``usb_sent`` that the bridge took the last word of
 a record. Its word buffer is shorter than any record, so at most one record
 end is on its way, and the IN FIFO keeps the type and frame number of that
 record, read from the words as the bridge pops them. The numbering is told
-apart by a 3-bit epoch that counts core resets. The writer steps its copy
-when a core reset begins and stores it with each slot, the reader sends it
-with every word through the crossing and the record buffer (36 bits), and the
-IN FIFO steps its own copy when a core reset ends. Trailers of another epoch
-than the IN FIFO's are not counted, and a change of epoch between two taken
-trailers starts the new numbering at 0. The epochs, the last frame number and
-the last epoch are kept through every reset and start at zero with the
-configuration. The count itself is cleared by the core reset.
+apart by a 3-bit epoch that counts core resets. Only the IN FIFO counts
+them, stepping when a core reset ends, and its count crosses into the sdram
+domain as a gray code through one ``sync_bit`` per bit. The writer stores the
+crossed epoch with each slot, and the reader sends it with every word through
+the crossing and the record buffer (36 bits). Core resets that fall while
+``usb_clk`` is stopped step the epoch once, which still tells the old
+numbering from the new one. A new numbering can only start after the host has
+configured the engine again, so the writer has the new epoch long before the
+first frame of it. Trailers of another epoch than the IN FIFO's are not
+counted, and a change of epoch between two taken trailers starts the new
+numbering at 0. The epoch, the last frame number and the last epoch are kept
+through every reset and start at zero with the configuration. The count
+itself is cleared by the core reset.
 
 The count is formed in the usb domain, one lost frame per clock, and crosses
 into the core domain through a 16-bit ``gray_sync`` whose source is cleared

@@ -161,9 +161,9 @@ Row packer
 
 Depth words enter a two-stage pipeline, so the record's acceptance is known
 before its first write. The first pixel of a row asserts ``rec_begin`` when
-``output_enable`` is high, and ``rec_accept`` is sampled in the following
-clock. Depth words are written in the clock after every odd pixel and
-reference words one clock later, a slot that is always free. This takes a
+the frame's output enable is high, and ``rec_accept`` is sampled in the
+following clock. Depth words are written in the clock after every odd pixel
+and reference words one clock later, a slot that is always free. This takes a
 pixel every clock, as the winner sends the tail of a row. When the last pixel
 is in, the eight header words follow with the row's invalid count, the last
 of them together with ``rec_commit`` and ``rec_length = 488``. Word 5 is
@@ -181,18 +181,18 @@ it is formed with output disabled.
    * - row with ``rec_accept`` low
      - not written, counted in ``frame_dropped_rows``, torn set for the later
        headers and the trailer
-   * - row that starts with ``output_enable`` low
-     - not written, not counted as dropped or written
+   * - frame triggered with ``output_enable`` low
+     - no row or trailer written, rows not counted as dropped or written,
+       frame results updated
    * - trailer with ``rec_accept`` low
      - not written, ``frame_torn`` set in the frame results
-   * - trailer with ``output_enable`` low
-     - not written, frame results updated
    * - any row
      - its invalid and degraded pixels count in the frame totals, written or not
 
-``frame_number``, ``active_sequence`` and ``frame_height`` are sampled one
-clock after ``frame_start``. The header needs about 12 clocks after the last
-pixel, far inside the row gap.
+``frame_number``, ``active_sequence``, ``frame_height`` and
+``output_enable`` are sampled one clock after ``frame_start`` and hold for
+every row and the trailer of the frame. The header needs about 12 clocks
+after the last pixel, far inside the row gap.
 
 Verification
 ------------
