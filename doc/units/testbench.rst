@@ -70,7 +70,8 @@ would do:
    ``DROPPED_FRAMES``, ``STICKY``, ``STATUS``, ``COMMIT`` and ``CONTROL``.
 
 The host model drains with random ``TXE_N`` stalls (mean stretch 16 clocks
-each way). The three sensors run on their own PCLKs at +35, -70 and +90 ppm
+each way), or keeps ``TXE_N`` low throughout in a case that sets
+``host_ready``. The three sensors run on their own PCLKs at +35, -70 and +90 ppm
 with a slow drift of 20 to 30 ppm.
 
 Sensor timing
@@ -115,7 +116,7 @@ Judging a frame
 ---------------
 
 Records are assigned to frames of the plan by their frame number and the
-latest trigger that carried it. Each frame is judged in one of four ways.
+latest trigger that carried it. Each frame is judged in one of five ways.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +137,16 @@ latest trigger that carried it. Each frame is judged in one of four ways.
    * - dropped
      - frames the case lists as finding the ring full
      - no record at all, and the core must have closed the frame
+   * - disabled
+     - ``CONTROL`` bit 1 clear at the frame's trigger
+     - no record at all, and the core must have closed the frame
 
 A cut frame has no trailer, so the bench logs the core's own result for
 every frame as the row packer closes it (``Q`` lines of ``bench.out``: frame
 number, torn flag and rows dropped). The counters read after each trailer
-must show in ``DROPPED_FRAMES`` every cut frame since the last core reset.
+must show in ``DROPPED_FRAMES`` every cut, dropped or disabled frame since
+the last core or board reset, and ``STICKY`` bit 7 must be set once one is
+counted.
 
 A reset that a case marks ``"judge": "exact"`` falls between a trailer and
 the next row 0, so its frame is judged exact.
@@ -152,11 +158,11 @@ frame and ``STICKY`` bits 5:3 the views lost since the last core reset.
 had a slot start that found a live view without its rows. A trailer that the
 host held back is judged against the frame that ``FRAME_NUMBER`` names.
 
-Frame numbers restart at 1 after a core reset, so the expected records of
+Frame numbers restart at 1 after a core or board reset, so the expected records of
 later frames are renumbered (word 1 and the XOR word). Every row header's
 word 5 must rise along the frame and stay below ``FRAME_PERIOD``, and every
 header and trailer must carry the XOR of words 0 to 6. Triggers must be
-``FRAME_PERIOD`` clocks apart, except across a core reset, and each must be
+``FRAME_PERIOD`` clocks apart, except across a core or board reset, and each must be
 ``TRIGGER_WIDTH`` clocks wide on all three pins. The clocks are counted with
 the simulated core period, which the trigger width gives: the PLL model
 rounds the half period to whole picoseconds, so the core runs at 13,334 ps
@@ -167,13 +173,14 @@ After the last frame the checker also requires:
 * ``STICKY`` bits 2:0 equal the model's reach errors and bits 5:3 the views
   with ``U_v < H``, both since the last core reset, bit 6 set exactly when a
   trailer or the core's result of a cut frame counts a dropped row, bit 7
-  set exactly when a frame was cut or dropped, bit 8 as above,
+  set exactly when a frame was cut, dropped or disabled, bit 8 as above,
 * ``STATUS`` view states as the last frame left them, PLL locked and SDRAM
   ready,
 * ``COMMIT`` showing the model's last sequence number and nothing pending,
-* ``CONTROL = 2``, ``DROPPED_FRAMES`` equal to the frames cut since the last
-  core reset, ``TORN_FRAMES`` equal to the torn trailers received plus the
-  cut frames that the core marked torn,
+* ``CONTROL = 2``, ``DROPPED_FRAMES`` equal to the frames cut, dropped or
+  disabled since the last core or board reset, ``TORN_FRAMES`` equal to the
+  torn trailers received plus the cut and disabled frames that the core
+  marked torn,
 * LED 3 set exactly when ``STICKY`` is nonzero and LED 1 with a live
   reference,
 * ``STICKY`` clearing exactly the bits written with 1.
@@ -213,6 +220,20 @@ release of the core, sdram, usb and sensor resets (``J`` lines) with the
 delay to the first LV rise of every view, the first row offered to the
 output FIFO and the first bridge word each way, and a case can bound that
 delay. The host model's ``hold`` keeps ``TXE_N`` high for a stall.
+
+Two actions do not come from ``SOFT_RESET``.
+
+* Control write: ``"control": V`` writes ``CONTROL = V``. The depth output
+  enable counts from the next trigger, so the write must end before it. A
+  write given by clock must begin after the core closed its frame, and one
+  given by ``depth_row`` must lie inside that row's slot.
+* Board reset: ``"board_reset": N`` pulls ``reset_n`` low for 2 us, N times
+  20 us apart, with ``usb_clk`` stopped from before the first pulse to after
+  the last when ``usb_clock_stopped`` is set. The reset must begin after the
+  counters were read for the frame's trailer. Once ``usb_reset_n`` is high
+  and ``STATUS`` shows the PLL locked and the SDRAM ready, ``CONTROL`` and
+  ``DROPPED_FRAMES`` must read 0, and the set is written again with
+  ``COMMIT`` and ``CONTROL = 3``, as at power-up.
 
 Coverage, netlist and four-state runs
 -------------------------------------

@@ -21,6 +21,7 @@ module usb_host_model #(
   bit          stall_enable = 1'b1;    // TXE_N high for random stretches
   int unsigned stall_mean   = 16;      // mean clocks of each low and high stretch
   bit          hold         = 1'b0;    // TXE_N high for as long as this is set
+  bit          clock_stopped = 1'b0;   // usb_clk held low for as long as this is set
   int          errors       = 0;
   record_t     records[$];             // row records and trailers, in arrival order
   longint      words_in     = 0;
@@ -33,7 +34,7 @@ module usb_host_model #(
   // CLOCK
   initial begin
     usb_clk = 1'b0;
-    forever #5 usb_clk = ~usb_clk;
+    forever #5 usb_clk = !usb_clk && !clock_stopped;
   end
 
   // OUT FIFO OF THE BRIDGE

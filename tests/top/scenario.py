@@ -49,10 +49,13 @@ PLAN_WIDTH = 9
 PLAN_FAULT = 10
 PLAN_I2C = 11
 PLAN_HYPOTHESES = 12
+PLAN_HOST = 13
 RESETS = {"core": 1, "sdram": 2, "usb": 3, "sensor": 4}
 RESET_MASK = 5
 HOST_STALL = 6
 REARM = 7
+CONTROL_WRITE = 8
+BOARD_RESET = 9
 DOMAIN_BITS = {"core": 1, "sdram": 2, "usb": 4}
 
 FAULT_LINE_LENGTH = 1
@@ -103,16 +106,45 @@ def reset_domains(action):
     return set(action["reset"].split("+")) if "reset" in action else set()
 
 
+def output_enabled(case, count):
+    """CONTROL bit 1 at each trigger, which holds for the whole frame.
+
+    The bench sets it at power-up and after every core or board reset, and a control action in
+    frame n ends before trigger n + 1, so it decides the frames from n + 1 on.
+    """
+    changes = {}
+    for action in actions(case):
+        if "control" in action:
+            value = bool(int(action["control"]) & 2)
+        elif "board_reset" in action or "core" in reset_domains(action):
+            value = True
+        else:
+            continue
+        if action["frame"] in changes:
+            raise CaseError(f"frame {action['frame']}: more than one action sets the depth output enable")
+        changes[action["frame"]] = value
+    enabled, level = [], True
+    for n in range(count):
+        enabled.append(level)
+        level = changes.get(n, level)
+    return enabled
+
+
 def frame_modes(case, count):
     """How each frame is judged.
 
     exact: every record; abandoned: a core reset in the frame; cut: an sdram or usb reset in the
-    frame; dropped: the frame found the ring full and must not appear at all. A reset action with
-    "judge": "exact" falls between a trailer and the next row 0, where nothing is discarded.
+    frame; dropped: the frame found the ring full and must not appear at all; disabled: the depth
+    output was off at the frame's trigger, so the frame has no record and counts as lost. A reset
+    action with "judge": "exact" falls between a trailer and the next row 0, where nothing is
+    discarded.
     """
     modes = ["exact"] * count
     for n in case.get("bench", {}).get("ring_full_drops", []):
         modes[n] = "dropped"
+    for n, enabled in enumerate(output_enabled(case, count)):
+        if not enabled:
+            modes[n] = "disabled"
     for action in actions(case):
         domains = reset_domains(action)
         if not domains or action.get("judge") == "exact":
@@ -124,18 +156,28 @@ def frame_modes(case, count):
     return modes
 
 
-def cut_before(modes, n):
-    """Frames before frame n that DROPPED_FRAMES still counts, i.e. with no core reset after them.
+def numbering_restarts(case, modes):
+    """Frames after which the frame numbers start again at 1: a core reset in the frame, or a board
+    reset after its trailer."""
+    board = {action["frame"] for action in actions(case) if "board_reset" in action}
+    return [mode == "abandoned" or n in board for n, mode in enumerate(modes)]
+
+
+def cut_before(modes, restarts, n):
+    """Frames before frame n that DROPPED_FRAMES still counts, i.e. with no core or board reset after them.
 
     A frame abandoned by a core reset is not counted, even when an sdram or usb reset came with it,
-    because the count runs from the core reset and that frame began before it.
+    because the count runs from the core reset and that frame began before it. A board reset comes
+    after its frame's trailer, so in the last frame of the range it has not cleared the count yet.
     """
     count = 0
     for m in range(n):
         if modes[m] == "abandoned":
             count = 0
-        elif modes[m] in ("cut", "dropped"):
+        elif modes[m] in ("cut", "dropped", "disabled"):
             count += 1
+        if restarts[m] and m < n - 1:
+            count = 0
     return count
 
 
@@ -418,7 +460,8 @@ def plan(case_path, out):
     events = frame_list(case)
     bench = case.get("bench", {})
     lines = [(PLAN_HEIGHT, height), (PLAN_FRAMES, len(events)), (PLAN_WIDTH, regs.trigger_width),
-             (PLAN_I2C, int(bench.get("i2c") == "device")), (PLAN_HYPOTHESES, regs.num_hypotheses)]
+             (PLAN_I2C, int(bench.get("i2c") == "device")), (PLAN_HYPOTHESES, regs.num_hypotheses),
+             (PLAN_HOST, int(bool(bench.get("host_ready"))))]
     sensor_resets = []
     for frame, frame_events in enumerate(events):
         for view, name in enumerate(VIEW_NAMES):
@@ -492,13 +535,21 @@ def plan(case_path, out):
             kind, argument, extra = HOST_STALL, 0, int(round(action["stall"] * CORE_PS))
         elif action.get("rearm"):
             kind, argument = REARM, commit_pending(out, action["frame"], len(events))
+        elif "control" in action:
+            kind, argument = CONTROL_WRITE, int(action["control"])
+        elif "board_reset" in action:
+            kind = BOARD_RESET
+            argument = int(action["board_reset"]) | (0x100 if action.get("usb_clock_stopped") else 0)
         elif "+" in action["reset"]:
             kind = RESET_MASK
             argument = sum(DOMAIN_BITS[d] for d in reset_domains(action))
         else:
             kind, argument = RESETS[action["reset"]], view
-        lines.append((PLAN_ACTION, action["frame"], kind, argument, int(round(action_clocks(action, sets) * CORE_PS)),
-                      align_view, extra))
+        clocks = action_clocks(action, sets)
+        if kind in (CONTROL_WRITE, BOARD_RESET) and clocks >= sets[action["frame"]].frame_period:
+            raise CaseError(f"frame {action['frame']}: a control write or board reset at clock {clocks} "
+                            f"must begin before the next trigger")
+        lines.append((PLAN_ACTION, action["frame"], kind, argument, int(round(clocks * CORE_PS)), align_view, extra))
 
     modes = frame_modes(case, len(events))
     lines.append((PLAN_TRAILERS, sum(1 for mode in modes if mode == "exact")))
@@ -650,6 +701,65 @@ def check_rearm(check, case, bench, sets, core_ns):
                        f"({starts[y + 4]} to {starts[y + 5]})")
 
 
+def action_log(bench, frame, kind):
+    """Start time of each logged action of one frame and kind, in ns."""
+    return [a["time"] for a in bench["actions"] if a["frame"] == frame and a["kind"] == kind]
+
+
+def probe_after(bench, name, time):
+    return next((int(p[0]) for p in bench["probes"] if p[1] == name and int(p[0]) >= time), None)
+
+
+def check_control_writes(check, case, bench, sets, core_ns, closed):
+    """A control write ends before the next trigger, which takes the enable. Given by clock, it
+    begins after the core closed its frame; given by depth row, it lies inside that row's slot."""
+    for action in actions(case):
+        if "control" not in action:
+            continue
+        n = action["frame"]
+        where = f"frame {n} CONTROL = {action['control']}"
+        started = action_log(bench, n, CONTROL_WRITE)
+        triggers = [t[0] for t in bench["triggers"] if t[1] in (n, n + 1)]
+        if not started or len(triggers) != 2:
+            check.fail(f"{where}: write or triggers not logged")
+            continue
+        written = probe_after(bench, "control_written", started[0])
+        if written is None or written >= triggers[1]:
+            check.fail(f"{where}: write not done before trigger {n + 1}")
+            continue
+        begin, end = ((started[0] - triggers[0]) / core_ns, (written - triggers[0]) / core_ns)
+        check.note(f"{where}: written from clock {begin:.0f} to {end:.0f} of the frame")
+        if "depth_row" in action:
+            y = action["depth_row"]
+            starts = schedule(sets[n])
+            if not starts[y + 4] <= begin < end < starts[y + 5]:
+                check.fail(f"{where}: written outside depth row {y} ({starts[y + 4]} to {starts[y + 5]})")
+        elif closed[n] is None or closed[n]["time"] >= started[0]:
+            check.fail(f"{where}: write began before the core closed the frame")
+
+
+def check_board_resets(check, case, bench, trailer_seen):
+    """A board reset begins after its frame's trailer and the counter read that follows it."""
+    for action in actions(case):
+        if "board_reset" not in action:
+            continue
+        n = action["frame"]
+        where = f"frame {n} board reset"
+        started = action_log(bench, n, BOARD_RESET)
+        trailers = [time for time, k in trailer_seen if k == n]
+        if not started or not trailers:
+            check.fail(f"{where}: reset or trailer not logged")
+            continue
+        reads = [c["time"] for c in bench["counters"] if c["time"] >= trailers[0]]
+        if not reads or reads[0] > started[0]:
+            check.fail(f"{where}: began before the counters were read after the trailer")
+        ready = probe_after(bench, "board_ready", started[0])
+        if ready is None:
+            check.fail(f"{where}: the set was not written again")
+        else:
+            check.note(f"{where}: at {started[0]} ns, set written again by {ready} ns")
+
+
 def check_first_events(check, case, bench):
     """Delays from a reset release to the first event after it, where the case bounds them."""
     kinds = {"core": 1, "sdram": 2, "usb": 3, "sensor": 4}
@@ -755,6 +865,7 @@ def check_case(case_path, out):
     expected = expected_frames(case, out)
     bench = read_bench(out)
     modes = frame_modes(case, len(expected))
+    restarts = numbering_restarts(case, modes)
 
     if bench["done"] is None:
         check.fail("bench did not finish (no final line in bench.out)")
@@ -769,10 +880,10 @@ def check_case(case_path, out):
     for time, view, clocks in bench["row0"]:
         check.note(f"row 0 of view {view} complete at clock {clocks}")
 
-    # triggers FRAME_PERIOD apart, except where a core reset stopped them
+    # triggers FRAME_PERIOD apart, except where a core or board reset stopped them
     core_ns = bench["width"] / regs.trigger_width / 1000 if bench["width"] else CORE_PS / 1000
     for (before, n, _), (after, _, _) in zip(bench["triggers"], bench["triggers"][1:]):
-        if n < len(modes) and modes[n] != "abandoned":
+        if n < len(modes) and not restarts[n]:
             clocks = (after - before) / core_ns
             if abs(clocks - regs.frame_period) > 1.5:
                 check.fail(f"triggers {n} and {n + 1} are {clocks:.1f} clocks apart, "
@@ -807,13 +918,13 @@ def check_case(case_path, out):
         if owner is not None:
             closed[owner] = entry
 
-    # frame numbers restart at 1 after a core reset
+    # frame numbers restart at 1 after a core or board reset
     number = [None] * len(expected)
     count = 0
     for n in range(len(expected)):
         count += 1
         number[n] = count
-        if modes[n] == "abandoned":
+        if restarts[n]:
             count = 0
     renumbered = [number[n] != expected[n]["frame"] for n in range(len(expected))]
 
@@ -829,8 +940,9 @@ def check_case(case_path, out):
         if scheduled[-1]:
             check.note(f"frame {n}: a slot start finds a live view without its rows (schedule error)")
 
+    # A board reset comes after its frame's trailer, so it does not reach that frame's counter read.
     def since_core_reset(m):
-        return max([k + 1 for k in range(m + 1) if modes[k] == "abandoned"], default=0)
+        return max([k + 1 for k in range(m + 1) if modes[k] == "abandoned" or (restarts[k] and k < m)], default=0)
 
     counters = list(bench["counters"])
     for n, frame in enumerate(expected):
@@ -865,6 +977,15 @@ def check_case(case_path, out):
                 check.fail(f"{where}: {len(got)} records of a frame that found the ring full")
             else:
                 check.note(f"{where}: dropped whole, no record arrived")
+            if closed[n] is None:
+                check.fail(f"{where}: the core did not close the frame")
+
+        elif modes[n] == "disabled":
+            if got:
+                check.fail(f"{where}: {len(rows_got)} rows and {len(trailers_got)} trailers of a frame triggered "
+                           f"with the depth output disabled")
+            else:
+                check.note(f"{where}: depth output disabled at the trigger, no record arrived")
             if closed[n] is None:
                 check.fail(f"{where}: the core did not close the frame")
 
@@ -910,10 +1031,12 @@ def check_case(case_path, out):
             # DROPPED_FRAMES moves when the bridge takes a trailer, so a read that follows this
             # trailer may already count the frames skipped by later trailers sent before its reply
             latest = max([k for time, k in trailer_seen if time <= c["time"]] + [n])
-            fewest, most = sorted((cut_before(modes, n + 1), cut_before(modes, latest + 1)))
+            fewest, most = sorted((cut_before(modes, restarts, n + 1), cut_before(modes, restarts, latest + 1)))
             if not fewest <= c["values"][5] <= most:
                 check.fail(f"{where}: DROPPED_FRAMES {c['values'][5]} after the trailer, expected "
-                           f"{fewest} to {most} frames dropped or cut before the trailers taken by then")
+                           f"{fewest} to {most} frames lost before the trailers taken by then")
+            if fewest > 0 and not (c["values"][6] >> 7) & 1:
+                check.fail(f"{where}: STICKY frame dropped bit clear after the trailer, with {fewest} frames lost")
             # view states and lost bits, while no later trigger has started the next frame
             if m + 1 >= len(bench["triggers"]) or c["time"] < bench["triggers"][m + 1][0]:
                 status_now, sticky_now = c["values"][7], c["values"][6]
@@ -937,7 +1060,7 @@ def check_case(case_path, out):
     if final is None:
         check.fail("no final register read")
     else:
-        start = max([n + 1 for n in range(len(expected)) if modes[n] == "abandoned"], default=0)
+        start = max([n + 1 for n in range(len(expected)) if restarts[n]], default=0)
         values = final["values"]
         sticky, status, commit, control = values[6], values[7], values[8], values[9]
         reach = 0
@@ -953,7 +1076,7 @@ def check_case(case_path, out):
         # a cut frame has no trailer, so the core's own result stands in for it
         trailers = [r for r in sum(per_frame[start:], []) if r[0] & 0xFF == 2]
         cut = [closed[n] for n in range(start, len(expected))
-               if modes[n] in ("cut", "dropped") and closed[n] is not None]
+               if modes[n] in ("cut", "dropped", "disabled") and closed[n] is not None]
         dropped_any = any(t[4] & 0xFFFF for t in trailers) or any(c["dropped"] for c in cut)
         torn_frames = sum((t[3] >> 20) & 1 for t in trailers) + sum(c["torn"] for c in cut)
         if (sticky >> 6) & 1 != int(bool(dropped_any)):
@@ -966,9 +1089,9 @@ def check_case(case_path, out):
                 check.fail(f"LED 3 is {(led >> 3) & 1} with STICKY {sticky:03x}")
             if (led >> 1) & 1 != int(status & 3 == 1):
                 check.fail(f"LED 1 is {(led >> 1) & 1} with the reference state {status & 3}")
-        cut_frames = cut_before(modes, len(expected))
+        cut_frames = cut_before(modes, restarts, len(expected))
         if (sticky >> 7) & 1 != int(cut_frames > 0):
-            check.fail(f"STICKY frame dropped bit {(sticky >> 7) & 1} with {cut_frames} frames dropped or cut")
+            check.fail(f"STICKY frame dropped bit {(sticky >> 7) & 1} with {cut_frames} frames lost")
         want_schedule = any(scheduled[start:])
         if (sticky >> 8) & 1 != want_schedule:
             check.fail(f"STICKY schedule error bit {(sticky >> 8) & 1}, expected {int(want_schedule)}")
@@ -984,13 +1107,15 @@ def check_case(case_path, out):
         if control != 2:
             check.fail(f"CONTROL reads {control:x} at the end, expected 2")
         if values[5] != cut_frames:
-            check.fail(f"DROPPED_FRAMES {values[5]}, {cut_frames} frames dropped whole or cut by a reset")
+            check.fail(f"DROPPED_FRAMES {values[5]}, {cut_frames} frames lost since the last core or board reset")
         if values[4] != torn_frames:
             check.fail(f"TORN_FRAMES {values[4]}, {torn_frames} frames torn")
     if bench["done"] is not None and bench["sticky_clear"] is None:
         check.fail("no STICKY clear logged")
     check_first_events(check, case, bench)
     check_rearm(check, case, bench, sets, core_ns)
+    check_control_writes(check, case, bench, sets, core_ns, closed)
+    check_board_resets(check, case, bench, trailer_seen)
     check_range_band(check, case, sets, per_frame)
     check_full_range(check, case, sets, per_frame)
     check_near_surface(check, case, per_frame)

@@ -19,6 +19,7 @@ module tb_top;
   localparam int PLAN_FAULT    = 10;
   localparam int PLAN_I2C      = 11;
   localparam int PLAN_HYPOTHESES = 12;
+  localparam int PLAN_HOST     = 13;
 
   localparam int RESET_CORE   = 1;
   localparam int RESET_SDRAM  = 2;
@@ -27,6 +28,8 @@ module tb_top;
   localparam int RESET_MASK   = 5;
   localparam int HOST_STALL   = 6;
   localparam int REARM        = 7;
+  localparam int CONTROL_WRITE = 8;
+  localparam int BOARD_RESET  = 9;
 
   // SENSOR FAULT CODES
   localparam int FAULT_LINE_LENGTH = 1;
@@ -206,6 +209,7 @@ module tb_top;
   fault_t   plan_fault [MAX_FRAMES][VIEWS];
   int       i2c_level = 0;
   int       plan_hypotheses = 0;
+  bit       host_ready = 1'b0;       // TXE_N low throughout
   write_t   writes[$];
   action_t  actions[$];
 
@@ -252,6 +256,7 @@ module tb_top;
         PLAN_FAULT:    set_fault(int'(field[0]), int'(field[1]), int'(field[2]), field[3], field[4]);
         PLAN_I2C:      i2c_level = int'(field[0]);
         PLAN_HYPOTHESES: plan_hypotheses = int'(field[0]);
+        PLAN_HOST:     host_ready = field[0] != 0;
         PLAN_TRAILERS: expect_trailers = int'(field[0]);
         PLAN_DEADLINE: deadline_ps = field[0];
         default:       $fatal(1, "tb_top: plan code %0d", code);
@@ -646,6 +651,52 @@ module tb_top;
     probe("rearm_commit", COMMIT, commit_pending, 1'b0);
   endtask
 
+  // CONTROL takes the action's value. The depth output enable counts from
+  // the next trigger, so the checker requires the write to end before it.
+  task automatic control_write(logic [31:0] value);
+    write_ok(CONTROL, value);
+    $fwrite(out, "P %0d control_written %h\n", $time / 1000, value);
+  endtask
+
+  // Board reset pulses 2 us long and 20 us apart, with usb_clk stopped
+  // throughout when the argument has bit 8 set. Once the bridge is out of
+  // reset and the engine ready, the set is written again as at power-up.
+  task automatic board_reset(int argument);
+    logic [31:0] data;
+    int          pulses, polls = 0;
+    pulses = argument & 32'hFF;
+    if (host.commands.size() != 0) fail("register access in flight at the board reset");
+    if (argument[8]) host.clock_stopped = 1'b1;
+    for (int k = 0; k < pulses; k++) begin
+      if (k != 0) #20_000_000;
+      reset_n = 1'b0;
+      #2_000_000;
+      reset_n = 1'b1;
+    end
+    host.clock_stopped = 1'b0;
+    $fwrite(out, "P %0d board_released %0d\n", $time / 1000, pulses);
+
+    fork : bridge_wait
+      wait (usb_reset_n === 1'b1);
+      begin
+        #(64'd3_000_000_000);
+        fail("usb_reset_n not high within 3 ms of the board reset");
+      end
+    join_any
+    disable bridge_wait;
+    do begin
+      #10000000;
+      read_ok(STATUS, data);
+      polls++;
+    end while (data[9:8] != 2'b11 && polls < 200);
+    if (data[9:8] != 2'b11) fail($sformatf("STATUS %h after the board reset", data));
+    probe("board_control", CONTROL, 32'h0, 1'b0);
+    probe("board_dropped_frames", DROPPED_FRAMES, 32'h0, 1'b0);
+    apply_writes(0);
+    write_ok(CONTROL, 32'h3);
+    $fwrite(out, "P %0d board_ready %0d\n", $time / 1000, polls);
+  endtask
+
   // An aligned action waits for the next LV fall of its view and then for
   // its extra time, so that a reset can end just before a line begins.
   task automatic run_action(action_t action);
@@ -667,6 +718,8 @@ module tb_top;
       RESET_MASK:   reset_domains(action.argument);
       HOST_STALL:   host_stall(action.extra_ps);
       REARM:        rearm(action.frame, action.argument);
+      CONTROL_WRITE: control_write(action.argument);
+      BOARD_RESET:  board_reset(action.argument);
       default:      fail($sformatf("action kind %0d", action.kind));
     endcase
   endtask
@@ -782,6 +835,7 @@ module tb_top;
     foreach (plan_fault[f, v]) plan_fault[f][v] = '{800, -1, -1, 1'b0, -1, 0.0, 100.0e6};
     out = $fopen("bench.out", "w");
     read_plan();
+    host.stall_enable = !host_ready;
     if (plan_hypotheses != alphard_pkg::NUM_HYPOTHESES)
       $fatal(1, "tb_top: the case's vectors carry %0d hypotheses, the build %0d", plan_hypotheses,
              alphard_pkg::NUM_HYPOTHESES);
