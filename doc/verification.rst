@@ -194,6 +194,22 @@ named after the finding or feature it covers and its frame height.
        must come whole with its own number, sequence and counts, and frames
        1 and 2 must follow ``FRAME_PERIOD`` apart with the new set and every
        view live
+   * - ``top_board_reset_h8``
+     - 8
+     - lost frames across board resets (interface specification, Lost
+       frames). Frame 1 is triggered with the depth output off, so
+       ``DROPPED_FRAMES`` reads 1 after frame 2. Then ``usb_clk`` stops,
+       ``reset_n`` is pulled low for 2 us twice, 20 us apart, the clock
+       restarts and the set is written again. The same sequence follows,
+       and a usb reset cuts frame 6. ``DROPPED_FRAMES`` must read 1 after
+       frame 5 and 2 after frame 7, with ``STICKY`` bit 7 set
+   * - ``top_output_enable_h8``
+     - 5
+     - ``CONTROL`` bit 1 taken at each trigger for the whole frame. The
+       output is switched off between frames 0 and 1, on during depth row 3
+       of frame 1, off during depth row 3 of frame 2 and on after frame 3.
+       Frames 1 and 3 must leave no record and count as lost when the next
+       trailer is taken, and frames 0, 2 and 4 must come whole
 
 The docking cases run at the package's 70 hypotheses on the production rig.
 Its reach delays the last row slots of a 16-row frame more than the mild rig
@@ -271,6 +287,33 @@ with the docking cases in it. Pinned to three cores (``TOP_JOBS=3``,
 and the three Verilator builds. The docking cases simulate in 62 s
 (``top_dock_h16``) and 73 s (``top_dock_lost_h24``), against 69 s to 319 s
 for the others.
+
+The two eight-row cases run with a host that is always ready and a
+``FRAME_PERIOD`` of 44,800 clocks, 3,011 clocks after the model's trailer
+end, so that the ``CONTROL`` writes and the board reset fit between a
+trailer with its counter read and the next trigger. Both fail on the RTL of
+dbc1e8b (``tests/top/run.sh`` on that commit with the bench of these
+cases). The board reset case reaches the fault through the pins alone. It
+forces no internal counter to an unequal start value, because the RTL gives
+those counters initial values that the device's configuration loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - dbc1e8b
+     - Simulated
+   * - ``top_board_reset_h8``
+     - 6 failures. ``DROPPED_FRAMES`` reads 1 after frame 2 but 0 after
+       frames 5 and 7 and at the end, and ``STICKY`` bit 7 stays clear.
+       The frame writer and the IN FIFO count the two core resets
+       differently while ``usb_clk`` is stopped, and the count stops
+     - 230 s
+   * - ``top_output_enable_h8``
+     - 4 failures. Rows 3 to 7 and the trailer of frame 1 arrive and the
+       frame is not counted as lost, and frame 2 ends after 3 rows without
+       a trailer, because the row packer samples the enable per row
+     - 132 s
 
 The cases ask for a few things that were first covered elsewhere. A partner
 lost mid-frame and rejoining is also in ``top_drop_h24``, a reference lost at
