@@ -51,6 +51,7 @@ module sdram_model #(
 
   // STATE
   phase_t      phase = POWER_UP;
+  realtime     powered_at = 0.0;
   int          init_refreshes = 0;
   longint      cycle = 0;
   realtime     ready_time = 0.0;
@@ -81,6 +82,13 @@ module sdram_model #(
     dq_out = '0;
   end
 
+  // A board reset of the FPGA leaves the part powered but unrefreshed, so the
+  // bench calls this to require the whole initialization again from then on.
+  task automatic restart();
+    phase      = POWER_UP;
+    powered_at = $realtime;
+  endtask
+
   task automatic violation(string what);
     $fatal(1, "sdram_model: %s at %0.1f ns (cycle %0d)", what, $realtime, cycle);
   endtask
@@ -110,7 +118,7 @@ module sdram_model #(
     cycle++;
     command = {cs_n, ras_n, cas_n, we_n};
 
-    if (phase != POWER_UP || now >= T_POWERUP) require(cke === 1'b1, "CKE low");
+    if (phase != POWER_UP || now - powered_at >= T_POWERUP) require(cke === 1'b1, "CKE low");
 
     // read and write bursts run until a command stops them on this edge
     if (cke && !cs_n && command != 4'b0111) begin
@@ -144,7 +152,7 @@ module sdram_model #(
     if (cke && !cs_n && command != 4'b0111) begin
       commands++;
       if (phase == POWER_UP) begin
-        require(now >= T_POWERUP, "command before the power-up wait ended");
+        require(now - powered_at >= T_POWERUP, "command before the power-up wait ended");
         phase = WAIT_PRECHARGE;
       end
       if (phase == WAIT_PRECHARGE)
@@ -228,8 +236,9 @@ module sdram_model #(
                   "mode word is not full page, sequential, the expected CAS latency");
           mode_cycle = cycle;
           if (phase != READY) begin
-            phase      = READY;
-            ready_time = now;
+            phase                 = READY;
+            ready_time            = now;
+            refreshes_since_ready = 0;
           end
         end
 

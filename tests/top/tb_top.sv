@@ -661,6 +661,8 @@ module tb_top;
   // Board reset pulses 2 us long and 20 us apart, with usb_clk stopped
   // throughout when the argument has bit 8 set. Once the bridge is out of
   // reset and the engine ready, the set is written again as at power-up.
+  // The SDRAM stays powered but is not refreshed from each pulse on, so the
+  // memory model requires the whole initialization again after each.
   task automatic board_reset(int argument);
     logic [31:0] data;
     int          pulses, polls = 0;
@@ -670,6 +672,7 @@ module tb_top;
     for (int k = 0; k < pulses; k++) begin
       if (k != 0) #20_000_000;
       reset_n = 1'b0;
+      memory.restart();
       #2_000_000;
       reset_n = 1'b1;
     end
