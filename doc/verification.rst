@@ -291,29 +291,47 @@ for the others.
 The two eight-row cases run with a host that is always ready and a
 ``FRAME_PERIOD`` of 44,800 clocks, 3,011 clocks after the model's trailer
 end, so that the ``CONTROL`` writes and the board reset fit between a
-trailer with its counter read and the next trigger. Both fail on the RTL of
-dbc1e8b (``tests/top/run.sh`` on that commit with the bench of these
-cases). The board reset case reaches the fault through the pins alone. It
-forces no internal counter to an unequal start value, because the RTL gives
-those counters initial values that the device's configuration loads.
+trailer with its counter read and the next trigger. The board reset case
+reaches its fault through the pins alone. It forces no internal counter to
+an unequal start value, because the RTL gives those counters initial values
+that the device's configuration loads.
+
+Both cases fail on the RTL of dbc1e8b and pass with the four mends of the
+faults found at the pins of that commit (fix commits up to d1b4bf8 merged).
+At each board reset pulse the SDRAM model requires the whole initialization
+again, so on dbc1e8b the board reset case first stops at the early end of
+the power-up wait. With only that mend (6c44666) it runs to the end and
+shows the lost-frame count. Each entry below is ``tests/top/run.sh`` on the
+RTL named, with the bench of commit bf4a537 for the board reset case and of
+25db8ab for the output enable case. The two benches differ only in the
+board reset.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - dbc1e8b
-     - Simulated
+     - dbc1e8b with the power-up wait mended
+     - Four mends merged
    * - ``top_board_reset_h8``
+     - simulation stops at 2,316.7 us, 2 us after the first board reset
+       pulse: ``command before the power-up wait ended``
      - 6 failures. ``DROPPED_FRAMES`` reads 1 after frame 2 but 0 after
-       frames 5 and 7 and at the end, and ``STICKY`` bit 7 stays clear.
-       The frame writer and the IN FIFO count the two core resets
-       differently while ``usb_clk`` is stopped, and the count stops
-     - 230 s
+       frames 5 and 7 and at the end, and ``STICKY`` bit 7 stays clear. The
+       frame writer and the IN FIFO count the two core resets differently
+       while ``usb_clk`` is stopped, and the count stops (197 s)
+     - pass (317 s)
    * - ``top_output_enable_h8``
      - 4 failures. Rows 3 to 7 and the trailer of frame 1 arrive and the
        frame is not counted as lost, and frame 2 ends after 3 rows without
-       a trailer, because the row packer samples the enable per row
-     - 132 s
+       a trailer, because the row packer samples the enable per row (132 s)
+     - not run
+     - pass (104 s)
+
+Every other case of the CI set passes on dbc1e8b with this bench (18 cases
+in 1,806 s on three cores, commit 25db8ab), and ``top_resets_h16``,
+``top_reset_pairs_h16`` and ``top_sdram_reset_h16`` also pass with the four
+mends merged.
 
 The cases ask for a few things that were first covered elsewhere. A partner
 lost mid-frame and rejoining is also in ``top_drop_h24``, a reference lost at

@@ -229,8 +229,10 @@ Two actions do not come from ``SOFT_RESET``.
   given by ``depth_row`` must lie inside that row's slot.
 * Board reset: ``"board_reset": N`` pulls ``reset_n`` low for 2 us, N times
   20 us apart, with ``usb_clk`` stopped from before the first pulse to after
-  the last when ``usb_clock_stopped`` is set. The reset must begin after the
-  counters were read for the frame's trailer. Once ``usb_reset_n`` is high
+  the last when ``usb_clock_stopped`` is set. The SDRAM stays powered but
+  unrefreshed, so at each pulse the SDRAM model starts its power-up check
+  again and requires the whole initialization. The reset must begin after
+  the counters were read for the frame's trailer. Once ``usb_reset_n`` is high
   and ``STATUS`` shows the PLL locked and the SDRAM ready, ``CONTROL`` and
   ``DROPPED_FRAMES`` must read 0, and the set is written again with
   ``COMMIT`` and ``CONTROL = 3``, as at power-up.
