@@ -194,6 +194,11 @@ named after the finding or feature it covers and its frame height.
        must come whole with its own number, sequence and counts, and frames
        1 and 2 must follow ``FRAME_PERIOD`` apart with the new set and every
        view live
+   * - ``top_long_line_h12``
+     - 1
+     - every view on time, a narrow row 4 of 600 pixels and a wide row 9 of
+       641 pixels, so ``U_v`` is 4 and 9. Depth row 5 needs wide raw row 9,
+       so it leaves with the reference alone (header word 3 ``0x10001``)
 
 The docking cases run at the package's 70 hypotheses on the production rig.
 Its reach delays the last row slots of a 16-row frame more than the mild rig
@@ -317,7 +322,12 @@ check the following.
   The model stops at the lag rule, so ``scenario.py`` works the bit out from
   the same row times.
 * A line of more than 640 pixels is torn and never counts as complete, so
-  the view ends with ``U_v`` at that row, as for a short line.
+  the view ends with ``U_v`` at that row, as for a short line. A line of
+  641 pixels is the closest case (``top_long_line_h12``). The RTL of
+  dbc1e8b counted the row at its 640th pixel and fails the case with
+  ``U_v = 10`` for the wide view: depth row 5 keeps the wide pair (its
+  word 3 reads ``0xd0001``), and ``INVALID_PIXELS`` and
+  ``DEGRADED`` read 6,355 and 1,920 against 6,914 and 1,280.
 * An extra line after ``H`` whole rows loses the view with ``U_v = H``. The
   depth is unchanged, and ``STATUS`` and ``STICKY`` show the view lost.
 * A sensor reset that ends before the view's row 0 begins still loses the

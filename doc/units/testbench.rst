@@ -93,12 +93,13 @@ the frame end that the calibration tool computes, so a 16-row frame takes
 80,000 clocks.
 
 Besides the ports, each sensor model has per-frame fault settings that the
-bench sets before the trigger: a line length in PCLKs, one line of 680
-pixels, FV falling after fewer lines, an LV pulse before FV rises, a PCLK
-pause inside a row and the PCLK silence after a drop. A case gives them as
-``line_clocks``, ``torn_kind`` (``long_line``, ``missing_lines``,
-``lv_outside_fv``) with ``torn_row``, ``pause_row`` with ``pause_ns``, and
-``drop_gap_ns``, so the model sees the same ``U_v``. Where the line length or
+bench sets before the trigger: a line length in PCLKs, one line of more
+than 640 pixels (680 unless the case gives ``long_pixels``), FV falling
+after fewer lines, an LV pulse before FV rises, a PCLK pause inside a row
+and the PCLK silence after a drop. A case gives them as ``line_clocks``,
+``torn_kind`` (``long_line``, ``missing_lines``, ``lv_outside_fv``) with
+``torn_row``, ``pause_row`` with ``pause_ns``, and ``drop_gap_ns``, so the
+model sees the same ``U_v``. Where the line length or
 a pause moves later rows, ``plan`` refuses the case unless every row
 completion stays 16 clocks clear of the nominal steps and slot starts on
 both the model's and the bench's side of the 300-clock margin.

@@ -34,7 +34,8 @@ module sensor_model #(
   // A bench may set these before the trigger; the defaults leave the frame
   // as the ports describe it.
   int  line_length = LINE;                  // PCLKs per line
-  int  long_row    = -1;                    // this line carries LONG_LENGTH pixels
+  int  long_row    = -1;                    // this line carries long_length pixels
+  int  long_length = LONG_LENGTH;
   int  last_line   = -1;                    // FV falls after this many lines
   bit  stray_lv    = 1'b0;                  // an LV pulse before FV rises
   int  pause_row   = -1;                    // PCLK halts inside this row ...
@@ -74,7 +75,7 @@ module sensor_model #(
 
   // FRAMES
   initial begin
-    int  height, offset, drop, torn, length, blank, line, long_line, lines, pause;
+    int  height, offset, drop, torn, length, blank, line, long_line, long_pixels, lines, pause;
     bit  dropped;
     real gap, halt;
 
@@ -96,12 +97,13 @@ module sensor_model #(
         torn    = torn_row;
         blank   = (45 * height + 479) / 480;
         dropped = 1'b0;
-        line      = line_length;
-        long_line = long_row;
-        lines     = last_line >= 0 ? last_line : height + (torn == height ? 1 : 0);
-        pause     = pause_row;
-        halt      = pause_ps;
-        gap       = drop_gap_ps;
+        line        = line_length;
+        long_line   = long_row;
+        long_pixels = long_length;
+        lines       = last_line >= 0 ? last_line : height + (torn == height ? 1 : 0);
+        pause       = pause_row;
+        halt        = pause_ps;
+        gap         = drop_gap_ps;
 
         repeat (TRIGGER_DELAY + offset * line) cycle();
 
@@ -116,7 +118,7 @@ module sensor_model #(
         repeat (FV_LEAD) cycle();
 
         for (int row = 0; row < lines && !dropped; row++) begin
-          length = (row == torn && torn != height) ? TORN_LENGTH : (row == long_line ? LONG_LENGTH : ACTIVE);
+          length = (row == torn && torn != height) ? TORN_LENGTH : (row == long_line ? long_pixels : ACTIVE);
           for (int column = 0; column < line; column++) begin
             if (row == drop && column == ACTIVE / 2) begin
               dropped = 1'b1;

@@ -373,7 +373,10 @@ def sensor_faults(frame, view, event):
         raise CaseError(f"frame {frame}: torn_kind {kind} unknown")
     if torn >= 0 and kind != "short_line":
         if kind == "long_line":
-            faults.append((FAULT_LONG_ROW, torn, 0))
+            pixels = int(event.get("long_pixels", 680))
+            if not 640 < pixels < event.get("line_clocks", LINE * PCLK_CLOCKS) / PCLK_CLOCKS:
+                raise CaseError(f"frame {frame}: a long line of {pixels} pixels is not above 640 and inside the line")
+            faults.append((FAULT_LONG_ROW, torn, pixels))
         elif kind == "missing_lines":
             faults.append((FAULT_LAST_LINE, torn, 0))
         elif torn != 0:

@@ -188,6 +188,7 @@ module tb_top;
   typedef struct {
     int  line_length;
     int  long_row;
+    int  long_length;
     int  last_line;
     bit  stray_lv;
     int  pause_row;
@@ -212,7 +213,10 @@ module tb_top;
   task automatic set_fault(int frame, int view, int kind, longint value, longint extra);
     case (kind)
       FAULT_LINE_LENGTH: plan_fault[frame][view].line_length = int'(value);
-      FAULT_LONG_ROW:    plan_fault[frame][view].long_row = int'(value);
+      FAULT_LONG_ROW: begin
+        plan_fault[frame][view].long_row = int'(value);
+        if (extra != 0) plan_fault[frame][view].long_length = int'(extra);
+      end
       FAULT_LAST_LINE:   plan_fault[frame][view].last_line = int'(value);
       FAULT_STRAY_LV:    plan_fault[frame][view].stray_lv = value != 0;
       FAULT_PAUSE: begin
@@ -318,6 +322,7 @@ module tb_top;
   begin \
     unit.line_length = fault.line_length; \
     unit.long_row    = fault.long_row; \
+    unit.long_length = fault.long_length; \
     unit.last_line   = fault.last_line; \
     unit.stray_lv    = fault.stray_lv; \
     unit.pause_row   = fault.pause_row; \
@@ -779,7 +784,7 @@ module tb_top;
     logic [31:0] data, sticky_after;
     longint      last_trigger;
 
-    foreach (plan_fault[f, v]) plan_fault[f][v] = '{800, -1, -1, 1'b0, -1, 0.0, 100.0e6};
+    foreach (plan_fault[f, v]) plan_fault[f][v] = '{800, -1, 680, -1, 1'b0, -1, 0.0, 100.0e6};
     out = $fopen("bench.out", "w");
     read_plan();
     if (plan_hypotheses != alphard_pkg::NUM_HYPOTHESES)
