@@ -687,6 +687,21 @@ tRCD, tRP, tRC, tRAS (minimum and maximum), tRFC, tWR, tMRD and the refresh
 rate (at most eight refreshes behind the 7.8125 us average). Words never
 written read back as a pattern no header can match.
 
+``tests/unit/sdram/run.sh`` then runs ``sdram_ctrl`` alone in Icarus
+(``tests/unit/sdram/tb_powerup.sv``), elaborated by yosys with every
+register unknown at the start and ``T_POWERUP_PS`` cut to 16 us (2,000
+clocks). The bench connects the controller by name and drives its board
+reset (``power_rst``, where the controller has one) with ``rst``, so each
+reset in the run is a board reset. The clock runs for 20 clocks before the
+first reset, and a second reset comes 600 clocks into the wait. From each
+reset on, every command must be known, the first one must be PRECHARGE ALL
+no earlier than 2,000 clocks after the last release, and the controller
+must be ready within 400 clocks after that. The RTL of dbc1e8b fails it in
+both ways. Its power-up flag takes the unknown state, so the commands are
+unknown from the fourth clock after the first release, and after the second
+reset PRECHARGE ALL comes 4 clocks after the release and the controller is
+ready after 80.
+
 Resources
 ---------
 
