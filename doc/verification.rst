@@ -194,6 +194,12 @@ named after the finding or feature it covers and its frame height.
        must come whole with its own number, sequence and counts, and frames
        1 and 2 must follow ``FRAME_PERIOD`` apart with the new set and every
        view live
+   * - ``top_powerup_reset_h8``
+     - 1
+     - ``reset_n`` pulled low for 200 ns 60 us after its release, inside the
+       SDRAM power-up wait. No command other than NOP or INHIBIT may reach
+       the SDRAM until 200 us after the second release, then the frame must
+       come whole
    * - ``top_long_line_h12``
      - 1
      - every view on time, a narrow row 4 of 600 pixels and a wide row 9 of
@@ -276,6 +282,15 @@ with the docking cases in it. Pinned to three cores (``TOP_JOBS=3``,
 and the three Verilator builds. The docking cases simulate in 62 s
 (``top_dock_h16``) and 73 s (``top_dock_lost_h24``), against 69 s to 319 s
 for the others.
+
+``top_powerup_reset_h8`` fails on the RTL of dbc1e8b, whose controller
+takes the wait as done once it has begun. PRECHARGE ALL reaches the SDRAM
+61,279 ns into the run, 79 ns after the second release of ``reset_n``, and
+the SDRAM model stops the run there. With the model's own power-up check
+switched off in a scratch copy, the testbench reports the same command 79
+ns after the board reset and 61,264 ns after the SDRAM clock started, and
+``scenario.py`` fails the case on the probe. The four-state part of the
+same rule, a power-up flag that starts unknown, is in the SDRAM unit bench.
 
 The cases ask for a few things that were first covered elsewhere. A partner
 lost mid-frame and rejoining is also in ``top_drop_h24``, a reference lost at

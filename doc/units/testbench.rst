@@ -112,6 +112,15 @@ The SDRAM model sits behind the board traces of the SDRAM timing budget:
 Without them the read capture is one clock early against ``READ_LATENCY``
 and the reader discards every page.
 
+A board reset runs the SDRAM power-up wait in full, so the testbench
+requires the first command other than NOP or INHIBIT after every release of
+``reset_n`` to come at least 200 us after that release and after the SDRAM
+clock started (a gap of more than 100 ns between its edges counts as a
+stop). It logs that command as the ``sdram_first_command`` probe. A case
+with a ``board_reset`` entry (``after_ns``, ``low_ns``) pulls ``reset_n``
+low again that long after its first release, and ``scenario.py`` fails it
+unless the probe is there and meets the same bound.
+
 Judging a frame
 ---------------
 

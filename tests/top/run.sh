@@ -10,7 +10,7 @@ export TMPDIR=${TMPDIR:-/tmp}
 ci_cases=(top_smoke_h16 top_drop_h24 top_skew_h24 top_commit_h16 top_sdram_reset_h16 top_resets_h16
           top_reach_h48 top_ring_full_h16 top_schedule_h16 top_reset_pairs_h16 top_reset_edges_h16
           top_i2c_torn_h16 top_rejoin_h16 top_truncated_range_h24 top_dock_h16 top_dock_lost_h24
-          top_rolled_range_h24 top_rearm_h16 top_long_line_h12)
+          top_rolled_range_h24 top_rearm_h16 top_long_line_h12 top_powerup_reset_h8)
 if [ $# -gt 0 ]; then cases=("$@"); else cases=("${ci_cases[@]}"); fi
 mkdir -p "$out"
 start=$(date +%s)

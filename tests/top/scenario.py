@@ -49,6 +49,7 @@ PLAN_WIDTH = 9
 PLAN_FAULT = 10
 PLAN_I2C = 11
 PLAN_HYPOTHESES = 12
+PLAN_BOARD_RESET = 13
 RESETS = {"core": 1, "sdram": 2, "usb": 3, "sensor": 4}
 RESET_MASK = 5
 HOST_STALL = 6
@@ -62,6 +63,9 @@ FAULT_STRAY_LV = 4
 FAULT_PAUSE = 5
 FAULT_DROP_GAP = 6
 TORN_KINDS = ("short_line", "long_line", "missing_lines", "lv_outside_fv")
+
+# SDRAM power-up wait of sdram_ctrl (T_POWERUP_PS)
+POWERUP_NS = 200_000
 
 # Clearance that every row completion keeps from a nominal step or slot start,
 # on the model's side before and on the bench's side after, because the RTL
@@ -422,6 +426,11 @@ def plan(case_path, out):
     bench = case.get("bench", {})
     lines = [(PLAN_HEIGHT, height), (PLAN_FRAMES, len(events)), (PLAN_WIDTH, regs.trigger_width),
              (PLAN_I2C, int(bench.get("i2c") == "device")), (PLAN_HYPOTHESES, regs.num_hypotheses)]
+    if "board_reset" in bench:
+        pulse = bench["board_reset"]
+        if not 0 < pulse["after_ns"] < POWERUP_NS or pulse["low_ns"] <= 0:
+            raise CaseError("board_reset must come inside the SDRAM power-up wait and last a while")
+        lines.append((PLAN_BOARD_RESET, int(pulse["after_ns"] * 1000), int(pulse["low_ns"] * 1000)))
     sensor_resets = []
     for frame, frame_events in enumerate(events):
         for view, name in enumerate(VIEW_NAMES):
@@ -651,6 +660,22 @@ def check_rearm(check, case, bench, sets, core_ns):
         if not starts[y + 4] <= clear < armed < starts[y + 5]:
             check.fail(f"{where}: bit 0 cleared at clock {clear:.0f} and set by {armed:.0f}, outside depth row {y} "
                        f"({starts[y + 4]} to {starts[y + 5]})")
+
+
+def check_powerup(check, case, bench):
+    """The SDRAM's first command after the last board reset, where the case pulls reset_n during the wait."""
+    if "board_reset" not in case.get("bench", {}):
+        return
+    first = [probe for probe in bench["probes"] if probe[1] == "sdram_first_command"]
+    if len(first) != 1:
+        check.fail(f"board reset: {len(first)} first SDRAM commands logged, expected 1")
+        return
+    released, running = int(first[0][2]) / 1000, int(first[0][3]) / 1000
+    check.note(f"board reset: first SDRAM command {released:.0f} ns after reset_n rose, "
+               f"{running:.0f} ns after its clock started")
+    if released < POWERUP_NS or running < POWERUP_NS:
+        check.fail(f"board reset: first SDRAM command {released:.0f} ns after reset_n rose and {running:.0f} ns "
+                   f"after its clock started, the wait is {POWERUP_NS} ns")
 
 
 def check_first_events(check, case, bench):
@@ -994,6 +1019,7 @@ def check_case(case_path, out):
         check.fail("no STICKY clear logged")
     check_first_events(check, case, bench)
     check_rearm(check, case, bench, sets, core_ns)
+    check_powerup(check, case, bench)
     check_range_band(check, case, sets, per_frame)
     check_full_range(check, case, sets, per_frame)
     check_near_surface(check, case, per_frame)

@@ -19,6 +19,7 @@ module tb_top;
   localparam int PLAN_FAULT    = 10;
   localparam int PLAN_I2C      = 11;
   localparam int PLAN_HYPOTHESES = 12;
+  localparam int PLAN_BOARD_RESET = 13;
 
   localparam int RESET_CORE   = 1;
   localparam int RESET_SDRAM  = 2;
@@ -125,6 +126,35 @@ module tb_top;
     .dq_in(memory_dq_in), .dq_out(memory_dq_out), .dq_oe(memory_drive)
   );
 
+  // SDRAM POWER-UP
+  // Only NOP or INHIBIT may reach the SDRAM until its clock has run for the
+  // power-up wait since the last release of the board reset. A gap of more
+  // than 100 ns between clock edges counts as a stopped clock.
+  localparam realtime POWERUP_PS = 200.0e6;
+
+  realtime board_released = 0.0, memory_clock_since = 0.0, memory_clock_last = -1.0e9;
+  bit      awaiting_first_command = 1'b0;
+
+  always @(posedge reset_n) begin
+    board_released         = $realtime;
+    awaiting_first_command = 1'b1;
+  end
+
+  always @(posedge memory_clk) begin
+    if ($realtime - memory_clock_last > 100000.0) memory_clock_since = $realtime;
+    memory_clock_last = $realtime;
+    if (awaiting_first_command && memory_cke === 1'b1 && memory_cs_n === 1'b0
+        && {memory_ras_n, memory_cas_n, memory_we_n} !== 3'b111) begin
+      awaiting_first_command = 1'b0;
+      $fwrite(out, "P %0d sdram_first_command %0d %0d\n", $time / 1000, longint'($realtime - board_released),
+              longint'($realtime - memory_clock_since));
+      if ($realtime - board_released < POWERUP_PS || $realtime - memory_clock_since < POWERUP_PS)
+        fail($sformatf("SDRAM command %b %0.0f ns after the board reset and %0.0f ns after its clock started",
+                       {memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n}, ($realtime - board_released) / 1000.0,
+                       ($realtime - memory_clock_since) / 1000.0));
+    end
+  end
+
   // USB HOST
   wire        usb_clk;
   wire [31:0] usb_data;
@@ -207,6 +237,8 @@ module tb_top;
   fault_t   plan_fault [MAX_FRAMES][VIEWS];
   int       i2c_level = 0;
   int       plan_hypotheses = 0;
+  longint   board_reset_after_ps = 0;     // reset_n pulled low again this long after its first release
+  longint   board_reset_low_ps = 0;
   write_t   writes[$];
   action_t  actions[$];
 
@@ -256,6 +288,10 @@ module tb_top;
         PLAN_FAULT:    set_fault(int'(field[0]), int'(field[1]), int'(field[2]), field[3], field[4]);
         PLAN_I2C:      i2c_level = int'(field[0]);
         PLAN_HYPOTHESES: plan_hypotheses = int'(field[0]);
+        PLAN_BOARD_RESET: begin
+          board_reset_after_ps = field[0];
+          board_reset_low_ps   = field[1];
+        end
         PLAN_TRAILERS: expect_trailers = int'(field[0]);
         PLAN_DEADLINE: deadline_ps = field[0];
         default:       $fatal(1, "tb_top: plan code %0d", code);
@@ -800,6 +836,13 @@ module tb_top;
 
     #1000000;
     reset_n = 1'b1;
+    if (board_reset_after_ps != 0) begin
+      #(board_reset_after_ps);
+      reset_n = 1'b0;
+      #(board_reset_low_ps);
+      reset_n = 1'b1;
+      $fwrite(out, "P %0d board_reset_end\n", $time / 1000);
+    end
 
     // engine ready
     fork : ready
