@@ -42,7 +42,7 @@ The test command is
 It lints the RTL with Verilator at 70 and at 64 hypotheses, runs the model,
 pin-plan and static-check tests (pytest), every unit bench against the model
 (the cost bench at both counts), the top-level testbench against the model
-on short frames (sixteen cases, one of them on a 64-hypothesis build),
+on short frames (twenty cases, one of them on a 64-hypothesis build),
 synthesizes the whole
 design with Yosys (`synth_ecp5`), packs it with nextpnr-ecp5, and checks that
 every planted fault of `tests/mutants.tsv` is caught. `.ci/run` installs what
