@@ -210,6 +210,17 @@ named after the finding or feature it covers and its frame height.
        of frame 1, off during depth row 3 of frame 2 and on after frame 3.
        Frames 1 and 3 must leave no record and count as lost when the next
        trailer is taken, and frames 0, 2 and 4 must come whole
+   * - ``top_powerup_reset_h8``
+     - 1
+     - ``reset_n`` pulled low for 200 ns 60 us after its release, inside the
+       SDRAM power-up wait. No command other than NOP or INHIBIT may reach
+       the SDRAM until 200 us after the second release, then the frame must
+       come whole
+   * - ``top_long_line_h12``
+     - 1
+     - every view on time, a narrow row 4 of 600 pixels and a wide row 9 of
+       641 pixels, so ``U_v`` is 4 and 9. Depth row 5 needs wide raw row 9,
+       so it leaves with the reference alone (header word 3 ``0x10001``)
 
 The docking cases run at the package's 70 hypotheses on the production rig.
 Its reach delays the last row slots of a 16-row frame more than the mild rig
@@ -333,6 +344,15 @@ in 1,806 s on three cores, commit 25db8ab), and ``top_resets_h16``,
 ``top_reset_pairs_h16`` and ``top_sdram_reset_h16`` also pass with the four
 mends merged.
 
+``top_powerup_reset_h8`` fails on the RTL of dbc1e8b, whose controller
+takes the wait as done once it has begun. PRECHARGE ALL reaches the SDRAM
+61,279 ns into the run, 79 ns after the second release of ``reset_n``, and
+the SDRAM model stops the run there. With the model's own power-up check
+switched off in a scratch copy, the testbench reports the same command 79
+ns after the board reset and 61,264 ns after the SDRAM clock started, and
+``scenario.py`` fails the case on the probe. The four-state part of the
+same rule, a power-up flag that starts unknown, is in the SDRAM unit bench.
+
 The cases ask for a few things that were first covered elsewhere. A partner
 lost mid-frame and rejoining is also in ``top_drop_h24``, a reference lost at
 its frame start in ``top_skew_h24``, a short line in ``top_commit_h16`` and
@@ -378,7 +398,12 @@ check the following.
   The model stops at the lag rule, so ``scenario.py`` works the bit out from
   the same row times.
 * A line of more than 640 pixels is torn and never counts as complete, so
-  the view ends with ``U_v`` at that row, as for a short line.
+  the view ends with ``U_v`` at that row, as for a short line. A line of
+  641 pixels is the closest case (``top_long_line_h12``). The RTL of
+  dbc1e8b counted the row at its 640th pixel and fails the case with
+  ``U_v = 10`` for the wide view. Depth row 5 then keeps the wide pair
+  (its word 3 reads ``0xd0001``), and ``INVALID_PIXELS`` and
+  ``DEGRADED`` read 6,355 and 1,920 against 6,914 and 1,280.
 * An extra line after ``H`` whole rows loses the view with ``U_v = H``. The
   depth is unchanged, and ``STATUS`` and ``STICKY`` show the view lost.
 * A sensor reset that ends before the view's row 0 begins still loses the

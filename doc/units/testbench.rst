@@ -94,12 +94,13 @@ the frame end that the calibration tool computes, so a 16-row frame takes
 80,000 clocks.
 
 Besides the ports, each sensor model has per-frame fault settings that the
-bench sets before the trigger: a line length in PCLKs, one line of 680
-pixels, FV falling after fewer lines, an LV pulse before FV rises, a PCLK
-pause inside a row and the PCLK silence after a drop. A case gives them as
-``line_clocks``, ``torn_kind`` (``long_line``, ``missing_lines``,
-``lv_outside_fv``) with ``torn_row``, ``pause_row`` with ``pause_ns``, and
-``drop_gap_ns``, so the model sees the same ``U_v``. Where the line length or
+bench sets before the trigger: a line length in PCLKs, one line of more
+than 640 pixels (680 unless the case gives ``long_pixels``), FV falling
+after fewer lines, an LV pulse before FV rises, a PCLK pause inside a row
+and the PCLK silence after a drop. A case gives them as ``line_clocks``,
+``torn_kind`` (``long_line``, ``missing_lines``, ``lv_outside_fv``) with
+``torn_row``, ``pause_row`` with ``pause_ns``, and ``drop_gap_ns``, so the
+model sees the same ``U_v``. Where the line length or
 a pause moves later rows, ``plan`` refuses the case unless every row
 completion stays 16 clocks clear of the nominal steps and slot starts on
 both the model's and the bench's side of the 300-clock margin.
@@ -111,6 +112,15 @@ The SDRAM model sits behind the board traces of the SDRAM timing budget:
 4.5 ns from the I/O registers to the memory and 1.5 ns back for read data.
 Without them the read capture is one clock early against ``READ_LATENCY``
 and the reader discards every page.
+
+A board reset runs the SDRAM power-up wait in full, so the testbench
+requires the first command other than NOP or INHIBIT after every release of
+``reset_n`` to come at least 200 us after that release and after the SDRAM
+clock started (a gap of more than 100 ns between its edges counts as a
+stop). It logs that command as the ``sdram_first_command`` probe. A case
+with a ``board_reset`` entry (``after_ns``, ``low_ns``) pulls ``reset_n``
+low again that long after its first release, and ``scenario.py`` fails it
+unless the probe is there and meets the same bound.
 
 Judging a frame
 ---------------

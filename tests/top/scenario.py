@@ -50,6 +50,7 @@ PLAN_FAULT = 10
 PLAN_I2C = 11
 PLAN_HYPOTHESES = 12
 PLAN_HOST = 13
+PLAN_POWERUP_RESET = 14
 RESETS = {"core": 1, "sdram": 2, "usb": 3, "sensor": 4}
 RESET_MASK = 5
 HOST_STALL = 6
@@ -65,6 +66,9 @@ FAULT_STRAY_LV = 4
 FAULT_PAUSE = 5
 FAULT_DROP_GAP = 6
 TORN_KINDS = ("short_line", "long_line", "missing_lines", "lv_outside_fv")
+
+# SDRAM power-up wait of sdram_ctrl (T_POWERUP_PS)
+POWERUP_NS = 200_000
 
 # Clearance that every row completion keeps from a nominal step or slot start,
 # on the model's side before and on the bench's side after, because the RTL
@@ -415,7 +419,10 @@ def sensor_faults(frame, view, event):
         raise CaseError(f"frame {frame}: torn_kind {kind} unknown")
     if torn >= 0 and kind != "short_line":
         if kind == "long_line":
-            faults.append((FAULT_LONG_ROW, torn, 0))
+            pixels = int(event.get("long_pixels", 680))
+            if not 640 < pixels < event.get("line_clocks", LINE * PCLK_CLOCKS) / PCLK_CLOCKS:
+                raise CaseError(f"frame {frame}: a long line of {pixels} pixels is not above 640 and inside the line")
+            faults.append((FAULT_LONG_ROW, torn, pixels))
         elif kind == "missing_lines":
             faults.append((FAULT_LAST_LINE, torn, 0))
         elif torn != 0:
@@ -462,6 +469,11 @@ def plan(case_path, out):
     lines = [(PLAN_HEIGHT, height), (PLAN_FRAMES, len(events)), (PLAN_WIDTH, regs.trigger_width),
              (PLAN_I2C, int(bench.get("i2c") == "device")), (PLAN_HYPOTHESES, regs.num_hypotheses),
              (PLAN_HOST, int(bool(bench.get("host_ready"))))]
+    if "powerup_reset" in bench:
+        pulse = bench["powerup_reset"]
+        if not 0 < pulse["after_ns"] < POWERUP_NS or pulse["low_ns"] <= 0:
+            raise CaseError("powerup_reset must come inside the SDRAM power-up wait and last a while")
+        lines.append((PLAN_POWERUP_RESET, int(pulse["after_ns"] * 1000), int(pulse["low_ns"] * 1000)))
     sensor_resets = []
     for frame, frame_events in enumerate(events):
         for view, name in enumerate(VIEW_NAMES):
@@ -758,6 +770,20 @@ def check_board_resets(check, case, bench, trailer_seen):
             check.fail(f"{where}: the set was not written again")
         else:
             check.note(f"{where}: at {started[0]} ns, set written again by {ready} ns")
+def check_powerup(check, case, bench):
+    """The SDRAM's first command after the last board reset, where the case pulls reset_n during the wait."""
+    if "powerup_reset" not in case.get("bench", {}):
+        return
+    first = [probe for probe in bench["probes"] if probe[1] == "sdram_first_command"]
+    if len(first) != 1:
+        check.fail(f"board reset: {len(first)} first SDRAM commands logged, expected 1")
+        return
+    released, running = int(first[0][2]) / 1000, int(first[0][3]) / 1000
+    check.note(f"board reset: first SDRAM command {released:.0f} ns after reset_n rose, "
+               f"{running:.0f} ns after its clock started")
+    if released < POWERUP_NS or running < POWERUP_NS:
+        check.fail(f"board reset: first SDRAM command {released:.0f} ns after reset_n rose and {running:.0f} ns "
+                   f"after its clock started, the wait is {POWERUP_NS} ns")
 
 
 def check_first_events(check, case, bench):
@@ -1116,6 +1142,7 @@ def check_case(case_path, out):
     check_rearm(check, case, bench, sets, core_ns)
     check_control_writes(check, case, bench, sets, core_ns, closed)
     check_board_resets(check, case, bench, trailer_seen)
+    check_powerup(check, case, bench)
     check_range_band(check, case, sets, per_frame)
     check_full_range(check, case, sets, per_frame)
     check_near_surface(check, case, per_frame)

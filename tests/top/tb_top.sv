@@ -20,6 +20,7 @@ module tb_top;
   localparam int PLAN_I2C      = 11;
   localparam int PLAN_HYPOTHESES = 12;
   localparam int PLAN_HOST     = 13;
+  localparam int PLAN_POWERUP_RESET = 14;
 
   localparam int RESET_CORE   = 1;
   localparam int RESET_SDRAM  = 2;
@@ -128,6 +129,35 @@ module tb_top;
     .dq_in(memory_dq_in), .dq_out(memory_dq_out), .dq_oe(memory_drive)
   );
 
+  // SDRAM POWER-UP
+  // Only NOP or INHIBIT may reach the SDRAM until its clock has run for the
+  // power-up wait since the last release of the board reset. A gap of more
+  // than 100 ns between clock edges counts as a stopped clock.
+  localparam realtime POWERUP_PS = 200.0e6;
+
+  realtime board_released = 0.0, memory_clock_since = 0.0, memory_clock_last = -1.0e9;
+  bit      awaiting_first_command = 1'b0;
+
+  always @(posedge reset_n) begin
+    board_released         = $realtime;
+    awaiting_first_command = 1'b1;
+  end
+
+  always @(posedge memory_clk) begin
+    if ($realtime - memory_clock_last > 100000.0) memory_clock_since = $realtime;
+    memory_clock_last = $realtime;
+    if (awaiting_first_command && memory_cke === 1'b1 && memory_cs_n === 1'b0
+        && {memory_ras_n, memory_cas_n, memory_we_n} !== 3'b111) begin
+      awaiting_first_command = 1'b0;
+      $fwrite(out, "P %0d sdram_first_command %0d %0d\n", $time / 1000, longint'($realtime - board_released),
+              longint'($realtime - memory_clock_since));
+      if ($realtime - board_released < POWERUP_PS || $realtime - memory_clock_since < POWERUP_PS)
+        fail($sformatf("SDRAM command %b %0.0f ns after the board reset and %0.0f ns after its clock started",
+                       {memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n}, ($realtime - board_released) / 1000.0,
+                       ($realtime - memory_clock_since) / 1000.0));
+    end
+  end
+
   // USB HOST
   wire        usb_clk;
   wire [31:0] usb_data;
@@ -191,6 +221,7 @@ module tb_top;
   typedef struct {
     int  line_length;
     int  long_row;
+    int  long_length;
     int  last_line;
     bit  stray_lv;
     int  pause_row;
@@ -210,13 +241,18 @@ module tb_top;
   int       i2c_level = 0;
   int       plan_hypotheses = 0;
   bit       host_ready = 1'b0;       // TXE_N low throughout
+  longint   powerup_reset_after_ps = 0;     // reset_n pulled low again this long after its first release
+  longint   powerup_reset_low_ps = 0;
   write_t   writes[$];
   action_t  actions[$];
 
   task automatic set_fault(int frame, int view, int kind, longint value, longint extra);
     case (kind)
       FAULT_LINE_LENGTH: plan_fault[frame][view].line_length = int'(value);
-      FAULT_LONG_ROW:    plan_fault[frame][view].long_row = int'(value);
+      FAULT_LONG_ROW: begin
+        plan_fault[frame][view].long_row = int'(value);
+        if (extra != 0) plan_fault[frame][view].long_length = int'(extra);
+      end
       FAULT_LAST_LINE:   plan_fault[frame][view].last_line = int'(value);
       FAULT_STRAY_LV:    plan_fault[frame][view].stray_lv = value != 0;
       FAULT_PAUSE: begin
@@ -257,6 +293,10 @@ module tb_top;
         PLAN_I2C:      i2c_level = int'(field[0]);
         PLAN_HYPOTHESES: plan_hypotheses = int'(field[0]);
         PLAN_HOST:     host_ready = field[0] != 0;
+        PLAN_POWERUP_RESET: begin
+          powerup_reset_after_ps = field[0];
+          powerup_reset_low_ps   = field[1];
+        end
         PLAN_TRAILERS: expect_trailers = int'(field[0]);
         PLAN_DEADLINE: deadline_ps = field[0];
         default:       $fatal(1, "tb_top: plan code %0d", code);
@@ -323,6 +363,7 @@ module tb_top;
   begin \
     unit.line_length = fault.line_length; \
     unit.long_row    = fault.long_row; \
+    unit.long_length = fault.long_length; \
     unit.last_line   = fault.last_line; \
     unit.stray_lv    = fault.stray_lv; \
     unit.pause_row   = fault.pause_row; \
@@ -835,7 +876,7 @@ module tb_top;
     logic [31:0] data, sticky_after;
     longint      last_trigger;
 
-    foreach (plan_fault[f, v]) plan_fault[f][v] = '{800, -1, -1, 1'b0, -1, 0.0, 100.0e6};
+    foreach (plan_fault[f, v]) plan_fault[f][v] = '{800, -1, 680, -1, 1'b0, -1, 0.0, 100.0e6};
     out = $fopen("bench.out", "w");
     read_plan();
     host.stall_enable = !host_ready;
@@ -852,6 +893,13 @@ module tb_top;
 
     #1000000;
     reset_n = 1'b1;
+    if (powerup_reset_after_ps != 0) begin
+      #(powerup_reset_after_ps);
+      reset_n = 1'b0;
+      #(powerup_reset_low_ps);
+      reset_n = 1'b1;
+      $fwrite(out, "P %0d powerup_reset_end\n", $time / 1000);
+    end
 
     // engine ready
     fork : ready
