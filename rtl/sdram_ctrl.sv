@@ -117,8 +117,6 @@ module sdram_ctrl #(
   logic        load_wait;
   logic [4:0]  wait_value;
 
-  assign req_ready = (state == S_IDLE) && wait_done && rc_done && !refresh_due;
-
   // WRITE POP
   // The pop is a register set a clock ahead, because it travels through the
   // writer into the row FIFO queue. It is high in the clock of the WRITE
@@ -144,10 +142,18 @@ module sdram_ctrl #(
   // REFRESH TIMER
   // The interval count runs down and raises a registered tick, so the owed
   // count only ever adds or removes one and refresh_due stays a short path.
-  logic refresh_tick;
-  logic refresh_issued;
+  logic       refresh_tick;
+  logic       refresh_issued;
+  logic [3:0] owed;
 
   assign refresh_issued = (state == S_IDLE) && wait_done && refresh_due;
+
+  always_comb
+    case ({refresh_tick, refresh_issued})
+      2'b10:   owed = refresh_owed + 1'b1;
+      2'b01:   owed = refresh_owed - 1'b1;
+      default: owed = refresh_owed;
+    endcase
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -156,15 +162,9 @@ module sdram_ctrl #(
       refresh_owed  <= '0;
       refresh_due   <= 1'b0;
     end else begin
-      logic [3:0] owed;
       if (!ready || refresh_timer == '0) refresh_timer <= 10'(REFI_CLOCKS - 1);
       else                               refresh_timer <= refresh_timer - 1'b1;
       refresh_tick <= ready && refresh_timer == 10'd1;
-      case ({refresh_tick, refresh_issued})
-        2'b10:   owed = refresh_owed + 1'b1;
-        2'b01:   owed = refresh_owed - 1'b1;
-        default: owed = refresh_owed;
-      endcase
       refresh_owed <= owed;
       refresh_due  <= owed != '0;
     end
@@ -203,6 +203,39 @@ module sdram_ctrl #(
         ras_done  <= ras_count == 4'd1;
       end
     end
+
+  // REQUEST READY
+  // A register set from the next values of the state, the wait flags and
+  // the owed refreshes, so the ring's grant logic starts from a flip-flop.
+  // The ring and the controller are placed apart, and the decode of ready
+  // had joined the ring's request logic in a path that crossed the device
+  // twice in one clock.
+  logic take, idle_next, wait_done_next, rc_done_next;
+
+  assign take = state == S_IDLE && wait_done && !refresh_due && req_valid && rc_done;
+
+  always_comb begin
+    case (state)
+      S_INIT_MODE: idle_next = wait_done;
+      S_IDLE:      idle_next = !take;
+      S_RECOVER:   idle_next = wait_done && ras_done;
+      S_POWERUP, S_INIT_PRECHARGE, S_INIT_REFRESH, S_ACCESS, S_BURST:
+                   idle_next = 1'b0;
+      default:     idle_next = 1'b1;
+    endcase
+
+    if (load_wait)       wait_done_next = wait_value == '0;
+    else if (!wait_done) wait_done_next = wait_count == 5'd1;
+    else                 wait_done_next = 1'b1;
+
+    if (take)          rc_done_next = RC_CLOCKS <= 1;
+    else if (!rc_done) rc_done_next = rc_count == 4'd1;
+    else               rc_done_next = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) req_ready <= 1'b0;
+    else     req_ready <= idle_next && wait_done_next && rc_done_next && owed == '0;
 
   // SEQUENCER
   always_comb begin

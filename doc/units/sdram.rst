@@ -111,8 +111,18 @@ pop meets two LUTs between ``wr_pop`` and any queue register: the row FIFO's
 pop, and a select between two values of each register prepared from
 registers alone. The credit of the queue's fetches comes back from the pop a
 clock later, so a popped entry is refilled five clocks after the pop, which
-the eight entries cover at one word per clock. The unit testbench checks
-``wr_pop`` and ``feeding`` against the decode of their states in every clock.
+the eight entries cover at one word per clock.
+
+The request ready (``req_ready``) is a register as well, set from the next
+values of the state, the wait and tRC flags and the owed refresh count. The
+grants of the ring's writer, reader and arbiter therefore start from a
+flip-flop of the controller, and no path runs from the ring through the
+controller's logic and back within one clock. Run 23 placed the controller
+between its command pins and its address pins, far from the ring, and such
+a path (ring ``read_armed`` through the ready decode to the row FIFO side)
+crossed the device twice. The unit testbench checks ``wr_pop``,
+``req_ready`` and ``feeding`` against the decode of their states in every
+clock.
 
 Every timing figure is a parameter of ``sdram_ctrl``. All of them are assumed
 figures of a common -7 grade 32-bit part until the board's part is fixed.
@@ -649,8 +659,8 @@ trailers received in that numbering. The bench checks the following.
   everything committed after it arrives.
 * The SDRAM model stops the run on any timing or state violation, and the
   bench stops it if the FPGA and the SDRAM drive DQ together.
-* In every clock the controller's registered write pop and the writer's
-  burst feed flag equal the decodes of their states, and the IN FIFO refuses
+* In every clock the controller's registered write pop and request ready
+  and the writer's burst feed flag equal the decodes of their states, and the IN FIFO refuses
   a word only while a reset holds it.
 
 ``tests/unit/cdc/run.sh`` runs two ``async_fifo`` (LUT RAM and EBR), a

@@ -96,6 +96,14 @@ module tb_sdram;
     if (!rst && dut.ring.controller.wr_pop != decoded) fail("write pop differs from the controller state");
   end
 
+  // The request ready is a register of the same kind.
+  always @(posedge clk) begin
+    bit decoded;
+    decoded = dut.ring.controller.state.name() == "S_IDLE" && dut.ring.controller.wait_done
+              && dut.ring.controller.rc_done && !dut.ring.controller.refresh_due;
+    if (!rst && dut.ring.controller.req_ready != decoded) fail("request ready differs from the controller state");
+  end
+
   // The writer's burst feed flag is set a clock ahead in the same way.
   always @(posedge clk) begin
     bit decoded;

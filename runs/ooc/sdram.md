@@ -383,3 +383,33 @@ the check fails when `feeding` ignores the page end. The bench never reaches
 a broken page that is followed by good words, so a `feeding` that ignores a
 broken page passes it. Only one seed was placed, and the full-device effect
 rests on seed 2 of the next run.
+
+## Registered request ready
+
+Run 23 placed the controller's 308 cells at a median column of 38, between
+its command pins (columns 4 to 18) and its address, bank and clock pins
+(columns 107 to 126), with the ring at column 116. The worst sdram path of
+seed 1 (9.84 ns, 8.34 ns of routing) ran from the ring's `read_armed` at
+X104 through the controller's ready decode at X37 and back to the row FIFO
+side at X111. The ready (`req_ready`) was a combinational decode of the
+controller's state, and synthesis folded it into the ring's grant and
+request logic. It is now a register of the controller, set from the next
+values of the state, the wait and tRC flags and the owed refresh count, so
+it is high in exactly the same clocks as before. The ring's grants start
+from that flip-flop, and no path runs from the ring into the controller's
+logic and back.
+
+Out of context (file list of the previous sections, 167 MHz), before is the
+RTL of main at dbc1e8b and after the commit that adds this section:
+
+| RTL | `clk`, seed 1 | `clk`, seed 2 | usb clock, seeds 1 and 2 | core clock, seeds 1 and 2 | TRELLIS_COMB, FF (seed 1) |
+|---|---|---|---|---|---|
+| dbc1e8b | 172.71 MHz | 182.02 MHz | 140.71, 135.48 MHz | 122.32, 125.44 MHz | 2,609, 1,825 |
+| this section's commit | 180.41 MHz | 177.71 MHz | 135.80, 137.72 MHz | 127.93, 125.82 MHz | 2,616, 1,826 |
+
+Seed 1 of dbc1e8b repeats the d95c64f figures exactly. After the change the
+worst `clk` path of both seeds ends at the new register, from the
+controller's state through the next-value decode (5.54 and 5.63 ns, four
+and five LUTs), all inside the controller. Out of context the ring and the
+controller sit together, so the figures cannot show the full-device
+crossing; only a full place and route can.
