@@ -122,6 +122,10 @@ module usb_link (
   logic [1:0]  write_flight;            // WR_N low one and two edges ago
   logic        tx_push, tx_full, tx_waiting;
   logic        write_launch, write_taken, write_refused;
+  logic [3:0]  tx_launch_next;
+  logic        write_launch_pad;        // copy for WR_N
+  logic        pad_bus_write, pad_waiting, pad_half, bus_write_next;
+  logic [1:0]  pad_flight;
   logic        tx_store, tx_store_record, tx_store_end;
   logic [2:0]  tx_store_ptr;
   logic [31:0] tx_store_record_word, tx_store_response_word;
@@ -149,9 +153,11 @@ module usb_link (
       if (tx_push)     tx_tail <= tx_tail + 1'b1;
       if (write_taken) tx_head <= tx_head + 1'b1;
 
-      if (write_launch)       tx_launch_ptr <= tx_send_ptr + 1'b1;
-      else if (write_refused) tx_launch_ptr <= tx_head;
+      tx_launch_ptr <= tx_launch_next;
     end
+
+  assign tx_launch_next = write_launch  ? tx_send_ptr + 1'b1 :
+                          write_refused ? tx_head : tx_launch_ptr;
 
   assign record_sent = write_taken & tx_record_end[tx_head[2:0]];
 
@@ -159,11 +165,37 @@ module usb_link (
   assign enter_read = ~rxf_n & rx_half;
   assign leave_read = (rxf_n | ~rx_room) & tx_waiting;
 
-  assign wr_n_next    = ~write_launch;
+  assign wr_n_next    = ~write_launch_pad;
   assign rd_n_next    = ~read_launch;
   assign oe_n_next    = ~((bus_state == BUS_OPEN) | (bus_state == BUS_READ));
   assign release_next = bus_state != BUS_WRITE;
   assign data_next    = tx_word[tx_send_ptr[2:0]];
+
+  // PAD COPY OF THE WRITE DECISION
+  // WR_N takes a copy of write_launch made from flip-flops of its own, and
+  // the buffer pointers keep the original. With one decision for both, it
+  // was placed near the control pins, far from the buffer, and the pointer
+  // loop crossed the device there and back in one clock. The keep stops
+  // synthesis from merging the copies with the originals.
+  assign bus_write_next = (bus_state == BUS_WRITE) ? ~enter_read
+                        : !(bus_state inside {BUS_OPEN, BUS_READ, BUS_CLOSE});
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pad_bus_write <= 1'b0;
+      pad_waiting   <= 1'b0;
+      pad_half      <= 1'b0;
+      pad_flight    <= '0;
+    end else begin
+      pad_bus_write <= bus_write_next;
+      pad_waiting   <= tx_tail != tx_launch_next;
+      pad_half      <= rx_free >= 5'd9;
+      pad_flight    <= {pad_flight[0], write_launch_pad};
+    end
+
+  assign write_launch_pad = pad_bus_write & ~(~rxf_n & pad_half) & ((pad_flight[1] & txe_n) | pad_waiting)
+                            & (~txe_n | ~pad_flight[0]);
 
   // COMMAND PARSER
   typedef enum logic [1:0] {CMD_OPERATION, CMD_DATA, CMD_EXECUTE, CMD_WAIT} command_state_t;

@@ -261,6 +261,10 @@ module tb_usb;
   always @(negedge usb_clk)
     if (host.driving && !dut.pads.pin_release[0]) fail("engine and bridge drive the bus together");
 
+  // The WR_N copy of the write decision must equal the original in every clock.
+  always @(posedge usb_clk)
+    if (!usb_rst && dut.link.write_launch_pad != dut.link.write_launch) fail("WR_N copy differs from the write decision");
+
   // No transfer while the usb domain is in reset
   always @(posedge usb_clk)
     if (usb_rst && (!usb_wr_n || !usb_rd_n)) fail("WR_N or RD_N low while the usb domain is in reset");

@@ -67,3 +67,32 @@ more than by the change. The worst usb path of seed 2 (5.66 ns, 4.37 ns of
 it routing) runs from the response FIFO's fill count through the crossing's
 acknowledge into the response FIFO's write data, which the change does not
 touch. As before, the I/O cells and the pin timing are not covered here.
+
+## Copy of the write decision for WR_N
+
+Run 23 seed 1 missed the usb clock at 92.81 MHz on the link's write decision
+(10.77 ns, 8.86 ns of routing): from the bridge at X116 through two LUTs at
+X54 and back. `write_launch` reads `usb_txe_n` and `usb_rxf_n` from their
+pin registers (columns 9 and 10 of the top, near X54) and drives both the
+`usb_wr_n` pin register and the buffer's launch pointer beside the buffer,
+so wherever the placer put it one path crossed the device twice. The pin
+now takes a copy built from kept flip-flops of its own (bus direction, read
+half flag, words waiting, two-clock flight), which equal the originals in
+every clock. Each path can then cross once: the original stays with the
+pointers and the copy beside the pins.
+
+Same top and command at 133 MHz; before is the RTL of main at dbc1e8b.
+
+| RTL | usb clock, seed 1 | usb clock, seed 2 | core clock, seeds 1 and 2 | TRELLIS_COMB | FF |
+|---|---|---|---|---|---|
+| dbc1e8b | 175.59 MHz | 187.34 MHz | 251.07, 335.91 MHz | 515 | 467 |
+| this section's commit | 180.90 MHz | 175.72 MHz | 249.07, 250.94 MHz | 519 | 471 |
+
+The stand-in top puts fabric registers where the I/O cells sit and places
+them freely, so the pin geometry that made the path is absent here and the
+figures only show that the copy costs nothing out of context. The worst
+usb path of seed 2 after the change (5.69 ns) ends at the copy's
+words-waiting flip-flop, whose next value follows the original decision
+and the launch pointer. In the full device that flip-flop can sit beside
+the buffer. The unit testbench compares the copy with the original in
+every clock.
