@@ -417,9 +417,14 @@ module alphard_top
   logic        record_valid, record_last, record_ready, record_sent;
   logic [31:0] record_data;
 
+  // The four-state run shortens the SDRAM power-up wait, which the image
+  // keeps at 200 us.
+  parameter int SDRAM_POWERUP_PS = 200_000_000;
+
   // The ring's two copies of the sdram reset are fixed among their loads in
   // the SDRAM corner, because the placer left a free copy beside its parent.
   sdram_ring #(
+    .T_POWERUP_PS(SDRAM_POWERUP_PS),
     .ROWS_RESET_PLACE("X84/Y88/SLICEA.FF0"),
     .RING_RESET_PLACE("X108/Y88/SLICEA.FF0")
   ) ring (
@@ -465,7 +470,10 @@ module alphard_top
 
   // BRIDGE RESET
   // The bridge leaves reset 1 ms after the board reset. A core soft reset leaves
-  // it alone, so the host can still reach the engine.
+  // it alone, so the host can still reach the engine. The four-state run
+  // shortens the wait.
+  parameter int BRIDGE_RESET_CLOCKS = 75_000;
+
   logic [16:0] bridge_wait;
   logic        bridge_release;
 
@@ -474,8 +482,8 @@ module alphard_top
       bridge_wait    <= '0;
       bridge_release <= 1'b0;
     end else begin
-      if (bridge_wait != 17'd75_000) bridge_wait <= bridge_wait + 1'b1;
-      bridge_release <= bridge_wait == 17'd75_000;
+      if (bridge_wait != 17'(BRIDGE_RESET_CLOCKS)) bridge_wait <= bridge_wait + 1'b1;
+      bridge_release <= bridge_wait == 17'(BRIDGE_RESET_CLOCKS);
     end
 
   io_register bridge_reset_reg (.clk(clk_core), .rst(rst_system), .d(bridge_release), .q(usb_reset_n));

@@ -5,6 +5,7 @@ module frame_ring #(
   parameter int T_RP_PS      = 15000,
   parameter int T_RAS_PS     = 42000,
   parameter int T_RFC_PS     = 70000,
+  parameter int T_POWERUP_PS = 200000000,
   parameter int T_WR_CLOCKS  = 2,
   parameter int READ_LATENCY = 6
 ) (
@@ -75,6 +76,7 @@ module frame_ring #(
     .T_RP_PS     (T_RP_PS),
     .T_RAS_PS    (T_RAS_PS),
     .T_RFC_PS    (T_RFC_PS),
+    .T_POWERUP_PS(T_POWERUP_PS),
     .T_WR_CLOCKS (T_WR_CLOCKS),
     .READ_LATENCY(READ_LATENCY)
   ) controller (
