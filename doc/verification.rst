@@ -361,6 +361,83 @@ working by the runs below, each on a package copy written by
 
 The SGM and winner benches and every other top-level case run at 70.
 
+Four-state run
+--------------
+
+``make xcheck`` runs the whole top level from the board reset in Icarus,
+with every register unknown at time zero, and fails on any unknown value on
+a control output. The design is elaborated with two top-level parameters
+shortened, so that the run reaches traffic in about 1 ms of simulated time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Image
+     - Four-state run
+   * - ``SDRAM_POWERUP_PS``, SDRAM power-up wait
+     - 200 us
+     - 10 us
+   * - ``BRIDGE_RESET_CLOCKS``, release of ``usb_reset_n``
+     - 75,000 core clocks (1 ms)
+     - 1,500 core clocks (20 us)
+
+Every other value is the image's. The run takes the case
+``tests/cases/xcheck_h8.json`` (one frame of eight rows, the smallest legal
+height, with the narrow sensor's I2C device) and goes through:
+
+* the SDRAM initialization (precharge, refreshes, mode word) and refresh,
+* the bridge's first OUT and IN transfers: ``STATUS`` polled until the PLL
+  and the SDRAM are ready, ``ID`` and ``VERSION`` read, the frame's register
+  set written and committed,
+* the release of the three ``sensor_reset_n`` pins,
+* an I2C write to the narrow sensor's device, polled until done and checked
+  in the device,
+* one trigger, the frame's rows written to the ring in SDRAM and read back
+  to the host as row records and a trailer.
+
+Outputs are sampled at the falling edge of the clock of their own domain,
+from the release of the board reset to the end of the run. The data and
+address buses are judged only while they carry something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Judged
+   * - ``led``, sensor triggers, ``sensor_reset_n``
+     - core
+     - every clock, X or Z fails
+   * - ``usb_reset_n``
+     - core
+     - every clock, X or Z fails
+   * - sensor SCL and SDA
+     - core
+     - every clock, X fails (the lines are pulled up)
+   * - ``sdram_clk``, CKE, CS_N, RAS_N, CAS_N, WE_N, DQM
+     - sdram
+     - every clock, X or Z fails
+   * - ``sdram_ba``, ``sdram_a``
+     - sdram
+     - with a command other than NOP or inhibit
+   * - ``sdram_dq``
+     - sdram
+     - the bits of every byte whose mask is open, X fails (the bus turns
+       around inside an open mask)
+   * - ``usb_wr_n``, ``usb_rd_n``, ``usb_oe_n``
+     - usb
+     - every clock, X or Z fails
+   * - ``usb_data``, ``usb_be``
+     - usb
+     - with ``WR_N`` low
+
+The run also fails when the frame's trailer does not reach the host within
+3 ms, when the SDRAM saw no ring write or read, on an error of the SDRAM or
+host model, or on a register access with an error status. The plusarg
+``+unknown_at=<ns>`` forces ``led[3]`` unknown for 1 us from that time, so
+that the check can be seen to fail.
+
 Planted faults
 --------------
 

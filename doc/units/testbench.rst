@@ -34,7 +34,8 @@ Structure
    * - ``tests/top/netlist_smoke.sh``, ``tests/top/dp16kd.sv``
      - an eight-row case on the ``synth_ecp5`` netlist, in the full-rate bench
    * - ``tests/top/xcheck.sh``, ``tests/top/tb_xcheck.sv``
-     - four-state run of the top level from reset in Icarus
+     - four-state run of the top level in Icarus from reset through one
+       frame (``tests/cases/xcheck_h8.json``)
 
 ``run.sh`` takes case names and runs the CI set of the verification plan
 without them. It exits nonzero on a model, build or simulation failure, a
@@ -225,16 +226,21 @@ bodies in ``rtl/lib``.
 
 ``tests/top/xcheck.sh`` elaborates the RTL with yosys (``proc`` only, because
 Icarus does not parse named assignment patterns and string parameters in
-expressions), and runs it in Icarus from reset for 4,000 core clocks from
-3 us. The sensors are idle and the bridge has nothing to send. Every
-control output is sampled four times a core clock. Data buses are sampled
-only while they carry something: USB data and byte enables with ``WR_N``
-low, SDRAM data bits that are driven under an open byte mask, the SDRAM
-address with a command. The PLL locks are forced high for the first
-picosecond, so the board reset gives every reset synchronizer an edge
-before the first clock. Without that the reset edge at time zero can be
-lost, and the SDRAM controller's power-up flag, which has no reset, samples
-an unknown state at the first clock and stays unknown.
+expressions) with the SDRAM power-up wait and the bridge reset shortened by
+top-level parameters, and runs it in Icarus from reset through one
+eight-row frame (the verification plan lists what the run reaches and how
+each output is judged). The sensors are ``sensor_model`` and the narrow
+sensor's I2C device is ``i2c_device_model``. The SDRAM and the host are
+reduced copies of the Verilator bench's models inside ``tb_xcheck.sv``,
+because Icarus does not take their associative array, unpacked structures
+and queues of queues. The SDRAM copy keeps a word at its bank, the low five
+row bits and its column, and a word of another row at the same place is a
+model error. The host copy holds ``TXE_N`` low for 24 clocks and high for 8.
+The PLL locks are forced high for the first picosecond, so the board reset
+gives every reset synchronizer an edge before the first clock. Without that
+the reset edge at time zero can be lost, and the SDRAM controller's power-up
+flag, which has no reset, samples an unknown state at the first clock and
+stays unknown.
 
 ``tests/top/netlist_smoke.sh`` (``make netlist-smoke``) runs the eight-row
 case ``netlist_smoke_h8`` on the ``synth_ecp5`` netlist in
