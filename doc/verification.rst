@@ -438,6 +438,20 @@ host model, or on a register access with an error status. The plusarg
 ``+unknown_at=<ns>`` forces ``led[3]`` unknown for 1 us from that time, so
 that the check can be seen to fail.
 
+The check was seen to fail on commit 19fc753 in two ways. With
+``+unknown_at=5000`` it reports ``led[3]`` unknown from 5,000 ns. On a copy
+whose SDRAM controller leaves ``cmd_ba`` out of its reset, it reports
+``sdram_ba`` unknown with the first command, PRECHARGE ALL at 12,074 ns,
+and with every initial refresh after it. The run of release 2.1 and before
+ended at 56 us and would not have reached that command.
+
+The run is slow in Icarus. On 19fc753 the purged design compiled in about
+19 minutes, the first 368 us of simulated time took 10 minutes, and then
+the rate fell to about 5 us of simulated time a minute. At 410 us, about
+20 minutes into the simulation, no output had been unknown and neither
+model had reported an error, but the frame's trailer had not yet reached
+the host, so no full run and no sample count exist for this commit.
+
 Planted faults
 --------------
 
