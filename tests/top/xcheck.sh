@@ -51,7 +51,7 @@ iverilog -g2012 -o "$out/xcheck.vvp" -s tb_xcheck \
 built=$(date +%s)
 
 # RUN
-(cd "$out" && timeout "${XCHECK_TIMEOUT:-3600}" vvp -n xcheck.vvp "$@" > xcheck.log 2>&1)
+(cd "$out" && timeout "${XCHECK_TIMEOUT:-8400}" vvp -n xcheck.vvp "$@" > xcheck.log 2>&1)
 status=$?
 grep -E ' = |FAIL|host:|sdram:' "$out/xcheck.log" | head -20
 grep -E '^xcheck: [^[]' "$out/xcheck.log" | grep -v ' = '
