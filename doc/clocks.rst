@@ -704,7 +704,7 @@ assumed figure. One figure serves every check that needs it.
 ==========================================  ========  ==========================================
 Figure                                      Value     Used by
 ==========================================  ========  ==========================================
-Skew between global clock branches (A)      0.300 ns  hold check, bridge and SDRAM budgets
+Skew between global clock branches (A)      0.500 ns  hold check, bridge and SDRAM budgets
 ==========================================  ========  ==========================================
 
 No ECP5 figure is available on this machine, and no model gives the delay
@@ -719,17 +719,17 @@ Family Data Sheet* (switching characteristics, global buffer clock skew
 within a device), 230 to 370 ps for dies of 384 to 7,680 LUTs.
 
 The skew of a balanced clock tree is set by the mismatch between its
-buffers, not by the amount of logic it feeds. The iCE40 figures cover a
-20-fold range of die size with a 1.6-fold range of skew. FPGA vendors'
-methodology guides give under 300 ps as the typical skew of paths within
-one clock on a balanced global network (AMD, *UltraFast Design
-Methodology Guide* and *System Integration and Validation Methodology
-Guide*, section Reducing Clock Skew, which gives clock skew as typically
-less than 300 ps for intra-clock paths and less than 500 ps between
-balanced synchronous clocks). We therefore assume 0.300 ns. The hold check
-charges it on top of the spread that the routed tree gives in the model
-(50 ps a pip, up to 0.228 ns on ``clk_core``), so the worst pair of clock
-pins sees about 0.53 ns in all.
+buffers, not by the amount of logic it feeds, and the iCE40 figures cover
+a 20-fold range of die size with a 1.6-fold range of skew. FPGA vendors'
+methodology guides give under 300 ps as the typical skew within one clock
+and under 500 ps between balanced synchronous clocks (AMD, *UltraFast
+Design Methodology Guide* and *System Integration and Validation
+Methodology Guide*, section Reducing Clock Skew). Neither is an ECP5
+figure, so we assume 0.500 ns, the upper one, and take a smaller figure
+only from a cited ECP5 source. The hold check charges it on top of the
+spread that the routed tree gives in the model (50 ps a pip, up to 0.228
+ns on ``clk_core``), so the worst pair of clock pins sees about 0.73 ns in
+all.
 
 ``scripts/sta_hold.py`` and ``scripts/io_budget.py`` read the figure from
 the table above and stop when its row is missing or cannot be read. The
@@ -741,8 +741,8 @@ registers, and the SDRAM budget as the skew between the clock pins of the
 pin registers.
 
 We checked the routed designs of release 1.0 (run 7), of run 8 and of
-commit db88c56, whose bridge inputs pass a delay line, at this figure
-(``make sta`` with the scripts of this change). The hold report also
+commit db88c56, whose bridge inputs pass a delay line, at 0.300 ns
+(``make sta`` with the scripts of commit d3dfb2b). The hold report also
 counts the paths below a spine or branch wire by their slack in the
 model, before the skew is charged, which gives the paths that would fail
 at other figures. In the table, paths is the count of paths below a spine
@@ -779,8 +779,9 @@ which puts a LUT4 buffer in front of every block RAM data input driven
 straight from a flip-flop, so that the path gains the LUT and its route
 (at least 0.176 ns for the LUT in the model). The routed designs above
 predate it. With the buffers (1,680 of them, runs 10 and 11 of release
-1.1) hold passes on all four seeds, with 0.011 to 0.019 ns of slack after
-the skew is charged, and 28 to 58 paths a seed would fail at 0.35 ns.
+1.1) hold passes on all four seeds at 0.300 ns, with 0.011 to 0.019 ns of
+slack after the skew is charged, and 28 to 58 paths a seed would fail at
+0.35 ns.
 
 Hold guard band
 ~~~~~~~~~~~~~~~

@@ -480,7 +480,7 @@ DEFAULT_PIP = 0.05
 PLL_PHASE_ERROR = 0.1
 REFINE_WITHIN = 2.0
 SLACK_STEPS = (0.3, 0.35, 0.37, 0.4, 0.45, 0.5, 0.6)
-BAND_STEPS = (0.35, 0.4, 0.5)
+BAND_STEPS = (0.05, 0.1, 0.2)
 # Paths this far above the skew, or closer, are listed for the guard band
 # sizing (scripts/hold_band.py).
 LINK_LIMIT = 0.3
@@ -1268,11 +1268,11 @@ def main():
 
     # GUARD BAND
     short = [r for r in results if r["slack"] < band]
-    model = [sum(1 for r in results if r["slack"] < limit - skew) for limit in BAND_STEPS]
+    model = [sum(1 for r in results if r["slack"] < step) for step in BAND_STEPS]
     lines += ["", f"{len(short)} paths keep less than the guard band of {band:.3f} ns after the skew, "
                   f"the worst with {min((r['slack'] for r in results), default=0.0):.3f} ns.",
               "    paths short of a band after the skew (slack in the model below the skew plus the band): "
-              + ", ".join(f"{limit - skew:.2f} ns ({limit:.2f} ns): {count}" for limit, count in zip(BAND_STEPS, model))]
+              + ", ".join(f"{step:.2f} ns ({step + skew:.2f} ns): {count}" for step, count in zip(BAND_STEPS, model))]
     links = [link_of(graph.netlist, r) for r in results if r["slack"] < LINK_LIMIT]
 
     worst = sorted(results, key=lambda r: r["slack"])[:args.paths]
@@ -1293,7 +1293,7 @@ def main():
         with open(args.json, "w") as handle:
             json.dump({"result": "FAIL" if failed else "PASS", "margin": args.margin,
                        "pll_phase_error": args.pll_phase_error, "branch_skew": skew, "band": band,
-                       "short": len(short), "short_at": {f"{limit:.2f}": count for limit, count in zip(BAND_STEPS, model)},
+                       "short": len(short), "short_at": {f"{step + skew:.2f}": count for step, count in zip(BAND_STEPS, model)},
                        "links": links, "spread": tree.spread,
                        "uplift": args.uplift, "clocks": summary_clocks, "domains": summary,
                        "negative": negative, "paths": len(results),

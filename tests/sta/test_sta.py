@@ -467,6 +467,11 @@ def far_slack(route=300):
     return 0.379 + route / 1000 / UPLIFT - 0.268 - (late - early) + 0.4 * (0.25 + 4 * 0.05)
 
 
+def far_route(after_skew):
+    """Route in ps that leaves third/M after_skew ns of slack once the plan's skew is charged."""
+    return round((plan_skew() + after_skew - far_slack(0)) * 1000 * UPLIFT)
+
+
 def test_fixture_branch_skew_charged_below_spine_or_branch(tmp_path):
     design, sdf = clock_tree_case(tmp_path)
     code, text, result, paths = hold_paths(tmp_path, design, sdf, skew=0.3)
@@ -503,7 +508,7 @@ def plan_with_band(tmp_path, band):
 
 def test_fixture_path_short_of_plan_band_fails(tmp_path):
     # The far path keeps about 0.035 ns after the skew, less than a 0.05 ns band.
-    design, sdf = clock_tree_case(tmp_path)
+    design, sdf = clock_tree_case(tmp_path, far_route=far_route(0.035))
     plan = plan_with_band(tmp_path, 0.05)
     code, text = run(HOLD, design, sdf, "--clock-spread", "0.6", "--clock-plan", plan, "--json", tmp_path / "h.json")
     assert code == 1, text
@@ -517,25 +522,27 @@ def test_fixture_path_short_of_plan_band_fails(tmp_path):
 
 def test_fixture_counts_short_of_each_band(tmp_path):
     skew = plan_skew()
-    design, sdf = clock_tree_case(tmp_path)
+    route = far_route(0.035)
+    design, sdf = clock_tree_case(tmp_path, far_route=route)
     code, text = run(HOLD, design, sdf, "--clock-spread", "0.6", "--band", "0", "--json", tmp_path / "h.json")
     assert code == 0, text
     result = json.loads((tmp_path / "h.json").read_text())
-    model = far_slack()
-    assert result["short_at"] == {f"{limit:.2f}": int(model < limit) for limit in (0.35, 0.4, 0.5)}
-    assert result["short_at"]["0.35"] == 1 and skew == 0.3
-    assert "0.05 ns (0.35 ns): 1, 0.10 ns (0.40 ns): 1, 0.20 ns (0.50 ns): 1" in text
+    model = far_slack(route)
+    assert result["short_at"] == {f"{skew + band:.2f}": int(model < skew + band) for band in (0.05, 0.1, 0.2)}
+    assert result["short_at"]["0.55"] == 1 and skew == 0.5
+    assert "0.05 ns (0.55 ns): 1, 0.10 ns (0.60 ns): 1, 0.20 ns (0.70 ns): 1" in text
 
 
 def test_fixture_short_links_are_listed(tmp_path):
-    design, sdf = clock_tree_case(tmp_path)
+    route = far_route(0.035)
+    design, sdf = clock_tree_case(tmp_path, far_route=route)
     code, text = run(HOLD, design, sdf, "--clock-spread", "0.6", "--band", "0", "--clock", "clk=75",
                      "--json", tmp_path / "h.json")
     assert code == 0, text
     links = {link["endpoint"]: link for link in json.loads((tmp_path / "h.json").read_text())["links"]}
     far = links["third/M"]
     assert far["source"] == "first" and far["driver"] == "first/Q" and far["direct"]
-    assert far["slack"] == pytest.approx(far_slack() - plan_skew()) and far["skew"] == plan_skew()
+    assert far["slack"] == pytest.approx(far_slack(route) - plan_skew()) and far["skew"] == plan_skew()
     assert 10 < far["setup_slack"] < 13.333
 
 
