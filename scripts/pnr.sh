@@ -16,6 +16,13 @@ if [ -n "${PREPLACE:-}" ]; then
     extra+=(--pre-place "$PREPLACE")
 fi
 
+# Hold buffers chosen on the placed design (set HOLD_ECO=1 to add them)
+rm -f "$out"/hold_eco.json
+if [ "${HOLD_ECO:-0}" != 0 ]; then
+    extra+=(--pre-route scripts/hold_eco.py)
+    export HOLD_ECO_REPORT=$out/hold_eco.json
+fi
+
 # A seed that does not converge is stopped and reported as unfinished.
 timeout "${PNR_TIMEOUT:-9000}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$build"/synth/alphard_top.json --lpf constraints/alphard.lpf \

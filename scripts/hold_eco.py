@@ -1,0 +1,321 @@
+#!/usr/bin/env python3
+import heapq
+import json
+import os
+import re
+import sys
+import time
+from collections import defaultdict
+
+# SETTINGS
+# The model's hold slack of a direct link is its minimum route, with the
+# importer's 10% uplift taken off, plus OFFSET. OFFSET is clock to Q less the
+# pin's hold and the clock arrival difference that the model gives two tiles;
+# CLOCK_ALLOWANCE covers a pair of tiles whose model clocks lie further apart
+# than those of the calibration.
+UPLIFT = 1.1
+OFFSET = 0.078
+CLOCK_ALLOWANCE = 0.100
+MARGIN = 0.020
+BUFFER_INIT = "1010101010101010"   # Z = A
+SUFFIX = "$hold_eco"
+SLICE_LETTERS = "ABCD"
+
+# Pins a flip-flop can drive with no logic between, by sink cell type. Clock
+# pins and the asynchronous set or reset never see a hold check.
+SINK_PINS = {
+    "TRELLIS_FF": re.compile(r"^M$"),
+    "DP16KD": re.compile(r"^(AD[AB]\d+|CE[AB]|OCE[AB]|WE[AB]|CS[AB]\d)$"),
+    "TRELLIS_RAMW": re.compile(r"^[ABCD][01]$"),
+}
+
+
+def clock_pin(cell_type, pin):
+    if cell_type == "DP16KD":
+        return "CLKA" if re.match(r"(AD|CE|OCE|WE|CS)A", pin) else "CLKB"
+    return "WCK" if cell_type == "TRELLIS_RAMW" else "CLK"
+
+
+def root():
+    here = globals().get("__file__")
+    return os.path.dirname(os.path.dirname(os.path.abspath(here))) if here else os.getcwd()
+
+
+sys.path.insert(0, os.path.join(root(), "scripts"))
+from sta_hold import branch_skew, guard_band  # noqa: E402
+
+
+# SELECTION
+
+def needed_slack(skew, band, margin=MARGIN):
+    return skew + band + margin
+
+
+def route_budget(skew, band, offset=OFFSET, allowance=CLOCK_ALLOWANCE, margin=MARGIN):
+    """Route delay in ps, uplift included, below which a direct link can fall short."""
+    return (needed_slack(skew, band, margin) - offset + allowance) * UPLIFT * 1000.0
+
+
+def estimate(route_ps, offset=OFFSET, allowance=CLOCK_ALLOWANCE):
+    """Least model hold slack of a link whose shortest route is route_ps."""
+    return route_ps / UPLIFT / 1000.0 + offset - allowance
+
+
+def is_short(link, skew, band, offset=OFFSET, allowance=CLOCK_ALLOWANCE, margin=MARGIN):
+    """A link is short when the skew is charged to it and its shortest route leaves too little slack.
+
+    The skew is charged when launch and capture clock pins sit in different
+    tiles of one clock net, because each tile's branch wire is a separate
+    link that the model does not time. A route of None lies beyond the search
+    budget, which is set so that such a link keeps the slack.
+    """
+    if link["source_clock"] is None or link["source_clock"] != link["sink_clock"]:
+        return False
+    if link["source_tile"] == link["sink_tile"]:
+        return False
+    if link["route"] is None:
+        return False
+    return estimate(link["route"], offset, allowance) < needed_slack(skew, band, margin)
+
+
+def select(links, skew, band, **options):
+    return [link for link in links if is_short(link, skew, band, **options)]
+
+
+def free_index(bels):
+    """Free comb bels by tile, from a map of bel to tile."""
+    index = defaultdict(list)
+    for bel, tile in bels.items():
+        index[tile].append(bel)
+    for tile in index:
+        index[tile].sort()
+    return index
+
+
+def sink_slot(link, free, reach=2):
+    """Comb bel for a short link's buffer, and whether it feeds the flip-flop's DI.
+
+    A flip-flop sink takes the LUT beside it in its own slice half when that
+    LUT is free, so the buffer output reaches DI inside the slice and the route
+    stays as it was. Otherwise the nearest free LUT of the sink's tile or of a
+    tile up to reach away takes it, and the buffer output is routed to the pin.
+    """
+    x, y = link["sink_tile"]
+    if link["sink_type"] == "TRELLIS_FF" and link["sink_pin"] == "M":
+        paired = link["sink_bel"].replace(".FF", ".K")
+        if paired in free.get((x, y), ()):
+            return paired, True
+    for radius in range(reach + 1):
+        ring = [bel for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
+                if max(abs(dx), abs(dy)) == radius for bel in free.get((x + dx, y + dy), ())]
+        if ring:
+            return min(ring), False
+    return None, False
+
+
+# ROUTE SEARCH
+
+class Search:
+    def __init__(self, ctx, budget):
+        self.ctx = ctx
+        self.budget = budget
+        self.downhill = {}
+        self.table = {}
+
+    def pips(self, wire):
+        found = self.downhill.get(wire)
+        if found is None:
+            # The pip ranges of the Python API only work in a plain for loop
+            found = []
+            for pip in self.ctx.getPipsDownhill(wire):
+                found.append((self.ctx.getPipDelay(pip).minDelay(), self.ctx.getPipDstWire(pip)))
+            self.downhill[wire] = found
+        return found
+
+    def shortest(self, source, targets=None):
+        best = {source: 0}
+        heap = [(0, source)]
+        left = set(targets) if targets else None
+        while heap:
+            delay, wire = heapq.heappop(heap)
+            if delay > best[wire]:
+                continue
+            if left is not None:
+                left.discard(wire)
+                if not left:
+                    break
+            for step, sink in self.pips(wire):
+                total = delay + step
+                if total <= self.budget and total < best.get(sink, total + 1):
+                    best[sink] = total
+                    heapq.heappush(heap, (total, sink))
+        return best
+
+
+def wire_place(name):
+    match = re.match(r"X(\d+)/Y(\d+)/(.+)$", name)
+    return int(match.group(1)), int(match.group(2)), match.group(3)
+
+
+def sample_tiles(comb_bels, count=4):
+    """Logic tiles spread over the device, each with logic tiles all around."""
+    tiles = {place for place in comb_bels.values()}
+    inner = sorted(tile for tile in tiles
+                   if all((tile[0] + dx, tile[1] + dy) in tiles for dx in (-1, 0, 1) for dy in (-1, 0, 1)))
+    xs = sorted({x for x, _ in inner})
+    ys = sorted({y for _, y in inner})
+    picks = []
+    for fx, fy in ((0.3, 0.3), (0.7, 0.3), (0.3, 0.7), (0.7, 0.7))[:count]:
+        target = (xs[int(fx * (len(xs) - 1))], ys[int(fy * (len(ys) - 1))])
+        picks.append(min(inner, key=lambda t: abs(t[0] - target[0]) + abs(t[1] - target[1])))
+    return picks
+
+
+def route_table(ctx, search, tiles):
+    """Least route delay from each flip-flop output of a tile to every wire within the budget, by offset."""
+    table = {}
+    for tx, ty in tiles:
+        for index in range(8):
+            source = f"X{tx}/Y{ty}/Q{index}_SLICE"
+            for wire, delay in search.shortest(source).items():
+                x, y, name = wire_place(str(wire))
+                key = (f"Q{index}_SLICE", x - tx, y - ty, name)
+                if delay < table.get(key, delay + 1):
+                    table[key] = delay
+    return table
+
+
+# DESIGN
+
+def main(ctx):
+    started = time.time()
+    skew = branch_skew()
+    band = guard_band()
+    budget = route_budget(skew, band)
+    report = os.environ.get("HOLD_ECO_REPORT")
+
+    cells = list(ctx.cells)
+    comb_bels = {}
+    free = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_COMB":
+            place = ctx.getBelLocation(bel)
+            comb_bels[str(bel)] = (place.x, place.y)
+            if ctx.checkBelAvail(bel):
+                free[str(bel)] = (place.x, place.y)
+
+    def port_net(cell, pin):
+        for name, port in list(cell.ports):
+            if name == pin:
+                return port.net
+        return None
+
+    links = []
+    unmapped = []
+    for name, cell in cells:
+        if cell.type != "TRELLIS_FF" or not cell.bel:
+            continue
+        net = port_net(cell, "Q")
+        if net is None:
+            continue
+        clock = port_net(cell, "CLK")
+        place = ctx.getBelLocation(cell.bel)
+        for user in net.users:
+            sink = user.cell
+            pattern = SINK_PINS.get(sink.type)
+            pin = str(user.port)
+            if not pattern or not pattern.match(pin) or not sink.bel:
+                continue
+            sink_clock = port_net(sink, clock_pin(sink.type, pin))
+            try:
+                wire = str(ctx.getBelPinWire(sink.bel, pin))
+            except Exception:
+                unmapped.append(f"{sink.name}/{pin}")
+                continue
+            x, y, _ = wire_place(wire)
+            sink_place = ctx.getBelLocation(sink.bel)
+            links.append({"source": name, "net": net.name, "sink": sink.name, "sink_pin": pin,
+                          "sink_type": sink.type, "sink_bel": str(sink.bel),
+                          "source_wire": str(ctx.getBelPinWire(cell.bel, "Q")), "sink_wire": wire,
+                          "source_tile": (place.x, place.y), "sink_tile": (sink_place.x, sink_place.y),
+                          "source_clock": clock.name if clock else None,
+                          "sink_clock": sink_clock.name if sink_clock else None, "route": None})
+
+    # Shortest routes by offset, from sample tiles
+    search = Search(ctx, budget)
+    table = route_table(ctx, search, sample_tiles(comb_bels))
+    searched = time.time() - started
+    exposed = 0
+    slow = []
+    for link in links:
+        if not link["source_clock"] or link["source_clock"] != link["sink_clock"] \
+                or link["source_tile"] == link["sink_tile"]:
+            continue
+        exposed += 1
+        sx, sy, source_name = wire_place(link["source_wire"])
+        x, y, sink_name = wire_place(link["sink_wire"])
+        if sink_name.endswith("_SLICE"):
+            link["route"] = table.get((source_name, x - sx, y - sy, sink_name))
+        else:
+            slow.append(link)
+    by_source = defaultdict(list)
+    for link in slow:
+        by_source[link["source_wire"]].append(link)
+    for source, group in sorted(by_source.items()):
+        best = search.shortest(source, {link["sink_wire"] for link in group})
+        for link in group:
+            link["route"] = best.get(link["sink_wire"])
+    searched = time.time() - started
+
+    short = select(links, skew, band)
+    added = {"DI": 0, "routed": 0, "no free LUT": 0}
+    slots = free_index(free)
+    for link in short:
+        bel, paired = sink_slot(link, slots)
+        if bel is None:
+            added["no free LUT"] += 1
+            link["buffer"] = None
+            continue
+        slots[free[bel]].remove(bel)
+        buffer = link["sink"] + "." + link["sink_pin"] + SUFFIX
+        cell = ctx.createCell(buffer, "TRELLIS_COMB")
+        for pin in "ABCD":
+            cell.addInput(pin)
+        cell.addOutput("F")
+        cell.setParam("MODE", "LOGIC")
+        cell.setParam("INITVAL", BUFFER_INIT)
+        output = ctx.createNet(buffer + "$F")
+        ctx.disconnectPort(link["sink"], link["sink_pin"])
+        ctx.connectPort(link["net"], buffer, "A")
+        ctx.connectPort(output.name, buffer, "F")
+        if paired:
+            sink = ctx.cells[link["sink"]]
+            if "DI" not in [pin for pin, _ in list(sink.ports)]:
+                sink.addInput("DI")
+            ctx.connectPort(output.name, link["sink"], "DI")
+            sink.setParam("SD", "1")
+            added["DI"] += 1
+        else:
+            ctx.connectPort(output.name, link["sink"], link["sink_pin"])
+            added["routed"] += 1
+        ctx.bindBel(bel, cell, STRENGTH_STRONG)  # noqa: F821 (nextpnr global)
+        link["buffer"] = bel
+
+    total = added["DI"] + added["routed"]
+    print(f"hold_eco: skew {skew:.3f} ns, band {band:.3f} ns, route budget {budget:.0f} ps; "
+          f"{len(links)} direct links, {exposed} with the skew, route table in {searched:.0f} s, "
+          f"{len(short)} short; {total} LUT buffers ({added['DI']} into DI, {added['routed']} routed), "
+          f"{added['no free LUT']} without a free LUT, {len(unmapped)} sink pins without a wire")
+    if report:
+        with open(report, "w") as handle:
+            json.dump({"skew": skew, "band": band, "budget_ps": budget, "links": len(links),
+                       "short": len(short), "buffers": total, "into_di": added["DI"],
+                       "routed": added["routed"], "unbuffered": added["no free LUT"], "unmapped": unmapped,
+                       "seconds": time.time() - started,
+                       "short_links": [{key: link[key] for key in ("source", "sink", "sink_pin", "sink_type",
+                                                                    "route", "buffer")} for link in short]},
+                      handle, indent=1)
+
+
+if "ctx" in globals():
+    main(ctx)  # noqa: F821 (nextpnr global)
