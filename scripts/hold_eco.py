@@ -187,12 +187,34 @@ def route_table(ctx, search, tiles):
 
 # DESIGN
 
+def synchronizer_nets(path):
+    """Names of every net that carries a bit of an async_reg register in the synthesized netlist."""
+    with open(path) as handle:
+        modules = json.load(handle)["modules"]
+    names = defaultdict(set)
+    flagged = set()
+    for module in modules.values():
+        for name, net in module.get("netnames", {}).items():
+            bits = [bit for bit in net["bits"] if isinstance(bit, int)]
+            for bit in bits:
+                names[bit].add(name)
+            value = str(net.get("attributes", {}).get("async_reg", "")).strip().lower()
+            if value not in ("", "0", "false", "00000000000000000000000000000000"):
+                flagged.update(bits)
+    return {name for bit in flagged for name in names[bit]}
+
+
 def main(ctx):
     started = time.time()
     skew = branch_skew()
     band = guard_band()
     budget = route_budget(skew, band)
     report = os.environ.get("HOLD_ECO_REPORT")
+    # Stages of a synchronizer keep their direct links, so that a metastable
+    # stage has the whole clock period to settle.
+    netlist = os.environ.get("HOLD_ECO_NETLIST") or os.path.join(os.environ.get("BUILD", "build"), "synth",
+                                                                 "alphard_top.json")
+    synchronizers = synchronizer_nets(netlist)
 
     cells = list(ctx.cells)
     comb_bels = {}
@@ -226,6 +248,10 @@ def main(ctx):
             pin = str(user.port)
             if not pattern or not pattern.match(pin) or not sink.bel:
                 continue
+            if net.name in synchronizers and sink.type == "TRELLIS_FF":
+                after = port_net(sink, "Q")
+                if after is not None and after.name in synchronizers:
+                    continue
             sink_clock = port_net(sink, clock_pin(sink.type, pin))
             try:
                 wire = str(ctx.getBelPinWire(sink.bel, pin))
@@ -303,7 +329,7 @@ def main(ctx):
 
     total = added["DI"] + added["routed"]
     print(f"hold_eco: skew {skew:.3f} ns, band {band:.3f} ns, route budget {budget:.0f} ps; "
-          f"{len(links)} direct links, {exposed} with the skew, route table in {searched:.0f} s, "
+          f"{len(links)} direct links outside synchronizers, {exposed} with the skew, route table in {searched:.0f} s, "
           f"{len(short)} short; {total} LUT buffers ({added['DI']} into DI, {added['routed']} routed), "
           f"{added['no free LUT']} without a free LUT, {len(unmapped)} sink pins without a wire")
     if report:
