@@ -17,6 +17,7 @@ UPLIFT = 1.1
 OFFSET = 0.078
 CLOCK_ALLOWANCE = 0.100
 MARGIN = 0.020
+REACH = 4                          # tiles searched for a free LUT around the sink
 BUFFER_INIT = "1010101010101010"   # Z = A
 SUFFIX = "$hold_eco"
 SLICE_LETTERS = "ABCD"
@@ -92,7 +93,7 @@ def free_index(bels):
     return index
 
 
-def sink_slot(link, free, reach=2):
+def sink_slot(link, free, reach=REACH):
     """Comb bel for a short link's buffer, and whether it feeds the flip-flop's DI.
 
     A flip-flop sink takes the LUT beside it in its own slice half when that
@@ -331,7 +332,7 @@ def main(ctx):
     print(f"hold_eco: skew {skew:.3f} ns, band {band:.3f} ns, route budget {budget:.0f} ps; "
           f"{len(links)} direct links outside synchronizers, {exposed} with the skew, route table in {searched:.0f} s, "
           f"{len(short)} short; {total} LUT buffers ({added['DI']} into DI, {added['routed']} routed), "
-          f"{added['no free LUT']} without a free LUT, {len(unmapped)} sink pins without a wire")
+          f"{added['no free LUT']} without a free LUT within {REACH} tiles, {len(unmapped)} sink pins without a wire")
     if report:
         with open(report, "w") as handle:
             json.dump({"skew": skew, "band": band, "budget_ps": budget, "links": len(links),

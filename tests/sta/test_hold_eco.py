@@ -70,7 +70,9 @@ def test_buffer_falls_back_to_nearest_free_lut():
     assert hold_eco.sink_slot(link(), hold_eco.free_index(free)) == ("X12/Y21/SLICED.K1", False)
     del free["X12/Y21/SLICED.K1"]
     assert hold_eco.sink_slot(link(), hold_eco.free_index(free)) == ("X13/Y20/SLICEA.K0", False)
-    assert hold_eco.sink_slot(link(), hold_eco.free_index({"X14/Y20/SLICEA.K0": (14, 20)})) == (None, False)
+    far = hold_eco.free_index({"X14/Y20/SLICEA.K0": (14, 20)})
+    assert hold_eco.sink_slot(link(), far, reach=2) == (None, False)
+    assert hold_eco.sink_slot(link(), far, reach=3) == ("X14/Y20/SLICEA.K0", False)
 
 
 def test_ram_sink_is_routed_from_nearest_lut():
