@@ -783,14 +783,67 @@ predate it. With the buffers (1,680 of them, runs 10 and 11 of release
 slack after the skew is charged, and 28 to 58 paths a seed would fail at
 0.35 ns.
 
+Hold buffers after placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 0.500 ns the short paths are the direct flip-flop links of the previous
+section, and which of them fall short is a matter of placement. The
+buffers are therefore chosen on the placed design by
+``scripts/hold_eco.py``, which nextpnr runs before routing (``HOLD_ECO=1
+scripts/pnr.sh``). Every placed cell keeps its bel, and the router sees the
+buffers as ordinary cells.
+
+The script looks at every link from a flip-flop output, with no logic
+between, into the M input of a flip-flop, an address, enable or select pin
+of a block RAM, or a write pin of a LUT RAM. A link is charged the skew when
+both ends are on one clock net and in different tiles, which is the rule of
+the hold check. Its slack in the model is estimated from its shortest route.
+
+* The shortest route is the least sum of minimum pip delays from the
+  flip-flop output to the pin, with the importer's uplift taken off. It is
+  searched once from four sample logic tiles and looked up by offset, and
+  searched link by link for block RAM pins.
+* The estimate adds 0.078 ns to the route, which is clock to Q less the M
+  input's hold and the clock difference of two neighbouring tiles. This was
+  measured on a routed 64-stage chain, whose links all took their shortest
+  route. A further 0.100 ns is taken off for tiles whose model clocks lie
+  further apart.
+
+A link whose estimate is below the skew plus the guard band plus 0.020 ns
+gets a LUT4 buffer (Z = A). The buffer takes the LUT of the sink flip-flop's
+own slice half when that LUT is free and then drives DI inside the slice,
+so the route stays as it was and the path gains the LUT. Otherwise it takes
+the nearest free LUT up to four tiles away and drives the pin through the
+fabric. Links between two stages of a synchronizer (both nets
+``async_reg``) keep their direct route, so that a metastable stage keeps
+its whole clock period. The script writes the links and buffers to
+``hold_eco.json`` in the place-and-route folder.
+
+Run 24, seed 1 (commit dbc1e8b, routed without these buffers) fails hold
+at 0.500 ns on 3,892 paths, the worst with -0.189 ns. Of these, 3,857 are
+direct links into M, 29 reach a LUT RAM's write address or data through
+its write port cell (TRELLIS_RAMW), 4 are clock enables and 2 block RAM
+addresses. On the same placement the script chooses 11,761 links and
+buffers 11,634 of them, 3,385 into DI. Among them are 3,859 of the failing
+paths, and 44 of these found no free LUT within four tiles. The script
+misses the 29 LUT RAM paths, because the write port cell has no clock pin
+and the script finds no clock for it, and the 4 clock enables, which it
+leaves alone because both flip-flops of a slice share one enable. The
+offset holds on that seed: the 13,139 charged direct links into M below
+0.8 ns in the model lie at least 0.014 ns above their shortest route
+(0.023 ns at the 1% quantile, 0.070 ns at the median), so the allowance
+keeps 0.036 ns in hand. Most chosen links take a longer route than their
+shortest one and would have passed, which is the price of choosing
+before routing.
+
 Hold guard band
 ~~~~~~~~~~~~~~~
 
 A guard band is hold slack that every path must keep after the branch
-skew is charged. nextpnr has no hold-driven placement, so a band can
-only be bought before placement with a LUT buffer in each link that may
-fall short, and the step that inserts it (``scripts/hold_buffers.py``)
-cannot know the seed. We sized the band from the hold reports of all four
+skew is charged. nextpnr has no hold-driven placement, so before the
+buffers after placement a band could only be bought in synthesis with a
+LUT buffer in each link that may fall short, by a step
+(``scripts/hold_buffers.py``) that cannot know the seed. We sized the band from the hold reports of all four
 seeds of place-and-route run 21 (release 2.0, commit d64e132) with
 ``scripts/hold_band.py``. One buffer serves every sink of a flip-flop
 output, because the LUT delay adds to each branch of the net, so a LUT is
@@ -834,9 +887,9 @@ No band of 0.02 ns or more fits in 1,000 TRELLIS_COMB, so release 2.1
 keeps a guard band of zero. The check still enforces the figure in the
 table below and reports, for every seed, the paths short of 0.05, 0.1 and
 0.2 ns (0.35, 0.40 and 0.50 ns in the model), so that the exposure is
-seen on each run. A band needs the buffers chosen after placement, for
-the links that fall short on that placement, with the placement of the
-other cells kept. ``hold_buffers.py --pairs`` inserts buffers for a list
+seen on each run. ``hold_eco.py`` adds the band to the skew when it
+chooses its links, so a band no longer needs a buffer in every link that
+might fall short. ``hold_buffers.py --pairs`` inserts buffers for a list
 of register pairs that ``hold_band.py --pairs`` writes (``make synth
 HOLD_PAIRS=file``). On the synthesized netlist of commit b055c3c, which is
 byte-identical to that of run 21, the 92 pairs of the 0.05 ns row take

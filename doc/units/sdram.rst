@@ -260,7 +260,9 @@ figures. Bank 8 lies up to
 the wider command trace covers. The routed model gives every I/O cell of one
 clock the same clock arrival and every pad route the same delay, so pin
 to pin differences inside one corner are carried by that skew. The slacks
-below are worked at the plan's figure of 0.300 ns.
+below are worked at a skew of 0.300 ns. At the plan's 0.500 ns each is
+0.2 ns smaller, and ``make sta`` on run 24, seed 1 (commit dbc1e8b) passes
+with 0.285 ns of read capture hold, the least slack.
 
 .. list-table:: SDRAM budget, run 7, seed 1
    :header-rows: 1
@@ -337,8 +339,7 @@ register at ``X18/Y93/SLICEA.FF0``, two rows above the pad, with a ``BEL``
 attribute, and the floorplan gives the ring no region. The budget test design (``tests/cases/sta_sdram_pads.sv``,
 commit d39f4dc, static placer, seed 1) was routed once without a placement
 for the register and once with the ``BEL`` attribute that the tests give it.
-Its slacks were worked at the earlier 0.5 ns of branch skew and rise by
-0.2 ns at the plan's present figure.
+Its slacks were worked at 0.5 ns of branch skew, the plan's figure.
 
 .. list-table:: Write-enable register placement, budget test design, d39f4dc, seed 1
    :header-rows: 1

@@ -338,7 +338,7 @@ their pins on the top banks, and ecppack accepts the result.
 A tap adds 25 ps to both input paths at the slow corner and about 16 ps at
 the fast corner. Input hold is worst at the slow corner and input setup at
 the fast corner, so on the bridge test design ``n`` taps give input hold
--0.07 + 0.025 ``n`` ns and input setup 1.78 - 0.016 ``n`` ns at the assumed
+-0.07 + 0.025 ``n`` ns and input setup 1.78 - 0.016 ``n`` ns at a
 branch skew of 0.300 ns. At no taps the arc from the line to the register
 already moves 0.1 ns from setup to hold against the release figures. The
 two are equal at 45 taps, 1.05 ns each, so the inputs hold for up to
@@ -346,9 +346,9 @@ two are equal at 45 taps, 1.05 ns each, so the inputs hold for up to
 assumed 7.0 ns clock to output. The budget charges the skew to both
 checks, as a late register clock for hold and an early one for setup, so
 a change of the assumed figure moves both by the same amount and leaves
-the balance at 45 taps. Against the earlier 0.5 ns both margins are
-0.2 ns larger, and the skew that input hold can absorb does not depend on
-the figure.
+the balance at 45 taps. At the plan's 0.500 ns both margins are 0.2 ns
+smaller, and the skew that input hold can absorb does not depend on the
+figure (1.346 ns on run 24, seed 1, commit dbc1e8b).
 
 Routed figures
 ~~~~~~~~~~~~~~
@@ -427,7 +427,8 @@ Routed figures
      - T + chip output - (trace + clock in + unmodelled + enable path +
        trace)
 
-Every column is worked at the assumed branch skew of 0.300 ns. The
+Every column is worked at a branch skew of 0.300 ns, and at the plan's
+0.500 ns every slack is 0.2 ns smaller. The
 release column is run 7, seed 1 (commit 3deebc5), checked with the scripts
 of this change. The test design is ``tests/sta/bridge_clock.sv``
 (PLL1 and every bridge pin on its real site, seed 1). The full device is
