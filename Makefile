@@ -103,15 +103,38 @@ sta:
 	echo "budgets:   $$(tail -n 1 $(STA_OUT)/io.txt)"; \
 	echo "reports in $(STA_OUT)"; exit $$status
 
-# The release checks the committed seed and the first other closing seed that passes.
+# The release checks the committed seed and the first other closing seed that passes,
+# in PNR_ROOT (the runs with hold buffers in a release).
+PNR_ROOT ?= $(BUILD)/pnr
+STA_ROOT ?= $(BUILD)/sta
+
 release-sta:
-	@set -- $$(cat $(BUILD)/pnr/closing.txt 2>/dev/null); \
-	[ $$# -ge 2 ] || { echo "release-sta: FAIL no committed and other closing seed in $(BUILD)/pnr/closing.txt"; exit 1; }; \
+	@set -- $$(cat $(PNR_ROOT)/closing.txt 2>/dev/null); \
+	[ $$# -ge 2 ] || { echo "release-sta: FAIL no committed and other closing seed in $(PNR_ROOT)/closing.txt"; exit 1; }; \
 	committed=$$1; shift; \
-	$(MAKE) --no-print-directory sta PNR=$(BUILD)/pnr/$$committed || exit 1; \
+	$(MAKE) --no-print-directory sta PNR=$(PNR_ROOT)/$$committed STA_OUT=$(STA_ROOT)/$$committed || exit 1; \
 	for seed in "$$@"; do \
-	  $(MAKE) --no-print-directory sta PNR=$(BUILD)/pnr/$$seed && { echo "release-sta: PASS on $$committed and $$seed"; exit 0; }; \
+	  $(MAKE) --no-print-directory sta PNR=$(PNR_ROOT)/$$seed STA_OUT=$(STA_ROOT)/$$seed \
+	    && { echo "release-sta: PASS on $$committed and $$seed"; exit 0; }; \
 	done; echo "release-sta: FAIL no other closing seed passes"; exit 1
+
+# HOLD BUFFERS AFTER PLACEMENT (outside CI)
+# Every closing seed is placed and routed again with the same netlist and
+# seed, so with the same placement, and buffers on the links that its hold
+# report finds short (scripts/hold_eco.py, guided mode). The runs go to
+# build/pnr-eco and their checks to build/sta-eco.
+hold-eco:
+	@set -- $$(cat $(BUILD)/pnr/closing.txt 2>/dev/null); \
+	[ $$# -ge 1 ] || { echo "hold-eco: FAIL no closing seed in $(BUILD)/pnr/closing.txt"; exit 1; }; \
+	for seed in "$$@"; do \
+	  rm -f $(BUILD)/sta/$$seed/hold.json; \
+	  $(MAKE) --no-print-directory sta PNR=$(BUILD)/pnr/$$seed; \
+	  [ -s $(BUILD)/sta/$$seed/hold.json ] || { echo "hold-eco: FAIL no hold report of $$seed"; exit 1; }; \
+	done; \
+	for seed in "$$@"; do \
+	  HOLD_ECO=1 HOLD_ECO_GUIDE=$(BUILD)/sta/$$seed/hold.json scripts/pnr.sh $${seed#seed} & \
+	done; wait; \
+	SEED=$(SEED) $(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr-eco runs/pnr/latest-eco.md
 
 # The proof scenes, the docking scenes included, at the product's 70 hypotheses,
 # and the scenes that fit the 64-hypothesis build option
@@ -141,14 +164,16 @@ xcheck:
 # The release leaves out the full-height ring fill (rate_ring_h480), a chain of
 # five saved processes of up to three hours each; `make rates` runs it beside
 # the other cases.
-# It synthesizes once, runs the independent results side by side, and checks
-# the routed seeds when every seed has finished.
+# It synthesizes once, runs the independent results side by side, routes
+# the closing seeds again with hold buffers when every seed has finished,
+# and checks those runs.
 RELEASE_CASES := rate_full_h480 rate_stall_h8 rate_stall_h480
 
 release:
 	$(MAKE) $(BUILD)/synth/$(TOP).json
 	$(MAKE) -j8 --output-sync=target test seeds accuracy rates netlist-smoke coverage xcheck RATE_CASES="$(RELEASE_CASES)"
-	$(MAKE) release-sta
+	$(MAKE) hold-eco
+	$(MAKE) release-sta PNR_ROOT=$(BUILD)/pnr-eco STA_ROOT=$(BUILD)/sta-eco
 	@echo "make release: every target passed"
 
 clean:

@@ -20,6 +20,15 @@ MARGIN = 0.020
 REACH = 4                          # tiles searched for a free LUT around the sink
 BUFFER_INIT = "1010101010101010"   # Z = A
 SUFFIX = "$hold_eco"
+# Guided mode: a hold report of a routed run of the same netlist and seed
+# names the links that fell short (the placement before this script is the
+# same). A buffer into DI gains about 0.205 ns and a routed one about 0.274
+# ns (the 64-stage chain: -0.125 ns went to 0.080 and 0.149 ns).
+GUIDE_LIMIT = 0.030
+DI_GAIN = 0.205
+GUIDE_MARGIN = 0.030
+SLICE_PINS = ("CE",)               # both flip-flops of a slice share it
+TILE_PINS = ("LSR", "CLK")         # every flip-flop of a tile shares these
 SLICE_LETTERS = "ABCD"
 
 # Pins a flip-flop can drive with no logic between, by sink cell type. Clock
@@ -93,8 +102,38 @@ def free_index(bels):
     return index
 
 
-def sink_slot(link, free, reach=REACH):
-    """Comb bel for a short link's buffer, and whether it feeds the flip-flop's DI.
+def guide_links(report, limit=GUIDE_LIMIT):
+    """Links of a hold report (sta_hold.py --json) whose slack after the skew is below limit, worst first."""
+    if "links" not in report:
+        raise ValueError("hold report has no links")
+    chosen = [link for link in report["links"] if link["slack"] < limit]
+    return sorted(chosen, key=lambda link: link["slack"])
+
+
+def into_di(slack, gain=DI_GAIN, margin=GUIDE_MARGIN):
+    """Whether a buffer beside the sink, into DI, leaves the margin on a link of this slack."""
+    return slack + gain >= margin
+
+
+def legal_slot(bel, other_mode, ramw_bound):
+    """Whether a free LUT can take a LOGIC buffer.
+
+    The other LUT of its slice is free or in LOGIC mode (a CCU2 or LUT RAM
+    slice takes no other mode), and a tile whose SLICEC holds a LUT RAM write
+    port keeps slices A to C in RAM mode.
+    """
+    letter = bel.split("/SLICE")[1][0]
+    if other_mode not in (None, "LOGIC"):
+        return False
+    return not (ramw_bound and letter in "ABC")
+
+
+def slice_of(bel):
+    return bel.rsplit(".", 1)[0]
+
+
+def slot_candidates(link, free, reach=REACH):
+    """Comb bels for a short link's buffer, nearest first, each with whether it feeds the flip-flop's DI.
 
     A flip-flop sink takes the LUT beside it in its own slice half when that
     LUT is free, so the buffer output reaches DI inside the slice and the route
@@ -102,16 +141,20 @@ def sink_slot(link, free, reach=REACH):
     tile up to reach away takes it, and the buffer output is routed to the pin.
     """
     x, y = link["sink_tile"]
-    if link["sink_type"] == "TRELLIS_FF" and link["sink_pin"] == "M":
+    if link["sink_type"] == "TRELLIS_FF" and link["sink_pin"] == "M" and link.get("into_di", True):
         paired = link["sink_bel"].replace(".FF", ".K")
         if paired in free.get((x, y), ()):
-            return paired, True
+            yield paired, True
     for radius in range(reach + 1):
         ring = [bel for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
                 if max(abs(dx), abs(dy)) == radius for bel in free.get((x + dx, y + dy), ())]
-        if ring:
-            return min(ring), False
-    return None, False
+        for bel in sorted(ring):
+            yield bel, False
+
+
+def sink_slot(link, free, reach=REACH):
+    """The first of slot_candidates, or (None, False)."""
+    return next(slot_candidates(link, free, reach), (None, False))
 
 
 # ROUTE SEARCH
@@ -205,12 +248,164 @@ def synchronizer_nets(path):
     return {name for bit in flagged for name in names[bit]}
 
 
+class Buffers:
+    """LUT4 buffers (Z = A) placed on free comb bels where a LOGIC LUT is legal."""
+
+    def __init__(self, ctx):
+        self.ctx = ctx
+
+    def legal(self, bel):
+        # The arch's own check reads cell data that nextpnr only assigns to new
+        # cells when routing starts, so the rule is read from cell parameters.
+        tile, slot = bel.split("/SLICE")
+        other = self.ctx.getBoundBelCell(f"{tile}/SLICE{slot[0]}.K{1 - int(slot[-1])}")
+        mode = None
+        if other is not None:
+            mode = str(other.params["MODE"]) if "MODE" in [key for key, _ in list(other.params)] else "?"
+        return legal_slot(bel, mode, self.ctx.getBoundBelCell(f"{tile}/SLICEC.RAMW") is not None)
+
+    def cell(self, name):
+        cell = self.ctx.createCell(name, "TRELLIS_COMB")
+        for letter in "ABCD":
+            cell.addInput(letter)
+        cell.addOutput("F")
+        cell.setParam("MODE", "LOGIC")
+        cell.setParam("INITVAL", BUFFER_INIT)
+        return cell
+
+    def insert(self, net, sinks, candidates):
+        """A buffer between net and every (cell, pin) of sinks, on the first candidate bel where it is legal.
+
+        A candidate that feeds DI moves the flip-flop's input from the pin to
+        DI. Returns the bel and whether it feeds DI, or (None, False) with the
+        netlist unchanged.
+        """
+        ctx = self.ctx
+        first, pin = sinks[0]
+        for bel, paired in candidates:
+            if self.legal(bel):
+                break
+        else:
+            return None, False
+        cell = self.cell(first + "." + pin + SUFFIX)
+        ctx.bindBel(bel, cell, STRENGTH_STRONG)  # noqa: F821 (nextpnr global)
+        output = ctx.createNet(cell.name + "$F")
+        ctx.connectPort(net, cell.name, "A")
+        ctx.connectPort(output.name, cell.name, "F")
+        for name, port in sinks:
+            ctx.disconnectPort(name, port)
+            if paired:
+                sink = ctx.cells[name]
+                if "DI" not in [p for p, _ in list(sink.ports)]:
+                    sink.addInput("DI")
+                ctx.connectPort(output.name, name, "DI")
+                sink.setParam("SD", "1")
+            else:
+                ctx.connectPort(output.name, name, port)
+        return bel, paired
+
+
+def guided(ctx, guide_path, report):
+    """Buffers on the links that a routed run of the same netlist and seed reports short."""
+    started = time.time()
+    with open(guide_path) as handle:
+        chosen = guide_links(json.load(handle), float(os.environ.get("HOLD_ECO_GUIDE_LIMIT", GUIDE_LIMIT)))
+
+    def port_net(cell, pin):
+        for name, port in list(cell.ports):
+            if name == pin:
+                return port.net
+        return None
+
+    free = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_COMB" and ctx.checkBelAvail(bel):
+            place = ctx.getBelLocation(bel)
+            free[str(bel)] = (place.x, place.y)
+    slots = free_index(free)
+    buffers = Buffers(ctx)
+    done = set()
+    counts = defaultdict(int)
+    records = []
+    for link in chosen:
+        source = link["source"]
+        cell_name, pin = link["endpoint"].rsplit("/", 1)
+        if source not in ctx.cells or cell_name not in ctx.cells:
+            raise RuntimeError(f"hold_eco: guide names {source} -> {link['endpoint']}, not in this design")
+        net = port_net(ctx.cells[source], "Q")
+        endpoint = ctx.cells[cell_name]
+        here = port_net(endpoint, pin)
+        if net is None or here is None:
+            raise RuntimeError(f"hold_eco: guide link {source} -> {link['endpoint']} has no net here")
+        if (cell_name, pin) in done:
+            continue
+        if endpoint.type == "TRELLIS_FF" and pin in TILE_PINS:
+            counts["tile-wide control"] += 1
+            records.append({"source": source, "endpoint": link["endpoint"], "slack": link["slack"],
+                            "buffer": None, "reason": "tile-wide control"})
+            continue
+        if here.name == net.name:
+            targets = [(cell_name, pin)]
+        else:
+            driver = here.driver.cell
+            if driver is not None and driver.type == "TRELLIS_RAMW":
+                targets = [(driver.name, name) for name, port in list(driver.ports)
+                           if port.net is not None and port.net.name == net.name and name != "WCK"]
+            else:
+                counts["through logic"] += 1
+                records.append({"source": source, "endpoint": link["endpoint"], "slack": link["slack"],
+                                "buffer": None, "reason": "through logic"})
+                continue
+        for name, port in targets:
+            if (name, port) in done:
+                continue
+            sink = ctx.cells[name]
+            group = [(name, port)]
+            if sink.type == "TRELLIS_FF" and port in SLICE_PINS:
+                # the slice's other flip-flop on the same net moves with it
+                here_slice = slice_of(str(sink.bel))
+                for user in net.users:
+                    other = user.cell
+                    if (other.name != name and other.type == "TRELLIS_FF" and str(user.port) == port
+                            and other.bel and slice_of(str(other.bel)) == here_slice):
+                        group.append((other.name, port))
+            place = ctx.getBelLocation(sink.bel)
+            where = {"sink_tile": (place.x, place.y), "sink_type": sink.type, "sink_pin": port,
+                     "sink_bel": str(sink.bel), "into_di": into_di(link["slack"])}
+            done.update(group)
+            bel, paired = buffers.insert(net.name, group, slot_candidates(where, slots))
+            if bel is None:
+                counts["no free LUT"] += 1
+                records.append({"source": source, "endpoint": link["endpoint"], "slack": link["slack"],
+                                "buffer": None, "reason": "no free LUT"})
+                continue
+            slots[free[bel]].remove(bel)
+            counts["DI" if paired else "routed"] += 1
+            records.append({"source": source, "endpoint": link["endpoint"], "slack": link["slack"],
+                            "sinks": ["/".join(item) for item in group], "buffer": bel, "into_di": paired})
+    total = counts["DI"] + counts["routed"]
+    print(f"hold_eco: guided by {guide_path}: {len(chosen)} links below {GUIDE_LIMIT:.3f} ns; {total} LUT buffers "
+          f"({counts['DI']} into DI, {counts['routed']} routed), {counts['no free LUT']} without a free LUT "
+          f"within {REACH} tiles, {counts['through logic']} through logic and {counts['tile-wide control']} into a "
+          "tile-wide reset left alone")
+    if report:
+        with open(report, "w") as handle:
+            json.dump({"guide": guide_path, "chosen": len(chosen), "buffers": total, "into_di": counts["DI"],
+                       "routed": counts["routed"], "unbuffered": counts["no free LUT"],
+                       "through_logic": counts["through logic"],
+                       "tile_wide": counts["tile-wide control"], "seconds": time.time() - started,
+                       "links": records}, handle, indent=1)
+
+
 def main(ctx):
     started = time.time()
     skew = branch_skew()
     band = guard_band()
     budget = route_budget(skew, band)
     report = os.environ.get("HOLD_ECO_REPORT")
+    if os.environ.get("HOLD_ECO_GUIDE"):
+        guided(ctx, os.environ["HOLD_ECO_GUIDE"], report)
+        return
     # Stages of a synchronizer keep their direct links, so that a metastable
     # stage has the whole clock period to settle.
     netlist = os.environ.get("HOLD_ECO_NETLIST") or os.path.join(os.environ.get("BUILD", "build"), "synth",
@@ -297,35 +492,15 @@ def main(ctx):
     short = select(links, skew, band)
     added = {"DI": 0, "routed": 0, "no free LUT": 0}
     slots = free_index(free)
+    buffers = Buffers(ctx)
     for link in short:
-        bel, paired = sink_slot(link, slots)
+        bel, paired = buffers.insert(link["net"], [(link["sink"], link["sink_pin"])], slot_candidates(link, slots))
         if bel is None:
             added["no free LUT"] += 1
             link["buffer"] = None
             continue
         slots[free[bel]].remove(bel)
-        buffer = link["sink"] + "." + link["sink_pin"] + SUFFIX
-        cell = ctx.createCell(buffer, "TRELLIS_COMB")
-        for pin in "ABCD":
-            cell.addInput(pin)
-        cell.addOutput("F")
-        cell.setParam("MODE", "LOGIC")
-        cell.setParam("INITVAL", BUFFER_INIT)
-        output = ctx.createNet(buffer + "$F")
-        ctx.disconnectPort(link["sink"], link["sink_pin"])
-        ctx.connectPort(link["net"], buffer, "A")
-        ctx.connectPort(output.name, buffer, "F")
-        if paired:
-            sink = ctx.cells[link["sink"]]
-            if "DI" not in [pin for pin, _ in list(sink.ports)]:
-                sink.addInput("DI")
-            ctx.connectPort(output.name, link["sink"], "DI")
-            sink.setParam("SD", "1")
-            added["DI"] += 1
-        else:
-            ctx.connectPort(output.name, link["sink"], link["sink_pin"])
-            added["routed"] += 1
-        ctx.bindBel(bel, cell, STRENGTH_STRONG)  # noqa: F821 (nextpnr global)
+        added["DI" if paired else "routed"] += 1
         link["buffer"] = bel
 
     total = added["DI"] + added["routed"]

@@ -4,7 +4,10 @@ set -uo pipefail
 seed=${1:?seed}
 build=${BUILD:-build}
 router=${ROUTER:-router1}
-out=$build/pnr/seed$seed${ROUTER:+-$router}${PLACER:+-$PLACER}
+# Runs with hold buffers go to a folder of their own beside the plain runs.
+folder=pnr
+[ "${HOLD_ECO:-0}" != 0 ] && folder=pnr-eco
+out=$build/$folder/seed$seed${ROUTER:+-$router}${PLACER:+-$PLACER}
 mkdir -p "$out"
 rm -f "$out"/status "$out"/pack_status
 
@@ -16,7 +19,9 @@ if [ -n "${PREPLACE:-}" ]; then
     extra+=(--pre-place "$PREPLACE")
 fi
 
-# Hold buffers chosen on the placed design (set HOLD_ECO=1 to add them)
+# Hold buffers chosen on the placed design (set HOLD_ECO=1 to add them; with
+# HOLD_ECO_GUIDE naming the hold report of a routed run of the same netlist
+# and seed, on the links that report finds short)
 rm -f "$out"/hold_eco.json
 if [ "${HOLD_ECO:-0}" != 0 ]; then
     extra+=(--pre-route scripts/hold_eco.py)

@@ -91,3 +91,51 @@ def test_sink_pins_and_clocks():
     assert hold_eco.clock_pin("DP16KD", "WEB") == "CLKB"
     assert hold_eco.clock_pin("DP16KD", "CSA2") == "CLKA"
     assert hold_eco.clock_pin("TRELLIS_RAMW", "A0") == "WCK"
+
+
+# GUIDED MODE
+
+def guide_report(*slacks):
+    return {"links": [{"source": f"a{index}", "endpoint": f"b{index}/M", "slack": slack}
+                      for index, slack in enumerate(slacks)]}
+
+
+def test_guide_takes_links_below_limit_worst_first():
+    chosen = hold_eco.guide_links(guide_report(0.2, -0.1, 0.029, 0.03, -0.19), limit=0.03)
+    assert [link["slack"] for link in chosen] == [-0.19, -0.1, 0.029]
+
+
+def test_guide_without_links_cannot_run():
+    with pytest.raises(ValueError):
+        hold_eco.guide_links({"result": "FAIL"})
+
+
+def test_worst_links_take_a_routed_buffer():
+    # a buffer into DI gains DI_GAIN; a link that would keep less than the
+    # margin with it takes a routed buffer
+    assert hold_eco.into_di(-0.1)
+    assert hold_eco.into_di(hold_eco.GUIDE_MARGIN - hold_eco.DI_GAIN)
+    assert not hold_eco.into_di(hold_eco.GUIDE_MARGIN - hold_eco.DI_GAIN - 0.001)
+    assert not hold_eco.into_di(-0.19)
+
+
+def test_routed_buffer_skips_the_paired_lut():
+    free = {(11, 20): ["X11/Y20/SLICEB.K1", "X11/Y20/SLICEC.K0"]}
+    entry = link(sink_bel="X11/Y20/SLICEB.FF1")
+    assert hold_eco.sink_slot(entry, free) == ("X11/Y20/SLICEB.K1", True)
+    entry["into_di"] = False
+    assert hold_eco.sink_slot(entry, free) == ("X11/Y20/SLICEB.K1", False)
+    candidates = list(hold_eco.slot_candidates(dict(entry, into_di=True), free))
+    assert candidates[0] == ("X11/Y20/SLICEB.K1", True)
+    assert ("X11/Y20/SLICEC.K0", False) in candidates
+
+
+def test_buffer_only_beside_logic_and_outside_ram_slices():
+    assert hold_eco.legal_slot("X5/Y7/SLICEA.K0", None, False)
+    assert hold_eco.legal_slot("X5/Y7/SLICEA.K0", "LOGIC", False)
+    assert not hold_eco.legal_slot("X5/Y7/SLICEA.K0", "CCU2", False)
+    assert not hold_eco.legal_slot("X5/Y7/SLICEB.K1", "DPRAM", False)
+    # a tile with a LUT RAM write port keeps slices A to C in RAM mode
+    for letter in "ABC":
+        assert not hold_eco.legal_slot(f"X5/Y7/SLICE{letter}.K1", None, True)
+    assert hold_eco.legal_slot("X5/Y7/SLICED.K1", None, True)
