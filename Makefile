@@ -14,7 +14,7 @@ LPF      := constraints/alphard.lpf
 SEED     ?= 3
 UNITS    := $(sort $(notdir $(wildcard tests/unit/*)))
 
-.PHONY: test lint lint-70 lint-64 model-test pins-check unit tb synth pack pnr seeds sta release-sta release accuracy accuracy-64 mutants ooc clean rates netlist-smoke coverage xcheck
+.PHONY: test lint lint-70 lint-64 model-test pins-check unit tb synth pack pnr seeds sta release-sta hold-eco offline-tests release accuracy accuracy-64 mutants ooc clean rates netlist-smoke coverage xcheck
 
 # The independent checks run side by side, and packing starts once synthesis is done.
 test:
@@ -135,6 +135,11 @@ hold-eco:
 	  HOLD_ECO=1 HOLD_ECO_GUIDE=$(BUILD)/sta/$$seed/hold.json scripts/pnr.sh $${seed#seed} & \
 	done; wait; \
 	SEED=$(SEED) $(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr-eco runs/pnr/latest-eco.md
+
+# Tools that the flow no longer runs (hold band sizing, register-pair
+# buffers, the model-based hold buffers), with their tests (outside CI)
+offline-tests:
+	$(PYTHON) -m pytest -q tests/offline
 
 # The proof scenes, the docking scenes included, at the product's 70 hypotheses,
 # and the scenes that fit the 64-hypothesis build option

@@ -857,6 +857,34 @@ keeps 0.036 ns in hand. Most chosen links take a longer route than their
 shortest one and would have passed, which is the price of choosing
 before routing.
 
+Because the model-based choice buffers about three times the failing
+links, the release takes its list from a routed run instead. nextpnr's
+placement is the same for the same netlist and seed (run 23 and run 24,
+seed 1, are identical), so ``make hold-eco`` checks hold on every closing
+seed, routes that seed again with ``HOLD_ECO_GUIDE`` naming its hold
+report, and the script buffers exactly the links that the report finds
+below 0.030 ns after the skew, in the placement they failed in:
+
+* a direct link into M takes the LUT of its own slice half into DI, which
+  gains about 0.205 ns on the chain, or a routed buffer when the link
+  would keep less than 0.030 ns with that gain;
+* a LUT RAM write path is buffered at the input of its write port cell
+  (TRELLIS_RAMW), which serves every RAM slice of the tile;
+* a clock enable takes one buffer for both flip-flops of its slice, which
+  share it;
+* a path into a tile-wide clock or reset pin, or through logic, is left
+  alone and counted in ``hold_eco.json``.
+
+nextpnr's own legality check reads cell data that it fills in for new
+cells only when routing starts, so the script reads the rule from the
+cells instead: a buffer may take a free LUT whose slice partner is free or
+in LOGIC mode, outside slices A to C of a tile with a LUT RAM write port.
+On a 64-stage chain with a LUT RAM and a counter enable at 0.500 ns, hold
+went from 20 failing paths (worst -0.132 ns) to none (worst 0.068 ns) with
+26 buffers, and with every link below 0.3 ns taken (35 buffers of every
+kind) the run passed hold (worst 0.035 ns) and packed. The runs with
+buffers go to ``build/pnr-eco`` and ``make release`` signs off on them.
+
 Hold guard band
 ~~~~~~~~~~~~~~~
 

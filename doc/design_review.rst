@@ -10,8 +10,9 @@ R14. R15 was added with the change of the lost-frame count, R16 to R18
 came from the verification of the full design, and R19 to R28 from reading
 release 1.0 and the commits after it. The review of the 70-hypothesis
 change has its own table (N1 to N5) below, and release 2.1 has two (R29
-to R34 from reading release 2.0, H1 to H3 from the review of its plan). The README names what has been
-run.
+to R34 from reading release 2.0, H1 to H3 from the review of its plan).
+R35 to R40 come from testing the top level at its pins. The README names
+what has been run.
 
 .. list-table::
    :header-rows: 1
@@ -637,3 +638,92 @@ checked against the RTL and the run records.
        ``make sta`` on the routed seeds 1 and 2 of run 23 at band 0: hold
        passes, 37 and 49 paths below 0.35 ns, 765 and 718 below 0.40 ns,
        3,892 and 3,330 below 0.50 ns (``runs/sta/README.md``).
+
+Review at the pins of commit dbc1e8b
+------------------------------------
+
+Testing the top level at its pins against the interface and engine
+specifications found four faults in the RTL of dbc1e8b, and two release
+checks weaker than the requirements. Each fault has a top-level case or a
+unit bench that fails on dbc1e8b and passes with the mend (verification
+plan, "Top-level cases").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R35
+     - Frame 2 is computed with the depth output off and counted; then,
+       with ``usb_clk`` stopped, ``reset_n`` is pulsed twice. The frame
+       writer stepped its numbering epoch at both core resets, the IN FIFO
+       at one, so the epochs never agreed again and ``DROPPED_FRAMES``
+       stopped counting. An unknown start of either counter did the same
+       in simulation.
+     - high
+     - The epoch is counted once, in the IN FIFO, as a 3-bit gray count,
+       and crossed bit by bit into the sdram domain, where the frame writer
+       stamps frames with it, so both sides read one counter.
+     - ``top_board_reset_h8``: 6 failures on dbc1e8b with the power-up wait
+       mended (``DROPPED_FRAMES`` 0 after the resets, ``STICKY`` bit 7
+       clear), pass with the four mends.
+   * - R36
+     - ``reset_n`` pulsed 60 us into the SDRAM power-up wait: PRECHARGE ALL
+       came about 60 us after ``sdram_clk`` started, because the controller
+       took the wait as done once it had begun, and an unknown start of
+       that flag skipped the wait.
+     - high
+     - The wait counts as done only at its end; the flag is cleared by a
+       board reset or a loss of PLL0 lock (its own reset synchronizer), so
+       only the host's soft reset of the sdram domain after a finished wait
+       skips it.
+     - ``top_powerup_reset_h8`` (fails on dbc1e8b: PRECHARGE ALL 79 ns
+       after the second release of ``reset_n``) and the four-state bench
+       ``tests/unit/sdram/tb_powerup.sv`` (unknown start and a board reset
+       inside the wait; 300 errors on dbc1e8b), both pass with the mend.
+       A loss of PLL0 lock during the wait is not run.
+   * - R37
+     - A wide line of 641 pixels counted as a complete row at its 640th
+       pixel, so the view ended one row late (``U_v = 10`` for row 9) and
+       depth row 5 kept the wide pair.
+     - medium
+     - The capture counts a row at its line end, and only with exactly 640
+       pixels.
+     - ``top_long_line_h12``: on dbc1e8b depth row 5 differs in 322 words
+       (word 3 ``0xd0001`` for ``0x10001``), pass with the mend.
+   * - R38
+     - ``CONTROL`` bit 1 set during depth row 3 of a frame triggered with
+       the output off: rows 4 to 7 and a trailer of that frame arrived as
+       if delivered, and the frame was not counted as lost.
+     - medium
+     - The row packer takes the output enable at the trigger and holds it
+       for the frame (interface specification, "Lost frames").
+     - ``top_output_enable_h8``: 4 failures on dbc1e8b, pass with the mend.
+   * - R39
+     - The skew between global clock branches had been lowered from 0.500
+       to 0.300 ns on another vendor's figure after the hold check failed
+       at 0.500 ns.
+     - high
+     - The skew is 0.500 ns again (clock and reset plan, "Skew between
+       global clock branches"). Hold buffers are chosen after placement
+       from a routed run of the same seed and the seed is routed again
+       with them (clock and reset plan, "Hold buffers after placement").
+     - See the README's status table: ``make sta`` at 0.500 ns on the
+       release's runs with and without the buffers.
+   * - R40
+     - The four-state run ended at about 56 us, before the SDRAM's first
+       command and the bridge's release, so no frame, register access or
+       I2C transfer ran.
+     - medium
+     - ``tests/top/tb_xcheck.sv`` runs from the board reset through the
+       SDRAM initialization, the bridge's first OUT and IN transfers, an
+       I2C write and a trigger until the first row record has come through
+       the ring, with the power-up wait and the bridge reset delay
+       shortened by parameter (verification plan, "Four-state run").
+     - Seen to fail with a forced unknown and on a controller without the
+       bank address reset; the release's ``make xcheck`` (README status
+       table).

@@ -480,7 +480,9 @@ height, with the narrow sensor's I2C device) and goes through:
 * an I2C write to the narrow sensor's device, polled until done and checked
   in the device,
 * one trigger, the frame's rows written to the ring in SDRAM and read back
-  to the host as row records and a trailer.
+  to the host until the first row record has arrived, 20 us after which
+  the run ends. The frame's trailer is not waited for: at the simulation
+  rate below it would take hours.
 
 Outputs are sampled at the falling edge of the clock of their own domain,
 from the release of the board reset to the end of the run. The data and
@@ -518,9 +520,9 @@ address buses are judged only while they carry something.
      - usb
      - with ``WR_N`` low
 
-The run also fails when the frame's trailer does not reach the host within
-3 ms, when the SDRAM saw no ring write or read, on an error of the SDRAM or
-host model, or on a register access with an error status. The plusarg
+The run also fails when no row record reaches the host within 3 ms of
+simulated time, when the SDRAM saw no ring write or read, on an error of
+the SDRAM or host model, or on a register access with an error status. The plusarg
 ``+unknown_at=<ns>`` forces ``led[3]`` unknown for 1 us from that time, so
 that the check can be seen to fail.
 

@@ -997,3 +997,21 @@ committed for this run, because no seed closes.
 `git diff d64e132 c1c9ab7 -- constraints/alphard.lpf` is empty: no
 `LOCATE`, `IOBUF` or `FREQUENCY` line differs from release 2.0.
 
+
+## Run 24: commit dbc1e8b, seed 1 only, stopped
+
+`make seeds` on commit dbc1e8b (the RTL of the release 2.1 candidate) to
+have a routed seed for the hold buffers chosen after placement. Seed 1
+routed with the same figures as run 23's seed 1 (core 81.70, sdram 101.66,
+usb 92.81 MHz), which shows that the same netlist and seed give the same
+placement and route. Seeds 2 to 4 were stopped while routing, beside test
+runs that loaded the machine to 40 to 60 processes on 15 cores. The hold
+check of seed 1 at the restored 0.500 ns skew (clock and reset plan, "Hold
+buffers after placement") fails on 3,892 paths, the worst with -0.189 ns.
+
+Two runs of seeds 1 and 3 with the model-based hold buffers (11,634 and
+about 11,200 buffers) were stopped while routing: after 2,894 s of routing
+seed 1 still had 18,000 arcs to route, and seed 3 57,800 after 5,188 s.
+The model chooses about three links for every one that fails, so the
+buffers are now taken from the hold report of a routed run of the same
+seed instead (run 25).
