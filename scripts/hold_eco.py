@@ -27,6 +27,7 @@ SUFFIX = "$hold_eco"
 GUIDE_LIMIT = 0.030
 DI_GAIN = 0.205
 GUIDE_MARGIN = 0.030
+REGISTER_CELLS = ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC")
 SLICE_PINS = ("CE",)               # both flip-flops of a slice share it
 TILE_PINS = ("LSR", "CLK")         # every flip-flop of a tile shares these
 SLICE_LETTERS = "ABCD"
@@ -327,36 +328,43 @@ def guided(ctx, guide_path, report):
     done = set()
     counts = defaultdict(int)
     records = []
-    for link in chosen:
+    def buffer_link(link):
         source = link["source"]
         cell_name, pin = link["endpoint"].rsplit("/", 1)
         if source not in ctx.cells or cell_name not in ctx.cells:
-            raise RuntimeError(f"hold_eco: guide names {source} -> {link['endpoint']}, not in this design")
-        net = port_net(ctx.cells[source], "Q")
+            raise RuntimeError(f"guide names {source} -> {link['endpoint']}, not in this design")
         endpoint = ctx.cells[cell_name]
         here = port_net(endpoint, pin)
-        if net is None or here is None:
-            raise RuntimeError(f"hold_eco: guide link {source} -> {link['endpoint']} has no net here")
+        if here is None:
+            raise RuntimeError(f"guide link {source} -> {link['endpoint']} has no net here")
         if (cell_name, pin) in done:
-            continue
+            return
         if endpoint.type == "TRELLIS_FF" and pin in TILE_PINS:
             counts["tile-wide control"] += 1
             records.append({"source": source, "endpoint": link["endpoint"], "slack": link["slack"],
                             "buffer": None, "reason": "tile-wide control"})
-            continue
-        if here.name == net.name:
-            targets = [(cell_name, pin)]
-        else:
-            driver = here.driver.cell
-            if driver is not None and driver.type == "TRELLIS_RAMW":
-                targets = [(driver.name, name) for name, port in list(driver.ports)
-                           if port.net is not None and port.net.name == net.name and name != "WCK"]
-            else:
-                counts["through logic"] += 1
-                records.append({"source": source, "endpoint": link["endpoint"], "slack": link["slack"],
-                                "buffer": None, "reason": "through logic"})
-                continue
-        for name, port in targets:
+            return
+        # A register that drives the pin directly takes the buffer at the pin;
+        # a LUT RAM's write port passes the launching register's net on.
+        driver = here.driver.cell
+        targets = []
+        if driver is not None and driver.type in REGISTER_CELLS:
+            targets = [(cell_name, pin, here)]
+        elif driver is not None and driver.type == "TRELLIS_RAMW":
+            if (driver.name, source) in done:
+                return
+            done.add((driver.name, source))
+            for name, port in list(driver.ports):
+                feed = port.net
+                if (name != "WCK" and feed is not None and feed.driver.cell is not None
+                        and feed.driver.cell.name == source):
+                    targets.append((driver.name, name, feed))
+        if not targets:
+            counts["through logic"] += 1
+            records.append({"source": source, "endpoint": link["endpoint"], "slack": link["slack"],
+                            "buffer": None, "reason": "through logic"})
+            return
+        for name, port, net in targets:
             if (name, port) in done:
                 continue
             sink = ctx.cells[name]
@@ -383,17 +391,25 @@ def guided(ctx, guide_path, report):
             counts["DI" if paired else "routed"] += 1
             records.append({"source": source, "endpoint": link["endpoint"], "slack": link["slack"],
                             "sinks": ["/".join(item) for item in group], "buffer": bel, "into_di": paired})
+
+    for link in chosen:
+        try:
+            buffer_link(link)
+        except Exception as error:  # one odd link must not stop the run; it is counted and reported
+            counts["error"] += 1
+            records.append({"source": link["source"], "endpoint": link["endpoint"], "slack": link["slack"],
+                            "buffer": None, "reason": f"error: {error}"})
     total = counts["DI"] + counts["routed"]
     print(f"hold_eco: guided by {guide_path}: {len(chosen)} links below {GUIDE_LIMIT:.3f} ns; {total} LUT buffers "
           f"({counts['DI']} into DI, {counts['routed']} routed), {counts['no free LUT']} without a free LUT "
           f"within {REACH} tiles, {counts['through logic']} through logic and {counts['tile-wide control']} into a "
-          "tile-wide reset left alone")
+          f"tile-wide reset left alone, {counts['error']} errors")
     if report:
         with open(report, "w") as handle:
             json.dump({"guide": guide_path, "chosen": len(chosen), "buffers": total, "into_di": counts["DI"],
                        "routed": counts["routed"], "unbuffered": counts["no free LUT"],
                        "through_logic": counts["through logic"],
-                       "tile_wide": counts["tile-wide control"], "seconds": time.time() - started,
+                       "tile_wide": counts["tile-wide control"], "errors": counts["error"], "seconds": time.time() - started,
                        "links": records}, handle, indent=1)
 
 

@@ -41,8 +41,9 @@ The test command is
 
 It lints the RTL with Verilator at 70 and at 64 hypotheses, runs the model,
 pin-plan and static-check tests (pytest), every unit bench against the model
-(the cost bench at both counts), the top-level testbench against the model
-on short frames (twenty cases, one of them on a 64-hypothesis build),
+(the cost bench at both counts) and the four-state bench of the SDRAM
+controller's power-up wait, the top-level testbench against the model
+on short frames (twenty-two cases, one of them on a 64-hypothesis build),
 synthesizes the whole
 design with Yosys (`synth_ecp5`), packs it with nextpnr-ecp5, and checks that
 every planted fault of `tests/mutants.tsv` is caught. `.ci/run` installs what
@@ -51,6 +52,7 @@ it needs and calls it.
 Full-size results are outside CI:
 
     make seeds          # place and route on seeds 1 to 4, summary in runs/pnr/latest.md
+    make hold-eco       # route every closing seed again with hold buffers chosen from its hold report
     make sta PNR=<dir>  # hold, crossings and interface budgets of one routed seed
     make accuracy       # proof, docking and degraded scenes and the weak-floor field scene at 640x480 through the model
     make accuracy-64    # the same scenes on the 64-hypothesis build option
@@ -59,6 +61,7 @@ Full-size results are outside CI:
     make coverage       # line coverage of the top-level cases
     make xcheck         # four-state run from reset in Icarus
     make release        # the above from a clean checkout, except the ring fill and accuracy-64
+    make offline-tests  # tests of tools the flow no longer runs
 
 `make release` leaves out `rate_ring_h480`, which runs as five saved
 processes of up to about three hours each (`runs/rate/README.md`). `build/` holds every output and is never committed.

@@ -533,6 +533,53 @@ place-and-route seeds and a rate run (load 5 to 25). On commit 98d27f6,
 the same RTL and benches before the last records, `make test` alone took
 879 s at a load of about 20.
 
+## Release run of commit ba7a74b
+
+`make release` from a clean clone of commit ba7a74b (the four mends of the
+faults found at the pins of dbc1e8b, the closure fixes, the four-state run
+to the first row record and the 0.500 ns skew), started at 19:40 on a
+machine prepared by `scripts/install.sh`. Its `make test` passed every
+bench: the unit benches, the SDRAM power-up bench and twenty-two top-level
+cases, the four new ones among them:
+
+```
+tb_powerup: PASS
+top_board_reset_h8: PASS (0 failures, 0 listed misses)
+top_output_enable_h8: PASS (0 failures, 0 listed misses)
+top_long_line_h12: PASS (0 failures, 0 listed misses)
+top_powerup_reset_h8: PASS (0 failures, 0 listed misses)
+top: 22 cases in 895 s, PASS
+make test: all checks passed
+```
+
+The top-level bench took 895 s beside four place-and-route seeds, the rate
+runs and the four-state build (load about 20 on 15 cores); its longest case,
+`top_ring_full_h16`, simulated in 436 s against the 900 s limit of a case. `make coverage` gave 2,945 of 3,129 lines (94.1%), and
+`make netlist-smoke` passed with two frames exact (synthesis 886 s, build
+851 s, simulation 208 s).
+
+The four-state run (`make xcheck`, with the shortened power-up wait and
+bridge reset delay of the verification plan) reached every stage and found
+no unknown control output:
+
+```
+xcheck: bridge release 22061 ns, engine ready 24405 ns, trigger 41702 ns, first row 400525 ns, end 421335 ns
+xcheck: SDRAM 76 commands, 976 words written, 597 read; host 218 OUT words, 815 IN words, 109 responses, 1 row records, 0 trailers
+xcheck: 31524 samples, 0 unknown: core outputs (led, triggers, sensor resets)
+xcheck: 31524 samples, 0 unknown: sensor I2C lines
+xcheck: 52542 samples, 0 unknown: SDRAM clock, command and masks
+xcheck: 76 samples, 0 unknown: SDRAM address with a command
+xcheck: 51082 samples, 0 unknown: SDRAM data of an open byte
+xcheck: 42034 samples, 0 unknown: USB strobes
+xcheck: 951 samples, 0 unknown: USB data and byte enables with WR_N low
+xcheck: 31524 samples, 0 unknown: usb_reset_n
+xcheck: PASS
+xcheck: build 1413 s, run 1167 s
+```
+
+The run ends 20 us after the first row record; the frame's trailer is not
+reached.
+
 ## Not run or not checked
 
 - Frames above 48 rows; the full-height rate runs belong to the release targets.
@@ -540,4 +587,5 @@ the same RTL and benches before the last records, `make test` alone took
 - A PCLK that stays stopped across a trigger.
 - LED 3 after `STICKY` has been cleared; the specification can be read either way.
 - The netlist smoke after the new cases.
-- The four-state run with frames or register traffic.
+- The four-state run past the first row record of its frame (no trailer),
+  and with a board reset or PLL lock loss during the run.
