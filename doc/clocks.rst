@@ -834,7 +834,7 @@ A link whose estimate is below the skew plus the guard band plus 0.020 ns
 gets a LUT4 buffer (Z = A). The buffer takes the LUT of the sink flip-flop's
 own slice half when that LUT is free and then drives DI inside the slice,
 so the route stays as it was and the path gains the LUT. Otherwise it takes
-the nearest free LUT up to four tiles away and drives the pin through the
+the nearest free LUT up to twelve tiles away and drives the pin through the
 fabric. Links between two stages of a synchronizer (both nets
 ``async_reg``) keep their direct route, so that a metastable stage keeps
 its whole clock period. The script writes the links and buffers to
@@ -865,15 +865,18 @@ seed, routes that seed again with ``HOLD_ECO_GUIDE`` naming its hold
 report, and the script buffers exactly the links that the report finds
 below 0.030 ns after the skew, in the placement they failed in:
 
-* a direct link into M takes the LUT of its own slice half into DI, which
-  gains about 0.205 ns on the chain, or a routed buffer when the link
-  would keep less than 0.030 ns with that gain;
+* a pin driven straight by a register (a flip-flop, or an input register
+  in the I/O logic) takes a buffer at the pin. Into M it takes the LUT of
+  its own slice half and feeds DI, which gains about 0.205 ns on the
+  chain, or a routed buffer when the link would keep less than 0.030 ns
+  with that gain; a block RAM address takes a routed buffer;
 * a LUT RAM write path is buffered at the input of its write port cell
   (TRELLIS_RAMW), which serves every RAM slice of the tile;
 * a clock enable takes one buffer for both flip-flops of its slice, which
   share it;
 * a path into a tile-wide clock or reset pin, or through logic, is left
-  alone and counted in ``hold_eco.json``.
+  alone and counted in ``hold_eco.json``, and so is a link that the
+  script cannot find in the placed design, as an error.
 
 nextpnr's own legality check reads cell data that it fills in for new
 cells only when routing starts, so the script reads the rule from the

@@ -17,7 +17,7 @@ UPLIFT = 1.1
 OFFSET = 0.078
 CLOCK_ALLOWANCE = 0.100
 MARGIN = 0.020
-REACH = 4                          # tiles searched for a free LUT around the sink
+REACH = 12                         # tiles searched for a free LUT around the sink
 BUFFER_INIT = "1010101010101010"   # Z = A
 SUFFIX = "$hold_eco"
 # Guided mode: a hold report of a routed run of the same netlist and seed

@@ -271,29 +271,19 @@ and the hold reports of run 23; H2 (R31) and R32 are not met (known issues
    out of the AND would pass it; the winner bench covers single missing
    hypotheses, but only through the finished bit.
 3. **Assumed figures and thin margins.** The skew between global clock
-   branches (0.3 ns, clock and reset plan), the delay line step (25 ps),
+   branches (0.500 ns, clock and reset plan), the delay line step (25 ps),
    the SDRAM read-capture phase (90 degrees) and its 0.7 ns write hold, the
    bridge chip's timing and two-clock refusal, the host's 200 MB/s drain in
    16-clock stretches, the ±100 ppm PCLK tolerance of the rate runs and the
-   PLL phase error are assumed and marked in the budgets. The hold guard
-   band after the assumed skew is zero (clock and reset plan, "Hold guard
-   band"): the links that fall short change with the placement, so a band
-   bought before placement costs 16,398 LUTs at 0.05 ns, and buffers chosen
-   after placement need a second place and route with the other cells
-   kept, which the flow does not have. On the routed seeds of the release 2.1 candidate the
-   worst hold slack is 0.011 ns, and 37 to 49 paths a seed fall below
-   0.35 ns of model slack and 3,330 to 3,892 below 0.5 ns, so a confirmed
-   skew above 0.3 ns means hold fixing. The DQ write data and enables miss
-   setup at the falling capture edge by 0.167 ns on seed 1 of run 23 and
-   pass on seed 2. The carry through the separator of a shared carry chain
-   is timed as a real path, and the cost volume's plan paths, which settle
-   for a few hundred clocks after a register change, are timed like the
-   datapath; neither is marked.
+   PLL phase error are assumed and marked in the budgets. No ECP5 figure
+   for the skew is available on this machine. The hold guard band after the
+   skew is zero (clock and reset plan, "Hold guard band"). The carry through
+   the separator of a shared carry chain is timed as a real path, and the
+   cost volume's plan paths, which settle for a few hundred clocks after a
+   register change, are timed like the datapath; neither is marked.
 4. **Fixed reset copies.** The ring's and the row FIFO's reset copies are
    fixed at X108/Y88 and X84/Y88, where the ring's loads lay on every seed
-   so far; a floorplan that moves the ring must move them. The SDRAM
-   controller's ``powered_up`` has no reset and holds its own value, so an
-   unknown state at its first clock would stick in simulation.
+   so far; a floorplan that moves the ring must move them.
 5. **Weak texture remnants.** With ``NARROW_BIAS`` 12 the weakly textured
    floor reaches 96.57%, but its narrow-only strip stays at 49.87%, the
    same floor with the wide view lost gives 77.2%, and at a contrast of
@@ -302,10 +292,16 @@ and the hold reports of run 23; H2 (R31) and R32 are not met (known issues
 6. **Lost-frame count limits.** ``DROPPED_FRAMES`` counts the frame numbers
    skipped by the trailers the bridge takes, so frames lost just before the
    engine stops or before a core reset are never counted; frames computed
-   with the depth output disabled count as lost; the core-reset epoch has 3
-   bits, so eight core resets with older frames still in the ring let their
-   numbers enter the count; and a usb reset in the two clocks after the
-   bridge chip took a trailer counts that frame although the host has it.
+   with the depth output disabled at their trigger count as lost; the
+   core-reset epoch is one 3-bit count in the IN FIFO, so eight core resets
+   with older frames still in the ring let their numbers enter the count;
+   and a usb reset in the two clocks after the bridge chip took a trailer
+   counts that frame although the host has it. For one or two usb clocks
+   after a core reset the IN FIFO may still compare against the old epoch.
+   The cases reach the epoch fault at the pins only: no case starts the two
+   sides with unequal counters, since the counters have configuration
+   values. A board reset now empties the ring and holds the SDRAM without
+   refresh for the 200 us power-up wait, so ring contents never survive it.
 7. **Reset handshake limits.** ``pulse_sync`` drops a pulse sent while
    either side is closed without telling the source (only test designs use
    it). The row FIFO's length FIFO runs its own handshake beside the row
