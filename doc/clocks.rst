@@ -490,7 +490,7 @@ transfers.
      - sdram
      - ``sync_bit`` per bit (numbering epoch, gray code)
      - 1 sdram clock
-     - not routed yet
+     - run 25, seed 3: 1.741 ns
    * - ``ring.to_usb.crossing``
      - sdram, usb
      - usb, sdram

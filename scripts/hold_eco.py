@@ -103,12 +103,27 @@ def free_index(bels):
     return index
 
 
-def guide_links(report, limit=GUIDE_LIMIT):
-    """Links of a hold report (sta_hold.py --json) whose slack after the skew is below limit, worst first."""
-    if "links" not in report:
-        raise ValueError("hold report has no links")
-    chosen = [link for link in report["links"] if link["slack"] < limit]
-    return sorted(chosen, key=lambda link: link["slack"])
+def guide_links(reports, limit=GUIDE_LIMIT):
+    """Links of hold reports (sta_hold.py --json) whose slack after the skew is below limit, worst first.
+
+    A report may be a dict or a list of them, the runs of one seed with and
+    without buffers. A link is kept once, at its least slack, and a link
+    into or out of a buffer of an earlier run is left out: the buffer is
+    not in the netlist that the placement gives.
+    """
+    if isinstance(reports, dict):
+        reports = [reports]
+    least = {}
+    for report in reports:
+        if "links" not in report:
+            raise ValueError("hold report has no links")
+        for link in report["links"]:
+            if link["slack"] >= limit or SUFFIX in link["endpoint"] or SUFFIX in link.get("driver", ""):
+                continue
+            key = (link["source"], link["endpoint"])
+            if key not in least or link["slack"] < least[key]["slack"]:
+                least[key] = link
+    return sorted(least.values(), key=lambda link: link["slack"])
 
 
 def into_di(slack, gain=DI_GAIN, margin=GUIDE_MARGIN):
@@ -309,8 +324,11 @@ class Buffers:
 def guided(ctx, guide_path, report):
     """Buffers on the links that a routed run of the same netlist and seed reports short."""
     started = time.time()
-    with open(guide_path) as handle:
-        chosen = guide_links(json.load(handle), float(os.environ.get("HOLD_ECO_GUIDE_LIMIT", GUIDE_LIMIT)))
+    reports = []
+    for path in guide_path.split(os.pathsep):
+        with open(path) as handle:
+            reports.append(json.load(handle))
+    chosen = guide_links(reports, float(os.environ.get("HOLD_ECO_GUIDE_LIMIT", GUIDE_LIMIT)))
 
     def port_net(cell, pin):
         for name, port in list(cell.ports):

@@ -87,3 +87,12 @@ def test_buffer_only_beside_logic_and_outside_ram_slices():
     for letter in "ABC":
         assert not hold_eco.legal_slot(f"X5/Y7/SLICE{letter}.K1", None, True)
     assert hold_eco.legal_slot("X5/Y7/SLICED.K1", None, True)
+
+
+def test_guides_of_one_seed_join_at_least_slack():
+    first = guide_report(-0.1, 0.2)
+    second = {"links": [{"source": "a0", "endpoint": "b0/M", "slack": -0.05},
+                        {"source": "a9", "endpoint": "b9/M", "slack": -0.02},
+                        {"source": "a8", "endpoint": "b8/M", "slack": -0.3, "driver": "b8.M$hold_eco/F"}]}
+    chosen = hold_eco.guide_links([first, second])
+    assert [(link["endpoint"], link["slack"]) for link in chosen] == [("b0/M", -0.1), ("b9/M", -0.02)]

@@ -69,51 +69,58 @@ processes of up to about three hours each (`runs/rate/README.md`). `build/` hold
 ## Status
 
 The released image is still release 2.0 (commit d64e132, table below).
-Release 2.1 is not cut. Its candidate, commit c1c9ab7, keeps the pins,
-I/O standards, clocks and 70-hypothesis arithmetic of release 2.0 and
-changes what a robot would meet in the field: validity follows the
-availability of every hypothesis, a trigger enabled again during a frame
-waits for the frame period, and the closure paths of release 2.0's seeds
-are fixed at their cause. `make release` ran from a clean checkout of
-c1c9ab7 on a machine prepared by `scripts/install.sh` and passed every
-target but place and route: no seed of run 23 meets every clock (two
-routed with misses, two stopped at the time limit), so the seed summary
-failed and `release-sta` did not run. The previous releases, 2.0 and 1.1
-(commit 48ff2c3, 64 hypotheses), have their tables below.
+The release 2.1 candidate is now commit ba7a74b. It keeps the pins, I/O
+standards, clocks and 70-hypothesis arithmetic of release 2.0, adds what
+the first candidate (c1c9ab7) changed for the field (validity from the
+availability of every hypothesis, a re-enabled trigger that waits for the
+frame period), mends four faults found by testing the top level at its
+pins, fixes the three paths that kept the first candidate from closing,
+and signs hold off at the clock plan's 0.500 ns branch skew.
+`make release` ran from a clean checkout of ba7a74b on a machine prepared
+by `scripts/install.sh`: every target passed and all four seeds meet every
+clock, and `release-sta` failed on hold at 0.500 ns. The hold buffers
+chosen after placement were then added by `make hold-eco`'s steps at
+commit d8202af on the same build (same netlist and seeds) @@HOLDRESULT@@.
+The previous releases, 2.0 and 1.1 (commit 48ff2c3, 64 hypotheses), have
+their tables below; the first candidate's figures are in `runs/`.
 
-### Release 2.1 candidate (70 hypotheses, commit c1c9ab7)
+### Release 2.1 candidate (70 hypotheses, commit ba7a74b)
 
-Figures come from the `make release` run of c1c9ab7 unless a row names
-another commit or run. The RTL differs from release 2.0 in five places: check 3 of the
-winner reads one availability bit formed in the cost volume (ac3e04e),
-the trigger timer keeps counting while the trigger is disabled (862d933),
-the IN FIFO output queue and the registered plan compare come back
-(639ef8b), the frame writer and the row FIFO take the write pop through 2
-LUTs (d95c64f), and the cost volume and both pair units keep their own
-phase flip-flops (d309595).
+Figures come from the `make release` run of ba7a74b (place-and-route run
+25) unless a row names another commit or run. The RTL differs from the
+first candidate (c1c9ab7) in seven places: the numbering epoch is counted
+once, in the IN FIFO (e54122f); the SDRAM power-up wait counts as done only
+at its end and runs in full after a board reset or PLL0 lock loss
+(6c44666); a sensor row counts only at its line end with exactly 640 pixels
+(29013b4); the row packer takes the depth output enable at the trigger
+(ae62e84); each I/O register keeps its own enable inverter (a9fdb33); the
+SDRAM controller registers its request ready (b60c40c); and the bridge's
+write strobe takes its own copy of the write decision (f506166). Two
+top-level parameters shorten the power-up wait and the bridge reset delay
+for the four-state run only (4acbe65); the image's values are unchanged
+and the synthesized netlist is the same.
 
 | Target | Status | Figure and run |
 |---|---|---|
-| At least 95% of valid, non-occluded pixels within one hypothesis step, under 8% invalid (model, full size, proof scenes and the docking scene) | met | 99.47% within one step and 2.32% invalid over the six scenes; the dock alone 99.03% and 2.53%, its face beyond 62.5 steps 99.49% and 0.33%; `make accuracy` in the release. The availability rule adds no invalid pixel to any scene with the production rig (`runs/accuracy/README.md`) |
+| At least 95% of valid, non-occluded pixels within one hypothesis step, under 8% invalid (model, full size, proof scenes and the docking scene) | met | 99.47% within one step and 2.32% invalid over the six scenes; the dock alone 99.03% and 2.53%, its face beyond 62.5 steps 99.49% and 0.33%; `make accuracy` in the release (`runs/accuracy/README.md`) |
 | Degraded scenes, each partner lost | reported | narrow view lost 13.83% invalid (edge band 11.57% of the frame), wide view lost 5.31%, dock with the narrow view lost 17.55%, every band pixel invalid; 99.34% or more within one step; same run |
 | Weakly textured floor (field scene) | met for the scene | 96.57% within one step, same run (known issue 5) |
-| A near object is never read as far where a partner's window leaves its raw image | met | `model/tests/test_full_range.py` and `top_rolled_range_h24` pass in the release's `make test`; on release 2.0 the model test finds 669 valid pixels missing a hypothesis and 35 panel pixels at 62 steps read far, and the top-level case fails with 46 failures (`doc/verification.rst`) |
-| A trigger enabled again during a frame leaves that frame whole | met | `top_rearm_h16` passes in the release's `make test` (fails on release 2.0 with 27 failures); the sequencer bench re-arms during depth rows and fails on the release 2.0 timer |
-| RTL bit exact with the model, unit benches and top-level cases | met | nine unit benches (the cost bench at 70 and 64) and eighteen top-level cases pass in the release's `make test` (`runs/tb/README.md`) |
-| Every unit alone a third faster than its clock | met | winner 111.51 / 111.41 MHz, cost volume 110.35 / 117.63 MHz (ac3e04e) on seeds 1 / 2 against 100 MHz, pair unit 121.02 MHz (639ef8b); `sdram_ring` 172.71 MHz sdram, 140.71 MHz usb and 122.32 MHz core against a 167 MHz mark (d95c64f); every other unit as in release 2.0 (`runs/ooc/`) |
-| Core clock 75 MHz, SDRAM 125 MHz, USB 100 MHz on the committed seed and one of three others | **not met** | run 23: seed 1 core 81.70, sdram 101.66, usb 92.81 MHz; seed 2 core 69.38, sdram 144.01, usb 115.61 MHz; seeds 3 (committed) and 4 stopped at the 9,000 s limit without finishing the route (`runs/pnr/README.md`, known issue 13) |
-| Committed seed at least 3% above each clock (77.25, 128.75, 103.0 MHz), every clock met on all four seeds | **not met** | no seed meets every clock in run 23 |
-| Hold at the chosen guard band, crossings and interface budgets (`make sta`) | met on seed 2, crossings missed on seed 1 | guard band 0.000 ns after the assumed 0.3 ns skew (clock and reset plan, "Hold guard band"); `make sta` on the routed seeds of run 23: hold passes on 95,704 paths of seed 1 and on seed 2, worst 0.011 / 0.013 ns; paths below 0.35, 0.40 and 0.50 ns of model slack 37, 765 and 3,892 on seed 1 and 49, 718 and 3,330 on seed 2; budgets pass; crossings pass on seed 2 and fail on seed 1, whose DQ write data and enables miss setup at the falling capture edge by 0.167 ns (`runs/sta/README.md`). `release-sta` did not run |
-| Bitstream packs | met on the routed seeds | `ecppack` exit 0 on seeds 1 and 2 of run 23 (not committed) |
-| Same pins, I/O standards and clocks as release 2.0 | met | `git diff d64e132 c1c9ab7 -- constraints/alphard.lpf` is empty, so no `LOCATE`, `IOBUF` or `FREQUENCY` line changed; `scripts/pinplan.py --check` passes in `make test` |
-| Full-rate runs at 70 | met, host drain below budget | `make rates` in the release on the C++ rate bench: `rate_full_h480` three frames bit exact, worst latency 1,104.4 us; `rate_stall_h8` 68 frames held, 4 dropped whole and counted, 15 after it exact; `rate_stall_h480` ten full frames through a 167 ms stall and 7 after it exact, host drain 187.8 of 200.1 MB/s, 131.6 MB/s net against the budget's 143.8 MB/s (known issue 1). Wall times 972, 1,054 and 5,956 s (`runs/rate/README.md`) |
-| Full-height ring fill at 70 | **not met** | `rate_ring_h480` on the RTL and bench of c1c9ab7 (started at 98d27f6, whose RTL, benches and cases are the same) as five chained processes beside the release: the first saved its state at trigger 18 (283.8 ms), the second restored it, and at 23:22 the case had reached trigger 28 of 72 (467 ms of about 1.54 s) with no bench error, at about 47 us of simulated time per second. It needs about 9 hours in all and had not finished when this table was written (`runs/rate/README.md`, known issue 11) |
+| The four faults found at the pins of dbc1e8b mended | met | each has a case that fails on dbc1e8b and passes on ba7a74b: `top_board_reset_h8` (lost-frame count across board resets with the bridge clock stopped), `top_powerup_reset_h8` and the SDRAM power-up bench `tb_powerup` (a board reset inside the power-up wait), `top_long_line_h12` (a 641-pixel line), `top_output_enable_h8` (the output enabled during a frame) (design review R35 to R38, verification plan) |
+| RTL bit exact with the model, unit benches and top-level cases | met | the unit benches (the cost bench at 70 and 64), `tb_powerup` and twenty-two top-level cases pass in the release's `make test` (`runs/tb/README.md`) |
+| Every unit alone a third faster than its clock | met | on seeds 1 / 2, `sdram_ring` 180.41 / 177.71 MHz sdram against 167 MHz, 135.80 / 137.72 MHz usb and 127.93 / 125.82 MHz core (b60c40c); USB bridge 180.90 / 175.72 MHz against 133 MHz (f506166); every other unit as in the first candidate (`runs/ooc/`) |
+| Core clock 75 MHz, SDRAM 125 MHz, USB 100 MHz on the committed seed and one of three others | met | run 25, no allow-fail option, all four seeds meet every clock: committed seed 3 core 81.57, sdram 150.11, usb 118.53 MHz; seed 1 85.46, 139.84, 109.39; seed 2 79.41, 144.36, 118.50; seed 4 82.96, 151.42, 115.26; sensor clocks above 122 MHz (`runs/pnr/README.md`) |
+| Committed seed at least 3% above each clock (77.25, 128.75, 103.0 MHz) | met | seed 3 of run 25, as above |
+| Hold at 0.500 ns branch skew, crossings and interface budgets (`make sta`) | @@HOLDSTATUS@@ | @@HOLDROW@@ |
+| Bitstream packs | met | `ecppack` exit 0 on the four seeds of run 25 @@PACKECO@@ (not committed) |
+| Same pins, I/O standards and clocks as release 2.0 | met | `git diff d64e132 ba7a74b -- constraints/alphard.lpf` is empty; `scripts/pinplan.py --check` passes in `make test` |
+| Full-rate runs at 70 | met, host drain below budget | `make rates` in the release on the C++ rate bench: `rate_full_h480` three frames bit exact, worst latency 1,104.4 us; `rate_stall_h8` 84 of 88 frames exact, the 4 dropped whole counted, 15 after the stall exact; `rate_stall_h480` ten full frames through a 167 ms stall and 7 after it exact, host drain 187.8 of 200.1 MB/s, 131.6 MB/s net against the budget's 143.8 MB/s (known issue 1). Wall times 828, 894 and 5,224 s (`runs/rate/README.md`) |
+| Full-height ring fill at 70 | **not met** | `rate_ring_h480` was not run on this RTL; on the first candidate's RTL it reached trigger 28 of 72 with no bench error and needs about 9 hours (`runs/rate/README.md`, known issue 11) |
 | Netlist smoke at 70 | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` in the release |
-| Line coverage of at least 90% | met | 2,914 of 3,097 lines, 94.1%, `make coverage` in the release |
-| No unknown control output after reset (four-state run) | met | `make xcheck` in the release: 16,000 samples over 4,000 core clocks, none unknown |
-| `.ci/run` under twenty minutes | met | 870 s from a clean clone of c1c9ab7 with an empty HOME, beside the release's place and route (`runs/tb/README.md`) |
-| Area | under the device, over the plan's estimate | 59,181 TRELLIS_COMB (70.8%), of which 1,818 are hold buffers, 60,045 flip-flops, 171 EBR (82%) and 93 MULT18 (60%), `make pack` in the release; per unit the cost volume 25,530 (25,494 in release 2.0), SGM 16,843, winner 2,546 (2,797, the limit terms and two MULT18 gone), SDRAM ring 2,664 (2,640) (known issue 10) |
-| Release 2.1 (`make release` from a clean checkout of one commit) | **not met** | c1c9ab7: every target passed except `seeds` (run 23), so `release-sta` did not run |
+| Line coverage of at least 90% | met | 2,945 of 3,129 lines, 94.1%, `make coverage` in the release |
+| No unknown control output after reset (four-state run) | met, up to the first row record | `make xcheck` in the release: from the board reset through the SDRAM initialization, the bridge's first OUT and IN transfers, `ID`, `VERSION` and `STATUS` reads, the register set and `COMMIT`, an I2C write, a trigger and the ring's writes and reads until the first row record reached the host at 400.5 us; 31,524 core-clock samples and 52,542 sdram-clock and 42,034 usb-clock samples, none unknown. The power-up wait (10 us) and the bridge reset delay (1,500 clocks) are shortened by parameter in this run only, and the run ends before the frame's trailer (`doc/verification.rst`, "Four-state run") |
+| `.ci/run` under twenty minutes | @@CI@@ | @@CIROW@@ |
+| Area | under the device, over the plan's estimate | 59,186 TRELLIS_COMB (70.8%), of which 1,818 are hold buffers of the block RAM data inputs, 60,056 flip-flops, 171 EBR (82%) and 93 MULT18 (60%), `make pack` in the release; @@ECOAREA@@ per unit the cost volume 25,506, SGM 16,842, winner 2,539, SDRAM ring 2,668 (known issue 10) |
+| Release 2.1 (`make release` from a clean checkout of one commit) | **not met** | ba7a74b: every target passed but `release-sta` (hold at 0.500 ns); the hold buffers and their sign-off ran at d8202af on the same build, not from a clean checkout of one commit |
 
 ### Release 2.0 (70 hypotheses, commit d64e132)
 

@@ -1015,3 +1015,48 @@ seed 1 still had 18,000 arcs to route, and seed 3 57,800 after 5,188 s.
 The model chooses about three links for every one that fails, so the
 buffers are now taken from the hold report of a routed run of the same
 seed instead (run 25).
+
+## Run 25: commit ba7a74b (the four mends, the closure fixes and the 0.500 ns skew)
+
+`make release` from a clean checkout of commit ba7a74b on a machine
+prepared by `scripts/install.sh`, started at 19:40. Its RTL adds to the
+release 2.1 candidate the four mends of the faults found at the pins of
+dbc1e8b and the three closure fixes of run 23's paths: one enable inverter
+kept per I/O register (a9fdb33), a registered request ready in the SDRAM
+controller (b60c40c) and a pad copy of the link's write decision
+(f506166). The netlist packs to 59,186 TRELLIS_COMB and 60,056 flip-flops.
+Every seed meets every clock, with no allow-fail option:
+
+```
+Seeds meeting every clock: seed1, seed2, seed3, seed4. Committed seed3 meets every clock; 3 other seed(s) meet every clock: PASS.
+```
+
+| Seed | core (75 MHz) | sdram (125 MHz) | usb (100 MHz) | Routing |
+|---|---|---|---|---|
+| 1 | 85.46 (+10.46) | 139.84 (+14.84) | 109.39 (+9.39) | 2,327 s |
+| 2 | 79.41 (+4.41) | 144.36 (+19.36) | 118.50 (+18.50) | 6,208 s |
+| 3 (committed) | 81.57 (+6.57) | 150.11 (+25.11) | 118.53 (+18.53) | 6,154 s |
+| 4 | 82.96 (+7.96) | 151.42 (+26.42) | 115.26 (+15.26) | 6,924 s |
+
+The committed seed is above each clock by more than 3% (77.25, 128.75 and
+103.0 MHz). The sensor clocks are above 122 MHz on every seed. The three
+paths that set run 23's clocks no longer appear: the worst sdram path is
+now inside the ring (seed 3: `room_trailer` to `reader`, 6.66 ns, or the
+IN FIFO's write-side gray count), the worst usb path runs from the IN
+FIFO's word memory into its output queue (8.44 ns, 3.18 ns of routing),
+and the worst core path is in the frame sequencer's slot and row compare
+(12.26 ns on seed 3) or from the register file's active set into the cost
+volume (seed 4). Routing took 39 to 115 minutes a seed; seeds 2 to 4 ran
+beside the release's test, rate and four-state builds until about 20:30.
+
+Hold at the plan's 0.500 ns skew fails on every seed (hold check only,
+`scripts/sta_hold.py` on each routed seed as soon as it finished):
+
+| Seed | Paths below a branch | Failing at 0.500 ns | Worst | Below 0.030 ns |
+|---|---|---|---|---|
+| 1 | 87,002 | 3,691 | -0.189 ns | 4,919 links |
+| 2 | 87,362 | 3,629 | -0.183 ns | |
+| 3 | 87,427 | 3,647 | -0.183 ns | |
+
+Each closing seed was therefore routed again with the hold buffers chosen
+from its own hold report (run 26).

@@ -1058,3 +1058,24 @@ bench. The bench spends 95% of its time in the engine's RTL, which the case
 keeps, so the next attempt is the same chain of five processes left to run
 to its end.
 
+
+### Release run of commit ba7a74b
+
+`make rates` in the `make release` of ba7a74b (the four mends of the faults
+found at the pins of dbc1e8b and the closure fixes) ran the three short
+cases on the C++ bench beside the release's other targets; the build took
+1,264 s.
+
+| Case | Result | Wall time |
+|---|---|---|
+| `rate_full_h480` | pass, 3 frames exact, worst latency 1,104.4 us | 828 s |
+| `rate_stall_h8` | pass, 84 of 88 frames exact, 4 dropped whole (frames 69 to 72) and counted, 15 after it exact, host took 186.3 of 200.8 MB/s | 894 s |
+| `rate_stall_h480` | pass, 10 frames kept, 7 after exact, host took 187.8 of 200.1 MB/s, 131.6 MB/s net against 143.8 | 5,224 s |
+
+```
+rate_stall_h480: drain net of 56.2 MB/s of writes: 131.6 MB/s, budget 143.8 MB/s at the assumed 200 MB/s host drain, below the budget
+rate: 3 cases in 6494 s, PASS
+```
+
+The figures equal those of the release 2.1 candidate. The ring fill
+(`rate_ring_h480`) was not run on this RTL.
