@@ -54,8 +54,9 @@ every unit, which is why their strobes and compares set the core clock in
 one run after another (runs 1 to 4, and 13 to 16 at 70) and now leave
 registers.
 
-``runs/pnr/placement.png`` draws the placement, one colour per top-level
-unit, and ``runs/pnr/placement_legend.txt`` names the colours.
+``runs/pnr/placement.png`` draws the placement of seed 3 of
+place-and-route run 25 (commit ba7a74b), one colour per top-level unit,
+and ``runs/pnr/placement_legend.txt`` names the colours.
 
 Fixed placements
 ----------------

@@ -32,7 +32,7 @@ PLL outputs.
 Placement took 11 minutes per seed and routing 35 to 40 minutes. The
 placement of seed 2 showed the cost volume on the left, the SGM on the
 right, the rectifiers at the top left and the winner at the bottom right;
-`placement.png` now shows run 2, which kept that arrangement.
+run 2 kept that arrangement.
 
 Worst core paths:
 
@@ -559,8 +559,7 @@ paths cross much of the die (10.6 ns of routing on seed 4, which keeps
 on about 82,300 paths), 438 asynchronous and 96 phase-related crossing
 paths with no table row missing (DQ enable setup 0.978 ns on seed 1), and
 every interface budget (SDRAM 0.485 ns, sensors 9.369 ns, bridge input hold
-1.046 ns on seed 1). The placement picture of seed 1 is
-`placement.png`, with its legend in `placement_legend.txt`.
+1.046 ns on seed 1).
 
 ## Run 11: release 1.1 (commit 48ff2c3)
 
@@ -916,8 +915,7 @@ seed 3 committed passed (seeds 1, 3 and 4 meet every clock), with no
 allow-fail or allow-unconstrained option. All four seeds pack (`ecppack`
 exit 0, not committed). `make release-sta` passed on seeds 3 and 1
 (`runs/sta/README.md`). The worst paths are those of run 18. The
-placement picture (`placement.png`) and the floorplan table are seed 3 of
-run 18, the same routed netlist.
+floorplan table is seed 3 of run 18, the same routed netlist.
 
 `git diff 48ff2c3 d64e132 -- constraints/alphard.lpf` is empty: no
 `LOCATE`, `IOBUF` or `FREQUENCY` line differs from release 1.1.
@@ -1052,11 +1050,32 @@ beside the release's test, rate and four-state builds until about 20:30.
 Hold at the plan's 0.500 ns skew fails on every seed (hold check only,
 `scripts/sta_hold.py` on each routed seed as soon as it finished):
 
-| Seed | Paths below a branch | Failing at 0.500 ns | Worst | Below 0.030 ns |
+| Seed | Paths below a branch | Failing at 0.500 ns | Worst | Links below 0.030 ns |
 |---|---|---|---|---|
-| 1 | 87,002 | 3,691 | -0.189 ns | 4,919 links |
-| 2 | 87,362 | 3,629 | -0.183 ns | |
-| 3 | 87,427 | 3,647 | -0.183 ns | |
+| 1 | 87,002 | 3,691 | -0.189 ns | 4,919 |
+| 2 | 87,362 | 3,629 | -0.183 ns | 4,985 |
+| 3 | 87,427 | 3,647 | -0.183 ns | 4,829 |
+| 4 | 87,696 | 3,683 | -0.183 ns | 5,007 |
+
+Each seed has 95,716 hold paths. `release-sta` ran `make sta` on seed 3:
+hold fails as above, the crossings pass (441 asynchronous and 96
+phase-related paths, every one in the table; the new numbering epoch
+crossing routes in 1.741 ns against 8 ns; DQ write data and enables keep
+0.878 ns of setup at the falling capture edge) and the budgets pass at the
+0.500 ns skew (SDRAM read capture hold 0.285 ns, bridge input hold 0.846
+ns, sensors 9.369 ns). So `make release` ended with exit status 2:
+
+```
+hold:      RESULT: FAIL
+crossings: RESULT: PASS
+budgets:   RESULT: PASS
+make: *** [Makefile:151: release] Error 2
+```
+
+All four seeds pack (`ecppack` exit 0, not committed). `placement.png`
+shows the committed seed 3, with its legend in `placement_legend.txt`
+(`scripts/place_png.py`): the cost volume on the left, the SGM on the
+right, the rectifiers at the top left and the ring at the bottom right.
 
 Each closing seed was therefore routed again with the hold buffers chosen
 from its own hold report (run 26).
