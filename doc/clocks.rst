@@ -888,6 +888,27 @@ went from 20 failing paths (worst -0.132 ns) to none (worst 0.068 ns) with
 kind) the run passed hold (worst 0.035 ns) and packed. The runs with
 buffers go to ``build/pnr-eco`` and ``make release`` signs off on them.
 
+On the full design the buffers do not close hold at 0.500 ns. Run 25
+(commit ba7a74b, no buffers) fails hold on 3,629 to 3,691 paths a seed,
+the worst with -0.183 to -0.189 ns. Routed again with 4,900 buffers from
+its own report (run 26, script of commit d8202af), seed 1 still meets
+every clock (core 84.98, sdram 140.41, usb 109.18 MHz) and fails hold on
+1,217 paths (worst -0.161 ns). None of them passes through a buffer: 1,199
+are direct links into M, 12 LUT RAM write addresses, 5 clock enables and
+one block RAM address, and every one kept at least 0.030 ns on the run
+without buffers, 367 of them more than 0.3 ns. Around the buffers the
+router takes shorter routes for links that it had led round a detour
+before, so one report does not foresee the next route. Routed a third
+time with the reports of both runs joined (6,757 buffers, script of commit
+992d926), seed 1 meets every clock (core 85.01, sdram 139.84, usb 109.22
+MHz) and fails hold on 528 paths, the worst with -0.136 ns. Each such
+round takes a full place and route (about 57 minutes of routing for seed
+1, more for the other seeds), and the count fell by a factor of about
+2.3 to 3 a round, so hold at 0.500 ns is not met in this release (README,
+known issue 14). At 0.300 ns, the figure that release 2.0 assumed without
+ECP5 data, no path of run 25 would fail: none keeps less than 0.30 ns in
+the model.
+
 Hold guard band
 ~~~~~~~~~~~~~~~
 

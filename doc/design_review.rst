@@ -553,8 +553,11 @@ of the plan.
      - Place-and-route run 23 (commit c1c9ab7, ``runs/pnr/README.md``):
        none of the fixed paths sets a clock on the routed seeds 1 and 2,
        but no seed closes (new paths across the device on seeds 1 and 2,
-       seeds 3 and 4 stopped at the limit). Not met; README known issue
-       13.
+       seeds 3 and 4 stopped at the limit). With those paths fixed at
+       their cause (one enable inverter per I/O register, a registered
+       SDRAM request ready, the bridge's own copy of the write decision),
+       run 25 (commit ba7a74b) meets every clock on all four seeds, the
+       committed seed 3 with 6.57 MHz of core margin.
    * - R33
      - Hold rests on the assumed 0.3 ns branch skew with 0.011 to
        0.019 ns to spare (see H3).
@@ -570,7 +573,8 @@ of the plan.
        check of ``make test`` starts at once, so packing follows synthesis
        directly.
      - ``.ci/run`` from a clean clone of commit c1c9ab7 with an empty
-       HOME: 870 s beside a place-and-route run (``runs/tb/README.md``).
+       HOME: 870 s beside a place-and-route run (``runs/tb/README.md``);
+       947 s at commit d8202af beside five place-and-route runs.
 
 The review of the plan of release 2.1 found three faults, which were
 checked against the RTL and the run records.

@@ -533,12 +533,12 @@ whose SDRAM controller leaves ``cmd_ba`` out of its reset, it reports
 and with every initial refresh after it. The run of release 2.1 and before
 ended at 56 us and would not have reached that command.
 
-The run is slow in Icarus. On 19fc753 the purged design compiled in about
-19 minutes, the first 368 us of simulated time took 10 minutes, and then
-the rate fell to about 5 us of simulated time a minute. At 410 us, about
-20 minutes into the simulation, no output had been unknown and neither
-model had reported an error, but the frame's trailer had not yet reached
-the host, so no full run and no sample count exist for this commit.
+The run is slow in Icarus. In the ``make release`` of ba7a74b it built in
+1,413 s and simulated 421 us in 1,167 s; the bridge left reset at 22.1 us, the
+trigger came at 41.7 us and the first row record reached the host at
+400.5 us, after 76 SDRAM commands, 976 words written and 597 read, and
+none of 31,524 core-clock, 52,542 sdram-clock and 42,034 usb-clock
+samples of the judged outputs was unknown (``runs/tb/README.md``).
 
 Planted faults
 --------------

@@ -75,12 +75,14 @@ the first candidate (c1c9ab7) changed for the field (validity from the
 availability of every hypothesis, a re-enabled trigger that waits for the
 frame period), mends four faults found by testing the top level at its
 pins, fixes the three paths that kept the first candidate from closing,
-and signs hold off at the clock plan's 0.500 ns branch skew.
+and checks hold at the clock plan's 0.500 ns branch skew again.
 `make release` ran from a clean checkout of ba7a74b on a machine prepared
-by `scripts/install.sh`: every target passed and all four seeds meet every
-clock, and `release-sta` failed on hold at 0.500 ns. The hold buffers
+by `scripts/install.sh`: every target before `release-sta` passed, all
+four seeds meet every clock, and `release-sta` failed on hold at 0.500 ns. The hold buffers
 chosen after placement were then added by `make hold-eco`'s steps at
-commit d8202af on the same build (same netlist and seeds) @@HOLDRESULT@@.
+commit d8202af on the same build (same netlist and seeds): they cut the
+failing paths but do not close hold, so hold at 0.500 ns is not met and
+release 2.1 is not cut (known issue 14).
 The previous releases, 2.0 and 1.1 (commit 48ff2c3, 64 hypotheses), have
 their tables below; the first candidate's figures are in `runs/`.
 
@@ -98,7 +100,7 @@ SDRAM controller registers its request ready (b60c40c); and the bridge's
 write strobe takes its own copy of the write decision (f506166). Two
 top-level parameters shorten the power-up wait and the bridge reset delay
 for the four-state run only (4acbe65); the image's values are unchanged
-and the synthesized netlist is the same.
+and the synthesized netlist has the same cell counts.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -110,17 +112,17 @@ and the synthesized netlist is the same.
 | Every unit alone a third faster than its clock | met | on seeds 1 / 2, `sdram_ring` 180.41 / 177.71 MHz sdram against 167 MHz, 135.80 / 137.72 MHz usb and 127.93 / 125.82 MHz core (b60c40c); USB bridge 180.90 / 175.72 MHz against 133 MHz (f506166); every other unit as in the first candidate (`runs/ooc/`) |
 | Core clock 75 MHz, SDRAM 125 MHz, USB 100 MHz on the committed seed and one of three others | met | run 25, no allow-fail option, all four seeds meet every clock: committed seed 3 core 81.57, sdram 150.11, usb 118.53 MHz; seed 1 85.46, 139.84, 109.39; seed 2 79.41, 144.36, 118.50; seed 4 82.96, 151.42, 115.26; sensor clocks above 122 MHz (`runs/pnr/README.md`) |
 | Committed seed at least 3% above each clock (77.25, 128.75, 103.0 MHz) | met | seed 3 of run 25, as above |
-| Hold at 0.500 ns branch skew, crossings and interface budgets (`make sta`) | @@HOLDSTATUS@@ | @@HOLDROW@@ |
-| Bitstream packs | met | `ecppack` exit 0 on the four seeds of run 25 @@PACKECO@@ (not committed) |
+| Hold at 0.500 ns branch skew, crossings and interface budgets (`make sta`) | **hold not met**; crossings and budgets met on seed 3 | `release-sta` on the committed seed 3 of run 25: hold fails on 3,647 of 95,716 paths (worst -0.183 ns); seeds 1, 2 and 4 fail on 3,691, 3,629 and 3,683 (worst -0.189, -0.183, -0.183 ns). Crossings pass (441 asynchronous and 96 phase-related paths, every one in the table; DQ write data and enables 0.878 ns of setup) and the budgets pass at 0.500 ns (SDRAM read capture hold 0.285 ns, bridge input hold 0.846 ns). With hold buffers from the hold report (run 26), seed 1 fails on 1,217 paths (worst -0.161 ns), and with the joined reports of both runs on 528 (worst -0.136 ns), meeting every clock each time; with one report's buffers seed 2 fails on 1,244 (worst -0.179 ns) and the committed seed 3 on 1,264 (worst -0.171 ns), crossings and budgets passing on both (`runs/sta/README.md`, known issue 14) |
+| Bitstream packs | met | `ecppack` exit 0 on the four seeds of run 25 and on the routed seeds of run 26; seed 4 of run 26 stopped at the time limit (not committed) |
 | Same pins, I/O standards and clocks as release 2.0 | met | `git diff d64e132 ba7a74b -- constraints/alphard.lpf` is empty; `scripts/pinplan.py --check` passes in `make test` |
 | Full-rate runs at 70 | met, host drain below budget | `make rates` in the release on the C++ rate bench: `rate_full_h480` three frames bit exact, worst latency 1,104.4 us; `rate_stall_h8` 84 of 88 frames exact, the 4 dropped whole counted, 15 after the stall exact; `rate_stall_h480` ten full frames through a 167 ms stall and 7 after it exact, host drain 187.8 of 200.1 MB/s, 131.6 MB/s net against the budget's 143.8 MB/s (known issue 1). Wall times 828, 894 and 5,224 s (`runs/rate/README.md`) |
 | Full-height ring fill at 70 | **not met** | `rate_ring_h480` was not run on this RTL; on the first candidate's RTL it reached trigger 28 of 72 with no bench error and needs about 9 hours (`runs/rate/README.md`, known issue 11) |
 | Netlist smoke at 70 | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` in the release |
 | Line coverage of at least 90% | met | 2,945 of 3,129 lines, 94.1%, `make coverage` in the release |
 | No unknown control output after reset (four-state run) | met, up to the first row record | `make xcheck` in the release: from the board reset through the SDRAM initialization, the bridge's first OUT and IN transfers, `ID`, `VERSION` and `STATUS` reads, the register set and `COMMIT`, an I2C write, a trigger and the ring's writes and reads until the first row record reached the host at 400.5 us; 31,524 core-clock samples and 52,542 sdram-clock and 42,034 usb-clock samples, none unknown. The power-up wait (10 us) and the bridge reset delay (1,500 clocks) are shortened by parameter in this run only, and the run ends before the frame's trailer (`doc/verification.rst`, "Four-state run") |
-| `.ci/run` under twenty minutes | @@CI@@ | @@CIROW@@ |
-| Area | under the device, over the plan's estimate | 59,186 TRELLIS_COMB (70.8%), of which 1,818 are hold buffers of the block RAM data inputs, 60,056 flip-flops, 171 EBR (82%) and 93 MULT18 (60%), `make pack` in the release; @@ECOAREA@@ per unit the cost volume 25,506, SGM 16,842, winner 2,539, SDRAM ring 2,668 (known issue 10) |
-| Release 2.1 (`make release` from a clean checkout of one commit) | **not met** | ba7a74b: every target passed but `release-sta` (hold at 0.500 ns); the hold buffers and their sign-off ran at d8202af on the same build, not from a clean checkout of one commit |
+| `.ci/run` under twenty minutes | met | 947 s from a clean clone of d8202af with an empty HOME, `make test` passing, beside five place-and-route runs (`runs/tb/README.md`) |
+| Area | under the device, over the plan's estimate | 59,186 TRELLIS_COMB (70.8%), of which 1,818 are hold buffers of the block RAM data inputs, 60,056 flip-flops, 171 EBR (82%) and 93 MULT18 (60%), `make pack` in the release; the hold buffers of run 26 add 4,802 to 4,944 TRELLIS_COMB a seed from one hold report and 6,757 from the joined reports of seed 1; per unit the cost volume 25,506, SGM 16,842, winner 2,539, SDRAM ring 2,668 (known issue 10) |
+| Release 2.1 (`make release` from a clean checkout of one commit) | **not met** | ba7a74b: every target passed but `release-sta` (hold at 0.500 ns); the runs with hold buffers (scripts of d8202af and 992d926) and their checks ran on the same build, not from a clean checkout of one commit |
 
 ### Release 2.0 (70 hypotheses, commit d64e132)
 
@@ -251,8 +253,11 @@ test and `top_reach_h48`, N4 by the winner's delay of ``NUM_HYPOTHESES +
 release 2.0 above. Of the release 2.1 review, R29 and H1 (R30) are covered
 by cases that fail on release 2.0 and pass in the release 2.1 candidate's
 `make release`, R34 by the CI time above and H3 (R33) by the band sizing
-and the hold reports of run 23; H2 (R31) and R32 are not met (known issues
-11 and 13).
+and the hold reports of run 23; H2 (R31) is not met (known issue 11), and
+R32, not met by run 23, is met by run 25. Of the review at the pins of dbc1e8b, R35 to R38 are covered by
+cases that fail on dbc1e8b and pass in the `make release` of ba7a74b, R40
+by that release's four-state run, and R39, hold at 0.500 ns, is not met
+(known issue 14).
 
 ## Known issues
 
@@ -327,13 +332,15 @@ and the hold reports of run 23; H2 (R31) and R32 are not met (known issues
    AD3 (``sdram_we_n``), so that pin's register is a fabric flip-flop fixed
    two rows above the pin; its commands setup is 1.375 ns on seed 1 of
    run 11.
-10. **Over plan.** At 70 hypotheses the image packs to 59,181 TRELLIS_COMB
-    (release 2.1) against the plan's estimate of about 57,000, because the
-    SGM is 1,843 over its unit line (the bound in the minimum tree and the
+10. **Over plan.** At 70 hypotheses the image packs to 59,186 TRELLIS_COMB
+    (ba7a74b) against the plan's estimate of about 57,000, because the
+    SGM is 1,842 over its unit line (the bound in the minimum tree and the
     second copy of ``m + P2`` per group add about 420). MULT18 is 93, as
     planned, and EBR 171 as planned at 70 (at 64 it was 165 against 152).
-    The SDRAM ring (2,664 against 2,000) stays over its line and the
-    winner (2,546 against 2,500) just over. All of it is within the device.
+    The SDRAM ring (2,668 against 2,000) stays over its line and the
+    winner (2,539 against 2,500) just over. The hold buffers chosen after
+    placement add about 4,900 LUTs a seed (run 26). All of it is within
+    the device.
 11. **Not run or not covered.** The full-height ring fill has never passed.
     The rate bench now runs its clocks and models in C++ and saves its
     state, so `rate_ring_h480` runs as five chained processes of at most
@@ -361,34 +368,54 @@ and the hold reports of run 23; H2 (R31) and R32 are not met (known issues
     does not guard against a ``LINE_PERIOD`` below 52, which the
     calibration tool rejects. Line coverage counts the elaboration
     functions of the carry-chain builders as unexecuted lines.
+    Of the mends at the pins of dbc1e8b: no case loses PLL0 lock during the
+    SDRAM power-up wait (the bench of the controller alone runs a 16 us
+    wait with a board reset inside it); `top_long_line_h12` has one frame
+    and one long line of 641 pixels, and a line that never ends now never
+    counts as a row; a ``CONTROL`` write in the clock of the trigger itself
+    is not run; and the SDRAM controller's registered ready is not driven
+    by the bench into its tRC term. The four-state run uses reduced SDRAM
+    and host models of its own and ends 20 us after the first row record,
+    before the frame's trailer, so the trailer path and every later frame
+    are shown only by the two-state benches; its planted faults were run on
+    19fc753, not on ba7a74b. `usb_pads.sv` still shares one reset inverter
+    among the bridge's 119 pad registers (their paths meet the usb clock
+    on every seed of run 25), and the bridge's copy of the write decision
+    keeps a words-waiting flip-flop four LUTs behind `usb_txe_n`. The
+    Makefile decides to synthesize again by file times, not content.
 12. **Placement regions.** `constraints/floorplan.py` (SGM and cost volume
     regions) is not in the flow, because neither placer places the design
     with it: the static placer's spreading ignores regions and its
     legaliser stalled for 39 minutes on every seed of run 16, and the heap
     placer could not legalize the SGM's chain-end cells in run 5
     (`doc/floorplan.rst`).
-13. **Closure of the release 2.1 candidate.** No seed of run 23 (commit
-    c1c9ab7) meets every clock, so release 2.1 is not cut and the released
-    image stays release 2.0, which closes on seeds 1, 3 (committed) and 4
-    of run 21 with 1.86 MHz of core margin on seed 3. The paths fixed for
-    release 2.1 (the row FIFO pop, the plan compare, the IN FIFO enable and
-    the merged phase flip-flop) no longer set a clock, but each routed seed
-    shows another path placed across the device: on seed 1 the SDRAM
-    controller sits between its command pins at the bottom left and its
-    address pins and the ring at the bottom right (sdram 101.66 MHz), and
-    the link's launch loop is split (usb 92.81 MHz); on seed 2 one
-    synthesized `~rst` inverter serves the enables of four pad registers on
-    two edges (core 69.38 MHz). Seeds 3 and 4 were stopped at the 9,000 s
-    limit with 22,862 and 48,545 arcs still to route. Neither cause has a fix
-    or a run yet (`runs/pnr/README.md`). Routing needs 45 to 150 minutes a
-    seed beside other runs, and whether a seed converges within the limit
-    depends on the machine's load. Register reads answer two clocks after
-    execute (5 clocks after the request), which the bridge's crossing waits
-    for.
-14. **No post-placement hold buffers.** `scripts/hold_buffers.py --pairs`
-    inserts buffers for a list of register pairs, but the flow has no step
-    that chooses them after placement, so it is a sizing tool only. A pair
-    whose register is renamed matches nothing; the count is printed but
-    not checked. The setup slack in the hold link list uses the simple
-    formula of `scripts/sta_setup.py`, and LUT RAM links are under-counted
-    in the register-pair class.
+13. **Closure and run times.** Every seed of run 25 meets every clock,
+    with 4.41 to 10.46 MHz of core margin. Routing took 39 to 115 minutes
+    a seed beside other runs, close to the 9,000 s limit of `scripts/pnr.sh`
+    on the slow seeds, and a seed with hold buffers routes more slowly:
+    seed 4 of run 26 was stopped at the limit with 13,058 arcs to route. Register reads answer two clocks after execute (5 clocks
+    after the request), which the bridge's crossing waits for.
+14. **Hold at the 0.500 ns branch skew is not met.** At the clock plan's
+    assumed 0.500 ns skew between global clock branches, every seed of run
+    25 fails hold on 3,629 to 3,691 of its 95,716 paths, the worst with
+    -0.183 to -0.189 ns; almost all are direct flip-flop links into M
+    whose clocks part below a branch, the rest LUT RAM write paths, clock
+    enables and block RAM addresses. Three attempts were made. Buffers
+    chosen before routing from each link's shortest possible route (11,634
+    on run 24, seed 1) left the router with 18,000 arcs after 48 minutes
+    and the run was stopped. Buffers on the links that the plain run's own
+    hold report finds short (`make hold-eco`, run 26: 4,900 on seed 1) keep
+    every clock met and cut seed 1's failing paths to 1,217 (worst -0.161
+    ns); those are links that had passed and route shorter around the
+    buffers. Joining the reports of both runs (6,757 buffers) cut them to
+    528 (worst -0.136 ns). Each round is a full place and route, so the
+    rounds that could close it, or a hold-aware router, are not run. With
+    one report's buffers seeds 2 and 3 (committed) fail on 1,244 and 1,264
+    paths (worst -0.179 and -0.171 ns), and seed 3's core clock falls to
+    77.24 MHz, still met but 0.01 MHz under the committed seed's 3% aim.
+    The skew itself is an assumption without ECP5 data: at 0.300 ns, the
+    figure of release 2.0, no path of run 25 would fail. `scripts/hold_buffers.py --pairs`,
+    `scripts/hold_band.py` and the model-based choice of
+    `scripts/hold_eco.py` are no longer in the flow; they stay in the tree
+    with their tests in `tests/offline` (`make offline-tests`, 14 tests
+    passing at 40e0017).

@@ -1079,3 +1079,41 @@ right, the rectifiers at the top left and the ring at the bottom right.
 
 Each closing seed was therefore routed again with the hold buffers chosen
 from its own hold report (run 26).
+
+## Run 26: run 25's seeds routed again with hold buffers (scripts of d8202af and 992d926)
+
+Each closing seed of run 25 was placed and routed again from the same
+netlist (`build/synth/alphard_top.json` of the release) with
+`HOLD_ECO=1 HOLD_ECO_GUIDE=<its hold report> scripts/pnr.sh N`, the steps
+of `make hold-eco`, started by hand on the release's build as each seed
+finished. The placement repeats run 25's, and `scripts/hold_eco.py`
+buffers the links that the report finds below 0.030 ns before routing.
+
+| Seed | Script | Buffers (into DI, routed) | core / sdram / usb MHz | Hold at 0.500 ns | Routing |
+|---|---|---|---|---|---|
+| 1 | ab083e7 (four tiles) | 4,858 (1,336, 3,522), 42 links without a free LUT | 85.92 / 137.89 / 107.02 | 1,228 fail, worst -0.180 ns | 4,033 s |
+| 1 | d8202af (twelve tiles) | 4,900 (1,333, 3,567) | 84.98 / 140.41 / 109.18 | 1,217 fail, worst -0.161 ns | 3,223 s |
+| 1 | 992d926, reports of run 25 and of the line above joined | 6,757 (1,708, 5,049) | 85.01 / 139.84 / 109.22 | 528 fail, worst -0.136 ns | 3,396 s |
+| 2 | d8202af | 4,944 (1,374, 3,570), 1 without a free LUT | 81.05 / 141.08 / 120.93 | 1,244 fail, worst -0.179 ns | 6,868 s |
+| 3 (committed) | d8202af | 4,802 (1,378, 3,424) | 77.24 / 150.13 / 117.07 | 1,264 fail, worst -0.171 ns | 7,083 s |
+| 4 | d8202af | 4,985 (1,368, 3,617) | | stopped at the 9,000 s limit with 13,058 arcs still to route | 7,547 s when stopped |
+
+Every routed run meets every clock and packs. No failing path passes
+through a buffer: on seed 1 (d8202af) 1,199 of the 1,217 are direct links
+into M, 12 LUT RAM write addresses, 5 clock enables and one block RAM
+address, and every one kept 0.030 ns or more on run 25, 367 of them more
+than 0.3 ns. The router leads fewer links round a detour once the buffers
+take room, so the next route has short links that the last one did not.
+Joining the reports of the runs with and without buffers cut the count by
+a factor of about 2.3 in one more round. On seeds 2 and 3 `make sta` passes the
+crossings (DQ write data and enables 0.983 and 0.878 ns of setup) and the
+budgets (SDRAM read capture hold 0.285 ns, bridge input hold 0.846 ns)
+and fails hold. The committed seed 3 with buffers meets the core clock at
+77.24 MHz, 0.01 MHz short of the committed seed's 3% aim (77.25 MHz). The runs ran five at a time on 15 cores. The rounds that could close
+hold at this rate (about three more) were not run; the seeds other than 1
+routed more slowly with buffers than without. The seed summary of these
+runs (`scripts/pnr_summary.py` on `build/pnr-eco`, committed seed 3):
+
+```
+Seeds meeting every clock: seed1, seed2, seed3. Committed seed3 meets every clock; 2 other seed(s) meet every clock: PASS.
+```

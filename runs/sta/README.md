@@ -607,6 +607,39 @@ The counts below 0.35 ns (37 and 49) sit in the range of run 21's seeds
 path misses on seed 1, the seed on which the SDRAM controller was placed
 between its two pin groups (`runs/pnr/README.md`, run 23).
 
+## Release 2.1 candidate (commit ba7a74b, runs 25 and 26) at 0.500 ns
+
+The clock plan's skew between global clock branches is 0.500 ns again.
+`release-sta` in the `make release` of ba7a74b ran `make sta` on the
+committed seed 3 of run 25 and stopped at its hold failure; the hold check
+alone (`scripts/sta_hold.py`, commit d8202af, the same check) ran on every
+seed as soon as it had routed:
+
+| Run, seed | Hold paths | Charged the skew | Failing | Worst | Crossings | Budgets |
+|---|---|---|---|---|---|---|
+| 25, 1 | 95,716 | 87,002 | 3,691 | -0.189 ns | not run | not run |
+| 25, 2 | 95,716 | 87,362 | 3,629 | -0.183 ns | not run | not run |
+| 25, 3 (committed) | 95,716 | 87,427 | 3,647 | -0.183 ns | pass | pass |
+| 25, 4 | 95,716 | 87,696 | 3,683 | -0.183 ns | not run | not run |
+| 26, 1 (4,900 buffers, d8202af) | 95,716 | 87,019 | 1,217 | -0.161 ns | not run | not run |
+| 26, 1 (6,757 buffers, joined reports, 992d926) | 95,716 | 87,035 | 528 | -0.136 ns | not run | not run |
+| 26, 2 (4,944 buffers, d8202af) | 95,716 | 87,370 | 1,244 | -0.179 ns | pass | pass |
+| 26, 3 (4,802 buffers, d8202af) | 95,716 | 87,446 | 1,264 | -0.171 ns | pass | pass |
+
+```
+seed 3: 87427 paths have launch and capture clocks apart below a spine or branch wire and are charged 0.500 ns of skew; 3647 fail, the worst with -0.183 ns
+seed 3 crossings: 441 crossing paths between asynchronous clocks, 96 phase-related; 0 crossings not in the table, 0 table rows not found: PASS
+seed 3 budgets: sdram 0.285 ns (read capture hold), sensors 9.369 ns, usb 0.846 ns (input hold): PASS
+```
+
+On seed 3 the new crossing of the numbering epoch (`sync_bit` per bit,
+usb to sdram) routes in 1.372 to 1.741 ns against 8 ns, and the DQ write
+data and enables keep 0.878 ns of setup at the falling capture edge.
+Almost every failing path is a direct flip-flop link into the M input of
+another flip-flop whose clock parts from the launch's below a branch; the
+rest are LUT RAM write paths, clock enables and two block RAM addresses
+(`runs/pnr/README.md`, runs 25 and 26).
+
 ## Not checked
 
 - Spine and branch wire delay. No model on this machine has it. The hold

@@ -580,6 +580,11 @@ xcheck: build 1413 s, run 1167 s
 The run ends 20 us after the first row record; the frame's trailer is not
 reached.
 
+`.ci/run` from a clean clone of commit d8202af (the RTL, benches and
+cases of ba7a74b with the guided hold buffer script) with an empty HOME
+passed in 947 s, beside five place-and-route runs (load about 8); its
+top-level bench took 870 s.
+
 ## Not run or not checked
 
 - Frames above 48 rows; the full-height rate runs belong to the release targets.
