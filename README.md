@@ -120,7 +120,7 @@ and the synthesized netlist has the same cell counts.
 | Netlist smoke at 70 | met | `netlist_smoke_h8`, two frames bit exact, `make netlist-smoke` in the release |
 | Line coverage of at least 90% | met | 2,945 of 3,129 lines, 94.1%, `make coverage` in the release |
 | No unknown control output after reset (four-state run) | met, up to the first row record | `make xcheck` in the release: from the board reset through the SDRAM initialization, the bridge's first OUT and IN transfers, `ID`, `VERSION` and `STATUS` reads, the register set and `COMMIT`, an I2C write, a trigger and the ring's writes and reads until the first row record reached the host at 400.5 us; 31,524 core-clock samples and 52,542 sdram-clock and 42,034 usb-clock samples, none unknown. The power-up wait (10 us) and the bridge reset delay (1,500 clocks) are shortened by parameter in this run only, and the run ends before the frame's trailer (`doc/verification.rst`, "Four-state run") |
-| `.ci/run` under twenty minutes | met | 947 s from a clean clone of d8202af with an empty HOME, `make test` passing, beside five place-and-route runs (`runs/tb/README.md`) |
+| `.ci/run` under twenty minutes | met | 947 s from a clean clone of d8202af with an empty HOME, `make test` passing, beside five place-and-route runs, and 634 s at 2323a32 on an idle machine (`runs/tb/README.md`) |
 | Area | under the device, over the plan's estimate | 59,186 TRELLIS_COMB (70.8%), of which 1,818 are hold buffers of the block RAM data inputs, 60,056 flip-flops, 171 EBR (82%) and 93 MULT18 (60%), `make pack` in the release; the hold buffers of run 26 add 4,802 to 4,944 TRELLIS_COMB a seed from one hold report and 6,757 from the joined reports of seed 1; per unit the cost volume 25,506, SGM 16,842, winner 2,539, SDRAM ring 2,668 (known issue 10) |
 | Release 2.1 (`make release` from a clean checkout of one commit) | **not met** | ba7a74b: every target passed but `release-sta` (hold at 0.500 ns); the runs with hold buffers (scripts of d8202af and 992d926) and their checks ran on the same build, not from a clean checkout of one commit |
 

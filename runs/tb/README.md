@@ -583,7 +583,9 @@ reached.
 `.ci/run` from a clean clone of commit d8202af (the RTL, benches and
 cases of ba7a74b with the guided hold buffer script) with an empty HOME
 passed in 947 s, beside five place-and-route runs (load about 8); its
-top-level bench took 870 s.
+top-level bench took 870 s. At commit 2323a32, the records of run 26 on
+the same RTL and benches, it passed in 634 s on an otherwise idle machine
+(top-level bench 562 s).
 
 ## Not run or not checked
 
