@@ -125,10 +125,8 @@ synthesized netlist that still see a reset in their enable or data logic
 registers, whose enable is the inverted reset to work around a packing
 abort in nextpnr, and the synchronizers that sample a reset as data on
 purpose. Each I/O register has its own inverter, a kept LUT cell, because
-synthesis merged the inverters of registers on one reset. In run 23 the
-one inverter of ``rst_system`` sat on the left edge between the sensor
-reset pins and fed ``usb_reset_n`` at the top, 13.65 ns of routing on
-seed 2.
+synthesis merged the inverters of registers on one reset, and a shared
+inverter is placed near some of its registers and far from others.
 
 ``rst_system`` keeps the sensor reset outputs, the bridge reset output and
 the register file's sensor controls alive through a soft reset of the

@@ -399,11 +399,7 @@ check the following.
   the same row times.
 * A line of more than 640 pixels is torn and never counts as complete, so
   the view ends with ``U_v`` at that row, as for a short line. A line of
-  641 pixels is the closest case (``top_long_line_h12``). The RTL of
-  dbc1e8b counted the row at its 640th pixel and fails the case with
-  ``U_v = 10`` for the wide view. Depth row 5 then keeps the wide pair
-  (its word 3 reads ``0xd0001``), and ``INVALID_PIXELS`` and
-  ``DEGRADED`` read 6,355 and 1,920 against 6,914 and 1,280.
+  641 pixels is the closest case (``top_long_line_h12``).
 * An extra line after ``H`` whole rows loses the view with ``U_v = H``. The
   depth is unchanged, and ``STATUS`` and ``STICKY`` show the view lost.
 * A sensor reset that ends before the view's row 0 begins still loses the

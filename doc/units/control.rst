@@ -548,9 +548,9 @@ missing acknowledge sets ``nack`` and ends the command with a stop. A bit
 takes four quarters of 47 core clocks, which gives 399 kHz. SCL is low in
 quarters 0 and 3, SDA changes one clock into quarter 0 and is sampled at the
 start of quarter 2. Quarter 1 is extended until SCL is seen high, so a
-device can stretch the clock. After a stretch SCL stays high for at least
-two quarters. Both pins are open drain and their inputs pass
-through ``sync_bit``.
+device can stretch the clock. After a stretch SCL stays high for between
+one and two and a half quarters. Both pins are open drain and their inputs
+pass through ``sync_bit``.
 
 .. list-table:: ``i2c_master`` ports
    :header-rows: 1

@@ -120,10 +120,8 @@ The request ready (``req_ready``) is a register as well, set from the next
 values of the state, the wait and tRC flags and the owed refresh count. The
 grants of the ring's writer, reader and arbiter therefore start from a
 flip-flop of the controller, and no path runs from the ring through the
-controller's logic and back within one clock. Run 23 placed the controller
-between its command pins and its address pins, far from the ring, and such
-a path (ring ``read_armed`` through the ready decode to the row FIFO side)
-crossed the device twice. The unit testbench checks ``wr_pop``,
+controller's logic and back within one clock, wherever the controller is
+placed. The unit testbench checks ``wr_pop``,
 ``req_ready`` and ``feeding`` against the decode of their states in every
 clock.
 
@@ -715,11 +713,7 @@ reset in the run is a board reset. The clock runs for 20 clocks before the
 first reset, and a second reset comes 600 clocks into the wait. From each
 reset on, every command must be known, the first one must be PRECHARGE ALL
 no earlier than 2,000 clocks after the last release, and the controller
-must be ready within 400 clocks after that. The RTL of dbc1e8b fails it in
-both ways. Its power-up flag takes the unknown state, so the commands are
-unknown from the fourth clock after the first release, and after the second
-reset PRECHARGE ALL comes 4 clocks after the release and the controller is
-ready after 80.
+must be ready within 400 clocks after that.
 
 Resources
 ---------

@@ -121,10 +121,9 @@ The decision to offer a word (``write_launch``) reads ``usb_txe_n`` and
 buffer's launch pointer. ``usb_wr_n`` takes a copy of the decision built from
 flip-flops of its own (bus direction, read half flag, words waiting and the
 two-clock flight), which equal the originals in every clock, so the copy can
-sit beside the control pins and the original beside the buffer. With one
-decision for both, run 23 placed it near the pins and the pointer loop
-crossed the device there and back in one clock (10.77 ns on seed 1). The
-unit testbench compares the two in every clock.
+sit beside the control pins and the original beside the buffer, and the
+launch pointer's loop need not reach the pins. The unit testbench compares
+the two in every clock.
 
 The link before commit deca6d9 offered a word only after seeing
 ``usb_txe_n`` low, and so lost two clocks at the start of every ready

@@ -533,6 +533,23 @@ place-and-route seeds and a rate run (load 5 to 25). On commit 98d27f6,
 the same RTL and benches before the last records, `make test` alone took
 879 s at a load of about 20.
 
+## Two benches on the RTL of dbc1e8b
+
+How two of the checks added for the faults found at the pins of dbc1e8b
+fail on that RTL (the rules they check are in the SDRAM unit notes and the
+verification plan):
+
+- The SDRAM power-up bench (`tests/unit/sdram/tb_powerup.sv`) fails on
+  dbc1e8b in both of its ways. The power-up flag takes the unknown state,
+  so the commands are unknown from the fourth clock after the first
+  release; after the second reset PRECHARGE ALL comes 4 clocks after the
+  release and the controller is ready after 80.
+- `top_long_line_h12` (a 641-pixel line) fails on dbc1e8b, which counted
+  the row at its 640th pixel, with `U_v = 10` for the wide view. Depth
+  row 5 then keeps the wide pair (its word 3 reads `0xd0001`), and
+  `INVALID_PIXELS` and `DEGRADED` read 6,355 and 1,920 against 6,914 and
+  1,280.
+
 ## Release run of commit ba7a74b
 
 `make release` from a clean clone of commit ba7a74b (the four mends of the
