@@ -602,7 +602,8 @@ cases of ba7a74b with the guided hold buffer script) with an empty HOME
 passed in 947 s, beside five place-and-route runs (load about 8); its
 top-level bench took 870 s. At commit 2323a32, the records of run 26 on
 the same RTL and benches, it passed in 634 s on an otherwise idle machine
-(top-level bench 562 s).
+(top-level bench 562 s). At commit 1db3447, documents and records alone on the same RTL and
+benches, it passed in 656 s on an otherwise idle machine.
 
 ## Not run or not checked
 
